@@ -1,0 +1,732 @@
+Kidwelly-PCON specification
+===========================
+
+Kidwelly-PCON (``pcon``) converts one DisplayPort main-link stream into an HDMI fixed-rate-link (FRL) character
+stream. It receives four lanes of decoded 8b/10b symbols at 810 MHz, rebuilds the video timing in a 1.125 GHz core
+domain from the stream's M/N values, re-frames audio and infoframes as HDMI data islands, and sends four 16-bit FRL
+characters per ready cycle to the transmit PCS, with Reed-Solomon parity. It is one flat block in ASAP7 with eleven
+SRAM macros. Everything seen at the ports is specified in the Kidwelly-PCON interface page; this page describes how
+the block does it, and derives its sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Core clock
+     - ``clk_core``
+     - 1.125 GHz (889 ps), setup uncertainty 27 ps, hold 8 ps
+   * - Link clock
+     - ``clk_link``
+     - 810 MHz (1234.568 ps), setup uncertainty 37 ps, hold 8 ps
+   * - Resets
+     - ``rst_core_n``, ``rst_link_n``
+     - active low, asserted asynchronously, released through a two-flop synchronizer in their own domain
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` runs both clocks at 100 MHz with ``scan_enable`` and ``scan_mode`` high
+   * - Corners
+     - SS, FF, TT
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV on cells and nets; power and IR at SS
+
+The two clocks are asynchronous. Every path between them is bounded to one core period (889 ps) and never timed as
+synchronous.
+
+Each domain has one reset synchronizer (``pcon_reset_sync``, two ``DFFASRHQNx1`` flops). Its output asserts
+asynchronously and releases on the second edge. Every unit registers the synchronized reset once more and uses it as a
+synchronous reset, so a unit leaves reset on the third edge. ``tx_valid``, ``cfg_rsp_valid`` and the ``rx_*`` capture
+enable are also gated by the synchronizer output itself, so that no port transfers while its domain is in reset.
+``scan_mode`` bypasses the synchronizers. The synchronizer flops are the only flops with an asynchronous reset, and
+are left out of the scan chains.
+
+Each domain also learns of the other's reset through a ``pcon_sync`` of the other synchronizer's output. The crossing
+FIFO and the configuration crossing use it to flush their own side while the other domain is in reset.
+
+Units and pipeline
+------------------
+
+Data flows west to east: ingress, crossing FIFO, rate buffer and re-framer, FRL packer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Domain
+     - Function
+   * - Ingress unpacker
+     - ``pcon_ingress``
+     - link
+     - symbol classification, line and packet parsing with header ECC, stuffing removal, lane de-striping and pixel
+       assembly, register packet decode
+   * - Register file
+     - ``pcon_regs``
+     - link
+     - register map, status counters, read-response queue on ``cfg_rsp_*``
+   * - Crossing FIFO
+     - ``pcon_cdc_fifo``
+     - both
+     - 16 entries of 122 bits in flops, Gray-coded pointers
+   * - Configuration crossing
+     - ``pcon_cfg_sync``
+     - both
+     - toggle handshake that copies register values to core shadows, and status back
+   * - Rate buffer
+     - ``pcon_rate_buffer``
+     - core
+     - FIFO read side and dispatch, eight 256x128 banks, bank mux, fill monitor
+   * - Timing regenerator
+     - ``pcon_timing_regen``
+     - core
+     - MSA, pixel-rate accumulator, line and frame timing, video start and stop
+   * - Audio and infoframe re-framer
+     - ``pcon_audio``
+     - core
+     - sample store (two 256x32), infoframe store (128x64), CTS measurement, data-island packets with BCH parity
+   * - FRL packer
+     - ``pcon_frl_packer``
+     - core
+     - slot scheduling locked to ``tx_ready``, video and island groups, super and character blocks, RS parity,
+       slip buffer, output stage
+   * - Wrappers
+     - ``pcon_sram_256x128``, ``pcon_sram_256x32``, ``pcon_sram_128x64``, ``pcon_clock_gate``, ``pcon_sync``,
+       ``pcon_reset_sync``
+     -
+     - one macro or cell each
+
+Ingress unpacker
+^^^^^^^^^^^^^^^^
+
+The symbols are registered on entry, then classified per cycle (data, one of the control symbols, or malformed). A
+two-cycle delay line after the classifier lets the unpacker open the clock gate of its packet and pixel sections two
+cycles ahead of the data. A state machine follows the line structure (hunt, blanking, VB-ID bytes, packet, pixel
+data, stuffing).
+
+The packet section checks the header word's ECC, checks the length and the closing SE, and forwards MSA, audio,
+timestamp and infoframe words to the crossing FIFO as they arrive, followed by an end entry that marks the packet
+good or bad. Register packets go to the register file only when the SE arrives. The unpacker keeps the component depth
+from the last valid MSA.
+
+The pixel section de-stripes the lanes and assembles four-pixel words (120 bits, pixel ``k`` in bits ``30k+29:30k``,
+8-bit components in the upper bits of each 10-bit field). At 8 bits every third data cycle completes a word; at 10
+bits a 15-cycle pattern completes four. The first word of a frame is marked.
+
+Crossing FIFO
+^^^^^^^^^^^^^
+
+The FIFO carries pixel words, packet words and events in stream order, so an MSA reaches the core before the frame
+that it describes. An entry is a 2-bit tag and 120 bits of payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Entry
+     - Payload
+   * - 0
+     - pixel word
+     - four pixels
+   * - 1
+     - pixel word, first of a frame
+     - four pixels
+   * - 2
+     - packet word
+     - bits 31:0 data, 39:32 ``HB0``, 47:40 ``HB1``, 51:48 word index, 52 last payload word
+   * - 3
+     - event
+     - bit 0 packet good, bit 1 packet bad, bit 2 line end, bit 3 video stop, bit 4 entries were lost
+
+The storage is 16 entries of flops. The pointers are Gray coded and cross through two-flop synchronizers; the data
+is read only once the write pointer that covers it has crossed, so the storage needs no synchronizer. When the FIFO is
+full the entry is dropped; the unpacker then writes a video-stop event with the lost flag as soon as there is room.
+At 810 MHz in and 1.125 GHz out, and one word every third link cycle at most, the FIFO stays nearly empty; its depth
+covers the pointer crossing (about four core cycles) and a bank-conflict stall.
+
+Configuration crossing
+^^^^^^^^^^^^^^^^^^^^^^
+
+A write to ``CONTROL``, ``FRL_CONFIG``, ``FILL_TARGET``, ``AUDIO_N`` or ``AUDIO_WINDOW`` marks the register set dirty.
+While dirty and no copy is in flight, the link side loads a holding register with all five values and toggles a
+request; the core side sees the synchronized toggle, copies the holding register into its shadows, and toggles an
+acknowledge back. The holding register is stable for as long as the request is outstanding, so it needs no
+synchronizer. The core side ignores a request while the link domain is in reset, and the link side marks the set dirty
+when it sees the core domain leave reset, so the core gets every value again after a core reset. A link reset never
+copies reset values to the core: the core keeps its shadows, including the FRL rate and lane count, until the next
+register write.
+
+Status flows back the same way: ``stream_active``, ``FILL_LEVEL``, the last CTS and the sticky underflow and audio
+overflow events are held in a core-side register, copied on a toggle, and merged into the link-side registers.
+
+Rate buffer
+^^^^^^^^^^^
+
+The rate buffer holds 2,048 words of four 30-bit pixels in eight banks of ``fakeram_256x128``, word-interleaved:
+bank = word address mod 8, row = word address div 8. It holds two 3,840-pixel lines with margin.
+
+The FIFO read side pops one entry a cycle. Pixel words go to the write port; packet words and events go to the
+timing regenerator and the re-framer. A write goes to its bank unless the packer reads that bank in the same cycle;
+the read wins and the write waits in a holding register, and the FIFO stops popping until it is written.
+
+Read path. The packer asks for a half word (two pixels) in the cycle in which it issues a slot's read. The bank that
+holds the word is enabled, and its data is selected by an AND-OR bank mux with a registered one-hot select, so the
+X that a disabled bank drives never reaches the mux output. The mux output is registered at the end of the read cycle
+(stage 1). ``PIXELS_PER_CYCLE`` (2 to 4) sets the width of this path: at 2 the half word is selected at each bank
+before the mux, at 4 the whole word is muxed and the half is selected in stage 2. Each mirrored pair of banks is
+muxed 2:1 inside its pin channel, and the four pair outputs are combined under the middle of the SRAM row.
+
+Each half word is read separately, so a word is read twice, once for each video group, and no pixel waits in the
+packer for a later group.
+
+Fill monitor. The fill is the count of words written less words read. Video starts when the buffer holds the first
+word of a frame and ``FILL_TARGET`` words from it, and the read address then jumps to that word. Once per regenerated
+line the monitor compares the fill with ``FILL_TARGET``. Above the target by more than 32 words it raises the trim of
+the accumulator's increment by one step, below it by more than 32 words it lowers it, and otherwise it leaves it. A
+step is ``M >> 10`` (about 0.1%, at least 1), and the trim is limited to 16 steps either way.
+
+Timing regenerator
+^^^^^^^^^^^^^^^^^^
+
+Mvid/Nvid is the stream's pixel clock over the 810 MHz link clock, and one accumulator wrap is one four-pixel word, so
+the accumulator runs on ``M = 18 Mvid`` and ``N = 100 Nvid`` (810/1125 = 18/25, and four pixels a word). Both are
+formed at full width (31 bits) and shifted right by the same count, the least that brings ``N`` below ``2^24``, so
+every legal Nvid is shown. The rounding that this adds is within the fill monitor's trim.
+
+The accumulator updates in every core cycle as ``acc <= (acc + M >= N) ? acc + M - N : acc + M`` on 24 bits, with
+``M`` including the trim. It is built from two parallel-prefix adders (``acc + M`` and ``acc + D``, with ``D = M - N``
+held in a register) and a select on the carry of the second. ``M`` stays below ``N`` for pixel clocks up to 4.5 G
+pixels/s.
+
+Each wrap advances a word counter within the line. A line is ``htotal / 4`` wraps. Where ``htotal`` is not a multiple
+of four, the remainder is carried: a line ends at the first wrap at which its pixels (four a wrap, plus the excess
+carried from the line before) reach ``htotal``, and the excess is carried on, so lines average ``htotal`` pixels. In an active line the first
+``hwidth / 4`` wraps each make one word due, which gives the packer two video group credits. At the first wrap of
+each line the regenerator hands the packer a line group (frame start, active, line number, ``hwidth``). Frames are
+``vtotal`` lines, of which the first ``vheight`` are active. A new MSA takes effect at the next regenerated frame
+start. Video stops, and the regenerator waits for the next frame start, on a video-stop event, on an underflow, or
+when ``CONTROL.video_enable`` is low.
+
+Audio and infoframe re-framer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sample sets from the FIFO are staged until their packet-good event and then written into the sample store, a FIFO of
+512 32-bit samples in the two ``fakeram7_256x32`` (even entries in one, odd in the other). A set that does not fit is
+dropped and counted. Infoframes are staged likewise and written into the infoframe store, four 64-bit words per type
+at row ``4 (type mod 32)`` of the ``fakeram7_128x64``, with a valid bit per type.
+
+The CTS unit counts ``clk_link`` cycles in a window of ``2^AUDIO_WINDOW`` core cycles. The count crosses as a Gray
+code. The division ``N Naud W / (2 Maud L)`` is done iteratively: the products by shift and add, one bit a cycle, and
+the quotient by restoring division, one bit a cycle. A measurement finishes well inside the next window.
+
+The packet builder forms one 36-byte data-island packet at a time (audio clock regeneration, audio sample, or
+infoframe, in that priority), computes its BCH parity bytes, and offers it to the packer as six island parts. The
+re-framer's clock gate is open while a sample set, an infoframe or a measurement is pending, or a packet is being
+sent.
+
+FRL packer
+^^^^^^^^^^
+
+The packer sends one group in every cycle in which ``tx_ready`` is high. Its output stage owns the super-block
+position (group ``s`` of 511) and chooses, for each group, the start characters, parity characters, gap characters or
+the next payload group.
+
+Pattern lock. The packer runs its own copy of the PCS pattern accumulator, six cycles ahead of the output. It compares
+the copy's prediction for the current cycle with the registered ``tx_ready``, and moves its phase by one cycle when
+they disagree, so it locks within one pattern period.
+
+Slot scheduling. In each cycle the scheduler looks at the slot that the predicted pattern gives five cycles later. If
+that slot will carry a payload group (known from the projected super-block position), it picks what the group
+carries, in this priority: a pending line group, a video group while video credits are left and the rate buffer is not
+empty, the next island part, else a gap group. A video group issues its rate-buffer read in this cycle. The
+scheduler issues nothing while the slip buffer holds a group.
+
+Stages. Read and bank mux (1), pixel select (2), character packing into the 64-bit group (3), packet assembly with the
+line, island and gap groups (4), and the output stage (5), which inserts start, parity and gap characters, runs the
+four RS encoders and holds ``tx_chars``. The data of a rate-buffer read is on ``tx_chars`` five cycles after the
+read, in the cycle in which its slot's ``tx_ready`` is predicted. An assertion in the packer checks this for every
+read while the pattern holds.
+
+Output stage. ``tx_chars`` is loaded in every cycle with the group for the next transfer: after a transfer the next
+position's group, otherwise the same position's group, refreshed if a payload group has arrived. Payload groups wait
+in the slip buffer (eight groups) when their slot is missed. ``tx_ready`` selects only between these two candidates
+and enables the position counter and the encoder state, so it drives few loads.
+
+RS encoders. Four encoders, one per codeword, each take two bytes per group (bytes ``k`` and ``k+4`` of the group go to
+codeword ``k``). In the two mixed groups of a block boundary each encoder takes one byte, either as the last message
+byte of a block or as the first of the next, which starts from zero. Each encoder's update is a precomputed linear
+map of its state and input bytes, an XOR per state bit, not a chain of LFSR steps. The parity of a block is latched
+when its last message bytes are absorbed and is sent over the next two or three groups while the encoders start on the
+next block.
+
+Idle generator. With no stream, no island pending and an all-gap super block behind it, the output stage sends start
+groups, gap groups and zero parity by itself, and the packer datapath clock gate closes. Control passes between the
+idle generator and the datapath only at a super-block boundary.
+
+Clock gating
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Domain
+     - Open when
+   * - ingress packet and pixel sections
+     - link
+     - a packet or a line is being received (two cycles ahead of it), or the unit is in reset
+   * - rate buffer and timing regenerator
+     - core
+     - video is active or starting, a FIFO entry is pending, or the unit is in reset
+   * - re-framer
+     - core
+     - audio or an infoframe is pending, or the unit is in reset
+   * - packer datapath
+     - core
+     - a stream is active, a character block with payload is open, any stage holds a valid group, or the unit is in
+       reset
+
+The coarse gates are ``pcon_clock_gate`` instances next to the clock roots, enabled from registers placed beside them.
+Each SRAM has its own leaf gate, enabled by its ``ce_in``, because the macro's Liberty charges clock energy on every
+edge. Synthesis adds fine-grained gates on register enables. Every gate's test enable is ``scan_enable``.
+
+Floorplan
+---------
+
+The block is a rectangle of about 264 x 147 um in which data flows from west to east. The link-domain logic fills a
+strip along the west edge, the eight rate-buffer SRAMs form a row along the north edge, the re-framer and its three
+small SRAMs sit in the middle of the south edge, and the packer ends at the east edge, where ``tx_*`` leave.
+
+Outline
+^^^^^^^
+
+The core is sized for 52% utilization, counting standard cells, taps and macros over the core area, at an aspect of
+1.8 to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - Rate-buffer SRAMs, 8 x 16.72 x 84.0 um
+     - 11,235.8
+   * - Audio sample SRAMs, 2 x 8.36 x 42.0 um
+     - 702.2
+   * - Infoframe SRAM, 16.72 x 21.6 um
+     - 361.2
+   * - All macros
+     - 12,299.2
+   * - Standard cells, about 50,000 with scan flops (estimate)
+     - 6,500
+   * - Clock tree, hold and repair buffers (estimate)
+     - 1,300
+   * - Placed area
+     - 20,099
+   * - Core area at 52%
+     - 38,652
+
+A core of width ``W`` and height ``W / 1.8`` has this area for ``W = sqrt(1.8 x 38,652 um2) = 263.8 um``, so the core
+is planned at 264 x 147 um (38,808 um2, 51.8%). The cell areas are estimates. The outline is fixed at RTL freeze from
+the measured cell area and then becomes a die-area goal.
+
+Regions
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Logic
+     - Region
+   * - Ingress unpacker, register file, crossing FIFO storage and write side
+     - west strip, full height, about 40 um wide
+   * - Rate-buffer SRAMs
+     - north edge, east of the west strip, about 182 um long
+   * - FIFO read side, write control, timing regenerator, bank mux
+     - under the SRAM row, west and middle
+   * - Audio and infoframe SRAMs, re-framer
+     - middle of the south edge
+   * - FRL packer and output stage
+     - south-east, and the strip of about 42 um between the SRAM row and the east edge
+
+The rate-buffer SRAMs are placed as four mirrored pairs, banks 0 to 7 in index order from west to east. In each pair
+the first macro is ``MY`` and the second ``R0``, so both pin edges face a 10 um channel between them. A pair is
+2 x 16.72 + 10 = 43.44 um wide, and four pairs with about 2.7 um between them make a row of about 182 um. The gaps
+between pairs lie inside the macro halos and hold no cells. That leaves
+264 - 40 - 182 = 42 um at the east end for the packer.
+
+The macro pins are on M4 along the pin edge. The read data takes the lower 37 um, the write data the middle, and the
+address, enables and clock the top 6 um. The read data therefore leaves each channel at its south end, towards the
+bank mux under the middle of the row. Each pair is muxed 2:1 inside its channel. Every SRAM input needs about 50 ps of
+hold, so the channels keep room for hold buffers. Soft placement blockages reserve the channels for the pair muxes and
+those buffers.
+
+The two ``fakeram7_256x32`` form a mirrored pair (``MY`` then ``R0``) around their own pin channel, and the
+``fakeram7_128x64`` stands beside them with its pins facing away from the pair. The group is about 46 um wide and
+42 um tall, which leaves a band of 147 - 84 - 42 = 21 um between it and the SRAM row for the bank mux and the video
+path.
+
+Every macro sits flush with the core edge, because rows shorter than 14 um beside a macro get no tap. The halo around
+each macro is at least 2 um. The floorplan scripts find macros, clock gates and pins by query (macros by master name,
+ordered by the bank index in their instance path) and never by coordinates typed per instance.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``clk_link``, ``rst_link_n``, ``rx_data``, ``rx_control``, ``rx_valid``, ``cfg_rsp_data``, ``cfg_rsp_valid``,
+       ``cfg_rsp_ready``
+     - 73
+   * - East
+     - ``clk_core``, ``rst_core_n``, ``tx_chars``, ``tx_valid``, ``tx_ready``
+     - 68
+   * - South
+     - ``scan_enable``, ``scan_mode``, then ``scan_in_link`` and ``scan_out_link`` west of the small SRAMs, and
+       ``scan_in_core`` and ``scan_out_core`` east of them
+     - 58
+   * - North
+     - none (the SRAM row)
+     - 0
+
+Each reset pin is on the same edge as the output that its synchronizer gates (``tx_valid`` or ``cfg_rsp_valid``), so
+the synchronizer and the gate in front of that output can sit close to both pins.
+
+M7 reservation
+^^^^^^^^^^^^^^
+
+The chip reserves a third of the M7 tracks over the whole block for its AUX, hot-plug and PHY sideband buses. M7 is
+vertical with a 0.064 um pitch, so the floorplan places routing obstructions 1.024 um wide (16 tracks) at a 3.072 um
+pitch (48 tracks), about 86 of them across the block. Signals route on M2 to M7 and keep two thirds of the M7 tracks.
+The M7 power straps use only the tracks between the obstructions.
+
+Data flow
+^^^^^^^^^
+
+Symbols enter on the west edge and are parsed in the west strip, where the crossing FIFO is written. The FIFO read side
+sits just east of it, under the SRAM row. Pixel words go up the channels into the SRAM row, and their read data comes
+back out of the channels' south ends into the bank mux. From there the video path runs east under the row into the
+packer from the north-west. Audio samples and infoframes leave the FIFO read side towards the south-edge SRAMs, and
+the re-framer's island parts join the packer from the west. The packer's output registers stand at the east edge.
+
+Clocking
+--------
+
+Each clock has one root, at its pin: ``clk_link`` on the west edge and ``clk_core`` on the east edge. The two trees
+are built and balanced separately and are never timed against each other. Most link-domain registers are in the west
+strip. The link tree also has a branch to the re-framer, whose CTS unit counts ``clk_link`` cycles.
+
+The coarse gates (see Clock gating) are the first cells of their trees, placed next to the root pin. Each is enabled
+from a register placed beside it. A root gate's clock arrives a full insertion delay before the clocks of the
+registers, so its enable path has only the period less that delay, and a short wire keeps it within that.
+
+Every SRAM has its own leaf gate inside its wrapper, enabled by the macro's ``ce_in``, because the fakeram Liberty
+charges clock energy on every edge whether the macro is enabled or not. The macro clock pins are at the top of each
+pin edge, so the leaf gates of the rate buffer are placed at the north end of the channels.
+
+The SRAM clock pins hang on the register tree. Clock tree synthesis treats each macro clock pin, behind its leaf gate,
+as an ordinary sink of its domain and balances it with the registers, so the SRAMs need no tree or latency of their
+own. The read path then has 862 ps (the period less the setup uncertainty) for the macro's clock-to-output of 218 ps,
+240 ps with its 10% derate, plus the bank mux and the stage-1 register, about 450 ps in all. The 50 ps hold at the
+SRAM inputs is met with hold buffers in the channels and not by skewing the macro clocks.
+
+The test enable of every gate, coarse, leaf or added by synthesis on a register enable, is ``scan_enable``, so every
+gated clock runs while a chain shifts. ``scan_mode`` bypasses the reset synchronizers and does not touch the gates.
+
+Power grid and IR
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails of the standard-cell rows
+   * - M4
+     - power pins of all three SRAM types
+   * - M5, M6
+     - lower straps, with M5 straps over the SRAMs to reach their M4 pins
+   * - M7
+     - straps between the M7 obstructions only
+   * - M8, M9
+     - top grid, with M9 straps under every bump
+
+The chip's VDD and VSS bumps are at a 50 um pitch for each rail, in alternating columns 25 um apart. From the die
+origin, VDD is at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 25 + 50j) um. Each bump feeds the M9 straps under its
+16 um square pad, and no other feed point is used. For the planned outline that gives three rows of five bumps for
+each rail. The bump list for the final die is printed by ``scripts/bumps.py`` and entered as the power sources of the
+sign-off configuration.
+
+The static drop must stay within 3% of the supply at 1.25 times full-load power. The drop is linear in the current,
+so at full-load power the limit is 3% / 1.25 = 2.4%, which is 15.1 mV of the 0.63 V supply at SS. Sign-off measures
+the drop on the full-load workload against 2.4%. ``pcon`` is one flat level, so the whole limit is its own.
+
+The requirements give SRAM power for IR analysis as 2.5 mW per 256x128 and 0.8 mW per smaller macro when accessed
+every cycle, and 0.05 mW when disabled. The fakeram Liberty charges 1.345 pJ on each rising and falling clock edge
+(3.03 mW at 1.125 GHz) and 0.129 mW of leakage, which is above those figures for every macro. Because each SRAM clock
+is gated by its own ``ce_in``, a macro sees clock edges only in the cycles in which it is accessed. Sign-off power and
+IR therefore rest on the Liberty energy at the workload's own access rate, which is conservative, and nothing is added
+to the macros through ``macro_mw``.
+
+.. list-table:: SRAM power at full load, per macro (estimates)
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Macro
+     - Accesses
+     - Requirements' figures
+     - Liberty
+   * - ``fakeram_256x128``
+     - 100 M/s (8.9% of cycles). 266.6 M words/s are written and each is read twice, over eight banks
+     - 0.27 mW
+     - 0.40 mW
+   * - ``fakeram7_256x32``
+     - 1.5 M/s, one write and one read per sample
+     - 0.05 mW
+     - 0.13 mW
+   * - ``fakeram7_128x64``
+     - a few per frame
+     - 0.05 mW
+     - 0.13 mW
+   * - all eleven
+     -
+     - 2.29 mW
+     - 3.58 mW
+
+The requirements' figures in this table are taken in proportion to the access rate. Every figure that rests on the
+fakeram views is an estimate, because those views are typical only.
+
+Timing budgets
+--------------
+
+A port budget counts from the mean clock arrival at the registers. What is left for the path inside the block is the
+period less the external delay and the setup uncertainty, and on-chip variation on that path comes out of the same
+figure. Minimum input and output delays are 0 ps, so hold at every port is checked against a zero external delay.
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 26 30
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+     - Path inside the block
+   * - ``rx_data``, ``rx_control``, ``rx_valid``
+     - ``clk_link``
+     - 500 ps in
+     - 1,234.568 - 500 - 37 = 698 ps
+     - pin to the entry registers at the west edge
+   * - ``cfg_rsp_ready``
+     - ``clk_link``
+     - 500 ps in
+     - 698 ps
+     - pin to the response register's load enable and the queue's read pointer
+   * - ``cfg_rsp_data``, ``cfg_rsp_valid``
+     - ``clk_link``
+     - 550 ps out
+     - 1,234.568 - 550 - 37 = 648 ps
+     - registers at the west edge to the pins
+   * - ``tx_ready``
+     - ``clk_core``
+     - 450 ps in
+     - 889 - 450 - 27 = 412 ps
+     - pin to fewer than 150 loads in the output stage
+   * - ``tx_chars``, ``tx_valid``
+     - ``clk_core``
+     - 400 ps out
+     - 889 - 400 - 27 = 462 ps
+     - registers at the east edge to the pins
+   * - every port in ``shift``
+     - both at 10 ns
+     - 3.0 ns in or out
+     - 10,000 - 3,000 - 37 = 6,963 ps (6,973 ps on ``clk_core``)
+     - chain ends and test controls at the south edge
+
+The registered ports need only a wire and perhaps a buffer between pin and register, so nearly all of their figure is
+margin. ``cfg_rsp_valid`` and ``tx_valid`` also pass the AND with their domain's reset synchronizer output, which sits
+beside the output register.
+
+``tx_ready`` has the tightest budget. Its 412 ps must cover a buffer tree for fewer than 150 loads and one 2:1 select
+in front of each register that it controls. For that reason ``tx_ready`` only selects between two precomputed
+candidates for ``tx_chars`` and enables the position counter, the encoder state and the slip-buffer pointers. Those
+registers are placed in the east strip, close to the pin.
+
+``cfg_rsp_ready`` is the one input used before a register, because a registered ready would offer a response twice.
+Its 698 ps cover the load enable of the 33 bits of the response register and the queue's read pointer, all in the
+register file at the west edge.
+
+Crossings
+^^^^^^^^^
+
+Every path from one clock to the other is bounded by ``set_max_delay -ignore_clock_latency`` at 889 ps with
+``set_false_path -hold``, and the reset inputs are bounded the same way. 889 ps is the shorter of the two periods, so
+the bits of a Gray pointer or a toggle reach their synchronizer within one cycle of either clock, and a pointer that
+changes at most once a cycle is never sampled with two bits in flight. The write pointer changes at most once a link
+cycle, so the bound leaves it 345 ps to spare. The read pointer can change in every core cycle, so for it the bound is
+exactly one period, and the real wires between the two regions are far shorter. Data beside a pointer or a toggle (the FIFO storage and the configuration holding register) is used only
+after the pointer or toggle has passed two synchronizer stages, at least 2 x 889 = 1,778 ps after it changed, so the
+data has settled with at least one core period to spare.
+
+Scan shift
+^^^^^^^^^^
+
+In ``shift`` both clocks run at 10 ns, and every port has 3.0 ns of input and output delay, which leaves 6,963 ps on
+``clk_link`` and 6,973 ps on ``clk_core``. Setup is not at risk there. Hold between neighbouring chain flops is, so
+the flow's own constraints leave ``scan_enable`` and ``scan_mode`` free, and hold repair covers the shift paths too.
+
+Scan
+----
+
+Every flop except the four reset synchronizer flops is a scan flop (``SDFH``), and every chain stays within one clock
+domain. The chains are stitched after global placement in placement order, each from ``scan_in_core[i]`` to
+``scan_out_core[i]`` or from ``scan_in_link[i]`` to ``scan_out_link[i]``. In ``shift``, ``scan_enable`` and
+``scan_mode`` are high and both clocks run at 100 MHz. ``scan_enable`` opens every clock gate, so chains may pass
+through any gated branch of their domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Domain
+     - Chains
+     - Flops per chain (plan)
+     - Flops covered (plan)
+     - Limit per chain
+   * - ``clk_core``
+     - 20
+     - at most 450
+     - 9,000
+     - 500
+   * - ``clk_link``
+     - 8
+     - at most 450
+     - 3,600
+     - 500
+
+The crossing FIFO storage alone is 16 x 122 = 1,952 link-domain flops, so the link domain needs eight chains. The
+chain counts, and with them the widths of the scan ports, are fixed from the flop count of the first synthesis, at
+the least count that keeps every chain at or below 450 flops. The 50 flops between plan and limit absorb the RTL
+changes up to RTL freeze. The measured flop and chain counts are recorded in the run records.
+
+The reset synchronizer flops (``DFFASRHQNx1``) have no scan twin and are left out. ``scan_mode`` bypasses them, so in
+test the resets come straight from ``rst_core_n`` and ``rst_link_n``. The flops of the ``pcon_sync`` synchronizers
+are in the chains, but no chain ends on a first stage (``meta_q``). Its output is the net on which metastability
+resolves, and the wire to a ``scan_out`` pin would load it.
+
+Verification
+------------
+
+The testbench (``tb/pcon_tb.sv``) drives the west edge with a DP symbol stream that carries the register packets,
+models the PCS on the east edge, and checks what leaves both edges. It is written from this specification and the
+interface page, not from the RTL. Its PCS model raises ``tx_ready`` from the pattern accumulator modulo 81 of the
+selected rate, starting at a free value.
+
+In every transfer of every run the bench checks, without the model:
+
+* ``tx_valid`` high outside reset and low in reset, and no transfer taken from a domain in reset
+* the super-block framing, the parity and gap characters of the mixed groups, and the RS parity of every complete
+  character block
+* the payload group kinds, gap groups of all zeros, and island parts in order with correct BCH parity
+* line groups in sequence (line numbers, frame start on line 0, active below ``vheight``).
+
+Against the model's expected results it checks the pixels of every active line in order, the audio sample packets and
+infoframes exactly, ACR packets with N exact and CTS within 1 of the model, and the read responses exactly and in
+order. The model gives expected content per category and in order, not which slot carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - 4K120 8-bit RGB at the full HBR3 payload, eight-channel audio at 192 kHz, FRL 48 Gbps, about five active lines
+       and then blanking until every payload byte has left. Prints the throughput figures and the power window
+   * - ``test=video1080``
+     - 1080p60 8-bit RGB, stereo audio at 48 kHz, same link rates. Prints the power window
+   * - ``test=idle``
+     - links trained and no stream (blanking with the no-video flag and fill), FRL 48 Gbps. Prints the power window
+   * - ``test=config``
+     - every register read and written, W1C and clear on write, ``cfg_rsp_ready`` toggling every cycle (each
+       response exactly once) and held low (four kept, the fifth dropped), unmapped addresses, an unsupported FRL rate
+   * - ``test=reset_link``
+     - ``rst_link_n`` pulsed during active video and audio, a register packet starting in the first cycle after the
+       reset, FRL rate and lane count kept by the core, video back at the next frame start
+   * - ``test=reset_core``
+     - ``rst_core_n`` pulsed in mid-traffic, ``tx_ready`` high in the first cycle after it, the stream restarting at
+       character 0 of a super block, registers copied again, video back
+   * - ``test=reset_idle``
+     - both resets while idle, then a stream that must be exact from its first group
+   * - ``test=stops``
+     - stream stops and link resets at random characters, several times, with framing and parity intact throughout
+   * - ``test=ready_slip``
+     - single missing and extra ready cycles, and ``tx_ready`` held low for ten cycles from a ready slot at 48 Gbps,
+       with no payload lost and every group sent once and in order
+   * - ``test=low_rate``
+     - 3 Gbit/s on three lanes with a small video mode, a rate change by register write, and a link reset at 6 Gbit/s
+       on three lanes that keeps the rate
+   * - ``test=spread``
+     - the link clock 0.5% slow, 1080p-class video and audio. The regenerated line period stays within the fill
+       monitor's trim, no pixel is lost, and CTS follows the measured clock ratio
+   * - ``test=errors``
+     - header ECC errors, malformed packets, lanes that disagree, 10-bit video, an MSA with Nvid 524,288 and Mvid
+       384,478 (which must be shown), unknown packet types, with the counters and sticky bits
+
+The full-load run prints ``FIGURE tx_chars_per_ready_cycle`` (characters accepted over cycles with ``tx_ready`` high,
+from the first accepted group), which must be 4.0, and ``FIGURE payload_bytes_lost`` (video and audio payload bytes
+driven into ``rx_*`` that never reached ``tx_chars``), which must be 0. Because that run keeps the HBR3 payload full,
+a zero loss also shows that the block takes 32 bits in every link cycle. The three workload runs print
+``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, which bound their steady window for power. Every run also carries
+the packer's assertion that each rate-buffer word reaches ``tx_chars`` within five cycles of its read while
+``tx_ready`` follows the pattern.
+
+The reference model (``model/pcon_model.py``, Python standard library only) comes before the RTL.
+``model/gen_cases.py`` writes each run's stimulus and expected results into ``tests/cases/``, where they are committed
+with it, and ``model/test_model.py`` checks the model's RS encoder, BCH parity, CTS, accumulator and pattern counts.
+A run simulates a few lines, not a frame, and all twelve together stay under 40 seconds on the RTL. The bench never
+overrides ``PIXELS_PER_CYCLE``.
+
+Mutants run in CI from the first landing whose bench passes, and coverage from RTL freeze. A surviving mutant is
+answered with a better test. The sign-off command runs every bench run again on the synthesized and the final netlist,
+from random starts and from all ones, which is how a gated register that misses its reset is found. The project's own
+scripts add a scan shift simulation through every chain and a short four-state simulation in Icarus in which no
+control output is unknown after reset.
+
+Targets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Measured by
+   * - Setup and hold in ``func`` and ``shift`` at SS and FF, with 5% OCV
+     - sign-off timing
+   * - SLVT at most 28% of cells
+     - own script on the final netlist
+   * - Static IR drop at most 3% at 1.25 times full-load power
+     - sign-off IR on ``test=workload`` against 2.4%
+   * - Idle standard-cell power at most 15% of full load
+     - sign-off power on ``test=idle`` and ``test=workload``, ratio by own script
+   * - 1080p60 standard-cell power at most 40% of full load
+     - sign-off power on ``test=video1080`` and ``test=workload``, ratio by own script
+   * - Scan chains of at most 500 flops
+     - own scan shift simulation through every chain
+   * - 32 bits per link cycle and four characters per ready cycle
+     - the figures of ``test=workload``
+   * - 52% utilization and a 1.8 to 1 outline
+     - the floorplan check in CI, and a die-area goal from RTL freeze
