@@ -148,8 +148,8 @@ Each reset resets its own domain only, and flushes both sides of the crossings b
        register until a register is written again (see Configuration crossing).
    * - ``rst_link_n`` rises
      - ``rx_*`` are captured from the third rising edge of ``clk_link`` after the rise. Symbols in the two cycles
-       before are ignored and have no effect. The unpacker then waits for a BS (or SR) and ignores everything before
-       it without a count.
+       before are ignored and have no effect. The unpacker starts in blanking, so a packet may start in the first
+       cycle that is captured, while pixel data waits for a BE.
    * - ``rst_core_n`` low
      - ``tx_valid`` falls at once (asynchronously); a ``tx_ready`` in reset transfers nothing. Video, audio and
        infoframe state, the rate buffer and the audio store are emptied. The link domain keeps its registers,
@@ -210,8 +210,8 @@ symbol on every lane. A cycle whose lanes disagree is malformed.
      - ``0x7C``
      - blanking fill; ignored
 
-Any other K code, or a K symbol on only some lanes, is malformed, as is an SE outside a packet and an FS or FE
-outside pixel data.
+Any other K code, or a K symbol on only some lanes, is malformed. An SE outside a packet, and an FS or FE outside
+pixel data, are ignored without a count.
 
 Line structure
 ^^^^^^^^^^^^^^

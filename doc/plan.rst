@@ -182,7 +182,7 @@ Each half word is read separately, so a word is read twice, once for each video 
 packer for a later group.
 
 Fill monitor. The fill is the count of words written less words read. Video starts when the buffer holds the first
-word of a frame and ``FILL_TARGET`` words from it, and the read address then jumps to that word. Once per regenerated
+word of a frame and ``FILL_TARGET`` words from it, and the read address then jumps to that word. Once per active regenerated
 line the monitor compares the fill with ``FILL_TARGET``. Above the target by more than 32 words it raises the trim of
 the accumulator's increment by one step, below it by more than 32 words it lowers it, and otherwise it leaves it. A
 step is ``M >> 10`` (about 0.1%, at least 1), and the trim is limited to 16 steps either way.

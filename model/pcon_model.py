@@ -1,0 +1,1049 @@
+"""Reference model of pcon"""
+
+from fractions import Fraction
+
+# Symbol codes
+K_BS = 0xBC
+K_BE = 0xFB
+K_SS = 0x5C
+K_SE = 0xFD
+K_FS = 0xFE
+K_FE = 0xF7
+K_SR = 0x1C
+K_BF = 0x7C
+CONTROL_SYMBOLS = {K_BS: "BS", K_BE: "BE", K_SS: "SS", K_SE: "SE", K_FS: "FS", K_FE: "FE", K_SR: "BS", K_BF: "BF"}
+
+# Packet types
+PACKET_MSA = 0x01
+PACKET_AUDIO = 0x02
+PACKET_TIMESTAMP = 0x03
+PACKET_INFOFRAME = 0x04
+PACKET_WRITE = 0x80
+PACKET_READ = 0x81
+
+# Register map
+REG_ID = 0x00
+REG_CONTROL = 0x04
+REG_FRL_CONFIG = 0x08
+REG_FILL_TARGET = 0x0C
+REG_STATUS = 0x10
+REG_HEADER_ERRORS = 0x14
+REG_MALFORMED = 0x18
+REG_FILL_LEVEL = 0x1C
+REG_AUDIO_N = 0x20
+REG_AUDIO_CTS = 0x24
+REG_AUDIO_WINDOW = 0x28
+REG_SCRATCH = 0x2C
+REG_RESET = {
+    REG_ID: 0x50434F4E,
+    REG_CONTROL: 0x3,
+    REG_FRL_CONFIG: 0x1C,
+    REG_FILL_TARGET: 0x400,
+    REG_STATUS: 0,
+    REG_HEADER_ERRORS: 0,
+    REG_MALFORMED: 0,
+    REG_FILL_LEVEL: 0,
+    REG_AUDIO_N: 0x1800,
+    REG_AUDIO_CTS: 0,
+    REG_AUDIO_WINDOW: 0x14,
+    REG_SCRATCH: 0,
+}
+CONFIG_REGISTERS = (REG_CONTROL, REG_FRL_CONFIG, REG_FILL_TARGET, REG_AUDIO_N, REG_AUDIO_WINDOW)
+FRL_RATES = (3, 6, 8, 10, 12)
+
+STATUS_STREAM_ACTIVE = 1 << 0
+STATUS_RESPONSE_DROPPED = 1 << 1
+STATUS_HEADER_ERROR = 1 << 2
+STATUS_MALFORMED = 1 << 3
+STATUS_FIFO_OVERFLOW = 1 << 4
+STATUS_BUFFER_UNDERFLOW = 1 << 5
+STATUS_AUDIO_OVERFLOW = 1 << 6
+
+CORE_PERIOD_FS = 889000
+LINK_PERIOD_FS = 1234568
+RESPONSE_QUEUE_DEPTH = 4
+SUPER_BLOCK_GROUPS = 511
+
+
+# BCH parity, bit-serial form
+def bch_parity_serial(data):
+    parity = 0
+    for byte in data:
+        for bit in range(8):
+            feedback = (parity & 1) ^ ((byte >> bit) & 1)
+            parity = (parity >> 1) ^ (0x83 if feedback else 0)
+    return parity
+
+
+def _bch_table():
+    table = []
+    for value in range(256):
+        parity = value
+        for _ in range(8):
+            parity = (parity >> 1) ^ (0x83 if parity & 1 else 0)
+        table.append(parity)
+    return table
+
+
+BCH_TABLE = _bch_table()
+
+
+# BCH parity, one table step per byte
+def bch_parity(data):
+    parity = 0
+    for byte in data:
+        parity = BCH_TABLE[parity ^ byte]
+    return parity
+
+
+# GF(2^8) with x^8 + x^4 + x^3 + x^2 + 1
+def gf_multiply(a, b):
+    product = 0
+    while b:
+        if b & 1:
+            product ^= a
+        a <<= 1
+        if a & 0x100:
+            a ^= 0x11D
+        b >>= 1
+    return product
+
+
+RS_GENERATOR = (15, 54, 120, 64)
+RS_MESSAGE_BYTES = 251
+BLOCK_CHARACTERS = 510
+BLOCK_PAYLOAD_CHARACTERS = 502
+_RS_PRODUCTS = [[gf_multiply(coefficient, value) for value in range(256)] for coefficient in RS_GENERATOR]
+
+
+# RS(255,251) parity in shift-register form, returns (r3, r2, r1, r0)
+def rs_parity(message):
+    s3 = s2 = s1 = s0 = 0
+    for byte in message:
+        feedback = byte ^ s3
+        s3 = s2 ^ _RS_PRODUCTS[0][feedback]
+        s2 = s1 ^ _RS_PRODUCTS[1][feedback]
+        s1 = s0 ^ _RS_PRODUCTS[2][feedback]
+        s0 = _RS_PRODUCTS[3][feedback]
+    return (s3, s2, s1, s0)
+
+
+# Parity characters of one character block from its 502 payload characters
+def block_parity_characters(payload):
+    assert len(payload) == BLOCK_PAYLOAD_CHARACTERS
+    data = []
+    for character in payload:
+        data.append(character & 0xFF)
+        data.append(character >> 8)
+    codewords = [rs_parity(data[index::4]) for index in range(4)]
+    parity_bytes = []
+    for position in range(4):
+        for codeword in range(4):
+            parity_bytes.append(codewords[codeword][position])
+    return [parity_bytes[2 * k] | (parity_bytes[2 * k + 1] << 8) for k in range(8)]
+
+
+# Kind of group s of a super block
+def super_block_group_kind(s):
+    if s == 0:
+        return "start"
+    if s in (126, 381):
+        return "gap_parity"
+    if s in (128, 383):
+        return "parity_gap"
+    if s in (127, 254, 255, 382, 509, 510):
+        return "parity"
+    return "payload"
+
+
+# PCS ready pattern
+def pcs_ready_cycles(step, start, cycles):
+    accumulator = start
+    ready = []
+    for _ in range(cycles):
+        ready.append(accumulator + step >= 81)
+        accumulator = (accumulator + step) % 81
+    return ready
+
+
+# Accumulator increments from Mvid and Nvid
+def accumulator_terms(mvid, nvid):
+    increment = 18 * mvid
+    modulus = 100 * nvid
+    shift = 0
+    while (modulus >> shift) >= 1 << 24:
+        shift += 1
+    return increment >> shift, modulus >> shift, shift
+
+
+def accumulator_wraps(increment, modulus, cycles, start=0):
+    accumulator = start
+    wraps = 0
+    for _ in range(cycles):
+        if accumulator + increment >= modulus:
+            accumulator = accumulator + increment - modulus
+            wraps += 1
+        else:
+            accumulator += increment
+    return wraps
+
+
+# CTS from one measurement
+def cts_value(n, naud, maud, window_log2, link_cycles):
+    window = 1 << window_log2
+    value = (n * naud * window) // (2 * maud * link_cycles)
+    return min(value, (1 << 20) - 1)
+
+
+# CTS for exact clock periods (link cycles in the window as a fraction)
+def cts_exact(n, naud, maud, window_log2, core_period_fs, link_period_fs):
+    window = 1 << window_log2
+    link_cycles = Fraction(window * core_period_fs, link_period_fs)
+    value = Fraction(n * naud * window) / (2 * maud * link_cycles)
+    return min(int(value), (1 << 20) - 1), link_cycles
+
+
+# Data-island packets (36 bytes)
+def island_packet(header, subpackets):
+    assert len(header) == 3 and len(subpackets) == 4
+    packet = list(header) + [bch_parity(header)]
+    for subpacket in subpackets:
+        assert len(subpacket) == 7
+        packet += list(subpacket) + [bch_parity(subpacket)]
+    return packet
+
+
+def acr_packet(n, cts):
+    subpacket = [0, (cts >> 16) & 0xF, (cts >> 8) & 0xFF, cts & 0xFF, (n >> 16) & 0xF, (n >> 8) & 0xFF, n & 0xFF]
+    return island_packet([0x01, 0, 0], [subpacket] * 4)
+
+
+def audio_sample_packet(words):
+    channels = len(words)
+    assert channels in (2, 8)
+    layout = 1 if channels == 8 else 0
+    present = 0xF if channels == 8 else 0x1
+    block_start = (words[0] >> 28) & 1
+    subpackets = []
+    for k in range(4):
+        if 2 * k + 1 < channels:
+            first = words[2 * k]
+            second = words[2 * k + 1]
+            flags = ((first >> 24) & 0xF) | (((second >> 24) & 0xF) << 4)
+            subpackets.append([first & 0xFF, (first >> 8) & 0xFF, (first >> 16) & 0xFF,
+                               second & 0xFF, (second >> 8) & 0xFF, (second >> 16) & 0xFF, flags])
+        else:
+            subpackets.append([0] * 7)
+    return island_packet([0x02, (layout << 4) | present, block_start << 4], subpackets)
+
+
+def infoframe_packet(payload):
+    assert len(payload) == 32
+    subpackets = [payload[3 + 7 * k:3 + 7 * k + 7] for k in range(4)]
+    return island_packet(payload[0:3], subpackets)
+
+
+# Six island part fields G[63:16], part 0 first
+def island_parts(packet):
+    parts = []
+    for j in range(6):
+        value = 0
+        for i in range(6):
+            value |= packet[6 * j + i] << (8 * i)
+        parts.append(value)
+    return parts
+
+
+# Payload groups
+def line_group(frame_start, active, line, hwidth):
+    return 2 | (int(frame_start) << 4) | (int(active) << 5) | (line << 8) | (hwidth << 22)
+
+
+def video_group(first, second):
+    return 1 | (first << 4) | (second << 34)
+
+
+def pixel_value(red, green, blue, depth):
+    scale = 10 - depth
+    return ((red << scale) << 20) | ((green << scale) << 10) | (blue << scale)
+
+
+def msa_words(mvid, nvid, htotal, vtotal, hstart, vstart, hsync, vsync, hwidth, vheight, depth_code):
+    return [mvid & 0xFFFFFF, nvid & 0xFFFFFF, (vtotal << 16) | htotal, (vstart << 16) | hstart,
+            (vsync << 16) | hsync, (vheight << 16) | hwidth, depth_code << 5, 0]
+
+
+def dp_header(packet_type, hb1, length):
+    header = [packet_type, hb1, length]
+    return header + [bch_parity(header)]
+
+
+class Msa:
+    def __init__(self, words):
+        self.mvid = words[0] & 0xFFFFFF
+        self.nvid = words[1] & 0xFFFFFF
+        self.htotal = words[2] & 0xFFFF
+        self.vtotal = words[2] >> 16
+        self.hwidth = words[5] & 0xFFFF
+        self.vheight = words[5] >> 16
+        code = (words[6] >> 5) & 0x7
+        self.depth = {1: 8, 2: 10}.get(code, 0)
+
+    def valid(self):
+        if self.depth == 0 or self.hwidth == 0 or self.hwidth % 4:
+            return False
+        return self.hwidth <= self.htotal and self.vheight <= self.vtotal
+
+    def line_period_fs(self, link_period_fs):
+        # htotal pixels at f_link * Mvid / Nvid
+        return int(Fraction(self.htotal * self.nvid * link_period_fs, self.mvid))
+
+
+# The fill monitor holds FILL_TARGET words (within 32) between input and output, plus one horizontal blanking.
+# Leaving the idle generator waits for a super-block boundary, which can delay the output by one super block.
+def output_lag_cycles(htotal, hwidth, mvid, nvid, fill_target, link_period_fs, step, margin_ns=500):
+    words = Fraction((fill_target + 48) * htotal, hwidth) + Fraction(htotal - hwidth, 4)
+    super_block_fs = SUPER_BLOCK_GROUPS * 81 * CORE_PERIOD_FS // step
+    return int(4 * words * nvid / mvid) + int((margin_ns * 1000000 + super_block_fs) // link_period_fs) + 1
+
+
+def frl_step(frl_config):
+    return (frl_config & 0xF) * (4 if frl_config & 0x10 else 3)
+
+
+class ModelError(Exception):
+    pass
+
+
+class Segment:
+    def __init__(self, items, minimum, extra=None):
+        self.items = items
+        self.minimum = minimum
+        self.extra = extra
+
+
+class OutputFrame:
+    """One frame of regenerated video, fed with four-pixel words."""
+
+    def __init__(self, msa, start_cycle, line_period_fs):
+        self.msa = msa
+        self.start_cycle = start_cycle
+        self.line_period_fs = line_period_fs
+        self.words = []
+        self.word_cycles = []
+        self.started = False
+        self.held_infoframes = []
+
+    def words_needed(self):
+        return self.msa.vheight * self.msa.hwidth // 4
+
+    # List the groups that can leave with the first `available` words
+    def groups(self, available):
+        msa = self.msa
+        words_per_line = msa.hwidth // 4
+        groups = []
+        last_video = 0
+        word_index = 0
+        for line in range(msa.vtotal):
+            active = line < msa.vheight
+            groups.append(line_group(line == 0, active, line, msa.hwidth))
+            if not active:
+                continue
+            for _ in range(words_per_line):
+                if word_index >= available:
+                    return groups, last_video, False
+                pixels = self.words[word_index]
+                groups.append(video_group(pixels[0], pixels[1]))
+                groups.append(video_group(pixels[2], pixels[3]))
+                last_video = len(groups)
+                word_index += 1
+        return groups, len(groups), True
+
+
+class Model:
+    """Feeds the west-edge stream through the converter's rules and collects the expected east-edge content."""
+
+    # Uncertainty around resets and stops
+    AUDIO_FLIGHT_NS = 2500
+    RESTART_NS = 300
+    SETTLE_CYCLES = 12
+    STOP_CLEARANCE_CYCLES = 240
+    START_SLACK_WORDS = 8
+
+    def __init__(self, settings):
+        self.link_period_fs = settings["link_period_fs"]
+        self.core_period_fs = settings["core_period_fs"]
+        self.cycle = 0
+        self.end_cycle = None
+
+        # link domain
+        self.registers = dict(REG_RESET)
+        self.response_mode = settings["rsp_ready"]
+        self.toggle_start = 0
+        self.ready_changes = [(0, self.response_mode)]
+        self.queue = []
+        self.responses = []
+        self.reads = []
+        self.read_cycles = []
+        self.event_cycles = []
+        self.ignore_cycles = 0
+        self.state = "hunt"
+        self.link_msa = None
+        self.link_depth = 8
+        self.last_bs_vblank = False
+        self.vbid_index = 0
+        self.reset_line()
+
+        # core domain
+        self.core = {address: REG_RESET[address] for address in CONFIG_REGISTERS}
+        self.core_msa = None
+        self.msa_blocked = False
+        self.video_running = False
+        self.video_ever_ran = False
+        self.frames = []
+        self.current = None
+        self.stop_cycles = []
+        self.core_busy_until = -1
+        self.infoframe_store = {}
+        self.audio_items = []
+        self.uncertain_windows = []
+        self.timestamp = None
+        self.acr_intervals = []
+        self.acr_open = None
+        self.link_resets = []
+        self.core_resets = []
+
+    # Time helpers
+    def ns_to_cycles(self, ns):
+        return int(ns * 1000000 // self.link_period_fs) + 1
+
+    def cycle_ns(self, cycle):
+        return cycle * self.link_period_fs / 1e6
+
+    def window_cycles(self, window_log2):
+        return ((1 << window_log2) * self.core_period_fs) // self.link_period_fs + 1
+
+    # Status events
+    def count(self, address, status_bit):
+        self.registers[address] = min(self.registers[address] + 1, 0xFFFF)
+        self.registers[REG_STATUS] |= status_bit
+        self.event_cycles.append((self.cycle, (address, REG_STATUS)))
+
+    def reset_line(self):
+        self.packet = None
+        self.lane_bits = [[] for _ in range(4)]
+        self.line_words = 0
+        self.line_data_cycles = 0
+        self.line_frame_start = False
+
+    # Stream input
+    def run(self, records):
+        for record in records:
+            kind = record[0]
+            if kind == "cycle":
+                _, count, valid, control, data = record
+                for _ in range(count):
+                    self.link_cycle(valid, control, data)
+            elif kind == "link_reset":
+                self.link_reset(record[1])
+            elif kind == "core_reset":
+                self.core_reset(record[1])
+            elif kind == "rsp_ready":
+                self.response_mode = record[1]
+                self.toggle_start = self.cycle
+                self.ready_changes.append((self.cycle, record[1]))
+            elif kind in ("pcs_rate", "ready_miss", "ready_extra", "ready_hold", "figure_time", "note"):
+                pass
+            elif kind == "end":
+                self.finish()
+            else:
+                raise ModelError("unknown record %r" % (record,))
+        self.check_reads()
+        self.check_queue_timing()
+
+    def ready_in_cycle(self, cycle, mode, toggle_start):
+        if mode == 0:
+            return True
+        if mode == 1:
+            return (cycle - toggle_start) % 2 == 0
+        return False
+
+    def link_cycle(self, valid, control, data):
+        if self.queue and self.ready_in_cycle(self.cycle, self.response_mode, self.toggle_start):
+            self.responses.append(self.queue.pop(0))
+        if self.ignore_cycles:
+            self.ignore_cycles -= 1
+        elif valid:
+            self.symbol(control, data)
+        self.cycle += 1
+
+    # Classify one valid cycle
+    def symbol(self, control, data):
+        lanes = [(data >> (8 * lane)) & 0xFF for lane in range(4)]
+        if control == 0:
+            self.data_cycle(lanes, data)
+            return
+        if control != 0xF or len(set(lanes)) != 1 or lanes[0] not in CONTROL_SYMBOLS:
+            if self.state != "blank":
+                raise ModelError("malformed cycle in state %s at cycle %d" % (self.state, self.cycle))
+            self.count(REG_MALFORMED, STATUS_MALFORMED)
+            return
+        self.control_cycle(CONTROL_SYMBOLS[lanes[0]])
+
+    def control_cycle(self, name):
+        state = self.state
+        if name == "BS":
+            if state in ("packet_header", "packet_payload", "packet_end"):
+                self.packet_malformed()
+            elif state in ("pixel", "stuffing"):
+                self.end_line()
+            elif state == "vbid":
+                raise ModelError("BS inside the VB-ID bytes at cycle %d" % self.cycle)
+            self.state = "vbid"
+            self.vbid_index = 0
+            return
+        if state == "hunt":
+            return
+        if state == "discard":
+            if name == "SE":
+                self.state = "blank"
+            return
+        if state == "blank":
+            if name == "BF":
+                return
+            if name == "SS":
+                self.packet = {"header": None, "words": []}
+                self.state = "packet_header"
+                return
+            if name == "BE":
+                self.start_line()
+                return
+        elif state == "packet_end" and name == "SE":
+            self.end_packet()
+            return
+        elif state == "pixel" and name == "FS":
+            self.state = "stuffing"
+            return
+        elif state == "stuffing":
+            if name == "FE":
+                self.state = "pixel"
+            elif name != "BF":
+                raise ModelError("%s inside stuffing at cycle %d" % (name, self.cycle))
+            return
+        raise ModelError("%s in state %s at cycle %d has no tested outcome" % (name, state, self.cycle))
+
+    def data_cycle(self, lanes, data):
+        state = self.state
+        if state == "vbid":
+            if len(set(lanes)) != 1:
+                raise ModelError("VB-ID bytes differ between lanes")
+            if self.vbid_index == 0:
+                self.vbid(lanes[0])
+            self.vbid_index += 1
+            if self.vbid_index == 3:
+                self.state = "blank"
+        elif state == "packet_header":
+            self.packet["header"] = lanes
+            if bch_parity(lanes[0:3]) != lanes[3]:
+                self.count(REG_HEADER_ERRORS, STATUS_HEADER_ERROR)
+                self.packet = None
+                self.state = "discard"
+            elif lanes[2] < 1 or lanes[2] > 16:
+                self.packet_malformed()
+                self.state = "discard"
+            else:
+                self.state = "packet_payload"
+        elif state == "packet_payload":
+            self.packet["words"].append(data)
+            if len(self.packet["words"]) == self.packet["header"][2]:
+                self.state = "packet_end"
+        elif state == "packet_end":
+            raise ModelError("data instead of SE at cycle %d has no tested outcome" % self.cycle)
+        elif state == "pixel":
+            self.pixel_cycle(lanes)
+
+    def vbid(self, value):
+        self.last_bs_vblank = bool(value & 1)
+        if value & 0x8:
+            self.video_stop("no video flag")
+
+    def packet_malformed(self):
+        self.count(REG_MALFORMED, STATUS_MALFORMED)
+        self.packet = None
+
+    # Packet complete with its SE
+    def end_packet(self):
+        packet = self.packet
+        self.packet = None
+        self.state = "blank"
+        packet_type, hb1, length = packet["header"][0:3]
+        words = packet["words"]
+        shapes = {
+            PACKET_MSA: ((0,), 8),
+            PACKET_TIMESTAMP: ((0,), 2),
+            PACKET_WRITE: ((0,), 2),
+            PACKET_READ: ((0,), 1),
+        }
+        if packet_type == PACKET_INFOFRAME:
+            good = length == 8
+        elif packet_type == PACKET_AUDIO:
+            good = hb1 in (1, 7) and length == hb1 + 1
+        elif packet_type in shapes:
+            good = hb1 in shapes[packet_type][0] and length == shapes[packet_type][1]
+        else:
+            return
+        if not good:
+            self.packet_malformed()
+            return
+        if packet_type == PACKET_WRITE:
+            self.register_write(words[0] & 0xFFFF, words[1])
+        elif packet_type == PACKET_READ:
+            self.register_read(words[0] & 0xFFFF)
+        elif packet_type == PACKET_MSA:
+            self.msa_packet(words)
+        elif packet_type == PACKET_AUDIO:
+            self.audio_packet(words)
+        elif packet_type == PACKET_TIMESTAMP:
+            self.timestamp_packet(words)
+        else:
+            self.infoframe_received(hb1, words)
+
+    # Register file
+    def register_write(self, address, data):
+        if address == REG_CONTROL:
+            self.registers[address] = data & 0x3
+        elif address == REG_FRL_CONFIG:
+            if (data & 0xF) not in FRL_RATES:
+                return
+            self.registers[address] = data & 0x1F
+        elif address == REG_FILL_TARGET:
+            value = data & 0xFFF
+            if value < 16 or value > 1984:
+                raise ModelError("FILL_TARGET outside 16 to 1984 has no defined outcome")
+            self.registers[address] = value
+        elif address == REG_STATUS:
+            self.registers[address] &= ~(data & 0x7E)
+            return
+        elif address in (REG_HEADER_ERRORS, REG_MALFORMED):
+            self.registers[address] = 0
+            return
+        elif address == REG_AUDIO_N:
+            self.registers[address] = data & 0xFFFFF
+        elif address == REG_AUDIO_WINDOW:
+            value = data & 0x1F
+            if value < 10 or value > 20:
+                return
+            self.registers[address] = value
+        elif address == REG_SCRATCH:
+            self.registers[address] = data & 0xFFFFFFFF
+            return
+        else:
+            return
+        self.config_copy()
+
+    # Configuration copy to the core, all five values at once
+    def config_copy(self):
+        was_enabled = self.core[REG_CONTROL] & 1
+        for address in CONFIG_REGISTERS:
+            self.core[address] = self.registers[address]
+        if was_enabled and not self.core[REG_CONTROL] & 1:
+            self.video_stop("video disabled")
+        self.update_acr()
+
+    def register_read(self, address):
+        self.read_cycles.append((self.cycle, address))
+        value = self.registers.get(address, 0)
+        mask = 0xFFFFFFFF
+        tolerance = 0
+        if address == REG_STATUS:
+            value &= ~(STATUS_STREAM_ACTIVE | STATUS_BUFFER_UNDERFLOW)
+            if self.video_ever_ran:
+                mask &= ~(STATUS_STREAM_ACTIVE | STATUS_BUFFER_UNDERFLOW)
+        elif address == REG_FILL_LEVEL and self.video_ever_ran:
+            mask = 0
+        elif address == REG_AUDIO_CTS:
+            value, mask, tolerance = self.audio_cts_read()
+        self.reads.append((self.cycle, (value & mask, mask, tolerance)))
+        if len(self.queue) >= RESPONSE_QUEUE_DEPTH:
+            self.registers[REG_STATUS] |= STATUS_RESPONSE_DROPPED
+            self.event_cycles.append((self.cycle, (REG_STATUS,)))
+            return
+        self.queue.append((value & mask, mask, tolerance))
+
+    # AUDIO_CTS is exact only before any ACR or after several windows of one setting
+    def audio_cts_read(self):
+        resets = self.link_resets + self.core_resets
+        if not self.acr_intervals and self.acr_open is None and not resets:
+            return 0, 0xFFFFFFFF, 0
+        if self.acr_open is not None:
+            start, parameters = self.acr_open
+            n, cts, window, _ = parameters
+            settled = start + 3 * self.window_cycles(window)
+            if self.cycle > settled and not [c for c in resets if c >= start]:
+                return cts, 0xFFFFF, 1
+        return 0, 0, 0
+
+    # Link reset
+    def link_reset(self, cycles):
+        if cycles < 4:
+            raise ModelError("link reset shorter than four cycles")
+        start = self.cycle
+        self.link_resets.append(start)
+        self.video_stop("link reset")
+        self.registers = dict(REG_RESET)
+        self.queue = []
+        self.state = "hunt"
+        self.link_msa = None
+        self.link_depth = 8
+        self.last_bs_vblank = False
+        self.reset_line()
+        self.cycle += cycles
+        self.ignore_cycles = 2
+        self.mark_uncertain(start, self.cycle + 2)
+
+    # Core reset: the link stream runs on, only the core state goes
+    def core_reset(self, core_cycles):
+        if core_cycles < 4:
+            raise ModelError("core reset shorter than four cycles")
+        start = self.cycle
+        length = core_cycles * self.core_period_fs // self.link_period_fs + 1
+        self.core_resets.append(start)
+        self.video_stop("core reset")
+        self.core_msa = None
+        self.msa_blocked = False
+        self.infoframe_store = {}
+        self.close_acr()
+        self.timestamp = None
+        for address in CONFIG_REGISTERS:
+            self.core[address] = self.registers[address]
+        self.core_busy_until = start + length + self.ns_to_cycles(self.RESTART_NS)
+        self.mark_uncertain(start, self.core_busy_until)
+
+    def mark_uncertain(self, start, end):
+        begin = start - self.ns_to_cycles(self.AUDIO_FLIGHT_NS)
+        for item in self.audio_items:
+            if item["cycle"] >= begin:
+                item["certain"] = False
+        self.uncertain_windows.append((begin, end))
+
+    def in_uncertain(self):
+        return any(begin <= self.cycle <= end for begin, end in self.uncertain_windows)
+
+    def core_available(self, what):
+        if self.cycle <= self.core_busy_until:
+            raise ModelError("%s while the core leaves reset (cycle %d)" % (what, self.cycle))
+
+    # Lines and pixels
+    def start_line(self):
+        if self.link_msa is None:
+            raise ModelError("active line before any valid MSA")
+        self.reset_line()
+        self.line_frame_start = self.last_bs_vblank
+        self.state = "pixel"
+
+    def pixel_cycle(self, lanes):
+        self.line_data_cycles += 1
+        for lane in range(4):
+            self.lane_bits[lane].extend((lanes[lane] >> (7 - bit)) & 1 for bit in range(8))
+        self.emit_words(pad=False)
+
+    # Assemble four-pixel words from the lane bit streams
+    def emit_words(self, pad):
+        depth = self.link_depth
+        bits_per_pixel = 3 * depth
+        component_mask = (1 << depth) - 1
+        total = self.link_msa.hwidth // 4
+        while self.line_words < total:
+            end = (self.line_words + 1) * bits_per_pixel
+            if not pad and min(len(bits) for bits in self.lane_bits) < end:
+                return
+            pixels = []
+            for lane in range(4):
+                bits = self.lane_bits[lane][end - bits_per_pixel:end]
+                if len(bits) < bits_per_pixel:
+                    if bits:
+                        raise ModelError("short line ends inside a pixel")
+                    pixels.append(0)
+                    continue
+                value = 0
+                for bit in bits:
+                    value = (value << 1) | bit
+                pixels.append(pixel_value((value >> (2 * depth)) & component_mask,
+                                          (value >> depth) & component_mask, value & component_mask, depth))
+            self.word(pixels, self.line_frame_start and self.line_words == 0)
+            self.line_words += 1
+
+    def end_line(self):
+        bits_needed = self.link_msa.hwidth // 4 * 3 * self.link_depth
+        cycles_needed = (bits_needed + 7) // 8
+        if self.line_data_cycles < cycles_needed:
+            self.emit_words(pad=True)
+            self.count(REG_MALFORMED, STATUS_MALFORMED)
+        elif self.line_data_cycles > cycles_needed:
+            self.count(REG_MALFORMED, STATUS_MALFORMED)
+        self.reset_line()
+
+    # Core side of the video stream
+    def word(self, pixels, frame_first):
+        if self.cycle <= self.core_busy_until:
+            if frame_first:
+                raise ModelError("frame start while the core leaves reset")
+            return
+        if frame_first:
+            self.frame_start()
+        frame = self.current
+        if frame is None:
+            return
+        frame.words.append(pixels)
+        frame.word_cycles.append(self.cycle)
+        if len(frame.words) > frame.words_needed():
+            raise ModelError("stream frame longer than its MSA")
+        if not frame.started and len(frame.words) >= self.core[REG_FILL_TARGET] + self.START_SLACK_WORDS:
+            frame.started = True
+            self.video_running = True
+            self.video_ever_ran = True
+
+    def frame_start(self):
+        recent = [c for c in self.stop_cycles if self.cycle - c < self.STOP_CLEARANCE_CYCLES]
+        if recent:
+            raise ModelError("frame start at cycle %d too close to a stop at %d" % (self.cycle, recent[-1]))
+        frame = self.current
+        self.current = None
+        if frame is not None:
+            if not frame.started:
+                raise ModelError("frame shorter than FILL_TARGET words")
+            if len(frame.words) != frame.words_needed():
+                raise ModelError("stream frame shorter than its MSA while video runs")
+            self.close_frame(frame, "complete")
+        msa = self.core_msa
+        if msa is None or self.msa_blocked or not self.core[REG_CONTROL] & 1:
+            self.video_running = False
+            return
+        frame = OutputFrame(msa, self.cycle, msa.line_period_fs(self.link_period_fs))
+        frame.started = self.video_running
+        frame.held_infoframes = self.held_infoframes()
+        self.current = frame
+
+    def close_frame(self, frame, how, minimum_words=None):
+        groups, last_video, finished = frame.groups(len(frame.words))
+        if how == "complete":
+            minimum = len(groups)
+        elif how == "maybe":
+            minimum = 0
+        else:
+            sure = max(0, minimum_words)
+            minimum = frame.groups(sure)[1] if sure else 0
+        self.frames.append({"frame": frame, "groups": groups, "minimum": minimum, "finished": finished})
+
+    def video_stop(self, reason):
+        self.stop_cycles.append(self.cycle)
+        self.video_running = False
+        frame = self.current
+        self.current = None
+        if frame is None:
+            return
+        if not frame.started:
+            if len(frame.words) >= self.core[REG_FILL_TARGET] - self.START_SLACK_WORDS:
+                self.close_frame(frame, "maybe")
+            return
+        limit = self.cycle - self.lag_cycles(frame.msa)
+        self.close_frame(frame, "cut", sum(1 for cycle in frame.word_cycles if cycle <= limit))
+
+    # Longest time from a word's arrival to its video groups on tx_chars
+    def lag_cycles(self, msa):
+        return output_lag_cycles(msa.htotal, msa.hwidth, msa.mvid, msa.nvid, self.core[REG_FILL_TARGET],
+                                 self.link_period_fs, frl_step(self.core[REG_FRL_CONFIG]))
+
+    def msa_packet(self, words):
+        msa = Msa(words)
+        if not msa.valid():
+            self.count(REG_MALFORMED, STATUS_MALFORMED)
+            self.core_available("invalid MSA")
+            self.msa_blocked = True
+            return
+        self.core_available("MSA")
+        self.link_msa = msa
+        self.link_depth = msa.depth
+        self.core_msa = msa
+        self.msa_blocked = False
+
+    # Infoframes held at an output frame start; one that a reset may have dropped must have been sent again
+    def held_infoframes(self):
+        held = []
+        for key in sorted(self.infoframe_store):
+            parts, cycle = self.infoframe_store[key]
+            if any(begin <= cycle <= end for begin, end in self.uncertain_windows):
+                raise ModelError("frame start uses an infoframe that a reset may have dropped")
+            held.append(parts)
+        return held
+
+    # Audio, timestamps and infoframes
+    def audio_packet(self, words):
+        self.core_available("audio sample set")
+        if not self.core[REG_CONTROL] & 2:
+            raise ModelError("audio sample set while audio is disabled")
+        self.audio_items.append({"cycle": self.cycle, "parts": island_parts(audio_sample_packet(words)),
+                                 "certain": not self.in_uncertain(), "channels": len(words)})
+
+    def timestamp_packet(self, words):
+        self.core_available("timestamp")
+        self.timestamp = (words[0] & 0xFFFFFF, words[1] & 0xFFFFFF)
+        self.update_acr()
+
+    def infoframe_received(self, infoframe_type, words):
+        self.core_available("infoframe")
+        if self.in_uncertain():
+            raise ModelError("infoframe close to a reset")
+        payload = []
+        for word in words:
+            payload += [(word >> (8 * k)) & 0xFF for k in range(4)]
+        self.infoframe_store[infoframe_type] = (island_parts(infoframe_packet(payload)), self.cycle)
+
+    # ACR intervals with one set of parameters
+    def acr_parameters(self):
+        if self.timestamp is None or not self.core[REG_CONTROL] & 2:
+            return None
+        maud, naud = self.timestamp
+        window = self.core[REG_AUDIO_WINDOW]
+        n = self.core[REG_AUDIO_N]
+        cts, link_cycles = cts_exact(n, naud, maud, window, self.core_period_fs, self.link_period_fs)
+        return (n, cts, window, link_cycles)
+
+    def update_acr(self):
+        parameters = self.acr_parameters()
+        if self.acr_open is not None and self.acr_open[1] == parameters:
+            return
+        self.close_acr()
+        if parameters is not None:
+            self.acr_open = (self.cycle, parameters)
+
+    def close_acr(self):
+        if self.acr_open is None:
+            return
+        start, parameters = self.acr_open
+        self.acr_intervals.append((start, self.cycle, parameters))
+        self.acr_open = None
+
+    # End of the stream
+    def finish(self):
+        self.end_cycle = self.cycle
+        if self.state in ("pixel", "stuffing", "packet_header", "packet_payload", "packet_end"):
+            raise ModelError("stream ends inside a line or packet")
+        frame = self.current
+        self.current = None
+        if frame is not None and frame.started:
+            if frame.word_cycles and self.cycle - frame.word_cycles[-1] < self.lag_cycles(frame.msa):
+                raise ModelError("stream ends before the last video can leave")
+            groups, last_video, finished = frame.groups(len(frame.words))
+            self.frames.append({"frame": frame, "groups": groups, "minimum": last_video, "finished": finished})
+            if finished:
+                msa = frame.msa
+                tail = OutputFrame(msa, self.cycle, 0)
+                tail.held_infoframes = self.held_infoframes()
+                self.frames.append({"frame": tail, "groups": [line_group(True, msa.vheight > 0, 0, msa.hwidth)],
+                                    "minimum": 0, "finished": False})
+        elif frame is not None and len(frame.words) >= self.core[REG_FILL_TARGET] - self.START_SLACK_WORDS:
+            self.close_frame(frame, "maybe")
+        self.close_acr()
+
+    # Expected results
+    def video_segments(self):
+        segments = []
+        for entry in self.frames:
+            frame = entry["frame"]
+            msa = frame.msa
+            extra = (msa.depth, msa.vtotal, msa.vheight, msa.hwidth, frame.line_period_fs)
+            segments.append(Segment(entry["groups"], entry["minimum"], extra))
+        return segments
+
+    def infoframe_segments(self):
+        segments = []
+        for entry in self.frames:
+            frame = entry["frame"]
+            if not frame.held_infoframes:
+                continue
+            certain = entry["minimum"] > frame.msa.hwidth // 2 + 1
+            items = [list(parts) for parts in frame.held_infoframes]
+            segments.append(Segment(items, len(items) if certain else 0))
+        return segments
+
+    def audio_segments(self):
+        segments = []
+        for item in self.audio_items:
+            if segments and segments[-1].extra == item["certain"]:
+                segments[-1].items.append(item["parts"])
+            else:
+                segments.append(Segment([item["parts"]], 0, item["certain"]))
+        for segment in segments:
+            segment.minimum = len(segment.items) if segment.extra else 0
+            segment.extra = None
+        return segments
+
+    def acr_repeats(self):
+        repeats = []
+        for start, end, parameters in self.acr_intervals:
+            n, cts, window, _ = parameters
+            windows = (end - start) // self.window_cycles(window)
+            minimum = max(0, windows - 2)
+            maximum = windows + 2
+            if repeats and repeats[-1][2:] == (n, cts):
+                previous = repeats[-1]
+                repeats[-1] = (previous[0] + minimum, previous[1] + maximum, n, cts)
+            else:
+                repeats.append((minimum, maximum, n, cts))
+        return repeats
+
+    def response_segments(self):
+        items = list(self.responses) + list(self.queue)
+        return [Segment(items, len(items))] if items else []
+
+    def payload_bits(self):
+        bits = 0
+        for segment in self.video_segments():
+            depth = segment.extra[0]
+            bits += 6 * depth * sum(1 for group in segment.items if group & 0xF == 1)
+        for segment in self.audio_segments():
+            for parts in segment.items:
+                bits += 24 * (8 if (parts[0] >> 8) & 0x10 else 2)
+        return bits
+
+    # Refuse reads whose value would depend on a few cycles of pipeline delay
+    def check_reads(self):
+        for read, address in self.read_cycles:
+            for event, addresses in self.event_cycles:
+                if address in addresses and event != read and abs(read - event) <= self.SETTLE_CYCLES:
+                    raise ModelError("read at cycle %d too close to a status event at %d" % (read, event))
+
+    # Refuse response traffic whose outcome depends on the response latency
+    def check_queue_timing(self):
+        outcomes = set()
+        for latency in range(0, 9):
+            outcomes.add(tuple(self.replay_queue(latency)))
+        if len(outcomes) != 1:
+            raise ModelError("read responses depend on the response latency")
+
+    def replay_queue(self, latency):
+        arrivals = {}
+        for cycle, response in self.reads:
+            arrivals.setdefault(cycle + latency, []).append(response)
+        resets = set(self.link_resets)
+        changes = dict(self.ready_changes)
+        queue = []
+        delivered = []
+        mode = self.ready_changes[0][1]
+        toggle_start = 0
+        last = max(list(arrivals) + [self.end_cycle or 0]) + 64
+        for cycle in range(last):
+            if cycle in changes:
+                mode = changes[cycle]
+                toggle_start = cycle
+            if cycle in resets:
+                queue = []
+            if queue and self.ready_in_cycle(cycle, mode, toggle_start):
+                delivered.append(queue.pop(0))
+            for response in arrivals.get(cycle, []):
+                if len(queue) < RESPONSE_QUEUE_DEPTH:
+                    queue.append(response)
+                else:
+                    delivered.append("dropped")
+        return delivered

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Self-test of the pcon reference model"""
+
+import os
+import random
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pcon_model as pm
+import gen_cases
+
+
+# Polynomial long division over GF(2^8), coefficients highest order first
+def gf_remainder(dividend, divisor):
+    remainder = list(dividend)
+    for index in range(len(remainder) - len(divisor) + 1):
+        coefficient = remainder[index]
+        if coefficient == 0:
+            continue
+        for offset, value in enumerate(divisor):
+            remainder[index + offset] ^= pm.gf_multiply(coefficient, value)
+    return remainder[-(len(divisor) - 1):]
+
+
+def gf_power(exponent):
+    value = 1
+    for _ in range(exponent):
+        value = pm.gf_multiply(value, 2)
+    return value
+
+
+def gf_evaluate(coefficients, point):
+    value = 0
+    for coefficient in coefficients:
+        value = pm.gf_multiply(value, point) ^ coefficient
+    return value
+
+
+def test_rs_encoder():
+    print("RS encoder against polynomial division", flush=True)
+    generator = [1] + list(pm.RS_GENERATOR)
+    product = [1]
+    for root in range(4):
+        factor = [1, gf_power(root)]
+        result = [0] * (len(product) + 1)
+        for i, a in enumerate(product):
+            for j, b in enumerate(factor):
+                result[i + j] ^= pm.gf_multiply(a, b)
+        product = result
+    assert product == generator, "generator is not (x + 1)(x + 2)(x + 4)(x + 8)"
+    rng = random.Random(1)
+    messages = [[0] * 251, [0xFF] * 251, [1] + [0] * 250, [0] * 250 + [1]]
+    messages += [[rng.randrange(256) for _ in range(251)] for _ in range(40)]
+    for message in messages:
+        parity = list(pm.rs_parity(message))
+        assert parity == gf_remainder(message + [0] * 4, generator), "RS parity differs from the division"
+        codeword = message + parity
+        for root in range(4):
+            assert gf_evaluate(codeword, gf_power(root)) == 0, "codeword has no root at alpha^%d" % root
+    assert pm.block_parity_characters([0] * 502) == [0] * 8, "gap block needs zero parity"
+
+    # byte i of a block goes to codeword i mod 4, position i div 4
+    payload = [rng.randrange(65536) for _ in range(502)]
+    parity = pm.block_parity_characters(payload)
+    data = []
+    for character in payload + parity:
+        data += [character & 0xFF, character >> 8]
+    for codeword in range(4):
+        assert gf_evaluate(data[codeword::4], 1) == 0 and gf_evaluate(data[codeword::4], 8) == 0
+
+
+def bch_by_division(data):
+    # message bits in transmission order, bit 0 of each byte first, as polynomial of descending degree
+    bits = []
+    for byte in data:
+        bits += [(byte >> bit) & 1 for bit in range(8)]
+    remainder = bits + [0] * 8
+    generator = [1, 1, 1, 0, 0, 0, 0, 0, 1]
+    for index in range(len(bits)):
+        if remainder[index]:
+            for offset, value in enumerate(generator):
+                remainder[index + offset] ^= value
+    tail = remainder[-8:]
+    return sum(tail[k] << k for k in range(8))
+
+
+def test_bch():
+    print("BCH parity against the bit-serial definition", flush=True)
+    rng = random.Random(2)
+    cases = [[0, 0, 0], [1, 0, 0], [0x84, 0x01, 0x0A], [0] * 7, [0xFF] * 7]
+    cases += [[rng.randrange(256) for _ in range(rng.choice((3, 7)))] for _ in range(500)]
+    for data in cases:
+        serial = pm.bch_parity_serial(data)
+        assert pm.bch_parity(data) == serial, "table BCH differs from the serial form"
+        assert bch_by_division(data) == serial, "serial BCH is not the division by 1 + x^6 + x^7 + x^8"
+    packet = pm.acr_packet(6144, 140625)
+    assert packet[3] == pm.bch_parity(packet[0:3])
+    for k in range(4):
+        assert packet[4 + 8 * k + 7] == pm.bch_parity(packet[4 + 8 * k:4 + 8 * k + 7])
+
+
+def test_cts():
+    print("CTS formula on a worked example", flush=True)
+    # 48 kHz from 810 MHz: Maud / Naud = 512 * 48000 / 810e6 = 512 / 16875
+    # ideal CTS = N f_core / (1024 fs) = 6144 * 1.125e9 / (1024 * 48000) = 140625
+    # W = 2^20 core cycles holds 2^20 * 810 / 1125 = 754974.72 link cycles
+    core_fs = Fraction(10 ** 15, 1125 * 10 ** 6)
+    link_fs = Fraction(10 ** 15, 810 * 10 ** 6)
+    cts, link_cycles = pm.cts_exact(6144, 16875, 512, 20, core_fs, link_fs)
+    assert link_cycles == Fraction(75497472, 100)
+    assert cts == 140625
+    assert pm.cts_value(6144, 16875, 512, 20, 754975) == 140624
+    assert pm.cts_value(6144, 16875, 512, 20, 754974) == 140625
+    assert pm.cts_value(1 << 19, 16875, 512, 20, 754975) == (1 << 20) - 1
+    # W = 2^13, N = 96 at the bench clocks: 96 * 16875 * 8192 / (1024 * L), L = 8192 * 889 / 1234.568
+    cts, link_cycles = pm.cts_exact(96, 16875, 512, 13, 889000, 1234568)
+    assert cts == 2196 and int(link_cycles) == 5898
+
+
+def test_accumulator():
+    print("accumulator wrap count", flush=True)
+    # 1080p: 148.5 MHz = 810 MHz * 6006 / 32760, one line of 2200 pixels is 550 wraps
+    increment, modulus, shift = pm.accumulator_terms(6006, 32760)
+    assert (increment, modulus, shift) == (108108, 3276000, 0)
+    line_cycles = Fraction(550 * modulus, increment)
+    assert line_cycles == Fraction(50000, 3)
+    assert pm.accumulator_wraps(increment, modulus, 16666) == 549
+    assert pm.accumulator_wraps(increment, modulus, 16667) == 550
+    assert pm.accumulator_wraps(increment, modulus, 10 * 16667) == 5500
+
+    # 4K60 from the largest Nvid: N = 52428800 needs a shift of 2
+    increment, modulus, shift = pm.accumulator_terms(384478, 524288)
+    assert shift == 2 and modulus == 13107200 and increment == 1730151 and modulus < 1 << 24
+    wraps = pm.accumulator_wraps(increment, modulus, 100000)
+    exact = Fraction(100000 * 18 * 384478, 100 * 524288)
+    assert abs(wraps - exact) < Fraction(exact, 1000)
+
+    # 4K120: M stays below N
+    increment, modulus, shift = pm.accumulator_terms(4444 * 8, 3375 * 8)
+    assert increment < modulus and shift == 0
+    assert pm.accumulator_wraps(increment, modulus, 4220) == 1000
+
+
+def test_pcs_pattern():
+    print("PCS pattern counts", flush=True)
+    table = {3: (9, 12), 6: (18, 24), 8: (24, 32), 10: (30, 40), 12: (36, 48)}
+    for rate, counts in table.items():
+        for lanes, count in zip((3, 4), counts):
+            for start in range(81):
+                ready = pm.pcs_ready_cycles(rate * lanes, start, 81)
+                assert sum(ready) == count, "rate %d x %d from %d" % (rate, lanes, start)
+    assert sum(pm.pcs_ready_cycles(9, 5, 9)) == 1
+    assert sum(pm.pcs_ready_cycles(48, 0, 27)) == 16
+    assert sum(pm.pcs_ready_cycles(12, 7, 27)) == 4
+
+
+def test_super_block():
+    print("super block layout", flush=True)
+    kinds = [pm.super_block_group_kind(s) for s in range(pm.SUPER_BLOCK_GROUPS)]
+    payload_characters = 4 * kinds.count("payload") + 2 * (kinds.count("gap_parity") + kinds.count("parity_gap"))
+    parity_characters = 4 * kinds.count("parity") + 2 * (kinds.count("gap_parity") + kinds.count("parity_gap"))
+    assert kinds.count("start") == 1
+    assert payload_characters == 4 * 502 and parity_characters == 4 * 8
+
+    # character c of the super block from the block table: parity where c - 4 is 502 to 509 in its block
+    for s, kind in enumerate(kinds[1:], start=1):
+        roles = []
+        for c in range(4 * s, 4 * s + 4):
+            roles.append("parity" if (c - 4) % 510 >= 502 else "payload")
+        expected = {("payload",) * 4: "payload", ("parity",) * 4: "parity",
+                    ("payload", "payload", "parity", "parity"): "gap_parity",
+                    ("parity", "parity", "payload", "payload"): "parity_gap"}[tuple(roles)]
+        assert kind == expected, "group %d" % s
+
+
+def test_round_trip():
+    print("stream round trip through the model", flush=True)
+    for depth, mode in ((8, gen_cases.small_mode()), (10, gen_cases.Mode(440, 384, 5, 3, 384478, 524288, 10))):
+        generator = gen_cases.Generator("check", 5)
+        generator.mode = mode
+        gen_cases.stream_start(generator, 24)
+        generator.frame()
+        generator.frame()
+        generator.drain(generator.lag_ns(24) + 4000)
+        model = pm.Model(generator.settings)
+        model.run(generator.records)
+        segments = model.video_segments()
+        assert segments[0].minimum == len(segments[0].items)
+        groups = iter(segments[0].items)
+        for line in range(mode.vtotal):
+            assert next(groups) == pm.line_group(line == 0, line < mode.vheight, line, mode.hwidth)
+            if line >= mode.vheight:
+                continue
+            for x in range(0, mode.hwidth, 2):
+                pixels = [pm.pixel_value(*generator.pixel(1, line, x + k), depth) for k in (0, 1)]
+                assert next(groups) == pm.video_group(*pixels), "depth %d line %d pixel %d" % (depth, line, x)
+        assert len(model.audio_segments()[0].items) > 0
+
+
+def main():
+    test_rs_encoder()
+    test_bch()
+    test_cts()
+    test_accumulator()
+    test_pcs_pattern()
+    test_super_block()
+    test_round_trip()
+    print("model self-test passed")
+
+
+if __name__ == "__main__":
+    main()

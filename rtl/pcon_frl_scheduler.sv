@@ -1,0 +1,213 @@
+// FRL packer slot scheduler
+
+module pcon_frl_scheduler (
+  input  logic        clk,
+  input  logic        reset,
+
+  // projected slot
+  input  logic [8:0]  position_q,
+  input  logic [9:0]  window_q,
+  input  logic        moved_q,
+  input  logic        datapath_q,
+  input  logic        datapath_next_q,
+  input  logic        slip_empty,
+  input  logic        group_sent,
+
+  // timing regenerator
+  input  logic        line_valid,
+  input  logic        line_frame_start,
+  input  logic        line_active,
+  input  logic [13:0] line_number,
+  input  logic [13:0] line_hwidth,
+  input  logic        word_due,
+  input  logic        video_active,
+  input  logic        video_stop,
+  output logic        underflow,
+
+  // rate buffer and islands
+  input  logic        rd_available,
+  output logic        rd_issue,
+  input  logic        island_valid,
+  input  logic [63:0] island_part,
+  output logic        island_take,
+
+  // issued group
+  output logic        issue_valid,
+  output logic        issue_video,
+  output logic [63:0] issue_word,
+  output logic        stream_work
+);
+
+  localparam logic [3:0] KIND_LINE = 4'd2;
+  localparam logic [11:0] CREDIT_LIMIT = 12'hFFE;
+
+  logic [8:0]  payload_ahead_q;
+  logic [8:0]  wraps_ahead_q;
+  logic [7:0]  payload_here;
+  logic [7:0]  wraps_here;
+  logic [2:0]  transfers_ahead;
+  logic        slot_q;
+  logic        slot_open;
+  logic [2:0]  slot_transfers;
+  logic [2:0]  slot_room;
+  logic [2:0]  slot_room_q;
+  logic [3:0]  outstanding_q;
+
+  logic        line_pending_q;
+  logic        line_frame_start_q;
+  logic        line_active_q;
+  logic [13:0] line_number_q;
+  logic [13:0] line_hwidth_q;
+  logic [11:0] credits_q;
+  logic        video_due_q;
+  logic [11:0] next_credits_q;
+  logic        halted_q;
+  logic        underflow_q;
+
+  logic        issue_line;
+  logic        starved;
+  logic        line_accepted;
+  logic        line_pending_next;
+  logic [11:0] next_credits_base;
+  logic        credits_due;
+  logic        credits_grow;
+  logic [11:0] credits_read;
+  logic [11:0] credits_kept;
+  logic [11:0] credits_line;
+
+  // Test whether the position a fixed offset ahead is a full payload position, by comparing against shifted
+  // constants
+  function automatic logic ahead_within(input logic [8:0] position, input int offset, input int low, input int high);
+    if (low - offset >= 0)
+      return position >= 9'(low - offset) && position <= 9'(high - offset);
+    return position <= 9'(high - offset) || position >= 9'(low - offset + 511);
+  endfunction
+
+  function automatic logic payload_ahead(input logic [8:0] position, input int offset);
+    return ahead_within(position, offset, 1, 125) || ahead_within(position, offset, 129, 253) ||
+           ahead_within(position, offset, 256, 380) || ahead_within(position, offset, 384, 508);
+  endfunction
+
+  // Classify the positions ahead of the output one cycle early, and pick them with the transfer of the last cycle
+  always_ff @(posedge clk) begin
+    for (int offset = 0; offset < 9; offset++) begin
+      payload_ahead_q[offset] <= payload_ahead(position_q, offset);
+      wraps_ahead_q[offset] <= position_q >= 9'(511 - offset);
+    end
+  end
+
+  assign payload_here = moved_q ? payload_ahead_q[8:1] : payload_ahead_q[7:0];
+  assign wraps_here = moved_q ? wraps_ahead_q[8:1] : wraps_ahead_q[7:0];
+
+  // Find the slot seven cycles ahead
+  always_comb begin
+    transfers_ahead = 3'd0;
+    for (int index = 2; index <= 8; index++)
+      transfers_ahead = transfers_ahead + 3'(window_q[index]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      slot_q <= 1'b0;
+    else
+      slot_q <= window_q[9] && payload_here[transfers_ahead] &&
+                (wraps_here[transfers_ahead] ? datapath_next_q : datapath_q);
+  end
+
+  // Count the payload positions sent before the slot. A group issued now is on time only if every group issued
+  // before it can take one of them, so after a departure the scheduler leaves slots empty until the lag is gone.
+  always_comb begin
+    slot_transfers = 3'd0;
+    for (int index = 3; index <= 8; index++)
+      slot_transfers = slot_transfers + 3'(window_q[index]);
+    slot_room = 3'd0;
+    for (int index = 0; index < 6; index++)
+      slot_room = slot_room + 3'(3'(index) < slot_transfers &&
+                                 (window_q[2] ? payload_here[index + 1] : payload_here[index]));
+  end
+
+  always_ff @(posedge clk) begin
+    slot_room_q <= slot_room;
+    if (reset)
+      outstanding_q <= 4'd0;
+    else if (group_sent)
+      outstanding_q <= outstanding_q + 4'(issue_valid) - 4'd1;
+    else
+      outstanding_q <= outstanding_q + 4'(issue_valid);
+  end
+
+  // Pick the group for the slot. The line group waits for the credits of the line before it, so that a late
+  // line never overtakes video groups that are still owed.
+  assign slot_open = slot_q && slip_empty && outstanding_q <= {1'b0, slot_room_q};
+  assign rd_issue = slot_open && video_due_q && rd_available;
+  assign starved = slot_open && video_due_q && !rd_available;
+  assign issue_line = slot_open && !video_due_q && line_pending_q;
+  assign island_take = slot_open && !video_due_q && !line_pending_q && island_valid;
+
+  assign issue_valid = rd_issue || issue_line || island_take;
+  assign issue_video = rd_issue;
+  assign issue_word = issue_line ? {28'd0, line_hwidth_q, line_number_q, 2'b00, line_active_q, line_frame_start_q,
+                                    KIND_LINE}
+                                 : island_part;
+
+  // Hold the next line group and the video credits. Credits that arrive while a line group waits belong to that
+  // line. The outcomes of the issue are formed beside it from registers, so that the issue only selects.
+  assign line_accepted = line_valid && !halted_q;
+  assign line_pending_next = line_accepted || (line_pending_q && !issue_line);
+  assign credits_due = word_due && !halted_q;
+  assign credits_grow = credits_due && !line_accepted && !line_pending_q && credits_q < CREDIT_LIMIT;
+  assign credits_read = credits_grow ? credits_q + 12'd1 : credits_q - 12'd1;
+  assign credits_kept = credits_grow ? credits_q + 12'd2 : credits_q;
+  assign credits_line = (credits_due && !line_accepted && next_credits_q < CREDIT_LIMIT) ? next_credits_q + 12'd2
+                                                                                         : next_credits_q;
+  assign next_credits_base = issue_line ? 12'd0 : next_credits_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || video_stop || starved) begin
+      line_pending_q <= 1'b0;
+      credits_q <= 12'd0;
+      video_due_q <= 1'b0;
+      next_credits_q <= 12'd0;
+    end else begin
+      line_pending_q <= line_pending_next;
+      if (issue_line) begin
+        credits_q <= credits_line;
+        video_due_q <= credits_line != 12'd0;
+      end else if (rd_issue) begin
+        credits_q <= credits_read;
+        video_due_q <= credits_read != 12'd0;
+      end else begin
+        credits_q <= credits_kept;
+        video_due_q <= credits_kept != 12'd0;
+      end
+      if (credits_due && line_pending_next && next_credits_base < CREDIT_LIMIT)
+        next_credits_q <= next_credits_base + 12'd2;
+      else
+        next_credits_q <= next_credits_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_accepted) begin
+      line_frame_start_q <= line_frame_start;
+      line_active_q <= line_active;
+      line_number_q <= line_number;
+      line_hwidth_q <= line_hwidth;
+    end
+  end
+
+  // Stop taking video after an underflow until the regenerator has stopped
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      halted_q <= 1'b0;
+      underflow_q <= 1'b0;
+    end else begin
+      halted_q <= starved || (halted_q && video_active && !video_stop);
+      underflow_q <= starved;
+    end
+  end
+
+  assign underflow = underflow_q;
+  assign stream_work = video_active || line_pending_q || video_due_q || next_credits_q != 12'd0 || island_valid;
+
+endmodule

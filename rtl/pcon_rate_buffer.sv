@@ -1,0 +1,412 @@
+// Video rate buffer
+
+module pcon_rate_buffer #(
+  parameter int PIXELS_PER_CYCLE = 4
+) (
+  input  logic                             clk,
+  input  logic                             clk_gated,
+  input  logic                             rst_n,
+  input  logic                             scan_enable,
+  output logic                             gate_enable,
+
+  input  logic                             rd_valid,
+  input  logic [121:0]                     rd_entry,
+  output logic                             rd_pop,
+
+  output logic                             pkt_valid,
+  output logic [7:0]                       pkt_type,
+  output logic [7:0]                       pkt_hb1,
+  output logic [3:0]                       pkt_index,
+  output logic                             pkt_last,
+  output logic [31:0]                      pkt_data,
+  output logic                             event_valid,
+  output logic [4:0]                       event_bits,
+
+  input  logic [11:0]                      core_fill_target,
+  output logic                             frame_buffered,
+  output logic [11:0]                      fill_level,
+  output logic                             fill_above,
+  output logic                             fill_below,
+  input  logic                             video_begin,
+  input  logic                             video_flush,
+
+  input  logic                             rd_issue,
+  output logic                             rd_available,
+  output logic [PIXELS_PER_CYCLE*30-1:0]   rd_pixels,
+  output logic                             rd_half,
+  output logic                             rd_data_valid
+);
+
+  localparam int Width = PIXELS_PER_CYCLE * 30;
+  localparam bit SplitHalves = PIXELS_PER_CYCLE < 4;
+  localparam int Banks = 8;
+
+  logic reset_q;
+  logic gate_enable_q;
+
+  logic         wr_pending_q;
+  logic         wr_first_q;
+  logic [119:0] wr_data_q;
+  logic [11:0]  wr_addr_q;
+  logic         playing_q;
+  logic         held_q;
+  logic [11:0]  frame_start_q;
+  logic [12:0]  rd_ptr_q;
+  logic         rd_available_q;
+
+  logic [11:0]  fill_q;
+  logic [12:0]  target_high_q;
+  logic [12:0]  target_low_q;
+  logic         frame_buffered_q;
+  logic         fill_above_q;
+  logic         fill_below_q;
+
+  logic              pkt_valid_q;
+  logic [7:0]        pkt_type_q;
+  logic [7:0]        pkt_hb1_q;
+  logic [3:0]        pkt_index_q;
+  logic              pkt_last_q;
+  logic [31:0]       pkt_data_q;
+  logic              event_valid_q;
+  logic [4:0]        event_bits_q;
+
+  logic              issue_q;
+  logic              half_q;
+  logic [Banks-1:0]  select_low_q;
+  logic [Banks-1:0]  select_high_q;
+  logic [Width-1:0]  rd_pixels_q;
+  logic              rd_half_q;
+  logic              rd_data_valid_q;
+
+  // Register the unit reset
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+  end
+
+  // Keep the gate open one cycle ahead of every change of a gated register: an entry waiting in the FIFO, a write
+  // waiting for its bank, playback, a begin or flush from the regenerator, and the last data stage of a read.
+  always_ff @(posedge clk) begin
+    gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | playing_q | video_begin | video_flush | issue_q;
+  end
+
+  assign gate_enable = gate_enable_q;
+
+  // Decode the entry at the FIFO head
+  logic [1:0] head_tag;
+  logic       head_pixel;
+
+  assign head_tag   = rd_entry[121:120];
+  assign head_pixel = ~head_tag[1];
+
+  // Place read and write in the banks
+  logic [2:0] read_bank;
+  logic [7:0] read_row;
+  logic [2:0] write_bank;
+  logic [7:0] write_row;
+  logic       read_go;
+  logic       buffer_full;
+  logic       write_blocked;
+  logic       write_go;
+
+  assign read_bank  = rd_ptr_q[3:1];
+  assign read_row   = rd_ptr_q[11:4];
+  assign write_bank = wr_addr_q[2:0];
+  assign write_row  = wr_addr_q[10:3];
+
+  // Read only during playback. The packer issues only while rd_available is high, which is asserted below.
+  assign read_go = rd_issue & playing_q;
+
+  // A word still being read counts as unread, so the writer never overtakes the reader
+  assign buffer_full   = playing_q & (wr_addr_q == (rd_ptr_q[12:1] ^ 12'h800));
+  assign write_blocked = (read_go & (read_bank == write_bank)) | buffer_full;
+  assign write_go      = wr_pending_q & ~write_blocked;
+
+  // Pop only out of reset, when the holding register is free at this edge and the gate clocks it
+  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & write_blocked);
+
+  // Hold the pixel word until its bank is free
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      wr_pending_q <= 1'b0;
+    end else if (rd_pop) begin
+      wr_pending_q <= head_pixel;
+    end else if (write_go) begin
+      wr_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (rd_pop && head_pixel) begin
+      wr_data_q  <= rd_entry[119:0];
+      wr_first_q <= head_tag[0];
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      wr_addr_q <= '0;
+    end else if (write_go) begin
+      wr_addr_q <= wr_addr_q + 12'd1;
+    end
+  end
+
+  // Broadcast packet words and events
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      pkt_valid_q   <= 1'b0;
+      event_valid_q <= 1'b0;
+    end else begin
+      pkt_valid_q   <= rd_pop & (head_tag == 2'd2);
+      event_valid_q <= rd_pop & (head_tag == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (rd_pop && head_tag == 2'd2) begin
+      pkt_data_q  <= rd_entry[31:0];
+      pkt_type_q  <= rd_entry[39:32];
+      pkt_hb1_q   <= rd_entry[47:40];
+      pkt_index_q <= rd_entry[51:48];
+      pkt_last_q  <= rd_entry[52];
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (rd_pop && head_tag == 2'd3) begin
+      event_bits_q <= rd_entry[4:0];
+    end
+  end
+
+  assign pkt_valid   = pkt_valid_q;
+  assign pkt_type    = pkt_type_q;
+  assign pkt_hb1     = pkt_hb1_q;
+  assign pkt_index   = pkt_index_q;
+  assign pkt_last    = pkt_last_q;
+  assign pkt_data    = pkt_data_q;
+  assign event_valid = event_valid_q;
+  assign event_bits  = event_bits_q;
+
+  // Track playback
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || video_flush) begin
+      playing_q <= 1'b0;
+    end else if (video_begin) begin
+      playing_q <= 1'b1;
+    end
+  end
+
+  // Hold the first frame-start word written while waiting, until video begins or a flush. It is dropped before the
+  // writer can wrap onto it, and the fill limit below keeps frame_buffered low for 24 words before that.
+  logic take_frame_start;
+  logic forget_frame_start;
+
+  assign take_frame_start   = write_go & wr_first_q & ~video_begin & (video_flush | (~held_q & ~playing_q));
+  assign forget_frame_start = write_go & held_q & (fill_q >= 12'd2032);
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      held_q <= 1'b0;
+    end else if (take_frame_start) begin
+      held_q <= 1'b1;
+    end else if (video_flush || video_begin || forget_frame_start) begin
+      held_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (take_frame_start) begin
+      frame_start_q <= wr_addr_q;
+    end
+  end
+
+  // Step the read pointer in half words
+  always_ff @(posedge clk_gated) begin
+    if (video_begin) begin
+      rd_ptr_q <= {frame_start_q, 1'b0};
+    end else if (read_go) begin
+      rd_ptr_q <= rd_ptr_q + 13'd1;
+    end
+  end
+
+  // Register rd_available for the next cycle, because the packer's rd_issue depends on it within the cycle and
+  // goes on to the bank pins. After a write at least one half word is unread, after a read the count drops by one.
+  logic none_unread;
+  logic one_unread;
+  logic available_next;
+
+  assign none_unread = rd_ptr_q == {wr_addr_q, 1'b0};
+  assign one_unread  = rd_ptr_q == {wr_addr_q, 1'b0} - 13'd1;
+
+  always_comb begin
+    if (video_flush) begin
+      available_next = 1'b0;
+    end else if (video_begin) begin
+      available_next = write_go | (wr_addr_q != frame_start_q);
+    end else if (write_go) begin
+      available_next = playing_q;
+    end else if (read_go) begin
+      available_next = ~one_unread;
+    end else begin
+      available_next = playing_q & ~none_unread;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      rd_available_q <= 1'b0;
+    end else begin
+      rd_available_q <= available_next;
+    end
+  end
+
+  assign rd_available = rd_available_q;
+
+  // Drive the banks
+  logic [Banks-1:0] bank_ce;
+  logic [Banks-1:0] bank_we;
+  logic [7:0]       bank_addr [Banks];
+  logic [127:0]     bank_rdata [Banks];
+
+  for (genvar i = 0; i < Banks; i++) begin : gen_bank
+    logic read_here;
+    logic write_here;
+
+    assign read_here    = read_go & (read_bank == 3'(i));
+    assign write_here   = write_go & (write_bank == 3'(i));
+    assign bank_ce[i]   = read_here | write_here;
+    assign bank_we[i]   = write_here;
+    assign bank_addr[i] = read_here ? read_row : write_row;
+
+    pcon_sram_256x128 u_bank (
+      .clk         (clk_gated),
+      .scan_enable (scan_enable),
+      .ce          (bank_ce[i]),
+      .we          (bank_we[i]),
+      .addr        (bank_addr[i]),
+      .wdata       ({8'd0, wr_data_q}),
+      .rdata       (bank_rdata[i])
+    );
+  end
+
+  // Register the one-hot bank select at the read edge
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      issue_q <= 1'b0;
+    end else begin
+      issue_q <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (read_go) begin
+      half_q <= rd_ptr_q[0];
+      for (int i = 0; i < Banks; i++) begin
+        select_low_q[i]  <= (read_bank == 3'(i)) & (~SplitHalves | ~rd_ptr_q[0]);
+        select_high_q[i] <= (read_bank == 3'(i)) & SplitHalves & rd_ptr_q[0];
+      end
+    end
+  end
+
+  // Mux the banks, each mirrored pair first. Below four pixels a cycle each bank offers its two halves, so only
+  // Width bits reach the pair mux. A disabled bank drives X, which its zero select masks.
+  logic [Width-1:0] bank_pixels [Banks];
+  logic [Width-1:0] pair_pixels [Banks/2];
+  logic [Width-1:0] read_pixels;
+
+  for (genvar i = 0; i < Banks; i++) begin : gen_bank_select
+    logic [119:0]     word;
+    logic [Width-1:0] low_part;
+    logic [Width-1:0] high_part;
+
+    assign word     = bank_rdata[i][119:0];
+    assign low_part = word[Width-1:0];
+
+    if (SplitHalves) begin : gen_high
+      assign high_part = Width'(word[119:60]);
+    end else begin : gen_no_high
+      assign high_part = '0;
+    end
+
+    assign bank_pixels[i] = (low_part & {Width{select_low_q[i]}}) | (high_part & {Width{select_high_q[i]}});
+  end
+
+  for (genvar p = 0; p < Banks / 2; p++) begin : gen_pair
+    assign pair_pixels[p] = bank_pixels[2*p] | bank_pixels[2*p+1];
+  end
+
+  assign read_pixels = pair_pixels[0] | pair_pixels[1] | pair_pixels[2] | pair_pixels[3];
+
+  // Register stage 1
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      rd_data_valid_q <= 1'b0;
+    end else begin
+      rd_data_valid_q <= issue_q;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (issue_q) begin
+      rd_pixels_q <= read_pixels;
+      rd_half_q   <= half_q;
+    end
+  end
+
+  assign rd_pixels     = rd_pixels_q;
+  assign rd_half       = rd_half_q;
+  assign rd_data_valid = rd_data_valid_q;
+
+  // Measure the fill. While waiting it counts from the held frame start, during playback from the read pointer.
+  logic [11:0] fill_base;
+  logic [11:0] fill_count;
+
+  assign fill_base  = playing_q ? rd_ptr_q[12:1] : frame_start_q;
+  assign fill_count = wr_addr_q - fill_base;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      fill_q <= '0;
+    end else if (playing_q || held_q) begin
+      fill_q <= fill_count;
+    end else begin
+      fill_q <= '0;
+    end
+  end
+
+  // Compare the fill with the target and its dead band
+  always_ff @(posedge clk) begin
+    target_high_q <= {1'b0, core_fill_target} + 13'd32;
+    target_low_q  <= {1'b0, core_fill_target} - 13'd32;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      frame_buffered_q <= 1'b0;
+      fill_above_q     <= 1'b0;
+      fill_below_q     <= 1'b0;
+    end else begin
+      frame_buffered_q <= ~playing_q & held_q & ~video_begin & ~video_flush
+                          & (fill_q >= core_fill_target) & (fill_q < 12'd2016);
+      fill_above_q     <= {1'b0, fill_q} > target_high_q;
+      fill_below_q     <= ~target_low_q[12] & (fill_q < target_low_q[11:0]);
+    end
+  end
+
+  assign frame_buffered = frame_buffered_q;
+  assign fill_level     = fill_q;
+  assign fill_above     = fill_above_q;
+  assign fill_below     = fill_below_q;
+
+  // Check the packer and the regenerator
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      assert (!rd_issue || rd_available)
+        else $error("rate buffer read issued with no unread half word");
+      assert (rd_available == (playing_q && rd_ptr_q != {wr_addr_q, 1'b0}))
+        else $error("rd_available differs from the pointers");
+      assert (!video_begin || held_q)
+        else $error("video begin without a held frame start");
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+// Rate-buffer SRAM bank
+
+module pcon_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_enable,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic macro_clk;
+
+  // The macro's Liberty charges clock energy on every edge, so the macro is clocked only in cycles with an access.
+  pcon_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .scan_enable (scan_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (macro_clk),
+    .ce_in   (ce)
+  );
+
+endmodule

@@ -1,0 +1,588 @@
+// Video timing regenerator
+
+module pcon_timing_regen (
+  input  logic        clk,
+  input  logic        clk_gated,
+  input  logic        rst_n,
+  output logic        gate_enable,
+
+  input  logic        pkt_valid,
+  input  logic [7:0]  pkt_type,
+  input  logic [7:0]  pkt_hb1,
+  input  logic [3:0]  pkt_index,
+  input  logic        pkt_last,
+  input  logic [31:0] pkt_data,
+  input  logic        event_valid,
+  input  logic [4:0]  event_bits,
+
+  input  logic        frame_buffered,
+  input  logic        fill_above,
+  input  logic        fill_below,
+  output logic        video_begin,
+  output logic        video_flush,
+
+  input  logic        core_video_enable,
+  input  logic        core_config_valid,
+  input  logic        link_in_reset_core,
+
+  output logic        line_valid,
+  output logic        line_frame_start,
+  output logic        line_active,
+  output logic [13:0] line_number,
+  output logic [13:0] line_hwidth,
+  output logic        word_due,
+  output logic        video_active,
+  output logic        video_stop,
+  input  logic        underflow,
+
+  output logic        frame_start_pulse,
+  output logic        stream_active
+);
+
+  typedef enum logic [1:0] {
+    Idle,
+    Starting,
+    Active
+  } state_t;
+
+  logic   reset_q;
+  logic   gate_enable_q;
+  state_t state_q;
+  logic [1:0] start_count_q;
+  logic   video_begin_q;
+  logic   video_flush_q;
+  logic   video_stop_q;
+
+  // MSA staging
+  logic [7:0]  msa_seen_q;
+  logic        msa_last_q;
+  logic [23:0] msa_mvid_q;
+  logic [23:0] msa_nvid_q;
+  logic [15:0] msa_htotal_q;
+  logic [15:0] msa_vtotal_q;
+  logic [15:0] msa_hwidth_q;
+  logic [15:0] msa_vheight_q;
+  logic [2:0]  msa_depth_q;
+
+  // MSA arithmetic, one stage a cycle on shared registers
+  logic        s1_valid_q;
+  logic        s2_valid_q;
+  logic        s3_valid_q;
+  logic        s4_valid_q;
+  logic        calc_ok_q;
+  logic [28:0] calc_m_q;
+  logic [30:0] calc_n_q;
+  logic [25:0] calc_n_low_q;
+  logic [13:0] calc_step_q;
+  logic [24:0] calc_m_top_q;
+  logic [13:0] msa_hwidth_copy_q;
+  logic [11:0] msa_words_per_line_q;
+  logic [1:0]  msa_htotal_rest_q;
+  logic [13:0] msa_vtotal_copy_q;
+  logic [13:0] msa_vheight_copy_q;
+
+  // Pending and current stream parameters
+  logic        pend_valid_q;
+  logic [23:0] pend_m_q;
+  logic [23:0] pend_n_q;
+  logic [13:0] pend_step_q;
+  logic [13:0] pend_hwidth_q;
+  logic [11:0] pend_wpl_minus_one_q;
+  logic [11:0] pend_wpl_minus_two_q;
+  logic        pend_wpl_is_one_q;
+  logic [1:0]  pend_htotal_rest_q;
+  logic [11:0] pend_wa_minus_one_q;
+  logic [13:0] pend_vtotal_minus_two_q;
+  logic        pend_vtotal_is_one_q;
+  logic [13:0] pend_vheight_minus_one_q;
+  logic [13:0] cur_hwidth_q;
+  logic [11:0] cur_wpl_minus_one_q;
+  logic [11:0] cur_wpl_minus_two_q;
+  logic        cur_wpl_is_one_q;
+  logic [1:0]  cur_htotal_rest_q;
+  logic [11:0] cur_wa_minus_one_q;
+  logic [13:0] cur_vtotal_minus_two_q;
+  logic [13:0] cur_vheight_minus_one_q;
+
+  // Pixel-rate accumulator and trim
+  logic [23:0] base_q;
+  logic [23:0] n_q;
+  logic [13:0] step_q;
+  logic signed [5:0] trim_q;
+  logic [19:0] offset_q;
+  logic [23:0] m_next_q;
+  logic [23:0] m_q;
+  logic [23:0] d_q;
+  logic [23:0] acc_q;
+  logic        wrap_q;
+  logic        n_changed_q;
+  logic        n_changed_late_q;
+  logic        trim_due_q;
+  logic        seq_start_q;
+  logic        seq_busy_q;
+  logic [2:0]  seq_count_q;
+  logic [4:0]  seq_magnitude_q;
+  logic        seq_negative_q;
+  logic [18:0] seq_addend_q;
+  logic [18:0] seq_sum_q;
+
+  // Line and frame position of the next wrap
+  logic [11:0] word_q;
+  logic [13:0] line_q;
+  logic [1:0]  excess_q;
+  logic        long_line_q;
+  logic        line_start_q;
+  logic        first_line_q;
+  logic        line_end_q;
+  logic        frame_end_q;
+  logic        active_line_q;
+  logic        due_q;
+
+  // Outputs to the packer
+  logic        line_valid_q;
+  logic        line_frame_start_q;
+  logic        line_active_q;
+  logic [13:0] line_number_q;
+  logic [13:0] line_hwidth_q;
+  logic        word_due_q;
+  logic        frame_start_pulse_q;
+
+  // Register the unit reset
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+  end
+
+  // Decide start and stop
+  logic msa_busy;
+  logic stop_event;
+  logic frame_stop;
+  logic stop_now;
+  logic begin_now;
+  logic flush_now;
+  logic running;
+
+  assign msa_busy   = s1_valid_q | s2_valid_q | s3_valid_q | s4_valid_q;
+  assign stop_event = event_valid & (event_bits[3] | event_bits[4]);
+  assign running    = state_q == Active;
+  assign frame_stop = running & wrap_q & line_end_q & frame_end_q & ~pend_valid_q;
+
+  assign stop_now  = (state_q != Idle)
+                     & (stop_event | underflow | link_in_reset_core | ~core_video_enable | frame_stop);
+  assign begin_now = (state_q == Idle) & frame_buffered & pend_valid_q & ~msa_busy & core_video_enable
+                     & core_config_valid & ~link_in_reset_core & ~stop_event & ~video_flush_q;
+  assign flush_now = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core));
+
+  // Step the video state. Starting covers the three edges that load the parameters, M and D.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      state_q       <= Idle;
+      start_count_q <= '0;
+    end else begin
+      case (state_q)
+        Idle: begin
+          if (begin_now) begin
+            state_q       <= Starting;
+            start_count_q <= '0;
+          end
+        end
+        Starting: begin
+          if (stop_now) begin
+            state_q <= Idle;
+          end else if (start_count_q == 2'd2) begin
+            state_q <= Active;
+          end else begin
+            start_count_q <= start_count_q + 2'd1;
+          end
+        end
+        default: begin
+          if (stop_now) begin
+            state_q <= Idle;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      video_begin_q <= 1'b0;
+      video_flush_q <= 1'b0;
+      video_stop_q  <= 1'b0;
+    end else begin
+      video_begin_q <= begin_now;
+      video_flush_q <= flush_now;
+      video_stop_q  <= stop_now;
+    end
+  end
+
+  assign video_begin   = video_begin_q;
+  assign video_flush   = video_flush_q;
+  assign video_stop    = video_stop_q;
+  assign video_active  = state_q != Idle;
+  assign stream_active = state_q != Idle;
+
+  // Open the gate one cycle ahead of every change of a gated register
+  always_ff @(posedge clk) begin
+    gate_enable_q <= ~rst_n | reset_q | (state_q != Idle) | begin_now | flush_now | link_in_reset_core
+                     | event_valid | msa_busy;
+  end
+
+  assign gate_enable = gate_enable_q;
+
+  // Collect the MSA words. A complete MSA whose values are refused ends with a bad-packet event, and it still
+  // replaces the pending set, so that video stays stopped until a valid MSA arrives. Any other bad MSA is dropped.
+  logic msa_word;
+  logic msa_complete;
+  logic msa_commit;
+  logic shape_ok;
+
+  assign msa_word     = pkt_valid & (pkt_type == 8'h01) & (pkt_hb1 == 8'h00) & ~pkt_index[3];
+  assign msa_complete = (msa_seen_q == 8'hFF) & msa_last_q;
+  assign msa_commit   = event_valid & msa_complete & (event_bits[0] | (event_bits[1] & ~shape_ok));
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || event_valid || (pkt_valid && !msa_word)) begin
+      msa_seen_q <= '0;
+      msa_last_q <= 1'b0;
+    end else if (msa_word) begin
+      if (pkt_index == 4'd0) begin
+        msa_seen_q <= 8'h01;
+      end else begin
+        msa_seen_q[pkt_index[2:0]] <= 1'b1;
+      end
+      msa_last_q <= pkt_last & (pkt_index == 4'd7);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (msa_word) begin
+      case (pkt_index[2:0])
+        3'd0: msa_mvid_q <= pkt_data[23:0];
+        3'd1: msa_nvid_q <= pkt_data[23:0];
+        3'd2: begin
+          msa_htotal_q <= pkt_data[15:0];
+          msa_vtotal_q <= pkt_data[31:16];
+        end
+        3'd5: begin
+          msa_hwidth_q  <= pkt_data[15:0];
+          msa_vheight_q <= pkt_data[31:16];
+        end
+        3'd6: msa_depth_q <= pkt_data[7:5];
+        default: ;
+      endcase
+    end
+  end
+
+  // Check the MSA and form 18 Mvid and the two partial sums of 100 Nvid
+  assign shape_ok = ((msa_depth_q == 3'b001) | (msa_depth_q == 3'b010))
+                    & (msa_hwidth_q != 16'd0) & (msa_hwidth_q[1:0] == 2'b00) & (msa_hwidth_q <= msa_htotal_q)
+                    & (msa_vheight_q != 16'd0) & (msa_vheight_q <= msa_vtotal_q)
+                    & (msa_htotal_q[15:14] == 2'b00) & (msa_vtotal_q[15:14] == 2'b00)
+                    & (msa_mvid_q != 24'd0) & (msa_nvid_q != 24'd0);
+
+  // Step the stages. A following MSA needs at least nine FIFO entries, so it never meets one in progress.
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      s1_valid_q <= 1'b0;
+      s2_valid_q <= 1'b0;
+      s3_valid_q <= 1'b0;
+      s4_valid_q <= 1'b0;
+    end else begin
+      s1_valid_q <= msa_commit;
+      s2_valid_q <= s1_valid_q;
+      s3_valid_q <= s2_valid_q;
+      s4_valid_q <= s3_valid_q;
+    end
+  end
+
+  // Copy the line and frame sizes, which the next MSA may overwrite before the stages finish
+  always_ff @(posedge clk_gated) begin
+    if (msa_commit) begin
+      msa_hwidth_copy_q    <= msa_hwidth_q[13:0];
+      msa_words_per_line_q <= msa_htotal_q[13:2];
+      msa_htotal_rest_q    <= msa_htotal_q[1:0];
+      msa_vtotal_copy_q    <= msa_vtotal_q[13:0];
+      msa_vheight_copy_q   <= msa_vheight_q[13:0];
+    end
+  end
+
+  // Shift M and N right by the least count that brings N below 2^24
+  logic [2:0]  shift;
+  logic [28:0] m_shifted;
+  logic [23:0] n_shifted;
+  logic [13:0] step_shifted;
+
+  always_comb begin
+    shift = 3'd0;
+    for (int bit_index = 24; bit_index <= 30; bit_index++) begin
+      if (calc_n_q[bit_index]) begin
+        shift = 3'(bit_index - 23);
+      end
+    end
+  end
+
+  assign m_shifted    = calc_m_q >> shift;
+  assign n_shifted    = 24'(calc_n_q >> shift);
+  assign step_shifted = 14'(m_shifted >> 10);
+
+  // Make the trim step at least 1. The checks on M only refuse pixel clocks outside the range of a DisplayPort
+  // link, where sixteen trim steps could take M to zero or up to N.
+  logic [13:0] step_at_least_one;
+
+  assign step_at_least_one = (calc_step_q == 14'd0) ? 14'd1 : calc_step_q;
+
+  always_ff @(posedge clk_gated) begin
+    if (msa_commit) begin
+      calc_ok_q    <= shape_ok & event_bits[0];
+      calc_m_q     <= {msa_mvid_q, 4'd0} + {4'd0, msa_mvid_q, 1'b0};
+      calc_n_q     <= {1'b0, msa_nvid_q, 6'd0} + {2'd0, msa_nvid_q, 5'd0};
+      calc_n_low_q <= {msa_nvid_q, 2'd0};
+    end else if (s1_valid_q) begin
+      calc_n_q <= calc_n_q + {5'd0, calc_n_low_q};
+    end else if (s2_valid_q) begin
+      calc_ok_q   <= calc_ok_q & ({2'd0, calc_m_q} < calc_n_q);
+      calc_m_q    <= m_shifted;
+      calc_n_q    <= {7'd0, n_shifted};
+      calc_step_q <= step_shifted;
+    end else if (s3_valid_q) begin
+      calc_ok_q    <= calc_ok_q & (calc_m_q[23:0] > 24'd16);
+      calc_step_q  <= step_at_least_one;
+      calc_m_top_q <= {1'b0, calc_m_q[23:0]} + {7'd0, step_at_least_one, 4'd0};
+    end
+  end
+
+  // Load the pending parameters
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || link_in_reset_core) begin
+      pend_valid_q <= 1'b0;
+    end else if (s4_valid_q) begin
+      pend_valid_q <= calc_ok_q & (calc_m_top_q < {1'b0, calc_n_q[23:0]});
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (s4_valid_q) begin
+      pend_m_q                 <= calc_m_q[23:0];
+      pend_n_q                 <= calc_n_q[23:0];
+      pend_step_q              <= calc_step_q;
+      pend_hwidth_q            <= msa_hwidth_copy_q;
+      pend_wpl_minus_one_q     <= msa_words_per_line_q - 12'd1;
+      pend_wpl_minus_two_q     <= msa_words_per_line_q - 12'd2;
+      pend_wpl_is_one_q        <= msa_words_per_line_q == 12'd1;
+      pend_htotal_rest_q       <= msa_htotal_rest_q;
+      pend_wa_minus_one_q      <= msa_hwidth_copy_q[13:2] - 12'd1;
+      pend_vtotal_minus_two_q  <= msa_vtotal_copy_q - 14'd2;
+      pend_vtotal_is_one_q     <= msa_vtotal_copy_q == 14'd1;
+      pend_vheight_minus_one_q <= msa_vheight_copy_q - 14'd1;
+    end
+  end
+
+  // Take the pending parameters at video begin and at every regenerated frame start
+  logic fire;
+  logic emit;
+  logic apply;
+
+  assign fire  = running & wrap_q;
+  assign emit  = fire & ~stop_now;
+  assign apply = fire & line_end_q & frame_end_q;
+
+  always_ff @(posedge clk_gated) begin
+    if (video_begin_q || apply) begin
+      cur_hwidth_q            <= pend_hwidth_q;
+      cur_wpl_minus_one_q     <= pend_wpl_minus_one_q;
+      cur_wpl_minus_two_q     <= pend_wpl_minus_two_q;
+      cur_wpl_is_one_q        <= pend_wpl_is_one_q;
+      cur_htotal_rest_q       <= pend_htotal_rest_q;
+      cur_wa_minus_one_q      <= pend_wa_minus_one_q;
+      cur_vtotal_minus_two_q  <= pend_vtotal_minus_two_q;
+      cur_vheight_minus_one_q <= pend_vheight_minus_one_q;
+      base_q                  <= pend_m_q;
+      n_q                     <= pend_n_q;
+      step_q                  <= pend_step_q;
+    end
+  end
+
+  // Clear the accumulator for two edges after N changes, because a smaller N could leave it out of range
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      n_changed_q      <= 1'b0;
+      n_changed_late_q <= 1'b0;
+    end else begin
+      n_changed_q      <= apply & (pend_n_q != n_q);
+      n_changed_late_q <= n_changed_q;
+    end
+  end
+
+  // Trim M once an active line towards the fill target. Blanking lines are skipped, because no pixels enter or
+  // leave then and the fill that they see is low by up to the width of the blanking.
+  logic trim_up;
+  logic trim_down;
+
+  assign trim_up   = trim_due_q & fill_above & (trim_q != 6'sd16);
+  assign trim_down = trim_due_q & fill_below & (trim_q != -6'sd16);
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      trim_due_q  <= 1'b0;
+      seq_start_q <= 1'b0;
+    end else begin
+      trim_due_q  <= emit & line_start_q & active_line_q;
+      seq_start_q <= apply | trim_up | trim_down;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (video_begin_q) begin
+      trim_q <= '0;
+    end else if (trim_up) begin
+      trim_q <= trim_q + 6'sd1;
+    end else if (trim_down) begin
+      trim_q <= trim_q - 6'sd1;
+    end
+  end
+
+  // Multiply the trim by the step, one bit a cycle, whenever either changes
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || video_begin_q) begin
+      seq_busy_q <= 1'b0;
+      offset_q   <= '0;
+    end else if (seq_start_q) begin
+      seq_busy_q      <= 1'b1;
+      seq_count_q     <= '0;
+      seq_sum_q       <= '0;
+      seq_addend_q    <= {5'd0, step_q};
+      seq_magnitude_q <= trim_q[5] ? 5'(-trim_q) : trim_q[4:0];
+      seq_negative_q  <= trim_q[5];
+    end else if (seq_busy_q) begin
+      if (seq_count_q == 3'd5) begin
+        seq_busy_q <= 1'b0;
+        offset_q   <= seq_negative_q ? -{1'b0, seq_sum_q} : {1'b0, seq_sum_q};
+      end else begin
+        if (seq_magnitude_q[0]) begin
+          seq_sum_q <= seq_sum_q + seq_addend_q;
+        end
+        seq_addend_q    <= {seq_addend_q[17:0], 1'b0};
+        seq_magnitude_q <= {1'b0, seq_magnitude_q[4:1]};
+        seq_count_q     <= seq_count_q + 3'd1;
+      end
+    end
+  end
+
+  // Form M and D = M - N a cycle apart, so that the accumulator always sees a matching pair
+  always_ff @(posedge clk_gated) begin
+    m_next_q <= base_q + {{4{offset_q[19]}}, offset_q};
+    m_q      <= m_next_q;
+    d_q      <= m_next_q - n_q;
+  end
+
+  // Accumulate. The carry of acc + D is set exactly when acc + M >= N, and each carry is one four-pixel word.
+  logic [23:0] sum_m;
+  logic [24:0] sum_d;
+
+  assign sum_m = acc_q + m_q;
+  assign sum_d = {1'b0, acc_q} + {1'b0, d_q};
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || video_begin_q || n_changed_q || n_changed_late_q) begin
+      acc_q  <= '0;
+      wrap_q <= 1'b0;
+    end else if (running) begin
+      acc_q  <= sum_d[24] ? sum_d[23:0] : sum_m;
+      wrap_q <= sum_d[24];
+    end else begin
+      wrap_q <= 1'b0;
+    end
+  end
+
+  // Advance the line position at each wrap, working out the flags of the next wrap ahead of it. A line is
+  // htotal / 4 wraps, one more while the pixels carried over from earlier lines are fewer than htotal mod 4.
+  logic [1:0] excess_next;
+  logic       long_next_line;
+  logic       long_next_frame;
+
+  assign excess_next     = excess_q - cur_htotal_rest_q;
+  assign long_next_line  = cur_htotal_rest_q > excess_next;
+  assign long_next_frame = pend_htotal_rest_q > excess_next;
+
+  always_ff @(posedge clk_gated) begin
+    if (video_begin_q) begin
+      word_q        <= '0;
+      line_q        <= '0;
+      excess_q      <= '0;
+      long_line_q   <= pend_htotal_rest_q != 2'd0;
+      line_start_q  <= 1'b1;
+      first_line_q  <= 1'b1;
+      line_end_q    <= pend_wpl_is_one_q & (pend_htotal_rest_q == 2'd0);
+      frame_end_q   <= pend_vtotal_is_one_q;
+      active_line_q <= 1'b1;
+      due_q         <= 1'b1;
+    end else if (fire) begin
+      if (line_end_q) begin
+        word_q       <= '0;
+        excess_q     <= excess_next;
+        line_start_q <= 1'b1;
+        if (frame_end_q) begin
+          line_q        <= '0;
+          long_line_q   <= long_next_frame;
+          first_line_q  <= 1'b1;
+          line_end_q    <= pend_wpl_is_one_q & ~long_next_frame;
+          frame_end_q   <= pend_vtotal_is_one_q;
+          active_line_q <= 1'b1;
+          due_q         <= 1'b1;
+        end else begin
+          line_q        <= line_q + 14'd1;
+          long_line_q   <= long_next_line;
+          first_line_q  <= 1'b0;
+          line_end_q    <= cur_wpl_is_one_q & ~long_next_line;
+          frame_end_q   <= line_q == cur_vtotal_minus_two_q;
+          active_line_q <= active_line_q & (line_q != cur_vheight_minus_one_q);
+          due_q         <= active_line_q & (line_q != cur_vheight_minus_one_q);
+        end
+      end else begin
+        word_q       <= word_q + 12'd1;
+        line_start_q <= 1'b0;
+        line_end_q   <= word_q == (long_line_q ? cur_wpl_minus_one_q : cur_wpl_minus_two_q);
+        due_q        <= due_q & (word_q != cur_wa_minus_one_q);
+      end
+    end
+  end
+
+  // Hand the packer its line groups and word credits
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      line_valid_q        <= 1'b0;
+      word_due_q          <= 1'b0;
+      frame_start_pulse_q <= 1'b0;
+    end else begin
+      line_valid_q        <= emit & line_start_q;
+      word_due_q          <= emit & due_q;
+      frame_start_pulse_q <= emit & line_start_q & first_line_q;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (emit && line_start_q) begin
+      line_frame_start_q <= first_line_q;
+      line_active_q      <= active_line_q;
+      line_number_q      <= line_q;
+      line_hwidth_q      <= cur_hwidth_q;
+    end
+  end
+
+  assign line_valid        = line_valid_q;
+  assign line_frame_start  = line_frame_start_q;
+  assign line_active       = line_active_q;
+  assign line_number       = line_number_q;
+  assign line_hwidth       = line_hwidth_q;
+  assign word_due          = word_due_q;
+  assign frame_start_pulse = frame_start_pulse_q;
+
+  // Check that the trimmed increment stays below N
+  always_ff @(posedge clk) begin
+    if (!reset_q && running) begin
+      assert (m_q < n_q)
+        else $error("pixel-rate increment %0d not below N %0d", m_q, n_q);
+    end
+  end
+
+endmodule
