@@ -209,6 +209,12 @@ each line the regenerator hands the packer a line group (frame start, active, li
 start. Video stops, and the regenerator waits for the next frame start, on a video-stop event, on an underflow, or
 when ``CONTROL.video_enable`` is low.
 
+Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
+configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is
+buffered, and it starts line 0 (``video_begin``, the accumulator and the first line group) in the first cycle in which
+the frame is buffered and the packer's registered ``packer_ready`` is high. The request goes out at the MSA so that the
+packer has usually joined before the buffer reaches ``FILL_TARGET``, and video then starts at the target fill.
+
 Audio and infoframe re-framer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -264,6 +270,12 @@ next block.
 Idle generator. With no stream, no island pending and an all-gap super block behind it, the output stage sends start
 groups, gap groups and zero parity by itself, and the packer datapath clock gate closes. Control passes between the
 idle generator and the datapath only at a super-block boundary.
+
+``video_request`` counts as stream work, so it opens the datapath gate, and the packer switches to the datapath at the
+next boundary whose choice is still open (the choice is fixed about ten groups before it). The packer raises
+``packer_ready`` while the current and the next super block both carry the datapath and stream work is present, so
+that no line group waits behind the idle generator. It returns to the idle generator at a super-block boundary only
+after video has stopped and every group has been sent.
 
 Clock gating
 ^^^^^^^^^^^^

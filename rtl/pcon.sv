@@ -298,6 +298,8 @@ module pcon #(
   logic        word_due;
   logic        video_active;
   logic        video_stop;
+  logic        video_request;
+  logic        packer_ready;
   logic        frame_start_pulse;
 
   pcon_timing_regen u_timing_regen (
@@ -330,6 +332,8 @@ module pcon #(
     .video_active       (video_active),
     .video_stop         (video_stop),
     .underflow          (underflow),
+    .video_request      (video_request),
+    .packer_ready       (packer_ready),
     .frame_start_pulse  (frame_start_pulse),
     .stream_active      (stream_active)
   );
@@ -407,6 +411,8 @@ module pcon #(
     .video_active        (video_active),
     .video_stop          (video_stop),
     .underflow           (underflow),
+    .video_request       (video_request),
+    .packer_ready        (packer_ready),
     .rd_issue            (rd_issue),
     .rd_available        (rd_available),
     .rd_pixels           (rd_pixels),

@@ -23,6 +23,8 @@ module pcon_frl_packer #(
   input  logic                           video_active,
   input  logic                           video_stop,
   output logic                           underflow,
+  input  logic                           video_request,
+  output logic                           packer_ready,
 
   // rate buffer
   output logic                           rd_issue,
@@ -48,6 +50,7 @@ module pcon_frl_packer #(
   logic        config_valid_q;
   logic        tx_ready_q;
   logic        gate_enable_q;
+  logic        packer_ready_q;
 
   logic [9:0]  window_q;
   logic        agree;
@@ -126,6 +129,7 @@ module pcon_frl_packer #(
     .line_hwidth      (line_hwidth),
     .word_due         (word_due),
     .video_active     (video_active),
+    .video_request    (video_request),
     .video_stop       (video_stop),
     .underflow        (underflow),
     .rd_available     (rd_available),
@@ -213,6 +217,17 @@ module pcon_frl_packer #(
 
   assign gate_enable = gate_enable_q;
 
+  // Tell the regenerator that line groups will be carried. This needs the next super block to be a datapath one
+  // as well, and the work that keeps it so, because the choice of the next super block freezes near its end.
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      packer_ready_q <= 1'b0;
+    else
+      packer_ready_q <= datapath_q && datapath_next_q && stream_work;
+  end
+
+  assign packer_ready = packer_ready_q;
+
   // Check the read-to-edge latency. Every read issued while the pattern copy has been locked and right for twelve
   // cycles must be on tx_chars, straight from the assembly stage, in the ready cycle six cycles later.
   logic [5:0] read_age_q;
@@ -237,6 +252,8 @@ module pcon_frl_packer #(
         else $error("rate-buffer read did not reach tx_chars five cycles after it was issued");
     if (!reset_q && read_valid_q && read_video_q)
       assert (rd_data_valid) else $error("rate buffer returned no data for a read");
+    if (!reset_q && boundary_q && video_active)
+      assert (datapath_q) else $error("video is running but the packer went back to its idle generator");
   end
 
 endmodule

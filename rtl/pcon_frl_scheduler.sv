@@ -21,6 +21,7 @@ module pcon_frl_scheduler (
   input  logic [13:0] line_hwidth,
   input  logic        word_due,
   input  logic        video_active,
+  input  logic        video_request,
   input  logic        video_stop,
   output logic        underflow,
 
@@ -187,6 +188,13 @@ module pcon_frl_scheduler (
     end
   end
 
+  // Check that no line group is overwritten while it waits
+  always_ff @(posedge clk) begin
+    if (!reset && line_accepted)
+      assert (!line_pending_q || issue_line)
+        else $error("line group %0d arrived while line group %0d still waited", line_number, line_number_q);
+  end
+
   always_ff @(posedge clk) begin
     if (line_accepted) begin
       line_frame_start_q <= line_frame_start;
@@ -208,6 +216,7 @@ module pcon_frl_scheduler (
   end
 
   assign underflow = underflow_q;
-  assign stream_work = video_active || line_pending_q || video_due_q || next_credits_q != 12'd0 || island_valid;
+  assign stream_work = video_active || video_request || line_pending_q || video_due_q || next_credits_q != 12'd0 ||
+                       island_valid;
 
 endmodule

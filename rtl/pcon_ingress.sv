@@ -210,6 +210,8 @@ module pcon_ingress (
   logic        packet_damaged_q;
   logic [15:0] register_addr_q;
   logic [31:0] register_data_q;
+  logic        msa_mvid_zero_q;
+  logic        msa_nvid_zero_q;
   logic [15:0] msa_htotal_q;
   logic [15:0] msa_vtotal_q;
   logic [15:0] msa_hwidth_q;
@@ -255,7 +257,10 @@ module pcon_ingress (
   // Validate the MSA at its SE
   assign msa_valid = ((msa_depth_q == 3'b001) || (msa_depth_q == 3'b010))
                      && (msa_hwidth_q != 16'd0) && (msa_hwidth_q[1:0] == 2'b00)
-                     && (msa_hwidth_q <= msa_htotal_q) && (msa_vheight_q <= msa_vtotal_q);
+                     && (msa_hwidth_q <= msa_htotal_q)
+                     && (msa_vheight_q != 16'd0) && (msa_vheight_q <= msa_vtotal_q)
+                     && (msa_htotal_q[15:14] == 2'b00) && (msa_vtotal_q[15:14] == 2'b00)
+                     && !msa_mvid_zero_q && !msa_nvid_zero_q;
 
   // Follow the line and packet structure
   always_comb begin
@@ -440,6 +445,12 @@ module pcon_ingress (
 
     if (body_accept && packet_kind_q == KIND_MSA) begin
       case (packet_index_q)
+        4'd0: begin
+          msa_mvid_zero_q <= word_d2_q[23:0] == 24'd0;
+        end
+        4'd1: begin
+          msa_nvid_zero_q <= word_d2_q[23:0] == 24'd0;
+        end
         4'd2: begin
           msa_htotal_q <= word_d2_q[15:0];
           msa_vtotal_q <= word_d2_q[31:16];

@@ -34,6 +34,8 @@ module pcon_timing_regen (
   output logic        video_active,
   output logic        video_stop,
   input  logic        underflow,
+  output logic        video_request,
+  input  logic        packer_ready,
 
   output logic        frame_start_pulse,
   output logic        stream_active
@@ -52,6 +54,8 @@ module pcon_timing_regen (
   logic   video_begin_q;
   logic   video_flush_q;
   logic   video_stop_q;
+  logic   video_request_q;
+  logic   announced_q;
 
   // MSA staging
   logic [7:0]  msa_seen_q;
@@ -157,6 +161,7 @@ module pcon_timing_regen (
   logic stop_event;
   logic frame_stop;
   logic stop_now;
+  logic stream_ready;
   logic begin_now;
   logic flush_now;
   logic running;
@@ -168,9 +173,25 @@ module pcon_timing_regen (
 
   assign stop_now  = (state_q != Idle)
                      & (stop_event | underflow | link_in_reset_core | ~core_video_enable | frame_stop);
-  assign begin_now = (state_q == Idle) & frame_buffered & pend_valid_q & ~msa_busy & core_video_enable
-                     & core_config_valid & ~link_in_reset_core & ~stop_event & ~video_flush_q;
-  assign flush_now = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core));
+  assign stream_ready = (state_q == Idle) & pend_valid_q & core_video_enable & core_config_valid
+                        & ~link_in_reset_core;
+  assign begin_now    = stream_ready & frame_buffered & ~msa_busy & ~stop_event & ~video_flush_q & video_request_q
+                        & packer_ready;
+  assign flush_now    = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core));
+
+  // Ask the packer for its datapath and hold line 0 back until it answers. The packer joins only at a super-block
+  // boundary, and with short lines a second line group would otherwise overwrite the first while it waits. The
+  // request goes out as soon as an MSA announces the stream, so that the packer has usually joined by the time the
+  // frame is buffered and the buffer does not start above its target.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      video_request_q <= 1'b0;
+    end else begin
+      video_request_q <= stream_ready & (announced_q | frame_buffered);
+    end
+  end
+
+  assign video_request = video_request_q;
 
   // Step the video state. Starting covers the three edges that load the parameters, M and D.
   always_ff @(posedge clk) begin
@@ -239,6 +260,15 @@ module pcon_timing_regen (
   assign msa_word     = pkt_valid & (pkt_type == 8'h01) & (pkt_hb1 == 8'h00) & ~pkt_index[3];
   assign msa_complete = (msa_seen_q == 8'hFF) & msa_last_q;
   assign msa_commit   = event_valid & msa_complete & (event_bits[0] | (event_bits[1] & ~shape_ok));
+
+  // Note an MSA since the last stop. A stopped stream thus releases the packer even while its MSA stays valid.
+  always_ff @(posedge clk) begin
+    if (reset_q || stop_event || link_in_reset_core) begin
+      announced_q <= 1'b0;
+    end else if (msa_commit) begin
+      announced_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_gated) begin
     if (reset_q || event_valid || (pkt_valid && !msa_word)) begin
