@@ -60,6 +60,7 @@ class Generator:
             "workload": 0,
             "payload_bytes": 0,
             "line_tolerance_ppm": LINE_TOLERANCE_PPM,
+            "line_slow_ppm": LINE_TOLERANCE_PPM,
         }
         self.records = []
         self.cycle = 0
@@ -71,9 +72,21 @@ class Generator:
         self.infoframe_count = 0
         self.line_end = Fraction(0)
         self.step = pcs_n
+        self.holes = False
+        self.departures = None
+        self.departure_spacing = None
+        self.departure_due = None
 
     # Low-level records
     def cycles(self, count, valid, control, data):
+        while self.departure_due is not None and count > 0 and self.departure_due < self.cycle + count:
+            head = max(0, self.departure_due - self.cycle)
+            self.run_cycles(head, valid, control, data)
+            count -= head
+            self.departure()
+        self.run_cycles(count, valid, control, data)
+
+    def run_cycles(self, count, valid, control, data):
         if count <= 0:
             return
         last = self.records[-1] if self.records else None
@@ -94,6 +107,25 @@ class Generator:
             self.step = record[1]
         self.records.append(tuple(record))
 
+    # Spread tx_ready departures over the run, one every `spacing` link cycles on average
+    def spread_departures(self, kinds, spacing):
+        self.departures = list(kinds)
+        self.departure_spacing = spacing
+        self.departure_due = self.cycle + self.random.randrange(*spacing)
+
+    def departure(self):
+        kind = self.departures.pop(0)
+        self.departures.append(kind)
+        self.event(*kind)
+        self.departure_due = self.cycle + self.random.randrange(*self.departure_spacing)
+
+    def stop_departures(self):
+        self.departure_due = None
+
+    # A cycle with rx_valid low carries nothing, whatever its symbols
+    def hole(self):
+        self.cycles(1, 0, self.random.choice((0x0, 0xF, 0x5)), self.random.getrandbits(32))
+
     def note(self, text):
         self.event("note", text)
 
@@ -113,10 +145,17 @@ class Generator:
     def packet(self, packet_type, hb1, words, header=None, end="SE"):
         if header is None:
             header = pm.dp_header(packet_type, hb1, len(words))
+        hole_at = self.random.randrange(len(words) + 2) if self.holes else -1
         self.control(pm.K_SS)
+        if hole_at == 0:
+            self.hole()
         self.data(header[0] | (header[1] << 8) | (header[2] << 16) | (header[3] << 24))
-        for word in words:
+        for index, word in enumerate(words):
+            if hole_at == index + 1:
+                self.hole()
             self.data(word & 0xFFFFFFFF)
+        if hole_at == len(words) + 1:
+            self.hole()
         if end == "SE":
             self.control(pm.K_SE)
         else:
@@ -128,10 +167,17 @@ class Generator:
     # Line framing
     def bs(self, vbid):
         self.control(pm.K_BS)
+        hole_at = self.random.randrange(6) if self.holes else -1
+        if hole_at == 0:
+            self.hole()
         self.cycles(1, 1, 0, (vbid & 0xFF) * 0x01010101)
+        if hole_at == 1:
+            self.hole()
         mvid = self.mode.mvid & 0xFF if self.mode else 0
         maud = self.audio.maud & 0xFF if self.audio else 0
         self.cycles(1, 1, 0, mvid * 0x01010101)
+        if hole_at == 2:
+            self.hole()
         self.cycles(1, 1, 0, maud * 0x01010101)
 
     def next_line_end(self, cycles):
@@ -185,7 +231,7 @@ class Generator:
         return words
 
     def queue_packet(self, packet_type, hb1, words, header=None, end="SE"):
-        size = len(words) + (3 if end == "SE" else 6)
+        size = len(words) + (3 if end == "SE" else 6) + (1 if self.holes else 0)
         self.pending.append(("packet", size, lambda: self.packet(packet_type, hb1, words, header, end)))
 
     def queue_write(self, address, value):
@@ -365,8 +411,8 @@ def mvid_nvid(pixel_mhz, nvid=32768):
     return round(Fraction(str(pixel_mhz)) / 810 * nvid), nvid
 
 
-def small_mode(pixel_mhz=594, htotal=400, hwidth=320, vtotal=5, vheight=3, depth=8):
-    mvid, nvid = mvid_nvid(pixel_mhz)
+def small_mode(pixel_mhz=594, htotal=400, hwidth=320, vtotal=5, vheight=3, depth=8, nvid=32768):
+    mvid, nvid = mvid_nvid(pixel_mhz, nvid)
     return Mode(htotal, hwidth, vtotal, vheight, mvid, nvid, depth)
 
 
@@ -403,8 +449,8 @@ def start_audio(g, channels, rate):
 
 
 # Small-mode stream with audio at 192 kHz and ACR every 2^13 core cycles
-def stream_start(g, fill_target, frl=None, pcs_n=None, channels=2):
-    setup(g, fill_target=fill_target, audio_n=384, audio_window=13, frl=frl, pcs_n=pcs_n)
+def stream_start(g, fill_target, frl=None, pcs_n=None, channels=2, audio_n=384, audio_window=13):
+    setup(g, fill_target=fill_target, audio_n=audio_n, audio_window=audio_window, frl=frl, pcs_n=pcs_n)
     start_audio(g, channels, AUDIO_192K)
     g.restart_timeline()
 
@@ -485,6 +531,7 @@ def run_config():
     g = Generator("config", 4, rsp_ready=1)
     g.idle(8)
     g.idle_lines(1)
+    g.holes = True
     every = [pm.REG_ID, pm.REG_CONTROL, pm.REG_FRL_CONFIG, pm.REG_FILL_TARGET, pm.REG_STATUS,
              pm.REG_HEADER_ERRORS, pm.REG_MALFORMED, pm.REG_FILL_LEVEL, pm.REG_AUDIO_N, pm.REG_AUDIO_CTS,
              pm.REG_AUDIO_WINDOW, pm.REG_SCRATCH]
@@ -609,6 +656,17 @@ def run_reset_link():
     g.stopped_lines(2)
     g.frame()
     g.frame()
+
+    # after another link reset, frames of a single line with no infoframes held
+    g.blank_line(0x01)
+    g.note("one_line_frames")
+    g.link_reset(6)
+    g.idle_lines(3)
+    g.mode = small_mode(vtotal=1, vheight=1)
+    g.restart_timeline()
+    g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+    for _ in range(6):
+        g.frame(msa=False)
     g.drain(g.lag_ns(32) + 4000)
     return g
 
@@ -649,18 +707,28 @@ def run_reset_idle():
     g.link_reset(5)
     g.idle(400)
     g.mode = small_mode()
-    stream_start(g, 40)
+
+    # The fill monitor never lowers the trim with a target below 32, so no line may be long
+    g.settings["line_slow_ppm"] = 1500
+    stream_start(g, 20)
     g.frame()
+    g.frame()
+    g.frame()
+
+    # new MSA between frames while video runs: other widths, htotal not a multiple of four
+    g.note("msa_change")
+    g.mode = small_mode(htotal=402, hwidth=300, nvid=27000)
     g.frame()
     g.frame()
     closing_reads(g)
-    g.drain(g.lag_ns(40) + 4000)
+    g.drain(g.lag_ns(20) + 4000)
     return g
 
 
 def run_stops():
     g = Generator("stops", 8)
-    g.mode = small_mode(pixel_mhz=540, htotal=360, hwidth=256, vtotal=6, vheight=4)
+    g.holes = True
+    g.mode = small_mode(pixel_mhz=540, htotal=360, hwidth=256, vtotal=6, vheight=4, nvid=27000)
     stream_start(g, 24, channels=8)
     g.frame()
 
@@ -699,6 +767,9 @@ def run_ready_slip():
     departures = [("ready_miss",), ("ready_extra",), ("ready_hold", 10), ("ready_miss",), ("ready_miss",),
                   ("ready_extra",), ("ready_hold", 10), ("ready_extra",), ("ready_hold", 10), ("ready_miss",),
                   ("ready_extra",), ("ready_hold", 10)]
+
+    # more departures every 200 to 400 core cycles, so that some meet a line start
+    g.spread_departures([("ready_hold", 10), ("ready_miss",), ("ready_extra",), ("ready_miss",)], (144, 289))
     for _ in range(3):
         mode = g.mode
         g.frame_count += 1
@@ -713,6 +784,7 @@ def run_ready_slip():
                 g.queue_gap(g.random.randrange(1, 8))
                 g.queue_event(*departures.pop(0))
             g.active_line(frame, line, 0x01 if line == 0 else 0x00)
+    g.stop_departures()
     closing_reads(g)
     g.drain(g.lag_ns(64) + 4000)
     return g
@@ -720,9 +792,17 @@ def run_ready_slip():
 
 def run_low_rate():
     g = Generator("low_rate", 10)
-    g.mode = small_mode(pixel_mhz=135, htotal=200, hwidth=160, vtotal=5, vheight=3)
-    stream_start(g, 32, frl=0x03, pcs_n=9)
+    g.mode = small_mode(pixel_mhz=200, htotal=200, hwidth=160, vtotal=5, vheight=3, nvid=32000)
+    stream_start(g, 32, frl=0x03, pcs_n=9, audio_n=60, audio_window=10)
     g.frame()
+
+    # audio switched off across a line start and on again, with a measurement running
+    g.note("audio_toggle")
+    g.queue_gap(500)
+    g.queue_write(pm.REG_CONTROL, 1)
+    g.queue_gap(300)
+    g.queue_write(pm.REG_CONTROL, 3)
+    g.queue_gap(300)
     g.frame()
 
     # rate change while video and audio are stopped
@@ -824,6 +904,12 @@ def run_errors():
     g.frame()
     g.frame()
 
+    # an invalid MSA while video runs ends video at the end of the regenerated frame
+    g.note("invalid_msa_running")
+    g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words(hwidth=0))
+    g.frame(msa=False)
+    g.frame()
+
     # clear counters and sticky bits
     g.note("clear_status")
     g.queue_gap(20)
@@ -847,7 +933,7 @@ RUNS = [run_workload, run_video1080, run_idle, run_config, run_reset_link, run_r
 def record_lines(g):
     lines = [HEADER_LINE]
     for name in ("link_period_fs", "core_period_fs", "pcs_n", "pcs_start", "rsp_ready", "workload",
-                 "payload_bytes", "line_tolerance_ppm"):
+                 "payload_bytes", "line_tolerance_ppm", "line_slow_ppm"):
         lines.append("set %s %d" % (name, g.settings[name]))
     for record in g.records:
         kind = record[0]

@@ -292,6 +292,8 @@ class Msa:
     def valid(self):
         if self.depth == 0 or self.hwidth == 0 or self.hwidth % 4:
             return False
+        if self.vheight == 0 or self.htotal > 16383 or self.vtotal > 16383 or self.mvid == 0 or self.nvid == 0:
+            return False
         return self.hwidth <= self.htotal and self.vheight <= self.vtotal
 
     def line_period_fs(self, link_period_fs):
@@ -644,10 +646,13 @@ class Model:
     # Configuration copy to the core, all five values at once
     def config_copy(self):
         was_enabled = self.core[REG_CONTROL] & 1
+        audio_was_enabled = bool(self.core[REG_CONTROL] & 2)
         for address in CONFIG_REGISTERS:
             self.core[address] = self.registers[address]
         if was_enabled and not self.core[REG_CONTROL] & 1:
             self.video_stop("video disabled")
+        if audio_was_enabled != bool(self.core[REG_CONTROL] & 2):
+            self.mark_uncertain(self.cycle, self.cycle + self.ns_to_cycles(self.RESTART_NS))
         self.update_acr()
 
     def register_read(self, address):
@@ -690,6 +695,11 @@ class Model:
         start = self.cycle
         self.link_resets.append(start)
         self.video_stop("link reset")
+
+        # the core forgets held infoframes and the last timestamp
+        self.infoframe_store = {}
+        self.close_acr()
+        self.timestamp = None
         self.registers = dict(REG_RESET)
         self.queue = []
         self.state = "hunt"
@@ -881,7 +891,7 @@ class Model:
     def audio_packet(self, words):
         self.core_available("audio sample set")
         if not self.core[REG_CONTROL] & 2:
-            raise ModelError("audio sample set while audio is disabled")
+            return
         self.audio_items.append({"cycle": self.cycle, "parts": island_parts(audio_sample_packet(words)),
                                  "certain": not self.in_uncertain(), "channels": len(words)})
 
@@ -897,7 +907,7 @@ class Model:
         payload = []
         for word in words:
             payload += [(word >> (8 * k)) & 0xFF for k in range(4)]
-        self.infoframe_store[infoframe_type] = (island_parts(infoframe_packet(payload)), self.cycle)
+        self.infoframe_store[infoframe_type & 0x1F] = (island_parts(infoframe_packet(payload)), self.cycle)
 
     # ACR intervals with one set of parameters
     def acr_parameters(self):

@@ -198,6 +198,18 @@ def test_round_trip():
         assert len(model.audio_segments()[0].items) > 0
 
 
+def test_msa_rules():
+    print("MSA validity rules", flush=True)
+    base = dict(mvid=21999, nvid=30000, htotal=402, vtotal=5, hstart=48, vstart=6, hsync=44, vsync=5, hwidth=300,
+                vheight=3, depth_code=1)
+    assert pm.Msa(pm.msa_words(**base)).valid()
+    for field, value in (("hwidth", 0), ("hwidth", 302), ("hwidth", 404), ("vheight", 0), ("vheight", 6),
+                         ("htotal", 16384), ("vtotal", 16384), ("mvid", 0), ("nvid", 0), ("depth_code", 3)):
+        words = pm.msa_words(**dict(base, **{field: value}))
+        assert not pm.Msa(words).valid(), "%s %d" % (field, value)
+    assert pm.Msa(pm.msa_words(**dict(base, vtotal=16383, htotal=16383))).valid()
+
+
 def main():
     test_rs_encoder()
     test_bch()
@@ -205,6 +217,7 @@ def main():
     test_accumulator()
     test_pcs_pattern()
     test_super_block()
+    test_msa_rules()
     test_round_trip()
     print("model self-test passed")
 
