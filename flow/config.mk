@@ -1,0 +1,70 @@
+# pcon flow settings
+
+PCON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PCON_FLOW := $(PCON_ROOT)/flow/scripts
+
+export DESIGN_NAME     = pcon
+export DESIGN_NICKNAME = pcon
+export PLATFORM        = asap7
+
+# Design sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PCON_ROOT)/rtl/*.sv))
+export SDC_FILE      ?= $(PCON_ROOT)/constraints/pcon_func.sdc
+export PCON_SDC      := $(SDC_FILE)
+
+# SRAM macros
+PCON_MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(PCON_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PCON_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries and corners
+# LVT comes first, so flops, clock buffers and ties are LVT, and repair may reach for SLVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so every flop must come out as DFFHQN or DFFLQN.
+# The platform assigns this list after the design settings, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# Synthesis
+export SYNTH_SCRIPT            = $(PCON_FLOW)/synth.tcl
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export PCON_GATE_MIN_FLOPS     = 8
+
+# Floorplan
+# The core is 4896 sites by 544 rows (264.384 um by 146.88 um, 1.8 to 1), sized for 52% utilization.
+export DIE_AREA            = 0 0 268.704 151.2
+export CORE_AREA           = 2.16 2.16 266.544 149.04
+export POST_FLOORPLAN_TCL    = $(PCON_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL   = $(PCON_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export PDN_TCL               = $(PCON_FLOW)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(PCON_FLOW)/rc.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL  = $(PCON_FLOW)/pins.tcl
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PCON_FLOW)/placement_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(PCON_FLOW)/place_repair.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# Clock tree
+# The stock repair after the tree is skipped, because the hook repairs against the SDC read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PCON_FLOW)/cts.tcl
+
+# Repeatable runs
+export OR_SEED = 42

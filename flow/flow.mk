@@ -1,0 +1,38 @@
+# pcon flow targets, included by the top Makefile
+
+PCON_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_WORK  ?= $(PCON_ROOT)/build/flow
+FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pcon/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/pcon/base
+FLOW_GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Every stage runs in ORFS with the project's settings and a pinned thread count
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PCON_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+
+.PHONY: synth floorplan gpl place place-report gpl-check-selftest
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Through global placement, with the placement checks as its last step
+gpl:
+	$(ORFS) 3_3_place_gp
+
+# Through detailed placement
+place:
+	$(ORFS) place
+
+# Timing by clock and by unit pair at placement
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/timing_classes.tcl \
+		PCON_ODB=$(FLOW_RESULTS)/3_place.odb
+
+# The placement checks must reject a broken SDC, a moved macro and a loose supply pin
+gpl-check-selftest: gpl
+	FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) $(PCON_ROOT)/flow/scripts/placement_checks_selftest.sh
