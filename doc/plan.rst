@@ -168,8 +168,10 @@ The rate buffer holds 2,048 words of four 30-bit pixels in eight banks of ``fake
 bank = word address mod 8, row = word address div 8. It holds two 3,840-pixel lines with margin.
 
 The FIFO read side pops one entry a cycle. Pixel words go to the write port; packet words and events go to the
-timing regenerator and the re-framer. A write goes to its bank unless the packer reads that bank in the same cycle;
-the read wins and the write waits in a holding register, and the FIFO stops popping until it is written.
+timing regenerator and the re-framer. A write goes to its bank unless the packer can read that bank in the same
+cycle, which is the case when the scheduler's slot has video credits, a half word is unread and the read pointer is in
+that bank. These are all registers, so the write is decided without waiting for the packer's read request. The read is
+done, the write waits in a holding register, and the FIFO stops popping until it is written.
 
 Read path. The packer asks for a half word (two pixels) in the cycle in which it issues a slot's read. The bank that
 holds the word is enabled, and its data is selected by an AND-OR bank mux with a registered one-hot select, so the

@@ -251,6 +251,7 @@ module pcon #(
   logic                          video_begin;
   logic                          video_flush;
   logic                          rd_issue;
+  logic                          rd_slot;
   logic                          rd_available;
   logic [PIXELS_PER_CYCLE*30-1:0] rd_pixels;
   logic                          rd_half;
@@ -283,6 +284,7 @@ module pcon #(
     .video_begin      (video_begin),
     .video_flush      (video_flush),
     .rd_issue         (rd_issue),
+    .rd_slot          (rd_slot),
     .rd_available     (rd_available),
     .rd_pixels        (rd_pixels),
     .rd_half          (rd_half),
@@ -414,6 +416,7 @@ module pcon #(
     .video_request       (video_request),
     .packer_ready        (packer_ready),
     .rd_issue            (rd_issue),
+    .rd_slot             (rd_slot),
     .rd_available        (rd_available),
     .rd_pixels           (rd_pixels),
     .rd_half             (rd_half),

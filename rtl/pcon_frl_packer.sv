@@ -28,6 +28,7 @@ module pcon_frl_packer #(
 
   // rate buffer
   output logic                           rd_issue,
+  output logic                           rd_slot,
   input  logic                           rd_available,
   input  logic [PIXELS_PER_CYCLE*30-1:0] rd_pixels,
   input  logic                           rd_half,
@@ -134,6 +135,7 @@ module pcon_frl_packer #(
     .underflow        (underflow),
     .rd_available     (rd_available),
     .rd_issue         (rd_issue),
+    .rd_slot          (rd_slot),
     .island_valid     (island_valid),
     .island_part      (island_part),
     .island_take      (island_take),

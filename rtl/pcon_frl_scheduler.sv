@@ -28,6 +28,7 @@ module pcon_frl_scheduler (
   // rate buffer and islands
   input  logic        rd_available,
   output logic        rd_issue,
+  output logic        rd_slot,
   input  logic        island_valid,
   input  logic [63:0] island_part,
   output logic        island_take,
@@ -150,6 +151,10 @@ module pcon_frl_scheduler (
   assign issue_word = issue_line ? {28'd0, line_hwidth_q, line_number_q, 2'b00, line_active_q, line_frame_start_q,
                                     KIND_LINE}
                                  : island_part;
+
+  // Flag a possible read from registers alone. The rate buffer keeps its write out of the read bank while this is
+  // high, so that its write side does not wait for rd_issue.
+  assign rd_slot = slot_q && video_due_q;
 
   // Hold the next line group and the video credits. Credits that arrive while a line group waits belong to that
   // line. The outcomes of the issue are formed beside it from registers, so that the issue only selects.

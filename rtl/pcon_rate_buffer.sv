@@ -31,6 +31,7 @@ module pcon_rate_buffer #(
   input  logic                             video_flush,
 
   input  logic                             rd_issue,
+  input  logic                             rd_slot,
   output logic                             rd_available,
   output logic [PIXELS_PER_CYCLE*30-1:0]   rd_pixels,
   output logic                             rd_half,
@@ -104,6 +105,7 @@ module pcon_rate_buffer #(
   logic [2:0] write_bank;
   logic [7:0] write_row;
   logic       read_go;
+  logic       read_possible;
   logic       buffer_full;
   logic       write_blocked;
   logic       write_go;
@@ -116,9 +118,13 @@ module pcon_rate_buffer #(
   // Read only during playback. The packer issues only while rd_available is high, which is asserted below.
   assign read_go = rd_issue & playing_q;
 
+  // Keep the write out of the read bank whenever a read may issue, not only when it does. This decides the write,
+  // the FIFO pop and the write address from registers alone, because rd_issue arrives late from the packer.
+  assign read_possible = rd_slot & rd_available_q;
+
   // A word still being read counts as unread, so the writer never overtakes the reader
   assign buffer_full   = playing_q & (wr_addr_q == (rd_ptr_q[12:1] ^ 12'h800));
-  assign write_blocked = (read_go & (read_bank == write_bank)) | buffer_full;
+  assign write_blocked = (read_possible & (read_bank == write_bank)) | buffer_full;
   assign write_go      = wr_pending_q & ~write_blocked;
 
   // Pop only out of reset, when the holding register is free at this edge and the gate clocks it
@@ -406,6 +412,10 @@ module pcon_rate_buffer #(
         else $error("rd_available differs from the pointers");
       assert (!video_begin || held_q)
         else $error("video begin without a held frame start");
+      assert (!rd_issue || rd_slot)
+        else $error("rate buffer read issued outside a read slot");
+      assert (!(read_go && write_go && read_bank == write_bank))
+        else $error("read and write in bank %0d at the same edge", read_bank);
     end
   end
 
