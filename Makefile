@@ -4,10 +4,10 @@ SHELL := /bin/bash
 CONFIG := signoff/pcon.toml
 PYTHON ?= python3
 
-.PHONY: ci bench mutants model-test cases early check-floorplan signoff clean-signoff
+.PHONY: ci ci-bench bench mutants model-test rs-tables cases early check-floorplan signoff
 
-# CI: bench and lock, the flow through global placement, early sign-off and the floorplan check
-ci: model-test bench gpl early check-floorplan
+# CI: model, bench and mutants, the flow through global placement with its checks, early sign-off and the floorplan check
+ci: model-test rs-tables ci-bench gpl-check-selftest early check-floorplan
 
 # model self-test
 model-test:
@@ -16,6 +16,14 @@ model-test:
 # regenerate the bench's stimulus and expected results
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# generated RS update tables match their generator
+rs-tables:
+	$(PYTHON) scripts/gen_rs_tables.py --check
+
+# lock, design, the RTL bench and its mutants in one run
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench
 
 # lock, design and the RTL bench
 bench:

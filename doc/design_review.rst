@@ -36,7 +36,7 @@ once the run passes.
        each read five cycles before the slot that carries it, and picks data, parity or gap in the output stage. A
        slip buffer (row 17) takes the groups of a missed slot. (Specification, FRL packer. Interface, PCS ready
        pattern.)
-     - the packer's read-latency assertion in every run, ``test=workload``, ``test=low_rate`` (planned)
+     - the packer's read-latency assertion in every run, ``test=workload``, ``test=low_rate``
    * - 2
      - The accumulator ran on the raw Mvid/Nvid, which is the stream clock over the link clock and not over the core
        clock. At 1080p60 the regenerator ran faster than the stream and emptied the buffer, and at 4K120 M exceeded N,
@@ -44,112 +44,112 @@ once the run passes.
      - serious
      - The accumulator runs on ``M = 18 Mvid`` and ``N = 100 Nvid``, one wrap per four-pixel word. Both are formed at
        full width and shifted together (row 16). (Specification, Timing regenerator.)
-     - ``test=video1080``, ``test=workload``, ``test=spread`` (planned)
+     - ``test=video1080``, ``test=workload``, ``test=spread``
    * - 3
      - Open-loop regeneration slipped against the recovered link clock. A 0.5% down-spread moves about 22,000 pixels
        a 4K frame against an 8,192-pixel buffer, which underflows within the first frame.
      - serious
      - The fill monitor compares the fill with ``FILL_TARGET`` once a line and trims ``M`` by steps of ``M >> 10``,
        at most 16 either way. (Specification, Rate buffer.)
-     - ``test=spread`` (planned)
+     - ``test=spread``
    * - 4
      - A reset with no stream left the coarse gates closed, so stage valids, buffer pointers and RS state kept their
        power-up values and the first stream went out with wrong parity.
      - serious
      - Every coarse gate is open while its unit is in reset, and each reset is held for at least four cycles of its
        clock. (Specification, Clock gating. Interface, Resets.)
-     - ``test=reset_idle``, gate-level simulation from random starts (planned)
+     - ``test=reset_idle``; gate-level simulation from random starts (planned, on the first routed netlist)
    * - 5
      - The registered unit reset cleared ``tx_valid`` only at the second edge, so the PCS took two groups from a
        domain in reset. ``cfg_rsp_valid`` and the ``rx_*`` capture did the same.
      - serious
      - ``tx_valid``, ``cfg_rsp_valid`` and the ``rx_*`` capture enable are gated by the synchronizer output, which
        asserts asynchronously. (Specification, Clocks, resets and modes.)
-     - the bench's reset check in every cycle of every run, ``test=reset_link``, ``test=reset_core`` (planned)
+     - the bench's reset check in every cycle of every run, ``test=reset_link``, ``test=reset_core``
    * - 6
      - A link reset in mid-block closed the packer gate with groups in flight and four partial codewords, and the
        idle generator could not finish the block with valid parity.
      - serious
      - The packer gate stays open while a stream is active, a block with payload is open or a stage holds a group.
        Control passes to and from the idle generator only at a super-block boundary. (Specification, FRL packer.)
-     - ``test=stops``, ``test=reset_link`` (planned)
+     - ``test=stops``, ``test=reset_link``
    * - 7
      - With ``cfg_rsp_ready`` registered, a response taken in cycle n with ready high again in n + 1 was offered and
        taken a second time.
      - serious
      - ``cfg_rsp_ready`` drives the response register's load enable and the queue's read pointer directly, with
        698 ps available. (Specification, Timing budgets.)
-     - ``test=config`` with ready toggling every cycle (planned)
+     - ``test=config`` with ready toggling every cycle
    * - 8
      - The north edge could not hold every SRAM. Beside the 40 um west strip, a rate-buffer row with 14 um channels
        left 20 um, while the three small SRAMs needed about 41 um.
      - serious
      - The channels are 10 um, which makes the row about 182 um, and the small SRAMs with the re-framer sit in the
        middle of the south edge. (Specification, Floorplan.)
-     - the floorplan check in CI, placement runs (planned)
+     - the floorplan check in CI, placement runs
    * - 9
      - The crossing bound used ``set_max_delay -datapath_only``, which OpenSTA does not have.
      - minor
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. (Specification, Timing budgets.)
-     - ``signoff run --early`` in CI (planned)
+     - ``signoff run --early`` in CI
    * - 10
      - A character block is 510 characters (127.5 groups) and each codeword has 251 message bytes, so an encoder must
        end or start a codeword in the middle of a group.
      - minor
      - Each encoder has a one-byte step and a start from zero, chosen by the block's character counter.
        (Specification, FRL packer. Interface, Reed-Solomon parity.)
-     - the bench's parity check over consecutive blocks in every run (planned)
+     - the bench's parity check over consecutive blocks in every run
    * - 11
      - Reads kept arriving in band while ``cfg_rsp_ready`` was low, and nothing said what happened to them.
      - minor
      - A queue of four responses, counting the one offered. A read that finds it full is dropped and sets
        ``STATUS.response_dropped``. (Interface, Read responses.)
-     - ``test=config`` with ready held low (planned)
+     - ``test=config`` with ready held low
    * - 12
      - The crossing FIFO storage alone is about 1,950 link flops, so six link chains of 450 left too little for the
        rest of the link domain.
      - minor
      - Eight link chains are planned. (Specification, Scan.)
-     - the scan shift simulation through every chain, the floorplan check in CI (planned)
+     - the floorplan check in CI; the scan shift simulation through every chain (planned, once the chains are stitched)
    * - 13
      - The fakeram Liberty charges clock energy on every edge whatever ``ce_in`` does, so one gate for all eight
        banks counted about 24 mW of SRAM clock power at full load.
      - minor
      - Each SRAM clock is gated by its own ``ce_in``, and power rests on the Liberty energy at the access rate.
        (Specification, Clocking, and Power grid and IR.)
-     - the macro figures of the sign-off power report on ``test=workload`` and ``test=idle`` (planned)
+     - the macro figures of the sign-off power report on ``test=workload`` and ``test=idle`` (planned, on the first routed layout)
    * - 14
      - A rate-buffer word of four pixels fills two output groups, so the half of a word sent in the later group left
        after the five-cycle limit.
      - serious
      - Each video group carries exactly two pixels, half a word, and issues its own read, so every word is read twice
        and no pixel is kept between groups. (Specification, Rate buffer and FRL packer. Interface, Payload groups.)
-     - the packer's read-latency assertion in every run, ``test=workload``, ``test=low_rate`` (planned)
+     - the packer's read-latency assertion in every run, ``test=workload``, ``test=low_rate``
    * - 15
      - CTS computed from Maud/Naud and the nominal 810 MHz ignored the spread-spectrum of the real link clock, so the
        sink's audio buffer ran empty.
      - serious
      - CTS uses the ``clk_link`` cycles counted in a window of ``2^AUDIO_WINDOW`` core cycles. (Interface, Data
        islands.)
-     - ``test=spread`` (planned)
+     - ``test=spread``
    * - 16
      - An Nvid above 167,772 overflowed ``N = 100 Nvid`` in 24 bits, and the plan blanked such a stream.
      - serious
      - ``M`` and ``N`` are formed at full width and shifted right together until ``N`` fits 24 bits. No Nvid is
        refused. (Specification, Timing regenerator.)
-     - ``test=errors`` with Nvid 524,288 and Mvid 384,478 (planned)
+     - ``test=errors`` with Nvid 524,288 and Mvid 384,478
    * - 17
      - With reads in flight, ``tx_ready`` held low for several slots overflowed a slip buffer of two groups.
      - serious
      - The slip buffer holds eight groups, and no new read is issued while it holds a group. (Interface, PCS ready
        pattern.)
-     - ``test=ready_slip`` with ten cycles low (planned)
+     - ``test=ready_slip`` with ten cycles low
    * - 18
      - A link reset cleared the core's FRL rate and lane count while the HDMI link kept running.
      - serious
      - The core shadows keep every value through a link reset and change only on a register write or a core reset.
        (Specification, Configuration crossing.)
-     - ``test=reset_link``, ``test=low_rate`` (planned)
+     - ``test=reset_link``, ``test=low_rate``
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,

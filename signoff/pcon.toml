@@ -34,8 +34,333 @@ ports = ["scan_in_core", "scan_out_core", "scan_in_link", "scan_out_link"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
+# resets: raw pins reach only the two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through pcon_reset_sync in its own domain"
+
+# scan shift: scan_mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["shift"]
+reason = "scan_mode routes the reset pins straight to the units so that the tester controls reset in test modes"
+
+# each domain's reset state into the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_link.u_stage2", "u_reset_sync_core.u_stage2"]
+reason = "level of the other domain's synchronized reset, through u_sync_link_reset and u_sync_core_reset"
+
+# crossing FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.wr_gray_q", "u_cdc_fifo.rd_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+# crossing FIFO storage
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fifo.entry_q"]
+reason = "an entry is read only after the synchronized write pointer covers it, and is not written again until the read pointer has passed it"
+
+# configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_request_q", "u_cfg_sync.config_ack_q", "u_cfg_sync.config_need_q", "u_cfg_sync.status_request_q", "u_cfg_sync.status_ack_q"]
+reason = "toggle handshake of the configuration and status copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.config_hold_q", "u_cfg_sync.status_hold_q"]
+reason = "held stable while its request toggle is outstanding, and copied only after the synchronized toggle arrives"
+
+# link-cycle count for the CTS measurement
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_audio.u_measure.link_gray_q"]
+reason = "Gray-coded free-running count of clk_link cycles, sampled in the core domain"
+
 # power workload: the full-load run, over its steady window
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# bump feed points on M9 for the 268.704 x 151.200 um die, written by scripts/bumps.py
+sources.VDD = [
+  ["M9", 19.000, 21.000],
+  ["M9", 19.000, 25.000],
+  ["M9", 19.000, 29.000],
+  ["M9", 25.000, 21.000],
+  ["M9", 25.000, 25.000],
+  ["M9", 25.000, 29.000],
+  ["M9", 31.000, 21.000],
+  ["M9", 31.000, 25.000],
+  ["M9", 31.000, 29.000],
+  ["M9", 69.000, 21.000],
+  ["M9", 69.000, 25.000],
+  ["M9", 69.000, 29.000],
+  ["M9", 75.000, 21.000],
+  ["M9", 75.000, 25.000],
+  ["M9", 75.000, 29.000],
+  ["M9", 81.000, 21.000],
+  ["M9", 81.000, 25.000],
+  ["M9", 81.000, 29.000],
+  ["M9", 119.000, 21.000],
+  ["M9", 119.000, 25.000],
+  ["M9", 119.000, 29.000],
+  ["M9", 125.000, 21.000],
+  ["M9", 125.000, 25.000],
+  ["M9", 125.000, 29.000],
+  ["M9", 131.000, 21.000],
+  ["M9", 131.000, 25.000],
+  ["M9", 131.000, 29.000],
+  ["M9", 169.000, 21.000],
+  ["M9", 169.000, 25.000],
+  ["M9", 169.000, 29.000],
+  ["M9", 175.000, 21.000],
+  ["M9", 175.000, 25.000],
+  ["M9", 175.000, 29.000],
+  ["M9", 181.000, 21.000],
+  ["M9", 181.000, 25.000],
+  ["M9", 181.000, 29.000],
+  ["M9", 219.000, 21.000],
+  ["M9", 219.000, 25.000],
+  ["M9", 219.000, 29.000],
+  ["M9", 225.000, 21.000],
+  ["M9", 225.000, 25.000],
+  ["M9", 225.000, 29.000],
+  ["M9", 231.000, 21.000],
+  ["M9", 231.000, 25.000],
+  ["M9", 231.000, 29.000],
+  ["M9", 19.000, 71.000],
+  ["M9", 19.000, 75.000],
+  ["M9", 19.000, 79.000],
+  ["M9", 25.000, 71.000],
+  ["M9", 25.000, 75.000],
+  ["M9", 25.000, 79.000],
+  ["M9", 31.000, 71.000],
+  ["M9", 31.000, 75.000],
+  ["M9", 31.000, 79.000],
+  ["M9", 69.000, 71.000],
+  ["M9", 69.000, 75.000],
+  ["M9", 69.000, 79.000],
+  ["M9", 75.000, 71.000],
+  ["M9", 75.000, 75.000],
+  ["M9", 75.000, 79.000],
+  ["M9", 81.000, 71.000],
+  ["M9", 81.000, 75.000],
+  ["M9", 81.000, 79.000],
+  ["M9", 119.000, 71.000],
+  ["M9", 119.000, 75.000],
+  ["M9", 119.000, 79.000],
+  ["M9", 125.000, 71.000],
+  ["M9", 125.000, 75.000],
+  ["M9", 125.000, 79.000],
+  ["M9", 131.000, 71.000],
+  ["M9", 131.000, 75.000],
+  ["M9", 131.000, 79.000],
+  ["M9", 169.000, 71.000],
+  ["M9", 169.000, 75.000],
+  ["M9", 169.000, 79.000],
+  ["M9", 175.000, 71.000],
+  ["M9", 175.000, 75.000],
+  ["M9", 175.000, 79.000],
+  ["M9", 181.000, 71.000],
+  ["M9", 181.000, 75.000],
+  ["M9", 181.000, 79.000],
+  ["M9", 219.000, 71.000],
+  ["M9", 219.000, 75.000],
+  ["M9", 219.000, 79.000],
+  ["M9", 225.000, 71.000],
+  ["M9", 225.000, 75.000],
+  ["M9", 225.000, 79.000],
+  ["M9", 231.000, 71.000],
+  ["M9", 231.000, 75.000],
+  ["M9", 231.000, 79.000],
+  ["M9", 19.000, 121.000],
+  ["M9", 19.000, 125.000],
+  ["M9", 19.000, 129.000],
+  ["M9", 25.000, 121.000],
+  ["M9", 25.000, 125.000],
+  ["M9", 25.000, 129.000],
+  ["M9", 31.000, 121.000],
+  ["M9", 31.000, 125.000],
+  ["M9", 31.000, 129.000],
+  ["M9", 69.000, 121.000],
+  ["M9", 69.000, 125.000],
+  ["M9", 69.000, 129.000],
+  ["M9", 75.000, 121.000],
+  ["M9", 75.000, 125.000],
+  ["M9", 75.000, 129.000],
+  ["M9", 81.000, 121.000],
+  ["M9", 81.000, 125.000],
+  ["M9", 81.000, 129.000],
+  ["M9", 119.000, 121.000],
+  ["M9", 119.000, 125.000],
+  ["M9", 119.000, 129.000],
+  ["M9", 125.000, 121.000],
+  ["M9", 125.000, 125.000],
+  ["M9", 125.000, 129.000],
+  ["M9", 131.000, 121.000],
+  ["M9", 131.000, 125.000],
+  ["M9", 131.000, 129.000],
+  ["M9", 169.000, 121.000],
+  ["M9", 169.000, 125.000],
+  ["M9", 169.000, 129.000],
+  ["M9", 175.000, 121.000],
+  ["M9", 175.000, 125.000],
+  ["M9", 175.000, 129.000],
+  ["M9", 181.000, 121.000],
+  ["M9", 181.000, 125.000],
+  ["M9", 181.000, 129.000],
+  ["M9", 219.000, 121.000],
+  ["M9", 219.000, 125.000],
+  ["M9", 219.000, 129.000],
+  ["M9", 225.000, 121.000],
+  ["M9", 225.000, 125.000],
+  ["M9", 225.000, 129.000],
+  ["M9", 231.000, 121.000],
+  ["M9", 231.000, 125.000],
+  ["M9", 231.000, 129.000],
+]
+sources.VSS = [
+  ["M9", 44.000, 21.000],
+  ["M9", 44.000, 25.000],
+  ["M9", 44.000, 29.000],
+  ["M9", 50.000, 21.000],
+  ["M9", 50.000, 25.000],
+  ["M9", 50.000, 29.000],
+  ["M9", 56.000, 21.000],
+  ["M9", 56.000, 25.000],
+  ["M9", 56.000, 29.000],
+  ["M9", 94.000, 21.000],
+  ["M9", 94.000, 25.000],
+  ["M9", 94.000, 29.000],
+  ["M9", 100.000, 21.000],
+  ["M9", 100.000, 25.000],
+  ["M9", 100.000, 29.000],
+  ["M9", 106.000, 21.000],
+  ["M9", 106.000, 25.000],
+  ["M9", 106.000, 29.000],
+  ["M9", 144.000, 21.000],
+  ["M9", 144.000, 25.000],
+  ["M9", 144.000, 29.000],
+  ["M9", 150.000, 21.000],
+  ["M9", 150.000, 25.000],
+  ["M9", 150.000, 29.000],
+  ["M9", 156.000, 21.000],
+  ["M9", 156.000, 25.000],
+  ["M9", 156.000, 29.000],
+  ["M9", 194.000, 21.000],
+  ["M9", 194.000, 25.000],
+  ["M9", 194.000, 29.000],
+  ["M9", 200.000, 21.000],
+  ["M9", 200.000, 25.000],
+  ["M9", 200.000, 29.000],
+  ["M9", 206.000, 21.000],
+  ["M9", 206.000, 25.000],
+  ["M9", 206.000, 29.000],
+  ["M9", 244.000, 21.000],
+  ["M9", 244.000, 25.000],
+  ["M9", 244.000, 29.000],
+  ["M9", 250.000, 21.000],
+  ["M9", 250.000, 25.000],
+  ["M9", 250.000, 29.000],
+  ["M9", 256.000, 21.000],
+  ["M9", 256.000, 25.000],
+  ["M9", 256.000, 29.000],
+  ["M9", 44.000, 71.000],
+  ["M9", 44.000, 75.000],
+  ["M9", 44.000, 79.000],
+  ["M9", 50.000, 71.000],
+  ["M9", 50.000, 75.000],
+  ["M9", 50.000, 79.000],
+  ["M9", 56.000, 71.000],
+  ["M9", 56.000, 75.000],
+  ["M9", 56.000, 79.000],
+  ["M9", 94.000, 71.000],
+  ["M9", 94.000, 75.000],
+  ["M9", 94.000, 79.000],
+  ["M9", 100.000, 71.000],
+  ["M9", 100.000, 75.000],
+  ["M9", 100.000, 79.000],
+  ["M9", 106.000, 71.000],
+  ["M9", 106.000, 75.000],
+  ["M9", 106.000, 79.000],
+  ["M9", 144.000, 71.000],
+  ["M9", 144.000, 75.000],
+  ["M9", 144.000, 79.000],
+  ["M9", 150.000, 71.000],
+  ["M9", 150.000, 75.000],
+  ["M9", 150.000, 79.000],
+  ["M9", 156.000, 71.000],
+  ["M9", 156.000, 75.000],
+  ["M9", 156.000, 79.000],
+  ["M9", 194.000, 71.000],
+  ["M9", 194.000, 75.000],
+  ["M9", 194.000, 79.000],
+  ["M9", 200.000, 71.000],
+  ["M9", 200.000, 75.000],
+  ["M9", 200.000, 79.000],
+  ["M9", 206.000, 71.000],
+  ["M9", 206.000, 75.000],
+  ["M9", 206.000, 79.000],
+  ["M9", 244.000, 71.000],
+  ["M9", 244.000, 75.000],
+  ["M9", 244.000, 79.000],
+  ["M9", 250.000, 71.000],
+  ["M9", 250.000, 75.000],
+  ["M9", 250.000, 79.000],
+  ["M9", 256.000, 71.000],
+  ["M9", 256.000, 75.000],
+  ["M9", 256.000, 79.000],
+  ["M9", 44.000, 121.000],
+  ["M9", 44.000, 125.000],
+  ["M9", 44.000, 129.000],
+  ["M9", 50.000, 121.000],
+  ["M9", 50.000, 125.000],
+  ["M9", 50.000, 129.000],
+  ["M9", 56.000, 121.000],
+  ["M9", 56.000, 125.000],
+  ["M9", 56.000, 129.000],
+  ["M9", 94.000, 121.000],
+  ["M9", 94.000, 125.000],
+  ["M9", 94.000, 129.000],
+  ["M9", 100.000, 121.000],
+  ["M9", 100.000, 125.000],
+  ["M9", 100.000, 129.000],
+  ["M9", 106.000, 121.000],
+  ["M9", 106.000, 125.000],
+  ["M9", 106.000, 129.000],
+  ["M9", 144.000, 121.000],
+  ["M9", 144.000, 125.000],
+  ["M9", 144.000, 129.000],
+  ["M9", 150.000, 121.000],
+  ["M9", 150.000, 125.000],
+  ["M9", 150.000, 129.000],
+  ["M9", 156.000, 121.000],
+  ["M9", 156.000, 125.000],
+  ["M9", 156.000, 129.000],
+  ["M9", 194.000, 121.000],
+  ["M9", 194.000, 125.000],
+  ["M9", 194.000, 129.000],
+  ["M9", 200.000, 121.000],
+  ["M9", 200.000, 125.000],
+  ["M9", 200.000, 129.000],
+  ["M9", 206.000, 121.000],
+  ["M9", 206.000, 125.000],
+  ["M9", 206.000, 129.000],
+  ["M9", 244.000, 121.000],
+  ["M9", 244.000, 125.000],
+  ["M9", 244.000, 129.000],
+  ["M9", 250.000, 121.000],
+  ["M9", 250.000, 125.000],
+  ["M9", 250.000, 129.000],
+  ["M9", 256.000, 121.000],
+  ["M9", 256.000, 125.000],
+  ["M9", 256.000, 129.000],
+]

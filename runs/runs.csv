@@ -1,0 +1,8 @@
+run,rtl,stage,pixels_per_cycle,cells_after_stage,core_wns_ps,core_tns_ps,link_wns_ps,hold_wns_ps,overflow,drc,area_um2,record
+synth-1,first integration (before b159221),synthesis,4,"33,275",,,,,,,"16,678",synth-1.rst
+place-1,first integration (before b159221),detailed placement,4,,-482.5,"-26,331",,,not routed,not routed,,place.rst
+synth-ppc2,working tree between c835b2f and a793865,synthesis,2,"33,204",,,,,,,"16,666",synth-1.rst
+synth-ppc3,working tree between c835b2f and a793865,synthesis,3,"33,409",,,,,,,"16,693",synth-1.rst
+place-ppc3,working tree between c835b2f and a793865,detailed placement,3,"32,087",-2.0,-3.3,met,,not routed,not routed,"17,547",synth-1.rst
+place-2,c835b2f,detailed placement,4,"32,432",-42.3,-70,met,-6.3,not routed,not routed,"17,580",place.rst
+place-3,a793865,detailed placement,4,"32,123",+0.8,0,met,met,not routed,not routed,"17,505",place.rst
