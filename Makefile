@@ -15,7 +15,7 @@ model-test:
 
 # regenerate the bench's stimulus and expected results
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py
 
 # generated RS update tables match their generator
 rs-tables:

@@ -148,8 +148,9 @@ once the run passes.
      - A link reset cleared the core's FRL rate and lane count while the HDMI link kept running.
      - serious
      - The core shadows keep every value through a link reset and change only on a register write or a core reset.
-       (Specification, Configuration crossing.)
-     - ``test=reset_link``, ``test=low_rate``
+       The core's rate and lane count are readable in ``FRL_ACTIVE``, so the outcome is seen at the ports.
+       (Specification, Configuration crossing. Interface, Register map.)
+     - ``test=low_rate`` reads ``FRL_ACTIVE`` after a link reset at 6 Gbit/s on three lanes; ``test=reset_link``
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,

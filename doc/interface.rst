@@ -427,6 +427,13 @@ them and to read-only registers are ignored.
      - RW
      - 0
      - no function
+   * - ``0x30``
+     - ``FRL_ACTIVE``
+     - RO
+     - 0
+     - bits 3:0 rate and bit 4 ``four_lanes`` as the core holds them, in the format of ``FRL_CONFIG``; copied back
+       from the core with the other status, within about 20 link cycles of a change. It reads 0 after either reset
+       until the first copy arrives, and after a link reset it then shows the values that the core kept
 
 Read responses
 ^^^^^^^^^^^^^^

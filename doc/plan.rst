@@ -685,19 +685,23 @@ order. The model gives expected content per category and in order, not which slo
    * - ``test=reset_idle``
      - both resets while idle, then a stream that must be exact from its first group
    * - ``test=stops``
-     - stream stops and link resets at random characters, several times, with framing and parity intact throughout
+     - stream stops and link resets at random characters, several times, with framing and parity intact throughout;
+       stalls inside active lines and a stream slower than its MSA, each an underflow with ``STATUS.buffer_underflow``
+       and a clean restart
    * - ``test=ready_slip``
      - single missing and extra ready cycles, and ``tx_ready`` held low for ten cycles from a ready slot at 48 Gbps,
        with no payload lost and every group sent once and in order
    * - ``test=low_rate``
      - 3 Gbit/s on three lanes with a small video mode, a rate change by register write, and a link reset at 6 Gbit/s
-       on three lanes that keeps the rate
+       on three lanes after which ``FRL_ACTIVE`` still reads 6 Gbit/s on three lanes while ``FRL_CONFIG`` is back at
+       its reset value
    * - ``test=spread``
      - the link clock 0.5% slow, 1080p-class video and audio. The regenerated line period stays within the fill
        monitor's trim, no pixel is lost, and CTS follows the measured clock ratio
    * - ``test=errors``
      - header ECC errors, malformed packets, lanes that disagree, 10-bit video, an MSA with Nvid 524,288 and Mvid
-       384,478 (which must be shown), unknown packet types, with the counters and sticky bits
+       384,478 (which must be shown), unknown packet types, a stream faster than its MSA that overflows the crossing FIFO
+       (``STATUS.fifo_overflow``, video back at a later frame start), with the counters and sticky bits
 
 The full-load run prints ``FIGURE tx_chars_per_ready_cycle`` (characters accepted over cycles with ``tx_ready`` high,
 from the first accepted group), which must be 4.0, and ``FIGURE payload_bytes_lost`` (video and audio payload bytes

@@ -15,7 +15,7 @@ LINE_TOLERANCE_PPM = 17000
 
 
 class Mode:
-    def __init__(self, htotal, hwidth, vtotal, vheight, mvid, nvid, depth=8):
+    def __init__(self, htotal, hwidth, vtotal, vheight, mvid, nvid, depth=8, claimed_mvid=None):
         self.htotal = htotal
         self.hwidth = hwidth
         self.vtotal = vtotal
@@ -23,6 +23,9 @@ class Mode:
         self.mvid = mvid
         self.nvid = nvid
         self.depth = depth
+
+        # Mvid sent in the MSA, where a stream runs faster than its MSA says
+        self.claimed_mvid = mvid if claimed_mvid is None else claimed_mvid
         self.vblank_lines = vtotal - vheight
         self.line_cycles = Fraction(htotal * nvid, mvid)
         self.active_cycles = int(Fraction(hwidth * nvid, mvid)) + 1
@@ -31,7 +34,7 @@ class Mode:
     def msa_words(self, hwidth=None):
         depth_code = {8: 1, 10: 2}[self.depth]
         width = self.hwidth if hwidth is None else hwidth
-        return pm.msa_words(self.mvid, self.nvid, self.htotal, self.vtotal, 48, 6,
+        return pm.msa_words(self.claimed_mvid, self.nvid, self.htotal, self.vtotal, 48, 6,
                             44 | 0x8000, 5, width, self.vheight, depth_code)
 
 
@@ -534,8 +537,8 @@ def run_config():
     g.holes = True
     every = [pm.REG_ID, pm.REG_CONTROL, pm.REG_FRL_CONFIG, pm.REG_FILL_TARGET, pm.REG_STATUS,
              pm.REG_HEADER_ERRORS, pm.REG_MALFORMED, pm.REG_FILL_LEVEL, pm.REG_AUDIO_N, pm.REG_AUDIO_CTS,
-             pm.REG_AUDIO_WINDOW, pm.REG_SCRATCH]
-    unmapped = [0x30, 0x34, 0x100, 0x7FFC, 0xFFFC]
+             pm.REG_AUDIO_WINDOW, pm.REG_SCRATCH, pm.REG_FRL_ACTIVE]
+    unmapped = [0x34, 0x38, 0x100, 0x7FFC, 0xFFFC]
 
     # reset values, responses toggling
     g.note("reset_values")
@@ -551,6 +554,7 @@ def run_config():
         (pm.REG_FILL_TARGET, 0xABCDE123), (pm.REG_FILL_LEVEL, 0xFFF), (pm.REG_AUDIO_N, 0xFFF12345),
         (pm.REG_AUDIO_CTS, 0x55555), (pm.REG_AUDIO_WINDOW, 0x0C), (pm.REG_SCRATCH, 0xDEADBEEF),
         (pm.REG_HEADER_ERRORS, 0xFFFF), (pm.REG_MALFORMED, 0xFFFF), (pm.REG_STATUS, 0xFFFFFFFF),
+        (pm.REG_FRL_ACTIVE, 0x12),
     ] + [(address, 0xFFFFFFFF) for address in unmapped]
     for address, value in writes:
         g.queue_write(address, value)
@@ -752,6 +756,36 @@ def run_stops():
             reset_here()
         g.stopped_lines(3)
         g.frame()
+
+    # stalls inside an active line that outlast the buffered video, two of them before the last word of a line
+    stall = g.ns_cycles(g.lag_ns(24))
+
+    def stall_here():
+        g.note("stall")
+        g.idle(stall)
+        g.line_end += stall
+        return "continue"
+    last_word = (g.mode.hwidth // 4 - 1) * 3
+    for point in (last_word, g.random_point(0.1, 0.9), last_word):
+        g.frame(interrupt=(g.random.randrange(g.mode.vheight), point, stall_here))
+        g.queue_gap(20)
+        g.queue_read(pm.REG_STATUS)
+        g.frame()
+    g.queue_write(pm.REG_STATUS, pm.STATUS_BUFFER_UNDERFLOW)
+
+    # a stream at half the pixel rate that its MSA gives runs the buffer empty within a few lines
+    g.note("slow_stream")
+    normal = g.mode
+    g.mode = small_mode(pixel_mhz=540, htotal=360, hwidth=240, vtotal=8, vheight=6, nvid=27000)
+    g.mode.claimed_mvid = 2 * g.mode.mvid
+    for _ in range(3):
+        g.blank_line(0x01)
+    g.stopped_lines(1)
+    g.frame()
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.mode = normal
+    g.frame()
     closing_reads(g)
     g.drain(g.lag_ns(24) + 4000)
     return g
@@ -815,6 +849,7 @@ def run_low_rate():
     g.queue_event("pcs_rate", 18)
     g.queue_read(pm.REG_FRL_CONFIG)
     g.stopped_lines(5)
+    g.queue_read(pm.REG_FRL_ACTIVE)
     g.audio_on = True
     g.audio.next_due = Fraction(g.cycle)
     g.frame()
@@ -826,6 +861,7 @@ def run_low_rate():
     g.frame(interrupt=(1, g.random_point(), reset_here))
     g.stopped_lines(2)
     g.queue_read(pm.REG_FRL_CONFIG)
+    g.queue_read(pm.REG_FRL_ACTIVE)
     g.frame()
     g.frame()
     closing_reads(g)
@@ -908,6 +944,24 @@ def run_errors():
     g.note("invalid_msa_running")
     g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words(hwidth=0))
     g.frame(msa=False)
+    g.frame()
+
+    # a stream 25% faster than its MSA fills the rate buffer, then the crossing FIFO, which drops an entry
+    g.note("fifo_overflow")
+    g.queue_write(pm.REG_FILL_TARGET, 1600)
+    g.stopped_lines(1)
+    g.mode = Mode(claimed_mvid=MODE_4K120["mvid"] * 80 // 100, **dict(MODE_4K120, vtotal=7, vheight=6))
+    g.restart_timeline()
+    g.frame()
+    g.queue_write(pm.REG_FILL_TARGET, 32)
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.queue_read(pm.REG_MALFORMED)
+
+    # video comes back at the next frame start with an MSA that matches the stream
+    g.mode = small_mode()
+    g.restart_timeline()
+    g.frame()
     g.frame()
 
     # clear counters and sticky bits

@@ -34,6 +34,7 @@ REG_AUDIO_N = 0x20
 REG_AUDIO_CTS = 0x24
 REG_AUDIO_WINDOW = 0x28
 REG_SCRATCH = 0x2C
+REG_FRL_ACTIVE = 0x30
 REG_RESET = {
     REG_ID: 0x50434F4E,
     REG_CONTROL: 0x3,
@@ -63,6 +64,9 @@ CORE_PERIOD_FS = 889000
 LINK_PERIOD_FS = 1234568
 RESPONSE_QUEUE_DEPTH = 4
 SUPER_BLOCK_GROUPS = 511
+RATE_BUFFER_WORDS = 2048
+FIFO_ENTRIES = 16
+TRIM_RANGE = Fraction(17, 1024)
 
 
 # BCH parity, bit-serial form
@@ -335,6 +339,10 @@ class OutputFrame:
         self.word_cycles = []
         self.started = False
         self.held_infoframes = []
+        self.earliest_read = None
+        self.latest_read = None
+        self.overflow_possible = None
+        self.underflow_possible = None
 
     def words_needed(self):
         return self.msa.vheight * self.msa.hwidth // 4
@@ -371,6 +379,10 @@ class Model:
     SETTLE_CYCLES = 12
     STOP_CLEARANCE_CYCLES = 240
     START_SLACK_WORDS = 8
+    STALL_HARMLESS_CYCLES = 16
+    START_LATE_NS = 1500
+    # link cycles within which FRL_ACTIVE may still show the value before a change or a reset
+    FRL_ACTIVE_SETTLE = 40
 
     def __init__(self, settings):
         self.link_period_fs = settings["link_period_fs"]
@@ -398,6 +410,7 @@ class Model:
 
         # core domain
         self.core = {address: REG_RESET[address] for address in CONFIG_REGISTERS}
+        self.frl_active_changed = 0
         self.core_msa = None
         self.msa_blocked = False
         self.video_running = False
@@ -414,6 +427,9 @@ class Model:
         self.acr_open = None
         self.link_resets = []
         self.core_resets = []
+        self.stall_start = None
+        self.underflow_status = "clear"
+        self.msa_cycle = 0
 
     # Time helpers
     def ns_to_cycles(self, ns):
@@ -476,7 +492,11 @@ class Model:
         if self.ignore_cycles:
             self.ignore_cycles -= 1
         elif valid:
+            if self.stall_start is not None:
+                self.stall_end()
             self.symbol(control, data)
+        elif self.stall_start is None and self.line_missing_words():
+            self.stall_start = self.cycle
         self.cycle += 1
 
     # Classify one valid cycle
@@ -621,10 +641,12 @@ class Model:
         elif address == REG_FILL_TARGET:
             value = data & 0xFFF
             if value < 16 or value > 1984:
-                raise ModelError("FILL_TARGET outside 16 to 1984 has no defined outcome")
+                return
             self.registers[address] = value
         elif address == REG_STATUS:
             self.registers[address] &= ~(data & 0x7E)
+            if data & STATUS_BUFFER_UNDERFLOW:
+                self.underflow_status = "unknown" if self.video_ever_ran else "clear"
             return
         elif address in (REG_HEADER_ERRORS, REG_MALFORMED):
             self.registers[address] = 0
@@ -649,6 +671,7 @@ class Model:
         audio_was_enabled = bool(self.core[REG_CONTROL] & 2)
         for address in CONFIG_REGISTERS:
             self.core[address] = self.registers[address]
+        self.frl_active_changed = self.cycle
         if was_enabled and not self.core[REG_CONTROL] & 1:
             self.video_stop("video disabled")
         if audio_was_enabled != bool(self.core[REG_CONTROL] & 2):
@@ -661,13 +684,19 @@ class Model:
         mask = 0xFFFFFFFF
         tolerance = 0
         if address == REG_STATUS:
-            value &= ~(STATUS_STREAM_ACTIVE | STATUS_BUFFER_UNDERFLOW)
+            value &= ~STATUS_STREAM_ACTIVE
             if self.video_ever_ran:
-                mask &= ~(STATUS_STREAM_ACTIVE | STATUS_BUFFER_UNDERFLOW)
+                mask &= ~STATUS_STREAM_ACTIVE
+            if self.underflow_status == "unknown":
+                mask &= ~STATUS_BUFFER_UNDERFLOW
         elif address == REG_FILL_LEVEL and self.video_ever_ran:
             mask = 0
         elif address == REG_AUDIO_CTS:
             value, mask, tolerance = self.audio_cts_read()
+        elif address == REG_FRL_ACTIVE:
+            value = self.core[REG_FRL_CONFIG] & 0x1F
+            if self.cycle - self.frl_active_changed < self.FRL_ACTIVE_SETTLE:
+                mask = 0
         self.reads.append((self.cycle, (value & mask, mask, tolerance)))
         if len(self.queue) >= RESPONSE_QUEUE_DEPTH:
             self.registers[REG_STATUS] |= STATUS_RESPONSE_DROPPED
@@ -694,6 +723,7 @@ class Model:
             raise ModelError("link reset shorter than four cycles")
         start = self.cycle
         self.link_resets.append(start)
+        self.frl_active_changed = start + cycles
         self.video_stop("link reset")
 
         # the core forgets held infoframes and the last timestamp
@@ -701,8 +731,11 @@ class Model:
         self.close_acr()
         self.timestamp = None
         self.registers = dict(REG_RESET)
+        if self.underflow_status == "set":
+            self.underflow_status = "unknown"
         self.queue = []
         self.state = "hunt"
+        self.stall_start = None
         self.link_msa = None
         self.link_depth = 8
         self.last_bs_vblank = False
@@ -718,6 +751,7 @@ class Model:
         start = self.cycle
         length = core_cycles * self.core_period_fs // self.link_period_fs + 1
         self.core_resets.append(start)
+        self.frl_active_changed = start + length
         self.video_stop("core reset")
         self.core_msa = None
         self.msa_blocked = False
@@ -808,10 +842,25 @@ class Model:
         frame.word_cycles.append(self.cycle)
         if len(frame.words) > frame.words_needed():
             raise ModelError("stream frame longer than its MSA")
+        # Bound the cycle at which the output starts on this frame's words
+        if frame.earliest_read is None and (frame.started or len(frame.words) >= self.core[REG_FILL_TARGET]):
+            frame.earliest_read = self.cycle - FIFO_ENTRIES
+            # The packer joins within a super block of the MSA, so a frame buffered well after it starts at once
+            joined = self.msa_cycle + self.ns_to_cycles(self.START_LATE_NS) + self.super_block_cycles()
+            if frame.started:
+                frame.latest_read = self.cycle + self.lag_cycles(frame.msa)
+            else:
+                frame.latest_read = max(self.cycle + FIFO_ENTRIES, joined)
         if not frame.started and len(frame.words) >= self.core[REG_FILL_TARGET] + self.START_SLACK_WORDS:
             frame.started = True
             self.video_running = True
             self.video_ever_ran = True
+            if self.underflow_status == "clear":
+                self.underflow_status = "unknown"
+        if frame.started:
+            self.check_overflow(frame)
+        if frame is self.current and frame.started:
+            self.check_underflow(frame)
 
     def frame_start(self):
         recent = [c for c in self.stop_cycles if self.cycle - c < self.STOP_CLEARANCE_CYCLES]
@@ -824,6 +873,8 @@ class Model:
                 raise ModelError("frame shorter than FILL_TARGET words")
             if len(frame.words) != frame.words_needed():
                 raise ModelError("stream frame shorter than its MSA while video runs")
+            if frame.overflow_possible is not None:
+                raise ModelError("frame ends with a rate-buffer overflow of uncertain outcome")
             self.close_frame(frame, "complete")
         msa = self.core_msa
         if msa is None or self.msa_blocked or not self.core[REG_CONTROL] & 1:
@@ -856,13 +907,118 @@ class Model:
             if len(frame.words) >= self.core[REG_FILL_TARGET] - self.START_SLACK_WORDS:
                 self.close_frame(frame, "maybe")
             return
+        if frame.overflow_possible is not None:
+            raise ModelError("%s meets a rate-buffer overflow of uncertain outcome" % reason)
         limit = self.cycle - self.lag_cycles(frame.msa)
         self.close_frame(frame, "cut", sum(1 for cycle in frame.word_cycles if cycle <= limit))
+
+        # A frame received whole may be followed by the next regenerated frame start before the stop arrives,
+        # which cannot come sooner than a frame period after the frame's first word
+        msa = frame.msa
+        frame_cycles = msa.vtotal * msa.line_period_fs(self.link_period_fs) * (1 - TRIM_RANGE) / self.link_period_fs
+        if len(frame.words) == frame.words_needed() and self.cycle > frame.word_cycles[0] + frame_cycles:
+            self.tail_frame_start(msa)
+
+    def tail_frame_start(self, msa):
+        tail = OutputFrame(msa, self.cycle, 0)
+        tail.held_infoframes = self.held_infoframes()
+        self.frames.append({"frame": tail, "groups": [line_group(True, msa.vheight > 0, 0, msa.hwidth)],
+                            "minimum": 0, "finished": False})
 
     # Longest time from a word's arrival to its video groups on tx_chars
     def lag_cycles(self, msa):
         return output_lag_cycles(msa.htotal, msa.hwidth, msa.mvid, msa.nvid, self.core[REG_FILL_TARGET],
                                  self.link_period_fs, frl_step(self.core[REG_FRL_CONFIG]))
+
+    # A stall is a stretch of cycles with rx_valid low inside an active line that still owes words
+    def line_missing_words(self):
+        return (self.state in ("pixel", "stuffing") and self.link_msa is not None
+                and self.line_words < self.link_msa.hwidth // 4)
+
+    # A stall longer than the buffered video lasts empties the rate buffer while a word is due: every word received
+    # before it is sent, then a gap group, and video stops until the next frame start
+    def stall_end(self):
+        start = self.stall_start
+        length = self.cycle - start
+        self.stall_start = None
+        if length <= self.STALL_HARMLESS_CYCLES:
+            return
+        frame = self.current
+        if frame is None:
+            return
+        if not frame.started or length <= self.lag_cycles(frame.msa):
+            raise ModelError("stall of %d cycles at cycle %d has an uncertain outcome" % (length, start))
+        self.stop_cycles.append(self.cycle)
+        self.video_running = False
+        self.current = None
+        groups, _, _ = frame.groups(len(frame.words))
+        self.frames.append({"frame": frame, "groups": groups, "minimum": len(groups), "finished": False})
+        self.registers[REG_STATUS] |= STATUS_BUFFER_UNDERFLOW
+        self.underflow_status = "set"
+        self.event_cycles.append((start, (REG_STATUS,)))
+        self.event_cycles.append((self.cycle, (REG_STATUS,)))
+
+    # Words read by the output between a start time and now, at most and at least. The output reads only in the
+    # active part of its lines, at the MSA rate within the fill monitor's trim.
+    def output_words(self, frame, since, most):
+        msa = frame.msa
+        increment, modulus, _ = accumulator_terms(msa.mvid, msa.nvid)
+        per_cycle = Fraction(increment, modulus) * self.link_period_fs / self.core_period_fs
+        elapsed = self.cycle - since
+        if elapsed <= 0:
+            return 0
+        if most:
+            return elapsed * per_cycle * (1 + TRIM_RANGE) + 4
+        active = Fraction(msa.hwidth, msa.htotal)
+        return max(0, elapsed * per_cycle * (1 - TRIM_RANGE) * active - (msa.htotal - msa.hwidth) // 4 - 8)
+
+    # A stream faster than its MSA fills the rate buffer. Once it holds 2,048 words, the writes wait, the crossing
+    # FIFO fills, and its next entry is dropped: video stops and only words received before the drop can be shown.
+    def check_overflow(self, frame):
+        # Words held when the FIFO drops an entry: the buffer, the FIFO with its head register, the write holding
+        # register
+        held = RATE_BUFFER_WORDS + FIFO_ENTRIES + 2
+        arrived = len(frame.words)
+        if frame.overflow_possible is None and arrived - self.output_words(frame, frame.latest_read, False) >= held - 4:
+            frame.overflow_possible = arrived
+        if arrived - self.output_words(frame, frame.earliest_read, True) <= held + 4:
+            return
+        shown_at_least = max(0, frame.overflow_possible - held - 8)
+        groups, _, _ = frame.groups(arrived)
+        minimum = frame.groups(shown_at_least)[1] if shown_at_least else 0
+        self.frames.append({"frame": frame, "groups": groups, "minimum": minimum, "finished": False})
+        self.stop_cycles.append(self.cycle)
+        self.video_running = False
+        self.current = None
+        self.registers[REG_STATUS] |= STATUS_FIFO_OVERFLOW
+        self.event_cycles.append((self.cycle, (REG_STATUS,)))
+
+    # A stream slower than its MSA empties the rate buffer while a word is due. Every word written before then has
+    # been sent, and video stops until the next frame start. A stream at its MSA rate stays close to this bound
+    # with a small FILL_TARGET, so only the sure case is told apart, and the possible one only bounds what is shown.
+    def check_underflow(self, frame):
+        arrived = len(frame.words)
+        read_least = self.output_words(frame, frame.latest_read, False)
+        if read_least + frame.msa.hwidth // 4 > frame.words_needed():
+            return
+        if frame.underflow_possible is None and self.output_words(frame, frame.earliest_read, True) >= arrived - 24:
+            frame.underflow_possible = arrived
+        if read_least <= arrived + 2:
+            return
+        shown_at_least = max(0, frame.underflow_possible - 24)
+        groups, _, _ = frame.groups(arrived)
+        minimum = frame.groups(shown_at_least)[1] if shown_at_least else 0
+        self.frames.append({"frame": frame, "groups": groups, "minimum": minimum, "finished": False})
+        self.stop_cycles.append(self.cycle)
+        self.video_running = False
+        self.current = None
+        self.registers[REG_STATUS] |= STATUS_BUFFER_UNDERFLOW
+        self.underflow_status = "set"
+        self.event_cycles.append((self.cycle, (REG_STATUS,)))
+
+    def super_block_cycles(self):
+        step = frl_step(self.core[REG_FRL_CONFIG])
+        return SUPER_BLOCK_GROUPS * 81 * self.core_period_fs // (step * self.link_period_fs) + 1
 
     def msa_packet(self, words):
         msa = Msa(words)
@@ -875,6 +1031,7 @@ class Model:
         self.link_msa = msa
         self.link_depth = msa.depth
         self.core_msa = msa
+        self.msa_cycle = self.cycle
         self.msa_blocked = False
 
     # Infoframes held at an output frame start; one that a reset may have dropped must have been sent again
@@ -947,11 +1104,7 @@ class Model:
             groups, last_video, finished = frame.groups(len(frame.words))
             self.frames.append({"frame": frame, "groups": groups, "minimum": last_video, "finished": finished})
             if finished:
-                msa = frame.msa
-                tail = OutputFrame(msa, self.cycle, 0)
-                tail.held_infoframes = self.held_infoframes()
-                self.frames.append({"frame": tail, "groups": [line_group(True, msa.vheight > 0, 0, msa.hwidth)],
-                                    "minimum": 0, "finished": False})
+                self.tail_frame_start(frame.msa)
         elif frame is not None and len(frame.words) >= self.core[REG_FILL_TARGET] - self.START_SLACK_WORDS:
             self.close_frame(frame, "maybe")
         self.close_acr()

@@ -198,6 +198,42 @@ def test_round_trip():
         assert len(model.audio_segments()[0].items) > 0
 
 
+def test_stall():
+    print("stalls inside an active line", flush=True)
+
+    # stall for the given cycles before word 10 of line 1, then a read of STATUS
+    def run(cycles):
+        generator = gen_cases.Generator("check", 6)
+        generator.mode = gen_cases.small_mode()
+        gen_cases.stream_start(generator, 24)
+
+        def stall():
+            generator.idle(cycles)
+            generator.line_end += cycles
+            return "continue"
+        generator.frame(interrupt=(1, 30, stall))
+        generator.queue_read(pm.REG_STATUS)
+        generator.frame()
+        generator.drain(generator.lag_ns(24) + 4000)
+        model = pm.Model(generator.settings)
+        model.run(generator.records)
+        return generator, model
+
+    try:
+        run(200)
+    except pm.ModelError:
+        pass
+    else:
+        raise AssertionError("a stall of uncertain outcome was accepted")
+    generator, model = run(3000)
+    cut = model.video_segments()[0]
+    words = generator.mode.hwidth // 4 + 10
+    assert cut.minimum == len(cut.items) == 2 + 2 * words
+    assert cut.items[-1] & 0xF == 1
+    value, mask, _ = model.response_segments()[0].items[0]
+    assert mask & value & pm.STATUS_BUFFER_UNDERFLOW
+
+
 def test_msa_rules():
     print("MSA validity rules", flush=True)
     base = dict(mvid=21999, nvid=30000, htotal=402, vtotal=5, hstart=48, vstart=6, hsync=44, vsync=5, hwidth=300,
@@ -219,6 +255,7 @@ def main():
     test_super_block()
     test_msa_rules()
     test_round_trip()
+    test_stall()
     print("model self-test passed")
 
 

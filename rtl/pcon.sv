@@ -122,6 +122,8 @@ module pcon #(
   logic        status_stream_active;
   logic [11:0] status_fill_level;
   logic [19:0] status_audio_cts;
+  logic [3:0]  status_frl_rate;
+  logic        status_frl_four_lanes;
   logic        event_underflow;
   logic        event_audio_overflow;
 
@@ -150,6 +152,8 @@ module pcon #(
     .status_stream_active (status_stream_active),
     .status_fill_level    (status_fill_level),
     .status_audio_cts     (status_audio_cts),
+    .status_frl_rate      (status_frl_rate),
+    .status_frl_four_lanes (status_frl_four_lanes),
     .event_underflow      (event_underflow),
     .event_audio_overflow (event_audio_overflow)
   );
@@ -204,6 +208,8 @@ module pcon #(
     .status_stream_active (status_stream_active),
     .status_fill_level    (status_fill_level),
     .status_audio_cts     (status_audio_cts),
+    .status_frl_rate      (status_frl_rate),
+    .status_frl_four_lanes (status_frl_four_lanes),
     .event_underflow      (event_underflow),
     .event_audio_overflow (event_audio_overflow),
     .clk_core             (clk_core),

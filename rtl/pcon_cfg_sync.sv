@@ -17,6 +17,8 @@ module pcon_cfg_sync (
   output logic        status_stream_active,
   output logic [11:0] status_fill_level,
   output logic [19:0] status_audio_cts,
+  output logic [3:0]  status_frl_rate,
+  output logic        status_frl_four_lanes,
   output logic        event_underflow,
   output logic        event_audio_overflow,
 
@@ -151,8 +153,8 @@ module pcon_cfg_sync (
   assign core_config_valid   = config_valid_q;
 
   // Core side of the status copy
-  logic [32:0] status_value;
-  logic [34:0] status_hold_q;
+  logic [37:0] status_value;
+  logic [39:0] status_hold_q;
   logic        status_request_q;
   logic        status_ack_sync;
   logic        status_resend_q;
@@ -163,7 +165,7 @@ module pcon_cfg_sync (
   logic        status_ack_q;
   logic        status_request_sync;
 
-  assign status_value = {stream_active, fill_level, audio_cts};
+  assign status_value = {core_frl_four_lanes, core_frl_rate, stream_active, fill_level, audio_cts};
 
   pcon_sync u_sync_status_ack (
     .clk (clk_core),
@@ -174,13 +176,13 @@ module pcon_cfg_sync (
   // Send when the status changed or an event is waiting
   assign status_launch = (status_request_q == status_ack_sync) && !link_in_reset_core
                          && (status_resend_q || underflow_seen_q || overflow_seen_q
-                             || (status_value != status_hold_q[32:0]));
+                             || (status_value != status_hold_q[37:0]));
 
   always_ff @(posedge clk_core) begin
     if (core_reset_q) begin
       status_request_q <= 1'b0;
       status_resend_q  <= 1'b1;
-      status_hold_q    <= 35'd0;
+      status_hold_q    <= 40'd0;
       underflow_seen_q <= 1'b0;
       overflow_seen_q  <= 1'b0;
     end else begin
@@ -209,6 +211,8 @@ module pcon_cfg_sync (
   logic        stream_active_q;
   logic [11:0] fill_level_q;
   logic [19:0] audio_cts_q;
+  logic [3:0]  frl_rate_q;
+  logic        frl_four_lanes_q;
   logic        event_underflow_q;
   logic        event_audio_overflow_q;
   logic        status_arrived;
@@ -227,6 +231,8 @@ module pcon_cfg_sync (
       stream_active_q        <= 1'b0;
       fill_level_q           <= 12'd0;
       audio_cts_q            <= 20'd0;
+      frl_rate_q             <= 4'd0;
+      frl_four_lanes_q       <= 1'b0;
       event_underflow_q      <= 1'b0;
       event_audio_overflow_q <= 1'b0;
     end else begin
@@ -239,8 +245,10 @@ module pcon_cfg_sync (
         stream_active_q        <= status_hold_q[32];
         fill_level_q           <= status_hold_q[31:20];
         audio_cts_q            <= status_hold_q[19:0];
-        event_underflow_q      <= status_hold_q[34];
-        event_audio_overflow_q <= status_hold_q[33];
+        frl_rate_q             <= status_hold_q[36:33];
+        frl_four_lanes_q       <= status_hold_q[37];
+        event_underflow_q      <= status_hold_q[39];
+        event_audio_overflow_q <= status_hold_q[38];
       end
     end
   end
@@ -248,6 +256,8 @@ module pcon_cfg_sync (
   assign status_stream_active = stream_active_q;
   assign status_fill_level    = fill_level_q;
   assign status_audio_cts     = audio_cts_q;
+  assign status_frl_rate      = frl_rate_q;
+  assign status_frl_four_lanes = frl_four_lanes_q;
   assign event_underflow      = event_underflow_q;
   assign event_audio_overflow = event_audio_overflow_q;
 

@@ -29,6 +29,8 @@ module pcon_regs (
   input  logic        status_stream_active,
   input  logic [11:0] status_fill_level,
   input  logic [19:0] status_audio_cts,
+  input  logic [3:0]  status_frl_rate,
+  input  logic        status_frl_four_lanes,
   input  logic        event_underflow,
   input  logic        event_audio_overflow
 );
@@ -45,6 +47,7 @@ module pcon_regs (
   localparam logic [15:0] ADDR_AUDIO_CTS     = 16'h0024;
   localparam logic [15:0] ADDR_AUDIO_WINDOW  = 16'h0028;
   localparam logic [15:0] ADDR_SCRATCH       = 16'h002C;
+  localparam logic [15:0] ADDR_FRL_ACTIVE    = 16'h0030;
 
   localparam logic [31:0] BLOCK_ID = 32'h5043_4F4E;
 
@@ -249,6 +252,7 @@ module pcon_regs (
       ADDR_AUDIO_CTS:     read_data = {12'd0, status_audio_cts};
       ADDR_AUDIO_WINDOW:  read_data = {27'd0, audio_window_q};
       ADDR_SCRATCH:       read_data = scratch_q;
+      ADDR_FRL_ACTIVE:    read_data = {27'd0, status_frl_four_lanes, status_frl_rate};
       default:            read_data = 32'd0;
     endcase
   end

@@ -57,8 +57,8 @@ reason = "level of the other domain's synchronized reset, through u_sync_link_re
 # crossing FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_fifo.wr_gray_q", "u_cdc_fifo.rd_gray_q"]
-reason = "Gray-coded FIFO pointers, one bit changes per step"
+from = ["u_cdc_fifo.wr_gray_q", "u_cdc_fifo.rd_gray_q", "u_cdc_fifo.rd_bin_q[4]"]
+reason = "Gray-coded FIFO pointers, one bit changes per step; synthesis merges the top Gray bit with the equal top bit of the binary read pointer"
 
 # crossing FIFO storage
 [[crossing]]
@@ -80,8 +80,8 @@ reason = "held stable while its request toggle is outstanding, and copied only a
 # link-cycle count for the CTS measurement
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_audio.u_measure.link_gray_q"]
-reason = "Gray-coded free-running count of clk_link cycles, sampled in the core domain"
+from = ["u_audio.u_measure.link_gray_q", "u_audio.u_measure.link_count_q[1]"]
+reason = "Gray-coded free-running count of clk_link cycles, sampled in the core domain; Gray bit 0 always equals count bit 1, so synthesis keeps one flop for both"
 
 # power workload: the full-load run, over its steady window
 [power]
