@@ -6,8 +6,8 @@ PYTHON ?= python3
 
 .PHONY: ci ci-bench bench mutants model-test rs-tables cases early check-floorplan signoff
 
-# CI: model, bench and mutants, the flow through global placement with its checks, early sign-off and the floorplan check
-ci: model-test rs-tables ci-bench gpl-check-selftest early check-floorplan
+# CI: model, four-state reset check, bench and mutants, the flow through global placement with its checks, early sign-off and the floorplan check
+ci: model-test rs-tables xcheck ci-bench gpl-check-selftest early check-floorplan
 
 # model self-test
 model-test:
@@ -45,3 +45,4 @@ signoff:
 	signoff run $(CONFIG) --out build/signoff/pcon
 
 -include flow/flow.mk
+include scripts/xcheck.mk
