@@ -24,8 +24,9 @@ is **not signed off**. Every figure names the run that produced it; the runs are
 | Link setup at placement (SS, 5% OCV, 37 ps uncertainty) | WNS no worse than -62 ps | met (no failing endpoint) | `place-3` |
 | Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` |
 | Payload bytes lost, full load | 0 | 0 | bench `test=workload` |
-| Bench, twelve runs on the RTL | all pass | all pass | `signoff run --only bench` |
+| Bench, twelve runs on the RTL | all pass | all pass | `signoff run --only bench`, [bench record](runs/bench.rst) |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `signoff run --only mutants` |
+| No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` |
 | Cells | about 50,000 (estimate) | 33,162 synthesized, 32,123 placed (no taps), at `PIXELS_PER_CYCLE` 4 | `place-3` |
 | SLVT share | at most 28% | 7 cells (0.0%) at placement, not final | `place-3` |
 | Utilization, outline 1.8:1 | 52% | 45.1% of a 264.4 x 146.9 um core (outline fixed at RTL freeze) | `place-3` |
@@ -35,7 +36,7 @@ is **not signed off**. Every figure names the run that produced it; the runs are
 | Scan chains | at most 500 flops | flops swapped to scan twins; chains not stitched yet | |
 
 Closed: specification and interface, the review table, the reference model and stimulus, the full RTL, the bench
-with all twelve runs passing and its mutants, constraints for both modes, and the flow through detailed placement with
+with all twelve runs passing and its mutants, the four-state reset check, constraints for both modes, and the flow through detailed placement with
 timing at placement within 5% of each period. Open: scan stitching, clock trees, routing, GDS, the whole sign-off run
 and the power, IR and utilization targets; these follow in the first full pass.
 
@@ -66,8 +67,8 @@ Python 3. No package is installed from a registry.
 .ci/run
 ```
 
-runs `make ci`: the model's self-test, the check of the generated RS tables, `signoff run signoff/pcon.toml --only
-lock,design,bench,mutants`, the flow through global placement with its placement checks and their self-test,
+runs `make ci`: the model's self-test, the check of the generated RS tables, the four-state reset check in Icarus
+(`make xcheck`, with its self-test), `signoff run signoff/pcon.toml --only lock,design,bench,mutants`, the flow through global placement with its placement checks and their self-test,
 `signoff run --early` on the placed database, and the floorplan check with its self-test. It takes about 35 minutes
 on eight cores. `make place` runs the flow through detailed placement, and `make cases` regenerates the bench's
 stimulus from the model.
