@@ -6,8 +6,9 @@ PYTHON ?= python3
 
 .PHONY: ci ci-bench bench mutants model-test rs-tables cases early check-floorplan signoff
 
-# CI: model, four-state reset check, bench and mutants, the flow through global placement with its checks, early sign-off and the floorplan check
-ci: model-test rs-tables xcheck ci-bench gpl-check-selftest early check-floorplan
+# CI: model, four-state reset check, bench and mutants, the flow through global placement with its checks,
+# early sign-off, the floorplan check and the scan shift simulation
+ci: model-test rs-tables xcheck ci-bench gpl-check-selftest early check-floorplan scan-sim-gpl
 
 # model self-test
 model-test:
@@ -38,7 +39,7 @@ early: gpl
 
 check-floorplan: gpl
 	$(PYTHON) scripts/check_floorplan.py --selftest
-	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_GPL_ODB) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_GPL_ODB) --config $(CURDIR)/flow/config.mk
 
 # whole sign-off on the routed database
 signoff:

@@ -51,6 +51,9 @@ export PDN_TCL               = $(PCON_FLOW)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(PCON_FLOW)/rc.tcl
 
 # Placement
+# Chains are stitched on the placement without pins, so that pin placement, the timed placement and its checks all
+# see them, and port buffering covers the scan ports.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PCON_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL  = $(PCON_FLOW)/pins.tcl
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PCON_FLOW)/placement_checks.tcl

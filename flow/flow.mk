@@ -36,3 +36,15 @@ place-report: place
 # The placement checks must reject a broken SDC, a moved macro and a loose supply pin
 gpl-check-selftest: gpl
 	FLOW_WORK=$(FLOW_WORK) FLOW_CORES=$(FLOW_CORES) $(PCON_ROOT)/flow/scripts/placement_checks_selftest.sh
+
+.PHONY: scan-sim scan-sim-gpl
+
+# Shift patterns through every scan chain of the placed design, then through a copy with two chains broken
+scan-sim: place
+	python3 $(PCON_ROOT)/scripts/scan_shift_sim.py --odb $(FLOW_RESULTS)/3_place.odb \
+		--work $(PCON_ROOT)/build/scan-sim --selftest
+
+# The same on the globally placed database, for CI
+scan-sim-gpl: gpl
+	python3 $(PCON_ROOT)/scripts/scan_shift_sim.py --odb $(FLOW_GPL_ODB) \
+		--work $(PCON_ROOT)/build/scan-sim-gpl --selftest

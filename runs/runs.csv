@@ -6,3 +6,4 @@ synth-ppc3,working tree between c835b2f and a793865,synthesis,3,"33,409",,,,,,,"
 place-ppc3,working tree between c835b2f and a793865,detailed placement,3,"32,087",-2.0,-3.3,met,,not routed,not routed,"17,547",synth-1.rst
 place-2,c835b2f,detailed placement,4,"32,432",-42.3,-70,met,-6.3,not routed,not routed,"17,580",place.rst
 place-3,a793865,detailed placement,4,"32,123",+0.8,0,met,met,not routed,not routed,"17,505",place.rst
+scan-1,a793865,detailed placement with scan chains,4,"32,256",-2.1,-3.8,met,-4.5,not routed,not routed,"17,575",scan-1.rst

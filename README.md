@@ -20,8 +20,8 @@ is **not signed off**. Every figure names the run that produced it; the runs are
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core setup at placement (SS, 5% OCV, 27 ps uncertainty, scan flops, ideal clock) | WNS no worse than -44 ps | +0.8 ps, TNS 0 | `place-3` |
-| Link setup at placement (SS, 5% OCV, 37 ps uncertainty) | WNS no worse than -62 ps | met (no failing endpoint) | `place-3` |
+| Core setup at placement (SS, 5% OCV, 27 ps uncertainty, scan flops, ideal clock) | WNS no worse than -44 ps | -2.1 ps, TNS -3.8 ps with the chains stitched (+0.8 ps without) | `scan-1` (`place-3`) |
+| Link setup at placement (SS, 5% OCV, 37 ps uncertainty) | WNS no worse than -62 ps | met (no failing endpoint) | `scan-1` |
 | Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` |
 | Payload bytes lost, full load | 0 | 0 | bench `test=workload` |
 | Bench, twelve runs on the RTL | all pass | all pass | `signoff run --only bench`, [bench record](runs/bench.rst) |
@@ -33,11 +33,11 @@ is **not signed off**. Every figure names the run that produced it; the runs are
 | Setup and hold, `func` and `shift`, SS and FF | closed | not run: no clock tree or routing yet | |
 | Static IR at 1.25x full load | 3% (2.4% at full load) | not run | |
 | Idle / 1080p60 power against full load | 15% / 40% | not run | |
-| Scan chains | at most 500 flops | flops swapped to scan twins; chains not stitched yet | |
+| Scan chains | at most 500 flops | 20 core chains of 194 to 195 flops, 8 link chains of 374 to 375; shift simulation passes | `scan-1` |
 
 Closed: specification and interface, the review table, the reference model and stimulus, the full RTL, the bench
 with all twelve runs passing and its mutants, the four-state reset check, constraints for both modes, and the flow through detailed placement with
-timing at placement within 5% of each period. Open: scan stitching, clock trees, routing, GDS, the whole sign-off run
+timing at placement within 5% of each period, and the scan chains with their shift simulation. Open: clock trees, routing, GDS, the whole sign-off run
 and the power, IR and utilization targets; these follow in the first full pass.
 
 ## Repository
@@ -69,6 +69,7 @@ Python 3. No package is installed from a registry.
 
 runs `make ci`: the model's self-test, the check of the generated RS tables, the four-state reset check in Icarus
 (`make xcheck`, with its self-test), `signoff run signoff/pcon.toml --only lock,design,bench,mutants`, the flow through global placement with its placement checks and their self-test,
-`signoff run --early` on the placed database, and the floorplan check with its self-test. It takes about 35 minutes
+`signoff run --early` on the placed database, the floorplan check with its self-test, and the scan shift
+simulation with its self-test. It takes about 40 minutes
 on eight cores. `make place` runs the flow through detailed placement, and `make cases` regenerates the bench's
 stimulus from the model.
