@@ -109,8 +109,8 @@ once the run passes.
      - The crossing FIFO storage alone is about 1,950 link flops, so six link chains of 450 left too little for the
        rest of the link domain.
      - minor
-     - Eight link chains are planned. (Specification, Scan.)
-     - the floorplan check in CI; the scan shift simulation through every chain (planned, once the chains are stitched)
+     - Eight link chains. (Specification, Scan.)
+     - the floorplan check and the scan shift simulation through every chain, both in CI (8 link chains of 375 to 376 flops)
    * - 13
      - The fakeram Liberty charges clock energy on every edge whatever ``ce_in`` does, so one gate for all eight
        banks counted about 24 mW of SRAM clock power at full load.
