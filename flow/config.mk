@@ -67,7 +67,16 @@ export TNS_END_PERCENT    = 100
 # Clock tree
 # The stock repair after the tree is skipped, because the hook repairs against the SDC read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PCON_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(PCON_FLOW)/cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# Routing
+# Signals keep to M2 to M7, where the floorplan's obstructions already hold a third of the M7 tracks for the chip.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL  = $(PCON_FLOW)/route_report.tcl
 
 # Repeatable runs
 export OR_SEED = 42

@@ -48,3 +48,22 @@ scan-sim: place
 scan-sim-gpl: gpl
 	python3 $(PCON_ROOT)/scripts/scan_shift_sim.py --odb $(FLOW_GPL_ODB) \
 		--work $(PCON_ROOT)/build/scan-sim-gpl --selftest
+
+.PHONY: cts clock-report route gds
+
+# Clock tree, with the tree figures in the stage log
+cts:
+	$(ORFS) cts
+
+# Clock tree figures of the built tree
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/clock_report.tcl \
+		PCON_ODB=$(FLOW_RESULTS)/4_cts.odb
+
+# Global and detailed route
+route:
+	$(ORFS) route
+
+# Final report and the merged GDS
+gds:
+	$(ORFS) finish

@@ -7,3 +7,6 @@ place-ppc3,working tree between c835b2f and a793865,detailed placement,3,"32,087
 place-2,c835b2f,detailed placement,4,"32,432",-42.3,-70,met,-6.3,not routed,not routed,"17,580",place.rst
 place-3,a793865,detailed placement,4,"32,123",+0.8,0,met,met,not routed,not routed,"17,505",place.rst
 scan-1,a793865,detailed placement with scan chains,4,"32,256",-2.1,-3.8,met,-4.5,not routed,not routed,"17,575",scan-1.rst
+cts-1,a793865 (no scan chains),clock tree and repair,4,,+0.27,0,met,met,,,,route-trial-1.rst
+grt-1,a793865 (no scan chains),global route,4,,+0.87,0,met,+9.3 (FF),0,,"18,223",route-trial-1.rst
+drt-1,a793865 (no scan chains),detailed route (stopped),4,,,,,,0,"12,988 after iteration 0",,route-trial-1.rst

@@ -15,8 +15,8 @@ timing regenerator (olive), re-framer (orange), FRL packer (red).
 
 ## Targets and results
 
-The design is a trial netlist: it is placed at the real clocks, but it has no clock tree, routing or GDS yet, so it
-is **not signed off**. Every figure names the run that produced it; the runs are described in [runs](runs/README.rst).
+The design is a trial netlist: it is placed at the real clocks, and a trial has reached global route, but no run has
+finished detailed routing or written a GDS, so it is **not signed off**. Every figure names the run that produced it; the runs are described in [runs](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,14 +30,15 @@ is **not signed off**. Every figure names the run that produced it; the runs are
 | Cells | about 50,000 (estimate) | 33,162 synthesized, 32,123 placed (no taps), at `PIXELS_PER_CYCLE` 4 | `place-3` |
 | SLVT share | at most 28% | 7 cells (0.0%) at placement, not final | `place-3` |
 | Utilization, outline 1.8:1 | 52% | 45.1% of a 264.4 x 146.9 um core (outline fixed at RTL freeze) | `place-3` |
-| Setup and hold, `func` and `shift`, SS and FF | closed | not run: no clock tree or routing yet | |
+| Setup and hold, `func` and `shift`, SS and FF | closed | not signed off; a trial without scan chains reached global route at +0.87 ps setup and +9.3 ps hold (FF), with global-route parasitics | `grt-1` |
 | Static IR at 1.25x full load | 3% (2.4% at full load) | not run | |
 | Idle / 1080p60 power against full load | 15% / 40% | not run | |
 | Scan chains | at most 500 flops | 20 core chains of 194 to 195 flops, 8 link chains of 374 to 375; shift simulation passes | `scan-1` |
 
 Closed: specification and interface, the review table, the reference model and stimulus, the full RTL, the bench
 with all twelve runs passing and its mutants, the four-state reset check, constraints for both modes, and the flow through detailed placement with
-timing at placement within 5% of each period, and the scan chains with their shift simulation. Open: clock trees, routing, GDS, the whole sign-off run
+timing at placement within 5% of each period, and the scan chains with their shift simulation. Open: the clock trees and routing of the full design (a trial reached global route, see
+[route-trial-1](runs/route-trial-1.rst)), routing, GDS, the whole sign-off run
 and the power, IR and utilization targets; these follow in the first full pass.
 
 ## Repository
