@@ -35,11 +35,14 @@ finished detailed routing or written a GDS, so it is **not signed off**. Every f
 | Idle / 1080p60 power against full load | 15% / 40% | not run | |
 | Scan chains | at most 500 flops | 20 core chains of 194 to 195 flops, 8 link chains of 374 to 375; shift simulation passes | `scan-1` |
 
-Closed: specification and interface, the review table, the reference model and stimulus, the full RTL, the bench
-with all twelve runs passing and its mutants, the four-state reset check, constraints for both modes, and the flow through detailed placement with
-timing at placement within 5% of each period, and the scan chains with their shift simulation. Open: the clock trees and routing of the full design (a trial reached global route, see
-[route-trial-1](runs/route-trial-1.rst)), GDS, the whole sign-off run and the power, IR and utilization targets;
-these follow in the first full pass.
+Closed: the specification and interface, the review table, the reference model and stimulus, the full RTL, the
+bench with all twelve runs passing and its mutants, the four-state reset check, constraints for both modes, the flow
+through detailed placement with timing at placement within 5% of each period, and the scan chains with their shift
+simulation.
+
+Open: the clock trees and routing of the full design (a trial reached global route, see
+[route-trial-1](runs/route-trial-1.rst)), GDS, the whole sign-off run, and the power, IR and utilization targets.
+These follow in the first full pass.
 
 ## Repository
 
