@@ -108,3 +108,12 @@ exactly those two chains.
 
 Not checked here: shift-mode timing (hold between chain neighbours on different gated branches matters once the tree
 is built), the scan wires after routing, and a simulation with delays.
+
+Crossings and structure
+-----------------------
+
+The sign-off command's ``crossings`` and ``structure`` checks were run on this placed database through a scratch copy
+of ``signoff/pcon.toml`` whose ``files.odb`` points at it. Both passed (10 of 10 and 6 of 6 items). The run before the
+chains were stitched had failed ``structure`` on the constant scan outputs and unread scan inputs, and ``crossings``
+on two sources that synthesis had merged with binary counter bits (the top Gray bit of the FIFO read pointer, and
+Gray bit 0 of the CTS link counter, which always equals count bit 1); those two are now listed.
