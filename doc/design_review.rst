@@ -11,7 +11,9 @@ and the plan. One looked for faults in ordinary operation, one at limits, errors
 the budgets. Each worked concrete cases through the plan step by step and recomputed its sizes and margins, by reading
 and without running a flow, and reported only the faults that a case could show. The plan was then fixed. A later
 review, again by reading with nothing run, went through the plan once more and found the five cases in rows 14 to 18.
-Any later change to the architecture is reviewed the same way, and its cases are added here.
+Any later change to the architecture is reviewed the same way, and its cases are added here. Rows 19 to 35 come from
+the review of the rate-buffer bank gates enabled a cycle ahead and of synthesis gating registers that have a
+synchronous reset, by a reviewer who read only the requirements and the changed specification.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -151,6 +153,103 @@ once the run passes.
        The core's rate and lane count are readable in ``FRL_ACTIVE``, so the outcome is seen at the ports.
        (Specification, Configuration crossing. Interface, Register map.)
      - ``test=low_rate`` reads ``FRL_ACTIVE`` after a link reset at 6 Gbit/s on three lanes; ``test=reset_link``
+   * - 19
+     - An ordinary write, popped and written in one cycle, would get no bank clock edge if only a waiting write opened
+       the gate.
+     - serious
+     - Every popped pixel word passes through the holding register, so the next write and its bank are known a cycle
+       ahead. (Specification, Rate buffer.)
+     - the superset assertion in every run, ``test=workload``
+   * - 20
+     - Buffer nearly empty: a word written in cycle n and read in cycle n+1 would find its bank closed if the gate
+       looked only at the current fill.
+     - serious
+     - The read term uses the next cycle's state: a half word is unread now or a word is written at this edge.
+       (Specification, Clock gating.)
+     - the superset assertion, ``test=stops`` pixel check
+   * - 21
+     - A flush, video stop, video disable or underflow with a read slot projected could meet a read on a closed bank.
+     - minor
+     - A read reaches a bank only while playback runs, and a flush ends playback at the same edge, so the read term's
+       playback condition covers every read. (Specification, Rate buffer.)
+     - the superset assertion in ``test=stops``, ``test=reset_link``, ``test=errors``
+   * - 22
+     - A link reset during a stream: the flush and the packer's credits see the reset on different edges.
+     - minor
+     - As row 21, the bank access needs playback, which the flush ends.
+     - ``test=reset_link``, ``test=stops``
+   * - 23
+     - Pattern relock or an FRL rate change at a super-block boundary could move a slot after the flag was formed.
+     - minor
+     - ``rd_slot_ahead`` is the value that the slot register takes at the same edge, from the corrected pattern copy
+       and the next super-block position.
+     - the superset assertion in ``test=ready_slip``, ``test=low_rate``
+   * - 24
+     - Core reset alone while the gates are closed, with the unit reset two edges after the synchronizer.
+     - sound
+     - Coarse gates are open in reset, and no bank access comes before the unit reset ends. The assertion is checked only
+       out of reset.
+     - ``test=reset_core``, ``test=reset_idle``, gate-level simulation from random starts
+   * - 25
+     - Link reset alone while the rate-buffer gate is closed.
+     - sound
+     - ``bank_open_q`` is untouched, and no access is possible.
+     - ``test=reset_idle``, ``test=reset_link``
+   * - 26
+     - A coarse gate that closes with a group in flight (packer stages, the rate buffer's stage 1).
+     - sound
+     - The packer gate stays open while any stage holds a group, and the rate-buffer gate stays open for the cycle after a
+       read (``issue_q``).
+     - the packer's read-latency assertion, ``test=stops`` pixel check, gate-level simulation
+   * - 27
+     - Wake-up latency against the five cycles from a rate-buffer read to the east edge.
+     - sound
+     - No cycle is added. The bank gate's enable is a register, which also removes the leaf-gate setup path through
+       ``rd_issue``.
+     - the packer's read-latency assertion, sign-off timing
+   * - 28
+     - Scan shift through every gate, coarse, leaf and added by synthesis.
+     - sound
+     - Every gate's test enable is ``scan_enable``.
+     - the scan shift simulation on every placed and final netlist
+   * - 29
+     - Video begins in the same cycle as a possible read.
+     - sound
+     - No credits exist in that cycle, and the bank of the held frame start is opened for the next one.
+     - ``test=video1080``, ``test=reset_link``
+   * - 30
+     - A write held by reads to the same bank for several cycles.
+     - sound
+     - The write bank stays open during the hold, and the extra edges cost only energy.
+     - the superset assertion
+   * - 31
+     - The rate buffer full.
+     - sound
+     - Only extra edges on the write bank.
+     - ``test=errors``
+   * - 32
+     - A bank clocked with ``ce_in`` low drives X on its read data in the macro model.
+     - minor
+     - Stage 1 loads only one cycle after a read, with the select of the bank that was read, so the X never reaches
+       it. (Specification, Clock gating.)
+     - gate-level simulation from random starts and from all ones, pixel checks in every run
+   * - 33
+     - Power at 1080p60: a loose read term could keep bank gates open in most cycles of playback.
+     - minor
+     - The read term needs a projected video slot with credits held or appearing, so the gates open little more often
+       than the banks are accessed.
+     - own power report, macro figures of ``test=video1080``
+   * - 34
+     - The SRAM power table still gave access rates after banks may see edges without an access.
+     - minor
+     - The table is refreshed from the sign-off power of the next routed run, at the clocked-edge rate.
+     - sign-off power on ``test=workload``
+   * - 35
+     - Synthesis gating of registers with a synchronous reset and an enable.
+     - sound
+     - The reset joins the enable when it has priority, so every such register still sees its reset. The coarse-gate
+       enable registers stay ungated.
+     - equivalence check, four-state reset check, gate-level simulation from random starts
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,

@@ -167,11 +167,13 @@ Rate buffer
 The rate buffer holds 2,048 words of four 30-bit pixels in eight banks of ``fakeram_256x128``, word-interleaved:
 bank = word address mod 8, row = word address div 8. It holds two 3,840-pixel lines with margin.
 
-The FIFO read side pops one entry a cycle. Pixel words go to the write port; packet words and events go to the
-timing regenerator and the re-framer. A write goes to its bank unless the packer can read that bank in the same
-cycle, which is the case when the scheduler's slot has video credits, a half word is unread and the read pointer is in
-that bank. These are all registers, so the write is decided without waiting for the packer's read request. The read is
-done, the write waits in a holding register, and the FIFO stops popping until it is written.
+The FIFO read side pops one entry a cycle. Every popped pixel word is loaded into a holding register, and is
+written to its bank from there in the next cycle or later; packet words and events go to the timing regenerator and
+the re-framer. A write goes to its bank unless the packer can read that bank in the same cycle, which is the case
+when the scheduler's slot has video credits, a half word is unread and the read pointer is in that bank. These are
+all registers, so the write is decided without waiting for the packer's read request. The read is done, the write
+stays in the holding register, and the FIFO stops popping until it is written. A read reaches a bank only while
+playback runs: the bank access is the packer's read request and the playback flag together.
 
 Read path. The packer asks for a half word (two pixels) in the cycle in which it issues a slot's read. The bank that
 holds the word is enabled, and its data is selected by an AND-OR bank mux with a registered one-hot select, so the
@@ -303,8 +305,33 @@ Clock gating
        reset
 
 The coarse gates are ``pcon_clock_gate`` instances next to the clock roots, enabled from registers placed beside them.
-Each SRAM has its own leaf gate, enabled by its ``ce_in``, because the macro's Liberty charges clock energy on every
-edge. Synthesis adds fine-grained gates on register enables. Every gate's test enable is ``scan_enable``.
+Each SRAM has its own leaf gate, because the macro's Liberty charges clock energy on every edge. The audio and
+infoframe SRAMs gate on their ``ce_in``. A rate-buffer bank's ``ce_in`` depends on ``rd_issue``, which the packer
+decides late in the cycle, so each bank gate is instead enabled by a register (``bank_open_q``) that is set a cycle
+ahead whenever an access to that bank can come in the next cycle:
+
+* a write, when the holding register will hold a word after this edge and the write pointer will point at the
+  bank (both are known exactly a cycle ahead, because every written word passes through the holding register);
+* a read, when the scheduler flags a possible read slot for the next cycle, playback will run in the next cycle
+  (it runs now or begins at this edge, and no flush comes at this edge), and a half word will be unread (one is
+  unread now, or a word is written at this edge), for the bank under the read pointer and the bank after one
+  half-word step, or for the bank of the held frame start when video begins.
+
+The scheduler's flag ``rd_slot_ahead`` is the value that its slot register takes at this edge (from the corrected
+pattern copy and the next super-block position, as the slot register itself), together with video credits that
+exist now or can appear at this edge: credits already held, a word due from the regenerator, or a waiting line group.
+It is high only in the cycles before a video slot, so at 1080p60 a bank gate opens little more often than the bank
+is accessed.
+
+``bank_open_q`` is therefore a superset of the bank's ``ce_in`` in every cycle, which an assertion in the rate buffer
+checks on every edge out of reset, and it is cleared by the unit reset. A bank can see a clock edge without an
+access, which costs clock energy in the macro but changes no content, because ``ce_in`` stays exact. The model of
+the macro then drives X on its read data. That never reaches stage 1: stage 1 loads only one cycle after a read, with
+the select of the bank that was read, before a later edge of that bank.
+
+Synthesis adds fine-grained gates on register enables. A register with a synchronous reset and an enable is given a
+plain enable first (the reset joins the enable when it has priority), so that it is gated as well. Every gate's test
+enable is ``scan_enable``.
 
 Floorplan
 ---------
@@ -465,8 +492,9 @@ The coarse gates (see Clock gating) are the first cells of their trees, placed n
 from a register placed beside it. A root gate's clock arrives a full insertion delay before the clocks of the
 registers, so its enable path has only the period less that delay, and a short wire keeps it within that.
 
-Every SRAM has its own leaf gate inside its wrapper, enabled by the macro's ``ce_in``, because the fakeram Liberty
-charges clock energy on every edge whether the macro is enabled or not. The macro clock pins are at the top of each
+Every SRAM has its own leaf gate inside its wrapper, enabled by the macro's ``ce_in`` (a rate-buffer bank by the
+registered ``bank_open_q``, see Clock gating), because the fakeram Liberty charges clock energy on every edge whether
+the macro is enabled or not. The macro clock pins are at the top of each
 pin edge, so the leaf gates of the rate buffer are placed at the north end of the channels.
 
 The SRAM clock pins hang on the register tree. Clock tree synthesis treats each macro clock pin, behind its leaf gate,
@@ -511,9 +539,10 @@ the drop on the full-load workload against 2.4%. ``pcon`` is one flat level, so 
 The requirements give SRAM power for IR analysis as 2.5 mW per 256x128 and 0.8 mW per smaller macro when accessed
 every cycle, and 0.05 mW when disabled. The fakeram Liberty charges 1.345 pJ on each rising and falling clock edge
 (3.03 mW at 1.125 GHz) and 0.129 mW of leakage, which is above those figures for every macro. Because each SRAM clock
-is gated by its own ``ce_in``, a macro sees clock edges only in the cycles in which it is accessed. Sign-off power and
-IR therefore rest on the Liberty energy at the workload's own access rate, which is conservative, and nothing is added
-to the macros through ``macro_mw``.
+is gated by its own ``ce_in`` (a rate-buffer bank by ``bank_open_q``, which covers ``ce_in``), a macro sees clock
+edges only in the cycles in which it is accessed, or for a bank also in a cycle in which an access could have come.
+Sign-off power and IR therefore rest on the Liberty energy at the workload's own clocked-edge rate, which is at or
+above the access rate and so conservative, and nothing is added to the macros through ``macro_mw``.
 
 .. list-table:: SRAM power at full load, per macro (estimates)
    :header-rows: 1

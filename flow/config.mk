@@ -63,6 +63,10 @@ export POST_GLOBAL_PLACE_TCL = $(PCON_FLOW)/placement_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(PCON_FLOW)/place_repair.tcl
 
 # Timing repair
+# Slew and load are repaired with a fifth in hand, because nets estimated just under the slew limit at global route
+# ended over it once routed.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100

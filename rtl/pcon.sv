@@ -258,6 +258,7 @@ module pcon #(
   logic                          video_flush;
   logic                          rd_issue;
   logic                          rd_slot;
+  logic                          rd_slot_ahead;
   logic                          rd_available;
   logic [PIXELS_PER_CYCLE*30-1:0] rd_pixels;
   logic                          rd_half;
@@ -291,6 +292,7 @@ module pcon #(
     .video_flush      (video_flush),
     .rd_issue         (rd_issue),
     .rd_slot          (rd_slot),
+    .rd_slot_ahead    (rd_slot_ahead),
     .rd_available     (rd_available),
     .rd_pixels        (rd_pixels),
     .rd_half          (rd_half),
@@ -423,6 +425,7 @@ module pcon #(
     .packer_ready        (packer_ready),
     .rd_issue            (rd_issue),
     .rd_slot             (rd_slot),
+    .rd_slot_ahead       (rd_slot_ahead),
     .rd_available        (rd_available),
     .rd_pixels           (rd_pixels),
     .rd_half             (rd_half),

@@ -29,6 +29,7 @@ module pcon_frl_packer #(
   // rate buffer
   output logic                           rd_issue,
   output logic                           rd_slot,
+  output logic                           rd_slot_ahead,
   input  logic                           rd_available,
   input  logic [PIXELS_PER_CYCLE*30-1:0] rd_pixels,
   input  logic                           rd_half,
@@ -136,6 +137,7 @@ module pcon_frl_packer #(
     .rd_available     (rd_available),
     .rd_issue         (rd_issue),
     .rd_slot          (rd_slot),
+    .rd_slot_ahead    (rd_slot_ahead),
     .island_valid     (island_valid),
     .island_part      (island_part),
     .island_take      (island_take),
@@ -146,6 +148,7 @@ module pcon_frl_packer #(
   );
 
   // Stage 1: the rate buffer reads, the issued group waits beside it
+  // Each stage loads its group only with a valid one, so that synthesis gates the group registers.
   always_ff @(posedge clk_gated) begin
     if (reset_q) begin
       issue_valid_q <= 1'b0;
@@ -154,10 +157,20 @@ module pcon_frl_packer #(
       issue_valid_q <= issue_valid;
       read_valid_q <= issue_valid_q;
     end
-    issue_video_q <= issue_video;
-    issue_word_q <= issue_word;
-    read_video_q <= issue_video_q;
-    read_word_q <= issue_word_q;
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (issue_valid) begin
+      issue_video_q <= issue_video;
+      issue_word_q <= issue_word;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (issue_valid_q) begin
+      read_video_q <= issue_video_q;
+      read_word_q <= issue_word_q;
+    end
   end
 
   // Stage 2: pick the two pixels of the half word and form the video group
@@ -172,7 +185,11 @@ module pcon_frl_packer #(
       select_valid_q <= 1'b0;
     else
       select_valid_q <= read_valid_q;
-    select_word_q <= read_video_q ? {pixel_pair, KIND_VIDEO} : read_word_q;
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (read_valid_q)
+      select_word_q <= read_video_q ? {pixel_pair, KIND_VIDEO} : read_word_q;
   end
 
   // Stages 3 and 4 carry the group from under the SRAM row to the output stage at the east edge
@@ -184,8 +201,16 @@ module pcon_frl_packer #(
       pack_valid_q <= select_valid_q;
       assembly_valid_q <= pack_valid_q;
     end
-    pack_word_q <= select_word_q;
-    assembly_word_q <= pack_word_q;
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (select_valid_q)
+      pack_word_q <= select_word_q;
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (pack_valid_q)
+      assembly_word_q <= pack_word_q;
   end
 
   assign pipeline_busy = issue_valid_q || read_valid_q || select_valid_q || pack_valid_q || assembly_valid_q;

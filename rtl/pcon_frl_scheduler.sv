@@ -29,6 +29,7 @@ module pcon_frl_scheduler (
   input  logic        rd_available,
   output logic        rd_issue,
   output logic        rd_slot,
+  output logic        rd_slot_ahead,
   input  logic        island_valid,
   input  logic [63:0] island_part,
   output logic        island_take,
@@ -48,6 +49,7 @@ module pcon_frl_scheduler (
   logic [7:0]  payload_here;
   logic [7:0]  wraps_here;
   logic [2:0]  transfers_ahead;
+  logic        slot_next;
   logic        slot_q;
   logic        slot_open;
   logic [2:0]  slot_transfers;
@@ -108,12 +110,14 @@ module pcon_frl_scheduler (
       transfers_ahead = transfers_ahead + 3'(window_q[index]);
   end
 
+  assign slot_next = window_q[9] && payload_here[transfers_ahead] &&
+                     (wraps_here[transfers_ahead] ? datapath_next_q : datapath_q);
+
   always_ff @(posedge clk) begin
     if (reset)
       slot_q <= 1'b0;
     else
-      slot_q <= window_q[9] && payload_here[transfers_ahead] &&
-                (wraps_here[transfers_ahead] ? datapath_next_q : datapath_q);
+      slot_q <= slot_next;
   end
 
   // Count the payload positions sent before the slot. A group issued now is on time only if every group issued
@@ -155,6 +159,10 @@ module pcon_frl_scheduler (
   // Flag a possible read from registers alone. The rate buffer keeps its write out of the read bank while this is
   // high, so that its write side does not wait for rd_issue.
   assign rd_slot = slot_q && video_due_q;
+
+  // Flag a read slot that may come in the next cycle, for the enables of the bank clock gates. Video credits can
+  // appear only from a word due or with a waiting line group, so this covers every rd_slot of the next cycle.
+  assign rd_slot_ahead = !reset && slot_next && (video_due_q || credits_due || line_pending_q);
 
   // Hold the next line group and the video credits. Credits that arrive while a line group waits belong to that
   // line. The outcomes of the issue are formed beside it from registers, so that the issue only selects.

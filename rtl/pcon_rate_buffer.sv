@@ -32,6 +32,7 @@ module pcon_rate_buffer #(
 
   input  logic                             rd_issue,
   input  logic                             rd_slot,
+  input  logic                             rd_slot_ahead,
   output logic                             rd_available,
   output logic [PIXELS_PER_CYCLE*30-1:0]   rd_pixels,
   output logic                             rd_half,
@@ -267,6 +268,33 @@ module pcon_rate_buffer #(
 
   assign rd_available = rd_available_q;
 
+  // Open each bank clock a cycle ahead of any access that can reach the bank
+  // The bank gates take a registered enable, because rd_issue arrives too late in the cycle for a gate enable. The
+  // next write is known exactly. A read can follow only in a read slot with a word unread, from the bank under the
+  // read pointer, the bank after one half-word step, or the bank of the frame start when video begins.
+  logic             pending_next;
+  logic [2:0]       write_bank_next;
+  logic             read_may_follow;
+  logic [2:0]       read_bank_step;
+  logic [Banks-1:0] bank_open_q;
+
+  assign pending_next    = rd_pop ? head_pixel : (wr_pending_q & ~write_go);
+  assign write_bank_next = write_bank + 3'(write_go);
+  assign read_may_follow = rd_slot_ahead & ~video_flush & (video_begin | (playing_q & (write_go | ~none_unread)));
+  assign read_bank_step  = read_bank + 3'(rd_ptr_q[0]);
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      bank_open_q <= '0;
+    end else begin
+      for (int i = 0; i < Banks; i++) begin
+        bank_open_q[i] <= (pending_next & (write_bank_next == 3'(i))) |
+                          (read_may_follow & (video_begin ? frame_start_q[2:0] == 3'(i)
+                                                          : (read_bank == 3'(i) | read_bank_step == 3'(i))));
+      end
+    end
+  end
+
   // Drive the banks
   logic [Banks-1:0] bank_ce;
   logic [Banks-1:0] bank_we;
@@ -284,13 +312,14 @@ module pcon_rate_buffer #(
     assign bank_addr[i] = read_here ? read_row : write_row;
 
     pcon_sram_256x128 u_bank (
-      .clk         (clk_gated),
-      .scan_enable (scan_enable),
-      .ce          (bank_ce[i]),
-      .we          (bank_we[i]),
-      .addr        (bank_addr[i]),
-      .wdata       ({8'd0, wr_data_q}),
-      .rdata       (bank_rdata[i])
+      .clk          (clk_gated),
+      .scan_enable  (scan_enable),
+      .clock_enable (bank_open_q[i]),
+      .ce           (bank_ce[i]),
+      .we           (bank_we[i]),
+      .addr         (bank_addr[i]),
+      .wdata        ({8'd0, wr_data_q}),
+      .rdata        (bank_rdata[i])
     );
   end
 
@@ -416,6 +445,8 @@ module pcon_rate_buffer #(
         else $error("rate buffer read issued outside a read slot");
       assert (!(read_go && write_go && read_bank == write_bank))
         else $error("read and write in bank %0d at the same edge", read_bank);
+      assert ((bank_ce & ~bank_open_q) == '0)
+        else $error("bank access with its clock gate closed (ce %b, open %b)", bank_ce, bank_open_q);
     end
   end
 

@@ -3,6 +3,7 @@
 module pcon_sram_256x128 (
   input  logic         clk,
   input  logic         scan_enable,
+  input  logic         clock_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -12,10 +13,11 @@ module pcon_sram_256x128 (
 
   logic macro_clk;
 
-  // The macro's Liberty charges clock energy on every edge, so the macro is clocked only in cycles with an access.
+  // The macro's Liberty charges clock energy on every edge, so the macro is clocked only in cycles that may hold an
+  // access. The gate takes the registered clock_enable, which covers ce a cycle ahead, because ce is late.
   pcon_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (ce),
+    .enable      (clock_enable),
     .scan_enable (scan_enable),
     .gated_clk   (macro_clk)
   );

@@ -17,6 +17,15 @@ delete t:\$print
 renames -wire
 opt -purge
 
+# Turn each synchronous reset with an enable into a plain enable
+# clockgate gates only flops with a plain enable. A reset that wins over the enable joins it, and the reset value
+# goes into the data, which is the logic that the library mapping would add for these flops anyway.
+techmap -map [file join [file dirname [info script]] sync_reset_enable.v]
+techmap
+opt_expr
+opt_merge
+opt_clean
+
 # Gate register enables
 # The test enable is tied low here and moved to scan_enable by the floorplan hook, since the units have no scan_enable port.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(PCON_GATE_MIN_FLOPS)
