@@ -7,7 +7,7 @@ PYTHON ?= python3
 .PHONY: ci ci-bench bench mutants model-test rs-tables cases early check-floorplan signoff signoff-run
 
 # CI: model, four-state reset check, bench and mutants, the flow through global placement with its checks,
-# early sign-off, the floorplan check and the scan shift simulation
+# early sign-off, the floorplan check and the scan shift simulation (.ci/run runs them in two lanes and times each)
 ci: model-test rs-tables xcheck ci-bench gpl-check-selftest early check-floorplan scan-sim-gpl
 
 # model self-test
@@ -24,7 +24,7 @@ rs-tables:
 
 # lock, design, the RTL bench, its coverage and its mutants in one run
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
 
 # lock, design and the RTL bench
 bench:

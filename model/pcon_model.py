@@ -59,6 +59,7 @@ STATUS_MALFORMED = 1 << 3
 STATUS_FIFO_OVERFLOW = 1 << 4
 STATUS_BUFFER_UNDERFLOW = 1 << 5
 STATUS_AUDIO_OVERFLOW = 1 << 6
+AUDIO_STORE_ROWS = 256
 
 CORE_PERIOD_FS = 889000
 LINK_PERIOD_FS = 1234568
@@ -343,6 +344,9 @@ class OutputFrame:
         self.latest_read = None
         self.overflow_possible = None
         self.underflow_possible = None
+        self.lines_before = 0
+        self.fill_target = 0
+        self.continues = False
 
     def words_needed(self):
         return self.msa.vheight * self.msa.hwidth // 4
@@ -383,6 +387,13 @@ class Model:
     START_LATE_NS = 1500
     # link cycles within which FRL_ACTIVE may still show the value before a change or a reset
     FRL_ACTIVE_SETTLE = 40
+    # longest time for a full sample store to empty at the lowest island rate of 4K video
+    STORE_DRAIN_NS = 10000
+    # core cycles of tx_ready hold whose delay the line-period check absorbs
+    SHORT_HOLD_CYCLES = 16
+    # link cycles from a new set of ACR parameters to the first measurement, plus the CTS computation and one
+    # packet ahead of the ACR in the builder at the lowest island rate, which a reset at the end can cut off
+    ACR_LATENCY_CYCLES = 400
 
     def __init__(self, settings):
         self.link_period_fs = settings["link_period_fs"]
@@ -430,6 +441,12 @@ class Model:
         self.stall_start = None
         self.underflow_status = "clear"
         self.msa_cycle = 0
+        self.hold = None
+        self.long_holds = []
+        self.playback_lines = 0
+        self.video_ran_until = None
+        self.store_full_until = -1
+        self.audio_overflow_unknown = False
 
     # Time helpers
     def ns_to_cycles(self, ns):
@@ -470,7 +487,9 @@ class Model:
                 self.response_mode = record[1]
                 self.toggle_start = self.cycle
                 self.ready_changes.append((self.cycle, record[1]))
-            elif kind in ("pcs_rate", "ready_miss", "ready_extra", "ready_hold", "figure_time", "note"):
+            elif kind == "ready_hold":
+                self.ready_hold(record[1])
+            elif kind in ("pcs_rate", "ready_miss", "ready_extra", "figure_time", "note"):
                 pass
             elif kind == "end":
                 self.finish()
@@ -541,7 +560,7 @@ class Model:
             if name == "BF":
                 return
             if name == "SS":
-                self.packet = {"header": None, "words": []}
+                self.packet = {"header": None, "words": [], "first_word": None}
                 self.state = "packet_header"
                 return
             if name == "BE":
@@ -583,6 +602,8 @@ class Model:
             else:
                 self.state = "packet_payload"
         elif state == "packet_payload":
+            if not self.packet["words"]:
+                self.packet["first_word"] = self.cycle
             self.packet["words"].append(data)
             if len(self.packet["words"]) == self.packet["header"][2]:
                 self.state = "packet_end"
@@ -633,7 +654,7 @@ class Model:
         elif packet_type == PACKET_MSA:
             self.msa_packet(words)
         elif packet_type == PACKET_AUDIO:
-            self.audio_packet(words)
+            self.audio_packet(words, packet["first_word"])
         elif packet_type == PACKET_TIMESTAMP:
             self.timestamp_packet(words)
         else:
@@ -656,6 +677,8 @@ class Model:
             self.registers[address] &= ~(data & 0x7E)
             if data & STATUS_BUFFER_UNDERFLOW:
                 self.underflow_status = "unknown" if self.video_ever_ran else "clear"
+            if data & STATUS_AUDIO_OVERFLOW:
+                self.audio_overflow_unknown = False
             return
         elif address in (REG_HEADER_ERRORS, REG_MALFORMED):
             self.registers[address] = 0
@@ -693,6 +716,8 @@ class Model:
         mask = 0xFFFFFFFF
         tolerance = 0
         if address == REG_STATUS:
+            if self.audio_overflow_unknown:
+                raise ModelError("STATUS read after an audio store overflow of uncertain outcome")
             value &= ~STATUS_STREAM_ACTIVE
             if self.video_ever_ran:
                 mask &= ~STATUS_STREAM_ACTIVE
@@ -719,7 +744,7 @@ class Model:
         if not self.acr_intervals and self.acr_open is None and not resets:
             return 0, 0xFFFFFFFF, 0
         if self.acr_open is not None:
-            start, parameters = self.acr_open
+            start, parameters, _, _ = self.acr_open
             n, cts, window, _ = parameters
             settled = start + 3 * self.window_cycles(window)
             if self.cycle > settled and not [c for c in resets if c >= start]:
@@ -740,6 +765,7 @@ class Model:
         self.close_acr()
         self.timestamp = None
         self.registers = dict(REG_RESET)
+        self.audio_overflow_unknown = False
         if self.underflow_status == "set":
             self.underflow_status = "unknown"
         self.queue = []
@@ -862,6 +888,7 @@ class Model:
                 frame.latest_read = max(self.cycle + FIFO_ENTRIES, joined)
         if not frame.started and len(frame.words) >= self.core[REG_FILL_TARGET] + self.START_SLACK_WORDS:
             frame.started = True
+            frame.lines_before = 0
             self.video_running = True
             self.video_ever_ran = True
             if self.underflow_status == "clear":
@@ -885,12 +912,16 @@ class Model:
             if frame.overflow_possible is not None:
                 raise ModelError("frame ends with a rate-buffer overflow of uncertain outcome")
             self.close_frame(frame, "complete")
+            self.playback_lines = frame.lines_before + frame.msa.vheight
         msa = self.core_msa
         if msa is None or self.msa_blocked or not self.core[REG_CONTROL] & 1:
-            self.video_running = False
+            self.stop_running()
             return
         frame = OutputFrame(msa, self.cycle, msa.line_period_fs(self.link_period_fs))
         frame.started = self.video_running
+        frame.continues = self.video_running
+        frame.lines_before = self.playback_lines if self.video_running else 0
+        frame.fill_target = self.core[REG_FILL_TARGET]
         frame.held_infoframes = self.held_infoframes()
         self.current = frame
 
@@ -905,9 +936,14 @@ class Model:
             minimum = frame.groups(sure)[1] if sure else 0
         self.frames.append({"frame": frame, "groups": groups, "minimum": minimum, "finished": finished})
 
+    def stop_running(self):
+        if self.video_running:
+            self.video_ran_until = self.cycle
+        self.video_running = False
+
     def video_stop(self, reason):
         self.stop_cycles.append(self.cycle)
-        self.video_running = False
+        self.stop_running()
         frame = self.current
         self.current = None
         if frame is None:
@@ -958,7 +994,7 @@ class Model:
         if not frame.started or length <= self.lag_cycles(frame.msa):
             raise ModelError("stall of %d cycles at cycle %d has an uncertain outcome" % (length, start))
         self.stop_cycles.append(self.cycle)
-        self.video_running = False
+        self.stop_running()
         self.current = None
         groups, _, _ = frame.groups(len(frame.words))
         self.frames.append({"frame": frame, "groups": groups, "minimum": len(groups), "finished": False})
@@ -997,7 +1033,7 @@ class Model:
         minimum = frame.groups(shown_at_least)[1] if shown_at_least else 0
         self.frames.append({"frame": frame, "groups": groups, "minimum": minimum, "finished": False})
         self.stop_cycles.append(self.cycle)
-        self.video_running = False
+        self.stop_running()
         self.current = None
         self.registers[REG_STATUS] |= STATUS_FIFO_OVERFLOW
         self.event_cycles.append((self.cycle, (REG_STATUS,)))
@@ -1019,7 +1055,7 @@ class Model:
         minimum = frame.groups(shown_at_least)[1] if shown_at_least else 0
         self.frames.append({"frame": frame, "groups": groups, "minimum": minimum, "finished": False})
         self.stop_cycles.append(self.cycle)
-        self.video_running = False
+        self.stop_running()
         self.current = None
         self.registers[REG_STATUS] |= STATUS_BUFFER_UNDERFLOW
         self.underflow_status = "set"
@@ -1054,12 +1090,65 @@ class Model:
         return held
 
     # Audio, timestamps and infoframes
-    def audio_packet(self, words):
+    def audio_packet(self, words, first_word):
         self.core_available("audio sample set")
         if not self.core[REG_CONTROL] & 2:
             return
-        self.audio_items.append({"cycle": self.cycle, "parts": island_parts(audio_sample_packet(words)),
-                                 "certain": not self.in_uncertain(), "channels": len(words)})
+        item = {"cycle": self.cycle, "parts": island_parts(audio_sample_packet(words)),
+                "certain": not self.in_uncertain(), "channels": len(words), "alone": False}
+        hold = self.hold
+        if hold is not None and hold["start"] <= first_word <= hold["end"]:
+            if not self.store_in_hold(hold, item):
+                return
+        elif hold is not None and first_word < hold["start"] <= self.cycle:
+            raise ModelError("sample set at cycle %d straddles the start of a ready hold" % self.cycle)
+        elif self.cycle <= self.store_full_until:
+            raise ModelError("sample set at cycle %d while the store may still be full" % self.cycle)
+        self.audio_items.append(item)
+
+    # tx_ready held low for a number of core cycles, from one of the next two core cycles on
+    def ready_hold(self, core_cycles):
+        start = self.cycle + 2
+        end = self.cycle + core_cycles * self.core_period_fs // self.link_period_fs - 1
+        drain = self.ns_to_cycles(self.STORE_DRAIN_NS)
+        recent = sum(1 for item in self.audio_items if item["cycle"] > self.cycle - drain)
+        self.hold = {"start": start, "end": end, "sets": 0, "channels": None, "before": recent}
+
+        # Line groups wait during the hold, and the video owed then goes out ahead of everything else until the
+        # packer has caught up. Line periods over that time are not checked, and ACRs that wait may be replaced.
+        msa = self.core_msa
+        if core_cycles > self.SHORT_HOLD_CYCLES and msa is not None:
+            increment, modulus, _ = accumulator_terms(msa.mvid, msa.nvid)
+            groups = 2 * Fraction(increment, modulus) * (1 + TRIM_RANGE)
+            slots = Fraction(frl_step(self.core[REG_FRL_CONFIG]), 81) * Fraction(500, SUPER_BLOCK_GROUPS)
+            if slots - groups < Fraction(1, 20):
+                raise ModelError("ready hold in video that leaves the packer no room to catch up")
+            catch_up = core_cycles * groups / (slots - groups) * self.core_period_fs // self.link_period_fs
+            self.long_holds.append((start, end + int(catch_up), self.lag_cycles(msa)))
+
+    # No island part leaves during a hold, so sets that reach the core in it only fill the sample store. The store
+    # holds 256 rows of two samples, and the builder can hold one more set. Returns whether the set is kept.
+    def store_in_hold(self, hold, item):
+        rows = 4 if item["channels"] == 8 else 1
+        if hold["channels"] not in (None, item["channels"]):
+            raise ModelError("sample sets of two sizes in one ready hold")
+        hold["channels"] = item["channels"]
+        hold["sets"] += 1
+        capacity = AUDIO_STORE_ROWS // rows
+        if hold["sets"] + hold["before"] <= capacity:
+            return True
+        if hold["before"]:
+            raise ModelError("ready hold fills a sample store that may not be empty")
+        self.store_full_until = hold["end"] + self.ns_to_cycles(self.STORE_DRAIN_NS)
+        self.event_cycles.append((self.cycle, (REG_STATUS,)))
+        if hold["sets"] == capacity + 1:
+            item["certain"] = False
+            item["alone"] = True
+            self.audio_overflow_unknown = not self.registers[REG_STATUS] & STATUS_AUDIO_OVERFLOW
+            return True
+        self.registers[REG_STATUS] |= STATUS_AUDIO_OVERFLOW
+        self.audio_overflow_unknown = False
+        return False
 
     def timestamp_packet(self, words):
         self.core_available("timestamp")
@@ -1091,13 +1180,23 @@ class Model:
             return
         self.close_acr()
         if parameters is not None:
-            self.acr_open = (self.cycle, parameters)
+            super_block = self.super_block_cycles()
+            recent = [cycle for cycle in [self.video_ran_until] + [end for _, end, _, _ in self.acr_intervals[-1:]]
+                      if cycle is not None and self.cycle - cycle < super_block]
+            self.acr_open = (self.cycle, parameters, super_block, not self.video_running and not recent)
 
+    # An ACR may wait a super block for the packer to leave its idle generator. The packer stays on its datapath
+    # while video runs and in every super block that sends a packet, so this can happen at the start of an interval
+    # when nothing has been sent for a super block, and for every ACR when the window is longer than a super block.
     def close_acr(self):
         if self.acr_open is None:
             return
-        start, parameters = self.acr_open
-        self.acr_intervals.append((start, self.cycle, parameters))
+        start, parameters, super_block, idle_start = self.acr_open
+        super_block = max(super_block, self.super_block_cycles())
+        latency = self.ACR_LATENCY_CYCLES
+        if idle_start or super_block < self.window_cycles(parameters[2]):
+            latency += super_block
+        self.acr_intervals.append((start, self.cycle, parameters, latency))
         self.acr_open = None
 
     # End of the stream
@@ -1121,12 +1220,39 @@ class Model:
     # Expected results
     def video_segments(self):
         segments = []
+        previous = None
         for entry in self.frames:
             frame = entry["frame"]
             msa = frame.msa
-            extra = (msa.depth, msa.vtotal, msa.vheight, msa.hwidth, frame.line_period_fs)
+            period = frame.line_period_fs
+            if frame.word_cycles:
+                shown = (frame.word_cycles[0], frame.word_cycles[-1] + self.lag_cycles(msa))
+                if any(start <= shown[1] and shown[0] <= end + lag for start, end, lag in self.long_holds):
+                    period = 0
+            active = sum(1 for group in entry["groups"] if group & 0x2F == 0x22)
+            low, high = self.line_period_bounds(frame, active) if period else (0, 0)
+
+            # A frame that follows its predecessor in one playback, at the same line period, is measured with it
+            joined = (frame.continues and previous is not None and previous[0] == period and previous[1])
+            extra = (msa.depth, msa.vtotal, msa.vheight, msa.hwidth, period, low, high, int(joined))
             segments.append(Segment(entry["groups"], entry["minimum"], extra))
+            previous = (period, entry["minimum"] == len(entry["groups"]) and entry["finished"])
         return segments
+
+    # Range of the average line period over a frame, in ppm of the stream's. The regenerator runs on the MSA at the
+    # nominal link clock, and the fill monitor moves the trim by one step at most once per active line from zero at
+    # the video start. The trim never lowers M with a target below 32, so lines are then never long.
+    def line_period_bounds(self, frame, active_lines):
+        msa = frame.msa
+        increment, modulus, _ = accumulator_terms(msa.mvid, msa.nvid)
+        step = max(1, increment >> 10)
+        nominal = Fraction(msa.htotal * modulus * self.core_period_fs, 4 * increment)
+        steps = min(16, frame.lines_before + active_lines)
+        slower = steps if frame.fill_target >= 32 else 0
+        shortest = nominal * increment / (increment + steps * step)
+        longest = nominal * increment / (increment - slower * step)
+        stream = frame.line_period_fs
+        return (int((shortest - stream) * 1000000 // stream) - 1, int((longest - stream) * 1000000 // stream) + 1)
 
     def infoframe_segments(self):
         segments = []
@@ -1142,28 +1268,55 @@ class Model:
     def audio_segments(self):
         segments = []
         for item in self.audio_items:
-            if segments and segments[-1].extra == item["certain"]:
+            if item["alone"]:
+                segments.append(Segment([item["parts"]], 0, None))
+                segments.append(None)
+            elif segments and segments[-1] is not None and segments[-1].extra == item["certain"]:
                 segments[-1].items.append(item["parts"])
             else:
                 segments.append(Segment([item["parts"]], 0, item["certain"]))
+        segments = [segment for segment in segments if segment is not None]
         for segment in segments:
             segment.minimum = len(segment.items) if segment.extra else 0
             segment.extra = None
         return segments
 
-    def acr_repeats(self):
-        repeats = []
-        for start, end, parameters in self.acr_intervals:
+    # ACRs expected from each interval of one set of parameters. The measurement starts when the parameters reach
+    # the core and sends an ACR after every window, so an interval of D link cycles gives floor(D / W) of them at
+    # most, and one more that a measurement under way at a change of N or window can add. The builder holds one ACR,
+    # so those that wait longer than a window for the packer are replaced, and a reset cancels the one in flight.
+    # Where the next interval sends the same N and CTS, its ACRs are told apart by time: they come no sooner than
+    # a window after its start, and those of this interval leave within half a window of it.
+    def acr_entries(self):
+        entries = []
+        previous_window = None
+        old_window_until = -1
+        for index, (start, end, parameters, latency) in enumerate(self.acr_intervals):
             n, cts, window, _ = parameters
-            windows = (end - start) // self.window_cycles(window)
-            minimum = max(0, windows - 2)
-            maximum = windows + 2
-            if repeats and repeats[-1][2:] == (n, cts):
-                previous = repeats[-1]
-                repeats[-1] = (previous[0] + minimum, previous[1] + maximum, n, cts)
-            else:
-                repeats.append((minimum, maximum, n, cts))
-        return repeats
+            cycles = self.window_cycles(window)
+            replaced = 0
+
+            # The measurement under way at a change of window runs on with the old one
+            if previous_window is not None and previous_window > window:
+                old_window_until = max(old_window_until, start + self.window_cycles(previous_window))
+            if start < old_window_until:
+                replaced += (min(end, old_window_until) - start) // cycles + 1
+            previous_window = window
+
+            # ACRs that a long ready hold keeps waiting may be replaced by the next
+            for hold_start, hold_end, _ in self.long_holds:
+                overlap = min(end, hold_end) - max(start, hold_start)
+                if overlap > 0:
+                    replaced += overlap // cycles + 1
+            minimum = max(0, (end - start - latency) // cycles - replaced)
+            maximum = (end - start) // cycles + 1
+            until_ns = -1
+            if index + 1 < len(self.acr_intervals):
+                next_start, _, next_parameters, _ = self.acr_intervals[index + 1]
+                if next_parameters[0:2] == (n, cts):
+                    until_ns = int(self.cycle_ns(next_start + self.window_cycles(next_parameters[2]) // 2))
+            entries.append((minimum, maximum, until_ns, n, cts))
+        return entries
 
     def response_segments(self):
         items = list(self.responses) + list(self.queue)

@@ -234,6 +234,43 @@ def test_stall():
     assert mask & value & pm.STATUS_BUFFER_UNDERFLOW
 
 
+def test_store_overflow():
+    print("sample store filled during a ready hold", flush=True)
+
+    # eight-channel sets in one blanking line while tx_ready is held low, then a read of STATUS
+    def run(sets):
+        generator = gen_cases.Generator("check", 7)
+        generator.mode = gen_cases.small_mode()
+        gen_cases.stream_start(generator, 24, channels=8)
+        generator.audio_on = False
+        generator.idle_lines(1, cycles=1000)
+        generator.event("ready_hold", 1200)
+        for _ in range(sets):
+            generator.packet(pm.PACKET_AUDIO, 7, generator.sample_set())
+        generator.idle_lines(1, cycles=9000)
+        generator.queue_read(pm.REG_STATUS)
+        generator.idle_lines(2)
+        generator.drain(2000)
+        model = pm.Model(generator.settings)
+        model.run(generator.records)
+        return model
+
+    model = run(64)
+    assert [(segment.minimum, len(segment.items)) for segment in model.audio_segments()] == [(64, 64)]
+    value, mask, _ = model.response_segments()[0].items[0]
+    assert not mask & value & pm.STATUS_AUDIO_OVERFLOW
+    model = run(67)
+    assert [(segment.minimum, len(segment.items)) for segment in model.audio_segments()] == [(64, 64), (0, 1)]
+    value, mask, _ = model.response_segments()[0].items[0]
+    assert mask & value & pm.STATUS_AUDIO_OVERFLOW
+    try:
+        run(65)
+    except pm.ModelError:
+        pass
+    else:
+        raise AssertionError("a STATUS read after an overflow of uncertain outcome was accepted")
+
+
 def test_msa_rules():
     print("MSA validity rules", flush=True)
     base = dict(mvid=21999, nvid=30000, htotal=402, vtotal=5, hstart=48, vstart=6, hsync=44, vsync=5, hwidth=300,
@@ -256,6 +293,7 @@ def main():
     test_msa_rules()
     test_round_trip()
     test_stall()
+    test_store_overflow()
     print("model self-test passed")
 
 
