@@ -4,7 +4,9 @@ Kidwelly-PCON runs
 Every run that decided something has a record beside this table: ``synth-1.rst`` (cell count and
 ``PIXELS_PER_CYCLE``), ``place.rst`` (trial placements and the RTL timing fix), ``scan-1.rst`` (scan chains stitched at
 placement), ``route-trial-1.rst`` (clock tree and global route trial), ``full-1.rst`` (the first full pass to GDS and
-its whole sign-off) and ``bench.rst`` (bench, coverage and mutants).
+its whole sign-off), ``bench.rst`` (bench, coverage and mutants), ``power-breakdown-1.rst`` (where the power of the
+three workloads goes on the ``full-1`` database) and ``closure-analysis-1.rst`` (causes of the timing and electrical
+misses of ``base-4``).
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.
@@ -16,7 +18,24 @@ The RTL is frozen at the contents of ``rtl/`` in commit 1bb2046, the last RTL ch
 the underflow and overflow tests), and run ``full-1`` is the first layout of the frozen RTL. The outline was derived at
 the freeze from the cell area measured in the trial ``grt-1`` (see the specification's Outline section), and the die is
 257.04 x 144.72 um. Later RTL changes need a reason from a report, a review or a failing test, and are listed here
-with it. None has been made since.
+with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - d24a0ca
+     - Each rate-buffer bank's leaf clock gate is enabled by ``bank_open_q``, set a cycle ahead from the next write
+       and a projected read slot (``rd_slot_ahead`` from the scheduler), in place of the bank's late ``ce``.
+     - Sign-off run ``base-4``: setup -12.1 ps at ``gen_bank[6]`` leaf gate enable, the path through ``rd_issue``
+       (``full-1.rst``). Reviewed as rows 19 to 35 of the design review.
+   * - d24a0ca
+     - The packer's five stage group registers load only with a valid group.
+     - Own power report on ``full-1``: ``u_frl_packer`` 2.01 mW at 1080p60 against 2.84 mW at full load, with the
+       packer gate open for the whole stream and these 320 flops clocked in every open cycle.
 
 .. csv-table::
    :file: runs.csv

@@ -261,9 +261,8 @@ def netlist_masters(text):
     return masters, empty
 
 
-def write_models(netlist_text, folder, libraries):
+def write_models(netlist_text, folder, cells):
     masters, unconnected = netlist_masters(netlist_text)
-    cells = liberty_cells(masters - set(MACROS), libraries)
     parts = []
     for master in sorted(masters):
         if master in MACROS:
@@ -302,12 +301,16 @@ def instance_names(netlist_text):
 
 def window_saif(window_path, start_path, out_path, names, watched=()):
     """Counts of the window alone: the writer counts from time zero, and a rise for every bit high at its opening."""
-    nets, cells, path = 0, 0, []
+    nets, cells, path, skipped = 0, 0, [], None
     activity = {name: {} for name in watched}
     clocks = {}
     start_time = end_time = duration = None
     with open(window_path) as window, open(start_path) as start, open(out_path, "w") as out:
         for line, start_line in zip(window, start):
+            if skipped is not None:
+                if line.rstrip() == skipped:
+                    skipped = None
+                continue
             match = SAIF_NET.match(line)
             if match:
                 start_match = SAIF_NET.match(start_line)
@@ -344,6 +347,10 @@ def window_saif(window_path, start_path, out_path, names, watched=()):
                 indent, name = len(instance.group(1)), instance.group(2)
                 while path and path[-1][0] >= indent:
                     path.pop()
+                # Drop every top scope but the bench's (its packages, for one), since the reader takes only one
+                if not path and name != "pcon_tb":
+                    skipped = instance.group(1) + ")"
+                    continue
                 path.append((indent, name))
                 if [entry[1] for entry in path[:2]] == ["pcon_tb", "dut"] and len(path) == 3:
                     if name not in names:
@@ -362,6 +369,307 @@ def window_saif(window_path, start_path, out_path, names, watched=()):
         raise ReportError(f"no activity for {', '.join(missing[:3])} in {window_path}")
     return {"from_ps": start_time, "to_ps": end_time, "cells": cells, "nets": nets, "watched": activity,
             "clock_periods_ps": clocks}
+
+
+# Roles of the cells
+
+THRESHOLD_SUFFIX = re.compile(r"_(R|L|SL)$")
+SYNTHESIS_NAME = re.compile(r"_\d+_")
+HOLD_PREFIX = "hold"
+# Prefixes that the flow gives to the buffers of its repair steps and port buffering
+REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_length", "max_cap", "load_slew", "fanout", "place",
+                   "input", "output")
+EVERY_CYCLE = 0.999
+CATEGORIES = ["clock tree", "clock gates", "register clock pins", "register data", "combinational",
+              "hold buffers", "other repair buffers"]
+
+
+def cell_kinds(cells):
+    """Kind of each Liberty cell (register, clock gate, buffer or inverter, logic) and its clock pins."""
+    kinds = {}
+    for master, body in cells.items():
+        attributes = {entry[1]: entry[2] for entry in body if entry[0] == "attribute"}
+        pins = {arguments[0]: {entry[1]: entry[2] for entry in inner if entry[0] == "attribute"}
+                for kind, key, arguments, inner in body if kind == "group" and key == "pin"}
+        inputs = [pin for pin, pin_attributes in pins.items() if pin_attributes.get("direction") == "input"]
+        outputs = [pin for pin, pin_attributes in pins.items() if pin_attributes.get("direction") == "output"]
+        clocks = [pin for pin, pin_attributes in pins.items() if pin_attributes.get("clock") == "true"]
+        info = {"inputs": inputs, "outputs": outputs}
+        if master in MACROS:
+            info["kind"] = "macro"
+        elif "clock_gating_integrated_cell" in attributes:
+            info["kind"] = "gate"
+            clocks = [pin for pin in inputs if pins[pin].get("clock_gate_clock_pin") == "true"]
+            outputs = [pin for pin in outputs if pins[pin].get("clock_gate_out_pin") == "true"]
+            if len(outputs) != 1:
+                raise ReportError(f"{master}: a clock gate without exactly one gated clock output")
+            info["output"] = outputs[0]
+        elif any(kind == "group" and key == "ff" for kind, key, _, _ in body):
+            info["kind"] = "register"
+        elif len(inputs) == 1 and len(outputs) == 1 and \
+                pins[outputs[0]].get("function", "").replace("(", "").replace(")", "") in (inputs[0], "!" + inputs[0]):
+            info["kind"] = "buffer"
+        else:
+            info["kind"] = "logic"
+        if info["kind"] in ("macro", "gate", "register"):
+            if len(clocks) != 1:
+                raise ReportError(f"{master}: expected one clock pin, found {len(clocks)}")
+            info["clock"] = clocks[0]
+        kinds[master] = info
+    return kinds
+
+
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+
+
+def netlist_instances(text):
+    """Master and pin connections of every cell of the netlist."""
+    instances = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        master, name, pins = match.groups()
+        if master == "module":
+            continue
+        instances[name.lstrip("\\")] = (master, {pin: net.lstrip("\\") for pin, net in CONNECTION.findall(pins)})
+    return instances
+
+
+def clock_network(instances, kinds):
+    """Trace each clock from its port through buffers, inverters and gates to the register and macro clock pins."""
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin in kinds.get(master, {}).get("inputs", []):
+            if pins.get(pin):
+                loads.setdefault(pins[pin], []).append((name, pin))
+    tree, gates, registers, macros, other = {}, {}, {}, {}, []
+    for root in CLOCKS:
+        pending, seen = [(root, None)], set()
+        while pending:
+            net, gate = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in loads.get(net, []):
+                master, pins = instances[name]
+                kind = kinds[master]
+                if name in tree or name in gates or name in registers or name in macros:
+                    raise ReportError(f"{name} is reached twice from the clock ports")
+                if kind["kind"] == "buffer":
+                    output = pins.get(kind["outputs"][0])
+                    tree[name] = {"domain": root, "gate": gate, "loads": loads.get(output, [])}
+                    pending.append((output, gate))
+                elif kind["kind"] == "gate" and pin == kind["clock"]:
+                    gates[name] = {"domain": root, "parent": gate, "master": master}
+                    pending.append((pins.get(kind["output"]), name))
+                elif kind["kind"] == "register" and pin == kind["clock"]:
+                    registers[name] = {"domain": root, "gate": gate}
+                elif kind["kind"] == "macro" and pin == kind["clock"]:
+                    macros[name] = {"domain": root, "gate": gate}
+                else:
+                    other.append(f"{name}/{pin}")
+
+    # Coarse gates come from the RTL's gate wrapper, leaf gates clock an SRAM, the rest come from synthesis
+    for name, gate in gates.items():
+        gate.update(registers_direct=0, registers_below=0, macros=0,
+                    kind="synthesis" if SYNTHESIS_NAME.fullmatch(name.split("/")[-1]) else "coarse")
+    for sink in registers.values():
+        gate = sink["gate"]
+        if gate:
+            gates[gate]["registers_direct"] += 1
+        while gate:
+            gates[gate]["registers_below"] += 1
+            gate = gates[gate]["parent"]
+    for sink in macros.values():
+        if sink["gate"]:
+            gates[sink["gate"]]["macros"] += 1
+            gates[sink["gate"]]["kind"] = "SRAM leaf"
+
+    # Tree cells by their place in the tree: dummy loads drive nothing, a delay chain drives one tree cell alone
+    for entry in tree.values():
+        names = [name for name, _ in entry.pop("loads")]
+        if not names:
+            entry["structure"] = "dummy load"
+        elif all(name in tree for name in names):
+            entry["structure"] = "delay chain" if len(names) == 1 else "branch"
+        else:
+            entry["structure"] = "leaf"
+
+    # Section of a clock cell: the nearest coarse gate above it, or the ungated part of its tree
+    starts = [(entry, entry["gate"]) for group in (tree, registers, macros) for entry in group.values()]
+    starts += [(entry, entry["parent"]) for entry in gates.values()]
+    for entry, gate in starts:
+        while gate and gates[gate]["kind"] != "coarse":
+            gate = gates[gate]["parent"]
+        entry["section"] = gate or f"{entry['domain']} ungated"
+    missing = [name for name, (master, _) in instances.items()
+               if kinds.get(master, {}).get("kind") == "register" and name not in registers]
+    if missing:
+        raise ReportError(f"{len(missing)} registers, such as {missing[0]}, are clocked from no clock port")
+    return {"tree": tree, "gates": gates, "registers": registers, "macros": macros, "other_loads": other}
+
+
+def saif_toggles(path, wanted):
+    """Pin toggle counts of the named cells, and of the design's clock ports, in a window SAIF."""
+    cells, ports, stack = {}, {}, []
+    with open(path) as handle:
+        for line in handle:
+            match = SAIF_NET.match(line)
+            if match:
+                indent = len(match.group(1))
+                owner = stack[-1] if stack and stack[-1][0] == indent - 2 else None
+                if owner and owner[1] in wanted:
+                    cells.setdefault(owner[1], {})[match.group(2)] = int(match.group(5))
+                elif owner and [entry[1] for entry in stack] == ["pcon_tb", "dut"] and match.group(2) in CLOCKS:
+                    ports[match.group(2)] = int(match.group(5))
+                continue
+            instance = SAIF_INSTANCE.match(line)
+            if instance:
+                indent = len(instance.group(1))
+                while stack and stack[-1][0] >= indent:
+                    stack.pop()
+                stack.append((indent, instance.group(2)))
+    missing = [name for name in wanted if name not in cells]
+    if missing or sorted(ports) != sorted(CLOCKS) or not all(ports.values()):
+        raise ReportError(f"{path} lacks the clock ports or cells such as {', '.join(missing[:3])}")
+    return cells, ports
+
+
+def read_instance_power(path):
+    """Internal, switching, leakage and total power of every cell in mW, by short name."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 5 and fields[4].startswith("pcon_cell_"):
+                rows[fields[4]] = [float(value) * 1e3 for value in fields[:4]]
+    if not rows:
+        raise ReportError(f"{path} lists no cell power")
+    return rows
+
+
+def category_of(name, kind, network):
+    if name in network["tree"]:
+        return "clock tree"
+    if kind == "gate":
+        return "clock gates"
+    if kind == "buffer":
+        leaf = name.split("/")[-1]
+        if leaf.startswith(HOLD_PREFIX):
+            return "hold buffers"
+        if leaf.startswith(REPAIR_PREFIXES):
+            return "other repair buffers"
+    return "combinational"
+
+
+def register_group(name):
+    """Register name without its bit index and synthesis suffix."""
+    return re.sub(r"(\[\d+\])+$", "", name.split("$")[0])
+
+
+def workload_breakdown(design, power_path, clock_pin_path, saif_path):
+    """Power by role, threshold and clock section, and the clock activity of registers and gates."""
+    network, short, kinds = design["network"], design["short_names"], design["kinds"]
+    rows = read_instance_power(power_path)
+    clock_rows = read_instance_power(clock_pin_path)
+    watched = {short[name]: name for name in list(network["registers"]) + list(network["gates"])}
+    toggles, ports = saif_toggles(saif_path, watched)
+
+    categories = {category: [0.0, 0.0, 0.0] for category in CATEGORIES}
+    thresholds, register_power, macros = {}, {}, {}
+    for name, master in design["masters"].items():
+        kind = kinds.get(master, {}).get("kind")
+        values = rows.get(short[name])
+        if values is None:
+            raise ReportError(f"no power for {name} in {power_path}")
+        if kind is None:
+            if values[3] != 0.0:
+                raise ReportError(f"{name} ({master}) draws power but has no Liberty cell")
+            continue
+        if kind == "macro":
+            macros[name] = values[3]
+            continue
+        flavor = THRESHOLDS[THRESHOLD_SUFFIX.search(master).group(1)]
+        counts = thresholds.setdefault(flavor, {"cells": 0, "total_mw": 0.0, "leakage_mw": 0.0})
+        counts["cells"] += 1
+        counts["total_mw"] += values[3]
+        counts["leakage_mw"] += values[2]
+        if kind == "register":
+            clock_pin = clock_rows[short[name]]
+            # Only the clock pin keeps its transitions in that pass, so any switching means a data pin kept its own
+            if clock_pin[1] > 1e-9:
+                raise ReportError(f"{name}: the clock-pin pass left data activity ({clock_pin})")
+            register_power[name] = (clock_pin[0], values[3] - clock_pin[0])
+            categories["register clock pins"][0] += clock_pin[0]
+            parts = [values[0] - clock_pin[0], values[1], values[2]]
+            category = "register data"
+        else:
+            parts = values[:3]
+            category = category_of(name, kind, network)
+        categories[category] = [total + part for total, part in zip(categories[category], parts)]
+
+    # Clock activity of the registers, by domain and by section of the tree
+    domains = {clock: {"registers": 0, "toggling": 0, "rate_sum": 0.0, "every_cycle": 0,
+                       "every_cycle_clock_pins_mw": 0.0} for clock in CLOCKS}
+    sections = {}
+    for entry in list(network["registers"].values()) + list(network["tree"].values()) + \
+            list(network["gates"].values()):
+        sections.setdefault(entry["section"], {"domain": entry["domain"], "registers": 0, "gates": 0,
+                                               "rate_sum": 0.0, "tree_mw": 0.0, "gates_mw": 0.0,
+                                               "clock_pins_mw": 0.0, "tree_by_structure_mw": {}})
+    groups = {}
+    for name, entry in network["registers"].items():
+        master = design["masters"][name]
+        rate = toggles[short[name]][kinds[master]["clock"]] / ports[entry["domain"]]
+        domain = domains[entry["domain"]]
+        domain["registers"] += 1
+        domain["toggling"] += rate > 0
+        domain["rate_sum"] += rate
+        # A register clocked in every cycle of the window may miss the port's first or last edge
+        if rate >= EVERY_CYCLE:
+            domain["every_cycle"] += 1
+            domain["every_cycle_clock_pins_mw"] += register_power[name][0]
+        section = sections[entry["section"]]
+        section["registers"] += 1
+        section["rate_sum"] += rate
+        section["clock_pins_mw"] += register_power[name][0]
+        group = groups.setdefault(register_group(name), {"domain": entry["domain"], "registers": 0, "rate_sum": 0.0,
+                                                         "clock_pins_mw": 0.0, "data_mw": 0.0, "gates": set()})
+        group["registers"] += 1
+        group["rate_sum"] += rate
+        group["clock_pins_mw"] += register_power[name][0]
+        group["data_mw"] += register_power[name][1]
+        group["gates"].add(network["gates"][entry["gate"]]["kind"] if entry["gate"] else "none")
+    for name, entry in network["tree"].items():
+        section = sections[entry["section"]]
+        section["tree_mw"] += rows[short[name]][3]
+        structure = section["tree_by_structure_mw"]
+        structure[entry["structure"]] = structure.get(entry["structure"], 0.0) + rows[short[name]][3]
+    for name, entry in network["gates"].items():
+        sections[entry["section"]]["gates"] += 1
+        sections[entry["section"]]["gates_mw"] += rows[short[name]][3]
+    for summary in list(domains.values()) + list(sections.values()) + list(groups.values()):
+        count = summary["registers"]
+        summary["mean_rate"] = summary.pop("rate_sum") / count if count else None
+    for summary in domains.values():
+        summary["toggling_pct"] = 100.0 * summary["toggling"] / summary["registers"] if summary["registers"] else None
+    for group in groups.values():
+        group["gates"] = sorted(group["gates"])
+
+    # Gated clock rate of every gate, against its domain's port and against its own clock input
+    gates = {}
+    for name, entry in network["gates"].items():
+        kind = kinds[design["masters"][name]]
+        pins = toggles[short[name]]
+        gates[name] = {"duty": pins[kind["output"]] / ports[entry["domain"]],
+                       "own_duty": pins[kind["output"]] / pins[kind["clock"]] if pins[kind["clock"]] else None}
+
+    stdcell = [sum(values[index] for values in categories.values()) for index in range(3)]
+    return {"categories_mw": categories,
+            "clock_network_mw": sum(sum(categories[name]) for name in ("clock tree", "clock gates",
+                                                                       "register clock pins")),
+            "internal_mw": stdcell[0], "switching_mw": stdcell[1], "leakage_mw": stdcell[2],
+            "thresholds": thresholds, "domains": domains, "sections": sections,
+            "register_groups": dict(sorted(groups.items(), key=lambda item: -item[1]["clock_pins_mw"])),
+            "gates": gates, "macros_mw": macros}
 
 
 # Netlist of the database, and the bench built on it
@@ -506,11 +814,14 @@ def parse_power(text):
             "annotated_pct": annotated_pct}
 
 
-def power_of(work, label, saif, names_path, design):
+def power_of(work, label, saif, design):
+    instances = os.path.join(work, f"{label}.instances.txt")
+    clock_pins = os.path.join(work, f"{label}.clock_pins.txt")
     environment = dict(os.environ, PCON_LIBS=" ".join(design["libraries"]), PCON_ODB=design["odb"],
                        PCON_SDC=design["sdc"], PCON_SPEF=design["spef"] or "", PCON_SAIF=saif,
-                       PCON_NAMES=names_path, PCON_RC=os.path.join(ROOT, "flow", "scripts", "rc.tcl"),
-                       PCON_INSTANCES=os.path.join(work, f"{label}.instances.txt"), PLATFORM_DIR=PLATFORM)
+                       PCON_NAMES=design["names"], PCON_RC=os.path.join(ROOT, "flow", "scripts", "rc.tcl"),
+                       PCON_INSTANCES=instances, PCON_REGISTERS=design["registers_file"],
+                       PCON_CLOCK_PINS=clock_pins, PLATFORM_DIR=PLATFORM)
     log_path = os.path.join(work, f"{label}.power.log")
     with open(log_path, "w") as handle:
         result = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", "2", POWER_TCL],
@@ -523,9 +834,16 @@ def power_of(work, label, saif, names_path, design):
     power = parse_power(text)
     if power["annotated_pct"] < ANNOTATED_MIN_PCT:
         raise ReportError(f"{label}: only {power['annotated_pct']:.1f}% of the pins have simulated activity")
-    power["units_mw"] = unit_power(os.path.join(work, f"{label}.instances.txt"), design["units"],
-                                   power["stdcell_mw"])
+    power["units_mw"] = unit_power(instances, design["units"], power["stdcell_mw"])
+    power["breakdown"] = workload_breakdown(design, instances, clock_pins, saif)
+    check_roles(label, power["breakdown"], power["stdcell_mw"])
     return power
+
+
+def check_roles(label, breakdown, stdcell_mw):
+    roles = sum(sum(values) for values in breakdown["categories_mw"].values())
+    if abs(roles - stdcell_mw) > 0.01 * stdcell_mw:
+        raise ReportError(f"{label}: the roles add up to {roles:.3f} mW, not {stdcell_mw:.3f} mW")
 
 
 def unit_of(name):
@@ -533,7 +851,7 @@ def unit_of(name):
     if name.startswith("u_"):
         return name.split("/")[0]
     if name.startswith(("clkbuf", "clkload", "delaybuf")):
-        return "clock tree"
+        return "top clock buffers"
     if name.startswith("hold"):
         return "hold buffers"
     return "top"
@@ -593,27 +911,143 @@ def report(results, design):
         log(f"{unit:20} " + " ".join(f"{results[workload]['units_mw'].get(unit, 0.0):10.3f}" for workload in WORKLOADS))
 
 
-# Self-test: a run without markers and a workload over its limit must both be rejected
+def report_breakdown(results, gates):
+    columns = " ".join(f"{LABELS[workload]:>10}" for workload in WORKLOADS)
 
-def selftest(binary, work, names, names_path, design, results):
-    passed = True
-    log("Self-test: a bench run that prints no power window must be rejected")
+    def row(label, values, form="10.3f"):
+        log(f"{label:36} " + " ".join(f"{value:{form}}" if value is not None else f"{'-':>10}"
+                                      for value in values))
+
+    breakdowns = [results[workload]["breakdown"] for workload in WORKLOADS]
+    log("Standard-cell power by role (mW). Switching power is charged to the driving cell, so the clock wires and")
+    log("the register clock-pin loads are in the tree and gate rows. Register clock pins are the internal power that")
+    log("the Liberty puts on the clock pin, found with every other register pin held still at its own duty.")
+    log(f"{'role':36} {columns}")
+    for category in CATEGORIES:
+        row(category, [sum(breakdown["categories_mw"][category]) for breakdown in breakdowns])
+    row("clock network (tree, gates, pins)", [breakdown["clock_network_mw"] for breakdown in breakdowns])
+    row("all standard cells", [results[workload]["stdcell_mw"] for workload in WORKLOADS])
+    for key, label in (("internal_mw", "internal"), ("switching_mw", "switching"), ("leakage_mw", "leakage")):
+        row(f"{label} (% of cells)", [100.0 * breakdown[key] / results[workload]["stdcell_mw"]
+                                      for workload, breakdown in zip(WORKLOADS, breakdowns)], "9.1f")
+    row("clock network (% of cells)", [100.0 * breakdown["clock_network_mw"] / results[workload]["stdcell_mw"]
+                                       for workload, breakdown in zip(WORKLOADS, breakdowns)], "9.1f")
+
+    log("Standard-cell power by threshold voltage (cells, then % of power and % of leakage per workload)")
+    for flavor in sorted(breakdowns[0]["thresholds"]):
+        cells = breakdowns[0]["thresholds"][flavor]["cells"]
+        shares = [100.0 * breakdown["thresholds"][flavor]["total_mw"] / results[workload]["stdcell_mw"]
+                  for workload, breakdown in zip(WORKLOADS, breakdowns)]
+        leakage = [100.0 * breakdown["thresholds"][flavor]["leakage_mw"] / breakdown["leakage_mw"]
+                   for breakdown in breakdowns]
+        log(f"  {flavor:5} {cells:6d} cells  power " + " ".join(f"{share:5.1f}%" for share in shares) +
+            "  leakage " + " ".join(f"{share:5.1f}%" for share in leakage))
+
+    log("Registers by clock domain: share whose clock pin toggles in the window, mean clock rate against the port,")
+    log("and the registers clocked in every cycle with their clock-pin mW")
+    for clock in CLOCKS:
+        domains = [breakdown["domains"][clock] for breakdown in breakdowns]
+        log(f"  {clock:9} {domains[0]['registers']:5d} registers  toggling " +
+            " ".join(f"{domain['toggling_pct']:5.1f}%" for domain in domains) + "  mean rate " +
+            " ".join(f"{domain['mean_rate']:5.3f}" for domain in domains) + "  every cycle " +
+            " ".join(f"{domain['every_cycle']:4d} {domain['every_cycle_clock_pins_mw']:5.3f}" for domain in domains))
+
+    log("Clock sections (below each coarse gate, or ungated): registers, then per workload the mean clock rate,")
+    log("the tree and gate mW and the register clock-pin mW")
+    for section in sorted(breakdowns[0]["sections"], key=lambda name: (breakdowns[0]["sections"][name]["domain"],
+                                                                        name)):
+        figures = [breakdown["sections"].get(section) for breakdown in breakdowns]
+        log(f"  {section:32} {figures[0]['domain']:9} {figures[0]['registers']:5d}  " +
+            "  ".join(f"{figure['mean_rate'] if figure['mean_rate'] is not None else 0:5.3f} "
+                      f"{figure['tree_mw'] + figure['gates_mw']:6.3f} {figure['clock_pins_mw']:6.3f}"
+                      for figure in figures))
+
+    log("Clock tree by structure (mW): delay chains drive one tree cell alone, dummy loads drive nothing")
+    for section in sorted(breakdowns[0]["sections"]):
+        for structure in ("delay chain", "branch", "leaf", "dummy load"):
+            values = [breakdown["sections"][section]["tree_by_structure_mw"].get(structure, 0.0)
+                      for breakdown in breakdowns]
+            if any(values):
+                row(f"  {section[:20]} {structure}", values)
+
+    def gate_line(name):
+        gate = gates[name]
+        log(f"  {name:58} {gate['domain']:9} {gate['kind']:9} {gate['registers_below']:5d} " +
+            " ".join(f"{gate['duty'][workload]:6.3f}" for workload in WORKLOADS))
+
+    log(f"Coarse and SRAM leaf gates: domain, kind, registers below, open share of port cycles ({', '.join(LABELS[w] for w in WORKLOADS)})")
+    for name in sorted(name for name, gate in gates.items() if gate["kind"] != "synthesis"):
+        gate_line(name)
+    log("Largest gates by registers below")
+    for name in sorted(gates, key=lambda name: -gates[name]["registers_below"])[:20]:
+        gate_line(name)
+
+    for sort_by in ("idle", "video1080"):
+        log(f"Register groups by {LABELS[sort_by]} clock-pin power: domain, registers, gates above them, then mean "
+            f"clock rate and clock-pin mW per workload")
+        for name in list(results[sort_by]["breakdown"]["register_groups"])[:15]:
+            figures = [results[workload]["breakdown"]["register_groups"][name] for workload in WORKLOADS]
+            log(f"  {name:54} {figures[0]['domain']:9} {figures[0]['registers']:4d} "
+                f"{'+'.join(figures[0]['gates']):10} " +
+                "  ".join(f"{figure['mean_rate']:5.3f} {figure['clock_pins_mw']:6.3f}" for figure in figures))
+
+
+# Self-tests: each check of the breakdown and the limits must reject a bad input
+
+def expect_rejection(description, check):
+    log(f"Self-test: {description}")
     try:
-        run_workload(binary, work, "config", names, ())
-        log("  not rejected")
-        passed = False
+        outcome = check()
     except ReportError as error:
         log(f"  rejected: {error}")
+        return True
+    if outcome:
+        log(f"  rejected: {outcome}")
+        return True
+    log("  not rejected")
+    return False
 
-    log("Self-test: idle measured with the full-load activity must miss its 15% limit")
-    swapped = dict(results)
-    swapped["idle"] = power_of(work, "selftest", os.path.join(work, "workload.saif"), names_path, design)
-    faults = [fault for fault in judge(swapped) if fault.startswith(LABELS["idle"])]
-    if faults:
-        log(f"  rejected: {faults[0]}")
-    else:
-        log("  not rejected")
-        passed = False
+
+def selftest(binary, work, design, results):
+    passed = True
+    passed &= expect_rejection("a bench run that prints no power window must be rejected",
+                               lambda: run_workload(binary, work, "config", design["short_names"], ()))
+
+    # Clock network and activity checks
+    instances = dict(design["instances"])
+    register = sorted(design["network"]["registers"])[0]
+    master, pins = instances[register]
+    clock_pin = design["kinds"][master]["clock"]
+    instances[register] = (master, dict(pins, **{clock_pin: "selftest_floating_clock"}))
+    passed &= expect_rejection("a register whose clock comes from no port must be rejected",
+                               lambda: clock_network(instances, design["kinds"]))
+    idle = os.path.join(work, "idle.instances.txt")
+    passed &= expect_rejection("a clock-pin pass in which the data pins kept their activity must be rejected",
+                               lambda: workload_breakdown(design, idle, idle, results["idle"]["saif"]))
+    truncated = os.path.join(work, "truncated.instances.txt")
+    with open(idle) as source, open(truncated, "w") as handle:
+        handle.writelines(line for line in source if not line.rstrip().endswith(design["short_names"][register]))
+    passed &= expect_rejection("a power list that lacks a register must be rejected",
+                               lambda: workload_breakdown(design, truncated, os.path.join(work, "idle.clock_pins.txt"),
+                                                          results["idle"]["saif"]))
+    cut = os.path.join(work, "truncated.saif")
+    with open(results["idle"]["saif"]) as source, open(cut, "w") as handle:
+        for number, line in enumerate(source):
+            if number > 2000:
+                break
+            handle.write(line)
+    passed &= expect_rejection("an activity file that lacks the clock gates and registers must be rejected",
+                               lambda: saif_toggles(cut, {design["short_names"][register]}))
+
+    passed &= expect_rejection("roles that miss 5% of the idle standard-cell power must be rejected",
+                               lambda: check_roles("selftest", results["idle"]["breakdown"],
+                                                   1.05 * results["idle"]["stdcell_mw"]))
+
+    def swapped_idle():
+        swapped = dict(results, idle=power_of(work, "selftest", results["workload"]["saif"], design))
+        faults = [fault for fault in judge(swapped) if fault.startswith(LABELS["idle"])]
+        return faults[0] if faults else None
+    passed &= expect_rejection("idle measured with the full-load activity must miss its 15% limit", swapped_idle)
     log("SELFTEST PASS" if passed else "SELFTEST FAIL")
     return passed
 
@@ -645,16 +1079,28 @@ def main():
     write_netlist(odb, netlist)
     with open(netlist) as handle:
         text = handle.read()
-    models = write_models(text, work, design["libraries"])
+    instances = netlist_instances(text)
+    cells = liberty_cells({master for master, _ in instances.values()}, design["libraries"])
+    models = write_models(text, work, cells)
     names = instance_names(text)
-    names_path = os.path.join(work, "cells.map")
-    with open(names_path, "w") as handle:
+    design["names"] = os.path.join(work, "cells.map")
+    with open(design["names"], "w") as handle:
         handle.write("".join(f"{short} {full}\n" for full, short in names.items()))
-    macro_instances = {match.group(2).lstrip("\\"): match.group(1)
-                       for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
-                       if match.group(1) in MACROS}
+    macro_instances = {name: master for name, (master, _) in instances.items() if master in MACROS}
     design["units"] = {short: "" if full in macro_instances else unit_of(full) for full, short in names.items()}
     binary = build_bench(work, netlist, models)
+
+    # Clock network, and the registers whose clock-pin power is split off
+    kinds = cell_kinds(cells)
+    network = clock_network(instances, kinds)
+    log(f"Clock network: {len(network['tree'])} buffers and inverters, {len(network['gates'])} gates, "
+        f"{len(network['registers'])} registers, {len(network['macros'])} SRAM clock pins, "
+        f"{len(network['other_loads'])} other loads")
+    design.update(instances=instances, kinds=kinds, network=network, short_names=names,
+                  masters={name: master for name, (master, _) in instances.items()},
+                  registers_file=os.path.join(work, "registers.txt"))
+    with open(design["registers_file"], "w") as handle:
+        handle.writelines(f"{names[name]} {kinds[instances[name][0]]['clock']}\n" for name in network["registers"])
 
     # Simulate each workload, then its power
     log("Running the workloads on the netlist")
@@ -669,18 +1115,33 @@ def main():
                                               for name, nets in window["watched"].items()}}
     log("Power of each window with OpenROAD")
     for workload in WORKLOADS:
-        results[workload].update(power_of(work, workload, results[workload]["saif"], names_path, design))
+        results[workload].update(power_of(work, workload, results[workload]["saif"], design))
+        for name, figures in results[workload]["macro_access"].items():
+            figures["liberty_mw"] = results[workload]["breakdown"]["macros_mw"][name]
+
+    # Gates, with their open share in each workload
+    gates = {}
+    for name, gate in network["gates"].items():
+        gates[name] = dict(gate, duty={}, own_duty={})
+        for workload in WORKLOADS:
+            for key in ("duty", "own_duty"):
+                gates[name][key][workload] = results[workload]["breakdown"]["gates"][name][key]
+    for workload in WORKLOADS:
+        del results[workload]["breakdown"]["gates"]
+
     faults = judge(results)
     report(results, design)
+    report_breakdown(results, gates)
 
     with open(os.path.join(work, "power.json"), "w") as handle:
-        summary = {key: value for key, value in design.items() if key != "units"}
-        json.dump({"design": summary, "names": names_path, "workloads": results, "faults": faults}, handle, indent=1)
+        summary = {key: design[key] for key in ("odb", "sdc", "spef", "libraries")}
+        json.dump({"design": summary, "names": design["names"], "workloads": results, "gates": gates,
+                   "faults": faults}, handle, indent=1)
 
     passed = not faults
     for fault in faults:
         log(f"  FAIL {fault}")
-    if arguments.selftest and not selftest(binary, work, names, names_path, design, results):
+    if arguments.selftest and not selftest(binary, work, design, results):
         passed = False
     log("POWER PASS" if passed else "POWER FAIL")
     return 0 if passed else 1

@@ -1,45 +1,33 @@
 # pcon power of one workload
 
-foreach library $::env(PCON_LIBS) {
-  read_liberty $library
-}
-read_db $::env(PCON_ODB)
-read_sdc $::env(PCON_SDC)
-
-# Parasitics, extracted where a SPEF exists
-source $::env(PCON_RC)
-if {$::env(PCON_SPEF) ne ""} {
-  read_spef $::env(PCON_SPEF)
-} else {
-  estimate_parasitics -placement
-}
-
-# Give every cell the short name that the activity file uses
-# The database escapes brackets in names where the netlist does not.
-set short_names [dict create]
-set names [open $::env(PCON_NAMES)]
-while {[gets $names line] >= 0} {
-  dict set short_names [lindex $line 1] [lindex $line 0]
-}
-close $names
-set renamed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set plain [string map {\\ {}} [$inst getName]]
-  if {[dict exists $short_names $plain]} {
-    $inst rename [dict get $short_names $plain]
-    incr renamed
-  }
-}
-puts "Renamed $renamed of [dict size $short_names] netlist cells"
-if {$renamed != [dict size $short_names]} {
-  error "the database lacks [expr {[dict size $short_names] - $renamed}] cells of the simulated netlist"
-}
-
-# Activity of the workload window
-read_saif -scope pcon_tb/dut $::env(PCON_SAIF)
-report_activity_annotation
+source [file join [file dirname [info script]] power_setup.tcl]
 
 report_power -digits 6
 
-# Power of every cell, for the breakdown by unit
+# Power of every cell, for the breakdowns
 report_power -instances [get_cells *] -digits 6 > $::env(PCON_INSTANCES)
+
+# Strip the transitions from every register pin but the clock
+# Each pin keeps its duty, because the clock pin's energy depends on the state of the others. All duties are read
+# before the first change, since every change makes the next read propagate the activity again.
+set registers {}
+set duties {}
+set list [open $::env(PCON_REGISTERS)]
+while {[gets $list line] >= 0} {
+  lassign $line name clock_pin
+  set cell [get_cells $name]
+  lappend registers $cell
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] ne $clock_pin} {
+      lappend duties $pin [lindex [get_property $pin activity] 1]
+    }
+  }
+}
+close $list
+foreach {pin duty} $duties {
+  set_power_activity -pins $pin -activity 0 -duty $duty
+}
+puts "Stripped the transitions of [expr {[llength $duties] / 2}] pins on [llength $registers] registers"
+
+# Register power with only the clock pin active
+report_power -instances $registers -digits 6 > $::env(PCON_CLOCK_PINS)

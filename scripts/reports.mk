@@ -34,13 +34,14 @@ util-report:
 	set -o pipefail; $(PYTHON) $(REPORTS_ROOT)/scripts/util_report.py --odb $(REPORTS_ODB) \
 		| tee $(REPORTS_DIR)/util.txt
 
-# Netlist simulation of the three workloads, their power and the ratios to full load
+# Netlist simulation of the three workloads, their power and its breakdown, and the ratios to full load
 power-report:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; $(PYTHON) $(REPORTS_ROOT)/scripts/power_report.py --selftest --odb $(REPORTS_ODB) \
 		--sdc $(REPORTS_SDC) $(REPORTS_PARASITICS) --work $(REPORTS_DIR)/power | tee $(REPORTS_DIR)/power.txt
 
-# Static IR of each workload, from the activity of the last power report on the same database
+# Static IR of each workload at 1.25 times its power, from the activity of the last power report on the same
+# database
 ir-report:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; $(PYTHON) $(REPORTS_ROOT)/scripts/ir_report.py --selftest --odb $(REPORTS_ODB) \
