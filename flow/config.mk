@@ -76,7 +76,9 @@ export TNS_END_PERCENT    = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PCON_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(PCON_FLOW)/cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# CTS_ARGS replaces CTS_BUF_LIST and the other tree settings. The tree builder's dummy loads are left out, since the
+# hook balances the branches after the tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
 
 # Routing
 # Signals keep to M2 to M7, where the floorplan's obstructions already hold a third of the M7 tracks for the chip.

@@ -75,10 +75,11 @@ foreach macro [$block getInsts] {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  # Detach the gate until the register tree exists, and keep the name of its clock in the database
+  # Detach the gate until the register tree exists, and keep the names of its clock and that clock's driver in the database
   set gate_clock [$gate findITerm CLK]
   set root [$gate_clock getNet]
   $gate_clock disconnect
   odb::dbStringProperty_create $gate pcon_clock_root [$root getName]
+  odb::dbStringProperty_create $gate pcon_clock_driver [[[$root getFirstOutput] getInst] getName]
   utl::info FLW 963 "Leaf gate [$gate getName] moved to the clock pin of [$macro getName], taken off [$root getName]"
 }
