@@ -145,7 +145,8 @@ Each reset resets its own domain only, and flushes both sides of the crossings b
        value; queued responses are lost. The core domain stops video, empties the sample store, forgets the held
        infoframes and the last audio timestamp, finishes the island packet that it is sending, and then sends gap
        groups. The core keeps its copies of the FRL rate and lane count and of every other
-       register until a register is written again (see Configuration crossing).
+       copied register until one of them is written again, and that write copies all five (see Collisions and
+       order).
    * - ``rst_link_n`` rises
      - ``rx_*`` are captured from the third rising edge of ``clk_link`` after the rise. Symbols in the two cycles
        before are ignored and have no effect. The unpacker starts in blanking, so a packet may start in the first
@@ -153,7 +154,8 @@ Each reset resets its own domain only, and flushes both sides of the crossings b
    * - ``rst_core_n`` low
      - ``tx_valid`` falls at once (asynchronously); a ``tx_ready`` in reset transfers nothing. Video, audio and
        infoframe state, the rate buffer and the audio store are emptied. The link domain keeps its registers,
-       counters and response queue.
+       counters and response queue, and the status copied from the core (``STATUS.stream_active``, ``FILL_LEVEL``,
+       ``AUDIO_CTS``, ``FRL_ACTIVE``) keeps its last value until the next copy.
    * - ``rst_core_n`` rises
      - ``tx_valid`` rises at the third rising edge of ``clk_core`` after the rise. The first transfer carries
        characters 0 to 3 of a super block. The register values are copied to the core again before video or audio
@@ -432,58 +434,151 @@ them and to read-only registers are ignored.
      - RO
      - 0
      - bits 3:0 rate and bit 4 ``four_lanes`` as the core holds them, in the format of ``FRL_CONFIG``; copied back
-       from the core with the other status, within about 20 link cycles of a change. It reads 0 after either reset
-       until the first copy arrives, and after a link reset it then shows the values that the core kept
+       from the core with the other status, within about 20 link cycles of a change. After a link reset it reads 0
+       until the first copy arrives and then shows the values that the core kept. A core reset leaves it at its last
+       value while the reset lasts, and afterwards it can show the core's reset values (``0x1C``) for a few cycles
+       before the registers have been copied to the core again
+
+Register access
+^^^^^^^^^^^^^^^
+
+A register packet acts in a fixed number of ``clk_link`` cycles after the cycle in which its SE is on ``rx_*``,
+whatever ``rx_valid`` does in between. A write takes effect at the end of the fifth cycle, and a read samples the
+register map in the fifth cycle, so it returns the value as it stands before that cycle's updates. Packets act in the
+order of their SEs, and a read that follows a write to the same address returns the new value. A write and a read
+never reach the register map in the same cycle, because each packet is at least four valid cycles long.
 
 Read responses
 ^^^^^^^^^^^^^^
 
-Each read packet with a good header produces one response, in the order of the reads. The response carries the
-register value at the time the packet's SE was received. Responses wait in a queue of four, counting the one offered on
-``cfg_rsp_data``. A read that finds four responses waiting is dropped and sets ``STATUS.response_dropped``; nothing is
-sent for it.
+Each read packet with a good header and a correct length and SE produces one response, in the order of the reads.
+Responses wait in a queue of four, counting the one offered on ``cfg_rsp_data``. With the queue empty, the response
+is offered from the sixth cycle after the SE. A read that finds four responses waiting is dropped and sets
+``STATUS.response_dropped``, and nothing is sent for it.
 
 Collisions and order
 --------------------
 
-.. list-table::
+Each row gives what is seen when two requests meet on one register, queue, memory or reset in the same cycle, or
+while one of them is in progress. Where a row says that the order is free, either outcome is correct and a
+testbench must accept both.
+
+.. list-table:: Register file
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - W1C write to ``STATUS`` in the cycle in which hardware sets the same bit
+     - the set wins: the bit stays set. Bits that are not written with 1 keep their value, and bit 0 ignores the write.
+   * - write to ``HEADER_ERRORS`` or ``MALFORMED`` (any data clears it) in a cycle in which the counter counts
+     - the counter reads 1 afterwards, so no event is lost.
+   * - counter at ``0xFFFF`` when another event arrives
+     - the counter stays at ``0xFFFF`` until it is cleared.
+   * - read of a counter, a sticky bit or a copied status register in the cycle in which it changes
+     - the read returns the value before the change.
+   * - read while the queue holds four responses, in a cycle in which ``cfg_rsp_ready`` takes one of them
+     - the read is still dropped and ``STATUS.response_dropped`` is set. Space freed in the same cycle is not used.
+   * - read while the queue holds fewer than four responses, in any cycle of ``cfg_rsp_ready``
+     - the response joins the queue behind the others. No response is lost, repeated or reordered.
+   * - ``cfg_rsp_ready`` high while ``cfg_rsp_valid`` is low
+     - nothing is taken.
+   * - write to ``FRL_CONFIG`` with an unsupported rate, ``FILL_TARGET`` outside 16 to 1984 or ``AUDIO_WINDOW``
+       outside 10 to 20
+     - the write is ignored as a whole and starts no copy to the core.
+
+.. list-table:: Configuration and status crossing
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - write to ``CONTROL``, ``FRL_CONFIG``, ``FILL_TARGET``, ``AUDIO_N`` or ``AUDIO_WINDOW`` while a copy to the
+       core is in flight
+     - the copy in flight keeps the values that it was loaded with, and a second copy with all five registers follows
+       once the first is acknowledged. The core never sees a part of a copy.
+   * - several of those registers written close together
+     - the core takes them in one copy or in several, in write order. Which writes share a copy is free.
+   * - ``FRL_CONFIG`` written while a stream runs
+     - the core takes the new rate and lane count at the next super-block boundary after the copy arrives, and
+       relocks to ``tx_ready`` within one pattern period. The system changes the PCS rate at the same time. Groups
+       sent before the lock are correct, but their read latency is not bounded. No group is lost.
+   * - ``FILL_TARGET`` written while video runs
+     - the fill monitor uses the new target from its next once-a-line comparison. Video that has not started yet
+       starts at the new target.
+   * - ``CONTROL.video_enable`` cleared while video runs
+     - video stops as for a stream stop (see Stream stop). Setting it again starts video at the next frame start
+       after a valid MSA.
+   * - ``CONTROL.audio_enable`` cleared while audio runs
+     - the sample store is emptied, sample sets are dropped without a count, and no further sample or clock
+       regeneration packet is started. A data-island packet whose parts are already being sent is finished.
+   * - ``AUDIO_WINDOW`` written during a CTS measurement
+     - the window in progress keeps its length, and the new length applies from the next window.
+   * - ``AUDIO_N`` written, or an audio timestamp received, while a CTS is being computed
+     - the computation in progress uses the N, Maud and Naud that it started with, and its packet carries that N.
+       The new values apply from the next measurement.
+   * - a register written in band after a link reset
+     - the copy carries all five registers from the link domain, so the core then also takes the link domain's reset
+       values of the ones not written since the reset, the FRL rate and lane count included.
+
+.. list-table:: Memories and queues in the core
    :header-rows: 1
    :widths: 35 65
 
    * - Case
      - Outcome
    * - read and write on one rate-buffer bank in one cycle
-     - the read is done; the write waits one cycle in a holding register and the crossing FIFO stops popping until it
-       is written. No pixel is lost and no read is delayed.
-   * - register written in band while hardware updates it (``STATUS`` sticky bits)
-     - the hardware set wins: a bit set in the same cycle as its W1C write stays set.
-   * - status counter cleared while it counts
-     - the counter holds the count of that cycle (1) after the clear; no event is lost.
-   * - status counter read while it counts
-     - the read returns the value before that cycle's count.
-   * - read request with the response queue full
-     - the read is dropped and ``STATUS.response_dropped`` is set.
-   * - two register packets back to back
-     - both take effect in order; a read after a write to the same address returns the new value.
-   * - configuration update in flight when ``rst_link_n`` asserts
-     - the update is discarded; the core keeps its previous copies. The core never takes reset values from a link
-       reset.
-   * - configuration update in flight when ``rst_core_n`` asserts
-     - the update is lost with the reset; after the core reset ends, every register value is copied to the core again
-       before video or audio restarts.
-   * - ``FRL_CONFIG`` written while the link runs
-     - the core takes the new rate and lane count at the next super-block boundary after the copy arrives, and
-       relocks to ``tx_ready`` within one pattern period. The system changes the PCS rate at the same time; groups
-       sent before the lock are correct, but their read latency is not bounded.
-   * - ``tx_ready`` off its pattern
-     - see PCS ready pattern.
+     - the read is done. The write waits one cycle in a holding register and the crossing FIFO stops popping until
+       it is written. No pixel is lost and no read is delayed.
+   * - sample store written and read in one cycle
+     - the write is done and the read waits a cycle. No sample is lost.
+   * - infoframe received while an infoframe is being fetched from the store for sending
+     - the write is done first and the fetch starts again, so a packet never mixes an old and a new copy. If the
+       packet's parts are already being sent, the old copy is sent in full and the new one at the next frame start.
+   * - infoframe of a type that was not held received after a frame start
+     - it is first sent after the next frame start.
    * - audio store full
      - new sample sets are dropped whole and ``STATUS.audio_overflow`` is set.
    * - crossing FIFO full
-     - the entry is dropped and ``STATUS.fifo_overflow`` is set; video stops until the next frame start.
+     - the entry is dropped and ``STATUS.fifo_overflow`` is set. Video stops until the next frame start.
    * - rate buffer empty when a video word is due
      - a gap group is sent in its place, ``STATUS.buffer_underflow`` is set, and video stops until the next frame
        start.
+   * - ``tx_ready`` off its pattern
+     - see PCS ready pattern. The slip buffer holds at most the five groups in flight, because no read is issued
+       while it holds a group, so it never overflows.
+
+.. list-table:: Resets during transfers
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``rst_core_n`` falls in a cycle in which ``tx_ready`` is high
+     - ``tx_valid`` falls with the reset, without waiting for a clock edge, so no transfer completes at the next edge.
+   * - ``rst_link_n`` falls while a response is offered
+     - ``cfg_rsp_valid`` falls with the reset, so the response is not taken. It is lost with the rest of the queue.
+   * - ``rst_link_n`` falls during a packet or a line
+     - the packet or line is lost. A register packet whose SE has not reached the register map has no effect.
+   * - ``rst_core_n`` low while the DP stream runs
+     - the link domain keeps parsing and answers register packets. Pixels and packets for the core are dropped at
+       the crossing FIFO without a count (``STATUS.fifo_overflow`` stays clear). After the reset, video restarts at
+       a frame start as after a stream stop.
+   * - configuration copy in flight when ``rst_link_n`` falls
+     - the copy is discarded, and the core keeps its previous values. The core never takes reset values from a link
+       reset.
+   * - configuration copy in flight when ``rst_core_n`` falls
+     - the copy is lost with the reset. After the core reset ends, every register value is copied to the core again
+       before video or audio restarts.
+   * - status copy from the core in flight when either reset falls
+     - the copy is discarded. ``STATUS.stream_active``, ``FILL_LEVEL``, ``AUDIO_CTS`` and ``FRL_ACTIVE`` are set to
+       0 by a link reset and keep their last values through a core reset, until the next copy arrives.
+   * - access in the first cycle after a reset ends
+     - ignored: ``rx_*`` are captured from the third rising edge of ``clk_link`` after ``rst_link_n`` rises, and
+       ``tx_valid`` rises at the third rising edge of ``clk_core`` after ``rst_core_n`` rises (see Resets).
+   * - both resets low together, and released in either order
+     - each domain leaves reset on its own clock. The order is free, and the block behaves as after a reset of each
+       domain alone.
 
 PCS ready pattern
 -----------------

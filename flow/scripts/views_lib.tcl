@@ -4,10 +4,8 @@ set corner $::env(VIEWS_CORNER)
 
 # Load only this corner's Liberty
 # With several corners in one session the fast model takes the slow clock-to-output, which hides hold at the chip.
-source $::env(PLATFORM_TCL)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
+source [file join [file dirname [info script]] views_corners.tcl]
+read_corner_liberty [list $corner]
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
