@@ -17,3 +17,10 @@ full-1 grt,1bb2046 (flow 52d2e04),global route,4,,-16.7,-16.7,met,-2.2,0,,"18,57
 full-1 final,1bb2046 (flow 52d2e04),detailed route and GDS,4,"48,994",-12.1,-12.1,met,,0,0,"18,575",full-1.rst
 base-1,1bb2046 (flow 52d2e04),whole sign-off,4,"48,994",-12.1,-15.5,met,-13.8 (FF),0,"0 (drc, routing pass)","18,575",full-1.rst
 base-4,1bb2046 (flow 52d2e04),whole sign-off of record,4,"48,994",-12.1,-15.5,met,-13.8 (FF),0,"0 (drc, routing pass)","18,575",full-1.rst
+full-2 synth,d24a0ca,synthesis,4,"31,941",,,,,,,,power-2.rst
+full-2 place,d24a0ca,detailed placement with scan chains,4,,-4.0,-6.0,met,,not routed,not routed,"17,521",power-2.rst
+full-2 cts,d24a0ca,clock tree and repair,4,,+1.1,0,met,+1.3,,,"17,866",power-2.rst
+full-2 grt,d24a0ca (slew and load margin 20%),global route,4,,+0.4,0,met,+10.0,0,,"18,551",power-2.rst
+rvt-1 cts,d24a0ca with RVT as base,clock tree and repair,4,,-61.7,,,+3.7,,,,power-2.rst
+final2 cts,8a0c67f hooks on the full-2 placement,clock tree and repair,4,,+1.1,,,+9.7,,,,cts-2.rst
+s1,1bb2046 (flow 52d2e04),whole sign-off with signoff 1.6d,4,"48,994",-12.1,-15.5,met,-13.8 (FF),0,"0 (drc, routing pass)","18,575",full-1.rst
