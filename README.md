@@ -15,41 +15,53 @@ timing regenerator (olive), re-framer (orange), FRL packer (red).
 
 ## Status
 
-The RTL is frozen at the contents of `rtl/` in commit 1bb2046. Later RTL changes need a reason from a report, a review
-or a failing test, and are listed in [runs](runs/README.rst). The outline was fixed at the freeze from the measured
-cell area: the die is 257.04 x 144.72 um (37,199 um2) around a core of 252.72 x 140.4 um, 1.8 to 1.
+The RTL was frozen at commit 1bb2046, and the outline was fixed then from the measured cell area: the die is 257.04 x
+144.72 um (37,199 um2) around a core of 252.72 x 140.4 um, 1.8 to 1. Two RTL changes have been made since, in commit
+d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst)): the rate-buffer bank clock gates
+are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
+gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
 
-The first full pass (`full-1`, flow at commit 52d2e04) reached GDS, and the whole sign-off (`signoff run
-signoff/pcon.toml`, run `base-4`, after `base-1` and a fix to the shift constraints) ran every check in `func` and `shift` at SS, TT and FF. The design is **not signed off**. Setup misses by 12 ps at one
-leaf clock gate, hold misses by 14 ps at 18 SRAM inputs at FF, some slews and port-register clock arrivals are over
+The design is **not signed off**. The last whole sign-off is of the first full pass (`full-1`, RTL 1bb2046, flow
+52d2e04): run `base-4`, and `s1` with the current release of the command. Setup misses by 12 ps at one leaf clock
+gate, hold misses by 14 ps at 18 SRAM inputs at FF, some data and clock slews and port-register clock arrivals are over
 their limits, and the idle and 1080p60 power ratios are well over theirs. Every miss stands in `signoff/pending` with
-its figure. The scripted ECO stage (`make eco`) exists and was run once, but it was stopped before its
-route converged, so nothing signed here includes it.
+its figure. The second pass (`full-2`, commit d24a0ca) has reached global route with setup and hold met and no
+overflow ([runs](runs/README.rst)).
+
+Three attempts at the power ratios, judged at the clock-tree stage, brought 1080p60 from 69.3% to 64.7% of full load
+and idle from 29.2% to 28.9% ([power-2](runs/power-2.rst)). What remains is the clock network that a running stream
+or link keeps going: the output stage, RS encoders, ready-pattern copy and scheduler run at the full FRL rate in every
+workload with a stream, and at idle the ungated root sections and the idle generator run. Meeting 40% and 15% needs
+gating below the stream level, which has not been designed.
+
+The clock-tree hooks since commit 8a0c67f balance the gated branches (clk_core skew 125 to 81 ps, port registers
+within 21 ps of the mean, no clock pin over 60 ps at TT, judged at the tree stage in [cts-2](runs/cts-2.rst)); they
+have not been routed yet.
 
 The block is one flat level with no hardened partition, so the command's timing is already flat timing of the whole
 design, and no separate flat timing script is needed.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, `func` and `shift`, SS | closed | -12.1 ps at 3 endpoints (`func`); `shift` met | `base-4` |
-| Hold, `func` and `shift`, FF | closed | -13.8 ps at 18 SRAM write-data inputs | `base-4` |
-| Slew, capacitance, fanout | within limits | 18 pins over the 320 ps slew limit at SS (worst 372 ps) | `base-4` |
-| Clocks (edges, port-register skew) | within limits | 12 clock pins over 60 ps at TT; 10 of 272 port registers up to 71 ps from the mean | `base-4` |
-| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, grid, routing, power, IR, DRC, LVS, SDC, exceptions) | pass | pass | `base-4` |
-| SLVT share | at most 28% | 1.2% (496 of 43,128 logic cells) | `make slvt-report`, `full-1` |
-| Utilization, outline 1.8:1 | 52% | 52.4%, 1.800 to 1 | `make util-report`, `full-1` |
-| Static IR at 1.25x full load | 3% (2.4% at full load) | full load: VDD 0.95%, VSS 0.85% (own report); sign-off's ir check passes | `make ir-report`, `base-4` |
-| Idle standard-cell power | at most 15% of full load | 29.3% (3.12 of 10.67 mW at SS) | `make power-report`, `full-1` |
-| 1080p60 standard-cell power | at most 40% of full load | 69.2% (7.38 mW) | `make power-report`, `full-1` |
-| Scan chains | at most 500 flops | 20 core chains of 195, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `full-1` |
-| Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` |
-| Payload bytes lost, full load | 0 | 0 | bench `test=workload` |
-| Coverage of lines / branches | 90% | 99.6% / 99.4% | `signoff run --only coverage` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `base-4` |
-| No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` |
-| Cells | about 50,000 (estimate) | 33,140 synthesized; 48,994 routed with taps and macros, fill not counted | `full-1` |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup, `func` and `shift`, SS | closed | -12.1 ps at 3 endpoints (`func`); `shift` met | `base-4`, `s1` | 1bb2046 |
+| Hold, `func` and `shift`, FF | closed | -13.8 ps at 18 SRAM write-data inputs | `base-4`, `s1` | 1bb2046 |
+| Slew, capacitance, fanout | within limits | 18 pins over the 320 ps slew limit at SS (worst 372 ps) | `base-4`, `s1` | 1bb2046 |
+| Clocks (edges, port-register skew) | within limits | 12 clock pins over 60 ps at TT; 10 of 272 port registers up to 71 ps from the mean | `base-4`, `s1` | 1bb2046 |
+| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, grid, routing, power, IR, DRC, LVS, SDC, exceptions, faults) | pass | pass; gate simulation failed one start in `s1` and passes with the corrected bench in `gatesim-1` | `s1`, `gatesim-1`, `faults-1` | 1bb2046, 06172a3 |
+| SLVT share | at most 28% | 1.2% (496 of 43,128 logic cells) | `make slvt-report`, `full-1` | 1bb2046 |
+| Utilization, outline 1.8:1 | 52% | 52.4%, 1.800 to 1 | `make util-report`, `full-1` | 1bb2046 |
+| Static IR at 1.25x full load | 3% | full load VDD 1.19%, VSS 1.06%; 1080p60 1.15%, 1.04%; idle 0.72%, 0.64% | `make ir-report`, `full-1` | a2485f9 |
+| Idle standard-cell power | at most 15% of full load | 29.3% routed (`full-1`); 28.9% at the tree stage after three attempts | `make power-report`, `power-2` | 1bb2046, d24a0ca |
+| 1080p60 standard-cell power | at most 40% of full load | 69.2% routed (`full-1`); 64.7% at the tree stage after three attempts | `make power-report`, `power-2` | 1bb2046, d24a0ca |
+| Scan chains | at most 500 flops | 20 core chains of 195, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `full-1` | 1bb2046 |
+| Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` | ba124b2 |
+| Payload bytes lost, full load | 0 | 0 | bench `test=workload` | ba124b2 |
+| Coverage of lines / branches | 90% | 99.7% / 99.6% | `signoff run --only coverage` | ba124b2 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` | ba124b2 |
+| No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` | d24a0ca |
+| Cells | about 50,000 (estimate) | 31,941 synthesized at d24a0ca; 48,994 routed in `full-1` with taps and macros, fill not counted | `full-2`, `full-1` | d24a0ca, 1bb2046 |
 
 Power figures rest on the typical-only fakeram views for the SRAMs and count standard cells only in the ratios.
 
@@ -82,7 +94,8 @@ Python 3. No package is installed from a registry.
 | `make gds` | the flow to the merged GDS (`build/flow/results/asap7/pcon/base/`) |
 | `make eco` | the scripted timing ECO on the routed database, as the flow variant `eco` |
 | `make own-reports` | SLVT share, utilization, standard-cell power of the three workloads and static IR of each, under `build/reports/` |
-| `make views` | GDS, LEF (with the reserved M7 stripes open, and a check of that), Liberty for the slow and fast corners (one session each, from the functional SDC without its driving cell), netlist, SPEF and SDC, under `build/views/` |
+| `make views` | GDS, LEF (with the reserved M7 stripes open, and a check of that), Liberty for SS, FF and TT (one session each, from the functional SDC without its driving cell), netlist, SPEF per corner, and a stand-alone SDC per mode with its check, under `build/views/` |
+| `make views-tables` | the generated tables of the integration notes (pins, M7 reservation, supply, clocks, port budgets, scan) |
 | `make clock-report-final` | insertion delay and skew of both clocks on the final database |
 
 The flow runs on 12 threads (`FLOW_CORES`), and its results repeat only at the same count. The whole rebuild takes
@@ -94,9 +107,11 @@ about three and a half hours, two of them in detailed route, and the sign-off ab
 .ci/run
 ```
 
-runs `make ci`: the model's self-test, the check of the generated RS tables, the four-state reset check in Icarus
-(`make xcheck`, with its self-test), `signoff run signoff/pcon.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement with its placement checks and their self-test, `signoff run --early` on the placed
-database, the floorplan check with its self-test, and the scan shift simulation with its self-test. It takes about 45
-minutes. `make place` runs the flow through detailed placement, and `make cases` regenerates the bench's stimulus
-from the model.
+runs the parts of `make ci` in two lanes and prints each part's time: the model's self-test, the check of the
+generated RS tables, the four-state reset check in Icarus (`make xcheck`, with its self-test) and `signoff run
+signoff/pcon.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, after which
+the placement checks and their self-test, `signoff run --early` on the placed database, the floorplan check with its
+self-test and the scan shift simulation with its self-test run side by side. Timed one by one, the longer lane comes
+to about 19 minutes; a whole run beside a detailed route took 100 minutes and has not yet been timed on an idle
+machine. `make place` runs the flow through detailed placement, and `make cases` regenerates the
+bench's stimulus from the model.
