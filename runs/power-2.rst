@@ -42,9 +42,9 @@ Results
      - 6.29 (64.7%)
      - 2.81 (28.9%)
    * - Attempt 2 (8a0c67f hooks)
-     - CTS2_FULL
-     - CTS2_VIDEO
-     - CTS2_IDLE
+     - 9.53
+     - 6.17 (64.8%)
+     - 2.69 (28.2%)
    * - Attempt 3 (RVT base)
      - 9.34
      - 6.03 (64.5%)
@@ -56,6 +56,10 @@ by only 0.3 points, since what runs at idle is the ungated root sections and the
 does not touch. Macro power
 at full load rose from 3.51 to 4.35 mW, because the bank gates are now opened a cycle ahead for every read that can
 come.
+
+Attempt 2 took 0.19 mW off full load and 0.12 mW off idle, mostly in the tree buffers that no longer stand as
+dummy loads and delay chains (clock power 3.73 against 3.88 mW at full load). It left the 1080p60 ratio where it was
+and brought idle to 28.2%. The tree is still built of BUFx12 alone; smaller tree buffers were not tried.
 
 Attempt 3 saved 0.2 to 0.4 mW of leakage in every workload, one point of the idle ratio, but after the tree its
 setup slack was -61.7 ps (against +1.1 ps in LVT) and hold repair added 5,628 buffers (against 3,148), so it was not
