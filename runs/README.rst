@@ -4,7 +4,7 @@ Kidwelly-PCON runs
 Every run that decided something has a record beside this table: ``synth-1.rst`` (cell count and
 ``PIXELS_PER_CYCLE``), ``place.rst`` (trial placements and the RTL timing fix), ``scan-1.rst`` (scan chains stitched at
 placement), ``route-trial-1.rst`` (clock tree and global route trial), ``full-1.rst`` (the first full pass to GDS and
-its whole sign-off), ``bench.rst`` (bench, coverage and mutants), ``power-breakdown-1.rst`` (where the power of the
+its whole sign-off), ``full-2.rst`` (the second full pass, after the RTL change of d24a0ca), ``bench.rst`` (bench, coverage and mutants), ``power-breakdown-1.rst`` (where the power of the
 three workloads goes on the ``full-1`` database) and ``closure-analysis-1.rst`` (causes of the timing and electrical
 misses of ``base-4``) ``cts-2.rst`` (the clock tree balanced for the gated structure, judged at the tree stage), ``power-2.rst`` (three
 attempts at the power ratios) ``views-1.rst`` (hand-off views, the stand-alone SDC and the port models against

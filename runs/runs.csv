@@ -24,3 +24,5 @@ full-2 grt,d24a0ca (slew and load margin 20%),global route,4,,+0.4,0,met,+10.0,0
 rvt-1 cts,d24a0ca with RVT as base,clock tree and repair,4,,-61.7,,,+3.7,,,,power-2.rst
 final2 cts,8a0c67f hooks on the full-2 placement,clock tree and repair,4,,+1.1,,,+9.7,,,,cts-2.rst
 s1,1bb2046 (flow 52d2e04),whole sign-off with signoff 1.6d,4,"48,994",-12.1,-15.5,met,-13.8 (FF),0,"0 (drc, routing pass)","18,575",full-1.rst
+full-2 final,d24a0ca,detailed route and GDS,4,"42,306 logic, 11 macros",+22.6,0,met,,0,0,"18,551",full-2.rst
+full2,d24a0ca,whole sign-off,4,"42,306 logic, 11 macros",+22.6,0,met,-21.3 (FF),0,"0 (drc, routing pass)","18,551",full-2.rst

@@ -9,11 +9,11 @@ pcon,core_area_um2,35481.9
 pcon,die_area_um2,37198.8
 pcon,excepted_endpoints,1180
 pcon,exceptions,17
-pcon,hold_slack_ns,-0.013801
+pcon,hold_slack_ns,-0.021289
 pcon,max_delays_ns,0.889
 pcon,period_ns,0.889
 pcon,power_mw,14.2628
-pcon,setup_slack_ns,-0.012067
-pcon,synth_cells,33140
+pcon,setup_slack_ns,0.022588
+pcon,synth_cells,31930
 pcon,timed_endpoints,30470
 pcon,wire_length_um,379017

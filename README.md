@@ -9,7 +9,7 @@ infoframes).
 
 ![Routed pcon, coloured by unit](runs/pictures/final.png)
 
-Routed layout of run `full-1` ([record](runs/full-1.rst)): rate-buffer SRAMs along the north edge, audio and
+Routed layout of run `full-2` ([record](runs/full-2.rst), drawn by `scripts/layout_picture.py`): rate-buffer SRAMs along the north edge, audio and
 infoframe SRAMs on the south edge; ingress and register file (blue), crossing FIFO (violet), rate buffer (green),
 timing regenerator (olive), re-framer (orange), FRL packer (red).
 
@@ -21,12 +21,12 @@ d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst))
 are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
 gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
 
-The design is **not signed off**. The last whole sign-off is of the first full pass (`full-1`, RTL 1bb2046, flow
-52d2e04): run `base-4`, and `s1` with the current release of the command. Setup misses by 12 ps at one leaf clock
-gate, hold misses by 14 ps at 18 SRAM inputs at FF, some data and clock slews and port-register clock arrivals are over
-their limits, and the idle and 1080p60 power ratios are well over theirs. Every miss stands in `signoff/pending` with
-its figure. The second pass (`full-2`, commit d24a0ca) has reached global route with setup and hold met and no
-overflow ([runs](runs/README.rst)).
+The design is **not signed off**. The last whole sign-off is run `full2` on the second full pass (`full-2`, commit
+d24a0ca, [record](runs/full-2.rst)): setup and data slew are met in every mode and corner, but hold misses by 21 ps at
+71 SRAM write-data inputs at FF (and 1.7 ps at one at TT), 13 clock pins are over 60 ps at TT, 12 port registers of
+`clk_core` are more than 44.5 ps from the mean, and the idle and 1080p60 power ratios are well over their limits.
+Every miss stands in `signoff/pending` with its figure. The routed ECO stage (`make eco`) is not yet in the signed
+path.
 
 Three attempts at the power ratios, judged at the clock-tree stage, brought 1080p60 from 69.3% to 64.7% of full load
 and idle from 29.2% to 28.9% ([power-2](runs/power-2.rst)). What remains is the clock network that a running stream
@@ -45,23 +45,23 @@ design, and no separate flat timing script is needed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS | closed | -12.1 ps at 3 endpoints (`func`); `shift` met | `base-4`, `s1` | 1bb2046 |
-| Hold, `func` and `shift`, FF | closed | -13.8 ps at 18 SRAM write-data inputs | `base-4`, `s1` | 1bb2046 |
-| Slew, capacitance, fanout | within limits | 18 pins over the 320 ps slew limit at SS (worst 372 ps) | `base-4`, `s1` | 1bb2046 |
-| Clocks (edges, port-register skew) | within limits | 12 clock pins over 60 ps at TT; 10 of 272 port registers up to 71 ps from the mean | `base-4`, `s1` | 1bb2046 |
-| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, grid, routing, power, IR, DRC, LVS, SDC, exceptions, faults) | pass | pass; gate simulation failed one start in `s1` and passes with the corrected bench in `gatesim-1` | `s1`, `gatesim-1`, `faults-1` | 1bb2046, 06172a3 |
-| SLVT share | at most 28% | 1.2% (496 of 43,128 logic cells) | `make slvt-report`, `full-1` | 1bb2046 |
-| Utilization, outline 1.8:1 | 52% | 52.4%, 1.800 to 1 | `make util-report`, `full-1` | 1bb2046 |
-| Static IR at 1.25x full load | 3% | full load VDD 1.19%, VSS 1.06%; 1080p60 1.15%, 1.04%; idle 0.72%, 0.64% | `make ir-report`, `full-1` | a2485f9 |
-| Idle standard-cell power | at most 15% of full load | 29.3% routed (`full-1`); 28.9% at the tree stage after three attempts | `make power-report`, `power-2` | 1bb2046, d24a0ca |
-| 1080p60 standard-cell power | at most 40% of full load | 69.2% routed (`full-1`); 64.7% at the tree stage after three attempts | `make power-report`, `power-2` | 1bb2046, d24a0ca |
-| Scan chains | at most 500 flops | 20 core chains of 195, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `full-1` | 1bb2046 |
+| Setup, `func` and `shift`, SS | closed | met in every mode and corner | `full2` | d24a0ca |
+| Hold, `func` and `shift`, FF and TT | closed | -21.3 ps at 71 SRAM write-data inputs at FF, -1.7 ps at one at TT | `full2` | d24a0ca |
+| Slew, capacitance, fanout | within limits | met | `full2` | d24a0ca |
+| Clocks (edges, port-register skew) | within limits | 13 clock pins over 60 ps at TT (worst 77 ps); 12 of 142 port registers up to 51.7 ps from the mean | `full2` | d24a0ca |
+| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, grid, routing, power, IR, DRC, LVS, SDC, exceptions, goals, faults) | pass | pass; `record` renewed by `full2-record` | `full2` | d24a0ca |
+| SLVT share | at most 28% | 1.0% of 42,306 logic cells | `make slvt-report`, `full-2` | d24a0ca |
+| Utilization, outline 1.8:1 | 52% | 52.3%, 1.800 to 1 | `make util-report`, `full-2` | d24a0ca |
+| Static IR at 1.25x each workload | 3% | full load VDD 1.15%, VSS 0.88%; 1080p60 1.11%, 0.85%; idle 0.46%, 0.49% | `make ir-report` on `full-2` | b772fd9 |
+| Idle standard-cell power | at most 15% of full load | 29.0% routed (2.85 of 9.82 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on `full-2`, `power-2` | d24a0ca |
+| 1080p60 standard-cell power | at most 40% of full load | 64.6% routed (6.35 mW); best 64.5% at the tree stage after three attempts | `make power-report` on `full-2`, `power-2` | d24a0ca |
+| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `full-2` | d24a0ca |
 | Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` | ba124b2 |
 | Payload bytes lost, full load | 0 | 0 | bench `test=workload` | ba124b2 |
 | Coverage of lines / branches | 90% | 99.7% / 99.6% | `signoff run --only coverage` | ba124b2 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` | ba124b2 |
 | No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` | d24a0ca |
-| Cells | about 50,000 (estimate) | 31,941 synthesized at d24a0ca; 48,994 routed in `full-1` with taps and macros, fill not counted | `full-2`, `full-1` | d24a0ca, 1bb2046 |
+| Cells | about 50,000 (estimate) | 31,941 synthesized; 42,306 routed logic cells and 11 macros, taps and fill not counted | `full-2` | d24a0ca |
 
 Power figures rest on the typical-only fakeram views for the SRAMs and count standard cells only in the ratios.
 
