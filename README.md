@@ -28,8 +28,9 @@ d24a0ca, [record](runs/full-2.rst)): setup and data slew are met in every mode a
 Every miss stands in `signoff/pending` with its figure. The routed ECO stage (`make eco`) is not yet in the signed
 path.
 
-Three attempts at the power ratios, judged at the clock-tree stage, brought 1080p60 from 69.3% to 64.7% of full load
-and idle from 29.2% to 28.9% ([power-2](runs/power-2.rst)). What remains is the clock network that a running stream
+Three attempts at the power ratios, judged at the clock-tree stage, brought 1080p60 from 69.3% of full load to 64.5
+to 64.8% and idle from 29.2% to 27.9 to 28.9% ([power-2](runs/power-2.rst)); the routed `full-2` database gives
+64.6% and 29.0%. What remains is the clock network that a running stream
 or link keeps going: the output stage, RS encoders, ready-pattern copy and scheduler run at the full FRL rate in every
 workload with a stream, and at idle the ungated root sections and the idle generator run. Meeting 40% and 15% needs
 gating below the stream level, which has not been designed.
