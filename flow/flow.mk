@@ -76,23 +76,29 @@ FLOW_ROUTED_ODB = $(FLOW_RESULTS)/6_final.odb
 gds:
 	$(ORFS) finish
 
-# Timing ECO on the routed database, then the final report and the merged GDS of the ECO variant
-# The ECO runs as its own flow variant, so the routed database of the main run stays as it was. It repairs against
-# sign-off's own extraction of the main run, at the slack that sign-off reads. A database with nothing to repair
-# passes through it unchanged. The ECO variant's database is the one signed off.
-FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/pcon/eco
-FLOW_FINAL_ODB   = $(FLOW_ECO_RESULTS)/6_final.odb
-FLOW_FINAL_GDS   = $(FLOW_ECO_RESULTS)/6_final.gds
-PRE_ECO_SIGNOFF  = $(PCON_ROOT)/build/signoff/pre-eco
+# Timing ECO on the routed database in two rounds, then the final report and the merged GDS of the last round
+# Each round runs as its own flow variant, so the routed database of the main run stays as it was, and repairs against
+# sign-off's own extraction of the database before it, at the slack that sign-off reads. The first round (eco1)
+# repairs the main run and draws every signal net again; the second (eco) repairs what the first leaves once routed
+# and draws only the nets that it changes. A database with nothing to repair passes through a round unchanged. The
+# second round's database is the one signed off.
+FLOW_ECO1_RESULTS = $(FLOW_WORK)/results/asap7/pcon/eco1
+FLOW_ECO_RESULTS  = $(FLOW_WORK)/results/asap7/pcon/eco
+FLOW_FINAL_ODB    = $(FLOW_ECO_RESULTS)/6_final.odb
+FLOW_FINAL_GDS    = $(FLOW_ECO_RESULTS)/6_final.gds
+PRE_ECO_SIGNOFF   = $(PCON_ROOT)/build/signoff/pre-eco
+MID_ECO_SIGNOFF   = $(PCON_ROOT)/build/signoff/mid-eco
 # The ECO's first session loads the typical corner alone, where sign-off limits the clock-pin slew
 ECO_TYP_CORNER = CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-.PHONY: eco pre-eco
+.PHONY: eco pre-eco mid-eco
 
 eco: gds
 	$(MAKE) --no-print-directory $(FLOW_FINAL_GDS)
 
 pre-eco: $(PRE_ECO_SIGNOFF)/parasitics/FF.spef
+
+mid-eco: $(MID_ECO_SIGNOFF)/parasitics/FF.spef
 
 # Sign-off's extraction and slack on the main run's routed database (the base stage). Its slack may fail, since
 # that is what the ECO is for; the extraction of both repair corners must exist.
@@ -104,21 +110,40 @@ $(PRE_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ROUTED_ODB)
 	test -s $(PRE_ECO_SIGNOFF)/parasitics/SS.spef
 	test -s $(PRE_ECO_SIGNOFF)/parasitics/FF.spef
 
-# eco.tcl repairs and legalises; a database with nothing to repair leaves it as 5_route.odb at once, any other as
-# 5_4_eco_placed.odb, which eco_route.tcl routes.
+# First round: eco.tcl repairs and legalises; a database with nothing to repair leaves it as 5_route.odb at once,
+# any other as 5_4_eco_placed.odb, which eco_route.tcl routes.
 ECO_SCRIPTS = $(addprefix $(PCON_ROOT)/flow/scripts/,eco.tcl eco_clock_slew.tcl eco_route.tcl)
 
-$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(PRE_ECO_SIGNOFF)/parasitics/FF.spef $(ECO_SCRIPTS)
-	mkdir -p $(FLOW_ECO_RESULTS)
-	rm -f $@ $(FLOW_ECO_RESULTS)/5_4_eco_placed.odb
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_4_eco_in.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_4_eco_in.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco_clock_slew.tcl \
+$(FLOW_ECO1_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(PRE_ECO_SIGNOFF)/parasitics/FF.spef $(ECO_SCRIPTS)
+	mkdir -p $(FLOW_ECO1_RESULTS)
+	rm -f $@ $(FLOW_ECO1_RESULTS)/5_4_eco_placed.odb
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO1_RESULTS)/5_4_eco_in.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO1_RESULTS)/5_4_eco_in.sdc
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco_clock_slew.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_clock PCON_ECO_SPEF_DIR=$(PRE_ECO_SIGNOFF)/parasitics $(ECO_TYP_CORNER)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		PCON_ECO_SPEF_DIR=$(PRE_ECO_SIGNOFF)/parasitics
-	test -e $@ || $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco_route.tcl \
+	test -e $@ || $(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_route
+
+# The first round's final database, which sign-off extracts and times for the second (the eco1 stage)
+$(FLOW_ECO1_RESULTS)/6_final.odb: $(FLOW_ECO1_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(MID_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ECO1_RESULTS)/6_final.odb
+	-cd $(PCON_ROOT) && signoff run $(CONFIG) -D stage=eco1 --only parasitics,slack --out $(MID_ECO_SIGNOFF)
+	test -s $(MID_ECO_SIGNOFF)/parasitics/SS.spef
+	test -s $(MID_ECO_SIGNOFF)/parasitics/FF.spef
+
+# Second round: eco_incremental.tcl repairs, legalises and routes the changed nets in one session
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb $(MID_ECO_SIGNOFF)/parasitics/FF.spef \
+		$(PCON_ROOT)/flow/scripts/eco_incremental.tcl
+	mkdir -p $(FLOW_ECO_RESULTS)
+	rm -f $@
+	cp $(FLOW_ECO1_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_4_eco_in.odb
+	cp $(FLOW_ECO1_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_4_eco_in.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco_incremental.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		PCON_ECO_SPEF_DIR=$(MID_ECO_SIGNOFF)/parasitics
 
 $(FLOW_FINAL_GDS): $(FLOW_ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
