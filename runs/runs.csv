@@ -39,3 +39,9 @@ full-3 base-full,d24a0ca (flow e770cbb),whole sign-off of the routed main run,4,
 rtl-base,d24a0ca (flow e770cbb),sign-off rtl check alone on the routed main run,4,,,,,,,,,full-3.rst
 full-3 eco route 3,d24a0ca (flow e3fe595),ECO detailed route with every signal net drawn again,4,"275 cells added, 1 resized, 2 Vt swaps",+6.65 (flow extraction),0,met,,,"0 after 7 passes (7,166 s)",,full-3.rst
 full-3 eco sign-off,d24a0ca (flow e3fe595),whole sign-off of the ECO database,4,"39,939 logic cells",+6.6,0,met,-7.9 (FF),0,"0 (drc passes)","5,920 (cells)",full-3.rst
+full-4,d24a0ca (flow ac7c09e),detailed route of the clean rebuild,4,,-11.55 (global route),,,,0,"0 after 7 passes (7,044 s)",,full-4.rst
+full-4 pre-eco,d24a0ca (flow ac7c09e),sign-off's timing of the routed main run,4,,+2.4,0,met,-6.5 (FF),,,,full-4.rst
+dont-use-1,d24a0ca (flow ac7c09e with four AND-OR masters kept out),detailed-route pass 0,4,"31,290 synthesized",-38.95 (global route),,,,,"11,243 after pass 0",,dont-use-1.rst
+full-4 eco1,d24a0ca (flow ac7c09e),first ECO round: repair and detailed route with every signal net drawn again,4,"275 cells added, 1 resized, 2 Vt swaps",+10.8 (unwired),0,met,+10.0 (unwired),,"0 after 7 passes (7,454 s)",,full-4.rst
+full-4 mid-eco,d24a0ca (flow ac7c09e),sign-off's timing of the first ECO round's database,4,,+6.6,0,met,-7.9 (FF),,,,full-4.rst
+full-4 eco,d24a0ca (flow ac7c09e),second ECO round: repair and detailed route of the changed nets against the kept wires,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"1,150 after pass 0; stopped in pass 1",,full-4.rst

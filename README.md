@@ -22,7 +22,16 @@ d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst))
 are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
 gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
 
-The design is **not signed off**, and there is no release 1.0. The last rebuild is run `full-3`
+The design is **not signed off**, and there is no release 1.0. The figures below are still those of run `full-3`.
+Run `full-4` ([record](runs/full-4.rst)) rebuilt commit ac7c09e with an empty `build/` on a machine without earlier
+results: the main run repeated `full-3`'s to its sign-off timing (setup +2.4 ps, hold -6.5 ps at FF before the ECO;
+12,425 violations after the first route pass; 2 h 44 min to GDS), and the first ECO round repeated `full-3`'s ECO to
+its sign-off figures (+6.6 ps, -7.9 ps). The second ECO round, new in that commit, repaired the hold miss and the
+slew pins on its estimates (29 cells added, setup +13.7 ps, hold +10.0 ps), but its detailed route, which keeps
+every unchanged wire, left 1,150 violations after its first pass (938 of them M1 and M2 spacing, the mix that
+stopped the earlier kept-wire routes) and was stopped in its second, so that run has no second-round database; the open items below therefore stand as `full-3` left them.
+
+The rebuild before it is run `full-3`
 ([record](runs/full-3.rst)): a clean clone of commit 7a64f11 with an empty `build/`, built to GDS by `make gds` (3 h
 20 min, 2 h 26 min of it in detailed route), then moved to later commits that change no input of a flow stage up to
 the main run's GDS, and continued by `make signoff`. It is the first routed layout of the balanced tree of commit
@@ -123,15 +132,16 @@ Python 3. No package is installed from a registry.
 | `make signoff` | rebuilds everything from a clean checkout to GDS, then runs the whole sign-off, the own reports, the scan shift simulation on the final netlist, the four-state check and the hand-off views; it lists every part that failed |
 | `make gds` | the flow to the merged GDS (`build/flow/results/asap7/pcon/base/`) |
 | `make pre-eco` | sign-off's extraction and slack on the main run's routed database, which the ECO repairs against |
-| `make eco` | the scripted timing ECO on the routed database, as the flow variant `eco`; its database is the one signed off |
+| `make eco` | the scripted timing ECO on the routed database in two rounds: the first (flow variant `eco1`) repairs against `pre-eco` and draws every signal net again; the second (variant `eco`) repairs against `mid-eco` and routes only the nets it changes; the second round's database is the one signed off |
+| `make mid-eco` | sign-off's extraction and slack on the first ECO round's database, which the second round repairs against |
 | `make own-reports` | SLVT share, utilization, standard-cell power of the three workloads and static IR of each, under `build/reports/` |
 | `make views` | GDS, LEF (with the reserved M7 stripes open, and a check of that), Liberty for SS, FF and TT (one session each, from the functional SDC without its driving cell), netlist, SPEF per corner, and a stand-alone SDC per mode with its check, under `build/views/` |
 | `make views-tables` | the generated tables of the integration notes (pins, M7 reservation, supply, clocks, port budgets, scan) |
 | `make clock-report-final` | insertion delay and skew of both clocks on the final database |
 
 The flow runs on 12 threads (`FLOW_CORES`), and its results repeat only at the same count. In `full-3` the rebuild to
-GDS took 3 h 20 min, 2 h 26 min of it in detailed route; the ECO takes about 2 h 5 min more (its detailed route draws
-every net again: 7,166 s), and the whole sign-off 26 min on an otherwise quiet machine (68 min at low priority beside
+GDS took 3 h 20 min, 2 h 26 min of it in detailed route; the ECO's first round takes about 2 h 5 min more (its detailed route draws
+every net again: 7,166 s; 7,454 s in `full-4`), and the second round's route has not yet been run to its end, and the whole sign-off 26 min on an otherwise quiet machine (68 min at low priority beside
 a detailed route).
 
 ## Test command
