@@ -80,8 +80,8 @@ gds:
 # Each round runs as its own flow variant, so the routed database of the main run stays as it was, and repairs against
 # sign-off's own extraction of the database before it, at the slack that sign-off reads. The first round (eco1)
 # repairs the main run and draws every signal net again; the second (eco) repairs what the first leaves once routed
-# and draws only the nets that it changes. A database with nothing to repair passes through a round unchanged. The
-# second round's database is the one signed off.
+# and draws only the nets that it changes, when ECO_SECOND_ROUND=1 (see below). A database with nothing to repair
+# passes through a round unchanged. The eco variant's database is the one signed off.
 FLOW_ECO1_RESULTS = $(FLOW_WORK)/results/asap7/pcon/eco1
 FLOW_ECO_RESULTS  = $(FLOW_WORK)/results/asap7/pcon/eco
 FLOW_FINAL_ODB    = $(FLOW_ECO_RESULTS)/6_final.odb
@@ -136,6 +136,10 @@ $(MID_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ECO1_RESULTS)/6_final.odb
 	test -s $(MID_ECO_SIGNOFF)/parasitics/FF.spef
 
 # Second round: eco_incremental.tcl repairs, legalises and routes the changed nets in one session
+# It runs only with ECO_SECOND_ROUND=1. Its first whole run (full-4) left 1,150 violations after the first pass of
+# its kept-wire route, so by default the first round's routed database passes to the final stage unchanged.
+ECO_SECOND_ROUND ?= 0
+ifeq ($(ECO_SECOND_ROUND),1)
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb $(MID_ECO_SIGNOFF)/parasitics/FF.spef \
 		$(PCON_ROOT)/flow/scripts/eco_incremental.tcl
 	mkdir -p $(FLOW_ECO_RESULTS)
@@ -144,6 +148,12 @@ $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb $(MID_ECO_SIGN
 	cp $(FLOW_ECO1_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_4_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PCON_ROOT)/flow/scripts/eco_incremental.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		PCON_ECO_SPEF_DIR=$(MID_ECO_SIGNOFF)/parasitics
+else
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(FLOW_ECO1_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_ECO1_RESULTS)/5_route.odb $@
+endif
 
 $(FLOW_FINAL_GDS): $(FLOW_ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -132,7 +132,7 @@ Python 3. No package is installed from a registry.
 | `make signoff` | rebuilds everything from a clean checkout to GDS, then runs the whole sign-off, the own reports, the scan shift simulation on the final netlist, the four-state check and the hand-off views; it lists every part that failed |
 | `make gds` | the flow to the merged GDS (`build/flow/results/asap7/pcon/base/`) |
 | `make pre-eco` | sign-off's extraction and slack on the main run's routed database, which the ECO repairs against |
-| `make eco` | the scripted timing ECO on the routed database in two rounds: the first (flow variant `eco1`) repairs against `pre-eco` and draws every signal net again; the second (variant `eco`) repairs against `mid-eco` and routes only the nets it changes; the second round's database is the one signed off |
+| `make eco` | the scripted timing ECO on the routed database in two rounds: the first (flow variant `eco1`) repairs against `pre-eco` and draws every signal net again; the second (variant `eco`) repairs against `mid-eco` and routes only the nets it changes, with `ECO_SECOND_ROUND=1` only, since its first whole run did not converge (`full-4`); without it the first round's routed database passes to the `eco` variant unchanged, and the `eco` variant's database is the one signed off |
 | `make mid-eco` | sign-off's extraction and slack on the first ECO round's database, which the second round repairs against |
 | `make own-reports` | SLVT share, utilization, standard-cell power of the three workloads and static IR of each, under `build/reports/` |
 | `make views` | GDS, LEF (with the reserved M7 stripes open, and a check of that), Liberty for SS, FF and TT (one session each, from the functional SDC without its driving cell), netlist, SPEF per corner, and a stand-alone SDC per mode with its check, under `build/views/` |
