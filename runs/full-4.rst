@@ -141,6 +141,8 @@ violation through 80% of its pass with the non-default rules cleared, but looked
 here: the kept wires of the non-default-rule nets are the first suspect, and the report of the pass (written only at
 the end of the route) is needed to place the violations. The route was in its second pass when the run was stopped,
 so this rebuild has no second-round database, no whole sign-off and no release.
+After this run, commit 485c14c made the second round run only with ``ECO_SECOND_ROUND=1``, so that ``make signoff``
+again signs off the first round's routed database.
 
 Trials that shaped the second round
 -----------------------------------

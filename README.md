@@ -29,7 +29,8 @@ results: the main run repeated `full-3`'s to its sign-off timing (setup +2.4 ps,
 its sign-off figures (+6.6 ps, -7.9 ps). The second ECO round, new in that commit, repaired the hold miss and the
 slew pins on its estimates (29 cells added, setup +13.7 ps, hold +10.0 ps), but its detailed route, which keeps
 every unchanged wire, left 1,150 violations after its first pass (938 of them M1 and M2 spacing, the mix that
-stopped the earlier kept-wire routes) and was stopped in its second, so that run has no second-round database; the open items below therefore stand as `full-3` left them.
+stopped the earlier kept-wire routes) and was stopped in its second, so that run has no second-round database (since commit 485c14c the second round runs only with
+`ECO_SECOND_ROUND=1`, and `make signoff` signs off the first round's database); the open items below therefore stand as `full-3` left them.
 
 The rebuild before it is run `full-3`
 ([record](runs/full-3.rst)): a clean clone of commit 7a64f11 with an empty `build/`, built to GDS by `make gds` (3 h
