@@ -80,7 +80,7 @@ gds:
 # Each round runs as its own flow variant, so the routed database of the main run stays as it was, and repairs against
 # sign-off's own extraction of the database before it, at the slack that sign-off reads. The first round (eco1)
 # repairs the main run and draws every signal net again; the second (eco) repairs what the first leaves once routed
-# and draws only the nets that it changes, when ECO_SECOND_ROUND=1 (see below). A database with nothing to repair
+# and draws only the nets that it changes (ECO_SECOND_ROUND=0 leaves it out, see below). A database with nothing to repair
 # passes through a round unchanged. The eco variant's database is the one signed off.
 FLOW_ECO1_RESULTS = $(FLOW_WORK)/results/asap7/pcon/eco1
 FLOW_ECO_RESULTS  = $(FLOW_WORK)/results/asap7/pcon/eco
@@ -136,9 +136,10 @@ $(MID_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ECO1_RESULTS)/6_final.odb
 	test -s $(MID_ECO_SIGNOFF)/parasitics/FF.spef
 
 # Second round: eco_incremental.tcl repairs, legalises and routes the changed nets in one session
-# It runs only with ECO_SECOND_ROUND=1. Its first whole run (full-4) left 1,150 violations after the first pass of
-# its kept-wire route, so by default the first round's routed database passes to the final stage unchanged.
-ECO_SECOND_ROUND ?= 0
+# Its first whole run (full-4) left 1,150 violations after the first pass of its kept-wire route, with the clock
+# tree's non-default rules on the kept wires; with the rules taken off for the route it reached zero violations in
+# 1,577 s (run eco-5). ECO_SECOND_ROUND=0 passes the first round's routed database to the final stage unchanged.
+ECO_SECOND_ROUND ?= 1
 ifeq ($(ECO_SECOND_ROUND),1)
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb $(MID_ECO_SIGNOFF)/parasitics/FF.spef \
 		$(PCON_ROOT)/flow/scripts/eco_incremental.tcl

@@ -9,7 +9,7 @@ infoframes).
 
 ![Routed pcon, coloured by unit](runs/pictures/final.png)
 
-Routed layout of the ECO database of `full-3` ([record](runs/full-3.rst), drawn by
+Routed layout of the signed-off database of `eco-5` ([record](runs/eco-5.rst), drawn by
 `scripts/layout_picture.py`): rate-buffer SRAMs along the north edge, audio and infoframe SRAMs on the south edge;
 ingress and register file (blue), crossing FIFO (violet), rate buffer (green), timing regenerator (olive), re-framer
 (orange), FRL packer (red).
@@ -22,17 +22,22 @@ d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst))
 are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
 gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
 
-The design is **not signed off**, and there is no release 1.0. The figures below are still those of run `full-3`.
-Run `full-4` ([record](runs/full-4.rst)) rebuilt commit ac7c09e with an empty `build/` on a machine without earlier
-results: the main run repeated `full-3`'s to its sign-off timing (setup +2.4 ps, hold -6.5 ps at FF before the ECO;
-12,425 violations after the first route pass; 2 h 44 min to GDS), and the first ECO round repeated `full-3`'s ECO to
-its sign-off figures (+6.6 ps, -7.9 ps). The second ECO round, new in that commit, repaired the hold miss and the
-slew pins on its estimates (29 cells added, setup +13.7 ps, hold +10.0 ps), but its detailed route, which keeps
-every unchanged wire, left 1,150 violations after its first pass (938 of them M1 and M2 spacing, the mix that
-stopped the earlier kept-wire routes) and was stopped in its second, so that run has no second-round database (since commit 485c14c the second round runs only with
-`ECO_SECOND_ROUND=1`, and `make signoff` signs off the first round's database); the open items below therefore stand as `full-3` left them.
+The routed database of the ECO's second round is **signed off**: the whole sign-off of run `eco5-full` ended
+SIGNOFF PASS (30 checks passed; frozen, antenna, rebuilt and levels not applicable), with setup +13.7 ps at SS and
+hold +9.9 ps at FF in `func` and `shift`, no data pin over its slew limit and zero DRC violations
+([eco-5](runs/eco-5.rst)). The database comes from run `full-4` ([record](runs/full-4.rst)), a rebuild of commit
+ac7c09e with an empty `build/` on a machine without earlier results: its main run and first ECO round repeated
+`full-3`'s to their sign-off figures (setup +2.4 ps and hold -6.5 ps before the ECO; +6.6 ps and -7.9 ps after the
+first round). Its second round repaired the hold miss and the eight slew pins that the first round's full reroute
+left (29 cells), and its detailed route, which keeps every unchanged wire, reached zero violations in 1,577 s once
+the clock tree's non-default rules were taken off for it (run `eco-5`; with them, `full-4`'s route of the same round
+left 1,150 violations after its first pass). That route ran again on `full-4`'s build after the change; the whole
+chain has not yet run in one `make signoff` from an empty `build/`.
 
-The rebuild before it is run `full-3`
+The two power ratios remain missed after three attempts (64.7% and 28.4% of full load, limits 40% and 15%; below),
+so the project's own power report fails and the rows stay in `signoff/pending`. There is no release 1.0.
+
+The rebuild before `full-4` is run `full-3`
 ([record](runs/full-3.rst)): a clean clone of commit 7a64f11 with an empty `build/`, built to GDS by `make gds` (3 h
 20 min, 2 h 26 min of it in detailed route), then moved to later commits that change no input of a flow stage up to
 the main run's GDS, and continued by `make signoff`. It is the first routed layout of the balanced tree of commit
@@ -51,8 +56,7 @@ of the ECO database (26 min) ended SIGNOFF FAIL, 25 checks passed:
 - setup met in every mode and corner (+6.6 ps); DRC, LVS, routing, IR, RTL match, gate-level simulation,
   equivalence, mutants and goals pass.
 
-With the pending list as it now stands, the remaining open items are that hold miss, those slew pins and the two
-power ratios (below). The ECO's two earlier routes kept the unchanged wires and stopped in their third pass on a pin
+The second ECO round of `eco-5` repaired that hold miss and those slew pins. The ECO's two earlier routes kept the unchanged wires and stopped in their third pass on a pin
 without access point (`DRT-1231`; `full-3`'s first ECO and [eco-4](runs/eco-4.rst)).
 
 The whole sign-off of the main run ahead of the ECO (run `base-full`, at low priority beside a detailed route) failed
@@ -85,23 +89,23 @@ design, and no separate flat timing script is needed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+6.6 ps) | `full-3` ECO sign-off | e3fe595 |
-| Hold, `func` and `shift`, FF and TT | closed | -7.9 ps at FF at one scan input (`u_rate_buffer/fill_level[4]/SI`), TT met; the main run's 15 SRAM write-data misses are repaired | `full-3` ECO sign-off | e3fe595 |
-| Slew, capacitance, fanout | within limits | 8 data pins over 320 ps at FF (worst 329 ps, one `u_cdc_fifo` net); load and fanout met | `full-3` ECO sign-off | e3fe595 |
-| Clocks (edges, clock-pin slew, port-register skew) | within limits | met: no clock pin over 60 ps at TT, every port register within 44.5 ps of the mean | `full-3` ECO sign-off, `eco-record` | e3fe595 |
-| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults) | pass | pass; `record` renewed after the run | `full-3` ECO sign-off | e3fe595 |
-| SLVT share | at most 28% | 0.4% of 39,939 logic cells | `make slvt-report` on the ECO database | e3fe595 |
-| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make util-report` on the ECO database | e3fe595 |
-| Static IR at 1.25x each workload | 3% | full load VDD 1.04%, VSS 1.12%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make ir-report` on the ECO database | e3fe595 |
-| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on the ECO database, `power-2` | e3fe595 |
-| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make power-report` on the ECO database, `power-2` | e3fe595 |
-| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `full-3` ECO | e3fe595 |
+| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+13.7 ps at SS in `func`) | `eco5-full` | A_COMMIT |
+| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+9.9 ps at FF) | `eco5-full` | A_COMMIT |
+| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit; neither Liberty nor the SDC limits fanout | `eco5-full` | A_COMMIT |
+| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items) | `eco5-full` | A_COMMIT |
+| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 30 checks | `eco5-full` | A_COMMIT |
+| SLVT share | at most 28% | 0.4% of 39,968 logic cells | `make slvt-report` on the `eco5` database | A_COMMIT |
+| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make util-report` on the `eco5` database | A_COMMIT |
+| Static IR at 1.25x each workload | 3% | full load VDD 1.04%, VSS 1.12%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make ir-report` on the `eco5` database | A_COMMIT |
+| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | A_COMMIT |
+| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | A_COMMIT |
+| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `eco5` | A_COMMIT |
 | Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` | ba124b2 |
 | Payload bytes lost, full load | 0 | 0 | bench `test=workload` | ba124b2 |
 | Coverage of lines / branches | 90% | 99.7% / 99.6% | `signoff run --only coverage` | ba124b2 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` | ba124b2 |
 | No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` | d24a0ca |
-| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,939 routed logic cells and 11 macros, taps and fill not counted | `full-3` ECO | e3fe595 |
+| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,968 routed logic cells and 11 macros, taps and fill not counted | `eco5-full` | A_COMMIT |
 
 Power figures rest on the typical-only fakeram views for the SRAMs and count standard cells only in the ratios.
 
@@ -133,7 +137,7 @@ Python 3. No package is installed from a registry.
 | `make signoff` | rebuilds everything from a clean checkout to GDS, then runs the whole sign-off, the own reports, the scan shift simulation on the final netlist, the four-state check and the hand-off views; it lists every part that failed |
 | `make gds` | the flow to the merged GDS (`build/flow/results/asap7/pcon/base/`) |
 | `make pre-eco` | sign-off's extraction and slack on the main run's routed database, which the ECO repairs against |
-| `make eco` | the scripted timing ECO on the routed database in two rounds: the first (flow variant `eco1`) repairs against `pre-eco` and draws every signal net again; the second (variant `eco`) repairs against `mid-eco` and routes only the nets it changes, with `ECO_SECOND_ROUND=1` only, since its first whole run did not converge (`full-4`); without it the first round's routed database passes to the `eco` variant unchanged, and the `eco` variant's database is the one signed off |
+| `make eco` | the scripted timing ECO on the routed database in two rounds: the first (flow variant `eco1`) repairs against `pre-eco` and draws every signal net again; the second (variant `eco`) repairs against `mid-eco` and routes only the nets it changes against the kept wires, with the clock tree's non-default rules taken off for that route and put back after it (`eco-5`); `ECO_SECOND_ROUND=0` leaves the second round out and passes the first round's routed database on unchanged. The `eco` variant's database is the one signed off |
 | `make mid-eco` | sign-off's extraction and slack on the first ECO round's database, which the second round repairs against |
 | `make own-reports` | SLVT share, utilization, standard-cell power of the three workloads and static IR of each, under `build/reports/` |
 | `make views` | GDS, LEF (with the reserved M7 stripes open, and a check of that), Liberty for SS, FF and TT (one session each, from the functional SDC without its driving cell), netlist, SPEF per corner, and a stand-alone SDC per mode with its check, under `build/views/` |
@@ -141,9 +145,10 @@ Python 3. No package is installed from a registry.
 | `make clock-report-final` | insertion delay and skew of both clocks on the final database |
 
 The flow runs on 12 threads (`FLOW_CORES`), and its results repeat only at the same count. In `full-3` the rebuild to
-GDS took 3 h 20 min, 2 h 26 min of it in detailed route; the ECO's first round takes about 2 h 5 min more (its detailed route draws
-every net again: 7,166 s; 7,454 s in `full-4`), and the second round's route has not yet been run to its end, and the whole sign-off 26 min on an otherwise quiet machine (68 min at low priority beside
-a detailed route).
+GDS took 3 h 20 min, 2 h 26 min of it in detailed route (2 h 44 min and 1 h 57 min in `full-4`); the ECO's first round
+takes about 2 h 5 min more (its detailed route draws every net again: 7,166 s; 7,454 s in `full-4`), its second round
+30 min (26 min of it in detailed route, `eco-5`), and the whole sign-off 26 min on an otherwise quiet machine (68 min
+at low priority beside a detailed route).
 
 ## Test command
 
