@@ -45,5 +45,5 @@ dont-use-1,d24a0ca (flow ac7c09e with four AND-OR masters kept out),detailed-rou
 full-4 eco1,d24a0ca (flow ac7c09e),first ECO round: repair and detailed route with every signal net drawn again,4,"275 cells added, 1 resized, 2 Vt swaps",+10.8 (unwired),0,met,+10.0 (unwired),,"0 after 7 passes (7,454 s)",,full-4.rst
 full-4 mid-eco,d24a0ca (flow ac7c09e),sign-off's timing of the first ECO round's database,4,,+6.6,0,met,-7.9 (FF),,,,full-4.rst
 full-4 eco,d24a0ca (flow ac7c09e),second ECO round: repair and detailed route of the changed nets against the kept wires,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"1,150 after pass 0; stopped in pass 1",,full-4.rst
-eco-5,d24a0ca (flow A_COMMIT),second ECO round: changed nets routed against the kept wires with the non-default rules taken off,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,577 s)",,eco-5.rst
-eco5-full,d24a0ca (flow A_COMMIT),whole sign-off of the second ECO round's database: SIGNOFF PASS,4,"39,968 logic cells",+13.7,0,met,+9.9 (FF),0,"0 (drc passes)","5,923 (cells)",eco-5.rst
+eco-5,d24a0ca (flow f2a1919),second ECO round: changed nets routed against the kept wires with the non-default rules taken off,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,577 s)",,eco-5.rst
+eco5-full,d24a0ca (flow f2a1919),whole sign-off of the second ECO round's database: SIGNOFF PASS,4,"39,968 logic cells",+13.7,0,met,+9.9 (FF),0,"0 (drc passes)","5,923 (cells)",eco-5.rst

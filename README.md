@@ -89,23 +89,23 @@ design, and no separate flat timing script is needed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+13.7 ps at SS in `func`) | `eco5-full` | A_COMMIT |
-| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+9.9 ps at FF) | `eco5-full` | A_COMMIT |
-| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit; neither Liberty nor the SDC limits fanout | `eco5-full` | A_COMMIT |
-| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items) | `eco5-full` | A_COMMIT |
-| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 30 checks | `eco5-full` | A_COMMIT |
-| SLVT share | at most 28% | 0.4% of 39,968 logic cells | `make slvt-report` on the `eco5` database | A_COMMIT |
-| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make util-report` on the `eco5` database | A_COMMIT |
-| Static IR at 1.25x each workload | 3% | full load VDD 1.04%, VSS 1.12%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make ir-report` on the `eco5` database | A_COMMIT |
-| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | A_COMMIT |
-| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | A_COMMIT |
-| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `eco5` | A_COMMIT |
+| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+13.7 ps at SS in `func`) | `eco5-full` | f2a1919 |
+| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+9.9 ps at FF) | `eco5-full` | f2a1919 |
+| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit; neither Liberty nor the SDC limits fanout | `eco5-full` | f2a1919 |
+| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items) | `eco5-full` | f2a1919 |
+| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 30 checks | `eco5-full` | f2a1919 |
+| SLVT share | at most 28% | 0.4% of 39,968 logic cells | `make slvt-report` on the `eco5` database | f2a1919 |
+| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make util-report` on the `eco5` database | f2a1919 |
+| Static IR at 1.25x each workload | 3% | full load VDD 1.04%, VSS 1.12%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make ir-report` on the `eco5` database | f2a1919 |
+| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | f2a1919 |
+| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | f2a1919 |
+| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `eco5` | f2a1919 |
 | Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` | ba124b2 |
 | Payload bytes lost, full load | 0 | 0 | bench `test=workload` | ba124b2 |
 | Coverage of lines / branches | 90% | 99.7% / 99.6% | `signoff run --only coverage` | ba124b2 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` | ba124b2 |
 | No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` | d24a0ca |
-| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,968 routed logic cells and 11 macros, taps and fill not counted | `eco5-full` | A_COMMIT |
+| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,968 routed logic cells and 11 macros, taps and fill not counted | `eco5-full` | f2a1919 |
 
 Power figures rest on the typical-only fakeram views for the SRAMs and count standard cells only in the ratios.
 
