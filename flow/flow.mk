@@ -79,8 +79,8 @@ gds:
 # Timing ECO on the routed database in two rounds, then the final report and the merged GDS of the last round
 # Each round runs as its own flow variant, so the routed database of the main run stays as it was, and repairs against
 # sign-off's own extraction of the database before it, at the slack that sign-off reads. The first round (eco1)
-# repairs the main run and draws every signal net again; the second (eco) repairs what the first leaves once routed
-# and draws only the nets that it changes (ECO_SECOND_ROUND=0 leaves it out, see below). A database with nothing to repair
+# repairs the main run and the second (eco) what the first leaves once routed; each draws only the nets that it
+# changes, against the kept wires (ECO_SECOND_ROUND=0 leaves the second out, see below). A database with nothing to repair
 # passes through a round unchanged. The eco variant's database is the one signed off.
 FLOW_ECO1_RESULTS = $(FLOW_WORK)/results/asap7/pcon/eco1
 FLOW_ECO_RESULTS  = $(FLOW_WORK)/results/asap7/pcon/eco

@@ -88,7 +88,24 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+# and every signal net's pins, so that only the nets whose pins change or move lose their wires
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # A buffer next to each group of slow clock pins
@@ -194,21 +211,48 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take out the wires of every signal net, keeping each net's global route as its guide, so that detailed route draws
-# the whole layout again as in the main run
-# Routes that kept the unchanged wires stopped twice in the router's third pass with DRT-1231 at a pin without access
-# point: full-3's ECO at u_audio/word_data_q[26]/SE with only the changed nets taken out, and run eco-4 at
-# u_timing_regen/line_q[4]/SI with the nets of the cells beside each changed one taken out too (3,211 nets). Both
-# kept about 360 M1 and 510 M2 spacing violations through their first two passes, which a route that may not tear up
-# the kept wires cannot clear, and took 78 and 94 minutes for those two passes, as long as the main run's.
-set stripped 0
+# Take out the wires of every net with a pin on a new, resized or moved cell, or whose pins changed; every other
+# wire stays, and eco_route.tcl draws the changed nets against the kept ones
+# Until run eco-6 this round took out every signal net's wires (7,454 s of detailed route in full-4): the routes that
+# kept the unchanged wires (full-3's first ECO, eco-4) had stopped in the router's third pass with DRT-1231, after
+# about 360 M1 and 510 M2 spacing violations that they could not clear, most of them on kept wires of the clock
+# tree's non-default-rule nets. eco_route.tcl now takes those rules off the kept wires for the route.
+set changed_insts $free
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lsearch -exact $changed_insts $inst] < 0} {
+    if {[$inst getLocation] ne [lindex [dict get $before $name] 2]} {
+      lappend changed_insts $inst
+    }
+  }
+}
+set stripped_nets {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set stripped_nets [$net getName] 1
+    }
+  }
+}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set stripped_nets $name 1
+  }
+}
+set stripped 0
+dict for {name _} $stripped_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr stripped
   }
 }
-utl::info FLW 982 "Wires removed from all $stripped routed signal nets; their global routes stay as guides"
+utl::info FLW 982 "Wires removed from $stripped of [dict size $stripped_nets] changed nets; every other wire stays"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 # The placed database keeps the global routes as guides; eco_route.tcl draws the wires from it, and can run again

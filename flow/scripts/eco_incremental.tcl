@@ -1,9 +1,9 @@
 # pcon timing ECO, second round: repair on the routed ECO database, keeping every wire that did not change
 #
-# The first round (eco.tcl, eco_route.tcl) repairs the main run and draws every signal net again, which moves the
-# slack of paths it never touched. This round reads sign-off's extraction of that result, repairs what is left, and
-# takes out only the wires of nets whose pins changed or moved, so that the detailed route draws those nets alone
-# against the kept wires. A database with nothing to repair passes through unchanged.
+# The first round (eco.tcl, eco_route.tcl) repairs the main run against the extraction of the main run, and its new
+# nets are timed there without wires. This round reads sign-off's extraction of the first round's result, repairs
+# what is left, and takes out only the wires of nets whose pins changed or moved, so that the detailed route draws
+# those nets alone against the kept wires. A database with nothing to repair passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_4_eco_in.sdc

@@ -137,7 +137,7 @@ Python 3. No package is installed from a registry.
 | `make signoff` | rebuilds everything from a clean checkout to GDS, then runs the whole sign-off, the own reports, the scan shift simulation on the final netlist, the four-state check and the hand-off views; it lists every part that failed |
 | `make gds` | the flow to the merged GDS (`build/flow/results/asap7/pcon/base/`) |
 | `make pre-eco` | sign-off's extraction and slack on the main run's routed database, which the ECO repairs against |
-| `make eco` | the scripted timing ECO on the routed database in two rounds: the first (flow variant `eco1`) repairs against `pre-eco` and draws every signal net again; the second (variant `eco`) repairs against `mid-eco` and routes only the nets it changes against the kept wires, with the clock tree's non-default rules taken off for that route and put back after it (`eco-5`); `ECO_SECOND_ROUND=0` leaves the second round out and passes the first round's routed database on unchanged. The `eco` variant's database is the one signed off |
+| `make eco` | the scripted timing ECO on the routed database in two rounds: the first (flow variant `eco1`) repairs against `pre-eco`, the second (variant `eco`) against `mid-eco`; each routes only the nets it changes against the kept wires, with the clock tree's non-default rules taken off the kept wires for that route and put back after it (`eco-5`, `eco-6`); `ECO_SECOND_ROUND=0` leaves the second round out and passes the first round's routed database on unchanged. The `eco` variant's database is the one signed off |
 | `make mid-eco` | sign-off's extraction and slack on the first ECO round's database, which the second round repairs against |
 | `make own-reports` | SLVT share, utilization, standard-cell power of the three workloads and static IR of each, under `build/reports/` |
 | `make views` | GDS, LEF (with the reserved M7 stripes open, and a check of that), Liberty for SS, FF and TT (one session each, from the functional SDC without its driving cell), netlist, SPEF per corner, and a stand-alone SDC per mode with its check, under `build/views/` |
@@ -145,10 +145,10 @@ Python 3. No package is installed from a registry.
 | `make clock-report-final` | insertion delay and skew of both clocks on the final database |
 
 The flow runs on 12 threads (`FLOW_CORES`), and its results repeat only at the same count. In `full-3` the rebuild to
-GDS took 3 h 20 min, 2 h 26 min of it in detailed route (2 h 44 min and 1 h 57 min in `full-4`); the ECO's first round
-takes about 2 h 5 min more (its detailed route draws every net again: 7,166 s; 7,454 s in `full-4`), its second round
-30 min (26 min of it in detailed route, `eco-5`), and the whole sign-off 26 min on an otherwise quiet machine (68 min
-at low priority beside a detailed route).
+GDS took 3 h 20 min, 2 h 26 min of it in detailed route (2 h 44 min and 1 h 57 min in `full-4`). The ECO then takes
+1 h 14 min (`eco-6`): its first round 34 min (29 min of detailed route; 2 h 9 min in `full-4`, when it drew every net
+again), the final report and sign-off's timing 10 min, and its second round 30 min. The whole sign-off takes 26 min
+on an otherwise quiet machine (46 min at low priority beside a detailed route).
 
 ## Test command
 
