@@ -47,7 +47,7 @@ full-4 mid-eco,d24a0ca (flow ac7c09e),sign-off's timing of the first ECO round's
 full-4 eco,d24a0ca (flow ac7c09e),second ECO round: repair and detailed route of the changed nets against the kept wires,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"1,150 after pass 0; stopped in pass 1",,full-4.rst
 eco-5,d24a0ca (flow f2a1919),second ECO round: changed nets routed against the kept wires with the non-default rules taken off,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,577 s)",,eco-5.rst
 eco5-full,d24a0ca (flow f2a1919),whole sign-off of the second ECO round's database: SIGNOFF PASS,4,"39,968 logic cells",+13.7,0,met,+9.9 (FF),0,"0 (drc passes)","5,923 (cells)",eco-5.rst
-eco-6 eco1,d24a0ca (flow B_COMMIT),first ECO round: changed nets routed against the kept wires with the non-default rules taken off,4,"275 cells added, 1 resized, 2 Vt swaps",,,,,,"0 after 6 passes (1,750 s)",,eco-6.rst
-eco-6 mid-eco,d24a0ca (flow B_COMMIT),sign-off's timing of the first ECO round's database,4,,+11.2,0,met,-6.8 (FF),,,,eco-6.rst
-eco-6 eco,d24a0ca (flow B_COMMIT),second ECO round on eco-6's first round,4,"9 cells added",+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,589 s)",,eco-6.rst
-eco-6 sign-off,d24a0ca (flow B_COMMIT),whole sign-off in make signoff: record failed on hold (+10.0 against -7.9 recorded),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
+eco-6 eco1,d24a0ca (flow 8752181),first ECO round: changed nets routed against the kept wires with the non-default rules taken off,4,"275 cells added, 1 resized, 2 Vt swaps",,,,,,"0 after 6 passes (1,750 s)",,eco-6.rst
+eco-6 mid-eco,d24a0ca (flow 8752181),sign-off's timing of the first ECO round's database,4,,+11.2,0,met,-6.8 (FF),,,,eco-6.rst
+eco-6 eco,d24a0ca (flow 8752181),second ECO round on eco-6's first round,4,"9 cells added",+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,589 s)",,eco-6.rst
+eco-6 sign-off,d24a0ca (flow 8752181),whole sign-off in make signoff: record failed on hold (+10.0 against -7.9 recorded),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
