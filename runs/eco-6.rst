@@ -95,6 +95,14 @@ three workloads within 3% (``handoff-1.rst``), the scan shift simulation and the
 ratios missed as before (64.7% and 28.4%), so ``own-reports`` failed on them alone.
 
 
+With the slack figures renewed, a whole sign-off (run ``eco6-full``, about 44 min at low priority beside a release run
+and the hand-off views) and a release run (``release-1``, ``signoff run --release``, beside it) on the same database
+both ended::
+
+    SIGNOFF PASS pcon: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the figures above (setup +11.156 ps, hold +9.962 ps) and ``record`` passed (20 of 20 items).
+
 Not done
 --------
 

@@ -51,3 +51,5 @@ eco-6 eco1,d24a0ca (flow 8752181),first ECO round: changed nets routed against t
 eco-6 mid-eco,d24a0ca (flow 8752181),sign-off's timing of the first ECO round's database,4,,+11.2,0,met,-6.8 (FF),,,,eco-6.rst
 eco-6 eco,d24a0ca (flow 8752181),second ECO round on eco-6's first round,4,"9 cells added",+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,589 s)",,eco-6.rst
 eco-6 sign-off,d24a0ca (flow 8752181),whole sign-off in make signoff: record failed on hold (+10.0 against -7.9 recorded),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
+eco6-full,d24a0ca (flow 8752181),whole sign-off of the eco-6 database with the renewed slack record: SIGNOFF PASS,4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
+release-1,d24a0ca (flow 8752181),signoff run --release on the eco-6 database: SIGNOFF PASS; release 1.0 not made (no clean rebuild in one run),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",handoff-1.rst

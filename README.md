@@ -9,7 +9,7 @@ infoframes).
 
 ![Routed pcon, coloured by unit](runs/pictures/final.png)
 
-Routed layout of the signed-off database of `eco-5` ([record](runs/eco-5.rst), drawn by
+Routed layout of the signed-off database of `eco-6` ([record](runs/eco-6.rst), drawn by
 `scripts/layout_picture.py`): rate-buffer SRAMs along the north edge, audio and infoframe SRAMs on the south edge;
 ingress and register file (blue), crossing FIFO (violet), rate buffer (green), timing regenerator (olive), re-framer
 (orange), FRL packer (red).
@@ -22,20 +22,22 @@ d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst))
 are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
 gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
 
-The routed database of the ECO's second round is **signed off**: the whole sign-off of run `eco5-full` ended
-SIGNOFF PASS (30 checks passed; frozen, antenna, rebuilt and levels not applicable), with setup +13.7 ps at SS and
-hold +9.9 ps at FF in `func` and `shift`, no data pin over its slew limit and zero DRC violations
-([eco-5](runs/eco-5.rst)). The database comes from run `full-4` ([record](runs/full-4.rst)), a rebuild of commit
-ac7c09e with an empty `build/` on a machine without earlier results: its main run and first ECO round repeated
-`full-3`'s to their sign-off figures (setup +2.4 ps and hold -6.5 ps before the ECO; +6.6 ps and -7.9 ps after the
-first round). Its second round repaired the hold miss and the eight slew pins that the first round's full reroute
-left (29 cells), and its detailed route, which keeps every unchanged wire, reached zero violations in 1,577 s once
-the clock tree's non-default rules were taken off for it (run `eco-5`; with them, `full-4`'s route of the same round
-left 1,150 violations after its first pass). That route ran again on `full-4`'s build after the change; the whole
-chain has not yet run in one `make signoff` from an empty `build/`.
+The design is **signed off** on the database of run `eco-6` ([record](runs/eco-6.rst)): the whole sign-off of run
+`eco6-full` ended SIGNOFF PASS (30 checks passed; frozen, antenna, rebuilt and levels not applicable), with setup
++11.2 ps at SS and hold +10.0 ps at FF in `func` and `shift`, no pin over its slew or load limit and zero DRC
+violations. The main run under it is that of run `full-4` ([record](runs/full-4.rst)), a rebuild of commit ac7c09e
+with an empty `build/` on a machine without earlier results, which repeated `full-3`'s main run to its sign-off
+figures (setup +2.4 ps and hold -6.5 ps before the ECO). Both ECO rounds now route only the nets they change against
+the kept wires, with the clock tree's non-default rules taken off the kept wires for the route and put back after it:
+the first round's route took 1,750 s instead of 7,454 s, and the whole ECO 1 h 14 min instead of about 2 h 48 min
+(runs `eco-5` and `eco-6`). The ECO ran on `full-4`'s build after the change; the whole chain has not yet run in one
+`make signoff` from an empty `build/`. Before it, the second round alone had signed off `full-4`'s first-round
+database (run `eco5-full`, SIGNOFF PASS, setup +13.7 ps, hold +9.9 ps; [eco-5](runs/eco-5.rst)).
 
 The two power ratios remain missed after three attempts (64.7% and 28.4% of full load, limits 40% and 15%; below),
-so the project's own power report fails and the rows stay in `signoff/pending`. There is no release 1.0.
+so the project's own power report fails and the rows stay in `signoff/pending`. `signoff run --release` on the same
+database (run `release-1`) also ended SIGNOFF PASS. Release 1.0 is not made: it is to follow one `make signoff` from
+an empty `build/` that signs off, which this commit has not had.
 
 The rebuild before `full-4` is run `full-3`
 ([record](runs/full-3.rst)): a clean clone of commit 7a64f11 with an empty `build/`, built to GDS by `make gds` (3 h
@@ -89,23 +91,23 @@ design, and no separate flat timing script is needed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+13.7 ps at SS in `func`) | `eco5-full` | f2a1919 |
-| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+9.9 ps at FF) | `eco5-full` | f2a1919 |
-| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit; neither Liberty nor the SDC limits fanout | `eco5-full` | f2a1919 |
-| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items) | `eco5-full` | f2a1919 |
-| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 30 checks | `eco5-full` | f2a1919 |
-| SLVT share | at most 28% | 0.4% of 39,968 logic cells | `make slvt-report` on the `eco5` database | f2a1919 |
-| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make util-report` on the `eco5` database | f2a1919 |
-| Static IR at 1.25x each workload | 3% | full load VDD 1.04%, VSS 1.12%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make ir-report` on the `eco5` database | f2a1919 |
-| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | f2a1919 |
-| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make power-report` on the `eco5` database, `power-2` | f2a1919 |
-| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `eco5` | f2a1919 |
+| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+11.2 ps at SS in `func`) | `eco6-full` | 8752181 |
+| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+10.0 ps at FF) | `eco6-full` | 8752181 |
+| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit; neither Liberty nor the SDC limits fanout | `eco6-full` | 8752181 |
+| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items) | `eco6-full` | 8752181 |
+| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 30 checks | `eco6-full` | 8752181 |
+| SLVT share | at most 28% | 0.4% of 39,948 logic cells | `make slvt-report` on the `eco-6` database | 8752181 |
+| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make util-report` on the `eco-6` database | 8752181 |
+| Static IR at 1.25x each workload | 3% | full load VDD 1.05%, VSS 1.11%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make ir-report` on the `eco-6` database | 8752181 |
+| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on the `eco-6` database, `power-2` | 8752181 |
+| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make power-report` on the `eco-6` database, `power-2` | 8752181 |
+| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `eco-6` | 8752181 |
 | Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` | ba124b2 |
 | Payload bytes lost, full load | 0 | 0 | bench `test=workload` | ba124b2 |
 | Coverage of lines / branches | 90% | 99.7% / 99.6% | `signoff run --only coverage` | ba124b2 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` | ba124b2 |
 | No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` | d24a0ca |
-| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,968 routed logic cells and 11 macros, taps and fill not counted | `eco5-full` | f2a1919 |
+| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,948 routed logic cells and 11 macros, taps and fill not counted | `eco6-full` | 8752181 |
 
 Power figures rest on the typical-only fakeram views for the SRAMs and count standard cells only in the ratios.
 
