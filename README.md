@@ -163,6 +163,7 @@ generated RS tables, the four-state reset check in Icarus (`make xcheck`, with i
 signoff/pcon.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, after which
 the placement checks and their self-test, `signoff run --early` on the placed database, the floorplan check with its
 self-test and the scan shift simulation with its self-test run side by side. A whole run on a clean clone of commit
-cd53a69 took 1,114 s (19 minutes) with the machine idle, and one of commit e17be79 1,292 s at low priority beside a
-detailed route, of which the flow through global placement took 864 s. `make place` runs the flow through detailed placement, and `make cases` regenerates the
+3ae6208 took 1,006 s (17 minutes) with the machine idle, of which the flow through global placement took 793 s. Under
+heavy load the four-state check's self-test can miss its 60 s simulation time-out and fail (a run at load 35, beside
+two sign-off runs, on commit a8c947f). `make place` runs the flow through detailed placement, and `make cases` regenerates the
 bench's stimulus from the model.
