@@ -53,3 +53,4 @@ eco-6 eco,d24a0ca (flow 8752181),second ECO round on eco-6's first round,4,"9 ce
 eco-6 sign-off,d24a0ca (flow 8752181),whole sign-off in make signoff: record failed on hold (+10.0 against -7.9 recorded),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
 eco6-full,d24a0ca (flow 8752181),whole sign-off of the eco-6 database with the renewed slack record: SIGNOFF PASS,4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
 release-1,d24a0ca (flow 8752181),signoff run --release on the eco-6 database: SIGNOFF PASS; release 1.0 not made (no clean rebuild in one run),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",handoff-1.rst
+eco-probe-1,d24a0ca (flow 8752181),"probes of eco-6: a net split by the first round keeps its old extracted wire on the driver (u_rate_buffer/fill_level[4]/SI read +22.7 ps in the session, -6.8 ps routed); 144 wire pairs at layer spacing beside clock-rule nets (18 before the ECO)",4,,,,,-6.8 (FF; session +22.7),,,,eco-probe-1.rst

@@ -122,9 +122,9 @@ Power figures rest on the typical-only fakeram views for the SRAMs and count sta
 | `tb/` | the self-checking testbench; `tb/power/` holds the driver that records activity in the bench's power window |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
-| `scripts/` | floorplan check, bump list, RS table generator, layout picture, scan shift simulation, four-state check, SLVT, utilization, power and IR reports, hand-off views and their LEF check |
+| `scripts/` | floorplan check, bump list, RS table generator, layout picture, scan shift simulation, four-state check, SLVT, utilization, power and IR reports, clock-rule spacing report, hand-off views and their LEF check |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items (`pending`) |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records, pictures and the probe scripts of the records (`runs/probes/`) |
 
 ## Tools
 
