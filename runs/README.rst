@@ -15,7 +15,8 @@ with the neighbours' nets taken out, which stopped as ``full-3``'s did), ``full-
 ECO in two rounds), ``dont-use-1.rst`` (complex AND-OR cells kept out of synthesis, judged at the first route pass) and ``eco-5.rst`` (the
 second ECO round routed with the clock tree's non-default rules taken off, and the whole sign-off of its database),
 ``eco-6.rst`` (the first ECO round keeping the unchanged wires too), ``handoff-1.rst`` (hand-off views, power and
-IR of the signed-off database) and ``eco-probe-1.rst`` (why one hold miss comes back after the first ECO round, and
+IR of the signed-off database), ``full-5.rst`` (one ``make signoff`` from an empty ``build/``, the release run and
+release 1.0) and ``eco-probe-1.rst`` (why one hold miss comes back after the first ECO round, and
 the clock rule's spacing beside the ECO's wires).
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

@@ -54,3 +54,10 @@ eco-6 sign-off,d24a0ca (flow 8752181),whole sign-off in make signoff: record fai
 eco6-full,d24a0ca (flow 8752181),whole sign-off of the eco-6 database with the renewed slack record: SIGNOFF PASS,4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
 release-1,d24a0ca (flow 8752181),signoff run --release on the eco-6 database: SIGNOFF PASS; release 1.0 not made (no clean rebuild in one run),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",handoff-1.rst
 eco-probe-1,d24a0ca (flow 8752181),"probes of eco-6: a net split by the first round keeps its old extracted wire on the driver (u_rate_buffer/fill_level[4]/SI read +22.7 ps in the session, -6.8 ps routed); 144 wire pairs at layer spacing beside clock-rule nets (18 before the ECO)",4,,,,,-6.8 (FF; session +22.7),,,,eco-probe-1.rst
+full-5,d24a0ca (flow 61ad190),"make signoff from an empty build/: detailed route of the main run",4,,,,,,0,"0 after 7 passes (6,995 s)",,full-5.rst
+full-5 pre-eco,d24a0ca (flow 61ad190),sign-off's timing of the routed main run,4,,+2.4,0,met,-6.5 (FF),,,,full-5.rst
+full-5 eco1,d24a0ca (flow 61ad190),first ECO round,4,"275 cells added, 1 resized, 2 Vt swaps",,,,,,"0 after 6 passes (1,625 s)",,full-5.rst
+full-5 mid-eco,d24a0ca (flow 61ad190),sign-off's timing of the first ECO round's database,4,,+11.2,0,met,-6.8 (FF),,,,full-5.rst
+full-5 eco,d24a0ca (flow 61ad190),second ECO round,4,"9 cells added",+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,524 s)",,full-5.rst
+full-5 sign-off,d24a0ca (flow 61ad190),"whole sign-off in make signoff: SIGNOFF PASS, 29 checks (lock not applicable in the clone)",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",full-5.rst
+release-2,d24a0ca (flow 61ad190),"signoff run --release on full-5's build, in a checkout beside the locked limits: SIGNOFF PASS, 30 checks; release 1.0",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",full-5.rst

@@ -10,7 +10,7 @@ infoframes).
 ![Routed pcon, coloured by unit](runs/pictures/final.png)
 
 Routed layout of the signed-off database of `eco-6` ([record](runs/eco-6.rst), drawn by
-`scripts/layout_picture.py`): rate-buffer SRAMs along the north edge, audio and infoframe SRAMs on the south edge;
+`scripts/layout_picture.py`), which `full-5` rebuilt to the same DEF: rate-buffer SRAMs along the north edge, audio and infoframe SRAMs on the south edge;
 ingress and register file (blue), crossing FIFO (violet), rate buffer (green), timing regenerator (olive), re-framer
 (orange), FRL packer (red).
 
@@ -22,22 +22,31 @@ d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst))
 are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
 gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
 
-The design is **signed off** on the database of run `eco-6` ([record](runs/eco-6.rst)): the whole sign-off of run
-`eco6-full` ended SIGNOFF PASS (30 checks passed; frozen, antenna, rebuilt and levels not applicable), with setup
-+11.2 ps at SS and hold +10.0 ps at FF in `func` and `shift`, no pin over its slew or load limit and zero DRC
-violations. The main run under it is that of run `full-4` ([record](runs/full-4.rst)), a rebuild of commit ac7c09e
-with an empty `build/` on a machine without earlier results, which repeated `full-3`'s main run to its sign-off
-figures (setup +2.4 ps and hold -6.5 ps before the ECO). Both ECO rounds now route only the nets they change against
-the kept wires, with the clock tree's non-default rules taken off the kept wires for the route and put back after it:
-the first round's route took 1,750 s instead of 7,454 s, and the whole ECO 1 h 14 min instead of about 2 h 48 min
-(runs `eco-5` and `eco-6`). The ECO ran on `full-4`'s build after the change; the whole chain has not yet run in one
-`make signoff` from an empty `build/`. Before it, the second round alone had signed off `full-4`'s first-round
-database (run `eco5-full`, SIGNOFF PASS, setup +13.7 ps, hold +9.9 ps; [eco-5](runs/eco-5.rst)).
+The design is **signed off** from a clean rebuild. Run `full-5` ([record](runs/full-5.rst)) was one `make signoff`
+in a clean clone of commit 61ad190 with an empty `build/`: the main run to GDS, the two ECO rounds and the whole
+sign-off, which ended SIGNOFF PASS (29 checks passed; the clone stood where the locked limits could not be found,
+so `lock` was not applicable there), with setup +11.2 ps at SS and hold +10.0 ps at FF in `func` and `shift`, no pin
+over its slew or load limit and zero DRC violations. It took 4 h 4 min to the signed GDS and 5 h 0 min with the
+sign-off, the own checks and the hand-off views; `make signoff` exits non-zero, since the own power report fails
+(below), and every other part passed. Its logs equal those of `full-4`'s main run and `eco-6`'s ECO line
+for line but for times and paths, and its final DEF equals `eco-6`'s. `signoff run signoff/pcon.toml --release` on
+that build (run `release-2`, in a checkout beside the locked limits) ended SIGNOFF PASS with all 30 checks, `lock`
+among them.
 
-The two power ratios remain missed after three attempts (64.7% and 28.4% of full load, limits 40% and 15%; below),
-so the project's own power report fails and the rows stay in `signoff/pending`. `signoff run --release` on the same
-database (run `release-1`) also ended SIGNOFF PASS. Release 1.0 is not made: it is to follow one `make signoff` from
-an empty `build/` that signs off, which this commit has not had.
+**Release 1.0** is the git tag `release-1.0`: the sources of commit 61ad190, which `full-5` built, with the records
+of that run. It is signed off by the sign-off command. It does not meet two targets of the requirements: the
+idle and 1080p60 power ratios (28.4% and 64.7% of full load, limits 15% and 40%) stay missed after three attempts
+(below), so the project's own power report fails and both rows stay in `signoff/pending`. Its hand-off views
+(`make views`, under `build/views/`) are built from the signed database; [integration notes](doc/integration.rst).
+
+Both ECO rounds route only the nets they change against the kept wires, with the clock tree's non-default rules taken
+off the kept wires for the route and put back after it: the first round's route took 1,625 to 1,750 s instead of
+7,454 s, and the whole ECO about 1 h 10 min instead of about 2 h 48 min (runs `eco-5`, `eco-6`, `full-5`). Two
+weaknesses of the ECO were measured after the release build ([eco-probe-1](runs/eco-probe-1.rst)): its first round
+keeps a split net's extracted wire on the driver's side and gives the new net none, so that one scan-input hold path
+reads +22.7 ps there and -6.8 ps once routed, which the second round then repairs; and the new wires sit at the
+layer's own spacing beside the clock nets' double-spacing rule at 144 places (18 on the main run), which DRC and the
+extracted timing accept.
 
 The rebuild before `full-4` is run `full-3`
 ([record](runs/full-3.rst)): a clean clone of commit 7a64f11 with an empty `build/`, built to GDS by `make gds` (3 h
@@ -91,23 +100,23 @@ design, and no separate flat timing script is needed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+11.2 ps at SS in `func`) | `eco6-full` | 8752181 |
-| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+10.0 ps at FF) | `eco6-full` | 8752181 |
-| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit; neither Liberty nor the SDC limits fanout | `eco6-full` | 8752181 |
-| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items) | `eco6-full` | 8752181 |
-| Other sign-off checks (bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 30 checks | `eco6-full` | 8752181 |
-| SLVT share | at most 28% | 0.4% of 39,948 logic cells | `make slvt-report` on the `eco-6` database | 8752181 |
-| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make util-report` on the `eco-6` database | 8752181 |
-| Static IR at 1.25x each workload | 3% | full load VDD 1.05%, VSS 1.11%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make ir-report` on the `eco-6` database | 8752181 |
-| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make power-report` on the `eco-6` database, `power-2` | 8752181 |
-| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make power-report` on the `eco-6` database, `power-2` | 8752181 |
-| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `eco-6` | 8752181 |
-| Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` | ba124b2 |
-| Payload bytes lost, full load | 0 | 0 | bench `test=workload` | ba124b2 |
-| Coverage of lines / branches | 90% | 99.7% / 99.6% | `signoff run --only coverage` | ba124b2 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` | ba124b2 |
-| No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` | d24a0ca |
-| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,948 routed logic cells and 11 macros, taps and fill not counted | `eco6-full` | 8752181 |
+| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+11.2 ps at SS in `func`) | `full-5` | 61ad190 |
+| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+10.0 ps at FF) | `full-5` | 61ad190 |
+| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit; neither Liberty nor the SDC limits fanout | `full-5` | 61ad190 |
+| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items) | `full-5` | 61ad190 |
+| Other sign-off checks (lock, bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 29 checks (lock not applicable in the clone); 30 checks with lock in `release-2` | `full-5`, `release-2` | 61ad190 |
+| SLVT share | at most 28% | 0.4% of 39,948 logic cells | `make signoff` of `full-5` | 61ad190 |
+| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make signoff` of `full-5` | 61ad190 |
+| Static IR at 1.25x each workload | 3% | full load VDD 1.05%, VSS 1.11%; 1080p60 1.00%, 1.10%; idle 0.45%, 0.47% | `make signoff` of `full-5` | 61ad190 |
+| Idle standard-cell power | at most 15% of full load | 28.4% routed (2.74 of 9.64 mW at SS); best 27.9% at the tree stage after three attempts | `make signoff` of `full-5`; `power-2` | 61ad190 |
+| 1080p60 standard-cell power | at most 40% of full load | 64.7% routed (6.24 mW); best 64.5% at the tree stage after three attempts | `make signoff` of `full-5`; `power-2` | 61ad190 |
+| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `full-5` | 61ad190 |
+| Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` in `full-5` | 61ad190 |
+| Payload bytes lost, full load | 0 | 0 | bench `test=workload` in `full-5` | 61ad190 |
+| Coverage of lines / branches | 90% | 99.7% / 99.6% | `full-5` | 61ad190 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `full-5` | 61ad190 |
+| No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` in `full-5` | 61ad190 |
+| Cells | about 50,000 (estimate) | 31,930 synthesized; 39,948 routed logic cells and 11 macros, taps and fill not counted | `full-5` | 61ad190 |
 
 Power figures rest on the typical-only fakeram views for the SRAMs and count standard cells only in the ratios.
 
@@ -146,11 +155,11 @@ Python 3. No package is installed from a registry.
 | `make views-tables` | the generated tables of the integration notes (pins, M7 reservation, supply, clocks, port budgets, scan) |
 | `make clock-report-final` | insertion delay and skew of both clocks on the final database |
 
-The flow runs on 12 threads (`FLOW_CORES`), and its results repeat only at the same count. In `full-3` the rebuild to
-GDS took 3 h 20 min, 2 h 26 min of it in detailed route (2 h 44 min and 1 h 57 min in `full-4`). The ECO then takes
-1 h 14 min (`eco-6`): its first round 34 min (29 min of detailed route; 2 h 9 min in `full-4`, when it drew every net
-again), the final report and sign-off's timing 10 min, and its second round 30 min. The whole sign-off takes 26 min
-on an otherwise quiet machine (46 min at low priority beside a detailed route).
+The flow runs on 12 threads (`FLOW_CORES`), and its results repeat only at the same count. In `full-5`, one `make
+signoff` from an empty `build/` took 2 h 45 min to the main run's GDS (1 h 57 min of it in detailed route), 1 h 19
+min more for sign-off's timing of the main run, the two ECO rounds (their routes 1,625 s and 1,524 s) and the final
+GDS, and then the whole sign-off (26 min) beside the own reports, the scan shift simulation, the four-state check
+and the hand-off views. The whole sign-off takes 46 min at low priority beside a detailed route.
 
 ## Test command
 
