@@ -141,8 +141,8 @@ the locked limits, with ``build/`` linked to this run's build::
     SIGNOFF PASS pcon: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     figures: setup_slack_ns=0.011156 hold_slack_ns=0.009962; report.json: "release": true
 
-Release 1.0 is the git tag ``release-1.0`` on the commit that adds this record. Its sources are those of 61ad190
+Release 1.0 is the git tag ``release-1.0`` on the commit that adds this record (402174a). Its sources are those of 61ad190
 (``git diff 61ad190 release-1.0`` touches only ``README.md``, ``doc/integration.rst``, ``runs/`` and the unused
-``scripts/ndr_spacing_report.py``), so this run's database, views and reports are the release's. It is signed off by
-the sign-off command, and misses two targets of the requirements, the idle and 1080p60 power ratios, which stay in
-``signoff/pending`` with their best figures and cause.
+``scripts/ndr_spacing_report.py``), so this run's database, views and reports are the release's. The sign-off command
+passes it; it is not signed off against the whole of the requirements, since two of their targets, the idle and
+1080p60 power ratios, are missed and stay in ``signoff/pending`` with their best figures and cause.

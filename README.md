@@ -33,10 +33,11 @@ for line but for times and paths, and its final DEF equals `eco-6`'s. `signoff r
 that build (run `release-2`, in a checkout beside the locked limits) ended SIGNOFF PASS with all 30 checks, `lock`
 among them.
 
-**Release 1.0** is the git tag `release-1.0`: the sources of commit 61ad190, which `full-5` built, with the records
-of that run. It is signed off by the sign-off command. It does not meet two targets of the requirements: the
-idle and 1080p60 power ratios (28.4% and 64.7% of full load, limits 15% and 40%) stay missed after three attempts
-(below), so the project's own power report fails and both rows stay in `signoff/pending`. Its hand-off views
+**Release 1.0** is the git tag `release-1.0` on commit 402174a: the sources of commit 61ad190, which `full-5`
+built, with the records of that run. The sign-off command passes it (SIGNOFF PASS in `release-2`), but release 1.0 is
+not signed off against the whole of the requirements: two of their targets, the idle and 1080p60 power ratios (28.4%
+and 64.7% of full load, limits 15% and 40%), stay missed after three attempts (below), so the project's own power
+report fails and both rows stay in `signoff/pending`. Its hand-off views
 (`make views`, under `build/views/`) are built from the signed database; [integration notes](doc/integration.rst).
 
 Both ECO rounds route only the nets they change against the kept wires, with the clock tree's non-default rules taken
@@ -172,7 +173,8 @@ generated RS tables, the four-state reset check in Icarus (`make xcheck`, with i
 signoff/pcon.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, after which
 the placement checks and their self-test, `signoff run --early` on the placed database, the floorplan check with its
 self-test and the scan shift simulation with its self-test run side by side. A whole run on a clean clone of commit
-3ae6208 took 1,006 s (17 minutes) with the machine idle, of which the flow through global placement took 793 s. Under
+402174a (release 1.0) took 1,110 s (19 minutes) with the machine idle, of which the flow through global placement
+took about 900 s. Under
 heavy load the four-state check's self-test can miss its 60 s simulation time-out and fail (a run at load 35, beside
 two sign-off runs, on commit a8c947f). `make place` runs the flow through detailed placement, and `make cases` regenerates the
 bench's stimulus from the model.
