@@ -5,9 +5,10 @@ import argparse
 import json
 import os
 import re
+import resource
+import signal
 import subprocess
 import sys
-import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -17,8 +18,11 @@ WORK = os.path.join(ROOT, "build", "xcheck")
 BENCH_TOP = "pcon_xcheck_tb"
 BENCH_FILES = ["tb/xcheck/pcon_xcheck_source.sv", "tb/xcheck/pcon_xcheck_pcs.sv", "tb/xcheck/pcon_xcheck_tb.sv"]
 PROJECT_MODELS = ["rtl/models/fakeram7_128x64.v"]
-COMPILE_SECONDS = 120
-RUN_SECONDS = 60
+# Each compile and simulation is bounded by the processor time that it uses, which the machine's load does not move
+# (the bench's own watchdog bounds the simulated time). A run over its bound is stopped by the kernel with SIGXCPU,
+# and the check fails. A bound in wall-clock seconds, used before, failed a passing run at a load of 35.
+COMPILE_CPU_SECONDS = 120
+RUN_CPU_SECONDS = 120
 
 # Release the core reset first in one run and the link reset first in the other
 RELEASE_ORDERS = [("core_first", []), ("link_first", ["+link_first"])]
@@ -135,6 +139,17 @@ def edit_copy(case, folder):
 
 # Build and run
 
+def cpu_limit(seconds):
+    """Return a function that bounds a child process's processor time to the given seconds."""
+    def apply():
+        resource.setrlimit(resource.RLIMIT_CPU, (seconds, seconds + 5))
+    return apply
+
+
+def cpu_limit_hit(returncode):
+    return returncode in (-signal.SIGXCPU, -signal.SIGKILL)
+
+
 def compile_bench(folder, models, files, options):
     binary = os.path.join(folder, "xcheck.vvp")
     bench = [os.path.join(ROOT, name) for name in BENCH_FILES]
@@ -142,12 +157,12 @@ def compile_bench(folder, models, files, options):
     with open(os.path.join(folder, "compile.cmd"), "w") as handle:
         handle.write(" ".join(command) + "\n")
     log(f"xcheck: compiling {len(files)} RTL files, {len(models)} memory and cell models and the bench")
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=COMPILE_SECONDS)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"iverilog did not finish within {COMPILE_SECONDS} s")
+    result = subprocess.run(command, capture_output=True, text=True,
+                            preexec_fn=cpu_limit(COMPILE_CPU_SECONDS))
     with open(os.path.join(folder, "compile.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
+    if cpu_limit_hit(result.returncode):
+        raise CheckError(f"iverilog used more than {COMPILE_CPU_SECONDS} s of processor time and was stopped")
     if result.returncode != 0:
         log(result.stderr[-4000:])
         raise CheckError(f"iverilog failed with exit code {result.returncode}")
@@ -164,11 +179,10 @@ def run_bench(folder, binary, name, plusargs=(), quiet=False):
     start = time.monotonic()
     with open(log_path, "w") as log_file:
         command = ["vvp", "-n", binary] + list(plusargs)
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=folder)
-
-        # Kill a run that hangs, even one that prints nothing
-        watchdog = threading.Timer(RUN_SECONDS, process.kill)
-        watchdog.start()
+        # A run that hangs without advancing simulated time, even one that prints nothing, is stopped by its
+        # processor-time bound
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=folder,
+                                   preexec_fn=cpu_limit(RUN_CPU_SECONDS))
         for line in process.stdout:
             log_file.write(line)
             line = line.rstrip("\n")
@@ -181,10 +195,9 @@ def run_bench(folder, binary, name, plusargs=(), quiet=False):
             elif not quiet or "violation" in line:
                 log(line)
         process.wait()
-        watchdog.cancel()
-    if time.monotonic() - start >= RUN_SECONDS:
-        raise CheckError(f"simulation did not finish within {RUN_SECONDS} s")
     seconds = time.monotonic() - start
+    if cpu_limit_hit(process.returncode):
+        raise CheckError(f"simulation used more than {RUN_CPU_SECONDS} s of processor time and was stopped")
     log(f"xcheck: simulation took {seconds:.1f} s, log in {os.path.relpath(log_path, ROOT)}")
     if process.returncode != 0:
         raise CheckError(f"vvp exited with code {process.returncode}")
@@ -225,10 +238,14 @@ def selftest(models, files, options):
 
 
 def main():
+    global RUN_CPU_SECONDS
     parser = argparse.ArgumentParser(description="Four-state reset check of pcon in Icarus")
     parser.add_argument("--selftest", action="store_true",
                         help="remove one reset in a copy of the RTL and expect the check to fail")
+    parser.add_argument("--run-cpu-seconds", type=int, default=RUN_CPU_SECONDS,
+                        help="processor-time bound of each simulation (a small value shows that the bound stops a run)")
     arguments = parser.parse_args()
+    RUN_CPU_SECONDS = arguments.run_cpu_seconds
     start = time.monotonic()
     try:
         models = prepare_models(os.path.join(WORK, "models"))

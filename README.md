@@ -33,11 +33,12 @@ for line but for times and paths, and its final DEF equals `eco-6`'s. `signoff r
 that build (run `release-2`, in a checkout beside the locked limits) ended SIGNOFF PASS with all 30 checks, `lock`
 among them.
 
-**Release 1.0** is the git tag `release-1.0` on commit 402174a: the sources of commit 61ad190, which `full-5`
-built, with the records of that run. The sign-off command passes it (SIGNOFF PASS in `release-2`), but release 1.0 is
-not signed off against the whole of the requirements: two of their targets, the idle and 1080p60 power ratios (28.4%
-and 64.7% of full load, limits 15% and 40%), stay missed after three attempts (below), so the project's own power
-report fails and both rows stay in `signoff/pending`. Its hand-off views
+**Release 1.0** is commit 402174a: the sources of commit 61ad190, which `full-5` built, with the records of that run
+(the release history, [doc/releases.rst](doc/releases.rst), names each release by its commit and its runs; a git tag
+made for it is not carried with the repository). The sign-off command passes it (SIGNOFF PASS in `release-2`), but
+release 1.0 is not signed off against the whole of the requirements: two of their targets, the idle and 1080p60 power
+ratios (28.4% and 64.7% of full load, limits 15% and 40%), stay missed after three attempts (below), so the project's
+own power report fails and both rows stay in `signoff/pending`. Its hand-off views
 (`make views`, under `build/views/`) are built from the signed database; [integration notes](doc/integration.rst).
 
 Both ECO rounds route only the nets they change against the kept wires, with the clock tree's non-default rules taken
@@ -174,7 +175,8 @@ signoff/pcon.toml --only lock,design,bench,coverage,mutants` beside the flow thr
 the placement checks and their self-test, `signoff run --early` on the placed database, the floorplan check with its
 self-test and the scan shift simulation with its self-test run side by side. A whole run on a clean clone of commit
 402174a (release 1.0) took 1,110 s (19 minutes) with the machine idle, of which the flow through global placement
-took about 900 s. Under
-heavy load the four-state check's self-test can miss its 60 s simulation time-out and fail (a run at load 35, beside
-two sign-off runs, on commit a8c947f). `make place` runs the flow through detailed placement, and `make cases` regenerates the
+took about 900 s. The four-state check bounds each compile and simulation by the processor time it uses (120 s
+each) and by the bench's own watchdog in simulated time, so the machine's load does not move its verdict. Up to release 1.0 it had a 60 s wall-clock time-out instead, which
+failed its self-test once under heavy load (load 35, beside two sign-off runs, on commit a8c947f). With a bound of 1 s
+(`python3 scripts/xcheck.py --run-cpu-seconds 1`) the check stops the run and fails, as it must. `make place` runs the flow through detailed placement, and `make cases` regenerates the
 bench's stimulus from the model.
