@@ -506,6 +506,123 @@ SRAM inputs is met with hold buffers in the channels and not by skewing the macr
 The test enable of every gate, coarse, leaf or added by synthesis on a register enable, is ``scan_enable``, so every
 gated clock runs while a chain shifts. ``scan_mode`` bypasses the reset synchronizers and does not touch the gates.
 
+Power budget
+------------
+
+The requirements limit idle standard-cell power to 15% and 1080p60 standard-cell power to 40% of full load, each
+measured at SS on the same database with the bench's power windows. A saving common to all workloads lowers full load
+too, so the budget is solved against the full load that the planned changes leave, not against release 1.0's. Every
+figure is standard-cell power in mW at SS after the clock tree (placement estimates for the wires), the stage at which
+changes are judged; the routed databases of release 1.0 read 1.1% (full load), 1.2% (1080p60) and 1.7% (idle) above
+the tree stage, and the budget keeps room for that shift.
+
+Baseline: run ``power-budget-1`` on the tree-stage database of release 1.0's sources gives 9.54, 6.17 (64.6%) and
+2.70 mW (28.3%). The lines below are units (first level of hierarchy, all their cells but the clock tree) and tree
+sections (the tree cells below each coarse gate, or between a port and the coarse gates). Each line includes its
+leakage.
+
+.. list-table:: Budget by unit and tree section, mW at SS after the clock tree (baseline, then budget)
+   :header-rows: 1
+   :widths: 24 13 13 13 37
+
+   * - Line
+     - Full load
+     - 1080p60
+     - Idle
+     - What the budget assumes
+   * - ``clk_core`` ungated tree
+     - 0.87, 0.22
+     - 0.80, 0.22
+     - 0.79, 0.20
+     - no delay chains (0.32 today in every workload); smaller leaf buffers; the registers that now hang on it
+       (configuration shadows, status hold, pattern copy, scheduler credits, fill level) behind gates of their own
+   * - ``clk_link`` ungated tree
+     - 0.60, 0.15
+     - 0.51, 0.15
+     - 0.42, 0.15
+     - the same for the link domain: register file, audio link counters and ingress capture behind gates
+   * - video section tree
+     - 1.03, 0.80
+     - 0.88, 0.35
+     - 0.02, 0.02
+     - a gate for each function group (FIFO read side, rate-buffer write, rate-buffer read, regenerator counters)
+       open only while its group has work
+   * - audio section tree
+     - 0.45, 0.30
+     - 0.45, 0.10
+     - 0.02, 0.02
+     - gates at the sample, island and measurement groups; 48 kHz audio leaves them closed in most cycles
+   * - packer section tree
+     - 0.50, 0.45
+     - 0.31, 0.08
+     - 0.01, 0.01
+     - datapath, RS encoders and pattern copy run only in super-blocks that carry data
+   * - ingress section tree
+     - 0.17, 0.17
+     - 0.10, 0.09
+     - 0.01, 0.01
+     - unchanged
+   * - ``u_frl_packer``
+     - 2.40, 2.30
+     - 1.55, 0.45
+     - 0.80, 0.20
+     - at 1080p60 the stream needs about 8% of the 48 Gbps link; the idle generator sends the other super-blocks
+       (0.20 mW, a counter and fixed parity), and data super-blocks cost their share of full load
+   * - ``u_audio``
+     - 0.34, 0.15
+     - 0.34, 0.10
+     - 0.12, 0.08
+     - the pending and measurement registers load only when their value changes
+   * - ``u_timing_regen``
+     - 0.32, 0.30
+     - 0.34, 0.25
+     - 0.05, 0.04
+     - the pixel-rate accumulator runs in every cycle while a stream is active, the other counters only on events
+   * - ``u_rate_buffer``
+     - 0.85, 0.85
+     - 0.20, 0.18
+     - 0.08, 0.05
+     - fill level and target registers load only on change
+   * - ``u_ingress``
+     - 0.74, 0.72
+     - 0.25, 0.20
+     - 0.09, 0.04
+     - the capture register loads only while the link carries symbols for the unpacker
+   * - ``u_cdc_fifo``
+     - 0.64, 0.64
+     - 0.17, 0.15
+     - 0.11, 0.09
+     - unchanged but for leakage
+   * - ``u_regs`` and ``u_cfg_sync``
+     - 0.14, 0.05
+     - 0.12, 0.04
+     - 0.12, 0.03
+     - scratch and response data load only on a write or a read; the response data's gate, open in every cycle
+       today, is a fault to find
+   * - top-level repair and hold buffers, gate cells, reset synchronizers
+     - 0.48, 0.45
+     - 0.15, 0.13
+     - 0.07, 0.06
+     - unchanged
+   * - **all standard cells**
+     - **9.54, 7.55**
+     - **6.17, 2.49**
+     - **2.70, 1.00**
+     -
+   * - **ratio to full load**
+     -
+     - **64.6%, 33.0%**
+     - **28.3%, 13.2%**
+     -
+
+With the routed database's shift (2% added to idle and 1080p60, full load taken as it is), the budget gives 13.5% and
+33.6%: 1.5 and 6.4 points inside the limits. Idle is the tight line. Of its 1.00 mW, leakage is about 0.40 mW
+(release 1.0: 0.49 mW at the tree stage, 90% of it LVT), so leakage must fall by a fifth, from a higher threshold
+voltage where slack allows after the route and from the smaller tree, without giving away the ECO's setup margin.
+
+Each change is written against this budget before its RTL, with its estimate per line, and judged by the power report
+on the tree-stage database. A change that saves only at full load makes both ratios worse and is not taken.
+
 Power grid and IR
 -----------------
 

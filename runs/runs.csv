@@ -61,3 +61,5 @@ full-5 mid-eco,d24a0ca (flow 61ad190),sign-off's timing of the first ECO round's
 full-5 eco,d24a0ca (flow 61ad190),second ECO round,4,"9 cells added",+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,524 s)",,full-5.rst
 full-5 sign-off,d24a0ca (flow 61ad190),"whole sign-off in make signoff: SIGNOFF PASS, 29 checks (lock not applicable in the clone)",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",full-5.rst
 release-2,d24a0ca (flow 61ad190),"signoff run --release on full-5's build, in a checkout beside the locked limits: SIGNOFF PASS, 30 checks; release 1.0",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",full-5.rst
+power-budget-1,d5e343b (flow 61ad190),"clock tree, power report and unit-by-role probe: 9.54 / 6.17 (64.6%) / 2.70 (28.3%) mW at SS",4,,,,,,,,,power-budget-1.rst
+route-map-1,d5e343b (flow 61ad190),"detailed route of the global-routed database stopped after two passes (12,425 / 1,528), violations mapped",4,,,,,,,"1,528 after pass 1",,route-map-1.rst

@@ -41,6 +41,16 @@ ratios (28.4% and 64.7% of full load, limits 15% and 40%), stay missed after thr
 own power report fails and both rows stay in `signoff/pending`. Its hand-off views
 (`make views`, under `build/views/`) are built from the signed database; [integration notes](doc/integration.rst).
 
+Work toward release 1.1 (the two power ratios) has begun with a power budget, not yet with a design change. Run
+`power-budget-1` ([record](runs/power-budget-1.rst)) rebuilt release 1.0's sources through the clock tree and split
+the power report's figures by unit and role (9.54, 6.17 and 2.70 mW at SS; 64.6% and 28.3%). The specification's
+Power budget section solves the budget against the full load that the planned changes leave: 7.55, 2.49 and 1.00 mW
+at the tree stage, 33.6% and 13.5% with the routed shift, from gating below the stream level, the packer's data
+carried in as few super-blocks as the stream needs, no delay chains on the ungated roots and a fifth less leakage.
+Run `route-map-1` ([record](runs/route-map-1.rst)) maps the main detailed route's 1,528 violations after its
+second pass: 96% in the standard-cell area, in the band below the rate-buffer SRAMs and at the SRAM row's west end,
+their rate rising with cell density; no floorplan change has been tried against it.
+
 Both ECO rounds route only the nets they change against the kept wires, with the clock tree's non-default rules taken
 off the kept wires for the route and put back after it: the first round's route took 1,625 to 1,750 s instead of
 7,454 s, and the whole ECO about 1 h 10 min instead of about 2 h 48 min (runs `eco-5`, `eco-6`, `full-5`). Two
