@@ -18,8 +18,9 @@ second ECO round routed with the clock tree's non-default rules taken off, and t
 IR of the signed-off database), ``full-5.rst`` (one ``make signoff`` from an empty ``build/``, the release run and
 release 1.0), ``eco-probe-1.rst`` (why one hold miss comes back after the first ECO round, and
 the clock rule's spacing beside the ECO's wires), ``power-budget-1.rst`` (release 1.0's tree-stage power by unit and
-role, the baseline of the specification's power budget) and ``route-map-1.rst`` (the main detailed route's
-violations after its first two passes, mapped over the floorplan).
+role, the baseline of the specification's power budget) ``route-map-1.rst`` (the main detailed route's
+violations after its first two passes, mapped over the floorplan) and ``tree-1.rst`` (the clock tree built of four
+buffer sizes in place of ``BUFx12`` alone, judged at the tree stage).
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

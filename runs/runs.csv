@@ -63,3 +63,4 @@ full-5 sign-off,d24a0ca (flow 61ad190),"whole sign-off in make signoff: SIGNOFF 
 release-2,d24a0ca (flow 61ad190),"signoff run --release on full-5's build, in a checkout beside the locked limits: SIGNOFF PASS, 30 checks; release 1.0",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",full-5.rst
 power-budget-1,d5e343b (flow 61ad190),"clock tree, power report and unit-by-role probe: 9.54 / 6.17 (64.6%) / 2.70 (28.3%) mW at SS",4,,,,,,,,,power-budget-1.rst
 route-map-1,d5e343b (flow 61ad190),"detailed route of the global-routed database stopped after two passes (12,425 / 1,528), violations mapped",4,,,,,,,"1,528 after pass 1",,route-map-1.rst
+tree-1,d5e343b (flow 61ad190),"clock tree with BUFx4/6f/8/12 in place of BUFx12 alone (not committed): 8.89 / 5.63 (63.3%) / 2.41 (27.1%) mW at SS",4,,"+0.5 (tree stage; -0.1 with BUFx12 alone)",,,+9.8,,,,tree-1.rst

@@ -49,7 +49,10 @@ at the tree stage, 33.6% and 13.5% with the routed shift, from gating below the 
 carried in as few super-blocks as the stream needs, no delay chains on the ungated roots and a fifth less leakage.
 Run `route-map-1` ([record](runs/route-map-1.rst)) maps the main detailed route's 1,528 violations after its
 second pass: 96% in the standard-cell area, in the band below the rate-buffer SRAMs and at the SRAM row's west end,
-their rate rising with cell density; no floorplan change has been tried against it.
+their rate rising with cell density; no floorplan change has been tried against it. Run `tree-1`
+([record](runs/tree-1.rst)) built the tree of four buffer sizes in place of `BUFx12` alone: 0.64 mW less at full load
+and 0.28 mW less idle at equal setup, but 63.3% and 27.1%, with the mean insertion delay not lower; it is not taken
+into the flow.
 
 Both ECO rounds route only the nets they change against the kept wires, with the clock tree's non-default rules taken
 off the kept wires for the route and put back after it: the first round's route took 1,625 to 1,750 s instead of
@@ -185,7 +188,8 @@ signoff/pcon.toml --only lock,design,bench,coverage,mutants` beside the flow thr
 the placement checks and their self-test, `signoff run --early` on the placed database, the floorplan check with its
 self-test and the scan shift simulation with its self-test run side by side. A whole run on a clean clone of commit
 402174a (release 1.0) took 1,110 s (19 minutes) with the machine idle, of which the flow through global placement
-took about 900 s. The four-state check bounds each compile and simulation by the processor time it uses (120 s
+took about 900 s; on a clean clone of commit dfcce19 it took 448 s, the flow through global placement 342 s, with the
+machine otherwise idle. The four-state check bounds each compile and simulation by the processor time it uses (120 s
 each) and by the bench's own watchdog in simulated time, so the machine's load does not move its verdict. Up to release 1.0 it had a 60 s wall-clock time-out instead, which
 failed its self-test once under heavy load (load 35, beside two sign-off runs, on commit a8c947f). With a bound of 1 s
 (`python3 scripts/xcheck.py --run-cpu-seconds 1`) the check stops the run and fails, as it must. `make place` runs the flow through detailed placement, and `make cases` regenerates the
