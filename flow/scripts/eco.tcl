@@ -18,23 +18,8 @@ source $::env(PCON_SDC)
 # it after the extraction; read only before it, the session took its reference pins from the tree without wires,
 # counted an input budget from 679.3 ps at SS and read -22.1 ps of setup from tx_ready where sign-off read +2.4 ps at
 # worst (run full-3). Read only after the extraction, the timer stopped on a reference pin (ORD-2018).
-proc read_extraction {} {
-  set spef_of_corner [dict create slow SS fast FF]
-  foreach corner $::env(CORNERS) {
-    if {![dict exists $spef_of_corner $corner]} {
-      utl::error FLW 994 "The ECO repairs at the slow and fast corners only, not at $corner"
-    }
-    set spef [file join $::env(PCON_ECO_SPEF_DIR) "[dict get $spef_of_corner $corner].spef"]
-    if {![file exists $spef]} {
-      utl::error FLW 985 "No extraction for corner $corner: $spef"
-    }
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  source $::env(PCON_SDC)
-}
-read_extraction
 source [file join [file dirname [info script]] eco_repair.tcl]
+read_extraction
 
 proc report_slack {stage} {
   puts "Slack $stage"

@@ -12,25 +12,8 @@ set ::clock_tree_built 1
 source $::env(PCON_SDC)
 
 # Parasitics of the routed wires from sign-off's extraction of each repair corner
-proc read_extraction {} {
-  set spef_of_corner [dict create slow SS fast FF]
-  foreach corner $::env(CORNERS) {
-    if {![dict exists $spef_of_corner $corner]} {
-      utl::error FLW 964 "The ECO repairs at the slow and fast corners only, not at $corner"
-    }
-    set spef [file join $::env(PCON_ECO_SPEF_DIR) "[dict get $spef_of_corner $corner].spef"]
-    if {![file exists $spef]} {
-      utl::error FLW 965 "No extraction for corner $corner: $spef"
-    }
-    read_spef -corner $corner $spef
-  }
-  # Read the constraints again once the parasitics are in, as eco.tcl does, so that the port budgets take their
-  # reference pins from the extracted clock arrivals
-  set ::clock_tree_built 1
-  source $::env(PCON_SDC)
-}
-read_extraction
 source [file join [file dirname [info script]] eco_repair.tcl]
+read_extraction
 
 proc report_slack {stage} {
   puts "Slack $stage"

@@ -19,6 +19,25 @@
 # route does not hold for every net, and it stopped the second round with RSZ-0074 on a u_frl_packer/u_scheduler net
 # once pin swaps were off (the same trial database). The ECO keeps every wire that it can, so removing a buffer is not
 # its move anyway.
+# Read sign-off's extraction of the routed database at each corner of the session, then the constraints again, so
+# that the port budgets take their reference pins from the extracted clock arrivals. Both ECO rounds call it before
+# their repair and after each pass of it.
+proc read_extraction {} {
+  set spef_of_corner [dict create slow SS fast FF]
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $spef_of_corner $corner]} {
+      utl::error FLW 994 "The ECO repairs at the slow and fast corners only, not at $corner"
+    }
+    set spef [file join $::env(PCON_ECO_SPEF_DIR) "[dict get $spef_of_corner $corner].spef"]
+    if {![file exists $spef]} {
+      utl::error FLW 985 "No extraction for corner $corner: $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(PCON_SDC)
+}
+
 proc repair_setup_on_extraction {read_proc passes} {
   set ::env(SKIP_PIN_SWAP) 1
   set ::env(SKIP_BUFFER_REMOVAL) 1
