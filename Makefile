@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pcon.toml
 PYTHON ?= python3
 
-.PHONY: ci ci-bench bench mutants model-test rs-tables cases early check-floorplan signoff signoff-run
+.PHONY: ci ci-bench bench mutants model-test rs-tables cases probes probe-misses early check-floorplan signoff signoff-run
 
 # CI: model, four-state reset check, stage stamps, bench and mutants, the flow through global placement with its
 # checks, early sign-off, the floorplan check and the scan shift simulation (.ci/run runs them in two lanes and times
@@ -14,10 +14,15 @@ ci: model-test rs-tables xcheck ci-bench stamp-selftest lockstep gpl-check-selft
 # model self-test
 model-test:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_probe_cases.py --check
 
 # regenerate the bench's stimulus and expected results
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# regenerate the probe cases
+probes:
+	$(PYTHON) model/gen_probe_cases.py
 
 # generated RS update tables match their generator
 rs-tables:
@@ -33,6 +38,12 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# probe cases that the bench fails on the current RTL, outside CI; the target fails while any of them fails
+PROBE_MISSES_DIR ?= build/probe-misses
+
+probe-misses:
+	$(PYTHON) scripts/probe_misses.py --work $(PROBE_MISSES_DIR)
 
 # current RTL against release 1.0 in lockstep, every bench case
 .PHONY: lockstep lockstep-selftest

@@ -166,7 +166,7 @@ design, and no separate flat timing script is needed.
 | Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` in `full-7` | 9e042c4 |
 | Payload bytes lost, full load | 0 | 0 | bench `test=workload` in `full-7` | 9e042c4 |
 | Coverage of lines / branches | 90% | 99.7% / 99.6% | `full-7` | 9e042c4 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 (release 1.0: 17 of 20); the survivors named in `runs/eco-7.rst` have no new test yet | `eco-record3`, `full-7` | 9e042c4 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | locked bench alone, as judged at a release: 28 of 30 / 16 of 20 (release 1.0: 17 of 20); with the probe cases of the extra bench 29 of 30 / 18 of 20, the three survivors argued in `runs/bench.rst` (Probe cases) | `eco-record3`, `full-7`; `probes-2` | 9e042c4; 0a96fb2 |
 | No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` in `full-7` | 9e042c4 |
 | Cells | about 50,000 (estimate) | 32,419 synthesized; 40,102 routed logic cells and 11 macros, taps and fill not counted | `full-7` | 9e042c4 |
 
@@ -251,5 +251,6 @@ took about 900 s; on a clean clone of commit dfcce19 it took 448 s, the flow thr
 machine otherwise idle. The four-state check bounds each compile and simulation by the processor time it uses (120 s
 each) and by the bench's own watchdog in simulated time, so the machine's load does not move its verdict. Up to release 1.0 it had a 60 s wall-clock time-out instead, which
 failed its self-test once under heavy load (load 35, beside two sign-off runs, on commit a8c947f). With a bound of 1 s
-(`python3 scripts/xcheck.py --run-cpu-seconds 1`) the check stops the run and fails, as it must. `make place` runs the flow through detailed placement, and `make cases` regenerates the
-bench's stimulus from the model.
+(`python3 scripts/xcheck.py --run-cpu-seconds 1`) the check stops the run and fails, as it must. `make place` runs the flow through detailed placement, `make cases` regenerates the
+bench's stimulus from the model and `make probes` the probe cases of the extra bench (`tests/probes/`), which the
+model's self-test compares with the committed files.
