@@ -23,15 +23,17 @@ signed it. Only the branch is carried with the repository, so a release is found
        sign-off command but is not signed off against the whole of the requirements. Both power rows stay in
        ``signoff/pending``.
    * - 1.1
-     - cc7b35d
-     - Sources of commit 9e042c4 with the records of the runs below. Run ``full-7`` (``runs/full-7.rst``): one
-       ``make signoff FLOW_CORES=12`` from an empty ``build/`` in a clone started at commit fb2f509, whose checkout
-       was moved to 6350d92 before the second ECO round (that round's script) and to 9e042c4 before the sign-off step
-       (records only); the signed GDS in 1 h 57 min; SIGNOFF PASS with 29 checks (``lock`` not applicable in that
-       clone), setup +10.806 ps at SS, hold +9.473 ps at FF. Run ``release-3``: ``signoff run signoff/pcon.toml
-       --release`` on that build in a checkout of 9e042c4 beside the locked limits, SIGNOFF PASS with 30 checks,
-       ``lock`` among them. The own power report fails: idle 21.4% and 1080p60 59.5% of full load (1.82 and 5.05 of
-       8.49 mW at SS) against limits of 15% and 40%, after three attempts (runs ``gating-1``, ``gating-2``,
-       ``tree-2``, ``leak-1``), so both rows stay in ``signoff/pending``. A ``make signoff`` from a checkout that
-       does not move has not been run for this release. The first build of its sources, run ``full-6`` (c2d00e2),
-       failed sign-off on setup after the ECO, whose repair was changed after it (run ``eco-7``).
+     - the commit that records ``full-8``
+     - Sources of commit 0a96fb2, the probe cases of the extra bench (commit a6a9fd9, which no stage of the build
+       reads) and the records of the runs below. Run ``full-8`` (``runs/full-8.rst``): one ``make signoff`` in a
+       clean clone of 0a96fb2 with an empty ``build/``, its checkout standing at that commit throughout; the signed
+       GDS in 1 h 51 min and the whole of ``make signoff`` in 2 h 25 min; SIGNOFF PASS with 29 checks (``lock`` not
+       applicable in that clone), setup +10.806 ps at SS, hold +9.473 ps at FF. Run ``release-4``: ``signoff run
+       signoff/pcon.toml --release`` on that build in a worktree of a6a9fd9 beside the locked limits, SIGNOFF PASS with
+       30 checks, ``lock`` among them. The own power report fails: idle 21.4% and 1080p60 59.5% of full load (1.82 and
+       5.05 of 8.49 mW at SS) against limits of 15% and 40%, after three attempts (runs ``gating-1``, ``gating-2``,
+       ``tree-2``, ``leak-1``), so both rows stay in ``signoff/pending``. Commit cc7b35d was first named release 1.1:
+       its build, run ``full-7`` (a clone started at fb2f509 whose checkout was moved to 6350d92 and to 9e042c4 while
+       it ran), gave the same final DEF and passed the same checks (``release-3``). The first build of these sources,
+       run ``full-6`` (c2d00e2), failed sign-off on setup after the ECO, whose repair was changed after it (run
+       ``eco-7``).

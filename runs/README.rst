@@ -29,8 +29,10 @@ the root, with two fixes of the tree's slew, at the tree stage of the release bu
 recovered after the tree, at the tree stage) and ``full-6.rst`` (failed: the first release 1.1 build, setup missed
 at a rate-buffer SRAM's address after both ECO rounds, and the ECO's pin swaps that hid it), ``eco-7.rst`` (the ECO
 without pin swaps on that main run, closed, whole sign-off passed and its figures recorded) and ``full-7.rst`` (the
-release 1.1 build: one ``make signoff`` whose checkout moved twice, the whole sign-off, the own checks and the release
-run).
+first release 1.1 build: one ``make signoff`` whose checkout moved twice, the whole sign-off, the own checks and the
+release run) and ``full-8.rst`` (the release 1.1 build: one ``make signoff`` from a checkout that stood still, with
+the same final DEF, and the release run). ``bench.rst`` also holds the probe cases of the extra bench (run
+``probes-2``).
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

@@ -73,3 +73,5 @@ leak-1,c2d00e2 with PCON_RECOVER_POWER=100,"clock tree with leakage recovery, po
 full-6,c2d00e2,"make signoff from an empty build/: FAILED, setup -23.9 ps at gen_bank[7] address after both ECO rounds; routed 8.48 / 5.05 (59.5%) / 1.82 (21.4%) mW",4,"40,101",-23.9,,,+9.5,0,0,"5,918",full-6.rst
 eco-7,c2d00e2 (ECO of 6350d92),"both ECO rounds on full-6 main run, no pin swaps; whole sign-off PASS (eco-record3, figures recorded)",4,"40,102",+10.8,,,+9.5,0,0,"5,918",eco-7.rst
 full-7,9e042c4 (started at fb2f509),"one make signoff from an empty build/, checkout moved twice: SIGNOFF PASS (29), release run PASS (30); 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW",4,"40,102",+10.8,,,+9.5,0,0,"5,918",full-7.rst
+probes-2,a36b491 (extra bench at a6a9fd9),"mutants and coverage with five probe cases in an extra bench: 29 of 30 and 18 of 20 caught (locked bench alone 28 and 16), coverage 99.7% / 99.6%",,,,,,,,,,bench.rst
+full-8,0a96fb2,"one make signoff from an empty build/, checkout still: SIGNOFF PASS (29), release run PASS (30, release-4); final DEF equals full-7's; 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW",4,"40,102",+10.8,,,+9.5,0,0,"5,918",full-8.rst

@@ -9,7 +9,7 @@ infoframes).
 
 ![Routed pcon, coloured by unit](runs/pictures/final.png)
 
-Routed layout of release 1.1's signed database, run `full-7` ([record](runs/full-7.rst), drawn by
+Routed layout of release 1.1's signed database, runs `full-7` and `full-8` (the same final DEF; [record](runs/full-8.rst), drawn by
 `scripts/layout_picture.py`): rate-buffer SRAMs along the north edge, audio and infoframe SRAMs on the south edge;
 ingress and register file (blue), crossing FIFO (violet), rate buffer (green), timing regenerator (olive), re-framer
 (orange), FRL packer (red).
@@ -41,16 +41,17 @@ ratios (28.4% and 64.7% of full load, limits 15% and 40%), stay missed after thr
 own power report fails and both rows stay in `signoff/pending`. Its hand-off views
 (`make views`, under `build/views/`) are built from the signed database; [integration notes](doc/integration.rst).
 
-**Release 1.1** (the idle and 1080p60 power ratios) is commit cc7b35d: the sources of commit 9e042c4, which `full-7`
-built, with the records of that build (release history: [doc/releases.rst](doc/releases.rst)). It passes the sign-off
-command. Run `full-7` ([record](runs/full-7.rst)) was one
-`make signoff` from an empty `build/` whose checkout was moved twice while it ran (before the second ECO round, to
-the commit that changed that round's script, and before the sign-off step, to the commit that recorded `eco-7`'s
-figures); it reached the signed GDS in 1 h 57 min and ended the whole sign-off SIGNOFF PASS (29 checks, `lock` not
-applicable in the clone), with setup +10.8 ps at SS and hold +9.5 ps at FF. `signoff run signoff/pcon.toml --release`
-on that build (run `release-3`, in a checkout beside the locked limits) ended SIGNOFF PASS with all 30 checks, `lock`
-among them. A `make signoff` from a checkout that stays at one commit has not been run for release 1.1. The own power
-report fails on both ratios, as in release 1.0, and both rows stay in `signoff/pending`.
+**Release 1.1** (the idle and 1080p60 power ratios) is the commit that records run `full-8`: the sources of commit 0a96fb2, which
+`full-8` built, with the probe cases of the extra bench (commit a6a9fd9, read by no stage of the build) and the
+records of that build (release history: [doc/releases.rst](doc/releases.rst)). It passes the sign-off command. Run
+`full-8` ([record](runs/full-8.rst)) was one `make signoff` in a clean clone of 0a96fb2 with an empty `build/`, whose
+checkout stayed at that commit: the signed GDS in 1 h 51 min, the whole sign-off SIGNOFF PASS (29 checks, `lock` not
+applicable in the clone) with setup +10.8 ps at SS and hold +9.5 ps at FF, and the own checks, the scan shift
+simulation, the four-state check and the hand-off views in 2 h 25 min. `signoff run signoff/pcon.toml --release` on
+that build (run `release-4`, in a worktree of a6a9fd9 beside the locked limits) ended SIGNOFF PASS with all 30 checks,
+`lock` among them. The own power report fails on both ratios, as in release 1.0, and both rows stay in
+`signoff/pending`. Commit cc7b35d, first named release 1.1, holds the same design: its build, `full-7`
+([record](runs/full-7.rst)), gave the same final DEF, but its checkout was moved twice while it ran.
 
 Its design changes: a power budget
 in the specification (run `power-budget-1`), registers that load only when their value can change and the re-framer
@@ -71,7 +72,7 @@ would save at 1080p60 (about 0.9 mW, to about 49%); it is not designed.
 | held prediction, re-framer gate at the root, tree stage | 8.379 | 4.987 (59.5%) | 1.774 (21.2%) | `gating-2` |
 | leakage recovered after the tree, tree stage | 7.993 | 4.736 (59.2%) | 1.560 (19.5%) | `leak-1` |
 | commit c2d00e2, routed (setup missed, not signed off) | 8.480 | 5.047 (59.5%) | 1.816 (21.4%) | `full-6` |
-| release 1.1, signed database | 8.488 | 5.053 (59.5%) | 1.818 (21.4%) | `full-7` |
+| release 1.1, signed database | 8.488 | 5.053 (59.5%) | 1.818 (21.4%) | `full-7`, `full-8` |
 
 Both ratios stay above their limits (40% and 15%) after three attempts against three causes that the breakdown
 shows (registers and logic clocked with nothing to do, the tree's delay chains, leakage); the best figures and what
@@ -84,8 +85,8 @@ on `full-6`'s main run it closed at +10.8 ps ([eco-7](runs/eco-7.rst)). The firs
 still timed without wire (it reads +11.2 ps and routes to -16.7 ps; the second round repairs the rest), which is the
 fault of `eco-probe-1`, narrowed but open.
 
-The main detailed route took 46 min in `full-6` and 56 min in `full-7` from 12,512 first-pass violations (1 h 56 min
-from 12,425 in `full-5`); why was not traced, and no floorplan change has been made for the route's cost. Run `route-map-1`
+The main detailed route took 46 min in `full-6`, 56 min in `full-7` (the machine shared) and 47 min in `full-8` from
+12,512 first-pass violations (1 h 56 min from 12,425 in `full-5`); why it fell was not traced, and no floorplan change has been made for the route's cost. Run `route-map-1`
 ([record](runs/route-map-1.rst)) maps release 1.0's violations after the second pass: 96% in the standard-cell area,
 in the band below the rate-buffer SRAMs and at the SRAM row's west end. Run `tree-1` ([record](runs/tree-1.rst))
 compared a tree of four buffer sizes with `BUFx12` alone. The ECO's new wires still sit at the layer's own spacing
@@ -152,23 +153,23 @@ design, and no separate flat timing script is needed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+10.8 ps at SS in `func`; release 1.0 +11.2 ps) | `full-7` | 9e042c4 |
-| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+9.5 ps at FF) | `full-7` | 9e042c4 |
-| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit (worst 254.8 ps against 320 ps); neither Liberty nor the SDC limits fanout | `full-7` | 9e042c4 |
-| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items): clock-pin slew at most 50.2 ps at TT, port registers within 37.6 of 44.5 ps | `full-7` | 9e042c4 |
-| Other sign-off checks (lock, bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 29 checks (lock not applicable in the clone); 30 checks with lock in `release-3` | `full-7`, `release-3` | 9e042c4 |
-| SLVT share | at most 28% | 0.7% of 40,102 logic cells | `make signoff` of `full-7` | 9e042c4 |
-| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make signoff` of `full-7` | 9e042c4 |
-| Static IR at 1.25x each workload | 3% | full load VDD 0.95%, VSS 0.91%; 1080p60 0.92%, 0.82%; idle 0.47%, 0.55% | `make signoff` of `full-7` | 9e042c4 |
-| Idle standard-cell power | at most 15% of full load | missed: 21.4% routed (1.82 of 8.49 mW at SS; release 1.0 28.4%), best 19.5% at the tree stage with leakage recovered, after three attempts | `make signoff` of `full-7`; `leak-1` | 9e042c4; c2d00e2 |
-| 1080p60 standard-cell power | at most 40% of full load | missed: 59.5% routed (5.05 mW; release 1.0 64.7%), best 59.2% at the tree stage, after three attempts | `make signoff` of `full-7`; `tree-2`, `leak-1` | 9e042c4; a1f770e, c2d00e2 |
-| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `full-7` | 9e042c4 |
-| Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` in `full-7` | 9e042c4 |
-| Payload bytes lost, full load | 0 | 0 | bench `test=workload` in `full-7` | 9e042c4 |
-| Coverage of lines / branches | 90% | 99.7% / 99.6% | `full-7` | 9e042c4 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | locked bench alone, as judged at a release: 28 of 30 / 16 of 20 (release 1.0: 17 of 20); with the probe cases of the extra bench 29 of 30 / 18 of 20, the three survivors argued in `runs/bench.rst` (Probe cases) | `eco-record3`, `full-7`; `probes-2` | 9e042c4; 0a96fb2 |
-| No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` in `full-7` | 9e042c4 |
-| Cells | about 50,000 (estimate) | 32,419 synthesized; 40,102 routed logic cells and 11 macros, taps and fill not counted | `full-7` | 9e042c4 |
+| Setup, `func` and `shift`, SS | closed | met in every mode and corner (+10.8 ps at SS in `func`; release 1.0 +11.2 ps) | `full-8` | 0a96fb2 |
+| Hold, `func` and `shift`, FF and TT | closed | met in every mode and corner (+9.5 ps at FF) | `full-8` | 0a96fb2 |
+| Slew, capacitance, fanout | within limits | met (13 of 13 items): no pin over its slew or load limit (worst 254.8 ps against 320 ps); neither Liberty nor the SDC limits fanout | `full-8` | 0a96fb2 |
+| Clocks (edges, clock-pin slew, port-register skew) | within limits | met (16 of 16 items): clock-pin slew at most 50.2 ps at TT, port registers within 37.6 of 44.5 ps | `full-8` | 0a96fb2 |
+| Other sign-off checks (lock, bench, coverage, mutants, gate simulation, equivalence, RTL match, crossings, structure, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions, goals, faults, record) | pass | pass: SIGNOFF PASS, 29 checks (lock not applicable in the clone); 30 checks with lock in `release-4` | `full-8`, `release-4` | 0a96fb2, a6a9fd9 |
+| SLVT share | at most 28% | 0.7% of 40,102 logic cells | `make signoff` of `full-8` | 0a96fb2 |
+| Utilization, outline 1.8:1 | 52% | 51.8%, 1.800 to 1 | `make signoff` of `full-8` | 0a96fb2 |
+| Static IR at 1.25x each workload | 3% | full load VDD 0.95%, VSS 0.91%; 1080p60 0.92%, 0.82%; idle 0.47%, 0.55% | `make signoff` of `full-8` | 0a96fb2 |
+| Idle standard-cell power | at most 15% of full load | missed: 21.4% routed (1.82 of 8.49 mW at SS; release 1.0 28.4%), best 19.5% at the tree stage with leakage recovered, after three attempts | `make signoff` of `full-8`; `leak-1` | 0a96fb2; c2d00e2 |
+| 1080p60 standard-cell power | at most 40% of full load | missed: 59.5% routed (5.05 mW; release 1.0 64.7%), best 59.2% at the tree stage, after three attempts | `make signoff` of `full-8`; `tree-2`, `leak-1` | 0a96fb2; a1f770e, c2d00e2 |
+| Scan chains | at most 500 flops | 20 core chains of 195 and 196, 8 link chains of 375 and 376; shift simulation passes on the final netlist | `make signoff` of `full-8` | 0a96fb2 |
+| Characters per ready cycle, full load | at least 4.0 | 4.0 | bench `test=workload` in `full-8` | 0a96fb2 |
+| Payload bytes lost, full load | 0 | 0 | bench `test=workload` in `full-8` | 0a96fb2 |
+| Coverage of lines / branches | 90% | 99.7% / 99.6% | `full-8` | 0a96fb2 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | locked bench alone, as judged at a release: 28 of 30 / 16 of 20 (release 1.0: 17 of 20); with the probe cases of the extra bench 29 of 30 / 18 of 20, the three survivors argued in `runs/bench.rst` (Probe cases) | `full-8`, `release-4`; `probes-2` | 0a96fb2; a6a9fd9 |
+| No control output unknown after reset (Icarus, four-state) | none | none, both release orders | `make xcheck` in `full-8` | 0a96fb2 |
+| Cells | about 50,000 (estimate) | 32,419 synthesized; 40,102 routed logic cells and 11 macros, taps and fill not counted | `full-8` | 0a96fb2 |
 
 Power figures rest on the typical-only fakeram views for the SRAMs and count standard cells only in the ratios.
 
