@@ -23,7 +23,7 @@ signed it. Only the branch is carried with the repository, so a release is found
        sign-off command but is not signed off against the whole of the requirements. Both power rows stay in
        ``signoff/pending``.
    * - 1.1
-     - the commit that records ``full-8``
+     - 65b4cdd
      - Sources of commit 0a96fb2, the probe cases of the extra bench (commit a6a9fd9, which no stage of the build
        reads) and the records of the runs below. Run ``full-8`` (``runs/full-8.rst``): one ``make signoff`` in a
        clean clone of 0a96fb2 with an empty ``build/``, its checkout standing at that commit throughout; the signed

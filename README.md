@@ -41,7 +41,7 @@ ratios (28.4% and 64.7% of full load, limits 15% and 40%), stay missed after thr
 own power report fails and both rows stay in `signoff/pending`. Its hand-off views
 (`make views`, under `build/views/`) are built from the signed database; [integration notes](doc/integration.rst).
 
-**Release 1.1** (the idle and 1080p60 power ratios) is the commit that records run `full-8`: the sources of commit 0a96fb2, which
+**Release 1.1** (the idle and 1080p60 power ratios) is commit 65b4cdd: the sources of commit 0a96fb2, which
 `full-8` built, with the probe cases of the extra bench (commit a6a9fd9, read by no stage of the build) and the
 records of that build (release history: [doc/releases.rst](doc/releases.rst)). It passes the sign-off command. Run
 `full-8` ([record](runs/full-8.rst)) was one `make signoff` in a clean clone of 0a96fb2 with an empty `build/`, whose
