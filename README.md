@@ -88,7 +88,10 @@ fault of `eco-probe-1`, narrowed but open.
 The main detailed route took 46 min in `full-6`, 56 min in `full-7` (the machine shared) and 47 min in `full-8` from
 12,512 first-pass violations (1 h 56 min from 12,425 in `full-5`); why it fell was not traced, and no floorplan change has been made for the route's cost. Run `route-map-1`
 ([record](runs/route-map-1.rst)) maps release 1.0's violations after the second pass: 96% in the standard-cell area,
-in the band below the rate-buffer SRAMs and at the SRAM row's west end. Run `tree-1` ([record](runs/tree-1.rst))
+in the band below the rate-buffer SRAMs and at the SRAM row's west end. Run `route-density-1`
+([record](runs/route-density-1.rst)) lowered the placement density from 0.62 to 0.50: the first pass left 12,412
+violations (12,512 at 0.62) and the first two passes took as long, for 17.5 ps of setup lost at the tree stage, so local
+density is not the cause and the setting was not adopted. Run `tree-1` ([record](runs/tree-1.rst))
 compared a tree of four buffer sizes with `BUFx12` alone. The ECO's new wires still sit at the layer's own spacing
 beside clock nets with the double-spacing rule (144 places in release 1.0); that was not worked on.
 
