@@ -1012,7 +1012,10 @@ A run simulates a few lines, not a frame, and all twelve together stay under 40 
 overrides ``PIXELS_PER_CYCLE``.
 
 Mutants run in CI from the first landing whose bench passes, and coverage from RTL freeze. A surviving mutant is
-answered with a better test. The sign-off command runs every bench run again on the synthesized and the final netlist,
+answered with a better test. Once the bench is locked at a release, new tests are probe cases: ``model/gen_probe_cases.py``
+writes them with the model's expected results into ``tests/probes/``, the locked bench opens them through its case
+folder (``+test=../probes/NAME``), and they run as an extra bench that counts for mutants and coverage but not at a
+release. A probe that fails on the RTL stays in as a listed miss, run by ``make probe-misses`` outside CI. The sign-off command runs every bench run again on the synthesized and the final netlist,
 from random starts and from all ones, which is how a gated register that misses its reset is found. The project's own
 scripts add a scan shift simulation through every chain and a short four-state simulation in Icarus in which no
 control output is unknown after reset.
