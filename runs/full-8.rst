@@ -80,3 +80,29 @@ with no wire (0.2 fF and 147 ohm in the SS extraction). The sign-off command's o
 has no such warning, and it times the gate's enable (``clone_1_u_rate_buffer/_3473_/ENA``, +48.5 ps setup). That
 its timing annotates the net was read only from that absence. In the flow's sessions the one register's clock is
 timed without its wire; no fix was tried.
+
+Spacing beside the clock nets
+-----------------------------
+
+``scripts/ndr_spacing_report.py`` counted the wire segments of other nets that run beside one of the 371 clock nets
+with the tree's double-spacing rule, closer than the rule allows, on each database of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Pairs
+     - By layer
+   * - main run, routed
+     - 27
+     - M2 27
+   * - after the first ECO round
+     - 155
+     - M2 31, M3 34, M4 82, M5 6, M6 2
+   * - after the second ECO round (signed)
+     - 160
+     - M2 31, M3 34, M4 87, M5 6, M6 2
+
+Each pair sits at the layer's own spacing, which sign-off's DRC passes. The ECO rounds route their nets with the rule
+taken off the kept clock wires, so 133 of the 160 come from them (release 1.0: 144 in all). Whether the tree needs the
+rule was not analysed, since no coupling analysis is run, and the ECO's route with the rule in force was not tried.

@@ -93,7 +93,8 @@ in the band below the rate-buffer SRAMs and at the SRAM row's west end. Run `rou
 violations (12,512 at 0.62) and the first two passes took as long, for 17.5 ps of setup lost at the tree stage, so local
 density is not the cause and the setting was not adopted. Run `tree-1` ([record](runs/tree-1.rst))
 compared a tree of four buffer sizes with `BUFx12` alone. The ECO's new wires still sit at the layer's own spacing
-beside clock nets with the double-spacing rule (144 places in release 1.0); that was not worked on.
+beside clock nets with the double-spacing rule: 160 places in release 1.1, 133 of them from the two ECO rounds and
+27 from the main route (144 in release 1.0; `runs/full-8.rst`); that was not worked on.
 
 Both ECO rounds route only the nets they change against the kept wires, with the clock tree's non-default rules taken
 off the kept wires for the route and put back after it: the first round's route took 1,625 to 1,750 s instead of
