@@ -53,6 +53,12 @@ that build (run `release-4`, in a worktree of a6a9fd9 beside the locked limits) 
 `signoff/pending`. Commit cc7b35d, first named release 1.1, holds the same design: its build, `full-7`
 ([record](runs/full-7.rst)), gave the same final DEF, but its checkout was moved twice while it ran.
 
+Two faults found by the probe cases after the build stay open in `signoff/pending` (see `runs/bench.rst`, Probe
+cases). A `tx_ready` hold longer than one regenerated line while a line group waits loses that line group, although
+the interface promises no loss off the pattern with no bound; `make probe-misses` runs the probe that shows it and
+fails while the fault stands. The model's least count of words read does not hold for a frame sent whole in the
+blanking of the regenerated frame.
+
 Its design changes: a power budget
 in the specification (run `power-budget-1`), registers that load only when their value can change and the re-framer
 behind a gate of its own at the clock root (commits a1f770e and a36b491, runs `gating-1` and `gating-2`, after
