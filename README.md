@@ -97,7 +97,9 @@ The main detailed route took 46 min in `full-6`, 56 min in `full-7` (the machine
 in the band below the rate-buffer SRAMs and at the SRAM row's west end. Run `route-density-1`
 ([record](runs/route-density-1.rst)) lowered the placement density from 0.62 to 0.50: the first pass left 12,412
 violations (12,512 at 0.62) and the first two passes took as long, for 17.5 ps of setup lost at the tree stage, so local
-density is not the cause and the setting was not adopted. Run `tree-1` ([record](runs/tree-1.rst))
+density is not the cause and the setting was not adopted. Run `route-layers-1` ([record](runs/route-layers-1.rst))
+gave global route less of M2 (0.65 in place of 0.50): 3% fewer first-pass violations and 7% less time over two passes,
+but setup at -37 ps after global route with 845 hold buffers, so it was not adopted either. Run `tree-1` ([record](runs/tree-1.rst))
 compared a tree of four buffer sizes with `BUFx12` alone. The ECO's new wires still sit at the layer's own spacing
 beside clock nets with the double-spacing rule: 160 places in release 1.1, 133 of them from the two ECO rounds and
 27 from the main route (144 in release 1.0; `runs/full-8.rst`); that was not worked on.
