@@ -382,6 +382,24 @@ REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_length", "max_cap", "load_s
 EVERY_CYCLE = 0.999
 CATEGORIES = ["clock tree", "clock gates", "register clock pins", "register data", "combinational",
               "hold buffers", "other repair buffers"]
+# The same roles with the leakage of every cell taken out into a role of its own
+ROLES_APART = ["clock tree", "clock gates", "register clock pins", "register data", "combinational", "leakage",
+               "hold buffers", "other repair buffers"]
+ROLE_HEADINGS = {"clock tree": "tree", "clock gates": "gates", "register clock pins": "clk pins",
+                 "register data": "reg data", "combinational": "comb", "leakage": "leakage",
+                 "hold buffers": "hold", "other repair buffers": "repair"}
+
+# Budget lines: units without their clock-tree cells, and tree sections
+BUDGET_UNITS = {"u_frl_packer": "u_frl_packer", "u_audio": "u_audio", "u_timing_regen": "u_timing_regen",
+                "u_rate_buffer": "u_rate_buffer", "u_ingress": "u_ingress", "u_cdc_fifo": "u_cdc_fifo",
+                "u_regs": "u_regs and u_cfg_sync", "u_cfg_sync": "u_regs and u_cfg_sync"}
+BUDGET_SECTIONS = {"u_gate_video": "video section tree", "u_gate_audio": "audio section tree",
+                   "u_gate_reframer": "audio section tree", "u_audio": "audio section tree",
+                   "u_gate_packer": "packer section tree", "u_gate_ingress": "ingress section tree"}
+BUDGET_TOP = "top buffers, gate cells, reset synchronizers"
+BUDGET_LINES = ["clk_core ungated tree", "clk_link ungated tree", "video section tree", "audio section tree",
+                "packer section tree", "ingress section tree", "u_frl_packer", "u_audio", "u_timing_regen",
+                "u_rate_buffer", "u_ingress", "u_cdc_fifo", "u_regs and u_cfg_sync", BUDGET_TOP]
 
 
 def cell_kinds(cells):
@@ -575,6 +593,7 @@ def workload_breakdown(design, power_path, clock_pin_path, saif_path):
 
     categories = {category: [0.0, 0.0, 0.0] for category in CATEGORIES}
     thresholds, register_power, macros = {}, {}, {}
+    owners = {}
     for name, master in design["masters"].items():
         kind = kinds.get(master, {}).get("kind")
         values = rows.get(short[name])
@@ -605,6 +624,14 @@ def workload_breakdown(design, power_path, clock_pin_path, saif_path):
             parts = values[:3]
             category = category_of(name, kind, network)
         categories[category] = [total + part for total, part in zip(categories[category], parts)]
+
+        # Clock-tree cells go to their tree section, every other cell to its unit
+        owner = f"tree {network['tree'][name]['section']}" if name in network["tree"] else unit_of(name)
+        roles = owners.setdefault(owner, dict.fromkeys(ROLES_APART, 0.0))
+        roles[category] += parts[0] + parts[1]
+        roles["leakage"] += parts[2]
+        if kind == "register":
+            roles["register clock pins"] += clock_pin[0]
 
     # Clock activity of the registers, by domain and by section of the tree
     domains = {clock: {"registers": 0, "toggling": 0, "rate_sum": 0.0, "every_cycle": 0,
@@ -669,7 +696,31 @@ def workload_breakdown(design, power_path, clock_pin_path, saif_path):
             "internal_mw": stdcell[0], "switching_mw": stdcell[1], "leakage_mw": stdcell[2],
             "thresholds": thresholds, "domains": domains, "sections": sections,
             "register_groups": dict(sorted(groups.items(), key=lambda item: -item[1]["clock_pins_mw"])),
-            "gates": gates, "macros_mw": macros}
+            "gates": gates, "macros_mw": macros, "owners_mw": owners, "budget_lines_mw": budget_lines(owners)}
+
+
+def budget_line(owner):
+    """Budget line of a unit or tree section; anything the budget does not name gets a line of its own."""
+    if owner.startswith("tree "):
+        section = owner[len("tree "):]
+        if section.endswith(" ungated"):
+            return f"{section} tree"
+        return BUDGET_SECTIONS.get(section.split("/")[0], f"{owner} section")
+    if owner in BUDGET_UNITS:
+        return BUDGET_UNITS[owner]
+    if owner in ("top", "top clock buffers", "hold buffers") or owner.startswith(("u_gate_", "u_reset_sync_",
+                                                                                   "u_sync_")):
+        return BUDGET_TOP
+    return owner
+
+
+def budget_lines(owners):
+    lines = {}
+    for owner, roles in owners.items():
+        line = lines.setdefault(budget_line(owner), dict.fromkeys(ROLES_APART, 0.0))
+        for role, value in roles.items():
+            line[role] += value
+    return lines
 
 
 # Netlist of the database, and the bench built on it
@@ -844,6 +895,10 @@ def check_roles(label, breakdown, stdcell_mw):
     roles = sum(sum(values) for values in breakdown["categories_mw"].values())
     if abs(roles - stdcell_mw) > 0.01 * stdcell_mw:
         raise ReportError(f"{label}: the roles add up to {roles:.3f} mW, not {stdcell_mw:.3f} mW")
+    for key, table in (("owners_mw", "units and tree sections"), ("budget_lines_mw", "budget lines")):
+        cells = sum(sum(roles.values()) for roles in breakdown[key].values())
+        if abs(cells - stdcell_mw) > 0.01 * stdcell_mw:
+            raise ReportError(f"{label}: the {table} add up to {cells:.3f} mW, not {stdcell_mw:.3f} mW")
 
 
 def unit_of(name):
@@ -991,6 +1046,44 @@ def report_breakdown(results, gates):
                 f"{'+'.join(figures[0]['gates']):10} " +
                 "  ".join(f"{figure['mean_rate']:5.3f} {figure['clock_pins_mw']:6.3f}" for figure in figures))
 
+    log("Standard-cell power by role with leakage as a role of its own (mW)")
+    log(f"{'role':36} {columns}")
+    for role in ROLES_APART:
+        if role == "leakage":
+            row(role, [breakdown["leakage_mw"] for breakdown in breakdowns])
+        else:
+            row(role, [sum(breakdown["categories_mw"][role][:2]) for breakdown in breakdowns])
+    row("all standard cells", [results[workload]["stdcell_mw"] for workload in WORKLOADS])
+
+    # Rows in the order of full load, the same in every workload
+    owners = sorted(set().union(*(breakdown["owners_mw"] for breakdown in breakdowns)),
+                    key=lambda owner: -sum(breakdowns[0]["owners_mw"].get(owner, {}).values()))
+    headings = " ".join(f"{ROLE_HEADINGS[role]:>8}" for role in ROLES_APART)
+    for workload, breakdown in zip(WORKLOADS, breakdowns):
+        log(f"Units and tree sections by role, {LABELS[workload]} (mW). A clock-tree cell counts in its tree "
+            f"section, not in its unit")
+        log(f"{'unit or tree section':44} {headings} {'total':>8}")
+        totals = dict.fromkeys(ROLES_APART, 0.0)
+        for owner in owners:
+            roles = breakdown["owners_mw"].get(owner, dict.fromkeys(ROLES_APART, 0.0))
+            for role in ROLES_APART:
+                totals[role] += roles[role]
+            log(f"{owner[:44]:44} " + " ".join(f"{roles[role]:8.3f}" for role in ROLES_APART) +
+                f" {sum(roles.values()):8.3f}")
+        log(f"{'all standard cells':44} " + " ".join(f"{totals[role]:8.3f}" for role in ROLES_APART) +
+            f" {sum(totals.values()):8.3f}")
+
+    log("Budget lines (mW): units without their clock-tree cells, and tree sections; each line with its leakage,")
+    log("then the leakage alone")
+    lines = BUDGET_LINES + sorted(set().union(*(breakdown["budget_lines_mw"] for breakdown in breakdowns)) -
+                                  set(BUDGET_LINES))
+    log(f"{'line':46} {columns}   " + " ".join(f"{'leakage':>8}" for _ in WORKLOADS))
+    for line in lines:
+        figures = [breakdown["budget_lines_mw"].get(line, dict.fromkeys(ROLES_APART, 0.0)) for breakdown in breakdowns]
+        log(f"{line:46} " + " ".join(f"{sum(figure.values()):10.3f}" for figure in figures) + "   " +
+            " ".join(f"{figure['leakage']:8.3f}" for figure in figures))
+    log(f"{'all standard cells':46} " + " ".join(f"{results[workload]['stdcell_mw']:10.3f}" for workload in WORKLOADS))
+
 
 # Self-tests: each check of the breakdown and the limits must reject a bad input
 
@@ -1042,6 +1135,14 @@ def selftest(binary, work, design, results):
     passed &= expect_rejection("roles that miss 5% of the idle standard-cell power must be rejected",
                                lambda: check_roles("selftest", results["idle"]["breakdown"],
                                                    1.05 * results["idle"]["stdcell_mw"]))
+
+    def unit_left_out():
+        breakdown = dict(results["idle"]["breakdown"])
+        owners = dict(breakdown["owners_mw"])
+        del owners[max(owners, key=lambda owner: sum(owners[owner].values()))]
+        breakdown["owners_mw"] = owners
+        check_roles("selftest", breakdown, results["idle"]["stdcell_mw"])
+    passed &= expect_rejection("a unit table that leaves out the largest idle unit must be rejected", unit_left_out)
 
     def swapped_idle():
         swapped = dict(results, idle=power_of(work, "selftest", results["workload"]["saif"], design))
