@@ -717,8 +717,127 @@ With the routed database's shift (2% added to idle and 1080p60, full load taken 
 (release 1.0: 0.49 mW at the tree stage, 90% of it LVT), so leakage must fall by a fifth, from a higher threshold
 voltage where slack allows after the route and from the smaller tree, without giving away the ECO's setup margin.
 
-Each change is written against this budget before its RTL, with its estimate per line, and judged by the power report
-on the tree-stage database. A change that saves only at full load makes both ratios worse and is not taken.
+Release 1.1 meets neither ratio. Its signed database reads 8.49, 5.05 (59.5%) and 1.82 mW (21.4%) (run ``full-8``),
+so the budget is solved again from that database, broken down by the same lines in run ``power-breakdown-2``. Those
+figures are routed (the sign-off extraction), so they need no allowance for the shift. The tree stage of the same
+build (run ``gating-2``) read 1.3% (full load and 1080p60) and 2.5% (idle) lower, which takes about 0.2 points off
+the idle ratio. The estimate applies release 1.2's four planned changes in turn ((a) to (d) in the table of changes
+below), and the budget adds what the lines still need. Lines are rounded, totals are not.
+
+.. list-table:: Release 1.2 budget by line, mW at SS on the routed database (signed release 1.1, estimate
+   after changes (a) to (d), budget)
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - Line
+     - Full load
+     - 1080p60
+     - Idle
+     - What the budget assumes
+   * - ``clk_core`` ungated tree
+     - 0.68, 0.43, 0.36
+     - 0.62, 0.39, 0.32
+     - 0.45, 0.27, 0.16
+     - The FIFO read side's branch moves to a video group gate (b). No ``BUFx2`` delay chains, and leaves sized to
+       their loads (c). The register groups on this tree that hold their value (configuration shadows and status
+       hold, the pattern copy's multiples, the scheduler's projection and credits, the fill level and target bounds,
+       ``tx_chars``) sit behind gates at the root, so that the tree stops above their closed gates (f).
+   * - ``clk_link`` ungated tree
+     - 0.50, 0.34, 0.27
+     - 0.40, 0.27, 0.20
+     - 0.32, 0.21, 0.13
+     - (c), and (f) for the register file, the configuration holding register and the crossing FIFO's write side
+   * - video section tree
+     - 0.78, 0.44, 0.44
+     - 0.63, 0.24, 0.24
+     - 0.02, 0.01, 0.01
+     - A gate per function group (FIFO read side with the regenerator's MSA, ``M`` and ``D`` registers, rate-buffer
+       write, rate-buffer read, regenerator counters), each open only while its group has work (b), and (c).
+   * - audio section tree
+     - 0.11, 0.07, 0.07
+     - 0.10, 0.06, 0.06
+     - 0.02, 0.01, 0.01
+     - The measurement's result registers behind a gate of their own, and sample and island gates in place of the
+       re-framer gate (b), and (c).
+   * - packer section tree
+     - 0.50, 0.31, 0.31
+     - 0.31, 0.06, 0.06
+     - 0.01, 0.01, 0.01
+     - Datapath and RS encoders gated in gap super blocks (a), and (c).
+   * - ingress section tree
+     - 0.16, 0.13, 0.13
+     - 0.09, 0.07, 0.07
+     - 0.00, 0.00, 0.00
+     - (c)
+   * - ``u_frl_packer``
+     - 2.56, 2.28, 2.16
+     - 1.64, 0.96, 0.56
+     - 0.43, 0.38, 0.20
+     - Data in as few super blocks as the stream needs, 27% at 1080p60 and 3.9 of 4.89 at full load (a), and
+       leakage recovery (d). The pattern copy's prediction and the scheduler's projection are held in gap super
+       blocks while the range runs (e). The idle line (the idle generator, the pattern copy's range and leakage) is
+       0.20 mW, which also holds in the gap super blocks of the other workloads (g).
+   * - ``u_audio``
+     - 0.16, 0.13, 0.13
+     - 0.15, 0.13, 0.13
+     - 0.12, 0.09, 0.09
+     - (d)
+   * - ``u_timing_regen``
+     - 0.24, 0.21, 0.21
+     - 0.26, 0.23, 0.23
+     - 0.05, 0.04, 0.04
+     - (d). The pixel-rate accumulator and the counters run in every cycle of a stream.
+   * - ``u_rate_buffer``
+     - 0.80, 0.75, 0.75
+     - 0.18, 0.16, 0.16
+     - 0.05, 0.04, 0.04
+     - (d)
+   * - ``u_ingress``
+     - 0.75, 0.72, 0.72
+     - 0.25, 0.24, 0.24
+     - 0.09, 0.08, 0.05
+     - (d). The capture register loads only while the link carries symbols for the unpacker (h).
+   * - ``u_cdc_fifo``
+     - 0.66, 0.61, 0.61
+     - 0.17, 0.14, 0.14
+     - 0.11, 0.08, 0.08
+     - (d)
+   * - ``u_regs`` and ``u_cfg_sync``
+     - 0.09, 0.08, 0.08
+     - 0.07, 0.06, 0.04
+     - 0.06, 0.06, 0.04
+     - (d). The registers clocked in every cycle load only on a write, a read or their event (h).
+   * - top-level repair and hold buffers, gate cells, reset synchronizers
+     - 0.51, 0.49, 0.49
+     - 0.19, 0.18, 0.18
+     - 0.08, 0.07, 0.07
+     - (d). Hold and repair buffers as today.
+   * - **all standard cells**
+     - **8.49, 6.96, 6.71**
+     - **5.05, 3.18, 2.61**
+     - **1.82, 1.34, 0.91**
+     -
+   * - **ratio to full load**
+     -
+     - **59.5%, 45.7%, 38.9%**
+     - **21.4%, 19.2%, 13.6%**
+     -
+
+At their estimates the four changes leave 6.96, 3.18 and 1.34 mW, 45.7% and 19.2%, so both limits are still
+missed, by 0.39 mW at 1080p60 and 0.29 mW idle. The packer line limits both ratios: 0.96 and 0.38 mW at its estimate
+against 0.56 and 0.20 mW in the budget. At 1080p60 its pattern copy and scheduler (0.57 mW) run in every cycle of a
+stream whichever super blocks carry data, and idle the pattern copy's range and the output stage cost 0.31 mW. Idle,
+the two ungated trees come next (0.27 and 0.21 mW), since a gate at a leaf stops its registers but not the tree down
+to it. The budget therefore takes four items beyond the planned changes: (e) the prediction and projection held in
+gap super blocks (-0.08, -0.27, 0), (f) the holding register groups of the ungated trees behind gates at the root
+(-0.14, -0.14, -0.19), (g) the packer's idle line at 0.20 mW (-0.04, -0.13, -0.18), and (h) the ingress capture
+register and the every-cycle registers of ``u_regs`` and ``u_cfg_sync`` (0, -0.02, -0.05). (e) and (f) are
+estimated as the changes are, (g) and (h) are targets with no design behind them yet. With them the budget gives
+38.9% and 13.6% on the routed database (38.9% and 13.5% at the tree stage), 1.1 and 1.4 points inside the limits,
+and idle stays the tight line. Every point of idle is about 0.07 mW.
+
+Each change is written against the current budget before its RTL, with its estimate per line, and judged by the power
+report on the tree-stage database. A change that saves only at full load makes both ratios worse and is not taken.
 
 .. list-table:: Changes against the budget, mW at SS after the clock tree (full load, 1080p60, idle)
    :header-rows: 1
@@ -748,6 +867,32 @@ on the tree-stage database. A change that saves only at full load makes both rat
      - leakage, the budget's first idle line: release 1.0 held 0.49 mW at the tree stage, 90% of it LVT
      - 8.38, 4.99, 1.77 to 7.99, 4.74, 1.56, idle leakage 0.51 to 0.32 (run ``leak-1``); not in release 1.1's
        build
+   * - (a) the packer carries the stream in as few super blocks as it needs, with the idle generator between data
+       super blocks and the datapath and RS encoders gated in gap super blocks
+     - ``u_frl_packer`` -0.17, -0.62, 0 and packer section tree -0.06, -0.22, 0, routed (run ``power-breakdown-2``).
+       A gap super block costs what an idle one does, and data super blocks are 27% at 1080p60 and 3.9 of 4.89 at
+       full load (``packer-study-1``). Each point of data super blocks at 1080p60 is worth 0.011 mW. Full load falls
+       too, which raises the idle ratio by 0.6 points
+     - not yet measured
+   * - (b) a clock gate per function group: video (FIFO read side, rate-buffer write, rate-buffer read, regenerator
+       counters) and audio (sample, island and measurement groups), each open only while its group has work
+     - video section tree -0.18, -0.30, 0, ``clk_core`` ungated tree -0.05 in every workload (the FIFO read side's
+       branch), audio section tree -0.02, -0.02, 0, gate cells -0.012, -0.015, -0.001, routed (run
+       ``power-breakdown-2``). Each tree cell is shared out over the clock sinks below it, and a sink's share runs at
+       the open share of its group's gate today
+     - not yet measured
+   * - (c) a shallower clock tree (``clk_core`` at the tree stage: 621 to 808 ps, mean 674 ps), with no delay chains
+       that the budget does not list and smaller leaf buffers, in both domains
+     - ``clk_core`` ungated tree -0.20, -0.18, -0.13, ``clk_link`` ungated tree -0.15, -0.12, -0.09, section trees
+       -0.33, -0.13, 0, register clock pins +0.02, +0.01, 0, routed (run ``power-breakdown-2``). Every ``BUFx2`` chain
+       cell (6.8 on the mean ``clk_core`` register path) and dummy load goes, and a leaf keeps 0.38 of a ``BUFx12``'s
+       internal power (93% of leaves at ``BUFx4``). No change of hold buffers is counted
+     - not yet measured
+   * - (d) the leakage recovery of run ``leak-1`` (``PCON_RECOVER_POWER``) taken into the build
+     - -0.38, -0.24, -0.22 over all lines, of which ``u_frl_packer`` -0.12, -0.06, -0.05, routed (run
+       ``power-breakdown-2``). Leakage falls to 0.59, 0.60 and 0.62 of its value and other power off the clock tree by
+       3.8, 2.8 and 3.4%, as in ``leak-1`` at the tree stage
+     - not yet measured
 
 Power grid and IR
 -----------------

@@ -266,8 +266,8 @@ leakage. Result: ``u_frl_packer`` -0.171 / -0.616 / 0, packer
 section tree -0.060 / -0.218 / 0. Each point of data super blocks at 1080p60 is worth 0.011 mW. Full load falls by
 0.231 mW, which raises the idle ratio by 0.6 points.
 
-(b) A gate per function group in the video and audio sections. Each tree cell above the first gate of the video
-and audio sections is shared out over the clock sinks below it (registers, gates, SRAM clock pins), one share per
+(b) A gate per function group in the video and audio sections, each at the clock root beside the unit gates, as the
+re-framer gate is. Each tree cell above the first gate of the video and audio sections is shared out over the clock sinks below it (registers, gates, SRAM clock pins), one share per
 sink, and a sink's share then runs at the open share of its group, taken from the gate that clocks that group today:
 FIFO read side 0.230 / 0.029 / 0 (with the regenerator's MSA and ``M``/``D`` registers, which load after an MSA or
 a trim change), rate-buffer read 0.455 / 0.058 / 0, write 0.228 / 0.029 / 0, banks the sum of the two, and the
