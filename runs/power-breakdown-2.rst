@@ -267,16 +267,16 @@ section tree -0.060 / -0.218 / 0. Each point of data super blocks at 1080p60 is 
 0.231 mW, which raises the idle ratio by 0.6 points.
 
 (b) A gate per function group in the video and audio sections, each at the clock root beside the unit gates, as the
-re-framer gate is. Each tree cell above the first gate of the video and audio sections is shared out over the clock sinks below it (registers, gates, SRAM clock pins), one share per
-sink, and a sink's share then runs at the open share of its group, taken from the gate that clocks that group today:
-FIFO read side 0.230 / 0.029 / 0 (with the regenerator's MSA and ``M``/``D`` registers, which load after an MSA or
-a trim change), rate-buffer read 0.455 / 0.058 / 0, write 0.228 / 0.029 / 0, banks the sum of the two, and the
-regenerator counters, the rate buffer's control registers and the audio measurement counter at the unit gate's
-share (1.0 with a stream). The FIFO read side's branch leaves the ungated tree for a group gate. The re-framer's own
-section (gate open in 4.1% and 1.2% of cycles) is not split further in the estimate, which is worth at most 0.017 and
-0.005 mW. Result: video section tree -0.180 / -0.300 / 0, ``clk_core`` ungated tree -0.045 in every workload, audio
-section tree -0.019 / -0.019 / 0, the synthesis gates' own power in the units -0.016 / -0.015 / -0.001, and four new
-root gates +0.004 / 0 / 0.
+re-framer gate is. Each tree cell above the first gate of the video and audio sections is shared out over the clock
+sinks below it (registers, gates, SRAM clock pins), one share per sink, and a sink's share then runs at the open
+share of its group, taken from the gate that clocks that group today: FIFO read side 0.230 / 0.029 / 0 (with the
+regenerator's MSA and ``M``/``D`` registers, which load after an MSA or a trim change), rate-buffer read 0.455 /
+0.058 / 0, write 0.228 / 0.029 / 0, banks the sum of the two, and the regenerator counters, the rate buffer's
+control registers and the audio measurement counter at the unit gate's share (1.0 with a stream). The FIFO read
+side's branch leaves the ungated tree for a group gate. The re-framer's own section (gate open in 4.1% and 1.2% of
+cycles) is not split further in the estimate, which is worth at most 0.017 and 0.005 mW. Result: video section tree
+-0.180 / -0.300 / 0, ``clk_core`` ungated tree -0.045 in every workload, audio section tree -0.019 / -0.019 / 0, the
+synthesis gates' own power in the units -0.016 / -0.015 / -0.001, and four new root gates +0.004 / 0 / 0.
 
 (c) A shallower tree with no delay chains that the budget does not list, and smaller leaves. Every ``BUFx2``
 delay-chain cell and dummy load goes (0.202 / 0.201 / 0.120 mW). Their 6.8 cells on the mean ``clk_core`` register
