@@ -17,9 +17,11 @@ synchronous reset, by a reviewer who read only the requirements and the changed 
 come from the review of the release 1.1 gating change (registers that hold their value and the split re-framer gate)
 by a reviewer who read only the requirements and the changed specification. Its findings were fixed in the
 specification before the change's RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held
-prediction by a reviewer who read only the requirements and the changed specification. Rows from 76 come from the
+prediction by a reviewer who read only the requirements and the changed specification. Rows 76 to 83 come from the
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
-specification.
+specification. Row 84 comes from the review of the work order for release 1.2, by a reviewer who read only the
+requirements, the specification, the run records of release 1.1 and the work order, on a fault that a probe case had
+found.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -774,6 +776,23 @@ names the bench runs, checks and flow runs that cover each row.
      - Fixed: ``runs/gating-2a.rst`` records the run, its figures and what was lost with its database, and the runs
        table has its row.
      - not covered, because it is a record
+   * - 84
+     - A ``tx_ready`` hold longer than one regenerated line while a line group waits. The scheduler kept one line
+       group, so the next one replaced it (probe ``ready_hold``: lines of 1,814 core cycles and a hold of 2,000),
+       while the interface promised no loss off the pattern with no bound on the hold. A second place alone cannot
+       make that promise true, because during a hold the rate buffer fills from its target towards 2,048 words, at
+       4K with the reset target in less than one line, and the crossing FIFO then drops. A bound in the interface
+       alone would leave the 2,000-cycle probe beyond it.
+     - serious
+     - Fixed: the scheduler keeps two line groups with their credits, and a third that arrives while two wait cuts
+       the video and sets ``STATUS.line_overflow``. The interface bounds a hold by the smaller of a line-group term
+       and a rate-buffer term, which the specification derives (3,444 cycles for the probe's stream, 3,949 at
+       4K120 with the reset target), and states the cut beyond it, by ``line_overflow`` or ``fifo_overflow``,
+       whichever limit is reached first.
+     - probes ``ready_hold``, ``ready_hold_bound`` (a hold at the bound, which fails on the RTL of release 1.1) and
+       ``ready_hold_cut`` (the cut and ``STATUS.line_overflow``), all in the extra bench; the scheduler's assertion
+       on the line groups taken and issued. The rate-buffer term's cut was seen only in scratch runs
+       (``ready-hold-1``)
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,

@@ -392,8 +392,8 @@ them and to read-only registers are ignored.
      - RO, W1C
      - 0
      - bit 0 ``stream_active`` (RO, the core is sending video); bit 1 ``response_dropped``; bit 2 ``header_error``; bit 3 ``malformed``;
-       bit 4 ``fifo_overflow``; bit 5 ``buffer_underflow``; bit 6 ``audio_overflow``. Bits 1 to 6 are sticky and
-       cleared by writing 1
+       bit 4 ``fifo_overflow``; bit 5 ``buffer_underflow``; bit 6 ``audio_overflow``; bit 7 ``line_overflow`` (see
+       PCS ready pattern). Bits 1 to 7 are sticky and cleared by writing 1
    * - ``0x14``
      - ``HEADER_ERRORS``
      - RO, clear on write
@@ -615,12 +615,34 @@ starting value is free.
 reaches ``tx_chars`` five cycles after the read. While ``tx_ready`` follows the pattern, every rate-buffer word leaves
 within five cycles of its read.
 
-When ``tx_ready`` leaves the pattern, no payload is lost. A missing ready cycle leaves the group that was due on
-``tx_chars`` until the next ready cycle. An extra ready cycle takes the next group that is due, or a gap group if none
-is ready. Groups that arrive while the PCS does not take them wait in a slip buffer of eight groups, and no new read is
-issued while the slip buffer holds a group. The lock moves to the new phase within one pattern period once
-``tx_ready`` follows a pattern again. ``tx_valid`` is high in every cycle outside reset, so every ready cycle transfers
-one group.
+When ``tx_ready`` leaves the pattern, no video is lost while every hold stays within the bound below, and audio is
+lost only where a hold fills the sample store. A missing ready cycle leaves the group that was due on ``tx_chars``
+until the next ready cycle. An extra ready cycle takes the next group that is due, or a gap group if none is ready.
+Groups that arrive while the PCS does not take them wait in a slip buffer of eight groups, and no new read is issued
+while the slip buffer holds a group. The lock moves to the new phase within one pattern period once ``tx_ready``
+follows a pattern again. ``tx_valid`` is high in every cycle outside reset, so every ready cycle transfers one group.
+
+A hold is a run of consecutive cycles with ``tx_ready`` low, the pattern's own low cycles included. During a hold the
+core keeps regenerating the stream's timing, so the video that falls due waits in the rate buffer, and up to two line
+groups wait with it. When the hold ends, that video leaves ahead of island parts until the packer has caught up. A
+hold of at most ``T`` cycles of ``clk_core`` loses no video::
+
+    T = min(2 L x 64 / 65 - 128,  4 L (2048 - FILL_TARGET - 48 - (htotal - hwidth) / 4) / htotal)
+    L = 25 htotal Nvid / (18 Mvid)
+
+``L`` is the stream's line period in ``clk_core`` cycles, and ``htotal``, ``hwidth``, Mvid and Nvid are the values of
+the MSA. The first term is set by the line groups that the packer can hold, the second by the room in the rate buffer
+above its fill target. At 4K with the reset ``FILL_TARGET`` the second term is the smaller. Holds that follow each
+other before the packer has caught up count as one hold, from the start of the first to the end of the last. Audio
+sample sets that arrive during a hold wait in the sample store, and those that find it full are dropped (see Memories
+and queues in the core).
+
+A longer hold cuts the video. If a third line group arrives while two wait, the waiting line groups and the video
+owed are dropped, ``STATUS.line_overflow`` is set, and video stops as on a stream stop. If the rate buffer fills
+first, the crossing FIFO drops an entry and ``STATUS.fifo_overflow`` is set, with the same stop. Either way the groups
+already issued are still sent, so the frame ends at a group boundary no later than the cut and its last line may be
+short. Video starts again at the next frame start once the rate buffer holds ``FILL_TARGET`` words. A hold somewhat
+longer than ``T`` can also pass without a loss, depending on where the line starts fall.
 
 FRL character stream
 --------------------

@@ -158,8 +158,9 @@ when it sees the core domain leave reset, so the core gets every value again aft
 copies reset values to the core: the core keeps its shadows, including the FRL rate and lane count, until the next
 register write.
 
-Status flows back the same way: ``stream_active``, ``FILL_LEVEL``, the last CTS and the sticky underflow and audio
-overflow events are held in a core-side register, copied on a toggle, and merged into the link-side registers.
+Status flows back the same way: ``stream_active``, ``FILL_LEVEL``, the last CTS and the sticky underflow, audio
+overflow and line overflow events are held in a core-side register, copied on a toggle, and merged into the link-side
+registers.
 
 Rate buffer
 ^^^^^^^^^^^
@@ -278,6 +279,75 @@ that slot will carry a payload group (known from the projected super-block posit
 carries, in this priority: a pending line group, a video group while video credits are left and the rate buffer is not
 empty, the next island part, else a gap group. A video group issues its rate-buffer read in this cycle. The
 scheduler issues nothing while the slip buffer holds a group.
+
+Line queue. Besides the credits of the line being sent, the scheduler holds up to two line groups, each with the
+credits of its own line, and a credit that falls due while line groups wait belongs to the last of them. A line group
+is issued once the credits of the line before it are spent, and the one behind it moves up. A third line group that
+arrives while two wait is not kept: the scheduler drops the queue and its credits, stops taking video as after an
+underflow, and raises ``line_overflow``, which stops the regenerator and sets ``STATUS.line_overflow``. An assertion
+counts the line groups taken and issued, and checks that the queue holds exactly the difference until a cut or a stop.
+
+Ready holds. While ``tx_ready`` is held low nothing leaves, but the regenerator keeps running, so credits and line
+groups pile up and the rate buffer fills from the input. The interface bounds a hold by the smaller of two terms, in
+``clk_core`` cycles, with ``L = 25 htotal Nvid / (18 Mvid)`` the line period:
+
+* Line groups. The fill monitor raises ``M`` during a hold, because the fill rises, and 16 steps of ``M / 1024``
+  shorten a line to ``64 L / 65``. After a hold the video owed before the oldest waiting line group leaves first, and
+  it is only what fell due since the hold began, so the worst case is a hold that starts as a line group arrives. That
+  group must be issued before the third line start after it, ``2 L x 64 / 65`` later. Once the hold ends it can still
+  wait for the slip buffer's five groups, a run of three start and parity positions, one more slot and the scheduler's
+  seven-cycle look-ahead, 88 cycles at the slowest pattern (a ready cycle in nine), taken as 128. Where the FRL rate
+  carries the stream with room to spare, the packer then sends the owed video faster than it falls due, so the video
+  still owed, counted in stream time, only shrinks and never spans three line starts again.
+* Rate buffer. The fill monitor holds the fill at each active line start within its 32-word dead band of
+  ``FILL_TARGET``, and within a line the fill can rise by the words of one horizontal blanking,
+  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold starts at no more than
+  ``FILL_TARGET + 48 + (htotal - hwidth) / 4`` words. Nothing is read during the hold, and the stream's words arrive
+  at ``htotal / (4 L)`` a cycle at most, so the 2,048 words are reached after
+  ``4 L (2048 - FILL_TARGET - 48 - (htotal - hwidth) / 4) / htotal`` cycles. The crossing FIFO, its head
+  register and the write holding register take 18 more words before the first entry is dropped, which is kept as
+  margin. The second term takes the input rate as that of a source that spreads a line's pixels over its active
+  time in transfer units. A source that sends them faster fills the buffer sooner.
+
+.. list-table:: Hold bound for some streams (cycles of ``clk_core``)
+   :header-rows: 1
+
+   * - Stream
+     - ``FILL_TARGET``
+     - ``L``
+     - Line groups
+     - Rate buffer
+     - ``T``
+   * - 4K120, ``htotal`` 4,000
+     - 1,024
+     - 4,219
+     - 8,180
+     - 3,949
+     - 3,949 (3.5 us)
+   * - 4K120, ``htotal`` 4,000
+     - 16
+     - 4,219
+     - 8,180
+     - 8,202
+     - 8,180 (7.3 us)
+   * - 1080p60, ``htotal`` 2,200
+     - 1,024
+     - 16,667
+     - 32,692
+     - 27,454
+     - 27,454 (24.4 us)
+   * - probes ``ready_hold*``, ``htotal`` 1,720 at 1,066.56 MHz
+     - 16
+     - 1,814
+     - 3,444
+     - 8,299
+     - 3,444 (3.1 us)
+
+With a single line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe
+``ready_hold`` exceeded. A second line group doubles it, and more places would raise only the first term, which does
+not bind at 4K with the reset target. In scratch sweeps of the hold's length and start (run ``ready-hold-1``) video
+was first lost at 3,640 cycles (3,600 passed) for the probes' stream, against a bound of 3,444, and at 2,800 cycles
+(2,400 passed) with ``FILL_TARGET`` 1,500 and the hold late in a frame, against a rate-buffer term of 2,038.
 
 Stages. Read and bank mux (1), pixel select (2), character packing into the 64-bit group (3), packet assembly with the
 line, island and gap groups (4), and the output stage (5), which inserts start, parity and gap characters, runs the

@@ -126,6 +126,7 @@ module pcon #(
   logic        status_frl_four_lanes;
   logic        event_underflow;
   logic        event_audio_overflow;
+  logic        event_line_overflow;
 
   pcon_regs u_regs (
     .clk                  (clk_link),
@@ -155,7 +156,8 @@ module pcon #(
     .status_frl_rate      (status_frl_rate),
     .status_frl_four_lanes (status_frl_four_lanes),
     .event_underflow      (event_underflow),
-    .event_audio_overflow (event_audio_overflow)
+    .event_audio_overflow (event_audio_overflow),
+    .event_line_overflow  (event_line_overflow)
   );
 
   // Crossing FIFO
@@ -191,6 +193,7 @@ module pcon #(
   logic [11:0] fill_level;
   logic [19:0] audio_cts;
   logic        underflow;
+  logic        line_overflow;
   logic        audio_overflow_event;
 
   pcon_cfg_sync u_cfg_sync (
@@ -212,6 +215,7 @@ module pcon #(
     .status_frl_four_lanes (status_frl_four_lanes),
     .event_underflow      (event_underflow),
     .event_audio_overflow (event_audio_overflow),
+    .event_line_overflow  (event_line_overflow),
     .clk_core             (clk_core),
     .core_rst_n           (core_rst_n),
     .link_in_reset_core   (link_in_reset_core),
@@ -227,7 +231,8 @@ module pcon #(
     .fill_level           (fill_level),
     .audio_cts            (audio_cts),
     .underflow_event      (underflow),
-    .audio_overflow_event (audio_overflow_event)
+    .audio_overflow_event (audio_overflow_event),
+    .line_overflow_event  (line_overflow)
   );
 
   // Video gate, shared by the rate buffer and the timing regenerator
@@ -342,6 +347,7 @@ module pcon #(
     .video_active       (video_active),
     .video_stop         (video_stop),
     .underflow          (underflow),
+    .line_overflow      (line_overflow),
     .video_request      (video_request),
     .packer_ready       (packer_ready),
     .frame_start_pulse  (frame_start_pulse),
@@ -432,6 +438,7 @@ module pcon #(
     .video_active        (video_active),
     .video_stop          (video_stop),
     .underflow           (underflow),
+    .line_overflow       (line_overflow),
     .video_request       (video_request),
     .packer_ready        (packer_ready),
     .rd_issue            (rd_issue),

@@ -21,6 +21,7 @@ module pcon_cfg_sync (
   output logic        status_frl_four_lanes,
   output logic        event_underflow,
   output logic        event_audio_overflow,
+  output logic        event_line_overflow,
 
   input  logic        clk_core,
   input  logic        core_rst_n,
@@ -39,7 +40,8 @@ module pcon_cfg_sync (
   input  logic [11:0] fill_level,
   input  logic [19:0] audio_cts,
   input  logic        underflow_event,
-  input  logic        audio_overflow_event
+  input  logic        audio_overflow_event,
+  input  logic        line_overflow_event
 );
 
   // Register reset values as one vector
@@ -154,12 +156,13 @@ module pcon_cfg_sync (
 
   // Core side of the status copy
   logic [37:0] status_value;
-  logic [39:0] status_hold_q;
+  logic [40:0] status_hold_q;
   logic        status_request_q;
   logic        status_ack_sync;
   logic        status_resend_q;
   logic        underflow_seen_q;
   logic        overflow_seen_q;
+  logic        line_lost_seen_q;
   logic        status_launch;
 
   logic        status_ack_q;
@@ -175,16 +178,17 @@ module pcon_cfg_sync (
 
   // Send when the status changed or an event is waiting
   assign status_launch = (status_request_q == status_ack_sync) && !link_in_reset_core
-                         && (status_resend_q || underflow_seen_q || overflow_seen_q
+                         && (status_resend_q || underflow_seen_q || overflow_seen_q || line_lost_seen_q
                              || (status_value != status_hold_q[37:0]));
 
   always_ff @(posedge clk_core) begin
     if (core_reset_q) begin
       status_request_q <= 1'b0;
       status_resend_q  <= 1'b1;
-      status_hold_q    <= 40'd0;
+      status_hold_q    <= 41'd0;
       underflow_seen_q <= 1'b0;
       overflow_seen_q  <= 1'b0;
+      line_lost_seen_q <= 1'b0;
     end else begin
       if (link_in_reset_core) begin
         status_request_q <= 1'b0;
@@ -192,7 +196,7 @@ module pcon_cfg_sync (
       end else if (status_launch) begin
         status_request_q <= ~status_request_q;
         status_resend_q  <= 1'b0;
-        status_hold_q    <= {underflow_seen_q, overflow_seen_q, status_value};
+        status_hold_q    <= {line_lost_seen_q, underflow_seen_q, overflow_seen_q, status_value};
       end
       if (underflow_event) begin
         underflow_seen_q <= 1'b1;
@@ -203,6 +207,11 @@ module pcon_cfg_sync (
         overflow_seen_q <= 1'b1;
       end else if (status_launch) begin
         overflow_seen_q <= 1'b0;
+      end
+      if (line_overflow_event) begin
+        line_lost_seen_q <= 1'b1;
+      end else if (status_launch) begin
+        line_lost_seen_q <= 1'b0;
       end
     end
   end
@@ -215,6 +224,7 @@ module pcon_cfg_sync (
   logic        frl_four_lanes_q;
   logic        event_underflow_q;
   logic        event_audio_overflow_q;
+  logic        event_line_overflow_q;
   logic        status_arrived;
 
   pcon_sync u_sync_status_request (
@@ -235,9 +245,11 @@ module pcon_cfg_sync (
       frl_four_lanes_q       <= 1'b0;
       event_underflow_q      <= 1'b0;
       event_audio_overflow_q <= 1'b0;
+      event_line_overflow_q  <= 1'b0;
     end else begin
       event_underflow_q      <= 1'b0;
       event_audio_overflow_q <= 1'b0;
+      event_line_overflow_q  <= 1'b0;
       if (core_in_reset_link) begin
         status_ack_q <= 1'b0;
       end else if (status_arrived) begin
@@ -249,6 +261,7 @@ module pcon_cfg_sync (
         frl_four_lanes_q       <= status_hold_q[37];
         event_underflow_q      <= status_hold_q[39];
         event_audio_overflow_q <= status_hold_q[38];
+        event_line_overflow_q  <= status_hold_q[40];
       end
     end
   end
@@ -260,5 +273,6 @@ module pcon_cfg_sync (
   assign status_frl_four_lanes = frl_four_lanes_q;
   assign event_underflow      = event_underflow_q;
   assign event_audio_overflow = event_audio_overflow_q;
+  assign event_line_overflow  = event_line_overflow_q;
 
 endmodule

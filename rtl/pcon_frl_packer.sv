@@ -23,6 +23,7 @@ module pcon_frl_packer #(
   input  logic                           video_active,
   input  logic                           video_stop,
   output logic                           underflow,
+  output logic                           line_overflow,
   input  logic                           video_request,
   output logic                           packer_ready,
 
@@ -136,6 +137,7 @@ module pcon_frl_packer #(
     .video_request    (video_request),
     .video_stop       (video_stop),
     .underflow        (underflow),
+    .line_overflow    (line_overflow),
     .rd_available     (rd_available),
     .rd_issue         (rd_issue),
     .rd_slot          (rd_slot),

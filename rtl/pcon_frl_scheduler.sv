@@ -24,6 +24,7 @@ module pcon_frl_scheduler (
   input  logic        video_request,
   input  logic        video_stop,
   output logic        underflow,
+  output logic        line_overflow,
 
   // rate buffer and islands
   input  logic        rd_available,
@@ -66,19 +67,35 @@ module pcon_frl_scheduler (
   logic [11:0] credits_q;
   logic        video_due_q;
   logic [11:0] next_credits_q;
+  logic        second_pending_q;
+  logic        second_frame_start_q;
+  logic        second_active_q;
+  logic [13:0] second_number_q;
+  logic [13:0] second_hwidth_q;
+  logic [11:0] second_credits_q;
   logic        halted_q;
   logic        underflow_q;
+  logic        line_overflow_q;
 
   logic        issue_line;
   logic        starved;
   logic        line_accepted;
+  logic        line_lost;
+  logic        cut;
   logic        line_pending_next;
-  logic [11:0] next_credits_base;
+  logic        second_pending_next;
+  logic        tail_second_kept;
+  logic        tail_first_kept;
+  logic        tail_second_issued;
+  logic        tail_first_issued;
   logic        credits_due;
   logic        credits_grow;
   logic [11:0] credits_read;
   logic [11:0] credits_kept;
   logic [11:0] credits_line;
+  logic [11:0] next_credits_kept;
+  logic [11:0] next_credits_issued;
+  logic [11:0] second_credits_kept;
   logic        projection_load_q;
   logic        credits_load;
 
@@ -93,6 +110,11 @@ module pcon_frl_scheduler (
   function automatic logic payload_ahead(input logic [8:0] position, input int offset);
     return ahead_within(position, offset, 1, 125) || ahead_within(position, offset, 129, 253) ||
            ahead_within(position, offset, 256, 380) || ahead_within(position, offset, 384, 508);
+  endfunction
+
+  // Add the two video groups of a word due, saturating
+  function automatic logic [11:0] add_credits(input logic [11:0] credits, input logic add);
+    return (add && credits < CREDIT_LIMIT) ? credits + 12'd2 : credits;
   endfunction
 
   // Classify the positions ahead of the output one cycle early, and pick them with the transfer of the last cycle.
@@ -177,44 +199,63 @@ module pcon_frl_scheduler (
   // appear only from a word due or with a waiting line group, so this covers every rd_slot of the next cycle.
   assign rd_slot_ahead = !reset && slot_next && (video_due_q || credits_due || line_pending_q);
 
-  // Hold the next line group and the video credits. Credits that arrive while a line group waits belong to that
-  // line. The outcomes of the issue are formed beside it from registers, so that the issue only selects.
+  // Hold up to two line groups and the video credits. Credits that arrive while line groups wait belong to the
+  // last of them. A third line group while two wait cuts the video as an underflow does, because a hold of
+  // tx_ready beyond its bound has left the packer too far behind. The outcomes of the issue are formed beside it
+  // from registers, so that the issue only selects.
   assign line_accepted = line_valid && !halted_q;
-  assign line_pending_next = line_accepted || (line_pending_q && !issue_line);
+  assign line_lost = line_accepted && second_pending_q && !issue_line;
+  assign cut = starved || line_lost;
+  assign line_pending_next = line_accepted || second_pending_q || (line_pending_q && !issue_line);
+  assign second_pending_next = issue_line ? second_pending_q && line_accepted
+                                          : second_pending_q || (line_pending_q && line_accepted);
   assign credits_due = word_due && !halted_q;
+
+  // Find the last waiting line group, which takes a credit due now, without and with a line group issued
+  assign tail_second_kept = second_pending_q || (line_pending_q && line_accepted);
+  assign tail_first_kept = !tail_second_kept && (line_pending_q || line_accepted);
+  assign tail_second_issued = second_pending_q && line_accepted;
+  assign tail_first_issued = !tail_second_issued && (second_pending_q || line_accepted);
+
   assign credits_grow = credits_due && !line_accepted && !line_pending_q && credits_q < CREDIT_LIMIT;
   assign credits_read = credits_grow ? credits_q + 12'd1 : credits_q - 12'd1;
   assign credits_kept = credits_grow ? credits_q + 12'd2 : credits_q;
-  assign credits_line = (credits_due && !line_accepted && next_credits_q < CREDIT_LIMIT) ? next_credits_q + 12'd2
-                                                                                         : next_credits_q;
-  assign next_credits_base = issue_line ? 12'd0 : next_credits_q;
+  assign credits_line = add_credits(next_credits_q, credits_due && !tail_second_issued && !tail_first_issued);
+  assign next_credits_kept = add_credits(next_credits_q, credits_due && tail_first_kept);
+  assign next_credits_issued = add_credits(second_credits_q, credits_due && tail_first_issued);
+  assign second_credits_kept = add_credits(second_credits_q, credits_due && tail_second_kept);
 
   // Hold the credits with no stream work, when every one of them is zero
   assign credits_load = reset || video_stop || starved || stream_work || line_valid || word_due;
 
   always_ff @(posedge clk) begin
     if (credits_load) begin
-      if (reset || video_stop || starved) begin
+      if (reset || video_stop || cut) begin
         line_pending_q <= 1'b0;
+        second_pending_q <= 1'b0;
         credits_q <= 12'd0;
         video_due_q <= 1'b0;
         next_credits_q <= 12'd0;
+        second_credits_q <= 12'd0;
       end else begin
         line_pending_q <= line_pending_next;
+        second_pending_q <= second_pending_next;
         if (issue_line) begin
           credits_q <= credits_line;
           video_due_q <= credits_line != 12'd0;
+          next_credits_q <= next_credits_issued;
+          second_credits_q <= (credits_due && tail_second_issued) ? 12'd2 : 12'd0;
         end else if (rd_issue) begin
           credits_q <= credits_read;
           video_due_q <= credits_read != 12'd0;
+          next_credits_q <= next_credits_kept;
+          second_credits_q <= second_credits_kept;
         end else begin
           credits_q <= credits_kept;
           video_due_q <= credits_kept != 12'd0;
+          next_credits_q <= next_credits_kept;
+          second_credits_q <= second_credits_kept;
         end
-        if (credits_due && line_pending_next && next_credits_base < CREDIT_LIMIT)
-          next_credits_q <= next_credits_base + 12'd2;
-        else
-          next_credits_q <= next_credits_base;
       end
     end
   end
@@ -227,19 +268,37 @@ module pcon_frl_scheduler (
     if (!reset && (datapath_q || datapath_next_q))
       assert (projection_load_q) else $error("slot projection was held in the cycle before the datapath needed it");
     if (!reset && !credits_load)
-      assert (credits_q == 12'd0 && next_credits_q == 12'd0 && !line_pending_q && !video_due_q)
+      assert (credits_q == 12'd0 && next_credits_q == 12'd0 && second_credits_q == 12'd0 && !line_pending_q &&
+              !second_pending_q && !video_due_q)
         else $error("scheduler credits held while not zero");
   end
 
-  // Check that no line group is overwritten while it waits
+  // Check that every line group taken waits in the queue until it is issued or the video is cut
+  logic [1:0] waiting_q;
+
   always_ff @(posedge clk) begin
-    if (!reset && line_accepted)
-      assert (!line_pending_q || issue_line)
-        else $error("line group %0d arrived while line group %0d still waited", line_number, line_number_q);
+    if (reset || video_stop || cut)
+      waiting_q <= 2'd0;
+    else
+      waiting_q <= waiting_q + 2'(line_accepted) - 2'(issue_line);
   end
 
   always_ff @(posedge clk) begin
-    if (line_accepted) begin
+    if (!reset)
+      assert (waiting_q == 2'(line_pending_q) + 2'(second_pending_q))
+        else $error("line queue holds %0d line groups where %0d were taken and not issued",
+                    2'(line_pending_q) + 2'(second_pending_q), waiting_q);
+  end
+
+  // Queue the line groups. The second place loads with every line group that finds the first one taken, and is
+  // read only once it holds a waiting one.
+  always_ff @(posedge clk) begin
+    if (issue_line && second_pending_q) begin
+      line_frame_start_q <= second_frame_start_q;
+      line_active_q <= second_active_q;
+      line_number_q <= second_number_q;
+      line_hwidth_q <= second_hwidth_q;
+    end else if (line_accepted && (issue_line || !line_pending_q)) begin
       line_frame_start_q <= line_frame_start;
       line_active_q <= line_active;
       line_number_q <= line_number;
@@ -247,18 +306,30 @@ module pcon_frl_scheduler (
     end
   end
 
-  // Stop taking video after an underflow until the regenerator has stopped
+  always_ff @(posedge clk) begin
+    if (line_accepted && line_pending_q) begin
+      second_frame_start_q <= line_frame_start;
+      second_active_q <= line_active;
+      second_number_q <= line_number;
+      second_hwidth_q <= line_hwidth;
+    end
+  end
+
+  // Stop taking video after an underflow or a lost line group until the regenerator has stopped
   always_ff @(posedge clk) begin
     if (reset) begin
       halted_q <= 1'b0;
       underflow_q <= 1'b0;
+      line_overflow_q <= 1'b0;
     end else begin
-      halted_q <= starved || (halted_q && video_active && !video_stop);
+      halted_q <= cut || (halted_q && video_active && !video_stop);
       underflow_q <= starved;
+      line_overflow_q <= line_lost;
     end
   end
 
   assign underflow = underflow_q;
+  assign line_overflow = line_overflow_q;
   assign stream_work = video_active || video_request || line_pending_q || video_due_q || next_credits_q != 12'd0 ||
                        island_valid;
 

@@ -32,7 +32,8 @@ module pcon_regs (
   input  logic [3:0]  status_frl_rate,
   input  logic        status_frl_four_lanes,
   input  logic        event_underflow,
-  input  logic        event_audio_overflow
+  input  logic        event_audio_overflow,
+  input  logic        event_line_overflow
 );
 
   localparam logic [15:0] ADDR_ID            = 16'h0000;
@@ -199,18 +200,18 @@ module pcon_regs (
   assign cfg_rsp_data  = response_data_q;
 
   // Keep the sticky status bits, the hardware set wins over a clear
-  logic [6:1] sticky_q;
-  logic [6:1] sticky_set;
-  logic [6:1] sticky_clear;
+  logic [7:1] sticky_q;
+  logic [7:1] sticky_set;
+  logic [7:1] sticky_clear;
 
-  assign sticky_set   = {event_audio_overflow, event_underflow, event_fifo_overflow, event_malformed,
-                         event_header_error, read_drop};
-  assign sticky_clear = write_status ? cfg_wr_data[6:1] : 6'd0;
+  assign sticky_set   = {event_line_overflow, event_audio_overflow, event_underflow, event_fifo_overflow,
+                         event_malformed, event_header_error, read_drop};
+  assign sticky_clear = write_status ? cfg_wr_data[7:1] : 7'd0;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      sticky_q <= 6'd0;
-    end else if (write_status || sticky_set != 6'd0) begin
+      sticky_q <= 7'd0;
+    end else if (write_status || sticky_set != 7'd0) begin
       sticky_q <= (sticky_q & ~sticky_clear) | sticky_set;
     end
   end
@@ -251,7 +252,7 @@ module pcon_regs (
       ADDR_CONTROL:       read_data = {30'd0, control_q};
       ADDR_FRL_CONFIG:    read_data = {27'd0, frl_four_lanes_q, frl_rate_q};
       ADDR_FILL_TARGET:   read_data = {20'd0, fill_target_q};
-      ADDR_STATUS:        read_data = {25'd0, sticky_q, status_stream_active};
+      ADDR_STATUS:        read_data = {24'd0, sticky_q, status_stream_active};
       ADDR_HEADER_ERRORS: read_data = {16'd0, header_errors_q};
       ADDR_MALFORMED:     read_data = {16'd0, malformed_q};
       ADDR_FILL_LEVEL:    read_data = {20'd0, status_fill_level};

@@ -34,6 +34,7 @@ module pcon_timing_regen (
   output logic        video_active,
   output logic        video_stop,
   input  logic        underflow,
+  input  logic        line_overflow,
   output logic        video_request,
   input  logic        packer_ready,
 
@@ -172,7 +173,8 @@ module pcon_timing_regen (
   assign frame_stop = running & wrap_q & line_end_q & frame_end_q & ~pend_valid_q;
 
   assign stop_now  = (state_q != Idle)
-                     & (stop_event | underflow | link_in_reset_core | ~core_video_enable | frame_stop);
+                     & (stop_event | underflow | line_overflow | link_in_reset_core | ~core_video_enable
+                        | frame_stop);
   assign stream_ready = (state_q == Idle) & pend_valid_q & core_video_enable & core_config_valid
                         & ~link_in_reset_core;
   assign begin_now    = stream_ready & frame_buffered & ~msa_busy & ~stop_event & ~video_flush_q & video_request_q
