@@ -39,7 +39,8 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
 
-# probe cases that the bench fails on the current RTL, outside CI; the target fails while any of them fails
+# probe cases that the bench fails on the current RTL, outside CI; the target fails while any of them fails, fails on
+# a probe case in neither the extra bench nor the list, and says so when no miss stands
 PROBE_MISSES_DIR ?= build/probe-misses
 
 probe-misses:

@@ -139,16 +139,14 @@ def run_fifo_fill():
     return g
 
 
-# 4K120 lines of 1,720 pixels, 1,652 of them active, so that a line lasts 1.61 us (1,814 core cycles). The interface
-# lets tx_ready leave its pattern for any time without a loss of payload. A hold issued at the first data cycle of
-# line 0 in a running frame starts about 80 ns ahead of the regenerated line 0, so line group 0 waits through the
-# hold. A hold of 2,000 core cycles outlasts the line, and line group 1 arrives while line group 0 still waits. A hold
-# of 1,500 core cycles ends inside the line. The current RTL fails the longer hold, so that case runs in make
-# probe-misses and stays out of the extra bench.
+# 4K120 lines of 1,720 pixels, 1,652 of them active, so that a line lasts 1.61 us (1,814 core cycles). A hold issued
+# at the first data cycle of line 0 in a running frame starts about 80 ns ahead of the regenerated line 0, so line
+# group 0 waits through the hold. A hold of 2,000 core cycles outlasts the line, and line group 1 arrives while line
+# group 0 still waits. A hold of 1,500 core cycles ends inside the line.
 READY_HOLD_MODE = dict(gc.MODE_4K120, htotal=1720, hwidth=1652, vtotal=2, vheight=1)
 
 
-def ready_hold_frames(name, seed, hold):
+def ready_hold_frames(name, seed, hold, index=0):
     g = ProbeGenerator(name, seed)
     g.mode = gc.Mode(**READY_HOLD_MODE)
     gc.setup(g, fill_target=16)
@@ -160,7 +158,7 @@ def ready_hold_frames(name, seed, hold):
         g.note("ready_hold")
         g.event("ready_hold", hold)
         return "continue"
-    g.frame(interrupt=(0, 0, hold_here))
+    g.frame(interrupt=(0, index, hold_here))
 
     # Keep the video running past the end of the hold, then stop
     g.frame()
@@ -177,7 +175,48 @@ def run_ready_hold_short():
     return ready_hold_frames("ready_hold_short", 43, 1500)
 
 
-RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short]
+# A hold at the interface's bound, less the pattern's own low cycles on either side, issued 60 data cycles into
+# line 0, which starts it a few cycles ahead of the regenerated line 0. Line group 0 then waits through the whole
+# hold, which is where a scratch sweep of the issue point found the longest passing hold shortest.
+def run_ready_hold_bound():
+    mode = READY_HOLD_MODE
+    bound, _, _ = pm.ready_hold_bound(mode["htotal"], mode["hwidth"], mode["mvid"], mode["nvid"], 16)
+    return ready_hold_frames("ready_hold_bound", 43, bound - 2 * pm.pcs_longest_gap(48), index=60)
+
+
+# A hold beyond the bound, over more than three line starts of frames of five active lines. The third line group
+# finds two waiting, so the video is cut, STATUS.line_overflow is set, and video restarts at the next frame start.
+def ready_hold_cut_frames(name, seed, hold):
+    g = ProbeGenerator(name, seed)
+    g.mode = gc.Mode(**dict(READY_HOLD_MODE, vtotal=7, vheight=5))
+    gc.setup(g, fill_target=16)
+    g.restart_timeline()
+    g.frame()
+
+    # Hold tx_ready from line 2 of the next frame
+    def hold_here():
+        g.note("ready_hold")
+        g.event("ready_hold", hold)
+        return "continue"
+    g.frame(interrupt=(2, 0, hold_here))
+
+    # Show the restarted frame whole, then read the sticky bits
+    g.frame()
+    g.frame()
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# 5,700 core cycles, about 3.1 lines
+def run_ready_hold_cut():
+    return ready_hold_cut_frames("ready_hold_cut", 47, 5700)
+
+
+RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
+        run_ready_hold_bound, run_ready_hold_cut]
 
 
 def main():

@@ -59,6 +59,7 @@ STATUS_MALFORMED = 1 << 3
 STATUS_FIFO_OVERFLOW = 1 << 4
 STATUS_BUFFER_UNDERFLOW = 1 << 5
 STATUS_AUDIO_OVERFLOW = 1 << 6
+STATUS_LINE_OVERFLOW = 1 << 7
 AUDIO_STORE_ROWS = 256
 
 CORE_PERIOD_FS = 889000
@@ -169,6 +170,27 @@ def pcs_ready_cycles(step, start, cycles):
         ready.append(accumulator + step >= 81)
         accumulator = (accumulator + step) % 81
     return ready
+
+
+# Longest run of cycles with tx_ready low in the pattern of a step
+def pcs_longest_gap(step):
+    return -(-81 // step) - 1
+
+
+# Longest tx_ready hold, in core cycles, that loses no video, with its two terms. The scheduler keeps two line
+# groups, so a hold must end before a third line start, less the cycles that the first line group can still wait
+# after it, with lines shortened by the largest trim (M up 16 steps of M / 1024). The rate buffer takes the words
+# of the hold above its highest fill (the target, the dead band with margin, and one horizontal blanking).
+LINE_ISSUE_CYCLES = 128
+FILL_MARGIN_WORDS = 48
+
+
+def ready_hold_bound(htotal, hwidth, mvid, nvid, fill_target):
+    line = Fraction(25 * htotal * nvid, 18 * mvid)
+    line_term = 2 * line * Fraction(64, 65) - LINE_ISSUE_CYCLES
+    room = RATE_BUFFER_WORDS - fill_target - FILL_MARGIN_WORDS - (htotal - hwidth) // 4
+    buffer_term = 4 * line * room / htotal
+    return int(min(line_term, buffer_term)), line, buffer_term
 
 
 # Accumulator increments from Mvid and Nvid
@@ -443,6 +465,7 @@ class Model:
         self.msa_cycle = 0
         self.hold = None
         self.long_holds = []
+        self.long_hold_end = None
         self.playback_lines = 0
         self.video_ran_until = None
         self.store_full_until = -1
@@ -674,7 +697,7 @@ class Model:
                 return
             self.registers[address] = value
         elif address == REG_STATUS:
-            self.registers[address] &= ~(data & 0x7E)
+            self.registers[address] &= ~(data & 0xFE)
             if data & STATUS_BUFFER_UNDERFLOW:
                 self.underflow_status = "unknown" if self.video_ever_ran else "clear"
             if data & STATUS_AUDIO_OVERFLOW:
@@ -902,6 +925,8 @@ class Model:
         recent = [c for c in self.stop_cycles if self.cycle - c < self.STOP_CLEARANCE_CYCLES]
         if recent:
             raise ModelError("frame start at cycle %d too close to a stop at %d" % (self.cycle, recent[-1]))
+        if self.long_hold_end is not None and self.cycle - self.long_hold_end < self.STOP_CLEARANCE_CYCLES:
+            raise ModelError("frame start at cycle %d inside a ready hold beyond the bound" % self.cycle)
         frame = self.current
         self.current = None
         if frame is not None:
@@ -1125,6 +1150,43 @@ class Model:
                 raise ModelError("ready hold in video that leaves the packer no room to catch up")
             catch_up = core_cycles * groups / (slots - groups) * self.core_period_fs // self.link_period_fs
             self.long_holds.append((start, end + int(catch_up), self.lag_cycles(msa)))
+        self.hold_beyond_bound(start, end, core_cycles)
+
+    # A hold beyond the bound cuts the video when a third line group arrives while two wait: the frame ends with
+    # what was sent before the hold, STATUS.line_overflow is set, and video restarts at the next frame start. The
+    # cut is told only where the hold covers three line starts after the first cycles that it blocks, with lines
+    # lengthened by the largest trim (M down 16 steps), and the rate buffer has room until then. A hold between the
+    # bound and that length, or a frame start inside the hold, is refused.
+    def hold_beyond_bound(self, start, end, core_cycles):
+        frame = self.current
+        msa = frame.msa if frame is not None else self.core_msa
+        if msa is None:
+            return
+        bound, line, buffer_term = ready_hold_bound(msa.htotal, msa.hwidth, msa.mvid, msa.nvid,
+                                                    self.core[REG_FILL_TARGET])
+        if core_cycles + 2 * pcs_longest_gap(frl_step(self.core[REG_FRL_CONFIG])) <= bound:
+            return
+        self.long_hold_end = end
+        if frame is None and not self.video_running:
+            return
+        if frame is None or not frame.started:
+            raise ModelError("ready hold beyond the bound while video starts")
+        cut_by = 3 * line * Fraction(64, 63) + LINE_ISSUE_CYCLES
+        if core_cycles < cut_by:
+            raise ModelError("ready hold of %d cycles beyond the bound of %d has an uncertain outcome"
+                             % (core_cycles, bound))
+        if cut_by > buffer_term:
+            raise ModelError("ready hold of %d cycles may fill the rate buffer before it cuts the video" % core_cycles)
+        limit = start - self.lag_cycles(msa)
+        if frame.word_cycles[0] > limit:
+            raise ModelError("ready hold beyond the bound too soon after a frame start")
+        self.close_frame(frame, "cut", sum(1 for cycle in frame.word_cycles if cycle <= limit))
+        self.current = None
+        self.stop_running()
+        cut = start + int(cut_by * self.core_period_fs // self.link_period_fs) + 1
+        self.stop_cycles.append(cut)
+        self.registers[REG_STATUS] |= STATUS_LINE_OVERFLOW
+        self.event_cycles.append((cut, (REG_STATUS,)))
 
     # No island part leaves during a hold, so sets that reach the core in it only fill the sample store. The store
     # holds 256 rows of two samples, and the builder can hold one more set. Returns whether the set is kept.

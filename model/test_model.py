@@ -9,6 +9,7 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pcon_model as pm
 import gen_cases
+import gen_probe_cases
 
 
 # Polynomial long division over GF(2^8), coefficients highest order first
@@ -271,6 +272,34 @@ def test_store_overflow():
         raise AssertionError("a STATUS read after an overflow of uncertain outcome was accepted")
 
 
+def test_ready_hold():
+    print("tx_ready holds against their bound", flush=True)
+    assert pm.ready_hold_bound(4000, 3840, 4444 * 8, 3375 * 8, 1024)[0] == 3949
+    assert pm.ready_hold_bound(1720, 1652, 4444 * 8, 3375 * 8, 16)[0] == 3444
+
+    # a hold within the bound, one between the bound and a certain cut, and one that cuts the video
+    def run(hold):
+        generator = gen_probe_cases.ready_hold_cut_frames("check", 47, hold)
+        model = pm.Model(generator.settings)
+        model.run(generator.records)
+        value, mask, _ = model.response_segments()[0].items[0]
+        return model.video_segments(), value & mask
+
+    segments, status = run(3442)
+    assert all(segment.minimum == len(segment.items) for segment in segments[:-1])
+    assert not status & pm.STATUS_LINE_OVERFLOW
+    try:
+        run(4500)
+    except pm.ModelError:
+        pass
+    else:
+        raise AssertionError("a hold of uncertain outcome was accepted")
+    segments, status = run(5700)
+    assert segments[1].minimum < len(segments[1].items) < segments[0].minimum
+    assert segments[2].minimum == len(segments[2].items) == segments[0].minimum
+    assert status & pm.STATUS_LINE_OVERFLOW
+
+
 def test_msa_rules():
     print("MSA validity rules", flush=True)
     base = dict(mvid=21999, nvid=30000, htotal=402, vtotal=5, hstart=48, vstart=6, hsync=44, vsync=5, hwidth=300,
@@ -294,6 +323,7 @@ def main():
     test_round_trip()
     test_stall()
     test_store_overflow()
+    test_ready_hold()
     print("model self-test passed")
 
 

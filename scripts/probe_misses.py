@@ -17,8 +17,10 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 SIGNOFF_CONFIG = os.path.join(ROOT, "signoff", "pcon.toml")
 CELL_MODELS = "tests/lockstep/pcon_lockstep_cells.sv"
 
-# Probe cases that the bench fails on the current RTL, kept out of the extra bench until the RTL is fixed
-MISSES = ["ready_hold"]
+# Probe cases that the bench fails on the current RTL, kept out of the extra bench until the RTL is fixed. None
+# stands now: ready_hold passes since the scheduler keeps two line groups, and runs in the extra bench.
+MISSES = []
+PROBES = os.path.join(ROOT, "tests", "probes")
 
 # Verilator settings of the sign-off bench
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
@@ -113,10 +115,32 @@ def run_case(binary, design, work, name):
     return verdict == "passed"
 
 
+# Check that every probe case is either in the extra bench or a listed miss, and never both
+def check_listing():
+    with open(SIGNOFF_CONFIG, "rb") as handle:
+        benches = tomllib.load(handle).get("extra_bench", [])
+    extra = set()
+    for bench in benches:
+        for plusargs in bench.get("plusargs", []):
+            extra.update(re.findall(r"\+test=\.\./probes/(\S+)", plusargs))
+    cases = sorted(name for name in os.listdir(PROBES) if os.path.isdir(os.path.join(PROBES, name)))
+    unlisted = [name for name in cases if name not in extra and name not in MISSES]
+    both = [name for name in MISSES if name in extra]
+    missing = [name for name in MISSES + sorted(extra) if name not in cases]
+    if unlisted or both or missing:
+        sys.exit(f"probe-misses: probe cases in neither list: {unlisted}; listed misses in the extra bench: {both}; "
+                 f"listed cases without a folder: {missing}")
+    log(f"{len(cases)} probe cases: {len(extra)} in the extra bench, {len(MISSES)} listed misses")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the bench and run the probe cases that it fails")
     parser.add_argument("--work", default="build/probe-misses", help="build folder, relative to the project root")
     work = os.path.join(ROOT, parser.parse_args().work)
+    check_listing()
+    if not MISSES:
+        log("no listed misses stand: every probe case runs in the extra bench of the sign-off configuration")
+        return
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     os.makedirs(work, exist_ok=True)

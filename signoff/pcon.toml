@@ -100,12 +100,15 @@ fails = "bench"
 # probe cases for the mutant and coverage checks, beyond the bench's twelve runs: a new hwidth applied by the wrap
 # right before a line group, an underflow that meets the next line group, and frames that fill the crossing FIFO to
 # its last entry, and a tx_ready hold of 1,500 core cycles across a line start. The bench opens tests/probes through its case folder, written by model/gen_probe_cases.py.
+# tx_ready holds of 2,000 core cycles and at the interface's bound, which keep two line groups waiting, and one
+# beyond the bound, which cuts the video and sets STATUS.line_overflow.
 [[extra_bench]]
 top = "pcon_tb"
 files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+test=../probes/fifo_fill",
-            "+test=../probes/ready_hold_short"]
+            "+test=../probes/ready_hold_short", "+test=../probes/ready_hold", "+test=../probes/ready_hold_bound",
+            "+test=../probes/ready_hold_cut"]
 
 # power workload: the full-load run, over its steady window
 [power]
