@@ -260,57 +260,220 @@ The packer sends one group in every cycle in which ``tx_ready`` is high. Its out
 position (group ``s`` of 511) and chooses, for each group, the start characters, parity characters, gap characters or
 the next payload group.
 
+Every super block is either a data super block, carried by the datapath, or a gap super block, sent by the idle
+generator while the datapath and the RS encoders are clock gated. While a stream is active the packer makes a super
+block a data super block only when a deadline needs it (see Data and gap super blocks). At 1080p60 about three
+super blocks in four are then gap super blocks, and at 4K120 every super block carries data (estimates of run
+``packer-design-1``, made before the RTL).
+
 Pattern lock. The packer runs its own copy of the PCS pattern accumulator, six cycles ahead of the output. The copy
 keeps a range, the set of accumulator phases that agree with every registered ``tx_ready`` seen so far, and steps it
 with the pattern in every cycle. A ready cycle that no phase in the range explains restarts the range from that cycle
 alone, so the copy follows a moved phase within one pattern period, and it is locked when the range holds one phase.
 The range is updated from ``tx_ready`` alone in every cycle, never from the prediction register, so its phase never
-needs to be found again after the datapath has been idle. The prediction of the next ten ready cycles is taken from
-the middle of the range. Its table of step multiples is constant for a rate, so it loads only while the
-copy's own settle count runs, which restarts at the edge that loads a new modulus and step (in reset, or when the
-packer lets a new rate take effect), and for the nine cycles after it. The prediction is read only by slot decisions,
-so it is formed only in the cycles in which the scheduler's projection loads (see Clock gating), and the prediction
-register is cleared in reset. In other cycles the adders of the prediction see a zero middle instead of the range's
-middle, so that they do not toggle, and the prediction register holds.
+needs to be found again after the datapath has been idle, and it is not gated in gap super blocks. The prediction of
+the next ten ready cycles is taken from the middle of the range. Its table of step multiples is constant for a rate,
+so it loads only while the copy's own settle count runs, which restarts at the edge that loads a new modulus and step
+(in reset, or when the packer lets a new rate take effect), and for the nine cycles after it. The prediction is read
+only by slot decisions, so it is formed only in the cycles in which the scheduler's projection loads (see Clock
+gating), and the prediction register is cleared in reset. In other cycles the adders of the prediction see a zero
+middle instead of the range's middle, so that they do not toggle, and the prediction register holds.
 
 Slot scheduling. In each cycle the scheduler looks at the slot that the predicted pattern gives five cycles later. If
-that slot will carry a payload group (known from the projected super-block position), it picks what the group
-carries, in this priority: a pending line group, a video group while video credits are left and the rate buffer is not
-empty, the next island part, else a gap group. A video group issues its rate-buffer read in this cycle. The
-scheduler issues nothing while the slip buffer holds a group.
+that slot will carry a payload group of a data super block (known from the projected super-block position and the
+datapath flags of the current and the next super block), it picks what the group carries, in this priority:
+
+1. a video group still owed to the line before a waiting line group;
+2. the waiting line group;
+3. the next island part;
+4. a video group of the current line, while video credits are left;
+5. a gap group.
+
+A video group issues its rate-buffer read in this cycle, and a video slot that finds the rate buffer empty is an
+underflow, as in release 1.1. The scheduler issues nothing while the slip buffer holds a
+group, and no slot opens in a gap super block. Island parts go ahead of the current line's video because that video
+is held back on purpose: with video first, an island offered while a line's held-back video drains would wait until
+the last of it had left, which for long lines at mid rates is several super blocks, longer than an ACR window.
+
+Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true.
+The terms are formed in every cycle. The next super block's datapath flag is cleared by the boundary transfer, takes
+the value of the terms in every cycle at position 499, and from position 500 up to the boundary can be set but not
+cleared. Position 500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler
+decides a slot at most eight positions ahead, so a slot of the next super block is first decided at position 503,
+and a flag that rises after the choice point only leaves the first slots of that super block empty. A flag that fell
+after a slot had been decided would leave a group without a data super block, so it never falls there.
+
+.. list-table:: Terms that make the next super block a data super block
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Term
+     - True when
+     - Why
+   * - stream work
+     - ``video_request`` is high, video is starting, or credits are held while video is not running
+     - as in release 1.1, the stream's start and end are carried by data super blocks
+   * - group in flight
+     - a stage or the slip buffer holds a payload group
+     - a group that missed its slot is sent from the slip buffer
+   * - waiting line group
+     - the scheduler holds a line group, or the regenerator hands one over in this cycle
+     - no line group waits in a gap super block
+   * - waiting island
+     - ``island_valid`` is high
+     - the builder takes an ACR result only once the packet before it has left; an ACR result still untaken when
+       the next measurement ends is dropped
+   * - no lookahead
+     - video is running and ``lookahead_valid_q`` is low
+     - the deadline term needs a measured super block
+   * - ACR window
+     - ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate (table below)
+     - at low rates a super block is too long for the window
+   * - high fill
+     - the rate buffer holds 1,536 words or more (``fill_high``)
+     - held-back reads must not bring an overflow forward
+   * - deadline
+     - ``owed_blocks`` is above 6, or ``line_wraps_left`` is at most ``deadline_bound[owed_blocks]``
+     - the next line start falls in the next super block, or the video still owed to the current line needs the
+       super blocks left before the next line start
+
+The deadline term counts in wraps of the pixel-rate accumulator, the regenerator's own unit, so that no division is
+needed. ``block_wraps`` is the number of wraps in the last complete super block (511 transfers), counted by the
+packer from the regenerator's ``wrap`` pulse. From it the packer forms
+
+* ``wraps_high = block_wraps + (block_wraps >> 9) + 2``, at least the wraps of any one of the next seven super
+  blocks: the count is exact to one wrap, and the fill monitor's trim moves the pixel rate by less than 0.2% in that
+  time;
+* ``deadline_bound[0] = wraps_high + (wraps_high >> 5) + 2``, at least the wraps from the cycle of the choice to the
+  end of the next super block (523 transfers, and up to three cycles for the terms' registers);
+* ``deadline_bound[k] = deadline_bound[k - 1] + wraps_high`` for ``k`` from 1 to 6, each entry saturating at 4,096.
+
+``owed`` is the number of video groups that must leave before the next line group can: the credits held for every
+line whose line group has been sent or waits, and two groups for each word that the regenerator will still make due
+before the next line start (``due_words_left``). ``owed_blocks`` is ``owed`` divided by 480 and rounded up, so it
+counts the data super blocks that the owed video needs. 480 of the 500 payload positions are counted, which leaves
+room in each super block for a line group and three island packets.
+
+The line-start part of the rule (``owed_blocks`` zero) makes the next super block a data super block whenever the next
+line start can fall in it. A line start in the last groups of a super block, whose first payload slot is in the next
+one, is still ahead at that super block's own choice point, so it is a data super block too. The owed part makes
+data super blocks as late as the line allows, so every video group of a line has left by the next line start. The
+line group therefore never waits behind owed video, and the fill monitor's once-a-line comparison sees the fill of
+release 1.1, because the line before has been read in full. Within a line the fill rises above ``FILL_TARGET`` by up
+to the line's held-back words, about 480 words at 1080p60. The high-fill term bounds that: from 1,536 words every
+super block carries data until the fill falls below the mark again, so the fill passes the mark by at most the words
+due before the next super block starts. A stream whose target is at or above 1,536 words is therefore carried as in
+release 1.1, with no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps its
+margin of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
+
+The terms use these signals from other units. The regenerator's signals change only at a wrap, one cycle after it,
+with ``line_valid`` and ``word_due``, and the packer registers them where they arrive.
+
+.. list-table:: Signals that the packer takes ahead of time
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``wrap``
+     - regenerator
+     - one cycle for every wrap while video is running, including the wraps that make a word due or start a line
+   * - ``line_wraps_left`` [11:0]
+     - regenerator
+     - the wraps still to come before the wrap that starts the next line: zero when the next wrap starts a line. It
+       is loaded with the line's wraps less one at each line start and counts down at every other wrap, so it
+       follows long lines and the new sizes of a frame start
+   * - ``due_words_left`` [11:0]
+     - regenerator
+     - the words that the wraps before the next line start will still make due: ``hwidth / 4 - 1`` after the first
+       wrap of an active line, zero in a blanking line, and one less at every word due
+   * - ``pixel_rate_steady``
+     - regenerator
+     - high while video is running, low in the Starting edges and for one cycle at a frame start that loads a new
+       base ``M`` or ``N``. Trim steps leave it high
+   * - ``fill_high``
+     - rate buffer
+     - the fill is 1,536 words or more, registered from the fill level
+   * - ``core_audio_enable``, ``core_audio_window``
+     - configuration crossing
+     - the shadows that the re-framer uses
+
+``lookahead_valid_q`` is set at a boundary transfer when, through the whole super block just ended,
+``pixel_rate_steady`` was high, the FRL rate did not change and the pattern copy was locked and agreed with
+``tx_ready``. It is cleared at any other boundary, at video stop and in reset. After video begin, a new pixel rate, a
+rate change or a ready departure, the packer therefore carries at least one more data super block before it measures
+again.
+
+The least window keeps an island's wait, at most one super block and a few groups, under half of the ACR window:
+
+.. list-table:: Least ``AUDIO_WINDOW`` for gap super blocks while audio is enabled
+   :header-rows: 1
+
+   * - FRL rate, Gbit/s times lanes
+     - Super block, core cycles
+     - Least ``AUDIO_WINDOW``
+   * - 48
+     - 862
+     - 11
+   * - 24, 30, 32, 36, 40
+     - 1,034 to 1,725
+     - 12
+   * - 12, 18
+     - 2,300 to 3,449
+     - 13
+   * - 9
+     - 4,599
+     - 14
+
+Two assertions in the packer check the rule. No line group may wait at a payload position of a gap super block,
+while ``tx_ready`` has followed its pattern since that super block's choice point. No payload group may arrive at the
+output stage in a gap super block. A ``tx_ready`` hold is outside the first check: a line group whose line starts
+during a hold that began in a gap super block waits for the rest of that super block once the hold ends, at most 511
+transfers, and then leaves first in the next one, which the waiting line group makes a data super block. A bound on
+a ``tx_ready`` hold counts that time as part of the hold, since the scheduler must keep every line group that starts
+before the waiting one has left.
 
 Stages. Read and bank mux (1), pixel select (2), character packing into the 64-bit group (3), packet assembly with the
 line, island and gap groups (4), and the output stage (5), which inserts start, parity and gap characters, runs the
 four RS encoders and holds ``tx_chars``. The data of a rate-buffer read is on ``tx_chars`` five cycles after the
 read, in the cycle in which its slot's ``tx_ready`` is predicted. An assertion in the packer checks this for every
-read while the pattern holds.
+read while the pattern holds: the copy must be locked and its prediction must have agreed with the registered
+``tx_ready`` for twelve cycles, counting only the cycles after a projection load, so that a held prediction in a gap
+run neither counts nor clears the agreement.
 
 Output stage. ``tx_chars`` holds the group for the next transfer: after a transfer the next position's group,
 otherwise the same position's group, refreshed if a payload group has arrived. The register loads only when that
-group can differ from what it holds: in the unit reset, while the datapath carries the super block, while a payload
-group is at the head of the slip buffer or arriving, when the position after the current one is the start position,
-and while it holds a non-zero group. None of these terms uses ``tx_ready``. Without the datapath every other group
-is a gap group or zero parity, which are all zero, so at 48 Gbps and idle the register loads in two to four cycles
-of a super block. Payload groups wait
-in the slip buffer (eight groups) when their slot is missed. ``tx_ready`` selects only between these two candidates
-and enables the position counter and the encoder state, so it drives few loads.
+group can differ from what it holds: in the unit reset, in a data super block, while a payload group is at the head
+of the slip buffer or arriving, when the position after the current one is the start position, and while it holds a
+non-zero group. None of these terms uses ``tx_ready``. In a gap super block every other group is a gap group or zero
+parity, which are all zero, so at 48 Gbps the register loads in two to four cycles of a gap super block, with or
+without a stream. Payload groups wait in the slip buffer (eight groups) when their slot is missed. ``tx_ready``
+selects only between these two candidates and enables the position counter and the encoder state, so it drives few
+loads.
 
 RS encoders. Four encoders, one per codeword, each take two bytes per group (bytes ``k`` and ``k+4`` of the group go to
 codeword ``k``). In the two mixed groups of a block boundary each encoder takes one byte, either as the last message
 byte of a block or as the first of the next, which starts from zero. Each encoder's update is a precomputed linear
 map of its state and input bytes, an XOR per state bit, not a chain of LFSR steps. The parity of a block is latched
 when its last message bytes are absorbed and is sent over the next two or three groups while the encoders start on the
-next block.
+next block. The state is cleared at the last parity position of every block, so the encoders leave a data super block
+at zero and hold zero, gated, through any gap super blocks after it.
 
-Idle generator. With no stream, no island pending and an all-gap super block behind it, the output stage sends start
-groups, gap groups and zero parity by itself, and the packer datapath clock gate closes. Control passes between the
-idle generator and the datapath only at a super-block boundary.
+Idle generator. The output stage itself sends a gap super block: the start group, gap groups in every payload position
+and in the mixed groups, and zero parity, which is the parity of an all-gap block. It does so with no stream and
+between the data super blocks of a stream, and the packer datapath clock gate is closed while it does. Control passes
+between the idle generator and the datapath only at a super-block boundary, in either direction. Every parity
+character of a block lies in the block's own super block (positions 126 to 128, 254 and 255, 381 to 383, 509 and
+510), so a data super block ends with its parity sent, and the next data super block starts its encoders from zero
+whether gap super blocks came between them or not.
 
-``video_request`` counts as stream work, so it opens the datapath gate, and the packer switches to the datapath at the
-next boundary whose choice is still open (the choice is fixed about ten groups before it). The packer raises
-``packer_ready`` while the current and the next super block both carry the datapath and stream work is present, so
-that no line group waits behind the idle generator. It returns to the idle generator at a super-block boundary only
-after video has stopped and every group has been sent.
+``video_request`` is a term of the rule, so the packer carries data super blocks from the request on. It raises
+``packer_ready`` while the current super block is a data super block, the next one is one too (its flag is set, or
+the terms were true a cycle ago), and stream work is present, so that line 0 never waits behind the idle generator.
+After video begin the packer carries data super blocks until it has measured one whole super block of running video.
+When video stops, the packer sends gap super blocks as soon as no group is in flight and no line group, island or
+credit is left.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -339,9 +502,10 @@ Clock gating
    * - CTS count sample (below the unit gate, enable formed in the same cycle)
      - core
      - every cycle of the settling state, and the three cycles before a window end
-   * - packer datapath
+   * - packer datapath (stages, slip buffer, RS encoders)
      - core
-     - a stream is active, a character block with payload is open, any stage holds a valid group, or the unit is in
+     - the current super block is a data super block, the next one's datapath flag is set (at the choice point at the
+       earliest, twelve transfers before the boundary), any stage or the slip buffer holds a group, or the unit is in
        reset
 
 The coarse gates are ``pcon_clock_gate`` instances next to the clock roots, enabled from registers in their units
@@ -381,23 +545,30 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
      - Loads
      - Value when it holds
    * - ``tx_chars``
-     - in reset, while the datapath carries the super block, while a payload group waits, at the start position,
-       and while it holds a non-zero group
+     - in reset, in a data super block, while a payload group waits, at the start position, and while it holds a
+       non-zero group
      - the same group, or zero, which both candidates give then
    * - pattern copy's step multiples
      - in reset and in the nine cycles after a reset or a rate change
      - the multiples of the step, which are fixed for a rate
    * - scheduler's projected payload and wrap flags, slot room (the projection load)
-     - while stream work, a group in the slip buffer, or the datapath in this or the next super block is present. A
-       group in flight needs no term of its own, because it exists only after a read issued with the datapath, and the
-       packer keeps the datapath for the next super block while a stage holds a group at the boundary
-     - flags that no slot decision reads, since no slot opens without the datapath
+     - while the current super block is a data super block, the next one's datapath flag is set or is being set (the
+       rule's terms at position 499 or later), or a group is in the slip buffer. A group in flight needs no term of its
+       own, because it exists only after a read issued in a data super block, and the packer makes the next super
+       block a data super block while a stage holds a group at the boundary
+     - flags that no slot decision reads, since no slot opens in a gap super block
    * - pattern copy's prediction (``window_q``)
      - in reset (cleared), and with the projection load, from the range's middle, which reaches the adders only then
-     - a prediction that no slot decision reads, since no slot opens without the datapath
+     - a prediction that no slot decision reads, since no slot opens in a gap super block
    * - scheduler's credits, line group and due flag
-     - in reset, at video stop or starvation, with stream work, a line group or a word due
-     - zero, which is their value with no stream work
+     - in reset, at video stop or starvation, with a line group, a word due, or a group issued from them
+     - the credits and the line group, which change only on those events
+   * - packer's lookahead copies (``line_wraps_left``, ``due_words_left``) and the owed count
+     - in reset, and when the regenerator's values or the credits change
+     - the values of the last wrap or issue
+   * - packer's wrap count and deadline bounds
+     - the count on a wrap and at a boundary transfer, the bounds in the seven cycles after a boundary transfer
+     - the bounds of the last measured super block
    * - response data (``cfg_rsp_data``)
      - in reset (cleared), and when a response is loaded from the queue or from a read
      - the last response; the port's value is defined only with ``cfg_rsp_valid``
