@@ -620,7 +620,9 @@ When ``tx_ready`` leaves the pattern, no payload is lost. A missing ready cycle 
 is ready. Groups that arrive while the PCS does not take them wait in a slip buffer of eight groups, and no new read is
 issued while the slip buffer holds a group. The lock moves to the new phase within one pattern period once
 ``tx_ready`` follows a pattern again. ``tx_valid`` is high in every cycle outside reset, so every ready cycle transfers
-one group.
+one group. A hold that begins in a gap super block (see FRL character stream) delays the payload due after it by the
+rest of that super block as well, at most 511 ready cycles once the hold has ended, and the next super block then
+carries data.
 
 FRL character stream
 --------------------
@@ -666,6 +668,34 @@ middle of a group. The groups of a super block are therefore of five kinds (grou
      - two parity characters, then two payload characters (gap)
 
 The two payload characters of a mixed group are always the gap character ``0x0000``.
+
+A super block whose payload groups are all gap groups is a gap super block. It has the start group of every super
+block and zero parity, the parity of an all-gap block. With no stream every super block is a gap super block. While
+a stream is active, super blocks that carry payload groups (data super blocks) alternate with runs of gap super
+blocks, so a run of gap super blocks does not mean that the stream has ended.
+
+Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more, and while
+``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, so that no audio
+clock regeneration packet is lost to a run of gap super blocks:
+
+.. list-table:: Least ``AUDIO_WINDOW`` for gap super blocks while audio is enabled
+   :header-rows: 1
+
+   * - FRL rate (Gbit/s per lane times lanes)
+     - Super block (``clk_core`` cycles)
+     - Least ``AUDIO_WINDOW``
+   * - 48
+     - 862
+     - 11
+   * - 24, 30, 32, 36, 40
+     - 1,034 to 1,725
+     - 12
+   * - 12, 18
+     - 2,300 to 3,449
+     - 13
+   * - 9
+     - 4,599
+     - 14
 
 Reed-Solomon parity
 ^^^^^^^^^^^^^^^^^^^
@@ -719,12 +749,20 @@ with the line's pixels in order, two pixels a group. Island parts and gap groups
 line group always follows the last video group of the line before. The interval between line groups is on average
 one line period of the stream.
 
+While ``tx_ready`` follows its pattern, each line group leaves in the first payload slot after its line starts in the
+regenerated timing, whether the super blocks before it carried payload or not. The video groups of a line need not
+follow the pixel rate within the line: they may leave in bursts in the data super blocks late in the line, and all of
+them have left before the next line group. ``FILL_LEVEL`` therefore rises within a line by up to the words of that
+line above ``FILL_TARGET``, and it is near the target again at each line start, where the fill monitor compares it.
+
 Data islands
 ^^^^^^^^^^^^
 
 A data-island packet is 36 bytes: header bytes HB0 to HB2, the header parity byte, and four subpackets of seven bytes
 SB0 to SB6 each followed by its parity byte. Its six parts are sent in order, part 0 first, possibly with line, video or
-gap groups between them; a packet's parts are never interleaved with another packet's.
+gap groups between them; a packet's parts are never interleaved with another packet's. Island parts may go ahead of
+video groups of the current line. A packet that is ready while a gap super block is being sent waits for the end of
+that super block at most, and the super block after it carries data.
 
 BCH parity. The header parity is the BCH(32,24) parity of HB0 to HB2, and each subpacket's the BCH(64,56) parity of
 SB0 to SB6. Both use the generator ``1 + x^6 + x^7 + x^8``: with an 8-bit register ``e`` cleared, each data bit ``b``,

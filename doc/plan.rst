@@ -264,7 +264,8 @@ Every super block is either a data super block, carried by the datapath, or a ga
 generator while the datapath and the RS encoders are clock gated. While a stream is active the packer makes a super
 block a data super block only when a deadline needs it (see Data and gap super blocks). At 1080p60 about three
 super blocks in four are then gap super blocks, and at 4K120 every super block carries data (estimates of run
-``packer-design-1``, made before the RTL).
+``packer-design-1``, made before the RTL). Release 1.1's RTL does not do this yet: it makes every super block of a
+stream a data super block.
 
 Pattern lock. The packer runs its own copy of the PCS pattern accumulator, six cycles ahead of the output. The copy
 keeps a range, the set of accumulator phases that agree with every registered ``tx_ready`` seen so far, and steps it
@@ -327,7 +328,7 @@ after a slot had been decided would leave a group without a data super block, so
      - video is running and ``lookahead_valid_q`` is low
      - the deadline term needs a measured super block
    * - ACR window
-     - ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate (table below)
+     - ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate
      - at low rates a super block is too long for the window
    * - high fill
      - the rate buffer holds 1,536 words or more (``fill_high``)
@@ -405,26 +406,8 @@ with ``line_valid`` and ``word_due``, and the packer registers them where they a
 rate change or a ready departure, the packer therefore carries at least one more data super block before it measures
 again.
 
-The least window keeps an island's wait, at most one super block and a few groups, under half of the ACR window:
-
-.. list-table:: Least ``AUDIO_WINDOW`` for gap super blocks while audio is enabled
-   :header-rows: 1
-
-   * - FRL rate, Gbit/s times lanes
-     - Super block, core cycles
-     - Least ``AUDIO_WINDOW``
-   * - 48
-     - 862
-     - 11
-   * - 24, 30, 32, 36, 40
-     - 1,034 to 1,725
-     - 12
-   * - 12, 18
-     - 2,300 to 3,449
-     - 13
-   * - 9
-     - 4,599
-     - 14
+The least window is given in the Kidwelly-PCON interface (FRL character stream). It keeps an island's wait, at most
+one super block and a few groups, under half of the ACR window.
 
 Two assertions in the packer check the rule. No line group may wait at a payload position of a gap super block,
 while ``tx_ready`` has followed its pattern since that super block's choice point. No payload group may arrive at the
