@@ -297,7 +297,8 @@ is held back on purpose: with video first, an island offered while a line's held
 the last of it had left, which for long lines at mid rates is several super blocks, longer than an ACR window.
 
 Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true.
-The terms are formed in every cycle. The next super block's datapath flag is cleared by the boundary transfer, takes
+The terms are formed in every cycle. Without running video only the first four can be true, which is release 1.1's
+rule for the idle generator. The next super block's datapath flag is cleared by the boundary transfer, takes
 the value of the terms in every cycle at position 499, and from position 500 up to the boundary can be set but not
 cleared. Position 500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler
 decides a slot at most eight positions ahead, so a slot of the next super block is first decided at position 503,
@@ -328,13 +329,15 @@ after a slot had been decided would leave a group without a data super block, so
      - video is running and ``lookahead_valid_q`` is low
      - the deadline term needs a measured super block
    * - ACR window
-     - ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate
+     - video is running, ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL
+       rate
      - at low rates a super block is too long for the window
    * - high fill
-     - the rate buffer holds 1,536 words or more (``fill_high``)
+     - video is running and the rate buffer holds 1,536 words or more (``fill_high``)
      - held-back reads must not bring an overflow forward
    * - deadline
-     - ``owed_blocks`` is above 6, or ``line_wraps_left`` is at most ``deadline_bound[owed_blocks]``
+     - video is running and ``owed_blocks`` is above 6, or ``line_wraps_left`` is at most
+       ``deadline_bound[owed_blocks]``
      - the next line start falls in the next super block, or the video still owed to the current line needs the
        super blocks left before the next line start
 
