@@ -17,9 +17,10 @@ synchronous reset, by a reviewer who read only the requirements and the changed 
 come from the review of the release 1.1 gating change (registers that hold their value and the split re-framer gate)
 by a reviewer who read only the requirements and the changed specification. Its findings were fixed in the
 specification before the change's RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held
-prediction by a reviewer who read only the requirements and the changed specification. Rows from 76 come from the
+prediction by a reviewer who read only the requirements and the changed specification. Rows 76 to 83 come from the
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
-specification.
+specification. The change to data and gap super blocks in the packer,
+written before its RTL, is reviewed with the cases listed under Review of data and gap super blocks.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -387,13 +388,21 @@ names the bench runs, checks and flow runs that cover each row.
        datapath flag rises at the same boundary, so from group 0 on the register loads in every cycle.
      - ``test=video1080``, ``test=reset_idle``, the framing check, lockstep comparison with release 1.0
    * - 49
-     - Hand-over from a datapath super block to the idle generator.
+     - Hand-over from a data super block to a gap super block, at the end of a stream and, with the change to data
+       and gap super blocks, between the data super blocks of a running stream.
      - none
-     - None: the datapath flag holds through position 510, so the boundary transfer loads the start group. At
-       position 0 of the idle super block the register holds a non-zero group and loads zero at the next transfer,
-       and from then on both candidates are zero. The packer leaves the datapath only after an all-gap super block,
-       so no parity of a payload block is left to the idle generator.
-     - ``test=stops``, ``test=idle``, the framing and parity checks, lockstep comparison with release 1.0
+     - None: the datapath flag holds through position 510, so the parity of the last block (positions 509 and 510)
+       comes from the encoders and the boundary transfer loads the start group. Every block's parity lies in its own
+       super block, so none is left to the idle generator, and the encoders are cleared at position 510 while the
+       gate is still open, so they hold zero through the gap run. At position 0 of the gap super block the register
+       holds a non-zero group and loads zero at the next transfer, and from then on both candidates are zero. A group
+       still in a stage or the slip buffer at the boundary makes the next super block a data super block. Release
+       1.1 left the datapath only after an all-gap super block. The change drops that extra super block, which
+       would double the data super blocks of a running stream, and relies on the parity argument above instead.
+     - release 1.1: ``test=stops``, ``test=idle``, the framing and parity checks, lockstep comparison with release
+       1.0. With the change, once its RTL exists: the framing and parity checks of ``test=video1080``,
+       ``test=spread`` and ``test=stops``, and the packer's assertion that no payload group arrives in a gap super
+       block
    * - 50
      - The pattern copy's phase after the datapath has been idle.
      - none
@@ -780,3 +789,172 @@ HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing 
 read priority at a bank conflict, the SRAM read path (about 450 of 862 ps), the depth of the accumulator's adders,
 the timing of the root-gate enables, the IR limit of 2.4% at full load, M7 at 16 of 48 tracks, the macro area and
 outline, and the pin count on each edge.
+
+Review of data and gap super blocks
+-----------------------------------
+
+The FRL packer section of the specification now lets the packer send gap super blocks between the data super
+blocks of a running stream, with the datapath and the RS encoders gated. The change is written before its RTL, and
+the cases below are to be worked through it by a reviewer who reads only the requirements, the specification and
+the interface, as for the earlier changes. The result column is left empty for that review. The last column names
+the check that will cover each case once the RTL exists. The probe cases named there (``gap_*``) are to be written
+by ``model/gen_probe_cases.py``, and the lockstep checks are those of the new comparison with release 1.0 on the east
+port (packets in content and order, line-group latency, island wait), described in the run record
+``packer-design-1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 50 20 26
+
+   * - Row
+     - Case
+     - Result
+     - Covered by
+   * - 84
+     - Rows 36 and 77 again: a core reset, and a link reset as the core sees it, while the packer gate is closed in a
+       gap super block of a running stream. The gated stages, slip-buffer pointers and encoders must see the reset.
+     -
+     - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets placed in a gap run),
+       gate-level simulation from random starts and from all ones
+   * - 85
+     - Row 40 again: a payload group in a stage or the slip buffer at the end of a data super block that the rule
+       would follow with a gap super block.
+     -
+     - ``test=ready_slip``, probe ``gap_hold``, the assertion that no payload group arrives in a gap super block
+   * - 86
+     - Rows 41 and 48 again: the start group and the ``tx_chars`` load terms at each hand-over between a gap and a
+       data super block, now several times a line.
+     -
+     - the framing check of ``test=video1080`` and ``test=spread``, the lockstep comparison of ``tx_chars`` at every
+       start position
+   * - 87
+     - Rows 42 and 43 again: the scheduler's credits, line group and due flag now load only on their events (a line
+       group, a word due, an issue from them, starvation, video stop, reset). An event left out loses a credit, and
+       the line goes out short.
+     -
+     - the scheduler's assertion that a cycle without those events leaves the credits' next value equal to the held
+       one, the pixel checks of ``test=video1080`` and ``test=workload``
+   * - 88
+     - Rows 44 and 71 again: five cycles from a read to the east edge when the next super block's flag is set at the
+       choice point, or later, up to the boundary, with the gate enable a register a cycle behind the flag.
+     -
+     - the packer's read-latency assertion with its new qualifier, probe ``gap_island`` (islands offered after the
+       choice point)
+   * - 89
+     - Rows 50, 51, 65 and 69 again: the pattern copy's phase after a gap run of several super blocks, the
+       prediction held through the run, and the read-latency assertion's count of agreeing cycles, which now counts
+       only cycles after a projection load.
+     -
+     - the read-latency assertion in ``test=video1080`` and ``test=spread``, probe ``gap_line_phase``
+   * - 90
+     - Rows 64 and 73 again: the projection load now comes from the rule's value at position 499 and later, and the
+       rule's comparisons lie in front of the prediction's zero-middle select; a gap run ending with a late rise.
+     -
+     - the scheduler's assertion that the projection loaded in the cycle before the datapath flags, sign-off timing,
+       ``signoff run --early`` in CI
+   * - 91
+     - Row 70 again: a missing or extra ready cycle, or ``tx_ready`` held low, in a gap run of a running stream. The
+       measured super block and the lookahead after it.
+     -
+     - probe ``gap_hold``, ``test=ready_slip``
+   * - 92
+     - Rows 46 and 47 again: a link reset, and an ``FRL_CONFIG`` write that takes effect at the next boundary, while
+       a data super block is in flight, with reads issued and groups in the slip buffer.
+     -
+     - ``test=reset_link``, ``test=low_rate``, probe ``gap_reset``, probe ``gap_rate``
+   * - 93
+     - Rows 74 and 82 again: the budget's packer lines and the change's estimate per line, written before the RTL.
+     -
+     - own power report on the tree-stage database of the change's build, against the estimate in
+       ``packer-design-1``
+   * - 94
+     - Row 75 again: mutants on the rule's terms. A term that no bench case needs (the ACR-window term, the high-fill
+       term with a target below the mark) survives the locked bench.
+     -
+     - the sign-off mutant check with the probe cases, which count for mutants
+   * - 95
+     - A line start whose super block would be a gap one: the horizon at the choice point (``wraps_high``,
+       ``deadline_bound[0]``) against the wraps to the end of the next super block, with the ready pattern's one-cycle
+       variation, the trim's steps and the three cycles of the terms' registers.
+     -
+     - the assertion that no waiting line group meets a gap super block, probe ``gap_line_phase``, the lockstep
+       line-group latency check
+   * - 96
+     - A line start in the last groups of a super block (positions 499 to 510), whose first payload slot is in the
+       next super block, since positions 509, 510 and 0 carry no payload.
+     -
+     - probe ``gap_line_phase`` (line starts at every position of a super block), the same assertion
+   * - 97
+     - A line start during a ``tx_ready`` hold that began in a gap super block. The line group waits for the rest of
+       that super block after the hold; lines that start meanwhile; the bound on a hold and the scheduler's queue of
+       two line groups.
+     -
+     - probe ``gap_hold``, the probes ``ready_hold`` and ``ready_hold_short`` with the queue of two line groups
+   * - 98
+     - A ``tx_ready`` hold during a data super block that passes the choice point while it lasts, with a line start
+       and an island during the hold.
+     -
+     - probe ``gap_hold``
+   * - 99
+     - An island offered just after the choice point of a gap super block, and an island waiting through a gap run:
+       its wait against the ACR window at each rate, the least ``AUDIO_WINDOW`` table, and an ACR result behind a
+       sample packet in the builder.
+     -
+     - probe ``gap_island`` (``AUDIO_WINDOW`` 11 at 48 Gbps and 12 at 40 Gbps), the ACR checks of ``test=video1080``
+       and ``test=workload``, the lockstep island-wait check
+   * - 100
+     - Island parts ahead of the current line's video: a burst of islands (the infoframes after a frame start, the
+       sample store after a long hold) in the last data super blocks before a line start, against the 20 payload
+       positions of each super block that the owed count leaves for them.
+     -
+     - probe ``gap_island`` (several infoframe types), ``test=ready_slip`` (audio overflow section)
+   * - 101
+     - Owed video whose words are not yet due: a long line at a mid rate, and ``hwidth`` equal to ``htotal``, where
+       the last word is due just before the next line start.
+     -
+     - probe ``gap_long_line``
+   * - 102
+     - Two line groups waiting with video owed to both lines: the owed count over the queue of two line groups.
+     -
+     - probe ``gap_hold``, probe ``ready_hold``
+   * - 103
+     - The ``errors`` case's overflow margin: the stream faster than its MSA at a target of 1,600 words, which the
+       high-fill term must carry as release 1.1 did, with no read held back.
+     -
+     - ``test=errors``, the lockstep check of held-back video groups while the fill is at or above the mark
+   * - 104
+     - The high mark crossed from a low target, and the fill above 2,016 words that would stop a held frame start;
+       the fill monitor's once-a-line comparison with a line's video held back until late in the line.
+     -
+     - probe ``gap_fill_high``, ``test=spread``
+   * - 105
+     - Video begin: ``packer_ready`` formed from the rule's value a cycle ago, the first super blocks after video
+       begin without a measured super block, and the timing of video begin against release 1.1.
+     -
+     - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until video
+       begins)
+   * - 106
+     - A frame start that applies a new MSA (``M``, ``N``, ``htotal``) while gap super blocks run: ``pixel_rate_steady``
+       and ``line_wraps_left`` over the frame start.
+     -
+     - probe ``gap_rate``, ``test=errors`` (10-bit mode change)
+   * - 107
+     - Video stop, underflow and link reset during a gap run: credits and line group cleared, the return to the
+       idle generator, and the next stream.
+     -
+     - ``test=stops``, ``test=reset_link``, probe ``gap_reset``
+   * - 108
+     - ``CONTROL.audio_enable`` or ``AUDIO_WINDOW`` written while gap super blocks run, and a rate change that moves
+       the least window across the current value.
+     -
+     - probe ``gap_rate``, ``test=low_rate``
+   * - 109
+     - Scan shift and capture of the rule's new registers and of the datapath gate with its new enable.
+     -
+     - the scan shift simulation through every chain, sign-off timing in ``shift``
+   * - 110
+     - The lockstep comparison's new form on the east port: whether each of its checks can fail, and what it no
+       longer compares cycle by cycle.
+     -
+     - the comparison's self-test, which breaks the line-start term and the waiting-island term in a copy and must
+       see the line-latency and island-wait checks fail

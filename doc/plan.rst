@@ -297,8 +297,8 @@ is held back on purpose: with video first, an island offered while a line's held
 the last of it had left, which for long lines at mid rates is several super blocks, longer than an ACR window.
 
 Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true.
-The terms are formed in every cycle. Without running video only the first four can be true, which is release 1.1's
-rule for the idle generator. The next super block's datapath flag is cleared by the boundary transfer, takes
+The terms are formed in every cycle. Without running video only the first four can be true. That is release 1.1's
+rule for the idle generator, less the data super block that it added after the last one that carried payload. The next super block's datapath flag is cleared by the boundary transfer, takes
 the value of the terms in every cycle at position 499, and from position 500 up to the boundary can be set but not
 cleared. Position 500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler
 decides a slot at most eight positions ahead, so a slot of the next super block is first decided at position 503,
