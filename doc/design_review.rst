@@ -401,8 +401,8 @@ names the bench runs, checks and flow runs that cover each row.
        would double the data super blocks of a running stream, and relies on the parity argument above instead.
      - release 1.1: ``test=stops``, ``test=idle``, the framing and parity checks, lockstep comparison with release
        1.0. With the change, once its RTL exists: the framing and parity checks of ``test=video1080``,
-       ``test=spread`` and ``test=stops``, and the packer's assertion that no payload group arrives in a gap super
-       block
+       ``test=spread`` and ``test=stops``, and the output stage's assertion that no payload group is sent in a gap
+       super block
    * - 50
      - The pattern copy's phase after the datapath has been idle.
      - none
@@ -820,7 +820,7 @@ port (packets in content and order, line-group latency, island wait), described 
      - Row 40 again: a payload group in a stage or the slip buffer at the end of a data super block that the rule
        would follow with a gap super block.
      -
-     - ``test=ready_slip``, probe ``gap_hold``, the assertion that no payload group arrives in a gap super block
+     - ``test=ready_slip``, probe ``gap_hold``, the assertion that no payload group is sent in a gap super block
    * - 86
      - Rows 41 and 48 again: the start group and the ``tx_chars`` load terms at each hand-over between a gap and a
        data super block, now several times a line.

@@ -300,7 +300,8 @@ Data and gap super blocks. The next super block is a data super block when at le
 The terms are formed in every cycle. Without running video only the first four can be true. That is release 1.1's
 rule for the idle generator, less the data super block that it added after the last one that carried payload. The next super block's datapath flag is cleared by the boundary transfer, takes
 the value of the terms in every cycle at position 499, and from position 500 up to the boundary can be set but not
-cleared. Position 500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler
+cleared. The boundary transfer makes the new super block a data super block if the flag is set or the terms are true
+in that cycle. Position 500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler
 decides a slot at most eight positions ahead, so a slot of the next super block is first decided at position 503,
 and a flag that rises after the choice point only leaves the first slots of that super block empty. A flag that fell
 after a slot had been decided would leave a group without a data super block, so it never falls there.
@@ -413,8 +414,8 @@ The least window is given in the Kidwelly-PCON interface (FRL character stream).
 one super block and a few groups, under half of the ACR window.
 
 Two assertions in the packer check the rule. No line group may wait at a payload position of a gap super block,
-while ``tx_ready`` has followed its pattern since that super block's choice point. No payload group may arrive at the
-output stage in a gap super block. A ``tx_ready`` hold is outside the first check: a line group whose line starts
+while ``tx_ready`` has followed its pattern since that super block's choice point. No payload group may be sent in a
+gap super block. A ``tx_ready`` hold is outside the first check: a line group whose line starts
 during a hold that began in a gap super block waits for the rest of that super block once the hold ends, at most 511
 transfers, and then leaves first in the next one, which the waiting line group makes a data super block. A bound on
 a ``tx_ready`` hold counts that time as part of the hold, since the scheduler must keep every line group that starts
