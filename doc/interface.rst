@@ -751,10 +751,10 @@ one line period of the stream.
 
 While ``tx_ready`` follows its pattern, each line group leaves in the first payload slot that follows both its line
 start in the regenerated timing and the last video group of the line before, whether the super blocks before it
-carried payload or not. The video groups of a line need not
-follow the pixel rate within the line: they may leave in bursts in the data super blocks late in the line, and all of
-them have left before the next line group. ``FILL_LEVEL`` therefore rises within a line by up to the words of that
-line above ``FILL_TARGET``, and it is near the target again at each line start, where the fill monitor compares it.
+carried payload or not. The video groups of a line need not follow the pixel rate within the line: they may leave in
+bursts in the data super blocks late in the line, and all of them have left before the next line group. ``FILL_LEVEL``
+therefore rises within a line by up to the words of that line above ``FILL_TARGET``, and it is near the target again
+at each line start, where the fill monitor compares it.
 
 Data islands
 ^^^^^^^^^^^^
