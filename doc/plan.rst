@@ -297,14 +297,15 @@ is held back on purpose: with video first, an island offered while a line's held
 the last of it had left, which for long lines at mid rates is several super blocks, longer than an ACR window.
 
 Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true.
-The terms are formed in every cycle. Without running video only the first four can be true. That is release 1.1's
-rule for the idle generator, less the data super block that it added after the last one that carried payload. The next super block's datapath flag is cleared by the boundary transfer, takes
-the value of the terms in every cycle at position 499, and from position 500 up to the boundary can be set but not
-cleared. The boundary transfer makes the new super block a data super block if the flag is set or the terms are true
-in that cycle. Position 500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler
-decides a slot at most eight positions ahead, so a slot of the next super block is first decided at position 503,
-and a flag that rises after the choice point only leaves the first slots of that super block empty. A flag that fell
-after a slot had been decided would leave a group without a data super block, so it never falls there.
+The terms are formed in every cycle. Without running video only the first four can be true. That is release 1.1's rule
+for the idle generator, less the data super block that it added after the last one that carried payload. The next
+super block's datapath flag is cleared by the boundary transfer, takes the value of the terms in every cycle at
+position 499, and from position 500 up to the boundary can be set but not cleared. The boundary transfer makes the new
+super block a data super block if the flag is set or the terms are true in that cycle. Position 500 is the choice
+point, eleven groups ahead of the boundary, as in release 1.1: the scheduler decides a slot at most eight positions
+ahead, so a slot of the next super block is first decided at position 503, and a flag that rises after the choice
+point only leaves the first slots of that super block empty. A flag that fell after a slot had been decided would
+leave a group without a data super block, so it never falls there.
 
 .. list-table:: Terms that make the next super block a data super block
    :header-rows: 1
@@ -350,7 +351,8 @@ packer from the regenerator's ``wrap`` pulse. From it the packer forms
   blocks: the count is exact to one wrap, and the fill monitor's trim moves the pixel rate by less than 0.2% in that
   time;
 * ``deadline_bound[0] = wraps_high + (wraps_high >> 5) + 2``, at least the wraps from the cycle of the choice to the
-  end of the next super block (523 transfers, and up to three cycles for the terms' registers);
+  end of the next super block (523 transfers, about 880 core cycles at 48 Gbps, and up to three cycles for the
+  terms' registers);
 * ``deadline_bound[k] = deadline_bound[k - 1] + wraps_high`` for ``k`` from 1 to 6, each entry saturating at 4,096.
 
 ``owed`` is the number of video groups that must leave before the next line group can: the credits held for every
@@ -361,15 +363,15 @@ room in each super block for a line group and three island packets.
 
 The line-start part of the rule (``owed_blocks`` zero) makes the next super block a data super block whenever the next
 line start can fall in it. A line start in the last groups of a super block, whose first payload slot is in the next
-one, is still ahead at that super block's own choice point, so it is a data super block too. The owed part makes
-data super blocks as late as the line allows, so every video group of a line has left by the next line start. The
-line group therefore never waits behind owed video, and the fill monitor's once-a-line comparison sees the fill of
-release 1.1, because the line before has been read in full. Within a line the fill rises above ``FILL_TARGET`` by up
-to the line's held-back words, about 480 words at 1080p60. The high-fill term bounds that: from 1,536 words every
-super block carries data until the fill falls below the mark again, so the fill passes the mark by at most the words
-due before the next super block starts. A stream whose target is at or above 1,536 words is therefore carried as in
-release 1.1, with no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps its
-margin of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
+one, is still ahead at that super block's own choice point, so it is a data super block too. The owed part makes data
+super blocks as late as the line allows, so every video group of a line has left by the next line start. The line
+group therefore never waits behind owed video, and the fill monitor's once-a-line comparison sees the fill of release
+1.1, because the line before has been read in full. Within a line the fill rises above ``FILL_TARGET`` by up to the
+line's held-back words, about 480 words at 1080p60. The high-fill term bounds that: from 1,536 words every super block
+carries data until the fill falls below the mark again, so the fill passes the mark by at most the words due before
+the next super block starts. A stream whose target is at or above 1,536 words therefore has every super block carry
+data, as in release 1.1, and no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps
+its margin of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
 
 The terms use these signals from other units. The regenerator's signals change only at a wrap, one cycle after it,
 with ``line_valid`` and ``word_due``, and the packer registers them where they arrive.
@@ -405,21 +407,21 @@ with ``line_valid`` and ``word_due``, and the packer registers them where they a
      - the shadows that the re-framer uses
 
 ``lookahead_valid_q`` is set at a boundary transfer when, through the whole super block just ended,
-``pixel_rate_steady`` was high, the FRL rate did not change and the pattern copy was locked and agreed with
-``tx_ready``. It is cleared at any other boundary, at video stop and in reset. After video begin, a new pixel rate, a
-rate change or a ready departure, the packer therefore carries at least one more data super block before it measures
-again.
+``pixel_rate_steady`` was high and the pattern copy's range stayed locked (a rate change or a departure from the
+pattern unlocks it). It is cleared at any other boundary, at video stop and in reset. After video begin, a new pixel
+rate, a rate change or a ready departure, the packer therefore carries at least one more data super block before it
+measures again.
 
 The least window is given in the Kidwelly-PCON interface (FRL character stream). It keeps an island's wait, at most
 one super block and a few groups, under half of the ACR window.
 
-Two assertions in the packer check the rule. No line group may wait at a payload position of a gap super block,
-while ``tx_ready`` has followed its pattern since that super block's choice point. No payload group may be sent in a
-gap super block. A ``tx_ready`` hold is outside the first check: a line group whose line starts
-during a hold that began in a gap super block waits for the rest of that super block once the hold ends, at most 511
-transfers, and then leaves first in the next one, which the waiting line group makes a data super block. A bound on
-a ``tx_ready`` hold counts that time as part of the hold, since the scheduler must keep every line group that starts
-before the waiting one has left.
+Two assertions in the packer check the rule. No line group may wait at a payload position of a gap super block, while
+``tx_ready`` has followed its pattern since that super block's choice point. No payload group may be sent in a gap
+super block. A ``tx_ready`` hold is outside the first check: a line group whose line starts during a hold that began
+in a gap super block waits for the rest of that super block once the hold ends, at most 511 transfers, and then leaves
+first in the next one, which the waiting line group makes a data super block. A bound on a ``tx_ready`` hold counts
+that time as part of the hold, since the scheduler must keep every line group that starts before the waiting one has
+left.
 
 Stages. Read and bank mux (1), pixel select (2), character packing into the 64-bit group (3), packet assembly with the
 line, island and gap groups (4), and the output stage (5), which inserts start, parity and gap characters, runs the

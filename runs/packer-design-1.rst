@@ -24,7 +24,8 @@ Changes by file
 ---------------
 
 ``pcon_timing_regen.sv``. Four outputs, all registered and loaded beside ``line_valid_q`` and ``word_due_q``, on the
-video gate's clock, which is open whenever video is active.
+video gate's clock, which is open whenever video is active. The accumulator and its update in every cycle of a
+running stream are untouched, and the new registers load only at a wrap.
 
 .. list-table::
    :header-rows: 1
