@@ -6,21 +6,21 @@ lie where the plan fixes timing across those clocks and units: the five-cycle pa
 edge, the pixel-rate accumulator, the clock gates that must still see reset, the port handshakes around a reset, and
 the floorplan that has to hold eleven SRAMs under a third of M7. The review set out to break the plan at those points.
 
-The plan was reviewed before any design work by reviewers who had no part in it and who read only the requirements
-and the plan. One looked for faults in ordinary operation, one at limits, errors and mode changes, and one against
-the budgets. Each worked concrete cases through the plan step by step and recomputed its sizes and margins, by reading
-and without running a flow, and reported only the faults that a case could show. The plan was then fixed. A later
-review, again by reading with nothing run, went through the plan once more and found the five cases in rows 14 to 18.
-Any later change to the architecture is reviewed the same way, and its cases are added here. Rows 19 to 35 come from
-the review of the rate-buffer bank gates enabled a cycle ahead and of synthesis gating registers that have a
-synchronous reset, by a reviewer who read only the requirements and the changed specification. Rows 36 to 63
-come from the review of the release 1.1 gating change (registers that hold their value and the split re-framer gate)
-by a reviewer who read only the requirements and the changed specification. Its findings were fixed in the
-specification before the change's RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held
-prediction by a reviewer who read only the requirements and the changed specification. Rows 76 to 83 come from the
-review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
-specification. The change to data and gap super blocks in the packer,
-written before its RTL, is reviewed with the cases listed under Review of data and gap super blocks.
+The plan was reviewed before any design work by reviewers who had no part in it and who read only the requirements and
+the plan. One looked for faults in ordinary operation, one at limits, errors and mode changes, and one against the
+budgets. Each worked concrete cases through the plan step by step and recomputed its sizes and margins, by reading and
+without running a flow, and reported only the faults that a case could show. The plan was then fixed. A later review,
+again by reading with nothing run, went through the plan once more and found the five cases in rows 14 to 18. Any
+later change to the architecture is reviewed the same way, and its cases are added here. Rows 19 to 35 come from the
+review of the rate-buffer bank gates enabled a cycle ahead and of synthesis gating registers that have a synchronous
+reset, by a reviewer who read only the requirements and the changed specification. Rows 36 to 63 come from the review
+of the release 1.1 gating change (registers that hold their value and the split re-framer gate) by a reviewer who read
+only the requirements and the changed specification. Its findings were fixed in the specification before the change's
+RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held prediction by a reviewer who read
+only the requirements and the changed specification. Rows 76 to 83 come from the review of the re-framer gate moved to
+the clock root, by a reviewer who read only the requirements and the changed specification. The change to data and gap
+super blocks in the packer, written before its RTL, is reviewed with the cases listed under Review of data and gap
+super blocks.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
