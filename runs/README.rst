@@ -36,7 +36,9 @@ the same final DEF, and the release run). ``bench.rst`` also holds the probe cas
 for global route against the detailed route's violations (neither adopted). ``power-breakdown-2.rst`` breaks release 1.1's signed
 database down by unit, tree section and role, estimates the four power changes planned for release 1.2 and solves
 the power budget again. ``ready-hold-1.rst`` records the
-scheduler's second line group and the bound on ``tx_ready`` holds, with the probes and scratch sweeps that test it.
+scheduler's second line group and the bound on ``tx_ready`` holds, with the probes and scratch sweeps that test it. ``packer-design-1.rst`` is the design
+note for data and gap super blocks in the packer, written before its RTL, with the sketch of the rule
+(``runs/probes/packer_rule_estimate.py``) and its estimate per budget line.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.
