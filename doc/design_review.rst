@@ -780,3 +780,186 @@ HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing 
 read priority at a bank conflict, the SRAM read path (about 450 of 862 ps), the depth of the accumulator's adders,
 the timing of the root-gate enables, the IR limit of 2.4% at full load, M7 at 16 of 48 tracks, the macro area and
 outline, and the pin count on each edge.
+
+Cases for the review of the video and audio group gates
+--------------------------------------------------------
+
+The group gates replace the unit gates of the video and audio sections (Kidwelly-PCON specification, Clock gating,
+table "Group gates of the video and audio sections"). Before any RTL of that change is written, a reviewer who reads
+only the requirements and the changed specification works each case below through the specification cycle by
+cycle, and writes the outcome in the result column: sound, or the failing case with its severity. A case found
+faulty is then moved into the table above as a finding with its fix. The last column names the test or run that
+will cover each case once the RTL exists. None of them has been run on this design.
+
+In every case, "equal" means that each port and each register of the group holds in every cycle the value that
+release 1.0 gives for the same inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 52 14 30
+
+   * - Case
+     - What to work through
+     - Result
+     - Covered by
+   * - 1
+     - A core reset of exactly four cycles while the stream is idle and both video gates and the re-framer gate are
+       closed. Every synchronously reset register of ``u_gate_buffer`` (holding register flag, packet and event
+       valid, ``issue_q``, ``rd_data_valid``, ``rd_available_q``, ``playing_q``, ``held_q``, write pointer,
+       ``bank_open_q``) and of ``u_gate_regen`` (MSA stage valids, ``pend_valid_q``, ``n_changed_q`` and the late
+       copy, trim flags, ``seq_busy_q``, offset, line group and credit pulses) must see an edge with the unit reset
+       registered. Count the edges from the asynchronous assertion of the synchronizer output.
+     -
+     - ``test=reset_idle``, ``test=reset_core``, gate-level simulation from random starts and from all ones, the
+       four-state check after reset
+   * - 2
+     - A core reset in mid-stream in a cycle between two wraps, so that ``u_gate_regen`` is closed when
+       ``rst_core_n`` falls, and again with a pixel word in the holding register and a read issued in the cycle
+       before. The accumulator and ``wrap_q`` on the ungated clock, and ``wrap_q`` in the regenerator gate's enable
+       while it is unknown after power-up.
+     -
+     - ``test=reset_core``, gate-level simulation from random starts, the four-state check
+   * - 3
+     - A core reset with ``u_gate_measure`` closed (audio off) and with the measurement in each of its states, and
+       with ``u_gate_sample`` closed. The synchronizer and converter have no reset: show that the settling state
+       gives them their edges before the first sample, as in release 1.1.
+     -
+     - ``test=reset_core``, the four-state check
+   * - 4
+     - A link reset seen in the core while every group gate is closed. The enable terms are formed from
+       ``link_in_reset_core`` itself, so no group gate passes the edge at the end of the first cycle in which the
+       core sees the reset, and the gates pass the second and third. List every register that clears on
+       ``link_in_reset_core`` or on the flush that follows it (``pend_valid_q``, ``held_q``, ``playing_q``,
+       ``rd_available_q``, the re-framer's staging, pointers and infoframe valid bits, the builder's clear) and show
+       that the late edge changes no port value. Take the shortest link reset that the interface allows (four link
+       cycles) and the synchronizer's worst sampling, which the specification takes as at least four core cycles.
+     -
+     - ``test=reset_link``, ``test=reset_idle``, a new probe case with a link reset of exactly four link cycles in
+       idle, during the MSA arithmetic and during a trim step
+   * - 5
+     - A link reset in mid-stream: the regenerator leaves the active state at the first edge on the ungated clock,
+       video stops, the flush holds ``u_gate_buffer`` open, ``wrap_q`` clears through its own load term, and the
+       accumulator keeps its last value. The packer's ``video_stop`` and its return to the idle generator.
+     -
+     - ``test=reset_link``, ``test=stops``, the lockstep comparison
+   * - 6
+     - ``scan_enable`` high in ``func`` with the enables of every group gate low, and in ``shift``. Every gate passes
+       every edge through its test enable. In the capture cycle the root gates take ``buffer_open_q``,
+       ``regen_open_q`` and ``wrap_q``, which are chain flops on the ungated clock, and the leaf gates
+       ``u_gate_measure`` and ``u_gate_sample`` take enables formed in the same cycle from chain flops.
+     -
+     - the scan shift simulation through every chain, sign-off timing in ``shift``
+   * - 7
+     - A FIFO entry that reaches storage while ``u_gate_buffer`` is closed, outside a stream (where
+       ``pop_enable_q`` makes it wait one cycle at the head, as in release 1.0) and during playback (where it pops
+       in its first cycle at the head). Also an entry that reaches the head in the same edge as the previous pop,
+       and a pixel word held at the head for several cycles behind a read of its bank. The buffer gate must be
+       open in every pop cycle and in the cycle after it, and every pop must fall in the cycle of release 1.0.
+     -
+     - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison, the rate buffer's assertion
+       that no group register loads while ``buffer_open_q`` is low
+   * - 8
+     - A packet word or an event at the FIFO head while ``u_gate_regen`` is closed: an MSA word, a complete MSA
+       followed by its good event, the four stages of the MSA arithmetic and the load of the pending parameters,
+       a non-MSA packet word that clears the MSA collection, and a bad-packet event.
+     -
+     - ``test=config``, ``test=errors``, ``test=video1080``, the regenerator's assertion that no group register
+       loads while its gate's enable is low
+   * - 9
+     - A rate-buffer read issued while ``u_gate_buffer`` is closed. The packer raises ``rd_issue`` late in a cycle,
+       so the gate must already be open from ``read_may_follow`` of the cycle before. Work through the first read
+       after video begin, a read in the cycle in which the first word after an empty buffer is written, a read in
+       the cycle after a flush, and a read in each ready pattern of ``test=low_rate``. Then the stage-1 edge and the
+       clearing of ``issue_q`` and ``rd_data_valid`` after the last read of a burst.
+     -
+     - ``test=workload``, ``test=low_rate``, ``test=ready_slip``, the packer's read-to-edge assertion, the rate
+       buffer's assertions on ``bank_open_q`` and on reads with the gate closed
+   * - 10
+     - The bank leaf gates below ``u_gate_buffer``: a bit of ``bank_open_q`` set while ``buffer_open_q`` is low,
+       a write to a bank in the cycle after its word was popped with the buffer gate closed before the pop, and
+       a bank opened a cycle ahead for a read that is not issued. Every rate-buffer word must still reach the east
+       edge within five core cycles of its read.
+     -
+     - the packer's read-to-edge assertion in every bench run, the rate buffer's assertions, the clock report's
+       macro arrivals at the tree stage
+   * - 11
+     - Video begin: ``video_request``, the first cycle in which the frame is buffered and ``packer_ready`` is high,
+       the begin pulse, the load of the read pointer and the current parameters, the accumulator cleared on the
+       ungated clock, ``M`` and ``D`` in the two cycles after, the starting state and the first wrap. Both root
+       gates must be open at the begin edge from ``video_begin_next`` of the cycle before.
+     -
+     - ``test=video1080``, ``test=workload``, ``test=stops``, the lockstep comparison
+   * - 12
+     - Video stop by each cause: a video-stop event, an underflow, ``CONTROL.video_enable`` low, and a frame end
+       with no pending MSA. Playback, ``rd_available_q`` and the held frame start clear, ``wrap_q`` clears, the
+       regenerator gate closes, and the line timing of the next stream is that of release 1.0.
+     -
+     - ``test=stops``, ``test=errors``, the lockstep comparison
+   * - 13
+     - A new ``N`` at a regenerated frame start: ``apply``, ``n_changed_q`` and its late copy, the accumulator
+       cleared for two edges on the ungated clock while the regenerator gate passes those two edges, and ``M`` and
+       ``D`` formed again. Also a trim step at an active line start: the trim, the six cycles of the multiplier and
+       the settling of ``M`` and ``D``, none of them in a wrap cycle.
+     -
+     - ``test=spread``, ``test=video1080``, the lockstep comparison
+   * - 14
+     - The line timing that the locked bench checks (each line group within 8 core cycles of its slot, and the
+       regenerated line period against the input's at 1080p60, at 4K120 and with the link clock 0.5% slow). The
+       line and frame position registers load only at a wrap, which ``wrap_q`` in the enable covers, and the line
+       group and credit pulses clear in the cycle after.
+     -
+     - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison
+   * - 15
+     - Wraps in consecutive cycles (a stream whose ``M`` is above half of ``N``), where the regenerator gate must
+       stay open and every pulse must still last exactly one cycle.
+     -
+     - not reached by a locked case at the HBR3 payload; a new probe case if the review finds a fault
+   * - 16
+     - An audio sample set, from its first word to its write into the sample store, arriving while
+       ``u_gate_reframer`` is closed, with the measurement running below its own gate on the ungated clock.
+     -
+     - ``test=workload``, ``test=video1080``, the lockstep comparison
+   * - 17
+     - An ACR window end while ``u_gate_reframer`` is closed: ``u_gate_sample`` open in the three cycles before,
+       the window end, ``length_valid``, the divider's start and the ACR packet. CTS and the slot of every ACR
+       part must equal release 1.0's.
+     -
+     - ``test=workload``, ``test=video1080``, the bench's ACR check, the lockstep comparison
+   * - 18
+     - The measurement sees every edge that it saw in release 1.0: ``u_gate_measure`` is open in every cycle in
+       which the measurement is enabled, settling, measuring or holding a result, and in the unit reset. Work
+       through the measurement disabled in mid-window (audio off, a link reset, the timestamp lost), and the
+       window counter's upper bits against release 1.0's counter at each window length from ``2^10`` to
+       ``2^20``.
+     -
+     - ``test=workload``, ``test=reset_link``, ``test=config``, the lockstep comparison
+   * - 19
+     - Depth and balance: no register more than two gates below ``clk_core``, the bank leaf gates tapped on the
+       ``u_gate_buffer`` branch, and ``u_gate_measure`` and ``u_gate_sample`` balanced as synthesis gates on the
+       ungated tree. The branch means of both video gates within the domain's target after the tree, and no
+       clock pin over 60 ps of slew.
+     -
+     - the tree-stage clock report of the change's first build, sign-off timing
+   * - 20
+     - The enable paths of ``u_gate_buffer`` and ``u_gate_regen`` (an OR of two registers) from under the SRAM row
+       to the gates at the ``clk_core`` pin, within about 300 ps at SS after the gate's setup and 5% OCV.
+     -
+     - sign-off timing in ``func`` at SS, ``signoff run --early`` in CI
+   * - 21
+     - Equality at the ports: the lockstep comparison with release 1.0 over every bench case, with a counted
+       condition per group gate (the cycles in which a register of the group would load while its gate's enable
+       is low), as the comparison already counts for the re-framer gate.
+     -
+     - the lockstep comparison and its self-test with one enable term removed
+   * - 22
+     - Mutants that drop one enable term. A term that no bench case needs (for example the link-reset term of the
+       buffer gate, which the flush term covers) leaves a survivor, which must be argued as equivalent or caught by
+       a new probe case.
+     -
+     - the sign-off mutant check, the probe cases
+   * - 23
+     - The power estimate per budget line in the design note of run ``gates-design-1``, and the changes table of
+       the Power budget, which needs its row with that estimate before the RTL. Full load falls with 1080p60, so
+       the idle ratio rises slightly although no idle line grows by more than a few microwatts.
+     -
+     - the own power report on the change's tree-stage database and on the routed database

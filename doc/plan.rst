@@ -206,9 +206,11 @@ pixels/s. ``M`` and ``D`` are loaded only in the two cycles after the base, the 
 
 The requirements fix that the accumulator updates in every core cycle (Kidwelly-PCON statement of work, Known
 risks). It does so while a stream is regenerated: from video begin until video stops it makes one complete update in
-every core cycle, with no multicycle path. With no stream there is nothing to regenerate, the regenerator is idle and
-the video gate is closed, so the accumulator keeps its last value. It is cleared at video begin and while ``N``
-changes.
+every core cycle, with no multicycle path. With no stream there is nothing to regenerate, the regenerator is idle,
+and the accumulator keeps its last value. It is cleared at video begin and while ``N`` changes. The accumulator and
+its wrap flag are clocked from the ungated ``clk_core`` through their own load enable, so they see every edge of a
+stream, while the rest of the regenerator is clocked only around a wrap, an MSA or a trim step (see Clock
+gating).
 
 Each wrap advances a word counter within the line. A line is ``htotal / 4`` wraps. Where ``htotal`` is not a multiple
 of four, the remainder is carried: a line ends at the first wrap at which its pixels (four a wrap, plus the excess
@@ -234,24 +236,27 @@ dropped and counted. Infoframes are staged likewise and written into the infofra
 at row ``4 (type mod 32)`` of the ``fakeram7_128x64``, with a valid bit per type.
 
 The CTS unit counts ``clk_link`` cycles in a window of ``2^AUDIO_WINDOW`` core cycles. The count crosses as a Gray
-code. The window counter runs in every core cycle while the measurement is enabled, so the measurement sits below the unit
-gate, and the rest of the re-framer below a second coarse gate of its own, also at the clock root. A re-framer gate
-hung below the unit gate put its registers three gates down and left that branch 65 to 100 ps later than the rest of
-``clk_core`` after the tree (run ``gating-2a``). The synchronizer of the count and its
-conversion to binary are needed only at the two ends of a window, so they are clocked by a third gate, below the
-unit gate, whose enable is formed in the same cycle from the measurement's state: it is open in every cycle of the
-settling state and in the three cycles before each window end. Each sample then sees three edges of the
-synchronizer and converter, and their value is the same as if they ran in every cycle. The division ``N Naud W / (2 Maud L)`` is done iteratively: the products by shift and add, one bit a cycle, and
-the quotient by restoring division, one bit a cycle. A measurement finishes well inside the next window.
+code. The window counter runs in every core cycle while the measurement is enabled, so the measurement has a gate of
+its own (``u_gate_measure``) on the ungated ``clk_core`` beside its registers, and the rest of the re-framer is below
+the re-framer gate at the clock root. A gate hung below another root gate puts its registers three gates down, and
+such a branch was 65 to 100 ps later than the rest of ``clk_core`` after the tree (run ``gating-2a``). The window
+counter's upper sixteen bits load only when its lower four bits are zero or a window starts, so every bit has the
+value that it had in release 1.0 in every cycle, and synthesis gates the upper part. The synchronizer of the count and
+its conversion to binary are needed only at the two ends of a window, so they are clocked by a third gate
+(``u_gate_sample``), also on the ungated clock, whose enable is formed in the same cycle from the measurement's state:
+it is open in every cycle of the settling state and in the three cycles before each window end. Each sample then
+sees three edges of the synchronizer and converter, and their value is the same as if they ran in every cycle. The
+division ``N Naud W / (2 Maud L)`` is done iteratively: the products by shift and add, one bit a cycle, and the
+quotient by restoring division, one bit a cycle. A measurement finishes well inside the next window.
 
 The packet builder forms one 36-byte data-island packet at a time (audio clock regeneration, audio sample, or
 infoframe, in that priority), computes its BCH parity bytes, and offers it to the packer as six island parts. The
 re-framer's clock gate is open a cycle ahead of every packet word, packet event and frame start, in the first cycle
 in which the core sees the link domain in reset, while staged words, a sample set, an infoframe, a division, an ACR
 result or an overflow event are held, while a packet is being sent, and in the cycle before and the cycle of a
-window end. The running measurement alone does not hold it open. The unit gate is open under the same terms and while
-the measurement is enabled, settling, measuring or holding a result, so that the measurement sees every edge that it
-saw in release 1.0.
+window end. The running measurement alone does not hold it open. The measurement gate is open in the unit reset and
+while the measurement is enabled, settling, measuring or holding a result, so that the measurement sees every edge
+that it saw in release 1.0.
 
 FRL packer
 ^^^^^^^^^^
@@ -324,28 +329,119 @@ Clock gating
    * - ingress packet and pixel sections
      - link
      - a packet or a line is being received (two cycles ahead of it), or the unit is in reset
-   * - rate buffer and timing regenerator
-     - core
-     - video is active or starting, a FIFO entry is pending, or the unit is in reset
-   * - re-framer unit gate, with the CTS measurement below it
-     - core
-     - the re-framer gate's terms, or the measurement is enabled, settling, measuring or holding a result, or the unit
-       is in reset
-   * - re-framer (a coarse gate of its own at the root, beside the unit gate)
-     - core
-     - a packet word, packet event or frame start arrives next cycle, the link reset's first cycle, staged or pending
-       work (sample set, infoframe, division, ACR result, overflow event, packet being sent), a window end in this
-       or the next cycle, or the unit is in reset
-   * - CTS count sample (below the unit gate, enable formed in the same cycle)
-     - core
-     - every cycle of the settling state, and the three cycles before a window end
    * - packer datapath
      - core
      - a stream is active, a character block with payload is open, any stage holds a valid group, or the unit is in
        reset
 
-The coarse gates are ``pcon_clock_gate`` instances next to the clock roots, enabled from registers in their units
-(see Clocking for the enable paths).
+The video and audio sections have no unit gate. Each is split into groups of registers that work at different
+times, and each group has a gate of its own that is open only while the group has work. A group whose registers
+are too few to pay for a trunk of its own shares a gate with a neighbour (see the design note of run
+``gates-design-1`` for the figures).
+
+.. list-table:: Group gates of the video and audio sections
+   :header-rows: 1
+   :widths: 13 6 17 32 22 10
+
+   * - Gate
+     - Domain
+     - Registers below
+     - Open when
+     - Enable
+     - Depth
+   * - ``u_gate_buffer``, at the clock root
+     - core
+     - 360 of ``u_rate_buffer``: FIFO read side and dispatch (holding register, packet words, events), write
+       pointer and held frame start, read pointer, bank select and stage 1, ``bank_open_q``, ``rd_available_q``,
+       ``playing_q``; the eight bank leaf gates
+     - in a cycle in which an entry was at the FIFO head or in storage in the cycle before, a pixel word is in the
+       holding register, a read can issue (``read_may_follow`` in the cycle before), a read issued in the cycle
+       before or its data was registered then, video begins or is flushed, the unit reset is registered, or the
+       core sees the link domain in reset for the second or third cycle
+     - ``buffer_open_q`` in ``u_rate_buffer``, on the ungated clock, formed a cycle ahead
+     - 2
+   * - ``u_gate_regen``, at the clock root
+     - core
+     - 816 of ``u_timing_regen``: MSA staging and arithmetic, pending and current parameters, trim and its
+       multiplier, ``M`` and ``D``, line and frame position, line groups and word credits
+     - in a cycle in which the accumulator wraps or wrapped in the cycle before, video begins or began in the
+       cycle before, a packet word or event is broadcast or was at the FIFO head in the cycle before, an event
+       arrived in the cycle before, the MSA arithmetic runs, a trim step is due or multiplying, ``M`` and ``D``
+       settle, ``N`` changed in the cycle before, the unit reset is registered, or the core sees the link domain in
+       reset for the second or third cycle
+     - ``regen_open_q | wrap_q``, both registers of ``u_timing_regen`` on the ungated clock; ``regen_open_q`` is
+       formed a cycle ahead, and ``wrap_q`` is high exactly in the cycle of a wrap
+     - 2
+   * - ``u_gate_reframer``, at the clock root
+     - core
+     - 971 of ``u_audio``: sample and infoframe staging and stores, packet builder, CTS divider; the three audio
+       SRAM leaf gates
+     - a packet word, packet event or frame start arrives next cycle, the link reset's first cycle, staged or
+       pending work (sample set, infoframe, division, ACR result, overflow event, packet being sent), a window end in
+       this or the next cycle, or the unit is in reset (unchanged from release 1.1)
+     - ``reframer_enable_q`` in ``u_audio``, on the ungated clock, formed a cycle ahead
+     - 2
+   * - ``u_gate_measure``, on the ungated ``clk_core`` beside the measurement
+     - core
+     - 77 of the CTS measurement: window counter, state, settling count, window ends and length
+     - in a cycle in which the measurement is enabled, settling, measuring or holding a result, or the unit reset
+       is registered
+     - formed in the same cycle from the measurement's state
+     - 2
+   * - ``u_gate_sample``, on the ungated ``clk_core`` beside the measurement
+     - core
+     - 63: synchronizer of the link count and its binary value
+     - in every cycle of the settling state, and the three cycles before a window end (unchanged)
+     - formed in the same cycle from the measurement's state
+     - 1
+
+Depth counts the gates between ``clk_core`` and a register, synthesis gates and SRAM leaf gates included. No
+register of the core domain is more than two gates down. The pixel-rate accumulator and its wrap flag (25 registers)
+are on the ungated ``clk_core`` with a load enable of their own (see the table of registers that hold their value),
+because they must see every edge of a stream. The sample and island groups of the re-framer share one gate,
+because the whole section costs 0.019 mW at 1080p60 and a second trunk to the same place would cost more than it
+could save. The FIFO read side, the rate-buffer write and the rate-buffer read share ``u_gate_buffer`` for the same
+reason: below their synthesis gates they leave only 28 leaf loads, and a pixel word opens the write side in the
+cycle after its pop.
+
+The root gates are ``pcon_clock_gate`` instances in ``pcon`` and are placed next to the clock pin (see Clocking for
+their enable paths). ``u_gate_measure`` and ``u_gate_sample`` stay inside the measurement and are placed and
+balanced as synthesis gates are, so their enables have almost a whole cycle.
+
+Each enable that is formed a cycle ahead is a superset of the cycles in which a register of its group can change, so a
+group register holds exactly the value that it held in release 1.0 in every cycle, and the ports see no difference. An
+assertion in each unit checks this on every edge out of reset, from the conditions under which the group's registers
+load. A root gate's enable is a register, or an OR of two, because the path from it to the gate has about 300 ps. Its
+terms are formed in the cycle before, so they cannot see ``rd_issue`` or the accumulator's carry of the cycle in which a
+register loads. The buffer gate therefore takes the FIFO's stored flag (its read pointer against the synchronized write
+pointer) for an entry that reaches the head at the next edge and the possible-read flag of the bank gates for a read,
+and uses an issued read only to stay open for stage 1 in the next cycle. The regenerator gate takes the accumulator's
+wrap register itself, high in the cycle of the wrap, so that the accumulator's select gains no load.
+
+The rate buffer pops an entry only in a cycle in which ``pop_enable_q`` is high. This register keeps the terms of the
+rate buffer's unit enable of releases 1.0 and 1.1 (reset, an entry at the head, a word in the holding register,
+playback, video begin or flush, a read in the cycle before), so every pop falls in the same cycle as in release 1.0. An
+entry that reaches the FIFO head while the buffer gate is closed is popped when ``pop_enable_q`` allows it, and the
+buffer gate is open then, because the entry was in storage or at the head in the cycle before.
+
+Every group gate is open in every cycle in which its unit's registered reset is high, so each synchronously reset
+register is cleared at the first edge of the reset and stays cleared. A link reset is seen in the core for at least four
+cycles: the interface holds a reset for at least four link cycles (5.6 core cycles), the link synchronizer releases it
+only at its second edge, and the core's synchronizer can lose one cycle. A gate opened in the second and third of those
+cycles therefore gives every register that clears on ``link_in_reset_core``, or on the flush that follows it, an edge
+while the clear still holds. The test enable of every gate is ``scan_enable``, so every gate passes every edge while it
+is high, whatever its enable.
+
+The flow moves each root gate next to the ``clk_core`` pin before the tree is built, and the tree builder builds the
+tree below each gate. The balancing step then treats the registers clocked directly below each root gate as one
+branch against the domain's target: an early branch gets ``BUFx2`` padding at its register entries, a late one loses
+the builder's delay buffers that clock only it. A synthesis gate, ``u_gate_measure`` and ``u_gate_sample`` are
+balanced as gates: a late one loses the buffer above it or is tapped earlier, an early one is padded at its clock
+pin. The bank leaf gates are taken off the tree before it is built and hung again on the ``u_gate_buffer`` branch,
+at the tap that clocks their macros 10 ps before the target. Because no gate hangs inside another gated branch with a
+third gate below it, no branch relies on the builder's clustering to balance a nested gate, which left such a branch
+65 to 100 ps late in run ``gating-2a``.
+
 Each SRAM has its own leaf gate, because the macro's Liberty charges clock energy on every edge. The audio and
 infoframe SRAMs gate on their ``ce_in``. A rate-buffer bank's ``ce_in`` depends on ``rd_issue``, which the packer
 decides late in the cycle, so each bank gate is instead enabled by a register (``bank_open_q``) that is set a cycle
@@ -365,10 +461,13 @@ It is high only in the cycles before a video slot, so at 1080p60 a bank gate ope
 is accessed.
 
 ``bank_open_q`` is therefore a superset of the bank's ``ce_in`` in every cycle, which an assertion in the rate buffer
-checks on every edge out of reset, and it is cleared by the unit reset. A bank can see a clock edge without an
-access, which costs clock energy in the macro but changes no content, because ``ce_in`` stays exact. The model of
-the macro then drives X on its read data. That never reaches stage 1: stage 1 loads only one cycle after a read, with
-the select of the bank that was read, before a later edge of that bank.
+checks on every edge out of reset, and it is cleared by the unit reset. The bank leaf gates hang below
+``u_gate_buffer``, whose enable holds every term that can set a bit of ``bank_open_q`` for the next cycle, so the gate
+is open in every cycle in which a bit is set, and a bank's clock still follows its ``bank_open_q`` exactly. A second
+assertion checks that no bit of ``bank_open_q`` is set while ``buffer_open_q`` is low. A bank can see a clock edge
+without an access, which costs clock energy in the macro but changes no content, because ``ce_in`` stays exact. The
+model of the macro then drives X on its read data. That never reaches stage 1: stage 1 loads only one cycle after a
+read, with the select of the bank that was read, before a later edge of that bank.
 
 Registers on the ungated roots and below open coarse gates load only when their value can change. The table lists
 those that loaded in every cycle in release 1.0 with a value that was mostly the same.
@@ -413,6 +512,14 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
    * - regenerator's ``M`` and ``D`` and the next ``M``
      - in the two cycles after the base, the offset or ``N`` changed
      - ``M`` and ``D`` of the current base, trim and ``N``
+   * - pixel-rate accumulator and wrap flag (``acc_q``, ``wrap_q``, on the ungated ``clk_core``)
+     - in reset, at video begin, in the two cycles after ``N`` changed, in every cycle while the regenerator is
+       active, and while ``wrap_q`` is high
+     - the last sum, and a clear wrap flag
+   * - CTS window counter, upper sixteen bits
+     - when the measurement enters its measuring state, and while measuring in the cycles in which the lower four
+       bits are zero
+     - the same bits, which a count that does not borrow from them leaves as they are
 
 Synthesis adds fine-grained gates on register enables. A register with a synchronous reset and an enable is given a
 plain enable first (the reset joins the enable when it has priority), so that it is gated as well. Every gate's test
@@ -575,10 +682,11 @@ strip. The link tree also has a branch to the re-framer, whose CTS unit counts `
 
 The coarse gates (see Clock gating) are the first cells of their trees, placed next to the root pin. Their enable
 registers are not placed by the flow: each stays in its unit, on the ungated clock, where placement puts it. The
-enables of the audio unit gate and of the re-framer gate come from ``u_audio`` under the middle of the south edge,
-about 150 to 180 um from the gates at the ``clk_core`` pin in the middle of the east edge, and the enable of
-``u_gate_video`` is an OR of registers in two units under the SRAM row. A root gate's clock arrives a full insertion
-delay before the clocks of the registers, so its enable path has only the period less that delay: at SS about
+enable of the re-framer gate comes from ``u_audio`` under the middle of the south edge, about 150 to 180 um from the
+gates at the ``clk_core`` pin in the middle of the east edge. The enable of ``u_gate_buffer`` comes from
+``u_rate_buffer``, and that of ``u_gate_regen`` is an OR of two registers of ``u_timing_regen``, all under the SRAM
+row. A root gate's clock arrives a full insertion delay before the clocks of the registers, so its enable path has
+only the period less that delay: at SS about
 889 + 120 - 620 - 27 = 362 ps (the gate's clock at about 120 ps, mostly the port's driving cell, the registers' at
 about 620 ps, the gate's setup 27 ps), about 300 ps after 5% OCV, for the register's clock-to-output and about 180 um
 of buffered wire, which need about half of it (an estimate). Placement times ideal clocks, so only timing after the
