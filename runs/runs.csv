@@ -80,3 +80,4 @@ route-layers-1,0a96fb2 (M2 adjustment 0.65),"global route and two detailed-route
 power-breakdown-2,"0a96fb2 (full-8 signed database, report of b12637d)","power report with units and tree sections by role: 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW at SS. Release 1.2 changes (a) to (d) estimated at 6.96 / 3.18 (45.7%) / 1.34 (19.2%), budget solved at 6.71 / 2.61 (38.9%) / 0.91 (13.6%) mW",4,,,,,,,,,power-breakdown-2.rst
 ready-hold-1,68af4d9,"two line groups in the scheduler and a bound on tx_ready holds: bench 16 of 16, seven probes in the extra bench, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; ready_hold_bound fails on release 1.1's RTL; lockstep with release 1.0 no mismatch",4,"32,559",,,,,,,"16,645",ready-hold-1.rst
 packer-design-1,4f791da (specification only),"design note and sketch of the rule, no RTL: 22% of super blocks carry data at 1080p60, 100% at 4K120; packer and its tree section about 0.77 to 0.85 mW at 1080p60 in place of 1.97 (full-8 basis), estimated",4,,,,,,,,,packer-design-1.rst
+gates-design-1,65b4cdd (databases of full-8),"design note for group gates of the video and audio sections (no RTL): 1,341 registers grouped on the tree-stage database; estimated 1080p60 4.42 to 4.48 mW (52.5 to 54.3%), idle 21.7 to 22.1%",4,,,,,,,,,gates-design-1.rst
