@@ -551,26 +551,7 @@ Clock gating
    * - ingress packet and pixel sections
      - link
      - a packet or a line is being received (two cycles ahead of it), or the unit is in reset
-<<<<<<< HEAD
-   * - rate buffer and timing regenerator
-     - core
-     - video is active or starting, a FIFO entry is pending, or the unit is in reset
-   * - re-framer unit gate, with the CTS measurement below it
-     - core
-     - the re-framer gate's terms, or the measurement is enabled, settling, measuring or holding a result, or the unit
-       is in reset
-   * - re-framer (a coarse gate of its own at the root, beside the unit gate)
-     - core
-     - a packet word, packet event or frame start arrives next cycle, the link reset's first cycle, staged or pending
-       work (sample set, infoframe, division, ACR result, overflow event, packet being sent), a window end in this
-       or the next cycle, or the unit is in reset
-   * - CTS count sample (below the unit gate, enable formed in the same cycle)
-     - core
-     - every cycle of the settling state, and the three cycles before a window end
    * - packer datapath (stages, slip buffer, RS encoders)
-=======
-   * - packer datapath
->>>>>>> gates
      - core
      - the current super block is a data super block, the next one's datapath flag is set (at the choice point at the
        earliest, twelve transfers before the boundary), any stage or the slip buffer holds a group, or the unit is in
