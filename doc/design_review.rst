@@ -19,10 +19,11 @@ by a reviewer who read only the requirements and the changed specification. Its 
 specification before the change's RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held
 prediction by a reviewer who read only the requirements and the changed specification. Rows 76 to 83 come from the
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
-specification. Row 84 records a fault that a probe case found in release 1.1, with no review behind it. The change to data and gap
-super blocks in the packer, written before its RTL, is reviewed with the cases listed under Review of data and gap
-super blocks, and the group gates of the video and audio sections with those under Cases for the review of the
-video and audio group gates.
+specification. Row 84 records a fault that a probe case found in release 1.1, with no review behind it. The cases and
+findings under Review of data and gap super blocks (its rows 84 to 118) come from the review of the packer's data and
+gap super blocks, written before its RTL, by a reviewer who read only the requirements and the changed specification,
+and its fixes are not yet applied. The group gates of the video and audio sections are to be reviewed with the cases
+under Cases for the review of the video and audio group gates.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -809,22 +810,25 @@ read priority at a bank conflict, the SRAM read path (about 450 of 862 ps), the 
 the timing of the root-gate enables, the IR limit of 2.4% at full load, M7 at 16 of 48 tracks, the macro area and
 outline, and the pin count on each edge.
 
-<<<<<<< HEAD
 Review of data and gap super blocks
 -----------------------------------
 
-The FRL packer section of the specification now lets the packer send gap super blocks between the data super
-blocks of a running stream, with the datapath and the RS encoders gated. The change is written before its RTL, and
-the cases below are to be worked through it by a reviewer who reads only the requirements, the specification and
-the interface, as for the earlier changes. The result column is left empty for that review. The last column names
-the check that will cover each case once the RTL exists. The probe cases named there (``gap_*``) are to be written
-by ``model/gen_probe_cases.py``, and the lockstep checks are those of the new comparison with release 1.0 on the east
-port (packets in content and order, line-group latency, island wait), described in the run record
-``packer-design-1``.
+The FRL packer section of the specification now lets the packer send gap super blocks between the data super blocks of
+a running stream, with the datapath and the RS encoders gated. The change was reviewed before its RTL by a reviewer
+who read only the requirements and the changed specification: the FRL packer section (Slot scheduling, Data and gap
+super blocks, Line queue, Ready holds, Idle generator), the packer datapath row of Clock gating, the table of
+registers that hold their value, the Power budget's line for the change, and the interface's PCS ready pattern and FRL
+character stream. Of the design note of run ``packer-design-1`` only its estimate and its plan for the lockstep
+comparison and the probes were read, not its plan for the RTL, and of study ``packer-study-1`` the ``errors`` margin.
+Each case was worked through by hand with the figures given in its result, and nothing was run. A finding is listed
+with its proposed fix in the second table, and none of those fixes has been applied yet. The last column names the
+check that will cover each case once the RTL exists. The probe cases named there (``gap_*``) are to be written by
+``model/gen_probe_cases.py``, and the lockstep checks are those of the new comparison with release 1.0 on the east
+port (packets in content and order, line-group latency, island wait), described in the run record ``packer-design-1``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 50 20 26
+   :widths: 4 36 38 22
 
    * - Row
      - Case
@@ -833,152 +837,345 @@ port (packets in content and order, line-group latency, island wait), described 
    * - 84
      - Rows 36 and 77 again: a core reset, and a link reset as the core sees it, while the packer gate is closed in a
        gap super block of a running stream. The gated stages, slip-buffer pointers and encoders must see the reset.
-     -
+     - Holds. The packer gate is open while the unit is in reset, so the stages, the slip-buffer pointers and the
+       encoders see a core reset in a gap run. A link reset does not reset the packer. In a gap super block no stage
+       or slip-buffer entry holds a group, because a group in flight at the boundary would have made it a data super
+       block, and the encoders hold zero. The credits and line groups clear on video stop through their own load
+       enables, which no gap super block closes.
      - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets placed in a gap run),
        gate-level simulation from random starts and from all ones
    * - 85
      - Row 40 again: a payload group in a stage or the slip buffer at the end of a data super block that the rule
        would follow with a gap super block.
-     -
+     - Holds. The group-in-flight term is read in the boundary transfer's own cycle, and a slipped payload group can
+       only take a payload position, the first of which is position 1 of the next super block, which that term makes a
+       data super block.
      - ``test=ready_slip``, probe ``gap_hold``, the assertion that no payload group is sent in a gap super block
    * - 86
      - Rows 41 and 48 again: the start group and the ``tx_chars`` load terms at each hand-over between a gap and a
        data super block, now several times a line.
-     -
+     - Holds. The start term and the non-zero term are those of rows 41, 48 and 49 and do not depend on how often the
+       hand-over comes. Every block's parity lies in its own super block (positions 126 to 128, 254 and 255, 381 to
+       383, 509 and 510, checked against the character table), so a gap super block needs only zeros after its start
+       group.
      - the framing check of ``test=video1080`` and ``test=spread``, the lockstep comparison of ``tx_chars`` at every
        start position
    * - 87
      - Rows 42 and 43 again: the scheduler's credits, line group and due flag now load only on their events (a line
        group, a word due, an issue from them, starvation, video stop, reset). An event left out loses a credit, and
        the line goes out short.
-     -
+     - Holds. The load list names every event that changes the credits. A third line group arrives as a line-group
+       event, which also covers the cut, and an island issue does not touch the credits.
      - the scheduler's assertion that a cycle without those events leaves the credits' next value equal to the held
        one, the pixel checks of ``test=video1080`` and ``test=workload``
    * - 88
      - Rows 44 and 71 again: five cycles from a read to the east edge when the next super block's flag is set at the
        choice point, or later, up to the boundary, with the gate enable a register a cycle behind the flag.
-     -
+     - Holds for the reads, and a finding (row 118) for the gate's enable. The flag and the projection load take the
+       rule's value at the same edge, and the first slot of the next super block is decided and its read issued in the
+       cycle after that edge at the earliest. Stage 1 loads at the next edge with the bank and buffer gates opened by
+       ``rd_slot_ahead``, which takes the slot register's next value, and stage 2 one edge later, which even an enable
+       a cycle behind the flag passes.
      - the packer's read-latency assertion with its new qualifier, probe ``gap_island`` (islands offered after the
        choice point)
    * - 89
      - Rows 50, 51, 65 and 69 again: the pattern copy's phase after a gap run of several super blocks, the
        prediction held through the run, and the read-latency assertion's count of agreeing cycles, which now counts
        only cycles after a projection load.
-     -
+     - Holds. The range runs on the ungated tree in every cycle, so its phase is right after any gap run, and the
+       first projection load forms the prediction afresh. From position 499 the count of agreeing cycles reaches
+       twelve about five cycles before the first read of position 1 at 48 Gbps (13 transfers, 22 cycles). After a late
+       rise the count carried from the last data super block still qualifies the reads, since a gap run neither counts
+       nor clears it.
      - the read-latency assertion in ``test=video1080`` and ``test=spread``, probe ``gap_line_phase``
    * - 90
      - Rows 64 and 73 again: the projection load now comes from the rule's value at position 499 and later, and the
        rule's comparisons lie in front of the prediction's zero-middle select; a gap run ending with a late rise.
-     -
+     - Holds. The horizon already budgets three cycles for the terms' registers, so the load term is an OR of
+       registers and a position compare, no deeper than the projection load of row 73. A late rise loads the
+       projection at the flag's own edge.
      - the scheduler's assertion that the projection loaded in the cycle before the datapath flags, sign-off timing,
        ``signoff run --early`` in CI
    * - 91
      - Row 70 again: a missing or extra ready cycle, or ``tx_ready`` held low, in a gap run of a running stream. The
        measured super block and the lookahead after it.
-     -
+     - Holds. The range follows the departure in every cycle and unlocks, so ``lookahead_valid_q`` clears at the
+       boundary after it and the super block after the next one carries data and is measured again. The super block
+       chosen at the departure's own choice point uses the last measured count, which a departure of a cycle or two
+       moves by less than one wrap. A ready hold is row 97.
      - probe ``gap_hold``, ``test=ready_slip``
    * - 92
      - Rows 46 and 47 again: a link reset, and an ``FRL_CONFIG`` write that takes effect at the next boundary, while
        a data super block is in flight, with reads issued and groups in the slip buffer.
-     -
+     - Link reset: holds. The super block in flight ends with the encoders' parity, the group-in-flight term carries
+       the groups still in the pipeline into a data super block, and the credits clear on video stop. Rate change:
+       finding, row 112.
      - ``test=reset_link``, ``test=low_rate``, probe ``gap_reset``, probe ``gap_rate``
    * - 93
      - Rows 74 and 82 again: the budget's packer lines and the change's estimate per line, written before the RTL.
-     -
+     - Finding, row 114.
      - own power report on the tree-stage database of the change's build, against the estimate in
        ``packer-design-1``
    * - 94
      - Row 75 again: mutants on the rule's terms. A term that no bench case needs (the ACR-window term, the high-fill
        term with a target below the mark) survives the locked bench.
-     -
+     - Holds, with survivors to be argued or killed by probes. The ACR-window term is needed only by ``low_rate``
+       (``AUDIO_WINDOW`` 10 at 9 and 18 Gbit/s, where a super block of 2,300 to 4,599 cycles exceeds the 1,024-cycle
+       window), and the high-fill term with a target below the mark only by ``gap_fill_high``.
      - the sign-off mutant check with the probe cases, which count for mutants
    * - 95
      - A line start whose super block would be a gap one: the horizon at the choice point (``wraps_high``,
        ``deadline_bound[0]``) against the wraps to the end of the next super block, with the ready pattern's one-cycle
        variation, the trim's steps and the three cycles of the terms' registers.
-     -
+     - Holds. At 1080p60 and 48 Gbps ``block_wraps`` is 28 or 29, ``wraps_high`` 30 and ``deadline_bound[0]`` 32,
+       against at most 31 wraps in 887 cycles (523 transfers of 882.6 cycles, one cycle of pattern variation, three of
+       registers, one wrap for the count). At 4K120 the figures are 214 against 212, and at 9 Gbit/s on three lanes
+       159 against 157. The 1/32 term covers the 2.9% by which the span exceeds a super block, and ``wraps_high``
+       covers the count and about 0.2% of trim, while a trim step comes at most once a line.
      - the assertion that no waiting line group meets a gap super block, probe ``gap_line_phase``, the lockstep
        line-group latency check
    * - 96
      - A line start in the last groups of a super block (positions 499 to 510), whose first payload slot is in the
        next super block, since positions 509, 510 and 0 carry no payload.
-     -
+     - Holds. A line start at positions 499 to 510 is either still ahead at position 499 (``line_wraps_left`` 0 or 1,
+       so the deadline term is true) or handed over or waiting (the line-group term). The regenerator's outputs change
+       together one cycle after the wrap, so no cycle shows neither. A start at 509, 510 or 0 has its first payload
+       slot at position 1 of a super block that carries data.
      - probe ``gap_line_phase`` (line starts at every position of a super block), the same assertion
    * - 97
      - A line start during a ``tx_ready`` hold that began in a gap super block. The line group waits for the rest of
        that super block after the hold; lines that start meanwhile; the bound on a hold and the scheduler's queue of
        two line groups.
-     -
+     - Holds for the line groups, with the line-group term of T unchanged. The rest of the gap super block after the
+       hold (at most 511 transfers) lies before the line start that the rule had placed beyond that super block, so
+       the line group leaves no later than in release 1.1's worst case, plus the trim's drift during the hold (under
+       0.3% of that time, about 14 cycles at 9 Gbit/s, inside the 40 cycles that the 128-cycle allowance leaves). The
+       rate-buffer term of T does not hold: finding, row 111.
      - probe ``gap_hold``, the probes ``ready_hold`` and ``ready_hold_short`` with the queue of two line groups
    * - 98
      - A ``tx_ready`` hold during a data super block that passes the choice point while it lasts, with a line start
        and an island during the hold.
-     -
+     - Holds. The position does not move during a hold, so at position 499 the flag follows the terms in every cycle
+       until the hold ends, and the line-group, island and group-in-flight terms are then true. No slot of the next
+       super block is decided before position 503, so a fall while at 499 costs nothing. The copy unlocks, so the next
+       measured super block comes after a data super block.
      - probe ``gap_hold``
    * - 99
      - An island offered just after the choice point of a gap super block, and an island waiting through a gap run:
        its wait against the ACR window at each rate, the least ``AUDIO_WINDOW`` table, and an ACR result behind a
        sample packet in the builder.
-     -
+     - Holds. An island offered anywhere in a gap super block makes the next one a data super block (at position 499
+       or by a late rise), so it waits at most 511 transfers and a few groups, 864 cycles at 48 Gbps and about 4,620
+       at 9 Gbit/s. The ACR result takes about 100 cycles (one bit a cycle, an estimate) and is taken once the packet
+       before it has left, within about 970 cycles of the window end at 48 Gbps against 2,048 at window 11, so each
+       row of the least-window table is met with the whole window and not only half. Eight-channel 192 kHz audio
+       brings 0.15 sample sets a super block at 48 Gbps and 0.8 at 9 Gbit/s, and every waiting packet makes the next
+       super block carry data, so the sample store does not fill from a gap run.
      - probe ``gap_island`` (``AUDIO_WINDOW`` 11 at 48 Gbps and 12 at 40 Gbps), the ACR checks of ``test=video1080``
        and ``test=workload``, the lockstep island-wait check
    * - 100
      - Island parts ahead of the current line's video: a burst of islands (the infoframes after a frame start, the
        sample store after a long hold) in the last data super blocks before a line start, against the 20 payload
        positions of each super block that the owed count leaves for them.
-     -
+     - Holds in ordinary use. Bursts of infoframes follow a frame start, which is a line start and so lies early in
+       the line, while in the last data super blocks of a line 8-channel 192 kHz audio with ACR at window 11 offers
+       less than one packet (six parts) a super block against the 20 positions left. After a hold at the bound the
+       store holds only the samples of the hold (about 37 in 24 us at 8 channels and 192 kHz). Parts beyond the 20
+       positions delay the line group by about 1.7 cycles each at 48 Gbps, with no loss.
      - probe ``gap_island`` (several infoframe types), ``test=ready_slip`` (audio overflow section)
    * - 101
      - Owed video whose words are not yet due: a long line at a mid rate, and ``hwidth`` equal to ``htotal``, where
        the last word is due just before the next line start.
-     -
+     - Holds. The owed count includes the words not yet due, and the deadline leaves as many whole super blocks before
+       the line start as ``owed_blocks`` counts. With ``hwidth`` equal to ``htotal`` the last word falls due at the
+       wrap before the line start and its two groups leave in the line start's super block, ahead of the line group as
+       the interface allows. At 4K60-class lines (1,100 wraps, about 114 a super block, four owed blocks,
+       ``deadline_bound[4]`` about 580) the data super blocks begin with about 1,040 groups already due.
      - probe ``gap_long_line``
    * - 102
      - Two line groups waiting with video owed to both lines: the owed count over the queue of two line groups.
-     -
+     - Holds. The owed count takes the credits of both waiting lines, and the waiting line-group term makes every
+       super block carry data until both line groups have left.
      - probe ``gap_hold``, probe ``ready_hold``
    * - 103
      - The ``errors`` case's overflow margin: the stream faster than its MSA at a target of 1,600 words, which the
        high-fill term must carry as release 1.1 did, with no read held back.
-     -
+     - Holds while the case's fill stays at or above 1,536 words. The claim that a target at or above the mark makes
+       every super block carry data is not exact: finding, row 113.
      - ``test=errors``, the lockstep check of held-back video groups while the fill is at or above the mark
    * - 104
      - The high mark crossed from a low target, and the fill above 2,016 words that would stop a held frame start;
        the fill monitor's once-a-line comparison with a line's video held back until late in the line.
-     -
+     - Holds. From ``FILL_TARGET`` 1,024 at 1080p60 the fill reaches about 1,024 + 48 + 480 = 1,552 words late in a
+       line, and the high-fill term then carries data until it falls, so the mark is passed by about one super block
+       of words (30). The specification states no rule at 2,016 words, and the fill stays far below it. The line
+       before has been read in full at each line start, so the monitor compares the fill that release 1.1 had.
      - probe ``gap_fill_high``, ``test=spread``
    * - 105
      - Video begin: ``packer_ready`` formed from the rule's value a cycle ago, the first super blocks after video
        begin without a measured super block, and the timing of video begin against release 1.1.
-     -
+     - Holds. ``packer_ready`` needs the current and the next super block to carry data with stream work present,
+       ``video_request`` is a term, and ``lookahead_valid_q`` stays low over the super block of video begin
+       (``pixel_rate_steady`` is low in the Starting edges), so the first super blocks carry data until a steady one
+       has been measured. Video begins at release 1.1's edge except after a late rise.
      - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until video
        begins)
    * - 106
      - A frame start that applies a new MSA (``M``, ``N``, ``htotal``) while gap super blocks run: ``pixel_rate_steady``
        and ``line_wraps_left`` over the frame start.
-     -
+     - Holds for the new line sizes, because ``line_wraps_left`` is loaded with the new line's wraps at the frame
+       start. The super block chosen between that frame start and the next boundary still uses the old
+       ``block_wraps``, which is the defect of row 112 and is fixed with it.
      - probe ``gap_rate``, ``test=errors`` (10-bit mode change)
    * - 107
      - Video stop, underflow and link reset during a gap run: credits and line group cleared, the return to the
        idle generator, and the next stream.
-     -
+     - Holds. Video stop clears the credits and line groups through their load enables, stream work keeps data super
+       blocks until they are gone, the last data super block ends with its parity, and ``lookahead_valid_q`` clears at
+       video stop, so the next stream starts as in row 105.
      - ``test=stops``, ``test=reset_link``, probe ``gap_reset``
    * - 108
      - ``CONTROL.audio_enable`` or ``AUDIO_WINDOW`` written while gap super blocks run, and a rate change that moves
        the least window across the current value.
-     -
+     - Holds for the writes, because the term is formed in every cycle from the shadows and the flag can rise until
+       the boundary. A rate change that moves the least window is part of row 112.
      - probe ``gap_rate``, ``test=low_rate``
    * - 109
      - Scan shift and capture of the rule's new registers and of the datapath gate with its new enable.
-     -
+     - Holds. The new registers are on the ungated tree or below the packer gate, every gate's test enable is
+       ``scan_enable``, and capture takes enables formed from chain flops.
      - the scan shift simulation through every chain, sign-off timing in ``shift``
    * - 110
      - The lockstep comparison's new form on the east port: whether each of its checks can fail, and what it no
        longer compares cycle by cycle.
-     -
+     - Each check can fail, and the self-test shows the two that the change adds. ``east_video_lag`` fails on a
+       correct design: finding, row 115.
      - the comparison's self-test, which breaks the line-start term and the waiting-island term in a copy and must
        see the line-latency and island-wait checks fail
-=======
+
+Findings of the review, with the fixes proposed to the designer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 26 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - 111
+     - The rate-buffer term of the hold bound ``T`` takes the fill at the start of a hold as release 1.1's,
+       ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, and has reads resume as soon as the hold ends. With reads held
+       back the fill rises within a line by up to the line's words, and after a hold that begins in a gap super block
+       nothing is read for up to 511 more transfers (862 cycles at 48 Gbps). At 1080p60 with the reset ``FILL_TARGET``
+       of 1,024 the fill is about 1,552 words late in a line (up to about 1,566 once the high-fill term acts), and the
+       stream's words arrive at 0.0330 a cycle, so 2,048 words are reached after about 14,600 cycles, or 13,700 with
+       the rest of a gap super block, against the stated 27,454. A hold of 20,000 cycles, within the stated bound,
+       overflows the crossing FIFO and cuts the video. The line-group term stands (row 97). 4K120 keeps its figures,
+       because its deadline term is true in every super block (``deadline_bound[4]`` is about 1,038 wraps against
+       lines of 1,000), and the probes' stream stays bound by the line-group term.
+     - serious
+     - Not yet applied. For a stream that can have gap super blocks, take the fill at the start of a hold as the
+       smaller of ``FILL_TARGET + 48 + htotal / 4`` and 1,536 plus the words due in one super block, take the rest of
+       a gap super block (511 transfers at the FRL rate) off the rate-buffer term, state both in the interface beside
+       ``T``, and recompute the table (about 13,700 cycles, 12.2 us, at 1080p60 with the reset target, by hand).
+       Bounding the words held back instead, for example by a mark relative to ``FILL_TARGET``, would keep ``T`` and
+       cost 1080p60 power, which would need its own estimate.
+     - a new probe case (``gap_hold_bound``): 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the
+       recomputed bound starting in the gap super block before a line's data super blocks, and one 10% longer that
+       must show the cut and ``STATUS.fifo_overflow``
+   * - 112
+     - The super block in which a new FRL rate takes effect is chosen at the choice point before it with the old
+       rate's lookahead, since ``lookahead_valid_q`` clears only at the boundary after the change and a pending rate
+       is no term. From 48 to 40 Gbps during 1080p60 the first super block at 40 Gbps covers about 35 wraps from the
+       choice point (1,055 cycles) against a ``deadline_bound[0]`` of 32 measured at 48 Gbps, so a line start in its
+       last 90 cycles or so finds a gap super block. From 48 to 9 Gbit/s it covers about 153 wraps (4,622 cycles), and
+       a line start in its last 3,600 cycles or so waits to its end, where the interface says that it leaves in the
+       first payload slot after its line start. In the second case a sample packet that waits there also keeps the ACR
+       result behind it untaken past a 2,048-cycle window (``AUDIO_WINDOW`` 11), which drops it. A frame start that
+       loads a new base ``M`` or ``N`` leaves the same stale ``block_wraps`` for one choice (row 106). No video is
+       lost, because the line queue keeps the group.
+     - minor
+     - Not yet applied. Make a new FRL rate that waits for its boundary a term of the rule (the flag can still rise
+       after the choice point), and make the no-lookahead term true from the cycle in which ``pixel_rate_steady``
+       falls, not only from the next boundary.
+     - probe ``gap_rate`` with rate changes from 48 to 40 and from 48 to 9 Gbit/s and line starts swept over the first
+       super block at the new rate, the assertion that no waiting line group meets a gap super block, the lockstep
+       line-latency check
+   * - 113
+     - The FRL packer section says that a target at or above 1,536 words makes every super block carry data, but the
+       high-fill term reads the fill. The fill monitor holds the fill at a line start only within 32 words of the
+       target (48 with the drift), and within a line the fill dips by up to ``(htotal - hwidth) / 4`` where the
+       input's blanking meets the regenerated active line. At ``FILL_TARGET`` 1,600 with 1080p60 timing the fill can
+       fall to about 1,482 words, the term is false at that choice point, and reads are held back until the fill
+       passes the mark again, about 54 words and one super block's 30 more. By the factor of five of run
+       ``packer-study-1`` that takes most of the ``errors`` case's 498-word margin. Whether the locked case meets it
+       depends on where its fill sits, which the specification does not bound.
+     - minor
+     - Not yet applied. Make the high-fill term also true while ``FILL_TARGET`` is at or above 1,536 words, so that
+       the statement holds whatever the fill does within a line.
+     - ``test=errors``, probe ``gap_fill_high`` with a stream at its MSA rate and ``FILL_TARGET`` 1,600, the lockstep
+       check ``east_video_lag``
+   * - 114
+     - The changes table of the Power budget still gives line (a) the estimate of study ``packer-study-1``: full load
+       -0.17 and -0.06 mW, 1080p60 -0.62 and -0.22 mW, and a full-load saving that raises the idle ratio by 0.6
+       points. The change's own estimate (run ``packer-design-1``) has full load unchanged, since every super block at
+       4K120 carries data, which the rule's figures above confirm, and ``u_frl_packer`` at 1080p60 falling from 1.654
+       to 0.69 to 0.75 mW routed. The change is therefore not written against the budget with the estimate by which it
+       will be judged, which rows 74 and 82 found for earlier changes.
+     - minor
+     - Not yet applied. Replace line (a)'s estimate with the design note's figures per line, routed and at the tree
+       stage, and drop the full-load saving and the remark on the idle ratio.
+     - the own power report on the tree-stage database of the change's build
+   * - 115
+     - The lockstep check ``east_video_lag`` allows release 1.0 to lead by 12 video groups while ``fill_high`` is set,
+       but island parts now go ahead of the current line's video. A 4K120 stream at ``FILL_TARGET`` 1,600 with six
+       infoframe types sends 36 parts after a frame start (about 61 cycles at 48 Gbps), in which about 29 video groups
+       fall due that release 1.0 sends first, so the check fails on a correct design.
+     - minor
+     - Not yet applied. Compare video groups and island parts together in that check, or allow 12 groups plus the
+       island parts that the current copy has sent beyond release 1.0's count.
+     - the comparison's self-test, and a case with infoframes at a high fill (``gap_fill_high`` with infoframes)
+   * - 116
+     - The Clock gating table of the specification holds the conflict markers of a merge. The packer datapath row is
+       named twice, and the unit-gate rows of the video and audio sections stand beside the group gates that replace
+       them, so the packer gate's row cannot be read as one statement.
+     - minor
+     - Not yet applied. Keep the group gates' side, with the packer row named ``packer datapath (stages, slip buffer,
+       RS encoders)`` and its new condition. The same markers in this review were resolved by keeping both new
+       sections.
+     - not covered, because it is wording
+   * - 117
+     - Row 84 is used twice, for the ``tx_ready`` hold in the table above and for the first case of this section, and
+       the design note ``packer-design-1`` cites this section's rows by number.
+     - minor
+     - Not yet applied. Number this section's rows from 85 and correct the note's references with them.
+     - not covered, because it is numbering
+   * - 118
+     - The packer datapath row of Clock gating says that the gate is open when the next super block's flag is set, but
+       not whether the enable register rises at the flag's own edge or a cycle after it. When the flag rises at the
+       boundary transfer, or late enough that the first payload slot of the next super block is decided in the cycle
+       after the flag's edge (position 509 or 510 at 48 Gbps, the boundary itself at 9 Gbit/s), a pick that the packer
+       registers under that gate at the next edge, such as a line group or island part for that slot, finds the gate
+       closed if the enable follows the flag a cycle late. The reads of row 88 are not affected.
+     - minor
+     - Not yet applied. State that the gate's enable register loads from the flag's next value (the rule's terms at
+       position 499 or later and at the boundary transfer, as the projection load does), so that it is open from the
+       flag's own edge, as the Clocking section asks of a root gate's enable.
+     - probe ``gap_island`` (islands offered after the choice point), probe ``gap_line_phase``, and an assertion that
+       the packer gate's enable is high in every cycle in which the current or the next super block's flag is set
+
+Three points that the change must leave as they are were worked as well. While ``tx_ready`` follows its pattern each
+line group leaves at the first payload slot after its line start, as in release 1.1 (rows 95, 96 and 101), so the
+locked bench's ``line_jitter_cycles`` of 8 core cycles in ``video1080`` and ``spread`` still holds, since neither case
+changes the rate (row 112). Every rate-buffer read is issued in a data super block from a fresh prediction with no
+stage added (rows 88 and 89), so every word still reaches the east edge within five core cycles of its read. The
+pixel-rate accumulator and its update in every core cycle of a running stream are not touched, and the new regenerator
+outputs load beside ``line_valid`` one cycle after a wrap. The locked bench's line-period checks, the packer's
+read-latency assertion in every run and the pixel checks of ``test=video1080`` and ``test=spread`` cover these points
+once the RTL exists.
+
 Cases for the review of the video and audio group gates
 --------------------------------------------------------
 
@@ -1161,4 +1358,3 @@ release 1.0 gives for the same inputs.
        the idle ratio rises slightly although no idle line grows by more than a few microwatts.
      -
      - the own power report on the change's tree-stage database and on the routed database
->>>>>>> gates
