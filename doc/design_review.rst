@@ -22,7 +22,9 @@ review of the re-framer gate moved to the clock root, by a reviewer who read onl
 specification. Row 84 records a fault that a probe case found in release 1.1, with no review behind it. The change to data and gap
 super blocks in the packer, written before its RTL, is reviewed with the cases listed under Review of data and gap
 super blocks, and the group gates of the video and audio sections with those under Cases for the review of the
-video and audio group gates.
+video and audio group gates. Rows 111 to 117 come from the review of the group gates by a reviewer who read only
+the requirements and the changed specification, and their fixes are not yet applied, so for them the fix column
+gives the proposed fix. The cases of the data and gap super blocks review carry the numbers 84 to 110.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -802,6 +804,100 @@ names the bench runs, checks and flow runs that cover each row.
        ``ready_hold_cut`` (the cut and ``STATUS.line_overflow``), all in the extra bench; the scheduler's assertion
        on the line groups taken and issued. The rate-buffer term's cut was seen only in scratch runs
        (``ready-hold-1``)
+   * - 111
+     - The first rate-buffer read of a burst while ``u_gate_buffer`` is closed (group gates, case 9). ``bank_open_q``
+       is a register of the buffer group, and its read term must load at E(c) from ``read_may_follow`` in cycle c for
+       a read in c+1. The buffer gate is open in c only when a term held in c-1, and ``read_may_follow`` in c-1 is not
+       such a term for the first read after a gap. With the gate closed in c (about 80 to 85% of cycles at 1080p60,
+       from the design note's open shares), the bit stays low and the bank's leaf gate stays closed at E(c+1) while
+       ``ce_in`` is high. Stage 1 then takes the bank's previous output or X, and wrong pixels leave five cycles
+       later. That happens at most of the 784 read bursts of the 1080p60 power window, and the superset assertion of
+       the bank gates fails.
+     - serious
+     - Not yet applied. Clock ``bank_open_q`` from the ungated ``clk_core`` with a load enable of its own (its set
+       terms or a bit set), as ``buffer_open_q`` is, and keep the leaf gates below ``u_gate_buffer``. That is eight
+       flops, at most about 9 uW if they load in every cycle. A term two cycles ahead of each read in
+       ``buffer_open_q`` would also work but needs the slot register's value one cycle earlier. The group's register
+       list and the design note's counts change by eight.
+     - the superset assertion of the bank gates and the group's load assertion in ``test=video1080``, the pixel
+       checks, the lockstep comparison's count for ``u_gate_buffer``
+   * - 112
+     - The edge at the end of the first cycle of a link reset, which no group gate passes (cases 4 and 5).
+       ``playing_q``, ``rd_available_q``, ``held_q``, ``pend_valid_q`` and the regenerator's run state clear one edge
+       after release 1.0 whenever their gate is closed in that cycle, and they leave their groups in the next cycle.
+       In mid-stream at 1080p60 a video slot decided in the second cycle finds the buffer still playing and a half
+       word unread, so the packer issues a read that release 1.0 did not make. The bank's ``bank_open_q`` does not
+       cover it, and stage 1 takes a stale output that leaves at the east edge after the stop has reached the core,
+       against the interface (Stream stop). About one read in 15 cycles at 1080p60 makes this a matter of chance in
+       ``test=reset_link`` and ``test=stops``. The claim that every group register holds release 1.0's value in every
+       cycle is not true for that edge.
+     - serious
+     - Not yet applied. Clock the registers that clear on ``link_in_reset_core`` or on the flush and whose values
+       leave their group (``playing_q``, ``rd_available_q``, ``held_q``, ``pend_valid_q``, the regenerator's run
+       state) from the ungated ``clk_core`` with same-cycle load enables, so that they clear at the first edge as in
+       release 1.0. The gates' second- and third-cycle terms then serve only registers that are read after them. State
+       that a link reset has priority over video begin, and say in the Clock gating section which group registers, if
+       any, still take the reset an edge late and why no port sees it.
+     - ``test=reset_link``, ``test=stops``, a new probe case with link resets placed in each cycle of a read burst at
+       1080p60, the bank superset assertion, the lockstep comparison
+   * - 113
+     - Video stop by ``CONTROL.video_enable`` cleared, by an underflow, or by ``line_overflow`` while ``u_gate_regen``
+       is closed (case 12). The gate's terms name the FIFO, wraps, video begin, the MSA arithmetic, trim, ``M`` and
+       ``D``, ``N`` and the resets, and none of these three causes. The run state then leaves active at the next wrap,
+       up to 30 core cycles later at 1080p60 and about four at 4K120. Until then the packer keeps its credits, which
+       clear at video stop, and can send video groups that release 1.0 cut, against the interface (Stream stop). The
+       regenerator's load assertion also fires at the missed edge.
+     - serious
+     - Not yet applied. Add to ``regen_open_q``, and to ``buffer_open_q`` for the flush that a stop causes, a term for
+       a stop at the next edge, formed from the next values of the ``video_enable`` shadow and of the registers that
+       carry an underflow and ``line_overflow`` to the regenerator. Where one of them acts in the cycle in which it is
+       raised, the run state moves to the ungated clock as in row 112 instead.
+     - ``test=stops``, ``test=errors``, probe ``ready_hold_cut``, the regenerator's load assertion, the lockstep
+       comparison
+   * - 114
+     - The CTS measurement's wording (case 18). The re-framer paragraph says that the measurement gate makes the
+       measurement see every edge that it saw in release 1.0, but the gate drops the re-framer terms that gave it
+       edges while packets passed with audio off. Rows 62 and 81 showed that those edges change nothing, so the values
+       hold, but an edge count would not. The window counter's upper bits load "when its lower four bits are zero or a
+       window starts" in the paragraph and "when the measurement enters its measuring state" and on zero lower bits in
+       the table, which differ for a window that starts at a window end. Neither names reset or the return to idle,
+       though every other table row that has a reset lists it.
+     - minor
+     - Not yet applied. Say that the measurement's registers hold release 1.0's values in every cycle, citing row 62
+       for the edges dropped. State the counter's load once, in the table, as every window start, the cycles with the
+       lower four bits zero, and reset or the return to idle if release 1.0 clears the counter there.
+     - the lockstep comparison on ``test=low_rate`` and ``test=reset_core``, the ACR checks
+   * - 115
+     - Earlier rows and a check that name the removed gates. Rows 36, 45, 58, 62, 79, 80 and 81 state the fix in terms
+       of the audio unit gate, the count-sample gate below it or ``u_gate_video``, and the fix column is meant to
+       state the plan as it stands. Row 76's cover counts cycles with ``reframer_enable_q`` high and ``gate_enable_q``
+       low, and the change removes ``gate_enable_q``, so that count can no longer run (case 21).
+     - minor
+     - Not yet applied. Restate the fix column of those rows for the group gates. Restate the re-framer's counted
+       condition as a load of a re-framer register while ``reframer_enable_q`` is low, beside the new counts for the
+       other gates.
+     - not covered, because it is wording; the lockstep comparison's self-test for the restated count
+   * - 116
+     - The Power budget for the change (case 23). The video section tree line still assumes a gate for each function
+       group, the audio section tree line the unit gate with the measurement below it, and changes row (b) carries
+       ``power-breakdown-2``'s estimate for that other split. No changes row holds the estimate of ``gates-design-1``,
+       which the Power budget asks for before the RTL, as rows 74 and 82 found before.
+     - minor
+     - Not yet applied. Restate both section lines for ``u_gate_buffer`` and ``u_gate_regen``, and for
+       ``u_gate_reframer``, ``u_gate_measure`` and ``u_gate_sample``. Add a changes row with the design note's
+       estimate per line and its ratios (52.5 to 54.3% at 1080p60, 21.7 to 22.1% idle), including the rise of the idle
+       ratio and the cost of rows 111 and 112's ungated flops.
+     - own power report on the change's tree-stage database
+   * - 117
+     - The Clock gating section's gate table keeps merge conflict markers. Between them stand the release 1.1 rows for
+       the rate buffer and timing regenerator gate, the audio unit gate with the measurement below it, the re-framer
+       gate beside it and the count sample below the unit gate. The specification therefore states both the removed
+       gates and the group gates, and the table does not render.
+     - minor
+     - Not yet applied. Keep the change's side, which drops those four rows, with the packer row's wording from the
+       data and gap super blocks change ("packer datapath (stages, slip buffer, RS encoders)"), and build the
+       documents once to see that no marker is left.
+     - not covered, because it is text; a search for conflict markers over doc/ before each merge
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,
@@ -809,7 +905,6 @@ read priority at a bank conflict, the SRAM read path (about 450 of 862 ps), the 
 the timing of the root-gate enables, the IR limit of 2.4% at full load, M7 at 16 of 48 tracks, the macro area and
 outline, and the pin count on each edge.
 
-<<<<<<< HEAD
 Review of data and gap super blocks
 -----------------------------------
 
@@ -978,23 +1073,27 @@ port (packets in content and order, line-group latency, island wait), described 
      -
      - the comparison's self-test, which breaks the line-start term and the waiting-island term in a copy and must
        see the line-latency and island-wait checks fail
-=======
+
 Cases for the review of the video and audio group gates
 --------------------------------------------------------
 
 The group gates replace the unit gates of the video and audio sections (Kidwelly-PCON specification, Clock gating,
-table "Group gates of the video and audio sections"). Before any RTL of that change is written, a reviewer who reads
-only the requirements and the changed specification works each case below through the specification cycle by
-cycle, and writes the outcome in the result column: sound, or the failing case with its severity. A case found
-faulty is then moved into the table above as a finding with its fix. The last column names the test or run that
-will cover each case once the RTL exists. None of them has been run on this design.
+table "Group gates of the video and audio sections"). The change is written before its RTL. A reviewer who read only
+the requirements and the changed specification, with the register counts and power estimates of the design note of run
+``gates-design-1`` but not its plan for the RTL, worked each case below through the specification cycle by cycle, with
+small calculations by hand. Nothing was run for the review, and no RTL, bench, flow or sign-off run of the change
+exists. E(c) is the ``clk_core`` edge at the end of cycle c.
 
-In every case, "equal" means that each port and each register of the group holds in every cycle the value that
-release 1.0 gives for the same inputs.
+The result column gives the outcome of each case. A case found faulty points to its finding in the table above (rows
+111 to 117), whose fix is not yet applied. The last column names the test or run that will cover each case once the
+RTL exists.
+
+In every case, "equal" means that each port and each register of the group holds in every cycle the value that release
+1.0 gives for the same inputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 52 14 30
+   :widths: 4 36 36 24
 
    * - Case
      - What to work through
@@ -1007,7 +1106,12 @@ release 1.0 gives for the same inputs.
        ``bank_open_q``) and of ``u_gate_regen`` (MSA stage valids, ``pend_valid_q``, ``n_changed_q`` and the late
        copy, trim flags, ``seq_busy_q``, offset, line group and credit pulses) must see an edge with the unit reset
        registered. Count the edges from the asynchronous assertion of the synchronizer output.
-     -
+     - Holds, provided that ``buffer_open_q`` and ``regen_open_q`` take the synchronizer output, a cycle ahead of the
+       registered unit reset. ``rst_core_n`` falls in cycle 0, at E0 the unit reset register and both enable registers
+       load, and both gates pass E1 to E5 at least (four cycles held low and the release at the synchronizer's second
+       edge), so every listed register clears at E1 as in release 1.0. The regenerator's enable is 1 OR X, which is 1.
+       If an enable register resolves an assertion close to E0 later than the unit reset register, the registers clear
+       at E2, still inside the reset.
      - ``test=reset_idle``, ``test=reset_core``, gate-level simulation from random starts and from all ones, the
        four-state check after reset
    * - 2
@@ -1015,13 +1119,18 @@ release 1.0 gives for the same inputs.
        ``rst_core_n`` falls, and again with a pixel word in the holding register and a read issued in the cycle
        before. The accumulator and ``wrap_q`` on the ungated clock, and ``wrap_q`` in the regenerator gate's enable
        while it is unknown after power-up.
-     -
+     - Holds. ``acc_q`` and ``wrap_q`` load in reset on the ungated clock, so ``wrap_q`` (unknown after power-up) is
+       cleared at E1 while ``regen_open_q`` is already high and the enable is never unknown after E0. A held pixel
+       word or a read in cycle 0 keeps the buffer gate open in cycles 1 and 2 anyway, and the reset term keeps it open
+       after.
      - ``test=reset_core``, gate-level simulation from random starts, the four-state check
    * - 3
      - A core reset with ``u_gate_measure`` closed (audio off) and with the measurement in each of its states, and
        with ``u_gate_sample`` closed. The synchronizer and converter have no reset: show that the settling state
        gives them their edges before the first sample, as in release 1.1.
-     -
+     - Holds. ``u_gate_measure`` takes the registered reset in the same cycle, so state, settle count and length flag
+       clear at E1 whatever the state. ``u_gate_sample`` stays closed in reset, and after the next enable the settling
+       state opens it on every settle edge, three of them before the start sample (row 60), as in release 1.1.
      - ``test=reset_core``, the four-state check
    * - 4
      - A link reset seen in the core while every group gate is closed. The enable terms are formed from
@@ -1031,21 +1140,36 @@ release 1.0 gives for the same inputs.
        ``rd_available_q``, the re-framer's staging, pointers and infoframe valid bits, the builder's clear) and show
        that the late edge changes no port value. Take the shortest link reset that the interface allows (four link
        cycles) and the synchronizer's worst sampling, which the specification takes as at least four core cycles.
-     -
+     - Holds in idle, late by one edge (row 112). A reset of four link cycles plus at least one link cycle to the
+       synchronizer's second edge lasts 6,173 ps or more, 6.9 core cycles, so the core sees at least six cycles and E2
+       and E3 fall inside it. ``pend_valid_q``, ``held_q``, ``playing_q``, ``rd_available_q`` and the run state clear
+       at E2 instead of E1. In idle only ``video_request`` leaves the group in cycle 2. At positions 499 to 510 it can
+       make the next super block a data super block with no payload, which sends the same characters. Video begin at
+       E2 must lose to the link reset, which the specification does not state. In mid-stream the late edge reaches the
+       port (case 5).
      - ``test=reset_link``, ``test=reset_idle``, a new probe case with a link reset of exactly four link cycles in
        idle, during the MSA arithmetic and during a trim step
    * - 5
      - A link reset in mid-stream: the regenerator leaves the active state at the first edge on the ungated clock,
        video stops, the flush holds ``u_gate_buffer`` open, ``wrap_q`` clears through its own load term, and the
        accumulator keeps its last value. The packer's ``video_stop`` and its return to the idle generator.
-     -
+     - Finding, row 112. The specification puts no run state on the ungated clock (the design note places every
+       regenerator register but the accumulator below ``u_gate_regen``), so the regenerator leaves active at E2
+       together with ``playing_q``. At 1080p60 the buffer gate is closed in about 80 to 85% of cycles. A video slot
+       decided in cycle 2 then sees ``rd_available_q`` and ``playing_q`` still high, and the packer issues its read.
+       ``bank_open_q`` does not cover that read, because it was formed with the flush in cycle 1 or held with the gate
+       closed. Stage 1 takes the bank's stale output at E3, and the group leaves in cycle 7 after the stop has reached
+       the core, against the interface (Stream stop). ``wrap_q`` clears through its own term and the accumulator
+       holds.
      - ``test=reset_link``, ``test=stops``, the lockstep comparison
    * - 6
      - ``scan_enable`` high in ``func`` with the enables of every group gate low, and in ``shift``. Every gate passes
        every edge through its test enable. In the capture cycle the root gates take ``buffer_open_q``,
        ``regen_open_q`` and ``wrap_q``, which are chain flops on the ungated clock, and the leaf gates
        ``u_gate_measure`` and ``u_gate_sample`` take enables formed in the same cycle from chain flops.
-     -
+     - Holds. Every gate, root, leaf, measurement and synthesis, has ``scan_enable`` as its test enable and passes
+       every shift edge. In capture the root enables are chain flops on the ungated clock and the two measurement
+       enables come from chain flops in the same cycle.
      - the scan shift simulation through every chain, sign-off timing in ``shift``
    * - 7
      - A FIFO entry that reaches storage while ``u_gate_buffer`` is closed, outside a stream (where
@@ -1053,14 +1177,23 @@ release 1.0 gives for the same inputs.
        in its first cycle at the head). Also an entry that reaches the head in the same edge as the previous pop,
        and a pixel word held at the head for several cycles behind a read of its bank. The buffer gate must be
        open in every pop cycle and in the cycle after it, and every pop must fall in the cycle of release 1.0.
-     -
+     - Holds, with the crossing FIFO's read pointer, synchronizer and head register on the ungated tree (they are not
+       in the group) and ``pop_enable_q`` beside them. The synchronized pointer moves at E(k), the entry is stored in
+       cycle k+1 and at the head from E(k+1). Outside a stream ``pop_enable_q`` pops it at E(k+3). The gate is open in
+       k+2 (stored in k+1) and in k+3 and k+4 (at the head in k+2 and k+3), which covers the pop, the clearing of the
+       packet or event valid and the bank write at E(k+4). In playback the pop is at E(k+2), open from storage in k+1.
+       A second entry reaching the head at a pop edge, or a word held behind reads, keeps the gate open through the
+       head or holding-register term.
      - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison, the rate buffer's assertion
        that no group register loads while ``buffer_open_q`` is low
    * - 8
      - A packet word or an event at the FIFO head while ``u_gate_regen`` is closed: an MSA word, a complete MSA
        followed by its good event, the four stages of the MSA arithmetic and the load of the pending parameters,
        a non-MSA packet word that clears the MSA collection, and a bad-packet event.
-     -
+     - Holds. The pop at E(p) makes the word or event visible to the regenerator in cycle p+1, and the gate is open
+       then (at the head in p). The good event's load of the MSA stages, the four arithmetic stages and the pending
+       load at the end follow under the broadcast, event and arithmetic terms, provided the arithmetic term is formed
+       from the stage valids' next values. A non-MSA word and a bad event act only at E(p+1).
      - ``test=config``, ``test=errors``, ``test=video1080``, the regenerator's assertion that no group register
        loads while its gate's enable is low
    * - 9
@@ -1069,7 +1202,11 @@ release 1.0 gives for the same inputs.
        after video begin, a read in the cycle in which the first word after an empty buffer is written, a read in
        the cycle after a flush, and a read in each ready pattern of ``test=low_rate``. Then the stage-1 edge and the
        clearing of ``issue_q`` and ``rd_data_valid`` after the last read of a burst.
-     -
+     - Finding, row 111, for the first read of every burst. ``bank_open_q`` is a register of the group. It must load
+       at E(c) from ``read_may_follow`` in cycle c, but the gate is open in c only if ``read_may_follow`` or another
+       term held in c-1. The rest holds: a read issued in c+1 loads ``issue_q``, ``rd_ptr_q`` and the select at E(c+1)
+       (``read_may_follow`` in c), stage 1 at E(c+2) (read issued in c+1), and ``rd_data_valid`` clears at E(c+3)
+       (data registered in c+2). A read after a flush is impossible, because playback has ended.
      - ``test=workload``, ``test=low_rate``, ``test=ready_slip``, the packer's read-to-edge assertion, the rate
        buffer's assertions on ``bank_open_q`` and on reads with the gate closed
    * - 10
@@ -1077,7 +1214,10 @@ release 1.0 gives for the same inputs.
        a write to a bank in the cycle after its word was popped with the buffer gate closed before the pop, and
        a bank opened a cycle ahead for a read that is not issued. Every rate-buffer word must still reach the east
        edge within five core cycles of its read.
-     -
+     - Holds for the leaf gates, with row 111 fixed. A bit of ``bank_open_q`` high in cycle c+1 was set from a term of
+       cycle c, and the same term sets ``buffer_open_q`` for c+1, so each bank's clock follows its bit. A write one
+       cycle after its pop finds the gate open (at the head in the pop cycle). An unissued read costs one bank edge
+       and an unread X. Without the fix the five-cycle limit fails through the lost first read of a burst.
      - the packer's read-to-edge assertion in every bench run, the rate buffer's assertions, the clock report's
        macro arrivals at the tree stage
    * - 11
@@ -1085,43 +1225,61 @@ release 1.0 gives for the same inputs.
        the begin pulse, the load of the read pointer and the current parameters, the accumulator cleared on the
        ungated clock, ``M`` and ``D`` in the two cycles after, the starting state and the first wrap. Both root
        gates must be open at the begin edge from ``video_begin_next`` of the cycle before.
-     -
+     - Holds. ``video_begin_next`` can be formed in cycle b-1 from the next values of registers only
+       (``packer_ready``, fill level, held frame start, ``video_request``, shadows), so both gates pass E(b). ``M``
+       and ``D`` load at E(b+1) (began in the cycle before) and E(b+2) (settle term). The accumulator clears at E(b)
+       on the ungated clock, and the first wrap opens the regenerator gate through ``wrap_q``.
      - ``test=video1080``, ``test=workload``, ``test=stops``, the lockstep comparison
    * - 12
      - Video stop by each cause: a video-stop event, an underflow, ``CONTROL.video_enable`` low, and a frame end
        with no pending MSA. Playback, ``rd_available_q`` and the held frame start clear, ``wrap_q`` clears, the
        regenerator gate closes, and the line timing of the next stream is that of release 1.0.
-     -
+     - Finding, row 113, for ``CONTROL.video_enable`` cleared and for an underflow. The regenerator gate has no term
+       for them, or for ``line_overflow``. The stop then waits for the next wrap, up to 30 core cycles at 1080p60 and
+       about four at 4K120, and the packer sends held credits meanwhile. A video-stop event (at the FIFO head) and a
+       frame end with no pending MSA (at a wrap) hold.
      - ``test=stops``, ``test=errors``, the lockstep comparison
    * - 13
      - A new ``N`` at a regenerated frame start: ``apply``, ``n_changed_q`` and its late copy, the accumulator
        cleared for two edges on the ungated clock while the regenerator gate passes those two edges, and ``M`` and
        ``D`` formed again. Also a trim step at an active line start: the trim, the six cycles of the multiplier and
        the settling of ``M`` and ``D``, none of them in a wrap cycle.
-     -
+     - Holds. The new ``N`` is taken at the frame-start wrap E(w), ``wrap_q`` being high in w. The accumulator clears
+       at E(w+1) and E(w+2) on the ungated clock, and the gate is open in w+1 (wrapped in the cycle before) and w+2
+       (``N`` changed in the cycle before), so ``M`` and ``D`` get their two loads. A trim step is due at a line-start
+       wrap, and the multiplier's six cycles and the two settle cycles are covered by the trim and settle terms, wrap
+       or no wrap.
      - ``test=spread``, ``test=video1080``, the lockstep comparison
    * - 14
      - The line timing that the locked bench checks (each line group within 8 core cycles of its slot, and the
        regenerated line period against the input's at 1080p60, at 4K120 and with the link clock 0.5% slow). The
        line and frame position registers load only at a wrap, which ``wrap_q`` in the enable covers, and the line
        group and credit pulses clear in the cycle after.
-     -
+     - Holds. Line and frame position load only at wrap edges, which ``wrap_q`` opens, and the line group and credit
+       pulses clear in the next cycle under the wrapped-before term. Every line group leaves the regenerator in
+       release 1.0's cycle, so the 8-cycle tolerance is untouched, except at the stops of row 113.
      - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison
    * - 15
      - Wraps in consecutive cycles (a stream whose ``M`` is above half of ``N``), where the regenerator gate must
        stay open and every pulse must still last exactly one cycle.
-     -
+     - Holds. With ``wrap_q`` high in consecutive cycles the gate is open in each, and each pulse is set and cleared
+       at the same edges as in release 1.0. ``M`` above ``N / 2`` needs more than 2.25 G pixels/s, against about 1.19
+       G (``M / N`` about 0.26) at 4K120, so no case reaches it and no probe is needed.
      - not reached by a locked case at the HBR3 payload; a new probe case if the review finds a fault
    * - 16
      - An audio sample set, from its first word to its write into the sample store, arriving while
        ``u_gate_reframer`` is closed, with the measurement running below its own gate on the ungated clock.
-     -
+     - Holds. The re-framer gate is that of release 1.1. ``pop_enable_q`` keeps every pop in release 1.0's cycle, so
+       the re-framer's term for a packet word next cycle is unchanged, and ``u_gate_buffer`` passes the pop edge and
+       the next one. The measurement's own gate clocks none of the staging or store registers.
      - ``test=workload``, ``test=video1080``, the lockstep comparison
    * - 17
      - An ACR window end while ``u_gate_reframer`` is closed: ``u_gate_sample`` open in the three cycles before,
        the window end, ``length_valid``, the divider's start and the ACR packet. CTS and the slot of every ACR
        part must equal release 1.0's.
-     -
+     - Holds. ``u_gate_sample`` has the same same-cycle enable as in release 1.1, and the unit gate above it was open
+       throughout a measurement, so its edges are the same. The re-framer gate is open in the cycle before and the
+       cycle of the window end, and the running division then holds it (row 39). CTS and the ACR slots are unchanged.
      - ``test=workload``, ``test=video1080``, the bench's ACR check, the lockstep comparison
    * - 18
      - The measurement sees every edge that it saw in release 1.0: ``u_gate_measure`` is open in every cycle in
@@ -1129,36 +1287,62 @@ release 1.0 gives for the same inputs.
        through the measurement disabled in mid-window (audio off, a link reset, the timestamp lost), and the
        window counter's upper bits against release 1.0's counter at each window length from ``2^10`` to
        ``2^20``.
-     -
+     - Holds in value, with row 114 on the wording. The gate is open whenever the state can change. Audio disabled in
+       cycle c finds the measurement measuring in c, so it returns to idle at E(c), and a link reset reaches it
+       through the timestamp flag cleared at E2 (row 77). Every window of ``2^10`` to ``2^20`` cycles is a multiple of
+       16, so the down count borrows from the upper bits only at edges with the lower four bits zero. The table states
+       the reload differently from the paragraph, though.
      - ``test=workload``, ``test=reset_link``, ``test=config``, the lockstep comparison
    * - 19
      - Depth and balance: no register more than two gates below ``clk_core``, the bank leaf gates tapped on the
        ``u_gate_buffer`` branch, and ``u_gate_measure`` and ``u_gate_sample`` balanced as synthesis gates on the
        ungated tree. The branch means of both video gates within the domain's target after the tree, and no
        clock pin over 60 ps of slew.
-     -
+     - Holds by reading. Bank macros, audio macros and synthesis-gated registers are two gates down, and the
+       measurement registers are two down through ``u_gate_measure`` and its synthesis gates. No gate hangs in a gated
+       branch with a third below it. Each root gate's branch is balanced as one against the target, as
+       ``u_gate_video``'s was. Branch means and slew are seen only at the tree stage.
      - the tree-stage clock report of the change's first build, sign-off timing
    * - 20
      - The enable paths of ``u_gate_buffer`` and ``u_gate_regen`` (an OR of two registers) from under the SRAM row
        to the gates at the ``clk_core`` pin, within about 300 ps at SS after the gate's setup and 5% OCV.
-     -
+     - Holds as an estimate. From under the SRAM row to the east-edge pin is about 180 um, and the path has 362 ps at
+       SS, about 300 ps after setup and OCV. Clock-to-output and buffered wire need about 150 ps, and the OR of
+       ``regen_open_q`` and ``wrap_q`` adds one gate (about 20 ps) if it is placed by the registers.
      - sign-off timing in ``func`` at SS, ``signoff run --early`` in CI
    * - 21
      - Equality at the ports: the lockstep comparison with release 1.0 over every bench case, with a counted
        condition per group gate (the cycles in which a register of the group would load while its gate's enable
        is low), as the comparison already counts for the re-framer gate.
-     -
+     - Holds as a plan. The counted conditions would catch rows 111 to 113. Row 76's condition names
+       ``gate_enable_q``, which the change removes, so the re-framer's count must be restated (row 115).
      - the lockstep comparison and its self-test with one enable term removed
    * - 22
      - Mutants that drop one enable term. A term that no bench case needs (for example the link-reset term of the
        buffer gate, which the flush term covers) leaves a survivor, which must be argued as equivalent or caught by
        a new probe case.
-     -
+     - Holds as a plan. A survivor on a link-reset term is not an equivalent mutant when that term gives the only edge
+       inside a short link reset, so it needs the probe of case 4 (a link reset of four link cycles in idle) rather
+       than an equivalence argument.
      - the sign-off mutant check, the probe cases
    * - 23
      - The power estimate per budget line in the design note of run ``gates-design-1``, and the changes table of
        the Power budget, which needs its row with that estimate before the RTL. Full load falls with 1080p60, so
        the idle ratio rises slightly although no idle line grows by more than a few microwatts.
-     -
+     - Finding, row 116. The budget's video and audio section lines and changes row (b) still describe the gates that
+       the change replaces, and no changes row carries the estimate of ``gates-design-1`` (1080p60 52.5 to 54.3% and
+       idle 21.7 to 22.1% of full load, against 59.5% and 21.4% in ``full-8``).
      - the own power report on the change's tree-stage database and on the routed database
->>>>>>> gates
+
+Rows 19 to 83 that the change touches were worked again against it. Rows 19, 20 and 23 still place the bank terms a
+cycle ahead, and the leaf gates follow them, but a read bit cannot load with the buffer gate closed (row 111). Rows 21
+and 22 rely on a flush that ends playback at the edge that the bank terms assume. A link reset no longer gives that
+edge (row 112), and a video disable or an underflow gives it only once the gates have a term for it (row 113). Rows 24
+to 35 hold. The reset terms open the buffer gate in a core reset, and row 25's link reset in idle finds no playback.
+The issued-read term keeps stage 1 clocked, and no cycle is added to the read path. Every gate shifts with
+``scan_enable``, and the write and full-buffer cases keep the holding-register term. Rows 37 to 39, 59 to 61, 77, 78,
+82 and 83 hold. The re-framer gate and the count sample's enable are unchanged, and the unit gate above the sample
+gate was open throughout a measurement. Row 57 holds with the accumulator cleared on the ungated clock. Rows 36, 45,
+58, 62, 76 and 79 to 81 hold in substance, but their wording and row 76's counted condition name the removed gates
+(row 115). Rows 40 to 44, 46 to 56 and 63 to 75 concern the packer, the configuration and the response port, which the
+change does not touch.
