@@ -347,6 +347,9 @@ class OutputFrame:
         self.lines_before = 0
         self.fill_target = 0
         self.continues = False
+        self.start_window = None
+        self.empty_at_start = False
+        self.queued_events = 0
 
     def words_needed(self):
         return self.msa.vheight * self.msa.hwidth // 4
@@ -617,6 +620,7 @@ class Model:
     def vbid(self, value):
         self.last_bs_vblank = bool(value & 1)
         if value & 0x8:
+            self.queue_event("video stop")
             self.video_stop("no video flag")
 
     def packet_malformed(self):
@@ -630,6 +634,8 @@ class Model:
         self.state = "blank"
         packet_type, hb1, length = packet["header"][0:3]
         words = packet["words"]
+        if packet_type in (PACKET_MSA, PACKET_AUDIO, PACKET_TIMESTAMP, PACKET_INFOFRAME):
+            self.queue_event("packet")
         shapes = {
             PACKET_MSA: ((0,), 8),
             PACKET_TIMESTAMP: ((0,), 2),
@@ -860,6 +866,7 @@ class Model:
             self.count(REG_MALFORMED, STATUS_MALFORMED)
         elif self.line_data_cycles > cycles_needed:
             self.count(REG_MALFORMED, STATUS_MALFORMED)
+        self.queue_event("line end")
         self.reset_line()
 
     # Core side of the video stream
@@ -883,7 +890,8 @@ class Model:
             # The packer joins within a super block of the MSA, so a frame buffered well after it starts at once
             joined = self.msa_cycle + self.ns_to_cycles(self.START_LATE_NS) + self.super_block_cycles()
             if frame.started:
-                frame.latest_read = self.cycle + self.lag_cycles(frame.msa)
+                frame.earliest_read = max(frame.earliest_read, frame.start_window[0])
+                frame.latest_read = frame.start_window[1]
             else:
                 frame.latest_read = max(self.cycle + FIFO_ENTRIES, joined)
         if not frame.started and len(frame.words) >= self.core[REG_FILL_TARGET] + self.START_SLACK_WORDS:
@@ -917,12 +925,15 @@ class Model:
         if msa is None or self.msa_blocked or not self.core[REG_CONTROL] & 1:
             self.stop_running()
             return
+        previous = frame
         frame = OutputFrame(msa, self.cycle, msa.line_period_fs(self.link_period_fs))
         frame.started = self.video_running
         frame.continues = self.video_running
         frame.lines_before = self.playback_lines if self.video_running else 0
         frame.fill_target = self.core[REG_FILL_TARGET]
         frame.held_infoframes = self.held_infoframes()
+        if frame.continues:
+            frame.start_window, frame.empty_at_start = self.next_frame_start(previous)
         self.current = frame
 
     def close_frame(self, frame, how, minimum_words=None):
@@ -955,7 +966,8 @@ class Model:
         if frame.overflow_possible is not None:
             raise ModelError("%s meets a rate-buffer overflow of uncertain outcome" % reason)
         limit = self.cycle - self.lag_cycles(frame.msa)
-        self.close_frame(frame, "cut", sum(1 for cycle in frame.word_cycles if cycle <= limit))
+        shown = sum(1 for cycle in frame.word_cycles if cycle <= limit)
+        self.close_frame(frame, "cut", min(shown, int(self.output_words(frame, frame.latest_read, False))))
 
         # A frame received whole may be followed by the next regenerated frame start before the stop arrives,
         # which cannot come sooner than a frame period after the frame's first word
@@ -969,6 +981,26 @@ class Model:
         tail.held_infoframes = self.held_infoframes()
         self.frames.append({"frame": tail, "groups": [line_group(True, msa.vheight > 0, 0, msa.hwidth)],
                             "minimum": 0, "finished": False})
+
+    # Window of the next regenerated frame start, and whether the reads of this frame have ended by now. Each
+    # regenerated frame is vtotal lines at a period within the trim that the fill monitor can have reached, from its
+    # own frame start and not from the stream's, so a frame sent ahead of its regenerated time waits in the buffer.
+    # Reads may trail their line by up to a super block, or longer after a ready hold.
+    def next_frame_start(self, frame):
+        msa = frame.msa
+        increment, modulus, _ = accumulator_terms(msa.mvid, msa.nvid)
+        step = max(1, increment >> 10)
+        steps = min(16, frame.lines_before + msa.vheight)
+        slower = steps if frame.fill_target >= 32 else 0
+        wrap = Fraction(modulus * self.core_period_fs, increment * self.link_period_fs)
+        line = wrap * msa.htotal / 4
+        shortest = line * increment / (increment + steps * step)
+        longest = line * increment / (increment - slower * step)
+        early, late = frame.start_window or (frame.earliest_read, frame.latest_read)
+        window = (int(early + msa.vtotal * shortest - wrap) - 2, int(late + msa.vtotal * longest + wrap) + 2)
+        read_end = late + msa.vheight * longest + wrap + self.super_block_cycles()
+        held = any(end >= early for _, end, _ in self.long_holds)
+        return window, read_end <= self.cycle and not held
 
     # Longest time from a word's arrival to its video groups on tx_chars
     def lag_cycles(self, msa):
@@ -1017,16 +1049,23 @@ class Model:
         active = Fraction(msa.hwidth, msa.htotal)
         return max(0, elapsed * per_cycle * (1 - TRIM_RANGE) * active - (msa.htotal - msa.hwidth) // 4 - 8)
 
-    # A stream faster than its MSA fills the rate buffer. Once it holds 2,048 words, the writes wait, the crossing
-    # FIFO fills, and its next entry is dropped: video stops and only words received before the drop can be shown.
+    # A stream faster than its MSA, or a frame sent ahead of its regenerated time, fills the rate buffer. Once it
+    # holds 2,048 words, the writes wait, the crossing FIFO fills, and its next entry is dropped: video stops and only
+    # words received before the drop can be shown.
     def check_overflow(self, frame):
         # Words held when the FIFO drops an entry: the buffer, the FIFO with its head register, the write holding
         # register
         held = RATE_BUFFER_WORDS + FIFO_ENTRIES + 2
         arrived = len(frame.words)
-        if frame.overflow_possible is None and arrived - self.output_words(frame, frame.latest_read, False) >= held - 4:
+
+        # Count exactly while nothing of the frame can have been read from a buffer that was empty at its first word
+        exact = self.exact_fill(frame)
+        if exact and arrived + frame.queued_events <= held:
+            return
+        least = self.output_words(frame, frame.latest_read, False)
+        if frame.overflow_possible is None and (exact or arrived - least >= held - 4):
             frame.overflow_possible = arrived
-        if arrived - self.output_words(frame, frame.earliest_read, True) <= held + 4:
+        if not exact and arrived - self.output_words(frame, frame.earliest_read, True) <= held + 4:
             return
         shown_at_least = max(0, frame.overflow_possible - held - 8)
         groups, _, _ = frame.groups(arrived)
@@ -1037,6 +1076,20 @@ class Model:
         self.current = None
         self.registers[REG_STATUS] |= STATUS_FIFO_OVERFLOW
         self.event_cycles.append((self.cycle, (REG_STATUS,)))
+
+    # Nothing of the frame read yet, from an empty buffer
+    def exact_fill(self, frame):
+        return frame.empty_at_start and self.cycle < frame.earliest_read
+
+    # An event behind a full rate buffer takes a FIFO entry, and is counted where the fill is exact
+    def queue_event(self, what):
+        frame = self.current
+        if frame is None or not frame.started or len(frame.words) <= RATE_BUFFER_WORDS or not self.exact_fill(frame):
+            return
+        if what == "packet":
+            raise ModelError("packet behind a full rate buffer at cycle %d" % self.cycle)
+        frame.queued_events += 1
+        self.check_overflow(frame)
 
     # A stream slower than its MSA empties the rate buffer while a word is due. Every word written before then has
     # been sent, and video stops until the next frame start. A stream at its MSA rate stays close to this bound

@@ -9,6 +9,7 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pcon_model as pm
 import gen_cases
+import gen_probe_cases
 
 
 # Polynomial long division over GF(2^8), coefficients highest order first
@@ -271,6 +272,28 @@ def test_store_overflow():
         raise AssertionError("a STATUS read after an overflow of uncertain outcome was accepted")
 
 
+def test_early_frame():
+    print("frames sent whole in the blanking of the regenerated frame before them", flush=True)
+
+    # The second frame holds its words, its line-end event and, with a stop, the stop event; 2,066 entries fit
+    held = gen_probe_cases.HELD_ENTRIES
+    for words, stop, overflow in ((held - 1, False, False), (held, False, True), (held - 2, True, False),
+                                  (held - 1, True, True)):
+        generator = gen_probe_cases.early_frames("check", 47, words, stop)
+        model = pm.Model(generator.settings)
+        model.run(generator.records)
+        value, mask, _ = model.response_segments()[0].items[0]
+        label = "%d words%s" % (words, " and a stop" if stop else "")
+        assert bool(mask & value & pm.STATUS_FIFO_OVERFLOW) == overflow, label
+        first, early, third = model.video_segments()[0:3]
+        assert first.minimum == len(first.items) == 2 + 2 * words, label
+
+        # Nothing of a frame cut before its regenerated frame start is sure to be shown
+        cut = stop or overflow
+        assert early.minimum == (0 if cut else len(early.items)), label
+        assert third.minimum == len(third.items) and third.extra[-1] == int(not cut), label
+
+
 def test_msa_rules():
     print("MSA validity rules", flush=True)
     base = dict(mvid=21999, nvid=30000, htotal=402, vtotal=5, hstart=48, vstart=6, hsync=44, vsync=5, hwidth=300,
@@ -294,6 +317,7 @@ def main():
     test_round_trip()
     test_stall()
     test_store_overflow()
+    test_early_frame()
     print("model self-test passed")
 
 
