@@ -177,7 +177,70 @@ def run_ready_hold_short():
     return ready_hold_frames("ready_hold_short", 43, 1500)
 
 
+# Frames of one line sent as in fifo_fill, the second one early, in the blanking of the regenerated frame before it.
+# Nothing of it is read before its regenerated frame start, so the core holds every entry of it: its words, its
+# line-end event and, with a stop, the stop event. The entry after the first 2,066 is dropped, STATUS.fifo_overflow is
+# set, the frame is cut once the stop reaches the core, and video starts again in phase with the third frame.
+def early_frames(name, seed, words, stop=False):
+    g = ProbeGenerator(name, seed)
+    mvid, nvid = gc.mvid_nvid(594)
+    g.mode = gc.Mode(8800, 4 * words, 2, 1, mvid, nvid)
+    period = int(g.mode.line_cycles)
+    gc.setup(g, fill_target=16)
+
+    # Announce the stream, so that the packer has joined when the first frame is buffered
+    g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+    g.idle_lines(3, cycles=2000)
+
+    # Send the second frame 15,000 link cycles after the regenerated first frame starts, and the third in the next
+    # frame period of the stream
+    first = g.cycle + 4000
+    for index in range(3):
+        start = first + (15000 + (index - 1) * 2 * period if index else 0)
+        g.frame_count += 1
+        frame = g.frame_count
+        g.note("frame_%d" % frame)
+        g.bs(0x01)
+        g.fill_until(start - 40)
+        if index:
+            g.packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+        g.fill_until(start)
+        g.bs(0x01)
+        g.control(pm.K_BE)
+        for word in g.line_data(frame, 0):
+            g.data(word)
+
+        # Stop the stream 100 link cycles after the early frame
+        if stop and index == 1:
+            g.bs(0x01)
+            g.fill_until(g.cycle + 100)
+            g.note("stop")
+            g.bs(0x09)
+
+    # Let the last frame play out, then stop and read the sticky bits
+    g.restart_timeline()
+    for _ in range(10):
+        g.blank_line(0x01, cycles=2000)
+    g.stopped_lines(1)
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# One word more than fifo_fill: the line-end event of the early frame is dropped
+def run_fifo_fill_over():
+    return early_frames("fifo_fill_over", 47, HELD_ENTRIES)
+
+
+# fifo_fill's frame followed by a stop: the stop event is dropped
+def run_fifo_fill_stop():
+    return early_frames("fifo_fill_stop", 53, HELD_ENTRIES - 1, stop=True)
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short]
+RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 
 
 def main():

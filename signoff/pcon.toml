@@ -100,12 +100,14 @@ fails = "bench"
 # probe cases for the mutant and coverage checks, beyond the bench's twelve runs: a new hwidth applied by the wrap
 # right before a line group, an underflow that meets the next line group, and frames that fill the crossing FIFO to
 # its last entry, and a tx_ready hold of 1,500 core cycles across a line start. The bench opens tests/probes through its case folder, written by model/gen_probe_cases.py.
+# fifo_fill_over and fifo_fill_stop send a frame early with one entry more than the core holds, a word or a stop event.
 [[extra_bench]]
 top = "pcon_tb"
 files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+test=../probes/fifo_fill",
-            "+test=../probes/ready_hold_short"]
+            "+test=../probes/ready_hold_short",
+            "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop"]
 
 # power workload: the full-load run, over its steady window
 [power]
