@@ -217,9 +217,9 @@ def early_frames(name, seed, words, stop=False):
             g.note("stop")
             g.bs(0x09)
 
-    # Let the last frame play out, then stop and read the sticky bits
+    # Let the last frame play out, and stop before the next regenerated frame, which would find no data
     g.restart_timeline()
-    for _ in range(10):
+    for _ in range(5):
         g.blank_line(0x01, cycles=2000)
     g.stopped_lines(1)
     g.queue_gap(20)

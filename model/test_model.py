@@ -288,10 +288,12 @@ def test_early_frame():
         first, early, third = model.video_segments()[0:3]
         assert first.minimum == len(first.items) == 2 + 2 * words, label
 
-        # Nothing of a frame cut before its regenerated frame start is sure to be shown
+        # Nothing of a frame cut before its regenerated frame start is sure to be shown, and the next frame starts
+        # video again in phase with the stream
         cut = stop or overflow
         assert early.minimum == (0 if cut else len(early.items)), label
-        assert third.minimum == len(third.items) and third.extra[-1] == int(not cut), label
+        assert third.extra[-1] == int(not cut), label
+        assert not cut or third.minimum == len(third.items), label
 
 
 def test_msa_rules():
