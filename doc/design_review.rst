@@ -17,8 +17,9 @@ synchronous reset, by a reviewer who read only the requirements and the changed 
 come from the review of the release 1.1 gating change (registers that hold their value and the split re-framer gate)
 by a reviewer who read only the requirements and the changed specification. Its findings were fixed in the
 specification before the change's RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held
-prediction by a reviewer who read only the requirements and the changed specification. Rows from 76 come from the
+prediction by a reviewer who read only the requirements and the changed specification. Rows 76 to 83 come from the
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
+specification. Row 84 was found by a probe case of the bench, and is kept here because its fix changed the
 specification.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
@@ -774,6 +775,17 @@ names the bench runs, checks and flow runs that cover each row.
      - Fixed: ``runs/gating-2a.rst`` records the run, its figures and what was lost with its database, and the runs
        table has its row.
      - not covered, because it is a record
+   * - 84
+     - A frame that arrives whole in the vertical blanking of the regenerated frame before it is read only from its
+       own regenerated frame start, so the core must hold all of it. The specification stated neither the room nor
+       that a regenerated frame start does not follow the stream's, and the reference model took the frame to be read
+       at the MSA's mean rate from its arrival. With frames of one 2,066-word line the model expected a complete
+       frame, where the design drops the line-end event, sets ``STATUS.fifo_overflow`` and cuts the frame.
+     - minor
+     - Fixed: the Rate buffer section derives the room of 2,066 entries, and the interface's table of memories and
+       queues states it with its outcome. The RTL is unchanged. The model reads a continuing frame from its
+       regenerated frame start and counts the entries exactly while nothing of the frame can have been read.
+     - probe cases ``fifo_fill``, ``fifo_fill_over`` and ``fifo_fill_stop``, ``make model-test``
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,

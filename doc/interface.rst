@@ -542,6 +542,15 @@ testbench must accept both.
      - new sample sets are dropped whole and ``STATUS.audio_overflow`` is set.
    * - crossing FIFO full
      - the entry is dropped and ``STATUS.fifo_overflow`` is set. Video stops until the next frame start.
+   * - stream frame that arrives ahead of its regenerated frame start
+     - the core holds 2,066 entries that the regenerated video has not read: 2,048 words in the rate buffer, one in
+       its write holding register, 16 in the crossing FIFO and one in the FIFO's head register. A line-end, stop or
+       packet entry takes one of them while it waits behind a full rate buffer. A regenerated frame starts ``vtotal``
+       lines after the one before it and not at the stream's frame start, and its words are read only in its active
+       lines, so the part of a frame that arrives before then must fit in that room with what is still unread. The
+       next entry is dropped as for a full crossing FIFO. A frame of one 2,065-word line sent whole in the vertical
+       blanking of the regenerated frame before it fits with its line-end event, while with one word more, or with a
+       stop after it, the last entry is dropped.
    * - rate buffer empty when a video word is due
      - a gap group is sent in its place, ``STATUS.buffer_underflow`` is set, and video stops until the next frame
        start.

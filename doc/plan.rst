@@ -143,8 +143,8 @@ that it describes. An entry is a 2-bit tag and 120 bits of payload.
 The storage is 16 entries of flops. The pointers are Gray coded and cross through two-flop synchronizers; the data
 is read only once the write pointer that covers it has crossed, so the storage needs no synchronizer. When the FIFO is
 full the entry is dropped; the unpacker then writes a video-stop event with the lost flag as soon as there is room.
-At 810 MHz in and 1.125 GHz out, and one word every third link cycle at most, the FIFO stays nearly empty; its depth
-covers the pointer crossing (about four core cycles) and a bank-conflict stall.
+At 810 MHz in and 1.125 GHz out, and one word every third link cycle at most, the FIFO stays nearly empty while the
+rate buffer has room; its depth covers the pointer crossing (about four core cycles) and a bank-conflict stall.
 
 Configuration crossing
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -190,6 +190,14 @@ word of a frame and ``FILL_TARGET`` words from it, and the read address then jum
 line the monitor compares the fill with ``FILL_TARGET``. Above the target by more than 32 words it raises the trim of
 the accumulator's increment by one step, below it by more than 32 words it lowers it, and otherwise it leaves it. A
 step is ``M >> 10`` (about 0.1%, at least 1), and the trim is limited to 16 steps either way.
+
+Room. While nothing is read, the core holds 2,066 entries: 2,048 words in the banks, one in the write holding
+register, and the 16 entries of the crossing FIFO with its head register. Events and packet words pass straight on
+to the regenerator and the re-framer while the buffer has room, and take an entry only once a word waits in the
+holding register. Each regenerated frame follows the one before it, whatever the stream's frame start, and reads
+only in its active lines, so this room bounds how far the stream can run ahead of the regenerated video. At the fill
+that the monitor holds, the stream has 2,066 less ``FILL_TARGET`` entries in hand, about one 3,840-pixel line (960
+words) at the default target of 1,024. The interface gives the outcome when the room runs out.
 
 Timing regenerator
 ^^^^^^^^^^^^^^^^^^
