@@ -37,6 +37,8 @@ for global route against the detailed route's violations (neither adopted). ``po
 database down by unit, tree section and role, estimates the four power changes planned for release 1.2 and solves
 the power budget again. ``ready-hold-1.rst`` records the
 scheduler's second line group and the bound on ``tx_ready`` holds, with the probes and scratch sweeps that test it.
+``read-bound-1.rst`` settles a frame
+sent ahead of the regenerated video in favour of the RTL, and fixes the model's read bound.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

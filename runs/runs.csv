@@ -79,3 +79,4 @@ route-density-1,0a96fb2 (PLACE_DENSITY 0.50),"through two detailed-route passes:
 route-layers-1,0a96fb2 (M2 adjustment 0.65),"global route and two detailed-route passes from full-8's tree: first pass 12,175 violations (12,512), second 1,357 (1,520), 7% faster; global-route setup -37.1 ps and 845 hold buffers (45); not adopted",4,,-37.1,,,,0,"1,357 after two passes",,route-layers-1.rst
 power-breakdown-2,"0a96fb2 (full-8 signed database, report of b12637d)","power report with units and tree sections by role: 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW at SS. Release 1.2 changes (a) to (d) estimated at 6.96 / 3.18 (45.7%) / 1.34 (19.2%), budget solved at 6.71 / 2.61 (38.9%) / 0.91 (13.6%) mW",4,,,,,,,,,power-breakdown-2.rst
 ready-hold-1,68af4d9,"two line groups in the scheduler and a bound on tx_ready holds: bench 16 of 16, seven probes in the extra bench, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; ready_hold_bound fails on release 1.1's RTL; lockstep with release 1.0 no mismatch",4,"32,559",,,,,,,"16,645",ready-hold-1.rst
+read-bound-1,a36b491 (model at cad628e),"bench and coverage with six probe cases in the extra bench, two new (fifo_fill_over, fifo_fill_stop): 16 of 16 bench items, all six probes pass, coverage 99.7% / 99.6%; both new probes failed with the previous model's expected results (3 and 2 errors); locked cases unchanged",,,,,,,,,,read-bound-1.rst

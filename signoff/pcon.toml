@@ -102,13 +102,14 @@ fails = "bench"
 # its last entry, and a tx_ready hold of 1,500 core cycles across a line start. The bench opens tests/probes through its case folder, written by model/gen_probe_cases.py.
 # tx_ready holds of 2,000 core cycles and at the interface's bound, which keep two line groups waiting, and one
 # beyond the bound, which cuts the video and sets STATUS.line_overflow.
+# fifo_fill_over and fifo_fill_stop send a frame early with one entry more than the core holds, a word or a stop event.
 [[extra_bench]]
 top = "pcon_tb"
 files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+test=../probes/fifo_fill",
             "+test=../probes/ready_hold_short", "+test=../probes/ready_hold", "+test=../probes/ready_hold_bound",
-            "+test=../probes/ready_hold_cut"]
+            "+test=../probes/ready_hold_cut", "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop"]
 
 # power workload: the full-load run, over its steady window
 [power]
