@@ -53,11 +53,15 @@ that build (run `release-4`, in a worktree of a6a9fd9 beside the locked limits) 
 `signoff/pending`. Commit cc7b35d, first named release 1.1, holds the same design: its build, `full-7`
 ([record](runs/full-7.rst)), gave the same final DEF, but its checkout was moved twice while it ran.
 
-Two faults found by the probe cases after the build stay open in `signoff/pending` (see `runs/bench.rst`, Probe
-cases). A `tx_ready` hold longer than one regenerated line while a line group waits loses that line group, although
-the interface promises no loss off the pattern with no bound; `make probe-misses` runs the probe that shows it and
-fails while the fault stands. The model's least count of words read does not hold for a frame sent whole in the
-blanking of the regenerated frame.
+Since release 1.1, the sources on `main` carry changes that no build has yet signed, and release 1.1 stays the
+signed design. The two faults that the probe cases found after its build are fixed (see `runs/bench.rst`, Probe
+cases). The scheduler keeps two waiting line groups, the interface bounds a `tx_ready` hold in core cycles, and a
+longer hold cuts the video and sets `STATUS.line_overflow` (run `ready-hold-1`, [record](runs/ready-hold-1.rst)). For
+a frame sent whole in the blanking of the regenerated frame the RTL's overflow is right, and the model's read bound
+was fixed (run `read-bound-1`, [record](runs/read-bound-1.rst)). `make probe-misses` lists no miss now. The power
+budget was solved again from release 1.1's signed database (run `power-breakdown-2`,
+[record](runs/power-breakdown-2.rst)): the four changes planned next are estimated at 45.7% (1080p60) and 19.2%
+(idle), so both limits would still be missed.
 
 Its design changes: a power budget
 in the specification (run `power-budget-1`), registers that load only when their value can change and the re-framer
