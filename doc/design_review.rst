@@ -19,7 +19,12 @@ by a reviewer who read only the requirements and the changed specification. Its 
 specification before the change's RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held
 prediction by a reviewer who read only the requirements and the changed specification. Rows 76 to 83 come from the
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
-@@INTRO@@
+specification. Rows 84 and 85 record faults that probe cases of the bench found in release 1.1, kept here because
+their fixes changed the specification. Two changes of release 1.2 were each reviewed before their RTL by a reviewer
+who read only the requirements and the changed specification, and whose findings are not yet all applied: the
+group gates of the video and audio sections (findings in rows 86 to 92, cases under Cases for the review of the
+video and audio group gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 127, under
+Review of data and gap super blocks).
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -799,7 +804,18 @@ names the bench runs, checks and flow runs that cover each row.
        ``ready_hold_cut`` (the cut and ``STATUS.line_overflow``), all in the extra bench; the scheduler's assertion
        on the line groups taken and issued. The rate-buffer term's cut was seen only in scratch runs
        (``ready-hold-1``)
-   * - 111
+   * - 85
+     - A frame that arrives whole in the vertical blanking of the regenerated frame before it is read only from its
+       own regenerated frame start, so the core must hold all of it. The specification stated neither the room nor
+       that a regenerated frame start does not follow the stream's, and the reference model took the frame to be read
+       at the MSA's mean rate from its arrival. With frames of one 2,066-word line the model expected a complete
+       frame, where the design drops the line-end event, sets ``STATUS.fifo_overflow`` and cuts the frame.
+     - minor
+     - Fixed: the Rate buffer section derives the room of 2,066 entries, and the interface's table of memories and
+       queues states it with its outcome. The RTL is unchanged. The model reads a continuing frame from its
+       regenerated frame start and counts the entries exactly while nothing of the frame can have been read.
+     - probe cases ``fifo_fill``, ``fifo_fill_over`` and ``fifo_fill_stop``, ``make model-test``
+   * - 86
      - The first rate-buffer read of a burst while ``u_gate_buffer`` is closed (group gates, case 9). ``bank_open_q``
        is a register of the buffer group, and its read term must load at E(c) from ``read_may_follow`` in cycle c for
        a read in c+1. The buffer gate is open in c only when a term held in c-1, and ``read_may_follow`` in c-1 is not
@@ -816,7 +832,7 @@ names the bench runs, checks and flow runs that cover each row.
        list and the design note's counts change by eight.
      - the superset assertion of the bank gates and the group's load assertion in ``test=video1080``, the pixel
        checks, the lockstep comparison's count for ``u_gate_buffer``
-   * - 112
+   * - 87
      - The edge at the end of the first cycle of a link reset, which no group gate passes (cases 4 and 5).
        ``playing_q``, ``rd_available_q``, ``held_q``, ``pend_valid_q`` and the regenerator's run state clear one edge
        after release 1.0 whenever their gate is closed in that cycle, and they leave their groups in the next cycle.
@@ -835,7 +851,7 @@ names the bench runs, checks and flow runs that cover each row.
        any, still take the reset an edge late and why no port sees it.
      - ``test=reset_link``, ``test=stops``, a new probe case with link resets placed in each cycle of a read burst at
        1080p60, the bank superset assertion, the lockstep comparison
-   * - 113
+   * - 88
      - Video stop by ``CONTROL.video_enable`` cleared, by an underflow, or by ``line_overflow`` while ``u_gate_regen``
        is closed (case 12). The gate's terms name the FIFO, wraps, video begin, the MSA arithmetic, trim, ``M`` and
        ``D``, ``N`` and the resets, and none of these three causes. The run state then leaves active at the next wrap,
@@ -846,10 +862,10 @@ names the bench runs, checks and flow runs that cover each row.
      - Not yet applied. Add to ``regen_open_q``, and to ``buffer_open_q`` for the flush that a stop causes, a term for
        a stop at the next edge, formed from the next values of the ``video_enable`` shadow and of the registers that
        carry an underflow and ``line_overflow`` to the regenerator. Where one of them acts in the cycle in which it is
-       raised, the run state moves to the ungated clock as in row 112 instead.
+       raised, the run state moves to the ungated clock as in row 87 instead.
      - ``test=stops``, ``test=errors``, probe ``ready_hold_cut``, the regenerator's load assertion, the lockstep
        comparison
-   * - 114
+   * - 89
      - The CTS measurement's wording (case 18). The re-framer paragraph says that the measurement gate makes the
        measurement see every edge that it saw in release 1.0, but the gate drops the re-framer terms that gave it
        edges while packets passed with audio off. Rows 62 and 81 showed that those edges change nothing, so the values
@@ -862,7 +878,7 @@ names the bench runs, checks and flow runs that cover each row.
        for the edges dropped. State the counter's load once, in the table, as every window start, the cycles with the
        lower four bits zero, and reset or the return to idle if release 1.0 clears the counter there.
      - the lockstep comparison on ``test=low_rate`` and ``test=reset_core``, the ACR checks
-   * - 115
+   * - 90
      - Earlier rows and a check that name the removed gates. Rows 36, 45, 58, 62, 79, 80 and 81 state the fix in terms
        of the audio unit gate, the count-sample gate below it or ``u_gate_video``, and the fix column is meant to
        state the plan as it stands. Row 76's cover counts cycles with ``reframer_enable_q`` high and ``gate_enable_q``
@@ -872,7 +888,7 @@ names the bench runs, checks and flow runs that cover each row.
        condition as a load of a re-framer register while ``reframer_enable_q`` is low, beside the new counts for the
        other gates.
      - not covered, because it is wording; the lockstep comparison's self-test for the restated count
-   * - 116
+   * - 91
      - The Power budget for the change (case 23). The video section tree line still assumes a gate for each function
        group, the audio section tree line the unit gate with the measurement below it, and changes row (b) carries
        ``power-breakdown-2``'s estimate for that other split. No changes row holds the estimate of ``gates-design-1``,
@@ -881,17 +897,17 @@ names the bench runs, checks and flow runs that cover each row.
      - Not yet applied. Restate both section lines for ``u_gate_buffer`` and ``u_gate_regen``, and for
        ``u_gate_reframer``, ``u_gate_measure`` and ``u_gate_sample``. Add a changes row with the design note's
        estimate per line and its ratios (52.5 to 54.3% at 1080p60, 21.7 to 22.1% idle), including the rise of the idle
-       ratio and the cost of rows 111 and 112's ungated flops.
+       ratio and the cost of rows 86 and 87's ungated flops.
      - own power report on the change's tree-stage database
-   * - 117
+   * - 92
      - The Clock gating section's gate table keeps merge conflict markers. Between them stand the release 1.1 rows for
        the rate buffer and timing regenerator gate, the audio unit gate with the measurement below it, the re-framer
        gate beside it and the count sample below the unit gate. The specification therefore states both the removed
        gates and the group gates, and the table does not render.
      - minor
-     - Not yet applied. Keep the change's side, which drops those four rows, with the packer row's wording from the
-       data and gap super blocks change ("packer datapath (stages, slip buffer, RS encoders)"), and build the
-       documents once to see that no marker is left.
+     - Fixed: the table keeps the change's side, which drops those four rows, with the packer row's wording from
+       the data and gap super blocks change ("packer datapath (stages, slip buffer, RS encoders)"). No marker is
+       left in doc/.
      - not covered, because it is text; a search for conflict markers over doc/ before each merge
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
@@ -924,7 +940,7 @@ port (packets in content and order, line-group latency, island wait), described 
      - Case
      - Result
      - Covered by
-   * - 84
+   * - 93
      - Rows 36 and 77 again: a core reset, and a link reset as the core sees it, while the packer gate is closed in a
        gap super block of a running stream. The gated stages, slip-buffer pointers and encoders must see the reset.
      - Holds. The packer gate is open while the unit is in reset, so the stages, the slip-buffer pointers and the
@@ -934,14 +950,14 @@ port (packets in content and order, line-group latency, island wait), described 
        enables, which no gap super block closes.
      - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets placed in a gap run),
        gate-level simulation from random starts and from all ones
-   * - 85
+   * - 94
      - Row 40 again: a payload group in a stage or the slip buffer at the end of a data super block that the rule
        would follow with a gap super block.
      - Holds. The group-in-flight term is read in the boundary transfer's own cycle, and a slipped payload group can
        only take a payload position, the first of which is position 1 of the next super block, which that term makes a
        data super block.
      - ``test=ready_slip``, probe ``gap_hold``, the assertion that no payload group is sent in a gap super block
-   * - 86
+   * - 95
      - Rows 41 and 48 again: the start group and the ``tx_chars`` load terms at each hand-over between a gap and a
        data super block, now several times a line.
      - Holds. The start term and the non-zero term are those of rows 41, 48 and 49 and do not depend on how often the
@@ -950,7 +966,7 @@ port (packets in content and order, line-group latency, island wait), described 
        group.
      - the framing check of ``test=video1080`` and ``test=spread``, the lockstep comparison of ``tx_chars`` at every
        start position
-   * - 87
+   * - 96
      - Rows 42 and 43 again: the scheduler's credits, line group and due flag now load only on their events (a line
        group, a word due, an issue from them, starvation, video stop, reset). An event left out loses a credit, and
        the line goes out short.
@@ -958,17 +974,17 @@ port (packets in content and order, line-group latency, island wait), described 
        event, which also covers the cut, and an island issue does not touch the credits.
      - the scheduler's assertion that a cycle without those events leaves the credits' next value equal to the held
        one, the pixel checks of ``test=video1080`` and ``test=workload``
-   * - 88
+   * - 97
      - Rows 44 and 71 again: five cycles from a read to the east edge when the next super block's flag is set at the
        choice point, or later, up to the boundary, with the gate enable a register a cycle behind the flag.
-     - Holds for the reads, and a finding (row 118) for the gate's enable. The flag and the projection load take the
+     - Holds for the reads, and a finding (row 127) for the gate's enable. The flag and the projection load take the
        rule's value at the same edge, and the first slot of the next super block is decided and its read issued in the
        cycle after that edge at the earliest. Stage 1 loads at the next edge with the bank and buffer gates opened by
        ``rd_slot_ahead``, which takes the slot register's next value, and stage 2 one edge later, which even an enable
        a cycle behind the flag passes.
      - the packer's read-latency assertion with its new qualifier, probe ``gap_island`` (islands offered after the
        choice point)
-   * - 89
+   * - 98
      - Rows 50, 51, 65 and 69 again: the pattern copy's phase after a gap run of several super blocks, the
        prediction held through the run, and the read-latency assertion's count of agreeing cycles, which now counts
        only cycles after a projection load.
@@ -978,7 +994,7 @@ port (packets in content and order, line-group latency, island wait), described 
        rise the count carried from the last data super block still qualifies the reads, since a gap run neither counts
        nor clears it.
      - the read-latency assertion in ``test=video1080`` and ``test=spread``, probe ``gap_line_phase``
-   * - 90
+   * - 99
      - Rows 64 and 73 again: the projection load now comes from the rule's value at position 499 and later, and the
        rule's comparisons lie in front of the prediction's zero-middle select; a gap run ending with a late rise.
      - Holds. The horizon already budgets three cycles for the terms' registers, so the load term is an OR of
@@ -986,34 +1002,34 @@ port (packets in content and order, line-group latency, island wait), described 
        projection at the flag's own edge.
      - the scheduler's assertion that the projection loaded in the cycle before the datapath flags, sign-off timing,
        ``signoff run --early`` in CI
-   * - 91
+   * - 100
      - Row 70 again: a missing or extra ready cycle, or ``tx_ready`` held low, in a gap run of a running stream. The
        measured super block and the lookahead after it.
      - Holds. The range follows the departure in every cycle and unlocks, so ``lookahead_valid_q`` clears at the
        boundary after it and the super block after the next one carries data and is measured again. The super block
        chosen at the departure's own choice point uses the last measured count, which a departure of a cycle or two
-       moves by less than one wrap. A ready hold is row 97.
+       moves by less than one wrap. A ready hold is row 106.
      - probe ``gap_hold``, ``test=ready_slip``
-   * - 92
+   * - 101
      - Rows 46 and 47 again: a link reset, and an ``FRL_CONFIG`` write that takes effect at the next boundary, while
        a data super block is in flight, with reads issued and groups in the slip buffer.
      - Link reset: holds. The super block in flight ends with the encoders' parity, the group-in-flight term carries
        the groups still in the pipeline into a data super block, and the credits clear on video stop. Rate change:
-       finding, row 112.
+       finding, row 121.
      - ``test=reset_link``, ``test=low_rate``, probe ``gap_reset``, probe ``gap_rate``
-   * - 93
+   * - 102
      - Rows 74 and 82 again: the budget's packer lines and the change's estimate per line, written before the RTL.
-     - Finding, row 114.
+     - Finding, row 123.
      - own power report on the tree-stage database of the change's build, against the estimate in
        ``packer-design-1``
-   * - 94
+   * - 103
      - Row 75 again: mutants on the rule's terms. A term that no bench case needs (the ACR-window term, the high-fill
        term with a target below the mark) survives the locked bench.
      - Holds, with survivors to be argued or killed by probes. The ACR-window term is needed only by ``low_rate``
        (``AUDIO_WINDOW`` 10 at 9 and 18 Gbit/s, where a super block of 2,300 to 4,599 cycles exceeds the 1,024-cycle
        window), and the high-fill term with a target below the mark only by ``gap_fill_high``.
      - the sign-off mutant check with the probe cases, which count for mutants
-   * - 95
+   * - 104
      - A line start whose super block would be a gap one: the horizon at the choice point (``wraps_high``,
        ``deadline_bound[0]``) against the wraps to the end of the next super block, with the ready pattern's one-cycle
        variation, the trim's steps and the three cycles of the terms' registers.
@@ -1024,7 +1040,7 @@ port (packets in content and order, line-group latency, island wait), described 
        covers the count and about 0.2% of trim, while a trim step comes at most once a line.
      - the assertion that no waiting line group meets a gap super block, probe ``gap_line_phase``, the lockstep
        line-group latency check
-   * - 96
+   * - 105
      - A line start in the last groups of a super block (positions 499 to 510), whose first payload slot is in the
        next super block, since positions 509, 510 and 0 carry no payload.
      - Holds. A line start at positions 499 to 510 is either still ahead at position 499 (``line_wraps_left`` 0 or 1,
@@ -1032,7 +1048,7 @@ port (packets in content and order, line-group latency, island wait), described 
        together one cycle after the wrap, so no cycle shows neither. A start at 509, 510 or 0 has its first payload
        slot at position 1 of a super block that carries data.
      - probe ``gap_line_phase`` (line starts at every position of a super block), the same assertion
-   * - 97
+   * - 106
      - A line start during a ``tx_ready`` hold that began in a gap super block. The line group waits for the rest of
        that super block after the hold; lines that start meanwhile; the bound on a hold and the scheduler's queue of
        two line groups.
@@ -1040,9 +1056,9 @@ port (packets in content and order, line-group latency, island wait), described 
        hold (at most 511 transfers) lies before the line start that the rule had placed beyond that super block, so
        the line group leaves no later than in release 1.1's worst case, plus the trim's drift during the hold (under
        0.3% of that time, about 14 cycles at 9 Gbit/s, inside the 40 cycles that the 128-cycle allowance leaves). The
-       rate-buffer term of T does not hold: finding, row 111.
+       rate-buffer term of T does not hold: finding, row 120.
      - probe ``gap_hold``, the probes ``ready_hold`` and ``ready_hold_short`` with the queue of two line groups
-   * - 98
+   * - 107
      - A ``tx_ready`` hold during a data super block that passes the choice point while it lasts, with a line start
        and an island during the hold.
      - Holds. The position does not move during a hold, so at position 499 the flag follows the terms in every cycle
@@ -1050,7 +1066,7 @@ port (packets in content and order, line-group latency, island wait), described 
        super block is decided before position 503, so a fall while at 499 costs nothing. The copy unlocks, so the next
        measured super block comes after a data super block.
      - probe ``gap_hold``
-   * - 99
+   * - 108
      - An island offered just after the choice point of a gap super block, and an island waiting through a gap run:
        its wait against the ACR window at each rate, the least ``AUDIO_WINDOW`` table, and an ACR result behind a
        sample packet in the builder.
@@ -1063,7 +1079,7 @@ port (packets in content and order, line-group latency, island wait), described 
        super block carry data, so the sample store does not fill from a gap run.
      - probe ``gap_island`` (``AUDIO_WINDOW`` 11 at 48 Gbps and 12 at 40 Gbps), the ACR checks of ``test=video1080``
        and ``test=workload``, the lockstep island-wait check
-   * - 100
+   * - 109
      - Island parts ahead of the current line's video: a burst of islands (the infoframes after a frame start, the
        sample store after a long hold) in the last data super blocks before a line start, against the 20 payload
        positions of each super block that the owed count leaves for them.
@@ -1073,7 +1089,7 @@ port (packets in content and order, line-group latency, island wait), described 
        store holds only the samples of the hold (about 37 in 24 us at 8 channels and 192 kHz). Parts beyond the 20
        positions delay the line group by about 1.7 cycles each at 48 Gbps, with no loss.
      - probe ``gap_island`` (several infoframe types), ``test=ready_slip`` (audio overflow section)
-   * - 101
+   * - 110
      - Owed video whose words are not yet due: a long line at a mid rate, and ``hwidth`` equal to ``htotal``, where
        the last word is due just before the next line start.
      - Holds. The owed count includes the words not yet due, and the deadline leaves as many whole super blocks before
@@ -1082,18 +1098,18 @@ port (packets in content and order, line-group latency, island wait), described 
        the interface allows. At 4K60-class lines (1,100 wraps, about 114 a super block, four owed blocks,
        ``deadline_bound[4]`` about 580) the data super blocks begin with about 1,040 groups already due.
      - probe ``gap_long_line``
-   * - 102
+   * - 111
      - Two line groups waiting with video owed to both lines: the owed count over the queue of two line groups.
      - Holds. The owed count takes the credits of both waiting lines, and the waiting line-group term makes every
        super block carry data until both line groups have left.
      - probe ``gap_hold``, probe ``ready_hold``
-   * - 103
+   * - 112
      - The ``errors`` case's overflow margin: the stream faster than its MSA at a target of 1,600 words, which the
        high-fill term must carry as release 1.1 did, with no read held back.
      - Holds while the case's fill stays at or above 1,536 words. The claim that a target at or above the mark makes
-       every super block carry data is not exact: finding, row 113.
+       every super block carry data is not exact: finding, row 122.
      - ``test=errors``, the lockstep check of held-back video groups while the fill is at or above the mark
-   * - 104
+   * - 113
      - The high mark crossed from a low target, and the fill above 2,016 words that would stop a held frame start;
        the fill monitor's once-a-line comparison with a line's video held back until late in the line.
      - Holds. From ``FILL_TARGET`` 1,024 at 1080p60 the fill reaches about 1,024 + 48 + 480 = 1,552 words late in a
@@ -1101,7 +1117,7 @@ port (packets in content and order, line-group latency, island wait), described 
        of words (30). The specification states no rule at 2,016 words, and the fill stays far below it. The line
        before has been read in full at each line start, so the monitor compares the fill that release 1.1 had.
      - probe ``gap_fill_high``, ``test=spread``
-   * - 105
+   * - 114
      - Video begin: ``packer_ready`` formed from the rule's value a cycle ago, the first super blocks after video
        begin without a measured super block, and the timing of video begin against release 1.1.
      - Holds. ``packer_ready`` needs the current and the next super block to carry data with stream work present,
@@ -1110,36 +1126,36 @@ port (packets in content and order, line-group latency, island wait), described 
        has been measured. Video begins at release 1.1's edge except after a late rise.
      - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until video
        begins)
-   * - 106
+   * - 115
      - A frame start that applies a new MSA (``M``, ``N``, ``htotal``) while gap super blocks run: ``pixel_rate_steady``
        and ``line_wraps_left`` over the frame start.
      - Holds for the new line sizes, because ``line_wraps_left`` is loaded with the new line's wraps at the frame
        start. The super block chosen between that frame start and the next boundary still uses the old
-       ``block_wraps``, which is the defect of row 112 and is fixed with it.
+       ``block_wraps``, which is the defect of row 121 and is fixed with it.
      - probe ``gap_rate``, ``test=errors`` (10-bit mode change)
-   * - 107
+   * - 116
      - Video stop, underflow and link reset during a gap run: credits and line group cleared, the return to the
        idle generator, and the next stream.
      - Holds. Video stop clears the credits and line groups through their load enables, stream work keeps data super
        blocks until they are gone, the last data super block ends with its parity, and ``lookahead_valid_q`` clears at
-       video stop, so the next stream starts as in row 105.
+       video stop, so the next stream starts as in row 114.
      - ``test=stops``, ``test=reset_link``, probe ``gap_reset``
-   * - 108
+   * - 117
      - ``CONTROL.audio_enable`` or ``AUDIO_WINDOW`` written while gap super blocks run, and a rate change that moves
        the least window across the current value.
      - Holds for the writes, because the term is formed in every cycle from the shadows and the flag can rise until
-       the boundary. A rate change that moves the least window is part of row 112.
+       the boundary. A rate change that moves the least window is part of row 121.
      - probe ``gap_rate``, ``test=low_rate``
-   * - 109
+   * - 118
      - Scan shift and capture of the rule's new registers and of the datapath gate with its new enable.
      - Holds. The new registers are on the ungated tree or below the packer gate, every gate's test enable is
        ``scan_enable``, and capture takes enables formed from chain flops.
      - the scan shift simulation through every chain, sign-off timing in ``shift``
-   * - 110
+   * - 119
      - The lockstep comparison's new form on the east port: whether each of its checks can fail, and what it no
        longer compares cycle by cycle.
      - Each check can fail, and the self-test shows the two that the change adds. ``east_video_lag`` fails on a
-       correct design: finding, row 115.
+       correct design: finding, row 124.
      - the comparison's self-test, which breaks the line-start term and the waiting-island term in a copy and must
        see the line-latency and island-wait checks fail
 
@@ -1154,7 +1170,7 @@ Findings of the review, with the fixes proposed to the designer:
      - Severity
      - Proposed fix
      - Covered by
-   * - 111
+   * - 120
      - The rate-buffer term of the hold bound ``T`` takes the fill at the start of a hold as release 1.1's,
        ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, and has reads resume as soon as the hold ends. With reads held
        back the fill rises within a line by up to the line's words, and after a hold that begins in a gap super block
@@ -1162,7 +1178,7 @@ Findings of the review, with the fixes proposed to the designer:
        of 1,024 the fill is about 1,552 words late in a line (up to about 1,566 once the high-fill term acts), and the
        stream's words arrive at 0.0330 a cycle, so 2,048 words are reached after about 14,600 cycles, or 13,700 with
        the rest of a gap super block, against the stated 27,454. A hold of 20,000 cycles, within the stated bound,
-       overflows the crossing FIFO and cuts the video. The line-group term stands (row 97). 4K120 keeps its figures,
+       overflows the crossing FIFO and cuts the video. The line-group term stands (row 106). 4K120 keeps its figures,
        because its deadline term is true in every super block (``deadline_bound[4]`` is about 1,038 wraps against
        lines of 1,000), and the probes' stream stays bound by the line-group term.
      - serious
@@ -1175,7 +1191,7 @@ Findings of the review, with the fixes proposed to the designer:
      - a new probe case (``gap_hold_bound``): 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the
        recomputed bound starting in the gap super block before a line's data super blocks, and one 10% longer that
        must show the cut and ``STATUS.fifo_overflow``
-   * - 112
+   * - 121
      - The super block in which a new FRL rate takes effect is chosen at the choice point before it with the old
        rate's lookahead, since ``lookahead_valid_q`` clears only at the boundary after the change and a pending rate
        is no term. From 48 to 40 Gbps during 1080p60 the first super block at 40 Gbps covers about 35 wraps from the
@@ -1184,7 +1200,7 @@ Findings of the review, with the fixes proposed to the designer:
        a line start in its last 3,600 cycles or so waits to its end, where the interface says that it leaves in the
        first payload slot after its line start. In the second case a sample packet that waits there also keeps the ACR
        result behind it untaken past a 2,048-cycle window (``AUDIO_WINDOW`` 11), which drops it. A frame start that
-       loads a new base ``M`` or ``N`` leaves the same stale ``block_wraps`` for one choice (row 106). No video is
+       loads a new base ``M`` or ``N`` leaves the same stale ``block_wraps`` for one choice (row 115). No video is
        lost, because the line queue keeps the group.
      - minor
      - Not yet applied. Make a new FRL rate that waits for its boundary a term of the rule (the flag can still rise
@@ -1193,7 +1209,7 @@ Findings of the review, with the fixes proposed to the designer:
      - probe ``gap_rate`` with rate changes from 48 to 40 and from 48 to 9 Gbit/s and line starts swept over the first
        super block at the new rate, the assertion that no waiting line group meets a gap super block, the lockstep
        line-latency check
-   * - 113
+   * - 122
      - The FRL packer section says that a target at or above 1,536 words makes every super block carry data, but the
        high-fill term reads the fill. The fill monitor holds the fill at a line start only within 32 words of the
        target (48 with the drift), and within a line the fill dips by up to ``(htotal - hwidth) / 4`` where the
@@ -1207,7 +1223,7 @@ Findings of the review, with the fixes proposed to the designer:
        the statement holds whatever the fill does within a line.
      - ``test=errors``, probe ``gap_fill_high`` with a stream at its MSA rate and ``FILL_TARGET`` 1,600, the lockstep
        check ``east_video_lag``
-   * - 114
+   * - 123
      - The changes table of the Power budget still gives line (a) the estimate of study ``packer-study-1``: full load
        -0.17 and -0.06 mW, 1080p60 -0.62 and -0.22 mW, and a full-load saving that raises the idle ratio by 0.6
        points. The change's own estimate (run ``packer-design-1``) has full load unchanged, since every super block at
@@ -1218,7 +1234,7 @@ Findings of the review, with the fixes proposed to the designer:
      - Not yet applied. Replace line (a)'s estimate with the design note's figures per line, routed and at the tree
        stage, and drop the full-load saving and the remark on the idle ratio.
      - the own power report on the tree-stage database of the change's build
-   * - 115
+   * - 124
      - The lockstep check ``east_video_lag`` allows release 1.0 to lead by 12 video groups while ``fill_high`` is set,
        but island parts now go ahead of the current line's video. A 4K120 stream at ``FILL_TARGET`` 1,600 with six
        infoframe types sends 36 parts after a frame start (about 61 cycles at 48 Gbps), in which about 29 video groups
@@ -1227,28 +1243,29 @@ Findings of the review, with the fixes proposed to the designer:
      - Not yet applied. Compare video groups and island parts together in that check, or allow 12 groups plus the
        island parts that the current copy has sent beyond release 1.0's count.
      - the comparison's self-test, and a case with infoframes at a high fill (``gap_fill_high`` with infoframes)
-   * - 116
+   * - 125
      - The Clock gating table of the specification holds the conflict markers of a merge. The packer datapath row is
        named twice, and the unit-gate rows of the video and audio sections stand beside the group gates that replace
        them, so the packer gate's row cannot be read as one statement.
      - minor
-     - Not yet applied. Keep the group gates' side, with the packer row named ``packer datapath (stages, slip buffer,
-       RS encoders)`` and its new condition. The same markers in this review were resolved by keeping both new
-       sections.
+     - Fixed: the table keeps the group gates' side, with the packer row named ``packer datapath (stages, slip
+       buffer, RS encoders)`` and its new condition. The same markers in this review were resolved by keeping both
+       new sections.
      - not covered, because it is wording
-   * - 117
-     - Row 84 is used twice, for the ``tx_ready`` hold in the table above and for the first case of this section, and
+   * - 126
+     - Row 84 was used twice, for the ``tx_ready`` hold in the table above and for the first case of this section, and
        the design note ``packer-design-1`` cites this section's rows by number.
      - minor
-     - Not yet applied. Number this section's rows from 85 and correct the note's references with them.
+     - Fixed: this section's rows are numbered from 93, after rows 84 to 92 of the table above, and the design
+       note's references follow them.
      - not covered, because it is numbering
-   * - 118
+   * - 127
      - The packer datapath row of Clock gating says that the gate is open when the next super block's flag is set, but
        not whether the enable register rises at the flag's own edge or a cycle after it. When the flag rises at the
        boundary transfer, or late enough that the first payload slot of the next super block is decided in the cycle
        after the flag's edge (position 509 or 510 at 48 Gbps, the boundary itself at 9 Gbit/s), a pick that the packer
        registers under that gate at the next edge, such as a line group or island part for that slot, finds the gate
-       closed if the enable follows the flag a cycle late. The reads of row 88 are not affected.
+       closed if the enable follows the flag a cycle late. The reads of row 97 are not affected.
      - minor
      - Not yet applied. State that the gate's enable register loads from the flag's next value (the rule's terms at
        position 499 or later and at the boundary transfer, as the projection load does), so that it is open from the
@@ -1257,10 +1274,10 @@ Findings of the review, with the fixes proposed to the designer:
        the packer gate's enable is high in every cycle in which the current or the next super block's flag is set
 
 Three points that the change must leave as they are were worked as well. While ``tx_ready`` follows its pattern each
-line group leaves at the first payload slot after its line start, as in release 1.1 (rows 95, 96 and 101), so the
+line group leaves at the first payload slot after its line start, as in release 1.1 (rows 104, 105 and 110), so the
 locked bench's ``line_jitter_cycles`` of 8 core cycles in ``video1080`` and ``spread`` still holds, since neither case
-changes the rate (row 112). Every rate-buffer read is issued in a data super block from a fresh prediction with no
-stage added (rows 88 and 89), so every word still reaches the east edge within five core cycles of its read. The
+changes the rate (row 121). Every rate-buffer read is issued in a data super block from a fresh prediction with no
+stage added (rows 97 and 98), so every word still reaches the east edge within five core cycles of its read. The
 pixel-rate accumulator and its update in every core cycle of a running stream are not touched, and the new regenerator
 outputs load beside ``line_valid`` one cycle after a wrap. The locked bench's line-period checks, the packer's
 read-latency assertion in every run and the pixel checks of ``test=video1080`` and ``test=spread`` cover these points
@@ -1277,7 +1294,7 @@ small calculations by hand. Nothing was run for the review, and no RTL, bench, f
 exists. E(c) is the ``clk_core`` edge at the end of cycle c.
 
 The result column gives the outcome of each case. A case found faulty points to its finding in the table above (rows
-111 to 117), whose fix is not yet applied. The last column names the test or run that will cover each case once the
+86 to 92), whose fix is not yet applied. The last column names the test or run that will cover each case once the
 RTL exists.
 
 In every case, "equal" means that each port and each register of the group holds in every cycle the value that release
@@ -1332,7 +1349,7 @@ In every case, "equal" means that each port and each register of the group holds
        ``rd_available_q``, the re-framer's staging, pointers and infoframe valid bits, the builder's clear) and show
        that the late edge changes no port value. Take the shortest link reset that the interface allows (four link
        cycles) and the synchronizer's worst sampling, which the specification takes as at least four core cycles.
-     - Holds in idle, late by one edge (row 112). A reset of four link cycles plus at least one link cycle to the
+     - Holds in idle, late by one edge (row 87). A reset of four link cycles plus at least one link cycle to the
        synchronizer's second edge lasts 6,173 ps or more, 6.9 core cycles, so the core sees at least six cycles and E2
        and E3 fall inside it. ``pend_valid_q``, ``held_q``, ``playing_q``, ``rd_available_q`` and the run state clear
        at E2 instead of E1. In idle only ``video_request`` leaves the group in cycle 2. At positions 499 to 510 it can
@@ -1345,7 +1362,7 @@ In every case, "equal" means that each port and each register of the group holds
      - A link reset in mid-stream: the regenerator leaves the active state at the first edge on the ungated clock,
        video stops, the flush holds ``u_gate_buffer`` open, ``wrap_q`` clears through its own load term, and the
        accumulator keeps its last value. The packer's ``video_stop`` and its return to the idle generator.
-     - Finding, row 112. The specification puts no run state on the ungated clock (the design note places every
+     - Finding, row 87. The specification puts no run state on the ungated clock (the design note places every
        regenerator register but the accumulator below ``u_gate_regen``), so the regenerator leaves active at E2
        together with ``playing_q``. At 1080p60 the buffer gate is closed in about 80 to 85% of cycles. A video slot
        decided in cycle 2 then sees ``rd_available_q`` and ``playing_q`` still high, and the packer issues its read.
@@ -1394,7 +1411,7 @@ In every case, "equal" means that each port and each register of the group holds
        after video begin, a read in the cycle in which the first word after an empty buffer is written, a read in
        the cycle after a flush, and a read in each ready pattern of ``test=low_rate``. Then the stage-1 edge and the
        clearing of ``issue_q`` and ``rd_data_valid`` after the last read of a burst.
-     - Finding, row 111, for the first read of every burst. ``bank_open_q`` is a register of the group. It must load
+     - Finding, row 86, for the first read of every burst. ``bank_open_q`` is a register of the group. It must load
        at E(c) from ``read_may_follow`` in cycle c, but the gate is open in c only if ``read_may_follow`` or another
        term held in c-1. The rest holds: a read issued in c+1 loads ``issue_q``, ``rd_ptr_q`` and the select at E(c+1)
        (``read_may_follow`` in c), stage 1 at E(c+2) (read issued in c+1), and ``rd_data_valid`` clears at E(c+3)
@@ -1406,7 +1423,7 @@ In every case, "equal" means that each port and each register of the group holds
        a write to a bank in the cycle after its word was popped with the buffer gate closed before the pop, and
        a bank opened a cycle ahead for a read that is not issued. Every rate-buffer word must still reach the east
        edge within five core cycles of its read.
-     - Holds for the leaf gates, with row 111 fixed. A bit of ``bank_open_q`` high in cycle c+1 was set from a term of
+     - Holds for the leaf gates, with row 86 fixed. A bit of ``bank_open_q`` high in cycle c+1 was set from a term of
        cycle c, and the same term sets ``buffer_open_q`` for c+1, so each bank's clock follows its bit. A write one
        cycle after its pop finds the gate open (at the head in the pop cycle). An unissued read costs one bank edge
        and an unread X. Without the fix the five-cycle limit fails through the lost first read of a burst.
@@ -1426,7 +1443,7 @@ In every case, "equal" means that each port and each register of the group holds
      - Video stop by each cause: a video-stop event, an underflow, ``CONTROL.video_enable`` low, and a frame end
        with no pending MSA. Playback, ``rd_available_q`` and the held frame start clear, ``wrap_q`` clears, the
        regenerator gate closes, and the line timing of the next stream is that of release 1.0.
-     - Finding, row 113, for ``CONTROL.video_enable`` cleared and for an underflow. The regenerator gate has no term
+     - Finding, row 88, for ``CONTROL.video_enable`` cleared and for an underflow. The regenerator gate has no term
        for them, or for ``line_overflow``. The stop then waits for the next wrap, up to 30 core cycles at 1080p60 and
        about four at 4K120, and the packer sends held credits meanwhile. A video-stop event (at the FIFO head) and a
        frame end with no pending MSA (at a wrap) hold.
@@ -1449,7 +1466,7 @@ In every case, "equal" means that each port and each register of the group holds
        group and credit pulses clear in the cycle after.
      - Holds. Line and frame position load only at wrap edges, which ``wrap_q`` opens, and the line group and credit
        pulses clear in the next cycle under the wrapped-before term. Every line group leaves the regenerator in
-       release 1.0's cycle, so the 8-cycle tolerance is untouched, except at the stops of row 113.
+       release 1.0's cycle, so the 8-cycle tolerance is untouched, except at the stops of row 88.
      - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison
    * - 15
      - Wraps in consecutive cycles (a stream whose ``M`` is above half of ``N``), where the regenerator gate must
@@ -1479,7 +1496,7 @@ In every case, "equal" means that each port and each register of the group holds
        through the measurement disabled in mid-window (audio off, a link reset, the timestamp lost), and the
        window counter's upper bits against release 1.0's counter at each window length from ``2^10`` to
        ``2^20``.
-     - Holds in value, with row 114 on the wording. The gate is open whenever the state can change. Audio disabled in
+     - Holds in value, with row 89 on the wording. The gate is open whenever the state can change. Audio disabled in
        cycle c finds the measurement measuring in c, so it returns to idle at E(c), and a link reset reaches it
        through the timestamp flag cleared at E2 (row 77). Every window of ``2^10`` to ``2^20`` cycles is a multiple of
        16, so the down count borrows from the upper bits only at edges with the lower four bits zero. The table states
@@ -1506,8 +1523,8 @@ In every case, "equal" means that each port and each register of the group holds
      - Equality at the ports: the lockstep comparison with release 1.0 over every bench case, with a counted
        condition per group gate (the cycles in which a register of the group would load while its gate's enable
        is low), as the comparison already counts for the re-framer gate.
-     - Holds as a plan. The counted conditions would catch rows 111 to 113. Row 76's condition names
-       ``gate_enable_q``, which the change removes, so the re-framer's count must be restated (row 115).
+     - Holds as a plan. The counted conditions would catch rows 86 to 88. Row 76's condition names
+       ``gate_enable_q``, which the change removes, so the re-framer's count must be restated (row 90).
      - the lockstep comparison and its self-test with one enable term removed
    * - 22
      - Mutants that drop one enable term. A term that no bench case needs (for example the link-reset term of the
@@ -1521,20 +1538,20 @@ In every case, "equal" means that each port and each register of the group holds
      - The power estimate per budget line in the design note of run ``gates-design-1``, and the changes table of
        the Power budget, which needs its row with that estimate before the RTL. Full load falls with 1080p60, so
        the idle ratio rises slightly although no idle line grows by more than a few microwatts.
-     - Finding, row 116. The budget's video and audio section lines and changes row (b) still describe the gates that
+     - Finding, row 91. The budget's video and audio section lines and changes row (b) still describe the gates that
        the change replaces, and no changes row carries the estimate of ``gates-design-1`` (1080p60 52.5 to 54.3% and
        idle 21.7 to 22.1% of full load, against 59.5% and 21.4% in ``full-8``).
      - the own power report on the change's tree-stage database and on the routed database
 
 Rows 19 to 83 that the change touches were worked again against it. Rows 19, 20 and 23 still place the bank terms a
-cycle ahead, and the leaf gates follow them, but a read bit cannot load with the buffer gate closed (row 111). Rows 21
+cycle ahead, and the leaf gates follow them, but a read bit cannot load with the buffer gate closed (row 86). Rows 21
 and 22 rely on a flush that ends playback at the edge that the bank terms assume. A link reset no longer gives that
-edge (row 112), and a video disable or an underflow gives it only once the gates have a term for it (row 113). Rows 24
+edge (row 87), and a video disable or an underflow gives it only once the gates have a term for it (row 88). Rows 24
 to 35 hold. The reset terms open the buffer gate in a core reset, and row 25's link reset in idle finds no playback.
 The issued-read term keeps stage 1 clocked, and no cycle is added to the read path. Every gate shifts with
 ``scan_enable``, and the write and full-buffer cases keep the holding-register term. Rows 37 to 39, 59 to 61, 77, 78,
 82 and 83 hold. The re-framer gate and the count sample's enable are unchanged, and the unit gate above the sample
 gate was open throughout a measurement. Row 57 holds with the accumulator cleared on the ungated clock. Rows 36, 45,
 58, 62, 76 and 79 to 81 hold in substance, but their wording and row 76's counted condition name the removed gates
-(row 115). Rows 40 to 44, 46 to 56 and 63 to 75 concern the packer, the configuration and the response port, which the
+(row 90). Rows 40 to 44, 46 to 56 and 63 to 75 concern the packer, the configuration and the response port, which the
 change does not touch.

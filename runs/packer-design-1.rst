@@ -176,7 +176,7 @@ The rule in each cycle, in the packer:
 The specification's term for video that is starting needs no wire of its own: the Starting edges have
 ``pixel_rate_steady`` low, so ``lookahead_valid_q`` is low over them and ``video_due`` is true.
 
-The margins of the deadline come from these bounds, each to be argued again in the review (row 95). The count of a
+The margins of the deadline come from these bounds, each to be argued again in the review (row 104). The count of a
 super block is exact to one wrap, so the true rate ``r`` of the next super block is at most
 ``block_wraps + 1`` and, with a trim step of at most 0.1% a line, at most ``wraps_high - 1`` for seven super blocks.
 From the cycle at position 499 to the end of the next super block there are 523 transfers, 1.0235 super blocks, and
@@ -310,28 +310,28 @@ while video runs, is to be corrected with the RTL.
    * - ``gap_line_phase``
      - a 148.5 MHz pixel clock with lines of three super blocks and 17 groups and 64 active pixels, 36 lines, so
        that line starts step through every position of a super block and gap super blocks lie between them; line
-       starts in the last groups of a super block (review rows 95 and 96)
+       starts in the last groups of a super block (review rows 104 and 105)
    * - ``gap_island``
      - ``gap_line_phase``'s timing with eight-channel audio at 192 kHz, ``AUDIO_WINDOW`` 11 at 48 Gbps, then 12 at
        40 Gbps, and six infoframe types at every frame start: islands offered in gap runs and just after a choice
-       point, and bursts before a line start (rows 99 and 100)
+       point, and bursts before a line start (rows 108 and 109)
    * - ``gap_fill_high``
      - 1080p60 timing at ``FILL_TARGET`` 1,600, every super block a data one from video begin, and 1080p60 sent 20%
        faster than its MSA at ``FILL_TARGET`` 1,024, whose fill passes 1,536 words and then overflows the crossing
-       FIFO (rows 103 and 104)
+       FIFO (rows 112 and 113)
    * - ``gap_hold``
      - ``gap_line_phase``'s timing with ``tx_ready`` held for 10, 200 and 1,500 cycles from a gap run just ahead of a
-       line start, and across the choice point of a data super block; a ready departure in a gap run (rows 85, 91,
-       97, 98, 102)
+       line start, and across the choice point of a data super block; a ready departure in a gap run (rows 94, 100,
+       106, 107, 111)
    * - ``gap_reset``
-     - a link reset and a core reset placed in a gap run and in a data super block with reads in flight (rows 84,
-       92, 107)
+     - a link reset and a core reset placed in a gap run and in a data super block with reads in flight (rows 93,
+       101, 116)
    * - ``gap_rate``
      - ``FRL_CONFIG`` from 48 to 40 Gbps and back while the stream runs, ``AUDIO_WINDOW`` written across the least
-       window, ``audio_enable`` cleared and set, and a new MSA at a frame start (rows 92, 106, 108)
+       window, ``audio_enable`` cleared and set, and a new MSA at a frame start (rows 101, 115, 117)
    * - ``gap_long_line``
      - 4K60-class lines (594 MHz, ``htotal`` 4,400, ``hwidth`` 3,840), where about half of the super blocks carry
-       data, and a mode with ``hwidth`` equal to ``htotal`` (row 101)
+       data, and a mode with ``hwidth`` equal to ``htotal`` (row 110)
 
 The generator cannot see where the packer puts its gap runs, so each probe sweeps its events over a range of offsets,
 as ``ready_slip`` spreads its departures, and the packer's assertions show where an event met a gap run. A probe that
@@ -408,7 +408,7 @@ Open questions
   architecture and was not taken.
 - The reserve of 20 payload positions a super block for islands and the line group is a choice, not a bound: a burst
   of islands late in a line (a full sample store after a long hold) can leave owed video for the line group to wait
-  behind. Outside a hold, bursts come after a frame start, early in a line, where the rule has room. Row 100 asks the
+  behind. Outside a hold, bursts come after a frame start, early in a line, where the rule has room. Row 109 asks the
   review to check this.
 - The bound on a ``tx_ready`` hold, which another change states in the interface, must count the rest of a gap super
   block after the hold (at most 511 ready cycles), and its derivation from the buffer's room must use the fill of this
