@@ -21,10 +21,10 @@ prediction by a reviewer who read only the requirements and the changed specific
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
 specification. Rows 84 and 85 record faults that probe cases of the bench found in release 1.1, kept here because
 their fixes changed the specification. Two changes of release 1.2 were each reviewed before their RTL by a reviewer
-who read only the requirements and the changed specification, and whose findings are not yet all applied: the
-group gates of the video and audio sections (findings in rows 86 to 92, cases under Cases for the review of the
-video and audio group gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 127, under
-Review of data and gap super blocks).
+who read only the requirements and the changed specification: the group gates of the video and audio sections
+(findings in rows 86 to 92, not yet all applied, cases under Cases for the review of the video and audio group
+gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 127, under Review of data and gap
+super blocks, whose findings are applied).
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -927,7 +927,8 @@ registers that hold their value, the Power budget's line for the change, and the
 character stream. Of the design note of run ``packer-design-1`` only its estimate and its plan for the lockstep
 comparison and the probes were read, not its plan for the RTL, and of study ``packer-study-1`` the ``errors`` margin.
 Each case was worked through by hand with the figures given in its result, and nothing was run. A finding is listed
-with its proposed fix in the second table, and none of those fixes has been applied yet. The last column names the
+with its proposed fix in the second table. The fixes were applied to the specification and the interface before
+the change's RTL, and the fix column states the plan as it now stands. The last column names the
 check that will cover each case once the RTL exists. The probe cases named there (``gap_*``) are to be written by
 ``model/gen_probe_cases.py``, and the lockstep checks are those of the new comparison with release 1.0 on the east
 port (packets in content and order, line-group latency, island wait), described in the run record ``packer-design-1``.
@@ -1159,7 +1160,7 @@ port (packets in content and order, line-group latency, island wait), described 
      - the comparison's self-test, which breaks the line-start term and the waiting-island term in a copy and must
        see the line-latency and island-wait checks fail
 
-Findings of the review, with the fixes proposed to the designer:
+Findings of the review, with their fixes:
 
 .. list-table::
    :header-rows: 1
@@ -1182,12 +1183,14 @@ Findings of the review, with the fixes proposed to the designer:
        because its deadline term is true in every super block (``deadline_bound[4]`` is about 1,038 wraps against
        lines of 1,000), and the probes' stream stays bound by the line-group term.
      - serious
-     - Not yet applied. For a stream that can have gap super blocks, take the fill at the start of a hold as the
-       smaller of ``FILL_TARGET + 48 + htotal / 4`` and 1,536 plus the words due in one super block, take the rest of
-       a gap super block (511 transfers at the FRL rate) off the rate-buffer term, state both in the interface beside
-       ``T``, and recompute the table (about 13,700 cycles, 12.2 us, at 1080p60 with the reset target, by hand).
-       Bounding the words held back instead, for example by a mark relative to ``FILL_TARGET``, would keep ``T`` and
-       cost 1080p60 power, which would need its own estimate.
+     - Fixed: where gap super blocks can fall in active lines, the interface takes the fill at the start of a hold
+       as ``min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 + S))``, with
+       ``S`` the wraps of one super block, and takes ``G = 511 x 81 / n`` cycles, the rest of a gap super block, off
+       the rate-buffer term. It states when active lines have no gap super block (a target of 1,536 or more, the
+       ACR-window term, or lines whose deadline term holds at every choice point), where release 1.1's fill and
+       ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles (12.3 us). 4K120 and
+       the probes' stream keep 3,949, 8,180 and 3,444 (Specification, FRL packer, Ready holds. Interface, PCS ready
+       pattern).
      - a new probe case (``gap_hold_bound``): 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the
        recomputed bound starting in the gap super block before a line's data super blocks, and one 10% longer that
        must show the cut and ``STATUS.fifo_overflow``
@@ -1203,9 +1206,11 @@ Findings of the review, with the fixes proposed to the designer:
        loads a new base ``M`` or ``N`` leaves the same stale ``block_wraps`` for one choice (row 115). No video is
        lost, because the line queue keeps the group.
      - minor
-     - Not yet applied. Make a new FRL rate that waits for its boundary a term of the rule (the flag can still rise
-       after the choice point), and make the no-lookahead term true from the cycle in which ``pixel_rate_steady``
-       falls, not only from the next boundary.
+     - Fixed: a new FRL rate that waits for its boundary while video runs is a term of the rule, and
+       ``lookahead_valid_q`` is cleared in any cycle in which ``pixel_rate_steady`` is low or the pattern copy is not
+       locked, so the no-lookahead term is true from that cycle. The super block in which a new rate takes effect and
+       the one after it carry data, and no choice uses a count of the old rate or the old pixel rate (Specification,
+       FRL packer, Data and gap super blocks. Interface, FRL character stream).
      - probe ``gap_rate`` with rate changes from 48 to 40 and from 48 to 9 Gbit/s and line starts swept over the first
        super block at the new rate, the assertion that no waiting line group meets a gap super block, the lockstep
        line-latency check
@@ -1219,8 +1224,9 @@ Findings of the review, with the fixes proposed to the designer:
        ``packer-study-1`` that takes most of the ``errors`` case's 498-word margin. Whether the locked case meets it
        depends on where its fill sits, which the specification does not bound.
      - minor
-     - Not yet applied. Make the high-fill term also true while ``FILL_TARGET`` is at or above 1,536 words, so that
-       the statement holds whatever the fill does within a line.
+     - Fixed: the high-fill term is true while the fill or ``FILL_TARGET`` is 1,536 words or more (``fill_high``
+       takes both), so a target at or above the mark makes every super block carry data whatever the fill does
+       within a line (Specification, FRL packer, Data and gap super blocks. Interface, FRL character stream).
      - ``test=errors``, probe ``gap_fill_high`` with a stream at its MSA rate and ``FILL_TARGET`` 1,600, the lockstep
        check ``east_video_lag``
    * - 123
@@ -1231,8 +1237,9 @@ Findings of the review, with the fixes proposed to the designer:
        to 0.69 to 0.75 mW routed. The change is therefore not written against the budget with the estimate by which it
        will be judged, which rows 74 and 82 found for earlier changes.
      - minor
-     - Not yet applied. Replace line (a)'s estimate with the design note's figures per line, routed and at the tree
-       stage, and drop the full-load saving and the remark on the idle ratio.
+     - Fixed: line (a) of the changes table gives the design note's figures for ``u_frl_packer`` and the packer
+       section tree, routed and at the tree stage, with full load unchanged, and no longer claims a full-load
+       saving or a change of the idle ratio (Specification, Power budget).
      - the own power report on the tree-stage database of the change's build
    * - 124
      - The lockstep check ``east_video_lag`` allows release 1.0 to lead by 12 video groups while ``fill_high`` is set,
@@ -1240,8 +1247,8 @@ Findings of the review, with the fixes proposed to the designer:
        infoframe types sends 36 parts after a frame start (about 61 cycles at 48 Gbps), in which about 29 video groups
        fall due that release 1.0 sends first, so the check fails on a correct design.
      - minor
-     - Not yet applied. Compare video groups and island parts together in that check, or allow 12 groups plus the
-       island parts that the current copy has sent beyond release 1.0's count.
+     - Fixed: the lag check counts video groups and island parts together, so an island sent ahead of video by the
+       current RTL leaves the count unchanged (Specification, Verification).
      - the comparison's self-test, and a case with infoframes at a high fill (``gap_fill_high`` with infoframes)
    * - 125
      - The Clock gating table of the specification holds the conflict markers of a merge. The packer datapath row is
@@ -1267,9 +1274,9 @@ Findings of the review, with the fixes proposed to the designer:
        registers under that gate at the next edge, such as a line group or island part for that slot, finds the gate
        closed if the enable follows the flag a cycle late. The reads of row 97 are not affected.
      - minor
-     - Not yet applied. State that the gate's enable register loads from the flag's next value (the rule's terms at
-       position 499 or later and at the boundary transfer, as the projection load does), so that it is open from the
-       flag's own edge, as the Clocking section asks of a root gate's enable.
+     - Fixed: the packer datapath row of Clock gating states that the enable register loads from the next values
+       of both flags (the rule's terms at position 499 or later and at the boundary transfer), so the gate is open
+       from the flag's own edge.
      - probe ``gap_island`` (islands offered after the choice point), probe ``gap_line_phase``, and an assertion that
        the packer gate's enable is high in every cycle in which the current or the next super block's flag is set
 

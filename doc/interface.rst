@@ -638,12 +638,25 @@ core keeps regenerating the stream's timing, so the video that falls due waits i
 groups wait with it. When the hold ends, that video leaves ahead of island parts until the packer has caught up. A
 hold of at most ``T`` cycles of ``clk_core`` loses no video::
 
-    T = min(2 L x 64 / 65 - 128,  4 L (2048 - FILL_TARGET - 48 - (htotal - hwidth) / 4) / htotal)
+    T = min(2 L x 64 / 65 - 128,  4 L (2048 - F) / htotal - G)
     L = 25 htotal Nvid / (18 Mvid)
+    S = 511 (81 / n) htotal / (4 L)
+    F = FILL_TARGET + 48 + (htotal - hwidth) / 4,  G = 0
+          where the active lines have no gap super block
+    F = min(FILL_TARGET + 48 + htotal / 4,  max(FILL_TARGET + 48 + (htotal - hwidth) / 4,  1536 + S)),
+    G = 511 x 81 / n
+          otherwise
 
-``L`` is the stream's line period in ``clk_core`` cycles, and ``htotal``, ``hwidth``, Mvid and Nvid are the values of
-the MSA. The first term is set by the line groups that the packer can hold, the second by the room in the rate buffer
-above its fill target. At 4K with the reset ``FILL_TARGET`` the second term is the smaller. Holds that follow each
+``L`` is the stream's line period in ``clk_core`` cycles, ``n`` the FRL rate as in the table above, and ``htotal``,
+``hwidth``, Mvid and Nvid are the values of the MSA. The first term is set by the line groups that the packer can
+hold, the second by the room in the rate buffer above the fill at which a hold can start (``F`` words). Where gap
+super blocks fall in active lines, video is read in bursts late in a line, so ``F`` can reach 1,536 words and the
+words of one super block (``S``), and a hold that begins in a gap super block is followed by the rest of that super
+block (``G`` cycles) before reads resume. The active lines have no gap super block when ``FILL_TARGET`` is 1,536 or
+more, when ``CONTROL.audio_enable`` is set with ``AUDIO_WINDOW`` below the least window (see FRL character stream),
+or when ``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 0 to ``hwidth / 960`` rounded up. At 4K120
+with the reset ``FILL_TARGET`` the second term is the smaller, at 3,949 cycles, and at 1080p60 with the reset target
+it is 13,790 cycles (12.3 us). Holds that follow each
 other before the packer has caught up count as one hold, from the start of the first to the end of the last. Audio
 sample sets that arrive during a hold wait in the sample store, and those that find it full are dropped (see Memories
 and queues in the core).
@@ -705,8 +718,9 @@ block and zero parity, the parity of an all-gap block. With no stream every supe
 a stream is active, super blocks that carry payload groups (data super blocks) alternate with runs of gap super
 blocks, so a run of gap super blocks does not mean that the stream has ended.
 
-Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more, and while
-``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, so that no audio
+While video runs, the super block in which a new FRL rate takes effect and the one after it are data super
+blocks. Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more, while ``FILL_TARGET`` is
+1,536 or more, and while ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, so that no audio
 clock regeneration packet is lost to a run of gap super blocks:
 
 .. list-table:: Least ``AUDIO_WINDOW`` for gap super blocks while audio is enabled

@@ -341,6 +341,10 @@ leave a group without a data super block, so it never falls there.
      - ``island_valid`` is high
      - the builder takes an ACR result only once the packet before it has left; an ACR result still untaken when
        the next measurement ends is dropped
+   * - new FRL rate
+     - video is running and the rate shadows name another pattern than the pattern copy's, so a new rate waits for
+       the boundary
+     - the super block in which a new rate takes effect has another length than the one measured
    * - no lookahead
      - video is running and ``lookahead_valid_q`` is low
      - the deadline term needs a measured super block
@@ -349,7 +353,8 @@ leave a group without a data super block, so it never falls there.
        rate
      - at low rates a super block is too long for the window
    * - high fill
-     - video is running and the rate buffer holds 1,536 words or more (``fill_high``)
+     - video is running, and the rate buffer holds 1,536 words or more or ``FILL_TARGET`` is 1,536 words or more
+       (``fill_high``)
      - held-back reads must not bring an overflow forward
    * - deadline
      - video is running and ``owed_blocks`` is above 6, or ``line_wraps_left`` is at most
@@ -383,9 +388,11 @@ group therefore never waits behind owed video, and the fill monitor's once-a-lin
 1.1, because the line before has been read in full. Within a line the fill rises above ``FILL_TARGET`` by up to the
 line's held-back words, about 480 words at 1080p60. The high-fill term bounds that: from 1,536 words every super block
 carries data until the fill falls below the mark again, so the fill passes the mark by at most the words due before
-the next super block starts. A stream whose target is at or above 1,536 words therefore has every super block carry
-data, as in release 1.1, and no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps
-its margin of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
+the next super block starts. The term is also true while ``FILL_TARGET`` is 1,536 words or more, because the fill
+dips below the target within a line by up to ``(htotal - hwidth) / 4`` words and the fill alone would then let reads
+be held back. A stream whose target is at or above 1,536 words therefore has every super block carry data, as in
+release 1.1, and no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps its margin
+of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
 
 The terms use these signals from other units. The regenerator's signals change only at a wrap, one cycle after it,
 with ``line_valid`` and ``word_due``, and the packer registers them where they arrive.
@@ -415,16 +422,19 @@ with ``line_valid`` and ``word_due``, and the packer registers them where they a
        base ``M`` or ``N``. Trim steps leave it high
    * - ``fill_high``
      - rate buffer
-     - the fill is 1,536 words or more, registered from the fill level
+     - the fill or ``FILL_TARGET`` is 1,536 words or more, registered from the fill level and the target's shadow
    * - ``core_audio_enable``, ``core_audio_window``
      - configuration crossing
      - the shadows that the re-framer uses
 
 ``lookahead_valid_q`` is set at a boundary transfer when, through the whole super block just ended,
 ``pixel_rate_steady`` was high and the pattern copy's range stayed locked (a rate change or a departure from the
-pattern unlocks it). It is cleared at any other boundary, at video stop and in reset. After video begin, a new pixel
-rate, a rate change or a ready departure, the packer therefore carries at least one more data super block before it
-measures again.
+pattern unlocks it). It is cleared at any other boundary, and in any cycle in which ``pixel_rate_steady`` is low or
+the range is not locked, at video stop and in reset. A new base ``M`` or ``N`` at a frame start, a new FRL rate or a
+ready departure therefore removes the lookahead at once, and a choice made after it never uses a count of the old
+rate. The super block in which a new FRL rate takes effect is a data super block by the new-rate term, and the next
+one because the copy settles in it. After video begin, a new pixel rate, a rate change or a ready departure, the
+packer therefore carries at least one more data super block before it measures again.
 
 The least window is given in the Kidwelly-PCON interface (FRL character stream). It keeps an island's wait, at most
 one super block and a few groups, under half of the ACR window.
@@ -458,13 +468,27 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
   still owed, counted in stream time, only shrinks and never spans three line starts again.
 * Rate buffer. The fill monitor holds the fill at each active line start within its 32-word dead band of
   ``FILL_TARGET``, and within a line the fill can rise by the words of one horizontal blanking,
-  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold starts at no more than
-  ``FILL_TARGET + 48 + (htotal - hwidth) / 4`` words. Nothing is read during the hold, and the stream's words arrive
-  at ``htotal / (4 L)`` a cycle at most, so the 2,048 words are reached after
-  ``4 L (2048 - FILL_TARGET - 48 - (htotal - hwidth) / 4) / htotal`` cycles. The crossing FIFO, its head
-  register and the write holding register take 18 more words before the first entry is dropped, which is kept as
-  margin. The second term takes the input rate as that of a source that spreads a line's pixels over its active
-  time in transfer units. A source that sends them faster fills the buffer sooner.
+  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold in a stream whose
+  active lines have no gap super block starts at no more than ``F = FILL_TARGET + 48 + (htotal - hwidth) / 4``
+  words. Where gap super blocks can fall in an active line, reads are held back as well, so the fill rises within
+  a line by up to the line's words, and the high-fill term stops that at 1,536 words plus the words of the super
+  block under way. A hold then starts at no more than
+  ``F = min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 + S))`` words, with
+  ``S = 511 (81 / n) htotal / (4 L)`` the wraps of one super block at the FRL rate ``n``. A hold that begins in a gap
+  super block is also followed by the rest of that super block, up to ``G = 511 x 81 / n`` cycles (862 at 48 Gbps),
+  in which nothing is read either. Nothing is read during the hold, and the stream's words arrive at
+  ``htotal / (4 L)`` a cycle at most, so the 2,048 words are reached after ``4 L (2048 - F) / htotal - G`` cycles of
+  hold, with ``G`` zero where the active lines have no gap super block. The crossing FIFO, its head register and the
+  write holding register take 18 more words before the first entry is dropped, which is kept as margin. The second
+  term takes the input rate as that of a source that spreads a line's pixels over its active time in transfer units.
+  A source that sends them faster fills the buffer sooner.
+
+The active lines of a stream have no gap super block when ``FILL_TARGET`` is 1,536 words or more, when the ACR-window
+term is true, or when the deadline term is true at every choice point of an active line. The last holds when the
+wraps left in the line never exceed the wraps of one more super block than the owed video needs, that is when
+``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 0 to ``hwidth / 960`` rounded up. 4K120 with
+``htotal`` 4,000 meets it (``S`` is 204 wraps, and the tightest case, ``j`` 4, gives 1,000 against 1,022), and
+1080p60 does not (``S`` is 28 wraps).
 
 .. list-table:: Hold bound for some streams (cycles of ``clk_core``)
    :header-rows: 1
@@ -491,8 +515,8 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
      - 1,024
      - 16,667
      - 32,692
-     - 27,454
-     - 27,454 (24.4 us)
+     - 13,790
+     - 13,790 (12.3 us)
    * - probes ``ready_hold*``, ``htotal`` 1,720 at 1,066.56 MHz
      - 16
      - 1,814
@@ -500,7 +524,10 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
      - 8,299
      - 3,444 (3.1 us)
 
-With a single line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe
+At 1080p60 with the reset target the fill at the start of a hold is taken as 1,564 words (1,536 and a super
+block's 28.5 wraps) and ``G`` as 862 cycles. Release 1.1's RTL, which holds no read back, has a rate-buffer term of
+27,454 cycles for the same stream. The 4K120 rows and the probes' stream keep their figures, because their active
+lines have no gap super block. With a single line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe
 ``ready_hold`` exceeded. A second line group doubles it, and more places would raise only the first term, which does
 not bind at 4K with the reset target. In scratch sweeps of the hold's length and start (run ``ready-hold-1``) video
 was first lost at 3,640 cycles (3,600 passed) for the probes' stream, against a bound of 3,444, and at 2,800 cycles
@@ -563,7 +590,8 @@ Clock gating
      - core
      - the current super block is a data super block, the next one's datapath flag is set (at the choice point at the
        earliest, twelve transfers before the boundary), any stage or the slip buffer holds a group, or the unit is in
-       reset
+       reset. The enable register loads from the next values of both flags (the rule's terms at position 499 or
+       later, and at the boundary transfer), so the gate is open from the flag's own edge
 
 The video and audio sections have no unit gate. Each is split into groups of registers that work at different
 times, and each group has a gate of its own that is open only while the group has work. A group whose registers
@@ -1215,10 +1243,11 @@ report on the tree-stage database. A change that saves only at full load makes b
        build
    * - (a) the packer carries the stream in as few super blocks as it needs, with the idle generator between data
        super blocks and the datapath and RS encoders gated in gap super blocks
-     - ``u_frl_packer`` -0.17, -0.62, 0 and packer section tree -0.06, -0.22, 0, routed (run ``power-breakdown-2``).
-       A gap super block costs what an idle one does, and data super blocks are 27% at 1080p60 and 3.9 of 4.89 at
-       full load (``packer-study-1``). Each point of data super blocks at 1080p60 is worth 0.011 mW. Full load falls
-       too, which raises the idle ratio by 0.6 points
+     - ``u_frl_packer`` 2.57, 0.69 to 0.75, 0.44 routed (``full-8``: 2.577, 1.654, 0.434), and 2.52, 0.67 to 0.73,
+       0.42 at the tree stage (``gating-2``: 2.524, 1.618, 0.415). Packer section tree 0.52, 0.08 to 0.10, 0.015
+       routed (``full-8``: 0.516, 0.320, 0.015), and 0.07 to 0.08 at 1080p60 at the tree stage (``gating-1``:
+       0.27). Data super blocks are 22 to 27% at 1080p60 and every super block at full load carries data, so full
+       load does not move (design note ``packer-design-1``)
      - not yet measured
    * - (b) a clock gate per function group: video (FIFO read side, rate-buffer write, rate-buffer read, regenerator
        counters) and audio (sample, island and measurement groups), each open only while its group has work
@@ -1501,6 +1530,18 @@ The reference model (``model/pcon_model.py``, Python standard library only) come
 with it, and ``model/test_model.py`` checks the model's RS encoder, BCH parity, CTS, accumulator and pattern counts.
 A run simulates a few lines, not a frame, and all twelve together stay under 40 seconds on the RTL. The bench never
 overrides ``PIXELS_PER_CYCLE``.
+
+The lockstep comparison (``make lockstep``) runs every case of the bench on the current RTL and on release 1.0's side
+by side, outside CI. Ports whose behaviour the release did not change (``tx_valid``, the read responses, the scan
+outputs) are compared in every cycle. ``tx_chars`` is compared in every cycle until video first starts, and at every
+start position after that. Once video has started, payload moves between super blocks and island parts go ahead of
+video, so the east port is compared by what this page and the interface promise: line groups, video groups and island
+packets each in content and order, each line group's latency from its line start against release 1.0's within the
+case's line jitter, each island packet's wait against 520 ready cycles, and, while the rate buffer holds 1,536 words
+or more, the video groups and island parts that release 1.0 has sent beyond the current RTL's, counted together, at
+most 12. Island parts are counted with the video groups there, because they now go ahead of the current line's video.
+Lines and islands within 1,100 ready cycles of a ``tx_ready`` hold longer than 16 cycles are not timed. The
+comparison's self-test breaks copies of the RTL and must see each check that it names fail.
 
 Mutants run in CI from the first landing whose bench passes, and coverage from RTL freeze. A surviving mutant is
 answered with a better test. Once the bench is locked at a release, new tests are probe cases: ``model/gen_probe_cases.py``
