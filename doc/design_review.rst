@@ -23,7 +23,7 @@ specification. Rows 84 and 85 record faults that probe cases of the bench found 
 their fixes changed the specification. Two changes of release 1.2 were each reviewed before their RTL by a reviewer
 who read only the requirements and the changed specification: the group gates of the video and audio sections
 (findings in rows 86 to 92, not yet all applied, cases under Cases for the review of the video and audio group
-gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 127, under Review of data and gap
+gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 128, under Review of data and gap
 super blocks, whose findings are applied).
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
@@ -1279,6 +1279,17 @@ Findings of the review, with their fixes:
        from the flag's own edge.
      - probe ``gap_island`` (islands offered after the choice point), probe ``gap_line_phase``, and an assertion that
        the packer gate's enable is high in every cycle in which the current or the next super block's flag is set
+   * - 128
+     - Found by the locked bench on the change's first RTL, after the review. In ``test=low_rate`` (18 Gbit/s,
+       ``AUDIO_WINDOW`` 10, audio enabled) a link reset stops the video while audio clock regeneration goes on. The
+       ACR-window term was formed only while video ran, so the packer went to gap super blocks of 2,300 cycles
+       against a window of 1,024, and an ACR result waited past the next window end: ``ACR entry 1 sent 20 times, at
+       least 21 expected``.
+     - serious
+     - Fixed: the ACR-window term is formed with or without video (Specification, FRL packer, Data and gap super
+       blocks. Interface, FRL character stream). With the reset ``AUDIO_WINDOW`` of 20 it is never true, so the idle
+       workload does not change.
+     - ``test=low_rate``
 
 Three points that the change must leave as they are were worked as well. While ``tx_ready`` follows its pattern each
 line group leaves at the first payload slot after its line start, as in release 1.1 (rows 104, 105 and 110), so the

@@ -719,8 +719,9 @@ a stream is active, super blocks that carry payload groups (data super blocks) a
 blocks, so a run of gap super blocks does not mean that the stream has ended.
 
 While video runs, the super block in which a new FRL rate takes effect and the one after it are data super
-blocks. Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more, while ``FILL_TARGET`` is
-1,536 or more, and while ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, so that no audio
+blocks. Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more and
+while ``FILL_TARGET`` is 1,536 or more. Every super block, with or without video, is a data super block while
+``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, so that no audio
 clock regeneration packet is lost to a run of gap super blocks:
 
 .. list-table:: Least ``AUDIO_WINDOW`` for gap super blocks while audio is enabled

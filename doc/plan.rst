@@ -310,16 +310,16 @@ group, and no slot opens in a gap super block. Island parts go ahead of the curr
 is held back on purpose: with video first, an island offered while a line's held-back video drains would wait until
 the last of it had left, which for long lines at mid rates is several super blocks, longer than an ACR window.
 
-Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true.
-The terms are formed in every cycle. Without running video only the first four can be true. That is release 1.1's rule
-for the idle generator, less the data super block that it added after the last one that carried payload. The next
-super block's datapath flag is cleared by the boundary transfer, takes the value of the terms in every cycle at
-position 499, and from position 500 up to the boundary can be set but not cleared. The boundary transfer makes the new
-super block a data super block if the flag is set or the terms are true in that cycle. Position 500 is the choice
-point, eleven groups ahead of the boundary, as in release 1.1: the scheduler decides a slot at most eight positions
-ahead, so a slot of the next super block is first decided at position 503, and a flag that rises after the choice
-point only leaves the first slots of that super block empty. A flag that fell after a slot had been decided would
-leave a group without a data super block, so it never falls there.
+Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true. The
+terms are formed in every cycle. Without running video only the first four and the ACR-window term can be true. The
+first four are release 1.1's rule for the idle generator, less the data super block that it added after the last one
+that carried payload. The next super block's datapath flag is cleared by the boundary transfer, takes the value of the
+terms in every cycle at position 499, and from position 500 up to the boundary can be set but not cleared. The boundary
+transfer makes the new super block a data super block if the flag is set or the terms are true in that cycle. Position
+500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler decides a slot at most
+eight positions ahead, so a slot of the next super block is first decided at position 503, and a flag that rises after
+the choice point only leaves the first slots of that super block empty. A flag that fell after a slot had been decided
+would leave a group without a data super block, so it never falls there.
 
 .. list-table:: Terms that make the next super block a data super block
    :header-rows: 1
@@ -349,9 +349,10 @@ leave a group without a data super block, so it never falls there.
      - video is running and ``lookahead_valid_q`` is low
      - the deadline term needs a measured super block
    * - ACR window
-     - video is running, ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL
-       rate
-     - at low rates a super block is too long for the window
+     - ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, with or
+       without video
+     - at low rates a super block is too long for the window. Audio clock regeneration goes on after video stops,
+       and an ACR result offered in a gap super block would wait past the next window end
    * - high fill
      - video is running, and the rate buffer holds 1,536 words or more or ``FILL_TARGET`` is 1,536 words or more
        (``fill_high``)
