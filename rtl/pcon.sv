@@ -259,6 +259,7 @@ module pcon #(
   logic                          frame_buffered;
   logic                          fill_above;
   logic                          fill_below;
+  logic                          fill_high;
   logic                          video_begin;
   logic                          video_flush;
   logic                          rd_issue;
@@ -301,7 +302,8 @@ module pcon #(
     .rd_available     (rd_available),
     .rd_pixels        (rd_pixels),
     .rd_half          (rd_half),
-    .rd_data_valid    (rd_data_valid)
+    .rd_data_valid    (rd_data_valid),
+    .fill_high        (fill_high)
   );
 
   // Timing regenerator
@@ -316,6 +318,10 @@ module pcon #(
   logic        video_request;
   logic        packer_ready;
   logic        frame_start_pulse;
+  logic        regen_wrap;
+  logic [11:0] line_wraps_left;
+  logic [11:0] due_words_left;
+  logic        pixel_rate_steady;
 
   pcon_timing_regen u_timing_regen (
     .clk                (clk_core),
@@ -351,7 +357,11 @@ module pcon #(
     .video_request      (video_request),
     .packer_ready       (packer_ready),
     .frame_start_pulse  (frame_start_pulse),
-    .stream_active      (stream_active)
+    .stream_active      (stream_active),
+    .wrap               (regen_wrap),
+    .line_wraps_left    (line_wraps_left),
+    .due_words_left     (due_words_left),
+    .pixel_rate_steady  (pixel_rate_steady)
   );
 
   // Audio and infoframe re-framer
@@ -429,6 +439,8 @@ module pcon #(
     .core_frl_rate       (core_frl_rate),
     .core_frl_four_lanes (core_frl_four_lanes),
     .core_config_valid   (core_config_valid),
+    .core_audio_enable   (core_audio_enable),
+    .core_audio_window   (core_audio_window),
     .line_valid          (line_valid),
     .line_frame_start    (line_frame_start),
     .line_active         (line_active),
@@ -441,6 +453,11 @@ module pcon #(
     .line_overflow       (line_overflow),
     .video_request       (video_request),
     .packer_ready        (packer_ready),
+    .wrap                (regen_wrap),
+    .line_wraps_left     (line_wraps_left),
+    .due_words_left      (due_words_left),
+    .pixel_rate_steady   (pixel_rate_steady),
+    .fill_high           (fill_high),
     .rd_issue            (rd_issue),
     .rd_slot             (rd_slot),
     .rd_slot_ahead       (rd_slot_ahead),

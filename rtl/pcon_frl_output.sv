@@ -14,8 +14,7 @@ module pcon_frl_output (
   // payload groups from the packet assembly stage
   input  logic        arrival_valid,
   input  logic [63:0] arrival_word,
-  input  logic        stream_work,
-  input  logic        pipeline_busy,
+  input  logic        data_due,
 
   // super-block state
   output logic [8:0]  position_q,
@@ -30,7 +29,7 @@ module pcon_frl_output (
 
   localparam logic [63:0] START_GROUP = {4{16'h5555}};
   localparam logic [8:0] LAST_POSITION = 9'd510;
-  localparam logic [8:0] DECISION_POSITION = 9'd500;
+  localparam logic [8:0] CHOICE_POSITION = 9'd500;
 
   // Position kinds, one bit each
   localparam int START = 0;
@@ -49,7 +48,6 @@ module pcon_frl_output (
   logic        chars_load;
   logic        tx_valid_q;
   logic        tx_real_q;
-  logic        payload_seen_q;
 
   logic [KINDS-1:0] kind_here_q;
   logic [KINDS-1:0] kind_next_q;
@@ -237,24 +235,33 @@ module pcon_frl_output (
     );
   end
 
-  // Choose the datapath or the idle generator for the next super block. The choice is frozen ten groups ahead of
-  // the boundary, because the scheduler projects slots up to seven groups ahead.
+  // Choose the datapath or the idle generator for the next super block. The flag takes the rule at the position
+  // before the choice point and can only rise after it, because the scheduler decides slots up to eight positions
+  // ahead and a slot already decided must keep its data super block.
   always_ff @(posedge clk) begin
     if (reset) begin
       datapath_q <= 1'b0;
       datapath_next_q <= 1'b0;
-      payload_seen_q <= 1'b0;
+    end else if (tx_ready && position_q == LAST_POSITION) begin
+      datapath_q <= datapath_next_q || data_due;
+      datapath_next_q <= 1'b0;
+    end else if (position_q == CHOICE_POSITION - 9'd1)
+      datapath_next_q <= data_due;
+    else if (position_q >= CHOICE_POSITION)
+      datapath_next_q <= datapath_next_q || data_due;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
       boundary_q <= 1'b0;
-    end else begin
-      if (position_q < DECISION_POSITION)
-        datapath_next_q <= stream_work || pipeline_busy || !slip_empty || payload_seen_q;
-      if (tx_ready && position_q == LAST_POSITION) begin
-        datapath_q <= datapath_next_q || pipeline_busy || !slip_empty;
-        payload_seen_q <= 1'b0;
-      end else if (tx_ready && tx_real_q)
-        payload_seen_q <= 1'b1;
+    else
       boundary_q <= tx_ready && position_q == LAST_POSITION;
-    end
+  end
+
+  // Check that no payload group leaves in a gap super block
+  always_ff @(posedge clk) begin
+    if (!reset && tx_ready && tx_real_q)
+      assert (datapath_q) else $error("payload group sent in a gap super block at position %0d", position_q);
   end
 
 endmodule

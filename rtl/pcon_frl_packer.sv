@@ -12,6 +12,8 @@ module pcon_frl_packer #(
   input  logic [3:0]                     core_frl_rate,
   input  logic                           core_frl_four_lanes,
   input  logic                           core_config_valid,
+  input  logic                           core_audio_enable,
+  input  logic [4:0]                     core_audio_window,
 
   // timing regenerator
   input  logic                           line_valid,
@@ -26,6 +28,11 @@ module pcon_frl_packer #(
   output logic                           line_overflow,
   input  logic                           video_request,
   output logic                           packer_ready,
+  input  logic                           wrap,
+  input  logic [11:0]                    line_wraps_left,
+  input  logic [11:0]                    due_words_left,
+  input  logic                           pixel_rate_steady,
+  input  logic                           fill_high,
 
   // rate buffer
   output logic                           rd_issue,
@@ -48,6 +55,7 @@ module pcon_frl_packer #(
 );
 
   localparam logic [3:0] KIND_VIDEO = 4'd1;
+  localparam logic [8:0] CHOICE_POSITION = 9'd500;
 
   logic        reset_q;
   logic        config_valid_q;
@@ -72,7 +80,13 @@ module pcon_frl_packer #(
   logic [63:0] issue_word;
   logic        stream_work;
   logic        projection_load;
+  logic        projection_loaded;
   logic        pipeline_busy;
+  logic        rate_pending;
+  logic        line_waiting;
+  logic [13:0] credits_owed;
+  logic        credits_event;
+  logic        data_due;
 
   logic        issue_valid_q;
   logic        issue_video_q;
@@ -112,8 +126,9 @@ module pcon_frl_packer #(
     .tx_ready_q (tx_ready_q),
     .predict    (projection_load),
     .window_q   (window_q),
-    .agree      (agree),
-    .locked     (locked)
+    .agree       (agree),
+    .locked      (locked),
+    .rate_pending(rate_pending)
   );
 
   // Slot scheduling
@@ -149,7 +164,12 @@ module pcon_frl_packer #(
     .issue_video      (issue_video),
     .issue_word       (issue_word),
     .stream_work      (stream_work),
-    .projection_load  (projection_load)
+    .data_due         (data_due),
+    .projection_load  (projection_load),
+    .projection_loaded(projection_loaded),
+    .line_waiting     (line_waiting),
+    .credits_owed     (credits_owed),
+    .credits_event    (credits_event)
   );
 
   // Stage 1: the rate buffer reads, the issued group waits beside it
@@ -231,8 +251,7 @@ module pcon_frl_packer #(
     .tx_ready        (tx_ready),
     .arrival_valid   (assembly_valid_q),
     .arrival_word    (assembly_word_q),
-    .stream_work     (stream_work),
-    .pipeline_busy   (pipeline_busy),
+    .data_due        (data_due),
     .position_q      (position_q),
     .moved_q         (moved_q),
     .boundary_q      (boundary_q),
@@ -243,25 +262,197 @@ module pcon_frl_packer #(
     .from_arrival_q  (from_arrival_q)
   );
 
-  // Open the datapath clock in reset, for a datapath super block, and while groups are in flight
+  // Copy the regenerator's lookahead at each wrap
+  logic [11:0] line_wraps_left_q;
+  logic [11:0] due_words_left_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || video_stop) begin
+      line_wraps_left_q <= 12'd0;
+      due_words_left_q <= 12'd0;
+    end else if (wrap) begin
+      line_wraps_left_q <= line_wraps_left;
+      due_words_left_q <= due_words_left;
+    end
+  end
+
+  // Count the wraps of each super block, from the cycle after one boundary transfer to the cycle after the next
+  logic [12:0] block_wraps_q;
+  logic [12:0] wraps_high_q;
+  logic [12:0] bound_first_q;
+  logic        boundary_late_q;
+  logic        bound_late_q;
+  logic [13:0] wraps_high_sum;
+  logic [13:0] bound_first_sum;
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      block_wraps_q <= 13'd0;
+    else if (boundary_q)
+      block_wraps_q <= 13'(wrap);
+    else if (wrap && block_wraps_q != 13'h1FFF)
+      block_wraps_q <= block_wraps_q + 13'd1;
+  end
+
+  // Bound the wraps of any of the next seven super blocks, then of the span from a choice point to the end of the
+  // next super block
+  assign wraps_high_sum = 14'(block_wraps_q) + 14'(block_wraps_q >> 9) + 14'd2;
+  assign bound_first_sum = 14'(wraps_high_q) + 14'(wraps_high_q >> 5) + 14'd2;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      boundary_late_q <= 1'b0;
+      bound_late_q <= 1'b0;
+    end else begin
+      boundary_late_q <= boundary_q;
+      bound_late_q <= boundary_late_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      wraps_high_q <= 13'd0;
+    else if (boundary_q)
+      wraps_high_q <= wraps_high_sum[13] ? 13'h1FFF : wraps_high_sum[12:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      bound_first_q <= 13'd0;
+    else if (boundary_late_q)
+      bound_first_q <= (bound_first_sum >= 14'd4096) ? 13'd4096 : bound_first_sum[12:0];
+  end
+
+  // Count the super blocks that the owed video needs, 480 groups each, after a wrap or a credit event
+  logic        owed_load_q;
+  logic        owed_late_q;
+  logic [14:0] owed;
+  logic [2:0]  owed_blocks;
+  logic [2:0]  owed_blocks_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      owed_load_q <= 1'b1;
+      owed_late_q <= 1'b1;
+    end else begin
+      owed_load_q <= wrap || video_stop || credits_event;
+      owed_late_q <= owed_load_q;
+    end
+  end
+
+  assign owed = 15'(credits_owed) + {2'b00, due_words_left_q, 1'b0};
+
+  always_comb begin
+    if (owed == 15'd0)
+      owed_blocks = 3'd0;
+    else if (owed <= 15'd480)
+      owed_blocks = 3'd1;
+    else if (owed <= 15'd960)
+      owed_blocks = 3'd2;
+    else if (owed <= 15'd1440)
+      owed_blocks = 3'd3;
+    else if (owed <= 15'd1920)
+      owed_blocks = 3'd4;
+    else if (owed <= 15'd2400)
+      owed_blocks = 3'd5;
+    else if (owed <= 15'd2880)
+      owed_blocks = 3'd6;
+    else
+      owed_blocks = 3'd7;
+  end
+
+  always_ff @(posedge clk) begin
+    if (owed_load_q)
+      owed_blocks_q <= owed_blocks;
+  end
+
+  // Add a super block's wraps for each owed block, as three shifted terms
+  logic [12:0] deadline_bound_q;
+  logic [15:0] deadline_sum;
+
+  assign deadline_sum = 16'(bound_first_q) + (owed_blocks_q[0] ? 16'(wraps_high_q) : 16'd0) +
+                        (owed_blocks_q[1] ? 16'(wraps_high_q) << 1 : 16'd0) +
+                        (owed_blocks_q[2] ? 16'(wraps_high_q) << 2 : 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      deadline_bound_q <= 13'd0;
+    else if (owed_late_q || bound_late_q)
+      deadline_bound_q <= (deadline_sum >= 16'd4096) ? 13'd4096 : deadline_sum[12:0];
+  end
+
+  // Trust the count of a super block only if the pixel rate and the pattern held through all of it
+  logic measure_ok_q;
+  logic lookahead_valid_q;
+  logic measure_lost;
+
+  assign measure_lost = !pixel_rate_steady || !locked || video_stop;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || measure_lost)
+      measure_ok_q <= 1'b0;
+    else if (boundary_q)
+      measure_ok_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q || measure_lost)
+      lookahead_valid_q <= 1'b0;
+    else if (boundary_q)
+      lookahead_valid_q <= measure_ok_q;
+  end
+
+  // Find the least ACR window for which a super block may be a gap one at this rate
+  logic [4:0] least_window;
+  logic       gap_allowed;
+
+  always_comb begin
+    case ({core_frl_four_lanes, core_frl_rate})
+      {1'b1, 4'd12}: least_window = 5'd11;
+      {1'b0, 4'd6}, {1'b1, 4'd3}: least_window = 5'd13;
+      {1'b0, 4'd3}: least_window = 5'd14;
+      default: least_window = 5'd12;
+    endcase
+  end
+
+  assign gap_allowed = !core_audio_enable || core_audio_window >= least_window;
+
+  // Decide whether the next super block carries data
+  logic deadline;
+  logic video_due;
+
+  assign deadline = owed_blocks_q == 3'd7 || {1'b0, line_wraps_left_q} <= deadline_bound_q;
+  assign video_due = video_active && (!lookahead_valid_q || fill_high || rate_pending || deadline);
+  assign data_due = video_request || line_waiting || island_valid || pipeline_busy || !slip_empty ||
+                    (credits_owed != 14'd0 && !video_active) || !gap_allowed || video_due;
+
+  // Open the datapath clock in reset, for a data super block, and while groups are in flight. The flags' next
+  // values are taken as well, so that the gate is open from a flag's own edge.
   always_ff @(posedge clk)
-    gate_enable_q <= !rst_n || reset_q || datapath_q || datapath_next_q || pipeline_busy || !slip_empty;
+    gate_enable_q <= !rst_n || reset_q || datapath_q || datapath_next_q || (data_due && position_q >= 9'd499) ||
+                     pipeline_busy || !slip_empty;
 
   assign gate_enable = gate_enable_q;
 
-  // Tell the regenerator that line groups will be carried. This needs the next super block to be a datapath one
-  // as well, and the work that keeps it so, because the choice of the next super block freezes near its end.
+  // Tell the regenerator that line groups will be carried. This needs the next super block to carry data as well,
+  // with the work that keeps it so.
+  logic data_due_q;
+
   always_ff @(posedge clk) begin
-    if (reset_q)
+    if (reset_q) begin
+      data_due_q <= 1'b0;
       packer_ready_q <= 1'b0;
-    else
-      packer_ready_q <= datapath_q && datapath_next_q && stream_work;
+    end else begin
+      data_due_q <= data_due;
+      packer_ready_q <= datapath_q && (datapath_next_q || data_due_q) && stream_work;
+    end
   end
 
   assign packer_ready = packer_ready_q;
 
   // Check the read-to-edge latency. Every read issued while the pattern copy has been locked and right for twelve
-  // cycles must be on tx_chars, straight from the assembly stage, in the ready cycle six cycles later.
+  // cycles must be on tx_chars, straight from the assembly stage, in the ready cycle six cycles later. Only a
+  // fresh prediction counts, so a prediction held in a gap run neither counts nor clears the agreement.
   logic [5:0] read_age_q;
   logic [3:0] agree_count_q;
 
@@ -271,12 +462,38 @@ module pcon_frl_packer #(
       agree_count_q <= 4'd0;
     end else begin
       read_age_q <= {read_age_q[4:0], rd_issue};
-      if (!agree || !locked)
+      if (!locked || (projection_loaded && !agree))
         agree_count_q <= 4'd0;
-      else if (agree_count_q != 4'hF)
+      else if (projection_loaded && agree_count_q != 4'hF)
         agree_count_q <= agree_count_q + 4'd1;
     end
   end
+
+  // Note whether tx_ready has kept its pattern since the choice point of the current super block
+  logic kept_since_choice_q;
+  logic kept_block_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      kept_since_choice_q <= 1'b0;
+      kept_block_q <= 1'b0;
+    end else begin
+      if (position_q == CHOICE_POSITION - 9'd1)
+        kept_since_choice_q <= locked;
+      else if (!locked)
+        kept_since_choice_q <= 1'b0;
+      if (boundary_q)
+        kept_block_q <= kept_since_choice_q && locked;
+      else if (!locked)
+        kept_block_q <= 1'b0;
+    end
+  end
+
+  // Tell a payload position from the others
+  function automatic logic payload_position(input logic [8:0] position);
+    return (position >= 9'd1 && position <= 9'd125) || (position >= 9'd129 && position <= 9'd253) ||
+           (position >= 9'd256 && position <= 9'd380) || (position >= 9'd384 && position <= 9'd508);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!reset_q && read_age_q[5] && agree && locked && agree_count_q >= 4'd12 && tx_ready)
@@ -284,8 +501,10 @@ module pcon_frl_packer #(
         else $error("rate-buffer read did not reach tx_chars five cycles after it was issued");
     if (!reset_q && read_valid_q && read_video_q)
       assert (rd_data_valid) else $error("rate buffer returned no data for a read");
-    if (!reset_q && boundary_q && video_active)
-      assert (datapath_q) else $error("video is running but the packer went back to its idle generator");
+    if (!reset_q && tx_ready && payload_position(position_q) && !datapath_q && kept_block_q && video_active)
+      assert (!line_waiting) else $error("line group waits in a gap super block at position %0d", position_q);
+    if (!reset_q && (datapath_q || datapath_next_q))
+      assert (gate_enable_q) else $error("datapath gate closed while a super block's datapath flag is set");
   end
 
 endmodule

@@ -10,7 +10,8 @@ module pcon_frl_pattern (
   input  logic       predict,
   output logic [9:0] window_q,
   output logic       agree,
-  output logic       locked
+  output logic       locked,
+  output logic       rate_pending
 );
 
   // The PCS steps its accumulator by n = rate x lanes modulo 81. The pattern depends only on the accumulator divided
@@ -49,7 +50,8 @@ module pcon_frl_pattern (
 
   // Take a new rate at reset and when the packer allows it
   assign pattern = pattern_shape(frl_rate, four_lanes);
-  assign rate_change = rate_update && pattern != {modulus_q, step_q};
+  assign rate_pending = pattern != {modulus_q, step_q};
+  assign rate_change = rate_update && rate_pending;
 
   always_ff @(posedge clk) begin
     if (reset || rate_change) begin

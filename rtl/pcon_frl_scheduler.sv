@@ -40,7 +40,12 @@ module pcon_frl_scheduler (
   output logic        issue_video,
   output logic [63:0] issue_word,
   output logic        stream_work,
-  output logic        projection_load
+  input  logic        data_due,
+  output logic        projection_load,
+  output logic        projection_loaded,
+  output logic        line_waiting,
+  output logic [13:0] credits_owed,
+  output logic        credits_event
 );
 
   localparam logic [3:0] KIND_LINE = 4'd2;
@@ -119,8 +124,8 @@ module pcon_frl_scheduler (
 
   // Classify the positions ahead of the output one cycle early, and pick them with the transfer of the last cycle.
   // No slot opens without the datapath in this or the next super block, so the flags hold while neither can be
-  // chosen.
-  assign projection_load = stream_work || datapath_q || datapath_next_q || !slip_empty;
+  // chosen. The next super block's flag can rise only from position 499 on, with the packer's rule.
+  assign projection_load = datapath_q || datapath_next_q || !slip_empty || (data_due && position_q >= 9'd499);
 
   always_ff @(posedge clk) begin
     if (projection_load) begin
@@ -178,12 +183,13 @@ module pcon_frl_scheduler (
   end
 
   // Pick the group for the slot. The line group waits for the credits of the line before it, so that a late
-  // line never overtakes video groups that are still owed.
+  // line never overtakes video groups that are still owed. Island parts go ahead of the current line's video,
+  // which the packer holds back on purpose.
   assign slot_open = slot_q && slip_empty && outstanding_q <= {1'b0, slot_room_q};
-  assign rd_issue = slot_open && video_due_q && rd_available;
-  assign starved = slot_open && video_due_q && !rd_available;
+  assign rd_issue = slot_open && video_due_q && rd_available && (line_pending_q || !island_valid);
+  assign starved = slot_open && video_due_q && !rd_available && (line_pending_q || !island_valid);
   assign issue_line = slot_open && !video_due_q && line_pending_q;
-  assign island_take = slot_open && !video_due_q && !line_pending_q && island_valid;
+  assign island_take = slot_open && !line_pending_q && island_valid;
 
   assign issue_valid = rd_issue || issue_line || island_take;
   assign issue_video = rd_issue;
@@ -225,8 +231,8 @@ module pcon_frl_scheduler (
   assign next_credits_issued = add_credits(second_credits_q, credits_due && tail_first_issued);
   assign second_credits_kept = add_credits(second_credits_q, credits_due && tail_second_kept);
 
-  // Hold the credits with no stream work, when every one of them is zero
-  assign credits_load = reset || video_stop || starved || stream_work || line_valid || word_due;
+  // Load the credits only on the events that change them
+  assign credits_load = reset || video_stop || starved || line_valid || word_due || issue_line || rd_issue;
 
   always_ff @(posedge clk) begin
     if (credits_load) begin
@@ -268,9 +274,10 @@ module pcon_frl_scheduler (
     if (!reset && (datapath_q || datapath_next_q))
       assert (projection_load_q) else $error("slot projection was held in the cycle before the datapath needed it");
     if (!reset && !credits_load)
-      assert (credits_q == 12'd0 && next_credits_q == 12'd0 && second_credits_q == 12'd0 && !line_pending_q &&
-              !second_pending_q && !video_due_q)
-        else $error("scheduler credits held while not zero");
+      assert (line_pending_next == line_pending_q && second_pending_next == second_pending_q &&
+              credits_kept == credits_q && (credits_kept != 12'd0) == video_due_q &&
+              next_credits_kept == next_credits_q && second_credits_kept == second_credits_q)
+        else $error("scheduler credits held in a cycle that changes them");
   end
 
   // Check that every line group taken waits in the queue until it is issued or the video is cut
@@ -327,6 +334,12 @@ module pcon_frl_scheduler (
       line_overflow_q <= line_lost;
     end
   end
+
+  // Tell the packer's rule what waits and what is owed
+  assign projection_loaded = projection_load_q;
+  assign line_waiting = line_pending_q || line_valid;
+  assign credits_owed = 14'(credits_q) + 14'(next_credits_q) + 14'(second_credits_q);
+  assign credits_event = credits_load;
 
   assign underflow = underflow_q;
   assign line_overflow = line_overflow_q;

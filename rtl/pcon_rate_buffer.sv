@@ -27,6 +27,7 @@ module pcon_rate_buffer #(
   output logic [11:0]                      fill_level,
   output logic                             fill_above,
   output logic                             fill_below,
+  output logic                             fill_high,
   input  logic                             video_begin,
   input  logic                             video_flush,
 
@@ -62,6 +63,7 @@ module pcon_rate_buffer #(
   logic         frame_buffered_q;
   logic         fill_above_q;
   logic         fill_below_q;
+  logic         fill_high_q;
 
   logic              pkt_valid_q;
   logic [7:0]        pkt_type_q;
@@ -425,11 +427,13 @@ module pcon_rate_buffer #(
       frame_buffered_q <= 1'b0;
       fill_above_q     <= 1'b0;
       fill_below_q     <= 1'b0;
+      fill_high_q      <= 1'b0;
     end else begin
       frame_buffered_q <= ~playing_q & held_q & ~video_begin & ~video_flush
                           & (fill_q >= core_fill_target) & (fill_q < 12'd2016);
       fill_above_q     <= {1'b0, fill_q} > target_high_q;
       fill_below_q     <= ~target_low_q[12] & (fill_q < target_low_q[11:0]);
+      fill_high_q      <= (fill_q >= 12'd1536) | (core_fill_target >= 12'd1536);
     end
   end
 
@@ -437,6 +441,7 @@ module pcon_rate_buffer #(
   assign fill_level     = fill_q;
   assign fill_above     = fill_above_q;
   assign fill_below     = fill_below_q;
+  assign fill_high      = fill_high_q;
 
   // Check the packer and the regenerator
   always_ff @(posedge clk) begin

@@ -39,7 +39,13 @@ module pcon_timing_regen (
   input  logic        packer_ready,
 
   output logic        frame_start_pulse,
-  output logic        stream_active
+  output logic        stream_active,
+
+  // lookahead for the packer
+  output logic        wrap,
+  output logic [11:0] line_wraps_left,
+  output logic [11:0] due_words_left,
+  output logic        pixel_rate_steady
 );
 
   typedef enum logic [1:0] {
@@ -617,6 +623,45 @@ module pcon_timing_regen (
     end
   end
 
+  // Count the wraps and due words left before the next line start, for the packer's deadline. The flags stay on
+  // the ungated clock, and the counts load only with a line group or a word credit.
+  logic        wrap_out_q;
+  logic        rate_steady_q;
+  logic [11:0] line_wraps_left_q;
+  logic [11:0] due_words_left_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      wrap_out_q    <= 1'b0;
+      rate_steady_q <= 1'b0;
+    end else begin
+      wrap_out_q    <= emit;
+      rate_steady_q <= running & ~(apply & ((pend_n_q != n_q) | (pend_m_q != base_q)));
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (video_begin_q) begin
+      line_wraps_left_q <= '0;
+      due_words_left_q  <= '0;
+    end else if (emit) begin
+      if (line_start_q) begin
+        line_wraps_left_q <= cur_wpl_minus_one_q + 12'(long_line_q);
+        due_words_left_q  <= active_line_q ? cur_wa_minus_one_q : 12'd0;
+      end else begin
+        line_wraps_left_q <= line_wraps_left_q - 12'd1;
+        if (due_q) begin
+          due_words_left_q <= due_words_left_q - 12'd1;
+        end
+      end
+    end
+  end
+
+  assign wrap              = wrap_out_q;
+  assign line_wraps_left   = line_wraps_left_q;
+  assign due_words_left    = due_words_left_q;
+  assign pixel_rate_steady = rate_steady_q;
+
   assign line_valid        = line_valid_q;
   assign line_frame_start  = line_frame_start_q;
   assign line_active       = line_active_q;
@@ -625,11 +670,16 @@ module pcon_timing_regen (
   assign word_due          = word_due_q;
   assign frame_start_pulse = frame_start_pulse_q;
 
-  // Check that the trimmed increment stays below N
+  // Check that the trimmed increment stays below N, and the lookahead counts against the line flags
   always_ff @(posedge clk) begin
     if (!reset_q && running) begin
       assert (m_q < n_q)
         else $error("pixel-rate increment %0d not below N %0d", m_q, n_q);
+      assert ((line_wraps_left_q == 12'd0) == line_start_q)
+        else $error("%0d wraps left before the line start where the next wrap starts a line: %0d", line_wraps_left_q,
+                    line_start_q);
+      assert (due_q || due_words_left_q == 12'd0)
+        else $error("%0d words left to fall due with no word due at the next wrap", due_words_left_q);
     end
   end
 
