@@ -23,7 +23,7 @@ specification. Rows 84 and 85 record faults that probe cases of the bench found 
 their fixes changed the specification. Two changes of release 1.2 were each reviewed before their RTL by a reviewer
 who read only the requirements and the changed specification: the group gates of the video and audio sections
 (findings in rows 86 to 92, not yet all applied, cases under Cases for the review of the video and audio group
-gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 128, under Review of data and gap
+gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 129, under Review of data and gap
 super blocks, whose findings are applied).
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
@@ -1290,6 +1290,19 @@ Findings of the review, with their fixes:
        blocks. Interface, FRL character stream). With the reset ``AUDIO_WINDOW`` of 20 it is never true, so the idle
        workload does not change.
      - ``test=low_rate``
+   * - 129
+     - Found by probe ``gap_fill_high`` on the change's first RTL. While a line's owed video is sent, new word
+       credits are read as they fall due, so a read is often in a stage at position 499. The group-in-flight term,
+       formed at the choice point from the stages, then made the next super block a data super block, and each data
+       super block of a line's active part chose the next one: in the probe's 1080p-shaped lines at 594 MHz with
+       ``FILL_TARGET`` 1,024, 95 of 98 super blocks with video carried data, and in ``test=video1080`` 18 of 58.
+     - minor
+     - Fixed: the stages count only at the boundary transfer, where a group still in a stage has missed its slot;
+       the slip buffer counts at any time (Specification, FRL packer, Data and gap super blocks). The probe then
+       sends 78 of 98 as data super blocks and ``test=video1080`` 13 of 58, while no payload group is sent in a gap
+       super block.
+     - probe ``gap_fill_high``, ``test=ready_slip``, the assertion that no payload group is sent in a gap super
+       block
 
 Three points that the change must leave as they are were worked as well. While ``tx_ready`` follows its pattern each
 line group leaves at the first payload slot after its line start, as in release 1.1 (rows 104, 105 and 110), so the

@@ -332,8 +332,9 @@ would leave a group without a data super block, so it never falls there.
      - ``video_request`` is high, video is starting, or credits are held while video is not running
      - as in release 1.1, the stream's start and end are carried by data super blocks
    * - group in flight
-     - a stage or the slip buffer holds a payload group
-     - a group that missed its slot is sent from the slip buffer
+     - the slip buffer holds a payload group, or, at the boundary transfer only, a stage holds one
+     - a group that missed its slot is sent from the slip buffer. A group in a stage at the choice point leaves in
+       the current super block while ``tx_ready`` keeps its pattern, so the stages count only at the boundary
    * - waiting line group
      - the scheduler holds a line group, or the regenerator hands one over in this cycle
      - no line group waits in a gap super block
