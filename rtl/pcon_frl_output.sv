@@ -15,6 +15,7 @@ module pcon_frl_output (
   input  logic        arrival_valid,
   input  logic [63:0] arrival_word,
   input  logic        data_due,
+  input  logic        pipeline_busy,
 
   // super-block state
   output logic [8:0]  position_q,
@@ -237,13 +238,14 @@ module pcon_frl_output (
 
   // Choose the datapath or the idle generator for the next super block. The flag takes the rule at the position
   // before the choice point and can only rise after it, because the scheduler decides slots up to eight positions
-  // ahead and a slot already decided must keep its data super block.
+  // ahead and a slot already decided must keep its data super block. A group still in a stage at the boundary
+  // transfer has missed its slot and needs the next super block.
   always_ff @(posedge clk) begin
     if (reset) begin
       datapath_q <= 1'b0;
       datapath_next_q <= 1'b0;
     end else if (tx_ready && position_q == LAST_POSITION) begin
-      datapath_q <= datapath_next_q || data_due;
+      datapath_q <= datapath_next_q || data_due || pipeline_busy;
       datapath_next_q <= 1'b0;
     end else if (position_q == CHOICE_POSITION - 9'd1)
       datapath_next_q <= data_due;

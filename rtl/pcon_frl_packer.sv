@@ -252,6 +252,7 @@ module pcon_frl_packer #(
     .arrival_valid   (assembly_valid_q),
     .arrival_word    (assembly_word_q),
     .data_due        (data_due),
+    .pipeline_busy   (pipeline_busy),
     .position_q      (position_q),
     .moved_q         (moved_q),
     .boundary_q      (boundary_q),
@@ -423,7 +424,7 @@ module pcon_frl_packer #(
 
   assign deadline = owed_blocks_q == 3'd7 || {1'b0, line_wraps_left_q} <= deadline_bound_q;
   assign video_due = video_active && (!lookahead_valid_q || fill_high || rate_pending || deadline);
-  assign data_due = video_request || line_waiting || island_valid || pipeline_busy || !slip_empty ||
+  assign data_due = video_request || line_waiting || island_valid || !slip_empty ||
                     (credits_owed != 14'd0 && !video_active) || !gap_allowed || video_due;
 
   // Open the datapath clock in reset, for a data super block, and while groups are in flight. The flags' next
