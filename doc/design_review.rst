@@ -1183,12 +1183,12 @@ Findings of the review, with their fixes:
        because its deadline term is true in every super block (``deadline_bound[4]`` is about 1,038 wraps against
        lines of 1,000), and the probes' stream stays bound by the line-group term.
      - serious
-     - Fixed: where gap super blocks can fall in active lines, the interface takes the fill at the start of a hold
-       as ``min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 + S))``, with
-       ``S`` the wraps of one super block, and takes ``G = 511 x 81 / n`` cycles, the rest of a gap super block, off
-       the rate-buffer term. It states when active lines have no gap super block (a target of 1,536 or more, the
-       ACR-window term, or lines whose deadline term holds at every choice point), where release 1.1's fill and
-       ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles (12.3 us). 4K120 and
+     - Fixed: where gap super blocks can fall while a line's video is owed, the interface takes the fill at the
+       start of a hold as ``min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 +
+       S))``, with ``S`` the wraps of one super block, and takes ``G = 511 x 81 / n`` cycles, the rest of a gap super
+       block, off the rate-buffer term. It states when a stream holds no read back (a target of 1,536 or more, the
+       ACR-window term, or lines whose deadline term holds at every choice point while video is owed), where release
+       1.1's fill and ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles (12.3 us). 4K120 and
        the probes' stream keep 3,949, 8,180 and 3,444 (Specification, FRL packer, Ready holds. Interface, PCS ready
        pattern).
      - a new probe case (``gap_hold_bound``): 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the

@@ -345,8 +345,11 @@ Stream stop
 Video stops when a BS carries VB-ID bit 3, when ``CONTROL.video_enable`` is cleared, or on a link reset. The core then
 ends the current line as soon as the stop reaches it (after the crossing, and with up to five groups already in the
 packer's pipeline, which are sent), empties the rate buffer and sends no further line or video groups. The line that
-is cut therefore carries fewer than ``hwidth / 2`` video groups. Video starts again at
-the next frame start after a valid MSA, once the rate buffer holds ``FILL_TARGET`` words.
+is cut therefore carries fewer than ``hwidth / 2`` video groups. Where the packer holds a line's video back for gap
+super blocks (see FRL character stream), the cut line can lack the words held back as well, up to the words by which
+the fill can exceed its level without held-back reads (``F`` less ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, see PCS
+ready pattern). Video starts again at the next frame start after a valid MSA, once the rate buffer holds
+``FILL_TARGET`` words.
 
 Register map
 ------------
@@ -642,24 +645,23 @@ hold of at most ``T`` cycles of ``clk_core`` loses no video::
     L = 25 htotal Nvid / (18 Mvid)
     S = 511 (81 / n) htotal / (4 L)
     F = FILL_TARGET + 48 + (htotal - hwidth) / 4,  G = 0
-          where the active lines have no gap super block
+          in a stream that holds no read back
     F = min(FILL_TARGET + 48 + htotal / 4,  max(FILL_TARGET + 48 + (htotal - hwidth) / 4,  1536 + S)),
     G = 511 x 81 / n
           otherwise
 
 ``L`` is the stream's line period in ``clk_core`` cycles, ``n`` the FRL rate as in the table above, and ``htotal``,
-``hwidth``, Mvid and Nvid are the values of the MSA. The first term is set by the line groups that the packer can
-hold, the second by the room in the rate buffer above the fill at which a hold can start (``F`` words). Where gap
-super blocks fall in active lines, video is read in bursts late in a line, so ``F`` can reach 1,536 words and the
+``hwidth``, Mvid and Nvid are the values of the MSA. The first term is set by the line groups that the packer can hold,
+the second by the room in the rate buffer above the fill at which a hold can start (``F`` words). Where gap super blocks
+fall while a line's video is owed, video is read in bursts late in the line, so ``F`` can reach 1,536 words and the
 words of one super block (``S``), and a hold that begins in a gap super block is followed by the rest of that super
-block (``G`` cycles) before reads resume. The active lines have no gap super block when ``FILL_TARGET`` is 1,536 or
-more, when ``CONTROL.audio_enable`` is set with ``AUDIO_WINDOW`` below the least window (see FRL character stream),
-or when ``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 0 to ``hwidth / 960`` rounded up. At 4K120
-with the reset ``FILL_TARGET`` the second term is the smaller, at 3,949 cycles, and at 1080p60 with the reset target
-it is 13,790 cycles (12.3 us). Holds that follow each
-other before the packer has caught up count as one hold, from the start of the first to the end of the last. Audio
-sample sets that arrive during a hold wait in the sample store, and those that find it full are dropped (see Memories
-and queues in the core).
+block (``G`` cycles) before reads resume. A stream holds no read back when ``FILL_TARGET`` is 1,536 or more, when
+``CONTROL.audio_enable`` is set with ``AUDIO_WINDOW`` below the least window (see FRL character stream), or when
+``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 1 to ``hwidth / 960`` rounded up, at most 6. At
+4K120 with the reset ``FILL_TARGET`` the second term is the smaller, at 3,949 cycles, and at 1080p60 with the reset
+target it is 13,790 cycles (12.3 us). Holds that follow each other before the packer has caught up count as one hold,
+from the start of the first to the end of the last. Audio sample sets that arrive during a hold wait in the sample
+store, and those that find it full are dropped (see Memories and queues in the core).
 
 A longer hold cuts the video. If a third line group arrives while two wait, the waiting line groups and the video
 owed are dropped, ``STATUS.line_overflow`` is set, and video stops as on a stream stop. If the rate buffer fills
@@ -846,3 +848,4 @@ rate follows from the stream as ``fs = (Maud / Naud) f_link / 512``. The core me
 ``L``, the ``clk_link`` cycles in a window of ``W = 2^AUDIO_WINDOW`` ``clk_core`` cycles, and sends
 ``CTS = floor(N * Naud * W / (2 * Maud * L))``, using the Maud and Naud of the last timestamp. A CTS above
 ``2^20 - 1`` is sent as ``2^20 - 1``.
+

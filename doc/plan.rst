@@ -470,27 +470,29 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
   still owed, counted in stream time, only shrinks and never spans three line starts again.
 * Rate buffer. The fill monitor holds the fill at each active line start within its 32-word dead band of
   ``FILL_TARGET``, and within a line the fill can rise by the words of one horizontal blanking,
-  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold in a stream whose
-  active lines have no gap super block starts at no more than ``F = FILL_TARGET + 48 + (htotal - hwidth) / 4``
-  words. Where gap super blocks can fall in an active line, reads are held back as well, so the fill rises within
-  a line by up to the line's words, and the high-fill term stops that at 1,536 words plus the words of the super
+  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold in a stream that
+  holds no read back starts at no more than ``F = FILL_TARGET + 48 + (htotal - hwidth) / 4`` words. Where gap super
+  blocks can fall while a line's video is owed, reads are held back as well, so the fill rises within a line by up
+  to the line's words, and the high-fill term stops that at 1,536 words plus the words of the super
   block under way. A hold then starts at no more than
   ``F = min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 + S))`` words, with
   ``S = 511 (81 / n) htotal / (4 L)`` the wraps of one super block at the FRL rate ``n``. A hold that begins in a gap
   super block is also followed by the rest of that super block, up to ``G = 511 x 81 / n`` cycles (862 at 48 Gbps),
   in which nothing is read either. Nothing is read during the hold, and the stream's words arrive at
   ``htotal / (4 L)`` a cycle at most, so the 2,048 words are reached after ``4 L (2048 - F) / htotal - G`` cycles of
-  hold, with ``G`` zero where the active lines have no gap super block. The crossing FIFO, its head register and the
+  hold, with ``G`` zero in a stream that holds no read back. The crossing FIFO, its head register and the
   write holding register take 18 more words before the first entry is dropped, which is kept as margin. The second
   term takes the input rate as that of a source that spreads a line's pixels over its active time in transfer units.
   A source that sends them faster fills the buffer sooner.
 
-The active lines of a stream have no gap super block when ``FILL_TARGET`` is 1,536 words or more, when the ACR-window
-term is true, or when the deadline term is true at every choice point of an active line. The last holds when the
-wraps left in the line never exceed the wraps of one more super block than the owed video needs, that is when
-``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 0 to ``hwidth / 960`` rounded up. 4K120 with
-``htotal`` 4,000 meets it (``S`` is 204 wraps, and the tightest case, ``j`` 4, gives 1,000 against 1,022), and
-1080p60 does not (``S`` is 28 wraps).
+A stream holds no read back, and has no gap super block while a line's video is owed, when ``FILL_TARGET`` is 1,536
+words or more, when the ACR-window term is true, or when the deadline term is true at every choice point while video
+is owed. The last holds when the wraps left in the line never exceed the wraps of one more super block than the owed
+video needs, that is when ``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 1 to ``hwidth / 960``
+rounded up, at most 6, since an owed count above 2,880 groups makes every super block carry data. 4K120 with
+``htotal`` 4,000 meets it (``S`` is 204 wraps, and the tightest case, ``j`` 4, gives 1,000 against 1,022), and 1080p60
+does not (``S`` is 28 wraps). Gap super blocks in the blanking at the end of a line hold nothing back, because the
+super block of the next line start carries data.
 
 .. list-table:: Hold bound for some streams (cycles of ``clk_core``)
    :header-rows: 1
@@ -526,14 +528,14 @@ wraps left in the line never exceed the wraps of one more super block than the o
      - 8,299
      - 3,444 (3.1 us)
 
-At 1080p60 with the reset target the fill at the start of a hold is taken as 1,564 words (1,536 and a super
-block's 28.5 wraps) and ``G`` as 862 cycles. Release 1.1's RTL, which holds no read back, has a rate-buffer term of
-27,454 cycles for the same stream. The 4K120 rows and the probes' stream keep their figures, because their active
-lines have no gap super block. With a single line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe
-``ready_hold`` exceeded. A second line group doubles it, and more places would raise only the first term, which does
-not bind at 4K with the reset target. In scratch sweeps of the hold's length and start (run ``ready-hold-1``) video
-was first lost at 3,640 cycles (3,600 passed) for the probes' stream, against a bound of 3,444, and at 2,800 cycles
-(2,400 passed) with ``FILL_TARGET`` 1,500 and the hold late in a frame, against a rate-buffer term of 2,038.
+At 1080p60 with the reset target the fill at the start of a hold is taken as 1,564 words (1,536 and a super block's 28.5
+wraps) and ``G`` as 862 cycles. Release 1.1's RTL, which holds no read back, has a rate-buffer term of 27,454 cycles for
+the same stream. The 4K120 rows and the probes' stream keep their figures, because they hold no read back. With a single
+line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe ``ready_hold`` exceeded. A
+second line group doubles it, and more places would raise only the first term, which does not bind at 4K with the reset
+target. In scratch sweeps of the hold's length and start (run ``ready-hold-1``) video was first lost at 3,640 cycles
+(3,600 passed) for the probes' stream, against a bound of 3,444, and at 2,800 cycles (2,400 passed) with ``FILL_TARGET``
+1,500 and the hold late in a frame, against a rate-buffer term of 2,038.
 
 Stages. Read and bank mux (1), pixel select (2), character packing into the 64-bit group (3), packet assembly with the
 line, island and gap groups (4), and the output stage (5), which inserts start, parity and gap characters, runs the
@@ -1579,3 +1581,4 @@ Targets
      - the figures of ``test=workload``
    * - 52% utilization and a 1.8 to 1 outline
      - the floorplan check in CI, and a die-area goal from RTL freeze
+

@@ -37,6 +37,28 @@ class ProbeGenerator(gc.Generator):
             raise RuntimeError("%s: early line too long for its period" % self.name)
         self.idle(end - self.cycle)
 
+    # Send one frame with events issued in some active lines, given as line: (data cycle, record)
+    def frame_events(self, events):
+        mode = self.mode
+        self.frame_count += 1
+        frame = self.frame_count
+        self.note("frame_%d" % frame)
+        self.queue_packet(pm.PACKET_MSA, 0, mode.msa_words())
+        self.infoframes()
+        for _ in range(mode.vblank_lines):
+            self.blank_line(0x01)
+        for line in range(mode.vheight):
+            hit = None
+            if line in events:
+                index, record = events[line]
+
+                def event_here(record=record):
+                    self.note(record[0])
+                    self.event(*record)
+                    return "continue"
+                hit = (index, event_here)
+            self.active_line(frame, line, 0x01 if line == 0 else 0x00, interrupt=hit)
+
     # Send one frame of early lines, with an optional stall of (line, data cycle, length)
     def early_frame(self, stall=None):
         mode = self.mode
@@ -277,9 +299,223 @@ def run_fifo_fill_stop():
     return early_frames("fifo_fill_stop", 53, HELD_ENTRIES - 1, stop=True)
 
 
+# Lines of three super blocks and 17 groups at 48 Gbps (about 2,616 core cycles) with 64 active pixels at a
+# 148.5 MHz pixel clock. Each line start falls 17 positions later in its super block than the one before, so over
+# 36 lines the line starts step through every position, and gap super blocks lie between the lines' data super
+# blocks. htotal 345 is not a multiple of four, so the lines also alternate in length.
+GAP_LINE_MODE = dict(pixel_mhz=148.5, htotal=345, hwidth=64, vtotal=12, vheight=10)
+
+
+def run_gap_line_phase():
+    g = ProbeGenerator("gap_line_phase", 61)
+    g.mode = gc.small_mode(**GAP_LINE_MODE)
+    gc.setup(g, fill_target=16)
+    g.restart_timeline()
+    for _ in range(3):
+        g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# gap_line_phase's timing with eight-channel audio at 192 kHz, so that sample and ACR packets are offered in gap
+# runs and just after choice points. AUDIO_WINDOW 11 at 48 Gbps, then 12 at 40 Gbps, are the least windows at which
+# gap super blocks are allowed.
+def run_gap_island():
+    g = ProbeGenerator("gap_island", 67)
+    g.mode = gc.small_mode(**GAP_LINE_MODE)
+    gc.setup(g, fill_target=16, audio_n=96, audio_window=11)
+    gc.start_audio(g, 8, gc.AUDIO_192K)
+    g.restart_timeline()
+    for _ in range(3):
+        g.frame()
+
+    # Move to 40 Gbps with the window that it needs, while the stream runs
+    g.note("rate_40")
+    g.queue_write(pm.REG_AUDIO_WINDOW, 12)
+    g.queue_write(pm.REG_FRL_CONFIG, 0x1A)
+    g.queue_event("pcs_rate", 40)
+    for _ in range(3):
+        g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# 1080p60 lines at four times the pixel clock (594 MHz, lines of about 4,170 core cycles), so that the rate buffer
+# moves by a 1080p line's words in a quarter of the time. At FILL_TARGET 1,600 every super block carries data from
+# video begin, although the fill dips below the high mark within a line. At FILL_TARGET 1,024 the line's reads are
+# held back, the fill passes 1,536 words late in a line, and the high-fill term carries data until it falls.
+GAP_FILL_MODE = dict(htotal=2200, hwidth=1920, vtotal=7, vheight=6, mvid=6006 * 4, nvid=32760)
+
+
+def run_gap_fill_high():
+    g = ProbeGenerator("gap_fill_high", 71)
+    g.mode = gc.Mode(**GAP_FILL_MODE)
+    gc.setup(g, fill_target=1600, audio_n=96, audio_window=13)
+    gc.start_audio(g, 2, gc.AUDIO_48K)
+    g.restart_timeline()
+    g.frame()
+    g.frame()
+
+    # The same stream from a target below the high mark
+    g.note("target_1024")
+    g.queue_write(pm.REG_FILL_TARGET, 1024)
+    g.stopped_lines(2)
+    g.restart_timeline()
+    g.frame()
+    g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(1600) + 4000)
+    return g
+
+
+# 1080p60 at the reset FILL_TARGET of 1,024 and 48 Gbps, with a tx_ready hold at the bound (13,790 core cycles, less
+# the pattern's own low cycle on either side) late in a regenerated line, where the line's video is still held back
+# and its data super blocks have not begun. The input leads the regenerated video by about two lines, so a hold
+# issued in input line n + 2 falls in regenerated line n.
+GAP_HOLD_MODE = dict(gc.MODE_1080P, vtotal=9, vheight=8)
+
+
+def run_gap_hold_bound():
+    g = ProbeGenerator("gap_hold_bound", 73)
+    g.mode = gc.Mode(**GAP_HOLD_MODE)
+    gc.setup(g)
+    g.restart_timeline()
+    bound, _, _ = pm.ready_hold_bound(GAP_HOLD_MODE["htotal"], GAP_HOLD_MODE["hwidth"], GAP_HOLD_MODE["mvid"],
+                                      GAP_HOLD_MODE["nvid"], 1024)
+    hold = bound - 2 * pm.pcs_longest_gap(48)
+
+    def hold_here():
+        g.note("ready_hold")
+        g.event("ready_hold", hold)
+        return "continue"
+    g.frame(interrupt=(4, 15 * (g.mode.data_cycles * 3 // 4 // 15), hold_here))
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(1024) + 4000)
+    return g
+
+
+# gap_line_phase's timing while the FRL rate moves from 48 to 40 Gbit/s, back, then to 9 Gbit/s and back, with
+# AUDIO_WINDOW written across the least window
+def run_gap_rate():
+    g = ProbeGenerator("gap_rate", 79)
+    g.mode = gc.small_mode(**GAP_LINE_MODE)
+    gc.setup(g, fill_target=16, audio_n=96, audio_window=12)
+    gc.start_audio(g, 2, gc.AUDIO_192K)
+    g.restart_timeline()
+    g.frame()
+    for config, step, window in ((0x1A, 40, 12), (0x1C, 48, 11), (0x03, 9, 14), (0x1C, 48, 12)):
+        g.note("rate_%d" % step)
+        g.queue_write(pm.REG_AUDIO_WINDOW, window)
+        g.queue_write(pm.REG_FRL_CONFIG, config)
+        g.queue_event("pcs_rate", step)
+        g.frame()
+
+    # The window below the least one for a frame
+    g.note("short_window")
+    g.queue_write(pm.REG_AUDIO_WINDOW, 10)
+    g.frame()
+    g.queue_write(pm.REG_AUDIO_WINDOW, 12)
+
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# gap_line_phase's stream followed by a new MSA at a frame start, with another pixel clock and line length
+def run_gap_msa_change():
+    g = ProbeGenerator("gap_msa_change", 83)
+    g.mode = gc.small_mode(**GAP_LINE_MODE)
+    gc.setup(g, fill_target=16)
+    g.restart_timeline()
+    g.frame()
+    g.frame()
+    g.mode = gc.small_mode(**dict(GAP_LINE_MODE, pixel_mhz=165, htotal=402))
+    g.frame()
+    g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# gap_line_phase's stream with tx_ready held for 10, 200 and 1,500 core cycles, a missing and an extra ready cycle,
+# each issued in an active line of its own. Line starts move by 17 positions a line, so the events fall in gap runs,
+# at line starts and across choice points.
+def run_gap_hold():
+    g = ProbeGenerator("gap_hold", 89)
+    g.mode = gc.small_mode(**GAP_LINE_MODE)
+    gc.setup(g, fill_target=16)
+    g.restart_timeline()
+    g.frame()
+    events = [("ready_hold", 10), ("ready_hold", 200), ("ready_hold", 1500), ("ready_miss",), ("ready_extra",),
+              ("ready_hold", 200), ("ready_hold", 10), ("ready_hold", 1500)]
+    for first in (0, 4):
+        g.frame_events({2 * index + 1: (12 * index, record) for index, record in enumerate(events[first:first + 4])})
+    g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# gap_line_phase's stream with a core reset and a link reset in active lines, which the line phase places in gap runs
+# and in data super blocks. htotal 344 keeps every line the same length, because the segments cut by the resets are
+# too short to average lines of two lengths.
+def run_gap_reset():
+    g = ProbeGenerator("gap_reset", 97)
+    g.mode = gc.small_mode(**dict(GAP_LINE_MODE, htotal=344))
+    gc.setup(g, fill_target=16)
+    g.restart_timeline()
+    g.frame()
+
+    def core_reset_here():
+        g.note("core_reset")
+        g.event("core_reset", 8)
+        return "continue"
+    g.frame(interrupt=(3, 0, core_reset_here))
+    g.frame()
+    g.frame()
+
+    def link_reset_here():
+        g.note("link_reset")
+        g.link_reset(6)
+        g.idle_to_line_end()
+    g.frame(interrupt=(6, 24, link_reset_here))
+    g.stopped_lines(2)
+    g.frame()
+    g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# 4K60-class lines (594 MHz, htotal 4,400, hwidth 3,840) at the reset FILL_TARGET, where about half of the super
+# blocks carry data and a line's owed video needs several of them, then lines with no horizontal blanking in the
+# regenerated timing (hwidth equal to htotal) at FILL_TARGET 64, whose pixels the source sends right after each line
+# start
+def run_gap_long_line():
+    g = ProbeGenerator("gap_long_line", 101)
+    g.mode = gc.small_mode(pixel_mhz=594, htotal=4400, hwidth=3840, vtotal=4, vheight=3)
+    gc.setup(g)
+    g.restart_timeline()
+    g.frame()
+    g.frame()
+    g.queue_write(pm.REG_FILL_TARGET, 64)
+    g.stopped_lines(1)
+    g.mode = gc.small_mode(pixel_mhz=594, htotal=1200, hwidth=1200, vtotal=4, vheight=3)
+    g.restart_timeline()
+    g.early_frame()
+    g.early_frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(1024) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
+RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
+         run_gap_reset, run_gap_long_line, run_gap_msa_change]
 
 
 def main():

@@ -180,16 +180,43 @@ def pcs_longest_gap(step):
 # Longest tx_ready hold, in core cycles, that loses no video, with its two terms. The scheduler keeps two line
 # groups, so a hold must end before a third line start, less the cycles that the first line group can still wait
 # after it, with lines shortened by the largest trim (M up 16 steps of M / 1024). The rate buffer takes the words
-# of the hold above its highest fill (the target, the dead band with margin, and one horizontal blanking).
+# of the hold above its highest fill (the target, the dead band with margin, and one horizontal blanking). Where gap
+# super blocks fall in active lines, reads are held back up to the high mark and a super block's words, and a hold
+# that begins in a gap super block is followed by the rest of it.
 LINE_ISSUE_CYCLES = 128
 FILL_MARGIN_WORDS = 48
+FILL_HIGH_WORDS = 1536
 
 
-def ready_hold_bound(htotal, hwidth, mvid, nvid, fill_target):
+# Least AUDIO_WINDOW for which a super block may be a gap one, by FRL step
+def least_audio_window(step):
+    if step == 48:
+        return 11
+    if step >= 24:
+        return 12
+    if step >= 12:
+        return 13
+    return 14
+
+
+def active_gaps(htotal, hwidth, line, fill_target, step, acr_term):
+    if fill_target >= FILL_HIGH_WORDS or acr_term:
+        return False
+    wraps = Fraction(SUPER_BLOCK_GROUPS * 81, step) * htotal / (4 * line)
+    return any(Fraction(htotal - hwidth + 960 * j, 4) > (j + 1) * wraps for j in range(1, min(6, -(-hwidth // 960)) + 1))
+
+
+def ready_hold_bound(htotal, hwidth, mvid, nvid, fill_target, step=48, acr_term=False):
     line = Fraction(25 * htotal * nvid, 18 * mvid)
     line_term = 2 * line * Fraction(64, 65) - LINE_ISSUE_CYCLES
-    room = RATE_BUFFER_WORDS - fill_target - FILL_MARGIN_WORDS - (htotal - hwidth) // 4
-    buffer_term = 4 * line * room / htotal
+    fill = fill_target + FILL_MARGIN_WORDS + (htotal - hwidth) // 4
+    rest = 0
+    if active_gaps(htotal, hwidth, line, fill_target, step, acr_term):
+        super_block = Fraction(SUPER_BLOCK_GROUPS * 81, step)
+        wraps = super_block * htotal / (4 * line)
+        fill = min(fill_target + FILL_MARGIN_WORDS + Fraction(htotal, 4), max(fill, FILL_HIGH_WORDS + wraps))
+        rest = super_block
+    buffer_term = 4 * line * (RATE_BUFFER_WORDS - fill) / htotal - rest
     return int(min(line_term, buffer_term)), line, buffer_term
 
 
@@ -992,7 +1019,12 @@ class Model:
             raise ModelError("%s meets a rate-buffer overflow of uncertain outcome" % reason)
         limit = self.cycle - self.lag_cycles(frame.msa)
         shown = sum(1 for cycle in frame.word_cycles if cycle <= limit)
-        self.close_frame(frame, "cut", min(shown, int(self.output_words(frame, frame.latest_read, False))))
+        # Video held back for gap super blocks has left by the end of its line, so it counts only before the last
+        # word's line has surely ended
+        least = self.output_words(frame, frame.latest_read, False)
+        if least < len(frame.words):
+            least -= self.held_back_words(frame.msa)
+        self.close_frame(frame, "cut", min(shown, max(0, int(least))))
 
         # A frame received whole may be followed by the next regenerated frame start before the stop arrives,
         # which cannot come sooner than a frame period after the frame's first word
@@ -1073,6 +1105,19 @@ class Model:
             return elapsed * per_cycle * (1 + TRIM_RANGE) + 4
         active = Fraction(msa.hwidth, msa.htotal)
         return max(0, elapsed * per_cycle * (1 - TRIM_RANGE) * active - (msa.htotal - msa.hwidth) // 4 - 8)
+
+    # Where gap super blocks fall in active lines, the packer holds a line's reads back until late in the line, and
+    # the high-fill term bounds the fill that this adds
+    def held_back_words(self, msa):
+        step = frl_step(self.core[REG_FRL_CONFIG])
+        acr_term = bool(self.core[REG_CONTROL] & 2) and self.core[REG_AUDIO_WINDOW] < least_audio_window(step)
+        line = Fraction(25 * msa.htotal * msa.nvid, 18 * msa.mvid)
+        fill_target = self.core[REG_FILL_TARGET]
+        if not active_gaps(msa.htotal, msa.hwidth, line, fill_target, step, acr_term):
+            return 0
+        wraps = Fraction(SUPER_BLOCK_GROUPS * 81, step) * msa.htotal / (4 * line)
+        above = FILL_HIGH_WORDS + wraps - fill_target - FILL_MARGIN_WORDS - (msa.htotal - msa.hwidth) // 4
+        return min(msa.hwidth // 4, max(0, int(above) + 1))
 
     # A stream faster than its MSA, or a frame sent ahead of its regenerated time, fills the rate buffer. Once it
     # holds 2,048 words, the writes wait, the crossing FIFO fills, and its next entry is dropped: video stops and only
@@ -1215,8 +1260,10 @@ class Model:
         msa = frame.msa if frame is not None else self.core_msa
         if msa is None:
             return
+        step = frl_step(self.core[REG_FRL_CONFIG])
+        acr_term = bool(self.core[REG_CONTROL] & 2) and self.core[REG_AUDIO_WINDOW] < least_audio_window(step)
         bound, line, buffer_term = ready_hold_bound(msa.htotal, msa.hwidth, msa.mvid, msa.nvid,
-                                                    self.core[REG_FILL_TARGET])
+                                                    self.core[REG_FILL_TARGET], step, acr_term)
         if core_cycles + 2 * pcs_longest_gap(frl_step(self.core[REG_FRL_CONFIG])) <= bound:
             return
         self.long_hold_end = end
@@ -1300,9 +1347,9 @@ class Model:
                       if cycle is not None and self.cycle - cycle < super_block]
             self.acr_open = (self.cycle, parameters, super_block, not self.video_running and not recent)
 
-    # An ACR may wait a super block for the packer to leave its idle generator. The packer stays on its datapath
-    # while video runs and in every super block that sends a packet, so this can happen at the start of an interval
-    # when nothing has been sent for a super block, and for every ACR when the window is longer than a super block.
+    # An ACR may wait a super block for the packer to leave its idle generator. The packer sends gap super blocks
+    # with or without video unless the window is at most a super block, so this can happen for every ACR when the
+    # window is longer than a super block, and at the start of an interval when nothing has been sent for one.
     def close_acr(self):
         if self.acr_open is None:
             return

@@ -276,6 +276,9 @@ def test_ready_hold():
     print("tx_ready holds against their bound", flush=True)
     assert pm.ready_hold_bound(4000, 3840, 4444 * 8, 3375 * 8, 1024)[0] == 3949
     assert pm.ready_hold_bound(1720, 1652, 4444 * 8, 3375 * 8, 16)[0] == 3444
+    assert pm.ready_hold_bound(2200, 1920, 6006, 32760, 1024)[0] == 13790
+    assert pm.ready_hold_bound(2200, 1920, 6006, 32760, 1600)[0] == 10000
+    assert pm.ready_hold_bound(2200, 1920, 6006, 32760, 1024, acr_term=True)[0] == 27454
 
     # a hold within the bound, one between the bound and a certain cut, and one that cuts the video
     def run(hold):
