@@ -1537,15 +1537,19 @@ overrides ``PIXELS_PER_CYCLE``.
 
 The lockstep comparison (``make lockstep``) runs every case of the bench on the current RTL and on release 1.0's side
 by side, outside CI. Ports whose behaviour the release did not change (``tx_valid``, the read responses, the scan
-outputs) are compared in every cycle. ``tx_chars`` is compared in every cycle until video first starts, and at every
-start position after that. Once video has started, payload moves between super blocks and island parts go ahead of
-video, so the east port is compared by what this page and the interface promise: line groups, video groups and island
-packets each in content and order, each line group's latency from its line start against release 1.0's within the
-case's line jitter, each island packet's wait against 520 ready cycles, and, while the rate buffer holds 1,536 words
-or more, the video groups and island parts that release 1.0 has sent beyond the current RTL's, counted together, at
-most 12. Island parts are counted with the video groups there, because they now go ahead of the current line's video.
-Lines and islands within 1,100 ready cycles of a ``tx_ready`` hold longer than 16 cycles are not timed. The
-comparison's self-test breaks copies of the RTL and must see each check that it names fail.
+outputs) are compared in every cycle. ``tx_chars`` is compared in every cycle until either copy first has a stream
+request, running video or an island to send, and at every start position after that. From then on payload moves
+between super blocks and island parts go ahead of video, so the east port is compared by what this page and the
+interface promise: line groups, video groups and island packets each in content and order, each line group's latency
+from its own line start against release 1.0's within the case's line jitter, each island packet's wait from its offer
+against 520 ready cycles, and, while the rate buffer holds 1,536 words or more, the video groups and island parts that
+release 1.0 has sent beyond the current RTL's, counted together, at most 12. Island parts are counted with the video
+groups there, because they now go ahead of the current line's video. ACR packets are left out of the order, because
+an ACR result that waits may be replaced by the next one, and the bench checks each against the model. Lines and
+islands within 1,100 ready cycles of a ``tx_ready`` hold longer than 16 cycles are not timed. A stop may cut the two
+copies' frames at different groups, so line and video groups that only one copy sent before a stop are dropped from
+the comparison once both pipelines have drained, and their count is printed. The comparison's self-test breaks a copy
+of the RTL for each check in turn and must see that check fail.
 
 Mutants run in CI from the first landing whose bench passes, and coverage from RTL freeze. A surviving mutant is
 answered with a better test. Once the bench is locked at a release, new tests are probe cases: ``model/gen_probe_cases.py``

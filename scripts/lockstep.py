@@ -31,10 +31,17 @@ CURRENT_PREFIX = "current_"
 REFERENCE_PREFIX = "reference_"
 
 # The ports, and reframer_gate: the cycles in which the current RTL's re-framer gate enable is high without the audio
-# unit gate enable, under which the re-framer hung in the reference (counted as mismatches of a constant zero)
-PORTS = ["tx_valid", "tx_chars", "cfg_rsp_valid", "cfg_rsp_data", "scan_out_core", "scan_out_link", "reframer_gate"]
-# Only some cases read registers, so cfg_rsp_data is held to a compared cycle over the whole run instead
-PORTS_IN_EVERY_CASE = ["tx_valid", "tx_chars", "cfg_rsp_valid", "reframer_gate"]
+# unit gate enable, under which the re-framer hung in the reference (counted as mismatches of a constant zero). Once
+# video has started, tx_chars is compared only at start positions, and the east port by what the specification
+# promises: east_packets (line groups, video groups and island parts by kind, in content and order),
+# east_line_latency (each line group's latency from its own line start, within the case's line jitter of release
+# 1.0's), east_island_wait (each island packet within 520 ready cycles of its offer) and east_video_lag (video groups
+# and island parts sent by release 1.0 beyond the current RTL's while the fill is high, at most 12).
+PORTS = ["tx_valid", "tx_chars", "cfg_rsp_valid", "cfg_rsp_data", "scan_out_core", "scan_out_link", "reframer_gate",
+         "east_packets", "east_line_latency", "east_island_wait", "east_video_lag"]
+# Only some cases read registers, carry video or islands, or fill the rate buffer, so those ports are held to a
+# compared cycle over the whole run instead
+PORTS_IN_EVERY_CASE = ["tx_valid", "tx_chars", "cfg_rsp_valid", "reframer_gate", "east_packets"]
 
 MAX_JOBS = 4
 # Each compile and simulation is bounded by the processor time that it uses, which the machine's load does not move
@@ -48,6 +55,8 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-styl
                    "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique",
                    "--x-assign", "unique"]
 RUN_FLAGS = ["+verilator+seed+1"]
+# A broken copy keeps running past its first failed assertion, so that the comparison can still see the fault
+BROKEN_RUN_FLAGS = ["+verilator+error+limit+1000000"]
 
 # Self-test edits, each with the short case and the port that must fail
 SELFTEST_CASES = [
@@ -75,6 +84,40 @@ SELFTEST_CASES = [
         "edits": [(r"reframer_enable_q <= !rst_n \|\|", "reframer_enable_q <= 1'b1 ||")],
         "case": "idle",
         "port": "reframer_gate",
+    },
+    {
+        "name": "deadline",
+        "file": "rtl/pcon_frl_packer.sv",
+        "what": "the deadline term of the packer's rule is never true, so a line start can fall in a gap super block",
+        "edits": [(r"assign deadline = owed_blocks_q == 3'd7 \|\| \{1'b0, line_wraps_left_q\} <= deadline_bound_q;",
+                   "assign deadline = 1'b0;")],
+        "case": "video1080",
+        "port": "east_line_latency",
+    },
+    {
+        "name": "waiting_island",
+        "file": "rtl/pcon_frl_packer.sv",
+        "what": "a waiting island is no term of the packer's rule, so it waits for a data super block that video needs",
+        "edits": [(r"assign data_due = video_request \|\| line_waiting \|\| island_valid \|\| ",
+                   "assign data_due = video_request || line_waiting || ")],
+        "case": "video1080",
+        "port": "east_island_wait",
+    },
+    {
+        "name": "video_group",
+        "file": "rtl/pcon_frl_packer.sv",
+        "what": "the first pixel bit of every video group is inverted in stage 2",
+        "edits": [(r"\{pixel_pair, KIND_VIDEO\}", "{pixel_pair ^ 60'd1, KIND_VIDEO}")],
+        "case": "video1080",
+        "port": "east_packets",
+    },
+    {
+        "name": "high_fill",
+        "file": "rtl/pcon_frl_packer.sv",
+        "what": "the high-fill term of the packer's rule is never true, so reads are held back at a target of 1,600",
+        "edits": [(r"\|\| fill_high \|\| ", "|| ")],
+        "case": "../probes/gap_fill_high",
+        "port": "east_video_lag",
     },
 ]
 
@@ -275,6 +318,9 @@ def case_plusargs(design, name):
             match = re.match(r"set core_period_fs (\d+)", line)
             if match:
                 period_fs = int(match[1])
+            match = re.match(r"set line_jitter_cycles (\d+)", line)
+            if match:
+                plusargs.append(f"+line_jitter_cycles={match[1]}")
     return plusargs + [f"+period_ns={period_fs / 1e6:.6f}"]
 
 
@@ -318,9 +364,9 @@ def judge_run(name, lines, returncode):
     return outcome
 
 
-def run_case(folder, binary, design, name):
-    log_path = os.path.join(folder, name + ".log")
-    command = [binary] + RUN_FLAGS + case_plusargs(design, name)
+def run_case(folder, binary, design, name, flags=()):
+    log_path = os.path.join(folder, name.replace("../", "").replace("/", "_") + ".log")
+    command = [binary] + RUN_FLAGS + list(flags) + case_plusargs(design, name)
     log(f"lockstep: case {name} started")
     start = time.monotonic()
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT,
@@ -332,7 +378,8 @@ def run_case(folder, binary, design, name):
 
     # Report the case with its first mismatches and errors
     counts = outcome["counts"]
-    cycles = ", ".join(f"{port} {counts[port][0]}" for port in ("tx_chars", "cfg_rsp_valid", "cfg_rsp_data")
+    cycles = ", ".join(f"{port} {counts[port][0]}" for port in ("tx_chars", "cfg_rsp_valid", "cfg_rsp_data",
+                                                                "east_packets", "east_line_latency", "east_island_wait")
                        if port in counts) or "none"
     verdict = "passed" if outcome["passed"] else f"failed ({', '.join(outcome['problems'])})"
     lines = [f"lockstep: case {name} {verdict} in {outcome['seconds']:.1f} s, compared cycles {cycles}"]
@@ -344,9 +391,9 @@ def run_case(folder, binary, design, name):
     return outcome
 
 
-def run_cases(folder, binary, design, names, jobs):
+def run_cases(folder, binary, design, names, jobs, flags=()):
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_case, folder, binary, design, name) for name in names]
+        futures = [pool.submit(run_case, folder, binary, design, name, flags) for name in names]
         return [future.result() for future in futures]
 
 
@@ -413,19 +460,17 @@ def selftest(reference_design, reference, design, current, jobs):
             log(f"lockstep: self-test, the unmodified copy failed case {outcome['name']}")
             expected = False
 
-    # Break the current copy in every self-test place
-    edited = current
+    # Break a copy of the current RTL in each self-test place in turn, because one fault that fails the bench early
+    # would end the run before another one shows
     for case in SELFTEST_CASES:
-        edited = edited_sources(edited, case)
+        edited = edited_sources(current, case)
         log(f"lockstep: self-test {case['name']}, {case['what']} in {case['file']}, "
             f"so case {case['case']} must fail on {case['port']}")
 
-    # Run the broken copy, which must fail and name each broken port
-    broken = os.path.join(folder, "broken")
-    binary = build(broken, design, shared_files, edited, jobs)
-    outcomes = {outcome["name"]: outcome for outcome in run_cases(broken, binary, design, names, jobs)}
-    for case in SELFTEST_CASES:
-        outcome = outcomes[case["case"]]
+        # Run the broken copy, which must fail and name the broken port
+        broken = os.path.join(folder, "broken", case["name"])
+        binary = build(broken, design, shared_files, edited, jobs)
+        outcome = run_cases(broken, binary, design, [case["case"]], jobs, BROKEN_RUN_FLAGS)[0]
         named = any(f"first mismatch on {case['port']}," in line for line in outcome["first"])
         counted = outcome["counts"].get(case["port"], (0, 0))[1] > 0
         if outcome["passed"] or not named or not counted:
