@@ -85,6 +85,7 @@ module pcon_frl_packer #(
   logic        rate_pending;
   logic        line_waiting;
   logic [13:0] credits_owed;
+  logic        credits_held;
   logic        credits_event;
   logic        data_due;
 
@@ -169,6 +170,7 @@ module pcon_frl_packer #(
     .projection_loaded(projection_loaded),
     .line_waiting     (line_waiting),
     .credits_owed     (credits_owed),
+    .credits_held     (credits_held),
     .credits_event    (credits_event)
   );
 
@@ -263,26 +265,11 @@ module pcon_frl_packer #(
     .from_arrival_q  (from_arrival_q)
   );
 
-  // Copy the regenerator's lookahead at each wrap
-  logic [11:0] line_wraps_left_q;
-  logic [11:0] due_words_left_q;
-
-  always_ff @(posedge clk) begin
-    if (reset_q || video_stop) begin
-      line_wraps_left_q <= 12'd0;
-      due_words_left_q <= 12'd0;
-    end else if (wrap) begin
-      line_wraps_left_q <= line_wraps_left;
-      due_words_left_q <= due_words_left;
-    end
-  end
-
   // Count the wraps of each super block, from the cycle after one boundary transfer to the cycle after the next
   logic [12:0] block_wraps_q;
   logic [12:0] wraps_high_q;
   logic [12:0] bound_first_q;
   logic        boundary_late_q;
-  logic        bound_late_q;
   logic [13:0] wraps_high_sum;
   logic [13:0] bound_first_sum;
 
@@ -301,13 +288,10 @@ module pcon_frl_packer #(
   assign bound_first_sum = 14'(wraps_high_q) + 14'(wraps_high_q >> 5) + 14'd2;
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_q)
       boundary_late_q <= 1'b0;
-      bound_late_q <= 1'b0;
-    end else begin
+    else
       boundary_late_q <= boundary_q;
-      bound_late_q <= boundary_late_q;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -324,62 +308,75 @@ module pcon_frl_packer #(
       bound_first_q <= (bound_first_sum >= 14'd4096) ? 13'd4096 : bound_first_sum[12:0];
   end
 
-  // Count the super blocks that the owed video needs, 480 groups each, after a wrap or a credit event
+  // Count the super blocks that the owed video needs, 480 groups each, in two stages. The regenerator's counts are
+  // new in the cycle of its wrap pulse and the credits in the cycle after their event, so each stage loads in two
+  // cycles and ends with both.
+  logic        owed_load;
   logic        owed_load_q;
   logic        owed_late_q;
-  logic [14:0] owed;
+  logic [14:0] owed_q;
   logic [2:0]  owed_blocks;
   logic [2:0]  owed_blocks_q;
+
+  assign owed_load = wrap || credits_event;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       owed_load_q <= 1'b1;
       owed_late_q <= 1'b1;
     end else begin
-      owed_load_q <= wrap || video_stop || credits_event;
+      owed_load_q <= owed_load;
       owed_late_q <= owed_load_q;
     end
   end
 
-  assign owed = 15'(credits_owed) + {2'b00, due_words_left_q, 1'b0};
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      owed_q <= 15'd0;
+    else if (owed_load || owed_load_q)
+      owed_q <= 15'(credits_owed) + {2'b00, due_words_left, 1'b0};
+  end
 
   always_comb begin
-    if (owed == 15'd0)
+    if (owed_q == 15'd0)
       owed_blocks = 3'd0;
-    else if (owed <= 15'd480)
+    else if (owed_q <= 15'd480)
       owed_blocks = 3'd1;
-    else if (owed <= 15'd960)
+    else if (owed_q <= 15'd960)
       owed_blocks = 3'd2;
-    else if (owed <= 15'd1440)
+    else if (owed_q <= 15'd1440)
       owed_blocks = 3'd3;
-    else if (owed <= 15'd1920)
+    else if (owed_q <= 15'd1920)
       owed_blocks = 3'd4;
-    else if (owed <= 15'd2400)
+    else if (owed_q <= 15'd2400)
       owed_blocks = 3'd5;
-    else if (owed <= 15'd2880)
+    else if (owed_q <= 15'd2880)
       owed_blocks = 3'd6;
     else
       owed_blocks = 3'd7;
   end
 
   always_ff @(posedge clk) begin
-    if (owed_load_q)
+    if (reset_q)
+      owed_blocks_q <= 3'd0;
+    else if (owed_load_q || owed_late_q)
       owed_blocks_q <= owed_blocks;
   end
 
-  // Add a super block's wraps for each owed block, as three shifted terms
-  logic [12:0] deadline_bound_q;
-  logic [15:0] deadline_sum;
+  // Compare the wraps left in the line with the bound for the owed blocks, a super block's wraps for each, added as
+  // three shifted terms. The term is registered, so that the rule is an OR of registers.
+  logic [15:0] deadline_bound;
+  logic        deadline_q;
 
-  assign deadline_sum = 16'(bound_first_q) + (owed_blocks_q[0] ? 16'(wraps_high_q) : 16'd0) +
-                        (owed_blocks_q[1] ? 16'(wraps_high_q) << 1 : 16'd0) +
-                        (owed_blocks_q[2] ? 16'(wraps_high_q) << 2 : 16'd0);
+  assign deadline_bound = 16'(bound_first_q) + (owed_blocks_q[0] ? 16'(wraps_high_q) : 16'd0) +
+                          (owed_blocks_q[1] ? 16'(wraps_high_q) << 1 : 16'd0) +
+                          (owed_blocks_q[2] ? 16'(wraps_high_q) << 2 : 16'd0);
 
   always_ff @(posedge clk) begin
     if (reset_q)
-      deadline_bound_q <= 13'd0;
-    else if (owed_late_q || bound_late_q)
-      deadline_bound_q <= (deadline_sum >= 16'd4096) ? 13'd4096 : deadline_sum[12:0];
+      deadline_q <= 1'b0;
+    else
+      deadline_q <= owed_blocks_q == 3'd7 || {4'd0, line_wraps_left} <= deadline_bound;
   end
 
   // Trust the count of a super block only if the pixel rate and the pattern held through all of it
@@ -403,9 +400,9 @@ module pcon_frl_packer #(
       lookahead_valid_q <= measure_ok_q;
   end
 
-  // Find the least ACR window for which a super block may be a gap one at this rate
+  // Allow gap super blocks with audio only at or above the least ACR window for the rate
   logic [4:0] least_window;
-  logic       gap_allowed;
+  logic       gap_allowed_q;
 
   always_comb begin
     case ({core_frl_four_lanes, core_frl_rate})
@@ -416,16 +413,19 @@ module pcon_frl_packer #(
     endcase
   end
 
-  assign gap_allowed = !core_audio_enable || core_audio_window >= least_window;
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      gap_allowed_q <= 1'b1;
+    else
+      gap_allowed_q <= !core_audio_enable || core_audio_window >= least_window;
+  end
 
   // Decide whether the next super block carries data
-  logic deadline;
   logic video_due;
 
-  assign deadline = owed_blocks_q == 3'd7 || {1'b0, line_wraps_left_q} <= deadline_bound_q;
-  assign video_due = video_active && (!lookahead_valid_q || fill_high || rate_pending || deadline);
+  assign video_due = video_active && (!lookahead_valid_q || fill_high || rate_pending || deadline_q);
   assign data_due = video_request || line_waiting || island_valid || !slip_empty ||
-                    (credits_owed != 14'd0 && !video_active) || !gap_allowed || video_due;
+                    (credits_held && !video_active) || !gap_allowed_q || video_due;
 
   // Open the datapath clock in reset, for a data super block, and while groups are in flight. The flags' next
   // values are taken as well, so that the gate is open from a flag's own edge.

@@ -50,8 +50,15 @@ module pcon_frl_pattern (
 
   // Take a new rate at reset and when the packer allows it
   assign pattern = pattern_shape(frl_rate, four_lanes);
-  assign rate_pending = pattern != {modulus_q, step_q};
-  assign rate_change = rate_update && rate_pending;
+  assign rate_change = rate_update && pattern != {modulus_q, step_q};
+
+  // Flag a rate that waits for its boundary, for the packer's rule
+  always_ff @(posedge clk) begin
+    if (reset)
+      rate_pending <= 1'b0;
+    else
+      rate_pending <= pattern != {modulus_q, step_q} && !rate_change;
+  end
 
   always_ff @(posedge clk) begin
     if (reset || rate_change) begin

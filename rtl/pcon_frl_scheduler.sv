@@ -45,6 +45,7 @@ module pcon_frl_scheduler (
   output logic        projection_loaded,
   output logic        line_waiting,
   output logic [13:0] credits_owed,
+  output logic        credits_held,
   output logic        credits_event
 );
 
@@ -339,6 +340,7 @@ module pcon_frl_scheduler (
   assign projection_loaded = projection_load_q;
   assign line_waiting = line_pending_q || line_valid;
   assign credits_owed = 14'(credits_q) + 14'(next_credits_q) + 14'(second_credits_q);
+  assign credits_held = video_due_q || next_credits_q != 12'd0 || second_credits_q != 12'd0;
   assign credits_event = credits_load;
 
   assign underflow = underflow_q;

@@ -641,7 +641,7 @@ module pcon_timing_regen (
   end
 
   always_ff @(posedge clk_gated) begin
-    if (video_begin_q) begin
+    if (reset_q || video_begin_q) begin
       line_wraps_left_q <= '0;
       due_words_left_q  <= '0;
     end else if (emit) begin
