@@ -928,10 +928,12 @@ character stream. Of the design note of run ``packer-design-1`` only its estimat
 comparison and the probes were read, not its plan for the RTL, and of study ``packer-study-1`` the ``errors`` margin.
 Each case was worked through by hand with the figures given in its result, and nothing was run. A finding is listed
 with its proposed fix in the second table. The fixes were applied to the specification and the interface before
-the change's RTL, and the fix column states the plan as it now stands. The last column names the
-check that will cover each case once the RTL exists. The probe cases named there (``gap_*``) are to be written by
-``model/gen_probe_cases.py``, and the lockstep checks are those of the new comparison with release 1.0 on the east
-port (packets in content and order, line-group latency, island wait), described in the run record ``packer-design-1``.
+the change's RTL, and the fix column states the plan as it now stands. The last column names the checks that cover
+each case. The probe cases named there (``gap_*``) are written by ``model/gen_probe_cases.py`` and run in the extra
+bench, and the lockstep checks are those of the comparison with release 1.0 on the east port (packets in content and
+order, line-group latency, island wait, video lag at a high fill), as the Verification section of the
+specification describes them. Run ``packer-1`` built the RTL and ran them. Where a probe does less than the case
+names, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -949,8 +951,9 @@ port (packets in content and order, line-group latency, island wait), described 
        or slip-buffer entry holds a group, because a group in flight at the boundary would have made it a data super
        block, and the encoders hold zero. The credits and line groups clear on video stop through their own load
        enables, which no gap super block closes.
-     - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets placed in a gap run),
-       gate-level simulation from random starts and from all ones
+     - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets in active lines of a stream with
+       gap super blocks, where the line phase puts them, not aimed at a gap run), gate-level simulation from random
+       starts and from all ones (not run on this change)
    * - 94
      - Row 40 again: a payload group in a stage or the slip buffer at the end of a data super block that the rule
        would follow with a gap super block.
@@ -1089,7 +1092,8 @@ port (packets in content and order, line-group latency, island wait), described 
        less than one packet (six parts) a super block against the 20 positions left. After a hold at the bound the
        store holds only the samples of the hold (about 37 in 24 us at 8 channels and 192 kHz). Parts beyond the 20
        positions delay the line group by about 1.7 cycles each at 48 Gbps, with no loss.
-     - probe ``gap_island`` (several infoframe types), ``test=ready_slip`` (audio overflow section)
+     - probe ``gap_island`` (two infoframe types at each frame start, not six), ``test=ready_slip`` (audio overflow
+       section)
    * - 110
      - Owed video whose words are not yet due: a long line at a mid rate, and ``hwidth`` equal to ``htotal``, where
        the last word is due just before the next line start.
@@ -1117,7 +1121,9 @@ port (packets in content and order, line-group latency, island wait), described 
        line, and the high-fill term then carries data until it falls, so the mark is passed by about one super block
        of words (30). The specification states no rule at 2,016 words, and the fill stays far below it. The line
        before has been read in full at each line start, so the monitor compares the fill that release 1.1 had.
-     - probe ``gap_fill_high``, ``test=spread``
+     - probe ``gap_fill_high`` (the high mark crossed from ``FILL_TARGET`` 1,024 at the stream's MSA rate; the
+       overflow from that target is not in it, because the model does not bound the crossing FIFO's drop with reads
+       held back), ``test=spread``
    * - 114
      - Video begin: ``packer_ready`` formed from the rule's value a cycle ago, the first super blocks after video
        begin without a measured super block, and the timing of video begin against release 1.1.
@@ -1125,15 +1131,17 @@ port (packets in content and order, line-group latency, island wait), described 
        ``video_request`` is a term, and ``lookahead_valid_q`` stays low over the super block of video begin
        (``pixel_rate_steady`` is low in the Starting edges), so the first super blocks carry data until a steady one
        has been measured. Video begins at release 1.1's edge except after a late rise.
-     - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until video
-       begins)
+     - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until either
+       copy first has a stream request, video or an island)
    * - 115
      - A frame start that applies a new MSA (``M``, ``N``, ``htotal``) while gap super blocks run: ``pixel_rate_steady``
        and ``line_wraps_left`` over the frame start.
      - Holds for the new line sizes, because ``line_wraps_left`` is loaded with the new line's wraps at the frame
        start. The super block chosen between that frame start and the next boundary still uses the old
        ``block_wraps``, which is the defect of row 121 and is fixed with it.
-     - probe ``gap_rate``, ``test=errors`` (10-bit mode change)
+     - ``test=errors`` (10-bit mode change). Probe ``gap_msa_change`` (a new pixel clock and ``htotal`` at a frame
+       start of a stream with gap super blocks) is a listed miss: it fails the same way on release 1.1's RTL, with
+       the new frame cut after its first line
    * - 116
      - Video stop, underflow and link reset during a gap run: credits and line group cleared, the return to the
        idle generator, and the next stream.
@@ -1191,9 +1199,10 @@ Findings of the review, with their fixes:
        1.1's fill and ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles (12.3 us). 4K120 and
        the probes' stream keep 3,949, 8,180 and 3,444 (Specification, FRL packer, Ready holds. Interface, PCS ready
        pattern).
-     - a new probe case (``gap_hold_bound``): 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the
-       recomputed bound starting in the gap super block before a line's data super blocks, and one 10% longer that
-       must show the cut and ``STATUS.fifo_overflow``
+     - probe ``gap_hold_bound``: 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the restated bound
+       starting in a gap super block late in a line (fill 1,307 words at its start in run ``packer-1``). The hold
+       10% longer that must show the cut is not written, because the model cannot place the fill at the start of a
+       hold closely enough to expect the crossing FIFO's drop
    * - 121
      - The super block in which a new FRL rate takes effect is chosen at the choice point before it with the old
        rate's lookahead, since ``lookahead_valid_q`` clears only at the boundary after the change and a pending rate
@@ -1211,9 +1220,9 @@ Findings of the review, with their fixes:
        locked, so the no-lookahead term is true from that cycle. The super block in which a new rate takes effect and
        the one after it carry data, and no choice uses a count of the old rate or the old pixel rate (Specification,
        FRL packer, Data and gap super blocks. Interface, FRL character stream).
-     - probe ``gap_rate`` with rate changes from 48 to 40 and from 48 to 9 Gbit/s and line starts swept over the first
-       super block at the new rate, the assertion that no waiting line group meets a gap super block, the lockstep
-       line-latency check
+     - probe ``gap_rate`` with rate changes from 48 to 40, back, from 48 to 9 Gbit/s and back while the stream runs
+       (line starts fall where the line phase puts them, not swept), the assertion that no waiting line group meets
+       a gap super block, the lockstep line-latency check
    * - 122
      - The FRL packer section says that a target at or above 1,536 words makes every super block carry data, but the
        high-fill term reads the fill. The fill monitor holds the fill at a line start only within 32 words of the

@@ -372,8 +372,8 @@ packer from the regenerator's ``wrap`` pulse. From it the packer forms
   blocks: the count is exact to one wrap, and the fill monitor's trim moves the pixel rate by less than 0.2% in that
   time;
 * ``deadline_bound[0] = wraps_high + (wraps_high >> 5) + 2``, at least the wraps from the cycle of the choice to the
-  end of the next super block (523 transfers, about 880 core cycles at 48 Gbps, and up to three cycles for the
-  terms' registers);
+  end of the next super block (523 transfers, about 883 core cycles at 48 Gbps, and up to five cycles for the
+  terms' registers, together 1.029 super blocks against the 1.031 that the shift gives);
 * ``deadline_bound[k] = deadline_bound[k - 1] + wraps_high`` for ``k`` from 1 to 6, each entry saturating at 4,096.
 
 ``owed`` is the number of video groups that must leave before the next line group can: the credits held for every
@@ -396,8 +396,10 @@ be held back. A stream whose target is at or above 1,536 words therefore has eve
 release 1.1, and no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps its margin
 of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
 
-The terms use these signals from other units. The regenerator's signals change only at a wrap, one cycle after it,
-with ``line_valid`` and ``word_due``, and the packer registers them where they arrive.
+The terms use these signals from other units. The regenerator's signals are registers that change only at a wrap,
+one cycle after it, with ``line_valid`` and ``word_due``. The packer forms the owed count and the number of super
+blocks that it needs in two registered stages, and registers the deadline, ACR-window and pending-rate terms, so that
+the rule is an OR of registers and the projection load that it feeds stays shallow.
 
 .. list-table:: Signals that the packer takes ahead of time
    :header-rows: 1
@@ -761,11 +763,11 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
    * - scheduler's credits, line group and due flag
      - in reset, at video stop or starvation, with a line group, a word due, or a group issued from them
      - the credits and the line group, which change only on those events
-   * - packer's lookahead copies (``line_wraps_left``, ``due_words_left``) and the owed count
-     - in reset, and when the regenerator's values or the credits change
+   * - packer's owed count and owed blocks
+     - in reset, and in the two cycles after a wrap or a credit event
      - the values of the last wrap or issue
-   * - packer's wrap count and deadline bounds
-     - the count on a wrap and at a boundary transfer, the bounds in the seven cycles after a boundary transfer
+   * - packer's wrap count and the bounds of a super block's wraps
+     - the count on a wrap and after a boundary transfer, the bounds in the two cycles after a boundary transfer
      - the bounds of the last measured super block
    * - response data (``cfg_rsp_data``)
      - in reset (cleared), and when a response is loaded from the queue or from a read
