@@ -372,8 +372,8 @@ packer from the regenerator's ``wrap`` pulse. From it the packer forms
   blocks: the count is exact to one wrap, and the fill monitor's trim moves the pixel rate by less than 0.2% in that
   time;
 * ``deadline_bound[0] = wraps_high + (wraps_high >> 5) + 2``, at least the wraps from the cycle of the choice to the
-  end of the next super block (523 transfers, about 883 core cycles at 48 Gbps, and up to five cycles for the
-  terms' registers, together 1.029 super blocks against the 1.031 that the shift gives);
+  end of the next super block (523 transfers, about 880 core cycles at 48 Gbps, and up to three cycles for the
+  terms' registers);
 * ``deadline_bound[k] = deadline_bound[k - 1] + wraps_high`` for ``k`` from 1 to 6, each entry saturating at 4,096.
 
 ``owed`` is the number of video groups that must leave before the next line group can: the credits held for every
@@ -397,9 +397,12 @@ release 1.1, and no read held back: the ``errors`` case's stream that overflows 
 of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
 
 The terms use these signals from other units. The regenerator's signals are registers that change only at a wrap,
-one cycle after it, with ``line_valid`` and ``word_due``. The packer forms the owed count and the number of super
-blocks that it needs in two registered stages, and registers the deadline, ACR-window and pending-rate terms, so that
-the rule is an OR of registers and the projection load that it feeds stays shallow.
+one cycle after it, with ``line_valid`` and ``word_due``. The packer registers the deadline, ACR-window and
+pending-rate terms, so that the rule is an OR of registers, and the deadline term follows ``line_wraps_left`` within
+two cycles. It forms ``owed`` in three registered stages (the credits' sum, the count with the words still to fall
+due, the blocks), so ``owed_blocks`` lags its events by up to six cycles. That lag only errs towards a data super
+block: a word due adds two credits and takes one word off the words to come, so ``owed`` falls with each read and
+rises only at the start of an active line, whose waiting line group carries the super block meanwhile.
 
 .. list-table:: Signals that the packer takes ahead of time
    :header-rows: 1
@@ -752,8 +755,9 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
      - in reset and in the nine cycles after a reset or a rate change
      - the multiples of the step, which are fixed for a rate
    * - scheduler's projected payload and wrap flags, slot room (the projection load)
-     - while the current super block is a data super block, the next one's datapath flag is set or is being set (the
-       rule's terms at position 499 or later), or a group is in the slip buffer. A group in flight needs no term of its
+     - while the current super block is a data super block, the next one's datapath flag is set, the position is 499
+       or later (where the flag can rise, whatever the rule says, so that the rule stays off the path into the
+       prediction), or a group is in the slip buffer. A group in flight needs no term of its
        own, because it exists only after a read issued in a data super block, and the packer makes the next super
        block a data super block while a stage holds a group at the boundary
      - flags that no slot decision reads, since no slot opens in a gap super block
@@ -763,8 +767,8 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
    * - scheduler's credits, line group and due flag
      - in reset, at video stop or starvation, with a line group, a word due, or a group issued from them
      - the credits and the line group, which change only on those events
-   * - packer's owed count and owed blocks
-     - in reset, and in the two cycles after a wrap or a credit event
+   * - packer's credit sum, owed count and owed blocks
+     - in reset, and in the cycles after a wrap or a credit event, one stage a cycle
      - the values of the last wrap or issue
    * - packer's wrap count and the bounds of a super block's wraps
      - the count on a wrap and after a boundary transfer, the bounds in the two cycles after a boundary transfer

@@ -165,7 +165,6 @@ module pcon_frl_packer #(
     .issue_video      (issue_video),
     .issue_word       (issue_word),
     .stream_work      (stream_work),
-    .data_due         (data_due),
     .projection_load  (projection_load),
     .projection_loaded(projection_loaded),
     .line_waiting     (line_waiting),
@@ -308,33 +307,46 @@ module pcon_frl_packer #(
       bound_first_q <= (bound_first_sum >= 14'd4096) ? 13'd4096 : bound_first_sum[12:0];
   end
 
-  // Count the super blocks that the owed video needs, 480 groups each, in two stages. The regenerator's counts are
-  // new in the cycle of its wrap pulse and the credits in the cycle after their event, so each stage loads in two
-  // cycles and ends with both.
+  // Count the super blocks that the owed video needs, 480 groups each, in three registered stages: the credits'
+  // sum, the owed count with the words still to fall due, and the blocks. A word due adds two credits and takes one
+  // word off the words to come, so the count falls with each read and rises only at the start of an active line,
+  // whose waiting line group carries the super block meanwhile. A count that lags its events therefore only errs
+  // towards a data super block.
+  logic        credits_new_q;
+  logic        credits_sum_new_q;
+  logic        owed_new_q;
   logic        owed_load;
-  logic        owed_load_q;
-  logic        owed_late_q;
+  logic [13:0] credits_owed_q;
   logic [14:0] owed_q;
   logic [2:0]  owed_blocks;
   logic [2:0]  owed_blocks_q;
 
-  assign owed_load = wrap || credits_event;
-
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      owed_load_q <= 1'b1;
-      owed_late_q <= 1'b1;
+      credits_new_q <= 1'b1;
+      credits_sum_new_q <= 1'b1;
+      owed_new_q <= 1'b1;
     end else begin
-      owed_load_q <= owed_load;
-      owed_late_q <= owed_load_q;
+      credits_new_q <= credits_event;
+      credits_sum_new_q <= credits_new_q;
+      owed_new_q <= owed_load;
     end
+  end
+
+  assign owed_load = wrap || credits_sum_new_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      credits_owed_q <= 14'd0;
+    else if (credits_new_q)
+      credits_owed_q <= credits_owed;
   end
 
   always_ff @(posedge clk) begin
     if (reset_q)
       owed_q <= 15'd0;
-    else if (owed_load || owed_load_q)
-      owed_q <= 15'(credits_owed) + {2'b00, due_words_left, 1'b0};
+    else if (owed_load)
+      owed_q <= 15'(credits_owed_q) + {2'b00, due_words_left, 1'b0};
   end
 
   always_comb begin
@@ -359,7 +371,7 @@ module pcon_frl_packer #(
   always_ff @(posedge clk) begin
     if (reset_q)
       owed_blocks_q <= 3'd0;
-    else if (owed_load_q || owed_late_q)
+    else if (owed_new_q)
       owed_blocks_q <= owed_blocks;
   end
 

@@ -40,7 +40,6 @@ module pcon_frl_scheduler (
   output logic        issue_video,
   output logic [63:0] issue_word,
   output logic        stream_work,
-  input  logic        data_due,
   output logic        projection_load,
   output logic        projection_loaded,
   output logic        line_waiting,
@@ -125,8 +124,9 @@ module pcon_frl_scheduler (
 
   // Classify the positions ahead of the output one cycle early, and pick them with the transfer of the last cycle.
   // No slot opens without the datapath in this or the next super block, so the flags hold while neither can be
-  // chosen. The next super block's flag can rise only from position 499 on, with the packer's rule.
-  assign projection_load = datapath_q || datapath_next_q || !slip_empty || (data_due && position_q >= 9'd499);
+  // chosen. The next super block's flag can rise only from position 499 on, so the flags load in every cycle from
+  // there, whatever the packer's rule says, which keeps the rule off the path into the pattern copy's prediction.
+  assign projection_load = datapath_q || datapath_next_q || !slip_empty || position_q >= 9'd499;
 
   always_ff @(posedge clk) begin
     if (projection_load) begin
