@@ -1196,9 +1196,9 @@ Findings of the review, with their fixes:
        S))``, with ``S`` the wraps of one super block, and takes ``G = 511 x 81 / n`` cycles, the rest of a gap super
        block, off the rate-buffer term. It states when a stream holds no read back (a target of 1,536 or more, the
        ACR-window term, or lines whose deadline term holds at every choice point while video is owed), where release
-       1.1's fill and ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles (12.3 us). 4K120 and
-       the probes' stream keep 3,949, 8,180 and 3,444 (Specification, FRL packer, Ready holds. Interface, PCS ready
-       pattern).
+       1.1's fill and ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles
+       (12.3 us). 4K120 and the probes' stream keep 3,949, 8,180 and 3,444 (Specification, FRL packer, Ready holds.
+       Interface, PCS ready pattern).
      - probe ``gap_hold_bound``: 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the restated bound
        starting in a gap super block late in a line (fill 1,307 words at its start in run ``packer-1``). The hold
        10% longer that must show the cut is not written, because the model cannot place the fill at the start of a
@@ -1287,7 +1287,10 @@ Findings of the review, with their fixes:
        of both flags (the rule's terms at position 499 or later and at the boundary transfer), so the gate is open
        from the flag's own edge.
      - probe ``gap_island`` (islands offered after the choice point), probe ``gap_line_phase``, and an assertion that
-       the packer gate's enable is high in every cycle in which the current or the next super block's flag is set
+       the packer gate's enable is high in every cycle in which the current or the next super block's flag is set.
+       In the RTL of run ``packer-1`` the first register below the gate loads two edges after the flag, behind the
+       scheduler's slot register, so the next-value term changes no output and a mutant of it survives the bench;
+       the assertion fails on it
    * - 128
      - Found by the locked bench on the change's first RTL, after the review. In ``test=low_rate`` (18 Gbit/s,
        ``AUDIO_WINDOW`` 10, audio enabled) a link reset stops the video while audio clock regeneration goes on. The

@@ -276,10 +276,9 @@ the next payload group.
 
 Every super block is either a data super block, carried by the datapath, or a gap super block, sent by the idle
 generator while the datapath and the RS encoders are clock gated. While a stream is active the packer makes a super
-block a data super block only when a deadline needs it (see Data and gap super blocks). At 1080p60 about three
-super blocks in four are then gap super blocks, and at 4K120 every super block carries data (estimates of run
-``packer-design-1``, made before the RTL). Release 1.1's RTL does not do this yet: it makes every super block of a
-stream a data super block.
+block a data super block only when a deadline needs it (see Data and gap super blocks). In the bench's 1080p60 run
+13 of the 58 super blocks with video carry data, and in the 4K120 run every one (run ``packer-1``). Release 1.1's RTL
+made every super block of a stream a data super block.
 
 Pattern lock. The packer runs its own copy of the PCS pattern accumulator, six cycles ahead of the output. The copy
 keeps a range, the set of accumulator phases that agree with every registered ``tx_ready`` seen so far, and steps it
@@ -1258,7 +1257,10 @@ report on the tree-stage database. A change that saves only at full load makes b
        routed (``full-8``: 0.516, 0.320, 0.015), and 0.07 to 0.08 at 1080p60 at the tree stage (``gating-1``:
        0.27). Data super blocks are 22 to 27% at 1080p60 and every super block at full load carries data, so full
        load does not move (design note ``packer-design-1``)
-     - not yet measured
+     - ``u_frl_packer`` 2.526, 1.626, 0.456 to 2.528, 0.703, 0.434 and packer section tree 0.441, 0.256, 0.015 to
+       0.493, 0.082, 0.015 at the tree stage, against the main branch's RTL built the same way (run ``packer-1``).
+       All standard cells 8.255, 4.866, 1.792 to 8.362, 3.727, 1.874 (58.9% to 44.6%, 21.7% to 22.4%): the rule's
+       registers on the ungated ``clk_core`` tree add about 0.09 mW idle, which the estimate did not count
    * - (b) a clock gate per function group: video (FIFO read side, rate-buffer write, rate-buffer read, regenerator
        counters) and audio (sample, island and measurement groups), each open only while its group has work
      - video section tree -0.18, -0.30, 0, ``clk_core`` ungated tree -0.05 in every workload (the FIFO read side's

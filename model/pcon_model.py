@@ -203,7 +203,8 @@ def active_gaps(htotal, hwidth, line, fill_target, step, acr_term):
     if fill_target >= FILL_HIGH_WORDS or acr_term:
         return False
     wraps = Fraction(SUPER_BLOCK_GROUPS * 81, step) * htotal / (4 * line)
-    return any(Fraction(htotal - hwidth + 960 * j, 4) > (j + 1) * wraps for j in range(1, min(6, -(-hwidth // 960)) + 1))
+    steps = range(1, min(6, -(-hwidth // 960)) + 1)
+    return any(Fraction(htotal - hwidth + 960 * j, 4) > (j + 1) * wraps for j in steps)
 
 
 def ready_hold_bound(htotal, hwidth, mvid, nvid, fill_target, step=48, acr_term=False):

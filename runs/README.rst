@@ -41,7 +41,9 @@ note for data and gap super blocks in the packer, written before its RTL, with t
 (``runs/probes/packer_rule_estimate.py``) and its estimate per budget line. ``gates-design-1.rst`` is the design
 note, with no RTL, for group gates in the video and audio sections: the registers of each group counted on release
 1.1's tree-stage database, the enables, the merges and the estimate per budget line from ``full-8``'s power report. ``read-bound-1.rst`` settles a frame
-sent ahead of the regenerated video in favour of the RTL, and fixes the model's read bound.
+sent ahead of the regenerated video in favour of the RTL, and fixes the model's read bound. ``packer-1.rst`` builds
+the data and gap super blocks in the packer, with the probes, the lockstep comparison by packets on the east port, and
+its timing and power at the tree stage against the main branch's RTL.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

@@ -159,7 +159,8 @@ module pcon (
   // Queue a payload group of one copy by kind, island parts as whole packets; a kind that no group has counts as a
   // mismatch. ACR packets are left out, because an ACR result that waits may be replaced by the next one, and the
   // bench checks each against the model. Returns the video groups and island parts that the group completes.
-  function automatic int queue_group(input logic [63:0] group, ref logic [383:0] packet, ref logic [383:0] queue [4][$]);
+  function automatic int queue_group(input logic [63:0] group, ref logic [383:0] packet,
+                                     ref logic [383:0] queue [4][$]);
     if (group[3:0] > 4'd3) begin
       compared[EAST_PACKETS]++;
       if (mismatches[EAST_PACKETS] == 0)
@@ -326,8 +327,8 @@ module pcon (
     longint total;
     for (int kind = 1; kind < 4; kind++) begin
       if (current_queue[kind].size() + reference_queue[kind].size() != 0 && mismatches[EAST_PACKETS] == 0)
-        $display("lockstep: first mismatch on east_packets, %0d groups of kind %0d of the current copy and %0d of the reference left unmatched",
-                 current_queue[kind].size(), kind, reference_queue[kind].size());
+        $display("lockstep: first mismatch on east_packets, %0d groups of kind %0d of the current copy and %0d %s",
+                 current_queue[kind].size(), kind, reference_queue[kind].size(), "of the reference left unmatched");
       mismatches[EAST_PACKETS] += current_queue[kind].size() + reference_queue[kind].size();
     end
     $display("lockstep: %0d line and video groups of one copy left unmatched at stops and not compared", cut_groups);
