@@ -228,8 +228,10 @@ cycle.
 Not checked or open
 -------------------
 
-* Gate-level simulation and the scan shift simulation were not run on this change, and the flow did not go past the
-  tree.
+* Gate-level simulation was not run on this change, and the flow did not go past the tree. On the globally placed
+  database of the same build, ``signoff run --early`` passed (placement, constrained, exceptions, sdc), the floorplan
+  check passed 7 of 7 (28 chains, longest 376 flops), and the scan shift simulation passed through all 28 chains
+  (``clk_core`` 20 chains of 203 to 204 flops) with its self-test.
 * The idle line rose by 0.08 mW. Most of the rule's registers only work while video runs and could sit below a gate
   of their own, which is not designed.
 * ``gap_hold_bound`` has no hold 10% beyond the bound that must show the cut, because the model cannot place the
