@@ -345,8 +345,11 @@ Stream stop
 Video stops when a BS carries VB-ID bit 3, when ``CONTROL.video_enable`` is cleared, or on a link reset. The core then
 ends the current line as soon as the stop reaches it (after the crossing, and with up to five groups already in the
 packer's pipeline, which are sent), empties the rate buffer and sends no further line or video groups. The line that
-is cut therefore carries fewer than ``hwidth / 2`` video groups. Video starts again at
-the next frame start after a valid MSA, once the rate buffer holds ``FILL_TARGET`` words.
+is cut therefore carries fewer than ``hwidth / 2`` video groups. Where the packer holds a line's video back for gap
+super blocks (see FRL character stream), the cut line can lack the words held back as well, up to the words by which
+the fill can exceed its level without held-back reads (``F`` less ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, see PCS
+ready pattern). Video starts again at the next frame start after a valid MSA, once the rate buffer holds
+``FILL_TARGET`` words.
 
 Register map
 ------------
@@ -629,22 +632,36 @@ lost only where a hold fills the sample store. A missing ready cycle leaves the 
 until the next ready cycle. An extra ready cycle takes the next group that is due, or a gap group if none is ready.
 Groups that arrive while the PCS does not take them wait in a slip buffer of eight groups, and no new read is issued
 while the slip buffer holds a group. The lock moves to the new phase within one pattern period once ``tx_ready``
-follows a pattern again. ``tx_valid`` is high in every cycle outside reset, so every ready cycle transfers one group.
+follows a pattern again. ``tx_valid`` is high in every cycle outside reset, so every ready cycle transfers one group. A hold that begins in a
+gap super block (see FRL character stream) delays the payload due after it by the rest of that super block as well,
+at most 511 ready cycles once the hold has ended, and the next super block then carries data.
 
 A hold is a run of consecutive cycles with ``tx_ready`` low, the pattern's own low cycles included. During a hold the
 core keeps regenerating the stream's timing, so the video that falls due waits in the rate buffer, and up to two line
 groups wait with it. When the hold ends, that video leaves ahead of island parts until the packer has caught up. A
 hold of at most ``T`` cycles of ``clk_core`` loses no video::
 
-    T = min(2 L x 64 / 65 - 128,  4 L (2048 - FILL_TARGET - 48 - (htotal - hwidth) / 4) / htotal)
+    T = min(2 L x 64 / 65 - 128,  4 L (2048 - F) / htotal - G)
     L = 25 htotal Nvid / (18 Mvid)
+    S = 511 (81 / n) htotal / (4 L)
+    F = FILL_TARGET + 48 + (htotal - hwidth) / 4,  G = 0
+          in a stream that holds no read back
+    F = min(FILL_TARGET + 48 + htotal / 4,  max(FILL_TARGET + 48 + (htotal - hwidth) / 4,  1536 + S)),
+    G = 511 x 81 / n
+          otherwise
 
-``L`` is the stream's line period in ``clk_core`` cycles, and ``htotal``, ``hwidth``, Mvid and Nvid are the values of
-the MSA. The first term is set by the line groups that the packer can hold, the second by the room in the rate buffer
-above its fill target. At 4K with the reset ``FILL_TARGET`` the second term is the smaller. Holds that follow each
-other before the packer has caught up count as one hold, from the start of the first to the end of the last. Audio
-sample sets that arrive during a hold wait in the sample store, and those that find it full are dropped (see Memories
-and queues in the core).
+``L`` is the stream's line period in ``clk_core`` cycles, ``n`` the FRL rate as in the table above, and ``htotal``,
+``hwidth``, Mvid and Nvid are the values of the MSA. The first term is set by the line groups that the packer can hold,
+the second by the room in the rate buffer above the fill at which a hold can start (``F`` words). Where gap super blocks
+fall while a line's video is owed, video is read in bursts late in the line, so ``F`` can reach 1,536 words and the
+words of one super block (``S``), and a hold that begins in a gap super block is followed by the rest of that super
+block (``G`` cycles) before reads resume. A stream holds no read back when ``FILL_TARGET`` is 1,536 or more, when
+``CONTROL.audio_enable`` is set with ``AUDIO_WINDOW`` below the least window (see FRL character stream), or when
+``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 1 to ``hwidth / 960`` rounded up, at most 6. At
+4K120 with the reset ``FILL_TARGET`` the second term is the smaller, at 3,949 cycles, and at 1080p60 with the reset
+target it is 13,790 cycles (12.3 us). Holds that follow each other before the packer has caught up count as one hold,
+from the start of the first to the end of the last. Audio sample sets that arrive during a hold wait in the sample
+store, and those that find it full are dropped (see Memories and queues in the core).
 
 A longer hold cuts the video. If a third line group arrives while two wait, the waiting line groups and the video
 owed are dropped, ``STATUS.line_overflow`` is set, and video stops as on a stream stop. If the rate buffer fills
@@ -698,6 +715,36 @@ middle of a group. The groups of a super block are therefore of five kinds (grou
 
 The two payload characters of a mixed group are always the gap character ``0x0000``.
 
+A super block whose payload groups are all gap groups is a gap super block. It has the start group of every super
+block and zero parity, the parity of an all-gap block. With no stream every super block is a gap super block. While
+a stream is active, super blocks that carry payload groups (data super blocks) alternate with runs of gap super
+blocks, so a run of gap super blocks does not mean that the stream has ended.
+
+While video runs, the super block in which a new FRL rate takes effect and the one after it are data super
+blocks. Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more and
+while ``FILL_TARGET`` is 1,536 or more. Every super block, with or without video, is a data super block while
+``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, so that no audio
+clock regeneration packet is lost to a run of gap super blocks:
+
+.. list-table:: Least ``AUDIO_WINDOW`` for gap super blocks while audio is enabled
+   :header-rows: 1
+
+   * - FRL rate (Gbit/s per lane times lanes)
+     - Super block (``clk_core`` cycles)
+     - Least ``AUDIO_WINDOW``
+   * - 48
+     - 862
+     - 11
+   * - 24, 30, 32, 36, 40
+     - 1,034 to 1,725
+     - 12
+   * - 12, 18
+     - 2,300 to 3,449
+     - 13
+   * - 9
+     - 4,599
+     - 14
+
 Reed-Solomon parity
 ^^^^^^^^^^^^^^^^^^^
 
@@ -750,12 +797,21 @@ with the line's pixels in order, two pixels a group. Island parts and gap groups
 line group always follows the last video group of the line before. The interval between line groups is on average
 one line period of the stream.
 
+While ``tx_ready`` follows its pattern, each line group leaves in the first payload slot that follows both its line
+start in the regenerated timing and the last video group of the line before, whether the super blocks before it
+carried payload or not. The video groups of a line need not follow the pixel rate within the line: they may leave in
+bursts in the data super blocks late in the line, and all of them have left before the next line group. ``FILL_LEVEL``
+therefore rises within a line by up to the words of that line above ``FILL_TARGET``, and it is near the target again
+at each line start, where the fill monitor compares it.
+
 Data islands
 ^^^^^^^^^^^^
 
 A data-island packet is 36 bytes: header bytes HB0 to HB2, the header parity byte, and four subpackets of seven bytes
 SB0 to SB6 each followed by its parity byte. Its six parts are sent in order, part 0 first, possibly with line, video or
-gap groups between them; a packet's parts are never interleaved with another packet's.
+gap groups between them; a packet's parts are never interleaved with another packet's. Island parts may go ahead of
+video groups of the current line. A packet that is ready while a gap super block is being sent waits for the end of
+that super block at most, and the super block after it carries data.
 
 BCH parity. The header parity is the BCH(32,24) parity of HB0 to HB2, and each subpacket's the BCH(64,56) parity of
 SB0 to SB6. Both use the generator ``1 + x^6 + x^7 + x^8``: with an 8-bit register ``e`` cleared, each data bit ``b``,
@@ -792,3 +848,4 @@ rate follows from the stream as ``fs = (Maud / Naud) f_link / 512``. The core me
 ``L``, the ``clk_link`` cycles in a window of ``W = 2^AUDIO_WINDOW`` ``clk_core`` cycles, and sends
 ``CTS = floor(N * Naud * W / (2 * Maud * L))``, using the Maud and Naud of the last timestamp. A CTS above
 ``2^20 - 1`` is sent as ``2^20 - 1``.
+
