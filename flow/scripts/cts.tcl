@@ -1,5 +1,8 @@
 # pcon clock tree balancing and timing repair
 
+# Rename the gates that the tree builder cloned, whose names hold a '/'
+source [file join [file dirname [info script]] flat_names.tcl]
+
 # Read the constraints again, so clocks propagate and port budgets count from the tree
 set ::clock_tree_built 1
 source $::env(PCON_SDC)

@@ -3,6 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 
+# Rename cloned gates whose names hold a '/', as the clock tree stage does since run eco-8
+# A database built before then keeps them, and its extraction, which this round reads, cannot annotate them.
+source [file join [file dirname [info script]] flat_names.tcl]
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(PCON_SDC)
