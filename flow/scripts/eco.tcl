@@ -153,19 +153,22 @@ foreach group $clock_groups {
 global_connect
 utl::info FLW 992 "Clock buffers added for slew: $clock_buffers, driving [llength $slow_clock_pins] register clock pins"
 
-# The nets that this round's repair creates are timed without wire until they are routed (run eco-probe-1). Placement
-# estimates under the extraction, as the second round reads them, stopped this round's first setup repair with
-# GRT-0703 once the clock-pin slew buffers above were in (a trial on the database of run full-6), so the second round
-# repairs what the new wires cost.
+# Estimate the new nets' wires under the extraction
+# With placement estimates as the session's parasitics, the resizer estimates every net that it creates or changes,
+# and the extraction, read again over them, keeps every routed net as extracted. Without them this round timed its
+# new nets with no wire: full-8's first round read +11.2 ps after repair and -16.7 ps once routed (run eco-8).
+estimate_parasitics -placement
+read_extraction
+report_slack "with the extraction over the placement estimates"
 
 # Repair on the extracted parasitics
-# Hold repair keeps 10 ps of setup slack in hand, since its new nets are timed without wires until they are routed:
+# Hold repair keeps 10 ps of setup slack in hand, since its new nets are timed on estimates until they are routed:
 # with no setup margin it left 3.1 ps on full-2's database (run eco-2).
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_design_helper
 repair_setup_on_extraction read_extraction 4
 repair_timing_helper -hold
-report_slack "after repair, new nets without wires"
+report_slack "after repair, new nets estimated"
 
 # Lock every cell that kept its footprint
 # Repair moves no existing cell, and a Vt swap keeps the footprint and the pins, so its wires stay. New and resized
