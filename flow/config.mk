@@ -82,8 +82,11 @@ export PCON_CHAIN_REACH       = 10
 export PCON_RECOVER_POWER     ?= 0
 export PCON_RECOVER_MARGIN    ?= 20
 # CTS_ARGS replaces CTS_BUF_LIST and the other tree settings. The tree builder's dummy loads are left out, since the
-# hook balances the branches after the tree.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
+# hook balances the branches after the tree. The tree gets no double-spacing rule: the ECO cannot route against kept
+# wires under it, and without it the tree's nets gain 42% of capacitance, which sign-off's extraction and limits
+# judge (run ndr-2).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load \
+                                -apply_ndr none
 
 # Routing
 # Signals keep to M2 to M7, where the floorplan's obstructions already hold a third of the M7 tracks for the chip.

@@ -162,8 +162,8 @@ $(MID_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ECO1_RESULTS)/6_final.odb
 
 # Second round: eco_incremental.tcl repairs, legalises and routes the changed nets in one session
 # Its first whole run (full-4) left 1,150 violations after the first pass of its kept-wire route, with the clock
-# tree's non-default rules on the kept wires; with the rules taken off for the route it reached zero violations in
-# 1,577 s (run eco-5). ECO_SECOND_ROUND=0 passes the first round's routed database to the final stage unchanged.
+# tree's non-default rules on the kept wires, so the tree is built without them (run ndr-2) and both rounds stop on a
+# net that has one. ECO_SECOND_ROUND=0 passes the first round's routed database to the final stage unchanged.
 ECO_SECOND_ROUND ?= 1
 ifeq ($(ECO_SECOND_ROUND),1)
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb $(MID_ECO_SIGNOFF)/parasitics/FF.spef \

@@ -33,7 +33,8 @@ first release 1.1 build: one ``make signoff`` whose checkout moved twice, the wh
 release run) and ``full-8.rst`` (the release 1.1 build: one ``make signoff`` from a checkout that stood still, with
 the same final DEF, and the release run). ``bench.rst`` also holds the probe cases of the extra bench (run
 ``probes-2``). ``route-density-1.rst`` and ``route-layers-1.rst`` test a lower placement density and less of M2
-for global route against the detailed route's violations (neither adopted).
+for global route against the detailed route's violations (neither adopted). ``ndr-2.rst`` measures the clock tree's
+double-spacing rule on ``full-8``'s databases and drops it from the tree.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

@@ -79,7 +79,7 @@ name in the SPEF as a path through an instance of that name, which does not exis
 with no wire (0.2 fF and 147 ohm in the SS extraction). The sign-off command's own timing log (``timing/func/SS``)
 has no such warning, and it times the gate's enable (``clone_1_u_rate_buffer/_3473_/ENA``, +48.5 ps setup). That
 its timing annotates the net was read only from that absence. In the flow's sessions the one register's clock is
-timed without its wire; no fix was tried.
+timed without its wire; no fix was tried in this run. Run ``eco-8`` later renamed the gate and its net.
 
 Spacing beside the clock nets
 -----------------------------
@@ -105,4 +105,6 @@ with the tree's double-spacing rule, closer than the rule allows, on each databa
 
 Each pair sits at the layer's own spacing, which sign-off's DRC passes. The ECO rounds route their nets with the rule
 taken off the kept clock wires, so 133 of the 160 come from them (release 1.0: 144 in all). Whether the tree needs the
-rule was not analysed, since no coupling analysis is run, and the ECO's route with the rule in force was not tried.
+rule was not analysed in this run. The ECO's route with the rule in force had been tried: the second round of
+``full-4`` routed with the rules on the kept wires and left 1,150 violations after its first pass (``eco-5``). Run
+``ndr-2`` later measured what the rule is worth and dropped it from the tree.

@@ -77,3 +77,4 @@ probes-2,a36b491 (extra bench at a6a9fd9),"mutants and coverage with five probe 
 full-8,0a96fb2,"one make signoff from an empty build/, checkout still: SIGNOFF PASS (29), release run PASS (30, release-4); final DEF equals full-7's; 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW",4,"40,102",+10.8,,,+9.5,0,0,"5,918",full-8.rst
 route-density-1,0a96fb2 (PLACE_DENSITY 0.50),"through two detailed-route passes: first pass 12,412 violations (full-8 12,512), second 1,160 (1,520), same pass times; tree stage setup -17.9 ps; not adopted",4,,-17.9,,,+9.9,0,"1,160 after two passes",,route-density-1.rst
 route-layers-1,0a96fb2 (M2 adjustment 0.65),"global route and two detailed-route passes from full-8's tree: first pass 12,175 violations (12,512), second 1,357 (1,520), 7% faster; global-route setup -37.1 ps and 845 hold buffers (45); not adopted",4,,-37.1,,,,0,"1,357 after two passes",,route-layers-1.rst
+ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and the first detailed-route pass without the clock rule: 11,451 first-pass violations (full-8 12,512, 4 threads against 12), former rule nets +41.5% of capacitance; tree built with -apply_ndr none",4,,-1.6,,,,0,"11,451 after one pass",,ndr-2.rst

@@ -7,6 +7,16 @@ load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 # A database built before then keeps them, and its extraction, which this round reads, cannot annotate them.
 source [file join [file dirname [info script]] flat_names.tcl]
 
+# Stop on a net with a non-default rule
+# The router checks a kept wire against its net's rule and reads the clock tree's kept wires, which it drew under the
+# rule, as spacing violations to the rails (1,150 after the first pass in full-4), and it draws new wires against a
+# rule net at the layer's own spacing once the rule is off. The tree is built without rules since run ndr-2.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    utl::error FLW 896 "Net [$net getName] has the non-default rule [[$net getNonDefaultRule] getName]; build the tree again with -apply_ndr none"
+  }
+}
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(PCON_SDC)
@@ -217,7 +227,7 @@ foreach inst $locked {
 # Until run eco-6 this round took out every signal net's wires (7,454 s of detailed route in full-4): the routes that
 # kept the unchanged wires (full-3's first ECO, eco-4) had stopped in the router's third pass with DRT-1231, after
 # about 360 M1 and 510 M2 spacing violations that they could not clear, most of them on kept wires of the clock
-# tree's non-default-rule nets. eco_route.tcl now takes those rules off the kept wires for the route.
+# tree's non-default-rule nets. The tree carries no such rule since run ndr-2.
 set changed_insts $free
 foreach inst [$block getInsts] {
   set name [$inst getName]

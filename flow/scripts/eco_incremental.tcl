@@ -12,6 +12,16 @@ load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 # A database built before then keeps them, and its extraction, which this round reads, cannot annotate them.
 source [file join [file dirname [info script]] flat_names.tcl]
 
+# Stop on a net with a non-default rule
+# The router checks a kept wire against its net's rule and reads the clock tree's kept wires, which it drew under the
+# rule, as spacing violations to the rails (1,150 after the first pass in full-4), and it draws new wires against a
+# rule net at the layer's own spacing once the rule is off. The tree is built without rules since run ndr-2.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    utl::error FLW 896 "Net [$net getName] has the non-default rule [[$net getNonDefaultRule] getName]; build the tree again with -apply_ndr none"
+  }
+}
+
 set ::clock_tree_built 1
 source $::env(PCON_SDC)
 
@@ -183,26 +193,6 @@ dict for {name _} $stripped {
 utl::info FLW 970 "Wires removed from $destroyed of [dict size $stripped] changed nets; every other wire stays"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-# The clock tree's non-default rule (double spacing) is taken off every net for the detailed route and put back after
-# The router reads a kept wire as drawn and checks it against its net's rule. Kept wires of the rule's nets, which the
-# router itself drew and passed in the first round, then read as spacing violations to the rails: 775 of the 1,319
-# M1 and M2 spacing violations of trial eco-4 lay there, 420 of them on clknet_* nets, and the routes that kept those
-# wires (eco-4, full-4) left over 1,100 violations after their first pass. With the rules cleared, trial ndr-1 saw no
-# violation through 80% of that pass. The kept wires do not change, and the nets that this round draws carry no rule
-# (checked below), so the geometry keeps the rule wherever it was drawn under it.
-set ndr_of_net {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    dict set ndr_of_net [$net getName] $rule
-    if {[dict exists $stripped [$net getName]]} {
-      utl::warn FLW 976 "Net [$net getName] has the non-default rule [$rule getName] and is drawn again without it"
-    }
-    $net setNonDefaultRule NULL
-  }
-}
-utl::info FLW 977 "Non-default rule taken off [dict size $ndr_of_net] nets for the detailed route"
-
 # Detailed route of the changed nets against the kept wires, with a violation report after every pass
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
@@ -211,9 +201,6 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 set start [clock seconds]
 detailed_route {*}$route_args
 utl::info FLW 971 "Second-round detailed route took [expr {[clock seconds] - $start}] s"
-dict for {name rule} $ndr_of_net {
-  [$block findNet $name] setNonDefaultRule $rule
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

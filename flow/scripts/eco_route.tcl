@@ -14,26 +14,10 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 if {[env_var_exists_and_non_empty PCON_ECO_ROUTE_ITERATIONS]} {
   lappend route_args -droute_end_iter $::env(PCON_ECO_ROUTE_ITERATIONS)
 }
-# Kept wires are routed against without their nets' non-default rule, which is put back after the route
-# The router checks a kept wire against its net's rule, and read the clock tree's kept wires, which it had drawn under
-# that rule and passed, as spacing violations to the rails (eco-4, full-4); see eco_incremental.tcl.
-set block [ord::get_db_block]
-set ndr_of_net {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    dict set ndr_of_net [$net getName] $rule
-    $net setNonDefaultRule NULL
-  }
-}
-utl::info FLW 977 "Non-default rule taken off [dict size $ndr_of_net] nets with kept wires for the detailed route"
 lappend route_args -drc_report_iter_step 1
 set start [clock seconds]
 detailed_route {*}$route_args
 utl::info FLW 984 "ECO detailed route took [expr {[clock seconds] - $start}] s"
-dict for {name rule} $ndr_of_net {
-  [$block findNet $name] setNonDefaultRule $rule
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
