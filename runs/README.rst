@@ -44,6 +44,8 @@ note, with no RTL, for group gates in the video and audio sections: the register
 sent ahead of the regenerated video in favour of the RTL, and fixes the model's read bound. ``packer-1.rst`` builds
 the data and gap super blocks in the packer, with the probes, the lockstep comparison by packets on the east port, and
 its timing and power at the tree stage against the main branch's RTL.
+for global route against the detailed route's violations (neither adopted). ``ndr-2.rst`` measures the clock tree's
+double-spacing rule on ``full-8``'s databases and drops it from the tree.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

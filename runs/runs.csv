@@ -83,3 +83,4 @@ packer-design-1,4f791da (specification only),"design note and sketch of the rule
 gates-design-1,65b4cdd (databases of full-8),"design note for group gates of the video and audio sections (no RTL): 1,341 registers grouped on the tree-stage database; estimated 1080p60 4.42 to 4.48 mW (52.5 to 54.3%), idle 21.7 to 22.1%",4,,,,,,,,,gates-design-1.rst
 read-bound-1,a36b491 (model at cad628e),"bench and coverage with six probe cases in the extra bench, two new (fifo_fill_over, fifo_fill_stop): 16 of 16 bench items, all six probes pass, coverage 99.7% / 99.6%; both new probes failed with the previous model's expected results (3 and 2 errors); locked cases unchanged",,,,,,,,,,read-bound-1.rst
 packer-1,31b5d76,"data and gap super blocks in the packer, clock tree at 4 threads: bench 16 of 16, eight new probes pass and one listed miss, lockstep 12 of 12 by packets with its self-test, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%; power 8.36 / 3.73 (44.6%) / 1.87 (22.4%) mW at SS against 8.26 / 4.87 (58.9%) / 1.79 (21.7%) for the main RTL",4,"40,372",+0.4 (tree stage),,,+9.8,,,"16,734",packer-1.rst
+ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and the first detailed-route pass without the clock rule: 11,451 first-pass violations (full-8 12,512, 4 threads against 12), former rule nets +41.5% of capacitance; tree built with -apply_ndr none",4,,-1.6,,,,0,"11,451 after one pass",,ndr-2.rst
