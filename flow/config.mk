@@ -78,8 +78,9 @@ export PRE_CTS_TCL            = $(PCON_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(PCON_FLOW)/cts.tcl
 # Delay chain buffers within this reach of the tree buffer they drive are made BUFx2 (um)
 export PCON_CHAIN_REACH       = 10
-# Power recovery after the tree's repair: percent of paths with slack, and the setup margin kept (ps)
-export PCON_RECOVER_POWER     ?= 0
+# Power recovery after the tree's repair: percent of paths with slack, and the setup margin kept (ps); the route and
+# the ECO keep the margin (run leak-2)
+export PCON_RECOVER_POWER     ?= 100
 export PCON_RECOVER_MARGIN    ?= 20
 # CTS_ARGS replaces CTS_BUF_LIST and the other tree settings. The tree builder's dummy loads are left out, since the
 # hook balances the branches after the tree. The tree gets no double-spacing rule: the ECO cannot route against kept

@@ -84,3 +84,5 @@ gates-design-1,65b4cdd (databases of full-8),"design note for group gates of the
 read-bound-1,a36b491 (model at cad628e),"bench and coverage with six probe cases in the extra bench, two new (fifo_fill_over, fifo_fill_stop): 16 of 16 bench items, all six probes pass, coverage 99.7% / 99.6%; both new probes failed with the previous model's expected results (3 and 2 errors); locked cases unchanged",,,,,,,,,,read-bound-1.rst
 packer-1,31b5d76,"data and gap super blocks in the packer, clock tree at 4 threads: bench 16 of 16, eight new probes pass and one listed miss, lockstep 12 of 12 by packets with its self-test, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%; power 8.36 / 3.73 (44.6%) / 1.87 (22.4%) mW at SS against 8.26 / 4.87 (58.9%) / 1.79 (21.7%) for the main RTL",4,"40,372",+0.4 (tree stage),,,+9.8,,,"16,734",packer-1.rst
 ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and the first detailed-route pass without the clock rule: 11,451 first-pass violations (full-8 12,512, 4 threads against 12), former rule nets +41.5% of capacitance; tree built with -apply_ndr none",4,,-1.6,,,,0,"11,451 after one pass",,ndr-2.rst
+tree-base-1,772192f,"tree stage of the main branch before the packer's super blocks, 4 threads: 5,943 hold buffers, clk_core skew 110.4 ps; power 8.26 / 4.87 (58.9%) / 1.79 (21.7%) mW",4,,-0.53 (tree stage),,,+8.56,,,,tree-base-1.rst
+leak-2,8616007 (PCON_RECOVER_POWER 100),"one make signoff from an empty build/ with leakage recovery: ECO first round 108 cells, second 10; 28 checks pass, record fails on the power figure (12.575 mW against 12.977); recovery adopted",4,,+10.4,,,+7.2,0,0,,leak-2.rst
