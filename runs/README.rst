@@ -1,51 +1,61 @@
 Kidwelly-PCON runs
 ==================
 
-Every run that decided something has a record beside this table: ``synth-1.rst`` (cell count and
-``PIXELS_PER_CYCLE``), ``place.rst`` (trial placements and the RTL timing fix), ``scan-1.rst`` (scan chains stitched at
-placement), ``route-trial-1.rst`` (clock tree and global route trial), ``full-1.rst`` (the first full pass to GDS and
-its whole sign-off), ``full-2.rst`` (the second full pass, after the RTL change of d24a0ca), ``bench.rst`` (bench, coverage and mutants), ``power-breakdown-1.rst`` (where the power of the
-three workloads goes on the ``full-1`` database) and ``closure-analysis-1.rst`` (causes of the timing and electrical
-misses of ``base-4``) ``cts-2.rst`` (the clock tree balanced for the gated structure, judged at the tree stage), ``power-2.rst`` (three
-attempts at the power ratios) ``views-1.rst`` (hand-off views, the stand-alone SDC and the port models against
-flat timing), ``eco-1.rst`` (where the detailed route spends its time, and the routed ECO) ``eco-2.rst`` (the ECO
-against sign-off's extraction, as ``make signoff`` runs it) and ``full-3.rst`` (the clean rebuild with the balanced
-tree, its timing ahead of the ECO, the ECO and the whole sign-off of its main run) and ``eco-4.rst`` (an ECO route
-with the neighbours' nets taken out, which stopped as ``full-3``'s did), ``full-4.rst`` (a clean rebuild on a machine without earlier results, and the
-ECO in two rounds), ``dont-use-1.rst`` (complex AND-OR cells kept out of synthesis, judged at the first route pass) and ``eco-5.rst`` (the
-second ECO round routed with the clock tree's non-default rules taken off, and the whole sign-off of its database),
-``eco-6.rst`` (the first ECO round keeping the unchanged wires too), ``handoff-1.rst`` (hand-off views, power and
-IR of the signed-off database), ``full-5.rst`` (one ``make signoff`` from an empty ``build/``, the release run and
-release 1.0), ``eco-probe-1.rst`` (why one hold miss comes back after the first ECO round, and
-the clock rule's spacing beside the ECO's wires), ``power-budget-1.rst`` (release 1.0's tree-stage power by unit and
-role, the baseline of the specification's power budget) ``route-map-1.rst`` (the main detailed route's
-violations after its first two passes, mapped over the floorplan) and ``tree-1.rst`` (the clock tree built of four
-buffer sizes in place of ``BUFx12`` alone, judged at the tree stage). For release 1.1: ``gating-1.rst`` (registers
-that hold their value and the split re-framer gate, at the tree stage), ``tree-2.rst`` (delay chains of ``BUFx2``,
-and three failed trials of smaller leaf buffers), ``gating-2a.rst`` (failed: the re-framer gate hung below the unit
-gate left its branch late after the tree) and ``packer-study-1.rst`` (a study, with no RTL, of carrying the stream's
-data in as few super blocks as it needs at 1080p60), ``gating-2.rst`` (the held prediction and the re-framer gate at
-the root, with two fixes of the tree's slew, at the tree stage of the release build) and ``leak-1.rst`` (leakage
-recovered after the tree, at the tree stage) and ``full-6.rst`` (failed: the first release 1.1 build, setup missed
-at a rate-buffer SRAM's address after both ECO rounds, and the ECO's pin swaps that hid it), ``eco-7.rst`` (the ECO
-without pin swaps on that main run, closed, whole sign-off passed and its figures recorded) and ``full-7.rst`` (the
-first release 1.1 build: one ``make signoff`` whose checkout moved twice, the whole sign-off, the own checks and the
-release run) and ``full-8.rst`` (the release 1.1 build: one ``make signoff`` from a checkout that stood still, with
-the same final DEF, and the release run). ``bench.rst`` also holds the probe cases of the extra bench (run
-``probes-2``). ``route-density-1.rst`` and ``route-layers-1.rst`` test a lower placement density and less of M2
-for global route against the detailed route's violations (neither adopted). ``power-breakdown-2.rst`` breaks release 1.1's signed
-database down by unit, tree section and role, estimates the four power changes planned for release 1.2 and solves
-the power budget again. ``ready-hold-1.rst`` records the
-scheduler's second line group and the bound on ``tx_ready`` holds, with the probes and scratch sweeps that test it. ``packer-design-1.rst`` is the design
-note for data and gap super blocks in the packer, written before its RTL, with the sketch of the rule
-(``runs/probes/packer_rule_estimate.py``) and its estimate per budget line. ``gates-design-1.rst`` is the design
-note, with no RTL, for group gates in the video and audio sections: the registers of each group counted on release
-1.1's tree-stage database, the enables, the merges and the estimate per budget line from ``full-8``'s power report. ``read-bound-1.rst`` settles a frame
-sent ahead of the regenerated video in favour of the RTL, and fixes the model's read bound. ``packer-1.rst`` builds
-the data and gap super blocks in the packer, with the probes, the lockstep comparison by packets on the east port, and
-its timing and power at the tree stage against the main branch's RTL.
-for global route against the detailed route's violations (neither adopted). ``ndr-2.rst`` measures the clock tree's
-double-spacing rule on ``full-8``'s databases and drops it from the tree.
+Every run that decided something has a record beside this table. Runs of the first build and release 1.0:
+
+- ``synth-1.rst``: cell count and ``PIXELS_PER_CYCLE``
+- ``place.rst``: trial placements and the RTL timing fix
+- ``scan-1.rst``: scan chains stitched at placement
+- ``route-trial-1.rst``: clock tree and global route trial
+- ``full-1.rst`` and ``full-2.rst``: the first full pass to GDS with its whole sign-off, and the second after the RTL
+  change of d24a0ca
+- ``bench.rst``: bench, coverage and mutants, and the probe cases of the extra bench (run ``probes-2``)
+- ``power-breakdown-1.rst``: where the power of the three workloads goes on the ``full-1`` database
+- ``closure-analysis-1.rst``: causes of the timing and electrical misses of ``base-4``
+- ``cts-2.rst``: the clock tree balanced for the gated structure, at the tree stage
+- ``power-2.rst``: three attempts at the power ratios
+- ``views-1.rst``: hand-off views, the stand-alone SDC and the port models against flat timing
+- ``eco-1.rst`` and ``eco-2.rst``: where the detailed route spends its time, the routed ECO, and the ECO against
+  sign-off's extraction
+- ``full-3.rst`` and ``eco-4.rst``: the clean rebuild with the balanced tree, and an ECO route with the neighbours'
+  nets taken out
+- ``full-4.rst``: a clean rebuild on a machine without earlier results, and the ECO in two rounds
+- ``dont-use-1.rst``: complex AND-OR cells kept out of synthesis, judged at the first route pass
+- ``eco-5.rst`` and ``eco-6.rst``: the second ECO round routed with the clock rules taken off, and the first round
+  keeping the unchanged wires
+- ``handoff-1.rst``: hand-off views, power and IR of the signed database
+- ``full-5.rst``: one ``make signoff`` from an empty ``build/``, the release run and release 1.0
+- ``eco-probe-1.rst``: why one hold miss comes back after the first ECO round
+
+Runs of release 1.1:
+
+- ``power-budget-1.rst``: release 1.0's tree-stage power by unit and role, the baseline of the power budget
+- ``route-map-1.rst``: the main detailed route's violations after its first two passes, mapped over the floorplan
+- ``tree-1.rst`` and ``tree-2.rst``: tree buffers of four sizes, and delay chains of ``BUFx2``
+- ``gating-1.rst``, ``gating-2a.rst`` and ``gating-2.rst``: registers that hold their value, the re-framer gate
+  nested (failed) and at the root
+- ``packer-study-1.rst``: a study, with no RTL, of carrying the stream in as few super blocks as it needs
+- ``leak-1.rst``: leakage recovered after the tree, at the tree stage
+- ``full-6.rst`` and ``eco-7.rst``: the first release 1.1 build (failed at a rate-buffer SRAM's address), and the
+  ECO without pin swaps on its main run
+- ``full-7.rst`` and ``full-8.rst``: the release 1.1 builds, the second from a checkout that stood still
+
+Runs after release 1.1:
+
+- ``route-density-1.rst`` and ``route-layers-1.rst``: a lower placement density and less of M2 for global route
+  against the detailed route's violations (neither adopted)
+- ``power-breakdown-2.rst``: release 1.1's signed database by unit, tree section and role, and the budget solved
+  again
+- ``ready-hold-1.rst``: the scheduler's second line group and the bound on ``tx_ready`` holds
+- ``read-bound-1.rst``: a frame sent ahead of the regenerated video, settled in favour of the RTL
+- ``packer-design-1.rst`` and ``gates-design-1.rst``: design notes, before their RTL, for data and gap super blocks
+  and for group gates in the video and audio sections
+- ``packer-1.rst``: the data and gap super blocks built, with their probes, the lockstep comparison by packets and
+  the tree stage
+- ``tree-base-1.rst``: the main branch's tree stage before the packer change, the baseline of ``packer-1``
+- ``ndr-2.rst``: the clock tree's double-spacing rule measured on ``full-8``'s databases and dropped
+- ``leak-2.rst``: leakage recovery carried through route, ECO and sign-off
+
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.
@@ -92,6 +102,17 @@ with it.
      - The re-framer gate moves from below the audio unit gate to the clock root beside it, with the same enable.
      - Run ``gating-2a``: with the gate nested, the re-framer branch was 65 to 100 ps late after the tree and hold
        failed by 67 ps. Reviewed as rows 76 to 83.
+   * - 2915801
+     - The scheduler keeps two waiting line groups, and a ``tx_ready`` hold beyond the interface's bound cuts the
+       video and sets ``STATUS.line_overflow``.
+     - Probe cases after release 1.1: a hold longer than one regenerated line while a line group waited lost that
+       group (run ``ready-hold-1``). Reviewed as row 84.
+   * - ef2745d to 31b5d76
+     - The packer carries the stream in data super blocks and runs the idle generator in gap super blocks, with its
+       datapath and RS encoders gated there; the rule that chooses a super block is an OR of registers.
+     - Run ``power-breakdown-2``: ``u_frl_packer`` and its tree section 1.83 mW at 1080p60 with every super block
+       carrying the datapath; the two registered-rule commits answer tree-stage setup misses of 266 and 41 ps
+       (``packer-1``). Reviewed as rows 93 to 129.
 
 .. csv-table::
    :file: runs.csv

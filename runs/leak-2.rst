@@ -46,4 +46,4 @@ The project's own power report on the signed database was started and did not fi
 ended; its build folder is gone, so the three workloads' routed figures of this run are not recorded. The tree-stage
 figures of ``leak-1`` (7.993 / 4.736 / 1.560 mW, 59.2% / 19.5%) stand as the measured effect of the option.
 
-Outcome: ``PCON_RECOVER_POWER`` is 100 in the build from commit of this record on.
+Outcome: ``PCON_RECOVER_POWER`` is 100 in the build, from the commit that adds this record.
