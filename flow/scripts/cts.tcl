@@ -102,21 +102,28 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Clock pins of one clock's registers, without gates and macros
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $master] && ![string match fakeram* $master]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Register arrivals of one clock, grouped by the gate or port that each hangs on
 proc branch_arrivals {clock} {
   set branches {}
   sta::find_timing_cmd 1
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || [string match fakeram* $master]} {
-      continue
-    }
+  foreach pin [register_clock_pins $clock] {
     set arrival [tree_arrival $pin]
     if {$arrival eq ""} {
       continue
     }
-    lassign [branch_root [sink_clock_net [sta::sta_to_db_inst $cell]]] kind name
+    lassign [branch_root [sink_clock_net [sta::sta_to_db_inst [get_cells -of_objects $pin]]]] kind name
     dict lappend branches [list $kind $name] $arrival
   }
   return $branches
@@ -126,14 +133,9 @@ proc branch_arrivals {clock} {
 proc leaf_arrivals {clock} {
   set leaves {}
   sta::find_timing_cmd 1
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || [string match fakeram* $master]} {
-      continue
-    }
+  foreach pin [register_clock_pins $clock] {
     set arrival [tree_arrival $pin]
-    set net [sink_clock_net [sta::sta_to_db_inst $cell]]
+    set net [sink_clock_net [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
     if {$arrival ne "" && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       dict lappend leaves [$net getName] $arrival
     }
@@ -760,6 +762,46 @@ dict for {key iterms} $slow_pins {
 }
 utl::info FLW 943 "Buffered [dict size $slow_pins] groups of register clock pins for slew"
 global_connect
+
+# Tap the port registers far from their domain's mean arrival earlier
+# Port budgets count from the mean arrival, and sign-off holds every register on a port path within 5% of the period
+# of it. The balancing works on branch means, so one register can still miss, such as tx_ready_q behind a slew buffer
+# 40 um away at the far end of its group (75 ps late in the first tree of the packer's super blocks). The 15 ps left
+# below the limit are for the route.
+source [file join [file dirname [info script]] port_registers.tcl]
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+set port_margin 15.0
+set retapped 0
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  if {![dict exists $port_groups $clock]} {
+    continue
+  }
+  set arrivals [dict create]
+  foreach pin [register_clock_pins $clock] {
+    set arrival [tree_arrival $pin]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+    }
+  }
+  set register_mean [list_mean [dict values $arrivals]]
+  set limit [expr {0.05 * [get_property $clock_object period] - $port_margin}]
+  lassign [dict get $port_groups $clock] input_names output_names
+  foreach name [port_registers [get_ports -quiet $input_names] [get_ports -quiet $output_names]] {
+    if {![dict exists $arrivals $name]} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $name] - $register_mean}]
+    if {$offset > $limit && [retap [$block findInst $name] CLK [expr {-$offset}]]} {
+      incr retapped
+      puts [format "  port register %-50s %+6.1f ps from the mean, tapped earlier" $name $offset]
+    } elseif {abs($offset) > $limit} {
+      puts [format "  port register %-50s %+6.1f ps from the mean, left" $name $offset]
+    }
+  }
+}
+utl::info FLW 947 "Port registers tapped earlier: $retapped"
 
 # Legalize the new tree cells and time the finished tree
 detailed_placement
