@@ -423,11 +423,16 @@ def run_gap_rate():
     return g
 
 
-# gap_line_phase's stream followed by a new MSA at a frame start, with another pixel clock and line length
+# gap_line_phase's stream followed by a new MSA at a frame start, with another pixel clock and line length. The new
+# lines are 113 ns longer, and the new frame's first line ends after three of them (two blanking lines and its own),
+# so against its regenerated frame start it ends 339 ns (14 words) later than the first line of the frame before.
+# FILL_TARGET is 32 so that the buffer still holds that whole line at the frame start. With 16, the line's second
+# burst of eight words arrives after its reads can fall due, and whether the buffer runs empty then depends on where
+# the frame start falls among the super blocks, which the model does not follow.
 def run_gap_msa_change():
     g = ProbeGenerator("gap_msa_change", 83)
     g.mode = gc.small_mode(**GAP_LINE_MODE)
-    gc.setup(g, fill_target=16)
+    gc.setup(g, fill_target=32)
     g.restart_timeline()
     g.frame()
     g.frame()
@@ -435,7 +440,7 @@ def run_gap_msa_change():
     g.frame()
     g.frame()
     g.stopped_lines(2)
-    g.drain(g.lag_ns(16) + 4000)
+    g.drain(g.lag_ns(32) + 4000)
     return g
 
 

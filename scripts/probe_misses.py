@@ -17,10 +17,9 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 SIGNOFF_CONFIG = os.path.join(ROOT, "signoff", "pcon.toml")
 CELL_MODELS = "tests/lockstep/pcon_lockstep_cells.sv"
 
-# Probe cases that the bench fails on the current RTL, kept out of the extra bench until the RTL is fixed.
-# gap_msa_change cuts the first frame of a new MSA (another pixel clock and htotal) after its first line, and fails
-# the same way on release 1.1's RTL.
-MISSES = ["gap_msa_change"]
+# Probe cases that the bench fails on the current RTL, kept out of the extra bench until the RTL or the case is fixed.
+# None stands now.
+MISSES = []
 PROBES = os.path.join(ROOT, "tests", "probes")
 
 # Verilator settings of the sign-off bench

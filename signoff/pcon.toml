@@ -104,8 +104,8 @@ fails = "bench"
 # beyond the bound, which cuts the video and sets STATUS.line_overflow.
 # fifo_fill_over and fifo_fill_stop send a frame early with one entry more than the core holds, a word or a stop event.
 # The gap_* cases run streams with data and gap super blocks: line starts at every position of a super block, islands
-# and rate changes in gap runs, the high-fill term, a tx_ready hold at the bound, holds and departures, resets and long
-# lines.
+# and rate changes in gap runs, the high-fill term, a tx_ready hold at the bound, holds and departures, resets, long
+# lines, and a new pixel clock and htotal at a frame start.
 [[extra_bench]]
 top = "pcon_tb"
 files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
@@ -115,7 +115,7 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/ready_hold_cut", "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop",
             "+test=../probes/gap_line_phase", "+test=../probes/gap_island", "+test=../probes/gap_fill_high",
             "+test=../probes/gap_hold_bound", "+test=../probes/gap_rate", "+test=../probes/gap_hold",
-            "+test=../probes/gap_reset", "+test=../probes/gap_long_line"]
+            "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change"]
 
 # power workload: the full-load run, over its steady window
 [power]
