@@ -1139,9 +1139,10 @@ names, the column says so.
      - Holds for the new line sizes, because ``line_wraps_left`` is loaded with the new line's wraps at the frame
        start. The super block chosen between that frame start and the next boundary still uses the old
        ``block_wraps``, which is the defect of row 121 and is fixed with it.
-     - ``test=errors`` (10-bit mode change). Probe ``gap_msa_change`` (a new pixel clock and ``htotal`` at a frame
-       start of a stream with gap super blocks) is a listed miss: it fails the same way on release 1.1's RTL, with
-       the new frame cut after its first line
+     - ``test=errors`` (10-bit mode change), probe ``gap_msa_change`` (a new pixel clock and ``htotal`` at a frame
+       start of a stream with gap super blocks, at ``FILL_TARGET`` 32). At ``FILL_TARGET`` 16 the probe's new frame
+       arrived after its first reads fell due and was cut by an underflow, on this RTL and on release 1.1's, which
+       the interface allows (run ``msa-1``)
    * - 116
      - Video stop, underflow and link reset during a gap run: credits and line group cleared, the return to the
        idle generator, and the next stream.

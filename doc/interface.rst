@@ -334,10 +334,14 @@ A packet with the right type but the wrong length or ``HB1`` is malformed.
      - 0
      - 0
 
-An MSA takes effect at the first frame start after it. An MSA with another component depth, an ``hwidth`` that is
-zero or not a multiple of four, ``hwidth`` above ``htotal``, ``vheight`` zero or above ``vtotal``, ``htotal`` or
-``vtotal`` above 16,383, or Mvid or Nvid zero is malformed, and video
-stays stopped until a valid MSA arrives.
+An MSA takes effect at the first regenerated frame start after it (see Lines and video). In a running stream that
+frame start follows the frame before it at the old line period, not the stream's frame start. A new MSA with a longer
+line period therefore makes the stream's new frame arrive later against its regenerated frame than the frame before
+did, and a read that then finds the rate buffer empty is an underflow (see Collisions and order).
+
+An MSA with another component depth, an ``hwidth`` that is zero or not a multiple of four, ``hwidth`` above
+``htotal``, ``vheight`` zero or above ``vtotal``, ``htotal`` or ``vtotal`` above 16,383, or Mvid or Nvid zero is
+malformed, and video stays stopped until a valid MSA arrives.
 
 Stream stop
 ^^^^^^^^^^^
