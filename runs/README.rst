@@ -55,6 +55,8 @@ Runs after release 1.1:
 - ``tree-base-1.rst``: the main branch's tree stage before the packer change, the baseline of ``packer-1``
 - ``ndr-2.rst``: the clock tree's double-spacing rule measured on ``full-8``'s databases and dropped
 - ``leak-2.rst``: leakage recovery carried through route, ECO and sign-off
+- ``msa-1.rst``: a new MSA at a frame start of a running stream, settled in favour of the RTL, and probe
+  ``gap_msa_change`` moved into the extra bench
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

@@ -86,3 +86,4 @@ packer-1,31b5d76,"data and gap super blocks in the packer, clock tree at 4 threa
 ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and the first detailed-route pass without the clock rule: 11,451 first-pass violations (full-8 12,512, 4 threads against 12), former rule nets +41.5% of capacitance; tree built with -apply_ndr none",4,,-1.6,,,,0,"11,451 after one pass",,ndr-2.rst
 tree-base-1,772192f,"tree stage of the main branch before the packer's super blocks, 4 threads: 5,943 hold buffers, clk_core skew 110.4 ps; power 8.26 / 4.87 (58.9%) / 1.79 (21.7%) mW",4,,-0.53 (tree stage),,,+8.56,,,,tree-base-1.rst
 leak-2,8616007 (PCON_RECOVER_POWER 100),"one make signoff from an empty build/ with leakage recovery: ECO first round 108 cells, second 10; 28 checks pass, record fails on the power figure (12.575 mW against 12.977); recovery adopted",4,,+10.4,,,+7.2,0,0,,leak-2.rst
+msa-1,7d05c92 (probe at a28f0fc),"probe gap_msa_change at FILL_TARGET 32 and in the extra bench: at 16 the new MSA's longer lines made its first line arrive after its reads fell due, an underflow that the interface allows, on this RTL and release 1.1's (BENCH FAIL, 2 errors); now bench 16 of 16, all 18 probes pass, no listed miss, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%, lockstep 12 of 12, xcheck pass, locked cases unchanged",,,,,,,,,,msa-1.rst
