@@ -58,8 +58,10 @@ signed design. The two faults that the probe cases found after its build are fix
 cases). The scheduler keeps two waiting line groups, the interface bounds a `tx_ready` hold in core cycles, and a
 longer hold cuts the video and sets `STATUS.line_overflow` (run `ready-hold-1`, [record](runs/ready-hold-1.rst)). For
 a frame sent whole in the blanking of the regenerated frame the RTL's overflow is right, and the model's read bound
-was fixed (run `read-bound-1`, [record](runs/read-bound-1.rst)). `make probe-misses` lists no miss now. The power
-budget was solved again from release 1.1's signed database (run `power-breakdown-2`,
+was fixed (run `read-bound-1`, [record](runs/read-bound-1.rst)). A new MSA at a frame start of a running stream
+takes effect at the regenerated frame start as the interface states, and probe `gap_msa_change` now runs in the extra
+bench at a `FILL_TARGET` that keeps its outcome decided (run `msa-1`, [record](runs/msa-1.rst)). `make probe-misses`
+lists no miss now. The power budget was solved again from release 1.1's signed database (run `power-breakdown-2`,
 [record](runs/power-breakdown-2.rst)): the four changes planned next are estimated at 45.7% (1080p60) and 19.2%
 (idle), so both limits would still be missed.
 
