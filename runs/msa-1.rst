@@ -17,7 +17,7 @@ What the bench saw
 
 A scratch monitor bound into the regenerator showed the cut. The regenerated frame start that applies the new MSA
 came at 65,002 ns, in a data super block, with 8 words in the rate buffer. The earlier frame starts had 16 words.
-Eight wraps later the regenerator stopped on an underflow (65,224 ns). Video began again at the next frame start
+About eight wraps later the regenerator stopped on an underflow (65,224 ns). Video began again at the next frame start
 (94,567 ns), so the frame with the new MSA showed its line group and 16 of its video groups. The second error follows
 from the first, because the bench measures the restarted frame's line period from line 0 of the cut frame.
 
@@ -30,7 +30,7 @@ active time, and the active time sits at the end of each line. The new lines are
 regenerated frame start, that line therefore ends 339 ns (14 words at 165 MHz) later than the first line of the frame
 before.
 
-.. list-table:: Arrival of the first active line and its regenerated frame start, ns
+.. list-table:: First active line at the west edge, and its regenerated frame start, ns
    :header-rows: 1
 
    * - Frame
@@ -68,8 +68,8 @@ cut is exactly the stated outcome.
 
 The model gives content and order, not the super block that carries a group. It calls an underflow only when its
 least count of words read exceeds the words that have arrived, and otherwise expects the frame whole. In this stream
-its window for the regenerated frame start begins 584 link cycles before the new frame's first word, so every frame
-of the stream is a possible underflow to it, and none is a sure one. The expected files of the probe therefore
+its window for a regenerated frame start is up to 1,096 link cycles wide, and for the new frame it begins 584 link
+cycles before the frame's first word. Every frame of the stream is a possible underflow to it, and none a sure one. The expected files of the probe therefore
 demanded one of two allowed outcomes. The fault is in the probe's stimulus, which must keep the outcome decided.
 
 The interface's MSA paragraph said only that an MSA takes effect at the first frame start after it. It now says that
