@@ -55,6 +55,8 @@ Runs after release 1.1:
 - ``tree-base-1.rst``: the main branch's tree stage before the packer change, the baseline of ``packer-1``
 - ``ndr-2.rst``: the clock tree's double-spacing rule measured on ``full-8``'s databases and dropped
 - ``leak-2.rst``: leakage recovery carried through route, ECO and sign-off
+- ``full-9.rst``: the first build of these sources, stopped for three port registers late behind a slew buffer, and
+  the clock tree's port-register step that fixes them
 - ``msa-1.rst``: a new MSA at a frame start of a running stream, settled in favour of the RTL, and probe
   ``gap_msa_change`` moved into the extra bench
 

@@ -87,3 +87,4 @@ ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and 
 tree-base-1,772192f,"tree stage of the main branch before the packer's super blocks, 4 threads: 5,943 hold buffers, clk_core skew 110.4 ps; power 8.26 / 4.87 (58.9%) / 1.79 (21.7%) mW",4,,-0.53 (tree stage),,,+8.56,,,,tree-base-1.rst
 leak-2,8616007 (PCON_RECOVER_POWER 100),"one make signoff from an empty build/ with leakage recovery: ECO first round 108 cells, second 10; 28 checks pass, record fails on the power figure (12.575 mW against 12.977); recovery adopted",4,,+10.4,,,+7.2,0,0,,leak-2.rst
 msa-1,7d05c92 (probe at a28f0fc),"probe gap_msa_change at FILL_TARGET 32 and in the extra bench: at 16 the new MSA's longer lines made its first line arrive after its reads fell due, an underflow that the interface allows, on this RTL and release 1.1's (BENCH FAIL, 2 errors); now bench 16 of 16, all 18 probes pass, no listed miss, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%, lockstep 12 of 12, xcheck pass, locked cases unchanged",,,,,,,,,,msa-1.rst
+full-9,562a9ae,"make signoff at 8 threads, stopped in the main detailed route: three clk_core port registers 71 to 76 ps after the mean behind a slew buffer (limit 44.5 ps); with the port-register step on its placement the worst is +24.7 ps; global route -1.17 ps setup, no overflow",4,"40,374",-1.17 (global route),-2.3,0.0,+9.98 (tree stage),0,not routed,,full-9.rst
