@@ -21,10 +21,10 @@ prediction by a reviewer who read only the requirements and the changed specific
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
 specification. Rows 84 and 85 record faults that probe cases of the bench found in release 1.1, kept here because
 their fixes changed the specification. Two changes of release 1.2 were each reviewed before their RTL by a reviewer
-who read only the requirements and the changed specification, and whose findings are not yet all applied: the
-group gates of the video and audio sections (findings in rows 86 to 92, cases under Cases for the review of the
+who read only the requirements and the changed specification: the group gates of the video and audio sections
+(findings in rows 86 to 92, all fixed in the specification before the RTL, cases under Cases for the review of the
 video and audio group gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 127, under
-Review of data and gap super blocks).
+Review of data and gap super blocks, whose findings are not yet all applied).
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -266,8 +266,8 @@ names the bench runs, checks and flow runs that cover each row.
    * - 36
      - Core reset asserted while the video, re-framer, measurement and packer gates are closed, and released.
      - none
-     - None: the re-framer gate and the unit gate beside it open in reset, and so does the packer gate. Every holding
-       register that has a reset lists it among its loads. Those without one (the scheduler's projected flags and slot
+     - None: the re-framer gate and the measurement gate open in reset, as do both video group gates and the packer
+       gate. Every holding register that has a reset lists it among its loads. Those without one (the scheduler's projected flags and slot
        room, ``M`` and ``D``, the count synchronizer and converter) are read only after a load. The flags are read
        only together with the datapath flags, which the reset clears, ``M`` and ``D`` only after the Starting edges,
        and the count only after the settle.
@@ -366,8 +366,9 @@ names the bench runs, checks and flow runs that cover each row.
        synthesis adds on the new enables.
      - none
      - None: every one of them has ``scan_enable`` as its test enable, so every chain shifts, and capture uses the
-       functional enables, which are formed from chain flops. The count-sample branch passes one gate more, which
-       clock tree synthesis balances and hold repair of the shift paths covers.
+       functional enables, which are formed from chain flops. The measurement gate and the count-sample gate hang
+       on the ungated tree side by side, each one gate down, and clock tree synthesis balances them as it does the
+       gates that synthesis adds.
      - the scan shift simulation through every chain, sign-off timing in ``shift``
    * - 46
      - A link reset in mid-stream, outside the re-framer.
@@ -489,8 +490,9 @@ names the bench runs, checks and flow runs that cover each row.
        architecture fixes, and it does not say why this is allowed.
      - minor
      - Fixed: the specification cites the requirement and states its reading. From video begin until video stops the
-       accumulator makes one complete update in every core cycle, with no multicycle path, and with no stream the
-       video gate is closed and the accumulator keeps its value until the next video begin clears it.
+       accumulator makes one complete update in every core cycle, with no multicycle path, and with no stream its own
+       load enable on the ungated clock is low and the accumulator keeps its value until the next video begin clears
+       it.
      - not covered, because it is a question of reading. The pixel checks of ``test=video1080`` show that the held
        value does no harm, since video begin clears it
    * - 59
@@ -530,10 +532,10 @@ names the bench runs, checks and flow runs that cover each row.
        and the cleared length flag again, so the extra edges change nothing and only clock the measurement when
        packets or infoframes pass with audio off. The term does carry the reset that the measurement's state needs.
      - minor
-     - Fixed: the gate table now states the unit gate's condition in the specification's own terms, the re-framer
-       gate's terms or the measurement enabled, settling, measuring or holding a result, or the unit in reset. It
-       keeps the re-framer terms so that the measurement sees every edge that it saw in release 1.0 (the re-framer
-       gate now sits beside it at the root, row 81); the extra edges come only while packets pass with audio off.
+     - Fixed: the measurement has a gate of its own, ``u_gate_measure``, open while the measurement is enabled,
+       settling, measuring or holding a result, or the unit is in reset, with no re-framer terms. The edges that
+       those terms gave it while packets passed with audio off change nothing, so every measurement register holds
+       the value of release 1.0 in every cycle.
      - lockstep comparison with release 1.0 on ``test=low_rate`` and ``test=reset_core``
    * - 63
      - The ``tx_chars`` port registers now sit behind a gate that synthesis adds on their enable.
@@ -699,9 +701,9 @@ names the bench runs, checks and flow runs that cover each row.
        high with either. The re-framer enable therefore implies the unit enable in every cycle after the first
        edge, and the re-framer sees exactly the edges that it saw below the unit gate. The measurement keeps its
        gate and its edges.
-     - lockstep comparison with release 1.0 on every case, which also counts every core cycle out of reset in which
-       ``reframer_enable_q`` is high and ``gate_enable_q`` low as a mismatch of ``reframer_gate`` (its self-test
-       loads the re-framer enable high and must see that count)
+     - lockstep comparison with release 1.0 on every case, which also counts as a mismatch of ``reframer_gate``
+       every core cycle in which a re-framer register or output differs from a copy of the design whose gates are
+       all open (its self-test drops a term of the re-framer enable and must see that count)
    * - 77
      - A core reset, and a link reset, that find the re-framer gate closed.
      - none
@@ -730,7 +732,7 @@ names the bench runs, checks and flow runs that cover each row.
        high, and ``sample_ce_q`` and ``infoframe_ce_q`` are terms of ``busy``, so the edge that clears them always
        comes. The flow takes each leaf gate off its clock before the tree is built and hangs it again at a tap of
        the re-framer branch 10 ps before the domain's target, as it does for the rate-buffer banks below
-       ``u_gate_video``. The three macros are then clocked with the registers that drive their inputs, which should
+       ``u_gate_buffer``. The three macros are then clocked with the registers that drive their inputs, which should
        remove the 117 ps spread of SRAM clock pins that run ``gating-1`` recorded, and the 50 ps hold at their
        inputs is met with hold buffers as at the rate-buffer banks.
      - sign-off timing (setup and hold at the macro inputs), the clock report's macro arrivals at the tree stage,
@@ -747,8 +749,8 @@ names the bench runs, checks and flow runs that cover each row.
        path itself closes. At SS the gate's clock arrives at about 120 ps, most of it the port's driving cell, and
        the ungated registers at about 620 ps, which leaves 889 + 120 - 620 - 27 = 362 ps, about 300 ps after the
        gate's setup and 5% OCV, for the register's clock-to-output and about 180 um of buffered wire, which need
-       about half of that (an estimate). This is the unit gate's path again and is no longer than that of
-       ``u_gate_video``, whose enable is an OR of registers in two units under the SRAM row. It is about 500 ps
+       about half of that (an estimate). It is no longer than the paths of ``u_gate_buffer`` and ``u_gate_regen``,
+       whose enables come from registers under the SRAM row. It is about 500 ps
        tighter than when the gate hung below the unit gate, and only timing after the tree sees that, because
        placement times ideal clocks.
      - sign-off timing in ``func`` at SS, ``signoff run --early`` in CI
@@ -760,11 +762,9 @@ names the bench runs, checks and flow runs that cover each row.
        keeps them so that the measurement sees every edge of release 1.0, which is a choice and not a need, so a
        mutant that drops one of them survives.
      - minor
-     - Fixed: row 36 reads "the unit gate beside it", and row 62 gives the reason that the specification now
-       gives. Keeping the terms costs edges on the measurement branch only while packets pass with audio off, which
-       none of the three power workloads does, since the measurement holds the unit gate open whenever audio runs
-       and the idle case carries no packets. A survivor on those terms is argued in the bench record as an equivalent
-       mutant, as the gate-enable mutants are.
+     - Fixed: the audio unit gate is gone with the group gates, and with it the re-framer terms on the measurement
+       (row 62). Row 36 names the gates that open in reset. The measurement gate takes only the measurement's own
+       state and the unit reset.
      - not covered, because it is wording. The sign-off mutant check for the survivors
    * - 82
      - The Power budget asks for every change to be written against the budget before its RTL, with an estimate per
@@ -825,11 +825,10 @@ names the bench runs, checks and flow runs that cover each row.
        later. That happens at most of the 784 read bursts of the 1080p60 power window, and the superset assertion of
        the bank gates fails.
      - serious
-     - Not yet applied. Clock ``bank_open_q`` from the ungated ``clk_core`` with a load enable of its own (its set
-       terms or a bit set), as ``buffer_open_q`` is, and keep the leaf gates below ``u_gate_buffer``. That is eight
-       flops, at most about 9 uW if they load in every cycle. A term two cycles ahead of each read in
-       ``buffer_open_q`` would also work but needs the slot register's value one cycle earlier. The group's register
-       list and the design note's counts change by eight.
+     - Fixed: ``bank_open_q`` is clocked from the ungated ``clk_core`` and loads in reset, when one of its set terms
+       holds and while a bit is set, and the leaf gates stay below ``u_gate_buffer``. The buffer group lists 352
+       registers, and the table of registers that hold their value has a row for ``bank_open_q``. (Specification,
+       Clock gating: the group-gate table, the paragraph after it and the bank paragraph.)
      - the superset assertion of the bank gates and the group's load assertion in ``test=video1080``, the pixel
        checks, the lockstep comparison's count for ``u_gate_buffer``
    * - 87
@@ -843,12 +842,14 @@ names the bench runs, checks and flow runs that cover each row.
        ``test=reset_link`` and ``test=stops``. The claim that every group register holds release 1.0's value in every
        cycle is not true for that edge.
      - serious
-     - Not yet applied. Clock the registers that clear on ``link_in_reset_core`` or on the flush and whose values
-       leave their group (``playing_q``, ``rd_available_q``, ``held_q``, ``pend_valid_q``, the regenerator's run
-       state) from the ungated ``clk_core`` with same-cycle load enables, so that they clear at the first edge as in
-       release 1.0. The gates' second- and third-cycle terms then serve only registers that are read after them. State
-       that a link reset has priority over video begin, and say in the Clock gating section which group registers, if
-       any, still take the reset an edge late and why no port sees it.
+     - Fixed: the regenerator's run state (video state, begin, flush, stop and request flags) is on the ungated
+       clock, as it already was in release 1.1, and ``pend_valid_q`` moves there with a load enable of its own, so
+       every register that clears on ``link_in_reset_core`` itself clears at the first edge. ``playing_q``,
+       ``rd_available_q`` and ``held_q`` clear on the registered flush, one edge later in release 1.0 too, and the
+       buffer gate's flush term, formed in the first cycle of the reset, opens the gate for that edge. No group
+       register takes a link reset later than in release 1.0, so the gates have no second- and third-cycle terms.
+       The specification states that a link reset wins over video begin. (Specification, Timing regenerator, and
+       Clock gating: the group-gate table, the paragraph after it and the paragraph on resets.)
      - ``test=reset_link``, ``test=stops``, a new probe case with link resets placed in each cycle of a read burst at
        1080p60, the bank superset assertion, the lockstep comparison
    * - 88
@@ -859,10 +860,12 @@ names the bench runs, checks and flow runs that cover each row.
        clear at video stop, and can send video groups that release 1.0 cut, against the interface (Stream stop). The
        regenerator's load assertion also fires at the missed edge.
      - serious
-     - Not yet applied. Add to ``regen_open_q``, and to ``buffer_open_q`` for the flush that a stop causes, a term for
-       a stop at the next edge, formed from the next values of the ``video_enable`` shadow and of the registers that
-       carry an underflow and ``line_overflow`` to the regenerator. Where one of them acts in the cycle in which it is
-       raised, the run state moves to the ungated clock as in row 87 instead.
+     - Fixed: every stop cause (video-stop event, underflow, ``line_overflow``, ``CONTROL.video_enable`` low, a link
+       reset, a frame end with no pending MSA) acts in the cycle in which it is raised on the run state, which is on
+       the ungated clock (row 87), so video stops at the edge of release 1.0 whatever the regenerator gate does. A
+       stop changes no register of the regenerator group outside a wrap, which ``wrap_q`` opens. The buffer gate's
+       flush term is the regenerator's flush decision, which holds every stop cause. The Timing regenerator section
+       lists ``line_overflow`` among the stop causes.
      - ``test=stops``, ``test=errors``, probe ``ready_hold_cut``, the regenerator's load assertion, the lockstep
        comparison
    * - 89
@@ -874,9 +877,11 @@ names the bench runs, checks and flow runs that cover each row.
        the table, which differ for a window that starts at a window end. Neither names reset or the return to idle,
        though every other table row that has a reset lists it.
      - minor
-     - Not yet applied. Say that the measurement's registers hold release 1.0's values in every cycle, citing row 62
-       for the edges dropped. State the counter's load once, in the table, as every window start, the cycles with the
-       lower four bits zero, and reset or the return to idle if release 1.0 clears the counter there.
+     - Fixed: the re-framer paragraph says that every measurement register holds the value of release 1.0 in every
+       cycle and cites row 62 for the edges dropped. The counter's load is stated once, in the table of registers
+       that hold their value: every window start (entering the measuring state and each window end) and the cycles
+       with the lower four bits zero while measuring. Release 1.0 does not clear the counter in reset or on the
+       return to idle, and the table says so.
      - the lockstep comparison on ``test=low_rate`` and ``test=reset_core``, the ACR checks
    * - 90
      - Earlier rows and a check that name the removed gates. Rows 36, 45, 58, 62, 79, 80 and 81 state the fix in terms
@@ -884,9 +889,11 @@ names the bench runs, checks and flow runs that cover each row.
        state the plan as it stands. Row 76's cover counts cycles with ``reframer_enable_q`` high and ``gate_enable_q``
        low, and the change removes ``gate_enable_q``, so that count can no longer run (case 21).
      - minor
-     - Not yet applied. Restate the fix column of those rows for the group gates. Restate the re-framer's counted
-       condition as a load of a re-framer register while ``reframer_enable_q`` is low, beside the new counts for the
-       other gates.
+     - Fixed: rows 36, 45, 58, 62, 79, 80 and 81 name the group gates. Row 76's count is restated for every group
+       gate alike: the lockstep comparison runs a third copy of the current design with ``scan_enable`` high, which
+       opens every gate, and counts for each gate the cycles in which a register or output of its group differs
+       from that copy (``buffer_gate``, ``regen_gate``, ``reframer_gate``, ``measure_gate``). A load that a closed
+       gate stops shows there in the cycle after it.
      - not covered, because it is wording; the lockstep comparison's self-test for the restated count
    * - 91
      - The Power budget for the change (case 23). The video section tree line still assumes a gate for each function
@@ -894,10 +901,10 @@ names the bench runs, checks and flow runs that cover each row.
        ``power-breakdown-2``'s estimate for that other split. No changes row holds the estimate of ``gates-design-1``,
        which the Power budget asks for before the RTL, as rows 74 and 82 found before.
      - minor
-     - Not yet applied. Restate both section lines for ``u_gate_buffer`` and ``u_gate_regen``, and for
-       ``u_gate_reframer``, ``u_gate_measure`` and ``u_gate_sample``. Add a changes row with the design note's
-       estimate per line and its ratios (52.5 to 54.3% at 1080p60, 21.7 to 22.1% idle), including the rise of the idle
-       ratio and the cost of rows 86 and 87's ungated flops.
+     - Fixed: both budget tables describe the video section by ``u_gate_buffer`` and ``u_gate_regen`` and the audio
+       section by ``u_gate_reframer``, ``u_gate_measure`` and ``u_gate_sample``. Changes row (b) carries the design
+       note's estimate per line and its ratios (52.5 to 54.3% at 1080p60, 21.7 to 22.1% idle), the rise of the idle
+       ratio, and at most 0.01 mW for the nine flops that rows 86 and 87 move to the ungated clock.
      - own power report on the change's tree-stage database
    * - 92
      - The Clock gating section's gate table keeps merge conflict markers. Between them stand the release 1.1 rows for
@@ -1293,9 +1300,9 @@ the requirements and the changed specification, with the register counts and pow
 small calculations by hand. Nothing was run for the review, and no RTL, bench, flow or sign-off run of the change
 exists. E(c) is the ``clk_core`` edge at the end of cycle c.
 
-The result column gives the outcome of each case. A case found faulty points to its finding in the table above (rows
-86 to 92), whose fix is not yet applied. The last column names the test or run that will cover each case once the
-RTL exists.
+The result column gives the outcome of each case as the reviewer found it. A case found faulty points to its finding
+in the table above (rows 86 to 92), where the fix now stated in the specification is given. The last column names the
+test or run that covers each case.
 
 In every case, "equal" means that each port and each register of the group holds in every cycle the value that release
 1.0 gives for the same inputs.

@@ -218,8 +218,10 @@ risks). It does so while a stream is regenerated: from video begin until video s
 every core cycle, with no multicycle path. With no stream there is nothing to regenerate, the regenerator is idle,
 and the accumulator keeps its last value. It is cleared at video begin and while ``N`` changes. The accumulator and
 its wrap flag are clocked from the ungated ``clk_core`` through their own load enable, so they see every edge of a
-stream, while the rest of the regenerator is clocked only around a wrap, an MSA or a trim step (see Clock
-gating).
+stream. The run state (the video state and the begin, flush, stop and request flags) and the valid flag of the
+pending parameters are on the ungated clock as well, so every stop cause and a link reset act at the first edge, as
+in release 1.0, whether the regenerator's gate is open or not. The rest of the regenerator is clocked only around a
+wrap, an MSA or a trim step (see Clock gating).
 
 Each wrap advances a word counter within the line. A line is ``htotal / 4`` wraps. Where ``htotal`` is not a multiple
 of four, the remainder is carried: a line ends at the first wrap at which its pixels (four a wrap, plus the excess
@@ -227,8 +229,10 @@ carried from the line before) reach ``htotal``, and the excess is carried on, so
 ``hwidth / 4`` wraps each make one word due, which gives the packer two video group credits. At the first wrap of
 each line the regenerator hands the packer a line group (frame start, active, line number, ``hwidth``). Frames are
 ``vtotal`` lines, of which the first ``vheight`` are active. A new MSA takes effect at the next regenerated frame
-start. Video stops, and the regenerator waits for the next frame start, on a video-stop event, on an underflow, or
-when ``CONTROL.video_enable`` is low.
+start. Video stops, and the regenerator waits for the next frame start, on a video-stop event, on an underflow, on a
+line overflow (``STATUS.line_overflow``, see FRL packer), on a link reset, or when ``CONTROL.video_enable`` is low. A
+link reset wins over video begin in the same cycle, because video begins only while the core sees the link domain
+out of reset.
 
 Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
 configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is
@@ -249,8 +253,9 @@ code. The window counter runs in every core cycle while the measurement is enabl
 its own (``u_gate_measure``) on the ungated ``clk_core`` beside its registers, and the rest of the re-framer is below
 the re-framer gate at the clock root. A gate hung below another root gate puts its registers three gates down, and
 such a branch was 65 to 100 ps later than the rest of ``clk_core`` after the tree (run ``gating-2a``). The window
-counter's upper sixteen bits load only when its lower four bits are zero or a window starts, so every bit has the
-value that it had in release 1.0 in every cycle, and synthesis gates the upper part. The synchronizer of the count and
+counter's upper sixteen bits load only on a borrow from the lower four bits and at a window start (see the table of
+registers that hold their value), so every bit has the value that it had in release 1.0 in every cycle, and synthesis
+gates the upper part. The synchronizer of the count and
 its conversion to binary are needed only at the two ends of a window, so they are clocked by a third gate
 (``u_gate_sample``), also on the ungated clock, whose enable is formed in the same cycle from the measurement's state:
 it is open in every cycle of the settling state and in the three cycles before each window end. Each sample then
@@ -264,8 +269,10 @@ re-framer's clock gate is open a cycle ahead of every packet word, packet event 
 in which the core sees the link domain in reset, while staged words, a sample set, an infoframe, a division, an ACR
 result or an overflow event are held, while a packet is being sent, and in the cycle before and the cycle of a
 window end. The running measurement alone does not hold it open. The measurement gate is open in the unit reset and
-while the measurement is enabled, settling, measuring or holding a result, so that the measurement sees every edge
-that it saw in release 1.0.
+while the measurement is enabled, settling, measuring or holding a result, so that every register of the measurement
+holds the value of release 1.0 in every cycle. The measurement no longer sees the edges that the audio unit gate gave
+it while packets passed with audio off. With the measurement disabled and idle such an edge writes the same idle
+state, settle count and length flag again (Kidwelly-PCON design review, row 62).
 
 FRL packer
 ^^^^^^^^^^
@@ -582,24 +589,23 @@ are too few to pay for a trunk of its own shares a gate with a neighbour (see th
      - Depth
    * - ``u_gate_buffer``, at the clock root
      - core
-     - 360 of ``u_rate_buffer``: FIFO read side and dispatch (holding register, packet words, events), write
-       pointer and held frame start, read pointer, bank select and stage 1, ``bank_open_q``, ``rd_available_q``,
-       ``playing_q``; the eight bank leaf gates
+     - 352 of ``u_rate_buffer``: FIFO read side and dispatch (holding register, packet words, events), write
+       pointer and held frame start, read pointer, bank select and stage 1, ``rd_available_q``, ``playing_q``; the
+       eight bank leaf gates
      - in a cycle in which an entry was at the FIFO head or in storage in the cycle before, a pixel word is in the
        holding register, a read can issue (``read_may_follow`` in the cycle before), a read issued in the cycle
-       before or its data was registered then, video begins or is flushed, the unit reset is registered, or the
-       core sees the link domain in reset for the second or third cycle
+       before or its data was registered then, video begins or is flushed (the regenerator's decision in the cycle
+       before, for every stop cause and a link reset), or the unit reset is registered
      - ``buffer_open_q`` in ``u_rate_buffer``, on the ungated clock, formed a cycle ahead
      - 2
    * - ``u_gate_regen``, at the clock root
      - core
-     - 816 of ``u_timing_regen``: MSA staging and arithmetic, pending and current parameters, trim and its
-       multiplier, ``M`` and ``D``, line and frame position, line groups and word credits
+     - 815 of ``u_timing_regen``: MSA staging and arithmetic, pending parameters but their valid flag, current
+       parameters, trim and its multiplier, ``M`` and ``D``, line and frame position, line groups and word credits
      - in a cycle in which the accumulator wraps or wrapped in the cycle before, video begins or began in the
        cycle before, a packet word or event is broadcast or was at the FIFO head in the cycle before, an event
        arrived in the cycle before, the MSA arithmetic runs, a trim step is due or multiplying, ``M`` and ``D``
-       settle, ``N`` changed in the cycle before, the unit reset is registered, or the core sees the link domain in
-       reset for the second or third cycle
+       settle, ``N`` changed in the cycle before, or the unit reset is registered
      - ``regen_open_q | wrap_q``, both registers of ``u_timing_regen`` on the ungated clock; ``regen_open_q`` is
        formed a cycle ahead, and ``wrap_q`` is high exactly in the cycle of a wrap
      - 2
@@ -629,7 +635,9 @@ are too few to pay for a trunk of its own shares a gate with a neighbour (see th
 Depth counts the gates between ``clk_core`` and a register, synthesis gates and SRAM leaf gates included. No
 register of the core domain is more than two gates down. The pixel-rate accumulator and its wrap flag (25 registers)
 are on the ungated ``clk_core`` with a load enable of their own (see the table of registers that hold their value),
-because they must see every edge of a stream. The sample and island groups of the re-framer share one gate,
+because they must see every edge of a stream. So are ``bank_open_q`` (8), whose read bits must load in a cycle in
+which the buffer gate can be closed, and the valid flag of the pending parameters, which clears on
+``link_in_reset_core`` itself. The regenerator's run state was on the ungated clock in release 1.1 already. The sample and island groups of the re-framer share one gate,
 because the whole section costs 0.019 mW at 1080p60 and a second trunk to the same place would cost more than it
 could save. The FIFO read side, the rate-buffer write and the rate-buffer read share ``u_gate_buffer`` for the same
 reason: below their synthesis gates they leave only 28 leaf loads, and a pixel word opens the write side in the
@@ -656,12 +664,16 @@ entry that reaches the FIFO head while the buffer gate is closed is popped when 
 buffer gate is open then, because the entry was in storage or at the head in the cycle before.
 
 Every group gate is open in every cycle in which its unit's registered reset is high, so each synchronously reset
-register is cleared at the first edge of the reset and stays cleared. A link reset is seen in the core for at least four
-cycles: the interface holds a reset for at least four link cycles (5.6 core cycles), the link synchronizer releases it
-only at its second edge, and the core's synchronizer can lose one cycle. A gate opened in the second and third of those
-cycles therefore gives every register that clears on ``link_in_reset_core``, or on the flush that follows it, an edge
-while the clear still holds. The test enable of every gate is ``scan_enable``, so every gate passes every edge while it
-is high, whatever its enable.
+register is cleared at the first edge of the reset and stays cleared. A link reset reaches the two video groups only
+through the regenerator. The registers that clear on ``link_in_reset_core`` itself (the run state, the request, the
+flag of an MSA since the last stop and the valid flag of the pending parameters) are on the ungated clock. Every
+other register of the two groups that a link reset changes clears on the regenerator's flush, which is registered
+from the first cycle in which the core sees the reset, and the buffer gate's flush term opens the gate for it. Every
+register therefore takes a link reset at the same edge as in release 1.0, and neither video gate has a term for the
+link reset itself. The re-framer gate keeps its term for the first cycle of a link reset. A link reset is seen in the
+core for at least four cycles: the interface holds a reset for at least four link cycles (5.6 core cycles), the link
+synchronizer releases it only at its second edge, and the core's synchronizer can lose one cycle. The test enable of
+every gate is ``scan_enable``, so every gate passes every edge while it is high, whatever its enable.
 
 The flow moves each root gate next to the ``clk_core`` pin before the tree is built, and the tree builder builds the
 tree below each gate. The balancing step then treats the registers clocked directly below each root gate as one
@@ -692,7 +704,9 @@ It is high only in the cycles before a video slot, so at 1080p60 a bank gate ope
 is accessed.
 
 ``bank_open_q`` is therefore a superset of the bank's ``ce_in`` in every cycle, which an assertion in the rate buffer
-checks on every edge out of reset, and it is cleared by the unit reset. The bank leaf gates hang below
+checks on every edge out of reset, and it is cleared by the unit reset. It is clocked from the ungated ``clk_core``
+and loads in reset, in a cycle in which one of its set terms holds, and while a bit is set, so the read bits are set
+for the first read of a burst even in a cycle in which the buffer gate is closed. The bank leaf gates hang below
 ``u_gate_buffer``, whose enable holds every term that can set a bit of ``bank_open_q`` for the next cycle, so the gate
 is open in every cycle in which a bit is set, and a bank's clock still follows its ``bank_open_q`` exactly. A second
 assertion checks that no bit of ``bank_open_q`` is set while ``buffer_open_q`` is low. A bank can see a clock edge
@@ -754,9 +768,17 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
      - in reset, at video begin, in the two cycles after ``N`` changed, in every cycle while the regenerator is
        active, and while ``wrap_q`` is high
      - the last sum, and a clear wrap flag
+   * - rate-buffer bank gate enables (``bank_open_q``, on the ungated ``clk_core``)
+     - in reset, in a cycle in which a word will be in the holding register or a read can follow, and while a bit is
+       set
+     - all bits clear
+   * - regenerator's valid flag of the pending parameters (``pend_valid_q``, on the ungated ``clk_core``)
+     - in reset, while the core sees the link domain in reset, and at the last stage of the MSA arithmetic
+     - the flag of the last MSA
    * - CTS window counter, upper sixteen bits
-     - when the measurement enters its measuring state, and while measuring in the cycles in which the lower four
-       bits are zero
+     - at every window start (the measuring state entered, and each window end), and while measuring in the cycles
+       in which the lower four bits are zero. Release 1.0 does not clear the counter in reset or on the return to
+       idle, so neither loads it
      - the same bits, which a count that does not borrow from them leaves as they are
 
 Synthesis adds fine-grained gates on register enables. A register with a synchronous reset and an enable is given a
@@ -986,14 +1008,15 @@ leakage.
      - 1.03, 0.80
      - 0.88, 0.35
      - 0.02, 0.02
-     - a gate for each function group (FIFO read side, rate-buffer write, rate-buffer read, regenerator counters)
-       open only while its group has work
+     - two group gates at the root in place of the unit gate, ``u_gate_buffer`` (FIFO read side, rate-buffer write
+       and read) and ``u_gate_regen`` (the regenerator but its accumulator), each open only while its group has work
    * - audio section tree
      - 0.45, 0.30
      - 0.45, 0.10
      - 0.02, 0.02
-     - both coarse gates (the unit gate with the measurement below it, and the re-framer gate) and the gates at the
-       sample, island and measurement groups; 48 kHz audio leaves them closed in most cycles
+     - the re-framer gate at the root (sample and island groups) and the measurement's two gates on the ungated tree
+       (``u_gate_measure``, ``u_gate_sample``), with no unit gate; 48 kHz audio leaves the re-framer gate closed in
+       most cycles
    * - packer section tree
      - 0.50, 0.45
      - 0.31, 0.08
@@ -1097,14 +1120,15 @@ below), and the budget adds what the lines still need. Lines are rounded, totals
      - 0.78, 0.44, 0.44
      - 0.63, 0.24, 0.24
      - 0.02, 0.01, 0.01
-     - A gate per function group (FIFO read side with the regenerator's MSA, ``M`` and ``D`` registers, rate-buffer
-       write, rate-buffer read, regenerator counters), each open only while its group has work (b), and (c).
+     - ``u_gate_buffer`` (FIFO read side, rate-buffer write and read, the bank leaf gates) and ``u_gate_regen``
+       (the regenerator but its accumulator) at the root in place of the video unit gate, each open only while its
+       group has work (b), and (c).
    * - audio section tree
      - 0.11, 0.07, 0.07
      - 0.10, 0.06, 0.06
      - 0.02, 0.01, 0.01
-     - The measurement's result registers behind a gate of their own, and sample and island gates in place of the
-       re-framer gate (b), and (c).
+     - ``u_gate_reframer`` at the root, unchanged, and the measurement behind ``u_gate_measure`` and
+       ``u_gate_sample`` on the ungated tree in place of the audio unit gate (b), and (c).
    * - packer section tree
      - 0.50, 0.31, 0.31
      - 0.31, 0.06, 0.06
@@ -1220,12 +1244,17 @@ report on the tree-stage database. A change that saves only at full load makes b
        full load (``packer-study-1``). Each point of data super blocks at 1080p60 is worth 0.011 mW. Full load falls
        too, which raises the idle ratio by 0.6 points
      - not yet measured
-   * - (b) a clock gate per function group: video (FIFO read side, rate-buffer write, rate-buffer read, regenerator
-       counters) and audio (sample, island and measurement groups), each open only while its group has work
-     - video section tree -0.18, -0.30, 0, ``clk_core`` ungated tree -0.05 in every workload (the FIFO read side's
-       branch), audio section tree -0.02, -0.02, 0, gate cells -0.012, -0.015, -0.001, routed (run
-       ``power-breakdown-2``). Each tree cell is shared out over the clock sinks below it, and a sink's share runs at
-       the open share of its group's gate today
+   * - (b) group gates of the video and audio sections: ``u_gate_buffer`` and ``u_gate_regen`` at the root in place
+       of the video unit gate, ``u_gate_measure`` and ``u_gate_sample`` on the ungated tree in place of the audio
+       unit gate, the re-framer gate unchanged
+     - routed, from ``full-8`` with the open shares of run ``gates-design-1``: video section tree 0.81, 0.64, 0.02 to
+       0.63 to 0.79, 0.11 to 0.16, 0.02; audio section tree 0.12, 0.10, 0.02 to 0.06 to 0.07, 0.04 to 0.05, 0.02;
+       ``clk_core`` ungated tree +0.03, +0.03, +0.01 (the accumulator's subtree and the new gate and register clock
+       pins); ``u_audio`` 0.156, 0.152, 0.115 to 0.139, 0.135, 0.114; ``u_timing_regen`` 0.239, 0.256, 0.053 to
+       0.223, 0.226, 0.055; ``u_rate_buffer`` 0.80, 0.18, 0.05 to 0.80, 0.16, 0.05. All standard cells 8.49, 5.05,
+       1.82 to 8.25 to 8.42, 4.42 to 4.48, 1.83, which is 52.5 to 54.3% at 1080p60 and 21.7 to 22.1% idle. The idle
+       ratio rises by a few tenths of a point, because full load falls and idle does not. The eight ``bank_open_q``
+       flops and the pending flag moved to the ungated clock add at most 0.01 mW in every workload
      - not yet measured
    * - (c) a shallower clock tree (``clk_core`` at the tree stage: 621 to 808 ps, mean 674 ps), with no delay chains
        that the budget does not list and smaller leaf buffers, in both domains
