@@ -162,6 +162,7 @@ module pcon #(
 
   // Crossing FIFO
   logic         fifo_rd_valid;
+  logic         fifo_rd_stored;
   logic [121:0] fifo_rd_entry;
   logic         fifo_rd_pop;
 
@@ -176,6 +177,7 @@ module pcon #(
     .core_rst_n         (core_rst_n),
     .link_in_reset_core (link_in_reset_core),
     .rd_valid           (fifo_rd_valid),
+    .rd_stored          (fifo_rd_stored),
     .rd_entry           (fifo_rd_entry),
     .rd_pop             (fifo_rd_pop)
   );
@@ -235,16 +237,24 @@ module pcon #(
     .line_overflow_event  (line_overflow)
   );
 
-  // Video gate, shared by the rate buffer and the timing regenerator
-  logic video_clk_gated;
+  // Video group gates, one for the rate buffer and one for the timing regenerator
+  logic buffer_clk_gated;
   logic buffer_gate_enable;
+  logic regen_clk_gated;
   logic regen_gate_enable;
 
-  pcon_clock_gate u_gate_video (
+  pcon_clock_gate u_gate_buffer (
     .clk         (clk_core),
-    .enable      (buffer_gate_enable | regen_gate_enable),
+    .enable      (buffer_gate_enable),
     .scan_enable (scan_enable),
-    .gated_clk   (video_clk_gated)
+    .gated_clk   (buffer_clk_gated)
+  );
+
+  pcon_clock_gate u_gate_regen (
+    .clk         (clk_core),
+    .enable      (regen_gate_enable),
+    .scan_enable (scan_enable),
+    .gated_clk   (regen_clk_gated)
   );
 
   // Rate buffer
@@ -261,6 +271,9 @@ module pcon #(
   logic                          fill_below;
   logic                          video_begin;
   logic                          video_flush;
+  logic                          video_begin_next;
+  logic                          video_flush_next;
+  logic                          dispatch_ahead;
   logic                          rd_issue;
   logic                          rd_slot;
   logic                          rd_slot_ahead;
@@ -273,13 +286,15 @@ module pcon #(
     .PIXELS_PER_CYCLE (PIXELS_PER_CYCLE)
   ) u_rate_buffer (
     .clk              (clk_core),
-    .clk_gated        (video_clk_gated),
+    .clk_gated        (buffer_clk_gated),
     .rst_n            (core_rst_n),
     .scan_enable      (scan_enable),
     .gate_enable      (buffer_gate_enable),
     .rd_valid         (fifo_rd_valid),
+    .rd_stored        (fifo_rd_stored),
     .rd_entry         (fifo_rd_entry),
     .rd_pop           (fifo_rd_pop),
+    .dispatch_ahead   (dispatch_ahead),
     .pkt_valid        (pkt_valid),
     .pkt_type         (pkt_type),
     .pkt_hb1          (pkt_hb1),
@@ -295,6 +310,8 @@ module pcon #(
     .fill_below       (fill_below),
     .video_begin      (video_begin),
     .video_flush      (video_flush),
+    .video_begin_next (video_begin_next),
+    .video_flush_next (video_flush_next),
     .rd_issue         (rd_issue),
     .rd_slot          (rd_slot),
     .rd_slot_ahead    (rd_slot_ahead),
@@ -319,7 +336,7 @@ module pcon #(
 
   pcon_timing_regen u_timing_regen (
     .clk                (clk_core),
-    .clk_gated          (video_clk_gated),
+    .clk_gated          (regen_clk_gated),
     .rst_n              (core_rst_n),
     .gate_enable        (regen_gate_enable),
     .pkt_valid          (pkt_valid),
@@ -335,6 +352,9 @@ module pcon #(
     .fill_below         (fill_below),
     .video_begin        (video_begin),
     .video_flush        (video_flush),
+    .video_begin_next   (video_begin_next),
+    .video_flush_next   (video_flush_next),
+    .dispatch_ahead     (dispatch_ahead),
     .core_video_enable  (core_video_enable),
     .core_config_valid  (core_config_valid),
     .link_in_reset_core (link_in_reset_core),
@@ -355,20 +375,11 @@ module pcon #(
   );
 
   // Audio and infoframe re-framer
-  logic        audio_gate_enable;
-  logic        audio_clk_gated;
   logic        reframer_gate_enable;
   logic        reframer_clk_gated;
   logic        island_valid;
   logic [63:0] island_part;
   logic        island_take;
-
-  pcon_clock_gate u_gate_audio (
-    .clk         (clk_core),
-    .enable      (audio_gate_enable),
-    .scan_enable (scan_enable),
-    .gated_clk   (audio_clk_gated)
-  );
 
   pcon_clock_gate u_gate_reframer (
     .clk         (clk_core),
@@ -379,7 +390,6 @@ module pcon #(
 
   pcon_audio u_audio (
     .clk_core             (clk_core),
-    .clk_gated            (audio_clk_gated),
     .reframer_clk         (reframer_clk_gated),
     .rst_n                (core_rst_n),
     .clk_link             (clk_link),
@@ -404,7 +414,6 @@ module pcon #(
     .island_take          (island_take),
     .audio_cts            (audio_cts),
     .audio_overflow_event (audio_overflow_event),
-    .gate_enable          (audio_gate_enable),
     .reframer_gate_enable (reframer_gate_enable)
   );
 

@@ -2,7 +2,6 @@
 
 module pcon_audio (
   input  logic        clk_core,
-  input  logic        clk_gated,
   input  logic        reframer_clk,
   input  logic        rst_n,
   input  logic        clk_link,
@@ -31,7 +30,6 @@ module pcon_audio (
 
   output logic [19:0] audio_cts,
   output logic        audio_overflow_event,
-  output logic        gate_enable,
   output logic        reframer_gate_enable
 );
 
@@ -53,7 +51,6 @@ module pcon_audio (
   logic        event_valid_q;
   logic        event_good_q;
   logic        frame_start_q;
-  logic        gate_enable_q;
   logic        busy;
   kind_t       kind;
 
@@ -94,25 +91,20 @@ module pcon_audio (
   end
 
   // Open the gate a cycle ahead of every input and keep it open while work is left. A link reset needs one gated
-  // edge to clear the held state, so only its first cycle opens the gate. The unit gate also carries the CTS
-  // measurement. The re-framer gate, beside it at the root, leaves the measurement out but for the end of a window.
+  // edge to clear the held state, so only its first cycle opens the gate. The CTS measurement has gates of its own
+  // and opens this one only for the end of a window.
   logic link_reset_seen_q;
   logic reframer_enable_q;
-  logic measure_busy;
   logic measure_ending;
   logic measure_valid;
 
   always_ff @(posedge clk_core) begin
     link_reset_seen_q <= link_in_reset_core;
-    gate_enable_q     <= !rst_n || reset_q || pkt_valid || event_relevant || frame_start_pulse
-                      || (link_in_reset_core && !link_reset_seen_q)
-                      || word_valid_q || event_valid_q || frame_start_q || busy || measure_busy;
     reframer_enable_q <= !rst_n || reset_q || pkt_valid || event_relevant || frame_start_pulse
                       || (link_in_reset_core && !link_reset_seen_q)
                       || word_valid_q || event_valid_q || frame_start_q || busy || measure_ending || measure_valid;
   end
 
-  assign gate_enable          = gate_enable_q;
   assign reframer_gate_enable = reframer_enable_q;
 
   // Audio runs once the shadows are loaded and the link is out of reset
@@ -390,16 +382,16 @@ module pcon_audio (
   pcon_audio_measure u_measure (
     .clk_link      (clk_link),
     .link_rst_n    (link_rst_n),
-    .clk           (clk_gated),
+    .clk           (clk_core),
     .scan_enable   (scan_enable),
     .reset         (reset_q),
     .enable        (measure_enable),
+    .reframer_open (reframer_enable_q),
     .window        (core_audio_window),
     .length        (measure_length),
     .length_window (measure_window),
     .length_valid  (measure_valid),
-    .ending        (measure_ending),
-    .busy          (measure_busy)
+    .ending        (measure_ending)
   );
 
   pcon_audio_cts u_cts (

@@ -7,12 +7,12 @@ module pcon_audio_measure (
   input  logic        scan_enable,
   input  logic        reset,
   input  logic        enable,
+  input  logic        reframer_open,
   input  logic [4:0]  window,
   output logic [20:0] length,
   output logic [4:0]  length_window,
   output logic        length_valid,
-  output logic        ending,
-  output logic        busy
+  output logic        ending
 );
 
   typedef enum logic [1:0] {
@@ -100,8 +100,28 @@ module pcon_audio_measure (
   logic [4:0]  length_window_q;
   logic        length_valid_q;
 
-  // Wait four edges after enabling, since the synchronizer and converter may hold values from before the gate closed
+  // Clock the measurement while the re-framer gate is open, or while it was enabled, running or holding a result in
+  // the cycle before. A new enable therefore starts the settle at the first edge that the re-framer gate or the
+  // measurement itself passes, as in release 1.0, and not always at the edge in which the enable rises.
+  logic busy;
+  logic busy_q;
+  logic measure_clk;
+
+  assign busy = enable || (state_q != IDLE) || length_valid_q;
+
   always_ff @(posedge clk) begin
+    busy_q <= busy;
+  end
+
+  pcon_clock_gate u_gate_measure (
+    .clk         (clk),
+    .enable      (reframer_open || busy_q),
+    .scan_enable (scan_enable),
+    .gated_clk   (measure_clk)
+  );
+
+  // Wait four edges after enabling, since the synchronizer and converter may hold values from before the gate closed
+  always_ff @(posedge measure_clk) begin
     if (reset || !enable) begin
       state_q        <= IDLE;
       settle_q       <= '0;
@@ -131,7 +151,10 @@ module pcon_audio_measure (
             remaining_q     <= window_last;
             window_q        <= window_log;
           end else begin
-            remaining_q <= remaining_q - 20'd1;
+            remaining_q[3:0] <= remaining_q[3:0] - 4'd1;
+            if (remaining_q[3:0] == 4'd0) begin
+              remaining_q[19:4] <= remaining_q[19:4] - 16'd1;
+            end
           end
         end
       endcase
@@ -142,6 +165,5 @@ module pcon_audio_measure (
   assign length_window = length_window_q;
   assign length_valid  = length_valid_q;
   assign ending        = enable && !reset && state_q == MEASURE && remaining_q == '0;
-  assign busy          = enable || (state_q != IDLE) || length_valid_q;
 
 endmodule

@@ -12,6 +12,7 @@ module pcon_cdc_fifo (
   input  logic         core_rst_n,
   input  logic         link_in_reset_core,
   output logic         rd_valid,
+  output logic         rd_stored,
   output logic [121:0] rd_entry,
   input  logic         rd_pop
 );
@@ -134,7 +135,8 @@ module pcon_cdc_fifo (
     end
   end
 
-  assign rd_valid = head_valid_q;
-  assign rd_entry = head_q;
+  assign rd_valid  = head_valid_q;
+  assign rd_stored = stored;
+  assign rd_entry  = head_q;
 
 endmodule

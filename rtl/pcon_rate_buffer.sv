@@ -10,8 +10,10 @@ module pcon_rate_buffer #(
   output logic                             gate_enable,
 
   input  logic                             rd_valid,
+  input  logic                             rd_stored,
   input  logic [121:0]                     rd_entry,
   output logic                             rd_pop,
+  output logic                             dispatch_ahead,
 
   output logic                             pkt_valid,
   output logic [7:0]                       pkt_type,
@@ -29,6 +31,8 @@ module pcon_rate_buffer #(
   output logic                             fill_below,
   input  logic                             video_begin,
   input  logic                             video_flush,
+  input  logic                             video_begin_next,
+  input  logic                             video_flush_next,
 
   input  logic                             rd_issue,
   input  logic                             rd_slot,
@@ -44,7 +48,8 @@ module pcon_rate_buffer #(
   localparam int Banks = 8;
 
   logic reset_q;
-  logic gate_enable_q;
+  logic pop_enable_q;
+  logic buffer_open_q;
 
   logic         wr_pending_q;
   logic         wr_first_q;
@@ -85,13 +90,11 @@ module pcon_rate_buffer #(
     reset_q <= ~rst_n;
   end
 
-  // Keep the gate open one cycle ahead of every change of a gated register: an entry waiting in the FIFO, a write
-  // waiting for its bank, playback, a begin or flush from the regenerator, and the last data stage of a read.
+  // Allow a pop only in the cycles of release 1.0: an entry waiting in the FIFO, a write waiting for its bank,
+  // playback, a begin or flush from the regenerator, and the last data stage of a read.
   always_ff @(posedge clk) begin
-    gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | playing_q | video_begin | video_flush | issue_q;
+    pop_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | playing_q | video_begin | video_flush | issue_q;
   end
-
-  assign gate_enable = gate_enable_q;
 
   // Decode the entry at the FIFO head
   logic [1:0] head_tag;
@@ -128,8 +131,11 @@ module pcon_rate_buffer #(
   assign write_blocked = (read_possible & (read_bank == write_bank)) | buffer_full;
   assign write_go      = wr_pending_q & ~write_blocked;
 
-  // Pop only out of reset, when the holding register is free at this edge and the gate clocks it
-  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & write_blocked);
+  // Pop only out of reset, when the holding register is free at this edge and the pop is allowed
+  assign rd_pop = rd_valid & pop_enable_q & ~reset_q & ~(wr_pending_q & write_blocked);
+
+  // Tell the regenerator about a packet word or an event at the FIFO head
+  assign dispatch_ahead = rd_valid & rd_entry[121];
 
   // Hold the pixel word until its bank is free
   always_ff @(posedge clk_gated) begin
@@ -283,10 +289,10 @@ module pcon_rate_buffer #(
   assign read_may_follow = rd_slot_ahead & ~video_flush & (video_begin | (playing_q & (write_go | ~none_unread)));
   assign read_bank_step  = read_bank + 3'(rd_ptr_q[0]);
 
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (reset_q) begin
       bank_open_q <= '0;
-    end else begin
+    end else if (pending_next || read_may_follow || bank_open_q != '0) begin
       for (int i = 0; i < Banks; i++) begin
         bank_open_q[i] <= (pending_next & (write_bank_next == 3'(i))) |
                           (read_may_follow & (video_begin ? frame_start_q[2:0] == 3'(i)
@@ -294,6 +300,15 @@ module pcon_rate_buffer #(
       end
     end
   end
+
+  // Open the group gate one cycle ahead of every change of a gated register: an entry at the FIFO head or in
+  // storage, a word for the holding register, a possible or issued read and its data stage, and a begin or flush
+  always_ff @(posedge clk) begin
+    buffer_open_q <= ~rst_n | reset_q | rd_valid | rd_stored | pending_next | read_may_follow | read_go | issue_q
+                     | video_begin_next | video_flush_next;
+  end
+
+  assign gate_enable = buffer_open_q;
 
   // Drive the banks
   logic [Banks-1:0] bank_ce;
@@ -438,6 +453,12 @@ module pcon_rate_buffer #(
   assign fill_above     = fill_above_q;
   assign fill_below     = fill_below_q;
 
+  // Collect the conditions under which a register below the buffer gate can change
+  logic buffer_loads;
+
+  assign buffer_loads = rd_pop | write_go | pkt_valid_q | event_valid_q | video_begin | video_flush | read_go
+                        | issue_q | rd_data_valid_q | (available_next != rd_available_q);
+
   // Check the packer and the regenerator
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -453,6 +474,10 @@ module pcon_rate_buffer #(
         else $error("read and write in bank %0d at the same edge", read_bank);
       assert ((bank_ce & ~bank_open_q) == '0)
         else $error("bank access with its clock gate closed (ce %b, open %b)", bank_ce, bank_open_q);
+      assert (buffer_open_q || bank_open_q == '0)
+        else $error("bank gate %b open with the buffer gate closed", bank_open_q);
+      assert (buffer_open_q || !buffer_loads)
+        else $error("rate buffer register loads with the buffer gate closed");
     end
   end
 

@@ -20,6 +20,9 @@ module pcon_timing_regen (
   input  logic        fill_below,
   output logic        video_begin,
   output logic        video_flush,
+  output logic        video_begin_next,
+  output logic        video_flush_next,
+  input  logic        dispatch_ahead,
 
   input  logic        core_video_enable,
   input  logic        core_config_valid,
@@ -49,7 +52,7 @@ module pcon_timing_regen (
   } state_t;
 
   logic   reset_q;
-  logic   gate_enable_q;
+  logic   regen_open_q;
   state_t state_q;
   logic [1:0] start_count_q;
   logic   video_begin_q;
@@ -238,19 +241,13 @@ module pcon_timing_regen (
     end
   end
 
-  assign video_begin   = video_begin_q;
-  assign video_flush   = video_flush_q;
+  assign video_begin      = video_begin_q;
+  assign video_flush      = video_flush_q;
+  assign video_begin_next = begin_now;
+  assign video_flush_next = flush_now;
   assign video_stop    = video_stop_q;
   assign video_active  = state_q != Idle;
   assign stream_active = state_q != Idle;
-
-  // Open the gate one cycle ahead of every change of a gated register
-  always_ff @(posedge clk) begin
-    gate_enable_q <= ~rst_n | reset_q | (state_q != Idle) | begin_now | flush_now | link_in_reset_core
-                     | event_valid | msa_busy;
-  end
-
-  assign gate_enable = gate_enable_q;
 
   // Collect the MSA words. A complete MSA whose values are refused ends with a bad-packet event, and it still
   // replaces the pending set, so that video stays stopped until a valid MSA arrives. Any other bad MSA is dropped.
@@ -383,8 +380,8 @@ module pcon_timing_regen (
     end
   end
 
-  // Load the pending parameters
-  always_ff @(posedge clk_gated) begin
+  // Load the pending parameters. The valid flag is on the free clock, so that a link reset clears it at once.
+  always_ff @(posedge clk) begin
     if (reset_q || link_in_reset_core) begin
       pend_valid_q <= 1'b0;
     end else if (s4_valid_q) begin
@@ -530,14 +527,14 @@ module pcon_timing_regen (
   assign sum_m = acc_q + m_q;
   assign sum_d = {1'b0, acc_q} + {1'b0, d_q};
 
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk) begin
     if (reset_q || video_begin_q || n_changed_q || n_changed_late_q) begin
       acc_q  <= '0;
       wrap_q <= 1'b0;
     end else if (running) begin
       acc_q  <= sum_d[24] ? sum_d[23:0] : sum_m;
       wrap_q <= sum_d[24];
-    end else begin
+    end else if (wrap_q) begin
       wrap_q <= 1'b0;
     end
   end
@@ -625,11 +622,31 @@ module pcon_timing_regen (
   assign word_due          = word_due_q;
   assign frame_start_pulse = frame_start_pulse_q;
 
-  // Check that the trimmed increment stays below N
+  // Open the gate one cycle ahead of every change of a gated register but those of a wrap, which wrap_q opens in
+  // its own cycle. Stops and link resets change only the run state here, which is on the free clock.
+  always_ff @(posedge clk) begin
+    regen_open_q <= ~rst_n | reset_q | begin_now | video_begin_q | dispatch_ahead | event_valid | msa_busy | fire
+                    | trim_due_q | seq_start_q | seq_busy_q | operands_changed_q | n_changed_q;
+  end
+
+  assign gate_enable = regen_open_q | wrap_q;
+
+  // Collect the conditions under which a register below the regenerator gate can change
+  logic regen_loads;
+
+  assign regen_loads = pkt_valid | event_valid | msa_busy | video_begin_q | fire | n_changed_q | n_changed_late_q
+                       | trim_due_q | seq_start_q | seq_busy_q | operands_change | operands_changed_q
+                       | operands_settling_q | line_valid_q | word_due_q | frame_start_pulse_q;
+
+  // Check that the trimmed increment stays below N, and that the gate is open for every load
   always_ff @(posedge clk) begin
     if (!reset_q && running) begin
       assert (m_q < n_q)
         else $error("pixel-rate increment %0d not below N %0d", m_q, n_q);
+    end
+    if (!reset_q) begin
+      assert (gate_enable || !regen_loads)
+        else $error("regenerator register loads with its gate closed");
     end
   end
 

@@ -30,11 +30,13 @@ REFERENCE_COMMIT = "402174a"
 CURRENT_PREFIX = "current_"
 REFERENCE_PREFIX = "reference_"
 
-# The ports, and reframer_gate: the cycles in which the current RTL's re-framer gate enable is high without the audio
-# unit gate enable, under which the re-framer hung in the reference (counted as mismatches of a constant zero)
-PORTS = ["tx_valid", "tx_chars", "cfg_rsp_valid", "cfg_rsp_data", "scan_out_core", "scan_out_link", "reframer_gate"]
+# The ports, and one count for each group gate: the cycles in which the registers of its group differ from those of a
+# copy of the current RTL with every gate open (video groups) or from those of the reference (re-framer and
+# measurement), counted as mismatches of a constant zero
+GATES = ["buffer_gate", "regen_gate", "reframer_gate", "measure_gate"]
+PORTS = ["tx_valid", "tx_chars", "cfg_rsp_valid", "cfg_rsp_data", "scan_out_core", "scan_out_link"] + GATES
 # Only some cases read registers, so cfg_rsp_data is held to a compared cycle over the whole run instead
-PORTS_IN_EVERY_CASE = ["tx_valid", "tx_chars", "cfg_rsp_valid", "reframer_gate"]
+PORTS_IN_EVERY_CASE = ["tx_valid", "tx_chars", "cfg_rsp_valid"] + GATES
 
 MAX_JOBS = 4
 # Each compile and simulation is bounded by the processor time that it uses, which the machine's load does not move
@@ -43,11 +45,13 @@ COMPILE_CPU_SECONDS = 600
 RUN_CPU_SECONDS = 120
 
 
-# Verilator settings of the sign-off bench. Duplicate modules stay a warning, which the compile step reads.
+# Verilator settings of the sign-off bench. Duplicate modules stay a warning, which the compile step reads. A failed
+# assertion does not stop the run, so that the comparison still counts the mismatch that follows it; its %Error line
+# fails the case all the same.
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                    "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique",
-                   "--x-assign", "unique"]
-RUN_FLAGS = ["+verilator+seed+1"]
+                   "--x-assign", "unique", "--no-stop-fail"]
+RUN_FLAGS = ["+verilator+seed+1", "+verilator+error+limit+1000000"]
 
 # Self-test edits, each with the short case and the port that must fail
 SELFTEST_CASES = [
@@ -69,12 +73,37 @@ SELFTEST_CASES = [
         "port": "cfg_rsp_data",
     },
     {
+        "name": "buffer_gate",
+        "file": "rtl/pcon_rate_buffer.sv",
+        "what": "the buffer gate's enable loses its term for an entry in FIFO storage",
+        "edits": [(r"reset_q \| rd_valid \| rd_stored \|", "reset_q | rd_valid |")],
+        "case": "stops",
+        "port": "buffer_gate",
+    },
+    {
+        "name": "regen_gate",
+        "file": "rtl/pcon_timing_regen.sv",
+        "what": "the regenerator gate's enable loses its term for a packet word or event at the FIFO head",
+        "edits": [(r"video_begin_q \| dispatch_ahead \|", "video_begin_q |")],
+        "case": "stops",
+        "port": "regen_gate",
+    },
+    {
         "name": "reframer_gate",
         "file": "rtl/pcon_audio.sv",
-        "what": "the re-framer gate's enable is loaded high in every cycle, so it no longer implies the unit gate's",
-        "edits": [(r"reframer_enable_q <= !rst_n \|\|", "reframer_enable_q <= 1'b1 ||")],
-        "case": "idle",
+        "what": "the re-framer gate's enable loses its term for a packet word in the next cycle",
+        "edits": [(r"reframer_enable_q <= !rst_n \|\| reset_q \|\| pkt_valid \|\|",
+                   "reframer_enable_q <= !rst_n || reset_q ||")],
+        "case": "video1080",
         "port": "reframer_gate",
+    },
+    {
+        "name": "measure_gate",
+        "file": "rtl/pcon_audio_measure.sv",
+        "what": "the measurement gate loses its term for a measurement busy in the cycle before",
+        "edits": [(r"\.enable      \(reframer_open \|\| busy_q\),", ".enable      (reframer_open),")],
+        "case": "video1080",
+        "port": "measure_gate",
     },
 ]
 

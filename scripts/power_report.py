@@ -393,7 +393,8 @@ ROLE_HEADINGS = {"clock tree": "tree", "clock gates": "gates", "register clock p
 BUDGET_UNITS = {"u_frl_packer": "u_frl_packer", "u_audio": "u_audio", "u_timing_regen": "u_timing_regen",
                 "u_rate_buffer": "u_rate_buffer", "u_ingress": "u_ingress", "u_cdc_fifo": "u_cdc_fifo",
                 "u_regs": "u_regs and u_cfg_sync", "u_cfg_sync": "u_regs and u_cfg_sync"}
-BUDGET_SECTIONS = {"u_gate_video": "video section tree", "u_gate_audio": "audio section tree",
+BUDGET_SECTIONS = {"u_gate_buffer": "video section tree", "u_gate_regen": "video section tree",
+                   "u_gate_video": "video section tree", "u_gate_audio": "audio section tree",
                    "u_gate_reframer": "audio section tree", "u_audio": "audio section tree",
                    "u_gate_packer": "packer section tree", "u_gate_ingress": "ingress section tree"}
 BUDGET_TOP = "top buffers, gate cells, reset synchronizers"

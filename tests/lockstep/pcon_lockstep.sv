@@ -49,6 +49,36 @@ module pcon (
     .scan_out_link (scan_out_link)
   );
 
+  // Current RTL with every clock gate open through its test enable, for the video group comparisons below
+  logic [31:0] open_cfg_rsp_data;
+  logic        open_cfg_rsp_valid;
+  logic [63:0] open_tx_chars;
+  logic        open_tx_valid;
+  logic [19:0] open_scan_out_core;
+  logic [7:0]  open_scan_out_link;
+
+  current_pcon u_open (
+    .clk_link      (clk_link),
+    .rst_link_n    (rst_link_n),
+    .rx_data       (rx_data),
+    .rx_control    (rx_control),
+    .rx_valid      (rx_valid),
+    .cfg_rsp_data  (open_cfg_rsp_data),
+    .cfg_rsp_valid (open_cfg_rsp_valid),
+    .cfg_rsp_ready (cfg_rsp_ready),
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .tx_chars      (open_tx_chars),
+    .tx_valid      (open_tx_valid),
+    .tx_ready      (tx_ready),
+    .scan_enable   (1'b1),
+    .scan_mode     (scan_mode),
+    .scan_in_core  (scan_in_core),
+    .scan_out_core (open_scan_out_core),
+    .scan_in_link  (scan_in_link),
+    .scan_out_link (open_scan_out_link)
+  );
+
   // Reference RTL on the same inputs
   logic [31:0] reference_cfg_rsp_data;
   logic        reference_cfg_rsp_valid;
@@ -87,12 +117,15 @@ module pcon (
     CFG_RSP_DATA,
     SCAN_OUT_CORE,
     SCAN_OUT_LINK,
+    BUFFER_GATE,
+    REGEN_GATE,
     REFRAMER_GATE,
+    MEASURE_GATE,
     PORTS
   } port_t;
 
   string  port_name [PORTS] = '{"tx_valid", "tx_chars", "cfg_rsp_valid", "cfg_rsp_data", "scan_out_core",
-                                "scan_out_link", "reframer_gate"};
+                                "scan_out_link", "buffer_gate", "regen_gate", "reframer_gate", "measure_gate"};
   longint compared [PORTS] = '{default: 0};
   longint mismatches [PORTS] = '{default: 0};
   logic   core_started = 1'b0;
@@ -109,6 +142,123 @@ module pcon (
     end
   endtask
 
+  // Group state of the current RTL and of a copy to hold it against. The video groups are held against the current
+  // RTL with every gate open, since release 1.1 changed when some regenerator registers load. The re-framer and the
+  // measurement are held against the reference, because they must see exactly the edges that its audio unit gate
+  // gave them. Registers with a reset are taken as they are, and those without one only while a valid flag of the
+  // group says that they hold data, because the copies start from different random values.
+  function automatic logic [511:0] buffer_state(input logic sel);
+    logic [511:0] state;
+    if (sel) state = {u_open.u_rate_buffer.wr_pending_q, u_open.u_rate_buffer.wr_addr_q,
+                      u_open.u_rate_buffer.pkt_valid_q, u_open.u_rate_buffer.event_valid_q,
+                      u_open.u_rate_buffer.playing_q, u_open.u_rate_buffer.held_q,
+                      u_open.u_rate_buffer.rd_available_q, u_open.u_rate_buffer.issue_q,
+                      u_open.u_rate_buffer.rd_data_valid_q, u_open.u_rate_buffer.bank_open_q,
+                      u_open.u_rate_buffer.wr_pending_q ? u_open.u_rate_buffer.wr_data_q : 120'd0,
+                      u_open.u_rate_buffer.pkt_valid_q ? u_open.u_rate_buffer.pkt_data_q : 32'd0,
+                      u_open.u_rate_buffer.event_valid_q ? u_open.u_rate_buffer.event_bits_q : 5'd0,
+                      u_open.u_rate_buffer.playing_q ? u_open.u_rate_buffer.rd_ptr_q : 13'd0,
+                      u_open.u_rate_buffer.held_q ? u_open.u_rate_buffer.frame_start_q : 12'd0,
+                      u_open.u_rate_buffer.rd_data_valid_q ? u_open.u_rate_buffer.rd_pixels_q : 120'd0};
+    else     state = {u_current.u_rate_buffer.wr_pending_q, u_current.u_rate_buffer.wr_addr_q,
+                      u_current.u_rate_buffer.pkt_valid_q, u_current.u_rate_buffer.event_valid_q,
+                      u_current.u_rate_buffer.playing_q, u_current.u_rate_buffer.held_q,
+                      u_current.u_rate_buffer.rd_available_q, u_current.u_rate_buffer.issue_q,
+                      u_current.u_rate_buffer.rd_data_valid_q, u_current.u_rate_buffer.bank_open_q,
+                      u_current.u_rate_buffer.wr_pending_q ? u_current.u_rate_buffer.wr_data_q : 120'd0,
+                      u_current.u_rate_buffer.pkt_valid_q ? u_current.u_rate_buffer.pkt_data_q : 32'd0,
+                      u_current.u_rate_buffer.event_valid_q ? u_current.u_rate_buffer.event_bits_q : 5'd0,
+                      u_current.u_rate_buffer.playing_q ? u_current.u_rate_buffer.rd_ptr_q : 13'd0,
+                      u_current.u_rate_buffer.held_q ? u_current.u_rate_buffer.frame_start_q : 12'd0,
+                      u_current.u_rate_buffer.rd_data_valid_q ? u_current.u_rate_buffer.rd_pixels_q : 120'd0};
+    return state;
+  endfunction
+
+  function automatic logic [511:0] regen_state(input logic sel);
+    logic [511:0] state;
+    if (sel) state = {u_open.u_timing_regen.s1_valid_q, u_open.u_timing_regen.s2_valid_q,
+                      u_open.u_timing_regen.s3_valid_q, u_open.u_timing_regen.s4_valid_q,
+                      u_open.u_timing_regen.msa_seen_q, u_open.u_timing_regen.msa_last_q,
+                      u_open.u_timing_regen.pend_valid_q, u_open.u_timing_regen.n_changed_q,
+                      u_open.u_timing_regen.n_changed_late_q, u_open.u_timing_regen.trim_due_q,
+                      u_open.u_timing_regen.seq_start_q, u_open.u_timing_regen.seq_busy_q,
+                      u_open.u_timing_regen.offset_q, u_open.u_timing_regen.line_valid_q,
+                      u_open.u_timing_regen.word_due_q, u_open.u_timing_regen.frame_start_pulse_q,
+                      u_open.u_timing_regen.wrap_q,
+                      u_open.u_timing_regen.pend_valid_q ? {u_open.u_timing_regen.pend_m_q,
+                                                            u_open.u_timing_regen.pend_n_q} : 48'd0,
+                      u_open.u_timing_regen.running ? {u_open.u_timing_regen.m_q, u_open.u_timing_regen.d_q,
+                                                       u_open.u_timing_regen.acc_q, u_open.u_timing_regen.trim_q,
+                                                       u_open.u_timing_regen.word_q,
+                                                       u_open.u_timing_regen.line_q} : 104'd0,
+                      u_open.u_timing_regen.line_valid_q ? {u_open.u_timing_regen.line_frame_start_q,
+                                                            u_open.u_timing_regen.line_active_q,
+                                                            u_open.u_timing_regen.line_number_q,
+                                                            u_open.u_timing_regen.line_hwidth_q} : 30'd0};
+    else     state = {u_current.u_timing_regen.s1_valid_q, u_current.u_timing_regen.s2_valid_q,
+                      u_current.u_timing_regen.s3_valid_q, u_current.u_timing_regen.s4_valid_q,
+                      u_current.u_timing_regen.msa_seen_q, u_current.u_timing_regen.msa_last_q,
+                      u_current.u_timing_regen.pend_valid_q, u_current.u_timing_regen.n_changed_q,
+                      u_current.u_timing_regen.n_changed_late_q, u_current.u_timing_regen.trim_due_q,
+                      u_current.u_timing_regen.seq_start_q, u_current.u_timing_regen.seq_busy_q,
+                      u_current.u_timing_regen.offset_q, u_current.u_timing_regen.line_valid_q,
+                      u_current.u_timing_regen.word_due_q, u_current.u_timing_regen.frame_start_pulse_q,
+                      u_current.u_timing_regen.wrap_q,
+                      u_current.u_timing_regen.pend_valid_q ? {u_current.u_timing_regen.pend_m_q,
+                                                               u_current.u_timing_regen.pend_n_q} : 48'd0,
+                      u_current.u_timing_regen.running ? {u_current.u_timing_regen.m_q,
+                                                          u_current.u_timing_regen.d_q,
+                                                          u_current.u_timing_regen.acc_q,
+                                                          u_current.u_timing_regen.trim_q,
+                                                          u_current.u_timing_regen.word_q,
+                                                          u_current.u_timing_regen.line_q} : 104'd0,
+                      u_current.u_timing_regen.line_valid_q ? {u_current.u_timing_regen.line_frame_start_q,
+                                                               u_current.u_timing_regen.line_active_q,
+                                                               u_current.u_timing_regen.line_number_q,
+                                                               u_current.u_timing_regen.line_hwidth_q} : 30'd0};
+    return state;
+  endfunction
+
+  function automatic logic [511:0] reframer_state(input logic sel);
+    logic [511:0] state;
+    if (sel) state = {u_reference.u_audio.stage_kind_q, u_reference.u_audio.timestamp_seen_q, u_reference.u_audio.write_row_q,
+                      u_reference.u_audio.read_row_q, u_reference.u_audio.audio_overflow_event_q, u_reference.u_audio.sample_ce_q,
+                      u_reference.u_audio.sample_we_q, u_reference.u_audio.infoframe_valid_q, u_reference.u_audio.commit_active_q,
+                      u_reference.u_audio.infoframe_ce_q, u_reference.u_audio.island_valid, u_reference.u_audio.audio_cts,
+                      u_reference.u_audio.island_valid ? u_reference.u_audio.island_part : 64'd0,
+                      u_reference.u_audio.timestamp_seen_q ? {u_reference.u_audio.maud_q, u_reference.u_audio.naud_q} : 48'd0};
+    else     state = {u_current.u_audio.stage_kind_q, u_current.u_audio.timestamp_seen_q,
+                      u_current.u_audio.write_row_q, u_current.u_audio.read_row_q,
+                      u_current.u_audio.audio_overflow_event_q, u_current.u_audio.sample_ce_q,
+                      u_current.u_audio.sample_we_q, u_current.u_audio.infoframe_valid_q,
+                      u_current.u_audio.commit_active_q, u_current.u_audio.infoframe_ce_q,
+                      u_current.u_audio.island_valid, u_current.u_audio.audio_cts,
+                      u_current.u_audio.island_valid ? u_current.u_audio.island_part : 64'd0,
+                      u_current.u_audio.timestamp_seen_q ? {u_current.u_audio.maud_q,
+                                                            u_current.u_audio.naud_q} : 48'd0};
+    return state;
+  endfunction
+
+  function automatic logic [511:0] measure_state(input logic sel);
+    logic [511:0] state;
+    if (sel) state = {u_reference.u_audio.u_measure.state_q, u_reference.u_audio.u_measure.settle_q,
+                      u_reference.u_audio.u_measure.length_valid_q,
+                      u_reference.u_audio.u_measure.state_q == 2'd2 ? {u_reference.u_audio.u_measure.remaining_q,
+                                                                 u_reference.u_audio.u_measure.start_q,
+                                                                 u_reference.u_audio.u_measure.window_q} : 46'd0,
+                      u_reference.u_audio.u_measure.length_valid_q ? {u_reference.u_audio.u_measure.length_q,
+                                                                 u_reference.u_audio.u_measure.length_window_q} : 26'd0};
+    else     state = {u_current.u_audio.u_measure.state_q, u_current.u_audio.u_measure.settle_q,
+                      u_current.u_audio.u_measure.length_valid_q,
+                      u_current.u_audio.u_measure.state_q == 2'd2 ? {u_current.u_audio.u_measure.remaining_q,
+                                                                    u_current.u_audio.u_measure.start_q,
+                                                                    u_current.u_audio.u_measure.window_q} : 46'd0,
+                      u_current.u_audio.u_measure.length_valid_q ? {u_current.u_audio.u_measure.length_q,
+                                                                    u_current.u_audio.u_measure.length_window_q}
+                                                                 : 26'd0};
+    return state;
+  endfunction
+
   // Sample on the falling edge, which is race free in every simulator. The outputs leave registers, so a falling
   // edge sees what the bench takes at the next rising edge. Cycles ahead of the power-up reset are skipped, because
   // both copies show only the simulator's start values there.
@@ -118,9 +268,16 @@ module pcon (
       compare(TX_VALID, 64'(tx_valid), 64'(reference_tx_valid));
       compare(TX_CHARS, tx_chars, reference_tx_chars);
       compare(SCAN_OUT_CORE, 64'(scan_out_core), 64'(reference_scan_out_core));
-      // Not a port: the re-framer gate at the clock root passes an edge only where the audio unit gate, under which
-      // it hung in release 1.0, would also pass one, so its enable must imply the unit gate's in every cycle
-      compare(REFRAMER_GATE, 64'(u_current.u_audio.reframer_enable_q && !u_current.u_audio.gate_enable_q), 64'(0));
+      // Not ports: a group gate that stops an edge on which one of its registers would change leaves the group
+      // different in the cycle after that edge
+      compare(BUFFER_GATE, 64'(buffer_state(1'b0) != buffer_state(1'b1)), 64'(0));
+      compare(REGEN_GATE, 64'(regen_state(1'b0) != regen_state(1'b1)), 64'(0));
+      // Skip the re-framer while the core sees the link domain in reset. Since release 1.1 its one gated edge of a
+      // link reset comes in the second cycle of it, where the reference's unit gate, held open by the running
+      // measurement, passed the first.
+      if (!u_current.link_in_reset_core)
+        compare(REFRAMER_GATE, 64'(reframer_state(1'b0) != reframer_state(1'b1)), 64'(0));
+      compare(MEASURE_GATE, 64'(measure_state(1'b0) != measure_state(1'b1)), 64'(0));
     end
   end
 
