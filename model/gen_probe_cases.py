@@ -277,9 +277,108 @@ def run_fifo_fill_stop():
     return early_frames("fifo_fill_stop", 53, HELD_ENTRIES - 1, stop=True)
 
 
+# Link resets of four link cycles, the shortest that the interface allows: in idle, in the MSA arithmetic (an MSA
+# sent whole in blanking, the reset 0 to 5 link cycles after its SE) and near the trim step at active line starts.
+# The first run has no audio. The second has audio as well, and an audio sample packet leaves after one of the
+# resets behind an MSA where the model expects none; release 1.0 sends it too.
+def link_reset_frames(name, seed, audio):
+    g = ProbeGenerator(name, seed)
+    g.mode = gc.small_mode(pixel_mhz=540, htotal=360, hwidth=256, vtotal=5, vheight=3, nvid=27000)
+    g.idle(8)
+    g.idle_lines(1)
+    g.note("link_reset_idle")
+    g.link_reset(4)
+    g.idle_lines(1)
+    if audio:
+        gc.stream_start(g, 24)
+    else:
+        gc.setup(g, fill_target=24)
+        g.restart_timeline()
+    g.frame()
+    g.frame()
+
+    # Reset right behind an MSA that the core takes while video runs
+    for gap in range(6):
+        g.frame(lines=1)
+        g.bs(0x01)
+        g.fill_until(g.cycle + 40)
+        g.packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+        g.idle(gap)
+        g.note("link_reset_msa")
+        g.link_reset(4)
+        g.idle_to_line_end()
+        g.stopped_lines(2)
+        g.frame()
+
+    # Reset a few data cycles into an active line, where the line start's trim step runs
+    def reset_here():
+        g.note("link_reset_trim")
+        g.link_reset(4)
+        g.idle_to_line_end()
+    for point in (0, 3, 6):
+        g.frame(interrupt=(1, point, reset_here))
+        g.stopped_lines(2)
+        g.frame()
+    g.drain(g.lag_ns(24) + 4000)
+    return g
+
+
+def run_link_reset_short():
+    return link_reset_frames("link_reset_short", 59, audio=False)
+
+
+def run_link_reset_audio():
+    return link_reset_frames("link_reset_audio", 59, audio=True)
+
+
+# Link resets of four link cycles at 1080p60's pixel rate, one data cycle apart from frame to frame, so that the
+# first cycle of the reset in the core falls in each cycle of a read burst and between bursts
+READ_BURST_MODE = dict(htotal=400, hwidth=320, vtotal=4, vheight=2, mvid=gc.MODE_1080P["mvid"],
+                       nvid=gc.MODE_1080P["nvid"])
+
+
+def run_link_reset_burst():
+    g = ProbeGenerator("link_reset_burst", 61)
+    g.mode = gc.Mode(**READ_BURST_MODE)
+    gc.stream_start(g, 24)
+    g.frame()
+
+    def reset_here():
+        g.note("link_reset")
+        g.link_reset(4)
+        g.idle_to_line_end()
+    for point in range(90, 102):
+        g.frame(interrupt=(1, point, reset_here))
+        g.stopped_lines(1)
+        g.frame()
+    g.drain(g.lag_ns(24) + 4000)
+    return g
+
+
+# Core resets of four core cycles at 1080p60's pixel rate, one data cycle apart from frame to frame, so that they fall
+# between two wraps, with a word in the holding register, and next to a read
+def run_core_reset_wrap():
+    g = ProbeGenerator("core_reset_wrap", 67)
+    g.mode = gc.Mode(**READ_BURST_MODE)
+    gc.stream_start(g, 24, channels=8)
+    g.frame()
+
+    def reset_here():
+        g.note("core_reset")
+        g.event("core_reset", 4)
+        return "continue"
+    for point in range(90, 98):
+        g.frame(interrupt=(1, point, reset_here))
+        g.frame()
+    gc.closing_reads(g)
+    g.drain(g.lag_ns(24) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
+RUNS += [run_link_reset_short, run_link_reset_audio, run_link_reset_burst, run_core_reset_wrap]
 
 
 def main():

@@ -17,9 +17,10 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 SIGNOFF_CONFIG = os.path.join(ROOT, "signoff", "pcon.toml")
 CELL_MODELS = "tests/lockstep/pcon_lockstep_cells.sv"
 
-# Probe cases that the bench fails on the current RTL, kept out of the extra bench until the RTL is fixed. None
-# stands now: ready_hold passes since the scheduler keeps two line groups, and runs in the extra bench.
-MISSES = []
+# Probe cases that the bench fails on the current RTL, kept out of the extra bench until the RTL or the model is
+# fixed. link_reset_audio: an audio sample packet leaves after a link reset of four link cycles behind an MSA, where
+# the model expects none; release 1.0 sends the same characters, and which side is right is not settled.
+MISSES = ["link_reset_audio"]
 PROBES = os.path.join(ROOT, "tests", "probes")
 
 # Verilator settings of the sign-off bench

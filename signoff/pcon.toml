@@ -103,13 +103,16 @@ fails = "bench"
 # tx_ready holds of 2,000 core cycles and at the interface's bound, which keep two line groups waiting, and one
 # beyond the bound, which cuts the video and sets STATUS.line_overflow.
 # fifo_fill_over and fifo_fill_stop send a frame early with one entry more than the core holds, a word or a stop event.
+# link_reset_short, link_reset_burst and core_reset_wrap put link resets of four link cycles in idle, behind an MSA
+# and at line starts, in each cycle around a read at 1080p60's rate, and core resets of four cycles between wraps.
 [[extra_bench]]
 top = "pcon_tb"
 files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+test=../probes/fifo_fill",
             "+test=../probes/ready_hold_short", "+test=../probes/ready_hold", "+test=../probes/ready_hold_bound",
-            "+test=../probes/ready_hold_cut", "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop"]
+            "+test=../probes/ready_hold_cut", "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop",
+            "+test=../probes/link_reset_short", "+test=../probes/link_reset_burst", "+test=../probes/core_reset_wrap"]
 
 # power workload: the full-load run, over its steady window
 [power]
