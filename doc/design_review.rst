@@ -532,10 +532,12 @@ names the bench runs, checks and flow runs that cover each row.
        and the cleared length flag again, so the extra edges change nothing and only clock the measurement when
        packets or infoframes pass with audio off. The term does carry the reset that the measurement's state needs.
      - minor
-     - Fixed: the measurement has a gate of its own, ``u_gate_measure``, open while the measurement is enabled,
-       settling, measuring or holding a result, or the unit is in reset, with no re-framer terms. The edges that
-       those terms gave it while packets passed with audio off change nothing, so every measurement register holds
-       the value of release 1.0 in every cycle.
+     - Fixed: the measurement has a gate of its own, ``u_gate_measure``, open while the re-framer gate is open or
+       the measurement was enabled, settling, measuring or holding a result in the cycle before. Those are the
+       terms of the audio unit gate that it hung below, so it keeps exactly the edges of release 1.0. The
+       re-framer terms are needed after all: in the cycle in which the measurement enable rises, an edge moves the
+       measurement from idle to settling, and release 1.0 passes that edge only when a re-framer term holds the
+       unit gate open (see row 89).
      - lockstep comparison with release 1.0 on ``test=low_rate`` and ``test=reset_core``
    * - 63
      - The ``tx_chars`` port registers now sit behind a gate that synthesis adds on their enable.
@@ -702,8 +704,8 @@ names the bench runs, checks and flow runs that cover each row.
        edge, and the re-framer sees exactly the edges that it saw below the unit gate. The measurement keeps its
        gate and its edges.
      - lockstep comparison with release 1.0 on every case, which also counts as a mismatch of ``reframer_gate``
-       every core cycle in which a re-framer register or output differs from a copy of the design whose gates are
-       all open (its self-test drops a term of the re-framer enable and must see that count)
+       every core cycle out of a link reset in which a re-framer register or output differs from release 1.0's
+       (its self-test drops a term of the re-framer enable and must see that count)
    * - 77
      - A core reset, and a link reset, that find the re-framer gate closed.
      - none
@@ -762,9 +764,10 @@ names the bench runs, checks and flow runs that cover each row.
        keeps them so that the measurement sees every edge of release 1.0, which is a choice and not a need, so a
        mutant that drops one of them survives.
      - minor
-     - Fixed: the audio unit gate is gone with the group gates, and with it the re-framer terms on the measurement
-       (row 62). Row 36 names the gates that open in reset. The measurement gate takes only the measurement's own
-       state and the unit reset.
+     - Fixed: the audio unit gate is gone with the group gates. The measurement gate takes the re-framer enable and
+       the measurement's busy flag of the cycle before, which are the unit gate's terms, because the re-framer terms
+       decide the edge at which a measurement starts (rows 62 and 89). Row 36 names the gates that open in
+       reset.
      - not covered, because it is wording. The sign-off mutant check for the survivors
    * - 82
      - The Power budget asks for every change to be written against the budget before its RTL, with an estimate per
@@ -877,11 +880,14 @@ names the bench runs, checks and flow runs that cover each row.
        the table, which differ for a window that starts at a window end. Neither names reset or the return to idle,
        though every other table row that has a reset lists it.
      - minor
-     - Fixed: the re-framer paragraph says that every measurement register holds the value of release 1.0 in every
-       cycle and cites row 62 for the edges dropped. The counter's load is stated once, in the table of registers
-       that hold their value: every window start (entering the measuring state and each window end) and the cycles
-       with the lower four bits zero while measuring. Release 1.0 does not clear the counter in reset or on the
-       return to idle, and the table says so.
+     - Fixed: the counter's load is stated once, in the table of registers that hold their value: every window
+       start (entering the measuring state and each window end) and the cycles with the lower four bits zero while
+       measuring. Release 1.0 does not clear the counter in reset or on the return to idle, and the table says so.
+       The wording was not only imprecise. The lockstep comparison of the first RTL, whose measurement gate took the
+       measurement's own state in the same cycle, differed from release 1.0 in ``test=low_rate`` in 270 cycles of
+       ``tx_chars`` (one CTS 342 against 343), because that gate passes the edge of the cycle in which the enable
+       rises and release 1.0's unit gate passed it only with a re-framer term. The measurement gate therefore takes
+       the unit gate's terms (``reframer_enable_q | busy_q``), and the re-framer paragraph says so and why.
      - the lockstep comparison on ``test=low_rate`` and ``test=reset_core``, the ACR checks
    * - 90
      - Earlier rows and a check that name the removed gates. Rows 36, 45, 58, 62, 79, 80 and 81 state the fix in terms
@@ -889,11 +895,14 @@ names the bench runs, checks and flow runs that cover each row.
        state the plan as it stands. Row 76's cover counts cycles with ``reframer_enable_q`` high and ``gate_enable_q``
        low, and the change removes ``gate_enable_q``, so that count can no longer run (case 21).
      - minor
-     - Fixed: rows 36, 45, 58, 62, 79, 80 and 81 name the group gates. Row 76's count is restated for every group
-       gate alike: the lockstep comparison runs a third copy of the current design with ``scan_enable`` high, which
-       opens every gate, and counts for each gate the cycles in which a register or output of its group differs
-       from that copy (``buffer_gate``, ``regen_gate``, ``reframer_gate``, ``measure_gate``). A load that a closed
-       gate stops shows there in the cycle after it.
+     - Fixed: rows 36, 45, 58, 62, 79, 80 and 81 name the group gates. Row 76's count is restated, with one count for
+       each group gate. ``buffer_gate`` and ``regen_gate`` count the cycles in which a register of the group differs
+       from a third copy of the current design with ``scan_enable`` high, which opens every gate, because release 1.1
+       changed when some regenerator registers load. ``reframer_gate`` and ``measure_gate`` count the cycles in which
+       a register of the group differs from release 1.0's, because those groups must see exactly the edges of
+       release 1.0's audio unit gate. The re-framer is not counted while the core sees the link domain in reset,
+       where it has taken the reset one edge after release 1.0 since release 1.1 (row 77). A load that a closed gate
+       stops shows in the cycle after it.
      - not covered, because it is wording; the lockstep comparison's self-test for the restated count
    * - 91
      - The Power budget for the change (case 23). The video section tree line still assumes a gate for each function

@@ -268,11 +268,13 @@ infoframe, in that priority), computes its BCH parity bytes, and offers it to th
 re-framer's clock gate is open a cycle ahead of every packet word, packet event and frame start, in the first cycle
 in which the core sees the link domain in reset, while staged words, a sample set, an infoframe, a division, an ACR
 result or an overflow event are held, while a packet is being sent, and in the cycle before and the cycle of a
-window end. The running measurement alone does not hold it open. The measurement gate is open in the unit reset and
-while the measurement is enabled, settling, measuring or holding a result, so that every register of the measurement
-holds the value of release 1.0 in every cycle. The measurement no longer sees the edges that the audio unit gate gave
-it while packets passed with audio off. With the measurement disabled and idle such an edge writes the same idle
-state, settle count and length flag again (Kidwelly-PCON design review, row 62).
+window end. The running measurement alone does not hold it open. The measurement gate is open in a cycle in which
+the re-framer gate is open, or in which the measurement was enabled, settling, measuring or holding a result in the
+cycle before. These are exactly the edges that the audio unit gate of release 1.1 gave the measurement, so every
+register of the measurement holds the value of release 1.0 in every cycle. A gate formed only from the measurement's
+state in the same cycle would also pass the edge of the cycle in which the enable rises, and the settle would start
+one edge before release 1.0's whenever no re-framer term held the unit gate open then. Every CTS window would move by
+one cycle (in ``test=low_rate`` one CTS reads 342 instead of 343).
 
 FRL packer
 ^^^^^^^^^^
@@ -621,9 +623,9 @@ are too few to pay for a trunk of its own shares a gate with a neighbour (see th
    * - ``u_gate_measure``, on the ungated ``clk_core`` beside the measurement
      - core
      - 77 of the CTS measurement: window counter, state, settling count, window ends and length
-     - in a cycle in which the measurement is enabled, settling, measuring or holding a result, or the unit reset
-       is registered
-     - formed in the same cycle from the measurement's state
+     - in a cycle in which the re-framer gate is open (the unit reset among its terms), or the measurement was
+       enabled, settling, measuring or holding a result in the cycle before
+     - ``reframer_enable_q | busy_q``, both on the ungated clock (``busy_q`` in the measurement)
      - 2
    * - ``u_gate_sample``, on the ungated ``clk_core`` beside the measurement
      - core
@@ -645,7 +647,8 @@ cycle after its pop.
 
 The root gates are ``pcon_clock_gate`` instances in ``pcon`` and are placed next to the clock pin (see Clocking for
 their enable paths). ``u_gate_measure`` and ``u_gate_sample`` stay inside the measurement and are placed and
-balanced as synthesis gates are, so their enables have almost a whole cycle.
+balanced as synthesis gates are, so their enables have almost a whole cycle. The enable of ``u_gate_measure``
+comes from ``u_audio`` beside it.
 
 Each enable that is formed a cycle ahead is a superset of the cycles in which a register of its group can change, so a
 group register holds exactly the value that it held in release 1.0 in every cycle, and the ports see no difference. An
