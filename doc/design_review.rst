@@ -1348,7 +1348,9 @@ In every case, "equal" means that each port and each register of the group holds
        cleared at E1 while ``regen_open_q`` is already high and the enable is never unknown after E0. A held pixel
        word or a read in cycle 0 keeps the buffer gate open in cycles 1 and 2 anyway, and the reset term keeps it open
        after.
-     - ``test=reset_core``, gate-level simulation from random starts, the four-state check
+     - ``test=reset_core``, probe ``core_reset_wrap`` (core resets of four cycles at eight points around wraps at
+       1080p60's rate), the lockstep comparison's ``regen_gate`` and ``buffer_gate`` counts, the four-state check (run
+       ``gates-1``); gate-level simulation from random starts not yet run
    * - 3
      - A core reset with ``u_gate_measure`` closed (audio off) and with the measurement in each of its states, and
        with ``u_gate_sample`` closed. The synchronizer and converter have no reset: show that the settling state
@@ -1372,8 +1374,10 @@ In every case, "equal" means that each port and each register of the group holds
        make the next super block a data super block with no payload, which sends the same characters. Video begin at
        E2 must lose to the link reset, which the specification does not state. In mid-stream the late edge reaches the
        port (case 5).
-     - ``test=reset_link``, ``test=reset_idle``, a new probe case with a link reset of exactly four link cycles in
-       idle, during the MSA arithmetic and during a trim step
+     - ``test=reset_link``, ``test=reset_idle``, probe ``link_reset_short`` (a link reset of exactly four link
+       cycles in idle, 0 to 5 link cycles behind an MSA, and at three line starts), which matches release 1.0 in the
+       lockstep comparison (run ``gates-1``). ``link_reset_audio``, the same with audio, is a listed probe miss for an
+       audio packet that release 1.0 sends as well
    * - 5
      - A link reset in mid-stream: the regenerator leaves the active state at the first edge on the ungated clock,
        video stops, the flush holds ``u_gate_buffer`` open, ``wrap_q`` clears through its own load term, and the
@@ -1386,7 +1390,9 @@ In every case, "equal" means that each port and each register of the group holds
        closed. Stage 1 takes the bank's stale output at E3, and the group leaves in cycle 7 after the stop has reached
        the core, against the interface (Stream stop). ``wrap_q`` clears through its own term and the accumulator
        holds.
-     - ``test=reset_link``, ``test=stops``, the lockstep comparison
+     - ``test=reset_link``, ``test=stops``, probe ``link_reset_burst`` (link resets of four link cycles at twelve
+       successive data cycles at 1080p60's rate), the lockstep comparison with its ``buffer_gate`` and ``regen_gate``
+       counts (run ``gates-1``)
    * - 6
      - ``scan_enable`` high in ``func`` with the enables of every group gate low, and in ``shift``. Every gate passes
        every edge through its test enable. In the capture cycle the root gates take ``buffer_open_q``,
@@ -1410,7 +1416,7 @@ In every case, "equal" means that each port and each register of the group holds
        A second entry reaching the head at a pop edge, or a word held behind reads, keeps the gate open through the
        head or holding-register term.
      - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison, the rate buffer's assertion
-       that no group register loads while ``buffer_open_q`` is low
+       that no group register loads while ``buffer_open_q`` is low (run ``gates-1``)
    * - 8
      - A packet word or an event at the FIFO head while ``u_gate_regen`` is closed: an MSA word, a complete MSA
        followed by its good event, the four stages of the MSA arithmetic and the load of the pending parameters,
@@ -1420,7 +1426,7 @@ In every case, "equal" means that each port and each register of the group holds
        load at the end follow under the broadcast, event and arithmetic terms, provided the arithmetic term is formed
        from the stage valids' next values. A non-MSA word and a bad event act only at E(p+1).
      - ``test=config``, ``test=errors``, ``test=video1080``, the regenerator's assertion that no group register
-       loads while its gate's enable is low
+       loads while its gate's enable is low (run ``gates-1``)
    * - 9
      - A rate-buffer read issued while ``u_gate_buffer`` is closed. The packer raises ``rd_issue`` late in a cycle,
        so the gate must already be open from ``read_may_follow`` of the cycle before. Work through the first read
@@ -1433,7 +1439,7 @@ In every case, "equal" means that each port and each register of the group holds
        (``read_may_follow`` in c), stage 1 at E(c+2) (read issued in c+1), and ``rd_data_valid`` clears at E(c+3)
        (data registered in c+2). A read after a flush is impossible, because playback has ended.
      - ``test=workload``, ``test=low_rate``, ``test=ready_slip``, the packer's read-to-edge assertion, the rate
-       buffer's assertions on ``bank_open_q`` and on reads with the gate closed
+       buffer's assertions on ``bank_open_q`` and on loads with the gate closed (run ``gates-1``)
    * - 10
      - The bank leaf gates below ``u_gate_buffer``: a bit of ``bank_open_q`` set while ``buffer_open_q`` is low,
        a write to a bank in the cycle after its word was popped with the buffer gate closed before the pop, and
@@ -1463,7 +1469,8 @@ In every case, "equal" means that each port and each register of the group holds
        for them, or for ``line_overflow``. The stop then waits for the next wrap, up to 30 core cycles at 1080p60 and
        about four at 4K120, and the packer sends held credits meanwhile. A video-stop event (at the FIFO head) and a
        frame end with no pending MSA (at a wrap) hold.
-     - ``test=stops``, ``test=errors``, the lockstep comparison
+     - ``test=stops``, ``test=errors``, probe ``ready_hold_cut`` (``line_overflow``), the lockstep comparison (run
+       ``gates-1``)
    * - 13
      - A new ``N`` at a regenerated frame start: ``apply``, ``n_changed_q`` and its late copy, the accumulator
        cleared for two edges on the ungated clock while the regenerator gate passes those two edges, and ``M`` and
@@ -1517,7 +1524,9 @@ In every case, "equal" means that each port and each register of the group holds
        through the timestamp flag cleared at E2 (row 77). Every window of ``2^10`` to ``2^20`` cycles is a multiple of
        16, so the down count borrows from the upper bits only at edges with the lower four bits zero. The table states
        the reload differently from the paragraph, though.
-     - ``test=workload``, ``test=reset_link``, ``test=config``, the lockstep comparison
+     - ``test=workload``, ``test=reset_link``, ``test=config``, the lockstep comparison with its ``measure_gate``
+       count against release 1.0, which found the first RTL's measurement gate one edge early in ``test=low_rate``
+       (run ``gates-1``)
    * - 19
      - Depth and balance: no register more than two gates below ``clk_core``, the bank leaf gates tapped on the
        ``u_gate_buffer`` branch, and ``u_gate_measure`` and ``u_gate_sample`` balanced as synthesis gates on the
@@ -1541,7 +1550,8 @@ In every case, "equal" means that each port and each register of the group holds
        is low), as the comparison already counts for the re-framer gate.
      - Holds as a plan. The counted conditions would catch rows 86 to 88. Row 76's condition names
        ``gate_enable_q``, which the change removes, so the re-framer's count must be restated (row 90).
-     - the lockstep comparison and its self-test with one enable term removed
+     - the lockstep comparison and its self-test, which removes one enable term of each gate and sees each count
+       fail (run ``gates-1``)
    * - 22
      - Mutants that drop one enable term. A term that no bench case needs (for example the link-reset term of the
        buffer gate, which the flush term covers) leaves a survivor, which must be argued as equivalent or caught by

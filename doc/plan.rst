@@ -607,7 +607,8 @@ are too few to pay for a trunk of its own shares a gate with a neighbour (see th
      - in a cycle in which the accumulator wraps or wrapped in the cycle before, video begins or began in the
        cycle before, a packet word or event is broadcast or was at the FIFO head in the cycle before, an event
        arrived in the cycle before, the MSA arithmetic runs, a trim step is due or multiplying, ``M`` and ``D``
-       settle, ``N`` changed in the cycle before, or the unit reset is registered
+       settle (which covers a new ``N``, taken at a wrap that also starts the settle), or the unit reset is
+       registered
      - ``regen_open_q | wrap_q``, both registers of ``u_timing_regen`` on the ungated clock; ``regen_open_q`` is
        formed a cycle ahead, and ``wrap_q`` is high exactly in the cycle of a wrap
      - 2

@@ -301,10 +301,11 @@ module pcon_rate_buffer #(
     end
   end
 
-  // Open the group gate one cycle ahead of every change of a gated register: an entry at the FIFO head or in
-  // storage, a word for the holding register, a possible or issued read and its data stage, and a begin or flush
+  // Open the group gate one cycle ahead of every change of a gated register: the unit reset, an entry at the FIFO
+  // head or in storage, a word for the holding register, a possible or issued read and its data stage, and a begin
+  // or flush
   always_ff @(posedge clk) begin
-    buffer_open_q <= ~rst_n | reset_q | rd_valid | rd_stored | pending_next | read_may_follow | read_go | issue_q
+    buffer_open_q <= ~rst_n | rd_valid | rd_stored | pending_next | read_may_follow | read_go | issue_q
                      | video_begin_next | video_flush_next;
   end
 

@@ -623,10 +623,11 @@ module pcon_timing_regen (
   assign frame_start_pulse = frame_start_pulse_q;
 
   // Open the gate one cycle ahead of every change of a gated register but those of a wrap, which wrap_q opens in
-  // its own cycle. Stops and link resets change only the run state here, which is on the free clock.
+  // its own cycle. Stops and link resets change only the run state here, which is on the free clock. A new N needs
+  // no term of its own, since the wrap that takes it also sets operands_changed_q.
   always_ff @(posedge clk) begin
-    regen_open_q <= ~rst_n | reset_q | begin_now | video_begin_q | dispatch_ahead | event_valid | msa_busy | fire
-                    | trim_due_q | seq_start_q | seq_busy_q | operands_changed_q | n_changed_q;
+    regen_open_q <= ~rst_n | begin_now | video_begin_q | dispatch_ahead | event_valid | msa_busy | fire | trim_due_q
+                    | seq_start_q | seq_busy_q | operands_changed_q;
   end
 
   assign gate_enable = regen_open_q | wrap_q;

@@ -76,7 +76,7 @@ SELFTEST_CASES = [
         "name": "buffer_gate",
         "file": "rtl/pcon_rate_buffer.sv",
         "what": "the buffer gate's enable loses its term for an entry in FIFO storage",
-        "edits": [(r"reset_q \| rd_valid \| rd_stored \|", "reset_q | rd_valid |")],
+        "edits": [(r"~rst_n \| rd_valid \| rd_stored \|", "~rst_n | rd_valid |")],
         "case": "stops",
         "port": "buffer_gate",
     },
