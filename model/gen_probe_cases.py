@@ -375,10 +375,37 @@ def run_core_reset_wrap():
     return g
 
 
+# Core resets of four core cycles after the last data cycle of a line, while the regenerated line still plays out and
+# the crossing FIFO carries nothing, so that no entry opens the buffer gate in the reset. No audio, whose sample sets
+# would reach the core as it leaves reset.
+def run_core_reset_quiet():
+    g = ProbeGenerator("core_reset_quiet", 71)
+    g.mode = gc.Mode(**READ_BURST_MODE)
+    gc.setup(g, fill_target=24)
+    g.restart_timeline()
+    g.frame()
+
+    def quiet_reset(delay):
+        def reset_later():
+            g.idle(delay)
+            g.note("core_reset")
+            g.event("core_reset", 4)
+            return "continue"
+        return reset_later
+    for delay in (10, 60, 150):
+        g.frame(interrupt=(1, g.mode.data_cycles, quiet_reset(delay)))
+        g.idle_lines(2, cycles=2000)
+        g.restart_timeline()
+        g.frame()
+    gc.closing_reads(g)
+    g.drain(g.lag_ns(24) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
-RUNS += [run_link_reset_short, run_link_reset_audio, run_link_reset_burst, run_core_reset_wrap]
+RUNS += [run_link_reset_short, run_link_reset_audio, run_link_reset_burst, run_core_reset_wrap, run_core_reset_quiet]
 
 
 def main():

@@ -114,6 +114,14 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/ready_hold_cut", "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop",
             "+test=../probes/link_reset_short", "+test=../probes/link_reset_burst", "+test=../probes/core_reset_wrap"]
 
+# core resets of four cycles after the last data of a line, while the regenerated line plays out with the crossing
+# FIFO empty; a second extra bench, since the first holds twelve runs
+[[extra_bench]]
+top = "pcon_tb"
+files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=../probes/core_reset_quiet"]
+
 # power workload: the full-load run, over its steady window
 [power]
 workload = "test=workload"
