@@ -1536,7 +1536,9 @@ In every case, "equal" means that each port and each register of the group holds
        measurement registers are two down through ``u_gate_measure`` and its synthesis gates. No gate hangs in a gated
        branch with a third below it. Each root gate's branch is balanced as one against the target, as
        ``u_gate_video``'s was. Branch means and slew are seen only at the tree stage.
-     - the tree-stage clock report of the change's first build, sign-off timing
+     - the tree-stage clock report of the change's first build, sign-off timing. Run ``gates-1`` built the tree and
+       it failed this case: the balancing left the ``u_gate_buffer`` branch 401 ps late, with the bank leaf gates fed
+       from far taps of the small branch, so the hook must change before the case can be judged
    * - 20
      - The enable paths of ``u_gate_buffer`` and ``u_gate_regen`` (an OR of two registers) from under the SRAM row
        to the gates at the ``clk_core`` pin, within about 300 ps at SS after the gate's setup and 5% OCV.
@@ -1559,7 +1561,9 @@ In every case, "equal" means that each port and each register of the group holds
      - Holds as a plan. A survivor on a link-reset term is not an equivalent mutant when that term gives the only edge
        inside a short link reset, so it needs the probe of case 4 (a link reset of four link cycles in idle) rather
        than an equivalence argument.
-     - the sign-off mutant check, the probe cases
+     - the sign-off mutant check, the probe cases. Run ``gates-1`` dropped each enable term by hand: every term but
+       the reset term of the video gates and the re-framer term of the measurement gate was caught by the bench,
+       and the latter by the lockstep comparison
    * - 23
      - The power estimate per budget line in the design note of run ``gates-design-1``, and the changes table of
        the Power budget, which needs its row with that estimate before the RTL. Full load falls with 1080p60, so
@@ -1567,7 +1571,8 @@ In every case, "equal" means that each port and each register of the group holds
      - Finding, row 91. The budget's video and audio section lines and changes row (b) still describe the gates that
        the change replaces, and no changes row carries the estimate of ``gates-design-1`` (1080p60 52.5 to 54.3% and
        idle 21.7 to 22.1% of full load, against 59.5% and 21.4% in ``full-8``).
-     - the own power report on the change's tree-stage database and on the routed database
+     - the own power report on the change's tree-stage database and on the routed database; not yet measured,
+       because the tree stage of run ``gates-1`` failed
 
 Rows 19 to 83 that the change touches were worked again against it. Rows 19, 20 and 23 still place the bank terms a
 cycle ahead, and the leaf gates follow them, but a read bit cannot load with the buffer gate closed (row 86). Rows 21

@@ -1259,7 +1259,9 @@ report on the tree-stage database. A change that saves only at full load makes b
        1.82 to 8.25 to 8.42, 4.42 to 4.48, 1.83, which is 52.5 to 54.3% at 1080p60 and 21.7 to 22.1% idle. The idle
        ratio rises by a few tenths of a point, because full load falls and idle does not. The eight ``bank_open_q``
        flops and the pending flag moved to the ungated clock add at most 0.01 mW in every workload
-     - not yet measured
+     - not measured: the tree stage of run ``gates-1`` failed, with the ``u_gate_buffer`` branch 401 ps late after
+       the balancing and hold repair stopped at the buffer limit, so no tree-stage database was written. The
+       baseline at the tree stage reads 8.255, 4.866 and 1.792 mW
    * - (c) a shallower clock tree (``clk_core`` at the tree stage: 621 to 808 ps, mean 674 ps), with no delay chains
        that the budget does not list and smaller leaf buffers, in both domains
      - ``clk_core`` ungated tree -0.20, -0.18, -0.13, ``clk_link`` ungated tree -0.15, -0.12, -0.09, section trees

@@ -41,7 +41,9 @@ note for data and gap super blocks in the packer, written before its RTL, with t
 (``runs/probes/packer_rule_estimate.py``) and its estimate per budget line. ``gates-design-1.rst`` is the design
 note, with no RTL, for group gates in the video and audio sections: the registers of each group counted on release
 1.1's tree-stage database, the enables, the merges and the estimate per budget line from ``full-8``'s power report. ``read-bound-1.rst`` settles a frame
-sent ahead of the regenerated video in favour of the RTL, and fixes the model's read bound.
+sent ahead of the regenerated video in favour of the RTL, and fixes the model's read bound. ``gates-1.rst`` records
+the RTL of those group gates, its bench, lockstep counts, probes and mutants, and its tree stage, which failed in the
+balancing of the small ``u_gate_buffer`` branch, so its power was not measured.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.
@@ -88,6 +90,12 @@ with it.
      - The re-framer gate moves from below the audio unit gate to the clock root beside it, with the same enable.
      - Run ``gating-2a``: with the gate nested, the re-framer branch was 65 to 100 ps late after the tree and hold
        failed by 67 ps. Reviewed as rows 76 to 83.
+   * - 7d3e09f, 76a43e5
+     - Group gates of the video and audio sections: ``u_gate_buffer`` and ``u_gate_regen`` at the root in place of
+       the video unit gate, ``u_gate_measure`` in place of the audio unit gate, ``bank_open_q``, ``pend_valid_q``,
+       ``acc_q`` and ``wrap_q`` on the ungated clock.
+     - Design note ``gates-design-1``: the unit gates were open in every cycle of a stream. Reviewed as rows 86 to 92
+       and the group-gate cases. Built in ``gates-1``, whose tree stage failed.
 
 .. csv-table::
    :file: runs.csv
