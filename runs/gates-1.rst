@@ -88,9 +88,10 @@ registers load, which rules out release 1.0 as the reference there. ``reframer_g
 with release 1.0's registers, because those groups must see exactly the edges of its audio unit gate. The re-framer is
 not compared while the core sees the link domain in reset, where since release 1.1 it clears one edge after release
 1.0 (review row 77). A failed assertion no longer stops a lockstep run, so that the count after it is printed, and its
-``%Error`` line still fails the case. Run on the probes by hand, the counts were zero on all fourteen. ``ready_hold``,
-``ready_hold_bound`` and ``ready_hold_cut`` differ from release 1.0 on ``tx_chars`` and ``reframer_gate``, as the
-scheduler's second line-group place of release 1.1 intends.
+``%Error`` line still fails the case. Run on the fourteen probes by hand, the buffer, regenerator and measurement
+counts were zero on all of them. ``ready_hold``, ``ready_hold_bound`` and ``ready_hold_cut`` differ from release 1.0
+on ``tx_chars``, as the scheduler's second line-group place of release 1.1 intends, and ``ready_hold`` and
+``ready_hold_cut`` on ``reframer_gate`` too, since the re-framer follows the packer's island takes.
 
 Five probes were added through ``model/gen_probe_cases.py``. Each matches release 1.0 cycle by cycle with every group
 count at zero.
@@ -128,7 +129,8 @@ not cause it. Whether the model or the RTL is right at that boundary was not set
 Coverage and mutants
 --------------------
 
-``signoff run signoff/pcon.toml --only bench,coverage,mutants -j 4`` on commit 76a43e5: coverage 99.7% of lines and
+``signoff run signoff/pcon.toml --only bench,coverage,mutants -j 4`` on commit 83d17a5 (the same figures on 76a43e5,
+before ``core_reset_quiet``): coverage 99.7% of lines and
 99.5% of branches (99.0% and 99.1% by the locked bench alone), mutants 29 of 30 (96.7%) over all modules and 18 of 20
 (90%) in control logic, 47 caught, 3 proved equivalent, 1 set aside, 20 redrawn by rule. The three survivors are those
 that ``runs/bench.rst`` describes, with the reasons given there:
@@ -166,8 +168,9 @@ mostly in ``test=workload``, except these:
 Tree stage
 ----------
 
-``make cts FLOW_CORES=4`` ran synthesis to the clock tree on commit 744f187 (the RTL of 7d3e09f with its probes). The
-hooks found and moved the new root gates as before::
+``make cts FLOW_CORES=4`` ran synthesis to the clock tree twice: on commit 744f187 (the RTL of 7d3e09f with its
+probes) and on the final RTL of commit 83d17a5. Both failed the same way. The hooks found and moved the new root gates
+as before::
 
     [INFO FLW-0960] Coarse gate u_gate_buffer/u_icg moved next to clk_core
     [INFO FLW-0960] Coarse gate u_gate_regen/u_icg moved next to clk_core
@@ -177,7 +180,7 @@ hooks found and moved the new root gates as before::
 ``u_gate_measure`` and ``u_gate_sample`` are treated as synthesis gates, since their names do not start with
 ``u_gate_``, which is what the specification asks. No hook had to learn a new name.
 
-The stage then failed::
+The stage then failed (first run; the second inserted 7,991 hold buffers)::
 
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
     [INFO RSZ-0032] Inserted 7931 hold buffers.
@@ -189,53 +192,67 @@ bank leaf gates on taps of that branch 33 to 196 um away, through ``BUFx12`` fee
 branch late: the tap correction moved the gates back and forth (misses of -99 to +166 ps), and balancing round 2
 found ``u_gate_buffer`` 106 ps late and removed five of its delay buffers. That left the weak root gate driving the
 far feeds and synthesis gates, which made the branch later still. Rounds 3 to 5 removed more buffers and tapped
-gates earlier, each time making it worse, and the last tap correction missed by +526 to +634 ps:
+gates earlier, each time making it worse, and the last tap correction missed by +526 to +634 ps (+337 to +398 ps in
+the second run, where round 3 found the branch 231.5 ps late):
 
 .. list-table:: Clock tree before the repair, ps at SS (placement estimates)
    :header-rows: 1
+   :widths: 28 24 24 24
 
    * - Figure
-     - main, 4 threads (integrator's baseline)
-     - ``gates-1``
+     - main, 4 threads (baseline)
+     - ``gates-1``, 744f187
+     - ``gates-1``, 83d17a5
    * - ``clk_core`` registers, min / mean / max, skew
      - 597.5 / 619.3 / 707.9, 110.4
      - 552.3 / 630.8 / 1133.0, 580.7
+     - 514.8 / 606.1 / 1086.8, 572.1
    * - ``clk_core`` SRAM clock pins, mean, spread
      - 615.8, 41.0
      - 948.2, 550.1
+     - 815.2, 386.4
    * - branch means, spread
      - 598.8 to 632.2, 33.4
      - 552.7 to 1130.5, 577.8
+     - 515.2 to 1065.8, 550.6
    * - ``u_gate_buffer`` branch (main: ``u_gate_video``)
      - 628.2 (+8.9)
      - 1031.6 (+400.8), its synthesis gates +452 to +500
+     - 892.0 (+286.0), its synthesis gates +311 to +460
    * - ``u_gate_regen`` branch
      - (no such gate)
      - 582.0 (-48.9)
+     - 563.2 (-42.9)
    * - ``u_gate_reframer`` branch
      - 620.0 (+0.7)
      - 581.3 (-49.6)
+     - 577.8 (-28.3)
    * - ``u_gate_measure``, ``u_gate_sample``
      - ``u_gate_sample`` 615.1 (-4.2)
      - 580.2 (-50.6), 581.1 (-49.7)
+     - 568.9 (-37.2), 558.3 (-47.8)
    * - port registers beyond 44.5 ps of the mean
      - 0
      - 62 (worst +484.5 ps)
+     - 37 (worst -73.9 ps)
    * - ``clk_link`` registers, mean, skew
      - 448.0, 24.2
      - 424.2, 23.1
-   * - setup before / after the repair
-     - -150.9 / -0.53
-     - -582.1 / -262.3 (setup pass), hold pass stopped
+     - not read
+   * - setup before / after the setup repair
+     - -150.9 / -0.53 (after the whole repair)
+     - -582.1 / -262.3
+     - -433.0 / -219.2
    * - hold after the repair, hold buffers
      - +8.56, 5,943
      - not reached, 7,931 when the limit stopped it
+     - not reached, 7,991 when the limit stopped it
 
-Every other branch mean lies between 552.7 and 640.5 ps, against the balancing target of 583.5 ps. The tree flow is being changed at the same time, so the
+In the first run every other branch mean lies between 552.7 and 640.5 ps, against the balancing target of 583.5 ps.
+The tree flow is being changed at the same time, so the
 hook was not changed here. What it would need: feed the bank leaf gates of a small root branch from taps of their own
 near the SRAM row (or give the branch a buffer there), and not take the tree builder's buffers off a coarse branch
-whose lateness comes from the leaf gates' feeds. A second ``make cts`` on the final RTL (commit 83d17a5) ran to confirm
-the failure; see the note at the end.
+whose lateness comes from the leaf gates' feeds.
 
 Power
 -----

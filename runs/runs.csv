@@ -82,4 +82,4 @@ ready-hold-1,68af4d9,"two line groups in the scheduler and a bound on tx_ready h
 packer-design-1,4f791da (specification only),"design note and sketch of the rule, no RTL: 22% of super blocks carry data at 1080p60, 100% at 4K120; packer and its tree section about 0.77 to 0.85 mW at 1080p60 in place of 1.97 (full-8 basis), estimated",4,,,,,,,,,packer-design-1.rst
 gates-design-1,65b4cdd (databases of full-8),"design note for group gates of the video and audio sections (no RTL): 1,341 registers grouped on the tree-stage database; estimated 1080p60 4.42 to 4.48 mW (52.5 to 54.3%), idle 21.7 to 22.1%",4,,,,,,,,,gates-design-1.rst
 read-bound-1,a36b491 (model at cad628e),"bench and coverage with six probe cases in the extra bench, two new (fifo_fill_over, fifo_fill_stop): 16 of 16 bench items, all six probes pass, coverage 99.7% / 99.6%; both new probes failed with the previous model's expected results (3 and 2 errors); locked cases unchanged",,,,,,,,,,read-bound-1.rst
-gates-1,83d17a5 (RTL of 76a43e5; tree stage on 744f187),"clock tree failed: hold repair stopped at the buffer limit (7931 hold buffers) after the balancing left the u_gate_buffer branch +401 ps late (clk_core skew 580.7 ps); bench 16 of 16, lockstep 12 of 12 with the four group counts at zero, probes 13 of 13 and one listed miss, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; power not measured",4,,-262.3,,,,,,,gates-1.rst
+gates-1,83d17a5 (RTL of 76a43e5),"clock tree failed twice (744f187 and 83d17a5): hold repair stopped at the buffer limit (7931 and 7991 hold buffers) after the balancing left the u_gate_buffer branch +401 and +286 ps late (clk_core skew 581 and 572 ps); bench 16 of 16, lockstep 12 of 12 with the four group counts at zero, probes 13 of 13 and one listed miss, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; power not measured",4,,-219.2,,,,,,,gates-1.rst
