@@ -1586,3 +1586,16 @@ gate was open throughout a measurement. Row 57 holds with the accumulator cleare
 58, 62, 76 and 79 to 81 hold in substance, but their wording and row 76's counted condition name the removed gates
 (row 90). Rows 40 to 44, 46 to 56 and 63 to 75 concern the packer, the configuration and the response port, which the
 change does not touch.
+
+Case 24 was added after the review. It came from the tree stage of run ``gates-1``, where the bank leaf gates, fed
+from far taps of the small ``u_gate_buffer`` branch, made that branch 286 to 401 ps late (case 19), and it was worked
+by the designer from the RTL, not by the reviewer. The case asks whether the bank leaf gates can take the ungated
+``clk_core`` in place of the buffer gate's clock, so that a bank is clocked by ``clk_core`` AND ``bank_open_q`` in place
+of ``clk_core`` AND ``buffer_open_q`` AND ``bank_open_q``. The two are equal. ``bank_open_q`` clears in the unit reset
+and takes all bits clear at any edge at which neither ``pending_next`` nor ``read_may_follow`` holds, so a bit is high
+in cycle c+1 only if one of them held in cycle c, and both are terms of ``buffer_open_q`` for cycle c+1. With
+``scan_enable`` high both forms pass every edge. ``ce_in`` is unchanged, so the superset of case 10 still holds, and
+the bank macros are now one gate down (case 19). The case is covered by the rate buffer's assertions that no bank is
+accessed with its gate closed and that no bit of ``bank_open_q`` is set while ``buffer_open_q`` is low (which now
+checks the equality on every edge), the bench, the lockstep comparison with release 1.0, the four-state check, and the
+tree stage of run ``gates-2``.

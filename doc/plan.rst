@@ -592,8 +592,7 @@ are too few to pay for a trunk of its own shares a gate with a neighbour (see th
    * - ``u_gate_buffer``, at the clock root
      - core
      - 352 of ``u_rate_buffer``: FIFO read side and dispatch (holding register, packet words, events), write
-       pointer and held frame start, read pointer, bank select and stage 1, ``rd_available_q``, ``playing_q``; the
-       eight bank leaf gates
+       pointer and held frame start, read pointer, bank select and stage 1, ``rd_available_q``, ``playing_q``
      - in a cycle in which an entry was at the FIFO head or in storage in the cycle before, a pixel word is in the
        holding register, a read can issue (``read_may_follow`` in the cycle before), a read issued in the cycle
        before or its data was registered then, video begins or is flushed (the regenerator's decision in the cycle
@@ -684,8 +683,9 @@ tree below each gate. The balancing step then treats the registers clocked direc
 branch against the domain's target: an early branch gets ``BUFx2`` padding at its register entries, a late one loses
 the builder's delay buffers that clock only it. A synthesis gate, ``u_gate_measure`` and ``u_gate_sample`` are
 balanced as gates: a late one loses the buffer above it or is tapped earlier, an early one is padded at its clock
-pin. The bank leaf gates are taken off the tree before it is built and hung again on the ``u_gate_buffer`` branch,
-at the tap that clocks their macros 10 ps before the target. Because no gate hangs inside another gated branch with a
+pin. The SRAM leaf gates are taken off the tree before it is built and hung again on the tree of their own clock, at
+the tap that clocks their macros 10 ps before the target: the audio and infoframe gates on the ``u_gate_reframer``
+branch, the bank gates on the ungated ``clk_core`` tree. Because no gate hangs inside another gated branch with a
 third gate below it, no branch relies on the builder's clustering to balance a nested gate, which left such a branch
 65 to 100 ps late in run ``gating-2a``.
 
@@ -710,13 +710,24 @@ is accessed.
 ``bank_open_q`` is therefore a superset of the bank's ``ce_in`` in every cycle, which an assertion in the rate buffer
 checks on every edge out of reset, and it is cleared by the unit reset. It is clocked from the ungated ``clk_core``
 and loads in reset, in a cycle in which one of its set terms holds, and while a bit is set, so the read bits are set
-for the first read of a burst even in a cycle in which the buffer gate is closed. The bank leaf gates hang below
-``u_gate_buffer``, whose enable holds every term that can set a bit of ``bank_open_q`` for the next cycle, so the gate
-is open in every cycle in which a bit is set, and a bank's clock still follows its ``bank_open_q`` exactly. A second
-assertion checks that no bit of ``bank_open_q`` is set while ``buffer_open_q`` is low. A bank can see a clock edge
-without an access, which costs clock energy in the macro but changes no content, because ``ce_in`` stays exact. The
-model of the macro then drives X on its read data. That never reaches stage 1: stage 1 loads only one cycle after a
-read, with the select of the bank that was read, before a later edge of that bank.
+for the first read of a burst even in a cycle in which the buffer gate is closed.
+
+The bank leaf gates take the ungated ``clk_core``. A bit of ``bank_open_q`` is high only in a cycle after one in which
+``pending_next`` or ``read_may_follow`` held, and both are terms of ``buffer_open_q``, so the buffer gate is open in
+every cycle in which a bit is set. A bank therefore sees exactly the edges that it would see below ``u_gate_buffer``,
+and with ``scan_enable`` high it sees every edge either way. A second assertion checks that no bit of ``bank_open_q``
+is set while ``buffer_open_q`` is low. The gates are not hung below the buffer gate, because that branch has few leaf
+nets, so the flow fed the gates from taps of it 33 to 196 um away, their load made the branch 286 to 401 ps late, and
+hold repair stopped at the buffer limit (run ``gates-1``). On the ungated tree they hang at taps beside the SRAM row,
+as they did on the large branch of the video unit gate in release 1.1.
+
+The gates' clock pins and their feed buffers then toggle in every cycle, also while the buffer gate is closed. From
+the Liberty at SS this costs about 6 uW for each bank (an ``ICGx5`` clock pin of 2.1 fF with 0.2 fJ inside, a
+``BUFx12`` feed of 1.2 fF with 2.3 fJ inside, and about 5 fF of wire, at 0.63 V), about 0.05 mW for the eight in the
+cycles in which the buffer gate is closed: nearly all of idle, about 80% of 1080p60 and little at full load. A bank
+can see a clock edge without an access, which costs clock energy in the macro but changes no content, because
+``ce_in`` stays exact. The model of the macro then drives X on its read data. That never reaches stage 1: stage 1
+loads only one cycle after a read, with the select of the bank that was read, before a later edge of that bank.
 
 Registers on the ungated roots and below open coarse gates load only when their value can change. The table lists
 those that loaded in every cycle in release 1.0 with a value that was mostly the same.
