@@ -312,6 +312,8 @@ module pcon_rate_buffer #(
   assign gate_enable = buffer_open_q;
 
   // Drive the banks
+  // The bank gates take the ungated clock. bank_open_q is set only in cycles in which buffer_open_q is high, so a bank
+  // sees the same edges as below the buffer gate, and the tree can hang its gates beside the SRAM row.
   logic [Banks-1:0] bank_ce;
   logic [Banks-1:0] bank_we;
   logic [7:0]       bank_addr [Banks];
@@ -328,7 +330,7 @@ module pcon_rate_buffer #(
     assign bank_addr[i] = read_here ? read_row : write_row;
 
     pcon_sram_256x128 u_bank (
-      .clk          (clk_gated),
+      .clk          (clk),
       .scan_enable  (scan_enable),
       .clock_enable (bank_open_q[i]),
       .ce           (bank_ce[i]),

@@ -32,6 +32,14 @@ proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# Whether a clock gate drives a net
+# A root gate is an ICGx1 far from much of its branch. Loads that the balancing moves onto its own net make the whole
+# branch late, which the next round answers with more of the same, so no step adds a load there.
+proc gate_driven {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [is_gate [$driver getInst]]}]
+}
+
 proc is_tree_buffer {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -294,7 +302,7 @@ proc hoist_gate {gate} {
       incr loads
     }
   }
-  if {$loads != 1} {
+  if {$loads != 1 || [gate_driven [[$driver findITerm A] getNet]]} {
     return 0
   }
   remove_clock_buffer $driver
@@ -314,7 +322,7 @@ proc pick_tap {root gate target {feed NULL}} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$driver getInst] eq $gate} {
+    if {$driver eq "NULL" || [$driver getInst] eq $gate || [is_gate [$driver getInst]]} {
       continue
     }
     set driver_arrival [tree_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
@@ -446,7 +454,8 @@ proc balance_rounds {first last} {
           set taken 0
           foreach candidate [dict get $exclusive $branch] {
             lassign $candidate inst covered
-            if {$taken >= $wanted || ($kind ne "gate" && $covered < $count)} {
+            if {$taken >= $wanted || ($kind ne "gate" && $covered < $count)
+                || [gate_driven [[$inst findITerm A] getNet]]} {
               continue
             }
             remove_clock_buffer $inst

@@ -80,6 +80,13 @@ foreach macro [$block getInsts] {
   set root [$gate_clock getNet]
   $gate_clock disconnect
   odb::dbStringProperty_create $gate pcon_clock_root [$root getName]
-  odb::dbStringProperty_create $gate pcon_clock_driver [[[$root getFirstOutput] getInst] getName]
+  # A gate on the clock port's own net has no driving cell. That net keeps its name through the tree, so the
+  # driver, used only where the net is gone, is given as the port.
+  if {[llength [$root getBTerms]]} {
+    set driver_name [[lindex [$root getBTerms] 0] getName]
+  } else {
+    set driver_name [[[$root getFirstOutput] getInst] getName]
+  }
+  odb::dbStringProperty_create $gate pcon_clock_driver $driver_name
   utl::info FLW 963 "Leaf gate [$gate getName] moved to the clock pin of [$macro getName], taken off [$root getName]"
 }
