@@ -23,8 +23,8 @@ specification. Rows 84 and 85 record faults that probe cases of the bench found 
 their fixes changed the specification. Two changes of release 1.2 were each reviewed before their RTL by a reviewer
 who read only the requirements and the changed specification: the group gates of the video and audio sections
 (findings in rows 86 to 92, all fixed in the specification before the RTL, cases under Cases for the review of the
-video and audio group gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 127, under
-Review of data and gap super blocks, whose findings are not yet all applied).
+video and audio group gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 129, under
+Review of data and gap super blocks, whose findings are applied).
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -943,10 +943,13 @@ registers that hold their value, the Power budget's line for the change, and the
 character stream. Of the design note of run ``packer-design-1`` only its estimate and its plan for the lockstep
 comparison and the probes were read, not its plan for the RTL, and of study ``packer-study-1`` the ``errors`` margin.
 Each case was worked through by hand with the figures given in its result, and nothing was run. A finding is listed
-with its proposed fix in the second table, and none of those fixes has been applied yet. The last column names the
-check that will cover each case once the RTL exists. The probe cases named there (``gap_*``) are to be written by
-``model/gen_probe_cases.py``, and the lockstep checks are those of the new comparison with release 1.0 on the east
-port (packets in content and order, line-group latency, island wait), described in the run record ``packer-design-1``.
+with its proposed fix in the second table. The fixes were applied to the specification and the interface before
+the change's RTL, and the fix column states the plan as it now stands. The last column names the checks that cover
+each case. The probe cases named there (``gap_*``) are written by ``model/gen_probe_cases.py`` and run in the extra
+bench, and the lockstep checks are those of the comparison with release 1.0 on the east port (packets in content and
+order, line-group latency, island wait, video lag at a high fill), as the Verification section of the
+specification describes them. Run ``packer-1`` built the RTL and ran them. Where a probe does less than the case
+names, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -964,8 +967,9 @@ port (packets in content and order, line-group latency, island wait), described 
        or slip-buffer entry holds a group, because a group in flight at the boundary would have made it a data super
        block, and the encoders hold zero. The credits and line groups clear on video stop through their own load
        enables, which no gap super block closes.
-     - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets placed in a gap run),
-       gate-level simulation from random starts and from all ones
+     - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets in active lines of a stream with
+       gap super blocks, where the line phase puts them, not aimed at a gap run), gate-level simulation from random
+       starts and from all ones (not run on this change)
    * - 94
      - Row 40 again: a payload group in a stage or the slip buffer at the end of a data super block that the rule
        would follow with a gap super block.
@@ -1104,7 +1108,8 @@ port (packets in content and order, line-group latency, island wait), described 
        less than one packet (six parts) a super block against the 20 positions left. After a hold at the bound the
        store holds only the samples of the hold (about 37 in 24 us at 8 channels and 192 kHz). Parts beyond the 20
        positions delay the line group by about 1.7 cycles each at 48 Gbps, with no loss.
-     - probe ``gap_island`` (several infoframe types), ``test=ready_slip`` (audio overflow section)
+     - probe ``gap_island`` (two infoframe types at each frame start, not six), ``test=ready_slip`` (audio overflow
+       section)
    * - 110
      - Owed video whose words are not yet due: a long line at a mid rate, and ``hwidth`` equal to ``htotal``, where
        the last word is due just before the next line start.
@@ -1132,7 +1137,9 @@ port (packets in content and order, line-group latency, island wait), described 
        line, and the high-fill term then carries data until it falls, so the mark is passed by about one super block
        of words (30). The specification states no rule at 2,016 words, and the fill stays far below it. The line
        before has been read in full at each line start, so the monitor compares the fill that release 1.1 had.
-     - probe ``gap_fill_high``, ``test=spread``
+     - probe ``gap_fill_high`` (the high mark crossed from ``FILL_TARGET`` 1,024 at the stream's MSA rate; the
+       overflow from that target is not in it, because the model does not bound the crossing FIFO's drop with reads
+       held back), ``test=spread``
    * - 114
      - Video begin: ``packer_ready`` formed from the rule's value a cycle ago, the first super blocks after video
        begin without a measured super block, and the timing of video begin against release 1.1.
@@ -1140,15 +1147,17 @@ port (packets in content and order, line-group latency, island wait), described 
        ``video_request`` is a term, and ``lookahead_valid_q`` stays low over the super block of video begin
        (``pixel_rate_steady`` is low in the Starting edges), so the first super blocks carry data until a steady one
        has been measured. Video begins at release 1.1's edge except after a late rise.
-     - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until video
-       begins)
+     - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until either
+       copy first has a stream request, video or an island)
    * - 115
      - A frame start that applies a new MSA (``M``, ``N``, ``htotal``) while gap super blocks run: ``pixel_rate_steady``
        and ``line_wraps_left`` over the frame start.
      - Holds for the new line sizes, because ``line_wraps_left`` is loaded with the new line's wraps at the frame
        start. The super block chosen between that frame start and the next boundary still uses the old
        ``block_wraps``, which is the defect of row 121 and is fixed with it.
-     - probe ``gap_rate``, ``test=errors`` (10-bit mode change)
+     - ``test=errors`` (10-bit mode change). Probe ``gap_msa_change`` (a new pixel clock and ``htotal`` at a frame
+       start of a stream with gap super blocks) is a listed miss: it fails the same way on release 1.1's RTL, with
+       the new frame cut after its first line
    * - 116
      - Video stop, underflow and link reset during a gap run: credits and line group cleared, the return to the
        idle generator, and the next stream.
@@ -1175,7 +1184,7 @@ port (packets in content and order, line-group latency, island wait), described 
      - the comparison's self-test, which breaks the line-start term and the waiting-island term in a copy and must
        see the line-latency and island-wait checks fail
 
-Findings of the review, with the fixes proposed to the designer:
+Findings of the review, with their fixes:
 
 .. list-table::
    :header-rows: 1
@@ -1198,15 +1207,18 @@ Findings of the review, with the fixes proposed to the designer:
        because its deadline term is true in every super block (``deadline_bound[4]`` is about 1,038 wraps against
        lines of 1,000), and the probes' stream stays bound by the line-group term.
      - serious
-     - Not yet applied. For a stream that can have gap super blocks, take the fill at the start of a hold as the
-       smaller of ``FILL_TARGET + 48 + htotal / 4`` and 1,536 plus the words due in one super block, take the rest of
-       a gap super block (511 transfers at the FRL rate) off the rate-buffer term, state both in the interface beside
-       ``T``, and recompute the table (about 13,700 cycles, 12.2 us, at 1080p60 with the reset target, by hand).
-       Bounding the words held back instead, for example by a mark relative to ``FILL_TARGET``, would keep ``T`` and
-       cost 1080p60 power, which would need its own estimate.
-     - a new probe case (``gap_hold_bound``): 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the
-       recomputed bound starting in the gap super block before a line's data super blocks, and one 10% longer that
-       must show the cut and ``STATUS.fifo_overflow``
+     - Fixed: where gap super blocks can fall while a line's video is owed, the interface takes the fill at the
+       start of a hold as ``min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 +
+       S))``, with ``S`` the wraps of one super block, and takes ``G = 511 x 81 / n`` cycles, the rest of a gap super
+       block, off the rate-buffer term. It states when a stream holds no read back (a target of 1,536 or more, the
+       ACR-window term, or lines whose deadline term holds at every choice point while video is owed), where release
+       1.1's fill and ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles
+       (12.3 us). 4K120 and the probes' stream keep 3,949, 8,180 and 3,444 (Specification, FRL packer, Ready holds.
+       Interface, PCS ready pattern).
+     - probe ``gap_hold_bound``: 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the restated bound
+       starting in a gap super block late in a line (fill 1,307 words at its start in run ``packer-1``). The hold
+       10% longer that must show the cut is not written, because the model cannot place the fill at the start of a
+       hold closely enough to expect the crossing FIFO's drop
    * - 121
      - The super block in which a new FRL rate takes effect is chosen at the choice point before it with the old
        rate's lookahead, since ``lookahead_valid_q`` clears only at the boundary after the change and a pending rate
@@ -1219,12 +1231,14 @@ Findings of the review, with the fixes proposed to the designer:
        loads a new base ``M`` or ``N`` leaves the same stale ``block_wraps`` for one choice (row 115). No video is
        lost, because the line queue keeps the group.
      - minor
-     - Not yet applied. Make a new FRL rate that waits for its boundary a term of the rule (the flag can still rise
-       after the choice point), and make the no-lookahead term true from the cycle in which ``pixel_rate_steady``
-       falls, not only from the next boundary.
-     - probe ``gap_rate`` with rate changes from 48 to 40 and from 48 to 9 Gbit/s and line starts swept over the first
-       super block at the new rate, the assertion that no waiting line group meets a gap super block, the lockstep
-       line-latency check
+     - Fixed: a new FRL rate that waits for its boundary while video runs is a term of the rule, and
+       ``lookahead_valid_q`` is cleared in any cycle in which ``pixel_rate_steady`` is low or the pattern copy is not
+       locked, so the no-lookahead term is true from that cycle. The super block in which a new rate takes effect and
+       the one after it carry data, and no choice uses a count of the old rate or the old pixel rate (Specification,
+       FRL packer, Data and gap super blocks. Interface, FRL character stream).
+     - probe ``gap_rate`` with rate changes from 48 to 40, back, from 48 to 9 Gbit/s and back while the stream runs
+       (line starts fall where the line phase puts them, not swept), the assertion that no waiting line group meets
+       a gap super block, the lockstep line-latency check
    * - 122
      - The FRL packer section says that a target at or above 1,536 words makes every super block carry data, but the
        high-fill term reads the fill. The fill monitor holds the fill at a line start only within 32 words of the
@@ -1235,8 +1249,9 @@ Findings of the review, with the fixes proposed to the designer:
        ``packer-study-1`` that takes most of the ``errors`` case's 498-word margin. Whether the locked case meets it
        depends on where its fill sits, which the specification does not bound.
      - minor
-     - Not yet applied. Make the high-fill term also true while ``FILL_TARGET`` is at or above 1,536 words, so that
-       the statement holds whatever the fill does within a line.
+     - Fixed: the high-fill term is true while the fill or ``FILL_TARGET`` is 1,536 words or more (``fill_high``
+       takes both), so a target at or above the mark makes every super block carry data whatever the fill does
+       within a line (Specification, FRL packer, Data and gap super blocks. Interface, FRL character stream).
      - ``test=errors``, probe ``gap_fill_high`` with a stream at its MSA rate and ``FILL_TARGET`` 1,600, the lockstep
        check ``east_video_lag``
    * - 123
@@ -1247,8 +1262,9 @@ Findings of the review, with the fixes proposed to the designer:
        to 0.69 to 0.75 mW routed. The change is therefore not written against the budget with the estimate by which it
        will be judged, which rows 74 and 82 found for earlier changes.
      - minor
-     - Not yet applied. Replace line (a)'s estimate with the design note's figures per line, routed and at the tree
-       stage, and drop the full-load saving and the remark on the idle ratio.
+     - Fixed: line (a) of the changes table gives the design note's figures for ``u_frl_packer`` and the packer
+       section tree, routed and at the tree stage, with full load unchanged, and no longer claims a full-load
+       saving or a change of the idle ratio (Specification, Power budget).
      - the own power report on the tree-stage database of the change's build
    * - 124
      - The lockstep check ``east_video_lag`` allows release 1.0 to lead by 12 video groups while ``fill_high`` is set,
@@ -1256,8 +1272,8 @@ Findings of the review, with the fixes proposed to the designer:
        infoframe types sends 36 parts after a frame start (about 61 cycles at 48 Gbps), in which about 29 video groups
        fall due that release 1.0 sends first, so the check fails on a correct design.
      - minor
-     - Not yet applied. Compare video groups and island parts together in that check, or allow 12 groups plus the
-       island parts that the current copy has sent beyond release 1.0's count.
+     - Fixed: the lag check counts video groups and island parts together, so an island sent ahead of video by the
+       current RTL leaves the count unchanged (Specification, Verification).
      - the comparison's self-test, and a case with infoframes at a high fill (``gap_fill_high`` with infoframes)
    * - 125
      - The Clock gating table of the specification holds the conflict markers of a merge. The packer datapath row is
@@ -1283,11 +1299,38 @@ Findings of the review, with the fixes proposed to the designer:
        registers under that gate at the next edge, such as a line group or island part for that slot, finds the gate
        closed if the enable follows the flag a cycle late. The reads of row 97 are not affected.
      - minor
-     - Not yet applied. State that the gate's enable register loads from the flag's next value (the rule's terms at
-       position 499 or later and at the boundary transfer, as the projection load does), so that it is open from the
-       flag's own edge, as the Clocking section asks of a root gate's enable.
+     - Fixed: the packer datapath row of Clock gating states that the enable register loads from the next values
+       of both flags (the rule's terms at position 499 or later and at the boundary transfer), so the gate is open
+       from the flag's own edge.
      - probe ``gap_island`` (islands offered after the choice point), probe ``gap_line_phase``, and an assertion that
-       the packer gate's enable is high in every cycle in which the current or the next super block's flag is set
+       the packer gate's enable is high in every cycle in which the current or the next super block's flag is set.
+       In the RTL of run ``packer-1`` the first register below the gate loads two edges after the flag, behind the
+       scheduler's slot register, so the next-value term changes no output and a mutant of it survives the bench;
+       the assertion fails on it
+   * - 128
+     - Found by the locked bench on the change's first RTL, after the review. In ``test=low_rate`` (18 Gbit/s,
+       ``AUDIO_WINDOW`` 10, audio enabled) a link reset stops the video while audio clock regeneration goes on. The
+       ACR-window term was formed only while video ran, so the packer went to gap super blocks of 2,300 cycles
+       against a window of 1,024, and an ACR result waited past the next window end: ``ACR entry 1 sent 20 times, at
+       least 21 expected``.
+     - serious
+     - Fixed: the ACR-window term is formed with or without video (Specification, FRL packer, Data and gap super
+       blocks. Interface, FRL character stream). With the reset ``AUDIO_WINDOW`` of 20 it is never true, so the idle
+       workload does not change.
+     - ``test=low_rate``
+   * - 129
+     - Found by probe ``gap_fill_high`` on the change's first RTL. While a line's owed video is sent, new word
+       credits are read as they fall due, so a read is often in a stage at position 499. The group-in-flight term,
+       formed at the choice point from the stages, then made the next super block a data super block, and each data
+       super block of a line's active part chose the next one: in the probe's 1080p-shaped lines at 594 MHz with
+       ``FILL_TARGET`` 1,024, 95 of 98 super blocks with video carried data, and in ``test=video1080`` 18 of 58.
+     - minor
+     - Fixed: the stages count only at the boundary transfer, where a group still in a stage has missed its slot;
+       the slip buffer counts at any time (Specification, FRL packer, Data and gap super blocks). The probe then
+       sends 78 of 98 as data super blocks and ``test=video1080`` 13 of 58, while no payload group is sent in a gap
+       super block.
+     - probe ``gap_fill_high``, ``test=ready_slip``, the assertion that no payload group is sent in a gap super
+       block
 
 Three points that the change must leave as they are were worked as well. While ``tx_ready`` follows its pattern each
 line group leaves at the first payload slot after its line start, as in release 1.1 (rows 104, 105 and 110), so the

@@ -285,10 +285,9 @@ the next payload group.
 
 Every super block is either a data super block, carried by the datapath, or a gap super block, sent by the idle
 generator while the datapath and the RS encoders are clock gated. While a stream is active the packer makes a super
-block a data super block only when a deadline needs it (see Data and gap super blocks). At 1080p60 about three
-super blocks in four are then gap super blocks, and at 4K120 every super block carries data (estimates of run
-``packer-design-1``, made before the RTL). Release 1.1's RTL does not do this yet: it makes every super block of a
-stream a data super block.
+block a data super block only when a deadline needs it (see Data and gap super blocks). In the bench's 1080p60 run
+13 of the 58 super blocks with video carry data, and in the 4K120 run every one (run ``packer-1``). Release 1.1's RTL
+made every super block of a stream a data super block.
 
 Pattern lock. The packer runs its own copy of the PCS pattern accumulator, six cycles ahead of the output. The copy
 keeps a range, the set of accumulator phases that agree with every registered ``tx_ready`` seen so far, and steps it
@@ -319,16 +318,16 @@ group, and no slot opens in a gap super block. Island parts go ahead of the curr
 is held back on purpose: with video first, an island offered while a line's held-back video drains would wait until
 the last of it had left, which for long lines at mid rates is several super blocks, longer than an ACR window.
 
-Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true.
-The terms are formed in every cycle. Without running video only the first four can be true. That is release 1.1's rule
-for the idle generator, less the data super block that it added after the last one that carried payload. The next
-super block's datapath flag is cleared by the boundary transfer, takes the value of the terms in every cycle at
-position 499, and from position 500 up to the boundary can be set but not cleared. The boundary transfer makes the new
-super block a data super block if the flag is set or the terms are true in that cycle. Position 500 is the choice
-point, eleven groups ahead of the boundary, as in release 1.1: the scheduler decides a slot at most eight positions
-ahead, so a slot of the next super block is first decided at position 503, and a flag that rises after the choice
-point only leaves the first slots of that super block empty. A flag that fell after a slot had been decided would
-leave a group without a data super block, so it never falls there.
+Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true. The
+terms are formed in every cycle. Without running video only the first four and the ACR-window term can be true. The
+first four are release 1.1's rule for the idle generator, less the data super block that it added after the last one
+that carried payload. The next super block's datapath flag is cleared by the boundary transfer, takes the value of the
+terms in every cycle at position 499, and from position 500 up to the boundary can be set but not cleared. The boundary
+transfer makes the new super block a data super block if the flag is set or the terms are true in that cycle. Position
+500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler decides a slot at most
+eight positions ahead, so a slot of the next super block is first decided at position 503, and a flag that rises after
+the choice point only leaves the first slots of that super block empty. A flag that fell after a slot had been decided
+would leave a group without a data super block, so it never falls there.
 
 .. list-table:: Terms that make the next super block a data super block
    :header-rows: 1
@@ -341,8 +340,9 @@ leave a group without a data super block, so it never falls there.
      - ``video_request`` is high, video is starting, or credits are held while video is not running
      - as in release 1.1, the stream's start and end are carried by data super blocks
    * - group in flight
-     - a stage or the slip buffer holds a payload group
-     - a group that missed its slot is sent from the slip buffer
+     - the slip buffer holds a payload group, or, at the boundary transfer only, a stage holds one
+     - a group that missed its slot is sent from the slip buffer. A group in a stage at the choice point leaves in
+       the current super block while ``tx_ready`` keeps its pattern, so the stages count only at the boundary
    * - waiting line group
      - the scheduler holds a line group, or the regenerator hands one over in this cycle
      - no line group waits in a gap super block
@@ -350,15 +350,21 @@ leave a group without a data super block, so it never falls there.
      - ``island_valid`` is high
      - the builder takes an ACR result only once the packet before it has left; an ACR result still untaken when
        the next measurement ends is dropped
+   * - new FRL rate
+     - video is running and the rate shadows name another pattern than the pattern copy's, so a new rate waits for
+       the boundary
+     - the super block in which a new rate takes effect has another length than the one measured
    * - no lookahead
      - video is running and ``lookahead_valid_q`` is low
      - the deadline term needs a measured super block
    * - ACR window
-     - video is running, ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL
-       rate
-     - at low rates a super block is too long for the window
+     - ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, with or
+       without video
+     - at low rates a super block is too long for the window. Audio clock regeneration goes on after video stops,
+       and an ACR result offered in a gap super block would wait past the next window end
    * - high fill
-     - video is running and the rate buffer holds 1,536 words or more (``fill_high``)
+     - video is running, and the rate buffer holds 1,536 words or more or ``FILL_TARGET`` is 1,536 words or more
+       (``fill_high``)
      - held-back reads must not bring an overflow forward
    * - deadline
      - video is running and ``owed_blocks`` is above 6, or ``line_wraps_left`` is at most
@@ -392,12 +398,19 @@ group therefore never waits behind owed video, and the fill monitor's once-a-lin
 1.1, because the line before has been read in full. Within a line the fill rises above ``FILL_TARGET`` by up to the
 line's held-back words, about 480 words at 1080p60. The high-fill term bounds that: from 1,536 words every super block
 carries data until the fill falls below the mark again, so the fill passes the mark by at most the words due before
-the next super block starts. A stream whose target is at or above 1,536 words therefore has every super block carry
-data, as in release 1.1, and no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps
-its margin of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
+the next super block starts. The term is also true while ``FILL_TARGET`` is 1,536 words or more, because the fill
+dips below the target within a line by up to ``(htotal - hwidth) / 4`` words and the fill alone would then let reads
+be held back. A stream whose target is at or above 1,536 words therefore has every super block carry data, as in
+release 1.1, and no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps its margin
+of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
 
-The terms use these signals from other units. The regenerator's signals change only at a wrap, one cycle after it,
-with ``line_valid`` and ``word_due``, and the packer registers them where they arrive.
+The terms use these signals from other units. The regenerator's signals are registers that change only at a wrap,
+one cycle after it, with ``line_valid`` and ``word_due``. The packer registers the deadline, ACR-window and
+pending-rate terms, so that the rule is an OR of registers, and the deadline term follows ``line_wraps_left`` within
+two cycles. It forms ``owed`` in three registered stages (the credits' sum, the count with the words still to fall
+due, the blocks), so ``owed_blocks`` lags its events by up to six cycles. That lag only errs towards a data super
+block: a word due adds two credits and takes one word off the words to come, so ``owed`` falls with each read and
+rises only at the start of an active line, whose waiting line group carries the super block meanwhile.
 
 .. list-table:: Signals that the packer takes ahead of time
    :header-rows: 1
@@ -424,16 +437,19 @@ with ``line_valid`` and ``word_due``, and the packer registers them where they a
        base ``M`` or ``N``. Trim steps leave it high
    * - ``fill_high``
      - rate buffer
-     - the fill is 1,536 words or more, registered from the fill level
+     - the fill or ``FILL_TARGET`` is 1,536 words or more, registered from the fill level and the target's shadow
    * - ``core_audio_enable``, ``core_audio_window``
      - configuration crossing
      - the shadows that the re-framer uses
 
 ``lookahead_valid_q`` is set at a boundary transfer when, through the whole super block just ended,
 ``pixel_rate_steady`` was high and the pattern copy's range stayed locked (a rate change or a departure from the
-pattern unlocks it). It is cleared at any other boundary, at video stop and in reset. After video begin, a new pixel
-rate, a rate change or a ready departure, the packer therefore carries at least one more data super block before it
-measures again.
+pattern unlocks it). It is cleared at any other boundary, and in any cycle in which ``pixel_rate_steady`` is low or
+the range is not locked, at video stop and in reset. A new base ``M`` or ``N`` at a frame start, a new FRL rate or a
+ready departure therefore removes the lookahead at once, and a choice made after it never uses a count of the old
+rate. The super block in which a new FRL rate takes effect is a data super block by the new-rate term, and the next
+one because the copy settles in it. After video begin, a new pixel rate, a rate change or a ready departure, the
+packer therefore carries at least one more data super block before it measures again.
 
 The least window is given in the Kidwelly-PCON interface (FRL character stream). It keeps an island's wait, at most
 one super block and a few groups, under half of the ACR window.
@@ -467,13 +483,29 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
   still owed, counted in stream time, only shrinks and never spans three line starts again.
 * Rate buffer. The fill monitor holds the fill at each active line start within its 32-word dead band of
   ``FILL_TARGET``, and within a line the fill can rise by the words of one horizontal blanking,
-  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold starts at no more than
-  ``FILL_TARGET + 48 + (htotal - hwidth) / 4`` words. Nothing is read during the hold, and the stream's words arrive
-  at ``htotal / (4 L)`` a cycle at most, so the 2,048 words are reached after
-  ``4 L (2048 - FILL_TARGET - 48 - (htotal - hwidth) / 4) / htotal`` cycles. The crossing FIFO, its head
-  register and the write holding register take 18 more words before the first entry is dropped, which is kept as
-  margin. The second term takes the input rate as that of a source that spreads a line's pixels over its active
-  time in transfer units. A source that sends them faster fills the buffer sooner.
+  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold in a stream that
+  holds no read back starts at no more than ``F = FILL_TARGET + 48 + (htotal - hwidth) / 4`` words. Where gap super
+  blocks can fall while a line's video is owed, reads are held back as well, so the fill rises within a line by up
+  to the line's words, and the high-fill term stops that at 1,536 words plus the words of the super
+  block under way. A hold then starts at no more than
+  ``F = min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 + S))`` words, with
+  ``S = 511 (81 / n) htotal / (4 L)`` the wraps of one super block at the FRL rate ``n``. A hold that begins in a gap
+  super block is also followed by the rest of that super block, up to ``G = 511 x 81 / n`` cycles (862 at 48 Gbps),
+  in which nothing is read either. Nothing is read during the hold, and the stream's words arrive at
+  ``htotal / (4 L)`` a cycle at most, so the 2,048 words are reached after ``4 L (2048 - F) / htotal - G`` cycles of
+  hold, with ``G`` zero in a stream that holds no read back. The crossing FIFO, its head register and the
+  write holding register take 18 more words before the first entry is dropped, which is kept as margin. The second
+  term takes the input rate as that of a source that spreads a line's pixels over its active time in transfer units.
+  A source that sends them faster fills the buffer sooner.
+
+A stream holds no read back, and has no gap super block while a line's video is owed, when ``FILL_TARGET`` is 1,536
+words or more, when the ACR-window term is true, or when the deadline term is true at every choice point while video
+is owed. The last holds when the wraps left in the line never exceed the wraps of one more super block than the owed
+video needs, that is when ``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 1 to ``hwidth / 960``
+rounded up, at most 6, since an owed count above 2,880 groups makes every super block carry data. 4K120 with
+``htotal`` 4,000 meets it (``S`` is 204 wraps, and the tightest case, ``j`` 4, gives 1,000 against 1,022), and 1080p60
+does not (``S`` is 28 wraps). Gap super blocks in the blanking at the end of a line hold nothing back, because the
+super block of the next line start carries data.
 
 .. list-table:: Hold bound for some streams (cycles of ``clk_core``)
    :header-rows: 1
@@ -500,8 +532,8 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
      - 1,024
      - 16,667
      - 32,692
-     - 27,454
-     - 27,454 (24.4 us)
+     - 13,790
+     - 13,790 (12.3 us)
    * - probes ``ready_hold*``, ``htotal`` 1,720 at 1,066.56 MHz
      - 16
      - 1,814
@@ -509,11 +541,14 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
      - 8,299
      - 3,444 (3.1 us)
 
-With a single line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe
-``ready_hold`` exceeded. A second line group doubles it, and more places would raise only the first term, which does
-not bind at 4K with the reset target. In scratch sweeps of the hold's length and start (run ``ready-hold-1``) video
-was first lost at 3,640 cycles (3,600 passed) for the probes' stream, against a bound of 3,444, and at 2,800 cycles
-(2,400 passed) with ``FILL_TARGET`` 1,500 and the hold late in a frame, against a rate-buffer term of 2,038.
+At 1080p60 with the reset target the fill at the start of a hold is taken as 1,564 words (1,536 and a super block's 28.5
+wraps) and ``G`` as 862 cycles. Release 1.1's RTL, which holds no read back, has a rate-buffer term of 27,454 cycles for
+the same stream. The 4K120 rows and the probes' stream keep their figures, because they hold no read back. With a single
+line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe ``ready_hold`` exceeded. A
+second line group doubles it, and more places would raise only the first term, which does not bind at 4K with the reset
+target. In scratch sweeps of the hold's length and start (run ``ready-hold-1``) video was first lost at 3,640 cycles
+(3,600 passed) for the probes' stream, against a bound of 3,444, and at 2,800 cycles (2,400 passed) with ``FILL_TARGET``
+1,500 and the hold late in a frame, against a rate-buffer term of 2,038.
 
 Stages. Read and bank mux (1), pixel select (2), character packing into the 64-bit group (3), packet assembly with the
 line, island and gap groups (4), and the output stage (5), which inserts start, parity and gap characters, runs the
@@ -572,7 +607,8 @@ Clock gating
      - core
      - the current super block is a data super block, the next one's datapath flag is set (at the choice point at the
        earliest, twelve transfers before the boundary), any stage or the slip buffer holds a group, or the unit is in
-       reset
+       reset. The enable register loads from the next values of both flags (the rule's terms at position 499 or
+       later, and at the boundary transfer), so the gate is open from the flag's own edge
 
 The video and audio sections have no unit gate. Each is split into groups of registers that work at different
 times, and each group has a gate of its own that is open only while the group has work. A group whose registers
@@ -747,8 +783,9 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
      - in reset and in the nine cycles after a reset or a rate change
      - the multiples of the step, which are fixed for a rate
    * - scheduler's projected payload and wrap flags, slot room (the projection load)
-     - while the current super block is a data super block, the next one's datapath flag is set or is being set (the
-       rule's terms at position 499 or later), or a group is in the slip buffer. A group in flight needs no term of its
+     - while the current super block is a data super block, the next one's datapath flag is set, the position is 499
+       or later (where the flag can rise, whatever the rule says, so that the rule stays off the path into the
+       prediction), or a group is in the slip buffer. A group in flight needs no term of its
        own, because it exists only after a read issued in a data super block, and the packer makes the next super
        block a data super block while a stage holds a group at the boundary
      - flags that no slot decision reads, since no slot opens in a gap super block
@@ -758,11 +795,11 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
    * - scheduler's credits, line group and due flag
      - in reset, at video stop or starvation, with a line group, a word due, or a group issued from them
      - the credits and the line group, which change only on those events
-   * - packer's lookahead copies (``line_wraps_left``, ``due_words_left``) and the owed count
-     - in reset, and when the regenerator's values or the credits change
+   * - packer's credit sum, owed count and owed blocks
+     - in reset, and in the cycles after a wrap or a credit event, one stage a cycle
      - the values of the last wrap or issue
-   * - packer's wrap count and deadline bounds
-     - the count on a wrap and at a boundary transfer, the bounds in the seven cycles after a boundary transfer
+   * - packer's wrap count and the bounds of a super block's wraps
+     - the count on a wrap and after a boundary transfer, the bounds in the two cycles after a boundary transfer
      - the bounds of the last measured super block
    * - response data (``cfg_rsp_data``)
      - in reset (cleared), and when a response is loaded from the queue or from a read
@@ -1254,11 +1291,15 @@ report on the tree-stage database. A change that saves only at full load makes b
        build
    * - (a) the packer carries the stream in as few super blocks as it needs, with the idle generator between data
        super blocks and the datapath and RS encoders gated in gap super blocks
-     - ``u_frl_packer`` -0.17, -0.62, 0 and packer section tree -0.06, -0.22, 0, routed (run ``power-breakdown-2``).
-       A gap super block costs what an idle one does, and data super blocks are 27% at 1080p60 and 3.9 of 4.89 at
-       full load (``packer-study-1``). Each point of data super blocks at 1080p60 is worth 0.011 mW. Full load falls
-       too, which raises the idle ratio by 0.6 points
-     - not yet measured
+     - ``u_frl_packer`` 2.57, 0.69 to 0.75, 0.44 routed (``full-8``: 2.577, 1.654, 0.434), and 2.52, 0.67 to 0.73,
+       0.42 at the tree stage (``gating-2``: 2.524, 1.618, 0.415). Packer section tree 0.52, 0.08 to 0.10, 0.015
+       routed (``full-8``: 0.516, 0.320, 0.015), and 0.07 to 0.08 at 1080p60 at the tree stage (``gating-1``:
+       0.27). Data super blocks are 22 to 27% at 1080p60 and every super block at full load carries data, so full
+       load does not move (design note ``packer-design-1``)
+     - ``u_frl_packer`` 2.526, 1.626, 0.456 to 2.528, 0.703, 0.434 and packer section tree 0.441, 0.256, 0.015 to
+       0.493, 0.082, 0.015 at the tree stage, against the main branch's RTL built the same way (run ``packer-1``).
+       All standard cells 8.255, 4.866, 1.792 to 8.362, 3.727, 1.874 (58.9% to 44.6%, 21.7% to 22.4%): the rule's
+       registers on the ungated ``clk_core`` tree add about 0.09 mW idle, which the estimate did not count
    * - (b) group gates of the video and audio sections: ``u_gate_buffer`` and ``u_gate_regen`` at the root in place
        of the video unit gate, ``u_gate_measure`` and ``u_gate_sample`` on the ungated tree in place of the audio
        unit gate, the re-framer gate unchanged
@@ -1548,6 +1589,22 @@ with it, and ``model/test_model.py`` checks the model's RS encoder, BCH parity, 
 A run simulates a few lines, not a frame, and all twelve together stay under 40 seconds on the RTL. The bench never
 overrides ``PIXELS_PER_CYCLE``.
 
+The lockstep comparison (``make lockstep``) runs every case of the bench on the current RTL and on release 1.0's side
+by side, outside CI. Ports whose behaviour the release did not change (``tx_valid``, the read responses, the scan
+outputs) are compared in every cycle. ``tx_chars`` is compared in every cycle until either copy first has a stream
+request, running video or an island to send, and at every start position after that. From then on payload moves
+between super blocks and island parts go ahead of video, so the east port is compared by what this page and the
+interface promise: line groups, video groups and island packets each in content and order, each line group's latency
+from its own line start against release 1.0's within the case's line jitter, each island packet's wait from its offer
+against 520 ready cycles, and, while the rate buffer holds 1,536 words or more, the video groups and island parts that
+release 1.0 has sent beyond the current RTL's, counted together, at most 12. Island parts are counted with the video
+groups there, because they now go ahead of the current line's video. ACR packets are left out of the order, because
+an ACR result that waits may be replaced by the next one, and the bench checks each against the model. Lines and
+islands within 1,100 ready cycles of a ``tx_ready`` hold longer than 16 cycles are not timed. A stop may cut the two
+copies' frames at different groups, so line and video groups that only one copy sent before a stop are dropped from
+the comparison once both pipelines have drained, and their count is printed. The comparison's self-test breaks a copy
+of the RTL for each check in turn and must see that check fail.
+
 Mutants run in CI from the first landing whose bench passes, and coverage from RTL freeze. A surviving mutant is
 answered with a better test. Once the bench is locked at a release, new tests are probe cases: ``model/gen_probe_cases.py``
 writes them with the model's expected results into ``tests/probes/``, the locked bench opens them through its case
@@ -1582,3 +1639,4 @@ Targets
      - the figures of ``test=workload``
    * - 52% utilization and a 1.8 to 1 outline
      - the floorplan check in CI, and a die-area goal from RTL freeze
+

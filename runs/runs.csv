@@ -82,4 +82,8 @@ ready-hold-1,68af4d9,"two line groups in the scheduler and a bound on tx_ready h
 packer-design-1,4f791da (specification only),"design note and sketch of the rule, no RTL: 22% of super blocks carry data at 1080p60, 100% at 4K120; packer and its tree section about 0.77 to 0.85 mW at 1080p60 in place of 1.97 (full-8 basis), estimated",4,,,,,,,,,packer-design-1.rst
 gates-design-1,65b4cdd (databases of full-8),"design note for group gates of the video and audio sections (no RTL): 1,341 registers grouped on the tree-stage database; estimated 1080p60 4.42 to 4.48 mW (52.5 to 54.3%), idle 21.7 to 22.1%",4,,,,,,,,,gates-design-1.rst
 read-bound-1,a36b491 (model at cad628e),"bench and coverage with six probe cases in the extra bench, two new (fifo_fill_over, fifo_fill_stop): 16 of 16 bench items, all six probes pass, coverage 99.7% / 99.6%; both new probes failed with the previous model's expected results (3 and 2 errors); locked cases unchanged",,,,,,,,,,read-bound-1.rst
+packer-1,31b5d76,"data and gap super blocks in the packer, clock tree at 4 threads: bench 16 of 16, eight new probes pass and one listed miss, lockstep 12 of 12 by packets with its self-test, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%; power 8.36 / 3.73 (44.6%) / 1.87 (22.4%) mW at SS against 8.26 / 4.87 (58.9%) / 1.79 (21.7%) for the main RTL",4,"40,372",+0.4 (tree stage),,,+9.8,,,"16,734",packer-1.rst
+ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and the first detailed-route pass without the clock rule: 11,451 first-pass violations (full-8 12,512, 4 threads against 12), former rule nets +41.5% of capacitance; tree built with -apply_ndr none",4,,-1.6,,,,0,"11,451 after one pass",,ndr-2.rst
+tree-base-1,772192f,"tree stage of the main branch before the packer's super blocks, 4 threads: 5,943 hold buffers, clk_core skew 110.4 ps; power 8.26 / 4.87 (58.9%) / 1.79 (21.7%) mW",4,,-0.53 (tree stage),,,+8.56,,,,tree-base-1.rst
+leak-2,8616007 (PCON_RECOVER_POWER 100),"one make signoff from an empty build/ with leakage recovery: ECO first round 108 cells, second 10; 28 checks pass, record fails on the power figure (12.575 mW against 12.977); recovery adopted",4,,+10.4,,,+7.2,0,0,,leak-2.rst
 gates-1,83d17a5 (RTL of 76a43e5),"clock tree failed twice (744f187 and 83d17a5): hold repair stopped at the buffer limit (7931 and 7991 hold buffers) after the balancing left the u_gate_buffer branch +401 and +286 ps late (clk_core skew 581 and 572 ps); bench 16 of 16, lockstep 12 of 12 with the four group counts at zero, probes 13 of 13 and one listed miss, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; power not measured",4,,-219.2,,,,,,,gates-1.rst

@@ -3,6 +3,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 
+# Rename cloned gates whose names hold a '/', as the clock tree stage does since run eco-8
+# A database built before then keeps them, and its extraction, which this round reads, cannot annotate them.
+source [file join [file dirname [info script]] flat_names.tcl]
+
+# Stop on a net with a non-default rule
+# The router checks a kept wire against its net's rule and reads the clock tree's kept wires, which it drew under the
+# rule, as spacing violations to the rails (1,150 after the first pass in full-4), and it draws new wires against a
+# rule net at the layer's own spacing once the rule is off. The tree is built without rules since run ndr-2.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    utl::error FLW 896 "Net [$net getName] has the non-default rule [[$net getNonDefaultRule] getName]; build the tree again with -apply_ndr none"
+  }
+}
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(PCON_SDC)
@@ -149,19 +163,22 @@ foreach group $clock_groups {
 global_connect
 utl::info FLW 992 "Clock buffers added for slew: $clock_buffers, driving [llength $slow_clock_pins] register clock pins"
 
-# The nets that this round's repair creates are timed without wire until they are routed (run eco-probe-1). Placement
-# estimates under the extraction, as the second round reads them, stopped this round's first setup repair with
-# GRT-0703 once the clock-pin slew buffers above were in (a trial on the database of run full-6), so the second round
-# repairs what the new wires cost.
+# Estimate the new nets' wires under the extraction
+# With placement estimates as the session's parasitics, the resizer estimates every net that it creates or changes,
+# and the extraction, read again over them, keeps every routed net as extracted. Without them this round timed its
+# new nets with no wire: full-8's first round read +11.2 ps after repair and -16.7 ps once routed (run eco-8).
+estimate_parasitics -placement
+read_extraction
+report_slack "with the extraction over the placement estimates"
 
 # Repair on the extracted parasitics
-# Hold repair keeps 10 ps of setup slack in hand, since its new nets are timed without wires until they are routed:
+# Hold repair keeps 10 ps of setup slack in hand, since its new nets are timed on estimates until they are routed:
 # with no setup margin it left 3.1 ps on full-2's database (run eco-2).
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_design_helper
 repair_setup_on_extraction read_extraction 4
 repair_timing_helper -hold
-report_slack "after repair, new nets without wires"
+report_slack "after repair, new nets estimated"
 
 # Lock every cell that kept its footprint
 # Repair moves no existing cell, and a Vt swap keeps the footprint and the pins, so its wires stay. New and resized
@@ -210,7 +227,7 @@ foreach inst $locked {
 # Until run eco-6 this round took out every signal net's wires (7,454 s of detailed route in full-4): the routes that
 # kept the unchanged wires (full-3's first ECO, eco-4) had stopped in the router's third pass with DRT-1231, after
 # about 360 M1 and 510 M2 spacing violations that they could not clear, most of them on kept wires of the clock
-# tree's non-default-rule nets. eco_route.tcl now takes those rules off the kept wires for the route.
+# tree's non-default-rule nets. The tree carries no such rule since run ndr-2.
 set changed_insts $free
 foreach inst [$block getInsts] {
   set name [$inst getName]
