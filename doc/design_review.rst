@@ -704,8 +704,9 @@ names the bench runs, checks and flow runs that cover each row.
        edge, and the re-framer sees exactly the edges that it saw below the unit gate. The measurement keeps its
        gate and its edges.
      - lockstep comparison with release 1.0 on every case, which also counts as a mismatch of ``reframer_gate``
-       every core cycle out of a link reset in which a re-framer register or output differs from release 1.0's
-       (its self-test drops a term of the re-framer enable and must see that count)
+       every core cycle out of a link reset in which a re-framer register or output differs from a copy of the
+       current design with the re-framer gate held open (its self-test drops a term of the re-framer enable and must
+       see that count)
    * - 77
      - A core reset, and a link reset, that find the re-framer gate closed.
      - none
@@ -896,12 +897,13 @@ names the bench runs, checks and flow runs that cover each row.
        low, and the change removes ``gate_enable_q``, so that count can no longer run (case 21).
      - minor
      - Fixed: rows 36, 45, 58, 62, 79, 80 and 81 name the group gates. Row 76's count is restated, with one count for
-       each group gate. ``buffer_gate`` and ``regen_gate`` count the cycles in which a register of the group differs
-       from a third copy of the current design with ``scan_enable`` high, which opens every gate, because release 1.1
-       changed when some regenerator registers load. ``reframer_gate`` and ``measure_gate`` count the cycles in which
-       a register of the group differs from release 1.0's, because those groups must see exactly the edges of
-       release 1.0's audio unit gate. The re-framer is not counted while the core sees the link domain in reset,
-       where it has taken the reset one edge after release 1.0 since release 1.1 (row 77). A load that a closed gate
+       each group gate. ``buffer_gate``, ``regen_gate`` and ``reframer_gate`` count the cycles in which a register
+       of the group differs from a third copy of the current design whose buffer, regenerator and re-framer gates
+       are held open through their test enables, because release 1.1 changed when some regenerator registers load
+       and the packer's data super blocks change when the re-framer's islands are taken. ``measure_gate`` counts the
+       cycles in which a register of the measurement differs from release 1.0's, because the measurement must see
+       exactly the edges of release 1.0's audio unit gate. The re-framer is not counted while the core sees the link
+       domain in reset, where it takes the reset one edge after the open copy (row 77). A load that a closed gate
        stops shows in the cycle after it.
      - not covered, because it is wording; the lockstep comparison's self-test for the restated count
    * - 91

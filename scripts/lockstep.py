@@ -31,8 +31,8 @@ CURRENT_PREFIX = "current_"
 REFERENCE_PREFIX = "reference_"
 
 # The ports, and one count for each group gate: the cycles in which the registers of its group differ from those of a
-# copy of the current RTL with every gate open (video groups) or from those of the reference (re-framer and
-# measurement), counted as mismatches of a constant zero. Once video has started, tx_chars is compared only at start
+# copy of the current RTL with the buffer, regenerator and re-framer gates open, or from those of the reference
+# (measurement), counted as mismatches of a constant zero. Once video has started, tx_chars is compared only at start
 # positions, and the east port by what the specification promises: east_packets (line groups, video groups and island
 # parts by kind, in content and order), east_line_latency (each line group's latency from its own line start, within
 # the case's line jitter of release 1.0's), east_island_wait (each island packet within 520 ready cycles of its offer)

@@ -49,7 +49,8 @@ module pcon (
     .scan_out_link (scan_out_link)
   );
 
-  // Current RTL with every clock gate open through its test enable, for the video group comparisons below
+  // Current RTL with the buffer, regenerator and re-framer gates open through their test enables, for the group
+  // comparisons below
   logic [31:0] open_cfg_rsp_data;
   logic        open_cfg_rsp_valid;
   logic [63:0] open_tx_chars;
@@ -71,13 +72,22 @@ module pcon (
     .tx_chars      (open_tx_chars),
     .tx_valid      (open_tx_valid),
     .tx_ready      (tx_ready),
-    .scan_enable   (1'b1),
+    .scan_enable   (scan_enable),
     .scan_mode     (scan_mode),
     .scan_in_core  (scan_in_core),
     .scan_out_core (open_scan_out_core),
     .scan_in_link  (scan_in_link),
     .scan_out_link (open_scan_out_link)
   );
+
+  // Force only these three gates open. With every gate open the measurement starts at another edge, so an ACR packet
+  // is offered earlier, and since the packer chooses its data super blocks by the islands waiting, the reads and the
+  // buffer group would move with it.
+  initial begin
+    force u_open.u_gate_buffer.scan_enable = 1'b1;
+    force u_open.u_gate_regen.scan_enable = 1'b1;
+    force u_open.u_gate_reframer.scan_enable = 1'b1;
+  end
 
   // Reference RTL on the same inputs
   logic [31:0] reference_cfg_rsp_data;
@@ -147,11 +157,12 @@ module pcon (
     end
   endtask
 
-  // Group state of the current RTL and of a copy to hold it against. The video groups are held against the current
-  // RTL with every gate open, since release 1.1 changed when some regenerator registers load. The re-framer and the
-  // measurement are held against the reference, because they must see exactly the edges that its audio unit gate
-  // gave them. Registers with a reset are taken as they are, and those without one only while a valid flag of the
-  // group says that they hold data, because the copies start from different random values.
+  // Group state of the current RTL and of a copy to hold it against. The video groups and the re-framer are held
+  // against the current RTL with their gates open, since release 1.1 changed when some regenerator registers load and
+  // the packer's data super blocks change when the re-framer's islands are taken. The measurement is held against the
+  // reference, because it must see exactly the edges that the audio unit gate gave it. Registers with a reset are
+  // taken as they are, and those without one only while a valid flag of the group says that they hold data, because
+  // the copies start from different random values.
   function automatic logic [511:0] buffer_state(input logic sel);
     logic [511:0] state;
     if (sel) state = {u_open.u_rate_buffer.wr_pending_q, u_open.u_rate_buffer.wr_addr_q,
@@ -228,12 +239,15 @@ module pcon (
 
   function automatic logic [511:0] reframer_state(input logic sel);
     logic [511:0] state;
-    if (sel) state = {u_reference.u_audio.stage_kind_q, u_reference.u_audio.timestamp_seen_q, u_reference.u_audio.write_row_q,
-                      u_reference.u_audio.read_row_q, u_reference.u_audio.audio_overflow_event_q, u_reference.u_audio.sample_ce_q,
-                      u_reference.u_audio.sample_we_q, u_reference.u_audio.infoframe_valid_q, u_reference.u_audio.commit_active_q,
-                      u_reference.u_audio.infoframe_ce_q, u_reference.u_audio.island_valid, u_reference.u_audio.audio_cts,
-                      u_reference.u_audio.island_valid ? u_reference.u_audio.island_part : 64'd0,
-                      u_reference.u_audio.timestamp_seen_q ? {u_reference.u_audio.maud_q, u_reference.u_audio.naud_q} : 48'd0};
+    if (sel) state = {u_open.u_audio.stage_kind_q, u_open.u_audio.timestamp_seen_q,
+                      u_open.u_audio.write_row_q, u_open.u_audio.read_row_q,
+                      u_open.u_audio.audio_overflow_event_q, u_open.u_audio.sample_ce_q,
+                      u_open.u_audio.sample_we_q, u_open.u_audio.infoframe_valid_q,
+                      u_open.u_audio.commit_active_q, u_open.u_audio.infoframe_ce_q,
+                      u_open.u_audio.island_valid, u_open.u_audio.audio_cts,
+                      u_open.u_audio.island_valid ? u_open.u_audio.island_part : 64'd0,
+                      u_open.u_audio.timestamp_seen_q ? {u_open.u_audio.maud_q,
+                                                         u_open.u_audio.naud_q} : 48'd0};
     else     state = {u_current.u_audio.stage_kind_q, u_current.u_audio.timestamp_seen_q,
                       u_current.u_audio.write_row_q, u_current.u_audio.read_row_q,
                       u_current.u_audio.audio_overflow_event_q, u_current.u_audio.sample_ce_q,
@@ -460,9 +474,8 @@ module pcon (
       // different in the cycle after that edge
       compare(BUFFER_GATE, 64'(buffer_state(1'b0) != buffer_state(1'b1)), 64'(0));
       compare(REGEN_GATE, 64'(regen_state(1'b0) != regen_state(1'b1)), 64'(0));
-      // Skip the re-framer while the core sees the link domain in reset. Since release 1.1 its one gated edge of a
-      // link reset comes in the second cycle of it, where the reference's unit gate, held open by the running
-      // measurement, passed the first.
+      // Skip the re-framer while the core sees the link domain in reset. Its one gated edge of a link reset comes in
+      // the second cycle of it by design, where the open copy clears at the first.
       if (!u_current.link_in_reset_core)
         compare(REFRAMER_GATE, 64'(reframer_state(1'b0) != reframer_state(1'b1)), 64'(0));
       compare(MEASURE_GATE, 64'(measure_state(1'b0) != measure_state(1'b1)), 64'(0));
