@@ -754,8 +754,9 @@ every cycle in which a bit is set. A bank therefore sees exactly the edges that 
 and with ``scan_enable`` high it sees every edge either way. A second assertion checks that no bit of ``bank_open_q``
 is set while ``buffer_open_q`` is low. The gates are not hung below the buffer gate, because that branch has few leaf
 nets, so the flow fed the gates from taps of it 33 to 196 um away, their load made the branch 286 to 401 ps late, and
-hold repair stopped at the buffer limit (run ``gates-1``). On the ungated tree they hang at taps beside the SRAM row,
-as they did on the large branch of the video unit gate in release 1.1.
+hold repair stopped at the buffer limit (run ``gates-1``). On the ungated tree the flow hangs them at taps of the
+register tree 59 to 126 um away, mostly on delay chains, as it did on the large branch of the video unit gate in
+release 1.1, and the tree closes (run ``gates-2``).
 
 The gates' clock pins and their feed buffers then toggle in every cycle, also while the buffer gate is closed. From
 the Liberty at SS this costs about 6 uW for each bank (an ``ICGx5`` clock pin of 2.1 fF with 0.2 fJ inside, a
@@ -1311,9 +1312,12 @@ report on the tree-stage database. A change that saves only at full load makes b
        1.82 to 8.25 to 8.42, 4.42 to 4.48, 1.83, which is 52.5 to 54.3% at 1080p60 and 21.7 to 22.1% idle. The idle
        ratio rises by a few tenths of a point, because full load falls and idle does not. The eight ``bank_open_q``
        flops and the pending flag moved to the ungated clock add at most 0.01 mW in every workload
-     - not measured: the tree stage of run ``gates-1`` failed, with the ``u_gate_buffer`` branch 401 ps late after
-       the balancing and hold repair stopped at the buffer limit, so no tree-stage database was written. The
-       baseline at the tree stage reads 8.255, 4.866 and 1.792 mW
+     - at the tree stage with the packer's super blocks and leakage recovery (run ``gates-2``), against the main
+       branch's release build at the same stage: video section tree 0.712, 0.570, 0.019 to 0.446, 0.076, 0.018;
+       audio section tree 0.110, 0.118, 0.015 to 0.081, 0.091, 0.015; ``u_timing_regen`` 0.215, 0.222, 0.030 to
+       0.207, 0.193, 0.032. The ``clk_core`` ungated tree rose from 0.765, 0.574, 0.520 to 1.360, 1.150, 1.065,
+       because the balancing tapped its late register leaves earlier through feed buffers. All standard cells 7.965,
+       3.484, 1.653 to 8.193, 3.471, 2.219 (43.7% to 42.4%, 20.8% to 27.1%)
    * - (c) a shallower clock tree (``clk_core`` at the tree stage: 621 to 808 ps, mean 674 ps), with no delay chains
        that the budget does not list and smaller leaf buffers, in both domains
      - ``clk_core`` ungated tree -0.20, -0.18, -0.13, ``clk_link`` ungated tree -0.15, -0.12, -0.09, section trees

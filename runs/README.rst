@@ -57,6 +57,8 @@ Runs after release 1.1:
 - ``leak-2.rst``: leakage recovery carried through route, ECO and sign-off
 - ``gates-1.rst``: the group gates of the video and audio sections built, with their bench, lockstep counts,
   probes and mutants, and a tree stage that failed in the balancing of the small ``u_gate_buffer`` branch
+- ``gates-2.rst``: the bank leaf gates moved to the ungated ``clk_core``, the merge with the packer's super blocks,
+  and the tree stage that then completed, with the group gates' power and the ungated tree's rise
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
@@ -121,6 +123,10 @@ with it.
        ``acc_q`` and ``wrap_q`` on the ungated clock.
      - Design note ``gates-design-1``: the unit gates were open in every cycle of a stream. Reviewed as rows 86 to 92
        and the group-gate cases. Built in ``gates-1``, whose tree stage failed.
+   * - 83b6ad2
+     - The rate-buffer bank leaf gates take the ungated ``clk_core`` in place of the buffer gate's clock.
+     - Run ``gates-1``: hung below the small buffer branch, the gates made it 286 to 401 ps late and hold repair
+       stopped at the buffer limit. Reviewed as case 24. Built in ``gates-2``.
 
 .. csv-table::
    :file: runs.csv
