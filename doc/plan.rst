@@ -756,7 +756,7 @@ is set while ``buffer_open_q`` is low. The gates are not hung below the buffer g
 nets, so the flow fed the gates from taps of it 33 to 196 um away, their load made the branch 286 to 401 ps late, and
 hold repair stopped at the buffer limit (run ``gates-1``). On the ungated tree the flow hangs them at taps of the
 register tree 59 to 126 um away, mostly on delay chains, as it did on the large branch of the video unit gate in
-release 1.1, and the tree closes (run ``gates-2``).
+release 1.1, and the tree stage completes (run ``gates-2``).
 
 The gates' clock pins and their feed buffers then toggle in every cycle, also while the buffer gate is closed. From
 the Liberty at SS this costs about 6 uW for each bank (an ``ICGx5`` clock pin of 2.1 fF with 0.2 fJ inside, a
