@@ -601,8 +601,15 @@ Clock gating
        reset. The enable register loads from the next values of both flags (the rule's terms at position 499 or
        later, and at the boundary transfer), so the gate is open from the flag's own edge
 
-The video and audio sections have no unit gate. Each is split into groups of registers that work at different
-times, and each group has a gate of its own that is open only while the group has work. A group whose registers
+Note that the build does not carry the group gates below. Built on the current tree (run ``gates-2``), they took
+0.49 mW off the video section at 1080p60, but the bank leaf gates' feeds loaded the trunk of the ungated register
+tree, whose balancing then added 0.55 mW in every workload, so idle rose from 20.8% to 27.1%. The RTL keeps the
+unit gates of release 1.1 (``u_gate_video`` over the FIFO read side, the rate buffer and the regenerator, and
+``u_gate_audio`` with the re-framer gate at the root beside it) until the tree gives the bank gates a branch of
+their own.
+
+In the design with group gates, the video and audio sections have no unit gate. Each is split into groups of
+registers that work at different times, and each group has a gate of its own that is open only while the group has work. A group whose registers
 are too few to pay for a trunk of its own shares a gate with a neighbour (see the design note of run
 ``gates-design-1`` for the figures).
 

@@ -88,3 +88,5 @@ tree-base-1,772192f,"tree stage of the main branch before the packer's super blo
 leak-2,8616007 (PCON_RECOVER_POWER 100),"one make signoff from an empty build/ with leakage recovery: ECO first round 108 cells, second 10; 28 checks pass, record fails on the power figure (12.575 mW against 12.977); recovery adopted",4,,+10.4,,,+7.2,0,0,,leak-2.rst
 msa-1,7d05c92 (probe at a28f0fc),"probe gap_msa_change at FILL_TARGET 32 and in the extra bench: at 16 the new MSA's longer lines made its first line arrive after its reads fell due, an underflow that the interface allows, on this RTL and release 1.1's (BENCH FAIL, 2 errors); now bench 16 of 16, all 18 probes pass, no listed miss, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%, lockstep 12 of 12, xcheck pass, locked cases unchanged",,,,,,,,,,msa-1.rst
 full-9,562a9ae,"make signoff at 8 threads, stopped in the main detailed route: three clk_core port registers 71 to 76 ps after the mean behind a slew buffer (limit 44.5 ps); with the port-register step on its placement the worst is +24.7 ps; global route -1.17 ps setup, no overflow",4,"40,374",-1.17 (global route),-2.3,0.0,+9.98 (tree stage),0,not routed,,full-9.rst
+gates-1,83d17a5 (RTL of 76a43e5),"clock tree failed twice (744f187 and 83d17a5): hold repair stopped at the buffer limit (7931 and 7991 hold buffers) after the balancing left the u_gate_buffer branch +401 and +286 ps late (clk_core skew 581 and 572 ps); bench 16 of 16, lockstep 12 of 12 with the four group counts at zero, probes 13 of 13 and one listed miss, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; power not measured",4,,-219.2,,,,,,,gates-1.rst
+gates-2,3748692 (lockstep of d6b621c),"group gates with the bank leaf gates on the ungated clk_core, merged with the packer's super blocks, clock tree at 4 threads: tree stage complete with setup -10.2 ps as in main's release build (clk_core skew 112.3 ps, 5,194 hold buffers), bench 16 of 16, lockstep 12 of 12 with every group count at zero, probes 21 of 21 and two listed misses, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%; power 8.19 / 3.47 (42.4%) / 2.22 (27.1%) mW at SS against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for main's release build at the tree stage, the ungated clk_core tree +0.55 mW from leaves tapped earlier",4,"39,860",-10.2 (tree stage),,,+10.0,,,"16,739",gates-2.rst
