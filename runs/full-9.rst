@@ -54,6 +54,9 @@ database (tree stage only, 8 threads):
    * - setup / hold after the tree's repair and the recovery
      - -10.63 / +9.98
      - -10.63 / +9.98
+   * - standard-cell power, full load / 1080p60 / idle, mW (``scripts/power_report.py``)
+     - not run
+     - 7.985 / 3.504 (43.9%) / 1.673 (21.0%)
 
 Other figures of ``full-9``
 ---------------------------
