@@ -576,13 +576,11 @@ strip. The link tree also has a branch to the re-framer, whose CTS unit counts `
 The coarse gates (see Clock gating) are the first cells of their trees, placed next to the root pin. Their enable
 registers are not placed by the flow: each stays in its unit, on the ungated clock, where placement puts it. The
 enables of the audio unit gate and of the re-framer gate come from ``u_audio`` under the middle of the south edge,
-about 150 to 180 um from the gates at the ``clk_core`` pin in the middle of the east edge, and the enable of
+about 200 um from the gates at the ``clk_core`` pin in the middle of the east edge, and the enable of
 ``u_gate_video`` is an OR of registers in two units under the SRAM row. A root gate's clock arrives a full insertion
-delay before the clocks of the registers, so its enable path has only the period less that delay: at SS about
-889 + 120 - 620 - 27 = 362 ps (the gate's clock at about 120 ps, mostly the port's driving cell, the registers' at
-about 620 ps, the gate's setup 27 ps), about 300 ps after 5% OCV, for the register's clock-to-output and about 180 um
-of buffered wire, which need about half of it (an estimate). Placement times ideal clocks, so only timing after the
-tree sees these paths; sign-off timing in ``func`` at SS checks them.
+delay before the clocks of the registers, so its enable path has only the period less that delay. Placement times
+ideal clocks, so only timing after the tree sees these paths, and sign-off timing in ``func`` at SS checks them. The
+budget sets the tree's insertion delay (see Clock tree).
 
 Every SRAM has its own leaf gate inside its wrapper, enabled by the macro's ``ce_in`` (a rate-buffer bank by the
 registered ``bank_open_q``, see Clock gating), because the fakeram Liberty charges clock energy on every edge whether

@@ -81,6 +81,8 @@ export PCON_CHAIN_REACH       = 10
 # Power recovery after the tree's repair: percent of paths with slack, and the setup margin kept (ps)
 export PCON_RECOVER_POWER     ?= 0
 export PCON_RECOVER_MARGIN    ?= 20
+# Scan chains reordered by clock leaf after the tree (1) or kept in their placement order (0)
+export PCON_SCAN_REORDER      ?= 0
 # CTS_ARGS replaces CTS_BUF_LIST and the other tree settings. The tree builder's dummy loads are left out, since the
 # hook balances the branches after the tree.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load

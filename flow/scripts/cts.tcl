@@ -1,5 +1,36 @@
 # pcon clock tree balancing and timing repair
 
+# Release the coarse gates and root buffers held through the tree builder, so that legalization can move them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_(entry|root)_} [$inst getName]] || [string match u_gate_*/u_icg [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock each gate that the tree builder cloned from its original's clock net
+# With a list of tree nets, the tree builder leaves a cloned gate's clock pin unconnected (clone_1_u_rate_buffer/_3473_
+# and its register were unclocked in run tree-4). Merged back into the original, the far register that made the
+# tree builder clone the gate stretched the original's branch to 345 ps late (run tree-9), so the clone stays and the
+# balancing below taps it like any synthesis gate.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  if {[odb::dbStringProperty_find $inst pcon_clock_root] ne "NULL"} {
+    continue
+  }
+  set original NULL
+  if {[regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+    set original [$block findInst $original_name]
+  }
+  if {$original eq "NULL"} {
+    utl::error FLW 947 "Clock gate [$inst getName] has no clock"
+  }
+  [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+  utl::info FLW 948 "Cloned gate [$inst getName] clocked beside $original_name"
+}
+
 # Read the constraints again, so clocks propagate and port budgets count from the tree
 set ::clock_tree_built 1
 source $::env(PCON_SDC)
@@ -625,17 +656,107 @@ proc restore_loaded_chains {} {
 
 estimate_parasitics -placement
 
-# Balance once to fix each domain's target
-set ::balance_count 0
-set ::gate_feed_count 0
+# Coarse gate above an instance, or the clock port for an ungated one
+proc section_of {inst} {
+  set net [sink_clock_net $inst]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver [$driver getInst]
+    if {[string match u_gate_*/u_icg [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+# Fix each domain's target, the branch mean below which 85% of its registers lie
 set ::balance_target {}
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  set rows {}
+  set total 0
+  dict for {branch arrivals} [branch_arrivals $clock] {
+    lappend rows [list [list_mean $arrivals] [llength $arrivals]]
+    incr total [llength $arrivals]
+  }
+  set seen 0
+  foreach row [lsort -real -index 0 $rows] {
+    incr seen [lindex $row 1]
+    dict set ::balance_target $clock [lindex $row 0]
+    if {$seen >= 0.85 * $total} {
+      break
+    }
+  }
+}
+
+# Pad each early gated section once, right below its coarse gate
+# The section's registers then move together, and the padding runs only while the gate is open. The chain ends in a
+# BUFx12, which takes over the section's trunk from the gate. One BUFx2 adds about 28 ps at SS, and what is left over
+# goes to the balancing rounds below.
+set section_arrivals {}
+sta::find_timing_cmd 1
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master] || [string match fakeram* $master]} {
+    continue
+  }
+  set arrival [tree_arrival $pin]
+  if {$arrival ne ""} {
+    dict lappend section_arrivals [section_of [sta::sta_to_db_inst $cell]] $arrival
+  }
+}
+set ::balance_count 0
+set section_padding 0
+dict for {section arrivals} $section_arrivals {
+  if {![string match u_gate_* $section]} {
+    continue
+  }
+  set gate [$block findInst $section]
+  set target [dict get $::balance_target [clock_port [[$gate findITerm CLK] getNet]]]
+  set buffers [expr {int(floor(($target - [list_mean $arrivals] - 10.0) / 28.0 + 0.5))}]
+  if {$buffers < 1} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set driver [insert_clock_buffer $gated $loads BUFx12_ASAP7_75t_L]
+  for {set index 0} {$index < $buffers} {incr index} {
+    insert_clock_buffer $gated [list [$driver findITerm A]] BUFx2_ASAP7_75t_L
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  incr section_padding $buffers
+  utl::info FLW 946 [format "Section %s %.1f ps early, %d BUFx2 and a BUFx12 below its gate" $section \
+    [expr {$target - [list_mean $arrivals]}] $buffers]
+}
+estimate_parasitics -placement
+
+# Balance once
+set ::gate_feed_count 0
 set ::last_mean {}
 set ::last_added {}
 balance_rounds 1 1
 
-# Hang each SRAM leaf gate on its own branch, at the tap that clocks its macro 10 ps before the target
-# The macro must be clocked no later than the registers that launch its write data, or hold at its inputs needs
-# many buffers, and not much earlier, since that costs its read path. The gate (ICGx5, for the 25 fF macro pin)
+# Hang each SRAM leaf gate on its own branch, at the tap that clocks its macro 10 ps after the register target
+# The address runs from the packer's read decision across the core and sets the block's worst setup (-2.5 ps at
+# gen_bank[6] with the macros at the target, in run tree-6), while the inputs' 50 ps hold is met by the data paths'
+# own delay and a few buffers. The gate (ICGx5, for the 25 fF macro pin)
 # and its wire take about 67 ps at SS.
 proc macro_clock_pin {gate} {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -660,7 +781,7 @@ foreach gate [$block getInsts] {
   if {$root eq "NULL"} {
     set root [[[$block findInst [$driver_property getValue]] getFirstOutput] getNet]
   }
-  set macro_target [expr {[dict get $::balance_target [clock_port $root]] - 10.0}]
+  set macro_target [expr {[dict get $::balance_target [clock_port $root]] + 10.0}]
   set target [expr {$macro_target - 67.0}]
   lassign [pick_tap $root $gate $target] miss tap x y estimate distance
 
@@ -762,6 +883,12 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
+
+# Order each scan chain by clock leaf, so that its stages need no hold buffer
+if {$::env(PCON_SCAN_REORDER)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+  estimate_parasitics -placement
+}
 
 # Repair setup and hold on the real tree
 set_dont_use $::env(DONT_USE_CELLS)
