@@ -17,9 +17,14 @@ synchronous reset, by a reviewer who read only the requirements and the changed 
 come from the review of the release 1.1 gating change (registers that hold their value and the split re-framer gate)
 by a reviewer who read only the requirements and the changed specification. Its findings were fixed in the
 specification before the change's RTL was committed. Rows 64 to 75 come from the review of the pattern copy's held
-prediction by a reviewer who read only the requirements and the changed specification. Rows from 76 come from the
+prediction by a reviewer who read only the requirements and the changed specification. Rows 76 to 83 come from the
 review of the re-framer gate moved to the clock root, by a reviewer who read only the requirements and the changed
-specification.
+specification. Rows 84 and 85 record faults that probe cases of the bench found in release 1.1, kept here because
+their fixes changed the specification. Two changes of release 1.2 were each reviewed before their RTL by a reviewer
+who read only the requirements and the changed specification: the group gates of the video and audio sections
+(findings in rows 86 to 92, not yet all applied, cases under Cases for the review of the video and audio group
+gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 129, under Review of data and gap
+super blocks, whose findings are applied).
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -387,13 +392,21 @@ names the bench runs, checks and flow runs that cover each row.
        datapath flag rises at the same boundary, so from group 0 on the register loads in every cycle.
      - ``test=video1080``, ``test=reset_idle``, the framing check, lockstep comparison with release 1.0
    * - 49
-     - Hand-over from a datapath super block to the idle generator.
+     - Hand-over from a data super block to a gap super block, at the end of a stream and, with the change to data
+       and gap super blocks, between the data super blocks of a running stream.
      - none
-     - None: the datapath flag holds through position 510, so the boundary transfer loads the start group. At
-       position 0 of the idle super block the register holds a non-zero group and loads zero at the next transfer,
-       and from then on both candidates are zero. The packer leaves the datapath only after an all-gap super block,
-       so no parity of a payload block is left to the idle generator.
-     - ``test=stops``, ``test=idle``, the framing and parity checks, lockstep comparison with release 1.0
+     - None: the datapath flag holds through position 510, so the parity of the last block (positions 509 and 510)
+       comes from the encoders and the boundary transfer loads the start group. Every block's parity lies in its own
+       super block, so none is left to the idle generator, and the encoders are cleared at position 510 while the
+       gate is still open, so they hold zero through the gap run. At position 0 of the gap super block the register
+       holds a non-zero group and loads zero at the next transfer, and from then on both candidates are zero. A group
+       still in a stage or the slip buffer at the boundary makes the next super block a data super block. Release
+       1.1 left the datapath only after an all-gap super block. The change drops that extra super block, which
+       would double the data super blocks of a running stream, and relies on the parity argument above instead.
+     - release 1.1: ``test=stops``, ``test=idle``, the framing and parity checks, lockstep comparison with release
+       1.0. With the change, once its RTL exists: the framing and parity checks of ``test=video1080``,
+       ``test=spread`` and ``test=stops``, and the output stage's assertion that no payload group is sent in a gap
+       super block
    * - 50
      - The pattern copy's phase after the datapath has been idle.
      - none
@@ -774,9 +787,814 @@ names the bench runs, checks and flow runs that cover each row.
      - Fixed: ``runs/gating-2a.rst`` records the run, its figures and what was lost with its database, and the runs
        table has its row.
      - not covered, because it is a record
+   * - 84
+     - A ``tx_ready`` hold longer than one regenerated line while a line group waits. The scheduler kept one line
+       group, so the next one replaced it (probe ``ready_hold``: lines of 1,814 core cycles and a hold of 2,000),
+       while the interface promised no loss off the pattern with no bound on the hold. A second place alone cannot
+       make that promise true, because during a hold the rate buffer fills from its target towards 2,048 words, at
+       4K with the reset target in less than one line, and the crossing FIFO then drops. A bound in the interface
+       alone would leave the 2,000-cycle probe beyond it.
+     - serious
+     - Fixed: the scheduler keeps two line groups with their credits, and a third that arrives while two wait cuts
+       the video and sets ``STATUS.line_overflow``. The interface bounds a hold by the smaller of a line-group term
+       and a rate-buffer term, which the specification derives (3,444 cycles for the probe's stream, 3,949 at
+       4K120 with the reset target), and states the cut beyond it, by ``line_overflow`` or ``fifo_overflow``,
+       whichever limit is reached first.
+     - probes ``ready_hold``, ``ready_hold_bound`` (a hold at the bound, which fails on the RTL of release 1.1) and
+       ``ready_hold_cut`` (the cut and ``STATUS.line_overflow``), all in the extra bench; the scheduler's assertion
+       on the line groups taken and issued. The rate-buffer term's cut was seen only in scratch runs
+       (``ready-hold-1``)
+   * - 85
+     - A frame that arrives whole in the vertical blanking of the regenerated frame before it is read only from its
+       own regenerated frame start, so the core must hold all of it. The specification stated neither the room nor
+       that a regenerated frame start does not follow the stream's, and the reference model took the frame to be read
+       at the MSA's mean rate from its arrival. With frames of one 2,066-word line the model expected a complete
+       frame, where the design drops the line-end event, sets ``STATUS.fifo_overflow`` and cuts the frame.
+     - minor
+     - Fixed: the Rate buffer section derives the room of 2,066 entries, and the interface's table of memories and
+       queues states it with its outcome. The RTL is unchanged. The model reads a continuing frame from its
+       regenerated frame start and counts the entries exactly while nothing of the frame can have been read.
+     - probe cases ``fifo_fill``, ``fifo_fill_over`` and ``fifo_fill_stop``, ``make model-test``
+   * - 86
+     - The first rate-buffer read of a burst while ``u_gate_buffer`` is closed (group gates, case 9). ``bank_open_q``
+       is a register of the buffer group, and its read term must load at E(c) from ``read_may_follow`` in cycle c for
+       a read in c+1. The buffer gate is open in c only when a term held in c-1, and ``read_may_follow`` in c-1 is not
+       such a term for the first read after a gap. With the gate closed in c (about 80 to 85% of cycles at 1080p60,
+       from the design note's open shares), the bit stays low and the bank's leaf gate stays closed at E(c+1) while
+       ``ce_in`` is high. Stage 1 then takes the bank's previous output or X, and wrong pixels leave five cycles
+       later. That happens at most of the 784 read bursts of the 1080p60 power window, and the superset assertion of
+       the bank gates fails.
+     - serious
+     - Not yet applied. Clock ``bank_open_q`` from the ungated ``clk_core`` with a load enable of its own (its set
+       terms or a bit set), as ``buffer_open_q`` is, and keep the leaf gates below ``u_gate_buffer``. That is eight
+       flops, at most about 9 uW if they load in every cycle. A term two cycles ahead of each read in
+       ``buffer_open_q`` would also work but needs the slot register's value one cycle earlier. The group's register
+       list and the design note's counts change by eight.
+     - the superset assertion of the bank gates and the group's load assertion in ``test=video1080``, the pixel
+       checks, the lockstep comparison's count for ``u_gate_buffer``
+   * - 87
+     - The edge at the end of the first cycle of a link reset, which no group gate passes (cases 4 and 5).
+       ``playing_q``, ``rd_available_q``, ``held_q``, ``pend_valid_q`` and the regenerator's run state clear one edge
+       after release 1.0 whenever their gate is closed in that cycle, and they leave their groups in the next cycle.
+       In mid-stream at 1080p60 a video slot decided in the second cycle finds the buffer still playing and a half
+       word unread, so the packer issues a read that release 1.0 did not make. The bank's ``bank_open_q`` does not
+       cover it, and stage 1 takes a stale output that leaves at the east edge after the stop has reached the core,
+       against the interface (Stream stop). About one read in 15 cycles at 1080p60 makes this a matter of chance in
+       ``test=reset_link`` and ``test=stops``. The claim that every group register holds release 1.0's value in every
+       cycle is not true for that edge.
+     - serious
+     - Not yet applied. Clock the registers that clear on ``link_in_reset_core`` or on the flush and whose values
+       leave their group (``playing_q``, ``rd_available_q``, ``held_q``, ``pend_valid_q``, the regenerator's run
+       state) from the ungated ``clk_core`` with same-cycle load enables, so that they clear at the first edge as in
+       release 1.0. The gates' second- and third-cycle terms then serve only registers that are read after them. State
+       that a link reset has priority over video begin, and say in the Clock gating section which group registers, if
+       any, still take the reset an edge late and why no port sees it.
+     - ``test=reset_link``, ``test=stops``, a new probe case with link resets placed in each cycle of a read burst at
+       1080p60, the bank superset assertion, the lockstep comparison
+   * - 88
+     - Video stop by ``CONTROL.video_enable`` cleared, by an underflow, or by ``line_overflow`` while ``u_gate_regen``
+       is closed (case 12). The gate's terms name the FIFO, wraps, video begin, the MSA arithmetic, trim, ``M`` and
+       ``D``, ``N`` and the resets, and none of these three causes. The run state then leaves active at the next wrap,
+       up to 30 core cycles later at 1080p60 and about four at 4K120. Until then the packer keeps its credits, which
+       clear at video stop, and can send video groups that release 1.0 cut, against the interface (Stream stop). The
+       regenerator's load assertion also fires at the missed edge.
+     - serious
+     - Not yet applied. Add to ``regen_open_q``, and to ``buffer_open_q`` for the flush that a stop causes, a term for
+       a stop at the next edge, formed from the next values of the ``video_enable`` shadow and of the registers that
+       carry an underflow and ``line_overflow`` to the regenerator. Where one of them acts in the cycle in which it is
+       raised, the run state moves to the ungated clock as in row 87 instead.
+     - ``test=stops``, ``test=errors``, probe ``ready_hold_cut``, the regenerator's load assertion, the lockstep
+       comparison
+   * - 89
+     - The CTS measurement's wording (case 18). The re-framer paragraph says that the measurement gate makes the
+       measurement see every edge that it saw in release 1.0, but the gate drops the re-framer terms that gave it
+       edges while packets passed with audio off. Rows 62 and 81 showed that those edges change nothing, so the values
+       hold, but an edge count would not. The window counter's upper bits load "when its lower four bits are zero or a
+       window starts" in the paragraph and "when the measurement enters its measuring state" and on zero lower bits in
+       the table, which differ for a window that starts at a window end. Neither names reset or the return to idle,
+       though every other table row that has a reset lists it.
+     - minor
+     - Not yet applied. Say that the measurement's registers hold release 1.0's values in every cycle, citing row 62
+       for the edges dropped. State the counter's load once, in the table, as every window start, the cycles with the
+       lower four bits zero, and reset or the return to idle if release 1.0 clears the counter there.
+     - the lockstep comparison on ``test=low_rate`` and ``test=reset_core``, the ACR checks
+   * - 90
+     - Earlier rows and a check that name the removed gates. Rows 36, 45, 58, 62, 79, 80 and 81 state the fix in terms
+       of the audio unit gate, the count-sample gate below it or ``u_gate_video``, and the fix column is meant to
+       state the plan as it stands. Row 76's cover counts cycles with ``reframer_enable_q`` high and ``gate_enable_q``
+       low, and the change removes ``gate_enable_q``, so that count can no longer run (case 21).
+     - minor
+     - Not yet applied. Restate the fix column of those rows for the group gates. Restate the re-framer's counted
+       condition as a load of a re-framer register while ``reframer_enable_q`` is low, beside the new counts for the
+       other gates.
+     - not covered, because it is wording; the lockstep comparison's self-test for the restated count
+   * - 91
+     - The Power budget for the change (case 23). The video section tree line still assumes a gate for each function
+       group, the audio section tree line the unit gate with the measurement below it, and changes row (b) carries
+       ``power-breakdown-2``'s estimate for that other split. No changes row holds the estimate of ``gates-design-1``,
+       which the Power budget asks for before the RTL, as rows 74 and 82 found before.
+     - minor
+     - Not yet applied. Restate both section lines for ``u_gate_buffer`` and ``u_gate_regen``, and for
+       ``u_gate_reframer``, ``u_gate_measure`` and ``u_gate_sample``. Add a changes row with the design note's
+       estimate per line and its ratios (52.5 to 54.3% at 1080p60, 21.7 to 22.1% idle), including the rise of the idle
+       ratio and the cost of rows 86 and 87's ungated flops.
+     - own power report on the change's tree-stage database
+   * - 92
+     - The Clock gating section's gate table keeps merge conflict markers. Between them stand the release 1.1 rows for
+       the rate buffer and timing regenerator gate, the audio unit gate with the measurement below it, the re-framer
+       gate beside it and the count sample below the unit gate. The specification therefore states both the removed
+       gates and the group gates, and the table does not render.
+     - minor
+     - Fixed: the table keeps the change's side, which drops those four rows, with the packer row's wording from
+       the data and gap super blocks change ("packer datapath (stages, slip buffer, RS encoders)"). No marker is
+       left in doc/.
+     - not covered, because it is text; a search for conflict markers over doc/ before each merge
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,
 read priority at a bank conflict, the SRAM read path (about 450 of 862 ps), the depth of the accumulator's adders,
 the timing of the root-gate enables, the IR limit of 2.4% at full load, M7 at 16 of 48 tracks, the macro area and
 outline, and the pin count on each edge.
+
+Review of data and gap super blocks
+-----------------------------------
+
+The FRL packer section of the specification now lets the packer send gap super blocks between the data super blocks of
+a running stream, with the datapath and the RS encoders gated. The change was reviewed before its RTL by a reviewer
+who read only the requirements and the changed specification: the FRL packer section (Slot scheduling, Data and gap
+super blocks, Line queue, Ready holds, Idle generator), the packer datapath row of Clock gating, the table of
+registers that hold their value, the Power budget's line for the change, and the interface's PCS ready pattern and FRL
+character stream. Of the design note of run ``packer-design-1`` only its estimate and its plan for the lockstep
+comparison and the probes were read, not its plan for the RTL, and of study ``packer-study-1`` the ``errors`` margin.
+Each case was worked through by hand with the figures given in its result, and nothing was run. A finding is listed
+with its proposed fix in the second table. The fixes were applied to the specification and the interface before
+the change's RTL, and the fix column states the plan as it now stands. The last column names the checks that cover
+each case. The probe cases named there (``gap_*``) are written by ``model/gen_probe_cases.py`` and run in the extra
+bench, and the lockstep checks are those of the comparison with release 1.0 on the east port (packets in content and
+order, line-group latency, island wait, video lag at a high fill), as the Verification section of the
+specification describes them. Run ``packer-1`` built the RTL and ran them. Where a probe does less than the case
+names, the column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 38 22
+
+   * - Row
+     - Case
+     - Result
+     - Covered by
+   * - 93
+     - Rows 36 and 77 again: a core reset, and a link reset as the core sees it, while the packer gate is closed in a
+       gap super block of a running stream. The gated stages, slip-buffer pointers and encoders must see the reset.
+     - Holds. The packer gate is open while the unit is in reset, so the stages, the slip-buffer pointers and the
+       encoders see a core reset in a gap run. A link reset does not reset the packer. In a gap super block no stage
+       or slip-buffer entry holds a group, because a group in flight at the boundary would have made it a data super
+       block, and the encoders hold zero. The credits and line groups clear on video stop through their own load
+       enables, which no gap super block closes.
+     - ``test=reset_core``, ``test=reset_link``, probe ``gap_reset`` (both resets in active lines of a stream with
+       gap super blocks, where the line phase puts them, not aimed at a gap run), gate-level simulation from random
+       starts and from all ones (not run on this change)
+   * - 94
+     - Row 40 again: a payload group in a stage or the slip buffer at the end of a data super block that the rule
+       would follow with a gap super block.
+     - Holds. The group-in-flight term is read in the boundary transfer's own cycle, and a slipped payload group can
+       only take a payload position, the first of which is position 1 of the next super block, which that term makes a
+       data super block.
+     - ``test=ready_slip``, probe ``gap_hold``, the assertion that no payload group is sent in a gap super block
+   * - 95
+     - Rows 41 and 48 again: the start group and the ``tx_chars`` load terms at each hand-over between a gap and a
+       data super block, now several times a line.
+     - Holds. The start term and the non-zero term are those of rows 41, 48 and 49 and do not depend on how often the
+       hand-over comes. Every block's parity lies in its own super block (positions 126 to 128, 254 and 255, 381 to
+       383, 509 and 510, checked against the character table), so a gap super block needs only zeros after its start
+       group.
+     - the framing check of ``test=video1080`` and ``test=spread``, the lockstep comparison of ``tx_chars`` at every
+       start position
+   * - 96
+     - Rows 42 and 43 again: the scheduler's credits, line group and due flag now load only on their events (a line
+       group, a word due, an issue from them, starvation, video stop, reset). An event left out loses a credit, and
+       the line goes out short.
+     - Holds. The load list names every event that changes the credits. A third line group arrives as a line-group
+       event, which also covers the cut, and an island issue does not touch the credits.
+     - the scheduler's assertion that a cycle without those events leaves the credits' next value equal to the held
+       one, the pixel checks of ``test=video1080`` and ``test=workload``
+   * - 97
+     - Rows 44 and 71 again: five cycles from a read to the east edge when the next super block's flag is set at the
+       choice point, or later, up to the boundary, with the gate enable a register a cycle behind the flag.
+     - Holds for the reads, and a finding (row 127) for the gate's enable. The flag and the projection load take the
+       rule's value at the same edge, and the first slot of the next super block is decided and its read issued in the
+       cycle after that edge at the earliest. Stage 1 loads at the next edge with the bank and buffer gates opened by
+       ``rd_slot_ahead``, which takes the slot register's next value, and stage 2 one edge later, which even an enable
+       a cycle behind the flag passes.
+     - the packer's read-latency assertion with its new qualifier, probe ``gap_island`` (islands offered after the
+       choice point)
+   * - 98
+     - Rows 50, 51, 65 and 69 again: the pattern copy's phase after a gap run of several super blocks, the
+       prediction held through the run, and the read-latency assertion's count of agreeing cycles, which now counts
+       only cycles after a projection load.
+     - Holds. The range runs on the ungated tree in every cycle, so its phase is right after any gap run, and the
+       first projection load forms the prediction afresh. From position 499 the count of agreeing cycles reaches
+       twelve about five cycles before the first read of position 1 at 48 Gbps (13 transfers, 22 cycles). After a late
+       rise the count carried from the last data super block still qualifies the reads, since a gap run neither counts
+       nor clears it.
+     - the read-latency assertion in ``test=video1080`` and ``test=spread``, probe ``gap_line_phase``
+   * - 99
+     - Rows 64 and 73 again: the projection load now comes from the rule's value at position 499 and later, and the
+       rule's comparisons lie in front of the prediction's zero-middle select; a gap run ending with a late rise.
+     - Holds. The horizon already budgets three cycles for the terms' registers, so the load term is an OR of
+       registers and a position compare, no deeper than the projection load of row 73. A late rise loads the
+       projection at the flag's own edge.
+     - the scheduler's assertion that the projection loaded in the cycle before the datapath flags, sign-off timing,
+       ``signoff run --early`` in CI
+   * - 100
+     - Row 70 again: a missing or extra ready cycle, or ``tx_ready`` held low, in a gap run of a running stream. The
+       measured super block and the lookahead after it.
+     - Holds. The range follows the departure in every cycle and unlocks, so ``lookahead_valid_q`` clears at the
+       boundary after it and the super block after the next one carries data and is measured again. The super block
+       chosen at the departure's own choice point uses the last measured count, which a departure of a cycle or two
+       moves by less than one wrap. A ready hold is row 106.
+     - probe ``gap_hold``, ``test=ready_slip``
+   * - 101
+     - Rows 46 and 47 again: a link reset, and an ``FRL_CONFIG`` write that takes effect at the next boundary, while
+       a data super block is in flight, with reads issued and groups in the slip buffer.
+     - Link reset: holds. The super block in flight ends with the encoders' parity, the group-in-flight term carries
+       the groups still in the pipeline into a data super block, and the credits clear on video stop. Rate change:
+       finding, row 121.
+     - ``test=reset_link``, ``test=low_rate``, probe ``gap_reset``, probe ``gap_rate``
+   * - 102
+     - Rows 74 and 82 again: the budget's packer lines and the change's estimate per line, written before the RTL.
+     - Finding, row 123.
+     - own power report on the tree-stage database of the change's build, against the estimate in
+       ``packer-design-1``
+   * - 103
+     - Row 75 again: mutants on the rule's terms. A term that no bench case needs (the ACR-window term, the high-fill
+       term with a target below the mark) survives the locked bench.
+     - Holds, with survivors to be argued or killed by probes. The ACR-window term is needed only by ``low_rate``
+       (``AUDIO_WINDOW`` 10 at 9 and 18 Gbit/s, where a super block of 2,300 to 4,599 cycles exceeds the 1,024-cycle
+       window), and the high-fill term with a target below the mark only by ``gap_fill_high``.
+     - the sign-off mutant check with the probe cases, which count for mutants
+   * - 104
+     - A line start whose super block would be a gap one: the horizon at the choice point (``wraps_high``,
+       ``deadline_bound[0]``) against the wraps to the end of the next super block, with the ready pattern's one-cycle
+       variation, the trim's steps and the three cycles of the terms' registers.
+     - Holds. At 1080p60 and 48 Gbps ``block_wraps`` is 28 or 29, ``wraps_high`` 30 and ``deadline_bound[0]`` 32,
+       against at most 31 wraps in 887 cycles (523 transfers of 882.6 cycles, one cycle of pattern variation, three of
+       registers, one wrap for the count). At 4K120 the figures are 214 against 212, and at 9 Gbit/s on three lanes
+       159 against 157. The 1/32 term covers the 2.9% by which the span exceeds a super block, and ``wraps_high``
+       covers the count and about 0.2% of trim, while a trim step comes at most once a line.
+     - the assertion that no waiting line group meets a gap super block, probe ``gap_line_phase``, the lockstep
+       line-group latency check
+   * - 105
+     - A line start in the last groups of a super block (positions 499 to 510), whose first payload slot is in the
+       next super block, since positions 509, 510 and 0 carry no payload.
+     - Holds. A line start at positions 499 to 510 is either still ahead at position 499 (``line_wraps_left`` 0 or 1,
+       so the deadline term is true) or handed over or waiting (the line-group term). The regenerator's outputs change
+       together one cycle after the wrap, so no cycle shows neither. A start at 509, 510 or 0 has its first payload
+       slot at position 1 of a super block that carries data.
+     - probe ``gap_line_phase`` (line starts at every position of a super block), the same assertion
+   * - 106
+     - A line start during a ``tx_ready`` hold that began in a gap super block. The line group waits for the rest of
+       that super block after the hold; lines that start meanwhile; the bound on a hold and the scheduler's queue of
+       two line groups.
+     - Holds for the line groups, with the line-group term of T unchanged. The rest of the gap super block after the
+       hold (at most 511 transfers) lies before the line start that the rule had placed beyond that super block, so
+       the line group leaves no later than in release 1.1's worst case, plus the trim's drift during the hold (under
+       0.3% of that time, about 14 cycles at 9 Gbit/s, inside the 40 cycles that the 128-cycle allowance leaves). The
+       rate-buffer term of T does not hold: finding, row 120.
+     - probe ``gap_hold``, the probes ``ready_hold`` and ``ready_hold_short`` with the queue of two line groups
+   * - 107
+     - A ``tx_ready`` hold during a data super block that passes the choice point while it lasts, with a line start
+       and an island during the hold.
+     - Holds. The position does not move during a hold, so at position 499 the flag follows the terms in every cycle
+       until the hold ends, and the line-group, island and group-in-flight terms are then true. No slot of the next
+       super block is decided before position 503, so a fall while at 499 costs nothing. The copy unlocks, so the next
+       measured super block comes after a data super block.
+     - probe ``gap_hold``
+   * - 108
+     - An island offered just after the choice point of a gap super block, and an island waiting through a gap run:
+       its wait against the ACR window at each rate, the least ``AUDIO_WINDOW`` table, and an ACR result behind a
+       sample packet in the builder.
+     - Holds. An island offered anywhere in a gap super block makes the next one a data super block (at position 499
+       or by a late rise), so it waits at most 511 transfers and a few groups, 864 cycles at 48 Gbps and about 4,620
+       at 9 Gbit/s. The ACR result takes about 100 cycles (one bit a cycle, an estimate) and is taken once the packet
+       before it has left, within about 970 cycles of the window end at 48 Gbps against 2,048 at window 11, so each
+       row of the least-window table is met with the whole window and not only half. Eight-channel 192 kHz audio
+       brings 0.15 sample sets a super block at 48 Gbps and 0.8 at 9 Gbit/s, and every waiting packet makes the next
+       super block carry data, so the sample store does not fill from a gap run.
+     - probe ``gap_island`` (``AUDIO_WINDOW`` 11 at 48 Gbps and 12 at 40 Gbps), the ACR checks of ``test=video1080``
+       and ``test=workload``, the lockstep island-wait check
+   * - 109
+     - Island parts ahead of the current line's video: a burst of islands (the infoframes after a frame start, the
+       sample store after a long hold) in the last data super blocks before a line start, against the 20 payload
+       positions of each super block that the owed count leaves for them.
+     - Holds in ordinary use. Bursts of infoframes follow a frame start, which is a line start and so lies early in
+       the line, while in the last data super blocks of a line 8-channel 192 kHz audio with ACR at window 11 offers
+       less than one packet (six parts) a super block against the 20 positions left. After a hold at the bound the
+       store holds only the samples of the hold (about 37 in 24 us at 8 channels and 192 kHz). Parts beyond the 20
+       positions delay the line group by about 1.7 cycles each at 48 Gbps, with no loss.
+     - probe ``gap_island`` (two infoframe types at each frame start, not six), ``test=ready_slip`` (audio overflow
+       section)
+   * - 110
+     - Owed video whose words are not yet due: a long line at a mid rate, and ``hwidth`` equal to ``htotal``, where
+       the last word is due just before the next line start.
+     - Holds. The owed count includes the words not yet due, and the deadline leaves as many whole super blocks before
+       the line start as ``owed_blocks`` counts. With ``hwidth`` equal to ``htotal`` the last word falls due at the
+       wrap before the line start and its two groups leave in the line start's super block, ahead of the line group as
+       the interface allows. At 4K60-class lines (1,100 wraps, about 114 a super block, four owed blocks,
+       ``deadline_bound[4]`` about 580) the data super blocks begin with about 1,040 groups already due.
+     - probe ``gap_long_line``
+   * - 111
+     - Two line groups waiting with video owed to both lines: the owed count over the queue of two line groups.
+     - Holds. The owed count takes the credits of both waiting lines, and the waiting line-group term makes every
+       super block carry data until both line groups have left.
+     - probe ``gap_hold``, probe ``ready_hold``
+   * - 112
+     - The ``errors`` case's overflow margin: the stream faster than its MSA at a target of 1,600 words, which the
+       high-fill term must carry as release 1.1 did, with no read held back.
+     - Holds while the case's fill stays at or above 1,536 words. The claim that a target at or above the mark makes
+       every super block carry data is not exact: finding, row 122.
+     - ``test=errors``, the lockstep check of held-back video groups while the fill is at or above the mark
+   * - 113
+     - The high mark crossed from a low target, and the fill above 2,016 words that would stop a held frame start;
+       the fill monitor's once-a-line comparison with a line's video held back until late in the line.
+     - Holds. From ``FILL_TARGET`` 1,024 at 1080p60 the fill reaches about 1,024 + 48 + 480 = 1,552 words late in a
+       line, and the high-fill term then carries data until it falls, so the mark is passed by about one super block
+       of words (30). The specification states no rule at 2,016 words, and the fill stays far below it. The line
+       before has been read in full at each line start, so the monitor compares the fill that release 1.1 had.
+     - probe ``gap_fill_high`` (the high mark crossed from ``FILL_TARGET`` 1,024 at the stream's MSA rate; the
+       overflow from that target is not in it, because the model does not bound the crossing FIFO's drop with reads
+       held back), ``test=spread``
+   * - 114
+     - Video begin: ``packer_ready`` formed from the rule's value a cycle ago, the first super blocks after video
+       begin without a measured super block, and the timing of video begin against release 1.1.
+     - Holds. ``packer_ready`` needs the current and the next super block to carry data with stream work present,
+       ``video_request`` is a term, and ``lookahead_valid_q`` stays low over the super block of video begin
+       (``pixel_rate_steady`` is low in the Starting edges), so the first super blocks carry data until a steady one
+       has been measured. Video begins at release 1.1's edge except after a late rise.
+     - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until either
+       copy first has a stream request, video or an island)
+   * - 115
+     - A frame start that applies a new MSA (``M``, ``N``, ``htotal``) while gap super blocks run: ``pixel_rate_steady``
+       and ``line_wraps_left`` over the frame start.
+     - Holds for the new line sizes, because ``line_wraps_left`` is loaded with the new line's wraps at the frame
+       start. The super block chosen between that frame start and the next boundary still uses the old
+       ``block_wraps``, which is the defect of row 121 and is fixed with it.
+     - ``test=errors`` (10-bit mode change). Probe ``gap_msa_change`` (a new pixel clock and ``htotal`` at a frame
+       start of a stream with gap super blocks) is a listed miss: it fails the same way on release 1.1's RTL, with
+       the new frame cut after its first line
+   * - 116
+     - Video stop, underflow and link reset during a gap run: credits and line group cleared, the return to the
+       idle generator, and the next stream.
+     - Holds. Video stop clears the credits and line groups through their load enables, stream work keeps data super
+       blocks until they are gone, the last data super block ends with its parity, and ``lookahead_valid_q`` clears at
+       video stop, so the next stream starts as in row 114.
+     - ``test=stops``, ``test=reset_link``, probe ``gap_reset``
+   * - 117
+     - ``CONTROL.audio_enable`` or ``AUDIO_WINDOW`` written while gap super blocks run, and a rate change that moves
+       the least window across the current value.
+     - Holds for the writes, because the term is formed in every cycle from the shadows and the flag can rise until
+       the boundary. A rate change that moves the least window is part of row 121.
+     - probe ``gap_rate``, ``test=low_rate``
+   * - 118
+     - Scan shift and capture of the rule's new registers and of the datapath gate with its new enable.
+     - Holds. The new registers are on the ungated tree or below the packer gate, every gate's test enable is
+       ``scan_enable``, and capture takes enables formed from chain flops.
+     - the scan shift simulation through every chain, sign-off timing in ``shift``
+   * - 119
+     - The lockstep comparison's new form on the east port: whether each of its checks can fail, and what it no
+       longer compares cycle by cycle.
+     - Each check can fail, and the self-test shows the two that the change adds. ``east_video_lag`` fails on a
+       correct design: finding, row 124.
+     - the comparison's self-test, which breaks the line-start term and the waiting-island term in a copy and must
+       see the line-latency and island-wait checks fail
+
+Findings of the review, with their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 26 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - 120
+     - The rate-buffer term of the hold bound ``T`` takes the fill at the start of a hold as release 1.1's,
+       ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, and has reads resume as soon as the hold ends. With reads held
+       back the fill rises within a line by up to the line's words, and after a hold that begins in a gap super block
+       nothing is read for up to 511 more transfers (862 cycles at 48 Gbps). At 1080p60 with the reset ``FILL_TARGET``
+       of 1,024 the fill is about 1,552 words late in a line (up to about 1,566 once the high-fill term acts), and the
+       stream's words arrive at 0.0330 a cycle, so 2,048 words are reached after about 14,600 cycles, or 13,700 with
+       the rest of a gap super block, against the stated 27,454. A hold of 20,000 cycles, within the stated bound,
+       overflows the crossing FIFO and cuts the video. The line-group term stands (row 106). 4K120 keeps its figures,
+       because its deadline term is true in every super block (``deadline_bound[4]`` is about 1,038 wraps against
+       lines of 1,000), and the probes' stream stays bound by the line-group term.
+     - serious
+     - Fixed: where gap super blocks can fall while a line's video is owed, the interface takes the fill at the
+       start of a hold as ``min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 +
+       S))``, with ``S`` the wraps of one super block, and takes ``G = 511 x 81 / n`` cycles, the rest of a gap super
+       block, off the rate-buffer term. It states when a stream holds no read back (a target of 1,536 or more, the
+       ACR-window term, or lines whose deadline term holds at every choice point while video is owed), where release
+       1.1's fill and ``G`` of zero still apply. 1080p60 with the reset target now has ``T`` of 13,790 cycles
+       (12.3 us). 4K120 and the probes' stream keep 3,949, 8,180 and 3,444 (Specification, FRL packer, Ready holds.
+       Interface, PCS ready pattern).
+     - probe ``gap_hold_bound``: 1080p60 at ``FILL_TARGET`` 1,024 and 48 Gbps with a hold of the restated bound
+       starting in a gap super block late in a line (fill 1,307 words at its start in run ``packer-1``). The hold
+       10% longer that must show the cut is not written, because the model cannot place the fill at the start of a
+       hold closely enough to expect the crossing FIFO's drop
+   * - 121
+     - The super block in which a new FRL rate takes effect is chosen at the choice point before it with the old
+       rate's lookahead, since ``lookahead_valid_q`` clears only at the boundary after the change and a pending rate
+       is no term. From 48 to 40 Gbps during 1080p60 the first super block at 40 Gbps covers about 35 wraps from the
+       choice point (1,055 cycles) against a ``deadline_bound[0]`` of 32 measured at 48 Gbps, so a line start in its
+       last 90 cycles or so finds a gap super block. From 48 to 9 Gbit/s it covers about 153 wraps (4,622 cycles), and
+       a line start in its last 3,600 cycles or so waits to its end, where the interface says that it leaves in the
+       first payload slot after its line start. In the second case a sample packet that waits there also keeps the ACR
+       result behind it untaken past a 2,048-cycle window (``AUDIO_WINDOW`` 11), which drops it. A frame start that
+       loads a new base ``M`` or ``N`` leaves the same stale ``block_wraps`` for one choice (row 115). No video is
+       lost, because the line queue keeps the group.
+     - minor
+     - Fixed: a new FRL rate that waits for its boundary while video runs is a term of the rule, and
+       ``lookahead_valid_q`` is cleared in any cycle in which ``pixel_rate_steady`` is low or the pattern copy is not
+       locked, so the no-lookahead term is true from that cycle. The super block in which a new rate takes effect and
+       the one after it carry data, and no choice uses a count of the old rate or the old pixel rate (Specification,
+       FRL packer, Data and gap super blocks. Interface, FRL character stream).
+     - probe ``gap_rate`` with rate changes from 48 to 40, back, from 48 to 9 Gbit/s and back while the stream runs
+       (line starts fall where the line phase puts them, not swept), the assertion that no waiting line group meets
+       a gap super block, the lockstep line-latency check
+   * - 122
+     - The FRL packer section says that a target at or above 1,536 words makes every super block carry data, but the
+       high-fill term reads the fill. The fill monitor holds the fill at a line start only within 32 words of the
+       target (48 with the drift), and within a line the fill dips by up to ``(htotal - hwidth) / 4`` where the
+       input's blanking meets the regenerated active line. At ``FILL_TARGET`` 1,600 with 1080p60 timing the fill can
+       fall to about 1,482 words, the term is false at that choice point, and reads are held back until the fill
+       passes the mark again, about 54 words and one super block's 30 more. By the factor of five of run
+       ``packer-study-1`` that takes most of the ``errors`` case's 498-word margin. Whether the locked case meets it
+       depends on where its fill sits, which the specification does not bound.
+     - minor
+     - Fixed: the high-fill term is true while the fill or ``FILL_TARGET`` is 1,536 words or more (``fill_high``
+       takes both), so a target at or above the mark makes every super block carry data whatever the fill does
+       within a line (Specification, FRL packer, Data and gap super blocks. Interface, FRL character stream).
+     - ``test=errors``, probe ``gap_fill_high`` with a stream at its MSA rate and ``FILL_TARGET`` 1,600, the lockstep
+       check ``east_video_lag``
+   * - 123
+     - The changes table of the Power budget still gives line (a) the estimate of study ``packer-study-1``: full load
+       -0.17 and -0.06 mW, 1080p60 -0.62 and -0.22 mW, and a full-load saving that raises the idle ratio by 0.6
+       points. The change's own estimate (run ``packer-design-1``) has full load unchanged, since every super block at
+       4K120 carries data, which the rule's figures above confirm, and ``u_frl_packer`` at 1080p60 falling from 1.654
+       to 0.69 to 0.75 mW routed. The change is therefore not written against the budget with the estimate by which it
+       will be judged, which rows 74 and 82 found for earlier changes.
+     - minor
+     - Fixed: line (a) of the changes table gives the design note's figures for ``u_frl_packer`` and the packer
+       section tree, routed and at the tree stage, with full load unchanged, and no longer claims a full-load
+       saving or a change of the idle ratio (Specification, Power budget).
+     - the own power report on the tree-stage database of the change's build
+   * - 124
+     - The lockstep check ``east_video_lag`` allows release 1.0 to lead by 12 video groups while ``fill_high`` is set,
+       but island parts now go ahead of the current line's video. A 4K120 stream at ``FILL_TARGET`` 1,600 with six
+       infoframe types sends 36 parts after a frame start (about 61 cycles at 48 Gbps), in which about 29 video groups
+       fall due that release 1.0 sends first, so the check fails on a correct design.
+     - minor
+     - Fixed: the lag check counts video groups and island parts together, so an island sent ahead of video by the
+       current RTL leaves the count unchanged (Specification, Verification).
+     - the comparison's self-test, and a case with infoframes at a high fill (``gap_fill_high`` with infoframes)
+   * - 125
+     - The Clock gating table of the specification holds the conflict markers of a merge. The packer datapath row is
+       named twice, and the unit-gate rows of the video and audio sections stand beside the group gates that replace
+       them, so the packer gate's row cannot be read as one statement.
+     - minor
+     - Fixed: the table keeps the group gates' side, with the packer row named ``packer datapath (stages, slip
+       buffer, RS encoders)`` and its new condition. The same markers in this review were resolved by keeping both
+       new sections.
+     - not covered, because it is wording
+   * - 126
+     - Row 84 was used twice, for the ``tx_ready`` hold in the table above and for the first case of this section, and
+       the design note ``packer-design-1`` cites this section's rows by number.
+     - minor
+     - Fixed: this section's rows are numbered from 93, after rows 84 to 92 of the table above, and the design
+       note's references follow them.
+     - not covered, because it is numbering
+   * - 127
+     - The packer datapath row of Clock gating says that the gate is open when the next super block's flag is set, but
+       not whether the enable register rises at the flag's own edge or a cycle after it. When the flag rises at the
+       boundary transfer, or late enough that the first payload slot of the next super block is decided in the cycle
+       after the flag's edge (position 509 or 510 at 48 Gbps, the boundary itself at 9 Gbit/s), a pick that the packer
+       registers under that gate at the next edge, such as a line group or island part for that slot, finds the gate
+       closed if the enable follows the flag a cycle late. The reads of row 97 are not affected.
+     - minor
+     - Fixed: the packer datapath row of Clock gating states that the enable register loads from the next values
+       of both flags (the rule's terms at position 499 or later and at the boundary transfer), so the gate is open
+       from the flag's own edge.
+     - probe ``gap_island`` (islands offered after the choice point), probe ``gap_line_phase``, and an assertion that
+       the packer gate's enable is high in every cycle in which the current or the next super block's flag is set.
+       In the RTL of run ``packer-1`` the first register below the gate loads two edges after the flag, behind the
+       scheduler's slot register, so the next-value term changes no output and a mutant of it survives the bench;
+       the assertion fails on it
+   * - 128
+     - Found by the locked bench on the change's first RTL, after the review. In ``test=low_rate`` (18 Gbit/s,
+       ``AUDIO_WINDOW`` 10, audio enabled) a link reset stops the video while audio clock regeneration goes on. The
+       ACR-window term was formed only while video ran, so the packer went to gap super blocks of 2,300 cycles
+       against a window of 1,024, and an ACR result waited past the next window end: ``ACR entry 1 sent 20 times, at
+       least 21 expected``.
+     - serious
+     - Fixed: the ACR-window term is formed with or without video (Specification, FRL packer, Data and gap super
+       blocks. Interface, FRL character stream). With the reset ``AUDIO_WINDOW`` of 20 it is never true, so the idle
+       workload does not change.
+     - ``test=low_rate``
+   * - 129
+     - Found by probe ``gap_fill_high`` on the change's first RTL. While a line's owed video is sent, new word
+       credits are read as they fall due, so a read is often in a stage at position 499. The group-in-flight term,
+       formed at the choice point from the stages, then made the next super block a data super block, and each data
+       super block of a line's active part chose the next one: in the probe's 1080p-shaped lines at 594 MHz with
+       ``FILL_TARGET`` 1,024, 95 of 98 super blocks with video carried data, and in ``test=video1080`` 18 of 58.
+     - minor
+     - Fixed: the stages count only at the boundary transfer, where a group still in a stage has missed its slot;
+       the slip buffer counts at any time (Specification, FRL packer, Data and gap super blocks). The probe then
+       sends 78 of 98 as data super blocks and ``test=video1080`` 13 of 58, while no payload group is sent in a gap
+       super block.
+     - probe ``gap_fill_high``, ``test=ready_slip``, the assertion that no payload group is sent in a gap super
+       block
+
+Three points that the change must leave as they are were worked as well. While ``tx_ready`` follows its pattern each
+line group leaves at the first payload slot after its line start, as in release 1.1 (rows 104, 105 and 110), so the
+locked bench's ``line_jitter_cycles`` of 8 core cycles in ``video1080`` and ``spread`` still holds, since neither case
+changes the rate (row 121). Every rate-buffer read is issued in a data super block from a fresh prediction with no
+stage added (rows 97 and 98), so every word still reaches the east edge within five core cycles of its read. The
+pixel-rate accumulator and its update in every core cycle of a running stream are not touched, and the new regenerator
+outputs load beside ``line_valid`` one cycle after a wrap. The locked bench's line-period checks, the packer's
+read-latency assertion in every run and the pixel checks of ``test=video1080`` and ``test=spread`` cover these points
+once the RTL exists.
+
+Cases for the review of the video and audio group gates
+--------------------------------------------------------
+
+The group gates replace the unit gates of the video and audio sections (Kidwelly-PCON specification, Clock gating,
+table "Group gates of the video and audio sections"). The change is written before its RTL. A reviewer who read only
+the requirements and the changed specification, with the register counts and power estimates of the design note of run
+``gates-design-1`` but not its plan for the RTL, worked each case below through the specification cycle by cycle, with
+small calculations by hand. Nothing was run for the review, and no RTL, bench, flow or sign-off run of the change
+exists. E(c) is the ``clk_core`` edge at the end of cycle c.
+
+The result column gives the outcome of each case. A case found faulty points to its finding in the table above (rows
+86 to 92), whose fix is not yet applied. The last column names the test or run that will cover each case once the
+RTL exists.
+
+In every case, "equal" means that each port and each register of the group holds in every cycle the value that release
+1.0 gives for the same inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - Case
+     - What to work through
+     - Result
+     - Covered by
+   * - 1
+     - A core reset of exactly four cycles while the stream is idle and both video gates and the re-framer gate are
+       closed. Every synchronously reset register of ``u_gate_buffer`` (holding register flag, packet and event
+       valid, ``issue_q``, ``rd_data_valid``, ``rd_available_q``, ``playing_q``, ``held_q``, write pointer,
+       ``bank_open_q``) and of ``u_gate_regen`` (MSA stage valids, ``pend_valid_q``, ``n_changed_q`` and the late
+       copy, trim flags, ``seq_busy_q``, offset, line group and credit pulses) must see an edge with the unit reset
+       registered. Count the edges from the asynchronous assertion of the synchronizer output.
+     - Holds, provided that ``buffer_open_q`` and ``regen_open_q`` take the synchronizer output, a cycle ahead of the
+       registered unit reset. ``rst_core_n`` falls in cycle 0, at E0 the unit reset register and both enable registers
+       load, and both gates pass E1 to E5 at least (four cycles held low and the release at the synchronizer's second
+       edge), so every listed register clears at E1 as in release 1.0. The regenerator's enable is 1 OR X, which is 1.
+       If an enable register resolves an assertion close to E0 later than the unit reset register, the registers clear
+       at E2, still inside the reset.
+     - ``test=reset_idle``, ``test=reset_core``, gate-level simulation from random starts and from all ones, the
+       four-state check after reset
+   * - 2
+     - A core reset in mid-stream in a cycle between two wraps, so that ``u_gate_regen`` is closed when
+       ``rst_core_n`` falls, and again with a pixel word in the holding register and a read issued in the cycle
+       before. The accumulator and ``wrap_q`` on the ungated clock, and ``wrap_q`` in the regenerator gate's enable
+       while it is unknown after power-up.
+     - Holds. ``acc_q`` and ``wrap_q`` load in reset on the ungated clock, so ``wrap_q`` (unknown after power-up) is
+       cleared at E1 while ``regen_open_q`` is already high and the enable is never unknown after E0. A held pixel
+       word or a read in cycle 0 keeps the buffer gate open in cycles 1 and 2 anyway, and the reset term keeps it open
+       after.
+     - ``test=reset_core``, gate-level simulation from random starts, the four-state check
+   * - 3
+     - A core reset with ``u_gate_measure`` closed (audio off) and with the measurement in each of its states, and
+       with ``u_gate_sample`` closed. The synchronizer and converter have no reset: show that the settling state
+       gives them their edges before the first sample, as in release 1.1.
+     - Holds. ``u_gate_measure`` takes the registered reset in the same cycle, so state, settle count and length flag
+       clear at E1 whatever the state. ``u_gate_sample`` stays closed in reset, and after the next enable the settling
+       state opens it on every settle edge, three of them before the start sample (row 60), as in release 1.1.
+     - ``test=reset_core``, the four-state check
+   * - 4
+     - A link reset seen in the core while every group gate is closed. The enable terms are formed from
+       ``link_in_reset_core`` itself, so no group gate passes the edge at the end of the first cycle in which the
+       core sees the reset, and the gates pass the second and third. List every register that clears on
+       ``link_in_reset_core`` or on the flush that follows it (``pend_valid_q``, ``held_q``, ``playing_q``,
+       ``rd_available_q``, the re-framer's staging, pointers and infoframe valid bits, the builder's clear) and show
+       that the late edge changes no port value. Take the shortest link reset that the interface allows (four link
+       cycles) and the synchronizer's worst sampling, which the specification takes as at least four core cycles.
+     - Holds in idle, late by one edge (row 87). A reset of four link cycles plus at least one link cycle to the
+       synchronizer's second edge lasts 6,173 ps or more, 6.9 core cycles, so the core sees at least six cycles and E2
+       and E3 fall inside it. ``pend_valid_q``, ``held_q``, ``playing_q``, ``rd_available_q`` and the run state clear
+       at E2 instead of E1. In idle only ``video_request`` leaves the group in cycle 2. At positions 499 to 510 it can
+       make the next super block a data super block with no payload, which sends the same characters. Video begin at
+       E2 must lose to the link reset, which the specification does not state. In mid-stream the late edge reaches the
+       port (case 5).
+     - ``test=reset_link``, ``test=reset_idle``, a new probe case with a link reset of exactly four link cycles in
+       idle, during the MSA arithmetic and during a trim step
+   * - 5
+     - A link reset in mid-stream: the regenerator leaves the active state at the first edge on the ungated clock,
+       video stops, the flush holds ``u_gate_buffer`` open, ``wrap_q`` clears through its own load term, and the
+       accumulator keeps its last value. The packer's ``video_stop`` and its return to the idle generator.
+     - Finding, row 87. The specification puts no run state on the ungated clock (the design note places every
+       regenerator register but the accumulator below ``u_gate_regen``), so the regenerator leaves active at E2
+       together with ``playing_q``. At 1080p60 the buffer gate is closed in about 80 to 85% of cycles. A video slot
+       decided in cycle 2 then sees ``rd_available_q`` and ``playing_q`` still high, and the packer issues its read.
+       ``bank_open_q`` does not cover that read, because it was formed with the flush in cycle 1 or held with the gate
+       closed. Stage 1 takes the bank's stale output at E3, and the group leaves in cycle 7 after the stop has reached
+       the core, against the interface (Stream stop). ``wrap_q`` clears through its own term and the accumulator
+       holds.
+     - ``test=reset_link``, ``test=stops``, the lockstep comparison
+   * - 6
+     - ``scan_enable`` high in ``func`` with the enables of every group gate low, and in ``shift``. Every gate passes
+       every edge through its test enable. In the capture cycle the root gates take ``buffer_open_q``,
+       ``regen_open_q`` and ``wrap_q``, which are chain flops on the ungated clock, and the leaf gates
+       ``u_gate_measure`` and ``u_gate_sample`` take enables formed in the same cycle from chain flops.
+     - Holds. Every gate, root, leaf, measurement and synthesis, has ``scan_enable`` as its test enable and passes
+       every shift edge. In capture the root enables are chain flops on the ungated clock and the two measurement
+       enables come from chain flops in the same cycle.
+     - the scan shift simulation through every chain, sign-off timing in ``shift``
+   * - 7
+     - A FIFO entry that reaches storage while ``u_gate_buffer`` is closed, outside a stream (where
+       ``pop_enable_q`` makes it wait one cycle at the head, as in release 1.0) and during playback (where it pops
+       in its first cycle at the head). Also an entry that reaches the head in the same edge as the previous pop,
+       and a pixel word held at the head for several cycles behind a read of its bank. The buffer gate must be
+       open in every pop cycle and in the cycle after it, and every pop must fall in the cycle of release 1.0.
+     - Holds, with the crossing FIFO's read pointer, synchronizer and head register on the ungated tree (they are not
+       in the group) and ``pop_enable_q`` beside them. The synchronized pointer moves at E(k), the entry is stored in
+       cycle k+1 and at the head from E(k+1). Outside a stream ``pop_enable_q`` pops it at E(k+3). The gate is open in
+       k+2 (stored in k+1) and in k+3 and k+4 (at the head in k+2 and k+3), which covers the pop, the clearing of the
+       packet or event valid and the bank write at E(k+4). In playback the pop is at E(k+2), open from storage in k+1.
+       A second entry reaching the head at a pop edge, or a word held behind reads, keeps the gate open through the
+       head or holding-register term.
+     - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison, the rate buffer's assertion
+       that no group register loads while ``buffer_open_q`` is low
+   * - 8
+     - A packet word or an event at the FIFO head while ``u_gate_regen`` is closed: an MSA word, a complete MSA
+       followed by its good event, the four stages of the MSA arithmetic and the load of the pending parameters,
+       a non-MSA packet word that clears the MSA collection, and a bad-packet event.
+     - Holds. The pop at E(p) makes the word or event visible to the regenerator in cycle p+1, and the gate is open
+       then (at the head in p). The good event's load of the MSA stages, the four arithmetic stages and the pending
+       load at the end follow under the broadcast, event and arithmetic terms, provided the arithmetic term is formed
+       from the stage valids' next values. A non-MSA word and a bad event act only at E(p+1).
+     - ``test=config``, ``test=errors``, ``test=video1080``, the regenerator's assertion that no group register
+       loads while its gate's enable is low
+   * - 9
+     - A rate-buffer read issued while ``u_gate_buffer`` is closed. The packer raises ``rd_issue`` late in a cycle,
+       so the gate must already be open from ``read_may_follow`` of the cycle before. Work through the first read
+       after video begin, a read in the cycle in which the first word after an empty buffer is written, a read in
+       the cycle after a flush, and a read in each ready pattern of ``test=low_rate``. Then the stage-1 edge and the
+       clearing of ``issue_q`` and ``rd_data_valid`` after the last read of a burst.
+     - Finding, row 86, for the first read of every burst. ``bank_open_q`` is a register of the group. It must load
+       at E(c) from ``read_may_follow`` in cycle c, but the gate is open in c only if ``read_may_follow`` or another
+       term held in c-1. The rest holds: a read issued in c+1 loads ``issue_q``, ``rd_ptr_q`` and the select at E(c+1)
+       (``read_may_follow`` in c), stage 1 at E(c+2) (read issued in c+1), and ``rd_data_valid`` clears at E(c+3)
+       (data registered in c+2). A read after a flush is impossible, because playback has ended.
+     - ``test=workload``, ``test=low_rate``, ``test=ready_slip``, the packer's read-to-edge assertion, the rate
+       buffer's assertions on ``bank_open_q`` and on reads with the gate closed
+   * - 10
+     - The bank leaf gates below ``u_gate_buffer``: a bit of ``bank_open_q`` set while ``buffer_open_q`` is low,
+       a write to a bank in the cycle after its word was popped with the buffer gate closed before the pop, and
+       a bank opened a cycle ahead for a read that is not issued. Every rate-buffer word must still reach the east
+       edge within five core cycles of its read.
+     - Holds for the leaf gates, with row 86 fixed. A bit of ``bank_open_q`` high in cycle c+1 was set from a term of
+       cycle c, and the same term sets ``buffer_open_q`` for c+1, so each bank's clock follows its bit. A write one
+       cycle after its pop finds the gate open (at the head in the pop cycle). An unissued read costs one bank edge
+       and an unread X. Without the fix the five-cycle limit fails through the lost first read of a burst.
+     - the packer's read-to-edge assertion in every bench run, the rate buffer's assertions, the clock report's
+       macro arrivals at the tree stage
+   * - 11
+     - Video begin: ``video_request``, the first cycle in which the frame is buffered and ``packer_ready`` is high,
+       the begin pulse, the load of the read pointer and the current parameters, the accumulator cleared on the
+       ungated clock, ``M`` and ``D`` in the two cycles after, the starting state and the first wrap. Both root
+       gates must be open at the begin edge from ``video_begin_next`` of the cycle before.
+     - Holds. ``video_begin_next`` can be formed in cycle b-1 from the next values of registers only
+       (``packer_ready``, fill level, held frame start, ``video_request``, shadows), so both gates pass E(b). ``M``
+       and ``D`` load at E(b+1) (began in the cycle before) and E(b+2) (settle term). The accumulator clears at E(b)
+       on the ungated clock, and the first wrap opens the regenerator gate through ``wrap_q``.
+     - ``test=video1080``, ``test=workload``, ``test=stops``, the lockstep comparison
+   * - 12
+     - Video stop by each cause: a video-stop event, an underflow, ``CONTROL.video_enable`` low, and a frame end
+       with no pending MSA. Playback, ``rd_available_q`` and the held frame start clear, ``wrap_q`` clears, the
+       regenerator gate closes, and the line timing of the next stream is that of release 1.0.
+     - Finding, row 88, for ``CONTROL.video_enable`` cleared and for an underflow. The regenerator gate has no term
+       for them, or for ``line_overflow``. The stop then waits for the next wrap, up to 30 core cycles at 1080p60 and
+       about four at 4K120, and the packer sends held credits meanwhile. A video-stop event (at the FIFO head) and a
+       frame end with no pending MSA (at a wrap) hold.
+     - ``test=stops``, ``test=errors``, the lockstep comparison
+   * - 13
+     - A new ``N`` at a regenerated frame start: ``apply``, ``n_changed_q`` and its late copy, the accumulator
+       cleared for two edges on the ungated clock while the regenerator gate passes those two edges, and ``M`` and
+       ``D`` formed again. Also a trim step at an active line start: the trim, the six cycles of the multiplier and
+       the settling of ``M`` and ``D``, none of them in a wrap cycle.
+     - Holds. The new ``N`` is taken at the frame-start wrap E(w), ``wrap_q`` being high in w. The accumulator clears
+       at E(w+1) and E(w+2) on the ungated clock, and the gate is open in w+1 (wrapped in the cycle before) and w+2
+       (``N`` changed in the cycle before), so ``M`` and ``D`` get their two loads. A trim step is due at a line-start
+       wrap, and the multiplier's six cycles and the two settle cycles are covered by the trim and settle terms, wrap
+       or no wrap.
+     - ``test=spread``, ``test=video1080``, the lockstep comparison
+   * - 14
+     - The line timing that the locked bench checks (each line group within 8 core cycles of its slot, and the
+       regenerated line period against the input's at 1080p60, at 4K120 and with the link clock 0.5% slow). The
+       line and frame position registers load only at a wrap, which ``wrap_q`` in the enable covers, and the line
+       group and credit pulses clear in the cycle after.
+     - Holds. Line and frame position load only at wrap edges, which ``wrap_q`` opens, and the line group and credit
+       pulses clear in the next cycle under the wrapped-before term. Every line group leaves the regenerator in
+       release 1.0's cycle, so the 8-cycle tolerance is untouched, except at the stops of row 88.
+     - ``test=video1080``, ``test=workload``, ``test=spread``, the lockstep comparison
+   * - 15
+     - Wraps in consecutive cycles (a stream whose ``M`` is above half of ``N``), where the regenerator gate must
+       stay open and every pulse must still last exactly one cycle.
+     - Holds. With ``wrap_q`` high in consecutive cycles the gate is open in each, and each pulse is set and cleared
+       at the same edges as in release 1.0. ``M`` above ``N / 2`` needs more than 2.25 G pixels/s, against about 1.19
+       G (``M / N`` about 0.26) at 4K120, so no case reaches it and no probe is needed.
+     - not reached by a locked case at the HBR3 payload; a new probe case if the review finds a fault
+   * - 16
+     - An audio sample set, from its first word to its write into the sample store, arriving while
+       ``u_gate_reframer`` is closed, with the measurement running below its own gate on the ungated clock.
+     - Holds. The re-framer gate is that of release 1.1. ``pop_enable_q`` keeps every pop in release 1.0's cycle, so
+       the re-framer's term for a packet word next cycle is unchanged, and ``u_gate_buffer`` passes the pop edge and
+       the next one. The measurement's own gate clocks none of the staging or store registers.
+     - ``test=workload``, ``test=video1080``, the lockstep comparison
+   * - 17
+     - An ACR window end while ``u_gate_reframer`` is closed: ``u_gate_sample`` open in the three cycles before,
+       the window end, ``length_valid``, the divider's start and the ACR packet. CTS and the slot of every ACR
+       part must equal release 1.0's.
+     - Holds. ``u_gate_sample`` has the same same-cycle enable as in release 1.1, and the unit gate above it was open
+       throughout a measurement, so its edges are the same. The re-framer gate is open in the cycle before and the
+       cycle of the window end, and the running division then holds it (row 39). CTS and the ACR slots are unchanged.
+     - ``test=workload``, ``test=video1080``, the bench's ACR check, the lockstep comparison
+   * - 18
+     - The measurement sees every edge that it saw in release 1.0: ``u_gate_measure`` is open in every cycle in
+       which the measurement is enabled, settling, measuring or holding a result, and in the unit reset. Work
+       through the measurement disabled in mid-window (audio off, a link reset, the timestamp lost), and the
+       window counter's upper bits against release 1.0's counter at each window length from ``2^10`` to
+       ``2^20``.
+     - Holds in value, with row 89 on the wording. The gate is open whenever the state can change. Audio disabled in
+       cycle c finds the measurement measuring in c, so it returns to idle at E(c), and a link reset reaches it
+       through the timestamp flag cleared at E2 (row 77). Every window of ``2^10`` to ``2^20`` cycles is a multiple of
+       16, so the down count borrows from the upper bits only at edges with the lower four bits zero. The table states
+       the reload differently from the paragraph, though.
+     - ``test=workload``, ``test=reset_link``, ``test=config``, the lockstep comparison
+   * - 19
+     - Depth and balance: no register more than two gates below ``clk_core``, the bank leaf gates tapped on the
+       ``u_gate_buffer`` branch, and ``u_gate_measure`` and ``u_gate_sample`` balanced as synthesis gates on the
+       ungated tree. The branch means of both video gates within the domain's target after the tree, and no
+       clock pin over 60 ps of slew.
+     - Holds by reading. Bank macros, audio macros and synthesis-gated registers are two gates down, and the
+       measurement registers are two down through ``u_gate_measure`` and its synthesis gates. No gate hangs in a gated
+       branch with a third below it. Each root gate's branch is balanced as one against the target, as
+       ``u_gate_video``'s was. Branch means and slew are seen only at the tree stage.
+     - the tree-stage clock report of the change's first build, sign-off timing
+   * - 20
+     - The enable paths of ``u_gate_buffer`` and ``u_gate_regen`` (an OR of two registers) from under the SRAM row
+       to the gates at the ``clk_core`` pin, within about 300 ps at SS after the gate's setup and 5% OCV.
+     - Holds as an estimate. From under the SRAM row to the east-edge pin is about 180 um, and the path has 362 ps at
+       SS, about 300 ps after setup and OCV. Clock-to-output and buffered wire need about 150 ps, and the OR of
+       ``regen_open_q`` and ``wrap_q`` adds one gate (about 20 ps) if it is placed by the registers.
+     - sign-off timing in ``func`` at SS, ``signoff run --early`` in CI
+   * - 21
+     - Equality at the ports: the lockstep comparison with release 1.0 over every bench case, with a counted
+       condition per group gate (the cycles in which a register of the group would load while its gate's enable
+       is low), as the comparison already counts for the re-framer gate.
+     - Holds as a plan. The counted conditions would catch rows 86 to 88. Row 76's condition names
+       ``gate_enable_q``, which the change removes, so the re-framer's count must be restated (row 90).
+     - the lockstep comparison and its self-test with one enable term removed
+   * - 22
+     - Mutants that drop one enable term. A term that no bench case needs (for example the link-reset term of the
+       buffer gate, which the flush term covers) leaves a survivor, which must be argued as equivalent or caught by
+       a new probe case.
+     - Holds as a plan. A survivor on a link-reset term is not an equivalent mutant when that term gives the only edge
+       inside a short link reset, so it needs the probe of case 4 (a link reset of four link cycles in idle) rather
+       than an equivalence argument.
+     - the sign-off mutant check, the probe cases
+   * - 23
+     - The power estimate per budget line in the design note of run ``gates-design-1``, and the changes table of
+       the Power budget, which needs its row with that estimate before the RTL. Full load falls with 1080p60, so
+       the idle ratio rises slightly although no idle line grows by more than a few microwatts.
+     - Finding, row 91. The budget's video and audio section lines and changes row (b) still describe the gates that
+       the change replaces, and no changes row carries the estimate of ``gates-design-1`` (1080p60 52.5 to 54.3% and
+       idle 21.7 to 22.1% of full load, against 59.5% and 21.4% in ``full-8``).
+     - the own power report on the change's tree-stage database and on the routed database
+
+Rows 19 to 83 that the change touches were worked again against it. Rows 19, 20 and 23 still place the bank terms a
+cycle ahead, and the leaf gates follow them, but a read bit cannot load with the buffer gate closed (row 86). Rows 21
+and 22 rely on a flush that ends playback at the edge that the bank terms assume. A link reset no longer gives that
+edge (row 87), and a video disable or an underflow gives it only once the gates have a term for it (row 88). Rows 24
+to 35 hold. The reset terms open the buffer gate in a core reset, and row 25's link reset in idle finds no playback.
+The issued-read term keeps stage 1 clocked, and no cycle is added to the read path. Every gate shifts with
+``scan_enable``, and the write and full-buffer cases keep the holding-register term. Rows 37 to 39, 59 to 61, 77, 78,
+82 and 83 hold. The re-framer gate and the count sample's enable are unchanged, and the unit gate above the sample
+gate was open throughout a measurement. Row 57 holds with the accumulator cleared on the ungated clock. Rows 36, 45,
+58, 62, 76 and 79 to 81 hold in substance, but their wording and row 76's counted condition name the removed gates
+(row 90). Rows 40 to 44, 46 to 56 and 63 to 75 concern the packer, the configuration and the response port, which the
+change does not touch.

@@ -143,8 +143,8 @@ that it describes. An entry is a 2-bit tag and 120 bits of payload.
 The storage is 16 entries of flops. The pointers are Gray coded and cross through two-flop synchronizers; the data
 is read only once the write pointer that covers it has crossed, so the storage needs no synchronizer. When the FIFO is
 full the entry is dropped; the unpacker then writes a video-stop event with the lost flag as soon as there is room.
-At 810 MHz in and 1.125 GHz out, and one word every third link cycle at most, the FIFO stays nearly empty; its depth
-covers the pointer crossing (about four core cycles) and a bank-conflict stall.
+At 810 MHz in and 1.125 GHz out, and one word every third link cycle at most, the FIFO stays nearly empty while the
+rate buffer has room; its depth covers the pointer crossing (about four core cycles) and a bank-conflict stall.
 
 Configuration crossing
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -158,8 +158,9 @@ when it sees the core domain leave reset, so the core gets every value again aft
 copies reset values to the core: the core keeps its shadows, including the FRL rate and lane count, until the next
 register write.
 
-Status flows back the same way: ``stream_active``, ``FILL_LEVEL``, the last CTS and the sticky underflow and audio
-overflow events are held in a core-side register, copied on a toggle, and merged into the link-side registers.
+Status flows back the same way: ``stream_active``, ``FILL_LEVEL``, the last CTS and the sticky underflow, audio
+overflow and line overflow events are held in a core-side register, copied on a toggle, and merged into the link-side
+registers.
 
 Rate buffer
 ^^^^^^^^^^^
@@ -191,6 +192,14 @@ line the monitor compares the fill with ``FILL_TARGET``. Above the target by mor
 the accumulator's increment by one step, below it by more than 32 words it lowers it, and otherwise it leaves it. A
 step is ``M >> 10`` (about 0.1%, at least 1), and the trim is limited to 16 steps either way.
 
+Room. While nothing is read, the core holds 2,066 entries: 2,048 words in the banks, one in the write holding
+register, and the 16 entries of the crossing FIFO with its head register. Events and packet words pass straight on
+to the regenerator and the re-framer while the buffer has room, and take an entry only once a word waits in the
+holding register. Each regenerated frame follows the one before it, whatever the stream's frame start, and reads
+only in its active lines, so this room bounds how far the stream can run ahead of the regenerated video. At the fill
+that the monitor holds, the stream has 2,066 less ``FILL_TARGET`` entries in hand, about one 3,840-pixel line (960
+words) at the default target of 1,024. The interface gives the outcome when the room runs out.
+
 Timing regenerator
 ^^^^^^^^^^^^^^^^^^
 
@@ -206,9 +215,11 @@ pixels/s. ``M`` and ``D`` are loaded only in the two cycles after the base, the 
 
 The requirements fix that the accumulator updates in every core cycle (Kidwelly-PCON statement of work, Known
 risks). It does so while a stream is regenerated: from video begin until video stops it makes one complete update in
-every core cycle, with no multicycle path. With no stream there is nothing to regenerate, the regenerator is idle and
-the video gate is closed, so the accumulator keeps its last value. It is cleared at video begin and while ``N``
-changes.
+every core cycle, with no multicycle path. With no stream there is nothing to regenerate, the regenerator is idle,
+and the accumulator keeps its last value. It is cleared at video begin and while ``N`` changes. The accumulator and
+its wrap flag are clocked from the ungated ``clk_core`` through their own load enable, so they see every edge of a
+stream, while the rest of the regenerator is clocked only around a wrap, an MSA or a trim step (see Clock
+gating).
 
 Each wrap advances a word counter within the line. A line is ``htotal / 4`` wraps. Where ``htotal`` is not a multiple
 of four, the remainder is carried: a line ends at the first wrap at which its pixels (four a wrap, plus the excess
@@ -234,24 +245,27 @@ dropped and counted. Infoframes are staged likewise and written into the infofra
 at row ``4 (type mod 32)`` of the ``fakeram7_128x64``, with a valid bit per type.
 
 The CTS unit counts ``clk_link`` cycles in a window of ``2^AUDIO_WINDOW`` core cycles. The count crosses as a Gray
-code. The window counter runs in every core cycle while the measurement is enabled, so the measurement sits below the unit
-gate, and the rest of the re-framer below a second coarse gate of its own, also at the clock root. A re-framer gate
-hung below the unit gate put its registers three gates down and left that branch 65 to 100 ps later than the rest of
-``clk_core`` after the tree (run ``gating-2a``). The synchronizer of the count and its
-conversion to binary are needed only at the two ends of a window, so they are clocked by a third gate, below the
-unit gate, whose enable is formed in the same cycle from the measurement's state: it is open in every cycle of the
-settling state and in the three cycles before each window end. Each sample then sees three edges of the
-synchronizer and converter, and their value is the same as if they ran in every cycle. The division ``N Naud W / (2 Maud L)`` is done iteratively: the products by shift and add, one bit a cycle, and
-the quotient by restoring division, one bit a cycle. A measurement finishes well inside the next window.
+code. The window counter runs in every core cycle while the measurement is enabled, so the measurement has a gate of
+its own (``u_gate_measure``) on the ungated ``clk_core`` beside its registers, and the rest of the re-framer is below
+the re-framer gate at the clock root. A gate hung below another root gate puts its registers three gates down, and
+such a branch was 65 to 100 ps later than the rest of ``clk_core`` after the tree (run ``gating-2a``). The window
+counter's upper sixteen bits load only when its lower four bits are zero or a window starts, so every bit has the
+value that it had in release 1.0 in every cycle, and synthesis gates the upper part. The synchronizer of the count and
+its conversion to binary are needed only at the two ends of a window, so they are clocked by a third gate
+(``u_gate_sample``), also on the ungated clock, whose enable is formed in the same cycle from the measurement's state:
+it is open in every cycle of the settling state and in the three cycles before each window end. Each sample then
+sees three edges of the synchronizer and converter, and their value is the same as if they ran in every cycle. The
+division ``N Naud W / (2 Maud L)`` is done iteratively: the products by shift and add, one bit a cycle, and the
+quotient by restoring division, one bit a cycle. A measurement finishes well inside the next window.
 
 The packet builder forms one 36-byte data-island packet at a time (audio clock regeneration, audio sample, or
 infoframe, in that priority), computes its BCH parity bytes, and offers it to the packer as six island parts. The
 re-framer's clock gate is open a cycle ahead of every packet word, packet event and frame start, in the first cycle
 in which the core sees the link domain in reset, while staged words, a sample set, an infoframe, a division, an ACR
 result or an overflow event are held, while a packet is being sent, and in the cycle before and the cycle of a
-window end. The running measurement alone does not hold it open. The unit gate is open under the same terms and while
-the measurement is enabled, settling, measuring or holding a result, so that the measurement sees every edge that it
-saw in release 1.0.
+window end. The running measurement alone does not hold it open. The measurement gate is open in the unit reset and
+while the measurement is enabled, settling, measuring or holding a result, so that the measurement sees every edge
+that it saw in release 1.0.
 
 FRL packer
 ^^^^^^^^^^
@@ -260,57 +274,313 @@ The packer sends one group in every cycle in which ``tx_ready`` is high. Its out
 position (group ``s`` of 511) and chooses, for each group, the start characters, parity characters, gap characters or
 the next payload group.
 
+Every super block is either a data super block, carried by the datapath, or a gap super block, sent by the idle
+generator while the datapath and the RS encoders are clock gated. While a stream is active the packer makes a super
+block a data super block only when a deadline needs it (see Data and gap super blocks). In the bench's 1080p60 run
+13 of the 58 super blocks with video carry data, and in the 4K120 run every one (run ``packer-1``). Release 1.1's RTL
+made every super block of a stream a data super block.
+
 Pattern lock. The packer runs its own copy of the PCS pattern accumulator, six cycles ahead of the output. The copy
 keeps a range, the set of accumulator phases that agree with every registered ``tx_ready`` seen so far, and steps it
 with the pattern in every cycle. A ready cycle that no phase in the range explains restarts the range from that cycle
 alone, so the copy follows a moved phase within one pattern period, and it is locked when the range holds one phase.
 The range is updated from ``tx_ready`` alone in every cycle, never from the prediction register, so its phase never
-needs to be found again after the datapath has been idle. The prediction of the next ten ready cycles is taken from
-the middle of the range. Its table of step multiples is constant for a rate, so it loads only while the
-copy's own settle count runs, which restarts at the edge that loads a new modulus and step (in reset, or when the
-packer lets a new rate take effect), and for the nine cycles after it. The prediction is read only by slot decisions,
-so it is formed only in the cycles in which the scheduler's projection loads (see Clock gating), and the prediction
-register is cleared in reset. In other cycles the adders of the prediction see a zero middle instead of the range's
-middle, so that they do not toggle, and the prediction register holds.
+needs to be found again after the datapath has been idle, and it is not gated in gap super blocks. The prediction of
+the next ten ready cycles is taken from the middle of the range. Its table of step multiples is constant for a rate,
+so it loads only while the copy's own settle count runs, which restarts at the edge that loads a new modulus and step
+(in reset, or when the packer lets a new rate take effect), and for the nine cycles after it. The prediction is read
+only by slot decisions, so it is formed only in the cycles in which the scheduler's projection loads (see Clock
+gating), and the prediction register is cleared in reset. In other cycles the adders of the prediction see a zero
+middle instead of the range's middle, so that they do not toggle, and the prediction register holds.
 
 Slot scheduling. In each cycle the scheduler looks at the slot that the predicted pattern gives five cycles later. If
-that slot will carry a payload group (known from the projected super-block position), it picks what the group
-carries, in this priority: a pending line group, a video group while video credits are left and the rate buffer is not
-empty, the next island part, else a gap group. A video group issues its rate-buffer read in this cycle. The
-scheduler issues nothing while the slip buffer holds a group.
+that slot will carry a payload group of a data super block (known from the projected super-block position and the
+datapath flags of the current and the next super block), it picks what the group carries, in this priority:
+
+1. a video group still owed to the line before a waiting line group;
+2. the waiting line group;
+3. the next island part;
+4. a video group of the current line, while video credits are left;
+5. a gap group.
+
+A video group issues its rate-buffer read in this cycle, and a video slot that finds the rate buffer empty is an
+underflow, as in release 1.1. The scheduler issues nothing while the slip buffer holds a
+group, and no slot opens in a gap super block. Island parts go ahead of the current line's video because that video
+is held back on purpose: with video first, an island offered while a line's held-back video drains would wait until
+the last of it had left, which for long lines at mid rates is several super blocks, longer than an ACR window.
+
+Data and gap super blocks. The next super block is a data super block when at least one of the terms below is true. The
+terms are formed in every cycle. Without running video only the first four and the ACR-window term can be true. The
+first four are release 1.1's rule for the idle generator, less the data super block that it added after the last one
+that carried payload. The next super block's datapath flag is cleared by the boundary transfer, takes the value of the
+terms in every cycle at position 499, and from position 500 up to the boundary can be set but not cleared. The boundary
+transfer makes the new super block a data super block if the flag is set or the terms are true in that cycle. Position
+500 is the choice point, eleven groups ahead of the boundary, as in release 1.1: the scheduler decides a slot at most
+eight positions ahead, so a slot of the next super block is first decided at position 503, and a flag that rises after
+the choice point only leaves the first slots of that super block empty. A flag that fell after a slot had been decided
+would leave a group without a data super block, so it never falls there.
+
+.. list-table:: Terms that make the next super block a data super block
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Term
+     - True when
+     - Why
+   * - stream work
+     - ``video_request`` is high, video is starting, or credits are held while video is not running
+     - as in release 1.1, the stream's start and end are carried by data super blocks
+   * - group in flight
+     - the slip buffer holds a payload group, or, at the boundary transfer only, a stage holds one
+     - a group that missed its slot is sent from the slip buffer. A group in a stage at the choice point leaves in
+       the current super block while ``tx_ready`` keeps its pattern, so the stages count only at the boundary
+   * - waiting line group
+     - the scheduler holds a line group, or the regenerator hands one over in this cycle
+     - no line group waits in a gap super block
+   * - waiting island
+     - ``island_valid`` is high
+     - the builder takes an ACR result only once the packet before it has left; an ACR result still untaken when
+       the next measurement ends is dropped
+   * - new FRL rate
+     - video is running and the rate shadows name another pattern than the pattern copy's, so a new rate waits for
+       the boundary
+     - the super block in which a new rate takes effect has another length than the one measured
+   * - no lookahead
+     - video is running and ``lookahead_valid_q`` is low
+     - the deadline term needs a measured super block
+   * - ACR window
+     - ``CONTROL.audio_enable`` is set and ``AUDIO_WINDOW`` is below the least window for the FRL rate, with or
+       without video
+     - at low rates a super block is too long for the window. Audio clock regeneration goes on after video stops,
+       and an ACR result offered in a gap super block would wait past the next window end
+   * - high fill
+     - video is running, and the rate buffer holds 1,536 words or more or ``FILL_TARGET`` is 1,536 words or more
+       (``fill_high``)
+     - held-back reads must not bring an overflow forward
+   * - deadline
+     - video is running and ``owed_blocks`` is above 6, or ``line_wraps_left`` is at most
+       ``deadline_bound[owed_blocks]``
+     - the next line start falls in the next super block, or the video still owed to the current line needs the
+       super blocks left before the next line start
+
+The deadline term counts in wraps of the pixel-rate accumulator, the regenerator's own unit, so that no division is
+needed. ``block_wraps`` is the number of wraps in the last complete super block (511 transfers), counted by the
+packer from the regenerator's ``wrap`` pulse. From it the packer forms
+
+* ``wraps_high = block_wraps + (block_wraps >> 9) + 2``, at least the wraps of any one of the next seven super
+  blocks: the count is exact to one wrap, and the fill monitor's trim moves the pixel rate by less than 0.2% in that
+  time;
+* ``deadline_bound[0] = wraps_high + (wraps_high >> 5) + 2``, at least the wraps from the cycle of the choice to the
+  end of the next super block (523 transfers, about 880 core cycles at 48 Gbps, and up to three cycles for the
+  terms' registers);
+* ``deadline_bound[k] = deadline_bound[k - 1] + wraps_high`` for ``k`` from 1 to 6, each entry saturating at 4,096.
+
+``owed`` is the number of video groups that must leave before the next line group can: the credits held for every
+line whose line group has been sent or waits, and two groups for each word that the regenerator will still make due
+before the next line start (``due_words_left``). ``owed_blocks`` is ``owed`` divided by 480 and rounded up, so it
+counts the data super blocks that the owed video needs. 480 of the 500 payload positions are counted, which leaves
+room in each super block for a line group and three island packets.
+
+The line-start part of the rule (``owed_blocks`` zero) makes the next super block a data super block whenever the next
+line start can fall in it. A line start in the last groups of a super block, whose first payload slot is in the next
+one, is still ahead at that super block's own choice point, so it is a data super block too. The owed part makes data
+super blocks as late as the line allows, so every video group of a line has left by the next line start. The line
+group therefore never waits behind owed video, and the fill monitor's once-a-line comparison sees the fill of release
+1.1, because the line before has been read in full. Within a line the fill rises above ``FILL_TARGET`` by up to the
+line's held-back words, about 480 words at 1080p60. The high-fill term bounds that: from 1,536 words every super block
+carries data until the fill falls below the mark again, so the fill passes the mark by at most the words due before
+the next super block starts. The term is also true while ``FILL_TARGET`` is 1,536 words or more, because the fill
+dips below the target within a line by up to ``(htotal - hwidth) / 4`` words and the fill alone would then let reads
+be held back. A stream whose target is at or above 1,536 words therefore has every super block carry data, as in
+release 1.1, and no read held back: the ``errors`` case's stream that overflows at a target of 1,600 keeps its margin
+of about 498 words (run ``packer-study-1``), which held-back reads of D words would shorten by about 5D.
+
+The terms use these signals from other units. The regenerator's signals are registers that change only at a wrap,
+one cycle after it, with ``line_valid`` and ``word_due``. The packer registers the deadline, ACR-window and
+pending-rate terms, so that the rule is an OR of registers, and the deadline term follows ``line_wraps_left`` within
+two cycles. It forms ``owed`` in three registered stages (the credits' sum, the count with the words still to fall
+due, the blocks), so ``owed_blocks`` lags its events by up to six cycles. That lag only errs towards a data super
+block: a word due adds two credits and takes one word off the words to come, so ``owed`` falls with each read and
+rises only at the start of an active line, whose waiting line group carries the super block meanwhile.
+
+.. list-table:: Signals that the packer takes ahead of time
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``wrap``
+     - regenerator
+     - one cycle for every wrap while video is running, including the wraps that make a word due or start a line
+   * - ``line_wraps_left`` [11:0]
+     - regenerator
+     - the wraps still to come before the wrap that starts the next line: zero when the next wrap starts a line. It
+       is loaded with the line's wraps less one at each line start and counts down at every other wrap, so it
+       follows long lines and the new sizes of a frame start
+   * - ``due_words_left`` [11:0]
+     - regenerator
+     - the words that the wraps before the next line start will still make due: ``hwidth / 4 - 1`` after the first
+       wrap of an active line, zero in a blanking line, and one less at every word due
+   * - ``pixel_rate_steady``
+     - regenerator
+     - high while video is running, low in the Starting edges and for one cycle at a frame start that loads a new
+       base ``M`` or ``N``. Trim steps leave it high
+   * - ``fill_high``
+     - rate buffer
+     - the fill or ``FILL_TARGET`` is 1,536 words or more, registered from the fill level and the target's shadow
+   * - ``core_audio_enable``, ``core_audio_window``
+     - configuration crossing
+     - the shadows that the re-framer uses
+
+``lookahead_valid_q`` is set at a boundary transfer when, through the whole super block just ended,
+``pixel_rate_steady`` was high and the pattern copy's range stayed locked (a rate change or a departure from the
+pattern unlocks it). It is cleared at any other boundary, and in any cycle in which ``pixel_rate_steady`` is low or
+the range is not locked, at video stop and in reset. A new base ``M`` or ``N`` at a frame start, a new FRL rate or a
+ready departure therefore removes the lookahead at once, and a choice made after it never uses a count of the old
+rate. The super block in which a new FRL rate takes effect is a data super block by the new-rate term, and the next
+one because the copy settles in it. After video begin, a new pixel rate, a rate change or a ready departure, the
+packer therefore carries at least one more data super block before it measures again.
+
+The least window is given in the Kidwelly-PCON interface (FRL character stream). It keeps an island's wait, at most
+one super block and a few groups, under half of the ACR window.
+
+Two assertions in the packer check the rule. No line group may wait at a payload position of a gap super block, while
+``tx_ready`` has followed its pattern since that super block's choice point. No payload group may be sent in a gap
+super block. A ``tx_ready`` hold is outside the first check: a line group whose line starts during a hold that began
+in a gap super block waits for the rest of that super block once the hold ends, at most 511 transfers, and then leaves
+first in the next one, which the waiting line group makes a data super block. A bound on a ``tx_ready`` hold counts
+that time as part of the hold, since the scheduler must keep every line group that starts before the waiting one has
+left.
+
+Line queue. Besides the credits of the line being sent, the scheduler holds up to two line groups, each with the
+credits of its own line, and a credit that falls due while line groups wait belongs to the last of them. A line group
+is issued once the credits of the line before it are spent, and the one behind it moves up. A third line group that
+arrives while two wait is not kept: the scheduler drops the queue and its credits, stops taking video as after an
+underflow, and raises ``line_overflow``, which stops the regenerator and sets ``STATUS.line_overflow``. An assertion
+counts the line groups taken and issued, and checks that the queue holds exactly the difference until a cut or a stop.
+
+Ready holds. While ``tx_ready`` is held low nothing leaves, but the regenerator keeps running, so credits and line
+groups pile up and the rate buffer fills from the input. The interface bounds a hold by the smaller of two terms, in
+``clk_core`` cycles, with ``L = 25 htotal Nvid / (18 Mvid)`` the line period:
+
+* Line groups. The fill monitor raises ``M`` during a hold, because the fill rises, and 16 steps of ``M / 1024``
+  shorten a line to ``64 L / 65``. After a hold the video owed before the oldest waiting line group leaves first, and
+  it is only what fell due since the hold began, so the worst case is a hold that starts as a line group arrives. That
+  group must be issued before the third line start after it, ``2 L x 64 / 65`` later. Once the hold ends it can still
+  wait for the slip buffer's five groups, a run of three start and parity positions, one more slot and the scheduler's
+  seven-cycle look-ahead, 88 cycles at the slowest pattern (a ready cycle in nine), taken as 128. Where the FRL rate
+  carries the stream with room to spare, the packer then sends the owed video faster than it falls due, so the video
+  still owed, counted in stream time, only shrinks and never spans three line starts again.
+* Rate buffer. The fill monitor holds the fill at each active line start within its 32-word dead band of
+  ``FILL_TARGET``, and within a line the fill can rise by the words of one horizontal blanking,
+  ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold in a stream that
+  holds no read back starts at no more than ``F = FILL_TARGET + 48 + (htotal - hwidth) / 4`` words. Where gap super
+  blocks can fall while a line's video is owed, reads are held back as well, so the fill rises within a line by up
+  to the line's words, and the high-fill term stops that at 1,536 words plus the words of the super
+  block under way. A hold then starts at no more than
+  ``F = min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 + S))`` words, with
+  ``S = 511 (81 / n) htotal / (4 L)`` the wraps of one super block at the FRL rate ``n``. A hold that begins in a gap
+  super block is also followed by the rest of that super block, up to ``G = 511 x 81 / n`` cycles (862 at 48 Gbps),
+  in which nothing is read either. Nothing is read during the hold, and the stream's words arrive at
+  ``htotal / (4 L)`` a cycle at most, so the 2,048 words are reached after ``4 L (2048 - F) / htotal - G`` cycles of
+  hold, with ``G`` zero in a stream that holds no read back. The crossing FIFO, its head register and the
+  write holding register take 18 more words before the first entry is dropped, which is kept as margin. The second
+  term takes the input rate as that of a source that spreads a line's pixels over its active time in transfer units.
+  A source that sends them faster fills the buffer sooner.
+
+A stream holds no read back, and has no gap super block while a line's video is owed, when ``FILL_TARGET`` is 1,536
+words or more, when the ACR-window term is true, or when the deadline term is true at every choice point while video
+is owed. The last holds when the wraps left in the line never exceed the wraps of one more super block than the owed
+video needs, that is when ``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 1 to ``hwidth / 960``
+rounded up, at most 6, since an owed count above 2,880 groups makes every super block carry data. 4K120 with
+``htotal`` 4,000 meets it (``S`` is 204 wraps, and the tightest case, ``j`` 4, gives 1,000 against 1,022), and 1080p60
+does not (``S`` is 28 wraps). Gap super blocks in the blanking at the end of a line hold nothing back, because the
+super block of the next line start carries data.
+
+.. list-table:: Hold bound for some streams (cycles of ``clk_core``)
+   :header-rows: 1
+
+   * - Stream
+     - ``FILL_TARGET``
+     - ``L``
+     - Line groups
+     - Rate buffer
+     - ``T``
+   * - 4K120, ``htotal`` 4,000
+     - 1,024
+     - 4,219
+     - 8,180
+     - 3,949
+     - 3,949 (3.5 us)
+   * - 4K120, ``htotal`` 4,000
+     - 16
+     - 4,219
+     - 8,180
+     - 8,202
+     - 8,180 (7.3 us)
+   * - 1080p60, ``htotal`` 2,200
+     - 1,024
+     - 16,667
+     - 32,692
+     - 13,790
+     - 13,790 (12.3 us)
+   * - probes ``ready_hold*``, ``htotal`` 1,720 at 1,066.56 MHz
+     - 16
+     - 1,814
+     - 3,444
+     - 8,299
+     - 3,444 (3.1 us)
+
+At 1080p60 with the reset target the fill at the start of a hold is taken as 1,564 words (1,536 and a super block's 28.5
+wraps) and ``G`` as 862 cycles. Release 1.1's RTL, which holds no read back, has a rate-buffer term of 27,454 cycles for
+the same stream. The 4K120 rows and the probes' stream keep their figures, because they hold no read back. With a single
+line group the first term was ``L`` less the same margin, which the 2,000-cycle hold of probe ``ready_hold`` exceeded. A
+second line group doubles it, and more places would raise only the first term, which does not bind at 4K with the reset
+target. In scratch sweeps of the hold's length and start (run ``ready-hold-1``) video was first lost at 3,640 cycles
+(3,600 passed) for the probes' stream, against a bound of 3,444, and at 2,800 cycles (2,400 passed) with ``FILL_TARGET``
+1,500 and the hold late in a frame, against a rate-buffer term of 2,038.
 
 Stages. Read and bank mux (1), pixel select (2), character packing into the 64-bit group (3), packet assembly with the
 line, island and gap groups (4), and the output stage (5), which inserts start, parity and gap characters, runs the
 four RS encoders and holds ``tx_chars``. The data of a rate-buffer read is on ``tx_chars`` five cycles after the
 read, in the cycle in which its slot's ``tx_ready`` is predicted. An assertion in the packer checks this for every
-read while the pattern holds.
+read while the pattern holds: the copy must be locked and its prediction must have agreed with the registered
+``tx_ready`` for twelve cycles, counting only the cycles after a projection load, so that a held prediction in a gap
+run neither counts nor clears the agreement.
 
 Output stage. ``tx_chars`` holds the group for the next transfer: after a transfer the next position's group,
 otherwise the same position's group, refreshed if a payload group has arrived. The register loads only when that
-group can differ from what it holds: in the unit reset, while the datapath carries the super block, while a payload
-group is at the head of the slip buffer or arriving, when the position after the current one is the start position,
-and while it holds a non-zero group. None of these terms uses ``tx_ready``. Without the datapath every other group
-is a gap group or zero parity, which are all zero, so at 48 Gbps and idle the register loads in two to four cycles
-of a super block. Payload groups wait
-in the slip buffer (eight groups) when their slot is missed. ``tx_ready`` selects only between these two candidates
-and enables the position counter and the encoder state, so it drives few loads.
+group can differ from what it holds: in the unit reset, in a data super block, while a payload group is at the head
+of the slip buffer or arriving, when the position after the current one is the start position, and while it holds a
+non-zero group. None of these terms uses ``tx_ready``. In a gap super block every other group is a gap group or zero
+parity, which are all zero, so at 48 Gbps the register loads in two to four cycles of a gap super block, with or
+without a stream. Payload groups wait in the slip buffer (eight groups) when their slot is missed. ``tx_ready``
+selects only between these two candidates and enables the position counter and the encoder state, so it drives few
+loads.
 
 RS encoders. Four encoders, one per codeword, each take two bytes per group (bytes ``k`` and ``k+4`` of the group go to
 codeword ``k``). In the two mixed groups of a block boundary each encoder takes one byte, either as the last message
 byte of a block or as the first of the next, which starts from zero. Each encoder's update is a precomputed linear
 map of its state and input bytes, an XOR per state bit, not a chain of LFSR steps. The parity of a block is latched
 when its last message bytes are absorbed and is sent over the next two or three groups while the encoders start on the
-next block.
+next block. The state is cleared at the last parity position of every block, so the encoders leave a data super block
+at zero and hold zero, gated, through any gap super blocks after it.
 
-Idle generator. With no stream, no island pending and an all-gap super block behind it, the output stage sends start
-groups, gap groups and zero parity by itself, and the packer datapath clock gate closes. Control passes between the
-idle generator and the datapath only at a super-block boundary.
+Idle generator. The output stage itself sends a gap super block: the start group, gap groups in every payload position
+and in the mixed groups, and zero parity, which is the parity of an all-gap block. It does so with no stream and
+between the data super blocks of a stream, and the packer datapath clock gate is closed while it does. Control passes
+between the idle generator and the datapath only at a super-block boundary, in either direction. Every parity
+character of a block lies in the block's own super block (positions 126 to 128, 254 and 255, 381 to 383, 509 and
+510), so a data super block ends with its parity sent, and the next data super block starts its encoders from zero
+whether gap super blocks came between them or not.
 
-``video_request`` counts as stream work, so it opens the datapath gate, and the packer switches to the datapath at the
-next boundary whose choice is still open (the choice is fixed about ten groups before it). The packer raises
-``packer_ready`` while the current and the next super block both carry the datapath and stream work is present, so
-that no line group waits behind the idle generator. It returns to the idle generator at a super-block boundary only
-after video has stopped and every group has been sent.
+``video_request`` is a term of the rule, so the packer carries data super blocks from the request on. It raises
+``packer_ready`` while the current super block is a data super block, the next one is one too (its flag is set, or
+the terms were true a cycle ago), and stream work is present, so that line 0 never waits behind the idle generator.
+After video begin the packer carries data super blocks until it has measured one whole super block of running video.
+When video stops, the packer sends gap super blocks as soon as no group is in flight and no line group, island or
+credit is left.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -324,28 +594,121 @@ Clock gating
    * - ingress packet and pixel sections
      - link
      - a packet or a line is being received (two cycles ahead of it), or the unit is in reset
-   * - rate buffer and timing regenerator
+   * - packer datapath (stages, slip buffer, RS encoders)
      - core
-     - video is active or starting, a FIFO entry is pending, or the unit is in reset
-   * - re-framer unit gate, with the CTS measurement below it
-     - core
-     - the re-framer gate's terms, or the measurement is enabled, settling, measuring or holding a result, or the unit
-       is in reset
-   * - re-framer (a coarse gate of its own at the root, beside the unit gate)
-     - core
-     - a packet word, packet event or frame start arrives next cycle, the link reset's first cycle, staged or pending
-       work (sample set, infoframe, division, ACR result, overflow event, packet being sent), a window end in this
-       or the next cycle, or the unit is in reset
-   * - CTS count sample (below the unit gate, enable formed in the same cycle)
-     - core
-     - every cycle of the settling state, and the three cycles before a window end
-   * - packer datapath
-     - core
-     - a stream is active, a character block with payload is open, any stage holds a valid group, or the unit is in
-       reset
+     - the current super block is a data super block, the next one's datapath flag is set (at the choice point at the
+       earliest, twelve transfers before the boundary), any stage or the slip buffer holds a group, or the unit is in
+       reset. The enable register loads from the next values of both flags (the rule's terms at position 499 or
+       later, and at the boundary transfer), so the gate is open from the flag's own edge
 
-The coarse gates are ``pcon_clock_gate`` instances next to the clock roots, enabled from registers in their units
-(see Clocking for the enable paths).
+The video and audio sections have no unit gate. Each is split into groups of registers that work at different
+times, and each group has a gate of its own that is open only while the group has work. A group whose registers
+are too few to pay for a trunk of its own shares a gate with a neighbour (see the design note of run
+``gates-design-1`` for the figures).
+
+.. list-table:: Group gates of the video and audio sections
+   :header-rows: 1
+   :widths: 13 6 17 32 22 10
+
+   * - Gate
+     - Domain
+     - Registers below
+     - Open when
+     - Enable
+     - Depth
+   * - ``u_gate_buffer``, at the clock root
+     - core
+     - 360 of ``u_rate_buffer``: FIFO read side and dispatch (holding register, packet words, events), write
+       pointer and held frame start, read pointer, bank select and stage 1, ``bank_open_q``, ``rd_available_q``,
+       ``playing_q``; the eight bank leaf gates
+     - in a cycle in which an entry was at the FIFO head or in storage in the cycle before, a pixel word is in the
+       holding register, a read can issue (``read_may_follow`` in the cycle before), a read issued in the cycle
+       before or its data was registered then, video begins or is flushed, the unit reset is registered, or the
+       core sees the link domain in reset for the second or third cycle
+     - ``buffer_open_q`` in ``u_rate_buffer``, on the ungated clock, formed a cycle ahead
+     - 2
+   * - ``u_gate_regen``, at the clock root
+     - core
+     - 816 of ``u_timing_regen``: MSA staging and arithmetic, pending and current parameters, trim and its
+       multiplier, ``M`` and ``D``, line and frame position, line groups and word credits
+     - in a cycle in which the accumulator wraps or wrapped in the cycle before, video begins or began in the
+       cycle before, a packet word or event is broadcast or was at the FIFO head in the cycle before, an event
+       arrived in the cycle before, the MSA arithmetic runs, a trim step is due or multiplying, ``M`` and ``D``
+       settle, ``N`` changed in the cycle before, the unit reset is registered, or the core sees the link domain in
+       reset for the second or third cycle
+     - ``regen_open_q | wrap_q``, both registers of ``u_timing_regen`` on the ungated clock; ``regen_open_q`` is
+       formed a cycle ahead, and ``wrap_q`` is high exactly in the cycle of a wrap
+     - 2
+   * - ``u_gate_reframer``, at the clock root
+     - core
+     - 971 of ``u_audio``: sample and infoframe staging and stores, packet builder, CTS divider; the three audio
+       SRAM leaf gates
+     - a packet word, packet event or frame start arrives next cycle, the link reset's first cycle, staged or
+       pending work (sample set, infoframe, division, ACR result, overflow event, packet being sent), a window end in
+       this or the next cycle, or the unit is in reset (unchanged from release 1.1)
+     - ``reframer_enable_q`` in ``u_audio``, on the ungated clock, formed a cycle ahead
+     - 2
+   * - ``u_gate_measure``, on the ungated ``clk_core`` beside the measurement
+     - core
+     - 77 of the CTS measurement: window counter, state, settling count, window ends and length
+     - in a cycle in which the measurement is enabled, settling, measuring or holding a result, or the unit reset
+       is registered
+     - formed in the same cycle from the measurement's state
+     - 2
+   * - ``u_gate_sample``, on the ungated ``clk_core`` beside the measurement
+     - core
+     - 63: synchronizer of the link count and its binary value
+     - in every cycle of the settling state, and the three cycles before a window end (unchanged)
+     - formed in the same cycle from the measurement's state
+     - 1
+
+Depth counts the gates between ``clk_core`` and a register, synthesis gates and SRAM leaf gates included. No
+register of the core domain is more than two gates down. The pixel-rate accumulator and its wrap flag (25 registers)
+are on the ungated ``clk_core`` with a load enable of their own (see the table of registers that hold their value),
+because they must see every edge of a stream. The sample and island groups of the re-framer share one gate,
+because the whole section costs 0.019 mW at 1080p60 and a second trunk to the same place would cost more than it
+could save. The FIFO read side, the rate-buffer write and the rate-buffer read share ``u_gate_buffer`` for the same
+reason: below their synthesis gates they leave only 28 leaf loads, and a pixel word opens the write side in the
+cycle after its pop.
+
+The root gates are ``pcon_clock_gate`` instances in ``pcon`` and are placed next to the clock pin (see Clocking for
+their enable paths). ``u_gate_measure`` and ``u_gate_sample`` stay inside the measurement and are placed and
+balanced as synthesis gates are, so their enables have almost a whole cycle.
+
+Each enable that is formed a cycle ahead is a superset of the cycles in which a register of its group can change, so a
+group register holds exactly the value that it held in release 1.0 in every cycle, and the ports see no difference. An
+assertion in each unit checks this on every edge out of reset, from the conditions under which the group's registers
+load. A root gate's enable is a register, or an OR of two, because the path from it to the gate has about 300 ps. Its
+terms are formed in the cycle before, so they cannot see ``rd_issue`` or the accumulator's carry of the cycle in which a
+register loads. The buffer gate therefore takes the FIFO's stored flag (its read pointer against the synchronized write
+pointer) for an entry that reaches the head at the next edge and the possible-read flag of the bank gates for a read,
+and uses an issued read only to stay open for stage 1 in the next cycle. The regenerator gate takes the accumulator's
+wrap register itself, high in the cycle of the wrap, so that the accumulator's select gains no load.
+
+The rate buffer pops an entry only in a cycle in which ``pop_enable_q`` is high. This register keeps the terms of the
+rate buffer's unit enable of releases 1.0 and 1.1 (reset, an entry at the head, a word in the holding register,
+playback, video begin or flush, a read in the cycle before), so every pop falls in the same cycle as in release 1.0. An
+entry that reaches the FIFO head while the buffer gate is closed is popped when ``pop_enable_q`` allows it, and the
+buffer gate is open then, because the entry was in storage or at the head in the cycle before.
+
+Every group gate is open in every cycle in which its unit's registered reset is high, so each synchronously reset
+register is cleared at the first edge of the reset and stays cleared. A link reset is seen in the core for at least four
+cycles: the interface holds a reset for at least four link cycles (5.6 core cycles), the link synchronizer releases it
+only at its second edge, and the core's synchronizer can lose one cycle. A gate opened in the second and third of those
+cycles therefore gives every register that clears on ``link_in_reset_core``, or on the flush that follows it, an edge
+while the clear still holds. The test enable of every gate is ``scan_enable``, so every gate passes every edge while it
+is high, whatever its enable.
+
+The flow moves each root gate next to the ``clk_core`` pin before the tree is built, and the tree builder builds the
+tree below each gate. The balancing step then treats the registers clocked directly below each root gate as one
+branch against the domain's target: an early branch gets ``BUFx2`` padding at its register entries, a late one loses
+the builder's delay buffers that clock only it. A synthesis gate, ``u_gate_measure`` and ``u_gate_sample`` are
+balanced as gates: a late one loses the buffer above it or is tapped earlier, an early one is padded at its clock
+pin. The bank leaf gates are taken off the tree before it is built and hung again on the ``u_gate_buffer`` branch,
+at the tap that clocks their macros 10 ps before the target. Because no gate hangs inside another gated branch with a
+third gate below it, no branch relies on the builder's clustering to balance a nested gate, which left such a branch
+65 to 100 ps late in run ``gating-2a``.
+
 Each SRAM has its own leaf gate, because the macro's Liberty charges clock energy on every edge. The audio and
 infoframe SRAMs gate on their ``ce_in``. A rate-buffer bank's ``ce_in`` depends on ``rd_issue``, which the packer
 decides late in the cycle, so each bank gate is instead enabled by a register (``bank_open_q``) that is set a cycle
@@ -365,10 +728,13 @@ It is high only in the cycles before a video slot, so at 1080p60 a bank gate ope
 is accessed.
 
 ``bank_open_q`` is therefore a superset of the bank's ``ce_in`` in every cycle, which an assertion in the rate buffer
-checks on every edge out of reset, and it is cleared by the unit reset. A bank can see a clock edge without an
-access, which costs clock energy in the macro but changes no content, because ``ce_in`` stays exact. The model of
-the macro then drives X on its read data. That never reaches stage 1: stage 1 loads only one cycle after a read, with
-the select of the bank that was read, before a later edge of that bank.
+checks on every edge out of reset, and it is cleared by the unit reset. The bank leaf gates hang below
+``u_gate_buffer``, whose enable holds every term that can set a bit of ``bank_open_q`` for the next cycle, so the gate
+is open in every cycle in which a bit is set, and a bank's clock still follows its ``bank_open_q`` exactly. A second
+assertion checks that no bit of ``bank_open_q`` is set while ``buffer_open_q`` is low. A bank can see a clock edge
+without an access, which costs clock energy in the macro but changes no content, because ``ce_in`` stays exact. The
+model of the macro then drives X on its read data. That never reaches stage 1: stage 1 loads only one cycle after a
+read, with the select of the bank that was read, before a later edge of that bank.
 
 Registers on the ungated roots and below open coarse gates load only when their value can change. The table lists
 those that loaded in every cycle in release 1.0 with a value that was mostly the same.
@@ -381,23 +747,31 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
      - Loads
      - Value when it holds
    * - ``tx_chars``
-     - in reset, while the datapath carries the super block, while a payload group waits, at the start position,
-       and while it holds a non-zero group
+     - in reset, in a data super block, while a payload group waits, at the start position, and while it holds a
+       non-zero group
      - the same group, or zero, which both candidates give then
    * - pattern copy's step multiples
      - in reset and in the nine cycles after a reset or a rate change
      - the multiples of the step, which are fixed for a rate
    * - scheduler's projected payload and wrap flags, slot room (the projection load)
-     - while stream work, a group in the slip buffer, or the datapath in this or the next super block is present. A
-       group in flight needs no term of its own, because it exists only after a read issued with the datapath, and the
-       packer keeps the datapath for the next super block while a stage holds a group at the boundary
-     - flags that no slot decision reads, since no slot opens without the datapath
+     - while the current super block is a data super block, the next one's datapath flag is set, the position is 499
+       or later (where the flag can rise, whatever the rule says, so that the rule stays off the path into the
+       prediction), or a group is in the slip buffer. A group in flight needs no term of its
+       own, because it exists only after a read issued in a data super block, and the packer makes the next super
+       block a data super block while a stage holds a group at the boundary
+     - flags that no slot decision reads, since no slot opens in a gap super block
    * - pattern copy's prediction (``window_q``)
      - in reset (cleared), and with the projection load, from the range's middle, which reaches the adders only then
-     - a prediction that no slot decision reads, since no slot opens without the datapath
+     - a prediction that no slot decision reads, since no slot opens in a gap super block
    * - scheduler's credits, line group and due flag
-     - in reset, at video stop or starvation, with stream work, a line group or a word due
-     - zero, which is their value with no stream work
+     - in reset, at video stop or starvation, with a line group, a word due, or a group issued from them
+     - the credits and the line group, which change only on those events
+   * - packer's credit sum, owed count and owed blocks
+     - in reset, and in the cycles after a wrap or a credit event, one stage a cycle
+     - the values of the last wrap or issue
+   * - packer's wrap count and the bounds of a super block's wraps
+     - the count on a wrap and after a boundary transfer, the bounds in the two cycles after a boundary transfer
+     - the bounds of the last measured super block
    * - response data (``cfg_rsp_data``)
      - in reset (cleared), and when a response is loaded from the queue or from a read
      - the last response; the port's value is defined only with ``cfg_rsp_valid``
@@ -413,6 +787,14 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
    * - regenerator's ``M`` and ``D`` and the next ``M``
      - in the two cycles after the base, the offset or ``N`` changed
      - ``M`` and ``D`` of the current base, trim and ``N``
+   * - pixel-rate accumulator and wrap flag (``acc_q``, ``wrap_q``, on the ungated ``clk_core``)
+     - in reset, at video begin, in the two cycles after ``N`` changed, in every cycle while the regenerator is
+       active, and while ``wrap_q`` is high
+     - the last sum, and a clear wrap flag
+   * - CTS window counter, upper sixteen bits
+     - when the measurement enters its measuring state, and while measuring in the cycles in which the lower four
+       bits are zero
+     - the same bits, which a count that does not borrow from them leaves as they are
 
 Synthesis adds fine-grained gates on register enables. A register with a synchronous reset and an enable is given a
 plain enable first (the reset joins the enable when it has priority), so that it is gated as well. Every gate's test
@@ -575,12 +957,12 @@ strip. The link tree also has a branch to the re-framer, whose CTS unit counts `
 
 The coarse gates (see Clock gating) are the first cells of their trees, placed next to the root pin. Their enable
 registers are not placed by the flow: each stays in its unit, on the ungated clock, where placement puts it. The
-enables of the audio unit gate and of the re-framer gate come from ``u_audio`` under the middle of the south edge,
-about 200 um from the gates at the ``clk_core`` pin in the middle of the east edge, and the enable of
-``u_gate_video`` is an OR of registers in two units under the SRAM row. A root gate's clock arrives a full insertion
-delay before the clocks of the registers, so its enable path has only the period less that delay. Placement times
-ideal clocks, so only timing after the tree sees these paths, and sign-off timing in ``func`` at SS checks them. The
-budget sets the tree's insertion delay (see Clock tree).
+enable of the re-framer gate comes from ``u_audio`` under the middle of the south edge, about 150 to 180 um from the
+gates at the ``clk_core`` pin in the middle of the east edge. The enable of ``u_gate_buffer`` comes from
+``u_rate_buffer``, and that of ``u_gate_regen`` is an OR of two registers of ``u_timing_regen``, all under the SRAM
+row. A root gate's clock arrives a full insertion delay before the clocks of the registers, so its enable path has
+only the period less that delay. Placement times ideal clocks, so only timing after the tree sees these paths, and
+sign-off timing in ``func`` at SS checks them. The budget sets the tree's insertion delay (see Clock tree).
 
 Every SRAM has its own leaf gate inside its wrapper, enabled by the macro's ``ce_in`` (a rate-buffer bank by the
 registered ``bank_open_q``, see Clock gating), because the fakeram Liberty charges clock energy on every edge whether
@@ -715,8 +1097,127 @@ With the routed database's shift (2% added to idle and 1080p60, full load taken 
 (release 1.0: 0.49 mW at the tree stage, 90% of it LVT), so leakage must fall by a fifth, from a higher threshold
 voltage where slack allows after the route and from the smaller tree, without giving away the ECO's setup margin.
 
-Each change is written against this budget before its RTL, with its estimate per line, and judged by the power report
-on the tree-stage database. A change that saves only at full load makes both ratios worse and is not taken.
+Release 1.1 meets neither ratio. Its signed database reads 8.49, 5.05 (59.5%) and 1.82 mW (21.4%) (run ``full-8``),
+so the budget is solved again from that database, broken down by the same lines in run ``power-breakdown-2``. Those
+figures are routed (the sign-off extraction), so they need no allowance for the shift. The tree stage of the same
+build (run ``gating-2``) read 1.3% (full load and 1080p60) and 2.5% (idle) lower, which takes about 0.2 points off
+the idle ratio. The estimate applies release 1.2's four planned changes in turn ((a) to (d) in the table of changes
+below), and the budget adds what the lines still need. Lines are rounded, totals are not.
+
+.. list-table:: Release 1.2 budget by line, mW at SS on the routed database (signed release 1.1, estimate
+   after changes (a) to (d), budget)
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - Line
+     - Full load
+     - 1080p60
+     - Idle
+     - What the budget assumes
+   * - ``clk_core`` ungated tree
+     - 0.68, 0.43, 0.36
+     - 0.62, 0.39, 0.32
+     - 0.45, 0.27, 0.16
+     - The FIFO read side's branch moves to a video group gate (b). No ``BUFx2`` delay chains, and leaves sized to
+       their loads (c). The register groups on this tree that hold their value (configuration shadows and status
+       hold, the pattern copy's multiples, the scheduler's projection and credits, the fill level and target bounds,
+       ``tx_chars``) sit behind gates at the root, so that the tree stops above their closed gates (f).
+   * - ``clk_link`` ungated tree
+     - 0.50, 0.34, 0.27
+     - 0.40, 0.27, 0.20
+     - 0.32, 0.21, 0.13
+     - (c), and (f) for the register file, the configuration holding register and the crossing FIFO's write side
+   * - video section tree
+     - 0.78, 0.44, 0.44
+     - 0.63, 0.24, 0.24
+     - 0.02, 0.01, 0.01
+     - A gate per function group (FIFO read side with the regenerator's MSA, ``M`` and ``D`` registers, rate-buffer
+       write, rate-buffer read, regenerator counters), each open only while its group has work (b), and (c).
+   * - audio section tree
+     - 0.11, 0.07, 0.07
+     - 0.10, 0.06, 0.06
+     - 0.02, 0.01, 0.01
+     - The measurement's result registers behind a gate of their own, and sample and island gates in place of the
+       re-framer gate (b), and (c).
+   * - packer section tree
+     - 0.50, 0.31, 0.31
+     - 0.31, 0.06, 0.06
+     - 0.01, 0.01, 0.01
+     - Datapath and RS encoders gated in gap super blocks (a), and (c).
+   * - ingress section tree
+     - 0.16, 0.13, 0.13
+     - 0.09, 0.07, 0.07
+     - 0.00, 0.00, 0.00
+     - (c)
+   * - ``u_frl_packer``
+     - 2.56, 2.28, 2.16
+     - 1.64, 0.96, 0.56
+     - 0.43, 0.38, 0.20
+     - Data in as few super blocks as the stream needs, 27% at 1080p60 and 3.9 of 4.89 at full load (a), and
+       leakage recovery (d). The pattern copy's prediction and the scheduler's projection are held in gap super
+       blocks while the range runs (e). The idle line (the idle generator, the pattern copy's range and leakage) is
+       0.20 mW, which also holds in the gap super blocks of the other workloads (g).
+   * - ``u_audio``
+     - 0.16, 0.13, 0.13
+     - 0.15, 0.13, 0.13
+     - 0.12, 0.09, 0.09
+     - (d)
+   * - ``u_timing_regen``
+     - 0.24, 0.21, 0.21
+     - 0.26, 0.23, 0.23
+     - 0.05, 0.04, 0.04
+     - (d). The pixel-rate accumulator and the counters run in every cycle of a stream.
+   * - ``u_rate_buffer``
+     - 0.80, 0.75, 0.75
+     - 0.18, 0.16, 0.16
+     - 0.05, 0.04, 0.04
+     - (d)
+   * - ``u_ingress``
+     - 0.75, 0.72, 0.72
+     - 0.25, 0.24, 0.24
+     - 0.09, 0.08, 0.05
+     - (d). The capture register loads only while the link carries symbols for the unpacker (h).
+   * - ``u_cdc_fifo``
+     - 0.66, 0.61, 0.61
+     - 0.17, 0.14, 0.14
+     - 0.11, 0.08, 0.08
+     - (d)
+   * - ``u_regs`` and ``u_cfg_sync``
+     - 0.09, 0.08, 0.08
+     - 0.07, 0.06, 0.04
+     - 0.06, 0.06, 0.04
+     - (d). The registers clocked in every cycle load only on a write, a read or their event (h).
+   * - top-level repair and hold buffers, gate cells, reset synchronizers
+     - 0.51, 0.49, 0.49
+     - 0.19, 0.18, 0.18
+     - 0.08, 0.07, 0.07
+     - (d). Hold and repair buffers as today.
+   * - **all standard cells**
+     - **8.49, 6.96, 6.71**
+     - **5.05, 3.18, 2.61**
+     - **1.82, 1.34, 0.91**
+     -
+   * - **ratio to full load**
+     -
+     - **59.5%, 45.7%, 38.9%**
+     - **21.4%, 19.2%, 13.6%**
+     -
+
+At their estimates the four changes leave 6.96, 3.18 and 1.34 mW, 45.7% and 19.2%, so both limits are still
+missed, by 0.39 mW at 1080p60 and 0.29 mW idle. The packer line limits both ratios: 0.96 and 0.38 mW at its estimate
+against 0.56 and 0.20 mW in the budget. At 1080p60 its pattern copy and scheduler (0.57 mW) run in every cycle of a
+stream whichever super blocks carry data, and idle the pattern copy's range and the output stage cost 0.31 mW. Idle,
+the two ungated trees come next (0.27 and 0.21 mW), since a gate at a leaf stops its registers but not the tree down
+to it. The budget therefore takes four items beyond the planned changes: (e) the prediction and projection held in
+gap super blocks (-0.08, -0.27, 0), (f) the holding register groups of the ungated trees behind gates at the root
+(-0.14, -0.14, -0.19), (g) the packer's idle line at 0.20 mW (-0.04, -0.13, -0.18), and (h) the ingress capture
+register and the every-cycle registers of ``u_regs`` and ``u_cfg_sync`` (0, -0.02, -0.05). (e) and (f) are
+estimated as the changes are, (g) and (h) are targets with no design behind them yet. With them the budget gives
+38.9% and 13.6% on the routed database (38.9% and 13.5% at the tree stage), 1.1 and 1.4 points inside the limits,
+and idle stays the tight line. Every point of idle is about 0.07 mW.
+
+Each change is written against the current budget before its RTL, with its estimate per line, and judged by the power
+report on the tree-stage database. A change that saves only at full load makes both ratios worse and is not taken.
 
 .. list-table:: Changes against the budget, mW at SS after the clock tree (full load, 1080p60, idle)
    :header-rows: 1
@@ -746,6 +1247,36 @@ on the tree-stage database. A change that saves only at full load makes both rat
      - leakage, the budget's first idle line: release 1.0 held 0.49 mW at the tree stage, 90% of it LVT
      - 8.38, 4.99, 1.77 to 7.99, 4.74, 1.56, idle leakage 0.51 to 0.32 (run ``leak-1``); not in release 1.1's
        build
+   * - (a) the packer carries the stream in as few super blocks as it needs, with the idle generator between data
+       super blocks and the datapath and RS encoders gated in gap super blocks
+     - ``u_frl_packer`` 2.57, 0.69 to 0.75, 0.44 routed (``full-8``: 2.577, 1.654, 0.434), and 2.52, 0.67 to 0.73,
+       0.42 at the tree stage (``gating-2``: 2.524, 1.618, 0.415). Packer section tree 0.52, 0.08 to 0.10, 0.015
+       routed (``full-8``: 0.516, 0.320, 0.015), and 0.07 to 0.08 at 1080p60 at the tree stage (``gating-1``:
+       0.27). Data super blocks are 22 to 27% at 1080p60 and every super block at full load carries data, so full
+       load does not move (design note ``packer-design-1``)
+     - ``u_frl_packer`` 2.526, 1.626, 0.456 to 2.528, 0.703, 0.434 and packer section tree 0.441, 0.256, 0.015 to
+       0.493, 0.082, 0.015 at the tree stage, against the main branch's RTL built the same way (run ``packer-1``).
+       All standard cells 8.255, 4.866, 1.792 to 8.362, 3.727, 1.874 (58.9% to 44.6%, 21.7% to 22.4%): the rule's
+       registers on the ungated ``clk_core`` tree add about 0.09 mW idle, which the estimate did not count
+   * - (b) a clock gate per function group: video (FIFO read side, rate-buffer write, rate-buffer read, regenerator
+       counters) and audio (sample, island and measurement groups), each open only while its group has work
+     - video section tree -0.18, -0.30, 0, ``clk_core`` ungated tree -0.05 in every workload (the FIFO read side's
+       branch), audio section tree -0.02, -0.02, 0, gate cells -0.012, -0.015, -0.001, routed (run
+       ``power-breakdown-2``). Each tree cell is shared out over the clock sinks below it, and a sink's share runs at
+       the open share of its group's gate today
+     - not yet measured
+   * - (c) a shallower clock tree (``clk_core`` at the tree stage: 621 to 808 ps, mean 674 ps), with no delay chains
+       that the budget does not list and smaller leaf buffers, in both domains
+     - ``clk_core`` ungated tree -0.20, -0.18, -0.13, ``clk_link`` ungated tree -0.15, -0.12, -0.09, section trees
+       -0.33, -0.13, 0, register clock pins +0.02, +0.01, 0, routed (run ``power-breakdown-2``). Every ``BUFx2`` chain
+       cell (6.8 on the mean ``clk_core`` register path) and dummy load goes, and a leaf keeps 0.38 of a ``BUFx12``'s
+       internal power (93% of leaves at ``BUFx4``). No change of hold buffers is counted
+     - not yet measured
+   * - (d) the leakage recovery of run ``leak-1`` (``PCON_RECOVER_POWER``) taken into the build
+     - -0.38, -0.24, -0.22 over all lines, of which ``u_frl_packer`` -0.12, -0.06, -0.05, routed (run
+       ``power-breakdown-2``). Leakage falls to 0.59, 0.60 and 0.62 of its value and other power off the clock tree by
+       3.8, 2.8 and 3.4%, as in ``leak-1`` at the tree stage
+     - not yet measured
 
 Power grid and IR
 -----------------
@@ -1009,6 +1540,22 @@ with it, and ``model/test_model.py`` checks the model's RS encoder, BCH parity, 
 A run simulates a few lines, not a frame, and all twelve together stay under 40 seconds on the RTL. The bench never
 overrides ``PIXELS_PER_CYCLE``.
 
+The lockstep comparison (``make lockstep``) runs every case of the bench on the current RTL and on release 1.0's side
+by side, outside CI. Ports whose behaviour the release did not change (``tx_valid``, the read responses, the scan
+outputs) are compared in every cycle. ``tx_chars`` is compared in every cycle until either copy first has a stream
+request, running video or an island to send, and at every start position after that. From then on payload moves
+between super blocks and island parts go ahead of video, so the east port is compared by what this page and the
+interface promise: line groups, video groups and island packets each in content and order, each line group's latency
+from its own line start against release 1.0's within the case's line jitter, each island packet's wait from its offer
+against 520 ready cycles, and, while the rate buffer holds 1,536 words or more, the video groups and island parts that
+release 1.0 has sent beyond the current RTL's, counted together, at most 12. Island parts are counted with the video
+groups there, because they now go ahead of the current line's video. ACR packets are left out of the order, because
+an ACR result that waits may be replaced by the next one, and the bench checks each against the model. Lines and
+islands within 1,100 ready cycles of a ``tx_ready`` hold longer than 16 cycles are not timed. A stop may cut the two
+copies' frames at different groups, so line and video groups that only one copy sent before a stop are dropped from
+the comparison once both pipelines have drained, and their count is printed. The comparison's self-test breaks a copy
+of the RTL for each check in turn and must see that check fail.
+
 Mutants run in CI from the first landing whose bench passes, and coverage from RTL freeze. A surviving mutant is
 answered with a better test. Once the bench is locked at a release, new tests are probe cases: ``model/gen_probe_cases.py``
 writes them with the model's expected results into ``tests/probes/``, the locked bench opens them through its case
@@ -1043,3 +1590,4 @@ Targets
      - the figures of ``test=workload``
    * - 52% utilization and a 1.8 to 1 outline
      - the floorplan check in CI, and a die-area goal from RTL freeze
+

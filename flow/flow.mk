@@ -137,7 +137,7 @@ $(PRE_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ROUTED_ODB)
 
 # First round: eco.tcl repairs and legalises; a database with nothing to repair leaves it as 5_route.odb at once,
 # any other as 5_4_eco_placed.odb, which eco_route.tcl routes.
-ECO_SCRIPTS = $(addprefix $(PCON_ROOT)/flow/scripts/,eco.tcl eco_repair.tcl eco_clock_slew.tcl eco_route.tcl)
+ECO_SCRIPTS = $(addprefix $(PCON_ROOT)/flow/scripts/,eco.tcl eco_repair.tcl eco_clock_slew.tcl eco_route.tcl flat_names.tcl)
 
 $(FLOW_ECO1_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(PRE_ECO_SIGNOFF)/parasitics/FF.spef $(ECO_SCRIPTS)
 	mkdir -p $(FLOW_ECO1_RESULTS)
@@ -162,12 +162,13 @@ $(MID_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ECO1_RESULTS)/6_final.odb
 
 # Second round: eco_incremental.tcl repairs, legalises and routes the changed nets in one session
 # Its first whole run (full-4) left 1,150 violations after the first pass of its kept-wire route, with the clock
-# tree's non-default rules on the kept wires; with the rules taken off for the route it reached zero violations in
-# 1,577 s (run eco-5). ECO_SECOND_ROUND=0 passes the first round's routed database to the final stage unchanged.
+# tree's non-default rules on the kept wires, so the tree is built without them (run ndr-2) and both rounds stop on a
+# net that has one. ECO_SECOND_ROUND=0 passes the first round's routed database to the final stage unchanged.
 ECO_SECOND_ROUND ?= 1
 ifeq ($(ECO_SECOND_ROUND),1)
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb $(MID_ECO_SIGNOFF)/parasitics/FF.spef \
-		$(PCON_ROOT)/flow/scripts/eco_incremental.tcl $(PCON_ROOT)/flow/scripts/eco_repair.tcl
+		$(PCON_ROOT)/flow/scripts/eco_incremental.tcl $(PCON_ROOT)/flow/scripts/eco_repair.tcl \
+		$(PCON_ROOT)/flow/scripts/flat_names.tcl
 	mkdir -p $(FLOW_ECO_RESULTS)
 	rm -f $@
 	cp $(FLOW_ECO1_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_4_eco_in.odb

@@ -59,6 +59,7 @@ STATUS_MALFORMED = 1 << 3
 STATUS_FIFO_OVERFLOW = 1 << 4
 STATUS_BUFFER_UNDERFLOW = 1 << 5
 STATUS_AUDIO_OVERFLOW = 1 << 6
+STATUS_LINE_OVERFLOW = 1 << 7
 AUDIO_STORE_ROWS = 256
 
 CORE_PERIOD_FS = 889000
@@ -169,6 +170,55 @@ def pcs_ready_cycles(step, start, cycles):
         ready.append(accumulator + step >= 81)
         accumulator = (accumulator + step) % 81
     return ready
+
+
+# Longest run of cycles with tx_ready low in the pattern of a step
+def pcs_longest_gap(step):
+    return -(-81 // step) - 1
+
+
+# Longest tx_ready hold, in core cycles, that loses no video, with its two terms. The scheduler keeps two line
+# groups, so a hold must end before a third line start, less the cycles that the first line group can still wait
+# after it, with lines shortened by the largest trim (M up 16 steps of M / 1024). The rate buffer takes the words
+# of the hold above its highest fill (the target, the dead band with margin, and one horizontal blanking). Where gap
+# super blocks fall in active lines, reads are held back up to the high mark and a super block's words, and a hold
+# that begins in a gap super block is followed by the rest of it.
+LINE_ISSUE_CYCLES = 128
+FILL_MARGIN_WORDS = 48
+FILL_HIGH_WORDS = 1536
+
+
+# Least AUDIO_WINDOW for which a super block may be a gap one, by FRL step
+def least_audio_window(step):
+    if step == 48:
+        return 11
+    if step >= 24:
+        return 12
+    if step >= 12:
+        return 13
+    return 14
+
+
+def active_gaps(htotal, hwidth, line, fill_target, step, acr_term):
+    if fill_target >= FILL_HIGH_WORDS or acr_term:
+        return False
+    wraps = Fraction(SUPER_BLOCK_GROUPS * 81, step) * htotal / (4 * line)
+    steps = range(1, min(6, -(-hwidth // 960)) + 1)
+    return any(Fraction(htotal - hwidth + 960 * j, 4) > (j + 1) * wraps for j in steps)
+
+
+def ready_hold_bound(htotal, hwidth, mvid, nvid, fill_target, step=48, acr_term=False):
+    line = Fraction(25 * htotal * nvid, 18 * mvid)
+    line_term = 2 * line * Fraction(64, 65) - LINE_ISSUE_CYCLES
+    fill = fill_target + FILL_MARGIN_WORDS + (htotal - hwidth) // 4
+    rest = 0
+    if active_gaps(htotal, hwidth, line, fill_target, step, acr_term):
+        super_block = Fraction(SUPER_BLOCK_GROUPS * 81, step)
+        wraps = super_block * htotal / (4 * line)
+        fill = min(fill_target + FILL_MARGIN_WORDS + Fraction(htotal, 4), max(fill, FILL_HIGH_WORDS + wraps))
+        rest = super_block
+    buffer_term = 4 * line * (RATE_BUFFER_WORDS - fill) / htotal - rest
+    return int(min(line_term, buffer_term)), line, buffer_term
 
 
 # Accumulator increments from Mvid and Nvid
@@ -347,6 +397,9 @@ class OutputFrame:
         self.lines_before = 0
         self.fill_target = 0
         self.continues = False
+        self.start_window = None
+        self.empty_at_start = False
+        self.queued_events = 0
 
     def words_needed(self):
         return self.msa.vheight * self.msa.hwidth // 4
@@ -443,6 +496,7 @@ class Model:
         self.msa_cycle = 0
         self.hold = None
         self.long_holds = []
+        self.long_hold_end = None
         self.playback_lines = 0
         self.video_ran_until = None
         self.store_full_until = -1
@@ -617,6 +671,7 @@ class Model:
     def vbid(self, value):
         self.last_bs_vblank = bool(value & 1)
         if value & 0x8:
+            self.queue_event("video stop")
             self.video_stop("no video flag")
 
     def packet_malformed(self):
@@ -630,6 +685,8 @@ class Model:
         self.state = "blank"
         packet_type, hb1, length = packet["header"][0:3]
         words = packet["words"]
+        if packet_type in (PACKET_MSA, PACKET_AUDIO, PACKET_TIMESTAMP, PACKET_INFOFRAME):
+            self.queue_event("packet")
         shapes = {
             PACKET_MSA: ((0,), 8),
             PACKET_TIMESTAMP: ((0,), 2),
@@ -674,7 +731,7 @@ class Model:
                 return
             self.registers[address] = value
         elif address == REG_STATUS:
-            self.registers[address] &= ~(data & 0x7E)
+            self.registers[address] &= ~(data & 0xFE)
             if data & STATUS_BUFFER_UNDERFLOW:
                 self.underflow_status = "unknown" if self.video_ever_ran else "clear"
             if data & STATUS_AUDIO_OVERFLOW:
@@ -860,6 +917,7 @@ class Model:
             self.count(REG_MALFORMED, STATUS_MALFORMED)
         elif self.line_data_cycles > cycles_needed:
             self.count(REG_MALFORMED, STATUS_MALFORMED)
+        self.queue_event("line end")
         self.reset_line()
 
     # Core side of the video stream
@@ -883,7 +941,8 @@ class Model:
             # The packer joins within a super block of the MSA, so a frame buffered well after it starts at once
             joined = self.msa_cycle + self.ns_to_cycles(self.START_LATE_NS) + self.super_block_cycles()
             if frame.started:
-                frame.latest_read = self.cycle + self.lag_cycles(frame.msa)
+                frame.earliest_read = max(frame.earliest_read, frame.start_window[0])
+                frame.latest_read = frame.start_window[1]
             else:
                 frame.latest_read = max(self.cycle + FIFO_ENTRIES, joined)
         if not frame.started and len(frame.words) >= self.core[REG_FILL_TARGET] + self.START_SLACK_WORDS:
@@ -902,6 +961,8 @@ class Model:
         recent = [c for c in self.stop_cycles if self.cycle - c < self.STOP_CLEARANCE_CYCLES]
         if recent:
             raise ModelError("frame start at cycle %d too close to a stop at %d" % (self.cycle, recent[-1]))
+        if self.long_hold_end is not None and self.cycle - self.long_hold_end < self.STOP_CLEARANCE_CYCLES:
+            raise ModelError("frame start at cycle %d inside a ready hold beyond the bound" % self.cycle)
         frame = self.current
         self.current = None
         if frame is not None:
@@ -917,12 +978,15 @@ class Model:
         if msa is None or self.msa_blocked or not self.core[REG_CONTROL] & 1:
             self.stop_running()
             return
+        previous = frame
         frame = OutputFrame(msa, self.cycle, msa.line_period_fs(self.link_period_fs))
         frame.started = self.video_running
         frame.continues = self.video_running
         frame.lines_before = self.playback_lines if self.video_running else 0
         frame.fill_target = self.core[REG_FILL_TARGET]
         frame.held_infoframes = self.held_infoframes()
+        if frame.continues:
+            frame.start_window, frame.empty_at_start = self.next_frame_start(previous)
         self.current = frame
 
     def close_frame(self, frame, how, minimum_words=None):
@@ -955,7 +1019,13 @@ class Model:
         if frame.overflow_possible is not None:
             raise ModelError("%s meets a rate-buffer overflow of uncertain outcome" % reason)
         limit = self.cycle - self.lag_cycles(frame.msa)
-        self.close_frame(frame, "cut", sum(1 for cycle in frame.word_cycles if cycle <= limit))
+        shown = sum(1 for cycle in frame.word_cycles if cycle <= limit)
+        # Video held back for gap super blocks has left by the end of its line, so it counts only before the last
+        # word's line has surely ended
+        least = self.output_words(frame, frame.latest_read, False)
+        if least < len(frame.words):
+            least -= self.held_back_words(frame.msa)
+        self.close_frame(frame, "cut", min(shown, max(0, int(least))))
 
         # A frame received whole may be followed by the next regenerated frame start before the stop arrives,
         # which cannot come sooner than a frame period after the frame's first word
@@ -969,6 +1039,26 @@ class Model:
         tail.held_infoframes = self.held_infoframes()
         self.frames.append({"frame": tail, "groups": [line_group(True, msa.vheight > 0, 0, msa.hwidth)],
                             "minimum": 0, "finished": False})
+
+    # Window of the next regenerated frame start, and whether the reads of this frame have ended by now. Each
+    # regenerated frame is vtotal lines at a period within the trim that the fill monitor can have reached, from its
+    # own frame start and not from the stream's, so a frame sent ahead of its regenerated time waits in the buffer.
+    # Reads may trail their line by up to a super block, or longer after a ready hold.
+    def next_frame_start(self, frame):
+        msa = frame.msa
+        increment, modulus, _ = accumulator_terms(msa.mvid, msa.nvid)
+        step = max(1, increment >> 10)
+        steps = min(16, frame.lines_before + msa.vheight)
+        slower = steps if frame.fill_target >= 32 else 0
+        wrap = Fraction(modulus * self.core_period_fs, increment * self.link_period_fs)
+        line = wrap * msa.htotal / 4
+        shortest = line * increment / (increment + steps * step)
+        longest = line * increment / (increment - slower * step)
+        early, late = frame.start_window or (frame.earliest_read, frame.latest_read)
+        window = (int(early + msa.vtotal * shortest - wrap) - 2, int(late + msa.vtotal * longest + wrap) + 2)
+        read_end = late + msa.vheight * longest + wrap + self.super_block_cycles()
+        held = any(end >= early for _, end, _ in self.long_holds)
+        return window, read_end <= self.cycle and not held
 
     # Longest time from a word's arrival to its video groups on tx_chars
     def lag_cycles(self, msa):
@@ -1017,16 +1107,36 @@ class Model:
         active = Fraction(msa.hwidth, msa.htotal)
         return max(0, elapsed * per_cycle * (1 - TRIM_RANGE) * active - (msa.htotal - msa.hwidth) // 4 - 8)
 
-    # A stream faster than its MSA fills the rate buffer. Once it holds 2,048 words, the writes wait, the crossing
-    # FIFO fills, and its next entry is dropped: video stops and only words received before the drop can be shown.
+    # Where gap super blocks fall in active lines, the packer holds a line's reads back until late in the line, and
+    # the high-fill term bounds the fill that this adds
+    def held_back_words(self, msa):
+        step = frl_step(self.core[REG_FRL_CONFIG])
+        acr_term = bool(self.core[REG_CONTROL] & 2) and self.core[REG_AUDIO_WINDOW] < least_audio_window(step)
+        line = Fraction(25 * msa.htotal * msa.nvid, 18 * msa.mvid)
+        fill_target = self.core[REG_FILL_TARGET]
+        if not active_gaps(msa.htotal, msa.hwidth, line, fill_target, step, acr_term):
+            return 0
+        wraps = Fraction(SUPER_BLOCK_GROUPS * 81, step) * msa.htotal / (4 * line)
+        above = FILL_HIGH_WORDS + wraps - fill_target - FILL_MARGIN_WORDS - (msa.htotal - msa.hwidth) // 4
+        return min(msa.hwidth // 4, max(0, int(above) + 1))
+
+    # A stream faster than its MSA, or a frame sent ahead of its regenerated time, fills the rate buffer. Once it
+    # holds 2,048 words, the writes wait, the crossing FIFO fills, and its next entry is dropped: video stops and only
+    # words received before the drop can be shown.
     def check_overflow(self, frame):
         # Words held when the FIFO drops an entry: the buffer, the FIFO with its head register, the write holding
         # register
         held = RATE_BUFFER_WORDS + FIFO_ENTRIES + 2
         arrived = len(frame.words)
-        if frame.overflow_possible is None and arrived - self.output_words(frame, frame.latest_read, False) >= held - 4:
+
+        # Count exactly while nothing of the frame can have been read from a buffer that was empty at its first word
+        exact = self.exact_fill(frame)
+        if exact and arrived + frame.queued_events <= held:
+            return
+        least = self.output_words(frame, frame.latest_read, False)
+        if frame.overflow_possible is None and (exact or arrived - least >= held - 4):
             frame.overflow_possible = arrived
-        if arrived - self.output_words(frame, frame.earliest_read, True) <= held + 4:
+        if not exact and arrived - self.output_words(frame, frame.earliest_read, True) <= held + 4:
             return
         shown_at_least = max(0, frame.overflow_possible - held - 8)
         groups, _, _ = frame.groups(arrived)
@@ -1037,6 +1147,20 @@ class Model:
         self.current = None
         self.registers[REG_STATUS] |= STATUS_FIFO_OVERFLOW
         self.event_cycles.append((self.cycle, (REG_STATUS,)))
+
+    # Nothing of the frame read yet, from an empty buffer
+    def exact_fill(self, frame):
+        return frame.empty_at_start and self.cycle < frame.earliest_read
+
+    # An event behind a full rate buffer takes a FIFO entry, and is counted where the fill is exact
+    def queue_event(self, what):
+        frame = self.current
+        if frame is None or not frame.started or len(frame.words) <= RATE_BUFFER_WORDS or not self.exact_fill(frame):
+            return
+        if what == "packet":
+            raise ModelError("packet behind a full rate buffer at cycle %d" % self.cycle)
+        frame.queued_events += 1
+        self.check_overflow(frame)
 
     # A stream slower than its MSA empties the rate buffer while a word is due. Every word written before then has
     # been sent, and video stops until the next frame start. A stream at its MSA rate stays close to this bound
@@ -1125,6 +1249,45 @@ class Model:
                 raise ModelError("ready hold in video that leaves the packer no room to catch up")
             catch_up = core_cycles * groups / (slots - groups) * self.core_period_fs // self.link_period_fs
             self.long_holds.append((start, end + int(catch_up), self.lag_cycles(msa)))
+        self.hold_beyond_bound(start, end, core_cycles)
+
+    # A hold beyond the bound cuts the video when a third line group arrives while two wait: the frame ends with
+    # what was sent before the hold, STATUS.line_overflow is set, and video restarts at the next frame start. The
+    # cut is told only where the hold covers three line starts after the first cycles that it blocks, with lines
+    # lengthened by the largest trim (M down 16 steps), and the rate buffer has room until then. A hold between the
+    # bound and that length, or a frame start inside the hold, is refused.
+    def hold_beyond_bound(self, start, end, core_cycles):
+        frame = self.current
+        msa = frame.msa if frame is not None else self.core_msa
+        if msa is None:
+            return
+        step = frl_step(self.core[REG_FRL_CONFIG])
+        acr_term = bool(self.core[REG_CONTROL] & 2) and self.core[REG_AUDIO_WINDOW] < least_audio_window(step)
+        bound, line, buffer_term = ready_hold_bound(msa.htotal, msa.hwidth, msa.mvid, msa.nvid,
+                                                    self.core[REG_FILL_TARGET], step, acr_term)
+        if core_cycles + 2 * pcs_longest_gap(frl_step(self.core[REG_FRL_CONFIG])) <= bound:
+            return
+        self.long_hold_end = end
+        if frame is None and not self.video_running:
+            return
+        if frame is None or not frame.started:
+            raise ModelError("ready hold beyond the bound while video starts")
+        cut_by = 3 * line * Fraction(64, 63) + LINE_ISSUE_CYCLES
+        if core_cycles < cut_by:
+            raise ModelError("ready hold of %d cycles beyond the bound of %d has an uncertain outcome"
+                             % (core_cycles, bound))
+        if cut_by > buffer_term:
+            raise ModelError("ready hold of %d cycles may fill the rate buffer before it cuts the video" % core_cycles)
+        limit = start - self.lag_cycles(msa)
+        if frame.word_cycles[0] > limit:
+            raise ModelError("ready hold beyond the bound too soon after a frame start")
+        self.close_frame(frame, "cut", sum(1 for cycle in frame.word_cycles if cycle <= limit))
+        self.current = None
+        self.stop_running()
+        cut = start + int(cut_by * self.core_period_fs // self.link_period_fs) + 1
+        self.stop_cycles.append(cut)
+        self.registers[REG_STATUS] |= STATUS_LINE_OVERFLOW
+        self.event_cycles.append((cut, (REG_STATUS,)))
 
     # No island part leaves during a hold, so sets that reach the core in it only fill the sample store. The store
     # holds 256 rows of two samples, and the builder can hold one more set. Returns whether the set is kept.
@@ -1185,9 +1348,9 @@ class Model:
                       if cycle is not None and self.cycle - cycle < super_block]
             self.acr_open = (self.cycle, parameters, super_block, not self.video_running and not recent)
 
-    # An ACR may wait a super block for the packer to leave its idle generator. The packer stays on its datapath
-    # while video runs and in every super block that sends a packet, so this can happen at the start of an interval
-    # when nothing has been sent for a super block, and for every ACR when the window is longer than a super block.
+    # An ACR may wait a super block for the packer to leave its idle generator. The packer sends gap super blocks
+    # with or without video unless the window is at most a super block, so this can happen for every ACR when the
+    # window is longer than a super block, and at the start of an interval when nothing has been sent for one.
     def close_acr(self):
         if self.acr_open is None:
             return

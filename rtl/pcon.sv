@@ -126,6 +126,7 @@ module pcon #(
   logic        status_frl_four_lanes;
   logic        event_underflow;
   logic        event_audio_overflow;
+  logic        event_line_overflow;
 
   pcon_regs u_regs (
     .clk                  (clk_link),
@@ -155,7 +156,8 @@ module pcon #(
     .status_frl_rate      (status_frl_rate),
     .status_frl_four_lanes (status_frl_four_lanes),
     .event_underflow      (event_underflow),
-    .event_audio_overflow (event_audio_overflow)
+    .event_audio_overflow (event_audio_overflow),
+    .event_line_overflow  (event_line_overflow)
   );
 
   // Crossing FIFO
@@ -191,6 +193,7 @@ module pcon #(
   logic [11:0] fill_level;
   logic [19:0] audio_cts;
   logic        underflow;
+  logic        line_overflow;
   logic        audio_overflow_event;
 
   pcon_cfg_sync u_cfg_sync (
@@ -212,6 +215,7 @@ module pcon #(
     .status_frl_four_lanes (status_frl_four_lanes),
     .event_underflow      (event_underflow),
     .event_audio_overflow (event_audio_overflow),
+    .event_line_overflow  (event_line_overflow),
     .clk_core             (clk_core),
     .core_rst_n           (core_rst_n),
     .link_in_reset_core   (link_in_reset_core),
@@ -227,7 +231,8 @@ module pcon #(
     .fill_level           (fill_level),
     .audio_cts            (audio_cts),
     .underflow_event      (underflow),
-    .audio_overflow_event (audio_overflow_event)
+    .audio_overflow_event (audio_overflow_event),
+    .line_overflow_event  (line_overflow)
   );
 
   // Video gate, shared by the rate buffer and the timing regenerator
@@ -254,6 +259,7 @@ module pcon #(
   logic                          frame_buffered;
   logic                          fill_above;
   logic                          fill_below;
+  logic                          fill_high;
   logic                          video_begin;
   logic                          video_flush;
   logic                          rd_issue;
@@ -296,7 +302,8 @@ module pcon #(
     .rd_available     (rd_available),
     .rd_pixels        (rd_pixels),
     .rd_half          (rd_half),
-    .rd_data_valid    (rd_data_valid)
+    .rd_data_valid    (rd_data_valid),
+    .fill_high        (fill_high)
   );
 
   // Timing regenerator
@@ -311,6 +318,10 @@ module pcon #(
   logic        video_request;
   logic        packer_ready;
   logic        frame_start_pulse;
+  logic        regen_wrap;
+  logic [11:0] line_wraps_left;
+  logic [11:0] due_words_left;
+  logic        pixel_rate_steady;
 
   pcon_timing_regen u_timing_regen (
     .clk                (clk_core),
@@ -342,10 +353,15 @@ module pcon #(
     .video_active       (video_active),
     .video_stop         (video_stop),
     .underflow          (underflow),
+    .line_overflow      (line_overflow),
     .video_request      (video_request),
     .packer_ready       (packer_ready),
     .frame_start_pulse  (frame_start_pulse),
-    .stream_active      (stream_active)
+    .stream_active      (stream_active),
+    .wrap               (regen_wrap),
+    .line_wraps_left    (line_wraps_left),
+    .due_words_left     (due_words_left),
+    .pixel_rate_steady  (pixel_rate_steady)
   );
 
   // Audio and infoframe re-framer
@@ -423,6 +439,8 @@ module pcon #(
     .core_frl_rate       (core_frl_rate),
     .core_frl_four_lanes (core_frl_four_lanes),
     .core_config_valid   (core_config_valid),
+    .core_audio_enable   (core_audio_enable),
+    .core_audio_window   (core_audio_window),
     .line_valid          (line_valid),
     .line_frame_start    (line_frame_start),
     .line_active         (line_active),
@@ -432,8 +450,14 @@ module pcon #(
     .video_active        (video_active),
     .video_stop          (video_stop),
     .underflow           (underflow),
+    .line_overflow       (line_overflow),
     .video_request       (video_request),
     .packer_ready        (packer_ready),
+    .wrap                (regen_wrap),
+    .line_wraps_left     (line_wraps_left),
+    .due_words_left      (due_words_left),
+    .pixel_rate_steady   (pixel_rate_steady),
+    .fill_high           (fill_high),
     .rd_issue            (rd_issue),
     .rd_slot             (rd_slot),
     .rd_slot_ahead       (rd_slot_ahead),

@@ -77,3 +77,12 @@ probes-2,a36b491 (extra bench at a6a9fd9),"mutants and coverage with five probe 
 full-8,0a96fb2,"one make signoff from an empty build/, checkout still: SIGNOFF PASS (29), release run PASS (30, release-4); final DEF equals full-7's; 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW",4,"40,102",+10.8,,,+9.5,0,0,"5,918",full-8.rst
 route-density-1,0a96fb2 (PLACE_DENSITY 0.50),"through two detailed-route passes: first pass 12,412 violations (full-8 12,512), second 1,160 (1,520), same pass times; tree stage setup -17.9 ps; not adopted",4,,-17.9,,,+9.9,0,"1,160 after two passes",,route-density-1.rst
 route-layers-1,0a96fb2 (M2 adjustment 0.65),"global route and two detailed-route passes from full-8's tree: first pass 12,175 violations (12,512), second 1,357 (1,520), 7% faster; global-route setup -37.1 ps and 845 hold buffers (45); not adopted",4,,-37.1,,,,0,"1,357 after two passes",,route-layers-1.rst
+power-breakdown-2,"0a96fb2 (full-8 signed database, report of b12637d)","power report with units and tree sections by role: 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW at SS. Release 1.2 changes (a) to (d) estimated at 6.96 / 3.18 (45.7%) / 1.34 (19.2%), budget solved at 6.71 / 2.61 (38.9%) / 0.91 (13.6%) mW",4,,,,,,,,,power-breakdown-2.rst
+ready-hold-1,68af4d9,"two line groups in the scheduler and a bound on tx_ready holds: bench 16 of 16, seven probes in the extra bench, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; ready_hold_bound fails on release 1.1's RTL; lockstep with release 1.0 no mismatch",4,"32,559",,,,,,,"16,645",ready-hold-1.rst
+packer-design-1,4f791da (specification only),"design note and sketch of the rule, no RTL: 22% of super blocks carry data at 1080p60, 100% at 4K120; packer and its tree section about 0.77 to 0.85 mW at 1080p60 in place of 1.97 (full-8 basis), estimated",4,,,,,,,,,packer-design-1.rst
+gates-design-1,65b4cdd (databases of full-8),"design note for group gates of the video and audio sections (no RTL): 1,341 registers grouped on the tree-stage database; estimated 1080p60 4.42 to 4.48 mW (52.5 to 54.3%), idle 21.7 to 22.1%",4,,,,,,,,,gates-design-1.rst
+read-bound-1,a36b491 (model at cad628e),"bench and coverage with six probe cases in the extra bench, two new (fifo_fill_over, fifo_fill_stop): 16 of 16 bench items, all six probes pass, coverage 99.7% / 99.6%; both new probes failed with the previous model's expected results (3 and 2 errors); locked cases unchanged",,,,,,,,,,read-bound-1.rst
+packer-1,31b5d76,"data and gap super blocks in the packer, clock tree at 4 threads: bench 16 of 16, eight new probes pass and one listed miss, lockstep 12 of 12 by packets with its self-test, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%; power 8.36 / 3.73 (44.6%) / 1.87 (22.4%) mW at SS against 8.26 / 4.87 (58.9%) / 1.79 (21.7%) for the main RTL",4,"40,372",+0.4 (tree stage),,,+9.8,,,"16,734",packer-1.rst
+ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and the first detailed-route pass without the clock rule: 11,451 first-pass violations (full-8 12,512, 4 threads against 12), former rule nets +41.5% of capacitance; tree built with -apply_ndr none",4,,-1.6,,,,0,"11,451 after one pass",,ndr-2.rst
+tree-base-1,772192f,"tree stage of the main branch before the packer's super blocks, 4 threads: 5,943 hold buffers, clk_core skew 110.4 ps; power 8.26 / 4.87 (58.9%) / 1.79 (21.7%) mW",4,,-0.53 (tree stage),,,+8.56,,,,tree-base-1.rst
+leak-2,8616007 (PCON_RECOVER_POWER 100),"one make signoff from an empty build/ with leakage recovery: ECO first round 108 cells, second 10; 28 checks pass, record fails on the power figure (12.575 mW against 12.977); recovery adopted",4,,+10.4,,,+7.2,0,0,,leak-2.rst

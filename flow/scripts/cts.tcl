@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
   utl::info FLW 948 "Cloned gate [$inst getName] clocked beside $original_name"
 }
 
+# Rename the gates that the tree builder cloned, whose names hold a '/'
+# This runs after the clone is clocked, which finds the original by the clone's name.
+source [file join [file dirname [info script]] flat_names.tcl]
+
 # Read the constraints again, so clocks propagate and port budgets count from the tree
 set ::clock_tree_built 1
 source $::env(PCON_SDC)
