@@ -83,7 +83,7 @@ export PCON_CHAIN_REACH       = 10
 export PCON_RECOVER_POWER     ?= 100
 export PCON_RECOVER_MARGIN    ?= 20
 # Scan chains reordered by clock leaf after the tree (1) or kept in their placement order (0)
-export PCON_SCAN_REORDER      ?= 0
+export PCON_SCAN_REORDER      ?= 1
 # CTS_ARGS replaces CTS_BUF_LIST and the other tree settings. The tree builder's dummy loads are left out, since the
 # hook balances the branches after the tree. The tree gets no double-spacing rule: the ECO cannot route against kept
 # wires under it, and without it the tree's nets gain 42% of capacitance, which sign-off's extraction and limits

@@ -757,10 +757,9 @@ set ::last_mean {}
 set ::last_added {}
 balance_rounds 1 1
 
-# Hang each SRAM leaf gate on its own branch, at the tap that clocks its macro 10 ps after the register target
-# The address runs from the packer's read decision across the core and sets the block's worst setup (-2.5 ps at
-# gen_bank[6] with the macros at the target, in run tree-6), while the inputs' 50 ps hold is met by the data paths'
-# own delay and a few buffers. The gate (ICGx5, for the 25 fF macro pin)
+# Hang each SRAM leaf gate on its own branch, at the tap that clocks its macro at the register target
+# The address runs from the packer's read decision across the core and sets the block's worst setup, while the
+# inputs' 50 ps hold is met by the data paths' own delay and a few buffers. The gate (ICGx5, for the 25 fF macro pin)
 # and its wire take about 67 ps at SS.
 proc macro_clock_pin {gate} {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -785,7 +784,7 @@ foreach gate [$block getInsts] {
   if {$root eq "NULL"} {
     set root [[[$block findInst [$driver_property getValue]] getFirstOutput] getNet]
   }
-  set macro_target [expr {[dict get $::balance_target [clock_port $root]] + 10.0}]
+  set macro_target [dict get $::balance_target [clock_port $root]]
   set target [expr {$macro_target - 67.0}]
   lassign [pick_tap $root $gate $target] miss tap x y estimate distance
 
