@@ -893,6 +893,13 @@ if {$::env(PCON_SCAN_REORDER)} {
   estimate_parasitics -placement
 }
 
+# Read the constraints again on the finished tree
+# Port budgets count from a reference register picked near the mean arrival when the constraints are read. The
+# balancing above moves the sections by up to 120 ps, so the pin picked at the start of this script no longer sits at
+# the mean, and hold at the scan inputs read 10 ps better here than in a later session (run tree-10).
+source $::env(PCON_SDC)
+estimate_parasitics -placement
+
 # Repair setup and hold on the real tree
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
