@@ -45,7 +45,11 @@ sent ahead of the regenerated video in favour of the RTL, and fixes the model's 
 the data and gap super blocks in the packer, with the probes, the lockstep comparison by packets on the east port, and
 its timing and power at the tree stage against the main branch's RTL.
 for global route against the detailed route's violations (neither adopted). ``ndr-2.rst`` measures the clock tree's
-double-spacing rule on ``full-8``'s databases and drops it from the tree.
+double-spacing rule on ``full-8``'s databases and drops it from the tree. ``tree-3.rst`` reads release 1.1's clock
+insertion delay level by level and its hold buffers by cause, ``tree-4.rst`` to ``tree-6.rst`` hold the coarse gates
+at the pin, pad each section once below its gate and reorder the scan chains by clock leaf, and ``tree-7.rst`` to
+``tree-9.rst`` record three failed variants. ``tree-10.rst`` builds that tree from an empty ``build/`` on the
+packer's super blocks and compares it with the main branch's release build at the tree stage.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

@@ -86,3 +86,11 @@ packer-1,31b5d76,"data and gap super blocks in the packer, clock tree at 4 threa
 ndr-2,0a96fb2 (full-8's tree without the double-spacing rule),"global route and the first detailed-route pass without the clock rule: 11,451 first-pass violations (full-8 12,512, 4 threads against 12), former rule nets +41.5% of capacitance; tree built with -apply_ndr none",4,,-1.6,,,,0,"11,451 after one pass",,ndr-2.rst
 tree-base-1,772192f,"tree stage of the main branch before the packer's super blocks, 4 threads: 5,943 hold buffers, clk_core skew 110.4 ps; power 8.26 / 4.87 (58.9%) / 1.79 (21.7%) mW",4,,-0.53 (tree stage),,,+8.56,,,,tree-base-1.rst
 leak-2,8616007 (PCON_RECOVER_POWER 100),"one make signoff from an empty build/ with leakage recovery: ECO first round 108 cells, second 10; 28 checks pass, record fails on the power figure (12.575 mW against 12.977); recovery adopted",4,,+10.4,,,+7.2,0,0,,leak-2.rst
+tree-3,65b4cdd (full-8's placement),"release 1.1's tree stage rebuilt at 4 threads and read level by level: clk_core 620.8 / 673.5 / 807.6 ps, 5,435 hold buffers, 90% of them on scan stages between branches; power 8.38 / 4.99 / 1.77 mW",4,,-0.42 (tree stage),,,+9.63,,,,tree-3.rst
+tree-4,8616007 hooks on full-8's placement,"clock tree with the coarse gates held at the pin and one tree per net: clk_core mean 435.9 ps, skew 145.3 ps, 5,885 hold buffers, cloned gate left unclocked; power not read",4,,-0.89 (tree stage),,,+3.26,,,,tree-4.rst
+tree-5,8616007 hooks on full-8's placement,"clock tree with an entry buffer and one padding chain per section: clk_core mean 427.2 ps, 5,024 hold buffers; power not read",4,,-2.27 (tree stage),,,+7.80,,,,tree-5.rst
+tree-6,8616007 hooks on full-8's placement,"tree-5 with the scan chains reordered by clock leaf: 2,849 hold buffers; power report stopped at the cloned gate's unclocked register",4,,-2.46 (tree stage),,,+9.03,,,,tree-6.rst
+tree-7,8616007 hooks on full-8's placement,"failed: BUFx6f tree, clk_core skew 207.2 ps, 25 clock pins over 60 ps, 3,658 hold buffers",4,,-2.00 (tree stage),,,,,,,tree-7.rst
+tree-8,8616007 hooks on full-8's placement,"failed: SRAM taps 10 ps late with two final tap passes, macros 391.0 to 504.4 ps, 3,690 hold buffers",4,,-1.53 (tree stage),,,+8.56,,,,tree-8.rst
+tree-9,8616007 hooks on full-8's placement,"failed: cloned gate merged back into its original, clk_core spread 393 ps, eight port registers beyond 44.5 ps, 3,864 hold buffers",4,,-29.2 (tree stage),,,,,,,tree-9.rst
+tree-10,71d0111,"clock tree held at the pin on the packer's super blocks, from an empty build/: clk_core 376.8 / 416.9 / 499.9 ps, 2,751 hold buffers, 3 port registers beyond 44.5 ps, scan shift passes; power 7.80 / 3.39 (43.5%) / 1.55 (19.8%) mW against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for the main branch's release build at 8 threads",4,,-0.52 (tree stage),,,"+11.69 (+1.43 timed afresh)",,,,tree-10.rst
