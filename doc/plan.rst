@@ -991,14 +991,14 @@ only while the gate is open. The branch-by-branch balancing then pads what is le
 for the register target. After the tree, each scan chain is reordered by clock leaf between its fixed first and last
 flops, so most chain stages share their clock path down to one leaf.
 
-A coarse gate is clocked about 40 ps after the pin, so its enable path has the period less the insertion delay of
+A coarse gate is clocked 35 to 40 ps after the pin, so its enable path has the period less the insertion delay of
 the register that launches the enable. In run ``tree-5`` (``clk_core`` mean 427 ps) the worst enables were those of
 ``u_gate_audio`` (+68.5 ps, 324 ps from the register's clock to the gate, ``ICGx5`` setup 69 ps) and
 ``u_gate_reframer`` (+75.1 ps). Every picosecond of insertion delay comes off these slacks, so the ``clk_core`` mean
 is held at 430 ps or less at the tree stage, which leaves about 65 ps of enable slack for the route. The hold buffers
 follow the skew and the clock OCV between the two flops of a stage. A scan stage has about 23 ps of hold slack above
 the repair margin with no skew and no clock OCV, so the branch spread and the clock path below the split point
-decide the buffer count. The tree power is mostly the ungated trunks and the delay chains.
+decide the buffer count.
 
 .. list-table:: Clock tree targets at the tree stage, SS, placement estimates
    :header-rows: 1
@@ -1327,8 +1327,8 @@ report on the tree-stage database. A change that saves only at full load makes b
      - with (d) and the scan chains ordered by clock leaf, against the main branch's release build at eight threads:
        clock-tree role 2.750, 1.858, 0.915 to 2.648, 1.772, 0.822, hold buffers 5,682 to 2,751, all standard cells
        7.965, 3.484, 1.653 to 7.799, 3.392, 1.548 (43.7% to 43.5%, 20.8% to 19.8%) at the tree stage (run
-       ``tree-10``). Leaves stay ``BUFx12`` and the sections keep their padding, so the tree falls by a sixth of the
-       estimate
+       ``tree-10``). Leaves stay ``BUFx12`` and the sections keep their padding, so the tree role falls by 0.10, 0.09
+       and 0.09 mW only
    * - (d) the leakage recovery of run ``leak-1`` (``PCON_RECOVER_POWER``) taken into the build
      - -0.38, -0.24, -0.22 over all lines, of which ``u_frl_packer`` -0.12, -0.06, -0.05, routed (run
        ``power-breakdown-2``). Leakage falls to 0.59, 0.60 and 0.62 of its value and other power off the clock tree by
