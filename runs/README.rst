@@ -49,7 +49,8 @@ double-spacing rule on ``full-8``'s databases and drops it from the tree. ``tree
 insertion delay level by level and its hold buffers by cause, ``tree-4.rst`` to ``tree-6.rst`` hold the coarse gates
 at the pin, pad each section once below its gate and reorder the scan chains by clock leaf, and ``tree-7.rst`` to
 ``tree-9.rst`` record three failed variants. ``tree-10.rst`` builds that tree from an empty ``build/`` on the
-packer's super blocks and compares it with the main branch's release build at the tree stage.
+packer's super blocks and compares it with the main branch's release build at the tree stage, and ``tree-11.rst``
+reads the constraints again before the tree's repair.
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
 the sign-off rows the command's extraction. Hold figures are at FF.

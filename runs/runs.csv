@@ -94,3 +94,4 @@ tree-7,8616007 hooks on full-8's placement,"failed: BUFx6f tree, clk_core skew 2
 tree-8,8616007 hooks on full-8's placement,"failed: SRAM taps 10 ps late with two final tap passes, macros 391.0 to 504.4 ps, 3,690 hold buffers",4,,-1.53 (tree stage),,,+8.56,,,,tree-8.rst
 tree-9,8616007 hooks on full-8's placement,"failed: cloned gate merged back into its original, clk_core spread 393 ps, eight port registers beyond 44.5 ps, 3,864 hold buffers",4,,-29.2 (tree stage),,,,,,,tree-9.rst
 tree-10,71d0111,"clock tree held at the pin on the packer's super blocks, from an empty build/: clk_core 376.8 / 416.9 / 499.9 ps, 2,751 hold buffers, 3 port registers beyond 44.5 ps, scan shift passes; power 7.80 / 3.39 (43.5%) / 1.55 (19.8%) mW against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for the main branch's release build at 8 threads",4,,-0.52 (tree stage),,,"+11.69 (+1.43 timed afresh)",,,,tree-10.rst
+tree-11,dbbb4b6,"tree-10 with the constraints read again before the tree's repair: same tree, 2,738 hold buffers, hold timed afresh +6.20 ps (tree-10 +1.43), scan shift passes; power 7.79 / 3.39 (43.5%) / 1.55 (19.8%) mW",4,,-1.22 (tree stage),,,"+11.20 (+6.20 timed afresh)",,,,tree-11.rst
