@@ -968,11 +968,8 @@ enable of the re-framer gate comes from ``u_audio`` under the middle of the sout
 gates at the ``clk_core`` pin in the middle of the east edge. The enable of ``u_gate_buffer`` comes from
 ``u_rate_buffer``, and that of ``u_gate_regen`` is an OR of two registers of ``u_timing_regen``, all under the SRAM
 row. A root gate's clock arrives a full insertion delay before the clocks of the registers, so its enable path has
-only the period less that delay: at SS about
-889 + 120 - 620 - 27 = 362 ps (the gate's clock at about 120 ps, mostly the port's driving cell, the registers' at
-about 620 ps, the gate's setup 27 ps), about 300 ps after 5% OCV, for the register's clock-to-output and about 180 um
-of buffered wire, which need about half of it (an estimate). Placement times ideal clocks, so only timing after the
-tree sees these paths; sign-off timing in ``func`` at SS checks them.
+only the period less that delay. Placement times ideal clocks, so only timing after the tree sees these paths, and
+sign-off timing in ``func`` at SS checks them. The budget sets the tree's insertion delay (see Clock tree).
 
 Every SRAM has its own leaf gate inside its wrapper, enabled by the macro's ``ce_in`` (a rate-buffer bank by the
 registered ``bank_open_q``, see Clock gating), because the fakeram Liberty charges clock energy on every edge whether
@@ -987,6 +984,64 @@ SRAM inputs is met with hold buffers in the channels and not by skewing the macr
 
 The test enable of every gate, coarse, leaf or added by synthesis on a register enable, is ``scan_enable``, so every
 gated clock runs while a chain shifts. ``scan_mode`` bypasses the reset synchronizers and does not touch the gates.
+
+Clock tree
+^^^^^^^^^^
+
+Each clock pin drives one entry buffer (``BUFx12``) placed beside it. The entry buffer drives the domain's coarse
+gates (``ICGx5``, held beside the pin while the tree is built) and a root buffer (``BUFx12``) for the ungated loads.
+The tree builder then builds a tree of ``BUFx12`` on every net below the root buffer and below each coarse gate, and
+never on the port net, so nothing above a coarse gate is padded and every section's trunk is gated. Leaves stay
+``BUFx12`` until they can be sized with their final loads. Each gated section that comes out early is padded once,
+right below its gate, by a chain of ``BUFx2`` (about 28 ps each at SS) that ends in a ``BUFx12``, so the padding runs
+only while the gate is open. The branch-by-branch balancing then pads what is left. The SRAM leaf gates are tapped
+for the register target. After the tree, each scan chain is reordered by clock leaf between its fixed first and last
+flops, so most chain stages share their clock path down to one leaf.
+
+A coarse gate is clocked 35 to 40 ps after the pin, so its enable path has the period less the insertion delay of
+the register that launches the enable. In run ``tree-5`` (``clk_core`` mean 427 ps) the worst enables were those of
+``u_gate_audio`` (+68.5 ps, 324 ps from the register's clock to the gate, ``ICGx5`` setup 69 ps) and
+``u_gate_reframer`` (+75.1 ps). Every picosecond of insertion delay comes off these slacks, so the ``clk_core`` mean
+is held at 430 ps or less at the tree stage, which leaves about 65 ps of enable slack for the route. The hold buffers
+follow the skew and the clock OCV between the two flops of a stage. A scan stage has about 23 ps of hold slack above
+the repair margin with no skew and no clock OCV, so the branch spread and the clock path below the split point
+decide the buffer count.
+
+.. list-table:: Clock tree targets at the tree stage, SS, placement estimates
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``clk_core``
+     - ``clk_link``
+   * - mean register insertion delay
+     - at most 430 ps
+     - at most 340 ps
+   * - spread of branch means
+     - at most 55 ps
+     - at most 25 ps
+   * - port registers from the register mean
+     - within 29.5 ps (44.5 ps less 15 ps for the route)
+     - within 46.7 ps (61.7 ps less 15 ps)
+   * - SRAM clock pins
+     - within 30 ps of the register target
+     - none
+   * - clock-pin slew
+     - at most 58 ps at SS
+     - at most 58 ps at SS
+   * - hold buffers after the tree's repair, both domains
+     - at most 3,000
+     -
+
+No delay chain is allowed above a coarse gate or on a port net, and the only chains on the ungated roots are the
+balancing padding of their branches. Run ``tree-10`` meets the insertion, slew and hold-buffer targets (416.9 and
+326.9 ps, 56.3 ps, 2,751 buffers) and misses the ``clk_core`` branch spread (74.5 ps) and the port registers (three
+at +77 to +83 ps).
+
+Note that the build does not have this tree yet. Its tree hook keeps release 1.1's shape, with the coarse gates moved
+into their sections by the tree builder and delay chains of ``BUFx2`` above them, and reads a ``clk_core`` mean of
+626.5 ps and 5,680 hold buffers at the tree stage (run ``full-9``). The shape above was built at the tree stage only,
+and its route has not been run.
 
 Power budget
 ------------
@@ -1281,7 +1336,11 @@ report on the tree-stage database. A change that saves only at full load makes b
        -0.33, -0.13, 0, register clock pins +0.02, +0.01, 0, routed (run ``power-breakdown-2``). Every ``BUFx2`` chain
        cell (6.8 on the mean ``clk_core`` register path) and dummy load goes, and a leaf keeps 0.38 of a ``BUFx12``'s
        internal power (93% of leaves at ``BUFx4``). No change of hold buffers is counted
-     - not yet measured
+     - with (d) and the scan chains ordered by clock leaf, against the main branch's release build at eight threads:
+       clock-tree role 2.750, 1.858, 0.915 to 2.648, 1.772, 0.822, hold buffers 5,682 to 2,751, all standard cells
+       7.965, 3.484, 1.653 to 7.799, 3.392, 1.548 (43.7% to 43.5%, 20.8% to 19.8%) at the tree stage (run
+       ``tree-10``). Leaves stay ``BUFx12`` and the sections keep their padding, so the tree role falls by 0.10, 0.09
+       and 0.09 mW only
    * - (d) the leakage recovery of run ``leak-1`` (``PCON_RECOVER_POWER``) taken into the build
      - -0.38, -0.24, -0.22 over all lines, of which ``u_frl_packer`` -0.12, -0.06, -0.05, routed (run
        ``power-breakdown-2``). Leakage falls to 0.59, 0.60 and 0.62 of its value and other power off the clock tree by

@@ -57,6 +57,11 @@ Runs after release 1.1:
 - ``leak-2.rst``: leakage recovery carried through route, ECO and sign-off
 - ``gates-1.rst`` and ``gates-2.rst``: group gates in the video and audio sections, failed at the tree stage with the
   bank leaf gates on the buffer branch, and built with them on the ungated tree, where idle rose (not taken in)
+- ``tree-3.rst``: release 1.1's clock insertion delay level by level, and its hold buffers by cause
+- ``tree-4.rst`` to ``tree-6.rst``: the coarse gates held at the pin, each section padded once below its gate, and the
+  scan chains reordered by clock leaf; ``tree-7.rst`` to ``tree-9.rst`` record three failed variants
+- ``tree-10.rst`` and ``tree-11.rst``: that tree on the packer's super blocks from an empty ``build/``, at the tree
+  stage only, and the constraints read again before the tree's repair
 - ``full-9.rst``: the first build of these sources, stopped for three port registers late behind a slew buffer, and
   the clock tree's port-register step that fixes them
 - ``msa-1.rst``: a new MSA at a frame start of a running stream, settled in favour of the RTL, and probe

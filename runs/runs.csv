@@ -90,3 +90,12 @@ msa-1,7d05c92 (probe at a28f0fc),"probe gap_msa_change at FILL_TARGET 32 and in 
 full-9,562a9ae,"make signoff at 8 threads, stopped in the main detailed route: three clk_core port registers 71 to 76 ps after the mean behind a slew buffer (limit 44.5 ps); with the port-register step on its placement the worst is +24.7 ps; global route -1.17 ps setup, no overflow",4,"40,374",-1.17 (global route),-2.3,0.0,+9.98 (tree stage),0,not routed,,full-9.rst
 gates-1,83d17a5 (RTL of 76a43e5),"clock tree failed twice (744f187 and 83d17a5): hold repair stopped at the buffer limit (7931 and 7991 hold buffers) after the balancing left the u_gate_buffer branch +401 and +286 ps late (clk_core skew 581 and 572 ps); bench 16 of 16, lockstep 12 of 12 with the four group counts at zero, probes 13 of 13 and one listed miss, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; power not measured",4,,-219.2,,,,,,,gates-1.rst
 gates-2,3748692 (lockstep of d6b621c),"group gates with the bank leaf gates on the ungated clk_core, merged with the packer's super blocks, clock tree at 4 threads: tree stage complete with setup -10.2 ps as in main's release build (clk_core skew 112.3 ps, 5,194 hold buffers), bench 16 of 16, lockstep 12 of 12 with every group count at zero, probes 21 of 21 and two listed misses, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%; power 8.19 / 3.47 (42.4%) / 2.22 (27.1%) mW at SS against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for main's release build at the tree stage, the ungated clk_core tree +0.55 mW from leaves tapped earlier",4,"39,860",-10.2 (tree stage),,,+10.0,,,"16,739",gates-2.rst
+tree-3,65b4cdd (full-8's placement),"release 1.1's tree stage rebuilt at 4 threads and read level by level: clk_core 620.8 / 673.5 / 807.6 ps, 5,435 hold buffers, 90% of them on scan stages between branches; power 8.38 / 4.99 / 1.77 mW",4,,-0.42 (tree stage),,,+9.63,,,,tree-3.rst
+tree-4,8616007 hooks on full-8's placement,"clock tree with the coarse gates held at the pin and one tree per net: clk_core mean 435.9 ps, skew 145.3 ps, 5,885 hold buffers, cloned gate left unclocked; power not read",4,,-0.89 (tree stage),,,+3.26,,,,tree-4.rst
+tree-5,8616007 hooks on full-8's placement,"clock tree with an entry buffer and one padding chain per section: clk_core mean 427.2 ps, 5,024 hold buffers; power not read",4,,-2.27 (tree stage),,,+7.80,,,,tree-5.rst
+tree-6,8616007 hooks on full-8's placement,"tree-5 with the scan chains reordered by clock leaf: 2,849 hold buffers; power report stopped at the cloned gate's unclocked register",4,,-2.46 (tree stage),,,+9.03,,,,tree-6.rst
+tree-7,8616007 hooks on full-8's placement,"failed: BUFx6f tree, clk_core skew 207.2 ps, 25 clock pins over 60 ps, 3,658 hold buffers",4,,-2.00 (tree stage),,,,,,,tree-7.rst
+tree-8,8616007 hooks on full-8's placement,"failed: SRAM taps 10 ps late with two final tap passes, macros 391.0 to 504.4 ps, 3,690 hold buffers",4,,-1.53 (tree stage),,,+8.56,,,,tree-8.rst
+tree-9,8616007 hooks on full-8's placement,"failed: cloned gate merged back into its original, clk_core spread 393 ps, eight port registers beyond 44.5 ps, 3,864 hold buffers",4,,-29.2 (tree stage),,,,,,,tree-9.rst
+tree-10,71d0111,"clock tree held at the pin on the packer's super blocks, from an empty build/: clk_core 376.8 / 416.9 / 499.9 ps, 2,751 hold buffers, 3 port registers beyond 44.5 ps, scan shift passes; power 7.80 / 3.39 (43.5%) / 1.55 (19.8%) mW against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for the main branch's release build at 8 threads",4,,-0.52 (tree stage),,,"+11.69 (+1.43 timed afresh)",,,,tree-10.rst
+tree-11,dbbb4b6,"tree-10 with the constraints read again before the tree's repair: same tree, 2,738 hold buffers, hold timed afresh +6.20 ps (tree-10 +1.43), scan shift passes; power 7.79 / 3.39 (43.5%) / 1.55 (19.8%) mW",4,,-1.22 (tree stage),,,"+11.20 (+6.20 timed afresh)",,,,tree-11.rst
