@@ -64,6 +64,8 @@ Runs after release 1.1:
   stage only, and the constraints read again before the tree's repair
 - ``full-9.rst``: the first build of these sources, stopped for three port registers late behind a slew buffer, and
   the clock tree's port-register step that fixes them
+- ``full-10.rst``: the second build, failed port skew after the route and stopped in the ECO's first detailed route
+- ``route-clock-1.rst``: the clock nets routed on M5 to M7, above the SRAMs, on ``full-10``'s tree
 - ``msa-1.rst``: a new MSA at a frame start of a running stream, settled in favour of the RTL, and probe
   ``gap_msa_change`` moved into the extra bench
 

@@ -62,10 +62,21 @@ was fixed (run `read-bound-1`, [record](runs/read-bound-1.rst)). A new MSA at a 
 takes effect at the regenerated frame start as the interface states, and probe `gap_msa_change` now runs in the extra
 bench at a `FILL_TARGET` that keeps its outcome decided (run `msa-1`, [record](runs/msa-1.rst)). `make probe-misses`
 lists no miss now. The power budget was solved again from release 1.1's signed database (run `power-breakdown-2`,
-[record](runs/power-breakdown-2.rst)): the four changes planned next are estimated at 45.7% (1080p60) and 19.2%
-(idle), so both limits would still be missed.
+[record](runs/power-breakdown-2.rst)).
 
-Its design changes: a power budget
+The packer carries the stream in data super blocks and runs its idle generator in gap super blocks, with the datapath
+gated there (run `packer-1`, [record](runs/packer-1.rst)). The flow recovers leakage after the tree (`leak-2`), builds
+the tree without the double-spacing rule (`ndr-2`), names cloned nets so that the SPEF reads back, times the ECO's
+first round with placement estimates, taps port registers that the tree leaves late (`full-9`) and routes the clock
+nets on M5 to M7 (`route-clock-1`). Two builds of these sources have not been signed: `full-9`
+([record](runs/full-9.rst)) was stopped for three port registers late behind a slew buffer, and `full-10`
+([record](runs/full-10.rst)) failed port skew after the route, where the re-framer section's clock net had gone round
+the audio SRAMs, and stopped in the ECO's first detailed route on a pin without access point (`eco-8`). Group gates
+in the video and audio sections (`gates-1`, `gates-2`) and a shallow clock tree (`tree-3` to `tree-11`) were built
+and measured at the tree stage and are not in the build: the gates raised idle to 27.1%, and the tree has not been
+routed. Open items are in `signoff/pending`.
+
+Release 1.1's design changes: a power budget
 in the specification (run `power-budget-1`), registers that load only when their value can change and the re-framer
 behind a gate of its own at the clock root (commits a1f770e and a36b491, runs `gating-1` and `gating-2`, after
 `gating-2a` failed with the gate nested), the pattern copy's prediction held with no slot to decide (0eaa192), the
@@ -85,6 +96,10 @@ would save at 1080p60 (about 0.9 mW, to about 49%); it is not designed.
 | leakage recovered after the tree, tree stage | 7.993 | 4.736 (59.2%) | 1.560 (19.5%) | `leak-1` |
 | commit c2d00e2, routed (setup missed, not signed off) | 8.480 | 5.047 (59.5%) | 1.816 (21.4%) | `full-6` |
 | release 1.1, signed database | 8.488 | 5.053 (59.5%) | 1.818 (21.4%) | `full-7`, `full-8` |
+| data and gap super blocks, tree stage (no recovery, 4 threads) | 8.362 | 3.727 (44.6%) | 1.874 (22.4%) | `packer-1` |
+| with leakage recovery and the port step, tree stage | 7.985 | 3.504 (43.9%) | 1.673 (21.0%) | `full-9` |
+| group gates, tree stage (not taken in) | 8.193 | 3.471 (42.4%) | 2.219 (27.1%) | `gates-2` |
+| shallow tree, tree stage (not taken in) | 7.799 | 3.392 (43.5%) | 1.548 (19.8%) | `tree-10` |
 
 Both ratios stay above their limits (40% and 15%) after three attempts against three causes that the breakdown
 shows (registers and logic clocked with nothing to do, the tree's delay chains, leakage); the best figures and what
