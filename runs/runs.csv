@@ -99,5 +99,5 @@ tree-8,8616007 hooks on full-8's placement,"failed: SRAM taps 10 ps late with tw
 tree-9,8616007 hooks on full-8's placement,"failed: cloned gate merged back into its original, clk_core spread 393 ps, eight port registers beyond 44.5 ps, 3,864 hold buffers",4,,-29.2 (tree stage),,,,,,,tree-9.rst
 tree-10,71d0111,"clock tree held at the pin on the packer's super blocks, from an empty build/: clk_core 376.8 / 416.9 / 499.9 ps, 2,751 hold buffers, 3 port registers beyond 44.5 ps, scan shift passes; power 7.80 / 3.39 (43.5%) / 1.55 (19.8%) mW against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for the main branch's release build at 8 threads",4,,-0.52 (tree stage),,,"+11.69 (+1.43 timed afresh)",,,,tree-10.rst
 tree-11,dbbb4b6,"tree-10 with the constraints read again before the tree's repair: same tree, 2,738 hold buffers, hold timed afresh +6.20 ps (tree-10 +1.43), scan shift passes; power 7.79 / 3.39 (43.5%) / 1.55 (19.8%) mW",4,,-1.22 (tree stage),,,"+11.20 (+6.20 timed afresh)",,,,tree-11.rst
-route-clock-1,6e67761 (route_layers.tcl with clock nets on M5 to M7),"full-10's tree routed with the clock nets on M5 to M7: port skew passes at every corner (full-10: 92.7 ps at SS), clk_core routed skew 121.1 ps (192.4), 10 clock pins over 60 ps at TT for the ECO; setup -14.1 ps and hold +5.4 ps before the ECO",12,,-14.1 (sign-off extraction before the ECO),,,+5.4,0,0,,route-clock-1.rst
+route-clock-1,"8e5eee9 with a3a9204's route_layers.tcl","full-10's tree routed with the clock nets on M5 to M7: port skew passes at every corner (full-10: 92.7 ps at SS), clk_core routed skew 121.1 ps (192.4), 10 clock pins over 60 ps at TT for the ECO; setup -14.1 ps and hold +5.4 ps before the ECO",12,,-14.1 (sign-off extraction before the ECO),,,+5.4,0,0,,route-clock-1.rst
 full-10,8e5eee9,"one make signoff from an empty build/, stopped in the ECO's first detailed route (DRT-1231); main route 8 min 31 s to zero violations; port skew 92.7 ps at SS on the main run (re-framer section clock detoured round the audio SRAMs); setup -24.3 ps and hold -22.9 ps before the ECO",12,,-24.3 (sign-off extraction before the ECO),,,-22.9,0,0,,full-10.rst
