@@ -137,7 +137,8 @@ $(PRE_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_ROUTED_ODB)
 
 # First round: eco.tcl repairs and legalises; a database with nothing to repair leaves it as 5_route.odb at once,
 # any other as 5_4_eco_placed.odb, which eco_route.tcl routes.
-ECO_SCRIPTS = $(addprefix $(PCON_ROOT)/flow/scripts/,eco.tcl eco_repair.tcl eco_clock_slew.tcl eco_route.tcl flat_names.tcl)
+ECO_SCRIPTS = $(addprefix $(PCON_ROOT)/flow/scripts/,eco.tcl eco_repair.tcl eco_clock_slew.tcl eco_route.tcl flat_names.tcl \
+	kept_wire_cuts.tcl)
 
 $(FLOW_ECO1_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(PRE_ECO_SIGNOFF)/parasitics/FF.spef $(ECO_SCRIPTS)
 	mkdir -p $(FLOW_ECO1_RESULTS)
@@ -168,7 +169,7 @@ ECO_SECOND_ROUND ?= 1
 ifeq ($(ECO_SECOND_ROUND),1)
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_ECO1_RESULTS)/5_route.odb $(MID_ECO_SIGNOFF)/parasitics/FF.spef \
 		$(PCON_ROOT)/flow/scripts/eco_incremental.tcl $(PCON_ROOT)/flow/scripts/eco_repair.tcl \
-		$(PCON_ROOT)/flow/scripts/flat_names.tcl
+		$(PCON_ROOT)/flow/scripts/flat_names.tcl $(PCON_ROOT)/flow/scripts/kept_wire_cuts.tcl
 	mkdir -p $(FLOW_ECO_RESULTS)
 	rm -f $@
 	cp $(FLOW_ECO1_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_4_eco_in.odb

@@ -192,6 +192,7 @@ dict for {name _} $stripped {
 }
 utl::info FLW 970 "Wires removed from $destroyed of [dict size $stripped] changed nets; every other wire stays"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+source [file join [file dirname [info script]] kept_wire_cuts.tcl]
 
 # Detailed route of the changed nets against the kept wires, with a violation report after every pass
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]

@@ -6,6 +6,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_4_eco_in.sdc
+source [file join [file dirname [info script]] kept_wire_cuts.tcl]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {

@@ -97,7 +97,8 @@ FLOW_STAGES = [
     {
         "name": "eco1_route",
         "variant": "eco1",
-        "files": ["flow/scripts/eco_clock_slew.tcl", "flow/scripts/eco.tcl", "flow/scripts/eco_route.tcl"],
+        "files": ["flow/scripts/eco_clock_slew.tcl", "flow/scripts/eco.tcl", "flow/scripts/eco_route.tcl",
+                  "flow/scripts/kept_wire_cuts.tcl"],
         "results": ["{results}/5_route.sdc", "{results}/5_route.odb"],
     },
     {
@@ -114,7 +115,7 @@ FLOW_STAGES = [
     {
         "name": "eco_route",
         "variant": "eco",
-        "files": ["flow/scripts/eco_incremental.tcl"],
+        "files": ["flow/scripts/eco_incremental.tcl", "flow/scripts/kept_wire_cuts.tcl"],
         "settings": ["ECO_SECOND_ROUND"],
         "results": ["{results}/5_route.sdc", "{results}/5_route.odb"],
     },
