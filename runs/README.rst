@@ -61,6 +61,8 @@ Runs after release 1.1:
   the clock tree's port-register step that fixes them
 - ``msa-1.rst``: a new MSA at a frame start of a running stream, settled in favour of the RTL, and probe
   ``gap_msa_change`` moved into the extra bench
+- ``eco-route-1.rst``: the first ECO round of ``full-10`` stopped on DRT-1231 at a kept wire cut inside its own
+  pin, and the ECO routes take such wires out before they start
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

@@ -90,3 +90,4 @@ msa-1,7d05c92 (probe at a28f0fc),"probe gap_msa_change at FILL_TARGET 32 and in 
 full-9,562a9ae,"make signoff at 8 threads, stopped in the main detailed route: three clk_core port registers 71 to 76 ps after the mean behind a slew buffer (limit 44.5 ps); with the port-register step on its placement the worst is +24.7 ps; global route -1.17 ps setup, no overflow",4,"40,374",-1.17 (global route),-2.3,0.0,+9.98 (tree stage),0,not routed,,full-9.rst
 gates-1,83d17a5 (RTL of 76a43e5),"clock tree failed twice (744f187 and 83d17a5): hold repair stopped at the buffer limit (7931 and 7991 hold buffers) after the balancing left the u_gate_buffer branch +401 and +286 ps late (clk_core skew 581 and 572 ps); bench 16 of 16, lockstep 12 of 12 with the four group counts at zero, probes 13 of 13 and one listed miss, mutants 29 of 30 and 18 of 20, coverage 99.7% / 99.5%; power not measured",4,,-219.2,,,,,,,gates-1.rst
 gates-2,3748692 (lockstep of d6b621c),"group gates with the bank leaf gates on the ungated clk_core, merged with the packer's super blocks, clock tree at 4 threads: tree stage complete with setup -10.2 ps as in main's release build (clk_core skew 112.3 ps, 5,194 hold buffers), bench 16 of 16, lockstep 12 of 12 with every group count at zero, probes 21 of 21 and two listed misses, mutants 27 of 30 and 18 of 20, coverage 99.8% / 99.3%; power 8.19 / 3.47 (42.4%) / 2.22 (27.1%) mW at SS against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for main's release build at the tree stage, the ungated clk_core tree +0.55 mW from leaves tapped earlier",4,"39,860",-10.2 (tree stage),,,+10.0,,,"16,739",gates-2.rst
+eco-route-1,8e5eee9 (full-10's first ECO round; kept_wire_cuts.tcl of 4c504bf),"first ECO round's detailed route of full-10's placed database at 4 threads: as committed it stops in pass 2 on DRT-1231 as in the build (a kept wire cut on a gcell line inside its own SE pin); with the kept wires cut inside their own pins taken out (26 nets) it reaches 0 violations in 5 passes (1,379 / 79 / 29 / 3 / 0, 874 s); timing with the flow's extraction, before the second round",4,,-12.8,-42.7,met,-19.7,,"0 after 5 passes (874 s)",,eco-route-1.rst

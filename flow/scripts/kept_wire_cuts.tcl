@@ -3,8 +3,8 @@
 # Take out every kept wire that the router cut inside one of its own pins
 # The router ends a wire without extension where its worker's box ends, on a gcell line. When a kept wire ends so
 # inside a pin, a pass of the ECO's route whose box edge falls on that line brings the pin into the box through the
-# cut end but finds none of its access points there, and stops with DRT-1231 (run eco-8). These nets keep their guides
-# and are routed again.
+# cut end but finds none of its access points there, and stops with DRT-1231 (run eco-route-1). These nets keep their
+# guides and are routed again.
 set block [ord::get_db_block]
 set grid [$block getGCellGrid]
 set grid_lines {}
