@@ -115,6 +115,9 @@ round's result is left to the second round. Both of its worst paths run through 
 pin was on the list of slow clock pins and received a slew buffer from the round, 43 ps of extra clock delay at SS.
 None of the 26 nets lies on those paths.
 
+The routed result holds 18 nets cut so again, left by this route's own last passes. The second round would take them
+out before its route.
+
 Not run
 -------
 
