@@ -59,4 +59,4 @@ ECO are paths into that late section.
 The early ``tx_ready_q`` at FF is the port step's tap, chosen for the mean at SS with placement estimates.
 
 Not run: the ECO's second round, GDS, the rest of the sign-off, the own reports and the release run. The ECO route's
-stop and the clock nets' layers are worked on in runs ``eco-8`` and ``route-clock-1``.
+stop and the clock nets' layers are worked on in runs ``eco-route-1`` and ``route-clock-1``.

@@ -71,7 +71,7 @@ first round with placement estimates, taps port registers that the tree leaves l
 nets on M5 to M7 (`route-clock-1`). Two builds of these sources have not been signed: `full-9`
 ([record](runs/full-9.rst)) was stopped for three port registers late behind a slew buffer, and `full-10`
 ([record](runs/full-10.rst)) failed port skew after the route, where the re-framer section's clock net had gone round
-the audio SRAMs, and stopped in the ECO's first detailed route on a pin without access point (`eco-8`). Group gates
+the audio SRAMs, and stopped in the ECO's first detailed route on a pin without access point (`eco-route-1`). Group gates
 in the video and audio sections (`gates-1`, `gates-2`) and a shallow clock tree (`tree-3` to `tree-11`) were built
 and measured at the tree stage and are not in the build: the gates raised idle to 27.1%, and the tree has not been
 routed. Open items are in `signoff/pending`.
