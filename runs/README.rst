@@ -55,6 +55,8 @@ Runs after release 1.1:
 - ``tree-base-1.rst``: the main branch's tree stage before the packer change, the baseline of ``packer-1``
 - ``ndr-2.rst``: the clock tree's double-spacing rule measured on ``full-8``'s databases and dropped
 - ``leak-2.rst``: leakage recovery carried through route, ECO and sign-off
+- ``eco-8.rst``: cloned names that read back from a SPEF, and wire estimates for the ECO's new nets, on ``full-8``'s
+  databases
 - ``gates-1.rst`` and ``gates-2.rst``: group gates in the video and audio sections, failed at the tree stage with the
   bank leaf gates on the buffer branch, and built with them on the ungated tree, where idle rose (not taken in)
 - ``tree-3.rst``: release 1.1's clock insertion delay level by level, and its hold buffers by cause
