@@ -26,8 +26,8 @@ final2 cts,8a0c67f hooks on the full-2 placement,clock tree and repair,4,,+1.1,,
 s1,1bb2046 (flow 52d2e04),whole sign-off with signoff 1.6d,4,"48,994",-12.1,-15.5,met,-13.8 (FF),0,"0 (drc, routing pass)","18,575",full-1.rst
 full-2 final,d24a0ca,detailed route and GDS,4,"42,306 logic, 11 macros",+22.6,0,met,,0,0,"18,551",full-2.rst
 full2,d24a0ca,whole sign-off,4,"42,306 logic, 11 macros",+22.6,0,met,-21.3 (FF),0,"0 (drc, routing pass)","18,551",full-2.rst
-eco-2,d24a0ca (flow 4376b23),ECO repair before its route,4,"319 cells added",+3.1 (unwired),0,met,+10.0 (FF unwired),,not routed,,eco-2.rst
-eco-2b,d24a0ca,ECO repair with TT clock slew and 10 ps setup in hand,4,"355 cells added",+11.8 (unwired),0,met,+10.0 (unwired),,not routed,,eco-2.rst
+eco-2,d24a0ca (flow 4376b23),ECO repair before its route,4,319 cells added,+3.1 (unwired),0,met,+10.0 (FF unwired),,not routed,,eco-2.rst
+eco-2b,d24a0ca,ECO repair with TT clock slew and 10 ps setup in hand,4,355 cells added,+11.8 (unwired),0,met,+10.0 (unwired),,not routed,,eco-2.rst
 full-3 cts,d24a0ca (flow 7a64f11),clock tree and repair,4,"6,206 hold buffers",-0.09,,,+9.6 (FF),,,"17,863",full-3.rst
 full-3 grt,d24a0ca (flow 7a64f11),global route and repair,4,"375 hold buffers, 448 buffers",-11.6,,,,0,,"18,369",full-3.rst
 full-3 pre-eco,d24a0ca (flow cec47ed),sign-off parasitics and slack before the ECO,4,,+2.4,0,met,-6.5 (FF),0,0 (detailed route),,full-3.rst
@@ -35,10 +35,10 @@ full-3 eco,d24a0ca (flow cec47ed),ECO repair before its route,4,"276 cells added
 eco-3,d24a0ca (flow a064508),ECO repair before its route on the full-3 routed database,4,"275 cells added, 1 resized, 2 Vt swaps",+10.8 (unwired),0,met,+10.0 (unwired),,not routed,,full-3.rst
 full-3 eco route,d24a0ca (flow cec47ed),ECO detailed route,4,,,,,,,"stopped in pass 2 (DRT-1231), 1,025 after pass 1",,full-3.rst
 eco-4,d24a0ca (flow e770cbb),ECO repair and detailed route with the neighbours' nets taken out,4,"275 cells added, 1 resized, 2 Vt swaps",+10.8 (unwired),0,met,+10.0 (unwired),,"8,618 after pass 0, 1,319 after pass 1, stopped in pass 2 (DRT-1231)",,eco-4.rst
-full-3 base-full,d24a0ca (flow e770cbb),whole sign-off of the routed main run,4,"39,664 logic cells",+2.4,0,met,-6.5 (FF),0,"0 (drc passes)","5,899 (cells)",full-3.rst
+full-3 base-full,d24a0ca (flow e770cbb),whole sign-off of the routed main run,4,"39,664 logic cells",+2.4,0,met,-6.5 (FF),0,0 (drc passes),"5,899 (cells)",full-3.rst
 rtl-base,d24a0ca (flow e770cbb),sign-off rtl check alone on the routed main run,4,,,,,,,,,full-3.rst
 full-3 eco route 3,d24a0ca (flow e3fe595),ECO detailed route with every signal net drawn again,4,"275 cells added, 1 resized, 2 Vt swaps",+6.65 (flow extraction),0,met,,,"0 after 7 passes (7,166 s)",,full-3.rst
-full-3 eco sign-off,d24a0ca (flow e3fe595),whole sign-off of the ECO database,4,"39,939 logic cells",+6.6,0,met,-7.9 (FF),0,"0 (drc passes)","5,920 (cells)",full-3.rst
+full-3 eco sign-off,d24a0ca (flow e3fe595),whole sign-off of the ECO database,4,"39,939 logic cells",+6.6,0,met,-7.9 (FF),0,0 (drc passes),"5,920 (cells)",full-3.rst
 full-4,d24a0ca (flow ac7c09e),detailed route of the clean rebuild,4,,-11.55 (global route),,,,0,"0 after 7 passes (7,044 s)",,full-4.rst
 full-4 pre-eco,d24a0ca (flow ac7c09e),sign-off's timing of the routed main run,4,,+2.4,0,met,-6.5 (FF),,,,full-4.rst
 dont-use-1,d24a0ca (flow ac7c09e with four AND-OR masters kept out),detailed-route pass 0,4,"31,290 synthesized",-38.95 (global route),,,,,"11,243 after pass 0",,dont-use-1.rst
@@ -46,30 +46,30 @@ full-4 eco1,d24a0ca (flow ac7c09e),first ECO round: repair and detailed route wi
 full-4 mid-eco,d24a0ca (flow ac7c09e),sign-off's timing of the first ECO round's database,4,,+6.6,0,met,-7.9 (FF),,,,full-4.rst
 full-4 eco,d24a0ca (flow ac7c09e),second ECO round: repair and detailed route of the changed nets against the kept wires,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"1,150 after pass 0; stopped in pass 1",,full-4.rst
 eco-5,d24a0ca (flow f2a1919),second ECO round: changed nets routed against the kept wires with the non-default rules taken off,4,"29 cells added, 1 Vt swap",+13.7 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,577 s)",,eco-5.rst
-eco5-full,d24a0ca (flow f2a1919),whole sign-off of the second ECO round's database: SIGNOFF PASS,4,"39,968 logic cells",+13.7,0,met,+9.9 (FF),0,"0 (drc passes)","5,923 (cells)",eco-5.rst
+eco5-full,d24a0ca (flow f2a1919),whole sign-off of the second ECO round's database: SIGNOFF PASS,4,"39,968 logic cells",+13.7,0,met,+9.9 (FF),0,0 (drc passes),"5,923 (cells)",eco-5.rst
 eco-6 eco1,d24a0ca (flow 8752181),first ECO round: changed nets routed against the kept wires with the non-default rules taken off,4,"275 cells added, 1 resized, 2 Vt swaps",,,,,,"0 after 6 passes (1,750 s)",,eco-6.rst
 eco-6 mid-eco,d24a0ca (flow 8752181),sign-off's timing of the first ECO round's database,4,,+11.2,0,met,-6.8 (FF),,,,eco-6.rst
-eco-6 eco,d24a0ca (flow 8752181),second ECO round on eco-6's first round,4,"9 cells added",+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,589 s)",,eco-6.rst
-eco-6 sign-off,d24a0ca (flow 8752181),whole sign-off in make signoff: record failed on hold (+10.0 against -7.9 recorded),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
-eco6-full,d24a0ca (flow 8752181),whole sign-off of the eco-6 database with the renewed slack record: SIGNOFF PASS,4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",eco-6.rst
-release-1,d24a0ca (flow 8752181),signoff run --release on the eco-6 database: SIGNOFF PASS; release 1.0 not made (no clean rebuild in one run),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",handoff-1.rst
+eco-6 eco,d24a0ca (flow 8752181),second ECO round on eco-6's first round,4,9 cells added,+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,589 s)",,eco-6.rst
+eco-6 sign-off,d24a0ca (flow 8752181),whole sign-off in make signoff: record failed on hold (+10.0 against -7.9 recorded),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,0 (drc passes),"5,921 (cells)",eco-6.rst
+eco6-full,d24a0ca (flow 8752181),whole sign-off of the eco-6 database with the renewed slack record: SIGNOFF PASS,4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,0 (drc passes),"5,921 (cells)",eco-6.rst
+release-1,d24a0ca (flow 8752181),signoff run --release on the eco-6 database: SIGNOFF PASS; release 1.0 not made (no clean rebuild in one run),4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,0 (drc passes),"5,921 (cells)",handoff-1.rst
 eco-probe-1,d24a0ca (flow 8752181),"probes of eco-6: a net split by the first round keeps its old extracted wire on the driver (u_rate_buffer/fill_level[4]/SI read +22.7 ps in the session, -6.8 ps routed); 144 wire pairs at layer spacing beside clock-rule nets (18 before the ECO)",4,,,,,-6.8 (FF; session +22.7),,,,eco-probe-1.rst
-full-5,d24a0ca (flow 61ad190),"make signoff from an empty build/: detailed route of the main run",4,,,,,,0,"0 after 7 passes (6,995 s)",,full-5.rst
+full-5,d24a0ca (flow 61ad190),make signoff from an empty build/: detailed route of the main run,4,,,,,,0,"0 after 7 passes (6,995 s)",,full-5.rst
 full-5 pre-eco,d24a0ca (flow 61ad190),sign-off's timing of the routed main run,4,,+2.4,0,met,-6.5 (FF),,,,full-5.rst
 full-5 eco1,d24a0ca (flow 61ad190),first ECO round,4,"275 cells added, 1 resized, 2 Vt swaps",,,,,,"0 after 6 passes (1,625 s)",,full-5.rst
 full-5 mid-eco,d24a0ca (flow 61ad190),sign-off's timing of the first ECO round's database,4,,+11.2,0,met,-6.8 (FF),,,,full-5.rst
-full-5 eco,d24a0ca (flow 61ad190),second ECO round,4,"9 cells added",+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,524 s)",,full-5.rst
-full-5 sign-off,d24a0ca (flow 61ad190),"whole sign-off in make signoff: SIGNOFF PASS, 29 checks (lock not applicable in the clone)",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",full-5.rst
-release-2,d24a0ca (flow 61ad190),"signoff run --release on full-5's build, in a checkout beside the locked limits: SIGNOFF PASS, 30 checks; release 1.0",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,"0 (drc passes)","5,921 (cells)",full-5.rst
+full-5 eco,d24a0ca (flow 61ad190),second ECO round,4,9 cells added,+11.2 (estimated),0,met,+10.0 (estimated),,"0 after 4 passes (1,524 s)",,full-5.rst
+full-5 sign-off,d24a0ca (flow 61ad190),"whole sign-off in make signoff: SIGNOFF PASS, 29 checks (lock not applicable in the clone)",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,0 (drc passes),"5,921 (cells)",full-5.rst
+release-2,d24a0ca (flow 61ad190),"signoff run --release on full-5's build, in a checkout beside the locked limits: SIGNOFF PASS, 30 checks; release 1.0",4,"39,948 logic cells",+11.2,0,met,+10.0 (FF),0,0 (drc passes),"5,921 (cells)",full-5.rst
 power-budget-1,d5e343b (flow 61ad190),"clock tree, power report and unit-by-role probe: 9.54 / 6.17 (64.6%) / 2.70 (28.3%) mW at SS",4,,,,,,,,,power-budget-1.rst
 route-map-1,d5e343b (flow 61ad190),"detailed route of the global-routed database stopped after two passes (12,425 / 1,528), violations mapped",4,,,,,,,"1,528 after pass 1",,route-map-1.rst
-tree-1,d5e343b (flow 61ad190),"clock tree with BUFx4/6f/8/12 in place of BUFx12 alone (not committed): 8.89 / 5.63 (63.3%) / 2.41 (27.1%) mW at SS",4,,"+0.5 (tree stage; -0.1 with BUFx12 alone)",,,+9.8,,,,tree-1.rst
-gating-1,a1f770e,"clock tree, power report and probe: 8.66 / 5.32 (61.5%) / 2.36 (27.3%) mW at SS",4,,"+0.6 (tree stage)",,,+7.8,,,,gating-1.rst
-tree-2,a1f770e with BUFx2 delay chains,"clock tree variant on the placement of gating-1, power report: 8.19 / 4.85 (59.2%) / 2.03 (24.7%) mW at SS",4,,"+0.9 (tree stage)",,,+6.6,,,,tree-2.rst
+tree-1,d5e343b (flow 61ad190),clock tree with BUFx4/6f/8/12 in place of BUFx12 alone (not committed): 8.89 / 5.63 (63.3%) / 2.41 (27.1%) mW at SS,4,,+0.5 (tree stage; -0.1 with BUFx12 alone),,,+9.8,,,,tree-1.rst
+gating-1,a1f770e,"clock tree, power report and probe: 8.66 / 5.32 (61.5%) / 2.36 (27.3%) mW at SS",4,,+0.6 (tree stage),,,+7.8,,,,gating-1.rst
+tree-2,a1f770e with BUFx2 delay chains,"clock tree variant on the placement of gating-1, power report: 8.19 / 4.85 (59.2%) / 2.03 (24.7%) mW at SS",4,,+0.9 (tree stage),,,+6.6,,,,tree-2.rst
 gating-2a,0eaa192 (flow 2d0cf22),"clock tree: failed, re-framer branch 65 to 100 ps late, clk_core skew 162 ps; power not read",4,,,,,-67,,,,gating-2a.rst
 packer-study-1,0eaa192,"study of the packer at 1080p60 (no RTL): about 0.9 mW estimated, not made in release 1.1",4,,,,,,,,,packer-study-1.rst
-gating-2,c2d00e2,"clock tree of the release build, power report: 8.38 / 4.99 (59.5%) / 1.77 (21.2%) mW at SS",4,,"-0.4 (tree stage)",,,+9.6,,,,gating-2.rst
-leak-1,c2d00e2 with PCON_RECOVER_POWER=100,"clock tree with leakage recovery, power report: 7.99 / 4.74 (59.2%) / 1.56 (19.5%) mW at SS",4,,"-0.6 (tree stage)",,,+10.5,,,,leak-1.rst
+gating-2,c2d00e2,"clock tree of the release build, power report: 8.38 / 4.99 (59.5%) / 1.77 (21.2%) mW at SS",4,,-0.4 (tree stage),,,+9.6,,,,gating-2.rst
+leak-1,c2d00e2 with PCON_RECOVER_POWER=100,"clock tree with leakage recovery, power report: 7.99 / 4.74 (59.2%) / 1.56 (19.5%) mW at SS",4,,-0.6 (tree stage),,,+10.5,,,,leak-1.rst
 full-6,c2d00e2,"make signoff from an empty build/: FAILED, setup -23.9 ps at gen_bank[7] address after both ECO rounds; routed 8.48 / 5.05 (59.5%) / 1.82 (21.4%) mW",4,"40,101",-23.9,,,+9.5,0,0,"5,918",full-6.rst
 eco-7,c2d00e2 (ECO of 6350d92),"both ECO rounds on full-6 main run, no pin swaps; whole sign-off PASS (eco-record3, figures recorded)",4,"40,102",+10.8,,,+9.5,0,0,"5,918",eco-7.rst
 full-7,9e042c4 (started at fb2f509),"one make signoff from an empty build/, checkout moved twice: SIGNOFF PASS (29), release run PASS (30); 8.49 / 5.05 (59.5%) / 1.82 (21.4%) mW",4,"40,102",+10.8,,,+9.5,0,0,"5,918",full-7.rst
@@ -97,9 +97,9 @@ tree-6,8616007 hooks on full-8's placement,"tree-5 with the scan chains reordere
 tree-7,8616007 hooks on full-8's placement,"failed: BUFx6f tree, clk_core skew 207.2 ps, 25 clock pins over 60 ps, 3,658 hold buffers",4,,-2.00 (tree stage),,,,,,,tree-7.rst
 tree-8,8616007 hooks on full-8's placement,"failed: SRAM taps 10 ps late with two final tap passes, macros 391.0 to 504.4 ps, 3,690 hold buffers",4,,-1.53 (tree stage),,,+8.56,,,,tree-8.rst
 tree-9,8616007 hooks on full-8's placement,"failed: cloned gate merged back into its original, clk_core spread 393 ps, eight port registers beyond 44.5 ps, 3,864 hold buffers",4,,-29.2 (tree stage),,,,,,,tree-9.rst
-tree-10,71d0111,"clock tree held at the pin on the packer's super blocks, from an empty build/: clk_core 376.8 / 416.9 / 499.9 ps, 2,751 hold buffers, 3 port registers beyond 44.5 ps, scan shift passes; power 7.80 / 3.39 (43.5%) / 1.55 (19.8%) mW against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for the main branch's release build at 8 threads",4,,-0.52 (tree stage),,,"+11.69 (+1.43 timed afresh)",,,,tree-10.rst
-tree-11,dbbb4b6,"tree-10 with the constraints read again before the tree's repair: same tree, 2,738 hold buffers, hold timed afresh +6.20 ps (tree-10 +1.43), scan shift passes; power 7.79 / 3.39 (43.5%) / 1.55 (19.8%) mW",4,,-1.22 (tree stage),,,"+11.20 (+6.20 timed afresh)",,,,tree-11.rst
-route-clock-1,"8e5eee9 with a3a9204's route_layers.tcl","full-10's tree routed with the clock nets on M5 to M7: port skew passes at every corner (full-10: 92.7 ps at SS), clk_core routed skew 121.1 ps (192.4), 10 clock pins over 60 ps at TT for the ECO; setup -14.1 ps and hold +5.4 ps before the ECO",12,,-14.1 (sign-off extraction before the ECO),,,+5.4,0,0,,route-clock-1.rst
-full-10,8e5eee9,"one make signoff from an empty build/, stopped in the ECO's first detailed route (DRT-1231); main route 8 min 31 s to zero violations; port skew 92.7 ps at SS on the main run (re-framer section clock detoured round the audio SRAMs); setup -24.3 ps and hold -22.9 ps before the ECO",12,,-24.3 (sign-off extraction before the ECO),,,-22.9,0,0,,full-10.rst
-eco-route-1,8e5eee9 (full-10's first ECO round; kept_wire_cuts.tcl of 4c504bf),"first ECO round's detailed route of full-10's placed database at 4 threads: as committed it stops in pass 2 on DRT-1231 as in the build (a kept wire cut on a gcell line inside its own SE pin); with the kept wires cut inside their own pins taken out (26 nets) it reaches 0 violations in 5 passes (1,379 / 79 / 29 / 3 / 0, 874 s); timing with the flow's extraction, before the second round",4,,-12.8,-42.7,met,-19.7,,"0 after 5 passes (874 s)",,eco-route-1.rst
-eco-8,"0a96fb2 (full-8's databases, changes of 22fc65b and d27f810)","cloned names without a '/' (SPEF reads back with no STA-1648/1650 warning, 20 and 4 before) and placement estimates under the ECO's extraction (setup +11.7 ps after the first repair pass, 344 cells in place of 379)",12,,,,,,,,,eco-8.rst
+tree-10,71d0111,"clock tree held at the pin on the packer's super blocks, from an empty build/: clk_core 376.8 / 416.9 / 499.9 ps, 2,751 hold buffers, 3 port registers beyond 44.5 ps, scan shift passes; power 7.80 / 3.39 (43.5%) / 1.55 (19.8%) mW against 7.97 / 3.48 (43.7%) / 1.65 (20.8%) for the main branch's release build at 8 threads",4,,-0.52 (tree stage),,,+11.69 (+1.43 timed afresh),,,,tree-10.rst
+tree-11,dbbb4b6,"tree-10 with the constraints read again before the tree's repair: same tree, 2,738 hold buffers, hold timed afresh +6.20 ps (tree-10 +1.43), scan shift passes; power 7.79 / 3.39 (43.5%) / 1.55 (19.8%) mW",4,,-1.22 (tree stage),,,+11.20 (+6.20 timed afresh),,,,tree-11.rst
+route-clock-1,8e5eee9 with a3a9204's route_layers.tcl,"full-10's tree routed with the clock nets on M5 to M7: port skew passes at every corner (full-10: 92.7 ps at SS), clk_core routed skew 121.1 ps (192.4), 10 clock pins over 60 ps at TT for the ECO; setup -14.1 ps and hold +5.4 ps before the ECO",4,,-14.1 (sign-off extraction before the ECO),,,+5.4,0,0,,route-clock-1.rst
+full-10,8e5eee9,"one make signoff from an empty build/, stopped in the ECO's first detailed route (DRT-1231); main route 8 min 31 s to zero violations; port skew 92.7 ps at SS on the main run (re-framer section clock detoured round the audio SRAMs); setup -24.3 ps and hold -22.9 ps before the ECO",4,,-24.3 (sign-off extraction before the ECO),,,-22.9,0,0,,full-10.rst
+eco-route-1,8e5eee9 (full-10's first ECO round; kept_wire_cuts.tcl of 4c504bf),"first ECO round's detailed route of full-10's placed database at 4 threads: as committed it stops in pass 2 on DRT-1231 as in the build (a kept wire cut on a gcell line inside its own SE pin); with the kept wires cut inside their own pins taken out (26 nets) it reaches 0 violations in 5 passes (1,379 / 79 / 29 / 3 / 0, 874 s); timing with the flow's extraction, before the second round",4,,-12.8,-42.7,met,-19.7,,0 after 5 passes (874 s),,eco-route-1.rst
+eco-8,"0a96fb2 (full-8's databases, changes of 22fc65b and d27f810)","cloned names without a '/' (SPEF reads back with no STA-1648/1650 warning, 20 and 4 before) and placement estimates under the ECO's extraction (setup +11.7 ps after the first repair pass, 344 cells in place of 379)",4,,,,,,,,,eco-8.rst
