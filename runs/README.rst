@@ -68,6 +68,8 @@ Runs after release 1.1:
   the clock tree's port-register step that fixes them
 - ``full-10.rst``: the second build, failed port skew after the route and stopped in the ECO's first detailed route
 - ``route-clock-1.rst``: the clock nets routed on M5 to M7, above the SRAMs, on ``full-10``'s tree
+- ``full-11.rst``: the ECO and the whole sign-off on ``full-10``'s tree and ``route-clock-1``'s route, and the
+  release run, both passing; not a rebuild from an empty ``build/``
 - ``msa-1.rst``: a new MSA at a frame start of a running stream, settled in favour of the RTL, and probe
   ``gap_msa_change`` moved into the extra bench
 - ``eco-route-1.rst``: the first ECO round of ``full-10`` stopped on DRT-1231 at a kept wire cut inside its own

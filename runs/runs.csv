@@ -103,3 +103,4 @@ route-clock-1,8e5eee9 with a3a9204's route_layers.tcl,"full-10's tree routed wit
 full-10,8e5eee9,"one make signoff from an empty build/, stopped in the ECO's first detailed route (DRT-1231); main route 8 min 31 s to zero violations; port skew 92.7 ps at SS on the main run (re-framer section clock detoured round the audio SRAMs); setup -24.3 ps and hold -22.9 ps before the ECO",4,,-24.3 (sign-off extraction before the ECO),,,-22.9,0,0,,full-10.rst
 eco-route-1,8e5eee9 (full-10's first ECO round; kept_wire_cuts.tcl of 4c504bf),"first ECO round's detailed route of full-10's placed database at 4 threads: as committed it stops in pass 2 on DRT-1231 as in the build (a kept wire cut on a gcell line inside its own SE pin); with the kept wires cut inside their own pins taken out (26 nets) it reaches 0 violations in 5 passes (1,379 / 79 / 29 / 3 / 0, 874 s); timing with the flow's extraction, before the second round",4,,-12.8,-42.7,met,-19.7,,0 after 5 passes (874 s),,eco-route-1.rst
 eco-8,"0a96fb2 (full-8's databases, changes of 22fc65b and d27f810)","cloned names without a '/' (SPEF reads back with no STA-1648/1650 warning, 20 and 4 before) and placement estimates under the ECO's extraction (setup +11.7 ps after the first repair pass, 344 cells in place of 379)",4,,,,,,,,,eco-8.rst
+full-11,9f1f455 (record cb82b58),"make signoff on full-10's stages to the tree and route-clock-1's route, kept by content stamps: ECO rounds 94 and 11 cells, routes 419 s and 385 s to zero violations; whole sign-off passed all but record, release run SIGNOFF PASS with 30 checks; 8.17 / 3.61 (44.2%) / 1.76 (21.5%) mW",4,"41,442",+10.3,,,+7.3,0,0,"6,136",full-11.rst

@@ -53,8 +53,8 @@ that build (run `release-4`, in a worktree of a6a9fd9 beside the locked limits) 
 `signoff/pending`. Commit cc7b35d, first named release 1.1, holds the same design: its build, `full-7`
 ([record](runs/full-7.rst)), gave the same final DEF, but its checkout was moved twice while it ran.
 
-Since release 1.1, the sources on `main` carry changes that no build has yet signed, and release 1.1 stays the
-signed design. The two faults that the probe cases found after its build are fixed (see `runs/bench.rst`, Probe
+Since release 1.1, the sources on `main` carry changes that no release build has yet signed, and release 1.1 stays the
+released design. The two faults that the probe cases found after its build are fixed (see `runs/bench.rst`, Probe
 cases). The scheduler keeps two waiting line groups, the interface bounds a `tx_ready` hold in core cycles, and a
 longer hold cuts the video and sets `STATUS.line_overflow` (run `ready-hold-1`, [record](runs/ready-hold-1.rst)). For
 a frame sent whole in the blanking of the regenerated frame the RTL's overflow is right, and the model's read bound
@@ -68,10 +68,17 @@ The packer carries the stream in data super blocks and runs its idle generator i
 gated there (run `packer-1`, [record](runs/packer-1.rst)). The flow recovers leakage after the tree (`leak-2`), builds
 the tree without the double-spacing rule (`ndr-2`), names cloned nets so that the SPEF reads back, times the ECO's
 first round with placement estimates, taps port registers that the tree leaves late (`full-9`) and routes the clock
-nets on M5 to M7 (`route-clock-1`). Two builds of these sources have not been signed: `full-9`
-([record](runs/full-9.rst)) was stopped for three port registers late behind a slew buffer, and `full-10`
-([record](runs/full-10.rst)) failed port skew after the route, where the re-framer section's clock net had gone round
-the audio SRAMs, and stopped in the ECO's first detailed route on a pin without access point (`eco-route-1`). Group gates
+nets on M5 to M7 (`route-clock-1`). The first build of these sources, `full-9` ([record](runs/full-9.rst)), was
+stopped for three port registers late behind a slew buffer, and the second, `full-10` ([record](runs/full-10.rst)),
+failed port skew after the route, where the re-framer section's clock net had gone round the audio SRAMs, and stopped
+in the ECO's first detailed route on a pin without access point (`eco-route-1`). Run `full-11`
+([record](runs/full-11.rst)) then carried `full-10`'s tree, routed with the clock nets on M5 to M7, through both ECO
+rounds and the whole sign-off: every check passed but `record`, whose figures were then written from that run, and
+`signoff run signoff/pcon.toml --release` on the same build ended SIGNOFF PASS with 30 checks, `lock` among them
+(setup +10.3 ps at SS, hold +7.3 ps at FF, port skew 35.2 ps, no DRC violation). Its power report reads 8.168 /
+3.611 (44.2%) / 1.760 (21.5%) mW, so both ratios still miss. `full-11` kept the stages up to the main run's final
+stage from `full-10` and `route-clock-1` by their content stamps, so it is not a rebuild from an empty `build/`, and
+no release has been named from it. Group gates
 in the video and audio sections (`gates-1`, `gates-2`) and a shallow clock tree (`tree-3` to `tree-11`) were built
 and measured at the tree stage and are not in the build: the gates raised idle to 27.1%, and the tree has not been
 routed. Open items are in `signoff/pending`.
@@ -100,6 +107,7 @@ would save at 1080p60 (about 0.9 mW, to about 49%); it is not designed.
 | with leakage recovery and the port step, tree stage | 7.985 | 3.504 (43.9%) | 1.673 (21.0%) | `full-9` |
 | group gates, tree stage (not taken in) | 8.193 | 3.471 (42.4%) | 2.219 (27.1%) | `gates-2` |
 | shallow tree, tree stage (not taken in) | 7.799 | 3.392 (43.5%) | 1.548 (19.8%) | `tree-10` |
+| sources after release 1.1, signed database (not a release) | 8.168 | 3.611 (44.2%) | 1.760 (21.5%) | `full-11` |
 
 Both ratios stay above their limits (40% and 15%) after three attempts against three causes that the breakdown
 shows (registers and logic clocked with nothing to do, the tree's delay chains, leakage); the best figures and what
@@ -218,7 +226,7 @@ Power figures rest on the typical-only fakeram views for the SRAMs and count sta
 | `tb/` | the self-checking testbench; `tb/power/` holds the driver that records activity in the bench's power window |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hook scripts |
-| `scripts/` | floorplan check, bump list, RS table generator, layout picture, scan shift simulation, four-state check, lockstep test, SLVT, utilization, power and IR reports, clock-rule spacing report, hand-off views and their LEF check |
+| `scripts/` | floorplan check, bump list, RS table generator, layout picture, scan shift simulation, four-state check, lockstep test, SLVT, utilization, power and IR reports, clock-rule spacing report, hand-off views and their LEF check, the sign-off record writer |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items (`pending`) |
 | `runs/` | run table, run records, pictures and the probe scripts of the records (`runs/probes/`) |
 
