@@ -16,13 +16,16 @@ ingress and register file (blue), crossing FIFO (violet), rate buffer (green), t
 
 ## Status
 
+The design is not signed off, because the idle and 1080p60 power ratios are missed in every release and the
+sources on `main` have not been rebuilt from an empty `build/` (both stand in `signoff/pending`).
+
 The RTL was frozen at commit 1bb2046, and the outline was fixed then from the measured cell area: the die is 257.04 x
 144.72 um (37,199 um2) around a core of 252.72 x 140.4 um, 1.8 to 1. Two RTL changes have been made since, in commit
 d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst)): the rate-buffer bank clock gates
 are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
 gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
 
-The design is **signed off** from a clean rebuild. Run `full-5` ([record](runs/full-5.rst)) was one `make signoff`
+Run `full-5` ([record](runs/full-5.rst)) was one `make signoff`
 in a clean clone of commit 61ad190 with an empty `build/`: the main run to GDS, the two ECO rounds and the whole
 sign-off, which ended SIGNOFF PASS (29 checks passed; the clone stood where the locked limits could not be found,
 so `lock` was not applicable there), with setup +11.2 ps at SS and hold +10.0 ps at FF in `func` and `shift`, no pin
