@@ -144,9 +144,9 @@ Each reset resets its own domain only, and flushes both sides of the crossings b
      - ``cfg_rsp_valid`` falls at once (asynchronously); ``rx_*`` are ignored; every register returns to its reset
        value; queued responses are lost. The core domain stops video, empties the sample store, forgets the held
        infoframes and the last audio timestamp, finishes the island packet that it is sending, and then sends gap
-       groups. The core keeps its copies of the FRL rate and lane count and of every other
-       copied register until one of them is written again, and that write copies all five (see Collisions and
-       order).
+       groups. A CTS computation in progress, and a CTS that waits to be sent, are dropped. The core keeps its
+       copies of the FRL rate and lane count and of every other copied register until one of them is written again,
+       and that write copies all five (see Collisions and order).
    * - ``rst_link_n`` rises
      - ``rx_*`` are captured from the third rising edge of ``clk_link`` after the rise. Symbols in the two cycles
        before are ignored and have no effect. The unpacker starts in blanking, so a packet may start in the first
@@ -235,7 +235,8 @@ a bit stream, red, green, blue, most significant bit first, packed into its byte
 per component a lane carries one component per cycle, so three data cycles carry four pixels. At 10 bits a lane
 carries four pixels in 15 bytes, so 15 data cycles carry 16 pixels. A line must carry ``hwidth`` pixels (from the MSA);
 ``hwidth`` must be a multiple of four. Pixel data after ``hwidth`` pixels in a line is discarded; a line that ends
-short is completed with black pixels, and either case counts as malformed.
+short is completed with black pixels, and either case counts as malformed. A long line counts once its extra data
+completes a pixel on every lane. Fewer extra bytes are discarded without a count.
 
 Secondary-data packets
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -259,7 +260,8 @@ of one valid data cycle, lane 0 in bits 7:0. The header word carries ``HB0`` (la
 
 A packet whose ``HB3`` does not match is dropped and counts as a header ECC error. A packet with a length outside 1 to
 16, a control symbol before its last payload word, or anything but SE after it, is dropped and counts as malformed.
-Packets of an unknown type with a good header are skipped without a count.
+Packets of an unknown type with a good header and a length of 1 to 16 are skipped without a count. A malformed
+cycle inside a packet drops the packet, which counts once as malformed.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -286,7 +288,7 @@ Packets of an unknown type with a good header are skipped without a count.
      - word 0: Maud in bits 23:0; word 1: Naud in bits 23:0
    * - ``0x04``
      - infoframe
-     - infoframe type (for example ``0x82``)
+     - infoframe type (for example ``0x82``), which must equal the infoframe's HB0 and keys the store
      - 8
      - 32 bytes, byte ``b`` in word ``b/4`` at bits ``8(b mod 4)+7:8(b mod 4)``: the HDMI infoframe's HB0 to HB2,
        then PB0 to PB27, then one zero byte
@@ -341,7 +343,8 @@ did, and a read that then finds the rate buffer empty is an underflow (see Colli
 
 An MSA with another component depth, an ``hwidth`` that is zero or not a multiple of four, ``hwidth`` above
 ``htotal``, ``vheight`` zero or above ``vtotal``, ``htotal`` or ``vtotal`` above 16,383, or Mvid or Nvid zero is
-malformed, and video stays stopped until a valid MSA arrives.
+malformed, and video stays stopped until a valid MSA arrives. An invalid MSA while video runs stops it at the next
+regenerated frame start.
 
 Stream stop
 ^^^^^^^^^^^
@@ -352,7 +355,9 @@ packer's pipeline, which are sent), empties the rate buffer and sends no further
 is cut therefore carries fewer than ``hwidth / 2`` video groups. Where the packer holds a line's video back for gap
 super blocks (see FRL character stream), the cut line can lack the words held back as well, up to the words by which
 the fill can exceed its level without held-back reads (``F`` less ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, see PCS
-ready pattern). Video starts again at the next frame start after a valid MSA, once the rate buffer holds
+ready pattern). While ``tx_ready`` keeps its pattern, the last line or video group is transferred within eight
+``clk_core`` cycles of the edge at which the stop leaves the crossing FIFO or clears the core's copy of
+``CONTROL.video_enable``. Video starts again at the next frame start after a valid MSA, once the rate buffer holds
 ``FILL_TARGET`` words.
 
 Register map
@@ -360,7 +365,8 @@ Register map
 
 Registers are 32 bits wide and word addressed. Address bits 1:0 and bits 31:16 of the address word are ignored. They are written and read only in band,
 by register packets in the DP stream, and live in the link domain. Reads of unmapped addresses return 0; writes to
-them and to read-only registers are ignored.
+them and to read-only registers are ignored. Bits outside the fields read 0 and are ignored on write, and range checks
+look at the field alone. ``SCRATCH`` holds 32 bits.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +399,8 @@ them and to read-only registers are ignored.
      - RW
      - ``0x400``
      - bits 11:0, rate-buffer fill in words at which video starts and which the fill monitor holds; a write outside
-       16 to 1984 is ignored
+       16 to 1984 is ignored. It must exceed ``(htotal - hwidth) / 4 + 48`` words plus the words by which the
+       stream's pixel data can run behind an even spread over its active part
    * - ``0x10``
      - ``STATUS``
      - RO, W1C
@@ -425,7 +432,8 @@ them and to read-only registers are ignored.
      - ``AUDIO_CTS``
      - RO
      - 0
-     - bits 19:0, the last CTS sent
+     - bits 19:0, the last CTS sent. After a core reset it reads 0 once the status has been copied again, until the
+       next CTS is sent
    * - ``0x28``
      - ``AUDIO_WINDOW``
      - RW
@@ -441,8 +449,8 @@ them and to read-only registers are ignored.
      - RO
      - 0
      - bits 3:0 rate and bit 4 ``four_lanes`` as the core holds them, in the format of ``FRL_CONFIG``; copied back
-       from the core with the other status, within about 20 link cycles of a change. After a link reset it reads 0
-       until the first copy arrives and then shows the values that the core kept. A core reset leaves it at its last
+       from the core with the other status (see Register access). After a link reset it reads 0 until the first
+       copy arrives and then shows the values that the core kept. A core reset leaves it at its last
        value while the reset lasts, and afterwards it can show the core's reset values (``0x1C``) for a few cycles
        before the registers have been copied to the core again
 
@@ -451,8 +459,15 @@ Register access
 
 A register packet acts in a fixed number of ``clk_link`` cycles after the cycle in which its SE is on ``rx_*``,
 whatever ``rx_valid`` does in between. A write takes effect at the end of the fifth cycle, and a read samples the
-register map in the fifth cycle, so it returns the value as it stands before that cycle's updates. Packets act in the
-order of their SEs, and a read that follows a write to the same address returns the new value. A write and a read
+register map in the fifth cycle, so it returns the value as it stands before that cycle's updates. A counter or
+sticky bit that a symbol or SE sets changes at the end of the fifth cycle after the one in which that symbol is on
+``rx_*``, and ``STATUS.fifo_overflow`` at the end of the sixth after the symbol whose entry is dropped. A write to a
+register that the core copies reaches the core within four ``clk_core`` cycles after the end of the seventh
+``clk_link`` cycle, and within eight ``clk_core`` cycles after the end of the ninth while an earlier copy is in
+flight. A change in the core reaches ``STATUS.stream_active``, ``FILL_LEVEL``, ``AUDIO_CTS`` and ``FRL_ACTIVE`` within
+eight ``clk_link`` and four ``clk_core`` cycles of the ``clk_core`` edge that makes it, and an underflow, audio
+overflow or line overflow sets its ``STATUS`` bit within nine ``clk_link`` and four ``clk_core`` cycles. Packets act
+in the order of their SEs, and a read that follows a write to the same address returns the new value. A write and a read
 never reach the register map in the same cycle, because each packet is at least four valid cycles long.
 
 Read responses
@@ -509,8 +524,10 @@ testbench must accept both.
      - the core takes them in one copy or in several, in write order. Which writes share a copy is free.
    * - ``FRL_CONFIG`` written while a stream runs
      - the core takes the new rate and lane count at the next super-block boundary after the copy arrives, and
-       relocks to ``tx_ready`` within one pattern period. The system changes the PCS rate at the same time. Groups
-       sent before the lock are correct, but their read latency is not bounded. No group is lost.
+       relocks to ``tx_ready`` within one pattern period. The PCS must take the new rate at the super-block boundary
+       at which the block does. Until it does, the block may send no payload, and the time counts as a hold (see PCS
+       ready pattern). Groups sent before the lock are correct, but their read latency is not bounded. No group is
+       lost while that hold stays within its bound.
    * - ``FILL_TARGET`` written while video runs
      - the fill monitor uses the new target from its next once-a-line comparison. Video that has not started yet
        starts at the new target.
@@ -556,8 +573,10 @@ testbench must accept both.
        lines after the one before it and not at the stream's frame start, and its words are read only in its active
        lines, so the part of a frame that arrives before then must fit in that room with what is still unread. The
        next entry is dropped as for a full crossing FIFO. A frame of one 2,065-word line sent whole in the vertical
-       blanking of the regenerated frame before it fits with its line-end event, while with one word more, or with a
-       stop after it, the last entry is dropped.
+       blanking of the regenerated frame before it fits with its line-end event, or with a stop whose VB-ID follows
+       its BS in the next cycle, because that stop takes the place of the line-end event. With one word more the last
+       entry is dropped. A stop after the held words, or the stop that follows a dropped entry, acts when it reaches
+       the core, so the early frame starts and is cut, and video starts again at the frame start after it.
    * - rate buffer empty when a video word is due
      - a gap group is sent in its place, ``STATUS.buffer_underflow`` is set, and video stops until the next frame
        start.
@@ -719,10 +738,11 @@ middle of a group. The groups of a super block are therefore of five kinds (grou
 
 The two payload characters of a mixed group are always the gap character ``0x0000``.
 
-A super block whose payload groups are all gap groups is a gap super block. It has the start group of every super
-block and zero parity, the parity of an all-gap block. With no stream every super block is a gap super block. While
-a stream is active, super blocks that carry payload groups (data super blocks) alternate with runs of gap super
-blocks, so a run of gap super blocks does not mean that the stream has ended.
+Each super block is a data super block or a gap super block. A data super block is open to payload: every group
+that is ready leaves in its first payload slot, and the other payload groups are gap groups. In a gap super block
+every payload group is a gap group. It has the start group of every super block and zero parity, the parity of an
+all-gap block. With no stream every super block is a gap super block. While a stream is active, data super blocks
+alternate with runs of gap super blocks, so a run of gap super blocks does not mean that the stream has ended.
 
 While video runs, the super block in which a new FRL rate takes effect and the one after it are data super
 blocks. Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more and
@@ -838,18 +858,21 @@ is the final ``e``. The same code, over ``HB0`` to ``HB2`` of a DP packet, gives
      - audio sample
      - one for every sample set received, in order
      - HB1 bit 4 is the layout (0: two channels, 1: eight) and bits 3:0 the subpackets present (``0001`` or
-       ``1111``); HB2 bit 4 is the block-start flag of the set. Subpacket ``k`` carries channels ``2k+1`` and
+       ``1111``); HB2 bit 4 is the block-start flag of channel 1. Subpacket ``k`` carries channels ``2k+1`` and
        ``2k+2``: SB0 to SB2 the first sample, least significant byte first, SB3 to SB5 the second, SB6 the
        V, U, C, P bits of the first sample in bits 0 to 3 and of the second in bits 4 to 7. Absent subpackets are zero
    * - infoframe type
      - infoframe
      - once after each frame start, for every infoframe held, in ascending order of type mod 32. One infoframe is
-       held for each value of type mod 32; a later one with the same low five bits replaces it
+       held for each value of type mod 32; a later one with the same low five bits replaces it. Where a frame is too
+       short for the batch, the infoframe in flight is finished and the next frame start begins the batch again, so
+       the infoframes not yet sent follow in that batch
      - HB0 to HB2 from the received infoframe, subpacket ``k`` SB0 to SB6 = PB``7k`` to PB``7k+6``
 
 CTS. The audio clock reference is ``clk_core`` divided by 8, so ``128 fs = (f_core / 8) N / CTS``. The audio sample
 rate follows from the stream as ``fs = (Maud / Naud) f_link / 512``. The core measures the link clock itself: it counts
 ``L``, the ``clk_link`` cycles in a window of ``W = 2^AUDIO_WINDOW`` ``clk_core`` cycles, and sends
 ``CTS = floor(N * Naud * W / (2 * Maud * L))``, using the Maud and Naud of the last timestamp. A CTS above
-``2^20 - 1`` is sent as ``2^20 - 1``.
+``2^20 - 1`` is sent as ``2^20 - 1``. A timestamp with Maud 0 gives ``2^20 - 1``, and one with Naud 0 and Maud
+above 0 gives 0.
 
