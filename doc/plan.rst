@@ -170,8 +170,9 @@ bank = word address mod 8, row = word address div 8. It holds two 3,840-pixel li
 
 The FIFO read side pops one entry a cycle. Every popped pixel word is loaded into a holding register, and is
 written to its bank from there in the next cycle or later; packet words and events go to the timing regenerator and
-the re-framer. A write goes to its bank unless the packer can read that bank in the same cycle, which is the case
-when the scheduler's slot has video credits, a half word is unread and the read pointer is in that bank. These are
+the re-framer. A write goes to its bank unless the packer reads that bank in the same cycle, which is the case
+when the scheduler's slot is open (the slip buffer is empty and the groups in flight fit before the slot), it has
+video credits and no island part goes first, a half word is unread and the read pointer is in that bank. These are
 all registers, so the write is decided without waiting for the packer's read request. The read is done, the write
 stays in the holding register, and the FIFO stops popping until it is written. A read reaches a bank only while
 playback runs: the bank access is the packer's read request and the playback flag together.

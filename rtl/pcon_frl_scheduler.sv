@@ -198,9 +198,10 @@ module pcon_frl_scheduler (
                                     KIND_LINE}
                                  : island_part;
 
-  // Flag a possible read from registers alone. The rate buffer keeps its write out of the read bank while this is
-  // high, so that its write side does not wait for rd_issue.
-  assign rd_slot = slot_q && video_due_q;
+  // Flag a read slot from registers alone. The rate buffer keeps its write out of the read bank while this is
+  // high, so that its write side does not wait for rd_issue. It takes every term of rd_issue but rd_available,
+  // because a slot that cannot issue, such as one projected through a tx_ready hold, would stall the write.
+  assign rd_slot = slot_open && video_due_q && (line_pending_q || !island_valid);
 
   // Flag a read slot that may come in the next cycle, for the enables of the bank clock gates. Video credits can
   // appear only from a word due or with a waiting line group, so this covers every rd_slot of the next cycle.

@@ -121,8 +121,8 @@ module pcon_rate_buffer #(
   // Read only during playback. The packer issues only while rd_available is high, which is asserted below.
   assign read_go = rd_issue & playing_q;
 
-  // Keep the write out of the read bank whenever a read may issue, not only when it does. This decides the write,
-  // the FIFO pop and the write address from registers alone, because rd_issue arrives late from the packer.
+  // Keep the write out of the read bank when a read issues. The read is formed again here from the packer's rd_slot
+  // and registers, so that the write, the FIFO pop and the write address do not wait for the late rd_issue.
   assign read_possible = rd_slot & rd_available_q;
 
   // A word still being read counts as unread, so the writer never overtakes the reader
@@ -454,6 +454,8 @@ module pcon_rate_buffer #(
         else $error("video begin without a held frame start");
       assert (!rd_issue || rd_slot)
         else $error("rate buffer read issued outside a read slot");
+      assert (read_possible == rd_issue)
+        else $error("rate buffer write held for a read that did not issue");
       assert (!(read_go && write_go && read_bank == write_bank))
         else $error("read and write in bank %0d at the same edge", read_bank);
       assert ((bank_ce & ~bank_open_q) == '0)
