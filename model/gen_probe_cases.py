@@ -516,11 +516,37 @@ def run_gap_long_line():
     return g
 
 
+# Lines of 1,041 pixels, 644 of them active, at PCS step 36 (12 Gbit/s on three lanes) and FILL_TARGET 300, with a
+# tx_ready hold of 356 core cycles at a random point of three active lines in every frame. At step 36 the pattern
+# copy predicts a ready cycle in every cycle of a long low run, so read slots stay projected through the hold while
+# the slip buffer holds groups and no read can issue. The pixel clock is 594 MHz because the model refuses a hold in
+# video where the slots exceed the groups of whole lines by less than a twentieth.
+READY_HOLD_STEP36_MODE = dict(pixel_mhz=594, htotal=1041, hwidth=644, vtotal=11, vheight=7)
+
+
+def run_ready_hold_step36():
+    g = ProbeGenerator("ready_hold_step36", 107, pcs_n=36)
+    g.mode = gc.small_mode(**READY_HOLD_STEP36_MODE)
+    gc.setup(g, fill_target=300, frl=0x0C, pcs_n=36)
+    g.restart_timeline()
+    g.frame()
+    for _ in range(7):
+        events = {line: (g.random_point(0.0, 0.95), ("ready_hold", 356)) for line in (0, 3, 6)}
+        g.frame_events(events)
+    g.frame()
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(300) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
+RUNS += [run_ready_hold_step36]
 
 
 def main():
