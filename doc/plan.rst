@@ -113,7 +113,10 @@ from the last valid MSA.
 
 The pixel section de-stripes the lanes and assembles four-pixel words (120 bits, pixel ``k`` in bits ``30k+29:30k``,
 8-bit components in the upper bits of each 10-bit field). At 8 bits every third data cycle completes a word; at 10
-bits a 15-cycle pattern completes four. The first word of a frame is marked.
+bits a 15-cycle pattern completes four. The first word of a frame is marked. A line that ends short is closed by
+its line-end event, which carries the number of black words still owed, and the rate buffer writes them. Where the
+first line of a frame carries no pixels, the unpacker sends its first black word itself, because that word marks the
+frame start.
 
 Crossing FIFO
 ^^^^^^^^^^^^^
@@ -138,7 +141,8 @@ that it describes. An entry is a 2-bit tag and 120 bits of payload.
      - bits 31:0 data, 39:32 ``HB0``, 47:40 ``HB1``, 51:48 word index, 52 last payload word
    * - 3
      - event
-     - bit 0 packet good, bit 1 packet bad, bit 2 line end, bit 3 video stop, bit 4 entries were lost
+     - bit 0 packet good, bit 1 packet bad, bit 2 line end, bit 3 video stop, bit 4 entries were lost, bits 19:8
+       black words owed at a line end
 
 The storage is 16 entries of flops. The pointers are Gray coded and cross through two-flop synchronizers; the data
 is read only once the write pointer that covers it has crossed, so the storage needs no synchronizer. When the FIFO is
@@ -175,6 +179,12 @@ when the scheduler's slot has video credits, a half word is unread and the read 
 all registers, so the write is decided without waiting for the packer's read request. The read is done, the write
 stays in the holding register, and the FIFO stops popping until it is written. A read reaches a bank only while
 playback runs: the bank access is the packer's read request and the playback flag together.
+
+Black words. A line-end event that owes black words stops the popping until they are written. Each cycle writes
+zeros from the write address to the end of its row, one word in each of those banks, and stops short of the bank
+under the read pointer when a read may issue or when the full point lies in that row. A 3,840-pixel line that ends
+after 10 words owes 950, which take about 120 cycles while nothing is read and 225 while 4K120 video is read (probe
+``short_pad_wide``). With 160 pixels of horizontal blanking the crossing FIFO holds the next line's words meanwhile.
 
 Read path. The packer asks for a half word (two pixels) in the cycle in which it issues a slot's read. The bank that
 holds the word is enabled, and its data is selected by an AND-OR bank mux with a registered one-hot select, so the

@@ -232,6 +232,7 @@ module pcon_ingress (
   logic         pixel_malformed;
   logic         pad_pending;
   logic         pad_first;
+  logic [11:0]  pad_words;
   logic         line_end_pending;
 
   // Decisions of this cycle
@@ -515,6 +516,7 @@ module pcon_ingress (
     .malformed        (pixel_malformed),
     .pad_pending      (pad_pending),
     .pad_first        (pad_first),
+    .pad_words        (pad_words),
     .line_end_pending (line_end_pending),
     .pad_take         (pad_take),
     .line_end_take    (line_end_take),
@@ -543,14 +545,14 @@ module pcon_ingress (
       entry    = {pad_first ? TAG_PIXEL_FIRST : TAG_PIXEL, 120'd0};
       pad_take = 1'b1;
     end else if (line_end_pending) begin
-      entry         = {TAG_EVENT, 115'd0, EVENT_LINE};
+      entry         = {TAG_EVENT, 100'd0, pad_words, 3'd0, EVENT_LINE};
       line_end_take = 1'b1;
     end else begin
       entry_valid = 1'b0;
     end
   end
 
-  // Drop the padding when video stops or the next line begins first
+  // Drop a pending line end when video stops or the next line begins first
   assign pending_abort = stop_video || lost_take || (line_start && (pad_pending || line_end_pending));
 
   // Note a lost entry and report it once there is room

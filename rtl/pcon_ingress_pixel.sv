@@ -20,6 +20,7 @@ module pcon_ingress_pixel (
 
   output logic         pad_pending,
   output logic         pad_first,
+  output logic [11:0]  pad_words,
   output logic         line_end_pending,
   input  logic         pad_take,
   input  logic         line_end_take,
@@ -34,7 +35,7 @@ module pcon_ingress_pixel (
   logic        long_q;
   logic [3:0]  phase_q;
   logic [13:0] word_count_q;
-  logic [13:0] pad_count_q;
+  logic [11:0] pad_count_q;
   logic        pad_pending_q;
   logic        line_end_pending_q;
 
@@ -116,7 +117,8 @@ module pcon_ingress_pixel (
     end
   end
 
-  // Pad a short line with black words, then mark its end
+  // Owe a short line's black words to the rate buffer with its line end. A frame's first word carries the frame start,
+  // so a line 0 with no pixels sends that black word here first.
   logic short_line;
 
   assign short_line = line_end && line_active_q && in_width;
@@ -126,14 +128,11 @@ module pcon_ingress_pixel (
       pad_pending_q      <= 1'b0;
       line_end_pending_q <= 1'b0;
     end else if (line_end && line_active_q) begin
-      pad_pending_q      <= in_width;
+      pad_pending_q      <= short_line && first_q;
       line_end_pending_q <= 1'b1;
-      pad_count_q        <= line_words_q - word_count_q;
+      pad_count_q        <= 12'(first_q ? line_words_q - 14'd1 : line_words_q - word_count_q);
     end else if (pad_take) begin
-      pad_count_q <= pad_count_q - 14'd1;
-      if (pad_count_q == 14'd1) begin
-        pad_pending_q <= 1'b0;
-      end
+      pad_pending_q <= 1'b0;
     end else if (line_end_take) begin
       line_end_pending_q <= 1'b0;
     end
@@ -141,6 +140,7 @@ module pcon_ingress_pixel (
 
   assign pad_pending      = pad_pending_q;
   assign line_end_pending = line_end_pending_q;
+  assign pad_words        = pad_count_q;
 
   // Count a line that is too long or too short once
   assign malformed = (load && complete && !in_width && !long_q) || short_line;

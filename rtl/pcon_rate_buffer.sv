@@ -49,6 +49,8 @@ module pcon_rate_buffer #(
 
   logic         wr_pending_q;
   logic         wr_first_q;
+  logic         pad_active_q;
+  logic [11:0]  pad_left_q;
   logic [119:0] wr_data_q;
   logic [11:0]  wr_addr_q;
   logic         playing_q;
@@ -88,9 +90,11 @@ module pcon_rate_buffer #(
   end
 
   // Keep the gate open one cycle ahead of every change of a gated register: an entry waiting in the FIFO, a write
-  // waiting for its bank, playback, a begin or flush from the regenerator, and the last data stage of a read.
+  // waiting for its bank, black words owed, playback, a begin or flush from the regenerator, and the last data stage
+  // of a read.
   always_ff @(posedge clk) begin
-    gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | playing_q | video_begin | video_flush | issue_q;
+    gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | pad_active_q | playing_q | video_begin | video_flush
+                     | issue_q;
   end
 
   assign gate_enable = gate_enable_q;
@@ -98,9 +102,11 @@ module pcon_rate_buffer #(
   // Decode the entry at the FIFO head
   logic [1:0] head_tag;
   logic       head_pixel;
+  logic       head_pad;
 
   assign head_tag   = rd_entry[121:120];
   assign head_pixel = ~head_tag[1];
+  assign head_pad   = (head_tag == 2'd3) & (rd_entry[19:8] != 12'd0);
 
   // Place read and write in the banks
   logic [2:0] read_bank;
@@ -130,8 +136,9 @@ module pcon_rate_buffer #(
   assign write_blocked = (read_possible & (read_bank == write_bank)) | buffer_full;
   assign write_go      = wr_pending_q & ~write_blocked;
 
-  // Pop only out of reset, when the holding register is free at this edge and the gate clocks it
-  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & write_blocked);
+  // Pop only out of reset, when the holding register is free at this edge, no black words are owed and the gate
+  // clocks it
+  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & write_blocked) & ~pad_active_q;
 
   // Hold the pixel word until its bank is free
   always_ff @(posedge clk_gated) begin
@@ -144,10 +151,48 @@ module pcon_rate_buffer #(
     end
   end
 
+  // Clear the write data at an event, for the black words that a line end may owe
   always_ff @(posedge clk_gated) begin
+    if (rd_pop && head_tag != 2'd2) begin
+      wr_data_q <= rd_entry[119:0] & {120{head_pixel}};
+    end
     if (rd_pop && head_pixel) begin
-      wr_data_q  <= rd_entry[119:0];
       wr_first_q <= head_tag[0];
+    end
+  end
+
+  // Write a short line's black words, from the write address up to the row end in one cycle. Stop short of the
+  // read pointer's bank when a read may issue or when that bank holds the word at which the buffer is full.
+  logic             pad_limited;
+  logic             pad_go;
+  logic [3:0]       pad_sum;
+  logic [3:0]       pad_stop_left;
+  logic [3:0]       pad_stop_read;
+  logic [3:0]       pad_stop;
+  logic [3:0]       pad_span;
+  logic [Banks-1:0] pad_here;
+
+  assign pad_limited   = read_possible | (playing_q & (wr_addr_q[11:3] == (rd_ptr_q[12:4] ^ 9'h100)));
+  assign pad_sum       = {1'b0, write_bank} + {1'b0, pad_left_q[2:0]};
+  assign pad_stop_left = ((pad_left_q[11:3] == 9'd0) && !pad_sum[3]) ? pad_sum : 4'd8;
+  assign pad_stop_read = (pad_limited && read_bank >= write_bank) ? {1'b0, read_bank} : 4'd8;
+  assign pad_stop      = (pad_stop_read < pad_stop_left) ? pad_stop_read : pad_stop_left;
+  assign pad_span      = pad_stop - {1'b0, write_bank};
+  assign pad_go        = pad_active_q & ~(pad_limited & (read_bank == write_bank));
+
+  for (genvar i = 0; i < Banks; i++) begin : gen_pad
+    assign pad_here[i] = pad_go & (4'(i) >= {1'b0, write_bank}) & (4'(i) < pad_stop);
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      pad_active_q <= 1'b0;
+    end else if (rd_pop && head_pad) begin
+      pad_active_q <= 1'b1;
+      pad_left_q   <= rd_entry[19:8];
+    end else if (pad_go) begin
+      pad_active_q <= (pad_left_q[11:4] != 8'd0) || (pad_left_q[3:0] != pad_span);
+      pad_left_q   <= pad_left_q - 12'(pad_span);
     end
   end
 
@@ -156,6 +201,8 @@ module pcon_rate_buffer #(
       wr_addr_q <= '0;
     end else if (write_go) begin
       wr_addr_q <= wr_addr_q + 12'd1;
+    end else if (pad_go) begin
+      wr_addr_q <= wr_addr_q + 12'(pad_span);
     end
   end
 
@@ -210,7 +257,7 @@ module pcon_rate_buffer #(
   logic forget_frame_start;
 
   assign take_frame_start   = write_go & wr_first_q & ~video_begin & (video_flush | (~held_q & ~playing_q));
-  assign forget_frame_start = write_go & held_q & (fill_q >= 12'd2032);
+  assign forget_frame_start = (write_go | pad_go) & held_q & (fill_q >= 12'd2032);
 
   always_ff @(posedge clk_gated) begin
     if (reset_q) begin
@@ -251,7 +298,7 @@ module pcon_rate_buffer #(
       available_next = 1'b0;
     end else if (video_begin) begin
       available_next = write_go | (wr_addr_q != frame_start_q);
-    end else if (write_go) begin
+    end else if (write_go || pad_go) begin
       available_next = playing_q;
     end else if (read_go) begin
       available_next = ~one_unread;
@@ -272,8 +319,9 @@ module pcon_rate_buffer #(
 
   // Open each bank clock a cycle ahead of any access that can reach the bank
   // The bank gates take a registered enable, because rd_issue arrives too late in the cycle for a gate enable. The
-  // next write is known exactly. A read can follow only in a read slot with a word unread, from the bank under the
-  // read pointer, the bank after one half-word step, or the bank of the frame start when video begins.
+  // next write is known exactly, and black words open every bank. A read can follow only in a read slot with a word
+  // unread, from the bank under the read pointer, the bank after one half-word step, or the bank of the frame start
+  // when video begins.
   logic             pending_next;
   logic [2:0]       write_bank_next;
   logic             read_may_follow;
@@ -290,7 +338,7 @@ module pcon_rate_buffer #(
       bank_open_q <= '0;
     end else begin
       for (int i = 0; i < Banks; i++) begin
-        bank_open_q[i] <= (pending_next & (write_bank_next == 3'(i))) |
+        bank_open_q[i] <= (pending_next & (write_bank_next == 3'(i))) | (rd_pop & head_pad) | pad_active_q |
                           (read_may_follow & (video_begin ? frame_start_q[2:0] == 3'(i)
                                                           : (read_bank == 3'(i) | read_bank_step == 3'(i))));
       end
@@ -308,7 +356,7 @@ module pcon_rate_buffer #(
     logic write_here;
 
     assign read_here    = read_go & (read_bank == 3'(i));
-    assign write_here   = write_go & (write_bank == 3'(i));
+    assign write_here   = (write_go & (write_bank == 3'(i))) | pad_here[i];
     assign bank_ce[i]   = read_here | write_here;
     assign bank_we[i]   = write_here;
     assign bank_addr[i] = read_here ? read_row : write_row;
@@ -456,6 +504,10 @@ module pcon_rate_buffer #(
         else $error("rate buffer read issued outside a read slot");
       assert (!(read_go && write_go && read_bank == write_bank))
         else $error("read and write in bank %0d at the same edge", read_bank);
+      assert (!(read_go && pad_here[read_bank]))
+        else $error("read and black word in bank %0d at the same edge", read_bank);
+      assert (!(write_go && pad_go))
+        else $error("pixel word and black words written at the same edge");
       assert ((bank_ce & ~bank_open_q) == '0)
         else $error("bank access with its clock gate closed (ce %b, open %b)", bank_ce, bank_open_q);
     end
