@@ -516,11 +516,102 @@ def run_gap_long_line():
     return g
 
 
+# Lines that stop after a few data cycles and carry stuffing from there to the usual BS, so that the black words
+# owed outnumber the link cycles of the horizontal blanking. At 10 bits, 120 of 136 pixels active, a line that
+# carries 15 of its 113 data cycles owes 26 words, with about 20 free cycles before the next BE. A line 0 that
+# carries nothing starts its frame with a black word.
+SHORT_PAD_MODE = dict(htotal=136, hwidth=120, vtotal=5, vheight=3, mvid=22282, nvid=32768, depth=10)
+
+
+def short_pad_frame(g, short_lines):
+    mode = g.mode
+    g.frame_count += 1
+    frame = g.frame_count
+    g.note("frame_%d" % frame)
+    g.queue_packet(pm.PACKET_MSA, 0, mode.msa_words())
+    for _ in range(mode.vblank_lines):
+        g.blank_line(0x01)
+    for line in range(mode.vheight):
+        vbid = 0x01 if line == 0 else 0x00
+        if line not in short_lines:
+            g.active_line(frame, line, vbid)
+            continue
+
+        # Stop the pixel data early and stuff the rest of the active part
+        end = g.next_line_end(mode.line_cycles)
+        g.bs(vbid)
+        begin = end - mode.active_cycles
+        g.blanking_items(begin - 1)
+        g.fill_until(begin - 1)
+        g.control(pm.K_BE)
+        for word in g.line_data(frame, line)[:short_lines[line]]:
+            g.data(word)
+        g.note("short_line")
+        g.control(pm.K_FS)
+        g.cycles(end - g.cycle - 1, 1, 0, 0)
+        g.control(pm.K_FE)
+
+
+def run_short_pad():
+    g = ProbeGenerator("short_pad", 103)
+    g.mode = gc.Mode(**SHORT_PAD_MODE)
+    gc.setup(g, fill_target=40)
+    g.restart_timeline()
+    for short_lines in ({}, {}, {0: 15}, {}, {1: 15, 2: 15}, {}, {0: 0}, {}, {}):
+        short_pad_frame(g, short_lines)
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(40) + 4000)
+    return g
+
+
+# 8-bit lines of 384 of 400 pixels with no vertical blanking, so that the MSA shares the blanking after the last
+# line of the frame before. That last line carries one of its 96 words before its stuffing. FILL_TARGET 160 holds the
+# whole line, so that its black words, which come with its BS, are written before they are read.
+SHORT_PAD_TALL_MODE = dict(pixel_mhz=594, htotal=400, hwidth=384, vtotal=3, vheight=3)
+
+
+def run_short_pad_tall():
+    g = ProbeGenerator("short_pad_tall", 107)
+    g.mode = gc.small_mode(**SHORT_PAD_TALL_MODE)
+    gc.setup(g, fill_target=160)
+    g.restart_timeline()
+    for short_lines in ({}, {}, {2: 3}, {}, {2: 3}, {}, {}):
+        short_pad_frame(g, short_lines)
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(160) + 4000)
+    return g
+
+
+# 4K120 lines at the reset FILL_TARGET of 1,024, one of them short by 950 of its 960 words. Its BS leaves about 120
+# link cycles of blanking, and the next line's words come nearly every third link cycle, so the black words must be
+# written at several a cycle.
+SHORT_PAD_WIDE_MODE = dict(gc.MODE_4K120, vtotal=4, vheight=3)
+
+
+def run_short_pad_wide():
+    g = ProbeGenerator("short_pad_wide", 109)
+    g.mode = gc.Mode(**SHORT_PAD_WIDE_MODE)
+    gc.setup(g)
+    g.restart_timeline()
+    for short_lines in ({}, {}, {1: 30}, {}, {0: 30, 2: 30}, {}, {}):
+        short_pad_frame(g, short_lines)
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(1024) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
+RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide]
 
 
 def main():
