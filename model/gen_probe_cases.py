@@ -538,6 +538,9 @@ def run_ready_hold_step36():
     g.queue_read(pm.REG_STATUS)
     g.stopped_lines(2)
     g.drain(g.lag_ns(300) + 4000)
+    return g
+
+
 # Lines that stop after a few data cycles and carry stuffing from there to the usual BS, so that the black words
 # owed outnumber the link cycles of the horizontal blanking. At 10 bits, 120 of 136 pixels active, a line that
 # carries 15 of its 113 data cycles owes 26 words, with about 20 free cycles before the next BE. A line 0 that
