@@ -188,9 +188,15 @@ packer for a later group.
 
 Fill monitor. The fill is the count of words written less words read. Video starts when the buffer holds the first
 word of a frame and ``FILL_TARGET`` words from it, and the read address then jumps to that word. Once per active regenerated
-line the monitor compares the fill with ``FILL_TARGET``. Above the target by more than 32 words it raises the trim of
-the accumulator's increment by one step, below it by more than 32 words it lowers it, and otherwise it leaves it. A
-step is ``M >> 10`` (about 0.1%, at least 1), and the trim is limited to 16 steps either way.
+line the monitor compares the fill with ``FILL_TARGET`` and moves the trim of the accumulator's increment by one step
+towards a level that the fill sets. Within 32 words of the target the level is zero. Beyond that dead band it is six
+steps on the side of the fill (a high fill raises the increment), and one more for each further 32 words or part of
+them, up to 16. A step is ``M >> 10`` (about 0.1%, at least 1). The trim is therefore wound back while the fill
+returns, and it enters the band with at most six steps, which move the fill by at most ``21 hwidth / 4096`` words
+before they are undone (42 words for an 8,192-pixel line), so the fill stops inside the band. A stream whose rate lies
+within six steps of its MSA's, which covers a 0.5% down-spread and the clocks' tolerance, is held within 32 words of
+the target plus the drift of one line at six steps (``6 hwidth / 4096`` words). Each further step of offset holds the
+fill 32 words further out.
 
 Room. While nothing is read, the core holds 2,066 entries: 2,048 words in the banks, one in the write holding
 register, and the 16 entries of the crossing FIFO with its head register. Events and packet words pass straight on

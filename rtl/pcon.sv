@@ -257,8 +257,7 @@ module pcon #(
   logic                          event_valid;
   logic [4:0]                    event_bits;
   logic                          frame_buffered;
-  logic                          fill_above;
-  logic                          fill_below;
+  logic signed [5:0]             fill_trim;
   logic                          fill_high;
   logic                          video_begin;
   logic                          video_flush;
@@ -292,8 +291,7 @@ module pcon #(
     .core_fill_target (core_fill_target),
     .frame_buffered   (frame_buffered),
     .fill_level       (fill_level),
-    .fill_above       (fill_above),
-    .fill_below       (fill_below),
+    .fill_trim        (fill_trim),
     .video_begin      (video_begin),
     .video_flush      (video_flush),
     .rd_issue         (rd_issue),
@@ -337,8 +335,7 @@ module pcon #(
     .event_valid        (event_valid),
     .event_bits         (event_bits),
     .frame_buffered     (frame_buffered),
-    .fill_above         (fill_above),
-    .fill_below         (fill_below),
+    .fill_trim          (fill_trim),
     .video_begin        (video_begin),
     .video_flush        (video_flush),
     .core_video_enable  (core_video_enable),

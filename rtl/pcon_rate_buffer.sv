@@ -25,8 +25,7 @@ module pcon_rate_buffer #(
   input  logic [11:0]                      core_fill_target,
   output logic                             frame_buffered,
   output logic [11:0]                      fill_level,
-  output logic                             fill_above,
-  output logic                             fill_below,
+  output logic signed [5:0]                fill_trim,
   output logic                             fill_high,
   input  logic                             video_begin,
   input  logic                             video_flush,
@@ -58,11 +57,12 @@ module pcon_rate_buffer #(
   logic         rd_available_q;
 
   logic [11:0]  fill_q;
-  logic [12:0]  target_high_q;
-  logic [12:0]  target_low_q;
+  logic [12:0]  target_above_q;
+  logic [12:0]  target_below_q;
+  logic [13:0]  fill_over_q;
+  logic [13:0]  fill_under_q;
   logic         frame_buffered_q;
-  logic         fill_above_q;
-  logic         fill_below_q;
+  logic signed [5:0] fill_trim_q;
   logic         fill_high_q;
 
   logic              pkt_valid_q;
@@ -410,37 +410,49 @@ module pcon_rate_buffer #(
     end
   end
 
-  // Compare the fill with the target and its dead band, taking a new target when it differs
-  logic [12:0] target_high;
+  // Take a new target when it differs
+  logic [12:0] target_above;
 
-  assign target_high = {1'b0, core_fill_target} + 13'd32;
+  assign target_above = {1'b0, core_fill_target} + 13'd1;
 
   always_ff @(posedge clk) begin
-    if (reset_q || target_high != target_high_q) begin
-      target_high_q <= target_high;
-      target_low_q  <= {1'b0, core_fill_target} - 13'd32;
+    if (reset_q || target_above != target_above_q) begin
+      target_above_q <= target_above;
+      target_below_q <= {1'b0, core_fill_target} - 13'd1;
     end
   end
 
+  // Measure the fill against the target
+  always_ff @(posedge clk) begin
+    fill_over_q  <= {2'b0, fill_q} - {1'b0, target_above_q};
+    fill_under_q <= {target_below_q[12], target_below_q} - {2'b0, fill_q};
+  end
+
+  // Ask for a trim of six steps on the fill's side once the fill leaves the 32-word dead band, one more for each
+  // further 32 words or part of them, at most 16, and for none inside the band. The trim follows this level, so it
+  // is wound back while the fill returns and enters the band with at most six steps, whatever it had reached.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       frame_buffered_q <= 1'b0;
-      fill_above_q     <= 1'b0;
-      fill_below_q     <= 1'b0;
+      fill_trim_q      <= '0;
       fill_high_q      <= 1'b0;
     end else begin
       frame_buffered_q <= ~playing_q & held_q & ~video_begin & ~video_flush
                           & (fill_q >= core_fill_target) & (fill_q < 12'd2016);
-      fill_above_q     <= {1'b0, fill_q} > target_high_q;
-      fill_below_q     <= ~target_low_q[12] & (fill_q < target_low_q[11:0]);
       fill_high_q      <= (fill_q >= 12'd1536) | (core_fill_target >= 12'd1536);
+      if (!fill_over_q[13] && fill_over_q[12:5] != '0) begin
+        fill_trim_q <= (fill_over_q[12:5] >= 8'd11) ? 6'sd16 : $signed({2'd0, fill_over_q[8:5] + 4'd5});
+      end else if (!fill_under_q[13] && fill_under_q[12:5] != '0) begin
+        fill_trim_q <= (fill_under_q[12:5] >= 8'd11) ? -6'sd16 : -$signed({2'd0, fill_under_q[8:5] + 4'd5});
+      end else begin
+        fill_trim_q <= '0;
+      end
     end
   end
 
   assign frame_buffered = frame_buffered_q;
   assign fill_level     = fill_q;
-  assign fill_above     = fill_above_q;
-  assign fill_below     = fill_below_q;
+  assign fill_trim      = fill_trim_q;
   assign fill_high      = fill_high_q;
 
   // Check the packer and the regenerator

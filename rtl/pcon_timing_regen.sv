@@ -16,8 +16,7 @@ module pcon_timing_regen (
   input  logic [4:0]  event_bits,
 
   input  logic        frame_buffered,
-  input  logic        fill_above,
-  input  logic        fill_below,
+  input  logic signed [5:0] fill_trim,
   output logic        video_begin,
   output logic        video_flush,
 
@@ -451,13 +450,13 @@ module pcon_timing_regen (
     end
   end
 
-  // Trim M once an active line towards the fill target. Blanking lines are skipped, because no pixels enter or
-  // leave then and the fill that they see is low by up to the width of the blanking.
+  // Step the trim of M once an active line towards the level that the fill asks for. Blanking lines are skipped,
+  // because no pixels enter or leave then and the fill that they see is low by up to the width of the blanking.
   logic trim_up;
   logic trim_down;
 
-  assign trim_up   = trim_due_q & fill_above & (trim_q != 6'sd16);
-  assign trim_down = trim_due_q & fill_below & (trim_q != -6'sd16);
+  assign trim_up   = trim_due_q & (trim_q < fill_trim);
+  assign trim_down = trim_due_q & (trim_q > fill_trim);
 
   always_ff @(posedge clk_gated) begin
     if (reset_q) begin
