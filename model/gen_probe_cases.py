@@ -516,11 +516,61 @@ def run_gap_long_line():
     return g
 
 
+# Fill monitor trim. 800 of 1,000 pixels at 952.9 MHz, with FILL_TARGET written from 400 down to 40 while video
+# runs. The trim rises while the fill is far above the new target, and it must unwind as the fill comes back, so that
+# the fill settles at the target instead of running on until the rate buffer is empty.
+TRIM_MODE = dict(htotal=1000, hwidth=800, vtotal=10, vheight=8, mvid=38551, nvid=32768)
+
+
+def run_trim_target_drop():
+    g = ProbeGenerator("trim_target_drop", 103)
+    g.mode = gc.Mode(**TRIM_MODE)
+    gc.setup(g, fill_target=400)
+    g.restart_timeline()
+    g.frame()
+    g.note("fill_target_40")
+    g.queue_write(pm.REG_FILL_TARGET, 40)
+    for _ in range(15):
+        g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(40) + 4000)
+    return g
+
+
+# 540 of 667 pixels at 488.9 MHz in frames of three lines with no vertical blanking, at 24 Gbps and FILL_TARGET 48,
+# with a hold at the bound in line 1 of every fourth frame. Each hold leaves its backlog in the rate buffer at the next
+# line starts, which raises the trim, and the trim must come back before the next hold.
+TRIM_HOLD_MODE = dict(htotal=667, hwidth=540, vtotal=3, vheight=3, mvid=19779, nvid=32768)
+
+
+def run_trim_hold():
+    g = ProbeGenerator("trim_hold", 107, pcs_n=24)
+    g.mode = gc.Mode(**TRIM_HOLD_MODE)
+    gc.setup(g, fill_target=48, frl=0x08, pcs_n=24)
+    mode = TRIM_HOLD_MODE
+    bound, _, _ = pm.ready_hold_bound(mode["htotal"], mode["hwidth"], mode["mvid"], mode["nvid"], 48, step=24)
+    hold = bound - 2 * pm.pcs_longest_gap(24)
+    g.restart_timeline()
+    g.frame()
+
+    # Hold tx_ready once every twelve lines
+    def hold_here():
+        g.note("ready_hold")
+        g.event("ready_hold", hold)
+        return "continue"
+    for frame in range(24):
+        g.frame(interrupt=(1, 0, hold_here) if frame % 4 == 0 else None)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(48) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
+RUNS += [run_trim_target_drop, run_trim_hold]
 
 
 def main():
