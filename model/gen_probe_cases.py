@@ -516,11 +516,31 @@ def run_gap_long_line():
     return g
 
 
+# 64 x 4 of 132 x 6 at about 1.188 Gpixel/s with Nvid 2^23, where N is shifted right by 6, then the same pixel clock
+# with Nvid 32,768 and no shift. The new N is below the old M, so the increment is out of range against it until the
+# new M is loaded, while the accumulator is held clear. The lines are early, because at this pixel clock the pixel
+# data outlasts the active time.
+def run_msa_shift_change():
+    g = ProbeGenerator("msa_shift_change", 107)
+    g.mode = gc.Mode(132, 64, 6, 4, 12303292, 1 << 23)
+    gc.setup(g, fill_target=32)
+    g.restart_timeline()
+    for _ in range(3):
+        g.early_frame()
+    g.mode = gc.Mode(132, 64, 6, 4, 48060, 32768)
+    for _ in range(3):
+        g.early_frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(32) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
+RUNS += [run_msa_shift_change]
 
 
 def main():

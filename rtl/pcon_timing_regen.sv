@@ -670,10 +670,11 @@ module pcon_timing_regen (
   assign word_due          = word_due_q;
   assign frame_start_pulse = frame_start_pulse_q;
 
-  // Check that the trimmed increment stays below N, and the lookahead counts against the line flags
+  // Check that the trimmed increment stays below N while the accumulator uses it, and the lookahead counts against
+  // the line flags
   always_ff @(posedge clk) begin
     if (!reset_q && running) begin
-      assert (m_q < n_q)
+      assert (n_changed_q || n_changed_late_q || m_q < n_q)
         else $error("pixel-rate increment %0d not below N %0d", m_q, n_q);
       assert ((line_wraps_left_q == 12'd0) == line_start_q)
         else $error("%0d wraps left before the line start where the next wrap starts a line: %0d", line_wraps_left_q,

@@ -115,7 +115,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/ready_hold_cut", "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop",
             "+test=../probes/gap_line_phase", "+test=../probes/gap_island", "+test=../probes/gap_fill_high",
             "+test=../probes/gap_hold_bound", "+test=../probes/gap_rate", "+test=../probes/gap_hold",
-            "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change"]
+            "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change",
+            # An MSA that drops the shift of N
+            "+test=../probes/msa_shift_change"]
 
 # power workload: the full-load run, over its steady window
 [power]
