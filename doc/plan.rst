@@ -226,9 +226,17 @@ of four, the remainder is carried: a line ends at the first wrap at which its pi
 carried from the line before) reach ``htotal``, and the excess is carried on, so lines average ``htotal`` pixels. In an active line the first
 ``hwidth / 4`` wraps each make one word due, which gives the packer two video group credits. At the first wrap of
 each line the regenerator hands the packer a line group (frame start, active, line number, ``hwidth``). Frames are
-``vtotal`` lines, of which the first ``vheight`` are active. A new MSA takes effect at the next regenerated frame
-start. Video stops, and the regenerator waits for the next frame start, on a video-stop event, on an underflow, or
-when ``CONTROL.video_enable`` is low.
+``vtotal`` lines, of which the first ``vheight`` are active. Video stops, and the regenerator waits for the next
+frame start, on a video-stop event, on an underflow, or when ``CONTROL.video_enable`` is low.
+
+A new MSA takes effect at the regenerated frame start of the first stream frame after it. MSA words pass the rate
+buffer, so with small frames they can arrive while a frame sent before them is still buffered. The regenerator
+therefore counts the words that fall due, from the address of the frame start that video began on. An MSA whose
+values differ from the pending set records the rate buffer's write address as it arrives, and the new set is taken
+at the first regenerated frame start at which the count has reached that address. An MSA with the pending set's
+values leaves the recorded address alone, so one change can wait while the MSAs of later frames arrive. While video
+is stopped, a change releases the frame start that the rate buffer holds, so that video begins on a frame sent after
+the MSA.
 
 Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
 configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is

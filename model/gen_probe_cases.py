@@ -59,6 +59,24 @@ class ProbeGenerator(gc.Generator):
                 hit = (index, event_here)
             self.active_line(frame, line, 0x01 if line == 0 else 0x00, interrupt=hit)
 
+    # Send one frame of lines that are all active, with the MSA in line 0 ahead of the pixel data
+    def msa_frame(self):
+        mode = self.mode
+        self.frame_count += 1
+        frame = self.frame_count
+        self.note("frame_%d" % frame)
+        for line in range(mode.vheight):
+            end = self.next_line_end(mode.line_cycles)
+            self.bs(0x01 if line == 0 else 0x00)
+            if line == 0:
+                self.packet(pm.PACKET_MSA, 0, mode.msa_words())
+            self.control(pm.K_BE)
+            for word in self.line_data(frame, line):
+                self.data(word)
+            if self.cycle > end:
+                raise RuntimeError("%s: line too long for its period" % self.name)
+            self.idle(end - self.cycle)
+
     # Send one frame of early lines, with an optional stall of (line, data cycle, length)
     def early_frame(self, stall=None):
         mode = self.mode
@@ -516,6 +534,45 @@ def run_gap_long_line():
     return g
 
 
+# A frame of 96 words started at FILL_TARGET 48, then frames of 32 words, 4 active lines of 40 pixels in lines of 56
+# at Mvid 16,384 and Nvid 32,768, and after three of them frames of 48 pixels in lines of 56. The buffer holds more
+# than a frame of 32 words, so the MSA of a frame reaches the core before the regenerated frame ahead of it starts,
+# and the new sizes must wait for the frame that follows their MSA. No infoframes are sent, and a blanking line
+# follows the last frame, so that its regenerated blanking lines end before the stop.
+def run_msa_ahead():
+    g = ProbeGenerator("msa_ahead", 103)
+    gc.setup(g, fill_target=48)
+    g.restart_timeline()
+    for hwidth, htotal, count in ((96, 104, 1), (32, 40, 3), (48, 56, 3)):
+        g.mode = gc.Mode(htotal, hwidth, 6, 4, 16384, 32768)
+        for _ in range(count):
+            g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+            g.frame(msa=False)
+    g.blank_line(0x01)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(48) + 4000)
+    return g
+
+
+# msa_ahead with frames of four lines and no blanking, 32 and then 48 pixels wide at 607.5 Mpixel/s, with the MSA
+# in line 0. The last word of a frame falls due at the wrap that ends the frame, right where the new sizes are taken.
+def run_msa_ahead_full():
+    g = ProbeGenerator("msa_ahead_full", 109)
+    gc.setup(g, fill_target=48)
+    g.restart_timeline()
+    g.mode = gc.Mode(112, 96, 4, 4, 16384, 32768)
+    g.msa_frame()
+    for hwidth, count in ((32, 3), (48, 3), (32, 2)):
+        g.mode = gc.Mode(hwidth, hwidth, 4, 4, 24576, 32768)
+        for _ in range(count):
+            g.msa_frame()
+    for _ in range(4):
+        g.blank_line(0x01)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(48) + 4000)
+    return g
+
+
 # 64 x 4 of 132 x 6 at about 1.188 Gpixel/s with Nvid 2^23, where N is shifted right by 6, then the same pixel clock
 # with Nvid 32,768 and no shift. The new N is below the old M, so the increment is out of range against it until the
 # new M is loaded, while the accumulator is held clear. The lines are early, because at this pixel clock the pixel
@@ -540,7 +597,7 @@ RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
-RUNS += [run_msa_shift_change]
+RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change]
 
 
 def main():

@@ -260,6 +260,8 @@ module pcon #(
   logic                          fill_above;
   logic                          fill_below;
   logic                          fill_high;
+  logic [11:0]                   write_address;
+  logic [11:0]                   start_address;
   logic                          video_begin;
   logic                          video_flush;
   logic                          rd_issue;
@@ -294,6 +296,8 @@ module pcon #(
     .fill_level       (fill_level),
     .fill_above       (fill_above),
     .fill_below       (fill_below),
+    .write_address    (write_address),
+    .start_address    (start_address),
     .video_begin      (video_begin),
     .video_flush      (video_flush),
     .rd_issue         (rd_issue),
@@ -339,6 +343,8 @@ module pcon #(
     .frame_buffered     (frame_buffered),
     .fill_above         (fill_above),
     .fill_below         (fill_below),
+    .write_address      (write_address),
+    .start_address      (start_address),
     .video_begin        (video_begin),
     .video_flush        (video_flush),
     .core_video_enable  (core_video_enable),

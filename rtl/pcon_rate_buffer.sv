@@ -28,6 +28,8 @@ module pcon_rate_buffer #(
   output logic                             fill_above,
   output logic                             fill_below,
   output logic                             fill_high,
+  output logic [11:0]                      write_address,
+  output logic [11:0]                      start_address,
   input  logic                             video_begin,
   input  logic                             video_flush,
 
@@ -227,6 +229,9 @@ module pcon_rate_buffer #(
       frame_start_q <= wr_addr_q;
     end
   end
+
+  assign write_address = wr_addr_q;
+  assign start_address = frame_start_q;
 
   // Step the read pointer in half words
   always_ff @(posedge clk_gated) begin

@@ -18,6 +18,8 @@ module pcon_timing_regen (
   input  logic        frame_buffered,
   input  logic        fill_above,
   input  logic        fill_below,
+  input  logic [11:0] write_address,
+  input  logic [11:0] start_address,
   output logic        video_begin,
   output logic        video_flush,
 
@@ -91,6 +93,15 @@ module pcon_timing_regen (
   logic [1:0]  msa_htotal_rest_q;
   logic [13:0] msa_vtotal_copy_q;
   logic [13:0] msa_vheight_copy_q;
+  logic [23:0] msa_mvid_copy_q;
+  logic [23:0] msa_nvid_copy_q;
+
+  // Stream position of the last MSA that changed the pending set
+  logic        change_waiting_q;
+  logic        change_passed_q;
+  logic        change_next_q;
+  logic [11:0] change_mark_q;
+  logic [11:0] due_address_q;
 
   // Pending and current stream parameters
   logic        pend_valid_q;
@@ -113,6 +124,7 @@ module pcon_timing_regen (
   logic [1:0]  cur_htotal_rest_q;
   logic [11:0] cur_wa_minus_one_q;
   logic [13:0] cur_vtotal_minus_two_q;
+  logic        cur_vtotal_is_one_q;
   logic [13:0] cur_vheight_minus_one_q;
 
   // Pixel-rate accumulator and trim
@@ -172,11 +184,13 @@ module pcon_timing_regen (
   logic begin_now;
   logic flush_now;
   logic running;
+  logic msa_change;
+  logic change_reached;
 
   assign msa_busy   = s1_valid_q | s2_valid_q | s3_valid_q | s4_valid_q;
   assign stop_event = event_valid & (event_bits[3] | event_bits[4]);
   assign running    = state_q == Active;
-  assign frame_stop = running & wrap_q & line_end_q & frame_end_q & ~pend_valid_q;
+  assign frame_stop = running & wrap_q & line_end_q & frame_end_q & ~pend_valid_q & change_reached;
 
   assign stop_now  = (state_q != Idle)
                      & (stop_event | underflow | line_overflow | link_in_reset_core | ~core_video_enable
@@ -185,7 +199,7 @@ module pcon_timing_regen (
                         & ~link_in_reset_core;
   assign begin_now    = stream_ready & frame_buffered & ~msa_busy & ~stop_event & ~video_flush_q & video_request_q
                         & packer_ready;
-  assign flush_now    = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core));
+  assign flush_now    = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core | (msa_change & ~begin_now)));
 
   // Ask the packer for its datapath and hold line 0 back until it answers. The packer joins only at a super-block
   // boundary, and with short lines a second line group would otherwise overwrite the first while it waits. The
@@ -333,9 +347,11 @@ module pcon_timing_regen (
     end
   end
 
-  // Copy the line and frame sizes, which the next MSA may overwrite before the stages finish
+  // Copy the MSA values, which the next MSA may overwrite before the stages finish
   always_ff @(posedge clk_gated) begin
     if (msa_commit) begin
+      msa_mvid_copy_q      <= msa_mvid_q;
+      msa_nvid_copy_q      <= msa_nvid_q;
       msa_hwidth_copy_q    <= msa_hwidth_q[13:0];
       msa_words_per_line_q <= msa_htotal_q[13:2];
       msa_htotal_rest_q    <= msa_htotal_q[1:0];
@@ -415,15 +431,64 @@ module pcon_timing_regen (
     end
   end
 
-  // Take the pending parameters at video begin and at every regenerated frame start
+  // Mark where in the stream an MSA changes the pending set. The copies still hold the MSA before it, whose stages
+  // have finished, and the rate buffer has written every word sent ahead of it and none after it.
+  logic msa_same;
+
+  assign msa_same   = pend_valid_q & event_bits[0] & shape_ok
+                      & (msa_mvid_q == msa_mvid_copy_q) & (msa_nvid_q == msa_nvid_copy_q)
+                      & (msa_hwidth_q[13:0] == msa_hwidth_copy_q)
+                      & (msa_htotal_q[13:0] == {msa_words_per_line_q, msa_htotal_rest_q})
+                      & (msa_vtotal_q[13:0] == msa_vtotal_copy_q) & (msa_vheight_q[13:0] == msa_vheight_copy_q);
+  assign msa_change = msa_commit & ~msa_same;
+
+  // Find the wraps that are sent and the wrap that ends a frame
   logic fire;
   logic emit;
+  logic frame_wrap;
   logic apply;
 
-  assign fire  = running & wrap_q;
-  assign emit  = fire & ~stop_now;
-  assign apply = fire & line_end_q & frame_end_q;
+  assign fire       = running & wrap_q;
+  assign emit       = fire & ~stop_now;
+  assign frame_wrap = fire & line_end_q & frame_end_q;
 
+  // Count the words due from the frame start that video began on
+  logic [11:0] due_address_next;
+
+  assign due_address_next = video_begin_q ? start_address : due_address_q + 12'(fire & due_q);
+
+  always_ff @(posedge clk_gated) begin
+    due_address_q <= due_address_next;
+  end
+
+  // Hold a changed set back until the regenerated frames reach the word that followed its MSA. The flags are formed
+  // from the next count and mark, so that a frame start right after the last word due sees them. Video begin takes
+  // the pending set, because a change while stopped drops the frame start held before it.
+  logic [11:0] change_mark_next;
+  logic [11:0] change_distance;
+
+  assign change_mark_next = msa_change ? write_address : change_mark_q;
+  assign change_distance  = change_mark_next - due_address_next;
+  assign change_reached   = ~change_waiting_q | change_passed_q | (due_q & change_next_q);
+  assign apply            = frame_wrap & change_reached;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      change_waiting_q <= 1'b0;
+    end else if (msa_change) begin
+      change_waiting_q <= 1'b1;
+    end else if (begin_now || apply) begin
+      change_waiting_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    change_mark_q   <= change_mark_next;
+    change_passed_q <= (change_passed_q & ~msa_change & ~video_begin_q) | (change_distance == 12'd0);
+    change_next_q   <= change_distance == 12'd1;
+  end
+
+  // Take the pending parameters at video begin and at the regenerated frame start that it describes
   always_ff @(posedge clk_gated) begin
     if (video_begin_q || apply) begin
       cur_hwidth_q            <= pend_hwidth_q;
@@ -433,6 +498,7 @@ module pcon_timing_regen (
       cur_htotal_rest_q       <= pend_htotal_rest_q;
       cur_wa_minus_one_q      <= pend_wa_minus_one_q;
       cur_vtotal_minus_two_q  <= pend_vtotal_minus_two_q;
+      cur_vtotal_is_one_q     <= pend_vtotal_is_one_q;
       cur_vheight_minus_one_q <= pend_vheight_minus_one_q;
       base_q                  <= pend_m_q;
       n_q                     <= pend_n_q;
@@ -552,11 +618,17 @@ module pcon_timing_regen (
   // htotal / 4 wraps, one more while the pixels carried over from earlier lines are fewer than htotal mod 4.
   logic [1:0] excess_next;
   logic       long_next_line;
+  logic [1:0] next_htotal_rest;
+  logic       next_wpl_is_one;
+  logic       next_vtotal_is_one;
   logic       long_next_frame;
 
-  assign excess_next     = excess_q - cur_htotal_rest_q;
-  assign long_next_line  = cur_htotal_rest_q > excess_next;
-  assign long_next_frame = pend_htotal_rest_q > excess_next;
+  assign excess_next        = excess_q - cur_htotal_rest_q;
+  assign long_next_line     = cur_htotal_rest_q > excess_next;
+  assign next_htotal_rest   = change_reached ? pend_htotal_rest_q : cur_htotal_rest_q;
+  assign next_wpl_is_one    = change_reached ? pend_wpl_is_one_q : cur_wpl_is_one_q;
+  assign next_vtotal_is_one = change_reached ? pend_vtotal_is_one_q : cur_vtotal_is_one_q;
+  assign long_next_frame    = next_htotal_rest > excess_next;
 
   always_ff @(posedge clk_gated) begin
     if (video_begin_q) begin
@@ -579,8 +651,8 @@ module pcon_timing_regen (
           line_q        <= '0;
           long_line_q   <= long_next_frame;
           first_line_q  <= 1'b1;
-          line_end_q    <= pend_wpl_is_one_q & ~long_next_frame;
-          frame_end_q   <= pend_vtotal_is_one_q;
+          line_end_q    <= next_wpl_is_one & ~long_next_frame;
+          frame_end_q   <= next_vtotal_is_one;
           active_line_q <= 1'b1;
           due_q         <= 1'b1;
         end else begin

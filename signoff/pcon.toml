@@ -116,8 +116,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/gap_line_phase", "+test=../probes/gap_island", "+test=../probes/gap_fill_high",
             "+test=../probes/gap_hold_bound", "+test=../probes/gap_rate", "+test=../probes/gap_hold",
             "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change",
-            # An MSA that drops the shift of N
-            "+test=../probes/msa_shift_change"]
+            # MSA changes that reach the core more than a frame ahead of the video, with and without blanking lines,
+            # and one that drops the shift of N
+            "+test=../probes/msa_ahead", "+test=../probes/msa_ahead_full", "+test=../probes/msa_shift_change"]
 
 # power workload: the full-load run, over its steady window
 [power]
