@@ -259,6 +259,8 @@ module pcon #(
   logic                          frame_buffered;
   logic signed [5:0]             fill_trim;
   logic                          fill_high;
+  logic [11:0]                   write_address;
+  logic [11:0]                   start_address;
   logic                          video_begin;
   logic                          video_flush;
   logic                          rd_issue;
@@ -292,6 +294,8 @@ module pcon #(
     .frame_buffered   (frame_buffered),
     .fill_level       (fill_level),
     .fill_trim        (fill_trim),
+    .write_address    (write_address),
+    .start_address    (start_address),
     .video_begin      (video_begin),
     .video_flush      (video_flush),
     .rd_issue         (rd_issue),
@@ -336,6 +340,8 @@ module pcon #(
     .event_bits         (event_bits),
     .frame_buffered     (frame_buffered),
     .fill_trim          (fill_trim),
+    .write_address      (write_address),
+    .start_address      (start_address),
     .video_begin        (video_begin),
     .video_flush        (video_flush),
     .core_video_enable  (core_video_enable),

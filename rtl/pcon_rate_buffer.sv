@@ -27,6 +27,8 @@ module pcon_rate_buffer #(
   output logic [11:0]                      fill_level,
   output logic signed [5:0]                fill_trim,
   output logic                             fill_high,
+  output logic [11:0]                      write_address,
+  output logic [11:0]                      start_address,
   input  logic                             video_begin,
   input  logic                             video_flush,
 
@@ -274,6 +276,9 @@ module pcon_rate_buffer #(
       frame_start_q <= wr_addr_q;
     end
   end
+
+  assign write_address = wr_addr_q;
+  assign start_address = frame_start_q;
 
   // Step the read pointer in half words
   always_ff @(posedge clk_gated) begin
