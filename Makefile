@@ -46,6 +46,10 @@ PROBE_MISSES_DIR ?= build/probe-misses
 probe-misses:
 	$(PYTHON) scripts/probe_misses.py --work $(PROBE_MISSES_DIR)
 
+# every probe case on the current RTL, outside CI
+probe-runs:
+	$(PYTHON) scripts/probe_misses.py --all --work build/probe-runs
+
 # current RTL against release 1.0 in lockstep, every bench case
 .PHONY: lockstep lockstep-selftest
 

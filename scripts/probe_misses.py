@@ -133,11 +133,29 @@ def check_listing():
     log(f"{len(cases)} probe cases: {len(extra)} in the extra bench, {len(MISSES)} listed misses")
 
 
+# Run every probe case on one build of the bench, outside the sign-off command
+def run_all(work):
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    os.makedirs(work, exist_ok=True)
+    binary = compile_bench(design, work)
+    cases = sorted(name for name in os.listdir(PROBES) if os.path.isdir(os.path.join(PROBES, name)))
+    failed = [name for name in cases if not run_case(binary, design, work, name)]
+    log(f"{len(cases) - len(failed)} of {len(cases)} probe cases pass; failing: {failed}")
+    if failed:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the bench and run the probe cases that it fails")
     parser.add_argument("--work", default="build/probe-misses", help="build folder, relative to the project root")
-    work = os.path.join(ROOT, parser.parse_args().work)
+    parser.add_argument("--all", action="store_true", help="run every probe case, and fail on any that fails")
+    arguments = parser.parse_args()
+    work = os.path.join(ROOT, arguments.work)
     check_listing()
+    if arguments.all:
+        run_all(work)
+        return
     if not MISSES:
         log("no listed misses stand: every probe case runs in the extra bench of the sign-off configuration")
         return
