@@ -233,8 +233,8 @@ when ``CONTROL.video_enable`` is low.
 Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
 configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is
 buffered, and it starts line 0 (``video_begin``, the accumulator and the first line group) in the first cycle in which
-the frame is buffered and the packer's registered ``packer_ready`` is high. The request goes out at the MSA so that the
-packer has usually joined before the buffer reaches ``FILL_TARGET``, and video then starts at the target fill.
+the frame is buffered and the packer's registered ``packer_ready`` is high. The packer joins a few cycles after the
+request, in the middle of a gap super block as well (see FRL packer), so video starts at the target fill.
 
 Audio and infoframe re-framer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -568,14 +568,18 @@ next block. The state is cleared at the last parity position of every block, so 
 at zero and hold zero, gated, through any gap super blocks after it.
 
 Idle generator. The output stage itself sends a gap super block: the start group, gap groups in every payload position
-and in the mixed groups, and zero parity, which is the parity of an all-gap block. It does so with no stream and
-between the data super blocks of a stream, and the packer datapath clock gate is closed while it does. Control passes
-between the idle generator and the datapath only at a super-block boundary, in either direction. Every parity
-character of a block lies in the block's own super block (positions 126 to 128, 254 and 255, 381 to 383, 509 and
-510), so a data super block ends with its parity sent, and the next data super block starts its encoders from zero
-whether gap super blocks came between them or not.
+and in the mixed groups, and zero parity, which is the parity of an all-gap block. It does so with no stream and between
+the data super blocks of a stream, and the packer datapath clock gate is closed while it does. Control passes from the
+datapath to the idle generator only at a super-block boundary. The datapath takes over at a boundary as well, except at
+a video start, when it joins a gap super block at the current position. Every character sent in that super block so far
+is a start, gap or zero parity character and the encoders hold zero, so the parity sent after the join is that of the
+whole block. Every parity character of a block lies in the block's own super block (positions 126 to 128, 254 and 255,
+381 to 383, 509 and 510), so a data super block ends with its parity sent, and the next data super block starts its
+encoders from zero whether gap super blocks came between them or not.
 
-``video_request`` is a term of the rule, so the packer carries data super blocks from the request on. It raises
+``video_request`` is a term of the rule, so the packer carries data super blocks from the request on. A request
+that finds a gap super block also sets ``datapath_join_q`` for one cycle, which loads the scheduler's projection and
+the pattern copy's prediction, and the current super block's datapath flag rises at the next edge. The packer raises
 ``packer_ready`` while the current super block is a data super block, the next one is one too (its flag is set, or
 the terms were true a cycle ago), and stream work is present, so that line 0 never waits behind the idle generator.
 After video begin the packer carries data super blocks until it has measured one whole super block of running video.
@@ -597,9 +601,10 @@ Clock gating
    * - packer datapath (stages, slip buffer, RS encoders)
      - core
      - the current super block is a data super block, the next one's datapath flag is set (at the choice point at the
-       earliest, twelve transfers before the boundary), any stage or the slip buffer holds a group, or the unit is in
-       reset. The enable register loads from the next values of both flags (the rule's terms at position 499 or
-       later, and at the boundary transfer), so the gate is open from the flag's own edge
+       earliest, twelve transfers before the boundary), a join is due (``datapath_join_q``), any stage or the slip
+       buffer holds a group, or the unit is in reset. The enable register loads from the next values of both flags (the
+       rule's terms at position 499 or later, and at the boundary transfer), so the gate is open from the flag's own
+       edge
 
 Note that the build does not carry the group gates below. Built on the current tree (run ``gates-2``), they took
 0.49 mW off the video section at 1080p60, but the bank leaf gates' feeds loaded the trunk of the ungated register
@@ -761,11 +766,11 @@ those that loaded in every cycle in release 1.0 with a value that was mostly the
      - in reset and in the nine cycles after a reset or a rate change
      - the multiples of the step, which are fixed for a rate
    * - scheduler's projected payload and wrap flags, slot room (the projection load)
-     - while the current super block is a data super block, the next one's datapath flag is set, the position is 499
-       or later (where the flag can rise, whatever the rule says, so that the rule stays off the path into the
-       prediction), or a group is in the slip buffer. A group in flight needs no term of its
-       own, because it exists only after a read issued in a data super block, and the packer makes the next super
-       block a data super block while a stage holds a group at the boundary
+     - while the current super block is a data super block, the next one's datapath flag is set, a join is due, the
+       position is 499 or later (where the flag can rise, whatever the rule says, so that the rule stays off the path
+       into the prediction), or a group is in the slip buffer. A group in flight needs no term of its own, because it
+       exists only after a read issued in a data super block, and the packer makes the next super block a data super
+       block while a stage holds a group at the boundary
      - flags that no slot decision reads, since no slot opens in a gap super block
    * - pattern copy's prediction (``window_q``)
      - in reset (cleared), and with the projection load, from the range's middle, which reaches the adders only then

@@ -6,6 +6,7 @@ import os
 import shutil
 import sys
 import tempfile
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases as gc
@@ -516,11 +517,49 @@ def run_gap_long_line():
     return g
 
 
+# Video start from a gap super block at 9 Gbit/s, where a super block is 4,599 core cycles. A stream of 64 x 6 of
+# 96 x 8 at a 259.2 MHz pixel clock (lines of 417 core cycles) is announced by its MSA two blanking lines before its
+# frame start and holds FILL_TARGET (16 words, one line) a line later, well inside one super block. The stream starts
+# twice, half a super block apart, so that one of its starts falls early in a super block wherever the boundaries
+# lie. FILL_LEVEL is read in an active line of the second frame after each start.
+START_GAP_MODE = dict(htotal=96, hwidth=64, vtotal=8, vheight=6, mvid=10486, nvid=32768)
+START_FILL_TOLERANCE = 16
+
+
+def read_fill_level(g):
+    g.queue_read(pm.REG_FILL_LEVEL)
+    return "continue"
+
+
+def run_start_in_gap():
+    g = ProbeGenerator("start_in_gap", 103, pcs_n=9)
+    g.settings["fill_level_tolerance"] = START_FILL_TOLERANCE
+    g.mode = gc.Mode(**START_GAP_MODE)
+    gc.setup(g, fill_target=16, frl=0x03, pcs_n=9)
+    super_block = Fraction(pm.SUPER_BLOCK_GROUPS * 81 * pm.CORE_PERIOD_FS, 9 * g.settings["link_period_fs"])
+    g.idle_lines(3, cycles=2000)
+    first = g.cycle
+    for start in range(2):
+        g.note("start_%d" % start)
+        g.restart_timeline()
+        g.frame()
+        g.frame(interrupt=(2, 0, lambda: read_fill_level(g)))
+        g.stopped_lines(2)
+
+        # Place the next start half a super block on from this one
+        g.idle_lines(4, cycles=2000)
+        offset = (g.cycle - first) % super_block
+        g.idle(int((super_block / 2 - offset) % super_block))
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
+RUNS += [run_start_in_gap]
 
 
 def main():

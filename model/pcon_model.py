@@ -457,6 +457,10 @@ class Model:
         # link domain
         self.registers = dict(REG_RESET)
         self.response_mode = settings["rsp_ready"]
+
+        # A run may expect FILL_LEVEL at FILL_TARGET within this many words while video runs, where it reads the
+        # fill only soon after video starts, in an active line
+        self.fill_level_tolerance = settings.get("fill_level_tolerance", 0)
         self.toggle_start = 0
         self.ready_changes = [(0, self.response_mode)]
         self.queue = []
@@ -781,7 +785,11 @@ class Model:
             if self.underflow_status == "unknown":
                 mask &= ~STATUS_BUFFER_UNDERFLOW
         elif address == REG_FILL_LEVEL and self.video_ever_ran:
-            mask = 0
+            if self.fill_level_tolerance and self.video_running:
+                value = self.core[REG_FILL_TARGET]
+                tolerance = self.fill_level_tolerance
+            else:
+                mask = 0
         elif address == REG_AUDIO_CTS:
             value, mask, tolerance = self.audio_cts_read()
         elif address == REG_FRL_ACTIVE:

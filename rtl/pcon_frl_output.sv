@@ -15,6 +15,7 @@ module pcon_frl_output (
   input  logic        arrival_valid,
   input  logic [63:0] arrival_word,
   input  logic        data_due,
+  input  logic        datapath_join,
   input  logic        pipeline_busy,
 
   // super-block state
@@ -240,6 +241,9 @@ module pcon_frl_output (
   // before the choice point and can only rise after it, because the scheduler decides slots up to eight positions
   // ahead and a slot already decided must keep its data super block. A group still in a stage at the boundary
   // transfer has missed its slot and needs the next super block.
+  // The datapath can also join a gap super block at any position, for a video start. Every character sent in it so
+  // far is a start, gap or zero parity character and the encoders hold zero, so the parity that follows is the
+  // block's own.
   always_ff @(posedge clk) begin
     if (reset) begin
       datapath_q <= 1'b0;
@@ -247,10 +251,14 @@ module pcon_frl_output (
     end else if (tx_ready && position_q == LAST_POSITION) begin
       datapath_q <= datapath_next_q || data_due || pipeline_busy;
       datapath_next_q <= 1'b0;
-    end else if (position_q == CHOICE_POSITION - 9'd1)
-      datapath_next_q <= data_due;
-    else if (position_q >= CHOICE_POSITION)
-      datapath_next_q <= datapath_next_q || data_due;
+    end else begin
+      if (datapath_join)
+        datapath_q <= 1'b1;
+      if (position_q == CHOICE_POSITION - 9'd1)
+        datapath_next_q <= data_due;
+      else if (position_q >= CHOICE_POSITION)
+        datapath_next_q <= datapath_next_q || data_due;
+    end
   end
 
   always_ff @(posedge clk) begin

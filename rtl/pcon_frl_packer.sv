@@ -71,6 +71,7 @@ module pcon_frl_packer #(
   logic        boundary_q;
   logic        datapath_q;
   logic        datapath_next_q;
+  logic        datapath_join_q;
   logic        slip_empty;
   logic        group_sent;
   logic        from_arrival_q;
@@ -141,6 +142,7 @@ module pcon_frl_packer #(
     .moved_q          (moved_q),
     .datapath_q       (datapath_q),
     .datapath_next_q  (datapath_next_q),
+    .datapath_join    (datapath_join_q),
     .slip_empty       (slip_empty),
     .group_sent       (group_sent),
     .line_valid       (line_valid),
@@ -253,6 +255,7 @@ module pcon_frl_packer #(
     .arrival_valid   (assembly_valid_q),
     .arrival_word    (assembly_word_q),
     .data_due        (data_due),
+    .datapath_join   (datapath_join_q),
     .pipeline_busy   (pipeline_busy),
     .position_q      (position_q),
     .moved_q         (moved_q),
@@ -439,11 +442,20 @@ module pcon_frl_packer #(
   assign data_due = video_request || line_waiting || island_valid || !slip_empty ||
                     (credits_held && !video_active) || !gap_allowed_q || video_due;
 
+  // Join a gap super block at once when the regenerator asks for the datapath, so that video starts at the fill
+  // target and not at the next boundary
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      datapath_join_q <= 1'b0;
+    else
+      datapath_join_q <= video_request && !datapath_q && !datapath_join_q;
+  end
+
   // Open the datapath clock in reset, for a data super block, and while groups are in flight. The flags' next
   // values are taken as well, so that the gate is open from a flag's own edge.
   always_ff @(posedge clk)
-    gate_enable_q <= !rst_n || reset_q || datapath_q || datapath_next_q || (data_due && position_q >= 9'd499) ||
-                     pipeline_busy || !slip_empty;
+    gate_enable_q <= !rst_n || reset_q || datapath_q || datapath_next_q || datapath_join_q ||
+                     (data_due && position_q >= 9'd499) || pipeline_busy || !slip_empty;
 
   assign gate_enable = gate_enable_q;
 

@@ -10,6 +10,7 @@ module pcon_frl_scheduler (
   input  logic        moved_q,
   input  logic        datapath_q,
   input  logic        datapath_next_q,
+  input  logic        datapath_join,
   input  logic        slip_empty,
   input  logic        group_sent,
 
@@ -125,8 +126,9 @@ module pcon_frl_scheduler (
   // Classify the positions ahead of the output one cycle early, and pick them with the transfer of the last cycle.
   // No slot opens without the datapath in this or the next super block, so the flags hold while neither can be
   // chosen. The next super block's flag can rise only from position 499 on, so the flags load in every cycle from
-  // there, whatever the packer's rule says, which keeps the rule off the path into the pattern copy's prediction.
-  assign projection_load = datapath_q || datapath_next_q || !slip_empty || position_q >= 9'd499;
+  // there, whatever the packer's rule says, which keeps the rule off the path into the pattern copy's prediction. A
+  // join in a gap super block loads them in the cycle before the datapath flag rises.
+  assign projection_load = datapath_q || datapath_next_q || datapath_join || !slip_empty || position_q >= 9'd499;
 
   always_ff @(posedge clk) begin
     if (projection_load) begin

@@ -187,10 +187,9 @@ module pcon_timing_regen (
                         & packer_ready;
   assign flush_now    = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core));
 
-  // Ask the packer for its datapath and hold line 0 back until it answers. The packer joins only at a super-block
-  // boundary, and with short lines a second line group would otherwise overwrite the first while it waits. The
-  // request goes out as soon as an MSA announces the stream, so that the packer has usually joined by the time the
-  // frame is buffered and the buffer does not start above its target.
+  // Ask the packer for its datapath and hold line 0 back until it answers, because with short lines a second line
+  // group would otherwise overwrite the first while it waits. The packer joins within a few cycles, even in the
+  // middle of a gap super block.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       video_request_q <= 1'b0;
