@@ -159,8 +159,8 @@ Each reset resets its own domain only, and flushes both sides of the crossings b
    * - ``rst_core_n`` rises
      - ``tx_valid`` rises at the third rising edge of ``clk_core`` after the rise. The first transfer carries
        characters 0 to 3 of a super block. The register values are copied to the core again before video or audio
-       restarts, and this first copy takes effect at once, the FRL rate included; video restarts at the next frame
-       start that the stream sends.
+       restarts, and this first copy takes effect at once, the FRL rate included; video restarts with the first frame
+       that the stream begins after its next valid MSA.
 
 Each reset must be held low for at least four cycles of its clock. ``scan_mode`` must be low in functional operation.
 
@@ -352,8 +352,9 @@ packer's pipeline, which are sent), empties the rate buffer and sends no further
 is cut therefore carries fewer than ``hwidth / 2`` video groups. Where the packer holds a line's video back for gap
 super blocks (see FRL character stream), the cut line can lack the words held back as well, up to the words by which
 the fill can exceed its level without held-back reads (``F`` less ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, see PCS
-ready pattern). Video starts again at the next frame start after a valid MSA, once the rate buffer holds
-``FILL_TARGET`` words.
+ready pattern). Video starts again with the first frame that begins after a valid MSA while
+``CONTROL.video_enable`` is set, when the rate buffer holds ``FILL_TARGET`` words of it. A frame that began earlier
+is not sent.
 
 Register map
 ------------
@@ -515,8 +516,8 @@ testbench must accept both.
      - the fill monitor uses the new target from its next once-a-line comparison. Video that has not started yet
        starts at the new target.
    * - ``CONTROL.video_enable`` cleared while video runs
-     - video stops as for a stream stop (see Stream stop). Setting it again starts video at the next frame start
-       after a valid MSA.
+     - video stops as for a stream stop (see Stream stop). Setting it again starts video with the first frame that
+       begins after the setting and after a valid MSA.
    * - ``CONTROL.audio_enable`` cleared while audio runs
      - the sample store is emptied, sample sets are dropped without a count, and no further sample or clock
        regeneration packet is started. A data-island packet whose parts are already being sent is finished.

@@ -236,6 +236,12 @@ buffered, and it starts line 0 (``video_begin``, the accumulator and the first l
 the frame is buffered and the packer's registered ``packer_ready`` is high. The packer joins a few cycles after the
 request, in the middle of a gap super block as well (see FRL packer), so video starts at the target fill.
 
+The rate buffer takes a frame start only while the regenerator's registered ``frame_wanted`` is high, and drops a
+held one when it falls. It is high while ``CONTROL.video_enable`` is set, the configuration has arrived, the link
+domain is out of reset, and a valid MSA is pending or one in the stages has passed its shape check, because the frame
+start can follow the MSA within a few FIFO entries. Video therefore starts with a frame that begins after the enable
+and a valid MSA, and never with one that was buffered while video could not start.
+
 Audio and infoframe re-framer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -554,12 +554,69 @@ def run_start_in_gap():
     return g
 
 
+# CONTROL.video_enable cleared for six frames of a 64 x 6 of 96 x 8 stream at 864 MHz and set again, with
+# FILL_TARGET 64. The stream runs on while video is stopped, and video starts again with a frame that begins after
+# the write, at the target fill.
+def run_start_after_enable():
+    g = ProbeGenerator("start_after_enable", 107)
+    g.settings["fill_level_tolerance"] = START_FILL_TOLERANCE
+    g.mode = gc.Mode(96, 64, 8, 6, 34953, 32768)
+    gc.setup(g, fill_target=64)
+    g.restart_timeline()
+    g.frame()
+
+    # Write CONTROL late in a frame, once the regenerated frame before it has ended
+    def write_control(value):
+        g.note("control_%d" % value)
+        g.queue_write(pm.REG_CONTROL, value)
+        return "continue"
+    g.frame(interrupt=(4, 0, lambda: write_control(2)))
+    for _ in range(5):
+        g.frame()
+    g.frame(interrupt=(4, 0, lambda: write_control(3)))
+    g.frame()
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(64) + 4000)
+    return g
+
+
+# A core reset in the vertical blanking just after the MSA of a 648 x 6 of 800 x 8 stream at 594 MHz, with FILL_TARGET
+# 91. The frame after the reset has no MSA before it, so video starts with the frame after the next MSA, at the
+# target fill, and not with the whole frame before it.
+def run_start_after_reset():
+    g = ProbeGenerator("start_after_reset", 109)
+    g.settings["fill_level_tolerance"] = START_FILL_TOLERANCE
+    g.mode = gc.small_mode(pixel_mhz=594, htotal=800, hwidth=648, vtotal=8, vheight=6)
+    gc.setup(g, fill_target=91)
+    g.restart_timeline()
+    g.frame()
+
+    # Reset the core after the MSA of the next frame
+    g.frame_count += 1
+    g.note("frame_%d" % g.frame_count)
+    g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+    g.queue_event("note", "core_reset")
+    g.queue_event("core_reset", 8)
+    for _ in range(g.mode.vblank_lines):
+        g.blank_line(0x01)
+    for line in range(g.mode.vheight):
+        g.active_line(g.frame_count, line, 0x01 if line == 0 else 0x00)
+
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(91) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
-RUNS += [run_start_in_gap]
+RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset]
 
 
 def main():

@@ -257,6 +257,7 @@ module pcon #(
   logic                          event_valid;
   logic [4:0]                    event_bits;
   logic                          frame_buffered;
+  logic                          frame_wanted;
   logic                          fill_above;
   logic                          fill_below;
   logic                          fill_high;
@@ -291,6 +292,7 @@ module pcon #(
     .event_bits       (event_bits),
     .core_fill_target (core_fill_target),
     .frame_buffered   (frame_buffered),
+    .frame_wanted     (frame_wanted),
     .fill_level       (fill_level),
     .fill_above       (fill_above),
     .fill_below       (fill_below),
@@ -337,6 +339,7 @@ module pcon #(
     .event_valid        (event_valid),
     .event_bits         (event_bits),
     .frame_buffered     (frame_buffered),
+    .frame_wanted       (frame_wanted),
     .fill_above         (fill_above),
     .fill_below         (fill_below),
     .video_begin        (video_begin),

@@ -24,6 +24,7 @@ module pcon_rate_buffer #(
 
   input  logic [11:0]                      core_fill_target,
   output logic                             frame_buffered,
+  input  logic                             frame_wanted,
   output logic [11:0]                      fill_level,
   output logic                             fill_above,
   output logic                             fill_below,
@@ -88,9 +89,11 @@ module pcon_rate_buffer #(
   end
 
   // Keep the gate open one cycle ahead of every change of a gated register: an entry waiting in the FIFO, a write
-  // waiting for its bank, playback, a begin or flush from the regenerator, and the last data stage of a read.
+  // waiting for its bank, playback, a begin or flush from the regenerator, a held frame start no longer wanted, and
+  // the last data stage of a read.
   always_ff @(posedge clk) begin
-    gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | playing_q | video_begin | video_flush | issue_q;
+    gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | playing_q | video_begin | video_flush
+                     | (held_q & ~frame_wanted) | issue_q;
   end
 
   assign gate_enable = gate_enable_q;
@@ -204,12 +207,14 @@ module pcon_rate_buffer #(
     end
   end
 
-  // Hold the first frame-start word written while waiting, until video begins or a flush. It is dropped before the
-  // writer can wrap onto it, and the fill limit below keeps frame_buffered low for 24 words before that.
+  // Hold the first frame-start word written while waiting and wanted, until video begins, a flush or the regenerator
+  // no longer wants it. It is dropped before the writer can wrap onto it, and the fill limit below keeps
+  // frame_buffered low for 24 words before that.
   logic take_frame_start;
   logic forget_frame_start;
 
-  assign take_frame_start   = write_go & wr_first_q & ~video_begin & (video_flush | (~held_q & ~playing_q));
+  assign take_frame_start   = write_go & wr_first_q & ~video_begin & frame_wanted
+                              & (video_flush | (~held_q & ~playing_q));
   assign forget_frame_start = write_go & held_q & (fill_q >= 12'd2032);
 
   always_ff @(posedge clk_gated) begin
@@ -217,7 +222,7 @@ module pcon_rate_buffer #(
       held_q <= 1'b0;
     end else if (take_frame_start) begin
       held_q <= 1'b1;
-    end else if (video_flush || video_begin || forget_frame_start) begin
+    end else if (video_flush || video_begin || forget_frame_start || !frame_wanted) begin
       held_q <= 1'b0;
     end
   end

@@ -16,6 +16,7 @@ module pcon_timing_regen (
   input  logic [4:0]  event_bits,
 
   input  logic        frame_buffered,
+  output logic        frame_wanted,
   input  logic        fill_above,
   input  logic        fill_below,
   output logic        video_begin,
@@ -62,6 +63,7 @@ module pcon_timing_regen (
   logic   video_flush_q;
   logic   video_stop_q;
   logic   video_request_q;
+  logic   frame_wanted_q;
   logic   announced_q;
 
   // MSA staging
@@ -396,6 +398,19 @@ module pcon_timing_regen (
       pend_valid_q <= calc_ok_q & (calc_m_top_q < {1'b0, calc_n_q[23:0]});
     end
   end
+
+  // Let the rate buffer hold a frame start only while video may start with it, from a valid MSA on. An MSA still in
+  // the stages counts once its shape has passed, because the frame start can follow it within a few entries.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      frame_wanted_q <= 1'b0;
+    end else begin
+      frame_wanted_q <= core_video_enable & core_config_valid & ~link_in_reset_core
+                        & (pend_valid_q | (msa_busy & calc_ok_q) | (msa_commit & shape_ok & event_bits[0]));
+    end
+  end
+
+  assign frame_wanted = frame_wanted_q;
 
   always_ff @(posedge clk_gated) begin
     if (s4_valid_q) begin

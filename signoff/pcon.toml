@@ -106,7 +106,8 @@ fails = "bench"
 # The gap_* cases run streams with data and gap super blocks: line starts at every position of a super block, islands
 # and rate changes in gap runs, the high-fill term, a tx_ready hold at the bound, holds and departures, resets, long
 # lines, and a new pixel clock and htotal at a frame start.
-# start_in_gap starts video from a gap super block at 9 Gbit/s and reads FILL_LEVEL against FILL_TARGET.
+# The start_* cases start video from a gap super block at 9 Gbit/s, after CONTROL.video_enable is set again and after
+# a core reset, and read FILL_LEVEL against FILL_TARGET.
 [[extra_bench]]
 top = "pcon_tb"
 files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
@@ -117,7 +118,7 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/gap_line_phase", "+test=../probes/gap_island", "+test=../probes/gap_fill_high",
             "+test=../probes/gap_hold_bound", "+test=../probes/gap_rate", "+test=../probes/gap_hold",
             "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change",
-            "+test=../probes/start_in_gap"]
+            "+test=../probes/start_in_gap", "+test=../probes/start_after_enable", "+test=../probes/start_after_reset"]
 
 # power workload: the full-load run, over its steady window
 [power]
