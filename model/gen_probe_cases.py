@@ -6,6 +6,7 @@ import os
 import shutil
 import sys
 import tempfile
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases as gc
@@ -756,6 +757,100 @@ def run_msa_shift_change():
     return g
 
 
+# Video start from a gap super block at 9 Gbit/s, where a super block is 4,599 core cycles. A stream of 64 x 6 of
+# 96 x 8 at a 259.2 MHz pixel clock (lines of 417 core cycles) is announced by its MSA two blanking lines before its
+# frame start and holds FILL_TARGET (16 words, one line) a line later, well inside one super block. The stream starts
+# twice, half a super block apart, so that one of its starts falls early in a super block wherever the boundaries
+# lie. FILL_LEVEL is read in an active line of the second frame after each start.
+START_GAP_MODE = dict(htotal=96, hwidth=64, vtotal=8, vheight=6, mvid=10486, nvid=32768)
+START_FILL_TOLERANCE = 16
+
+
+def read_fill_level(g):
+    g.queue_read(pm.REG_FILL_LEVEL)
+    return "continue"
+
+
+def run_start_in_gap():
+    g = ProbeGenerator("start_in_gap", 103, pcs_n=9)
+    g.settings["fill_level_tolerance"] = START_FILL_TOLERANCE
+    g.mode = gc.Mode(**START_GAP_MODE)
+    gc.setup(g, fill_target=16, frl=0x03, pcs_n=9)
+    super_block = Fraction(pm.SUPER_BLOCK_GROUPS * 81 * pm.CORE_PERIOD_FS, 9 * g.settings["link_period_fs"])
+    g.idle_lines(3, cycles=2000)
+    first = g.cycle
+    for start in range(2):
+        g.note("start_%d" % start)
+        g.restart_timeline()
+        g.frame()
+        g.frame(interrupt=(2, 0, lambda: read_fill_level(g)))
+        g.stopped_lines(2)
+
+        # Place the next start half a super block on from this one
+        g.idle_lines(4, cycles=2000)
+        offset = (g.cycle - first) % super_block
+        g.idle(int((super_block / 2 - offset) % super_block))
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
+# CONTROL.video_enable cleared for six frames of a 64 x 6 of 96 x 8 stream at 864 MHz and set again, with
+# FILL_TARGET 64. The stream runs on while video is stopped, and video starts again with a frame that begins after
+# the write, at the target fill.
+def run_start_after_enable():
+    g = ProbeGenerator("start_after_enable", 107)
+    g.settings["fill_level_tolerance"] = START_FILL_TOLERANCE
+    g.mode = gc.Mode(96, 64, 8, 6, 34953, 32768)
+    gc.setup(g, fill_target=64)
+    g.restart_timeline()
+    g.frame()
+
+    # Write CONTROL late in a frame, once the regenerated frame before it has ended
+    def write_control(value):
+        g.note("control_%d" % value)
+        g.queue_write(pm.REG_CONTROL, value)
+        return "continue"
+    g.frame(interrupt=(4, 0, lambda: write_control(2)))
+    for _ in range(5):
+        g.frame()
+    g.frame(interrupt=(4, 0, lambda: write_control(3)))
+    g.frame()
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(64) + 4000)
+    return g
+
+
+# A core reset in the vertical blanking just after the MSA of a 648 x 6 of 800 x 8 stream at 594 MHz, with FILL_TARGET
+# 91. The frame after the reset has no MSA before it, so video starts with the frame after the next MSA, at the
+# target fill, and not with the whole frame before it.
+def run_start_after_reset():
+    g = ProbeGenerator("start_after_reset", 109)
+    g.settings["fill_level_tolerance"] = START_FILL_TOLERANCE
+    g.mode = gc.small_mode(pixel_mhz=594, htotal=800, hwidth=648, vtotal=8, vheight=6)
+    gc.setup(g, fill_target=91)
+    g.restart_timeline()
+    g.frame()
+
+    # Reset the core after the MSA of the next frame
+    g.frame_count += 1
+    g.note("frame_%d" % g.frame_count)
+    g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+    g.queue_event("note", "core_reset")
+    g.queue_event("core_reset", 8)
+    for _ in range(g.mode.vblank_lines):
+        g.blank_line(0x01)
+    for line in range(g.mode.vheight):
+        g.active_line(g.frame_count, line, 0x01 if line == 0 else 0x00)
+
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.frame(interrupt=(3, 0, lambda: read_fill_level(g)))
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(91) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
@@ -765,6 +860,7 @@ RUNS += [run_ready_hold_step36]
 RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide]
 RUNS += [run_trim_target_drop, run_trim_hold]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change]
+RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset]
 
 
 def main():

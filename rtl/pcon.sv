@@ -258,6 +258,7 @@ module pcon #(
   logic [4:0]                    event_bits;
   logic                          frame_buffered;
   logic signed [5:0]             fill_trim;
+  logic                          frame_wanted;
   logic                          fill_high;
   logic [11:0]                   write_address;
   logic [11:0]                   start_address;
@@ -292,6 +293,7 @@ module pcon #(
     .event_bits       (event_bits),
     .core_fill_target (core_fill_target),
     .frame_buffered   (frame_buffered),
+    .frame_wanted     (frame_wanted),
     .fill_level       (fill_level),
     .fill_trim        (fill_trim),
     .write_address    (write_address),
@@ -342,6 +344,7 @@ module pcon #(
     .fill_trim          (fill_trim),
     .write_address      (write_address),
     .start_address      (start_address),
+    .frame_wanted       (frame_wanted),
     .video_begin        (video_begin),
     .video_flush        (video_flush),
     .core_video_enable  (core_video_enable),

@@ -19,6 +19,7 @@ module pcon_timing_regen (
   input  logic signed [5:0] fill_trim,
   input  logic [11:0] write_address,
   input  logic [11:0] start_address,
+  output logic        frame_wanted,
   output logic        video_begin,
   output logic        video_flush,
 
@@ -63,6 +64,7 @@ module pcon_timing_regen (
   logic   video_flush_q;
   logic   video_stop_q;
   logic   video_request_q;
+  logic   frame_wanted_q;
   logic   announced_q;
 
   // MSA staging
@@ -200,10 +202,9 @@ module pcon_timing_regen (
                         & packer_ready;
   assign flush_now    = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core | (msa_change & ~begin_now)));
 
-  // Ask the packer for its datapath and hold line 0 back until it answers. The packer joins only at a super-block
-  // boundary, and with short lines a second line group would otherwise overwrite the first while it waits. The
-  // request goes out as soon as an MSA announces the stream, so that the packer has usually joined by the time the
-  // frame is buffered and the buffer does not start above its target.
+  // Ask the packer for its datapath and hold line 0 back until it answers, because with short lines a second line
+  // group would otherwise overwrite the first while it waits. The packer joins within a few cycles, even in the
+  // middle of a gap super block.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       video_request_q <= 1'b0;
@@ -412,6 +413,19 @@ module pcon_timing_regen (
       pend_valid_q <= calc_ok_q & (calc_m_top_q < {1'b0, calc_n_q[23:0]});
     end
   end
+
+  // Let the rate buffer hold a frame start only while video may start with it, from a valid MSA on. An MSA still in
+  // the stages counts once its shape has passed, because the frame start can follow it within a few entries.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      frame_wanted_q <= 1'b0;
+    end else begin
+      frame_wanted_q <= core_video_enable & core_config_valid & ~link_in_reset_core
+                        & (pend_valid_q | (msa_busy & calc_ok_q) | (msa_commit & shape_ok & event_bits[0]));
+    end
+  end
+
+  assign frame_wanted = frame_wanted_q;
 
   always_ff @(posedge clk_gated) begin
     if (s4_valid_q) begin

@@ -106,6 +106,8 @@ fails = "bench"
 # The gap_* cases run streams with data and gap super blocks: line starts at every position of a super block, islands
 # and rate changes in gap runs, the high-fill term, a tx_ready hold at the bound, holds and departures, resets, long
 # lines, and a new pixel clock and htotal at a frame start.
+# The start_* cases start video from a gap super block at 9 Gbit/s, after CONTROL.video_enable is set again and after
+# a core reset, and read FILL_LEVEL against FILL_TARGET.
 [[extra_bench]]
 top = "pcon_tb"
 files = ["tb/pcon_tb_pkg.sv", "tb/pcon_tb_pcs.sv", "tb/pcon_tb_east.sv", "tb/pcon_tb.sv"]
@@ -121,7 +123,8 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/trim_target_drop", "+test=../probes/trim_hold",
             # MSA changes that reach the core more than a frame ahead of the video, with and without blanking lines,
             # and one that drops the shift of N
-            "+test=../probes/msa_ahead", "+test=../probes/msa_ahead_full", "+test=../probes/msa_shift_change"]
+            "+test=../probes/msa_ahead", "+test=../probes/msa_ahead_full", "+test=../probes/msa_shift_change",
+            "+test=../probes/start_in_gap", "+test=../probes/start_after_enable", "+test=../probes/start_after_reset"]
 
 # power workload: the full-load run, over its steady window
 [power]
