@@ -587,9 +587,13 @@ testbench must accept both.
    * - configuration copy in flight when ``rst_core_n`` falls
      - the copy is lost with the reset. After the core reset ends, every register value is copied to the core again
        before video or audio restarts.
-   * - status copy from the core in flight when either reset falls
-     - the copy is discarded. ``STATUS.stream_active``, ``FILL_LEVEL``, ``AUDIO_CTS`` and ``FRL_ACTIVE`` are set to
-       0 by a link reset and keep their last values through a core reset, until the next copy arrives.
+   * - status copy from the core in flight when ``rst_link_n`` falls
+     - the copy is discarded, and ``STATUS.stream_active``, ``FILL_LEVEL``, ``AUDIO_CTS`` and ``FRL_ACTIVE`` are set
+       to 0 until the next copy arrives.
+   * - status copy from the core in flight when ``rst_core_n`` falls
+     - the copy either arrives whole, with the values from before the reset, or is discarded. ``STATUS.stream_active``,
+       ``FILL_LEVEL``, ``AUDIO_CTS`` and ``FRL_ACTIVE`` keep the values of the last copy taken until the first copy
+       after the reset arrives.
    * - access in the first cycle after a reset ends
      - ignored: ``rx_*`` are captured from the third rising edge of ``clk_link`` after ``rst_link_n`` rises, and
        ``tx_valid`` rises at the third rising edge of ``clk_core`` after ``rst_core_n`` rises (see Resets).

@@ -160,7 +160,9 @@ register write.
 
 Status flows back the same way: ``stream_active``, ``FILL_LEVEL``, the last CTS and the sticky underflow, audio
 overflow and line overflow events are held in a core-side register, copied on a toggle, and merged into the link-side
-registers.
+registers. Like the configuration holding register, the status holding register has no reset, and it does not load
+while the core domain is in reset. A copy that is crossing when the core is reset therefore arrives whole, with the
+values from before the reset.
 
 Rate buffer
 ^^^^^^^^^^^

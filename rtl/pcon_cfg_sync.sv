@@ -177,7 +177,7 @@ module pcon_cfg_sync (
   );
 
   // Send when the status changed or an event is waiting
-  assign status_launch = (status_request_q == status_ack_sync) && !link_in_reset_core
+  assign status_launch = (status_request_q == status_ack_sync) && !core_reset_q && !link_in_reset_core
                          && (status_resend_q || underflow_seen_q || overflow_seen_q || line_lost_seen_q
                              || (status_value != status_hold_q[37:0]));
 
@@ -185,7 +185,6 @@ module pcon_cfg_sync (
     if (core_reset_q) begin
       status_request_q <= 1'b0;
       status_resend_q  <= 1'b1;
-      status_hold_q    <= 41'd0;
       underflow_seen_q <= 1'b0;
       overflow_seen_q  <= 1'b0;
       line_lost_seen_q <= 1'b0;
@@ -196,7 +195,6 @@ module pcon_cfg_sync (
       end else if (status_launch) begin
         status_request_q <= ~status_request_q;
         status_resend_q  <= 1'b0;
-        status_hold_q    <= {line_lost_seen_q, underflow_seen_q, overflow_seen_q, status_value};
       end
       if (underflow_event) begin
         underflow_seen_q <= 1'b1;
@@ -213,6 +211,13 @@ module pcon_cfg_sync (
       end else if (status_launch) begin
         line_lost_seen_q <= 1'b0;
       end
+    end
+  end
+
+  // The holding register has no reset, so a copy still crossing when the core is reset arrives whole.
+  always_ff @(posedge clk_core) begin
+    if (status_launch) begin
+      status_hold_q <= {line_lost_seen_q, underflow_seen_q, overflow_seen_q, status_value};
     end
   end
 
