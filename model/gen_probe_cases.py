@@ -6,6 +6,7 @@ import os
 import shutil
 import sys
 import tempfile
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases as gc
@@ -516,11 +517,60 @@ def run_gap_long_line():
     return g
 
 
+# Core resets of 480 core cycles late in active lines of the reset_core stream at 32 Gbit/s, with clock regeneration
+# running on a timestamp alone. STATUS, AUDIO_CTS and FRL_ACTIVE are read before each reset and three times during
+# it. The status copy runs back to back while video plays, so the reset points, which step through the second half
+# of active lines 1 and 2, meet copies in flight. AUDIO_N is 16 so that the CTS over a window of 2^10 core cycles
+# is exact to within one. Timestamps pause from the reset frame until the core is back.
+STATUS_READS = (pm.REG_STATUS, pm.REG_AUDIO_CTS, pm.REG_FRL_ACTIVE)
+
+
+def run_status_core_reset():
+    g = ProbeGenerator("status_core_reset", 103, pcs_n=32)
+    g.mode = gc.small_mode()
+    gc.setup(g, fill_target=32, audio_n=16, audio_window=10, frl=0x18, pcs_n=32)
+    gc.start_audio(g, 2, (48000, 994, 32768))
+    g.audio.next_due = Fraction(10 ** 12)
+    g.restart_timeline()
+    for _ in range(3):
+        g.frame()
+
+    for index in range(20):
+        for address in STATUS_READS:
+            g.queue_read(address)
+        g.audio_on = False
+
+        # Reset in an active line and read in the blanking of the next
+        def reset_here():
+            g.note("core_reset")
+            g.event("core_reset", 480)
+            for _ in range(3):
+                for address in STATUS_READS:
+                    g.queue_read(address)
+            return "continue"
+        g.frame(interrupt=(1 + index % 2, 120 + 6 * index, reset_here))
+
+        # Keep the next MSA and timestamp clear of the core's restart
+        for _ in range(2):
+            g.blank_line(0x01)
+        g.audio_on = True
+        for _ in range(2):
+            g.frame()
+
+    for address in STATUS_READS:
+        g.queue_read(address)
+    g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(32) + 4000)
+    return g
+
+
 RUNS = [run_width_change, run_line_end_stall, run_fifo_fill, run_ready_hold, run_ready_hold_short,
         run_ready_hold_bound, run_ready_hold_cut]
 RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
+RUNS += [run_status_core_reset]
 
 
 def main():

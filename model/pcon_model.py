@@ -491,6 +491,7 @@ class Model:
         self.acr_open = None
         self.link_resets = []
         self.core_resets = []
+        self.core_reset_holds = []
         self.stall_start = None
         self.underflow_status = "clear"
         self.msa_cycle = 0
@@ -788,6 +789,11 @@ class Model:
             value = self.core[REG_FRL_CONFIG] & 0x1F
             if self.cycle - self.frl_active_changed < self.FRL_ACTIVE_SETTLE:
                 mask = 0
+
+        # Show the last copy from the core while a core reset lasts
+        for begin, end, held in self.core_reset_holds:
+            if begin <= self.cycle <= end and address in held:
+                value, mask, tolerance = held[address]
         self.reads.append((self.cycle, (value & mask, mask, tolerance)))
         if len(self.queue) >= RESPONSE_QUEUE_DEPTH:
             self.registers[REG_STATUS] |= STATUS_RESPONSE_DROPPED
@@ -822,6 +828,7 @@ class Model:
         self.close_acr()
         self.timestamp = None
         self.registers = dict(REG_RESET)
+        self.core_reset_holds = []
         self.audio_overflow_unknown = False
         if self.underflow_status == "set":
             self.underflow_status = "unknown"
@@ -842,6 +849,16 @@ class Model:
             raise ModelError("core reset shorter than four cycles")
         start = self.cycle
         length = core_cycles * self.core_period_fs // self.link_period_fs + 1
+
+        # Keep the settled FRL_ACTIVE and AUDIO_CTS until shortly before the reset ends, when the copy after it can
+        # arrive
+        held = {}
+        if start - self.frl_active_changed >= self.FRL_ACTIVE_SETTLE:
+            held[REG_FRL_ACTIVE] = (self.core[REG_FRL_CONFIG] & 0x1F, 0xFFFFFFFF, 0)
+        cts = self.audio_cts_read()
+        if cts[1]:
+            held[REG_AUDIO_CTS] = cts
+        self.core_reset_holds.append((start, start + length - self.FRL_ACTIVE_SETTLE, held))
         self.core_resets.append(start)
         self.frl_active_changed = start + length
         self.video_stop("core reset")

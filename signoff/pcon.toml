@@ -115,7 +115,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/ready_hold_cut", "+test=../probes/fifo_fill_over", "+test=../probes/fifo_fill_stop",
             "+test=../probes/gap_line_phase", "+test=../probes/gap_island", "+test=../probes/gap_fill_high",
             "+test=../probes/gap_hold_bound", "+test=../probes/gap_rate", "+test=../probes/gap_hold",
-            "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change"]
+            "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change",
+            # core resets that meet status copies in flight, with STATUS, AUDIO_CTS and FRL_ACTIVE read through them
+            "+test=../probes/status_core_reset"]
 
 # power workload: the full-load run, over its steady window
 [power]
