@@ -124,7 +124,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             # MSA changes that reach the core more than a frame ahead of the video, with and without blanking lines,
             # and one that drops the shift of N
             "+test=../probes/msa_ahead", "+test=../probes/msa_ahead_full", "+test=../probes/msa_shift_change",
-            "+test=../probes/start_in_gap", "+test=../probes/start_after_enable", "+test=../probes/start_after_reset"]
+            "+test=../probes/start_in_gap", "+test=../probes/start_after_enable", "+test=../probes/start_after_reset",
+            # core resets that meet status copies in flight, with STATUS, AUDIO_CTS and FRL_ACTIVE read through them
+            "+test=../probes/status_core_reset"]
 
 # power workload: the full-load run, over its steady window
 [power]
