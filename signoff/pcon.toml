@@ -89,8 +89,8 @@ reason = "Gray-coded free-running count of clk_link cycles, sampled in the core 
 
 # registers that synthesis merged with an equal register or widened into one memory
 [[retimed]]
-registers = ["u_frl_packer.u_pattern.multiple_q*", "u_frl_packer.u_pattern.step_q[5]", "u_frl_packer.u_output.kind_here_q*", "u_frl_packer.u_output.kind_next_q*", "u_rate_buffer.target_above_q*", "island_part*", "u_ingress.packet_kind_q*", "u_cdc_fifo.wr_bin_q[4]", "u_cdc_fifo.rd_gray_q[4]", "u_audio.u_measure.link_gray_q[0]"]
-reason = "synthesis keeps one flop for registers that always hold equal values (the top bits of the FIFO's binary and Gray pointers, Gray bit 0 and count bit 1 of the link counter, the output stage's one-hot kind bits, the rate buffer's fill-target copy), maps the pattern's multiple table as one memory, and recodes the packet-kind state"
+registers = ["u_frl_packer.u_pattern.multiple_q*", "u_frl_packer.u_pattern.step_q[5]", "u_frl_packer.u_output.kind_here_q*", "u_frl_packer.u_output.kind_next_q*", "u_rate_buffer.target_above_q*", "u_rate_buffer.target_below_q*", "island_part*", "u_ingress.packet_kind_q*", "u_cdc_fifo.wr_bin_q[4]", "u_cdc_fifo.rd_gray_q[4]", "u_audio.u_measure.link_gray_q[0]"]
+reason = "synthesis keeps one flop for registers that always hold equal values (the top bits of the FIFO's binary and Gray pointers, Gray bit 0 and count bit 1 of the link counter, the output stage's one-hot kind bits, the rate buffer's copies of the fill target plus one and less one, whose bit 0 is equal), maps the pattern's multiple table as one memory, and recodes the packet-kind state"
 
 # a bank gate that misses the bank after a half-word step must fail the bench through its superset assertion
 [[fault]]
