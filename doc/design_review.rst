@@ -24,7 +24,11 @@ their fixes changed the specification. Two changes of release 1.2 were each revi
 who read only the requirements and the changed specification: the group gates of the video and audio sections
 (findings in rows 86 to 92, not yet all applied, cases under Cases for the review of the video and audio group
 gates) and the packer's data and gap super blocks (cases and findings in rows 93 to 129, under Review of data and gap
-super blocks, whose findings are applied).
+super blocks, whose findings are applied). Rows 130 to 145 come from the review of six changes to the video path
+(the fill monitor's trim level, the write held only for a read that issues, black words written by the rate buffer,
+the packer's join of a gap super block at a video start, ``frame_wanted``, and a changed MSA taken at the frame that
+follows it), by a reviewer who read only the requirements and the changed specification, and their findings are not
+yet applied.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -909,6 +913,261 @@ names the bench runs, checks and flow runs that cover each row.
        the data and gap super blocks change ("packer datapath (stages, slip buffer, RS encoders)"). No marker is
        left in doc/.
      - not covered, because it is text; a search for conflict markers over doc/ before each merge
+   * - 130
+     - Fill monitor, a stream at its MSA rate whose fill comes back from far above the target, as after
+       ``FILL_TARGET`` is lowered from 1,024 to 16 at 4K120 (``hwidth`` 3,840). The trim must not carry the fill
+       through the band, which the rule before the change did.
+     - none
+     - Holds. The level falls by one for each 32 words, and at up to 16 steps the fill moves at most
+       ``16 hwidth / 4096`` words a line (15 here, 32 at 8,192 pixels), so the level falls by at most one a line. A trim
+       at most one step above the level before a comparison is at or below it after, so the trim is at most six steps
+       at the last comparison above the band, which finds the fill within ``6 hwidth / 4096`` words of the band's edge.
+       Inside the band it winds back through 5, 4, 3, 2 and 1, so the fill moves ``21 hwidth / 4096`` words from that
+       comparison and stops 12 to 18 words above the target here (10 below to 2 above at 8,192 pixels).
+     - probes ``trim_target_drop`` and ``trim_hold``, ``test=spread``
+   * - 131
+     - Fill monitor across the vertical blanking. The monitor compares only in active lines, so the trim set at the
+       last active line of a frame acts unchecked until the first active line of the next, 46 line periods at 1080p60
+       (1,080 of 1,125 lines active) and 63 at 4K120 (2,160 of 2,222). The new rule winds the trim towards zero inside
+       the band, where the rule before it left the trim alone. Take 1080p60 at 0.25% below its MSA rate (2.56 steps,
+       the mean of a 0.5% down-spread) and ``FILL_TARGET`` 128, above the interface's least value of 118 words for an
+       evenly spread source. The fill settles at the low edge of the band, with the trim running between 0 and -5 in
+       cycles of about ten lines. Where the last active line leaves it at 0 or -1, the fill falls by 1.2 or 0.73 words
+       in each of the 46 periods, 55 or 34 words, so the next frame's first line starts 66 to 87 words below the
+       target, at 41 to 62 words. The dip of up to 70 words within that line empties the buffer, an underflow, and
+       video stops until the next frame start. At 4K120 the same stream can leave the trim at -1, and the blanking
+       then takes about 92 words. Before the change the trim stayed at -2 or -3, and the blanking moved the fill by at
+       most 12 words at 1080p60 (33 at 4K120, already more than the 16 words allowed). A stream faster than its MSA
+       rate is carried above the band in the same way. The 48 words of ``FILL_TARGET``'s least value and of ``F`` in
+       the hold bound, and rows 120 and 122, rest on the band that this breaks.
+     - serious
+     - Not yet applied. Keep the trim near the stream's offset through the blanking: hold a running mean of the trim
+       over the active lines, kept to a sixteenth of a step, and from the last active line of a frame to the first of
+       the next apply the mean in place of the trim, as an offset in units of ``M >> 14``. The blanking then moves the
+       fill by a few words. Inside the band, wind the trim back towards that mean rather than towards zero, which also
+       serves row 132. State the fill at a line start with the blanking's term and the transient of row 132, and use
+       that figure in place of 48 words in ``FILL_TARGET``'s least value (Interface, Register map) and in ``F``
+       (Specification, Ready holds, and Interface, PCS ready pattern).
+     - not covered. A probe at 1080p60 with the stream 0.25% below its MSA rate and ``FILL_TARGET`` 128, run over
+       several frames, would show the underflow
+   * - 132
+     - The bound that the Fill monitor gives for a stream within six steps of its MSA rate, 32 words plus
+       ``6 hwidth / 4096`` at active line starts. At video begin the fill is at the target, and if the trim starts at
+       zero, a stream 0.5% below its MSA rate (5.1 steps) drifts out of the band by ``5.1 hwidth / 4096`` words a line
+       while the trim takes five lines to reach -5. The fill at a line start then falls to
+       ``32 + 15.6 hwidth / 4096`` words below the target, 47 at 3,840 pixels against the 38 stated. When the fill
+       comes back from far above with that offset, as after ``FILL_TARGET`` is lowered by 500 words on 8,192-pixel
+       lines, the trim enters the band at six steps and winds through zero to -6 while the offset keeps the fill
+       falling, which takes it from about 30 words above the target to about 82 below, against 44. The six-step entry
+       also needs the fill to move at most 32 words a line, ``(16 + offset) hwidth / 4096``, which fails above 8,192
+       pixels at the MSA rate and above about 6,200 with that offset, while ``hwidth`` up to 16,380 is legal. The drift
+       of one line at six steps exceeds the 16 words of ``F`` above 10,922 pixels. The trim's value at video begin is
+       not stated.
+     - minor
+     - Not yet applied. State that the trim is cleared at video begin, or set to the mean of row 131, which also makes
+       the return with an offset that of row 130 about the mean. State the bound after video begin
+       (``32 + 15.6 hwidth / 4096`` words for a 0.5% down-spread) and the widths for which the six-step argument holds
+       (``hwidth`` up to 8,192, or 6,200 with a 0.5% offset), or let the level rise more slowly on wider lines.
+     - probe ``trim_target_drop`` for the return at the MSA rate. Not covered with an offset or after video begin
+   * - 133
+     - The fill monitor during a ``tx_ready`` hold at the bound, and the figures that rest on the trim: the
+       line-group term's ``64 L / 65``, the table of ``T``, and the 0.2% of ``wraps_high``.
+     - none
+     - Holds. The trim still moves at most one step a line and at most 16 steps, so ``64 L / 65`` stands, and a hold of
+       3,949 cycles at 4K120, under one line, moves it by one step. Recomputed, the table's figures stand: 8,180,
+       3,949 and 8,202 cycles at 4K120, 32,692 and 13,790 at 1080p60 (``F`` 1,564.5 words, ``G`` 862), and 3,444 and
+       8,299 for the probes' stream. ``wraps_high`` covers the next seven super blocks, at most two lines at 4K120 and
+       at 1080p60 at 48 Gbps, in which the trim moves by at most two steps, 0.4 of the 204 wraps of a 4K120 super block,
+       inside the 2 wraps added. At 1080p60 and 9 Gbit/s on three lanes three steps move about 150 wraps by 0.5. The
+       new rule steps the trim in most lines of the cycle of row 131, which these figures allow. ``F`` itself does not
+       hold at the first line of a frame (row 131).
+     - probes ``ready_hold``, ``ready_hold_bound`` and ``trim_hold``, ``test=workload``, the assertion that no waiting
+       line group meets a gap super block
+   * - 134
+     - Rate buffer, the write held out of the read bank only for a read that issues. A ``tx_ready`` hold of up to
+       ``T`` (3,949 cycles at 4K120 with the reset target) with the write pointer in the read pointer's bank, where
+       the rule before the change held the write for the whole hold. And the other direction: a read that issues in a
+       cycle in which the write goes to the same bank.
+     - none
+     - Holds. During a hold the groups of the missed slots sit in the slip buffer, or the hold began in a gap super
+       block, where no slot opens, so the slot is not open and the write goes in the next cycle. The FIFO then pops one
+       entry a cycle against one word every 4.2 cycles, and the 18 words of margin in ``T`` stand. Every term of a video
+       read's issue is in the list (an open slot, credits, the island priority, an unread half word), all of them
+       registers. "No island part goes first" must be read with the scheduler's priority, because an island part does
+       not go ahead of video owed to the line before a waiting line group. Where the list is wider than the issue, as
+       with a waiting line group after the line before has been sent, the write only waits a cycle. At video begin the
+       first read comes after the line group, once the read address has jumped.
+     - probe ``ready_hold_step36``, the bank superset assertion, the pixel checks of ``test=workload``
+   * - 135
+     - Black words during a ``tx_ready`` hold. The black-word write "stops short of the bank under the read pointer
+       when a read may issue", a condition that the Rate buffer section does not define. Take 4K120, a short line
+       owing 950 words, and a hold that begins while they are written, with the read pointer's bank inside the row
+       being written. If "may issue" is read as the rule that the change replaced (credits held, a half word unread,
+       the pointer in that bank), it stays true for the whole hold, because credits pile up and the read pointer does
+       not move. The write stops at that bank, starts there in the next cycle and writes nothing, popping stays
+       stopped, and the crossing FIFO, which gets a word every 4.2 cycles, drops an entry after about 70 cycles. That
+       is the failure that the change to the write hold removed for pixel words.
+     - minor
+     - Not yet applied. State that the black-word write stops short of the read pointer's bank in the cycles in which
+       a pixel word for that bank would wait, the condition of the paragraph before it. No slot opens during a hold,
+       so the words are then written at the 120 cycles or so that the section gives while nothing is read.
+     - not covered. Probe ``short_pad_wide`` reads video during black words without a hold. A probe with a hold of a
+       few hundred cycles that starts after a short line's end would show it
+   * - 136
+     - Clock gating and flush for black words, which do not pass through the holding register. The write term of the
+       bank gates opens only the bank that the holding register will write (Clock gating, "every written word passes
+       through the holding register"), and the read term only the read pointer's bank and the next. At 4K120 a short
+       line owing 950 words writes up to eight banks a cycle, so the other banks of each row get ``ce_in`` without a
+       clock edge, the zeros are not written, the end of the line comes out with the words of an earlier line, and the
+       superset assertion fails. ``pop_enable_q`` and the video unit gate have no term for owed words either, so with
+       playback off (a frame filling to its target) and the FIFO empty the writing waits for the next entry, and the
+       claim that every pop falls in release 1.0's cycle no longer holds after a short line. Nothing says that a
+       flush (``CONTROL.video_enable`` cleared, an underflow, a link reset) clears the owed count. If it does not, up
+       to 950 zeros are written into the emptied buffer ahead of the next frame start, and with ``FILL_TARGET`` above
+       about 1,100 words that frame reaches the full point before its target.
+     - minor
+     - Not yet applied. Add to the write term of ``bank_open_q`` every bank from the next write address to the end of
+       its row while black words will be owed after the edge, and add owed black words to the terms of
+       ``pop_enable_q``, ``u_gate_video`` and ``u_gate_buffer``. State that a flush clears the owed count. Drop the
+       claims on the holding register and on release 1.0's pop cycles for streams with short lines.
+     - the bank superset assertion and the pixel checks in probes ``short_pad``, ``short_pad_tall`` and
+       ``short_pad_wide``, which fail if the RTL follows the text. A flush during black words is not covered
+   * - 137
+     - The claim that with 160 pixels of horizontal blanking the crossing FIFO holds the next line's words while 950
+       black words are written (225 cycles with 4K120 video read). With the short line's BS at its usual time, the
+       next line's words start after the blanking, 169 core cycles at ``htotal`` 4,000, and then come every 4.2
+       cycles, so 13 wait when the writing ends, against 17 places (16 entries and the head register). Popping stops
+       for packets as well, so an 8-channel audio sample set in that blanking adds 9 entries and the FIFO drops one.
+       With CVT reduced blanking at 4K120 (``htotal`` 3,920, 80 pixels, 86 cycles) about 32 words arrive with no
+       packet at all. The lost entry stops video until the next frame start, where the interface says only that the
+       line is completed with black pixels.
+     - minor
+     - Not yet applied. Pop packet words and events while black words are written, since they need no bank, and take
+       an MSA's recorded address after the owed words. State in the interface (Pixels) that a line that ends short by
+       more words than its blanking and the FIFO cover, about 670 words at 4K120 with 80 pixels of blanking, can stop
+       video as a full crossing FIFO does, and restate the specification's sentence with that condition.
+     - probe ``short_pad_wide`` for the case that the specification gives. Not covered with a sample set in the
+       blanking or with 80 pixels of blanking
+   * - 138
+     - Black words with the other changes: an MSA, a stop or a frame start behind a short line's line-end event, the
+       fill monitor's comparison at the next line start, a frame whose first line carries no pixels, and the room of
+       2,066 entries.
+     - none
+     - Holds. Entries behind the event wait until the owed words are written, so an MSA records the write address
+       after them, the first word of its frame, and a stop's eight-cycle bound counts from its exit from the FIFO. The
+       owed words count in the fill, so video starts at ``FILL_TARGET`` words from a frame start and the next
+       comparison sees a whole line. A first line with no pixels gets its first black word, with the frame-start mark,
+       from the unpacker, and ``frame_wanted`` decides whether that start is held. The write stops at the full point
+       and the event waits outside the FIFO, so the room and the interface's example of a 2,065-word frame are
+       unchanged. The holding register is empty while the words are written, because the event waits behind a held
+       word.
+     - probes ``short_pad``, ``short_pad_tall`` and ``short_pad_wide``, ``test=errors``
+   * - 139
+     - The packer datapath joining a gap super block at a video start: the RS parity of the block under way, island
+       parts and line 0 in the joined super block, ``packer_ready`` and the lookahead, and the rule that control passes
+       to the idle generator only at a boundary.
+     - none
+     - Holds for a join at a payload position or a mixed group (row 140 takes a join inside a run of parity groups).
+       Each encoder is a linear map of its state and input, so from a zero state gap bytes leave it at zero, and the
+       parity sent after the join is that of the block's bytes. The blocks of that super block that ended before the
+       join were all gap, so the idle generator's zero parity was theirs. The join only hands the idle generator's
+       super block to the datapath, and the datapath still leaves only at a boundary, with its last block's parity
+       sent. An island that waited since before the join, and line 0's line group, leave in payload slots after it, in
+       order, in a super block whose flag is set. ``packer_ready`` follows from the flag and ``video_request``, and
+       ``lookahead_valid_q`` stays low over the joined super block, because ``pixel_rate_steady`` is low in the
+       Starting edges. Video now begins at the target fill, which only lowers the fill at which a hold can start.
+     - probe ``start_in_gap``, the framing and parity checks in every run, the assertion that no payload group is
+       sent in a gap super block
+   * - 140
+     - A join inside a run of parity groups, and the interface's kinds of super block. A block's parity is latched
+       when its last message bytes are absorbed (positions 126, 253, 381 and 508) and sent over the next groups, and
+       the specification clears only the encoders' state at the last parity position. A request that finds the idle
+       generator at position 127, 128, 254, 255, 382, 383, 509 or 510 hands the rest of that parity to the datapath,
+       whose latch was not loaded in the gap super block and still holds the parity of the last block of the last
+       data super block. Those characters are then wrong, and the block fails the parity check, at about 8 of 511
+       such starts. The interface (FRL character stream) still has each super block a data or a gap super block, with
+       every ready group leaving in the first payload slot of a data super block, while an island offered before a
+       join waits through payload slots of the super block that the join makes a data super block.
+     - minor
+     - Not yet applied. Clear the parity latch with the state at the last parity position of every block, or let a
+       join take effect only at a payload position. State in the interface that at a video start the super block
+       under way can become a data super block at any position, and that payload leaves from that position on.
+     - not covered. Probe ``start_in_gap`` joins where its request falls. A probe with the request at each of those
+       positions, after a data super block with non-zero parity in block 3, would show it
+   * - 141
+     - Earlier rows that the join contradicts. The fix column of row 6 says that control passes to and from the idle
+       generator only at a super-block boundary, row 48 that the datapath flag rises at the boundary at which
+       ``tx_chars`` loads the start group, and row 114 that video begins at release 1.1's edge except after a late
+       rise. At a video start the datapath now joins at the current position, and video begins earlier than in
+       release 1.1 when the request finds a gap super block.
+     - minor
+     - Not yet applied. Row 6 reads that control passes from the datapath to the idle generator only at a boundary,
+       and back at a boundary or at the join of a video start. Rows 48 and 114 name the join as the other hand-over
+       and the other edge of video begin.
+     - not covered, because it is wording
+   * - 142
+     - ``frame_wanted`` through stops and resets: ``CONTROL.video_enable`` cleared with a frame start held and set
+       again, a link reset and a core reset while a frame fills, a malformed MSA while stopped, an MSA whose SE is
+       followed at once by the BE of its frame's first line, and a stop by VB-ID, an underflow or a line overflow.
+     - none
+     - Holds. A clear lowers ``frame_wanted``, the held start is dropped, and the next one after the setting is taken.
+       A link reset lowers it while the core sees the reset, and the pending MSA's valid flag clears with it (row 87
+       and case 4 of the group-gate review list ``pend_valid_q``), so the frame after the reset waits for the next MSA,
+       from which the unpacker also takes its depth. A core reset clears the pending set, and the configuration is
+       copied before a frame start is taken. A malformed MSA must clear the pending set's valid flag, as the
+       interface's rule that video stays stopped until a valid MSA arrives requires. An MSA followed at once by its
+       frame start is covered by the term for an MSA in the stages that has passed its shape check, and a bad packet
+       lowers it again. After a stop by VB-ID, an underflow or a line overflow, ``frame_wanted`` is high while a valid
+       MSA is pending, and the next frame start after the flush is held.
+     - probes ``start_after_enable`` and ``start_after_reset``, ``test=stops``, ``test=reset_link``,
+       ``test=reset_core``, ``test=errors``
+   * - 143
+     - A frame that begins just after the write that sets ``CONTROL.video_enable``. Take a register packet in the
+       vertical blanking whose SE is followed within a few link cycles by the BE of a frame's first line. The core's
+       copy of the enable arrives up to 7 link and 4 core cycles after the SE (9 and 8 with a copy in flight), and
+       ``frame_wanted`` is a register a cycle later, while the frame's first word can leave the crossing FIFO about
+       five link and four core cycles after the SE. The frame start is dropped and video starts a frame later, though
+       the frame began after the setting, which the interface (Collisions and order, Stream stop) says is sent. The
+       first copy after a core reset meets a frame start in the same way. Stream stop also lets a frame sent after a
+       link reset count a valid MSA from before the reset, which the core forgets.
+     - minor
+     - Not yet applied. State in the interface that the order is free for a frame whose BE comes within ten
+       ``clk_link`` cycles of the SE of the write that sets ``video_enable``, or of the first copy after a core reset,
+       so that video starts with that frame or the next. In Stream stop, say that after a link reset the valid MSA must
+       arrive after the reset, as the row for ``rst_core_n`` says.
+     - probe ``start_after_enable`` for a setting well ahead of the frame. Not covered at the edge
+   * - 144
+     - A changed MSA taken at the frame that follows it, and the interface's limit of 2,048 words between changes:
+       whether a change B is taken before the next change C can replace it, with small frames buffered and the buffer
+       full. Also MSAs with the pending values, and a link or core reset with a change waiting.
+     - none
+     - Holds with the limit as stated. Packet words wait behind a pixel word in the holding register, so C reaches the
+       regenerator only after every word before it is written, and the write address then lies more than 2,048 words
+       past the first word of B's frame. The buffer holds at most 2,048 unread words, so a word of that frame has been
+       read, its regenerated frame start has passed, and B was taken there, because each regenerated frame makes due
+       as many words as a stream frame writes (short lines padded, long lines cut). An MSA with the pending values
+       leaves the address alone, so one change waits through the MSAs of later frames. A link reset clears the pending
+       set (row 142) and a core reset clears everything, so neither leaves a change behind. While video is stopped no
+       count runs, and a change releases the held frame start instead.
+     - probes ``msa_shift_change``, ``msa_ahead`` and ``msa_ahead_full``, ``test=errors``
+   * - 145
+     - The recorded address and the count outside a running stream. First, a change B recorded at write address
+       1,900 while frames of the old set are buffered, then a stop (an underflow, which the interface names for a
+       longer line period, or a VB-ID stop) before the count reaches 1,900. The buffer is flushed, and video begins on
+       the next frame start, a frame of B, with the count started from its address. The specification takes B only at
+       a regenerated frame start at which the count has reached 1,900, and does not say that video begin takes the
+       pending set or that the flush clears the address. If the flush restarts the addresses, or they have wrapped
+       since, the first frames after the restart are regenerated with the old ``htotal``, ``hwidth`` and ``M``, against
+       the interface. Second, with the buffer full and no word due and unread, the count stands 2,048 words behind the
+       write address, which an 11-bit compare cannot tell from equal, so B is taken at the next regenerated frame
+       start, a frame early where frames are smaller than the buffer. Third, a change while stopped must release the
+       held start before the frame start in the next FIFO entry is held, or it drops that one and video starts a frame
+       later.
+     - minor
+     - Not yet applied. State that video begin takes the pending set and clears the recorded address, that the count
+       and the address carry a wrap bit so that "reached" is an ordered compare over 2,048 words, and that a change
+       while stopped releases the start held when the MSA's end entry leaves the FIFO.
+     - probes ``msa_ahead`` and ``msa_ahead_full`` for a running stream. A stop with a change waiting is not covered
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,
