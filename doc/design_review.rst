@@ -941,15 +941,17 @@ names the bench runs, checks and flow runs that cover each row.
        rate is carried above the band in the same way. The 48 words of ``FILL_TARGET``'s least value and of ``F`` in
        the hold bound, and rows 120 and 122, rest on the band that this breaks.
      - serious
-     - Not yet applied. Keep the trim near the stream's offset through the blanking: hold a running mean of the trim
-       over the active lines, kept to a sixteenth of a step, and from the last active line of a frame to the first of
-       the next apply the mean in place of the trim, as an offset in units of ``M >> 14``. The blanking then moves the
-       fill by a few words. Inside the band, wind the trim back towards that mean rather than towards zero, which also
-       serves row 132. State the fill at a line start with the blanking's term and the transient of row 132, and use
-       that figure in place of 48 words in ``FILL_TARGET``'s least value (Interface, Register map) and in ``F``
-       (Specification, Ready holds, and Interface, PCS ready pattern).
-     - not covered. A probe at 1080p60 with the stream 0.25% below its MSA rate and ``FILL_TARGET`` 128, run over
-       several frames, would show the underflow
+     - Fixed: the regenerator keeps a running mean of the trim over the active lines whose fill is within 96 words
+       of the target, moved by a thirty-second of the difference a line, in 1/4096 of a step, and cleared at video
+       begin. From the first blanking line to the next active line it trims ``M`` by the mean, rounded to a sixteenth
+       of a step (an offset in units of ``M >> 14``), and then the trim resumes unchanged. Inside the band the trim
+       still winds back to zero. The Fill monitor states the fill at a line start as
+       ``B = 32 + 21 hwidth / 4096 + (vtotal - vheight) hwidth / 8192`` words below the target, and ``FILL_TARGET``'s
+       least value (Interface, Register map) uses ``B`` in place of 48. ``F`` keeps 48, because only the low side
+       was checked.
+     - probe ``trim_blanking`` (a link 0.3% slow, 59 active and 132 blanking lines of 1,024 pixels, ``FILL_TARGET``
+       raised from 80 to 112): the buffer empties at the first line after the blanking before the fix and holds 62
+       words after it
    * - 132
      - The bound that the Fill monitor gives for a stream within six steps of its MSA rate, 32 words plus
        ``6 hwidth / 4096`` at active line starts. At video begin the fill is at the target, and if the trim starts at
@@ -964,11 +966,12 @@ names the bench runs, checks and flow runs that cover each row.
        of one line at six steps exceeds the 16 words of ``F`` above 10,922 pixels. The trim's value at video begin is
        not stated.
      - minor
-     - Not yet applied. State that the trim is cleared at video begin, or set to the mean of row 131, which also makes
-       the return with an offset that of row 130 about the mean. State the bound after video begin
-       (``32 + 15.6 hwidth / 4096`` words for a 0.5% down-spread) and the widths for which the six-step argument holds
-       (``hwidth`` up to 8,192, or 6,200 with a 0.5% offset), or let the level rise more slowly on wider lines.
-     - probe ``trim_target_drop`` for the return at the MSA rate. Not covered with an offset or after video begin
+     - Fixed in the text: the Fill monitor states that the trim and the mean are cleared at video begin, that the
+       six-step argument holds for ``hwidth`` up to 8,192 pixels (6,200 with a 0.5% offset), and the bound ``B`` of row 131, which includes the
+       approach after video begin (``21 hwidth / 4096`` for an offset of six steps). The level still rises at the same
+       rate on wider lines.
+     - probes ``trim_target_drop`` for the return at the MSA rate and ``trim_blanking`` for the approach after video
+       begin with an offset. Not covered on lines wider than 8,192 pixels
    * - 133
      - The fill monitor during a ``tx_ready`` hold at the bound, and the figures that rest on the trim: the
        line-group term's ``64 L / 65``, the table of ``T``, and the 0.2% of ``wraps_high``.

@@ -403,8 +403,10 @@ look at the field alone. ``SCRATCH`` holds 32 bits.
      - RW
      - ``0x400``
      - bits 11:0, rate-buffer fill in words at which video starts and which the fill monitor holds; a write outside
-       16 to 1984 is ignored. It must exceed ``(htotal - hwidth) / 4 + 48`` words plus the words by which the
-       stream's pixel data can run behind an even spread over its active part
+       16 to 1984 is ignored. It must exceed ``(htotal - hwidth) / 4 + B`` words plus the words by which the
+       stream's pixel data can run behind an even spread over its active part, with
+       ``B = 32 + 21 hwidth / 4096 + (vtotal - vheight) hwidth / 8192`` the fill monitor's low side (52.4 words at
+       1080p60)
    * - ``0x10``
      - ``STATUS``
      - RO, W1C

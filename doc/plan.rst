@@ -206,10 +206,23 @@ towards a level that the fill sets. Within 32 words of the target the level is z
 steps on the side of the fill (a high fill raises the increment), and one more for each further 32 words or part of
 them, up to 16. A step is ``M >> 10`` (about 0.1%, at least 1). The trim is therefore wound back while the fill
 returns, and it enters the band with at most six steps, which move the fill by at most ``21 hwidth / 4096`` words
-before they are undone (42 words for an 8,192-pixel line), so the fill stops inside the band. A stream whose rate lies
-within six steps of its MSA's, which covers a 0.5% down-spread and the clocks' tolerance, is held within 32 words of
-the target plus the drift of one line at six steps (``6 hwidth / 4096`` words). Each further step of offset holds the
-fill 32 words further out.
+before they are undone (42 words for an 8,192-pixel line), so the fill stops inside the band. This needs the fill to
+move by at most 32 words a line at 16 steps and the offset, which holds for ``hwidth`` up to 8,192 pixels at the
+MSA rate and up to about 6,200 with a 0.5% offset.
+
+The trim is zero at video begin, and the monitor keeps a running mean of it over the active lines whose fill lies
+within 96 words of the target. The mean moves by a thirty-second of its difference from the trim each such line and
+is cleared at video begin. From the first blanking line of a frame to the first active line of the next, the
+increment is trimmed by the mean, rounded to a sixteenth of a step, in place of the trim, and the trim takes over
+again unchanged at that line. The vertical blanking therefore moves the fill only by the error of the mean, and not
+by whatever point of its cycle the last active line left the trim at.
+
+A stream up to six steps slower than its MSA's rate, which covers a 0.5% down-spread and the clocks' tolerance, holds
+the fill near the low edge of the band with the trim cycling a few steps around its offset. At every active line
+start, including the first after the vertical blanking and those after video begin, the fill then lies no more than
+``B = 32 + 21 hwidth / 4096 + (vtotal - vheight) hwidth / 8192`` words below the target. The last term allows the mean
+an error of half a step over the blanking. ``B`` is 52.4 words at 1080p60 and 80.8 words at 4K120, and each further step
+of offset holds the fill 32 words further out.
 
 Room. While nothing is read, the core holds 2,066 entries: 2,048 words in the banks, one in the write holding
 register, and the 16 entries of the crossing FIFO with its head register. Events and packet words pass straight on

@@ -757,6 +757,32 @@ def run_msa_shift_change():
     return g
 
 
+# 1,024 of 1,088 pixels at 1,050 MHz in frames of 59 active lines and 132 blanking lines, on a link 0.3% slower
+# than the MSA's rate. Video starts at FILL_TARGET 80, and FILL_TARGET is written to 112 in the first line, so that
+# the fill sits at the low edge of the dead band from then on with the trim in a cycle of a few steps. The trim
+# must carry the stream's offset through the blanking, or the first line of the next frame empties the buffer.
+TRIM_BLANKING_MODE = dict(htotal=1088, hwidth=1024, vtotal=191, vheight=59, mvid=42477, nvid=32768)
+TRIM_BLANKING_LINK_FS = 1238272
+
+
+def run_trim_blanking():
+    g = ProbeGenerator("trim_blanking", 103, link_period_fs=TRIM_BLANKING_LINK_FS)
+    g.mode = gc.Mode(**TRIM_BLANKING_MODE)
+    gc.setup(g, fill_target=80)
+    g.restart_timeline()
+
+    # Raise the target once video runs
+    def raise_target():
+        g.note("fill_target_112")
+        g.queue_write(pm.REG_FILL_TARGET, 112)
+        return "continue"
+    g.frame(interrupt=(1, 0, raise_target))
+    g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(112) + 4000)
+    return g
+
+
 # Video start from a gap super block at 9 Gbit/s, where a super block is 4,599 core cycles. A stream of 64 x 6 of
 # 96 x 8 at a 259.2 MHz pixel clock (lines of 417 core cycles) is announced by its MSA two blanking lines before its
 # frame start and holds FILL_TARGET (16 words, one line) a line later, well inside one super block. The stream starts
@@ -906,7 +932,7 @@ RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bou
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
 RUNS += [run_ready_hold_step36]
 RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide]
-RUNS += [run_trim_target_drop, run_trim_hold]
+RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change]
 RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset]
 RUNS += [run_status_core_reset]

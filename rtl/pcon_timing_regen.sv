@@ -144,11 +144,19 @@ module pcon_timing_regen (
   logic        trim_due_q;
   logic        seq_start_q;
   logic        seq_busy_q;
-  logic [2:0]  seq_count_q;
-  logic [4:0]  seq_magnitude_q;
+  logic [3:0]  seq_count_q;
+  logic [8:0]  seq_magnitude_q;
   logic        seq_negative_q;
-  logic [18:0] seq_addend_q;
-  logic [18:0] seq_sum_q;
+  logic [22:0] seq_addend_q;
+  logic [22:0] seq_sum_q;
+  logic        blank_due_q;
+  logic        blank_q;
+  logic        mean_due_q;
+  logic signed [17:0] mean_change_q;
+  logic signed [17:0] mean_q;
+  logic signed [9:0]  mean_round_q;
+  logic [8:0]  mean_magnitude_q;
+  logic        mean_negative_q;
 
   // Line and frame position of the next wrap
   logic [11:0] word_q;
@@ -541,10 +549,12 @@ module pcon_timing_regen (
   always_ff @(posedge clk_gated) begin
     if (reset_q) begin
       trim_due_q  <= 1'b0;
+      blank_due_q <= 1'b0;
       seq_start_q <= 1'b0;
     end else begin
       trim_due_q  <= emit & line_start_q & active_line_q;
-      seq_start_q <= apply | trim_up | trim_down;
+      blank_due_q <= emit & line_start_q & ~active_line_q & ~blank_q;
+      seq_start_q <= apply | trim_up | trim_down | blank_due_q | (trim_due_q & blank_q);
     end
   end
 
@@ -558,29 +568,71 @@ module pcon_timing_regen (
     end
   end
 
-  // Multiply the trim by the step, one bit a cycle, whenever either changes
+  // Average the trim over the active lines, a thirty-second of the difference a line, in 1/4096 of a step. Lines
+  // whose fill asks for more than seven steps are left out, so that a fill far from a new target does not carry
+  // its trim into the mean.
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || video_begin_q) begin
+      mean_due_q <= 1'b0;
+      mean_q     <= '0;
+    end else begin
+      mean_due_q <= trim_due_q & (fill_trim[5:3] == 3'b000 || fill_trim[5:3] == 3'b111);
+      if (mean_due_q) begin
+        mean_q <= mean_q + mean_change_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    mean_change_q    <= $signed({{5{trim_q[5]}}, trim_q, 7'd0}) - $signed({{5{mean_q[17]}}, mean_q[17:5]});
+    mean_round_q     <= mean_q[17:8] + {9'd0, mean_q[7]};
+    mean_magnitude_q <= mean_round_q[9] ? 9'(-mean_round_q) : mean_round_q[8:0];
+    mean_negative_q  <= mean_round_q[9];
+  end
+
+  // Apply the mean in place of the trim from the first blanking line to the next active line, so that the blanking
+  // sees the stream's own offset and not the point of the trim's cycle that the last active line left.
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || video_begin_q) begin
+      blank_q <= 1'b0;
+    end else if (blank_due_q) begin
+      blank_q <= 1'b1;
+    end else if (trim_due_q) begin
+      blank_q <= 1'b0;
+    end
+  end
+
+  // Multiply the trim or the mean by the step, one bit a cycle, whenever either changes. The mean is in sixteenths
+  // of a step and takes nine cycles. The trim enters four bits up, so that it keeps its five cycles.
   always_ff @(posedge clk_gated) begin
     if (reset_q || video_begin_q) begin
       seq_busy_q <= 1'b0;
       offset_q   <= '0;
     end else if (seq_start_q) begin
-      seq_busy_q      <= 1'b1;
-      seq_count_q     <= '0;
-      seq_sum_q       <= '0;
-      seq_addend_q    <= {5'd0, step_q};
-      seq_magnitude_q <= trim_q[5] ? 5'(-trim_q) : trim_q[4:0];
-      seq_negative_q  <= trim_q[5];
+      seq_busy_q <= 1'b1;
+      seq_sum_q  <= '0;
+      if (blank_q) begin
+        seq_count_q     <= 4'd0;
+        seq_addend_q    <= {9'd0, step_q};
+        seq_magnitude_q <= mean_magnitude_q;
+        seq_negative_q  <= mean_negative_q;
+      end else begin
+        seq_count_q     <= 4'd4;
+        seq_addend_q    <= {5'd0, step_q, 4'd0};
+        seq_magnitude_q <= {4'd0, trim_q[5] ? 5'(-trim_q) : trim_q[4:0]};
+        seq_negative_q  <= trim_q[5];
+      end
     end else if (seq_busy_q) begin
-      if (seq_count_q == 3'd5) begin
+      if (seq_count_q == 4'd9) begin
         seq_busy_q <= 1'b0;
-        offset_q   <= seq_negative_q ? -{1'b0, seq_sum_q} : {1'b0, seq_sum_q};
+        offset_q   <= seq_negative_q ? -{1'b0, seq_sum_q[22:4]} : {1'b0, seq_sum_q[22:4]};
       end else begin
         if (seq_magnitude_q[0]) begin
           seq_sum_q <= seq_sum_q + seq_addend_q;
         end
-        seq_addend_q    <= {seq_addend_q[17:0], 1'b0};
-        seq_magnitude_q <= {1'b0, seq_magnitude_q[4:1]};
-        seq_count_q     <= seq_count_q + 3'd1;
+        seq_addend_q    <= {seq_addend_q[21:0], 1'b0};
+        seq_magnitude_q <= {1'b0, seq_magnitude_q[8:1]};
+        seq_count_q     <= seq_count_q + 4'd1;
       end
     end
   end
@@ -591,7 +643,7 @@ module pcon_timing_regen (
   logic operands_changed_q;
   logic operands_settling_q;
 
-  assign operands_change = reset_q | video_begin_q | apply | (~seq_start_q & seq_busy_q & (seq_count_q == 3'd5));
+  assign operands_change = reset_q | video_begin_q | apply | (~seq_start_q & seq_busy_q & (seq_count_q == 4'd9));
 
   always_ff @(posedge clk_gated) begin
     operands_changed_q  <= operands_change;

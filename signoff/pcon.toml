@@ -120,7 +120,7 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/gap_reset", "+test=../probes/gap_long_line", "+test=../probes/gap_msa_change",
             "+test=../probes/ready_hold_step36",
             "+test=../probes/short_pad", "+test=../probes/short_pad_tall", "+test=../probes/short_pad_wide",
-            "+test=../probes/trim_target_drop", "+test=../probes/trim_hold",
+            "+test=../probes/trim_target_drop", "+test=../probes/trim_hold", "+test=../probes/trim_blanking",
             # MSA changes that reach the core more than a frame ahead of the video, with and without blanking lines,
             # and one that drops the shift of N
             "+test=../probes/msa_ahead", "+test=../probes/msa_ahead_full", "+test=../probes/msa_shift_change",
