@@ -357,7 +357,7 @@ ends the current line as soon as the stop reaches it (after the crossing, and wi
 packer's pipeline, which are sent), empties the rate buffer and sends no further line or video groups. The line that
 is cut therefore carries fewer than ``hwidth / 2`` video groups. Where the packer holds a line's video back for gap
 super blocks (see FRL character stream), the cut line can lack the words held back as well, up to the words by which
-the fill can exceed its level without held-back reads (``F`` less ``FILL_TARGET + 48 + (htotal - hwidth) / 4``, see PCS
+the fill can exceed its level without held-back reads (``F`` less ``FILL_TARGET + E + (htotal - hwidth) / 4``, see PCS
 ready pattern). While ``tx_ready`` keeps its pattern, the last line or video group is transferred within eight
 ``clk_core`` cycles of the edge at which the stop leaves the crossing FIFO or clears the core's copy of
 ``CONTROL.video_enable``. Video starts again with the first frame that begins after a valid MSA while
@@ -405,7 +405,7 @@ look at the field alone. ``SCRATCH`` holds 32 bits.
      - bits 11:0, rate-buffer fill in words at which video starts and which the fill monitor holds; a write outside
        16 to 1984 is ignored. It must exceed ``(htotal - hwidth) / 4 + B`` words plus the words by which the
        stream's pixel data can run behind an even spread over its active part, with
-       ``B = 32 + 21 hwidth / 4096 + (vtotal - vheight) hwidth / 8192`` the fill monitor's low side (52.4 words at
+       ``B = 32 + 21 htotal / 4096 + (vtotal - vheight) htotal / 8192`` the fill monitor's band (55.4 words at
        1080p60)
    * - ``0x10``
      - ``STATUS``
@@ -677,14 +677,16 @@ hold of at most ``T`` cycles of ``clk_core`` loses no video::
     T = min(2 L x 64 / 65 - 128,  4 L (2048 - F) / htotal - G)
     L = 25 htotal Nvid / (18 Mvid)
     S = 511 (81 / n) htotal / (4 L)
-    F = FILL_TARGET + 48 + (htotal - hwidth) / 4,  G = 0
+    E = max(48,  32 + 21 htotal / 4096 + (vtotal - vheight) htotal / 8192)
+    F = FILL_TARGET + E + (htotal - hwidth) / 4,  G = 0
           in a stream that holds no read back
-    F = min(FILL_TARGET + 48 + htotal / 4,  max(FILL_TARGET + 48 + (htotal - hwidth) / 4,  1536 + S)),
+    F = min(FILL_TARGET + E + htotal / 4,  max(FILL_TARGET + E + (htotal - hwidth) / 4,  1536 + S)),
     G = 511 x 81 / n
           otherwise
 
 ``L`` is the stream's line period in ``clk_core`` cycles, ``n`` the FRL rate as in the table above, and ``htotal``,
-``hwidth``, Mvid and Nvid are the values of the MSA. The first term is set by the line groups that the packer can hold,
+``hwidth``, ``vtotal``, ``vheight``, Mvid and Nvid are the values of the MSA. ``E`` is the fill monitor's band for a
+stream within six trim steps (about 0.6%) of its MSA's rate. The first term is set by the line groups that the packer can hold,
 the second by the room in the rate buffer above the fill at which a hold can start (``F`` words). Where gap super blocks
 fall while a line's video is owed, video is read in bursts late in the line, so ``F`` can reach 1,536 words and the
 words of one super block (``S``), and a hold that begins in a gap super block is followed by the rest of that super

@@ -205,10 +205,11 @@ line the monitor compares the fill with ``FILL_TARGET`` and moves the trim of th
 towards a level that the fill sets. Within 32 words of the target the level is zero. Beyond that dead band it is six
 steps on the side of the fill (a high fill raises the increment), and one more for each further 32 words or part of
 them, up to 16. A step is ``M >> 10`` (about 0.1%, at least 1). The trim is therefore wound back while the fill
-returns, and it enters the band with at most six steps, which move the fill by at most ``21 hwidth / 4096`` words
-before they are undone (42 words for an 8,192-pixel line), so the fill stops inside the band. This needs the fill to
-move by at most 32 words a line at 16 steps and the offset, which holds for ``hwidth`` up to 8,192 pixels at the
-MSA rate and up to about 6,200 with a 0.5% offset.
+returns, and it enters the band with at most six steps. A step moves the regenerated line start by ``htotal / 1024``
+pixels a line, and so the fill by ``htotal / 4096`` words, and the six steps move the fill by at most
+``21 htotal / 4096`` words before they are undone, so the fill stops inside the band. This needs the fill to move by
+at most 32 words a line at 16 steps and the offset, which holds for ``htotal`` up to 8,192 pixels at the MSA rate and
+up to about 5,950 with six steps of offset.
 
 The trim is zero at video begin, and the monitor keeps a running mean of it over the active lines whose fill lies
 within 96 words of the target. The mean moves by a thirty-second of its difference from the trim each such line and
@@ -217,12 +218,12 @@ increment is trimmed by the mean, rounded to a sixteenth of a step, in place of 
 again unchanged at that line. The vertical blanking therefore moves the fill only by the error of the mean, and not
 by whatever point of its cycle the last active line left the trim at.
 
-A stream up to six steps slower than its MSA's rate, which covers a 0.5% down-spread and the clocks' tolerance, holds
-the fill near the low edge of the band with the trim cycling a few steps around its offset. At every active line
-start, including the first after the vertical blanking and those after video begin, the fill then lies no more than
-``B = 32 + 21 hwidth / 4096 + (vtotal - vheight) hwidth / 8192`` words below the target. The last term allows the mean
-an error of half a step over the blanking. ``B`` is 52.4 words at 1080p60 and 80.8 words at 4K120, and each further step
-of offset holds the fill 32 words further out.
+A stream up to six steps off its MSA's rate, which covers a 0.5% down-spread and the clocks' tolerance, holds the
+fill near the edge of the band on its side, with the trim cycling a few steps around its offset. At every active line
+start, including the first after the vertical blanking and those after video begin, the fill then lies within
+``B = 32 + 21 htotal / 4096 + (vtotal - vheight) htotal / 8192`` words of the target. The last term allows the mean
+an error of half a step over the blanking. ``B`` is 55.4 words at 1080p60 (2,200 by 1,125) and 82.8 words at 4K120
+(4,000 by 2,222), and each further step of offset holds the fill 32 words further out.
 
 Room. While nothing is read, the core holds 2,066 entries: 2,048 words in the banks, one in the write holding
 register, and the 16 entries of the crossing FIFO with its head register. Events and packet words pass straight on
@@ -521,11 +522,12 @@ groups pile up and the rate buffer fills from the input. The interface bounds a 
 * Rate buffer. The fill monitor holds the fill at each active line start within its 32-word dead band of
   ``FILL_TARGET``, and within a line the fill can rise by the words of one horizontal blanking,
   ``(htotal - hwidth) / 4``. With 16 words of margin for the drift between comparisons, a hold in a stream that
-  holds no read back starts at no more than ``F = FILL_TARGET + 48 + (htotal - hwidth) / 4`` words. Where gap super
+  holds no read back starts at no more than ``F = FILL_TARGET + E + (htotal - hwidth) / 4`` words, with
+  ``E = max(48, B)`` from the Fill monitor. Where gap super
   blocks can fall while a line's video is owed, reads are held back as well, so the fill rises within a line by up
   to the line's words, and the high-fill term stops that at 1,536 words plus the words of the super
   block under way. A hold then starts at no more than
-  ``F = min(FILL_TARGET + 48 + htotal / 4, max(FILL_TARGET + 48 + (htotal - hwidth) / 4, 1536 + S))`` words, with
+  ``F = min(FILL_TARGET + E + htotal / 4, max(FILL_TARGET + E + (htotal - hwidth) / 4, 1536 + S))`` words, with
   ``S = 511 (81 / n) htotal / (4 L)`` the wraps of one super block at the FRL rate ``n``. A hold that begins in a gap
   super block is also followed by the rest of that super block, up to ``G = 511 x 81 / n`` cycles (862 at 48 Gbps),
   in which nothing is read either. Nothing is read during the hold, and the stream's words arrive at
