@@ -567,7 +567,7 @@ def run_ready_hold_step36():
 SHORT_PAD_MODE = dict(htotal=136, hwidth=120, vtotal=5, vheight=3, mvid=22282, nvid=32768, depth=10)
 
 
-def short_pad_frame(g, short_lines):
+def short_pad_frame(g, short_lines, hold=None):
     mode = g.mode
     g.frame_count += 1
     frame = g.frame_count
@@ -594,6 +594,11 @@ def short_pad_frame(g, short_lines):
         g.control(pm.K_FS)
         g.cycles(end - g.cycle - 1, 1, 0, 0)
         g.control(pm.K_FE)
+
+        # Hold tx_ready from the BS that ends the short line
+        if hold is not None:
+            g.note("ready_hold")
+            g.event("ready_hold", hold)
 
 
 def run_short_pad():
@@ -643,6 +648,22 @@ def run_short_pad_wide():
     g.restart_timeline()
     for short_lines in ({}, {}, {1: 30}, {}, {0: 30, 2: 30}, {}, {}):
         short_pad_frame(g, short_lines)
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(1024) + 4000)
+    return g
+
+
+# The lines of short_pad_wide with tx_ready held for 300 cycles from the BS of each short line. No read issues in a
+# hold, so the black words go in a row a cycle and the crossing FIFO keeps popping.
+def run_short_pad_hold():
+    g = ProbeGenerator("short_pad_hold", 109)
+    g.mode = gc.Mode(**SHORT_PAD_WIDE_MODE)
+    gc.setup(g)
+    g.restart_timeline()
+    for short_lines in ({}, {}, {1: 30}, {}, {0: 30, 2: 30}, {}, {}):
+        short_pad_frame(g, short_lines, hold=300)
     g.queue_gap(20)
     g.queue_read(pm.REG_STATUS)
     g.stopped_lines(2)
@@ -794,6 +815,34 @@ def run_start_in_gap():
     return g
 
 
+# The stream of start_in_gap started nine times. The first start joins its gap super block at position 189, and each
+# later one is placed so that the join falls at one of the parity positions 127, 128, 254, 255, 382, 383, 509 and 510,
+# after the data super blocks of the start before. The parity sent after the join must be that of an all-gap block.
+JOIN_POSITIONS = [Fraction(position * 10 + 6, 10) for position in (127, 128, 254, 255, 382, 383, 509, 510)]
+
+
+def run_start_join_parity():
+    g = ProbeGenerator("start_join_parity", 103, pcs_n=9)
+    g.settings["fill_level_tolerance"] = START_FILL_TOLERANCE
+    g.mode = gc.Mode(**START_GAP_MODE)
+    gc.setup(g, fill_target=16, frl=0x03, pcs_n=9)
+    super_block = Fraction(pm.SUPER_BLOCK_GROUPS * 81 * pm.CORE_PERIOD_FS, 9 * g.settings["link_period_fs"])
+    g.idle_lines(3, cycles=2000)
+    first = g.cycle
+    for index, position in enumerate([189] + JOIN_POSITIONS):
+        if index:
+            g.idle_lines(4, cycles=2000)
+            offset = (g.cycle - first) % super_block
+            g.idle(int((Fraction(position - 189, pm.SUPER_BLOCK_GROUPS) * super_block - offset) % super_block))
+        g.note("start_%d" % index)
+        g.restart_timeline()
+        g.frame()
+        g.frame(interrupt=(2, 0, lambda: read_fill_level(g)))
+        g.stopped_lines(2)
+    g.drain(g.lag_ns(16) + 4000)
+    return g
+
+
 # CONTROL.video_enable cleared for six frames of a 64 x 6 of 96 x 8 stream at 864 MHz and set again, with
 # FILL_TARGET 64. The stream runs on while video is stopped, and video starts again with a frame that begins after
 # the write, at the target fill.
@@ -905,10 +954,10 @@ RUNS += [run_fifo_fill_over, run_fifo_fill_stop]
 RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bound, run_gap_rate, run_gap_hold,
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
 RUNS += [run_ready_hold_step36]
-RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide]
+RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide, run_short_pad_hold]
 RUNS += [run_trim_target_drop, run_trim_hold]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change]
-RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset]
+RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset, run_start_join_parity]
 RUNS += [run_status_core_reset]
 
 

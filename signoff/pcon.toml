@@ -126,7 +126,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/msa_ahead", "+test=../probes/msa_ahead_full", "+test=../probes/msa_shift_change",
             "+test=../probes/start_in_gap", "+test=../probes/start_after_enable", "+test=../probes/start_after_reset",
             # core resets that meet status copies in flight, with STATUS, AUDIO_CTS and FRL_ACTIVE read through them
-            "+test=../probes/status_core_reset"]
+            "+test=../probes/status_core_reset",
+            # black words written through a tx_ready hold, and video starts that join at each parity position
+            "+test=../probes/short_pad_hold", "+test=../probes/start_join_parity"]
 
 # power workload: the full-load run, over its steady window
 [power]
