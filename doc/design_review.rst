@@ -27,8 +27,8 @@ gates) and the packer's data and gap super blocks (cases and findings in rows 93
 super blocks, whose findings are applied). Rows 130 to 145 come from the review of six changes to the video path
 (the fill monitor's trim level, the write held only for a read that issues, black words written by the rate buffer,
 the packer's join of a gap super block at a video start, ``frame_wanted``, and a changed MSA taken at the frame that
-follows it), by a reviewer who read only the requirements and the changed specification, and their findings are not
-yet applied.
+follows it), by a reviewer who read only the requirements and the changed specification. The findings of rows 135 to
+145 are applied.
 
 A finding is serious when the plan as written would lose data, break a requirement or fail sign-off in ordinary use,
 and minor when it leaves a behaviour undefined or names something that does not work. The fix column states the plan
@@ -88,7 +88,8 @@ names the bench runs, checks and flow runs that cover each row.
        idle generator could not finish the block with valid parity.
      - serious
      - The packer gate stays open while a stream is active, a block with payload is open or a stage holds a group.
-       Control passes to and from the idle generator only at a super-block boundary. (Specification, FRL packer.)
+       Control passes from the datapath to the idle generator only at a super-block boundary, and back at a boundary
+       or at the join of a video start (row 139). (Specification, FRL packer.)
      - ``test=stops``, ``test=reset_link``
    * - 7
      - With ``cfg_rsp_ready`` registered, a response taken in cycle n with ready high again in n + 1 was offered and
@@ -393,7 +394,9 @@ names the bench runs, checks and flow runs that cover each row.
      - Hand-over from the idle generator into a datapath super block.
      - none
      - None, with the start term of row 41: at the last idle position ``tx_chars`` loads the start group, and the
-       datapath flag rises at the same boundary, so from group 0 on the register loads in every cycle.
+       datapath flag rises at the same boundary, so from group 0 on the register loads in every cycle. The other
+       hand-over is the join of a video start (row 139), where the flag rises one edge after ``datapath_join_q`` and
+       the register loads in every cycle from there on.
      - ``test=video1080``, ``test=reset_idle``, the framing check, lockstep comparison with release 1.0
    * - 49
      - Hand-over from a data super block to a gap super block, at the end of a stream and, with the change to data
@@ -1008,11 +1011,14 @@ names the bench runs, checks and flow runs that cover each row.
        stopped, and the crossing FIFO, which gets a word every 4.2 cycles, drops an entry after about 70 cycles. That
        is the failure that the change to the write hold removed for pixel words.
      - minor
-     - Not yet applied. State that the black-word write stops short of the read pointer's bank in the cycles in which
-       a pixel word for that bank would wait, the condition of the paragraph before it. No slot opens during a hold,
-       so the words are then written at the 120 cycles or so that the section gives while nothing is read.
-     - not covered. Probe ``short_pad_wide`` reads video during black words without a hold. A probe with a hold of a
-       few hundred cycles that starts after a short line's end would show it
+     - Wording; the RTL holds. The black-word write stops short of the read pointer's bank only in a cycle in which a
+       read issues (the rate buffer's ``read_possible``, which an assertion holds equal to ``rd_issue``) or when the
+       full point lies in the row. No slot opens during a hold, so each row is written whole. With ``tx_ready`` held
+       for 300 cycles from the BS of a line owing 950 words, the words took 119 cycles, as with nothing read, against
+       220 to 225 under 4K120 reads, and popping then went on. The specification (Rate buffer, Black words) now names
+       that condition.
+     - probe ``short_pad_hold``, probe ``short_pad_wide`` for black words under reads, the rate buffer's assertions
+       that the write is held exactly when a read issues and that no black word meets a read in its bank
    * - 136
      - Clock gating and flush for black words, which do not pass through the holding register. The write term of the
        bank gates opens only the bank that the holding register will write (Clock gating, "every written word passes
@@ -1026,12 +1032,16 @@ names the bench runs, checks and flow runs that cover each row.
        to 950 zeros are written into the emptied buffer ahead of the next frame start, and with ``FILL_TARGET`` above
        about 1,100 words that frame reaches the full point before its target.
      - minor
-     - Not yet applied. Add to the write term of ``bank_open_q`` every bank from the next write address to the end of
-       its row while black words will be owed after the edge, and add owed black words to the terms of
-       ``pop_enable_q``, ``u_gate_video`` and ``u_gate_buffer``. State that a flush clears the owed count. Drop the
-       claims on the holding register and on release 1.0's pop cycles for streams with short lines.
-     - the bank superset assertion and the pixel checks in probes ``short_pad``, ``short_pad_tall`` and
-       ``short_pad_wide``, which fail if the RTL follows the text. A flush during black words is not covered
+     - Wording; the RTL holds. ``bank_open_q`` opens every bank in the cycle that pops an event owing black words and
+       while ``pad_active_q`` is set, and the rate buffer's unit enable, and so ``u_gate_video``, holds
+       ``pad_active_q``, so every bank write and the popping after it see their edges. A flush leaves the owed count
+       alone. The remaining words come before any frame start that can be held after the flush, so they count in no
+       fill, and no full point applies while video is stopped. The specification (Rate buffer, Black words, and Clock
+       gating) now states the bank term, the flush, black words among the buffer gate's and ``pop_enable_q``'s terms
+       in the design with group gates, and limits the claim on release 1.0's pop cycles to streams without short
+       lines.
+     - the bank superset assertion and the pixel checks in probes ``short_pad``, ``short_pad_tall``,
+       ``short_pad_wide`` and ``short_pad_hold``. A flush during black words is not covered
    * - 137
      - The claim that with 160 pixels of horizontal blanking the crossing FIFO holds the next line's words while 950
        black words are written (225 cycles with 4K120 video read). With the short line's BS at its usual time, the
@@ -1042,12 +1052,15 @@ names the bench runs, checks and flow runs that cover each row.
        packet at all. The lost entry stops video until the next frame start, where the interface says only that the
        line is completed with black pixels.
      - minor
-     - Not yet applied. Pop packet words and events while black words are written, since they need no bank, and take
-       an MSA's recorded address after the owed words. State in the interface (Pixels) that a line that ends short by
-       more words than its blanking and the FIFO cover, about 670 words at 4K120 with 80 pixels of blanking, can stop
-       video as a full crossing FIFO does, and restate the specification's sentence with that condition.
-     - probe ``short_pad_wide`` for the case that the specification gives. Not covered with a sample set in the
-       blanking or with 80 pixels of blanking
+     - Allowed as it stands, and now stated. The FIFO does overflow. In bench runs of generated 4K120 streams (not
+       kept as cases, because the model does not predict the overflow), lines owing 560 and 610 words passed with 80
+       pixels of blanking and lines owing 640 and 660 set ``STATUS.fifo_overflow``, and with 160 pixels lines owing
+       950 words passed without audio and overflowed with 8-channel sample sets at 192 kHz. A short line is malformed,
+       so the interface (Pixels) now says that a line short by more words than its blanking and the FIFO cover can
+       fill the FIFO, with the drop, ``STATUS.fifo_overflow`` and the stop of a full FIFO, and the specification's
+       sentence gives the same limits.
+     - probe ``short_pad_wide`` for 160 pixels of blanking without packets. The overflows only by the runs named in
+       the fix
    * - 138
      - Black words with the other changes: an MSA, a stop or a frame start behind a short line's line-end event, the
        fill monitor's comparison at the next line start, a frame whose first line carries no pixels, and the room of
@@ -1089,11 +1102,15 @@ names the bench runs, checks and flow runs that cover each row.
        every ready group leaving in the first payload slot of a data super block, while an island offered before a
        join waits through payload slots of the super block that the join makes a data super block.
      - minor
-     - Not yet applied. Clear the parity latch with the state at the last parity position of every block, or let a
-       join take effect only at a payload position. State in the interface that at a video start the super block
-       under way can become a data super block at any position, and that payload leaves from that position on.
-     - not covered. Probe ``start_in_gap`` joins where its request falls. A probe with the request at each of those
-       positions, after a data super block with non-zero parity in block 3, would show it
+     - Wording; the RTL holds. The RTL has no parity latch. The parity is sent from the encoders' state, which holds
+       it from the block's last message bytes to its last parity position and is cleared there, so the state is zero
+       in every gap super block. A join at a parity position sends the parity of the gap bytes so far, which is zero
+       and is the block's parity. Joins placed at each of the eight positions after a data super block all passed the
+       parity checks. The specification (RS encoders) now describes the state in place of a latch, and the interface
+       (FRL character stream) says that at a video start the super block under way can become a data super block at
+       any position, with ready groups leaving in its payload slots from there on.
+     - probe ``start_join_parity`` (joins at 127, 128, 254, 255, 382, 383, 509 and 510 after the data super blocks of
+       the start before), probe ``start_in_gap``, the framing and parity checks in every run
    * - 141
      - Earlier rows that the join contradicts. The fix column of row 6 says that control passes to and from the idle
        generator only at a super-block boundary, row 48 that the datapath flag rises at the boundary at which
@@ -1101,9 +1118,9 @@ names the bench runs, checks and flow runs that cover each row.
        rise. At a video start the datapath now joins at the current position, and video begins earlier than in
        release 1.1 when the request finds a gap super block.
      - minor
-     - Not yet applied. Row 6 reads that control passes from the datapath to the idle generator only at a boundary,
-       and back at a boundary or at the join of a video start. Rows 48 and 114 name the join as the other hand-over
-       and the other edge of video begin.
+     - Applied. Row 6 now has control pass from the datapath to the idle generator only at a boundary, and back at a
+       boundary or at the join of a video start. Row 48 names the join as the other hand-over, and row 114 the earlier
+       video begin that the join gives.
      - not covered, because it is wording
    * - 142
      - ``frame_wanted`` through stops and resets: ``CONTROL.video_enable`` cleared with a frame start held and set
@@ -1131,11 +1148,17 @@ names the bench runs, checks and flow runs that cover each row.
        first copy after a core reset meets a frame start in the same way. Stream stop also lets a frame sent after a
        link reset count a valid MSA from before the reset, which the core forgets.
      - minor
-     - Not yet applied. State in the interface that the order is free for a frame whose BE comes within ten
-       ``clk_link`` cycles of the SE of the write that sets ``video_enable``, or of the first copy after a core reset,
-       so that video starts with that frame or the next. In Stream stop, say that after a link reset the valid MSA must
-       arrive after the reset, as the row for ``rst_core_n`` says.
-     - probe ``start_after_enable`` for a setting well ahead of the frame. Not covered at the edge
+     - Allowed, and now stated. In the RTL the margin is small but has held where tried. With the BE of a frame's
+       first line right after the SE of the write that sets the enable, and with a write 0 to 8 link cycles before it
+       to put a copy in flight, the frame was sent in every placement tried, and in the two traced ``frame_wanted``
+       rose 4 ns (about four core cycles) before the frame's first word was written. The margin depends on the clocks'
+       phase and on earlier writes, so the interface (Collisions and order) makes the order free for a BE within ten
+       ``clk_link`` cycles of that SE. The first copy after a core reset cannot meet a frame start in this way,
+       because it reaches the core about four link cycles after the crossing FIFO takes entries again, while an MSA
+       sent after the reset takes longer than that to pass its check, and ``frame_wanted`` needs it. Stream stop now
+       says that after a link reset the valid MSA must be one sent after the reset.
+     - probe ``start_after_enable`` for a setting well ahead of the frame. The edge only by bench runs of generated
+       streams, not kept because either outcome is now correct
    * - 144
      - A changed MSA taken at the frame that follows it, and the interface's limit of 2,048 words between changes:
        whether a change B is taken before the next change C can replace it, with small frames buffered and the buffer
@@ -1164,10 +1187,14 @@ names the bench runs, checks and flow runs that cover each row.
        held start before the frame start in the next FIFO entry is held, or it drops that one and video starts a frame
        later.
      - minor
-     - Not yet applied. State that video begin takes the pending set and clears the recorded address, that the count
-       and the address carry a wrap bit so that "reached" is an ordered compare over 2,048 words, and that a change
-       while stopped releases the start held when the MSA's end entry leaves the FIFO.
-     - probes ``msa_ahead`` and ``msa_ahead_full`` for a running stream. A stop with a change waiting is not covered
+     - Wording; the RTL holds. Video begin loads the current set from the pending one, clears the waiting change and
+       starts the count from the held frame start, which after the flush is a frame sent after the change. The count
+       and the mark have 12 bits against the 2,048 words of the buffer, so a full buffer gives a distance of 2,048,
+       not zero. A change while stopped raises the flush in the cycle in which the entry after the MSA's end entry can
+       first be written, and the rate buffer holds a frame start written in that cycle. The specification (Timing
+       regenerator) now states all three.
+     - probes ``msa_ahead`` and ``msa_ahead_full`` for a running stream. A stop with a change waiting, and a change
+       while stopped followed at once by a frame start, are not covered
 
 The reviewers also recomputed the following and found them sound: the port budgets (698, 648, 462 and 412 ps), the
 HBR3 payload of 25.92 Gbit/s at 32 bits a link cycle, the depth of the crossing FIFO, 2,048 words for two 4K lines,
@@ -1389,7 +1416,8 @@ names, the column says so.
      - Holds. ``packer_ready`` needs the current and the next super block to carry data with stream work present,
        ``video_request`` is a term, and ``lookahead_valid_q`` stays low over the super block of video begin
        (``pixel_rate_steady`` is low in the Starting edges), so the first super blocks carry data until a steady one
-       has been measured. Video begins at release 1.1's edge except after a late rise.
+       has been measured. Video begins at release 1.1's edge except after a late rise, and earlier when the request
+       finds a gap super block, which the datapath then joins (row 139).
      - ``test=video1080``, ``test=reset_idle``, ``test=stops``, the lockstep comparison (cycle by cycle until either
        copy first has a stream request, video or an island)
    * - 115

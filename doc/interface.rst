@@ -236,7 +236,12 @@ per component a lane carries one component per cycle, so three data cycles carry
 carries four pixels in 15 bytes, so 15 data cycles carry 16 pixels. A line must carry ``hwidth`` pixels (from the MSA);
 ``hwidth`` must be a multiple of four. Pixel data after ``hwidth`` pixels in a line is discarded; a line that ends
 short is completed with black pixels, and either case counts as malformed. A long line counts once its extra data
-completes a pixel on every lane. Fewer extra bytes are discarded without a count.
+completes a pixel on every lane. Fewer extra bytes are discarded without a count. The black pixels of a short line are
+written while the entries after it wait in the crossing FIFO, so a line that ends short by more words than its
+horizontal blanking and the FIFO cover can fill the FIFO. At 4K120 that is a line short by more than about 620 words
+with 80 pixels of blanking, or by 950 words with 160 pixels and an 8-channel audio sample set in that blanking. The
+next entry is then dropped, ``STATUS.fifo_overflow`` is set, and video stops until the next frame start, as for a full
+crossing FIFO.
 
 Secondary-data packets
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -361,8 +366,8 @@ the fill can exceed its level without held-back reads (``F`` less ``FILL_TARGET 
 ready pattern). While ``tx_ready`` keeps its pattern, the last line or video group is transferred within eight
 ``clk_core`` cycles of the edge at which the stop leaves the crossing FIFO or clears the core's copy of
 ``CONTROL.video_enable``. Video starts again with the first frame that begins after a valid MSA while
-``CONTROL.video_enable`` is set, when the rate buffer holds ``FILL_TARGET`` words of it. A frame that began earlier
-is not sent.
+``CONTROL.video_enable`` is set, when the rate buffer holds ``FILL_TARGET`` words of it. After a link reset that MSA
+must be one sent after the reset. A frame that began earlier is not sent.
 
 Register map
 ------------
@@ -538,6 +543,9 @@ testbench must accept both.
    * - ``CONTROL.video_enable`` cleared while video runs
      - video stops as for a stream stop (see Stream stop). Setting it again starts video with the first frame that
        begins after the setting and after a valid MSA.
+   * - the BE of a frame's first line within ten ``clk_link`` cycles of the SE of the write that sets
+       ``CONTROL.video_enable``
+     - the order is free. Video starts with that frame or with the next one.
    * - ``CONTROL.audio_enable`` cleared while audio runs
      - the sample store is emptied, sample sets are dropped without a count, and no further sample or clock
        regeneration packet is started. A data-island packet whose parts are already being sent is finished.
@@ -750,7 +758,9 @@ Each super block is a data super block or a gap super block. A data super block 
 that is ready leaves in its first payload slot, and the other payload groups are gap groups. In a gap super block
 every payload group is a gap group. It has the start group of every super block and zero parity, the parity of an
 all-gap block. With no stream every super block is a gap super block. While a stream is active, data super blocks
-alternate with runs of gap super blocks, so a run of gap super blocks does not mean that the stream has ended.
+alternate with runs of gap super blocks, so a run of gap super blocks does not mean that the stream has ended. At a
+video start the gap super block under way can become a data super block at any position. Its groups before that
+position are those of a gap super block, and ready groups leave in its payload slots from that position on.
 
 While video runs, the super block in which a new FRL rate takes effect and the one after it are data super
 blocks. Every super block of a stream is a data super block while the rate buffer holds 1,536 words or more and

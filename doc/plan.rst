@@ -183,11 +183,16 @@ all registers, so the write is decided without waiting for the packer's read req
 stays in the holding register, and the FIFO stops popping until it is written. A read reaches a bank only while
 playback runs: the bank access is the packer's read request and the playback flag together.
 
-Black words. A line-end event that owes black words stops the popping until they are written. Each cycle writes
-zeros from the write address to the end of its row, one word in each of those banks, and stops short of the bank
-under the read pointer when a read may issue or when the full point lies in that row. A 3,840-pixel line that ends
-after 10 words owes 950, which take about 120 cycles while nothing is read and 225 while 4K120 video is read (probe
-``short_pad_wide``). With 160 pixels of horizontal blanking the crossing FIFO holds the next line's words meanwhile.
+Black words. A line-end event that owes black words stops the popping until they are written. Each cycle writes zeros
+from the write address to the end of its row, one word in each of those banks. The write stops short of the bank under
+the read pointer in a cycle in which a read issues, as a pixel word for that bank would wait, and short of the bank of
+the full point when that lies in the row. No read issues during a ``tx_ready`` hold, so the row is then written whole.
+A flush leaves the count as it is. The words still owed come before any frame start that the buffer can hold after the
+flush, so they never count in its fill. A 3,840-pixel line that ends after 10 words owes 950, which take about 120
+cycles while nothing is read and 225 while 4K120 video is read (probe ``short_pad_wide``). The next line's words and
+the packets in its blanking wait in the crossing FIFO meanwhile. With 160 pixels of horizontal blanking it holds them,
+but an 8-channel audio sample set in that blanking fills it, and with 80 pixels a line that owes more than about 620
+words does (see the interface, Pixels).
 
 Read path. The packer asks for a half word (two pixels) in the cycle in which it issues a slot's read. The bank that
 holds the word is enabled, and its data is selected by an AND-OR bank mux with a registered one-hot select, so the
@@ -253,9 +258,13 @@ buffer, so with small frames they can arrive while a frame sent before them is s
 therefore counts the words that fall due, from the address of the frame start that video began on. An MSA whose
 values differ from the pending set records the rate buffer's write address as it arrives, and the new set is taken
 at the first regenerated frame start at which the count has reached that address. An MSA with the pending set's
-values leaves the recorded address alone, so one change can wait while the MSAs of later frames arrive. While video
-is stopped, a change releases the frame start that the rate buffer holds, so that video begins on a frame sent after
-the MSA.
+values leaves the recorded address alone, so one change can wait while the MSAs of later frames arrive. The count and
+the address have 12 bits, a wrap bit above the buffer's 2,048 words, so a full buffer, whose count stands 2,048 words
+behind the write address, is never taken for an equal one. While video is stopped, a change releases the frame start
+that the rate buffer holds, so that video begins on a frame sent after the MSA. The release reaches the rate buffer in
+the first cycle in which the entry after the MSA can be written, and a frame start written in that cycle is held.
+Video begin takes the pending set and restarts the count from its own frame start, so a change recorded before a stop
+is taken at the next video begin whatever the count had reached.
 
 Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
 configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is
@@ -595,10 +604,11 @@ loads.
 RS encoders. Four encoders, one per codeword, each take two bytes per group (bytes ``k`` and ``k+4`` of the group go to
 codeword ``k``). In the two mixed groups of a block boundary each encoder takes one byte, either as the last message
 byte of a block or as the first of the next, which starts from zero. Each encoder's update is a precomputed linear
-map of its state and input bytes, an XOR per state bit, not a chain of LFSR steps. The parity of a block is latched
-when its last message bytes are absorbed and is sent over the next two or three groups while the encoders start on the
-next block. The state is cleared at the last parity position of every block, so the encoders leave a data super block
-at zero and hold zero, gated, through any gap super blocks after it.
+map of its state and input bytes, an XOR per state bit, not a chain of LFSR steps. Once a block's last message bytes
+are absorbed, the state is the block's parity. The state holds it over the next two or three groups, which are sent
+from it, and is cleared at the block's last parity position. The encoders
+therefore leave a data super block at zero and hold zero, gated, through any gap super blocks after it, so a join at
+any position, a parity position included, sends the parity of gap bytes, which is zero.
 
 Idle generator. The output stage itself sends a gap super block: the start group, gap groups in every payload position
 and in the mixed groups, and zero parity, which is the parity of an all-gap block. It does so with no stream and between
@@ -667,9 +677,9 @@ are too few to pay for a trunk of its own shares a gate with a neighbour (see th
        pointer and held frame start, read pointer, bank select and stage 1, ``bank_open_q``, ``rd_available_q``,
        ``playing_q``; the eight bank leaf gates
      - in a cycle in which an entry was at the FIFO head or in storage in the cycle before, a pixel word is in the
-       holding register, a read can issue (``read_may_follow`` in the cycle before), a read issued in the cycle
-       before or its data was registered then, video begins or is flushed, the unit reset is registered, or the
-       core sees the link domain in reset for the second or third cycle
+       holding register, black words are owed, a read can issue (``read_may_follow`` in the cycle before), a read
+       issued in the cycle before or its data was registered then, video begins or is flushed, the unit reset is
+       registered, or the core sees the link domain in reset for the second or third cycle
      - ``buffer_open_q`` in ``u_rate_buffer``, on the ungated clock, formed a cycle ahead
      - 2
    * - ``u_gate_regen``, at the clock root
@@ -731,10 +741,11 @@ and uses an issued read only to stay open for stage 1 in the next cycle. The reg
 wrap register itself, high in the cycle of the wrap, so that the accumulator's select gains no load.
 
 The rate buffer pops an entry only in a cycle in which ``pop_enable_q`` is high. This register keeps the terms of the
-rate buffer's unit enable of releases 1.0 and 1.1 (reset, an entry at the head, a word in the holding register,
-playback, video begin or flush, a read in the cycle before), so every pop falls in the same cycle as in release 1.0. An
-entry that reaches the FIFO head while the buffer gate is closed is popped when ``pop_enable_q`` allows it, and the
-buffer gate is open then, because the entry was in storage or at the head in the cycle before.
+rate buffer's unit enable (reset, an entry at the head, a word in the holding register, black words owed, playback,
+video begin or flush, a held frame start no longer wanted, a read in the cycle before), so on a stream without short
+lines every pop falls in the same cycle as in release 1.0. An entry that reaches the FIFO head while the buffer gate
+is closed is popped when ``pop_enable_q`` allows it, and the buffer gate is open then, because the entry was in
+storage or at the head in the cycle before.
 
 Every group gate is open in every cycle in which its unit's registered reset is high, so each synchronously reset
 register is cleared at the first edge of the reset and stays cleared. A link reset is seen in the core for at least four
@@ -760,7 +771,8 @@ decides late in the cycle, so each bank gate is instead enabled by a register (`
 ahead whenever an access to that bank can come in the next cycle:
 
 * a write, when the holding register will hold a word after this edge and the write pointer will point at the
-  bank (both are known exactly a cycle ahead, because every written word passes through the holding register);
+  bank (both are known exactly a cycle ahead, because every pixel word passes through the holding register), and
+  every bank while black words are owed or a line-end event that owes them is popped at this edge;
 * a read, when the scheduler flags a possible read slot for the next cycle, playback will run in the next cycle
   (it runs now or begins at this edge, and no flush comes at this edge), and a half word will be unread (one is
   unread now, or a word is written at this edge), for the bank under the read pointer and the bank after one
