@@ -309,7 +309,9 @@ proc hoist_gate {gate} {
 # Best tap under a branch root for a gate's clock, with the feed buffer halfway
 # The gate's arrival is estimated as the tap's plus 30 ps and 0.002 ps per um squared of the feed. Each um of feed
 # costs 0.2 ps in the choice, since a long feed slows the gate's clock edge, and each feed already on a tap costs
-# 10 ps, since the feeds load it. Nets that only carry padding or other feeds are left out.
+# 10 ps, since the feeds load it. Nets that only carry padding or other feeds are left out. The root net itself costs
+# 100 ps more, since a long feed there delays every register of the branch (two bank gates moved onto the video
+# section's root made that section 100 to 180 ps late).
 proc pick_tap {root gate target {feed NULL}} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$gate getLocation] gate_x gate_y
@@ -336,7 +338,7 @@ proc pick_tap {root gate target {feed NULL}} {
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
       set estimate [expr {$driver_arrival + 30.0 + 0.002 * $distance * $distance}]
-      set miss [expr {abs($estimate - $target) + 0.2 * $distance + 10.0 * $feeds}]
+      set miss [expr {abs($estimate - $target) + 0.2 * $distance + 10.0 * $feeds + ($net eq $root ? 100.0 : 0.0)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $net [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}] $estimate $distance]
       }
@@ -688,17 +690,24 @@ foreach gate [$block getInsts] {
 }
 
 # Tap again where the timed macro arrival misses by more than 8 ps
-# The estimate misses by up to 60 ps where feeds share a tap, so the miss corrects the target.
+# The estimate misses by up to 60 ps where feeds share a tap, so the miss corrects the target. A long feed can miss
+# by more than 100 ps and then be moved onto the section's root net, whose load makes the whole section late, so each
+# gate goes back to the tap with the smallest timed miss once the passes are done.
 proc correct_taps {passes} {
   global leaf_gates
-  for {set pass 1} {$pass <= $passes} {incr pass} {
+  set best [dict create]
+  for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     estimate_parasitics -placement
     sta::find_timing_cmd 1
     set moved 0
     dict for {gate_name leaf} $leaf_gates {
       lassign $leaf gate root feed target macro_target
       set error [expr {[tree_arrival [macro_clock_pin $gate]] - $macro_target}]
-      if {abs($error) <= 8.0} {
+      lassign [$feed getLocation] feed_x feed_y
+      if {![dict exists $best $gate_name] || abs($error) < [lindex [dict get $best $gate_name] 0]} {
+        dict set best $gate_name [list [expr {abs($error)}] [[$feed findITerm A] getNet] $feed_x $feed_y $target]
+      }
+      if {abs($error) <= 8.0 || $pass > $passes} {
         continue
       }
       set target [expr {$target - $error}]
@@ -714,6 +723,22 @@ proc correct_taps {passes} {
     if {!$moved} {
       break
     }
+  }
+
+  # Put each gate back on its best timed tap where the last one missed by more
+  dict for {gate_name leaf} $leaf_gates {
+    lassign $leaf gate root feed target macro_target
+    set error [expr {abs([tree_arrival [macro_clock_pin $gate]] - $macro_target)}]
+    lassign [dict get $best $gate_name] best_error tap x y best_target
+    if {$error <= $best_error + 8.0 || [[$feed findITerm A] getNet] eq $tap} {
+      continue
+    }
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $tap
+    $feed setLocation $x $y
+    dict set leaf_gates $gate_name [list $gate $root $feed $best_target $macro_target]
+    utl::info FLW 976 [format "Leaf gate %s back on %s, timed miss %.0f ps there against %.0f ps now" \
+      $gate_name [$tap getName] $best_error $error]
   }
 }
 correct_taps 2
