@@ -74,6 +74,7 @@ Runs after release 1.1:
   ``gap_msa_change`` moved into the extra bench
 - ``eco-route-1.rst``: the first ECO round of ``full-10`` stopped on DRT-1231 at a kept wire cut inside its own
   pin, and the ECO routes take such wires out before they start
+- ``faults-1.rst``: eight functional faults of the RTL, their mends and their probe cases
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
@@ -132,6 +133,17 @@ with it.
      - Run ``power-breakdown-2``: ``u_frl_packer`` and its tree section 1.83 mW at 1080p60 with every super block
        carrying the datapath; the two registered-rule commits answer tree-stage setup misses of 266 and 41 ps
        (``packer-1``). Reviewed as rows 93 to 129.
+
+   * - c4c6fb4, 8e42ea8, 709faca and 8459a01, 20ea52e and 79b6e6a, d001afb and 66e369e, 7edaf37
+     - The rate buffer holds its write only for a read that issues. The status holding register has no reset. The fill
+       monitor steps its trim towards a level set by the fill and carries a running mean of the trim through the
+       vertical blanking. The packer's datapath joins a gap super block at a video start, and the rate buffer holds a
+       frame start only while video may start with it. A changed MSA is taken at the frame that follows it in the
+       stream, and the increment assertion checks the pair only while it is used. A short line's black words travel
+       in its line-end event and the rate buffer writes them.
+     - Eight functional faults found by streams that the interface allows, each with a probe case that fails before
+       the mend (run ``faults-1``). Reviewed as rows 130 to 145, whose serious finding (row 131, the trim over the
+       vertical blanking) gave 8459a01.
 
 .. csv-table::
    :file: runs.csv

@@ -14,7 +14,10 @@ Faults and mends
    through the band and on until the rate buffer was empty, after a ``FILL_TARGET`` write from 600 to 40 or after
    repeated ``tx_ready`` holds near the bound. The trim now moves one step a line towards a level that the fill's
    distance from the target sets (zero within 32 words, then six steps and one more for each further 32 words, up
-   to 16), so it winds back as the fill returns.
+   to 16), so it winds back as the fill returns. The design review of the mends then found that this rule leaves
+   the trim cycling around the stream's offset, so that a stream off its MSA rate drifts by up to 92 words over the
+   vertical blanking, where no line is compared (row 131). The monitor now keeps a running mean of the trim over the
+   active lines and trims the blanking by it (commit 8459a01, probe ``trim_blanking``).
 2. Write held for a read that could not issue (c4c6fb4). The rate buffer kept its write out of the read bank while
    ``rd_slot`` (``slot_q && video_due_q``) was high. At PCS step 36 the pattern copy predicts a ready cycle in every
    cycle of a long low run, so during a hold of 356 cycles the write stalled, the crossing FIFO filled and dropped an
@@ -60,6 +63,10 @@ Probe cases
      - ``trim_target_drop``, ``trim_hold``
      - ``segment 13 cut after 2254 of at least 3210 items``; ``segment 15 cut after 241 of at least 813 items``
      - ``BENCH PASS`` (both)
+   * - 1 (blanking)
+     - ``trim_blanking``
+     - ``segment 1 ended after 2 of at least 28362 items``, the fill 0 at the first active line after the blanking
+     - ``BENCH PASS``, the fill 62 words there (50 below the target)
    * - 2
      - ``ready_hold_step36``
      - ``segment 1 cut after 1625 of at least 2265 items``, ``fifo_overflow`` read back, 13 errors
@@ -89,6 +96,12 @@ Probe cases
      - ``pcon_timing_regen.sv:677: Assertion failed ... pixel-rate increment 3460300 not below N 3276800``
      - ``BENCH PASS``
 
+Two more probes came from the design review of the mends (rows 135 and 140), which found no further RTL fault:
+``short_pad_hold`` writes black words through a ``tx_ready`` hold, and ``start_join_parity`` starts video at each
+parity position of a gap super block. Both fail on 0ac51b8 (41 and 21 errors) and pass on the mended RTL, and
+``start_join_parity`` fails with 8 RS parity errors on a copy of the RTL that sends parity from a register that is
+never cleared.
+
 Some of the streams differ from the ones in which the faults were first seen, because the model refuses those.
 ``ready_hold_step36`` runs at 594 MHz, since the model refuses a hold in video where the slots exceed the groups of
 whole lines by less than a twentieth. ``trim_hold`` runs at 24 Gbit/s and ``FILL_TARGET`` 48. ``short_pad`` stops a
@@ -96,11 +109,14 @@ whole lines by less than a twentieth. ``trim_hold`` runs at 24 Gbit/s and ``FILL
 ``status_core_reset`` uses the stream of the locked ``reset_core`` case, since the model needs ``FILL_TARGET`` plus
 eight words in a frame. Which of the 20 resets meets a copy in flight depends on the phase of the two clocks.
 
-On the merged RTL (commit eb87619), ``make model-test``, the bench (16 of 16), ``make probe-runs`` (31 of 31 probe
+On the merged RTL (commit 67bf674), ``make model-test``, the bench (16 of 16), ``make probe-runs`` (34 of 34 probe
 cases), ``make lockstep`` (12 of 12 cases, no mismatch), ``make xcheck`` and ``make ci-bench`` (lock, design, bench,
-coverage and mutants) passed. The mutant check left the five survivors that ``bench.rst`` and ``packer-1.rst``
-argue (``pcon_audio.sv:456``, ``pcon_audio_measure.sv:144``, ``pcon_timing_regen.sv`` at the MSA staging,
-``pcon_frl_packer.sv:458`` and ``pcon_frl_scheduler.sv:193``).
+coverage and mutants) passed. Coverage by the locked bench alone is 98.4% of lines and 98.1% of branches, and the
+control mutants that it catches fell from 85% to 75% (at least 70%). The mutant check left the five survivors that
+``bench.rst`` and ``packer-1.rst`` argue (``pcon_audio.sv:456``, ``pcon_audio_measure.sv:144``, the MSA staging of
+``pcon_timing_regen.sv``, ``pcon_frl_packer.sv:458`` and ``pcon_frl_scheduler.sv:193``) and one new one:
+``reset_q || video_begin_q`` stuck at 0 in ``mean_due_q`` (``pcon_timing_regen.sv:575``), which keeps the running
+mean of the trim from one video start to the next.
 
 What was left
 -------------
