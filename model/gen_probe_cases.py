@@ -804,6 +804,44 @@ def run_trim_blanking():
     return g
 
 
+# 512 of 544 pixels at 1,000 MHz whose MSA claims five steps less, in frames of 32 active lines and 2 blanking lines,
+# with FILL_TARGET written from 112 down to 72 in the first line so that the trim settles near its offset at once.
+# After four frames and a stop, a stream at its MSA's rate starts at FILL_TARGET 40, the mode of trim_blanking with
+# 4 active lines and 64 blanking lines. Its first blanking must start from a cleared mean, or it moves the fill by
+# about 80 words and the next frame empties the buffer.
+TRIM_MEAN_FAST_MODE = dict(htotal=544, hwidth=512, vtotal=34, vheight=32, mvid=40454, nvid=32768,
+                           claimed_mvid=40256)
+TRIM_MEAN_MODE = dict(TRIM_BLANKING_MODE, vtotal=68, vheight=4)
+
+
+def run_trim_mean_restart():
+    g = ProbeGenerator("trim_mean_restart", 109)
+    g.mode = gc.Mode(**TRIM_MEAN_FAST_MODE)
+    gc.setup(g, fill_target=112)
+    g.restart_timeline()
+
+    # Lower the target once video runs
+    def lower_target():
+        g.note("fill_target_72")
+        g.queue_write(pm.REG_FILL_TARGET, 72)
+        return "continue"
+    g.frame(interrupt=(1, 0, lower_target))
+    for _ in range(3):
+        g.frame()
+    g.stopped_lines(2)
+
+    # Start the second stream
+    g.note("fill_target_40")
+    g.queue_write(pm.REG_FILL_TARGET, 40)
+    g.mode = gc.Mode(**TRIM_MEAN_MODE)
+    g.restart_timeline()
+    for _ in range(2):
+        g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(40) + 4000)
+    return g
+
+
 # Video start from a gap super block at 9 Gbit/s, where a super block is 4,599 core cycles. A stream of 64 x 6 of
 # 96 x 8 at a 259.2 MHz pixel clock (lines of 417 core cycles) is announced by its MSA two blanking lines before its
 # frame start and holds FILL_TARGET (16 words, one line) a line later, well inside one super block. The stream starts
@@ -981,7 +1019,7 @@ RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bou
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
 RUNS += [run_ready_hold_step36]
 RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide, run_short_pad_hold]
-RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking]
+RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking, run_trim_mean_restart]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change]
 RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset, run_start_join_parity]
 RUNS += [run_status_core_reset]

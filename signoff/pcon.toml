@@ -128,7 +128,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             # core resets that meet status copies in flight, with STATUS, AUDIO_CTS and FRL_ACTIVE read through them
             "+test=../probes/status_core_reset",
             # black words written through a tx_ready hold, and video starts that join at each parity position
-            "+test=../probes/short_pad_hold", "+test=../probes/start_join_parity"]
+            "+test=../probes/short_pad_hold", "+test=../probes/start_join_parity",
+            # a stream started after a stop of one that ran off its MSA rate, whose first blanking needs a cleared mean
+            "+test=../probes/trim_mean_restart"]
 
 # power workload: the full-load run, over its steady window
 [power]
