@@ -116,7 +116,10 @@ control mutants that it catches fell from 85% to 75% (at least 70%). The mutant 
 ``bench.rst`` and ``packer-1.rst`` argue (``pcon_audio.sv:456``, ``pcon_audio_measure.sv:144``, the MSA staging of
 ``pcon_timing_regen.sv``, ``pcon_frl_packer.sv:458`` and ``pcon_frl_scheduler.sv:193``) and one new one:
 ``reset_q || video_begin_q`` stuck at 0 in ``mean_due_q`` (``pcon_timing_regen.sv:575``), which keeps the running
-mean of the trim from one video start to the next.
+mean of the trim from one video start to the next. Probe ``trim_mean_restart`` answers it: a stream five steps slower
+than its MSA, a stop, and a stream at its MSA rate with 64 blanking lines to 4 active. It passes on the RTL and fails
+with the mutant from a zero and an all-ones start (``video: segment 5 ended after 2 of at least 1199 items``), and
+the mutant check then lists the five argued survivors alone (35 probe cases).
 
 What was left
 -------------
