@@ -207,15 +207,24 @@ def active_gaps(htotal, hwidth, line, fill_target, step, acr_term):
     return any(Fraction(htotal - hwidth + 960 * j, 4) > (j + 1) * wraps for j in steps)
 
 
-def ready_hold_bound(htotal, hwidth, mvid, nvid, fill_target, step=48, acr_term=False):
+# Fill monitor's band at a line start, at least the margin: the dead band, six steps at the approach and half a step
+# of the trim's mean over the vertical blanking, each step htotal / 4096 words a line
+def fill_margin(htotal, vtotal=None, vheight=None):
+    if vtotal is None:
+        return FILL_MARGIN_WORDS
+    return max(FILL_MARGIN_WORDS, 32 + Fraction(21 * htotal, 4096) + Fraction((vtotal - vheight) * htotal, 8192))
+
+
+def ready_hold_bound(htotal, hwidth, mvid, nvid, fill_target, step=48, acr_term=False, vtotal=None, vheight=None):
     line = Fraction(25 * htotal * nvid, 18 * mvid)
     line_term = 2 * line * Fraction(64, 65) - LINE_ISSUE_CYCLES
-    fill = fill_target + FILL_MARGIN_WORDS + (htotal - hwidth) // 4
+    margin = fill_margin(htotal, vtotal, vheight)
+    fill = fill_target + margin + (htotal - hwidth) // 4
     rest = 0
     if active_gaps(htotal, hwidth, line, fill_target, step, acr_term):
         super_block = Fraction(SUPER_BLOCK_GROUPS * 81, step)
         wraps = super_block * htotal / (4 * line)
-        fill = min(fill_target + FILL_MARGIN_WORDS + Fraction(htotal, 4), max(fill, FILL_HIGH_WORDS + wraps))
+        fill = min(fill_target + margin + Fraction(htotal, 4), max(fill, FILL_HIGH_WORDS + wraps))
         rest = super_block
     buffer_term = 4 * line * (RATE_BUFFER_WORDS - fill) / htotal - rest
     return int(min(line_term, buffer_term)), line, buffer_term
@@ -1142,7 +1151,8 @@ class Model:
         if not active_gaps(msa.htotal, msa.hwidth, line, fill_target, step, acr_term):
             return 0
         wraps = Fraction(SUPER_BLOCK_GROUPS * 81, step) * msa.htotal / (4 * line)
-        above = FILL_HIGH_WORDS + wraps - fill_target - FILL_MARGIN_WORDS - (msa.htotal - msa.hwidth) // 4
+        above = (FILL_HIGH_WORDS + wraps - fill_target - fill_margin(msa.htotal, msa.vtotal, msa.vheight)
+                 - (msa.htotal - msa.hwidth) // 4)
         return min(msa.hwidth // 4, max(0, int(above) + 1))
 
     # A stream faster than its MSA, or a frame sent ahead of its regenerated time, fills the rate buffer. Once it
@@ -1289,7 +1299,8 @@ class Model:
         step = frl_step(self.core[REG_FRL_CONFIG])
         acr_term = bool(self.core[REG_CONTROL] & 2) and self.core[REG_AUDIO_WINDOW] < least_audio_window(step)
         bound, line, buffer_term = ready_hold_bound(msa.htotal, msa.hwidth, msa.mvid, msa.nvid,
-                                                    self.core[REG_FILL_TARGET], step, acr_term)
+                                                    self.core[REG_FILL_TARGET], step, acr_term, msa.vtotal,
+                                                    msa.vheight)
         if core_cycles + 2 * pcs_longest_gap(frl_step(self.core[REG_FRL_CONFIG])) <= bound:
             return
         self.long_hold_end = end
