@@ -5,8 +5,10 @@
 # routability estimate keeps the platform's flat adjustment.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
-utl::info FLW 930 "Global-route adjustments: M2 0.50, M3 0.35, M4 to M7 0.25"
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.10
+set_global_routing_layer_adjustment M7 0.25
+utl::info FLW 930 "Global-route adjustments: M2 0.50, M3 0.35, M4 0.25, M5 and M6 0.10, M7 0.25"
 
 # Route the clock nets on M5 to M7, above the SRAMs' obstructions
 # The SRAMs block M1 to M4, so a clock net on M4 that meets one goes round it. In the first build of the packer's super
