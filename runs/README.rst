@@ -75,6 +75,8 @@ Runs after release 1.1:
 - ``eco-route-1.rst``: the first ECO round of ``full-10`` stopped on DRT-1231 at a kept wire cut inside its own
   pin, and the ECO routes take such wires out before they start
 - ``faults-1.rst``: eight functional faults of the RTL, their mends and their probe cases
+- ``full-12.rst``: the layout of the mended RTL, its tree and global-route fixes, and the port skew of the audio
+  section that failed its sign-off
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

@@ -104,3 +104,4 @@ full-10,8e5eee9,"one make signoff from an empty build/, stopped in the ECO's fir
 eco-route-1,8e5eee9 (full-10's first ECO round; kept_wire_cuts.tcl of 4c504bf),"first ECO round's detailed route of full-10's placed database at 4 threads: as committed it stops in pass 2 on DRT-1231 as in the build (a kept wire cut on a gcell line inside its own SE pin); with the kept wires cut inside their own pins taken out (26 nets) it reaches 0 violations in 5 passes (1,379 / 79 / 29 / 3 / 0, 874 s); timing with the flow's extraction, before the second round",4,,-12.8,-42.7,met,-19.7,,0 after 5 passes (874 s),,eco-route-1.rst
 eco-8,"0a96fb2 (full-8's databases, changes of 22fc65b and d27f810)","cloned names without a '/' (SPEF reads back with no STA-1648/1650 warning, 20 and 4 before) and placement estimates under the ECO's extraction (setup +11.7 ps after the first repair pass, 344 cells in place of 379)",4,,,,,,,,,eco-8.rst
 full-11,9f1f455 (record cb82b58),"make signoff on full-10's stages to the tree and route-clock-1's route, kept by content stamps: ECO rounds 94 and 11 cells, routes 419 s and 385 s to zero violations; whole sign-off passed all but record, release run SIGNOFF PASS with 30 checks; 8.17 / 3.61 (44.2%) / 1.76 (21.5%) mW",4,"41,442",+10.3,,,+7.3,0,0,"6,136",full-11.rst
+full-12,"709b58f to the tree, d9b7b31 from global route","make signoff on the mended RTL: tree from an empty build/ (SRAM leaf gates back on their best tap), global route with M5 and M6 at 0.10 (no overflow), detailed route 0 violations in 7 passes, ECO rounds 202 and 15 cells; whole sign-off failed clocks (port skew 104.2 ps at SS, audio section late after route) and record; 8.80 / 4.10 (46.6%) / 1.80 (20.4%) mW",4,"43,636",+9.3,,,+9.5,0,0,"6,408",full-12.rst

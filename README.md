@@ -16,184 +16,70 @@ ingress and register file (blue), crossing FIFO (violet), rate buffer (green), t
 
 ## Status
 
-The design is not signed off, because the idle and 1080p60 power ratios are missed in every release and the
-sources on `main` have not been rebuilt from an empty `build/` (both stand in `signoff/pending`).
+The design is not signed off, because the idle and 1080p60 power ratios are missed in every release, and the layout of
+the sources on `main` fails port skew (all three stand in `signoff/pending`).
 
-The RTL was frozen at commit 1bb2046, and the outline was fixed then from the measured cell area: the die is 257.04 x
-144.72 um (37,199 um2) around a core of 252.72 x 140.4 um, 1.8 to 1. Two RTL changes have been made since, in commit
-d24a0ca, each with the report that gave its reason (see [runs](runs/README.rst)): the rate-buffer bank clock gates
-are enabled by a register set a cycle ahead, and the packer's stage registers load only with a valid group. The bank
-gate change went through the design review (rows 19 to 35 of `doc/design_review.rst`).
+Each release is named by its commit in the [release history](doc/releases.rst): 1.0 (402174a, run `full-5`) and 1.1
+(65b4cdd, run `full-8`). Each was built by one `make signoff` from an empty `build/`, passes the sign-off command
+(SIGNOFF PASS with 30 checks, `lock` among them, in a checkout beside the locked limits) and misses both power
+ratios, so the project's own power report fails. Release 1.1 stays the released design.
 
-Run `full-5` ([record](runs/full-5.rst)) was one `make signoff`
-in a clean clone of commit 61ad190 with an empty `build/`: the main run to GDS, the two ECO rounds and the whole
-sign-off, which ended SIGNOFF PASS (29 checks passed; the clone stood where the locked limits could not be found,
-so `lock` was not applicable there), with setup +11.2 ps at SS and hold +10.0 ps at FF in `func` and `shift`, no pin
-over its slew or load limit and zero DRC violations. It took 4 h 4 min to the signed GDS and 5 h 0 min with the
-sign-off, the own checks and the hand-off views; `make signoff` exits non-zero, since the own power report fails
-(below), and every other part passed. Its logs equal those of `full-4`'s main run and `eco-6`'s ECO line
-for line but for times and paths, and its final DEF equals `eco-6`'s. `signoff run signoff/pcon.toml --release` on
-that build (run `release-2`, in a checkout beside the locked limits) ended SIGNOFF PASS with all 30 checks, `lock`
-among them.
+The outline was fixed at the RTL freeze (commit 1bb2046) from the measured cell area: the die is 257.04 x 144.72 um
+(37,199 um2) around a core of 252.72 x 140.4 um, 1.8 to 1. Every RTL change since has its reason from a report, a
+review or a failing test in the [runs](runs/README.rst) index (RTL freeze), and each change to the architecture has
+its rows in `doc/design_review.rst`.
 
-**Release 1.0** is commit 402174a: the sources of commit 61ad190, which `full-5` built, with the records of that run
-(the release history, [doc/releases.rst](doc/releases.rst), names each release by its commit and its runs; a git tag
-made for it is not carried with the repository). The sign-off command passes it (SIGNOFF PASS in `release-2`), but
-release 1.0 is not signed off against the whole of the requirements: two of their targets, the idle and 1080p60 power
-ratios (28.4% and 64.7% of full load, limits 15% and 40%), stay missed after three attempts (below), so the project's
-own power report fails and both rows stay in `signoff/pending`. Its hand-off views
-(`make views`, under `build/views/`) are built from the signed database; [integration notes](doc/integration.rst).
+The sources on `main` hold, against release 1.1:
 
-**Release 1.1** (the idle and 1080p60 power ratios) is commit 65b4cdd: the sources of commit 0a96fb2, which
-`full-8` built, with the probe cases of the extra bench (commit a6a9fd9, read by no stage of the build) and the
-records of that build (release history: [doc/releases.rst](doc/releases.rst)). It passes the sign-off command. Run
-`full-8` ([record](runs/full-8.rst)) was one `make signoff` in a clean clone of 0a96fb2 with an empty `build/`, whose
-checkout stayed at that commit: the signed GDS in 1 h 51 min, the whole sign-off SIGNOFF PASS (29 checks, `lock` not
-applicable in the clone) with setup +10.8 ps at SS and hold +9.5 ps at FF, and the own checks, the scan shift
-simulation, the four-state check and the hand-off views in 2 h 25 min. `signoff run signoff/pcon.toml --release` on
-that build (run `release-4`, in a worktree of a6a9fd9 beside the locked limits) ended SIGNOFF PASS with all 30 checks,
-`lock` among them. The own power report fails on both ratios, as in release 1.0, and both rows stay in
-`signoff/pending`. Commit cc7b35d, first named release 1.1, holds the same design: its build, `full-7`
-([record](runs/full-7.rst)), gave the same final DEF, but its checkout was moved twice while it ran.
+- the packer's data and gap super blocks, with the datapath gated in gap super blocks (`packer-1`);
+- two waiting line groups in the scheduler and the bound on a `tx_ready` hold (`ready-hold-1`);
+- the mends of eight functional faults, each with a probe case that fails before it (`faults-1`, design review rows
+  130 to 145): the fill monitor's trim and its running mean over the vertical blanking, the rate buffer's write
+  hold, the status copy through a core reset, the video start in a gap super block and after an enable or a reset,
+  a new MSA taken at the frame that it describes, and short lines completed with black in the rate buffer;
+- in the flow, leakage recovery after the tree (`leak-2`), the tree without the double-spacing rule (`ndr-2`),
+  cloned nets named so that the SPEF reads back and the first ECO round timed with placement estimates (`eco-8`),
+  late port registers tapped earlier (`full-9`), the clock nets on M5 to M7 (`route-clock-1`), ECO routes without
+  kept wires cut inside their pins (`eco-route-1`), the SRAM leaf gates put back on their best timed tap, and more
+  of M5 and M6 left to global route over the audio SRAMs (`full-12`).
 
-Since release 1.1, the sources on `main` carry changes that no release build has yet signed, and release 1.1 stays the
-released design. The two faults that the probe cases found after its build are fixed (see `runs/bench.rst`, Probe
-cases). The scheduler keeps two waiting line groups, the interface bounds a `tx_ready` hold in core cycles, and a
-longer hold cuts the video and sets `STATUS.line_overflow` (run `ready-hold-1`, [record](runs/ready-hold-1.rst)). For
-a frame sent whole in the blanking of the regenerated frame the RTL's overflow is right, and the model's read bound
-was fixed (run `read-bound-1`, [record](runs/read-bound-1.rst)). A new MSA at a frame start of a running stream
-takes effect at the regenerated frame start as the interface states, and probe `gap_msa_change` now runs in the extra
-bench at a `FILL_TARGET` that keeps its outcome decided (run `msa-1`, [record](runs/msa-1.rst)). `make probe-misses`
-lists no miss now. The power budget was solved again from release 1.1's signed database (run `power-breakdown-2`,
-[record](runs/power-breakdown-2.rst)).
-
-The packer carries the stream in data super blocks and runs its idle generator in gap super blocks, with the datapath
-gated there (run `packer-1`, [record](runs/packer-1.rst)). The flow recovers leakage after the tree (`leak-2`), builds
-the tree without the double-spacing rule (`ndr-2`), names cloned nets so that the SPEF reads back, times the ECO's
-first round with placement estimates, taps port registers that the tree leaves late (`full-9`) and routes the clock
-nets on M5 to M7 (`route-clock-1`). The first build of these sources, `full-9` ([record](runs/full-9.rst)), was
-stopped for three port registers late behind a slew buffer, and the second, `full-10` ([record](runs/full-10.rst)),
-failed port skew after the route, where the re-framer section's clock net had gone round the audio SRAMs, and stopped
-in the ECO's first detailed route on a pin without access point (`eco-route-1`). Run `full-11`
-([record](runs/full-11.rst)) then carried `full-10`'s tree, routed with the clock nets on M5 to M7, through both ECO
-rounds and the whole sign-off: every check passed but `record`, whose figures were then written from that run, and
-`signoff run signoff/pcon.toml --release` on the same build ended SIGNOFF PASS with 30 checks, `lock` among them
-(setup +10.3 ps at SS, hold +7.3 ps at FF, port skew 35.2 ps, no DRC violation). Its power report reads 8.168 /
-3.611 (44.2%) / 1.760 (21.5%) mW, so both ratios still miss. `full-11` kept the stages up to the main run's final
-stage from `full-10` and `route-clock-1` by their content stamps, so it is not a rebuild from an empty `build/`, and
-no release has been named from it. Group gates
-in the video and audio sections (`gates-1`, `gates-2`) and a shallow clock tree (`tree-3` to `tree-11`) were built
-and measured at the tree stage and are not in the build: the gates raised idle to 27.1%, and the tree has not been
-routed. Open items are in `signoff/pending`.
-
-Release 1.1's design changes: a power budget
-in the specification (run `power-budget-1`), registers that load only when their value can change and the re-framer
-behind a gate of its own at the clock root (commits a1f770e and a36b491, runs `gating-1` and `gating-2`, after
-`gating-2a` failed with the gate nested), the pattern copy's prediction held with no slot to decide (0eaa192), the
-tree builder's delay chains made of `BUFx2` (2d0cf22, run `tree-2`), with the slew faults of that change fixed
-(734f38a, c2d00e2), and leakage recovery after the tree as a flow option (`PCON_RECOVER_POWER`, run `leak-1`, not
-on in the release build). Each change went through the design review (rows 36 to 83) and the lockstep comparison
-with release 1.0 on every bench case. Study `packer-study-1` estimates what carrying the stream in fewer super blocks
-would save at 1080p60 (about 0.9 mW, to about 49%); it is not designed.
+Run `full-12` ([record](runs/full-12.rst)) laid out these sources with one `make signoff` (12 threads): the stages
+through the clock tree in a clean clone of commit 709b58f with an empty `build/`, and global route onwards in a clone of
+commit d9b7b31 over a copy of that `build/`, since the first global route overflowed M6 over the audio SRAMs. The
+whole sign-off of its ECO database failed `clocks` and `record` and passed every other check: setup +9.3 ps at SS,
+hold +9.5 ps at FF, no DRC violation, but port skew 104.2 ps at SS against at most 44.45 ps, with 7 of the 145
+`clk_core` port registers in the audio section, whose clock came out late after the route. That miss is open
+(`signoff/pending`, row `release-1.2-build`), so the mended RTL has no signed layout and no release is named from it.
+The layout picture above is release 1.1's.
 
 | Figure, mW at SS | full load | 1080p60 | idle | run |
 |---|---|---|---|---|
-| release 1.0, routed | 9.644 | 6.237 (64.7%) | 2.741 (28.4%) | `full-5` |
-| release 1.0 sources, tree stage | 9.540 | 6.165 (64.6%) | 2.695 (28.3%) | `power-budget-1` |
-| registers that hold their value, tree stage | 8.656 | 5.320 (61.5%) | 2.362 (27.3%) | `gating-1` |
-| delay chains of `BUFx2`, tree stage | 8.194 | 4.854 (59.2%) | 2.025 (24.7%) | `tree-2` |
-| held prediction, re-framer gate at the root, tree stage | 8.379 | 4.987 (59.5%) | 1.774 (21.2%) | `gating-2` |
-| leakage recovered after the tree, tree stage | 7.993 | 4.736 (59.2%) | 1.560 (19.5%) | `leak-1` |
-| commit c2d00e2, routed (setup missed, not signed off) | 8.480 | 5.047 (59.5%) | 1.816 (21.4%) | `full-6` |
+| release 1.0, signed database | 9.644 | 6.237 (64.7%) | 2.741 (28.4%) | `full-5` |
 | release 1.1, signed database | 8.488 | 5.053 (59.5%) | 1.818 (21.4%) | `full-7`, `full-8` |
 | data and gap super blocks, tree stage (no recovery, 4 threads) | 8.362 | 3.727 (44.6%) | 1.874 (22.4%) | `packer-1` |
-| with leakage recovery and the port step, tree stage | 7.985 | 3.504 (43.9%) | 1.673 (21.0%) | `full-9` |
 | group gates, tree stage (not taken in) | 8.193 | 3.471 (42.4%) | 2.219 (27.1%) | `gates-2` |
 | shallow tree, tree stage (not taken in) | 7.799 | 3.392 (43.5%) | 1.548 (19.8%) | `tree-10` |
 | sources after release 1.1, signed database (not a release) | 8.168 | 3.611 (44.2%) | 1.760 (21.5%) | `full-11` |
+| mended RTL, routed database (port skew missed, not signed off) | 8.802 | 4.097 (46.6%) | 1.798 (20.4%) | `full-12` |
 
-Both ratios stay above their limits (40% and 15%) after three attempts against three causes that the breakdown
-shows (registers and logic clocked with nothing to do, the tree's delay chains, leakage); the best figures and what
-remains are in `signoff/pending`. The first build of the release sources, run `full-6` ([record](runs/full-6.rst)),
-one `make signoff` in a clean clone of c2d00e2 with an empty `build/`, failed sign-off: setup -23.9 ps at SS at the
-address inputs of one rate-buffer SRAM after both ECO rounds, which had each read about +13 ps because a swapped pin
-is timed with no wire. The ECO now repairs setup in passes against the extraction read again, with no pin swaps and
-no buffer removal, and its second round by threshold-voltage swaps and upsizing only (commits b12cb0b to 6350d92);
-on `full-6`'s main run it closed at +10.8 ps ([eco-7](runs/eco-7.rst)). The first round's new and resized nets are
-still timed without wire (it reads +11.2 ps and routes to -16.7 ps; the second round repairs the rest), which is the
-fault of `eco-probe-1`, narrowed but open.
+Both ratios stay above their limits (40% and 15%). What remains at 1080p60 is mostly the clock network, with the
+ungated roots and the video and audio sections that stay open while a stream runs; at idle it is the ungated
+`clk_core` and `clk_link` trees, leakage and the registers clocked in every idle cycle. Group gates in the video and
+audio sections and a shallow clock tree were built and measured at the tree stage and are not in the build: the
+gates raised idle to 27.1% (`gates-2`), and the tree (`tree-10`) has not been routed. The earlier attempts and their
+figures are in the run records (`power-2`, `gating-1`, `gating-2`, `tree-2`, `leak-1`, `leak-2`).
 
-The main detailed route took 46 min in `full-6`, 56 min in `full-7` (the machine shared) and 47 min in `full-8` from
-12,512 first-pass violations (1 h 56 min from 12,425 in `full-5`); why it fell was not traced, and no floorplan change has been made for the route's cost. Run `route-map-1`
-([record](runs/route-map-1.rst)) maps release 1.0's violations after the second pass: 96% in the standard-cell area,
-in the band below the rate-buffer SRAMs and at the SRAM row's west end. Run `route-density-1`
-([record](runs/route-density-1.rst)) lowered the placement density from 0.62 to 0.50: the first pass left 12,412
-violations (12,512 at 0.62) and the first two passes took as long, for 17.5 ps of setup lost at the tree stage, so local
-density is not the cause and the setting was not adopted. Run `route-layers-1` ([record](runs/route-layers-1.rst))
-gave global route less of M2 (0.65 in place of 0.50): 3% fewer first-pass violations and 7% less time over two passes,
-but setup at -37 ps after global route with 845 hold buffers, so it was not adopted either. Run `tree-1` ([record](runs/tree-1.rst))
-compared a tree of four buffer sizes with `BUFx12` alone. The ECO's new wires still sit at the layer's own spacing
-beside clock nets with the double-spacing rule: 160 places in release 1.1, 133 of them from the two ECO rounds and
-27 from the main route (144 in release 1.0; `runs/full-8.rst`); that was not worked on.
-
-Both ECO rounds route only the nets they change against the kept wires, with the clock tree's non-default rules taken
-off the kept wires for the route and put back after it: the first round's route took 1,625 to 1,750 s instead of
-7,454 s, and the whole ECO about 1 h 10 min instead of about 2 h 48 min (runs `eco-5`, `eco-6`, `full-5`). Two
-weaknesses of the ECO were measured after the release build ([eco-probe-1](runs/eco-probe-1.rst)): its first round
-keeps a split net's extracted wire on the driver's side and gives the new net none, so that one scan-input hold path
-reads +22.7 ps there and -6.8 ps once routed, which the second round then repairs; and the new wires sit at the
-layer's own spacing beside the clock nets' double-spacing rule at 144 places (18 on the main run), which DRC and the
-extracted timing accept.
-
-The rebuild before `full-4` is run `full-3`
-([record](runs/full-3.rst)): a clean clone of commit 7a64f11 with an empty `build/`, built to GDS by `make gds` (3 h
-20 min, 2 h 26 min of it in detailed route), then moved to later commits that change no input of a flow stage up to
-the main run's GDS, and continued by `make signoff`. It is the first routed layout of the balanced tree of commit
-8a0c67f. At commit e3fe595, `make signoff` ran the ECO on the routed main run, routed the ECO's database to zero
-violations (every signal net drawn again from its kept global route, 7,166 s) and signed it off. That whole sign-off
-of the ECO database (26 min) ended SIGNOFF FAIL, 25 checks passed:
-
-- `clocks` failed only because its pending row no longer matched a miss: no register clock pin is over 60 ps at TT
-  (11 on the main run, worst 95.6 ps), and every `clk_core` port register is within 44.5 ps of the mean. The row was
-  removed;
-- open on `signoff/pending`: hold -7.9 ps at FF at one scan input (`u_rate_buffer/fill_level[4]/SI`), in place of
-  the main run's -6.5 ps at 15 SRAM write-data inputs; and 8 data pins over 320 ps at FF (worst 329 ps) on one
-  `u_cdc_fifo` net. Both came with the ECO's new wires after its repair, and a second ECO round was not run;
-- `record` failed on the cell area that moved since `full2`; the figures of this database were then written to
-  `runs/signoff.csv` (runs `eco-record`, `eco-record2`);
-- setup met in every mode and corner (+6.6 ps); DRC, LVS, routing, IR, RTL match, gate-level simulation,
-  equivalence, mutants and goals pass.
-
-The second ECO round of `eco-5` repaired that hold miss and those slew pins. The ECO's two earlier routes kept the unchanged wires and stopped in their third pass on a pin
-without access point (`DRT-1231`; `full-3`'s first ECO and [eco-4](runs/eco-4.rst)).
-
-The whole sign-off of the main run ahead of the ECO (run `base-full`, at low priority beside a detailed route) failed
-`rtl` once, with register counts unlike any other run; the check passed alone on the same database (`rtl-base`) and
-in the ECO database's run, and its cause inside the command was not found. A whole sign-off that fails `rtl` should
-be run again before its result is taken.
-
-Since commit 4376b23 the signed database is the ECO variant's (`build/flow/results/asap7/pcon/eco/6_final.*`):
-sign-off first extracts and times the main run's routed database (`make pre-eco`, about 3 minutes), the ECO repairs
-against that extraction, and a database with nothing to repair passes through unchanged ([eco-2](runs/eco-2.rst)).
-The ECO session reads the SDC again after that extraction, so that its port budgets count from the same reference
-pins as sign-off's and it reads sign-off's figures exactly (+2.4 ps, -6.5 ps in `eco-3`; before commit a064508 it
-read -22.1 ps of setup that sign-off does not see).
-
-Three attempts at the power ratios, judged at the clock-tree stage, brought 1080p60 from 69.3% of full load to 64.5
-to 64.8% and idle from 29.2% to 27.9 to 28.9% ([power-2](runs/power-2.rst)); the routed ECO database of `full-3` gives
-64.7% and 28.4% (`full-2`: 64.6% and 29.0%). What remains is the clock network that a running stream
-or link keeps going: the output stage, RS encoders, ready-pattern copy and scheduler run at the full FRL rate in every
-workload with a stream, and at idle the ungated root sections and the idle generator run. Meeting 40% and 15% needs
-gating below the stream level, which has not been designed.
-
-The clock-tree hooks since commit 8a0c67f balance the gated branches and tap the SRAM clock gates at the register
-mean ([cts-2](runs/cts-2.rst)). Routed in `full-3`, they brought the SRAM clocks to within 4 ps of the register mean
-at the tree stage (50 to 88 ps late in `full-2`) and every port register within the skew limit.
+Two weaknesses of the flow are measured and open. The first ECO round times its new nets with placement estimates
+under sign-off's extraction, so what its route moves is repaired by the second round (`eco-probe-1`, `eco-8`). A whole
+sign-off once failed `rtl` with register counts unlike any other run, and the check passed alone on the same
+database (`base-full`), so a whole sign-off that fails `rtl` should be run again before its result is taken.
 
 The block is one flat level with no hardened partition, so the command's timing is already flat timing of the whole
 design, and no separate flat timing script is needed.
 
 ## Targets and results
+
+The table gives release 1.1, the released design (run `full-8`); `full-12`'s figures are in its record.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -252,6 +138,7 @@ Python 3. No package is installed from a registry.
 | `make views` | GDS, LEF (with the reserved M7 stripes open, and a check of that), Liberty for SS, FF and TT (one session each, from the functional SDC without its driving cell), netlist, SPEF per corner, and a stand-alone SDC per mode with its check, under `build/views/` |
 | `make views-tables` | the generated tables of the integration notes (pins, M7 reservation, supply, clocks, port budgets, scan) |
 | `make clock-report-final` | insertion delay and skew of both clocks on the final database |
+| `make probe-runs` | builds the bench once and runs every probe case of `tests/probes/` on the current RTL; it fails on any case that fails |
 | `make stamp-status` | which flow stages the next flow command keeps, and why it redoes the others |
 | `make lockstep` | runs the bench on the current RTL and release 1.0's RTL (read from commit 402174a) side by side in Verilator, every case, with the current copy's outputs going to the bench. It compares `tx_valid`, `tx_chars` and `cfg_rsp_valid` in every cycle, and `cfg_rsp_data` in every cycle that offers a response, and fails on any mismatch. It also counts, as mismatches of `reframer_gate`, the core cycles in which the current RTL's re-framer gate enable (`u_audio.reframer_enable_q`) is high while the audio unit gate enable is low, since in release 1.0 the re-framer hung below the unit gate. Its self-test (`make lockstep-selftest`, run first) breaks one register of each clock domain and the re-framer gate enable in a copy and expects the comparison to name the port. About 40 s on 4 cores, logs under `build/lockstep/` |
 
