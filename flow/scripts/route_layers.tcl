@@ -16,3 +16,6 @@ utl::info FLW 930 "Global-route adjustments: M2 0.50, M3 0.35, M4 0.25, M5 and M
 # the die's south edge under them, and the audio section's registers came 60 to 113 ps late.
 set_routing_layers -clock M5-M7
 utl::info FLW 932 "Clock nets routed on M5 to M7"
+
+# Route the clock nets ahead of the other nets, and keep their routes
+source [file join [file dirname [info script]] clock_first_route.tcl]
