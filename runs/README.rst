@@ -77,6 +77,8 @@ Runs after release 1.1:
 - ``faults-1.rst``: eight functional faults of the RTL, their mends and their probe cases
 - ``full-12.rst``: the layout of the mended RTL, its tree and global-route fixes, and the port skew of the audio
   section that failed its sign-off
+- ``full-13.rst``: why the audio section's clock came out late after ``full-12``'s route, the clock nets routed
+  first in global route, and the layout and whole sign-off of the mended RTL from global route onwards
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

@@ -136,7 +136,8 @@ ratios:
 Not done
 --------
 
-The port skew of the audio section after the route is not mended, so the mended RTL has no signed layout, and the
-release run was not made. The run took from 07:08 (clean clone) to 07:54 (global route failed), and from 08:31 to
+The port skew of the audio section after the route was not mended in this run, so it gave the mended RTL no signed
+layout, and the release run was not made; run ``full-13`` traces the cause and lays the design out again from global
+route. The run took from 07:08 (clean clone) to 07:54 (global route failed), and from 08:31 to
 09:40 for global route through the hand-off views on the copy, with the scratch runs of the tree stage and of the
 global route beside it.

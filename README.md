@@ -16,8 +16,9 @@ ingress and register file (blue), crossing FIFO (violet), rate buffer (green), t
 
 ## Status
 
-The design is not signed off, because the idle and 1080p60 power ratios are missed in every release, and the layout of
-the sources on `main` fails port skew (all three stand in `signoff/pending`).
+The design is not signed off, because the idle and 1080p60 power ratios are missed in every release (both stand in
+`signoff/pending`). The layout of the sources on `main` passes the sign-off command, but it was laid out from global
+route onwards over an earlier run's stages, not from an empty `build/`, so no release is named from it.
 
 Each release is named by its commit in the [release history](doc/releases.rst): 1.0 (402174a, run `full-5`) and 1.1
 (65b4cdd, run `full-8`). Each was built by one `make signoff` from an empty `build/`, passes the sign-off command
@@ -40,17 +41,20 @@ The sources on `main` hold, against release 1.1:
 - in the flow, leakage recovery after the tree (`leak-2`), the tree without the double-spacing rule (`ndr-2`),
   cloned nets named so that the SPEF reads back and the first ECO round timed with placement estimates (`eco-8`),
   late port registers tapped earlier (`full-9`), the clock nets on M5 to M7 (`route-clock-1`), ECO routes without
-  kept wires cut inside their pins (`eco-route-1`), the SRAM leaf gates put back on their best timed tap, and more
-  of M5 and M6 left to global route over the audio SRAMs (`full-12`).
+  kept wires cut inside their pins (`eco-route-1`), the SRAM leaf gates put back on their best timed tap, more
+  of M5 and M6 left to global route over the audio SRAMs (`full-12`), and the clock nets routed ahead of the other
+  nets in global route, whose congestion iterations had detoured the audio section's clock (`full-13`).
 
-Run `full-12` ([record](runs/full-12.rst)) laid out these sources with one `make signoff` (12 threads): the stages
-through the clock tree in a clean clone of commit 709b58f with an empty `build/`, and global route onwards in a clone of
-commit d9b7b31 over a copy of that `build/`, since the first global route overflowed M6 over the audio SRAMs. The
-whole sign-off of its ECO database failed `clocks` and `record` and passed every other check: setup +9.3 ps at SS,
-hold +9.5 ps at FF, no DRC violation, but port skew 104.2 ps at SS against at most 44.45 ps, with 7 of the 145
-`clk_core` port registers in the audio section, whose clock came out late after the route. That miss is open
-(`signoff/pending`, row `release-1.2-build`), so the mended RTL has no signed layout and no release is named from it.
-The layout picture above is release 1.1's.
+Run `full-13` ([record](runs/full-13.rst)) laid out these sources with `make signoff` (12 threads): its stages
+through the clock tree are those of `full-12`, from a clean clone of commit 709b58f with an empty `build/`, and its
+global route onwards ran in a checkout of commit e4a9646 over a copy of that `build/`, whose content stamps kept the
+earlier stages. In `full-12` the router's congestion iterations had rerouted the audio section's clock nets round its
+SRAMs at twice their length, and its port registers failed port skew (104.2 ps at SS against at most 44.45 ps); with
+the clock nets routed first the port registers lie within 24.6 ps of the mean. The whole sign-off of `full-13`'s ECO
+database passed every check but `record`, which failed only on the figures that moved with the RTL; with those renewed
+(commit 44cc68a) the sign-off command in release mode on the same database gave SIGNOFF PASS with 30 checks,
+`lock` and `record` among them. Setup is +5.3 ps at SS, hold +7.0 ps at FF, with no DRC
+violation. The layout picture above is release 1.1's.
 
 | Figure, mW at SS | full load | 1080p60 | idle | run |
 |---|---|---|---|---|
@@ -61,6 +65,7 @@ The layout picture above is release 1.1's.
 | shallow tree, tree stage (not taken in) | 7.799 | 3.392 (43.5%) | 1.548 (19.8%) | `tree-10` |
 | sources after release 1.1, signed database (not a release) | 8.168 | 3.611 (44.2%) | 1.760 (21.5%) | `full-11` |
 | mended RTL, routed database (port skew missed, not signed off) | 8.802 | 4.097 (46.6%) | 1.798 (20.4%) | `full-12` |
+| mended RTL, signed database (not a release) | 8.774 | 4.072 (46.4%) | 1.789 (20.4%) | `full-13` |
 
 Both ratios stay above their limits (40% and 15%). What remains at 1080p60 is mostly the clock network, with the
 ungated roots and the video and audio sections that stay open while a stream runs; at idle it is the ungated
@@ -79,7 +84,8 @@ design, and no separate flat timing script is needed.
 
 ## Targets and results
 
-The table gives release 1.1, the released design (run `full-8`); `full-12`'s figures are in its record.
+The table gives release 1.1, the released design (run `full-8`); the figures of the mended RTL's layout are in the
+record of `full-13`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
