@@ -54,7 +54,8 @@ two routes of one grid: the clock nets alone, then every other net with one trac
 clock route runs along (a region adjustment one track pitch thick over each clock segment), after which both sets of
 routes are read back as one for the parasitics, the repairs and the guides. The incremental routes after repair, and
 those of the ECO, pass through unchanged. In the scratch session the clock guides came out as in the clock-only
-route, every one of the 43,547 routed nets had guides, and neither pass overflowed.
+route, every one of the 43,547 routed nets had guides, and neither pass overflowed. While the second pass runs, the router's
+timing-driven estimates print about a thousand EST-0026 warnings for pins of nets that the pass does not route.
 
 Layout
 ------
