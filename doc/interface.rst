@@ -408,7 +408,7 @@ look at the field alone. ``SCRATCH`` holds 32 bits.
      - RW
      - ``0x400``
      - bits 11:0, rate-buffer fill in words at which video starts and which the fill monitor holds; a write outside
-       16 to 1984 is ignored. It must exceed ``(htotal - hwidth) / 4 + B`` words plus the words by which the
+       16 to 1984 is ignored. It must exceed ``min(hwidth, htotal - hwidth) / 4 + B`` words plus the words by which the
        stream's pixel data can run behind an even spread over its active part, with
        ``B = 32 + 21 htotal / 4096 + (vtotal - vheight) htotal / 8192`` the fill monitor's band (55.4 words at
        1080p60)
@@ -701,8 +701,8 @@ words of one super block (``S``), and a hold that begins in a gap super block is
 block (``G`` cycles) before reads resume. A stream holds no read back when ``FILL_TARGET`` is 1,536 or more, when
 ``CONTROL.audio_enable`` is set with ``AUDIO_WINDOW`` below the least window (see FRL character stream), or when
 ``(htotal - hwidth + 960 j) / 4 <= (j + 1) S`` for every ``j`` from 1 to ``hwidth / 960`` rounded up, at most 6. At
-4K120 with the reset ``FILL_TARGET`` the second term is the smaller, at 3,949 cycles, and at 1080p60 with the reset
-target it is 13,790 cycles (12.3 us). Holds that follow each other before the packer has caught up count as one hold,
+4K120 (``htotal`` 4,000, ``vtotal`` 2,222) with the reset ``FILL_TARGET`` the second term is the smaller, at 3,802
+cycles, and at 1080p60 with the reset target it is 13,790 cycles (12.3 us). Holds that follow each other before the packer has caught up count as one hold,
 from the start of the first to the end of the last. Audio sample sets that arrive during a hold wait in the sample
 store, and those that find it full are dropped (see Memories and queues in the core).
 
