@@ -759,6 +759,17 @@ def run_msa_ahead_full():
     return g
 
 
+# Send blanking lines until the video started at a fill of `words` words of `mode` has caught up with the stream.
+# That lag is the time in which the stream sent those words, vertical blanking included, and it stays with the video
+# through later changes of format.
+def blank_until_sent(g, mode, words):
+    frames = Fraction(words, mode.vheight * mode.hwidth // 4)
+    lag_fs = frames * mode.vtotal * mode.line_cycles * g.settings["link_period_fs"]
+    end = g.cycle + g.ns_cycles(float(lag_fs) / 1e6 + g.lag_ns(words))
+    while g.cycle < end:
+        g.blank_line(0x01)
+
+
 # 64 x 4 of 132 x 6 at about 1.188 Gpixel/s with Nvid 2^23, where N is shifted right by 6, then the same pixel clock
 # with Nvid 32,768 and no shift. The new N is below the old M, so the increment is out of range against it until the
 # new M is loaded, while the accumulator is held clear. The lines are early, because at this pixel clock the pixel

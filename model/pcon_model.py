@@ -365,6 +365,11 @@ class Msa:
         return int(Fraction(self.htotal * self.nvid * link_period_fs, self.mvid))
 
 
+def same_msa(first, second):
+    fields = ("mvid", "nvid", "htotal", "vtotal", "hwidth", "vheight", "depth")
+    return all(getattr(first, name) == getattr(second, name) for name in fields)
+
+
 # The fill monitor holds FILL_TARGET words (within 32) between input and output, plus one horizontal blanking.
 # Leaving the idle generator waits for a super-block boundary, which can delay the output by one super block.
 def output_lag_cycles(htotal, hwidth, mvid, nvid, fill_target, link_period_fs, step, margin_ns=500):
@@ -508,6 +513,8 @@ class Model:
         self.stall_start = None
         self.underflow_status = "clear"
         self.msa_cycle = 0
+        self.request_cycle = None
+        self.waiting = []
         self.hold = None
         self.long_holds = []
         self.long_hold_end = None
@@ -969,27 +976,63 @@ class Model:
         frame.word_cycles.append(self.cycle)
         if len(frame.words) > frame.words_needed():
             raise ModelError("stream frame longer than its MSA")
+
+        # Count the words from the first frame that video can begin on
+        first = self.waiting[0] if self.waiting else frame
+        buffered = len(frame.words) + sum(len(held.words) for held in self.waiting)
+
         # Bound the cycle at which the output starts on this frame's words
-        if frame.earliest_read is None and (frame.started or len(frame.words) >= self.core[REG_FILL_TARGET]):
-            frame.earliest_read = self.cycle - FIFO_ENTRIES
-            # The packer joins within a super block of the MSA, so a frame buffered well after it starts at once
-            joined = self.msa_cycle + self.ns_to_cycles(self.START_LATE_NS) + self.super_block_cycles()
+        if first.earliest_read is None and (frame.started or buffered >= self.core[REG_FILL_TARGET]):
+            first.earliest_read = self.cycle - FIFO_ENTRIES
             if frame.started:
                 frame.earliest_read = max(frame.earliest_read, frame.start_window[0])
                 frame.latest_read = frame.start_window[1]
             else:
-                frame.latest_read = max(self.cycle + FIFO_ENTRIES, joined)
-        if not frame.started and len(frame.words) >= self.core[REG_FILL_TARGET] + self.START_SLACK_WORDS:
-            frame.started = True
-            frame.lines_before = 0
-            self.video_running = True
-            self.video_ever_ran = True
-            if self.underflow_status == "clear":
-                self.underflow_status = "unknown"
+                first.latest_read = max(self.cycle + FIFO_ENTRIES, self.packer_joined())
+        if not frame.started and buffered >= self.core[REG_FILL_TARGET] + self.START_SLACK_WORDS:
+            self.begin_video()
         if frame.started:
             self.check_overflow(frame)
         if frame is self.current and frame.started:
             self.check_underflow(frame)
+
+    # The packer joins within a super block of the MSA, so a frame buffered well after it starts at once. Where video
+    # begins on frames buffered before the last MSA, the bound runs from the first valid MSA since the stop, because
+    # the request rises then and stays high, and the packer joins a gap super block at any position at a video start.
+    def packer_joined(self):
+        if not self.waiting:
+            return self.msa_cycle + self.ns_to_cycles(self.START_LATE_NS) + self.super_block_cycles()
+        since = self.cycle if self.request_cycle is None else self.request_cycle
+        return since + self.ns_to_cycles(self.START_LATE_NS)
+
+    # Begin video on the first buffered frame. Frames buffered behind it follow it in one playback.
+    def begin_video(self):
+        previous = None
+        for frame in self.waiting + [self.current]:
+            frame.started = True
+            frame.lines_before = 0
+            if previous is not None:
+                frame.continues = True
+                frame.lines_before = previous.lines_before + previous.msa.vheight
+                frame.start_window, frame.empty_at_start = self.next_frame_start(previous)
+                if frame.word_cycles:
+                    frame.earliest_read = max(frame.word_cycles[0] - FIFO_ENTRIES, frame.start_window[0])
+                    frame.latest_read = frame.start_window[1]
+            previous = frame
+        for frame in self.waiting:
+            self.close_frame(frame, "complete")
+        self.waiting = []
+        self.video_running = True
+        self.video_ever_ran = True
+        if self.underflow_status == "clear":
+            self.underflow_status = "unknown"
+
+    # Frames buffered while video has not begun, the current one included, and their words
+    def held_frames(self):
+        frames = list(self.waiting)
+        if self.current is not None and not self.current.started:
+            frames.append(self.current)
+        return frames, sum(len(frame.words) for frame in frames)
 
     def frame_start(self):
         recent = [c for c in self.stop_cycles if self.cycle - c < self.STOP_CLEARANCE_CYCLES]
@@ -999,9 +1042,11 @@ class Model:
             raise ModelError("frame start at cycle %d inside a ready hold beyond the bound" % self.cycle)
         frame = self.current
         self.current = None
-        if frame is not None:
-            if not frame.started:
+        if frame is not None and not frame.started:
+            if len(frame.words) != frame.words_needed():
                 raise ModelError("frame shorter than FILL_TARGET words")
+            self.waiting.append(frame)
+        elif frame is not None:
             if len(frame.words) != frame.words_needed():
                 raise ModelError("stream frame shorter than its MSA while video runs")
             if frame.overflow_possible is not None:
@@ -1010,6 +1055,7 @@ class Model:
             self.playback_lines = frame.lines_before + frame.msa.vheight
         msa = self.core_msa
         if msa is None or self.msa_blocked or not self.core[REG_CONTROL] & 1:
+            self.close_held()
             self.stop_running()
             return
         previous = frame
@@ -1038,17 +1084,27 @@ class Model:
         if self.video_running:
             self.video_ran_until = self.cycle
         self.video_running = False
+        self.request_cycle = None
+
+    # Frames held before video begin may have begun to play when the stop came near FILL_TARGET words
+    def close_held(self):
+        frames, buffered = self.held_frames()
+        if buffered >= self.core[REG_FILL_TARGET] - self.START_SLACK_WORDS:
+            for frame in frames:
+                self.close_frame(frame, "maybe")
+        self.waiting = []
+        if self.current in frames:
+            self.current = None
 
     def video_stop(self, reason):
         self.stop_cycles.append(self.cycle)
         self.stop_running()
+        if self.waiting or (self.current is not None and not self.current.started):
+            self.close_held()
+            return
         frame = self.current
         self.current = None
         if frame is None:
-            return
-        if not frame.started:
-            if len(frame.words) >= self.core[REG_FILL_TARGET] - self.START_SLACK_WORDS:
-                self.close_frame(frame, "maybe")
             return
         if frame.overflow_possible is not None:
             raise ModelError("%s meets a rate-buffer overflow of uncertain outcome" % reason)
@@ -1230,13 +1286,38 @@ class Model:
             self.count(REG_MALFORMED, STATUS_MALFORMED)
             self.core_available("invalid MSA")
             self.msa_blocked = True
+            self.request_cycle = None
             return
         self.core_available("MSA")
+        if self.request_cycle is None:
+            self.request_cycle = self.cycle
+        self.held_change(msa)
         self.link_msa = msa
         self.link_depth = msa.depth
         self.core_msa = msa
         self.msa_cycle = self.cycle
         self.msa_blocked = False
+
+    # A change while stopped releases the frame start that the rate buffer holds, so frames held then are never
+    # shown. Once video has surely begun on them, the change waits for the frame after it as in a running stream.
+    def held_change(self, msa):
+        frames, buffered = self.held_frames()
+        if not frames or self.core_msa is None or same_msa(msa, self.core_msa):
+            return
+
+        # Drop the held frames, since video begins only on FILL_TARGET words
+        if buffered < self.core[REG_FILL_TARGET]:
+            self.waiting = []
+            if self.current in frames:
+                self.current = None
+            return
+
+        # Begin on them once the packer has surely joined. The change crosses the FIFO behind their words, so the
+        # begin comes first.
+        if self.cycle >= self.packer_joined():
+            self.begin_video()
+            return
+        raise ModelError("MSA change at cycle %d while buffered frames wait for video begin" % self.cycle)
 
     # Infoframes held at an output frame start; one that a reset may have dropped must have been sent again
     def held_infoframes(self):
@@ -1403,6 +1484,8 @@ class Model:
         self.end_cycle = self.cycle
         if self.state in ("pixel", "stuffing", "packet_header", "packet_payload", "packet_end"):
             raise ModelError("stream ends inside a line or packet")
+        if self.waiting:
+            self.close_held()
         frame = self.current
         self.current = None
         if frame is not None and frame.started:

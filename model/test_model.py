@@ -327,6 +327,46 @@ def test_early_frame():
         assert not cut or third.minimum == len(third.items), label
 
 
+def test_buffered_start():
+    print("video begin on several buffered frames and MSA changes before it", flush=True)
+
+    # Frames of four active lines in six, each format as (hwidth, htotal, Mvid, frames)
+    def run(fill_target, formats):
+        generator = gen_probe_cases.ProbeGenerator("check", 11)
+        gen_cases.setup(generator, fill_target=fill_target)
+        generator.restart_timeline()
+        for hwidth, htotal, mvid, count in formats:
+            generator.mode = gen_cases.Mode(htotal, hwidth, 6, 4, mvid, 32768)
+            for _ in range(count):
+                generator.queue_packet(pm.PACKET_MSA, 0, generator.mode.msa_words())
+                generator.frame(msa=False)
+        gen_probe_cases.blank_until_sent(generator, gen_cases.Mode(40, 32, 6, 4, 16384, 32768), fill_target)
+        generator.stopped_lines(2)
+        generator.drain(generator.lag_ns(fill_target) + 4000)
+        model = pm.Model(generator.settings)
+        model.run(generator.records)
+        return model.video_segments()
+
+    # Begin on three frames, then take each of two changes at the frame sent after it
+    segments = run(96, ((32, 40, 16384, 3), (48, 56, 20389, 1), (64, 72, 23593, 2)))
+    assert [segment.extra[3] for segment in segments] == [32, 32, 32, 48, 64, 64, 64]
+    assert all(segment.minimum == len(segment.items) for segment in segments[:-1])
+    assert [segment.extra[-1] for segment in segments[:-1]] == [0, 1, 1, 0, 0, 1]
+
+    # A change before FILL_TARGET words are buffered drops the frames held before it
+    segments = run(96, ((32, 40, 16384, 2), (48, 56, 20389, 3)))
+    assert [segment.extra[3] for segment in segments] == [48, 48, 48, 48]
+    assert segments[0].minimum == len(segments[0].items)
+
+    # A change at FILL_TARGET words before the packer has surely joined has no modelled outcome
+    try:
+        run(64, ((32, 40, 16384, 2), (48, 56, 20389, 2)))
+    except pm.ModelError:
+        pass
+    else:
+        raise AssertionError("a change of uncertain outcome before video begin was accepted")
+
+
 def test_msa_rules():
     print("MSA validity rules", flush=True)
     base = dict(mvid=21999, nvid=30000, htotal=402, vtotal=5, hstart=48, vstart=6, hsync=44, vsync=5, hwidth=300,
@@ -352,6 +392,7 @@ def main():
     test_store_overflow()
     test_ready_hold()
     test_early_frame()
+    test_buffered_start()
     print("model self-test passed")
 
 
