@@ -759,6 +759,47 @@ def run_msa_ahead_full():
     return g
 
 
+# Frames of 32 x 4 of 40 x 6 at Mvid 16,384 and Nvid 32,768 with FILL_TARGET 96, so that video begins once three
+# of them are buffered, then one frame of 48 x 4 of 56 x 6 and frames of 64 x 4 of 72 x 6, all at a line period near
+# 111 core cycles. The MSA of the 64-wide frames arrives while the 48-wide frame still waits for its regenerated frame
+# start, so two changes are pending at once, and each must be taken at the frame sent after it. The video lags the
+# stream by three frames, so blanking lines follow the last frame until it has been sent, and only then the stop.
+def run_msa_queue():
+    g = ProbeGenerator("msa_queue", 113)
+    gc.setup(g, fill_target=96, frl=0x1C, pcs_n=48)
+    g.restart_timeline()
+    for hwidth, htotal, mvid, count in ((32, 40, 16384, 3), (48, 56, 20389, 1), (64, 72, 23593, 4)):
+        g.mode = gc.Mode(htotal, hwidth, 6, 4, mvid, 32768)
+        for _ in range(count):
+            g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+            g.frame(msa=False)
+    blank_until_sent(g, gc.Mode(40, 32, 6, 4, 16384, 32768), 96)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(96) + 4000)
+    return g
+
+
+# Frames of 60 x 1 of 110 x 4 at 1,000 MHz until video begins at FILL_TARGET 256, about 7.5 us of them, then four
+# frames of 12 x 3 of 13 x 4 at 133.5 MHz, one of 192 x 5 of 251 x 8 at 800 MHz and again frames of 60 x 1 of 110 x 4.
+# The three changes arrive within 4.1 us, so all of them wait in the buffer at once, each with its own mark. The
+# single blanking pixel of a 13-pixel line must hold the BS and VB-ID, which sets the low pixel clock.
+def run_msa_queue_chain():
+    g = ProbeGenerator("msa_queue_chain", 127)
+    gc.setup(g, fill_target=256, frl=0x1C, pcs_n=48)
+    g.restart_timeline()
+    first = gc.Mode(110, 60, 4, 1, 40454, 32768)
+    for mode, count in ((first, 20), (gc.Mode(13, 12, 4, 3, 5401, 32768), 4),
+                        (gc.Mode(251, 192, 8, 5, 32363, 32768), 1), (first, 3)):
+        g.mode = mode
+        for _ in range(count):
+            g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+            g.frame(msa=False)
+    blank_until_sent(g, first, 256)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(256) + 4000)
+    return g
+
+
 # Send blanking lines until the video started at a fill of `words` words of `mode` has caught up with the stream.
 # That lag is the time in which the stream sent those words, vertical blanking included, and it stays with the video
 # through later changes of format.
@@ -1031,7 +1072,7 @@ RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bou
 RUNS += [run_ready_hold_step36]
 RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide, run_short_pad_hold]
 RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking, run_trim_mean_restart]
-RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change]
+RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change, run_msa_queue, run_msa_queue_chain]
 RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset, run_start_join_parity]
 RUNS += [run_status_core_reset]
 

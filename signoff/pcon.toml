@@ -130,7 +130,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             # black words written through a tx_ready hold, and video starts that join at each parity position
             "+test=../probes/short_pad_hold", "+test=../probes/start_join_parity",
             # a stream started after a stop of one that ran off its MSA rate, whose first blanking needs a cleared mean
-            "+test=../probes/trim_mean_restart"]
+            "+test=../probes/trim_mean_restart",
+            # MSA changes that queue in the buffer, two at once after a start on three frames and three at once
+            "+test=../probes/msa_queue", "+test=../probes/msa_queue_chain"]
 
 # power workload: the full-load run, over its steady window
 [power]
