@@ -2,6 +2,7 @@
 """Probe cases for pcon"""
 
 import filecmp
+import math
 import os
 import shutil
 import sys
@@ -18,6 +19,11 @@ PROBES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file
 # Entries held when the crossing FIFO is full: the rate buffer, its write holding register, the FIFO and its head
 # register
 HELD_ENTRIES = pm.RATE_BUFFER_WORDS + 1 + pm.FIFO_ENTRIES + 1
+
+# Transfer units of a stream spread at its MSA rate, and the cycles between a line's BS and BE that queued items may
+# take (an MSA and a register read)
+TRANSFER_UNIT_CYCLES = 16
+UNIT_ITEM_CYCLES = 15
 
 
 class ProbeGenerator(gc.Generator):
@@ -90,6 +96,52 @@ class ProbeGenerator(gc.Generator):
         for line in range(mode.vheight):
             here = (stall[1], stall[2]) if stall is not None and stall[0] == line else None
             self.early_line(frame, line, 0x01 if line == 0 else 0x00, here)
+
+    # Send one line with its pixel data spread evenly over transfer units from the BE to the next BS, each unit
+    # carrying its share of data cycles and then stuffing. Queued items go between the BS and the BE, so rx_valid
+    # stays high in every cycle.
+    def unit_line(self, frame, line, vbid, interrupt=None):
+        end = self.next_line_end(self.mode.line_cycles)
+        self.bs(vbid)
+        self.blanking_items(self.cycle + UNIT_ITEM_CYCLES + 2)
+        self.control(pm.K_BE)
+        words = self.line_data(frame, line)
+        units = (end - self.cycle) // TRANSFER_UNIT_CYCLES
+        for unit in range(units):
+            unit_end = end if unit == units - 1 else self.cycle + TRANSFER_UNIT_CYCLES
+            for index in range(unit * len(words) // units, (unit + 1) * len(words) // units):
+                if interrupt is not None and index == interrupt[0]:
+                    interrupt[1]()
+                self.data(words[index])
+
+            # Stuff the rest of the unit
+            if unit_end - self.cycle < 2:
+                raise RuntimeError("%s: transfer unit too full for its stuffing" % self.name)
+            self.control(pm.K_FS)
+            self.cycles(unit_end - self.cycle - 1, 1, 0, 0)
+            self.control(pm.K_FE)
+
+    # Send lines of unit_line from a frame start, with an MSA at each frame start, tx_ready holds given as
+    # line: (data cycle, core cycles) and FILL_LEVEL read at the head of the lines listed
+    def unit_lines(self, count, holds, reads):
+        mode = self.mode
+        for number in range(count):
+            line = number % mode.vtotal
+            if line == 0:
+                self.frame_count += 1
+                self.note("frame_%d" % self.frame_count)
+                self.queue_packet(pm.PACKET_MSA, 0, mode.msa_words())
+            if number in reads:
+                self.queue_read(pm.REG_FILL_LEVEL)
+            hit = None
+            if number in holds:
+                index, cycles = holds[number]
+
+                def hold_here(cycles=cycles):
+                    self.note("ready_hold")
+                    self.event("ready_hold", cycles)
+                hit = (index, hold_here)
+            self.unit_line(self.frame_count, line, 0x01 if line == 0 else 0x00, hit)
 
 
 # Runs
@@ -720,6 +772,87 @@ def run_trim_hold():
     return g
 
 
+# 840 x 2 of 842 x 2 at Mvid 27,896 and Nvid 32,768 (lines of 1,374 core cycles) with no vertical blanking, sent in
+# transfer units at 32 Gbps. FILL_TARGET 44 is the least for a stream that runs up to 7 words behind an even spread
+# (half a word of horizontal blanking and the fill monitor's band of 36.3 words besides), and these lines run at most
+# 3.4 words behind. tx_ready is held for 2,571 core cycles from the first data cycle of a line every fourteen lines,
+# within the bound of 2,577 with the pattern's own low cycles on either side, and the packer has caught up about
+# eight lines after each hold. The trim must measure the fill without the words that a hold left due but unread, or
+# each hold costs the fill about ten words and the fifth one empties the buffer.
+TRIM_REPEAT_MODE = dict(htotal=842, hwidth=840, vtotal=2, vheight=2, mvid=27896, nvid=32768)
+TRIM_REPEAT_HOLD = 2571
+TRIM_REPEAT_SPACING = 14
+TRIM_REPEAT_SPREAD = 7
+
+
+# FILL_LEVEL is read wherever in a line the core last copied it, so it can differ from the fill at the line start by
+# the words of the horizontal blanking and the spread as well as by the band
+def trim_repeat_tolerance(mode):
+    band = 32 + Fraction(21 * mode.htotal, 4096) + Fraction((mode.vtotal - mode.vheight) * mode.htotal, 8192)
+    return math.ceil(band + Fraction(mode.htotal - mode.hwidth, 4) + TRIM_REPEAT_SPREAD)
+
+
+def trim_repeat_stream(g, fill_target, holds, lines):
+    mode = g.mode
+    bound, _, _ = pm.ready_hold_bound(mode.htotal, mode.hwidth, mode.mvid, mode.nvid, fill_target, step=32,
+                                      vtotal=mode.vtotal, vheight=mode.vheight)
+    for _, cycles in holds.values():
+        if cycles + 2 * pm.pcs_longest_gap(32) > bound:
+            raise RuntimeError("%s: hold of %d cycles beyond the bound of %d" % (g.name, cycles, bound))
+    g.settings["fill_level_tolerance"] = trim_repeat_tolerance(mode)
+    gc.setup(g, fill_target=fill_target, frl=0x18, pcs_n=32)
+    g.restart_timeline()
+
+    # Read FILL_LEVEL in the two lines before each hold, once the packer has caught up with the one before
+    reads = {line - offset for line in holds for offset in (1, 2)}
+    g.unit_lines(lines, holds, reads)
+    g.queue_gap(20)
+    g.queue_read(pm.REG_STATUS)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(fill_target) + 4000)
+    return g
+
+
+def trim_repeat_frames(name, seed, fill_target):
+    g = ProbeGenerator(name, seed, pcs_n=32)
+    g.mode = gc.Mode(**TRIM_REPEAT_MODE)
+    holds = {TRIM_REPEAT_SPACING * (index + 1): (0, TRIM_REPEAT_HOLD) for index in range(9)}
+    return trim_repeat_stream(g, fill_target, holds, TRIM_REPEAT_SPACING * 11)
+
+
+def run_trim_hold_repeat():
+    return trim_repeat_frames("trim_hold_repeat", 113, 44)
+
+
+# trim_hold_repeat's holds at FILL_TARGET 84, where the buffer does not run empty. The fill read before each hold
+# must stay within the band of the target.
+def run_trim_hold_band():
+    return trim_repeat_frames("trim_hold_band", 127, 84)
+
+
+# trim_hold_repeat's stream with 14 holds of random lengths from 600 to 2,571 core cycles at random data cycles of
+# their lines. Each hold starts three to six lines after the packer has caught up with the one before, reckoned with
+# lines shortened by the largest trim, and FILL_LEVEL is read in the two lines before it.
+def run_trim_hold_random():
+    g = ProbeGenerator("trim_hold_random", 131, pcs_n=32)
+    mode = gc.Mode(**TRIM_REPEAT_MODE)
+    g.mode = mode
+    increment, modulus, _ = pm.accumulator_terms(mode.mvid, mode.nvid)
+    groups = 2 * Fraction(increment, modulus) * (1 + pm.TRIM_RANGE)
+    slots = Fraction(32, 81) * Fraction(500, pm.SUPER_BLOCK_GROUPS)
+    line = Fraction(25 * mode.htotal * mode.nvid, 18 * mode.mvid) * 64 / 65
+    holds = {}
+    start = TRIM_REPEAT_SPACING
+    for _ in range(14):
+        cycles = g.random.randrange(600, TRIM_REPEAT_HOLD + 1)
+        holds[start] = (g.random.randrange(mode.data_cycles), cycles)
+
+        # Place the next hold after this one's catch-up
+        caught_up = cycles * (1 + groups / (slots - groups))
+        start += math.ceil(caught_up / line) + 3 + g.random.randrange(4)
+    return trim_repeat_stream(g, 44, holds, start + TRIM_REPEAT_SPACING)
+
+
 # A frame of 96 words started at FILL_TARGET 48, then frames of 32 words, 4 active lines of 40 pixels in lines of 56
 # at Mvid 16,384 and Nvid 32,768, and after three of them frames of 48 pixels in lines of 56. The buffer holds more
 # than a frame of 32 words, so the MSA of a frame reaches the core before the regenerated frame ahead of it starts,
@@ -1020,6 +1153,7 @@ RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bou
 RUNS += [run_ready_hold_step36]
 RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide, run_short_pad_hold]
 RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking, run_trim_mean_restart]
+RUNS += [run_trim_hold_repeat, run_trim_hold_band, run_trim_hold_random]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change]
 RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset, run_start_join_parity]
 RUNS += [run_status_core_reset]

@@ -468,7 +468,8 @@ class Model:
         self.response_mode = settings["rsp_ready"]
 
         # A run may expect FILL_LEVEL at FILL_TARGET within this many words while video runs, where it reads the
-        # fill only soon after video starts, in an active line
+        # fill only in active lines that the fill monitor holds, soon after video starts or once the packer has caught
+        # up after a hold
         self.fill_level_tolerance = settings.get("fill_level_tolerance", 0)
         self.toggle_start = 0
         self.ready_changes = [(0, self.response_mode)]

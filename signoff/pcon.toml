@@ -130,7 +130,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             # black words written through a tx_ready hold, and video starts that join at each parity position
             "+test=../probes/short_pad_hold", "+test=../probes/start_join_parity",
             # a stream started after a stop of one that ran off its MSA rate, whose first blanking needs a cleared mean
-            "+test=../probes/trim_mean_restart"]
+            "+test=../probes/trim_mean_restart",
+            # tx_ready holds within the bound every few lines, whose unread words must not move the trim's fill
+            "+test=../probes/trim_hold_repeat", "+test=../probes/trim_hold_band", "+test=../probes/trim_hold_random"]
 
 # power workload: the full-load run, over its steady window
 [power]
