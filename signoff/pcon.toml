@@ -132,7 +132,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             # a stream started after a stop of one that ran off its MSA rate, whose first blanking needs a cleared mean
             "+test=../probes/trim_mean_restart",
             # MSA changes that queue in the buffer, two at once after a start on three frames and three at once
-            "+test=../probes/msa_queue", "+test=../probes/msa_queue_chain"]
+            "+test=../probes/msa_queue", "+test=../probes/msa_queue_chain",
+            # tx_ready holds within the bound every few lines, whose unread words must not move the trim's fill
+            "+test=../probes/trim_hold_repeat", "+test=../probes/trim_hold_band", "+test=../probes/trim_hold_random"]
 
 # power workload: the full-load run, over its steady window
 [power]
