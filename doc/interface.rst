@@ -345,9 +345,9 @@ An MSA takes effect at the regenerated frame start of the first frame sent after
 where the rate buffer still holds frames sent before it. In a running stream that frame start follows the frame
 before it at the old line period, not the stream's frame start. A new MSA with a longer line period therefore makes
 the stream's new frame arrive later against its regenerated frame than the frame before did, and a read that then
-finds the rate buffer empty is an underflow (see Collisions and order). An MSA that changes the values must come more
-than 2,048 words (four pixels a word) after the first word of the frame that the change before it describes.
-Otherwise the frames of the earlier change can be sent with the values that it replaced.
+finds the rate buffer empty is an underflow (see Collisions and order). Up to four changes of the values can wait in
+the rate buffer for their frames. A change that arrives while four wait stops the video, with no ``STATUS`` bit, and
+video starts again at ``FILL_TARGET`` with the newest values.
 
 An MSA with another component depth, an ``hwidth`` that is zero or not a multiple of four, ``hwidth`` above
 ``htotal``, ``vheight`` zero or above ``vtotal``, ``htotal`` or ``vtotal`` above 16,383, or Mvid or Nvid zero is

@@ -206,10 +206,12 @@ packer for a later group.
 
 Fill monitor. The fill is the count of words written less words read. Video starts when the buffer holds the first
 word of a frame and ``FILL_TARGET`` words from it, and the read address then jumps to that word. Once per active regenerated
-line the monitor compares the fill with ``FILL_TARGET`` and moves the trim of the accumulator's increment by one step
-towards a level that the fill sets. Within 32 words of the target the level is zero. Beyond that dead band it is six
-steps on the side of the fill (a high fill raises the increment), and one more for each further 32 words or part of
-them, up to 16. A step is ``M >> 10`` (about 0.1%, at least 1). The trim is therefore wound back while the fill
+line the monitor compares the words written and not yet due with ``FILL_TARGET`` and moves the trim of the
+accumulator's increment by one step towards a level that this count sets. The count runs from the regenerator's
+count of words due (see Timing regenerator), not from the read pointer, because words that fell due and wait unread,
+as after a ``tx_ready`` hold, say nothing of the stream's rate. Within 32 words of the target the level is zero. Beyond that
+dead band it is six steps on the side of the fill (a high fill raises the increment), and one more for each further
+32 words or part of them, up to 16. A step is ``M >> 10`` (about 0.1%, at least 1). The trim is therefore wound back while the fill
 returns, and it enters the band with at most six steps. A step moves the regenerated line start by ``htotal / 1024``
 pixels a line, and so the fill by ``htotal / 4096`` words, and the six steps move the fill by at most
 ``21 htotal / 4096`` words before they are undone, so the fill stops inside the band. This needs the fill to move by
@@ -268,17 +270,20 @@ each line the regenerator hands the packer a line group (frame start, active, li
 frame start, on a video-stop event, on an underflow, or when ``CONTROL.video_enable`` is low.
 
 A new MSA takes effect at the regenerated frame start of the first stream frame after it. MSA words pass the rate
-buffer, so with small frames they can arrive while a frame sent before them is still buffered. The regenerator
-therefore counts the words that fall due, from the address of the frame start that video began on. An MSA whose
-values differ from the pending set records the rate buffer's write address as it arrives, and the new set is taken
-at the first regenerated frame start at which the count has reached that address. An MSA with the pending set's
-values leaves the recorded address alone, so one change can wait while the MSAs of later frames arrive. The count and
-the address have 12 bits, a wrap bit above the buffer's 2,048 words, so a full buffer, whose count stands 2,048 words
-behind the write address, is never taken for an equal one. While video is stopped, a change releases the frame start
-that the rate buffer holds, so that video begins on a frame sent after the MSA. The release reaches the rate buffer in
-the first cycle in which the entry after the MSA can be written, and a frame start written in that cycle is held.
-Video begin takes the pending set and restarts the count from its own frame start, so a change recorded before a stop
-is taken at the next video begin whatever the count had reached.
+buffer, so with small frames they can arrive while frames sent before them are still buffered, and several changes
+can wait at once. The regenerator therefore counts the words that fall due, from the address of the frame start that
+video began on. An MSA whose values differ from the newest set records the rate buffer's write address as it arrives,
+and the set that the arithmetic forms from it joins a queue of four changes. The set at the head of the queue is
+taken at the first regenerated frame start at which the count has reached its address, and the next change then
+comes to the head. An MSA with the newest set's values is not queued, so a change can wait while the MSAs of later
+frames arrive. The count and each address have 12 bits, a wrap bit above the buffer's 2,048 words, and each address
+keeps a flag that is set when the count equals it, so a full buffer, whose count stands 2,048 words behind the write
+address, is never taken for an equal one. A change that finds four waiting stops the video, which begins again with
+the newest set. While video is stopped, changes are not queued, and a change releases the frame start that the rate
+buffer holds, so that video begins on a frame sent after the MSA. The release reaches the rate buffer in the first
+cycle in which the entry after the MSA can be written, and a frame start written in that cycle is held. Video begin
+takes the newest set and restarts the count from its own frame start, and a stop empties the queue, so a change
+recorded before a stop is taken at the next video begin whatever the count had reached.
 
 Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
 configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is
@@ -520,8 +525,8 @@ Ready holds. While ``tx_ready`` is held low nothing leaves, but the regenerator 
 groups pile up and the rate buffer fills from the input. The interface bounds a hold by the smaller of two terms, in
 ``clk_core`` cycles, with ``L = 25 htotal Nvid / (18 Mvid)`` the line period:
 
-* Line groups. The fill monitor raises ``M`` during a hold, because the fill rises, and 16 steps of ``M / 1024``
-  shorten a line to ``64 L / 65``. After a hold the video owed before the oldest waiting line group leaves first, and
+* Line groups. Words that a hold leaves unread do not move the fill monitor's trim, and the bound allows for the
+  trim at its full 16 steps of ``M / 1024``, which shorten a line to ``64 L / 65``. After a hold the video owed before the oldest waiting line group leaves first, and
   it is only what fell due since the hold began, so the worst case is a hold that starts as a line group arrives. That
   group must be issued before the third line start after it, ``2 L x 64 / 65`` later. Once the hold ends it can still
   wait for the slip buffer's five groups, a run of three start and parity positions, one more slot and the scheduler's

@@ -262,6 +262,7 @@ module pcon #(
   logic                          fill_high;
   logic [11:0]                   write_address;
   logic [11:0]                   start_address;
+  logic [11:0]                   due_address;
   logic                          video_begin;
   logic                          video_flush;
   logic                          rd_issue;
@@ -298,6 +299,7 @@ module pcon #(
     .fill_trim        (fill_trim),
     .write_address    (write_address),
     .start_address    (start_address),
+    .due_address      (due_address),
     .video_begin      (video_begin),
     .video_flush      (video_flush),
     .rd_issue         (rd_issue),
@@ -344,6 +346,7 @@ module pcon #(
     .fill_trim          (fill_trim),
     .write_address      (write_address),
     .start_address      (start_address),
+    .due_address        (due_address),
     .frame_wanted       (frame_wanted),
     .video_begin        (video_begin),
     .video_flush        (video_flush),

@@ -30,6 +30,7 @@ module pcon_rate_buffer #(
   output logic                             fill_high,
   output logic [11:0]                      write_address,
   output logic [11:0]                      start_address,
+  input  logic [11:0]                      due_address,
   input  logic                             video_begin,
   input  logic                             video_flush,
 
@@ -478,10 +479,21 @@ module pcon_rate_buffer #(
     end
   end
 
-  // Measure the fill against the target
+  // Measure the fill against the target during playback
+  // The trim counts the words written and not yet due, from the regenerator's due address and not from the read
+  // pointer, because words that fell due in a tx_ready hold and are still unread say nothing of the stream's rate.
+  logic [11:0] fill_ahead;
+
+  assign fill_ahead = wr_addr_q - due_address;
+
   always_ff @(posedge clk) begin
-    fill_over_q  <= {2'b0, fill_q} - {1'b0, target_above_q};
-    fill_under_q <= {target_below_q[12], target_below_q} - {2'b0, fill_q};
+    if (reset_q) begin
+      fill_over_q  <= '0;
+      fill_under_q <= '0;
+    end else if (playing_q) begin
+      fill_over_q  <= {2'b0, fill_ahead} - {1'b0, target_above_q};
+      fill_under_q <= {target_below_q[12], target_below_q} - {2'b0, fill_ahead};
+    end
   end
 
   // Ask for a trim of six steps on the fill's side once the fill leaves the 32-word dead band, one more for each

@@ -19,6 +19,7 @@ module pcon_timing_regen (
   input  logic signed [5:0] fill_trim,
   input  logic [11:0] write_address,
   input  logic [11:0] start_address,
+  output logic [11:0] due_address,
   output logic        frame_wanted,
   output logic        video_begin,
   output logic        video_flush,
@@ -97,12 +98,19 @@ module pcon_timing_regen (
   logic [23:0] msa_mvid_copy_q;
   logic [23:0] msa_nvid_copy_q;
 
-  // Stream position of the last MSA that changed the pending set
-  logic        change_waiting_q;
-  logic        change_passed_q;
-  logic        change_next_q;
-  logic [11:0] change_mark_q;
-  logic [11:0] due_address_q;
+  // Changed sets waiting for their frames, with the stream position of each MSA
+  localparam int Waits = 4;
+  localparam int SetWidth = 145;
+
+  logic [2:0]          wait_count_q;
+  logic [1:0]          wait_head_q;
+  logic [1:0]          stage_slot_q;
+  logic                stage_push_q;
+  logic [SetWidth-1:0] wait_set_q [Waits];
+  logic [11:0]         wait_mark_q [Waits];
+  logic [Waits-1:0]    wait_passed_q;
+  logic [Waits-1:0]    wait_next_q;
+  logic [11:0]         due_address_q;
 
   // Pending and current stream parameters
   logic        pend_valid_q;
@@ -195,15 +203,18 @@ module pcon_timing_regen (
   logic running;
   logic msa_change;
   logic change_reached;
+  logic next_valid;
+  logic wait_push;
+  logic wait_overflow;
 
   assign msa_busy   = s1_valid_q | s2_valid_q | s3_valid_q | s4_valid_q;
   assign stop_event = event_valid & (event_bits[3] | event_bits[4]);
   assign running    = state_q == Active;
-  assign frame_stop = running & wrap_q & line_end_q & frame_end_q & ~pend_valid_q & change_reached;
+  assign frame_stop = running & wrap_q & line_end_q & frame_end_q & ~next_valid & change_reached;
 
   assign stop_now  = (state_q != Idle)
                      & (stop_event | underflow | line_overflow | link_in_reset_core | ~core_video_enable
-                        | frame_stop);
+                        | frame_stop | wait_overflow);
   assign stream_ready = (state_q == Idle) & pend_valid_q & core_video_enable & core_config_valid
                         & ~link_in_reset_core;
   assign begin_now    = stream_ready & frame_buffered & ~msa_busy & ~stop_event & ~video_flush_q & video_request_q
@@ -479,39 +490,114 @@ module pcon_timing_regen (
   assign due_address_next = video_begin_q ? start_address : due_address_q + 12'(fire & due_q);
 
   always_ff @(posedge clk_gated) begin
-    due_address_q <= due_address_next;
+    if (video_begin_q || (fire && due_q)) begin
+      due_address_q <= due_address_next;
+    end
   end
 
-  // Hold a changed set back until the regenerated frames reach the word that followed its MSA. The flags are formed
-  // from the next count and mark, so that a frame start right after the last word due sees them. Video begin takes
-  // the pending set, because a change while stopped drops the frame start held before it.
-  logic [11:0] change_mark_next;
-  logic [11:0] change_distance;
+  assign due_address = due_address_q;
 
-  assign change_mark_next = msa_change ? write_address : change_mark_q;
-  assign change_distance  = change_mark_next - due_address_next;
-  assign change_reached   = ~change_waiting_q | change_passed_q | (due_q & change_next_q);
-  assign apply            = frame_wrap & change_reached;
+  // Queue each changed set until the regenerated frames reach the word that followed its MSA, however many changes
+  // the rate buffer holds. The mark is taken at the commit, because the rate buffer writes on while the stages run,
+  // and the set follows from the last stage. A change while stopped is not queued, since video begin takes the
+  // newest set. A change beyond the queue's depth stops the video, which begins again with that set.
+  logic [1:0]          wait_tail;
+  logic                wait_pop;
+  logic [SetWidth-1:0] stage_set;
+  logic [SetWidth-1:0] head_set;
+  logic [SetWidth-1:0] next_set;
+  logic                head_loading;
+
+  assign wait_tail     = wait_head_q + wait_count_q[1:0];
+  assign wait_push     = msa_change & ((state_q != Idle) | begin_now);
+  assign wait_pop      = apply & (wait_count_q != 3'd0);
+  assign wait_overflow = wait_push & (wait_count_q == 3'(Waits)) & ~wait_pop;
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      change_waiting_q <= 1'b0;
-    end else if (msa_change) begin
-      change_waiting_q <= 1'b1;
-    end else if (begin_now || apply) begin
-      change_waiting_q <= 1'b0;
+    if (reset_q || stop_now || ((state_q == Idle) && !begin_now)) begin
+      wait_count_q <= '0;
+      wait_head_q  <= '0;
+    end else begin
+      wait_count_q <= wait_count_q + 3'(wait_push) - 3'(wait_pop);
+      wait_head_q  <= wait_head_q + 2'(wait_pop);
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    change_mark_q   <= change_mark_next;
-    change_passed_q <= (change_passed_q & ~msa_change & ~video_begin_q) | (change_distance == 12'd0);
-    change_next_q   <= change_distance == 12'd1;
+    if (msa_commit) begin
+      stage_slot_q <= wait_tail;
+      stage_push_q <= wait_push & ~wait_overflow;
+    end
   end
 
-  // Take the pending parameters at video begin and at the regenerated frame start that it describes
+  assign stage_set = {calc_ok_q & (calc_m_top_q < {1'b0, calc_n_q[23:0]}), calc_m_q[23:0], calc_n_q[23:0],
+                      calc_step_q, msa_hwidth_copy_q, msa_words_per_line_q - 12'd1, msa_words_per_line_q - 12'd2,
+                      msa_words_per_line_q == 12'd1, msa_htotal_rest_q, msa_hwidth_copy_q[13:2] - 12'd1,
+                      msa_vtotal_copy_q - 14'd2, msa_vtotal_copy_q == 14'd1, msa_vheight_copy_q - 14'd1};
+
+  for (genvar slot = 0; slot < Waits; slot++) begin : gen_wait
+    logic [11:0] mark_next;
+    logic [11:0] distance;
+    logic        marking;
+
+    // Store the set and the mark
+    assign marking = wait_push & (wait_tail == 2'(slot));
+
+    always_ff @(posedge clk_gated) begin
+      if (s4_valid_q && stage_push_q && stage_slot_q == 2'(slot)) begin
+        wait_set_q[slot] <= stage_set;
+      end
+    end
+
+    always_ff @(posedge clk_gated) begin
+      if (marking) begin
+        wait_mark_q[slot] <= write_address;
+      end
+    end
+
+    // Flag the mark from the next count, so that a frame start right after the last word due sees it
+    assign mark_next = marking ? write_address : wait_mark_q[slot];
+    assign distance  = mark_next - due_address_next;
+
+    always_ff @(posedge clk_gated) begin
+      wait_passed_q[slot] <= (wait_passed_q[slot] & ~marking) | (distance == 12'd0);
+      wait_next_q[slot]   <= distance == 12'd1;
+    end
+  end
+
+  // Take the head set at the frame wrap that follows its mark, once the stages have stored it
+  assign head_set       = wait_set_q[wait_head_q];
+  assign head_loading   = msa_busy & stage_push_q & (stage_slot_q == wait_head_q);
+  assign change_reached = (wait_count_q == 3'd0)
+                          | (~head_loading & (wait_passed_q[wait_head_q] | (due_q & wait_next_q[wait_head_q])));
+  assign apply          = frame_wrap & change_reached;
+
+  // Pick the set that the next apply takes, the pending set when no change waits
+  logic [23:0] next_m;
+  logic [23:0] next_n;
+  logic [13:0] next_step;
+  logic [13:0] next_hwidth;
+  logic [11:0] next_wpl_minus_one;
+  logic [11:0] next_wpl_minus_two;
+  logic        next_wpl_is_one_set;
+  logic [1:0]  next_htotal_rest_set;
+  logic [11:0] next_wa_minus_one;
+  logic [13:0] next_vtotal_minus_two;
+  logic        next_vtotal_is_one_set;
+  logic [13:0] next_vheight_minus_one;
+
+  assign next_set = (wait_count_q != 3'd0) ? head_set
+                    : {pend_valid_q, pend_m_q, pend_n_q, pend_step_q, pend_hwidth_q, pend_wpl_minus_one_q,
+                       pend_wpl_minus_two_q, pend_wpl_is_one_q, pend_htotal_rest_q, pend_wa_minus_one_q,
+                       pend_vtotal_minus_two_q, pend_vtotal_is_one_q, pend_vheight_minus_one_q};
+
+  assign {next_valid, next_m, next_n, next_step, next_hwidth, next_wpl_minus_one, next_wpl_minus_two,
+          next_wpl_is_one_set, next_htotal_rest_set, next_wa_minus_one, next_vtotal_minus_two, next_vtotal_is_one_set,
+          next_vheight_minus_one} = next_set;
+
+  // Take the pending parameters at video begin and the next set at the regenerated frame start that it describes
   always_ff @(posedge clk_gated) begin
-    if (video_begin_q || apply) begin
+    if (video_begin_q) begin
       cur_hwidth_q            <= pend_hwidth_q;
       cur_wpl_minus_one_q     <= pend_wpl_minus_one_q;
       cur_wpl_minus_two_q     <= pend_wpl_minus_two_q;
@@ -524,6 +610,19 @@ module pcon_timing_regen (
       base_q                  <= pend_m_q;
       n_q                     <= pend_n_q;
       step_q                  <= pend_step_q;
+    end else if (apply) begin
+      cur_hwidth_q            <= next_hwidth;
+      cur_wpl_minus_one_q     <= next_wpl_minus_one;
+      cur_wpl_minus_two_q     <= next_wpl_minus_two;
+      cur_wpl_is_one_q        <= next_wpl_is_one_set;
+      cur_htotal_rest_q       <= next_htotal_rest_set;
+      cur_wa_minus_one_q      <= next_wa_minus_one;
+      cur_vtotal_minus_two_q  <= next_vtotal_minus_two;
+      cur_vtotal_is_one_q     <= next_vtotal_is_one_set;
+      cur_vheight_minus_one_q <= next_vheight_minus_one;
+      base_q                  <= next_m;
+      n_q                     <= next_n;
+      step_q                  <= next_step;
     end
   end
 
@@ -533,7 +632,7 @@ module pcon_timing_regen (
       n_changed_q      <= 1'b0;
       n_changed_late_q <= 1'b0;
     end else begin
-      n_changed_q      <= apply & (pend_n_q != n_q);
+      n_changed_q      <= apply & (next_n != n_q);
       n_changed_late_q <= n_changed_q;
     end
   end
@@ -583,11 +682,26 @@ module pcon_timing_regen (
     end
   end
 
+  // Form the change and the rounded magnitude only in the cycles after the trim or the mean may have moved
+  logic mean_moved_q;
+  logic mean_rounded_q;
+
   always_ff @(posedge clk_gated) begin
-    mean_change_q    <= $signed({{5{trim_q[5]}}, trim_q, 7'd0}) - $signed({{5{mean_q[17]}}, mean_q[17:5]});
-    mean_round_q     <= mean_q[17:8] + {9'd0, mean_q[7]};
-    mean_magnitude_q <= mean_round_q[9] ? 9'(-mean_round_q) : mean_round_q[8:0];
-    mean_negative_q  <= mean_round_q[9];
+    mean_moved_q   <= reset_q | video_begin_q | mean_due_q;
+    mean_rounded_q <= mean_moved_q;
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (trim_due_q) begin
+      mean_change_q <= $signed({{5{trim_q[5]}}, trim_q, 7'd0}) - $signed({{5{mean_q[17]}}, mean_q[17:5]});
+    end
+    if (mean_moved_q) begin
+      mean_round_q <= mean_q[17:8] + {9'd0, mean_q[7]};
+    end
+    if (mean_rounded_q) begin
+      mean_magnitude_q <= mean_round_q[9] ? 9'(-mean_round_q) : mean_round_q[8:0];
+      mean_negative_q  <= mean_round_q[9];
+    end
   end
 
   // Apply the mean in place of the trim from the first blanking line to the next active line, so that the blanking
@@ -690,9 +804,9 @@ module pcon_timing_regen (
 
   assign excess_next        = excess_q - cur_htotal_rest_q;
   assign long_next_line     = cur_htotal_rest_q > excess_next;
-  assign next_htotal_rest   = change_reached ? pend_htotal_rest_q : cur_htotal_rest_q;
-  assign next_wpl_is_one    = change_reached ? pend_wpl_is_one_q : cur_wpl_is_one_q;
-  assign next_vtotal_is_one = change_reached ? pend_vtotal_is_one_q : cur_vtotal_is_one_q;
+  assign next_htotal_rest   = change_reached ? next_htotal_rest_set : cur_htotal_rest_q;
+  assign next_wpl_is_one    = change_reached ? next_wpl_is_one_set : cur_wpl_is_one_q;
+  assign next_vtotal_is_one = change_reached ? next_vtotal_is_one_set : cur_vtotal_is_one_q;
   assign long_next_frame    = next_htotal_rest > excess_next;
 
   always_ff @(posedge clk_gated) begin
@@ -773,7 +887,7 @@ module pcon_timing_regen (
       rate_steady_q <= 1'b0;
     end else begin
       wrap_out_q    <= emit;
-      rate_steady_q <= running & ~(apply & ((pend_n_q != n_q) | (pend_m_q != base_q)));
+      rate_steady_q <= running & ~(apply & ((next_n != n_q) | (next_m != base_q)));
     end
   end
 
