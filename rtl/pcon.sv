@@ -263,6 +263,7 @@ module pcon #(
   logic [11:0]                   write_address;
   logic [11:0]                   start_address;
   logic [11:0]                   due_address;
+  logic                          trim_window;
   logic                          video_begin;
   logic                          video_flush;
   logic                          rd_issue;
@@ -300,6 +301,7 @@ module pcon #(
     .write_address    (write_address),
     .start_address    (start_address),
     .due_address      (due_address),
+    .trim_window      (trim_window),
     .video_begin      (video_begin),
     .video_flush      (video_flush),
     .rd_issue         (rd_issue),
@@ -347,6 +349,7 @@ module pcon #(
     .write_address      (write_address),
     .start_address      (start_address),
     .due_address        (due_address),
+    .trim_window        (trim_window),
     .frame_wanted       (frame_wanted),
     .video_begin        (video_begin),
     .video_flush        (video_flush),

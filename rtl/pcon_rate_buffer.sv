@@ -31,6 +31,7 @@ module pcon_rate_buffer #(
   output logic [11:0]                      write_address,
   output logic [11:0]                      start_address,
   input  logic [11:0]                      due_address,
+  input  logic                             trim_window,
   input  logic                             video_begin,
   input  logic                             video_flush,
 
@@ -479,7 +480,7 @@ module pcon_rate_buffer #(
     end
   end
 
-  // Measure the fill against the target during playback
+  // Measure the fill against the target around each active line start
   // The trim counts the words written and not yet due, from the regenerator's due address and not from the read
   // pointer, because words that fell due in a tx_ready hold and are still unread say nothing of the stream's rate.
   logic [11:0] fill_ahead;
@@ -490,7 +491,7 @@ module pcon_rate_buffer #(
     if (reset_q) begin
       fill_over_q  <= '0;
       fill_under_q <= '0;
-    end else if (playing_q) begin
+    end else if (playing_q && trim_window) begin
       fill_over_q  <= {2'b0, fill_ahead} - {1'b0, target_above_q};
       fill_under_q <= {target_below_q[12], target_below_q} - {2'b0, fill_ahead};
     end
@@ -508,6 +509,13 @@ module pcon_rate_buffer #(
       frame_buffered_q <= ~playing_q & held_q & ~video_begin & ~video_flush
                           & (fill_q >= core_fill_target) & (fill_q < 12'd2016);
       fill_high_q      <= (fill_q >= 12'd1536) | (core_fill_target >= 12'd1536);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      fill_trim_q <= '0;
+    end else if (trim_window) begin
       if (!fill_over_q[13] && fill_over_q[12:5] != '0) begin
         fill_trim_q <= (fill_over_q[12:5] >= 8'd11) ? 6'sd16 : $signed({2'd0, fill_over_q[8:5] + 4'd5});
       end else if (!fill_under_q[13] && fill_under_q[12:5] != '0) begin

@@ -20,6 +20,7 @@ module pcon_timing_regen (
   input  logic [11:0] write_address,
   input  logic [11:0] start_address,
   output logic [11:0] due_address,
+  output logic        trim_window,
   output logic        frame_wanted,
   output logic        video_begin,
   output logic        video_flush,
@@ -851,6 +852,16 @@ module pcon_timing_regen (
       end
     end
   end
+
+  // Ask the fill monitor for its level from the wrap before a line end to the cycle after the line start, which
+  // covers the two edges of its pipeline before the trim reads it even with a wrap in every cycle
+  logic trim_window_q;
+
+  always_ff @(posedge clk_gated) begin
+    trim_window_q <= line_start_q;
+  end
+
+  assign trim_window = trim_window_q | line_start_q | line_end_q;
 
   // Hand the packer its line groups and word credits
   always_ff @(posedge clk_gated) begin
