@@ -503,7 +503,6 @@ module pcon_rate_buffer #(
   always_ff @(posedge clk) begin
     if (reset_q) begin
       frame_buffered_q <= 1'b0;
-      fill_trim_q      <= '0;
       fill_high_q      <= 1'b0;
     end else begin
       frame_buffered_q <= ~playing_q & held_q & ~video_begin & ~video_flush
