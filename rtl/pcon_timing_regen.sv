@@ -108,7 +108,6 @@ module pcon_timing_regen (
   logic [1:0]          stage_slot_q;
   logic                stage_push_q;
   logic [SetWidth-1:0] wait_set_q [Waits];
-  logic [11:0]         wait_mark_q [Waits];
   logic [Waits-1:0]    wait_passed_q;
   logic [Waits-1:0]    wait_next_q;
   logic [11:0]         due_address_q;
@@ -537,7 +536,6 @@ module pcon_timing_regen (
                       msa_vtotal_copy_q - 14'd2, msa_vtotal_copy_q == 14'd1, msa_vheight_copy_q - 14'd1};
 
   for (genvar slot = 0; slot < Waits; slot++) begin : gen_wait
-    logic [11:0] mark_next;
     logic [11:0] distance;
     logic        marking;
 
@@ -550,15 +548,17 @@ module pcon_timing_regen (
       end
     end
 
+    logic [11:0] mark_q;
+
     always_ff @(posedge clk_gated) begin
       if (marking) begin
-        wait_mark_q[slot] <= write_address;
+        mark_q <= write_address;
       end
     end
 
     // Flag the mark from the next count, so that a frame start right after the last word due sees it
-    assign mark_next = marking ? write_address : wait_mark_q[slot];
-    assign distance  = mark_next - due_address_next;
+    // The distance to a new mark is formed apart, so that the mark's load stays a plain enable that synthesis gates.
+    assign distance = marking ? write_address - due_address_next : mark_q - due_address_next;
 
     always_ff @(posedge clk_gated) begin
       wait_passed_q[slot] <= (wait_passed_q[slot] & ~marking) | (distance == 12'd0);
