@@ -804,10 +804,13 @@ foreach clock_object [all_clocks] {
     continue
   }
   set arrivals [dict create]
+  set instances [dict create]
   foreach pin [register_clock_pins $clock] {
     set arrival [tree_arrival $pin]
     if {$arrival ne ""} {
-      dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+      set cell [get_cells -of_objects $pin]
+      dict set arrivals [get_full_name $cell] $arrival
+      dict set instances [get_full_name $cell] [sta::sta_to_db_inst $cell]
     }
   }
   set register_mean [list_mean [dict values $arrivals]]
@@ -818,7 +821,8 @@ foreach clock_object [all_clocks] {
       continue
     }
     set offset [expr {[dict get $arrivals $name] - $register_mean}]
-    if {$offset > $limit && [retap [$block findInst $name] CLK [expr {-$offset}]]} {
+    # Take the instance from the timer, since the database escapes the brackets of bus register names
+    if {$offset > $limit && [retap [dict get $instances $name] CLK [expr {-$offset}]]} {
       incr retapped
       puts [format "  port register %-50s %+6.1f ps from the mean, tapped earlier" $name $offset]
     } elseif {abs($offset) > $limit} {
