@@ -989,6 +989,31 @@ def run_trim_blanking():
     return g
 
 
+# trim_blanking over four frames on a link 0.44% slower than the MSA's rate, with FILL_TARGET written to 104 in the
+# first line. The trim cycles round its offset, so the last active line of some frame leaves it far enough from the
+# offset that its blanking empties the buffer unless the running mean trims the blanking.
+TRIM_BLANKING_FRAMES_LINK_FS = 1240000
+
+
+def run_trim_blanking_frames():
+    g = ProbeGenerator("trim_blanking_frames", 103, link_period_fs=TRIM_BLANKING_FRAMES_LINK_FS)
+    g.mode = gc.Mode(**TRIM_BLANKING_MODE)
+    gc.setup(g, fill_target=80)
+    g.restart_timeline()
+
+    # Raise the target once video runs
+    def raise_target():
+        g.note("fill_target_104")
+        g.queue_write(pm.REG_FILL_TARGET, 104)
+        return "continue"
+    g.frame(interrupt=(1, 0, raise_target))
+    for _ in range(3):
+        g.frame()
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(104) + 4000)
+    return g
+
+
 # 512 of 544 pixels at 1,000 MHz whose MSA claims five steps less, in frames of 32 active lines and 2 blanking lines,
 # with FILL_TARGET written from 112 down to 72 in the first line so that the trim settles near its offset at once.
 # After four frames and a stop, a stream at its MSA's rate starts at FILL_TARGET 40, the mode of trim_blanking with
@@ -1204,7 +1229,7 @@ RUNS += [run_gap_line_phase, run_gap_island, run_gap_fill_high, run_gap_hold_bou
          run_gap_reset, run_gap_long_line, run_gap_msa_change]
 RUNS += [run_ready_hold_step36]
 RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide, run_short_pad_hold]
-RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking, run_trim_mean_restart]
+RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking, run_trim_blanking_frames, run_trim_mean_restart]
 RUNS += [run_trim_hold_repeat, run_trim_hold_band, run_trim_hold_random]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change, run_msa_queue, run_msa_queue_chain]
 RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset, run_start_join_parity]

@@ -134,7 +134,9 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             # MSA changes that queue in the buffer, two at once after a start on three frames and three at once
             "+test=../probes/msa_queue", "+test=../probes/msa_queue_chain",
             # tx_ready holds within the bound every few lines, whose unread words must not move the trim's fill
-            "+test=../probes/trim_hold_repeat", "+test=../probes/trim_hold_band", "+test=../probes/trim_hold_random"]
+            "+test=../probes/trim_hold_repeat", "+test=../probes/trim_hold_band", "+test=../probes/trim_hold_random",
+            # the blanking of four frames of trim_blanking's stream, 0.44% slow, trimmed by the running mean
+            "+test=../probes/trim_blanking_frames"]
 
 # power workload: the full-load run, over its steady window
 [power]
