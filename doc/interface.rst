@@ -848,7 +848,8 @@ start in the regenerated timing and the last video group of the line before, whe
 carried payload or not. The video groups of a line need not follow the pixel rate within the line: they may leave in
 bursts in the data super blocks late in the line, and all of them have left before the next line group. ``FILL_LEVEL``
 therefore rises within a line by up to the words of that line above ``FILL_TARGET``, and it is near the target again
-at each line start, where the fill monitor compares it.
+at each line start. The fill monitor compares the words written and not yet due, which leaves out the video that a
+``tx_ready`` hold keeps unread, and which equals ``FILL_LEVEL`` once every word due has been read.
 
 Data islands
 ^^^^^^^^^^^^

@@ -79,6 +79,8 @@ Runs after release 1.1:
   section that failed its sign-off
 - ``full-13.rst``: why the audio section's clock came out late after ``full-12``'s route, the clock nets routed
   first in global route, and the layout and whole sign-off of the mended RTL from global route onwards
+- ``faults-2.rst``: holds within ``T`` that sank the fill, a second MSA change before the first was taken, and
+  where the 1080p60 power of the mended RTL went, with their mends and probe cases
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and
@@ -148,6 +150,12 @@ with it.
      - Eight functional faults found by streams that the interface allows, each with a probe case that fails before
        the mend (run ``faults-1``). Reviewed as rows 130 to 145, whose serious finding (row 131, the trim over the
        vertical blanking) gave 8459a01.
+   * - a7d9c32, fcb28ef and 6918e06, 1aa88e0
+     - The fill monitor's trim counts the words written and not yet due, from the regenerator's due address. Changed
+       MSA sets wait in a queue of four, each with its own mark. The mean's change and rounding, the due address, the
+       fill comparison and the marks load only when their inputs can move.
+     - Two functional faults found by streams that the interface allows, each with probe cases that fail before the
+       mend, and the 1080p60 power of the mended RTL traced at the tree stage (run ``faults-2``).
 
 .. csv-table::
    :file: runs.csv
