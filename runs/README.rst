@@ -81,6 +81,8 @@ Runs after release 1.1:
   first in global route, and the layout and whole sign-off of the mended RTL from global route onwards
 - ``faults-2.rst``: holds within ``T`` that sank the fill, a second MSA change before the first was taken, and
   where the 1080p60 power of the mended RTL went, with their mends and probe cases
+- ``full-14.rst``: the layout of the ``faults-2`` mends from an empty ``build/``, the tree script's fault on bus
+  port registers, and the tree-stage power
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

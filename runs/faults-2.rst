@@ -118,13 +118,26 @@ the cycle after the line start. The queue's sets and marks load only at a change
 clock gates. In the synthesized netlist of commit 1aa88e0 the regenerator has 46 registers on the video clock that
 synthesis does not gate (95 on 62cdd8e, 32 on 9f1f455), and the rate buffer has 10 on the ungated core clock (28 on
 62cdd8e, 6 on 9f1f455). The tree's balance rule is unchanged, because a change to it could not be judged within one
-build. The effect on the signed layout is in the record of the layout that follows these mends.
+build. At the tree stage of their layout (``full-14``) the registers clocked in every cycle at 1080p60 fell from 313 to
+250, but the ratio stayed at 46.1%, because the tree's balance target moved the delay chains into the ungated
+section.
 
 Checks
 ------
 
 On commit 1aa88e0, ``make model-test``, the bench (16 of 16), ``make probe-runs`` (40 of 40 probe cases),
-``make xcheck``, ``make lockstep`` and ``python3 model/gen_probe_cases.py --check`` (40 runs) passed.
+``make xcheck`` and ``make lockstep`` passed. The mutant check (``make ci-bench`` with three jobs) then left a new
+control survivor, ``blank_due_q`` stuck at 0 where it sets ``blank_q`` (``pcon_timing_regen.sv:714``), which keeps the
+trim of the last active line through the vertical blanking in place of the running mean. ``trim_blanking`` had caught
+that fault on 0ac51b8 but passes with the mutant now that the trim counts words not yet due, because the trim at its
+one frame's last active line lies near the offset. Probe ``trim_blanking_frames`` (commit 7593a44) runs the same
+stream for four frames on a link 0.44% slower than its MSA with ``FILL_TARGET`` raised to 104. It passes on the RTL
+and fails with the mutant (``video: segment 3 ended after 2 of at least 26300 items``). With it,
+``python3 model/gen_probe_cases.py --check`` (41 runs) and ``make probe-runs`` (41 of 41) passed, and the mutant
+check passed with 86.7% of all mutants and 70.0% of the control mutants caught by the locked bench alone (at least
+85% and 70%). Its survivors are the three that ``bench.rst`` and ``packer-1.rst`` argue (``pcon_audio.sv:456``,
+``pcon_frl_packer.sv:458``, ``pcon_frl_scheduler.sv:193``), ``pcon_audio_measure.sv:144`` and the MSA staging of
+``pcon_timing_regen.sv`` (line 315).
 
 A first form of the trim window (commit fcb28ef) left a second reset assignment of the trim level in the target
 process. Simulation passed, but synthesis reported two conflicting drivers of ``fill_trim``, and the mutant check

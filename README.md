@@ -17,8 +17,9 @@ ingress and register file (blue), crossing FIFO (violet), rate buffer (green), t
 ## Status
 
 The design is not signed off, because the idle and 1080p60 power ratios are missed in every release (both stand in
-`signoff/pending`). The layout of the sources on `main` passes the sign-off command, but it was laid out from global
-route onwards over an earlier run's stages, not from an empty `build/`, so no release is named from it.
+`signoff/pending`). The sources on `main` have no sign-off result: their layout (`full-14`) reached a detailed route
+with zero violations, and its ECO and whole sign-off have not been run to the end. The RTL before the last two
+mends (`full-13`) passed the sign-off command, but not from an empty `build/`, so no release is named from it.
 
 Each release is named by its commit in the [release history](doc/releases.rst): 1.0 (402174a, run `full-5`) and 1.1
 (65b4cdd, run `full-8`). Each was built by one `make signoff` from an empty `build/`, passes the sign-off command
@@ -38,14 +39,25 @@ The sources on `main` hold, against release 1.1:
   130 to 145): the fill monitor's trim and its running mean over the vertical blanking, the rate buffer's write
   hold, the status copy through a core reset, the video start in a gap super block and after an enable or a reset,
   a new MSA taken at the frame that it describes, and short lines completed with black in the rate buffer;
+- the mends of two more faults, each with probe cases that fail before it (`faults-2`): the fill monitor's trim
+  counts the words written and not yet due, so `tx_ready` holds within the bound no longer sink the fill, and changed
+  MSAs wait in a queue of four, each taken at the frame that follows it; the registers that the mends had put on
+  every edge of the video clock now load only when their inputs move;
 - in the flow, leakage recovery after the tree (`leak-2`), the tree without the double-spacing rule (`ndr-2`),
   cloned nets named so that the SPEF reads back and the first ECO round timed with placement estimates (`eco-8`),
   late port registers tapped earlier (`full-9`), the clock nets on M5 to M7 (`route-clock-1`), ECO routes without
   kept wires cut inside their pins (`eco-route-1`), the SRAM leaf gates put back on their best timed tap, more
   of M5 and M6 left to global route over the audio SRAMs (`full-12`), and the clock nets routed ahead of the other
-  nets in global route, whose congestion iterations had detoured the audio section's clock (`full-13`).
+  nets in global route, whose congestion iterations had detoured the audio section's clock (`full-13`), and port
+  registers with bus names tapped earlier in the tree (`full-14`).
 
-Run `full-13` ([record](runs/full-13.rst)) laid out these sources with `make signoff` (12 threads): its stages
+Run `full-14` ([record](runs/full-14.rst)) lays out the sources on `main` from an empty `build/` with `make signoff`
+(12 threads), in two calls because the tree script stopped on a bus port register in the first. Global route had no
+overflow and the detailed route reached zero violations in six passes. At the tree stage the power report reads
+46.1% at 1080p60 and 23.2% idle: the mends cut the registers clocked in every cycle at 1080p60 from 313 to 250, but
+the tree's balance target fell and the ungated `clk_core` section took 0.28 mW more (`faults-2`, `full-14`).
+
+Run `full-13` ([record](runs/full-13.rst)) laid out the RTL before the `faults-2` mends with `make signoff`: its stages
 through the clock tree are those of `full-12`, from a clean clone of commit 709b58f with an empty `build/`, and its
 global route onwards ran in a checkout of commit e4a9646 over a copy of that `build/`, whose content stamps kept the
 earlier stages. In `full-12` the router's congestion iterations had rerouted the audio section's clock nets round its
@@ -66,6 +78,9 @@ violation. The layout picture above is release 1.1's.
 | sources after release 1.1, signed database (not a release) | 8.168 | 3.611 (44.2%) | 1.760 (21.5%) | `full-11` |
 | mended RTL, routed database (port skew missed, not signed off) | 8.802 | 4.097 (46.6%) | 1.798 (20.4%) | `full-12` |
 | mended RTL, signed database (not a release) | 8.774 | 4.072 (46.4%) | 1.789 (20.4%) | `full-13` |
+| sources of `full-11`, tree stage | 7.985 | 3.504 (43.9%) | 1.673 (21.0%) | `faults-2` |
+| sources of `full-13`, tree stage | 8.616 | 3.981 (46.2%) | 1.713 (19.9%) | `faults-2` |
+| fill-monitor and MSA-queue mends, tree stage (no signed figure) | 8.503 | 3.922 (46.1%) | 1.971 (23.2%) | `full-14` |
 
 Both ratios stay above their limits (40% and 15%). What remains at 1080p60 is mostly the clock network, with the
 ungated roots and the video and audio sections that stay open while a stream runs; at idle it is the ungated
@@ -84,8 +99,8 @@ design, and no separate flat timing script is needed.
 
 ## Targets and results
 
-The table gives release 1.1, the released design (run `full-8`); the figures of the mended RTL's layout are in the
-record of `full-13`.
+The table gives release 1.1, the released design (run `full-8`); the figures of the signed layout of the RTL before
+the `faults-2` mends are in the record of `full-13`, and the sources on `main` have no signed figures.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
