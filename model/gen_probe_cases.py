@@ -971,22 +971,27 @@ TRIM_BLANKING_MODE = dict(htotal=1088, hwidth=1024, vtotal=191, vheight=59, mvid
 TRIM_BLANKING_LINK_FS = 1238272
 
 
-def run_trim_blanking():
-    g = ProbeGenerator("trim_blanking", 103, link_period_fs=TRIM_BLANKING_LINK_FS)
+def trim_blanking_run(name, link_fs, target, frames):
+    g = ProbeGenerator(name, 103, link_period_fs=link_fs)
     g.mode = gc.Mode(**TRIM_BLANKING_MODE)
     gc.setup(g, fill_target=80)
     g.restart_timeline()
 
     # Raise the target once video runs
     def raise_target():
-        g.note("fill_target_112")
-        g.queue_write(pm.REG_FILL_TARGET, 112)
+        g.note("fill_target_%d" % target)
+        g.queue_write(pm.REG_FILL_TARGET, target)
         return "continue"
     g.frame(interrupt=(1, 0, raise_target))
-    g.frame()
+    for _ in range(frames - 1):
+        g.frame()
     g.stopped_lines(2)
-    g.drain(g.lag_ns(112) + 4000)
+    g.drain(g.lag_ns(target) + 4000)
     return g
+
+
+def run_trim_blanking():
+    return trim_blanking_run("trim_blanking", TRIM_BLANKING_LINK_FS, 112, 2)
 
 
 # trim_blanking over four frames on a link 0.44% slower than the MSA's rate, with FILL_TARGET written to 104 in the
@@ -996,22 +1001,7 @@ TRIM_BLANKING_FRAMES_LINK_FS = 1240000
 
 
 def run_trim_blanking_frames():
-    g = ProbeGenerator("trim_blanking_frames", 103, link_period_fs=TRIM_BLANKING_FRAMES_LINK_FS)
-    g.mode = gc.Mode(**TRIM_BLANKING_MODE)
-    gc.setup(g, fill_target=80)
-    g.restart_timeline()
-
-    # Raise the target once video runs
-    def raise_target():
-        g.note("fill_target_104")
-        g.queue_write(pm.REG_FILL_TARGET, 104)
-        return "continue"
-    g.frame(interrupt=(1, 0, raise_target))
-    for _ in range(3):
-        g.frame()
-    g.stopped_lines(2)
-    g.drain(g.lag_ns(104) + 4000)
-    return g
+    return trim_blanking_run("trim_blanking_frames", TRIM_BLANKING_FRAMES_LINK_FS, 104, 4)
 
 
 # 512 of 544 pixels at 1,000 MHz whose MSA claims five steps less, in frames of 32 active lines and 2 blanking lines,
