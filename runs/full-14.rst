@@ -73,9 +73,15 @@ Route, ECO and sign-off
 
 Global route ran both passes with no overflow (``FLW-0933``: 1,825 clock nets first, 15,491 clock segments each
 taking a track from the other 43,893 nets). The detailed route reached zero violations in six passes (13,912 /
-1,635 / 1,025 / 9 / 1 / 0, 23 min 11 s). The ECO rounds, the final GDS and the whole sign-off had not finished when
-this record was written (sign-off's timing of the routed database was running), so this layout has no sign-off
-result, and the sources on ``main`` have none.
+1,635 / 1,025 / 9 / 1 / 0, 23 min 11 s). On the tree every ``clk_core`` port register lay within 35.3 ps of
+the register mean (limit 44.5 ps at the tree stage).
+
+Sign-off's timing of the routed database gave, before the ECO, worst setup -25.0 ps and worst hold -6.7 ps, with no
+slew or load violation (``FLW-0986``). The first ECO round added 92 cells, resized 15 and swapped the Vt of 24, and
+left setup at -11.8 ps after its four passes on the extraction (``FLW-0998``), which the second round, timed against
+the first round's routed database, is there to repair. The first round's route, the second round, the final GDS and
+the whole sign-off had not finished when this record was written, so this layout has no sign-off result, and the
+sources on ``main`` have none.
 
 What was left
 -------------
