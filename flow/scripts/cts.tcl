@@ -312,7 +312,7 @@ proc hoist_gate {gate} {
 # 10 ps, since the feeds load it. Nets that only carry padding or other feeds are left out. The root net itself costs
 # 100 ps more, since a long feed there delays every register of the branch (two bank gates moved onto the video
 # section's root made that section 100 to 180 ps late).
-proc pick_tap {root gate target {feed NULL}} {
+proc pick_tap {root gate target {feed NULL} {chains 1}} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$gate getLocation] gate_x gate_y
   set best ""
@@ -322,6 +322,9 @@ proc pick_tap {root gate target {feed NULL}} {
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$driver getInst] eq $gate} {
+      continue
+    }
+    if {!$chains && [regexp {(^|/)delaybuf_} [[$driver getInst] getName]]} {
       continue
     }
     set driver_arrival [tree_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
@@ -351,6 +354,10 @@ proc pick_tap {root gate target {feed NULL}} {
 }
 
 # Clock a late gate or leaf buffer from an earlier tap of its branch, through a feed buffer
+# A feed never hangs on the tree builder's delay chains: their buffers are sized to drive one tree buffer close by,
+# so a feed there slows every register below the chain, until the chain buffer gets BUFx12 back and its power with it
+# (38 feeds, 26 of them late gates and leaves of the ungated register tree below loaded chains, cost 0.28 mW at every
+# load in the first tree of commit 1aa88e0).
 proc retap {gate pin deficit} {
   global gate_feed_count
   set block [ord::get_db_block]
@@ -360,7 +367,7 @@ proc retap {gate pin deficit} {
   if {$now eq "" || $root eq "NULL"} {
     return 0
   }
-  lassign [pick_tap $root $gate [expr {$now + $deficit}]] miss tap x y estimate distance
+  lassign [pick_tap $root $gate [expr {$now + $deficit}] NULL 0] miss tap x y estimate distance
   if {$estimate > $now + $deficit / 2} {
     return 0
   }
@@ -372,7 +379,7 @@ proc retap {gate pin deficit} {
     return 1
   }
   incr gate_feed_count
-  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] gate_clock_buffer_$gate_feed_count]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] gate_clock_buffer_$gate_feed_count]
   set feed_net [odb::dbNet_create $block gate_clock_$gate_feed_count]
   $feed_net setSigType CLOCK
   $clock_pin disconnect
@@ -515,6 +522,8 @@ proc balance_rounds {first last} {
         }
       }
     }
+    # The next round times the chains at the size that they keep
+    restore_loaded_chains
     estimate_parasitics -placement
     utl::info FLW 941 "Round $round: $inserted padding buffers added, $removed buffers removed or gates tapped earlier"
     if {!$inserted && !$removed} {
