@@ -780,7 +780,9 @@ tree below each gate. The balancing step then treats the registers clocked direc
 branch against the domain's target: an early branch gets ``BUFx2`` padding at its register entries, a late one loses
 the builder's delay buffers that clock only it. A synthesis gate, ``u_gate_measure`` and ``u_gate_sample`` are
 balanced as gates: a late one loses the buffer above it or is tapped earlier, an early one is padded at its clock
-pin. The bank leaf gates are taken off the tree before it is built and hung again on the ``u_gate_buffer`` branch,
+pin. A gate, leaf buffer or port register tapped earlier gets a ``BUFx4`` feed from a net of the tree, never from one
+of the builder's delay chains, whose buffers are sized to drive one tree buffer; each balancing round ends by giving
+a chain buffer that a feed has loaded ``BUFx12`` back, so that the next round times the tree that is kept. The bank leaf gates are taken off the tree before it is built and hung again on the ``u_gate_buffer`` branch,
 at the tap that clocks their macros 10 ps before the target. Because no gate hangs inside another gated branch with a
 third gate below it, no branch relies on the builder's clustering to balance a nested gate, which left such a branch
 65 to 100 ps late in run ``gating-2a``.

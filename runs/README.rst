@@ -83,6 +83,9 @@ Runs after release 1.1:
   where the 1080p60 power of the mended RTL went, with their mends and probe cases
 - ``full-14.rst``: the layout of the ``faults-2`` mends from an empty ``build/``, the tree script's fault on bus
   port registers, and the tree-stage power
+- ``full-15.rst``: where ``full-14``'s tree spent its power (feeds on the tree builder's delay chains), the tree
+  script's mend and two other trees measured beside it, and the layout and whole sign-off of the sources on
+  ``main`` from the tree onwards
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

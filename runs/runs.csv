@@ -107,3 +107,4 @@ full-11,9f1f455 (record cb82b58),"make signoff on full-10's stages to the tree a
 full-12,"709b58f to the tree, d9b7b31 from global route","make signoff on the mended RTL: tree from an empty build/ (SRAM leaf gates back on their best tap), global route with M5 and M6 at 0.10 (no overflow), detailed route 0 violations in 7 passes, ECO rounds 202 and 15 cells; whole sign-off failed clocks (port skew 104.2 ps at SS, audio section late after route) and record; 8.80 / 4.10 (46.6%) / 1.80 (20.4%) mW",4,"43,636",+9.3,,,+9.5,0,0,"6,408",full-12.rst
 full-13,"709b58f to the tree (full-12), e4a9646 from global route","make signoff from global route with the clock nets routed first (audio clock nets no longer detoured): detailed route 0 violations in 5 passes, ECO rounds 127 cells and none; whole sign-off passed all but record (port skew 24.6 ps at SS); 8.77 / 4.07 (46.4%) / 1.79 (20.4%) mW",4,"43,146",+5.3,,,+7.0,0,0,"6,370",full-13.rst
 full-14,"1aa88e0 to placement, 072a6ef from the tree","make signoff from an empty build/ in two calls (the tree script stopped on a bus port register): tree-stage power 8.50 / 3.92 (46.1%) / 1.97 (23.2%) mW, global route no overflow, detailed route 0 violations in 6 passes; ECO and whole sign-off not finished",4,,,,,,0,0,,full-14.rst
+full-15,"1aa88e0 to placement (full-14), 8ebc5be from the tree","make eco and make signoff from the tree with feeds kept off the delay chains (1 feed for 38): tree-stage power 8.17 / 3.59 (43.9%) / 1.66 (20.4%) mW; detailed route 0 violations in 7 passes, ECO rounds 64 cells and none; whole sign-off passed all but record, which passed once renewed; 8.32 / 3.67 (44.1%) / 1.73 (20.7%) mW, utilization 54.2%",4,"45,178",+3.5,,,+10.0,0,0,"6,777",full-15.rst

@@ -7,19 +7,20 @@ FRL characters per ready cycle to the transmit PCS, with RS(255,251) parity. It 
 macros (eight `fakeram_256x128` for the rate buffer, two `fakeram7_256x32` and one `fakeram7_128x64` for audio and
 infoframes).
 
-![Routed pcon, coloured by unit](runs/pictures/final.png)
+![Routed pcon, coloured by unit](runs/pictures/full-15.png)
 
-Routed layout of release 1.1's signed database, runs `full-7` and `full-8` (the same final DEF; [record](runs/full-8.rst), drawn by
-`scripts/layout_picture.py`): rate-buffer SRAMs along the north edge, audio and infoframe SRAMs on the south edge;
+Routed layout of the sources on `main`, the signed ECO database of run `full-15` ([record](runs/full-15.rst), drawn by
+`scripts/layout_picture.py`; release 1.1's is `runs/pictures/final.png`): rate-buffer SRAMs along the north edge,
+audio and infoframe SRAMs on the south edge;
 ingress and register file (blue), crossing FIFO (violet), rate buffer (green), timing regenerator (olive), re-framer
 (orange), FRL packer (red).
 
 ## Status
 
 The design is not signed off, because the idle and 1080p60 power ratios are missed in every release (both stand in
-`signoff/pending`). The sources on `main` have no sign-off result: their layout (`full-14`) reached a detailed route
-with zero violations, and its ECO and whole sign-off have not been run to the end. The RTL before the last two
-mends (`full-13`) passed the sign-off command, but not from an empty `build/`, so no release is named from it.
+`signoff/pending`). The layout of the sources on `main` (`full-15`) passes the sign-off command, but its
+utilization (54.2%) lies above the band of 50 to 54% that the project's own report holds, and it was not built from
+an empty `build/`, so no release is named from it (`signoff/pending`, `utilization` and `release-1.2-build`).
 
 Each release is named by its commit in the [release history](doc/releases.rst): 1.0 (402174a, run `full-5`) and 1.1
 (65b4cdd, run `full-8`). Each was built by one `make signoff` from an empty `build/`, passes the sign-off command
@@ -48,25 +49,30 @@ The sources on `main` hold, against release 1.1:
   late port registers tapped earlier (`full-9`), the clock nets on M5 to M7 (`route-clock-1`), ECO routes without
   kept wires cut inside their pins (`eco-route-1`), the SRAM leaf gates put back on their best timed tap, more
   of M5 and M6 left to global route over the audio SRAMs (`full-12`), and the clock nets routed ahead of the other
-  nets in global route, whose congestion iterations had detoured the audio section's clock (`full-13`), and port
-  registers with bus names tapped earlier in the tree (`full-14`).
+  nets in global route, whose congestion iterations had detoured the audio section's clock (`full-13`), port
+  registers with bus names tapped earlier in the tree (`full-14`), and the feeds of late gates, leaves and port
+  registers kept off the tree builder's delay chains (`full-15`).
 
-Run `full-14` ([record](runs/full-14.rst)) lays out the sources on `main` from an empty `build/` with `make signoff`
-(12 threads), in two calls because the tree script stopped on a bus port register in the first. Global route had no
-overflow and the detailed route reached zero violations in six passes. At the tree stage the power report reads
-46.1% at 1080p60 and 23.2% idle: the mends cut the registers clocked in every cycle at 1080p60 from 313 to 250, but
-the tree's balance target fell and the ungated `clk_core` section took 0.28 mW more (`faults-2`, `full-14`).
+Run `full-14` ([record](runs/full-14.rst)) laid out the `faults-2` mends from an empty `build/` with `make signoff`
+(12 threads) through the detailed route, and its tree-stage power read 46.1% at 1080p60 and 23.2% idle. Its
+ECO and sign-off were not run to the end.
 
-Run `full-13` ([record](runs/full-13.rst)) laid out the RTL before the `faults-2` mends with `make signoff`: its stages
-through the clock tree are those of `full-12`, from a clean clone of commit 709b58f with an empty `build/`, and its
-global route onwards ran in a checkout of commit e4a9646 over a copy of that `build/`, whose content stamps kept the
-earlier stages. In `full-12` the router's congestion iterations had rerouted the audio section's clock nets round its
-SRAMs at twice their length, and its port registers failed port skew (104.2 ps at SS against at most 44.45 ps); with
-the clock nets routed first the port registers lie within 24.6 ps of the mean. The whole sign-off of `full-13`'s ECO
-database passed every check but `record`, which failed only on the figures that moved with the RTL; with those renewed
-(commit 44cc68a) the sign-off command in release mode on the same database gave SIGNOFF PASS with 30 checks,
-`lock` and `record` among them. Setup is +5.3 ps at SS, hold +7.0 ps at FF, with no DRC
-violation. The layout picture above is release 1.1's.
+Run `full-15` ([record](runs/full-15.rst)) found where that tree spent the power: 38 BUFx12 feeds of late gates, leaves
+and port registers on the ungated `clk_core` tree (0.28 mW at every load). The tree script had hung them on the tree
+builder's delay chains, and each loaded chain made the registers below it late, so that the next round tapped those
+earlier too. The script now keeps feeds off the chains, times each round with the chains at the size that they keep,
+and feeds with BUFx4 (commit 8ebc5be). On `full-14`'s placement the balancing settles with one feed and `clk_core`
+skew falls from 134.4 to 67.4 ps. `full-15` lays out the sources on `main` from that tree onwards with `make eco`
+and `make signoff` (12 threads), over a copy of `full-14`'s `build/` whose content stamps kept synthesis to placement.
+Global route had no overflow, the detailed route reached zero violations, and the first ECO round left setup at
++3.5 ps and hold at +10.0 ps, so the second had nothing to repair. The whole sign-off passed every check but `record`,
+whose figures had moved with the RTL. With `runs/signoff.csv` renewed (commit 714d644), the sign-off command on the
+same database gave SIGNOFF PASS with 30 checks, `lock` and `record` among them. The power report reads 44.1% at
+1080p60 and 20.7% idle.
+
+Run `full-13` ([record](runs/full-13.rst)) laid out the RTL before the `faults-2` mends, with the clock nets routed
+first in global route, and its ECO database gave SIGNOFF PASS in release mode (commit 44cc68a); it was not built
+from an empty `build/` either.
 
 | Figure, mW at SS | full load | 1080p60 | idle | run |
 |---|---|---|---|---|
@@ -81,6 +87,8 @@ violation. The layout picture above is release 1.1's.
 | sources of `full-11`, tree stage | 7.985 | 3.504 (43.9%) | 1.673 (21.0%) | `faults-2` |
 | sources of `full-13`, tree stage | 8.616 | 3.981 (46.2%) | 1.713 (19.9%) | `faults-2` |
 | fill-monitor and MSA-queue mends, tree stage (no signed figure) | 8.503 | 3.922 (46.1%) | 1.971 (23.2%) | `full-14` |
+| sources on `main`, tree stage | 8.165 | 3.585 (43.9%) | 1.662 (20.4%) | `full-15` |
+| sources on `main`, signed database (not a release) | 8.324 | 3.673 (44.1%) | 1.725 (20.7%) | `full-15` |
 
 Both ratios stay above their limits (40% and 15%). What remains at 1080p60 is mostly the clock network, with the
 ungated roots and the video and audio sections that stay open while a stream runs; at idle it is the ungated
@@ -99,8 +107,8 @@ design, and no separate flat timing script is needed.
 
 ## Targets and results
 
-The table gives release 1.1, the released design (run `full-8`); the figures of the signed layout of the RTL before
-the `faults-2` mends are in the record of `full-13`, and the sources on `main` have no signed figures.
+The table gives release 1.1, the released design (run `full-8`); the figures of the signed layout of the sources on
+`main`, which is not a release, are in the record of `full-15`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
