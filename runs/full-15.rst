@@ -226,6 +226,11 @@ Not done
 - Idle is above ``full-13``'s 20.4%, and utilization above 54%. Both lie in what the tree and its repair add. The tree
   database holds 5,476 hold buffers, and 4,178 scan inputs are driven by one. The scan chains are stitched by
   location at placement. Reordering each chain by clock leaf cut the hold buffers of an earlier tree from 5,024 to
-  2,849 (run ``tree-6``), but that step is not in the flow and this layout was not built with it.
+  2,849 (run ``tree-6``), but that step is not in the flow and this layout was not built with it. On this run's
+  placement, ``scan_reorder.tcl`` of commit 75e98a6 sourced before the tree's repair in a scratch clone of 8ebc5be
+  (tree stage only) changed clock leaf at 2,352 chain stages in place of 5,888, with 51 buffers removed, and left 2,526
+  hold buffers on the tree database (5,476 here) at 53.2% utilization (53.8% here), setup -3.36 ps and hold +10.65 ps
+  after the repair. Its power report read 8.097 / 3.562 (44.0%) / 1.651 (20.4%) mW, so it meets the utilization band
+  but leaves both ratios where they are.
 - No ``make signoff`` from an empty ``build/`` has been run on these sources: this run took ``full-14``'s stages
   through placement, so no release is named from it.
