@@ -933,6 +933,27 @@ def run_msa_queue_chain():
     return g
 
 
+# msa_queue's formats at FILL_TARGET 320, where video begins in the 11th frame of 32 x 4 of 40 x 6, once 320 words
+# are buffered, and three frames have gone out before the MSA of the 15th. Each of the next eight frames changes the
+# format, in the cycle 48 x 4 of 56 x 6, 64 x 4 of 72 x 6, 32 x 4 of 40 x 6, at line periods of 90, 100 and 80 link
+# cycles. The first five changes arrive within 2.7 us and the video lags the stream by about 5.6 us, so all five wait
+# for their regenerated frame starts at once.
+def run_msa_queue_cycle():
+    g = ProbeGenerator("msa_queue_cycle", 137)
+    gc.setup(g, fill_target=320, frl=0x1C, pcs_n=48)
+    g.restart_timeline()
+    first = gc.Mode(40, 32, 6, 4, 16384, 32768)
+    changes = [gc.Mode(56, 48, 6, 4, 20389, 32768), gc.Mode(72, 64, 6, 4, 23593, 32768), first]
+    for mode in [first] * 14 + [changes[index % 3] for index in range(8)]:
+        g.mode = mode
+        g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+        g.frame(msa=False)
+    blank_until_sent(g, first, 320)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(320) + 4000)
+    return g
+
+
 # Send blanking lines until the video started at a fill of `words` words of `mode` has caught up with the stream.
 # That lag is the time in which the stream sent those words, vertical blanking included, and it stays with the video
 # through later changes of format.
@@ -1222,6 +1243,7 @@ RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide, run_short_pad_ho
 RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking, run_trim_blanking_frames, run_trim_mean_restart]
 RUNS += [run_trim_hold_repeat, run_trim_hold_band, run_trim_hold_random]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change, run_msa_queue, run_msa_queue_chain]
+RUNS += [run_msa_queue_cycle]
 RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset, run_start_join_parity]
 RUNS += [run_status_core_reset]
 

@@ -133,6 +133,8 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/trim_mean_restart",
             # MSA changes that queue in the buffer, two at once after a start on three frames and three at once
             "+test=../probes/msa_queue", "+test=../probes/msa_queue_chain",
+            # eight MSA changes in a row at FILL_TARGET 320, five of them waiting at once
+            "+test=../probes/msa_queue_cycle",
             # tx_ready holds within the bound every few lines, whose unread words must not move the trim's fill
             "+test=../probes/trim_hold_repeat", "+test=../probes/trim_hold_band", "+test=../probes/trim_hold_random",
             # the blanking of four frames of trim_blanking's stream, 0.44% slow, trimmed by the running mean
