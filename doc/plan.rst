@@ -204,7 +204,7 @@ muxed 2:1 inside its pin channel, and the four pair outputs are combined under t
 Each half word is read separately, so a word is read twice, once for each video group, and no pixel waits in the
 packer for a later group.
 
-Fill monitor. The fill is the count of words written less words read. Video starts when the buffer holds the first
+Fill monitor. The fill is the count of pixel words written less words read, so the set words are left out. Video starts when the buffer holds the first
 word of a frame and ``FILL_TARGET`` words from it, and the read address then jumps to that word. Once per active regenerated
 line the monitor compares the words written and not yet due with ``FILL_TARGET`` and moves the trim of the
 accumulator's increment by one step towards a level that this count sets. The count runs from the regenerator's
@@ -270,20 +270,22 @@ each line the regenerator hands the packer a line group (frame start, active, li
 frame start, on a video-stop event, on an underflow, or when ``CONTROL.video_enable`` is low.
 
 A new MSA takes effect at the regenerated frame start of the first stream frame after it. MSA words pass the rate
-buffer, so with small frames they can arrive while frames sent before them are still buffered, and several changes
-can wait at once. The regenerator therefore counts the words that fall due, from the address of the frame start that
-video began on. An MSA whose values differ from the newest set records the rate buffer's write address as it arrives,
-and the set that the arithmetic forms from it joins a queue of four changes. The set at the head of the queue is
-taken at the first regenerated frame start at which the count has reached its address, and the next change then
-comes to the head. An MSA with the newest set's values is not queued, so a change can wait while the MSAs of later
-frames arrive. The count and each address have 12 bits, a wrap bit above the buffer's 2,048 words, and each address
-keeps a flag that is set when the count equals it, so a full buffer, whose count stands 2,048 words behind the write
-address, is never taken for an equal one. A change that finds four waiting stops the video, which begins again with
-the newest set. While video is stopped, changes are not queued, and a change releases the frame start that the rate
-buffer holds, so that video begins on a frame sent after the MSA. The release reaches the rate buffer in the first
-cycle in which the entry after the MSA can be written, and a frame start written in that cycle is held. Video begin
-takes the newest set and restarts the count from its own frame start, and a stop empties the queue, so a change
-recorded before a stop is taken at the next video begin whatever the count had reached.
+buffer, so with small frames they can arrive while frames sent before them are still buffered, and any number of
+changes can wait at once. Each frame therefore carries its own values through the rate buffer. The rate buffer
+writes the regenerator's newest set (``M``, ``N``, the trim step and the line and frame sizes, 117 bits with a
+valid flag) as one word ahead of the first pixel word of every frame, with a tag in the spare bits, and it holds
+that write while an MSA is in the arithmetic's stages. The regenerator counts the words that fall due and steps
+over the set word at each regenerated frame start. From the start of a frame's last active line it knows where the
+next frame's set lies, and it asks the rate buffer for it. If the set is written after the request, the rate buffer
+passes it over as it writes it. If it was written before, the rate buffer reads it in a cycle that holds no read
+slot of the packer. The set is taken at the frame's regenerated start, and a frame whose set has not arrived by
+then stops the video as an underflow. The packer's reader steps over the set word with the frame's first line
+group, by which time every word of the frame before has been read. While the regenerator holds the set under the
+reader, the writer may overwrite that word, so the set words take no room from a full buffer of pixels. A frame
+start held while video is stopped passes its set to the regenerator as it is written, and video begins with that
+set. While stopped, a change releases the held frame start, so that video begins on a frame sent after the MSA. The
+release reaches the rate buffer in the first cycle in which the entry after the MSA can be written, and a frame
+start written in that cycle is held.
 
 Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
 configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is

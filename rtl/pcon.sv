@@ -193,6 +193,7 @@ module pcon #(
   logic [11:0] fill_level;
   logic [19:0] audio_cts;
   logic        underflow;
+  logic        frame_late;
   logic        line_overflow;
   logic        audio_overflow_event;
 
@@ -230,7 +231,7 @@ module pcon #(
     .stream_active        (stream_active),
     .fill_level           (fill_level),
     .audio_cts            (audio_cts),
-    .underflow_event      (underflow),
+    .underflow_event      (underflow | frame_late),
     .audio_overflow_event (audio_overflow_event),
     .line_overflow_event  (line_overflow)
   );
@@ -269,6 +270,19 @@ module pcon #(
   logic                          rd_issue;
   logic                          rd_slot;
   logic                          rd_slot_ahead;
+  logic                          rd_skip;
+  logic [116:0]                  desc_set;
+  logic                          desc_hold;
+  logic [11:0]                   desc_address;
+  logic                          desc_request;
+  logic                          desc_held;
+  logic                          frame_applied;
+  logic                          desc_write_next;
+  logic                          desc_bypass;
+  logic                          desc_coming;
+  logic                          desc_valid;
+  logic                          desc_tag;
+  logic [116:0]                  desc_data;
   logic                          rd_available;
   logic [PIXELS_PER_CYCLE*30-1:0] rd_pixels;
   logic                          rd_half;
@@ -304,9 +318,22 @@ module pcon #(
     .trim_window      (trim_window),
     .video_begin      (video_begin),
     .video_flush      (video_flush),
+    .desc_set         (desc_set),
+    .desc_hold        (desc_hold),
+    .desc_address     (desc_address),
+    .desc_request     (desc_request),
+    .desc_held        (desc_held),
+    .frame_applied    (frame_applied),
+    .desc_write_next  (desc_write_next),
+    .desc_bypass      (desc_bypass),
+    .desc_coming      (desc_coming),
+    .desc_valid       (desc_valid),
+    .desc_tag         (desc_tag),
+    .desc_data        (desc_data),
     .rd_issue         (rd_issue),
     .rd_slot          (rd_slot),
     .rd_slot_ahead    (rd_slot_ahead),
+    .rd_skip          (rd_skip),
     .rd_available     (rd_available),
     .rd_pixels        (rd_pixels),
     .rd_half          (rd_half),
@@ -346,9 +373,21 @@ module pcon #(
     .event_bits         (event_bits),
     .frame_buffered     (frame_buffered),
     .fill_trim          (fill_trim),
-    .write_address      (write_address),
     .start_address      (start_address),
     .due_address        (due_address),
+    .desc_set           (desc_set),
+    .desc_hold          (desc_hold),
+    .desc_address       (desc_address),
+    .desc_request       (desc_request),
+    .desc_held          (desc_held),
+    .desc_write_next    (desc_write_next),
+    .desc_bypass        (desc_bypass),
+    .desc_coming        (desc_coming),
+    .desc_valid         (desc_valid),
+    .desc_tag           (desc_tag),
+    .desc_data          (desc_data),
+    .frame_applied      (frame_applied),
+    .frame_late         (frame_late),
     .trim_window        (trim_window),
     .frame_wanted       (frame_wanted),
     .video_begin        (video_begin),
@@ -473,6 +512,7 @@ module pcon #(
     .rd_issue            (rd_issue),
     .rd_slot             (rd_slot),
     .rd_slot_ahead       (rd_slot_ahead),
+    .rd_skip             (rd_skip),
     .rd_available        (rd_available),
     .rd_pixels           (rd_pixels),
     .rd_half             (rd_half),

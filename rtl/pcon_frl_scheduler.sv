@@ -32,6 +32,7 @@ module pcon_frl_scheduler (
   output logic        rd_issue,
   output logic        rd_slot,
   output logic        rd_slot_ahead,
+  output logic        rd_skip,
   input  logic        island_valid,
   input  logic [63:0] island_part,
   output logic        island_take,
@@ -195,6 +196,10 @@ module pcon_frl_scheduler (
   assign island_take = slot_open && !line_pending_q && island_valid;
 
   assign issue_valid = rd_issue || issue_line || island_take;
+
+  // Step the rate buffer's reader over the set that heads each frame, with the frame's first line group, since the
+  // words of the line before have all been read by then
+  assign rd_skip = issue_line && line_frame_start_q;
   assign issue_video = rd_issue;
   assign issue_word = issue_line ? {28'd0, line_hwidth_q, line_number_q, 2'b00, line_active_q, line_frame_start_q,
                                     KIND_LINE}

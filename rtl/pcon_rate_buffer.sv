@@ -34,10 +34,23 @@ module pcon_rate_buffer #(
   input  logic                             trim_window,
   input  logic                             video_begin,
   input  logic                             video_flush,
+  input  logic [116:0]                     desc_set,
+  input  logic                             desc_hold,
+  input  logic [11:0]                      desc_address,
+  input  logic                             desc_request,
+  input  logic                             desc_held,
+  input  logic                             frame_applied,
+  output logic                             desc_write_next,
+  output logic                             desc_bypass,
+  output logic                             desc_coming,
+  output logic                             desc_valid,
+  output logic                             desc_tag,
+  output logic [116:0]                     desc_data,
 
   input  logic                             rd_issue,
   input  logic                             rd_slot,
   input  logic                             rd_slot_ahead,
+  input  logic                             rd_skip,
   output logic                             rd_available,
   output logic [PIXELS_PER_CYCLE*30-1:0]   rd_pixels,
   output logic                             rd_half,
@@ -53,6 +66,7 @@ module pcon_rate_buffer #(
 
   logic         wr_pending_q;
   logic         wr_first_q;
+  logic         wr_desc_done_q;
   logic         pad_active_q;
   logic [11:0]  pad_left_q;
   logic [119:0] wr_data_q;
@@ -64,6 +78,9 @@ module pcon_rate_buffer #(
   logic         rd_available_q;
 
   logic [11:0]  fill_q;
+  logic [11:0]  fill_words_q;
+  logic [11:0]  desc_stored_q;
+  logic [11:0]  desc_ahead_q;
   logic [12:0]  target_above_q;
   logic [12:0]  target_below_q;
   logic [13:0]  fill_over_q;
@@ -82,6 +99,12 @@ module pcon_rate_buffer #(
   logic [4:0]        event_bits_q;
 
   logic              issue_q;
+  logic              desc_go_q;
+  logic              desc_issue_q;
+  logic              desc_valid_q;
+  logic              desc_tag_q;
+  logic [2:0]        desc_bank_q;
+  logic [7:0]        desc_row_q;
   logic              half_q;
   logic [Banks-1:0]  select_low_q;
   logic [Banks-1:0]  select_high_q;
@@ -96,10 +119,10 @@ module pcon_rate_buffer #(
 
   // Keep the gate open one cycle ahead of every change of a gated register: an entry waiting in the FIFO, a write
   // waiting for its bank, black words owed, playback, a begin or flush from the regenerator, a held frame start no
-  // longer wanted, and the last data stage of a read.
+  // longer wanted, and the last data stages of a read.
   always_ff @(posedge clk) begin
     gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | pad_active_q | playing_q | video_begin | video_flush
-                     | (held_q & ~frame_wanted) | issue_q;
+                     | (held_q & ~frame_wanted) | issue_q | desc_go_q | desc_issue_q | desc_valid_q;
   end
 
   assign gate_enable = gate_enable_q;
@@ -121,6 +144,7 @@ module pcon_rate_buffer #(
   logic       read_go;
   logic       read_possible;
   logic       buffer_full;
+  logic       wr_desc;
   logic       write_blocked;
   logic       write_go;
 
@@ -136,14 +160,24 @@ module pcon_rate_buffer #(
   // and registers, so that the write, the FIFO pop and the write address do not wait for the late rd_issue.
   assign read_possible = rd_slot & rd_available_q;
 
-  // A word still being read counts as unread, so the writer never overtakes the reader
-  assign buffer_full   = playing_q & (wr_addr_q == (rd_ptr_q[12:1] ^ 12'h800));
-  assign write_blocked = (read_possible & (read_bank == write_bank)) | buffer_full;
+  // A word still being read counts as unread, so the writer never overtakes the reader. A frame start's first
+  // word follows the regenerator's pending set, written as a word of its own once no MSA is in the stages. The
+  // set under the reader may be overwritten once the regenerator holds it, because the reader steps over it, so
+  // that the sets cost no pixel room.
+  logic [11:0] written_distance;
+  logic        set_passable;
+
+  assign written_distance = wr_addr_q - rd_ptr_q[12:1];
+  assign set_passable     = desc_held & (rd_ptr_q == {desc_address, 1'b0});
+  assign buffer_full      = playing_q & (written_distance >= (set_passable ? 12'd2049 : 12'd2048));
+  assign wr_desc       = wr_pending_q & wr_first_q & ~wr_desc_done_q;
+  assign write_blocked = (read_possible & (read_bank == write_bank)) | buffer_full
+                         | (desc_go_q & (desc_bank_q == write_bank)) | (wr_desc & desc_hold);
   assign write_go      = wr_pending_q & ~write_blocked;
 
   // Pop only out of reset, when the holding register is free at this edge, no black words are owed and the gate
   // clocks it
-  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & write_blocked) & ~pad_active_q;
+  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & (write_blocked | wr_desc)) & ~pad_active_q;
 
   // Hold the pixel word until its bank is free
   always_ff @(posedge clk_gated) begin
@@ -151,10 +185,21 @@ module pcon_rate_buffer #(
       wr_pending_q <= 1'b0;
     end else if (rd_pop) begin
       wr_pending_q <= head_pixel;
-    end else if (write_go) begin
+    end else if (write_go && !wr_desc) begin
       wr_pending_q <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || rd_pop) begin
+      wr_desc_done_q <= 1'b0;
+    end else if (write_go && wr_desc) begin
+      wr_desc_done_q <= 1'b1;
+    end
+  end
+
+  // Tell the regenerator a cycle ahead that a set may be written, so that its gate is open for the bypass
+  assign desc_write_next = (rd_pop & head_pixel & head_tag[0]) | (wr_desc & ~write_go);
 
   // Clear the write data at an event, for the black words that a line end may owe
   always_ff @(posedge clk_gated) begin
@@ -183,7 +228,7 @@ module pcon_rate_buffer #(
   assign pad_stop_read = (pad_limited && read_bank >= write_bank) ? {1'b0, read_bank} : 4'd8;
   assign pad_stop      = (pad_stop_read < pad_stop_left) ? pad_stop_read : pad_stop_left;
   assign pad_span      = pad_stop - {1'b0, write_bank};
-  assign pad_go        = pad_active_q & ~(pad_limited & (read_bank == write_bank));
+  assign pad_go        = pad_active_q & ~(pad_limited & (read_bank == write_bank)) & ~desc_go_q;
 
   for (genvar i = 0; i < Banks; i++) begin : gen_pad
     assign pad_here[i] = pad_go & (4'(i) >= {1'b0, write_bank}) & (4'(i) < pad_stop);
@@ -262,7 +307,7 @@ module pcon_rate_buffer #(
   logic take_frame_start;
   logic forget_frame_start;
 
-  assign take_frame_start   = write_go & wr_first_q & ~video_begin & frame_wanted
+  assign take_frame_start   = write_go & wr_desc & ~video_begin & frame_wanted
                               & (video_flush | (~held_q & ~playing_q));
   assign forget_frame_start = (write_go | pad_go) & held_q & (fill_q >= 12'd2032);
 
@@ -285,12 +330,19 @@ module pcon_rate_buffer #(
   assign write_address = wr_addr_q;
   assign start_address = frame_start_q;
 
-  // Step the read pointer in half words
+  // Pass the set to the regenerator as it is written, for a frame start taken while stopped or for the next frame
+  // that the regenerator asks for
+  assign desc_bypass = take_frame_start
+                       | (write_go & wr_desc & playing_q & ~video_flush & desc_request & (wr_addr_q == desc_address));
+
+  // Step the read pointer in half words, over the set at each frame start with the frame's first line group
   always_ff @(posedge clk_gated) begin
     if (video_begin) begin
       rd_ptr_q <= {frame_start_q, 1'b0};
     end else if (read_go) begin
       rd_ptr_q <= rd_ptr_q + 13'd1;
+    end else if (rd_skip && playing_q) begin
+      rd_ptr_q <= rd_ptr_q + 13'd2;
     end
   end
 
@@ -298,10 +350,12 @@ module pcon_rate_buffer #(
   // goes on to the bank pins. After a write at least one half word is unread, after a read the count drops by one.
   logic none_unread;
   logic one_unread;
+  logic set_unread;
   logic available_next;
 
   assign none_unread = rd_ptr_q == {wr_addr_q, 1'b0};
   assign one_unread  = rd_ptr_q == {wr_addr_q, 1'b0} - 13'd1;
+  assign set_unread  = rd_ptr_q == {wr_addr_q, 1'b0} - 13'd2;
 
   always_comb begin
     if (video_flush) begin
@@ -312,6 +366,8 @@ module pcon_rate_buffer #(
       available_next = playing_q;
     end else if (read_go) begin
       available_next = ~one_unread;
+    end else if (rd_skip) begin
+      available_next = playing_q & ~set_unread;
     end else begin
       available_next = playing_q & ~none_unread;
     end
@@ -327,6 +383,36 @@ module pcon_rate_buffer #(
 
   assign rd_available = rd_available_q;
 
+  // Read the next frame's set for the regenerator once it is written, in a cycle that holds no read slot
+  logic [11:0] desc_distance;
+  logic        desc_try;
+
+  assign desc_distance    = desc_address - rd_ptr_q[12:1];
+  assign desc_try         = desc_request & playing_q & ~video_begin & ~video_flush & ~rd_slot_ahead
+                            & (desc_distance < written_distance) & ~desc_go_q & ~desc_issue_q & ~desc_valid_q;
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || video_flush) begin
+      desc_go_q    <= 1'b0;
+      desc_issue_q <= 1'b0;
+      desc_valid_q <= 1'b0;
+    end else begin
+      desc_go_q    <= desc_try;
+      desc_issue_q <= desc_go_q;
+      desc_valid_q <= desc_issue_q;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (desc_try) begin
+      desc_bank_q <= desc_address[2:0];
+      desc_row_q  <= desc_address[10:3];
+    end
+  end
+
+  assign desc_coming = desc_issue_q;
+  assign desc_valid  = desc_valid_q;
+
   // Open each bank clock a cycle ahead of any access that can reach the bank
   // The bank gates take a registered enable, because rd_issue arrives too late in the cycle for a gate enable. The
   // next write is known exactly, and black words open every bank. A read can follow only in a read slot with a word
@@ -338,7 +424,7 @@ module pcon_rate_buffer #(
   logic [2:0]       read_bank_step;
   logic [Banks-1:0] bank_open_q;
 
-  assign pending_next    = rd_pop ? head_pixel : (wr_pending_q & ~write_go);
+  assign pending_next    = rd_pop ? head_pixel : (wr_pending_q & ~(write_go & ~wr_desc));
   assign write_bank_next = write_bank + 3'(write_go);
   assign read_may_follow = rd_slot_ahead & ~video_flush & (video_begin | (playing_q & (write_go | ~none_unread)));
   assign read_bank_step  = read_bank + 3'(rd_ptr_q[0]);
@@ -350,7 +436,9 @@ module pcon_rate_buffer #(
       for (int i = 0; i < Banks; i++) begin
         bank_open_q[i] <= (pending_next & (write_bank_next == 3'(i))) | (rd_pop & head_pad) | pad_active_q |
                           (read_may_follow & (video_begin ? frame_start_q[2:0] == 3'(i)
-                                                          : (read_bank == 3'(i) | read_bank_step == 3'(i))));
+                                                          : (read_bank == 3'(i) | read_bank_step == 3'(i)
+                                                             | (rd_skip & (read_bank + 3'd1 == 3'(i)))))) |
+                          (desc_try & (desc_address[2:0] == 3'(i)));
       end
     end
   end
@@ -361,15 +449,21 @@ module pcon_rate_buffer #(
   logic [7:0]       bank_addr [Banks];
   logic [127:0]     bank_rdata [Banks];
 
+  logic [127:0] write_data;
+
+  assign write_data = wr_desc ? {7'd0, 1'b1, 3'd0, desc_set} : {8'd0, wr_data_q};
+
   for (genvar i = 0; i < Banks; i++) begin : gen_bank
     logic read_here;
+    logic desc_here;
     logic write_here;
 
     assign read_here    = read_go & (read_bank == 3'(i));
+    assign desc_here    = desc_go_q & (desc_bank_q == 3'(i));
     assign write_here   = (write_go & (write_bank == 3'(i))) | pad_here[i];
-    assign bank_ce[i]   = read_here | write_here;
+    assign bank_ce[i]   = read_here | desc_here | write_here;
     assign bank_we[i]   = write_here;
-    assign bank_addr[i] = read_here ? read_row : write_row;
+    assign bank_addr[i] = desc_here ? desc_row_q : read_here ? read_row : write_row;
 
     pcon_sram_256x128 u_bank (
       .clk          (clk_gated),
@@ -378,7 +472,7 @@ module pcon_rate_buffer #(
       .ce           (bank_ce[i]),
       .we           (bank_we[i]),
       .addr         (bank_addr[i]),
-      .wdata        ({8'd0, wr_data_q}),
+      .wdata        (write_data),
       .rdata        (bank_rdata[i])
     );
   end
@@ -395,6 +489,13 @@ module pcon_rate_buffer #(
   always_ff @(posedge clk_gated) begin
     if (read_go) begin
       half_q <= rd_ptr_q[0];
+    end
+    if (desc_go_q) begin
+      for (int i = 0; i < Banks; i++) begin
+        select_low_q[i]  <= desc_bank_q == 3'(i);
+        select_high_q[i] <= 1'b0;
+      end
+    end else if (read_go) begin
       for (int i = 0; i < Banks; i++) begin
         select_low_q[i]  <= (read_bank == 3'(i)) & (~SplitHalves | ~rd_ptr_q[0]);
         select_high_q[i] <= (read_bank == 3'(i)) & SplitHalves & rd_ptr_q[0];
@@ -431,6 +532,44 @@ module pcon_rate_buffer #(
 
   assign read_pixels = pair_pixels[0] | pair_pixels[1] | pair_pixels[2] | pair_pixels[3];
 
+  // Pick the set's tag from the spare bits, and below four pixels a cycle the set itself, which the pixel path
+  // is too narrow to carry
+  logic             read_tag;
+  logic [116:0]     read_set;
+
+  always_comb begin
+    read_tag = 1'b0;
+    read_set = '0;
+    for (int i = 0; i < Banks; i++) begin
+      read_tag = read_tag | (bank_rdata[i][120] & select_low_q[i]);
+      if (Width < 117) begin
+        read_set = read_set | (bank_rdata[i][116:0] & {117{select_low_q[i]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (desc_issue_q) begin
+      desc_tag_q <= read_tag;
+    end
+  end
+
+  assign desc_tag = desc_tag_q;
+
+  if (Width >= 117) begin : gen_set_shared
+    assign desc_data = rd_pixels_q[116:0];
+  end else begin : gen_set_own
+    logic [116:0] desc_data_q;
+
+    always_ff @(posedge clk_gated) begin
+      if (desc_issue_q) begin
+        desc_data_q <= read_set;
+      end
+    end
+
+    assign desc_data = desc_data_q;
+  end
+
   // Register stage 1
   always_ff @(posedge clk_gated) begin
     if (reset_q) begin
@@ -441,9 +580,11 @@ module pcon_rate_buffer #(
   end
 
   always_ff @(posedge clk_gated) begin
-    if (issue_q) begin
+    if (issue_q || (desc_issue_q && Width >= 117)) begin
       rd_pixels_q <= read_pixels;
-      rd_half_q   <= half_q;
+    end
+    if (issue_q) begin
+      rd_half_q <= half_q;
     end
   end
 
@@ -451,7 +592,26 @@ module pcon_rate_buffer #(
   assign rd_half       = rd_half_q;
   assign rd_data_valid = rd_data_valid_q;
 
+  // Count the sets held from the reader and from the due count to the writer
+  logic desc_written;
+
+  assign desc_written = write_go & wr_desc;
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      desc_stored_q <= '0;
+      desc_ahead_q  <= '0;
+    end else if (take_frame_start) begin
+      desc_stored_q <= 12'd1;
+      desc_ahead_q  <= 12'd1;
+    end else if (playing_q || held_q) begin
+      desc_stored_q <= desc_stored_q + 12'(desc_written) - 12'(rd_skip & playing_q);
+      desc_ahead_q  <= desc_ahead_q + 12'(desc_written) - 12'(video_begin | frame_applied);
+    end
+  end
+
   // Measure the fill. While waiting it counts from the held frame start, during playback from the read pointer.
+  // The space left counts every word, and the level leaves out the sets.
   logic [11:0] fill_base;
   logic [11:0] fill_count;
 
@@ -460,11 +620,14 @@ module pcon_rate_buffer #(
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      fill_q <= '0;
+      fill_q       <= '0;
+      fill_words_q <= '0;
     end else if (playing_q || held_q) begin
-      fill_q <= fill_count;
-    end else if (fill_q != '0) begin
-      fill_q <= '0;
+      fill_q       <= fill_count;
+      fill_words_q <= fill_count - desc_stored_q;
+    end else if (fill_q != '0 || fill_words_q != '0) begin
+      fill_q       <= '0;
+      fill_words_q <= '0;
     end
   end
 
@@ -485,7 +648,7 @@ module pcon_rate_buffer #(
   // pointer, because words that fell due in a tx_ready hold and are still unread say nothing of the stream's rate.
   logic [11:0] fill_ahead;
 
-  assign fill_ahead = wr_addr_q - due_address;
+  assign fill_ahead = wr_addr_q - due_address - desc_ahead_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -506,7 +669,7 @@ module pcon_rate_buffer #(
       fill_high_q      <= 1'b0;
     end else begin
       frame_buffered_q <= ~playing_q & held_q & ~video_begin & ~video_flush
-                          & (fill_q >= core_fill_target) & (fill_q < 12'd2016);
+                          & (fill_words_q >= core_fill_target) & (fill_q < 12'd2016);
       fill_high_q      <= (fill_q >= 12'd1536) | (core_fill_target >= 12'd1536);
     end
   end
@@ -526,7 +689,7 @@ module pcon_rate_buffer #(
   end
 
   assign frame_buffered = frame_buffered_q;
-  assign fill_level     = fill_q;
+  assign fill_level     = fill_words_q;
   assign fill_trim      = fill_trim_q;
   assign fill_high      = fill_high_q;
 
@@ -549,6 +712,8 @@ module pcon_rate_buffer #(
         else $error("read and black word in bank %0d at the same edge", read_bank);
       assert (!(write_go && pad_go))
         else $error("pixel word and black words written at the same edge");
+      assert (!(desc_go_q && read_go))
+        else $error("set read and pixel read at the same edge");
       assert ((bank_ce & ~bank_open_q) == '0)
         else $error("bank access with its clock gate closed (ce %b, open %b)", bank_ce, bank_open_q);
     end

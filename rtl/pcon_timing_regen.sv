@@ -17,9 +17,21 @@ module pcon_timing_regen (
 
   input  logic        frame_buffered,
   input  logic signed [5:0] fill_trim,
-  input  logic [11:0] write_address,
   input  logic [11:0] start_address,
   output logic [11:0] due_address,
+  output logic [116:0] desc_set,
+  output logic        desc_hold,
+  output logic [11:0] desc_address,
+  output logic        desc_request,
+  output logic        desc_held,
+  input  logic        desc_write_next,
+  input  logic        desc_bypass,
+  input  logic        desc_coming,
+  input  logic        desc_valid,
+  input  logic        desc_tag,
+  input  logic [116:0] desc_data,
+  output logic        frame_applied,
+  output logic        frame_late,
   output logic        trim_window,
   output logic        frame_wanted,
   output logic        video_begin,
@@ -99,33 +111,34 @@ module pcon_timing_regen (
   logic [23:0] msa_mvid_copy_q;
   logic [23:0] msa_nvid_copy_q;
 
-  // Changed sets waiting for their frames, with the stream position of each MSA
-  localparam int Waits = 4;
-  localparam int SetWidth = 145;
-
-  logic [2:0]          wait_count_q;
-  logic [1:0]          wait_head_q;
-  logic [1:0]          stage_slot_q;
-  logic                stage_push_q;
-  logic [SetWidth-1:0] wait_set_q [Waits];
-  logic [Waits-1:0]    wait_passed_q;
-  logic [Waits-1:0]    wait_next_q;
-  logic [11:0]         due_address_q;
-
-  // Pending and current stream parameters
+  // Pending parameters, which each frame start in the rate buffer carries, and those of the next frame
   logic        pend_valid_q;
   logic [23:0] pend_m_q;
   logic [23:0] pend_n_q;
   logic [13:0] pend_step_q;
-  logic [13:0] pend_hwidth_q;
+  logic [11:0] pend_wa_q;
   logic [11:0] pend_wpl_minus_one_q;
-  logic [11:0] pend_wpl_minus_two_q;
-  logic        pend_wpl_is_one_q;
   logic [1:0]  pend_htotal_rest_q;
-  logic [11:0] pend_wa_minus_one_q;
   logic [13:0] pend_vtotal_minus_two_q;
-  logic        pend_vtotal_is_one_q;
   logic [13:0] pend_vheight_minus_one_q;
+  logic        next_loaded_q;
+  logic        next_valid_q;
+  logic [23:0] next_m_q;
+  logic [23:0] next_n_q;
+  logic [13:0] next_step_q;
+  logic [11:0] next_wa_q;
+  logic [11:0] next_wpl_minus_one_q;
+  logic        next_wpl_is_one_q;
+  logic [1:0]  next_htotal_rest_q;
+  logic [13:0] next_vtotal_minus_two_q;
+  logic        next_vtotal_is_one_q;
+  logic [13:0] next_vheight_minus_one_q;
+  logic        desc_known_q;
+  logic [11:0] desc_address_q;
+  logic        frame_late_q;
+  logic [11:0] due_address_q;
+
+  // Current stream parameters
   logic [13:0] cur_hwidth_q;
   logic [11:0] cur_wpl_minus_one_q;
   logic [11:0] cur_wpl_minus_two_q;
@@ -202,23 +215,21 @@ module pcon_timing_regen (
   logic flush_now;
   logic running;
   logic msa_change;
-  logic change_reached;
-  logic next_valid;
-  logic wait_push;
-  logic wait_overflow;
+  logic frame_next;
 
   assign msa_busy   = s1_valid_q | s2_valid_q | s3_valid_q | s4_valid_q;
   assign stop_event = event_valid & (event_bits[3] | event_bits[4]);
   assign running    = state_q == Active;
-  assign frame_stop = running & wrap_q & line_end_q & frame_end_q & ~next_valid & change_reached;
+  assign frame_next = running & wrap_q & line_end_q & frame_end_q;
+  assign frame_stop = frame_next & ~(next_loaded_q & next_valid_q);
 
   assign stop_now  = (state_q != Idle)
                      & (stop_event | underflow | line_overflow | link_in_reset_core | ~core_video_enable
-                        | frame_stop | wait_overflow);
+                        | frame_stop);
   assign stream_ready = (state_q == Idle) & pend_valid_q & core_video_enable & core_config_valid
                         & ~link_in_reset_core;
-  assign begin_now    = stream_ready & frame_buffered & ~msa_busy & ~stop_event & ~video_flush_q & video_request_q
-                        & packer_ready;
+  assign begin_now    = stream_ready & frame_buffered & next_loaded_q & next_valid_q & ~msa_busy & ~stop_event
+                        & ~video_flush_q & video_request_q & packer_ready;
   assign flush_now    = stop_now | ((state_q == Idle) & (stop_event | link_in_reset_core | (msa_change & ~begin_now)));
 
   // Ask the packer for its datapath and hold line 0 back until it answers, because with short lines a second line
@@ -286,7 +297,7 @@ module pcon_timing_regen (
   // Open the gate one cycle ahead of every change of a gated register
   always_ff @(posedge clk) begin
     gate_enable_q <= ~rst_n | reset_q | (state_q != Idle) | begin_now | flush_now | link_in_reset_core
-                     | event_valid | msa_busy;
+                     | event_valid | msa_busy | desc_write_next | desc_coming;
   end
 
   assign gate_enable = gate_enable_q;
@@ -451,20 +462,22 @@ module pcon_timing_regen (
       pend_m_q                 <= calc_m_q[23:0];
       pend_n_q                 <= calc_n_q[23:0];
       pend_step_q              <= calc_step_q;
-      pend_hwidth_q            <= msa_hwidth_copy_q;
+      pend_wa_q                <= msa_hwidth_copy_q[13:2];
       pend_wpl_minus_one_q     <= msa_words_per_line_q - 12'd1;
-      pend_wpl_minus_two_q     <= msa_words_per_line_q - 12'd2;
-      pend_wpl_is_one_q        <= msa_words_per_line_q == 12'd1;
       pend_htotal_rest_q       <= msa_htotal_rest_q;
-      pend_wa_minus_one_q      <= msa_hwidth_copy_q[13:2] - 12'd1;
       pend_vtotal_minus_two_q  <= msa_vtotal_copy_q - 14'd2;
-      pend_vtotal_is_one_q     <= msa_vtotal_copy_q == 14'd1;
       pend_vheight_minus_one_q <= msa_vheight_copy_q - 14'd1;
     end
   end
 
-  // Mark where in the stream an MSA changes the pending set. The copies still hold the MSA before it, whose stages
-  // have finished, and the rate buffer has written every word sent ahead of it and none after it.
+  // Hand the pending set to the rate buffer, which writes it ahead of each frame start and holds that write while
+  // an MSA is in the stages
+  assign desc_set  = {pend_valid_q, pend_m_q, pend_n_q, pend_step_q, pend_wa_q, pend_wpl_minus_one_q,
+                      pend_htotal_rest_q, pend_vtotal_minus_two_q, pend_vheight_minus_one_q};
+  assign desc_hold = msa_busy;
+
+  // Find an MSA that changes the pending set, which drops a frame start held while stopped. The copies still hold
+  // the MSA before it, whose stages have finished.
   logic msa_same;
 
   assign msa_same   = pend_valid_q & event_bits[0] & shape_ok
@@ -483,147 +496,98 @@ module pcon_timing_regen (
   assign fire       = running & wrap_q;
   assign emit       = fire & ~stop_now;
   assign frame_wrap = fire & line_end_q & frame_end_q;
+  assign apply      = frame_wrap & next_loaded_q;
 
-  // Count the words due from the frame start that video began on
+  // Count the words due, skipping the set that heads each frame
   logic [11:0] due_address_next;
 
-  assign due_address_next = video_begin_q ? start_address : due_address_q + 12'(fire & due_q);
+  assign due_address_next = video_begin_q ? start_address + 12'd1 : due_address_q + 12'(fire & due_q) + 12'(apply);
 
   always_ff @(posedge clk_gated) begin
-    if (video_begin_q || (fire && due_q)) begin
+    if (video_begin_q || (fire && due_q) || apply) begin
       due_address_q <= due_address_next;
     end
   end
 
   assign due_address = due_address_q;
 
-  // Queue each changed set until the regenerated frames reach the word that followed its MSA, however many changes
-  // the rate buffer holds. The mark is taken at the commit, because the rate buffer writes on while the stages run,
-  // and the set follows from the last stage. A change while stopped is not queued, since video begin takes the
-  // newest set. A change beyond the queue's depth stops the video, which begins again with that set.
-  logic [1:0]          wait_tail;
-  logic                wait_pop;
-  logic [SetWidth-1:0] stage_set;
-  logic [SetWidth-1:0] head_set;
-  logic [SetWidth-1:0] next_set;
-  logic                head_loading;
+  // Take the next frame's set from the rate buffer, as it is written or by a read once it is
+  // The set of a frame start held while stopped comes with its write, so that video begins with that frame's own
+  // values. While video runs, the next frame's set is asked for from the start of the last active line, whose end
+  // places it.
+  logic [116:0] desc_source;
+  logic         desc_load;
 
-  assign wait_tail     = wait_head_q + wait_count_q[1:0];
-  assign wait_push     = msa_change & ((state_q != Idle) | begin_now);
-  assign wait_pop      = apply & (wait_count_q != 3'd0);
-  assign wait_overflow = wait_push & (wait_count_q == 3'(Waits)) & ~wait_pop;
+  assign desc_load   = desc_bypass | desc_valid;
+  assign desc_source = desc_bypass ? desc_set : {desc_data[116] & desc_tag, desc_data[115:0]};
+
+  always_ff @(posedge clk_gated) begin
+    if (desc_load) begin
+      {next_valid_q, next_m_q, next_n_q, next_step_q, next_wa_q, next_wpl_minus_one_q, next_htotal_rest_q,
+       next_vtotal_minus_two_q, next_vheight_minus_one_q} <= desc_source;
+      next_wpl_is_one_q    <= desc_source[41:30] == 12'd0;
+      next_vtotal_is_one_q <= desc_source[27:14] == 14'h3FFF;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (reset_q || stop_now || ((state_q == Idle) && !begin_now)) begin
-      wait_count_q <= '0;
-      wait_head_q  <= '0;
+    if (reset_q) begin
+      next_loaded_q <= 1'b0;
+    end else if (desc_load) begin
+      next_loaded_q <= 1'b1;
+    end else if (video_begin_q || apply || video_flush_q) begin
+      next_loaded_q <= 1'b0;
+    end
+  end
+
+  logic last_active_next;
+
+  assign last_active_next = fire & line_end_q & ~frame_end_q & active_line_q
+                            & ((line_q + 14'd1) == cur_vheight_minus_one_q);
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      desc_known_q <= 1'b0;
+    end else if (video_begin_q || apply) begin
+      desc_known_q   <= next_vheight_minus_one_q == 14'd0;
+      desc_address_q <= due_address_next + next_wa_q;
+    end else if (last_active_next) begin
+      desc_known_q   <= 1'b1;
+      desc_address_q <= due_address_next + cur_hwidth_q[13:2];
+    end
+  end
+
+  assign desc_address  = desc_address_q;
+  assign desc_request  = (state_q != Idle) & desc_known_q & ~next_loaded_q;
+  assign desc_held     = next_loaded_q;
+  assign frame_applied = apply;
+
+  // Report a frame whose set was not in the rate buffer at its regenerated start as an underflow
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      frame_late_q <= 1'b0;
     end else begin
-      wait_count_q <= wait_count_q + 3'(wait_push) - 3'(wait_pop);
-      wait_head_q  <= wait_head_q + 2'(wait_pop);
+      frame_late_q <= frame_next & ~next_loaded_q;
     end
   end
 
+  assign frame_late = frame_late_q;
+
+  // Take the next set at video begin and at the regenerated frame start that it describes
   always_ff @(posedge clk_gated) begin
-    if (msa_commit) begin
-      stage_slot_q <= wait_tail;
-      stage_push_q <= wait_push & ~wait_overflow;
-    end
-  end
-
-  assign stage_set = {calc_ok_q & (calc_m_top_q < {1'b0, calc_n_q[23:0]}), calc_m_q[23:0], calc_n_q[23:0],
-                      calc_step_q, msa_hwidth_copy_q, msa_words_per_line_q - 12'd1, msa_words_per_line_q - 12'd2,
-                      msa_words_per_line_q == 12'd1, msa_htotal_rest_q, msa_hwidth_copy_q[13:2] - 12'd1,
-                      msa_vtotal_copy_q - 14'd2, msa_vtotal_copy_q == 14'd1, msa_vheight_copy_q - 14'd1};
-
-  for (genvar slot = 0; slot < Waits; slot++) begin : gen_wait
-    logic [11:0] distance;
-    logic        marking;
-
-    // Store the set and the mark
-    assign marking = wait_push & (wait_tail == 2'(slot));
-
-    always_ff @(posedge clk_gated) begin
-      if (s4_valid_q && stage_push_q && stage_slot_q == 2'(slot)) begin
-        wait_set_q[slot] <= stage_set;
-      end
-    end
-
-    logic [11:0] mark_q;
-
-    always_ff @(posedge clk_gated) begin
-      if (marking) begin
-        mark_q <= write_address;
-      end
-    end
-
-    // Flag the mark from the next count, so that a frame start right after the last word due sees it
-    // The distance to a new mark is formed apart, so that the mark's load stays a plain enable that synthesis gates.
-    assign distance = marking ? write_address - due_address_next : mark_q - due_address_next;
-
-    always_ff @(posedge clk_gated) begin
-      wait_passed_q[slot] <= (wait_passed_q[slot] & ~marking) | (distance == 12'd0);
-      wait_next_q[slot]   <= distance == 12'd1;
-    end
-  end
-
-  // Take the head set at the frame wrap that follows its mark, once the stages have stored it
-  assign head_set       = wait_set_q[wait_head_q];
-  assign head_loading   = msa_busy & stage_push_q & (stage_slot_q == wait_head_q);
-  assign change_reached = (wait_count_q == 3'd0)
-                          | (~head_loading & (wait_passed_q[wait_head_q] | (due_q & wait_next_q[wait_head_q])));
-  assign apply          = frame_wrap & change_reached;
-
-  // Pick the set that the next apply takes, the pending set when no change waits
-  logic [23:0] next_m;
-  logic [23:0] next_n;
-  logic [13:0] next_step;
-  logic [13:0] next_hwidth;
-  logic [11:0] next_wpl_minus_one;
-  logic [11:0] next_wpl_minus_two;
-  logic        next_wpl_is_one_set;
-  logic [1:0]  next_htotal_rest_set;
-  logic [11:0] next_wa_minus_one;
-  logic [13:0] next_vtotal_minus_two;
-  logic        next_vtotal_is_one_set;
-  logic [13:0] next_vheight_minus_one;
-
-  assign next_set = (wait_count_q != 3'd0) ? head_set
-                    : {pend_valid_q, pend_m_q, pend_n_q, pend_step_q, pend_hwidth_q, pend_wpl_minus_one_q,
-                       pend_wpl_minus_two_q, pend_wpl_is_one_q, pend_htotal_rest_q, pend_wa_minus_one_q,
-                       pend_vtotal_minus_two_q, pend_vtotal_is_one_q, pend_vheight_minus_one_q};
-
-  assign {next_valid, next_m, next_n, next_step, next_hwidth, next_wpl_minus_one, next_wpl_minus_two,
-          next_wpl_is_one_set, next_htotal_rest_set, next_wa_minus_one, next_vtotal_minus_two, next_vtotal_is_one_set,
-          next_vheight_minus_one} = next_set;
-
-  // Take the pending parameters at video begin and the next set at the regenerated frame start that it describes
-  always_ff @(posedge clk_gated) begin
-    if (video_begin_q) begin
-      cur_hwidth_q            <= pend_hwidth_q;
-      cur_wpl_minus_one_q     <= pend_wpl_minus_one_q;
-      cur_wpl_minus_two_q     <= pend_wpl_minus_two_q;
-      cur_wpl_is_one_q        <= pend_wpl_is_one_q;
-      cur_htotal_rest_q       <= pend_htotal_rest_q;
-      cur_wa_minus_one_q      <= pend_wa_minus_one_q;
-      cur_vtotal_minus_two_q  <= pend_vtotal_minus_two_q;
-      cur_vtotal_is_one_q     <= pend_vtotal_is_one_q;
-      cur_vheight_minus_one_q <= pend_vheight_minus_one_q;
-      base_q                  <= pend_m_q;
-      n_q                     <= pend_n_q;
-      step_q                  <= pend_step_q;
-    end else if (apply) begin
-      cur_hwidth_q            <= next_hwidth;
-      cur_wpl_minus_one_q     <= next_wpl_minus_one;
-      cur_wpl_minus_two_q     <= next_wpl_minus_two;
-      cur_wpl_is_one_q        <= next_wpl_is_one_set;
-      cur_htotal_rest_q       <= next_htotal_rest_set;
-      cur_wa_minus_one_q      <= next_wa_minus_one;
-      cur_vtotal_minus_two_q  <= next_vtotal_minus_two;
-      cur_vtotal_is_one_q     <= next_vtotal_is_one_set;
-      cur_vheight_minus_one_q <= next_vheight_minus_one;
-      base_q                  <= next_m;
-      n_q                     <= next_n;
-      step_q                  <= next_step;
+    if (video_begin_q || apply) begin
+      cur_hwidth_q            <= {next_wa_q, 2'b00};
+      cur_wpl_minus_one_q     <= next_wpl_minus_one_q;
+      cur_wpl_minus_two_q     <= next_wpl_minus_one_q - 12'd1;
+      cur_wpl_is_one_q        <= next_wpl_is_one_q;
+      cur_htotal_rest_q       <= next_htotal_rest_q;
+      cur_wa_minus_one_q      <= next_wa_q - 12'd1;
+      cur_vtotal_minus_two_q  <= next_vtotal_minus_two_q;
+      cur_vtotal_is_one_q     <= next_vtotal_is_one_q;
+      cur_vheight_minus_one_q <= next_vheight_minus_one_q;
+      base_q                  <= next_m_q;
+      n_q                     <= next_n_q;
+      step_q                  <= next_step_q;
     end
   end
 
@@ -633,7 +597,7 @@ module pcon_timing_regen (
       n_changed_q      <= 1'b0;
       n_changed_late_q <= 1'b0;
     end else begin
-      n_changed_q      <= apply & (next_n != n_q);
+      n_changed_q      <= apply & (next_n_q != n_q);
       n_changed_late_q <= n_changed_q;
     end
   end
@@ -798,28 +762,22 @@ module pcon_timing_regen (
   // htotal / 4 wraps, one more while the pixels carried over from earlier lines are fewer than htotal mod 4.
   logic [1:0] excess_next;
   logic       long_next_line;
-  logic [1:0] next_htotal_rest;
-  logic       next_wpl_is_one;
-  logic       next_vtotal_is_one;
   logic       long_next_frame;
 
   assign excess_next        = excess_q - cur_htotal_rest_q;
   assign long_next_line     = cur_htotal_rest_q > excess_next;
-  assign next_htotal_rest   = change_reached ? next_htotal_rest_set : cur_htotal_rest_q;
-  assign next_wpl_is_one    = change_reached ? next_wpl_is_one_set : cur_wpl_is_one_q;
-  assign next_vtotal_is_one = change_reached ? next_vtotal_is_one_set : cur_vtotal_is_one_q;
-  assign long_next_frame    = next_htotal_rest > excess_next;
+  assign long_next_frame    = next_htotal_rest_q > excess_next;
 
   always_ff @(posedge clk_gated) begin
     if (video_begin_q) begin
       word_q        <= '0;
       line_q        <= '0;
       excess_q      <= '0;
-      long_line_q   <= pend_htotal_rest_q != 2'd0;
+      long_line_q   <= next_htotal_rest_q != 2'd0;
       line_start_q  <= 1'b1;
       first_line_q  <= 1'b1;
-      line_end_q    <= pend_wpl_is_one_q & (pend_htotal_rest_q == 2'd0);
-      frame_end_q   <= pend_vtotal_is_one_q;
+      line_end_q    <= next_wpl_is_one_q & (next_htotal_rest_q == 2'd0);
+      frame_end_q   <= next_vtotal_is_one_q;
       active_line_q <= 1'b1;
       due_q         <= 1'b1;
     end else if (fire) begin
@@ -831,8 +789,8 @@ module pcon_timing_regen (
           line_q        <= '0;
           long_line_q   <= long_next_frame;
           first_line_q  <= 1'b1;
-          line_end_q    <= next_wpl_is_one & ~long_next_frame;
-          frame_end_q   <= next_vtotal_is_one;
+          line_end_q    <= next_wpl_is_one_q & ~long_next_frame;
+          frame_end_q   <= next_vtotal_is_one_q;
           active_line_q <= 1'b1;
           due_q         <= 1'b1;
         end else begin
@@ -898,7 +856,7 @@ module pcon_timing_regen (
       rate_steady_q <= 1'b0;
     end else begin
       wrap_out_q    <= emit;
-      rate_steady_q <= running & ~(apply & ((next_n != n_q) | (next_m != base_q)));
+      rate_steady_q <= running & ~(apply & ((next_n_q != n_q) | (next_m_q != base_q)));
     end
   end
 
