@@ -278,9 +278,11 @@ that write while an MSA is in the arithmetic's stages. The regenerator counts th
 over the set word at each regenerated frame start. From the start of a frame's last active line it knows where the
 next frame's set lies, and it asks the rate buffer for it. If the set is written after the request, the rate buffer
 passes it over as it writes it. If it was written before, the rate buffer reads it in a cycle that holds no read
-slot of the packer. The set is taken at the frame's regenerated start, and a frame whose set has not arrived by
-then stops the video as an underflow. The packer's reader steps over the set word with the frame's first line
-group, by which time every word of the frame before has been read. While the regenerator holds the set under the
+slot of the packer. The set is taken at the frame's regenerated start. A stream within the fill rules has written
+it by then, and a frame whose set has not arrived, as at the end of a stream, starts with the values of the frame
+before, so that a read of its missing words is an underflow as before. The packer's reader steps over the set word
+with the frame's first line group, by which time every word of the frame before has been read, or once the set is
+written if it is not yet. While the regenerator holds the set under the
 reader, the writer may overwrite that word, so the set words take no room from a full buffer of pixels. A frame
 start held while video is stopped passes its set to the regenerator as it is written, and video begins with that
 set. While stopped, a change releases the held frame start, so that video begins on a frame sent after the MSA. The

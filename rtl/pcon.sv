@@ -193,7 +193,6 @@ module pcon #(
   logic [11:0] fill_level;
   logic [19:0] audio_cts;
   logic        underflow;
-  logic        frame_late;
   logic        line_overflow;
   logic        audio_overflow_event;
 
@@ -231,7 +230,7 @@ module pcon #(
     .stream_active        (stream_active),
     .fill_level           (fill_level),
     .audio_cts            (audio_cts),
-    .underflow_event      (underflow | frame_late),
+    .underflow_event      (underflow),
     .audio_overflow_event (audio_overflow_event),
     .line_overflow_event  (line_overflow)
   );
@@ -387,7 +386,6 @@ module pcon #(
     .desc_tag           (desc_tag),
     .desc_data          (desc_data),
     .frame_applied      (frame_applied),
-    .frame_late         (frame_late),
     .trim_window        (trim_window),
     .frame_wanted       (frame_wanted),
     .video_begin        (video_begin),

@@ -67,6 +67,7 @@ module pcon_rate_buffer #(
   logic         wr_pending_q;
   logic         wr_first_q;
   logic         wr_desc_done_q;
+  logic         skip_pending_q;
   logic         pad_active_q;
   logic [11:0]  pad_left_q;
   logic [119:0] wr_data_q;
@@ -335,13 +336,28 @@ module pcon_rate_buffer #(
   assign desc_bypass = take_frame_start
                        | (write_go & wr_desc & playing_q & ~video_flush & desc_request & (wr_addr_q == desc_address));
 
-  // Step the read pointer in half words, over the set at each frame start with the frame's first line group
+  // Step the read pointer in half words, over the set at each frame start with the frame's first line group. A set
+  // not yet written is stepped over once it is, and until then nothing is unread.
+  logic skip_wanted;
+  logic skip_go;
+
+  assign skip_wanted = (rd_skip | skip_pending_q) & playing_q;
+  assign skip_go     = skip_wanted & (rd_ptr_q != {wr_addr_q, 1'b0});
+
+  always_ff @(posedge clk_gated) begin
+    if (reset_q || video_begin || video_flush) begin
+      skip_pending_q <= 1'b0;
+    end else begin
+      skip_pending_q <= skip_wanted & ~skip_go;
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (video_begin) begin
       rd_ptr_q <= {frame_start_q, 1'b0};
     end else if (read_go) begin
       rd_ptr_q <= rd_ptr_q + 13'd1;
-    end else if (rd_skip && playing_q) begin
+    end else if (skip_go) begin
       rd_ptr_q <= rd_ptr_q + 13'd2;
     end
   end
@@ -362,12 +378,14 @@ module pcon_rate_buffer #(
       available_next = 1'b0;
     end else if (video_begin) begin
       available_next = write_go | (wr_addr_q != frame_start_q);
+    end else if (skip_go) begin
+      available_next = write_go | pad_go | ~set_unread;
+    end else if (skip_wanted) begin
+      available_next = 1'b0;
     end else if (write_go || pad_go) begin
       available_next = playing_q;
     end else if (read_go) begin
       available_next = ~one_unread;
-    end else if (rd_skip) begin
-      available_next = playing_q & ~set_unread;
     end else begin
       available_next = playing_q & ~none_unread;
     end
@@ -437,7 +455,7 @@ module pcon_rate_buffer #(
         bank_open_q[i] <= (pending_next & (write_bank_next == 3'(i))) | (rd_pop & head_pad) | pad_active_q |
                           (read_may_follow & (video_begin ? frame_start_q[2:0] == 3'(i)
                                                           : (read_bank == 3'(i) | read_bank_step == 3'(i)
-                                                             | (rd_skip & (read_bank + 3'd1 == 3'(i)))))) |
+                                                             | (skip_go & (read_bank + 3'd1 == 3'(i)))))) |
                           (desc_try & (desc_address[2:0] == 3'(i)));
       end
     end
@@ -605,7 +623,7 @@ module pcon_rate_buffer #(
       desc_stored_q <= 12'd1;
       desc_ahead_q  <= 12'd1;
     end else if (playing_q || held_q) begin
-      desc_stored_q <= desc_stored_q + 12'(desc_written) - 12'(rd_skip & playing_q);
+      desc_stored_q <= desc_stored_q + 12'(desc_written) - 12'(skip_go);
       desc_ahead_q  <= desc_ahead_q + 12'(desc_written) - 12'(video_begin | frame_applied);
     end
   end
@@ -698,7 +716,7 @@ module pcon_rate_buffer #(
     if (!reset_q) begin
       assert (!rd_issue || rd_available)
         else $error("rate buffer read issued with no unread half word");
-      assert (rd_available == (playing_q && rd_ptr_q != {wr_addr_q, 1'b0}))
+      assert (rd_available == (playing_q && rd_ptr_q != {wr_addr_q, 1'b0} && !skip_pending_q))
         else $error("rd_available differs from the pointers");
       assert (!video_begin || held_q)
         else $error("video begin without a held frame start");

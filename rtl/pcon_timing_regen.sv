@@ -31,7 +31,6 @@ module pcon_timing_regen (
   input  logic        desc_tag,
   input  logic [116:0] desc_data,
   output logic        frame_applied,
-  output logic        frame_late,
   output logic        trim_window,
   output logic        frame_wanted,
   output logic        video_begin,
@@ -135,7 +134,6 @@ module pcon_timing_regen (
   logic [13:0] next_vheight_minus_one_q;
   logic        desc_known_q;
   logic [11:0] desc_address_q;
-  logic        frame_late_q;
   logic [11:0] due_address_q;
 
   // Current stream parameters
@@ -221,7 +219,7 @@ module pcon_timing_regen (
   assign stop_event = event_valid & (event_bits[3] | event_bits[4]);
   assign running    = state_q == Active;
   assign frame_next = running & wrap_q & line_end_q & frame_end_q;
-  assign frame_stop = frame_next & ~(next_loaded_q & next_valid_q);
+  assign frame_stop = frame_next & next_loaded_q & ~next_valid_q;
 
   assign stop_now  = (state_q != Idle)
                      & (stop_event | underflow | line_overflow | link_in_reset_core | ~core_video_enable
@@ -496,7 +494,7 @@ module pcon_timing_regen (
   assign fire       = running & wrap_q;
   assign emit       = fire & ~stop_now;
   assign frame_wrap = fire & line_end_q & frame_end_q;
-  assign apply      = frame_wrap & next_loaded_q;
+  assign apply      = frame_wrap;
 
   // Count the words due, skipping the set that heads each frame
   logic [11:0] due_address_next;
@@ -514,7 +512,9 @@ module pcon_timing_regen (
   // Take the next frame's set from the rate buffer, as it is written or by a read once it is
   // The set of a frame start held while stopped comes with its write, so that video begins with that frame's own
   // values. While video runs, the next frame's set is asked for from the start of the last active line, whose end
-  // places it.
+  // places it. A stream within the fill rules has written it by the regenerated frame start. A frame whose set has
+  // not arrived then, as at the end of a stream, starts with the values of the frame before, as when no MSA
+  // changes them, and a read of its missing words is an underflow.
   logic [116:0] desc_source;
   logic         desc_load;
 
@@ -561,17 +561,6 @@ module pcon_timing_regen (
   assign desc_request  = (state_q != Idle) & desc_known_q & ~next_loaded_q;
   assign desc_held     = next_loaded_q;
   assign frame_applied = apply;
-
-  // Report a frame whose set was not in the rate buffer at its regenerated start as an underflow
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      frame_late_q <= 1'b0;
-    end else begin
-      frame_late_q <= frame_next & ~next_loaded_q;
-    end
-  end
-
-  assign frame_late = frame_late_q;
 
   // Take the next set at video begin and at the regenerated frame start that it describes
   always_ff @(posedge clk_gated) begin
