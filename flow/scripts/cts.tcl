@@ -846,6 +846,10 @@ detailed_placement
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# Order each scan chain by clock leaf, so that its stages need no hold buffer
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # Repair setup and hold on the real tree
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
