@@ -954,6 +954,121 @@ def run_msa_queue_cycle():
     return g
 
 
+# Frames of 16 x 3 of 24 x 4 at 600 MHz until video begins at FILL_TARGET 1,024, then 200 frames that each change the
+# format, in a cycle of eight small formats from 4 to 16 pixels wide and 1 to 3 lines high, two of them with no
+# vertical blanking, at pixel clocks from 250 to 700 MHz. The video lags the stream by about 11,000 link cycles, and
+# the changed frames last 76 link cycles on average, so well over a hundred changes wait in the rate buffer at once,
+# some of them frames of a single word. A last frame of the first format follows.
+MSA_MANY_FIRST = dict(pixel_mhz=600, htotal=24, hwidth=16, vtotal=4, vheight=3)
+MSA_MANY_FORMATS = [dict(pixel_mhz=300, htotal=8, hwidth=4, vtotal=2, vheight=1),
+                    dict(pixel_mhz=450, htotal=12, hwidth=8, vtotal=4, vheight=2),
+                    dict(pixel_mhz=500, htotal=16, hwidth=12, vtotal=2, vheight=1),
+                    dict(pixel_mhz=700, htotal=24, hwidth=16, vtotal=3, vheight=2),
+                    dict(pixel_mhz=250, htotal=8, hwidth=4, vtotal=4, vheight=3),
+                    dict(pixel_mhz=600, htotal=24, hwidth=4, vtotal=2, vheight=2),
+                    dict(pixel_mhz=650, htotal=28, hwidth=8, vtotal=3, vheight=3),
+                    dict(pixel_mhz=540, htotal=24, hwidth=16, vtotal=2, vheight=1)]
+
+
+def run_msa_queue_many():
+    g = ProbeGenerator("msa_queue_many", 139)
+    gc.setup(g, fill_target=1024, frl=0x1C, pcs_n=48)
+    g.restart_timeline()
+    first = gc.small_mode(**MSA_MANY_FIRST)
+    formats = [gc.small_mode(**fields) for fields in MSA_MANY_FORMATS]
+    for mode in [first] * 90 + [formats[index % len(formats)] for index in range(200)] + [first]:
+        g.mode = mode
+        g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+        g.frame(msa=False)
+    blank_until_sent(g, first, 1024)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(1024) + 4000)
+    return g
+
+
+# Frames with no vertical blanking or one line of it, at pixel clocks from 500 to 1,000 MHz and a line period of
+# 120 ns. Video begins at FILL_TARGET 16 on the first frame, and FILL_TARGET is written to 42, the least for these
+# formats, in the next one, so that the fill sits at the low edge of the fill monitor's band. Each of the next 96
+# frames changes the format. The formats with a blanking line have the first one's 24 ns of horizontal blanking, so
+# that their values reach the rate buffer, with their first word, as late against their regenerated frame start as
+# the fill allows.
+MSA_TIGHT_FIRST = dict(pixel_mhz=1000, htotal=120, hwidth=96, vtotal=3, vheight=2)
+MSA_TIGHT_FORMATS = [dict(pixel_mhz=750, htotal=90, hwidth=72, vtotal=3, vheight=2),
+                     dict(pixel_mhz=500, htotal=60, hwidth=48, vtotal=2, vheight=1),
+                     dict(pixel_mhz=800, htotal=96, hwidth=64, vtotal=3, vheight=3),
+                     dict(pixel_mhz=625, htotal=75, hwidth=60, vtotal=2, vheight=1),
+                     dict(pixel_mhz=1000, htotal=120, hwidth=88, vtotal=2, vheight=2),
+                     MSA_TIGHT_FIRST]
+
+
+# Least FILL_TARGET of a format whose pixel data runs at most a word behind an even spread
+def least_fill_target(mode):
+    band = 32 + Fraction(21 * mode.htotal, 4096) + Fraction((mode.vtotal - mode.vheight) * mode.htotal, 8192)
+    return math.floor(Fraction(min(mode.hwidth, mode.htotal - mode.hwidth), 4) + band + 1) + 1
+
+
+def run_msa_queue_tight():
+    g = ProbeGenerator("msa_queue_tight", 149)
+    first = gc.small_mode(**MSA_TIGHT_FIRST)
+    formats = [gc.small_mode(**fields) for fields in MSA_TIGHT_FORMATS]
+    target = max(least_fill_target(mode) for mode in formats)
+    gc.setup(g, fill_target=16, frl=0x1C, pcs_n=48)
+    g.restart_timeline()
+
+    # Raise the target once video runs
+    def raise_target():
+        g.note("fill_target_%d" % target)
+        g.queue_write(pm.REG_FILL_TARGET, target)
+        return "continue"
+    for index, mode in enumerate([first] * 3 + [formats[index % len(formats)] for index in range(96)]):
+        g.mode = mode
+        g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+        g.frame(msa=False, interrupt=(1, 0, raise_target) if index == 1 else None)
+    blank_until_sent(g, first, target)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(target) + 4000)
+    return g
+
+
+# One-line frames of 1.48 to 1.6 us at 12 Gbit/s on three lanes (PCS step 36) and FILL_TARGET 512, where video lags
+# the stream by about eight frames. After twelve frames of 256 x 1 of 640 x 1 at 400 MHz each of 80 frames changes
+# the format, in a cycle of five formats from 128 to 384 pixels wide, and a last frame of the first format follows.
+# tx_ready is held from a random data cycle of every fourth changed frame from the fifth on, 19 holds of 3,150 core
+# cycles, the least bound of the five formats less the pattern's own low cycles on either side. A hold outlasts a
+# line, so each one covers a regenerated frame start while changes wait.
+MSA_HOLD_FORMATS = [dict(pixel_mhz=400, htotal=640, hwidth=256, vtotal=1, vheight=1),
+                    dict(pixel_mhz=480, htotal=720, hwidth=320, vtotal=1, vheight=1),
+                    dict(pixel_mhz=350, htotal=560, hwidth=192, vtotal=1, vheight=1),
+                    dict(pixel_mhz=540, htotal=800, hwidth=384, vtotal=1, vheight=1),
+                    dict(pixel_mhz=300, htotal=480, hwidth=128, vtotal=1, vheight=1)]
+
+
+def run_msa_queue_hold():
+    g = ProbeGenerator("msa_queue_hold", 157, pcs_n=36)
+    gc.setup(g, fill_target=512, frl=0x0C, pcs_n=36)
+    g.restart_timeline()
+    formats = [gc.small_mode(**fields) for fields in MSA_HOLD_FORMATS]
+    bound = min(pm.ready_hold_bound(mode.htotal, mode.hwidth, mode.mvid, mode.nvid, 512, step=36, vtotal=mode.vtotal,
+                                    vheight=mode.vheight)[0] for mode in formats)
+    hold = bound - 2 * pm.pcs_longest_gap(36)
+
+    def hold_here():
+        g.note("ready_hold")
+        g.event("ready_hold", hold)
+        return "continue"
+    first = formats[0]
+    changes = [formats[(index + 1) % len(formats)] for index in range(80)]
+    for index, mode in enumerate([first] * 12 + changes + [first]):
+        g.mode = mode
+        g.queue_packet(pm.PACKET_MSA, 0, g.mode.msa_words())
+        here = index in range(16, 92, 4)
+        g.frame(msa=False, interrupt=(0, g.random_point(0.0, 0.95), hold_here) if here else None)
+    blank_until_sent(g, first, 512)
+    g.stopped_lines(2)
+    g.drain(g.lag_ns(512) + 4000)
+    return g
+
+
 # Send blanking lines until the video started at a fill of `words` words of `mode` has caught up with the stream.
 # That lag is the time in which the stream sent those words, vertical blanking included, and it stays with the video
 # through later changes of format.
@@ -1243,7 +1358,7 @@ RUNS += [run_short_pad, run_short_pad_tall, run_short_pad_wide, run_short_pad_ho
 RUNS += [run_trim_target_drop, run_trim_hold, run_trim_blanking, run_trim_blanking_frames, run_trim_mean_restart]
 RUNS += [run_trim_hold_repeat, run_trim_hold_band, run_trim_hold_random]
 RUNS += [run_msa_ahead, run_msa_ahead_full, run_msa_shift_change, run_msa_queue, run_msa_queue_chain]
-RUNS += [run_msa_queue_cycle]
+RUNS += [run_msa_queue_cycle, run_msa_queue_many, run_msa_queue_tight, run_msa_queue_hold]
 RUNS += [run_start_in_gap, run_start_after_enable, run_start_after_reset, run_start_join_parity]
 RUNS += [run_status_core_reset]
 

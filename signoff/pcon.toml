@@ -135,6 +135,12 @@ plusargs = ["+test=../probes/width_change", "+test=../probes/line_end_stall", "+
             "+test=../probes/msa_queue", "+test=../probes/msa_queue_chain",
             # eight MSA changes in a row at FILL_TARGET 320, five of them waiting at once
             "+test=../probes/msa_queue_cycle",
+            # 200 changes of small formats at FILL_TARGET 1,024, over a hundred of them waiting at once
+            "+test=../probes/msa_queue_many",
+            # a change at every frame at the least FILL_TARGET, each frame's values arriving with its first word
+            "+test=../probes/msa_queue_tight",
+            # changes of one-line frames at PCS step 36 with tx_ready holds within the bound across frame starts
+            "+test=../probes/msa_queue_hold",
             # tx_ready holds within the bound every few lines, whose unread words must not move the trim's fill
             "+test=../probes/trim_hold_repeat", "+test=../probes/trim_hold_band", "+test=../probes/trim_hold_random",
             # the blanking of four frames of trim_blanking's stream, 0.44% slow, trimmed by the running mean
