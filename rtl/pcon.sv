@@ -272,6 +272,10 @@ module pcon #(
   logic                          rd_skip;
   logic [116:0]                  desc_set;
   logic                          desc_hold;
+  logic                          desc_dirty;
+  logic                          desc_now;
+  logic                          desc_bypass_set;
+  logic                          desc_written;
   logic [11:0]                   desc_address;
   logic                          desc_request;
   logic                          desc_held;
@@ -319,6 +323,10 @@ module pcon #(
     .video_flush      (video_flush),
     .desc_set         (desc_set),
     .desc_hold        (desc_hold),
+    .desc_dirty       (desc_dirty),
+    .desc_now         (desc_now),
+    .desc_bypass_set  (desc_bypass_set),
+    .desc_written     (desc_written),
     .desc_address     (desc_address),
     .desc_request     (desc_request),
     .desc_held        (desc_held),
@@ -343,6 +351,7 @@ module pcon #(
   // Timing regenerator
   logic        line_valid;
   logic        line_frame_start;
+  logic        line_frame_set;
   logic        line_active;
   logic [13:0] line_number;
   logic [13:0] line_hwidth;
@@ -376,6 +385,10 @@ module pcon #(
     .due_address        (due_address),
     .desc_set           (desc_set),
     .desc_hold          (desc_hold),
+    .desc_dirty         (desc_dirty),
+    .desc_now           (desc_now),
+    .desc_bypass_set    (desc_bypass_set),
+    .desc_written       (desc_written),
     .desc_address       (desc_address),
     .desc_request       (desc_request),
     .desc_held          (desc_held),
@@ -395,6 +408,7 @@ module pcon #(
     .link_in_reset_core (link_in_reset_core),
     .line_valid         (line_valid),
     .line_frame_start   (line_frame_start),
+    .line_frame_set     (line_frame_set),
     .line_active        (line_active),
     .line_number        (line_number),
     .line_hwidth        (line_hwidth),
@@ -492,6 +506,7 @@ module pcon #(
     .core_audio_window   (core_audio_window),
     .line_valid          (line_valid),
     .line_frame_start    (line_frame_start),
+    .line_frame_set      (line_frame_set),
     .line_active         (line_active),
     .line_number         (line_number),
     .line_hwidth         (line_hwidth),

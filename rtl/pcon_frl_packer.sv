@@ -18,6 +18,7 @@ module pcon_frl_packer #(
   // timing regenerator
   input  logic                           line_valid,
   input  logic                           line_frame_start,
+  input  logic                           line_frame_set,
   input  logic                           line_active,
   input  logic [13:0]                    line_number,
   input  logic [13:0]                    line_hwidth,
@@ -148,6 +149,7 @@ module pcon_frl_packer #(
     .group_sent       (group_sent),
     .line_valid       (line_valid),
     .line_frame_start (line_frame_start),
+    .line_frame_set   (line_frame_set),
     .line_active      (line_active),
     .line_number      (line_number),
     .line_hwidth      (line_hwidth),

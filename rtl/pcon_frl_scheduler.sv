@@ -17,6 +17,7 @@ module pcon_frl_scheduler (
   // timing regenerator
   input  logic        line_valid,
   input  logic        line_frame_start,
+  input  logic        line_frame_set,
   input  logic        line_active,
   input  logic [13:0] line_number,
   input  logic [13:0] line_hwidth,
@@ -68,6 +69,7 @@ module pcon_frl_scheduler (
 
   logic        line_pending_q;
   logic        line_frame_start_q;
+  logic        line_frame_set_q;
   logic        line_active_q;
   logic [13:0] line_number_q;
   logic [13:0] line_hwidth_q;
@@ -76,6 +78,7 @@ module pcon_frl_scheduler (
   logic [11:0] next_credits_q;
   logic        second_pending_q;
   logic        second_frame_start_q;
+  logic        second_frame_set_q;
   logic        second_active_q;
   logic [13:0] second_number_q;
   logic [13:0] second_hwidth_q;
@@ -197,9 +200,9 @@ module pcon_frl_scheduler (
 
   assign issue_valid = rd_issue || issue_line || island_take;
 
-  // Step the rate buffer's reader over the set that heads each frame, with the frame's first line group, since the
+  // Step the rate buffer's reader over the set that heads a frame, with the frame's first line group, since the
   // words of the line before have all been read by then
-  assign rd_skip = issue_line && line_frame_start_q;
+  assign rd_skip = issue_line && line_frame_set_q;
   assign issue_video = rd_issue;
   assign issue_word = issue_line ? {28'd0, line_hwidth_q, line_number_q, 2'b00, line_active_q, line_frame_start_q,
                                     KIND_LINE}
@@ -311,11 +314,13 @@ module pcon_frl_scheduler (
   always_ff @(posedge clk) begin
     if (issue_line && second_pending_q) begin
       line_frame_start_q <= second_frame_start_q;
+      line_frame_set_q <= second_frame_set_q;
       line_active_q <= second_active_q;
       line_number_q <= second_number_q;
       line_hwidth_q <= second_hwidth_q;
     end else if (line_accepted && (issue_line || !line_pending_q)) begin
       line_frame_start_q <= line_frame_start;
+      line_frame_set_q <= line_frame_set;
       line_active_q <= line_active;
       line_number_q <= line_number;
       line_hwidth_q <= line_hwidth;
@@ -325,6 +330,7 @@ module pcon_frl_scheduler (
   always_ff @(posedge clk) begin
     if (line_accepted && line_pending_q) begin
       second_frame_start_q <= line_frame_start;
+      second_frame_set_q <= line_frame_set;
       second_active_q <= line_active;
       second_number_q <= line_number;
       second_hwidth_q <= line_hwidth;

@@ -36,12 +36,16 @@ module pcon_rate_buffer #(
   input  logic                             video_flush,
   input  logic [116:0]                     desc_set,
   input  logic                             desc_hold,
+  input  logic                             desc_dirty,
+  input  logic                             desc_now,
   input  logic [11:0]                      desc_address,
   input  logic                             desc_request,
   input  logic                             desc_held,
   input  logic                             frame_applied,
   output logic                             desc_write_next,
   output logic                             desc_bypass,
+  output logic                             desc_bypass_set,
+  output logic                             desc_written,
   output logic                             desc_coming,
   output logic                             desc_valid,
   output logic                             desc_tag,
@@ -68,6 +72,8 @@ module pcon_rate_buffer #(
   logic         wr_first_q;
   logic         wr_desc_done_q;
   logic         skip_pending_q;
+  logic         held_set_q;
+  logic         alone_armed_q;
   logic         pad_active_q;
   logic [11:0]  pad_left_q;
   logic [119:0] wr_data_q;
@@ -100,12 +106,11 @@ module pcon_rate_buffer #(
   logic [4:0]        event_bits_q;
 
   logic              issue_q;
-  logic              desc_go_q;
+  logic              desc_armed_q;
+  logic [2:0]        desc_armed_bank_q;
   logic              desc_issue_q;
   logic              desc_valid_q;
   logic              desc_tag_q;
-  logic [2:0]        desc_bank_q;
-  logic [7:0]        desc_row_q;
   logic              half_q;
   logic [Banks-1:0]  select_low_q;
   logic [Banks-1:0]  select_high_q;
@@ -123,7 +128,7 @@ module pcon_rate_buffer #(
   // longer wanted, and the last data stages of a read.
   always_ff @(posedge clk) begin
     gate_enable_q <= ~rst_n | reset_q | rd_valid | wr_pending_q | pad_active_q | playing_q | video_begin | video_flush
-                     | (held_q & ~frame_wanted) | issue_q | desc_go_q | desc_issue_q | desc_valid_q;
+                     | (held_q & ~frame_wanted) | issue_q | desc_issue_q | desc_valid_q | desc_now;
   end
 
   assign gate_enable = gate_enable_q;
@@ -145,7 +150,10 @@ module pcon_rate_buffer #(
   logic       read_go;
   logic       read_possible;
   logic       buffer_full;
+  logic       frame_first;
+  logic       wr_alone;
   logic       wr_desc;
+  logic       desc_go;
   logic       write_blocked;
   logic       write_go;
 
@@ -161,24 +169,37 @@ module pcon_rate_buffer #(
   // and registers, so that the write, the FIFO pop and the write address do not wait for the late rd_issue.
   assign read_possible = rd_slot & rd_available_q;
 
-  // A word still being read counts as unread, so the writer never overtakes the reader. A frame start's first
-  // word follows the regenerator's pending set, written as a word of its own once no MSA is in the stages. The
-  // set under the reader may be overwritten once the regenerator holds it, because the reader steps over it, so
-  // that the sets cost no pixel room.
+  // A word still being read counts as unread, so the writer never overtakes the reader. A frame start waits while
+  // an MSA is in the stages, and its first pixel word follows the regenerator's pending set, written as a word of
+  // its own, when an MSA has changed the set since the last one written. The set under the reader may be
+  // overwritten once the regenerator holds it, because the reader steps over it, so that the sets cost no pixel
+  // room.
   logic [11:0] written_distance;
   logic        set_passable;
 
   assign written_distance = wr_addr_q - rd_ptr_q[12:1];
   assign set_passable     = desc_held & (rd_ptr_q == {desc_address, 1'b0});
   assign buffer_full      = playing_q & (written_distance >= (set_passable ? 12'd2049 : 12'd2048));
-  assign wr_desc       = wr_pending_q & wr_first_q & ~wr_desc_done_q;
+  assign frame_first   = wr_pending_q & wr_first_q & ~wr_desc_done_q;
+  assign wr_alone      = desc_now & alone_armed_q & ~wr_pending_q & ~pad_active_q;
+  assign wr_desc       = (frame_first & desc_dirty) | wr_alone;
   assign write_blocked = (read_possible & (read_bank == write_bank)) | buffer_full
-                         | (desc_go_q & (desc_bank_q == write_bank)) | (wr_desc & desc_hold);
-  assign write_go      = wr_pending_q & ~write_blocked;
+                         | (desc_go & (desc_address[2:0] == write_bank)) | (frame_first & desc_hold);
+  assign write_go      = (wr_pending_q | wr_alone) & ~write_blocked;
 
-  // Pop only out of reset, when the holding register is free at this edge, no black words are owed and the gate
-  // clocks it
-  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & (write_blocked | wr_desc)) & ~pad_active_q;
+  // Pop only out of reset, when the holding register is free at this edge, no black words are owed, no refused set
+  // waits and the gate clocks it
+  assign rd_pop = rd_valid & gate_enable_q & ~reset_q & ~(wr_pending_q & (write_blocked | wr_desc)) & ~pad_active_q
+                  & ~desc_now;
+
+  // Write a refused set a cycle after it is asked for, once its bank's clock is open
+  always_ff @(posedge clk_gated) begin
+    if (reset_q) begin
+      alone_armed_q <= 1'b0;
+    end else begin
+      alone_armed_q <= desc_now;
+    end
+  end
 
   // Hold the pixel word until its bank is free
   always_ff @(posedge clk_gated) begin
@@ -199,8 +220,9 @@ module pcon_rate_buffer #(
     end
   end
 
-  // Tell the regenerator a cycle ahead that a set may be written, so that its gate is open for the bypass
-  assign desc_write_next = (rd_pop & head_pixel & head_tag[0]) | (wr_desc & ~write_go);
+  // Tell the regenerator a cycle ahead that a frame start may be written, so that its gate is open for the bypass
+  assign desc_write_next = (rd_pop & head_pixel & head_tag[0]) | (frame_first & ~write_go);
+  assign desc_written    = write_go & wr_desc;
 
   // Clear the write data at an event, for the black words that a line end may owe
   always_ff @(posedge clk_gated) begin
@@ -229,7 +251,7 @@ module pcon_rate_buffer #(
   assign pad_stop_read = (pad_limited && read_bank >= write_bank) ? {1'b0, read_bank} : 4'd8;
   assign pad_stop      = (pad_stop_read < pad_stop_left) ? pad_stop_read : pad_stop_left;
   assign pad_span      = pad_stop - {1'b0, write_bank};
-  assign pad_go        = pad_active_q & ~(pad_limited & (read_bank == write_bank)) & ~desc_go_q;
+  assign pad_go        = pad_active_q & ~(pad_limited & (read_bank == write_bank)) & ~desc_go;
 
   for (genvar i = 0; i < Banks; i++) begin : gen_pad
     assign pad_here[i] = pad_go & (4'(i) >= {1'b0, write_bank}) & (4'(i) < pad_stop);
@@ -308,7 +330,7 @@ module pcon_rate_buffer #(
   logic take_frame_start;
   logic forget_frame_start;
 
-  assign take_frame_start   = write_go & wr_desc & ~video_begin & frame_wanted
+  assign take_frame_start   = write_go & frame_first & ~video_begin & frame_wanted
                               & (video_flush | (~held_q & ~playing_q));
   assign forget_frame_start = (write_go | pad_go) & held_q & (fill_q >= 12'd2032);
 
@@ -325,6 +347,7 @@ module pcon_rate_buffer #(
   always_ff @(posedge clk_gated) begin
     if (take_frame_start) begin
       frame_start_q <= wr_addr_q;
+      held_set_q    <= wr_desc;
     end
   end
 
@@ -333,8 +356,10 @@ module pcon_rate_buffer #(
 
   // Pass the set to the regenerator as it is written, for a frame start taken while stopped or for the next frame
   // that the regenerator asks for
-  assign desc_bypass = take_frame_start
-                       | (write_go & wr_desc & playing_q & ~video_flush & desc_request & (wr_addr_q == desc_address));
+  assign desc_bypass     = take_frame_start
+                           | (write_go & frame_first & playing_q & ~video_flush & desc_request
+                              & (wr_addr_q == desc_address));
+  assign desc_bypass_set = wr_desc;
 
   // Step the read pointer in half words, over the set at each frame start with the frame's first line group. A set
   // not yet written is stepped over once it is, and until then nothing is unread.
@@ -401,30 +426,31 @@ module pcon_rate_buffer #(
 
   assign rd_available = rd_available_q;
 
-  // Read the next frame's set for the regenerator once it is written, in a cycle that holds no read slot
+  // Read the next frame's first word for the regenerator once it is written, in a cycle that holds no read slot.
+  // The bank's clock opens a cycle after the request, and stays open until the read.
   logic [11:0] desc_distance;
-  logic        desc_try;
+  logic        desc_want;
 
-  assign desc_distance    = desc_address - rd_ptr_q[12:1];
-  assign desc_try         = desc_request & playing_q & ~video_begin & ~video_flush & ~rd_slot_ahead
-                            & (desc_distance < written_distance) & ~desc_go_q & ~desc_issue_q & ~desc_valid_q;
+  assign desc_distance = desc_address - rd_ptr_q[12:1];
+  assign desc_want     = desc_request & playing_q & ~video_begin & ~video_flush & (desc_distance < written_distance)
+                         & ~desc_issue_q & ~desc_valid_q;
+  assign desc_go       = desc_want & desc_armed_q & (desc_armed_bank_q == desc_address[2:0]) & ~rd_slot;
 
   always_ff @(posedge clk_gated) begin
     if (reset_q || video_flush) begin
-      desc_go_q    <= 1'b0;
+      desc_armed_q <= 1'b0;
       desc_issue_q <= 1'b0;
       desc_valid_q <= 1'b0;
     end else begin
-      desc_go_q    <= desc_try;
-      desc_issue_q <= desc_go_q;
+      desc_armed_q <= desc_want & ~desc_go;
+      desc_issue_q <= desc_go;
       desc_valid_q <= desc_issue_q;
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    if (desc_try) begin
-      desc_bank_q <= desc_address[2:0];
-      desc_row_q  <= desc_address[10:3];
+    if (desc_want) begin
+      desc_armed_bank_q <= desc_address[2:0];
     end
   end
 
@@ -452,11 +478,11 @@ module pcon_rate_buffer #(
       bank_open_q <= '0;
     end else begin
       for (int i = 0; i < Banks; i++) begin
-        bank_open_q[i] <= (pending_next & (write_bank_next == 3'(i))) | (rd_pop & head_pad) | pad_active_q |
+        bank_open_q[i] <= ((pending_next | desc_now) & (write_bank_next == 3'(i))) | (rd_pop & head_pad) | pad_active_q |
                           (read_may_follow & (video_begin ? frame_start_q[2:0] == 3'(i)
                                                           : (read_bank == 3'(i) | read_bank_step == 3'(i)
                                                              | (skip_go & (read_bank + 3'd1 == 3'(i)))))) |
-                          (desc_try & (desc_address[2:0] == 3'(i)));
+                          (desc_want & ~desc_go & (desc_address[2:0] == 3'(i)));
       end
     end
   end
@@ -477,11 +503,11 @@ module pcon_rate_buffer #(
     logic write_here;
 
     assign read_here    = read_go & (read_bank == 3'(i));
-    assign desc_here    = desc_go_q & (desc_bank_q == 3'(i));
+    assign desc_here    = desc_go & (desc_address[2:0] == 3'(i));
     assign write_here   = (write_go & (write_bank == 3'(i))) | pad_here[i];
     assign bank_ce[i]   = read_here | desc_here | write_here;
     assign bank_we[i]   = write_here;
-    assign bank_addr[i] = desc_here ? desc_row_q : read_here ? read_row : write_row;
+    assign bank_addr[i] = desc_here ? desc_address[10:3] : read_here ? read_row : write_row;
 
     pcon_sram_256x128 u_bank (
       .clk          (clk_gated),
@@ -508,9 +534,9 @@ module pcon_rate_buffer #(
     if (read_go) begin
       half_q <= rd_ptr_q[0];
     end
-    if (desc_go_q) begin
+    if (desc_go) begin
       for (int i = 0; i < Banks; i++) begin
-        select_low_q[i]  <= desc_bank_q == 3'(i);
+        select_low_q[i]  <= desc_address[2:0] == 3'(i);
         select_high_q[i] <= 1'b0;
       end
     end else if (read_go) begin
@@ -611,20 +637,16 @@ module pcon_rate_buffer #(
   assign rd_data_valid = rd_data_valid_q;
 
   // Count the sets held from the reader and from the due count to the writer
-  logic desc_written;
-
-  assign desc_written = write_go & wr_desc;
-
   always_ff @(posedge clk_gated) begin
     if (reset_q) begin
       desc_stored_q <= '0;
       desc_ahead_q  <= '0;
     end else if (take_frame_start) begin
-      desc_stored_q <= 12'd1;
-      desc_ahead_q  <= 12'd1;
+      desc_stored_q <= 12'(wr_desc);
+      desc_ahead_q  <= 12'(wr_desc);
     end else if (playing_q || held_q) begin
       desc_stored_q <= desc_stored_q + 12'(desc_written) - 12'(skip_go);
-      desc_ahead_q  <= desc_ahead_q + 12'(desc_written) - 12'(video_begin | frame_applied);
+      desc_ahead_q  <= desc_ahead_q + 12'(desc_written) - 12'((video_begin & held_set_q) | frame_applied);
     end
   end
 
@@ -730,7 +752,7 @@ module pcon_rate_buffer #(
         else $error("read and black word in bank %0d at the same edge", read_bank);
       assert (!(write_go && pad_go))
         else $error("pixel word and black words written at the same edge");
-      assert (!(desc_go_q && read_go))
+      assert (!(desc_go && read_go))
         else $error("set read and pixel read at the same edge");
       assert ((bank_ce & ~bank_open_q) == '0)
         else $error("bank access with its clock gate closed (ce %b, open %b)", bank_ce, bank_open_q);

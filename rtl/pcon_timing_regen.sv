@@ -21,11 +21,15 @@ module pcon_timing_regen (
   output logic [11:0] due_address,
   output logic [116:0] desc_set,
   output logic        desc_hold,
+  output logic        desc_dirty,
+  output logic        desc_now,
   output logic [11:0] desc_address,
   output logic        desc_request,
   output logic        desc_held,
   input  logic        desc_write_next,
   input  logic        desc_bypass,
+  input  logic        desc_bypass_set,
+  input  logic        desc_written,
   input  logic        desc_coming,
   input  logic        desc_valid,
   input  logic        desc_tag,
@@ -42,6 +46,7 @@ module pcon_timing_regen (
 
   output logic        line_valid,
   output logic        line_frame_start,
+  output logic        line_frame_set,
   output logic        line_active,
   output logic [13:0] line_number,
   output logic [13:0] line_hwidth,
@@ -120,7 +125,9 @@ module pcon_timing_regen (
   logic [1:0]  pend_htotal_rest_q;
   logic [13:0] pend_vtotal_minus_two_q;
   logic [13:0] pend_vheight_minus_one_q;
+  logic        set_dirty_q;
   logic        next_loaded_q;
+  logic        next_has_set_q;
   logic        next_valid_q;
   logic [23:0] next_m_q;
   logic [23:0] next_n_q;
@@ -137,6 +144,7 @@ module pcon_timing_regen (
   logic [11:0] due_address_q;
 
   // Current stream parameters
+  logic        cur_has_set_q;
   logic [13:0] cur_hwidth_q;
   logic [11:0] cur_wpl_minus_one_q;
   logic [11:0] cur_wpl_minus_two_q;
@@ -192,6 +200,7 @@ module pcon_timing_regen (
   // Outputs to the packer
   logic        line_valid_q;
   logic        line_frame_start_q;
+  logic        line_frame_set_q;
   logic        line_active_q;
   logic [13:0] line_number_q;
   logic [13:0] line_hwidth_q;
@@ -468,8 +477,8 @@ module pcon_timing_regen (
     end
   end
 
-  // Hand the pending set to the rate buffer, which writes it ahead of each frame start and holds that write while
-  // an MSA is in the stages
+  // Hand the pending set to the rate buffer, which writes it ahead of the next frame start once an MSA has changed
+  // it, and holds each frame start while an MSA is in the stages
   assign desc_set  = {pend_valid_q, pend_m_q, pend_n_q, pend_step_q, pend_wa_q, pend_wpl_minus_one_q,
                       pend_htotal_rest_q, pend_vtotal_minus_two_q, pend_vheight_minus_one_q};
   assign desc_hold = msa_busy;
@@ -485,6 +494,19 @@ module pcon_timing_regen (
                       & (msa_vtotal_q[13:0] == msa_vtotal_copy_q) & (msa_vheight_q[13:0] == msa_vheight_copy_q);
   assign msa_change = msa_commit & ~msa_same;
 
+  always_ff @(posedge clk) begin
+    if (reset_q || msa_change) begin
+      set_dirty_q <= 1'b1;
+    end else if (desc_written) begin
+      set_dirty_q <= 1'b0;
+    end
+  end
+
+  // Write a refused set at once, because no frame start follows it before a valid MSA, and its frame must still
+  // stop the video at its regenerated start
+  assign desc_dirty = set_dirty_q;
+  assign desc_now   = set_dirty_q & ~pend_valid_q & ~msa_busy;
+
   // Find the wraps that are sent and the wrap that ends a frame
   logic fire;
   logic emit;
@@ -499,7 +521,8 @@ module pcon_timing_regen (
   // Count the words due, skipping the set that heads each frame
   logic [11:0] due_address_next;
 
-  assign due_address_next = video_begin_q ? start_address + 12'd1 : due_address_q + 12'(fire & due_q) + 12'(apply);
+  assign due_address_next = video_begin_q ? start_address + 12'(next_has_set_q)
+                                          : due_address_q + 12'(fire & due_q) + 12'(apply & next_loaded_q & next_has_set_q);
 
   always_ff @(posedge clk_gated) begin
     if (video_begin_q || (fire && due_q) || apply) begin
@@ -509,24 +532,30 @@ module pcon_timing_regen (
 
   assign due_address = due_address_q;
 
-  // Take the next frame's set from the rate buffer, as it is written or by a read once it is
+  // Take the next frame's set from the rate buffer, as its first word is written or by a read once it is
   // The set of a frame start held while stopped comes with its write, so that video begins with that frame's own
-  // values. While video runs, the next frame's set is asked for from the start of the last active line, whose end
-  // places it. A stream within the fill rules has written it by the regenerated frame start. A frame whose set has
-  // not arrived then, as at the end of a stream, starts with the values of the frame before, as when no MSA
-  // changes them, and a read of its missing words is an underflow.
+  // values. While video runs, the next frame's first word is asked for from the start of the last active line,
+  // whose end places it. A first word without the set tag heads a frame that keeps the values of the frame before.
+  // A stream within the fill rules has written it by the regenerated frame start. A frame whose first word has not
+  // arrived then, as at the end of a stream, also keeps the values of the frame before, and a read of its missing
+  // words is an underflow.
   logic [116:0] desc_source;
   logic         desc_load;
+  logic         desc_has_set;
 
-  assign desc_load   = desc_bypass | desc_valid;
-  assign desc_source = desc_bypass ? desc_set : {desc_data[116] & desc_tag, desc_data[115:0]};
+  assign desc_load    = desc_bypass | desc_valid;
+  assign desc_has_set = desc_bypass ? desc_bypass_set : desc_tag;
+  assign desc_source  = desc_bypass ? desc_set : desc_data;
 
   always_ff @(posedge clk_gated) begin
-    if (desc_load) begin
+    if (desc_bypass || (desc_valid && desc_tag)) begin
       {next_valid_q, next_m_q, next_n_q, next_step_q, next_wa_q, next_wpl_minus_one_q, next_htotal_rest_q,
        next_vtotal_minus_two_q, next_vheight_minus_one_q} <= desc_source;
       next_wpl_is_one_q    <= desc_source[41:30] == 12'd0;
       next_vtotal_is_one_q <= desc_source[27:14] == 14'h3FFF;
+    end
+    if (desc_load) begin
+      next_has_set_q <= desc_has_set;
     end
   end
 
@@ -559,12 +588,13 @@ module pcon_timing_regen (
 
   assign desc_address  = desc_address_q;
   assign desc_request  = (state_q != Idle) & desc_known_q & ~next_loaded_q;
-  assign desc_held     = next_loaded_q;
-  assign frame_applied = apply;
+  assign desc_held     = next_loaded_q & next_has_set_q;
+  assign frame_applied = apply & next_loaded_q & next_has_set_q;
 
   // Take the next set at video begin and at the regenerated frame start that it describes
   always_ff @(posedge clk_gated) begin
     if (video_begin_q || apply) begin
+      cur_has_set_q           <= next_loaded_q & next_has_set_q;
       cur_hwidth_q            <= {next_wa_q, 2'b00};
       cur_wpl_minus_one_q     <= next_wpl_minus_one_q;
       cur_wpl_minus_two_q     <= next_wpl_minus_one_q - 12'd1;
@@ -826,6 +856,7 @@ module pcon_timing_regen (
   always_ff @(posedge clk_gated) begin
     if (emit && line_start_q) begin
       line_frame_start_q <= first_line_q;
+      line_frame_set_q   <= first_line_q & cur_has_set_q;
       line_active_q      <= active_line_q;
       line_number_q      <= line_q;
       line_hwidth_q      <= cur_hwidth_q;
@@ -873,6 +904,7 @@ module pcon_timing_regen (
 
   assign line_valid        = line_valid_q;
   assign line_frame_start  = line_frame_start_q;
+  assign line_frame_set    = line_frame_set_q;
   assign line_active       = line_active_q;
   assign line_number       = line_number_q;
   assign line_hwidth       = line_hwidth_q;
