@@ -346,7 +346,8 @@ where the rate buffer still holds frames sent before it. In a running stream tha
 before it at the old line period, not the stream's frame start. A new MSA with a longer line period therefore makes
 the stream's new frame arrive later against its regenerated frame than the frame before did, and a read that then
 finds the rate buffer empty is an underflow (see Collisions and order). Any number of changes can wait in the rate
-buffer for their frames, because each frame start is stored there with the values in force when it arrived.
+buffer for their frames, because the first frame start after a change is stored there with the new values, in one
+word of the buffer's 2,048.
 
 An MSA with another component depth, an ``hwidth`` that is zero or not a multiple of four, ``hwidth`` above
 ``htotal``, ``vheight`` zero or above ``vtotal``, ``htotal`` or ``vtotal`` above 16,383, or Mvid or Nvid zero is
@@ -432,7 +433,7 @@ look at the field alone. ``SCRATCH`` holds 32 bits.
      - ``FILL_LEVEL``
      - RO
      - 0
-     - bits 11:0, rate-buffer fill in words, sampled in the core
+     - bits 11:0, rate-buffer fill in pixel words, sampled in the core
    * - ``0x20``
      - ``AUDIO_N``
      - RW
@@ -583,7 +584,7 @@ testbench must accept both.
      - the core holds 2,066 entries that the regenerated video has not read: 2,048 words in the rate buffer, one in
        its write holding register, 16 in the crossing FIFO and one in the FIFO's head register. A line-end, stop or
        packet entry takes one of them while it waits behind a full rate buffer, and so does the word that carries
-       the MSA values of each further frame start held ahead of the regenerated video. A regenerated frame starts ``vtotal``
+       the new values of each further frame start after an MSA change held ahead of the regenerated video. A regenerated frame starts ``vtotal``
        lines after the one before it and not at the stream's frame start, and its words are read only in its active
        lines, so the part of a frame that arrives before then must fit in that room with what is still unread. The
        next entry is dropped as for a full crossing FIFO. A frame of one 2,065-word line sent whole in the vertical

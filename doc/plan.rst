@@ -204,7 +204,8 @@ muxed 2:1 inside its pin channel, and the four pair outputs are combined under t
 Each half word is read separately, so a word is read twice, once for each video group, and no pixel waits in the
 packer for a later group.
 
-Fill monitor. The fill is the count of pixel words written less words read, so the set words are left out. Video starts when the buffer holds the first
+Fill monitor. The fill is the count of pixel words written less words read, so parameter set words are left out
+(see Timing regenerator). Video starts when the buffer holds the first
 word of a frame and ``FILL_TARGET`` words from it, and the read address then jumps to that word. Once per active regenerated
 line the monitor compares the words written and not yet due with ``FILL_TARGET`` and moves the trim of the
 accumulator's increment by one step towards a level that this count sets. The count runs from the regenerator's
@@ -271,23 +272,29 @@ frame start, on a video-stop event, on an underflow, or when ``CONTROL.video_ena
 
 A new MSA takes effect at the regenerated frame start of the first stream frame after it. MSA words pass the rate
 buffer, so with small frames they can arrive while frames sent before them are still buffered, and any number of
-changes can wait at once. Each frame therefore carries its own values through the rate buffer. The rate buffer
-writes the regenerator's newest set (``M``, ``N``, the trim step and the line and frame sizes, 117 bits with a
-valid flag) as one word ahead of the first pixel word of every frame, with a tag in the spare bits, and it holds
-that write while an MSA is in the arithmetic's stages. The regenerator counts the words that fall due and steps
-over the set word at each regenerated frame start. From the start of a frame's last active line it knows where the
-next frame's set lies, and it asks the rate buffer for it. If the set is written after the request, the rate buffer
-passes it over as it writes it. If it was written before, the rate buffer reads it in a cycle that holds no read
-slot of the packer. The set is taken at the frame's regenerated start. A stream within the fill rules has written
-it by then, and a frame whose set has not arrived, as at the end of a stream, starts with the values of the frame
-before, so that a read of its missing words is an underflow as before. The packer's reader steps over the set word
-with the frame's first line group, by which time every word of the frame before has been read, or once the set is
-written if it is not yet. While the regenerator holds the set under the
-reader, the writer may overwrite that word, so the set words take no room from a full buffer of pixels. A frame
-start held while video is stopped passes its set to the regenerator as it is written, and video begins with that
-set. While stopped, a change releases the held frame start, so that video begins on a frame sent after the MSA. The
-release reaches the rate buffer in the first cycle in which the entry after the MSA can be written, and a frame
-start written in that cycle is held.
+changes can wait at once. Each change therefore travels through the rate buffer with its frames. Once an MSA has
+changed the regenerator's newest set (``M``, ``N``, the trim step and the line and frame sizes, 117 bits with a
+valid flag), the rate buffer writes that set as one word ahead of the first pixel word of the next frame, with a
+tag in the spare bits. A refused MSA's set is written at once, since no frame start follows it before a valid MSA.
+Every frame start waits while an MSA is in the arithmetic's stages. A frame whose first word has no tag keeps the
+values of the frame before it.
+
+From the start of a frame's last active line the regenerator knows where the next frame's first word lies, and it
+asks the rate buffer for it. If that word is written after the request, the rate buffer passes the set, or the
+absence of one, over as it writes it. If it was written before, the rate buffer reads it in a cycle that holds no
+read slot of the packer, with the bank's clock held open from the request to the read. The values are taken at the
+frame's regenerated start. A stream within the fill rules has written the word by then. A frame whose first word
+has not arrived, as at the end of a stream, keeps the values of the frame before, and a read of its missing words
+is an underflow. The regenerator's count of words due steps over each set word, and the frame's first line group
+tells the packer's reader to step over it too. By then every word of the frame before has been read, and a set not
+yet written is stepped over once it is. While the regenerator holds the set under the reader, the writer may
+overwrite that word, so a frame start does not cost a full buffer any pixel room. The fill monitor and
+``FILL_LEVEL`` leave the set words out. Every further set word that waits takes one word of the room below.
+
+A frame start held while video is stopped passes its values to the regenerator as it is written, and video begins
+with them. While stopped, a change releases the held frame start, so that video begins on a frame sent after the
+MSA. The release reaches the rate buffer in the first cycle in which the entry after the MSA can be written, and a
+frame start written in that cycle is held.
 
 Video starts only once the packer carries the datapath. While stopped with a valid MSA, the enables and the
 configuration, the regenerator holds ``video_request`` high if an MSA has arrived since the last stop or a frame is
