@@ -86,6 +86,8 @@ Runs after release 1.1:
 - ``full-15.rst``: where ``full-14``'s tree spent its power (feeds on the tree builder's delay chains), the tree
   script's mend and two other trees measured beside it, and the layout and whole sign-off of the sources on
   ``main`` from the tree onwards
+- ``full-16.rst``: MSA values carried by the rate buffer in place of the queue of four, the scan chains reordered by
+  clock leaf, and the layout from an empty ``build/`` with its whole sign-off and power
 
 Timing is at SS with 5% OCV and the specified uncertainty, with ideal clocks before the clock tree. The tree and
 global-route rows give the worse of SS and FF with estimated parasitics, the final row the flow's own extraction, and

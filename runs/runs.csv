@@ -108,3 +108,4 @@ full-12,"709b58f to the tree, d9b7b31 from global route","make signoff on the me
 full-13,"709b58f to the tree (full-12), e4a9646 from global route","make signoff from global route with the clock nets routed first (audio clock nets no longer detoured): detailed route 0 violations in 5 passes, ECO rounds 127 cells and none; whole sign-off passed all but record (port skew 24.6 ps at SS); 8.77 / 4.07 (46.4%) / 1.79 (20.4%) mW",4,"43,146",+5.3,,,+7.0,0,0,"6,370",full-13.rst
 full-14,"1aa88e0 to placement, 072a6ef from the tree","make signoff from an empty build/ in two calls (the tree script stopped on a bus port register): tree-stage power 8.50 / 3.92 (46.1%) / 1.97 (23.2%) mW, global route no overflow, detailed route 0 violations in 6 passes; ECO and whole sign-off not finished",4,,,,,,0,0,,full-14.rst
 full-15,"1aa88e0 to placement (full-14), 8ebc5be from the tree","make eco and make signoff from the tree with feeds kept off the delay chains (1 feed for 38): tree-stage power 8.17 / 3.59 (43.9%) / 1.66 (20.4%) mW; detailed route 0 violations in 7 passes, ECO rounds 64 cells and none; whole sign-off passed all but record, which passed once renewed; 8.32 / 3.67 (44.1%) / 1.73 (20.7%) mW, utilization 54.2%",4,"45,178",+3.5,,,+10.0,0,0,"6,777",full-15.rst
+full-16,f5d432d,"make signoff from an empty build/ (12 threads), MSA values carried by the rate buffer and the scan chains reordered by clock leaf: clk_core skew 41.2 ps at the tree stage, 1,891 hold buffers; detailed route 0 violations in 7 passes, ECO rounds 73 cells and none; whole sign-off passed all but record and faults, which passed once renewed; 8.55 / 3.84 (44.9%) / 1.87 (21.9%) mW, utilization 53.1%",4,"40,938",+9.3,,,+9.9,0,0,"6,356",full-16.rst

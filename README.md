@@ -7,9 +7,9 @@ FRL characters per ready cycle to the transmit PCS, with RS(255,251) parity. It 
 macros (eight `fakeram_256x128` for the rate buffer, two `fakeram7_256x32` and one `fakeram7_128x64` for audio and
 infoframes).
 
-![Routed pcon, coloured by unit](runs/pictures/full-15.png)
+![Routed pcon, coloured by unit](runs/pictures/full-16.png)
 
-Routed layout of the sources on `main`, the signed ECO database of run `full-15` ([record](runs/full-15.rst), drawn by
+Routed layout of the sources on `main`, the signed ECO database of run `full-16` ([record](runs/full-16.rst), drawn by
 `scripts/layout_picture.py`; release 1.1's is `runs/pictures/final.png`): rate-buffer SRAMs along the north edge,
 audio and infoframe SRAMs on the south edge;
 ingress and register file (blue), crossing FIFO (violet), rate buffer (green), timing regenerator (olive), re-framer
@@ -18,9 +18,11 @@ ingress and register file (blue), crossing FIFO (violet), rate buffer (green), t
 ## Status
 
 The design is not signed off, because the idle and 1080p60 power ratios are missed in every release (both stand in
-`signoff/pending`). The layout of the sources on `main` (`full-15`) passes the sign-off command, but its
-utilization (54.2%) lies above the band of 50 to 54% that the project's own report holds, and it was not built from
-an empty `build/`, so no release is named from it (`signoff/pending`, `utilization` and `release-1.2-build`).
+`signoff/pending`). The layout of the sources on `main` (`full-16`) was built by one `make signoff` from an empty
+`build/` at f5d432d, and its utilization (53.1%) lies in the band of 50 to 54%. It passes the sign-off command only at
+a later commit, which renewed the record and the fault patch, and its power ratios (44.9% at 1080p60, 21.9% idle) are
+above those of `full-15` (44.1% and 20.7%), so no release is named from it (`signoff/pending`,
+`power-ratio-1080p60`, `power-ratio-idle` and `release-1.2-build`).
 
 Each release is named by its commit in the [release history](doc/releases.rst): 1.0 (402174a, run `full-5`) and 1.1
 (65b4cdd, run `full-8`). Each was built by one `make signoff` from an empty `build/`, passes the sign-off command
@@ -29,8 +31,9 @@ ratios, so the project's own power report fails. Release 1.1 stays the released 
 
 The outline was fixed at the RTL freeze (commit 1bb2046) from the measured cell area: the die is 257.04 x 144.72 um
 (37,199 um2) around a core of 252.72 x 140.4 um, 1.8 to 1. Every RTL change since has its reason from a report, a
-review or a failing test in the [runs](runs/README.rst) index (RTL freeze), and each change to the architecture has
-its rows in `doc/design_review.rst`.
+review or a failing test in the [runs](runs/README.rst) index (RTL freeze). The changes to the architecture up to
+`faults-2` have their rows in `doc/design_review.rst`; the MSA values carried by the rate buffer (`full-16`) are
+described in the specification and the run record and have no review rows.
 
 The sources on `main` hold, against release 1.1:
 
@@ -41,17 +44,31 @@ The sources on `main` hold, against release 1.1:
   hold, the status copy through a core reset, the video start in a gap super block and after an enable or a reset,
   a new MSA taken at the frame that it describes, and short lines completed with black in the rate buffer;
 - the mends of two more faults, each with probe cases that fail before it (`faults-2`): the fill monitor's trim
-  counts the words written and not yet due, so `tx_ready` holds within the bound no longer sink the fill, and changed
-  MSAs wait in a queue of four, each taken at the frame that follows it; the registers that the mends had put on
-  every edge of the video clock now load only when their inputs move;
+  counts the words written and not yet due, so `tx_ready` holds within the bound no longer sink the fill, and each
+  changed MSA is taken at the frame that follows it; the registers that the mends had put on every edge of the video
+  clock now load only when their inputs move;
+- each changed set of MSA values carried by the rate buffer as one word ahead of the next frame start, so that any
+  number of changes wait for their frames, in place of a queue of four whose fifth change stopped the video
+  (`full-16`, probes `msa_queue_cycle`, `msa_queue_many`, `msa_queue_tight` and `msa_queue_hold`);
 - in the flow, leakage recovery after the tree (`leak-2`), the tree without the double-spacing rule (`ndr-2`),
   cloned nets named so that the SPEF reads back and the first ECO round timed with placement estimates (`eco-8`),
   late port registers tapped earlier (`full-9`), the clock nets on M5 to M7 (`route-clock-1`), ECO routes without
   kept wires cut inside their pins (`eco-route-1`), the SRAM leaf gates put back on their best timed tap, more
   of M5 and M6 left to global route over the audio SRAMs (`full-12`), and the clock nets routed ahead of the other
   nets in global route, whose congestion iterations had detoured the audio section's clock (`full-13`), port
-  registers with bus names tapped earlier in the tree (`full-14`), and the feeds of late gates, leaves and port
-  registers kept off the tree builder's delay chains (`full-15`).
+  registers with bus names tapped earlier in the tree (`full-14`), the feeds of late gates, leaves and port
+  registers kept off the tree builder's delay chains (`full-15`), and the scan chains reordered by clock leaf after
+  the tree (`full-16`).
+
+Run `full-16` ([record](runs/full-16.rst)) lays out the sources of commit f5d432d by one `make signoff` (12 threads)
+from an empty `build/` in a clean clone. The tree reached a `clk_core` register skew of 41.2 ps, and the scan chains
+reordered by clock leaf left 1,891 hold buffers (5,476 in `full-15`). Global route had no overflow, the detailed route
+reached zero violations, and the first ECO round left setup at +9.3 ps and hold at +9.9 ps, so the second had nothing
+to repair. The whole sign-off failed only `record`, whose figures had moved with the RTL, and `faults`, whose patch no
+longer applied to the rate buffer. With the patch cut again (4ed0ad4) and `runs/signoff.csv` renewed (0fecc63), the
+sign-off command on the same database gave SIGNOFF PASS with 30 checks. Utilization is 53.1%, and the power report
+reads 44.9% at 1080p60 and 21.9% idle, above `full-15`: the rate buffer's repair buffers on the new set bus, 169 of
+them SLVT, add leakage at every load, and the tree's delay chains cost more.
 
 Run `full-14` ([record](runs/full-14.rst)) laid out the `faults-2` mends from an empty `build/` with `make signoff`
 (12 threads) through the detailed route, and its tree-stage power read 46.1% at 1080p60 and 23.2% idle. Its
@@ -62,7 +79,7 @@ and port registers on the ungated `clk_core` tree (0.28 mW at every load). The t
 builder's delay chains, and each loaded chain made the registers below it late, so that the next round tapped those
 earlier too. The script now keeps feeds off the chains, times each round with the chains at the size that they keep,
 and feeds with BUFx4 (commit 8ebc5be). On `full-14`'s placement the balancing settles with one feed and `clk_core`
-skew falls from 134.4 to 67.4 ps. `full-15` lays out the sources on `main` from that tree onwards with `make eco`
+skew falls from 134.4 to 67.4 ps. `full-15` lays out the sources of 8ebc5be from that tree onwards with `make eco`
 and `make signoff` (12 threads), over a copy of `full-14`'s `build/` whose content stamps kept synthesis to placement.
 Global route had no overflow, the detailed route reached zero violations, and the first ECO round left setup at
 +3.5 ps and hold at +10.0 ps, so the second had nothing to repair. The whole sign-off passed every check but `record`,
@@ -87,8 +104,9 @@ from an empty `build/` either.
 | sources of `full-11`, tree stage | 7.985 | 3.504 (43.9%) | 1.673 (21.0%) | `faults-2` |
 | sources of `full-13`, tree stage | 8.616 | 3.981 (46.2%) | 1.713 (19.9%) | `faults-2` |
 | fill-monitor and MSA-queue mends, tree stage (no signed figure) | 8.503 | 3.922 (46.1%) | 1.971 (23.2%) | `full-14` |
-| sources on `main`, tree stage | 8.165 | 3.585 (43.9%) | 1.662 (20.4%) | `full-15` |
-| sources on `main`, signed database (not a release) | 8.324 | 3.673 (44.1%) | 1.725 (20.7%) | `full-15` |
+| sources of 8ebc5be, tree stage | 8.165 | 3.585 (43.9%) | 1.662 (20.4%) | `full-15` |
+| sources before the rate buffer carried the MSA values, signed database (not a release) | 8.324 | 3.673 (44.1%) | 1.725 (20.7%) | `full-15` |
+| sources on `main`, signed database from an empty `build/` (not a release) | 8.554 | 3.840 (44.9%) | 1.870 (21.9%) | `full-16` |
 
 Both ratios stay above their limits (40% and 15%). What remains at 1080p60 is mostly the clock network, with the
 ungated roots and the video and audio sections that stay open while a stream runs; at idle it is the ungated
@@ -108,7 +126,7 @@ design, and no separate flat timing script is needed.
 ## Targets and results
 
 The table gives release 1.1, the released design (run `full-8`); the figures of the signed layout of the sources on
-`main`, which is not a release, are in the record of `full-15`.
+`main`, which is not a release, are in the record of `full-16`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
